@@ -77,19 +77,19 @@ cut takes at most one descriptor a cycle.
 
 Descriptor fields (48 bits):
 
-========= ======= ===========================================================
-Bits      Field   Meaning
-========= ======= ===========================================================
-[47:38]   root    window-local cluster number; bit 9 toggles every window
-[37]      parity  the cluster's syndrome parity (1 = odd)
-[36:22]   size    the cluster's vertex count, saturating at 32,767
-[21:17]   vfirst  first site of this run of boundary vertices
-[16:12]   vlast   last site of this run
-[11:7]    gfirst  first site whose half-edge through the cut is grown
-[6:2]     glast   last such site
-[1]       cross   the cluster also reaches another cut, or has several runs
+========= ======== ==========================================================
+Bits      Field    Meaning
+========= ======== ==========================================================
+[47:38]   root     window-local cluster number; bit 9 toggles every window
+[37]      parity   the cluster's syndrome parity (1 = odd)
+[36:22]   size     the cluster's vertex count, saturating at 32,767
+[21:17]   vfirst   first site of this run of boundary vertices
+[16:12]   vlast    last site of this run
+[11:7]    gfirst   first site whose half-edge through the cut is grown
+[6:2]     glast    last such site
+[1]       cross    the cluster also reaches another cut, or has several runs
 [0]       boundary the cluster touches the lattice boundary
-========= ======= ===========================================================
+========= ======== ==========================================================
 
 Rules the growth blocks keep (the unit's behaviour is unspecified otherwise,
 except where an error flag is named):
@@ -169,18 +169,18 @@ are 32 bits wide on word addresses. ``apb_ready`` may stay low for several
 ``pclk`` cycles, because every register lives in the core domain and is
 reached through a request and acknowledge handshake.
 
-============= ===== ===== ==================================================
-Port          Dir   Width
-============= ===== ===== ==================================================
-``apb_addr``  in    12
-``apb_sel``   in    1
-``apb_enable``in    1
-``apb_write`` in    1
-``apb_wdata`` in    32
-``apb_rdata`` out   32    valid with ``apb_ready`` in a read
-``apb_ready`` out   1
-``apb_slverr``out   1     valid with ``apb_ready``
-============= ===== ===== ==================================================
+============== ===== ===== ==================================================
+Port           Dir   Width
+============== ===== ===== ==================================================
+``apb_addr``   in    12
+``apb_sel``    in    1
+``apb_enable`` in    1
+``apb_write``  in    1
+``apb_wdata``  in    32
+``apb_rdata``  out   32    valid with ``apb_ready`` in a read
+``apb_ready``  out   1
+``apb_slverr`` out   1     valid with ``apb_ready``
+============== ===== ===== ==================================================
 
 An access completes with ``apb_slverr`` high, and changes nothing, when it
 reads or writes an unmapped address, writes a read-only register, starts BIST
@@ -190,23 +190,23 @@ reset. ``apb_rdata`` is zero with ``apb_slverr``.
 Registers
 ~~~~~~~~~
 
-========== ============ ===== ==============================================
+========== ============ ====== ==============================================
 Address    Name         Access Fields
-========== ============ ===== ==============================================
-0x000      ID           RO    0x434D_0100
-0x004      CTRL         RW    [0] RUN (reset 1), [6:4] MAX_ROUNDS (reset 4)
-0x008      STATUS       RO    [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
-                              [3] ERROR (any ERROR bit set)
-0x00C      ERROR        RW1C  [7:0] ROOT, one bit per cut
-0x010      SNAPSHOT     WO    any write copies the counters to their
-                              read registers
-0x014      WINDOWS      RO    windows emitted, at the last snapshot
-0x018      RESULTS      RO    result words sent, at the last snapshot
-0x01C      ODD_SETS     RO    sets withheld as odd, at the last snapshot
-0x020      BIST_CTRL    WO    [0] START
-0x024      BIST_STATUS  RO    [7:0] FAIL, [8] BUSY, [9] DONE
-0x040+4k   TILE_STATUS  RO    k = 0..7: [2:0] ROUNDS, [3] IDLE
-========== ============ ===== ==============================================
+========== ============ ====== ==============================================
+0x000      ID           RO     0x434D_0100
+0x004      CTRL         RW     [0] RUN (reset 1), [6:4] MAX_ROUNDS (reset 4)
+0x008      STATUS       RO     [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
+                               [3] ERROR (any ERROR bit set)
+0x00C      ERROR        RW1C   [7:0] ROOT, one bit per cut
+0x010      SNAPSHOT     WO     any write copies the counters to their
+                               read registers
+0x014      WINDOWS      RO     windows emitted, at the last snapshot
+0x018      RESULTS      RO     result words sent, at the last snapshot
+0x01C      ODD_SETS     RO     sets withheld as odd, at the last snapshot
+0x020      BIST_CTRL    WO     [0] START
+0x024      BIST_STATUS  RO     [7:0] FAIL, [8] BUSY, [9] DONE
+0x040+4k   TILE_STATUS  RO     k = 0..7: [2:0] ROUNDS, [3] IDLE
+========== ============ ====== ==============================================
 
 Unlisted bits read as zero and are ignored when written. Counters are 32
 bits and wrap. They reset to zero with ``rst_n``, and so do their snapshots.

@@ -413,20 +413,25 @@ def throughput_case(seed, count):
 
 
 def power_virus_window(rng, epoch):
-    """Every tile holds a five-run chain that regrows four times, plus filler runs."""
+    """Every tile holds a wide five-run chain that regrows four times, and little else.
+
+    The tiles are the hot spots, so the window is kept light enough that each tile
+    goes from one window's rounds to the next with only intake and load between.
+    """
     window = Window(epoch)
     roots = rng.sample(range(512), 512)
     slots = []
+    width = 5
     for cut in range(CUTS):
-        offset = rng.randrange(0, SITES - 5)
-        plant_chain(rng, window, cut, roots, 5, 2, offset, rng.random() < 0.75)
+        offset = rng.randrange(0, SITES - 5 * (width - 1))
+        plant_chain(rng, window, cut, roots, 5, width, offset, rng.random() < 0.75)
 
         # filler keeps clear of the chain so the chain's rounds stay as planned
-        for side, count in ((NORTH, 13), (SOUTH, 14)):
-            for span in sample_runs_outside(rng, count, offset, offset + 5):
+        for side in (NORTH, SOUTH):
+            for span in sample_runs_outside(rng, 1, offset, offset + 5 * (width - 1)):
                 slots.append((cut, side, span))
 
-    fill_window(rng, window, slots, roots, shared=0.2)
+    fill_window(rng, window, slots, roots, shared=0.5)
     for key in stream_keys():
         window.streams[key].sort(key=lambda desc: desc.vfirst)
     return window.finish()

@@ -1,0 +1,564 @@
+Cluster merge unit: specification
+=================================
+
+The cluster merge unit (``cmu``) sits in the surface-code decoder between
+the growth blocks of one patch quadrant and the peeling stage. The decoder
+works on syndrome windows with a union-find method. Growth blocks grow
+clusters of syndrome defects half an edge at a time and merge them where
+they meet. Each growth block owns a region of the lattice, so a cluster
+that grows up to a region border has to be merged with the clusters on the
+other side of it. The quadrant has eight such borders, which we call cuts.
+
+At every cut the growth blocks on the north and south side send one 48-bit
+descriptor for each run of a cluster's boundary vertices at the cut. For
+each cut the unit finds which clusters now touch through a fully grown edge
+and joins them into groups. A group that is odd and does not touch the
+lattice boundary, or that reaches another cut, gets one more half-edge of
+growth through the cut, and the search repeats. The top then joins the groups of all eight cuts wherever
+they share a root, with a union-find over parent pointers held in SRAM,
+and sends every set that is even or touches the lattice boundary to the
+peeling stage, one 64-bit word per member run. An odd set is withheld,
+because the next window decodes it again.
+
+The chip carries four of these units, one per quadrant. The unit is built
+in ASAP7 at 1.0 GHz. What is visible at the ports and registers is in the
+interface document, the exact function in the function document, and the
+tile ports, record link and store addressing in the microarchitecture
+document.
+
+Partitions
+----------
+
+The unit has two levels. Each level is signed off on its own.
+
+=============== ======================= ======================================
+Level           Instances               Contents
+=============== ======================= ======================================
+``cmu_tile``    ``u_tile0`` to          one cut each: intake, two run tables,
+                ``u_tile7``             rounds, load, export queue, record link
+``cmu``         the unit                link receivers, arbiter, union unit,
+                                        parent and descriptor stores, emitter,
+                                        APB bridge and registers, memory BIST
+=============== ======================= ======================================
+
+The tile is hardened once and placed eight times. It is signed off alone on
+M1 to M6. The top is then signed off with the tile's LEF, Liberty and GDS.
+Top signals route on M1 to M7 and cross the tiles only on M7. M8 and M9
+carry power only.
+
+Tile
+----
+
+A tile holds one window in its tables and the previous window's records in
+its export queue, so the intake and rounds of window ``w+1`` overlap the
+export of window ``w``. The four steps are shown below for ``SITES`` = 24.
+
+============ ================================================================
+Step         What happens
+============ ================================================================
+Intake       One descriptor per side per cycle, through an entry register,
+             into that side's table of 24 slots of 48 bits. Each slot has its
+             own clock gate. Intake also marks the sites the run owns.
+Rounds       Nine cycles each. Cycle 1 finds joined sites and seeds them,
+             cycles 2 to 6 are the five scan levels (distance 1, 2, 4, 8, 16)
+             in both directions, cycle 7 combines the directions, cycle 8
+             gathers each run's group, cycle 9 regrows.
+Load         One run per cycle from the tables into the export queue, with
+             its group label and regrown flag, then the end marker.
+Export       Two 30-bit beats per record over the credit link to the top.
+============ ================================================================
+
+Five scan levels cover 2^5 = 32 sites, so every group is found exactly for
+up to 32 sites. The rounds stop after the first round whose regrow adds no
+half-edge, and at most ``MAX_ROUNDS`` = 4 regrows happen, so a window takes
+at most five rounds (45 cycles). The scan element and the parity bookkeeping
+are described in the microarchitecture document.
+
+A window of a full tile (24 runs per side) holds the tables for at most
+24 + 1 cycles of intake, 45 cycles of rounds and 48 + 1 cycles of load,
+about 120 cycles in all. That is well inside the 256 cycles of a window,
+so the tile is never the limit of the sustained rate. The load waits only
+when the export queue is full.
+
+The export queue has ``EXPORT_DEPTH`` = 32 records. A window of 256 member
+records puts 32 records on each tile on average, and with all eight links
+busy the arbiter takes one record from each tile every eight cycles, so a
+tile's 32 records leave in about 256 cycles. The queue therefore holds one
+average window while the tables already work on the next.
+
+Top
+---
+
+Each tile's link crosses the channel south of the tile row through
+``LINK_STAGES`` = 2 register stages each way and lands in a receiver FIFO of
+``LINK_CREDITS`` = 8 beats. A beat takes about eight cycles to go round the
+credit loop (tile output register, two stages, the FIFO write, the credit
+register and two stages back, and the tile's credit input register), so
+eight credits keep a link busy every cycle. The receiver rebuilds records
+from beat pairs and follows each link's window from its end markers.
+
+The arbiter grants one record per cycle, round robin over the eight links.
+It holds records of epoch ``e`` while the previous window of epoch ``e`` is
+still being emitted. The union unit processes one record at a time against
+the parent store. A record whose root is not yet valid is linked under its
+group label with one write. A record whose root is already valid (a cross
+member, or a later run of a multi-run cluster) first finds the set roots of
+its root and of its label, and the larger set root is then linked under the
+smaller. Unions are serialized, so a record's finds start only after the
+previous record's link has been written. A read of a word written in the
+previous cycles is forwarded from the write. Read data from an SRAM is used
+only in the cycle after the read.
+
+The parent store is four ``fakeram7_256x32`` macros with bank
+``{root[9], root[0]}`` and word ``root[8:1]``. Root bit 9 toggles every
+window, so the window being merged and the window being emitted never use
+the same bank. The descriptor store is four ``fakeram_256x64`` macros that
+hold each record at its arrival number, with bank ``{epoch, arrival[0]}``
+and word ``arrival[8:1]``. Valid and counted bits (2 x 512 of each) are in
+flops, so stale or random SRAM words are never taken as live. An epoch's
+half is cleared when its first record is granted, by reset and after BIST.
+
+Once all eight tiles have sent the end marker of window ``w`` and its
+records are merged, the emitter walks the window's arrival numbers, finds
+each member's set root and sends one word for every member of an emitted
+set. The APB bridge runs on ``pclk`` and reaches the registers, which all
+live in the core domain, through a four-phase request and acknowledge
+handshake. Memory BIST runs March C- on all eight SRAMs at once from APB.
+
+Throughput
+~~~~~~~~~~
+
+The sustained rate is one window per 256 cycles at ``SITES`` = 24 for
+windows of at most 256 member records, which is 32 records per tile on
+average. Each store has four banks of 256 words, so it offers 1,024 bank
+cycles per window. Two banks of each store belong to each epoch. While
+window ``w`` is merged in its epoch's banks, window ``w-1`` is emitted from
+the other epoch's banks, so merging and emission each have 512 bank cycles
+of each store.
+
+Costs per member record, in bank cycles:
+
+=================================== ========================= ==============
+Record                              Parent store              Descriptor
+                                                              store
+=================================== ========================= ==============
+Merging, root not yet valid         1 write (the link)        1 write
+Merging, root already valid         1 write + 1 read per      1 write
+                                    find step
+Emission, every member              1 read per find step      1 read
+=================================== ========================= ==============
+
+A fresh record also updates its set root's parity and size. While the
+records of one group arrive back to back that word stays in the forwarding
+register, so the update costs no extra bank cycle. Otherwise it costs one
+more write. In emission the set root's word is usually held in a register
+from the previous member of the same set.
+
+We assume that a record with an already valid root needs two find steps on
+average (one for its root, one for its label) and that an emitted member
+needs one. Sets of one window span few cuts and the larger root is always
+linked under the smaller, so chains stay short. As an example, take a
+window of 256 records of which 64 have an already valid root and 64
+set-root updates miss the forwarding register:
+
+===================== ================================ ========= ==========
+Store and activity    Count                            Used      Available
+===================== ================================ ========= ==========
+Parent, merging       256 + 64 x 2 + 64                448       512
+Parent, emission      256 x 1                          256       512
+Descriptor, merging   256                              256       512
+Descriptor, emission  256                              256       512
+===================== ================================ ========= ==========
+
+The bank cycles therefore fit with room to spare. Time is the tighter
+limit. The arbiter grants at most one record per cycle and the union unit
+takes one record at a time, so a window of 256 records keeps the union unit
+busy for exactly 256 cycles when no record stalls it. Every find step adds
+at least one cycle. In the testbench's throughput windows (256 records
+each) the model shows 43 to 45 records per window that repeat
+a root already seen in the window, so the union unit needs roughly 300
+cycles or more for such a window as it is now structured. The eight end
+markers add eight more cycles if they take a grant. The emitter likewise
+needs one cycle per result word, 256 for a window whose sets are all
+emitted. The 256-cycle rate at 256 records is therefore met only if finds
+and markers cost no grant cycle, and it is at risk as the union unit is
+planned.
+
+The real figure comes from the testbench. The power-virus run prints
+``FIGURE window_cycles`` and the throughput run prints
+``FIGURE throughput_window_cycles``, and the README quotes both. A denser
+window, or a stalled result stream, lowers ``*_ready`` on the descriptor
+ports, so nothing is lost when the rate is missed.
+
+Clocks and resets
+-----------------
+
+====== ========== ===================================================
+Clock  Period     Drives
+====== ========== ===================================================
+clk    1.0 ns     everything but the APB bridge
+pclk   10 ns      the APB bridge and its synchronizers
+====== ========== ===================================================
+
+The clocks are asynchronous to each other. Only three kinds of signal
+cross, each through ``cmu_sync`` (two flops): the request and the
+acknowledge of the four-phase handshake, and the core reset as the bridge
+sees it. Address, write data and read data are held stable from one
+handshake edge to the next, so they cross without synchronizers. Every functional flop has a synchronous
+reset, because the ASAP7 scan flops have no reset pin. Each domain has one
+``cmu_reset_sync`` with asynchronous assertion and release after two edges
+of its clock. In ``scan_mode`` the synchronizer is bypassed and the reset
+comes straight from the pin, so that the tester controls it. The
+synchronized core reset goes through one register stage in the top and one
+more on entry to each tile. Static configuration (``cfg_run``,
+``cfg_max_rounds``) is also registered on entry, so no multicycle or false
+path is needed inside ``clk``.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must be held until every register, pipeline and handshake that it
+clears has seen it, counted from the assertion with both clocks running.
+The core reset has the longest chain:
+
+=============================================== ========== =========
+Element                                         Edges      Time
+=============================================== ========== =========
+core reset synchronizer, asynchronous assertion none       0
+distribution stage in the top                   1 clk      1 ns
+entry stage in each tile                        1 clk      1 ns
+synchronous reset of tile and top registers     1 clk      1 ns
+link pipeline, two stages each way, drained     2 clk      2 ns
+wait for the first ``pclk`` edge                1 pclk     10 ns
+bridge's view of the core reset (two-flop       3 pclk     30 ns
+synchronizer and one register)
+**total**                                                  **45 ns**
+=============================================== ========== =========
+
+The steps are counted one after the other, which is conservative, because
+the ``pclk`` side starts as soon as the core synchronizer asserts. While the
+bridge takes its three edges, the core's acknowledge also drops and passes
+the two-flop acknowledge synchronizer, so the handshake is idle when the
+reset ends.
+
+The APB reset needs its first ``pclk`` edge (up to 10 ns) and one more edge
+to reset the bridge (10 ns). The bridge's request then falls and reaches
+the core through the request synchronizer (2 ``clk`` edges), and the core
+drops its acknowledge one edge later, which adds 3 ns. The chain is 23 ns.
+
+We specify 200 ns for both resets (20 ``pclk`` periods, 200 ``clk``
+periods). That is more than four times the longest chain, and one figure
+serves both resets whether they are asserted alone or together. The reset
+tests hold each reset for exactly this length.
+
+Test
+----
+
+The unit has full scan. Scan flops replace every functional flop (the
+reset synchronizers' own flops excepted), and the chains are stitched per
+clock domain after global placement, in placement order. There are ten
+chains:
+
+======= ======== =================================== ==========================
+Chain   Clock    Registers                           Length (estimate)
+======= ======== =================================== ==========================
+0 to 7  clk      tile ``k``, inside the hard block   about 7,100 each
+8       clk      the top's core registers            about 6,100
+9       pclk     the APB bridge                      about 100
+======= ======== =================================== ==========================
+
+Every chain ends in a ``cmu_lockup`` latch (DLLx1, transparent while its
+clock is low) before ``scan_out``. The latch keeps hold safe where a chain
+meets a register on another clock branch, for example when chains of
+several units are joined on the chip. Clock gates are ICG cells behind
+``cmu_clock_gate``, and ``scan_en`` drives their test enable, so every gate
+is open during shift. The slot gates also include the reset in their
+enable.
+
+There are two timing modes. In ``func`` the clocks run at their own periods
+with ``scan_mode`` and ``scan_en`` at 0. In ``shift`` both clocks run at
+10 ns with ``scan_mode`` and ``scan_en`` at 1. A full load of the longest
+chain takes about 7,100 shifts, or 71 us.
+
+Size
+----
+
+Tile
+~~~~
+
+The flop count follows from the structures at ``SITES`` = 24:
+
+================================ ========================================== ========
+Structure                        Count                                      Flops
+================================ ========================================== ========
+run tables                       2 sides x 24 slots x 48 bits               2,304
+site state                       2 x 24 x 9 at intake (slot, owned, grown,  960
+                                 run start, run end), 2 x 24 x 11 for the
+                                 round results (label, regrown)
+scan state                       48 elements (24 sites x 2 directions)      1,632
+                                 x 34 bits
+export queue                     32 records x 60 bits                       1,920
+link and control                 entry registers, load hold register,       250
+                                 beat and credit state, sequencer,
+                                 configuration and status
+**total**                                                                   **7,066**
+================================ ========================================== ========
+
+A scan element carries 34 bits: whether it holds a joined site (1), the
+continuity from its open end on each chain (2), the label, parity, boundary
+and cross of its first and last groups (2 x 13), whether they are one
+group (1), the continuity from its last joined site on each chain (2), and
+the pending parity on each chain (2).
+
+We expect 15,000 to 18,000 other gates, most of them in the 48 compose and
+select elements of the scan, the rest in the table and queue read
+multiplexers and the intake decoders. That makes about 7,000 flops and
+16,500 gates per tile, 23,600 cells from synthesis. Scan, hold buffers and
+repair add 8 to 24% by the end of routing, so we expect 25,500 to 29,200
+cells as placed, around the planned 26,000.
+
+Cell area:
+
+============================== ====================== ============
+Cells                          Unit area              Area
+============================== ====================== ============
+7,066 scan flops (SDFHx1)      0.36 um2 (1.35 x 0.27) 2,544 um2
+16,500 gates                   0.09 um2 on average    1,485 um2
+**total**                                             **4,029 um2**
+============================== ====================== ============
+
+A plain flop (DFFHQNx1) is 0.29 um2, so scan adds about 0.07 um2 per flop,
+which is already counted. At 58% utilization the core needs
+4,029 / 0.58 = 6,950 um2. A 3:2 outline with the long side north to south
+gives a width of sqrt(6,950 / 1.5) = 68 um and a height of 102 um. With 8%
+growth the core becomes 71 x 106 um, and with 24% it becomes 76 x 114 um.
+The site pitch across the tile is 68 / 24 = 2.8 um, so the distance-16 scan
+level spans about 45 um, the longest wire in the tile.
+
+Because the growth from synthesis to routing is so wide, ``SITES`` and the
+tile outline are set from a trial placement of the full tile, not from
+synthesis. Its cell count is recorded with the runs, and the outline above
+is replaced by the one that the trial placement supports.
+
+Top
+~~~
+
+================================= ======================================= =======
+Structure                         Count                                   Flops
+================================= ======================================= =======
+link receivers                    8 x (8 beats x 30 + 30 + 60)            2,640
+link stages                       8 links x 2 stages x 32                 512
+valid and counted bits            2 x 2 x 512                             2,048
+union unit, arbiter, emitter                                              400
+registers, counters, snapshots,                                           500
+BIST, APB bridge
+**total**                                                                 **6,100**
+================================= ======================================= =======
+
+With about 9,000 gates the top has about 15,000 cells of its own and about
+2,200 + 800 = 3,000 um2 of cell area. The unit then has about
+8 x 26,000 + 15,000 = 223,000 cells as placed. The eight SRAMs add
+4 x (16.72 x 42.0) + 4 x (8.36 x 42.0) = 2,809 + 1,404 = 4,213 um2.
+
+Floorplan
+---------
+
+The eight tiles stand in one row from west to east in cut order, with 12 um
+channels between them. Each cut's north and south descriptor pins lie
+straight above and below its tile, so a descriptor travels only a few
+micrometres before its entry register. A 12 um link channel runs along the
+south side of the row and carries the record links east to the top's region
+at the east end of the die, which holds the SRAMs, union unit, arbiter,
+emitter, APB bridge, registers and BIST, next to the east-edge result and
+APB pins. Clock, reset and scan pins are on the west edge.
+
+Inside a tile the north table and intake sit against the north edge, the
+south table and intake against the south edge, and the scan network between
+them, with the sites running west to east. The tile's clock and scan pins
+are on its west edge. Its record link, configuration and status pins are on
+its south edge next to the south descriptor pins.
+
+In the top's region the SRAMs stand in four columns of two macros each,
+one above the other, with their pin edges toward the logic. The macros have all their signal
+pins on the west edge on M4. From west to east:
+
+============================= ============ =========== =======================
+Column                        Width        Orientation Pins face
+============================= ============ =========== =======================
+descriptor RAMs, epoch 0      16.72 um     MY          east, toward the logic
+logic, epoch 0 side           about 20 um
+parent RAMs, epoch 0          8.36 um      R0          west, toward the logic
+parent RAMs, epoch 1          8.36 um      MY          east, toward the logic
+logic, epoch 1 side           about 20 um
+descriptor RAMs, epoch 1      16.72 um     R0          west, toward the logic
+============================= ============ =========== =======================
+
+The parent columns stand back to back in the middle. All parent words of
+one window lie in the two banks of its epoch, so every read-modify-write of
+the union unit stays on one side, between a parent column and its logic
+strip.
+
+The region's width is the macros (2 x 16.72 + 2 x 8.36 = 50 um), the logic
+(about 2,800 um2 at 58% over a height of 117 um, so 41 um) and about 10 um
+of macro halos, 101 um in all. The die is then about
+8 x 68 + 7 x 12 + 12 + 101 + 3 = 744 um wide and 102 + 12 + 3 = 117 um high,
+with 1.5 um at each die edge for the port buffers. With 24% tile growth it
+becomes about 808 x 129 um.
+
+The link channel holds the link stages and carries, at its east end,
+8 x 32 link wires, 8 x 5 status wires, 4 shared configuration wires, the
+clock trunk, the reset and the scan chains, about 320 wires. The channel's
+M4 and M6 give 12 / 0.048 + 12 / 0.064 = 250 + 187 = 437 horizontal tracks,
+so the east end uses about three quarters of them. A link segment starts at
+a register and ends at a register. The first segment has the 470 ps that
+the tile leaves to the top, and we expect that to cover about 300 um of
+buffered wire at SS after setup, so we place one stage per 300 um. The
+longest link, from tile 0 to the top's region, is about 620 um, which needs
+two stages (three segments of about 207 um). Every link gets
+the same two stages so that one credit count fits all.
+
+Clock
+-----
+
+The clock enters at the west edge and must reach every flop and SRAM
+within 600 ps in both modes, with a skew of at most 100 ps. We budget from
+the east-end sinks, which lie up to about 740 um from the pin. The trunk
+runs along the link channel, with taps up each tile's west channel to its
+clock pin and one into the top's region. The trunk is balanced to the same
+delay at every tap, because sign-off also holds the clock arrivals of the
+port registers close to their mean.
+
+===================================================== ==========
+Insertion delay, pin to any flop or SRAM              Budget
+===================================================== ==========
+trunk, pin to every tile pin and the east-region root 300 ps
+local tree, tile pin or east-region root to sinks     200 ps
+buffer spreading over hot spots                       50 ps
+driver of the ``clk`` port                            25 ps
+margin                                                25 ps
+**total**                                             **600 ps**
+===================================================== ==========
+
+============================================================ ==========
+Skew                                                         Budget
+============================================================ ==========
+inside a tile                                                40 ps
+inside the top's region and link stages                      40 ps
+trunk wire at FF, where wire delay does not scale with the   20 ps
+cells
+**total**                                                    **100 ps**
+============================================================ ==========
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C), hold at SS and at FF (0.77 V,
+0 C). Uncertainty is 30 ps for setup and 10 ps for hold, and 5% OCV derates
+cells and nets early and late. The SRAMs have only a typical timing view,
+so their arcs carry a 10% derate and any figure that rests on them is an
+estimate. Port budgets count from the mean clock arrival at the port
+registers. SLVT cells may make up at most 25% of the instances, so timing
+repair uses LVT first and RVT where leakage has to come back down.
+
+================================ ========= ============ ============================
+Unit ports                       Outside   Inside       Notes
+================================ ========= ============ ============================
+``north_*``, ``south_*`` inputs  400 ps    570 ps       1,000 - 400 - 30 ps, of
+                                                        which the top's route
+                                                        (under 20 um) takes 30 ps
+                                                        and the tile 540 ps
+``*_ready`` outputs              400 ps    570 ps       straight from a tile
+                                                        register
+``result_*``                     450 ps    520 ps       registers next to the east
+                                                        pins
+``apb_*``                        5 ns      4.97 ns      against ``pclk``
+================================ ========= ============ ============================
+
+The tile's own constraints give the top its share. The record link,
+configuration and status ports are registered at both ends, so the tile and
+the top each get 500 ps of the cycle.
+
+================================ ================= ==========================
+Tile ports                       External delay    Left to the tile
+================================ ================= ==========================
+``north_*``, ``south_*``         430 ps            540 ps
+``rec_valid``, ``rec_data``,     500 ps            470 ps
+``stat_*``
+``rec_credit``, ``cfg_*``,       500 ps            470 ps
+``rst_n``
+================================ ================= ==========================
+
+Power
+-----
+
+The first estimate at power-virus activity is about 7 mW per tile, 8 mW for
+the top's logic and 4 mW per SRAM at one access per cycle, 96 mW for the
+unit. The SRAM region is the densest load, at
+8 x 4 mW / 4,213 um2 = 7.6 W/mm2, against about 1 W/mm2 over a tile
+(7 mW over 6,950 um2). The power-virus run replaces these figures with the
+simulated activity.
+
+We treat static IR drop the way a resistive-grid model does. The grid is a
+network of resistors fed at the bumps and loaded by the cells' currents, and
+the drop at a cell is the sum of branch currents times resistances along its
+path. See "Design Methodology for On-Chip Power Grid Interconnect: AI/ML
+Perspective", sections "Power Grid Modeling" and "Problem Formulation: IR
+Drop Minimization". The load is the worst-case stress workload, in the way
+"Surrogate-based Analysis and Design Optimization of Power Delivery Networks
+for Cloud Computing Server Applications" sizes a network against the
+heaviest load current in section 2.4, "Target Impedance Method", and checks
+it under workload stress in section 2.2.2, "Time Domain Analysis". Our
+stress load is the power-virus run, and the limit applies at 1.25 times its
+power.
+
+Drop budget per rail:
+
+============== =============== ================ ==============
+Level          At power virus  At 1.25 times    mV at 1.25 x
+============== =============== ================ ==============
+tile           0.4%            0.5%             3.15
+top            2.0%            2.5%             15.75
+**unit**       **2.4%**        **3.0%**         **18.9**
+============== =============== ================ ==============
+
+The drops of the two levels add, so the limit of 3% is shared between them.
+At 1.25 times the power-virus power the unit draws 120 mW / 0.63 V =
+190 mA, so the whole path from the bumps to the worst cell must look like
+at most 18.9 mV / 190 mA = 0.1 ohm. Most of the budget goes to the top,
+because the SRAM region is the densest load.
+
+VDD and VSS bumps each form a 50 um array over the unit, the two arrays
+offset by 25 um. The die of about 744 x 117 um holds about 15 x 2 = 30
+bumps per rail, 6.3 mA each on average at 1.25 times the power-virus power.
+The SRAMs are spread so that every macro has a VDD and a VSS bump within
+25 um. The SRAM region (about 101 um wide) sits under about four bumps per
+rail and draws about 40 mW at power-virus activity, so each bump there
+feeds about 10 mW (15.9 mA). To stay within the top's 12.6 mV at that
+power, the top grid from such a bump to the SRAM pins must look like at
+most 12.6 mV / 15.9 mA = 0.8 ohm. Over the tiles a bump feeds only about
+2 mW.
+
+================ ============================================================
+Level            Grid
+================ ============================================================
+tile             M1 and M2 rails, M5 and M6 straps, power pins on M6
+top, over tiles  M9 and M8 from the bumps, M7 straps down to the tiles' M6
+top, own region  M9, M8 and M7 as above, M5 and M6 straps, M1 and M2 rails.
+                 The SRAMs' VDD and VSS pins are M4 stripes across their full
+                 width, reached by vias from the M5 straps
+================ ============================================================
+
+The mesh is densest over the SRAM columns. In the power virus every tile
+runs back-to-back regrow rounds, so the top's other hot spots lie over the
+tiles' scan networks, where the top adds M7 straps. Clock buffers spread
+there for IR come out of the 50 ps spreading budget of the clock tree.
+
+Figures from the runs
+---------------------
+
+Several figures above are estimates that the runs replace. The trial
+placement of the tile (``make place`` at tile level) sets ``SITES`` and the
+tile outline. ``make signoff`` measures the window figures of the
+power-virus and throughput runs, power at power-virus activity, static IR
+drop at both levels, and insertion delay and skew at both corners. The
+README and the run records carry the measured values.
