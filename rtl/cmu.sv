@@ -1,0 +1,657 @@
+// Cluster merge unit: eight cut tiles, the record links, the union and emission of sets over the
+// two stores, the APB registers and the memory test.
+module cmu
+  import cmu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+
+  input  logic [CUTS-1:0] north_valid,
+  input  logic [CUTS-1:0] north_last,
+  input  logic [CUTS*DESC_BITS-1:0] north_data,
+  output logic [CUTS-1:0] north_ready,
+  input  logic [CUTS-1:0] south_valid,
+  input  logic [CUTS-1:0] south_last,
+  input  logic [CUTS*DESC_BITS-1:0] south_data,
+  output logic [CUTS-1:0] south_ready,
+
+  output logic result_valid,
+  output logic [63:0] result_data,
+  input  logic result_ready,
+
+  input  logic [11:0] apb_addr,
+  input  logic apb_sel,
+  input  logic apb_enable,
+  input  logic apb_write,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic apb_ready,
+  output logic apb_slverr,
+
+  input  logic scan_en,
+  input  logic scan_mode,
+  input  logic [CHAINS-1:0] scan_in,
+  output logic [CHAINS-1:0] scan_out
+);
+
+  // resets
+  logic core_sync_n;
+  logic core_reset_n;
+  logic reset;
+  logic apb_reset_n;
+
+  cmu_reset_sync u_core_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(core_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= core_sync_n;
+  end
+
+  assign reset = !core_reset_n;
+
+  cmu_reset_sync u_apb_reset_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .scan_mode(scan_mode),
+    .rst_n_sync(apb_reset_n)
+  );
+
+  // tiles
+  logic [CUTS-1:0] rec_valid;
+  logic [CUTS-1:0][BEAT_BITS-1:0] rec_data;
+  logic [CUTS-1:0] rec_credit;
+  logic cfg_run;
+  logic [2:0] cfg_max_rounds;
+  logic [CUTS-1:0] tile_idle;
+  logic [CUTS-1:0][2:0] tile_rounds;
+  logic [CUTS-1:0] tile_root_error;
+
+  cmu_tile u_tile0 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[0]),
+    .north_last(north_last[0]),
+    .north_data(north_data[47:0]),
+    .north_ready(north_ready[0]),
+    .south_valid(south_valid[0]),
+    .south_last(south_last[0]),
+    .south_data(south_data[47:0]),
+    .south_ready(south_ready[0]),
+    .rec_valid(rec_valid[0]),
+    .rec_data(rec_data[0]),
+    .rec_credit(rec_credit[0]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[0]),
+    .stat_rounds(tile_rounds[0]),
+    .stat_root_error(tile_root_error[0]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[0]),
+    .scan_out(scan_out[0])
+  );
+
+  cmu_tile u_tile1 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[1]),
+    .north_last(north_last[1]),
+    .north_data(north_data[95:48]),
+    .north_ready(north_ready[1]),
+    .south_valid(south_valid[1]),
+    .south_last(south_last[1]),
+    .south_data(south_data[95:48]),
+    .south_ready(south_ready[1]),
+    .rec_valid(rec_valid[1]),
+    .rec_data(rec_data[1]),
+    .rec_credit(rec_credit[1]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[1]),
+    .stat_rounds(tile_rounds[1]),
+    .stat_root_error(tile_root_error[1]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[1]),
+    .scan_out(scan_out[1])
+  );
+
+  cmu_tile u_tile2 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[2]),
+    .north_last(north_last[2]),
+    .north_data(north_data[143:96]),
+    .north_ready(north_ready[2]),
+    .south_valid(south_valid[2]),
+    .south_last(south_last[2]),
+    .south_data(south_data[143:96]),
+    .south_ready(south_ready[2]),
+    .rec_valid(rec_valid[2]),
+    .rec_data(rec_data[2]),
+    .rec_credit(rec_credit[2]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[2]),
+    .stat_rounds(tile_rounds[2]),
+    .stat_root_error(tile_root_error[2]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[2]),
+    .scan_out(scan_out[2])
+  );
+
+  cmu_tile u_tile3 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[3]),
+    .north_last(north_last[3]),
+    .north_data(north_data[191:144]),
+    .north_ready(north_ready[3]),
+    .south_valid(south_valid[3]),
+    .south_last(south_last[3]),
+    .south_data(south_data[191:144]),
+    .south_ready(south_ready[3]),
+    .rec_valid(rec_valid[3]),
+    .rec_data(rec_data[3]),
+    .rec_credit(rec_credit[3]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[3]),
+    .stat_rounds(tile_rounds[3]),
+    .stat_root_error(tile_root_error[3]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[3]),
+    .scan_out(scan_out[3])
+  );
+
+  cmu_tile u_tile4 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[4]),
+    .north_last(north_last[4]),
+    .north_data(north_data[239:192]),
+    .north_ready(north_ready[4]),
+    .south_valid(south_valid[4]),
+    .south_last(south_last[4]),
+    .south_data(south_data[239:192]),
+    .south_ready(south_ready[4]),
+    .rec_valid(rec_valid[4]),
+    .rec_data(rec_data[4]),
+    .rec_credit(rec_credit[4]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[4]),
+    .stat_rounds(tile_rounds[4]),
+    .stat_root_error(tile_root_error[4]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[4]),
+    .scan_out(scan_out[4])
+  );
+
+  cmu_tile u_tile5 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[5]),
+    .north_last(north_last[5]),
+    .north_data(north_data[287:240]),
+    .north_ready(north_ready[5]),
+    .south_valid(south_valid[5]),
+    .south_last(south_last[5]),
+    .south_data(south_data[287:240]),
+    .south_ready(south_ready[5]),
+    .rec_valid(rec_valid[5]),
+    .rec_data(rec_data[5]),
+    .rec_credit(rec_credit[5]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[5]),
+    .stat_rounds(tile_rounds[5]),
+    .stat_root_error(tile_root_error[5]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[5]),
+    .scan_out(scan_out[5])
+  );
+
+  cmu_tile u_tile6 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[6]),
+    .north_last(north_last[6]),
+    .north_data(north_data[335:288]),
+    .north_ready(north_ready[6]),
+    .south_valid(south_valid[6]),
+    .south_last(south_last[6]),
+    .south_data(south_data[335:288]),
+    .south_ready(south_ready[6]),
+    .rec_valid(rec_valid[6]),
+    .rec_data(rec_data[6]),
+    .rec_credit(rec_credit[6]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[6]),
+    .stat_rounds(tile_rounds[6]),
+    .stat_root_error(tile_root_error[6]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[6]),
+    .scan_out(scan_out[6])
+  );
+
+  cmu_tile u_tile7 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .north_valid(north_valid[7]),
+    .north_last(north_last[7]),
+    .north_data(north_data[383:336]),
+    .north_ready(north_ready[7]),
+    .south_valid(south_valid[7]),
+    .south_last(south_last[7]),
+    .south_data(south_data[383:336]),
+    .south_ready(south_ready[7]),
+    .rec_valid(rec_valid[7]),
+    .rec_data(rec_data[7]),
+    .rec_credit(rec_credit[7]),
+    .cfg_run(cfg_run),
+    .cfg_max_rounds(cfg_max_rounds),
+    .stat_idle(tile_idle[7]),
+    .stat_rounds(tile_rounds[7]),
+    .stat_root_error(tile_root_error[7]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[7]),
+    .scan_out(scan_out[7])
+  );
+
+  // top scan chains end in their own lockup latches
+  cmu_lockup u_core_lockup (
+    .clk(clk),
+    .d(scan_in[8]),
+    .q(scan_out[8])
+  );
+
+  cmu_lockup u_apb_lockup (
+    .clk(pclk),
+    .d(scan_in[9]),
+    .q(scan_out[9])
+  );
+
+  // link receivers
+  logic [CUTS-1:0] head_valid;
+  logic [CUTS-1:0][RECORD_BITS-1:0] head_record;
+  logic [CUTS-1:0] head_marker;
+  logic [CUTS-1:0] head_epoch;
+  logic [CUTS-1:0] head_take;
+  logic [CUTS-1:0] link_empty;
+
+  for (genvar cut = 0; cut < CUTS; cut++) begin : g_link
+    cmu_link_rx u_link_rx (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .rec_valid(rec_valid[cut]),
+      .rec_data(rec_data[cut]),
+      .rec_credit(rec_credit[cut]),
+      .head_valid(head_valid[cut]),
+      .head_record(head_record[cut]),
+      .head_take(head_take[cut]),
+      .empty(link_empty[cut])
+    );
+
+    assign head_marker[cut] = head_record[cut][R_MARKER];
+    assign head_epoch[cut] = head_record[cut][R_ROOT_HI];
+  end
+
+  // epochs and arbitration
+  logic [CUTS-1:0] record_request;
+  logic [CUTS-1:0] marker_take;
+  logic [CUTS-1:0] grant;
+  logic grant_valid;
+  logic [2:0] grant_cut;
+  logic [RECORD_BITS-1:0] grant_record;
+  logic grant_epoch;
+  logic [8:0] grant_arrival;
+  logic [1:0] clear_half;
+  logic [1:0] closed_half;
+  logic [1:0] merge_busy;
+  logic [1:0] union_busy;
+  logic union_ready;
+  logic union_idle;
+  logic emit_busy;
+  logic emit_done;
+  logic emit_start;
+  logic emit_epoch;
+  logic [9:0] emit_count;
+  logic epoch_idle;
+
+  assign grant_epoch = grant_record[R_ROOT_HI];
+  assign head_take = grant | marker_take;
+
+  cmu_epoch u_epoch (
+    .clk(clk),
+    .reset(reset),
+    .head_valid(head_valid),
+    .head_marker(head_marker),
+    .head_epoch(head_epoch),
+    .record_request(record_request),
+    .marker_take(marker_take),
+    .grant_valid(grant_valid),
+    .grant_epoch(grant_epoch),
+    .grant_arrival(grant_arrival),
+    .clear_half(clear_half),
+    .merge_busy(merge_busy),
+    .emit_busy(emit_busy),
+    .emit_done(emit_done),
+    .emit_start(emit_start),
+    .emit_epoch(emit_epoch),
+    .emit_count(emit_count),
+    .closed_half(closed_half),
+    .idle(epoch_idle)
+  );
+
+  cmu_arbiter u_arbiter (
+    .clk(clk),
+    .reset(reset),
+    .enable(union_ready),
+    .request(record_request),
+    .record(head_record),
+    .grant(grant),
+    .grant_valid(grant_valid),
+    .grant_cut(grant_cut),
+    .grant_record(grant_record)
+  );
+
+  // descriptor store write, one cycle after the grant
+  logic desc_write_valid;
+  logic [1:0] desc_write_bank;
+  logic [7:0] desc_write_address;
+  logic [63:0] desc_write_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_write_valid <= 1'b0;
+      desc_write_bank <= '0;
+      desc_write_address <= '0;
+      desc_write_data <= '0;
+    end else begin
+      desc_write_valid <= grant_valid;
+      desc_write_bank <= {grant_epoch, grant_arrival[0]};
+      desc_write_address <= grant_arrival[8:1];
+      desc_write_data <= '0;
+      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= grant_record[R_ROOT_HI:R_ROOT_LO];
+      desc_write_data[W_CUT_HI:W_CUT_LO] <= grant_cut;
+      desc_write_data[W_SIDE] <= grant_record[R_SIDE];
+      desc_write_data[W_GFIRST_HI:W_GFIRST_LO] <= grant_record[R_GFIRST_HI:R_GFIRST_LO];
+      desc_write_data[W_GLAST_HI:W_GLAST_LO] <= grant_record[R_GLAST_HI:R_GLAST_LO];
+      desc_write_data[W_RFIRST_HI:W_RFIRST_LO] <= grant_record[R_RFIRST_HI:R_RFIRST_LO];
+      desc_write_data[W_RLAST_HI:W_RLAST_LO] <= grant_record[R_RLAST_HI:R_RLAST_LO];
+    end
+  end
+
+  assign merge_busy[0] = union_busy[0] | (desc_write_valid & !desc_write_bank[1]);
+  assign merge_busy[1] = union_busy[1] | (desc_write_valid & desc_write_bank[1]);
+
+  // union unit
+  logic bist_clear;
+  logic [3:0] union_enable;
+  logic [3:0] union_write;
+  logic [3:0][7:0] union_address;
+  logic [3:0][31:0] union_write_data;
+  logic [3:0][31:0] parent_read_data;
+
+  cmu_union u_union (
+    .clk(clk),
+    .reset(reset),
+    .push(grant_valid),
+    .push_root(grant_record[R_ROOT_HI:R_ROOT_LO]),
+    .push_label(grant_record[R_LABEL_HI:R_LABEL_LO]),
+    .push_parity(grant_record[R_PARITY]),
+    .push_boundary(grant_record[R_BOUNDARY]),
+    .push_size(grant_record[R_SIZE_HI:R_SIZE_LO]),
+    .push_arrival(grant_arrival),
+    .push_cut(grant_cut),
+    .ready(union_ready),
+    .clear_half(clear_half),
+    .clear_all(bist_clear),
+    .epoch_closed(closed_half),
+    .parent_enable(union_enable),
+    .parent_write(union_write),
+    .parent_address(union_address),
+    .parent_write_data(union_write_data),
+    .parent_read_data(parent_read_data),
+    .busy(union_busy),
+    .idle(union_idle)
+  );
+
+  // emitter
+  logic [3:0] emit_desc_enable;
+  logic [7:0] emit_desc_address;
+  logic [3:0][63:0] desc_read_data;
+  logic [3:0] emit_parent_enable;
+  logic [7:0] emit_parent_address;
+  logic emit_idle;
+  logic odd_set;
+
+  cmu_emitter u_emitter (
+    .clk(clk),
+    .reset(reset),
+    .start(emit_start),
+    .start_epoch(emit_epoch),
+    .start_count(emit_count),
+    .busy(emit_busy),
+    .done(emit_done),
+    .idle(emit_idle),
+    .desc_enable(emit_desc_enable),
+    .desc_address(emit_desc_address),
+    .desc_read_data(desc_read_data),
+    .parent_enable(emit_parent_enable),
+    .parent_address(emit_parent_address),
+    .parent_read_data(parent_read_data),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_ready(result_ready),
+    .odd_set(odd_set)
+  );
+
+  // memory test
+  logic bist_start;
+  logic bist_busy;
+  logic bist_done;
+  logic [7:0] bist_fail;
+  logic bist_enable;
+  logic bist_write;
+  logic [7:0] bist_address;
+  logic bist_ones;
+
+  cmu_bist u_bist (
+    .clk(clk),
+    .reset(reset),
+    .start(bist_start),
+    .busy(bist_busy),
+    .done(bist_done),
+    .fail(bist_fail),
+    .clear_flags(bist_clear),
+    .ram_enable(bist_enable),
+    .ram_write(bist_write),
+    .ram_address(bist_address),
+    .ram_ones(bist_ones),
+    .desc_read_data(desc_read_data),
+    .parent_read_data(parent_read_data)
+  );
+
+  // SRAM pins, with the memory test in front of both stores
+  logic [3:0] desc_enable;
+  logic [3:0] desc_write;
+  logic [3:0][7:0] desc_address;
+  logic [3:0][63:0] desc_write_value;
+  logic [3:0] parent_enable;
+  logic [3:0] parent_write;
+  logic [3:0][7:0] parent_address;
+  logic [3:0][31:0] parent_write_value;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bist_busy) begin
+        desc_enable[bank] = bist_enable;
+        desc_write[bank] = bist_write;
+        desc_address[bank] = bist_address;
+        desc_write_value[bank] = {64{bist_ones}};
+        parent_enable[bank] = bist_enable;
+        parent_write[bank] = bist_write;
+        parent_address[bank] = bist_address;
+        parent_write_value[bank] = {32{bist_ones}};
+      end else begin
+        desc_write[bank] = desc_write_valid & (desc_write_bank == 2'(bank));
+        desc_enable[bank] = desc_write[bank] | emit_desc_enable[bank];
+        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address : desc_write_address;
+        desc_write_value[bank] = desc_write_data;
+        parent_enable[bank] = union_enable[bank] | emit_parent_enable[bank];
+        parent_write[bank] = union_write[bank];
+        parent_address[bank] = emit_parent_enable[bank] ? emit_parent_address : union_address[bank];
+        parent_write_value[bank] = union_write_data[bank];
+      end
+    end
+  end
+
+  cmu_desc_ram u_desc_ram0 (
+    .clk(clk),
+    .enable(desc_enable[0]),
+    .write(desc_write[0]),
+    .address(desc_address[0]),
+    .write_data(desc_write_value[0]),
+    .read_data(desc_read_data[0])
+  );
+
+  cmu_desc_ram u_desc_ram1 (
+    .clk(clk),
+    .enable(desc_enable[1]),
+    .write(desc_write[1]),
+    .address(desc_address[1]),
+    .write_data(desc_write_value[1]),
+    .read_data(desc_read_data[1])
+  );
+
+  cmu_desc_ram u_desc_ram2 (
+    .clk(clk),
+    .enable(desc_enable[2]),
+    .write(desc_write[2]),
+    .address(desc_address[2]),
+    .write_data(desc_write_value[2]),
+    .read_data(desc_read_data[2])
+  );
+
+  cmu_desc_ram u_desc_ram3 (
+    .clk(clk),
+    .enable(desc_enable[3]),
+    .write(desc_write[3]),
+    .address(desc_address[3]),
+    .write_data(desc_write_value[3]),
+    .read_data(desc_read_data[3])
+  );
+
+  cmu_parent_ram u_parent_ram0 (
+    .clk(clk),
+    .enable(parent_enable[0]),
+    .write(parent_write[0]),
+    .address(parent_address[0]),
+    .write_data(parent_write_value[0]),
+    .read_data(parent_read_data[0])
+  );
+
+  cmu_parent_ram u_parent_ram1 (
+    .clk(clk),
+    .enable(parent_enable[1]),
+    .write(parent_write[1]),
+    .address(parent_address[1]),
+    .write_data(parent_write_value[1]),
+    .read_data(parent_read_data[1])
+  );
+
+  cmu_parent_ram u_parent_ram2 (
+    .clk(clk),
+    .enable(parent_enable[2]),
+    .write(parent_write[2]),
+    .address(parent_address[2]),
+    .write_data(parent_write_value[2]),
+    .read_data(parent_read_data[2])
+  );
+
+  cmu_parent_ram u_parent_ram3 (
+    .clk(clk),
+    .enable(parent_enable[3]),
+    .write(parent_write[3]),
+    .address(parent_address[3]),
+    .write_data(parent_write_value[3]),
+    .read_data(parent_read_data[3])
+  );
+
+  // registers and APB
+  logic top_idle;
+  logic run;
+  logic request;
+  logic [11:0] request_address;
+  logic request_write;
+  logic [7:0] request_wdata;
+  logic acknowledge;
+  logic [31:0] response_rdata;
+  logic response_error;
+
+  assign top_idle = epoch_idle & union_idle & emit_idle & !desc_write_valid & (link_empty == '1);
+  assign cfg_run = run & !bist_busy;
+
+  cmu_regs u_regs (
+    .clk(clk),
+    .reset(reset),
+    .request(request),
+    .request_address(request_address),
+    .request_write(request_write),
+    .request_wdata(request_wdata),
+    .acknowledge(acknowledge),
+    .response_rdata(response_rdata),
+    .response_error(response_error),
+    .tile_idle(tile_idle),
+    .tile_rounds(tile_rounds),
+    .tile_root_error(tile_root_error),
+    .top_idle(top_idle),
+    .window_done(emit_done),
+    .word_sent(result_valid & result_ready),
+    .odd_set(odd_set),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .run(run),
+    .max_rounds(cfg_max_rounds),
+    .bist_start(bist_start)
+  );
+
+  cmu_apb_bridge u_apb_bridge (
+    .pclk(pclk),
+    .reset(!apb_reset_n),
+    .core_reset_n(core_reset_n),
+    .apb_addr(apb_addr),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .request(request),
+    .request_address(request_address),
+    .request_write(request_write),
+    .request_wdata(request_wdata),
+    .acknowledge(acknowledge),
+    .response_rdata(response_rdata),
+    .response_error(response_error)
+  );
+
+endmodule

@@ -1,0 +1,52 @@
+// Valid and counted bits of every root of both halves
+module cmu_root_flags
+  import cmu_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic [1:0] clear_half,
+  input  logic clear_all,
+
+  input  logic set_enable,
+  input  logic [ROOT_BITS-1:0] set_root,
+  input  logic [ROOT_BITS-1:0] set_label,
+
+  input  logic [ROOT_BITS-1:0] lookup_root,
+  input  logic [ROOT_BITS-1:0] lookup_label,
+  output logic root_valid,
+  output logic label_valid,
+  output logic root_counted
+);
+
+  localparam int ROOTS = 1 << ROOT_BITS;
+
+  logic [ROOTS-1:0] valid;
+  logic [ROOTS-1:0] counted;
+  logic [ROOTS-1:0] clear;
+  logic [ROOTS-1:0] root_select;
+  logic [ROOTS-1:0] label_select;
+
+  assign clear = {{(ROOTS / 2){clear_half[1]}}, {(ROOTS / 2){clear_half[0]}}};
+
+  always_comb begin
+    for (int index = 0; index < ROOTS; index++) begin
+      root_select[index] = set_enable & (set_root == ROOT_BITS'(index));
+      label_select[index] = set_enable & (set_label == ROOT_BITS'(index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_all) begin
+      valid <= '0;
+      counted <= '0;
+    end else begin
+      valid <= ~clear & (valid | root_select | label_select);
+      counted <= ~clear & (counted | root_select);
+    end
+  end
+
+  assign root_valid = valid[lookup_root];
+  assign label_valid = valid[lookup_label];
+  assign root_counted = counted[lookup_root];
+
+endmodule

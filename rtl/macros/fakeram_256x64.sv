@@ -1,0 +1,23 @@
+// Plain behavioural model of the ASAP7 256x64 SRAM macro
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // the kit's own model ORs a write into the old word, so we replace the word instead
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
