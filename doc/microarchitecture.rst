@@ -74,36 +74,37 @@ Tile pipeline
 
 * Intake: one descriptor per side per cycle into that side's table of
   ``SITES`` slots (48 bits each, in flops, one clock gate per slot). Intake
-  also writes, per site and side, the owning slot, an owned flag, the grown
-  flag, and run start and end flags.
-* Rounds: nine cycles each. Cycle 1 computes the joined sites and the site
-  seeds. Cycles 2 to 6 are the five levels of the segmented scan (distance 1,
-  2, 4, 8, 16), run left to right and right to left at once. Cycle 7 combines
-  the two directions into each joined site's group. Cycle 8 gathers each run's
-  group and its regrowth need. Cycle 9 regrows and decides whether another
-  round follows.
+  also writes, per site and side, the owning run's root, parity, boundary and
+  cross flags, and owned, run-start, run-end and grown flags.
+* Rounds: nine cycles each. Cycle 1 computes the joined sites, and a one-bit
+  prefix along each chain in each direction tells for every joined site
+  whether its north or south run already holds a joined site further left or
+  right. That marks where each group begins and ends, and each run's parity
+  is taken up by its first joined site. Cycles 2 to 6 are the five levels of
+  a segmented scan (distance 1, 2, 4, 8, 16), run left to right and right to
+  left at once. Cycle 7 combines the two directions and gives every owned
+  site the group of its run. Cycle 8 makes the per-site regrow flags, and
+  cycle 9 applies them and decides whether another round follows.
 * Load: runs move to the export queue (``EXPORT_DEPTH`` = 32 records) with
-  their labels. The tables are free for the next window once every run has
-  moved.
+  their labels, north slots first and then south slots, each in arrival
+  order. A run's label is read at its first site, and its regrown flag is the
+  OR over its span. The tables are free for the next window once every run
+  has moved. Then the end marker follows, with root bit 9 of the north side.
 * Export: queue to link, two beats per record, then the end marker.
 
 Scan element
 ~~~~~~~~~~~~
 
-The two-flag segmented scan carries, per site and direction, a summary of
-the segment of sites it covers: whether it holds a joined site; the
-continuity from its open end to its first joined site on the north and the
-south chain (or across the whole segment when it holds none); the label,
-parity, boundary and cross of its first and last groups, and whether they are
-one group; the continuity from its last joined site to its far end; and the
-parity still pending on each chain from a run that started in the segment and
-has not reached a joined site yet. Parity is the one aggregate that is not
-idempotent, so each run's parity enters at its run start and is taken up by
-the first joined site that the run reaches. The left-to-right scan counts at
-site ``s`` every run whose first joined site is at or before ``s``; the
-right-to-left scan every run whose last joined site is at or after ``s``. Both
-count exactly the two runs that meet at ``s``, so their parities are removed
-once when the directions are combined in cycle 7.
+Each site and direction carries a segment flag and the group's label,
+parity, boundary and cross (14 bits). A site that starts a group (no joined
+site of its runs lies before it in the scan's direction) starts a segment.
+Each level combines a site with the one at its distance unless a segment
+start lies between them, so after five levels every joined site holds the
+aggregate of its group on its own side. The group's label and flags are the
+minimum and OR of both directions. Parity is the one aggregate that is not
+idempotent, so each run enters it only once, as the seed of its first joined
+site, and the combined parity removes the site's own seed, which both
+directions hold.
 
 Top
 ---
