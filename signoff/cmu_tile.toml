@@ -26,3 +26,35 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 what = "latch"
 names = ["u_scan_lockup.u_latch"]
 reason = "lockup latch at the end of the tile's scan chain, so the next chain on the same clock samples half a cycle later"
+
+# Tile port budgets. Descriptor ports see the unit's 400 ps plus the top's
+# route; every other port is registered at both ends and gets half the cycle.
+[[timing.port]]
+name = "north_*"
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "south_*"
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+# The lockup latch launches scan_out on the falling edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
