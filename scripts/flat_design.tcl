@@ -1,0 +1,80 @@
+# Load one level for sta at one corner: the top flat with its tiles, or the tile alone
+
+proc check_fail {message} {
+  puts "$::check_name: FAIL: $message"
+  exit 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting CORNER SS]
+set level [setting LEVEL cmu]
+if {$corner ni {SS FF}} {
+  check_fail "unknown corner $corner"
+}
+if {$level ni {cmu cmu_tile}} {
+  check_fail "unknown level $level"
+}
+
+# inputs
+set tile_netlist [setting TILE_NETLIST build/cmu_tile/6_final.v]
+set tile_spef [setting TILE_SPEF build/cmu_tile/6_final_$corner.spef]
+set top_netlist [setting TOP_NETLIST build/cmu/6_final.v]
+set top_spef [setting TOP_SPEF build/cmu/6_final_$corner.spef]
+set sdc [setting SDC constraints/$level.sdc]
+set inputs [list $tile_netlist $tile_spef $sdc]
+if {$level eq "cmu"} {
+  lappend inputs $top_netlist $top_spef
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    check_fail "missing $file"
+  }
+}
+
+# libraries
+# The kit's SIMPLE libraries have timing groups on output pins, which sta warns about and ignores.
+suppress_msg 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+  }
+}
+# The SRAMs have a typical view only, which serves both corners.
+if {$level eq "cmu"} {
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram7_256x32.lib
+}
+set_cmd_units -time ps -capacitance fF
+
+# design
+read_verilog $tile_netlist
+if {$level eq "cmu"} {
+  read_verilog $top_netlist
+}
+link_design $level
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# parasitics, each tile's under its instance
+if {$level eq "cmu"} {
+  read_spef $top_spef
+  set tiles [get_cells -filter "ref_name == cmu_tile" *]
+  if {[llength $tiles] != 8} {
+    check_fail "found [llength $tiles] cmu_tile instances in $top_netlist, expected 8"
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
+} else {
+  read_spef $tile_spef
+}
+report_parasitic_annotation
