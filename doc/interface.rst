@@ -35,8 +35,8 @@ What a reset of one domain alone does:
   ``CTRL`` and ``ERROR``. SRAM contents are left as they are but are never
   read as live, because the valid bits are clear. While the core is in reset,
   ``north_ready`` and ``south_ready`` are low, ``result_valid`` is low, and an
-  APB access to any register completes at once with ``apb_slverr`` high and
-  ``apb_rdata`` zero. A window that was in flight is lost. The growth blocks
+  APB access to any register completes after at most one wait state with
+  ``apb_slverr`` high and ``apb_rdata`` zero. A window that was in flight is lost. The growth blocks
   share ``rst_n``, so both sides of every cut start again in the same window.
 * ``presetn`` alone. Only the APB bridge is reset. An access in flight is
   abandoned (the APB master is in reset too). Core registers keep their
@@ -154,7 +154,8 @@ Bits      Field           Meaning
 Order. All words of window ``w`` come before any word of window ``w+1``.
 Within a window the order of the words is free, and ``last_of_set`` marks
 whichever word of a set comes last. A window with no emitted set sends no
-word, and so no ``last_of_window``.
+word, and so no ``last_of_window``. A word that is offered and not taken
+stays the same until it is taken.
 
 Throughput. The unit takes one window per 256 cycles for windows of at most
 256 member runs over the eight cuts, with ``result_ready`` held high. A denser
@@ -208,8 +209,13 @@ Address    Name         Access Fields
 0x040+4k   TILE_STATUS  RO     k = 0..7: [2:0] ROUNDS, [3] IDLE
 ========== ============ ====== ==============================================
 
-Unlisted bits read as zero and are ignored when written. Counters are 32
-bits and wrap. They reset to zero with ``rst_n``, and so do their snapshots.
+Unlisted bits read as zero and are ignored when written. The whole 12-bit
+address is decoded, so an address that is not a multiple of four is
+unmapped. Reading a write-only register returns zero without an error.
+Counters are 32 bits and wrap. They reset to zero with ``rst_n``, and so do
+their snapshots. ``WINDOWS`` counts every window that has been emitted,
+including a window that sent no word. ``ODD_SETS`` counts each withheld set
+once.
 
 ``CTRL.RUN`` stops intake at every cut when 0: ``*_ready`` stays low once
 the current descriptor has been taken. A window already taken still finishes
@@ -224,10 +230,12 @@ unit: every tile's tables and export queue are empty, the link FIFOs are
 empty, and every window taken has been emitted.
 
 ``ERROR.ROOT[k]`` is set by a root error at cut ``k`` (either side) and
-cleared by writing 1 to it.
+cleared by writing 1 to it. An error in the same cycle as the clearing write
+leaves the bit set.
 
 ``TILE_STATUS.ROUNDS`` is the number of regrow steps of the last window
-finished at that tile (0 to 4). ``IDLE`` is that tile's idle flag.
+finished at that tile that added at least one half-edge (0 to 4). ``IDLE``
+is that tile's idle flag. The register reads 0x8 after reset.
 
 Memory BIST
 ~~~~~~~~~~~

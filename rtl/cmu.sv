@@ -370,7 +370,8 @@ module cmu
     .grant_record(grant_record)
   );
 
-  // descriptor store write, one cycle after the grant
+  // Descriptor store write, one cycle after the grant. The label is kept in the set-root field, so
+  // that the emitter can start its find at the label, which is usually the set root already.
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
@@ -387,6 +388,7 @@ module cmu
       desc_write_bank <= {grant_epoch, grant_arrival[0]};
       desc_write_address <= grant_arrival[8:1];
       desc_write_data <= '0;
+      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= grant_record[R_LABEL_HI:R_LABEL_LO];
       desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= grant_record[R_ROOT_HI:R_ROOT_LO];
       desc_write_data[W_CUT_HI:W_CUT_LO] <= grant_cut;
       desc_write_data[W_SIDE] <= grant_record[R_SIDE];

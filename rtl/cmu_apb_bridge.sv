@@ -1,8 +1,9 @@
 // APB slave on pclk that forwards every access to the core registers.
 // An access raises a four-phase request whose address, write flag and data stay put until the
-// synchronized acknowledge comes back, and the response is then given with one more wait state.
-// While the core is seen in reset an access is answered at once with an error, and a request in
-// flight is dropped.
+// synchronized acknowledge comes back. We then hold the response for two more edges and answer with
+// an error if the core was seen entering reset meanwhile, because a core reset clears the response
+// that the acknowledge synchronizer still vouches for. While the core is seen in reset an access is
+// answered at once with an error.
 module cmu_apb_bridge (
   input  logic pclk,
   input  logic reset,
@@ -47,9 +48,11 @@ module cmu_apb_bridge (
   );
 
   // access state
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    SETTLE,
+    CHECK,
     RESPOND
   } bridge_state_t;
 
@@ -84,11 +87,11 @@ module cmu_apb_bridge (
             request_wdata <= apb_wdata[7:0];
           end
         end
+
         WAIT: begin
           if (acknowledge_seen) begin
-            state <= RESPOND;
+            state <= SETTLE;
             request <= 1'b0;
-            apb_ready <= 1'b1;
             apb_slverr <= response_error;
             apb_rdata <= response_error ? 32'd0 : response_rdata;
           end else if (!core_active) begin
@@ -99,6 +102,23 @@ module cmu_apb_bridge (
             apb_rdata <= '0;
           end
         end
+
+        // A response cleared by a core reset was taken at least one clk cycle after core_reset_n
+        // fell, so that reset shows on core_active by the second edge after the capture.
+        SETTLE, CHECK: begin
+          if (!core_active) begin
+            state <= RESPOND;
+            apb_ready <= 1'b1;
+            apb_slverr <= 1'b1;
+            apb_rdata <= '0;
+          end else if (state == CHECK) begin
+            state <= RESPOND;
+            apb_ready <= 1'b1;
+          end else begin
+            state <= CHECK;
+          end
+        end
+
         default: begin
           state <= IDLE;
           apb_ready <= 1'b0;

@@ -1,9 +1,10 @@
 // Result emitter for one finished window.
-// Descriptor words are read in arrival order into a member queue, and each member's parent word is
-// read next. A link to the last set root seen on the member's cut (or to the node known to link to
-// it) resolves at once, and any other link costs a hop that replays the younger members behind it.
-// A resolved member of an emitted set becomes a result word, held back by one so that the window's
-// last word can carry last_of_window.
+// Descriptor words are read in arrival order into a member queue, and then the parent word of
+// each member's group label, which is in the member's set and is usually its root. A link to the
+// last set root seen on the member's cut (or to the node known to link to it) resolves at once,
+// and any other link costs a hop that replays the younger members behind it. A resolved member of
+// an emitted set becomes a result word, held back by one so that the window's last word can carry
+// last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -53,6 +54,7 @@ module cmu_emitter
   logic [3:0] stored;
   logic desc_issue;
   logic [MEMBER_BITS-1:0] members [QUEUE_DEPTH];
+  logic [8:0] labels [QUEUE_DEPTH];
 
   assign stored = write_pointer - retire_pointer;
   assign desc_issue = busy & (read_index != total) & (({1'b0, stored} + {4'd0, desc_pending}) < 5'd8);
@@ -68,9 +70,12 @@ module cmu_emitter
     if (reset) begin
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         members[index] <= '0;
+        labels[index] <= '0;
       end
     end else if (desc_pending) begin
       members[write_pointer[2:0]] <= desc_read_data[{epoch, desc_pending_low}][W_MEMBER_HI:W_RLAST_LO];
+      labels[write_pointer[2:0]] <=
+          desc_read_data[{epoch, desc_pending_low}][W_SET_ROOT_LO+8:W_SET_ROOT_LO];
     end
   end
 
@@ -86,7 +91,7 @@ module cmu_emitter
   logic [2:0] hop_cut;
   logic [2:0] issue_cut;
 
-  assign issue_member_node = members[issue_pointer[2:0]][MEMBER_BITS-2:MEMBER_BITS-10];
+  assign issue_member_node = labels[issue_pointer[2:0]];
   assign issue_member_cut = members[issue_pointer[2:0]][W_CUT_HI-W_RLAST_LO:W_CUT_LO-W_RLAST_LO];
   assign issue_cut = hop_pending ? hop_cut : issue_member_cut;
   assign issue_member = busy & !hop_pending & (issue_pointer != write_pointer);

@@ -2,9 +2,9 @@
 // Records wait in a two-entry queue, look up their valid and counted bits, and are then decided one
 // at a time. Set-root words are held in eight write-back entries, and a record whose root and label
 // are each fresh or held in an entry is merged in one cycle with at most one link write. Any other
-// record waits for the store to settle and follows the parent links in the SRAM. The apply stage
-// writes the link and folds the record into its entry, and a replaced dirty entry leaves through
-// the spill register.
+// record follows the parent links in the SRAM, holding only on a word or entry still being written.
+// The apply stage writes the link and folds the record into its entry, and a replaced dirty entry
+// leaves through the spill register.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -215,12 +215,10 @@ module cmu_union
       & !(root_hit & label_hit & !decide_same);
 
   // slow path
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     SLOW_IDLE,
-    SLOW_WAIT,
     SLOW_ISSUE,
     SLOW_DATA,
-    SLOW_MERGE,
     SLOW_COMMIT
   } slow_state_t;
 
@@ -234,7 +232,16 @@ module cmu_union
   set_sum_t found_label_data;
 
   logic apply_valid;
+  logic apply_done;
+  logic apply_accept;
   logic spill_valid;
+  logic [ENTRIES-1:0] apply_target;
+  logic apply_link;
+  logic [ROOT_BITS-1:0] apply_child;
+  logic apply_evict;
+  logic [ROOT_BITS-1:0] apply_evict_root;
+  logic [ROOT_BITS-1:0] spill_root;
+  logic [3:0] bank_written;
 
   logic [ENTRIES-1:0] node_hits;
   set_sum_t node_entry_data;
@@ -259,14 +266,27 @@ module cmu_union
   assign node_link = parent_read_data[bank_of(find_node)][31];
   assign node_fields = parent_read_data[bank_of(find_node)][25:0];
   assign node_fresh = find_first & !(find_label ? decide_label_valid : decide_root_valid);
-  assign slow_read = (slow_state == SLOW_ISSUE) & (node_hits == '0) & !node_fresh;
+
+  // A find does not wait for the previous record's apply and spill to drain. It only holds while
+  // the node's entry is still being folded, its word has a write pending, or its bank is taken.
+  logic node_entry_pending;
+  logic node_word_pending;
+  logic node_hold;
+
+  assign node_entry_pending = apply_valid & ((node_hits & apply_target) != '0);
+  assign node_word_pending = (apply_valid & apply_link & (apply_child == find_node))
+      | (apply_valid & apply_evict & (apply_evict_root == find_node))
+      | (spill_valid & (spill_root == find_node));
+  assign node_hold = (node_hits != '0) ? node_entry_pending
+      : !node_fresh & (node_word_pending | bank_written[bank_of(find_node)]);
+  assign slow_read = (slow_state == SLOW_ISSUE) & (node_hits == '0) & !node_fresh & !node_hold;
 
   always_comb begin
     found_now = 1'b0;
     found_node = find_node;
     found_data = '0;
     if (slow_state == SLOW_ISSUE) begin
-      found_now = (node_hits != '0) | node_fresh;
+      found_now = ((node_hits != '0) | node_fresh) & !node_hold;
       found_data = (node_hits != '0) ? node_entry_data : '0;
     end else if (slow_state == SLOW_DATA) begin
       found_now = !node_link;
@@ -296,14 +316,6 @@ module cmu_union
     merge_evict = (held == '0) & ((entry_valid & entry_dirty & cut_select) != '0);
   end
 
-  logic [ENTRIES-1:0] slow_target;
-  logic [ENTRIES-1:0] slow_drop;
-  logic slow_evict;
-  logic slow_link;
-  logic [ROOT_BITS-1:0] slow_parent;
-  logic [ROOT_BITS-1:0] slow_child;
-  set_sum_t slow_base;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       slow_state <= SLOW_IDLE;
@@ -314,28 +326,17 @@ module cmu_union
       found_root_data <= '0;
       found_label <= '0;
       found_label_data <= '0;
-      slow_target <= '0;
-      slow_drop <= '0;
-      slow_evict <= 1'b0;
-      slow_link <= 1'b0;
-      slow_parent <= '0;
-      slow_child <= '0;
-      slow_base <= '0;
     end else begin
       case (slow_state)
         SLOW_IDLE: begin
           if (decide_valid & !fast) begin
-            slow_state <= SLOW_WAIT;
-          end
-        end
-        SLOW_WAIT: begin
-          if (!apply_valid & !spill_valid) begin
             slow_state <= SLOW_ISSUE;
             find_node <= decide.root;
             find_first <= 1'b1;
             find_label <= 1'b0;
           end
         end
+
         SLOW_ISSUE, SLOW_DATA: begin
           if (found_now) begin
             if (!find_label) begin
@@ -348,41 +349,32 @@ module cmu_union
               found_label_data <= found_data;
             end
             if (find_label | decide_same) begin
-              slow_state <= SLOW_MERGE;
+              slow_state <= SLOW_COMMIT;
             end else begin
               slow_state <= SLOW_ISSUE;
               find_node <= decide.label;
               find_first <= 1'b1;
               find_label <= 1'b1;
             end
-          end else if (slow_state == SLOW_ISSUE) begin
+          end else if (slow_read) begin
             slow_state <= SLOW_DATA;
-          end else begin
+          end else if (slow_state == SLOW_DATA) begin
             slow_state <= SLOW_ISSUE;
             find_node <= node_fields[ROOT_BITS-1:0];
             find_first <= 1'b0;
           end
         end
-        SLOW_MERGE: begin
-          slow_state <= SLOW_COMMIT;
-          slow_target <= merge_target;
-          slow_drop <= merge_drop;
-          slow_evict <= merge_evict;
-          slow_link <= !merge_same;
-          slow_parent <= (found_root < found_label) ? found_root : found_label;
-          slow_child <= (found_root < found_label) ? found_label : found_root;
-          slow_base <= merge_data;
-        end
+
         default: begin
-          slow_state <= SLOW_IDLE;
+          if (apply_accept) begin
+            slow_state <= SLOW_IDLE;
+          end
         end
       endcase
     end
   end
 
   // hand-off to the apply stage
-  logic apply_done;
-  logic apply_accept;
   logic [ENTRIES-1:0] handoff_target;
   logic [ENTRIES-1:0] handoff_drop;
   logic [ROOT_BITS-1:0] handoff_parent;
@@ -394,19 +386,19 @@ module cmu_union
   logic [ROOT_BITS-1:0] handoff_evict_root;
 
   assign apply_accept = !apply_valid | apply_done;
-  assign decide_complete = decide_valid & (((slow_state == SLOW_IDLE) & fast & apply_accept)
-      | (slow_state == SLOW_COMMIT));
+  assign decide_complete = decide_valid & apply_accept
+      & (((slow_state == SLOW_IDLE) & fast) | (slow_state == SLOW_COMMIT));
 
   always_comb begin
     if (slow_state == SLOW_COMMIT) begin
-      handoff_target = slow_target;
-      handoff_drop = slow_drop;
-      handoff_parent = slow_parent;
-      handoff_child = slow_child;
-      handoff_link = slow_link;
+      handoff_target = merge_target;
+      handoff_drop = merge_drop;
+      handoff_parent = (found_root < found_label) ? found_root : found_label;
+      handoff_child = (found_root < found_label) ? found_label : found_root;
+      handoff_link = !merge_same;
       handoff_keep = 1'b0;
-      handoff_evict = slow_evict;
-      handoff_base = slow_base;
+      handoff_evict = merge_evict;
+      handoff_base = merge_data;
     end else begin
       handoff_target = (root_hit | label_hit) ? (root_hits | label_hits) : cut_select;
       handoff_drop = '0;
@@ -426,14 +418,9 @@ module cmu_union
   end
 
   // apply stage
-  logic [ENTRIES-1:0] apply_target;
-  logic apply_link;
   logic [ROOT_BITS-1:0] apply_parent;
-  logic [ROOT_BITS-1:0] apply_child;
   logic apply_keep;
   logic apply_add;
-  logic apply_evict;
-  logic [ROOT_BITS-1:0] apply_evict_root;
   set_sum_t apply_base;
   logic apply_epoch;
   logic apply_parity;
@@ -441,7 +428,6 @@ module cmu_union
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
 
-  logic [ROOT_BITS-1:0] spill_root;
   set_data_t spill_data;
   logic link_write;
   logic spill_drain;
@@ -452,6 +438,13 @@ module cmu_union
   assign link_write = apply_valid & apply_link;
   assign spill_drain = spill_valid & !(link_write & (bank_of(apply_child) == bank_of(spill_root)));
   assign apply_done = apply_valid & (!apply_evict | !spill_valid | spill_drain);
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_written[bank] = (link_write & (bank_of(apply_child) == 2'(bank)))
+          | (spill_drain & (bank_of(spill_root) == 2'(bank)));
+    end
+  end
 
   always_comb begin
     target_data = '0;
