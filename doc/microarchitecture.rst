@@ -113,19 +113,31 @@ Top
   records, and per-link window tracking from the end markers.
 * Arbiter: round robin over the eight links, one record per cycle, holding
   records of an epoch that is still being emitted.
-* Union unit: one record at a time through read-modify-write of the parent
-  store. Unions are serialized: a record's finds start only after the
-  previous record's link has been written, and a read of a word written in
-  the previous cycles is forwarded from the write.
+* Union unit: one record at a time. Set-root words are held in eight
+  write-back entries, one taken per cut, so that records of interleaved tiles
+  still find their set roots without a store read. A record whose root and
+  label are each fresh or held in an entry is merged in one cycle with at
+  most one link write. Any other record follows the parent links in the
+  store, one read per hop. Unions are serialized: a record's finds start only
+  after the previous record's link has been written, and a find holds while
+  its word or entry is still being written.
+* Parent word: bit 31 set marks a link, with the parent root in [9:0]. With
+  bit 31 clear the word is a set root holding parity [25], boundary [24],
+  size [23:9] and the arrival number of the set's newest record [8:0].
 * Parent store: four ``fakeram7_256x32`` macros. Bank ``{root[9], root[0]}``,
   word ``root[8:1]``, so the two epochs use different banks and merging one
   window never competes with emitting the other.
 * Descriptor store: four ``fakeram_256x64`` macros holding each record's
-  member data at its arrival number. Bank ``{epoch, arrival[0]}``, word
-  ``arrival[8:1]``.
+  member data at its arrival number, in the bit positions of the result word
+  ([53:20]), with the group label in [63:54]. Bank ``{epoch, arrival[0]}``,
+  word ``arrival[8:1]``.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared when its first record is granted, by reset and after BIST.
 * Emitter: walks the arrival numbers of the window, finds each member's set
-  root, and sends a word for every member of an emitted set.
+  root starting from its group label, and sends a word for every member of an
+  emitted set. It holds the last word back by one so that it can carry
+  ``last_of_window``.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
-  handshake to the core-domain registers.
+  handshake to the core-domain registers. After the acknowledge it waits two
+  more ``pclk`` edges and answers with ``apb_slverr`` if the core went into
+  reset meanwhile, because a core reset clears the held response.
