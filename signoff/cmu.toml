@@ -27,7 +27,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "cmu_tile"
 lef = "build/cmu_tile/cmu_tile.lef"
 gds = "build/cmu_tile/6_final.gds"
-lib = { slow = "build/cmu_tile/cmu_tile_SS.lib", fast = "build/cmu_tile/cmu_tile_FF.lib" }
+lib = { slow = "build/cmu_tile/cmu_tile_SS.lib", typical = "build/cmu_tile/cmu_tile_TT.lib", fast = "build/cmu_tile/cmu_tile_FF.lib" }
 
 # Scan chain flops and the chains' wiring are added by the flow
 [[inserted]]
@@ -35,3 +35,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# Scan ports: the lockup latches launch scan_out on the falling edge in
+# functional mode; in shift mode every port gets the 10 ns clock's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]

@@ -1,0 +1,74 @@
+# Top power grid: M9 and M8 from the bumps, M7 down to the tiles, M5 and M6 with M1 and M2 rails in the top's rows
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. These are the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+foreach name {bump_x bump_y bump_pitch bump_pad} {
+  set property [odb::dbDoubleProperty_find $block $name]
+  if {$property eq "NULL"} {
+    error "no $name on the block: macros.tcl places the bump lattice"
+  }
+  set $name [$property getValue]
+}
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($scale)}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins $power_pin_layer
+
+# rails and low straps
+# These reach only the top's own rows and the SRAMs, because the tiles block M1 to M6.
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# M7 to the tiles
+# Straps cross every M6 pin of the tiles. Each pair takes 1.1 um of every 10.8, so M7 keeps most of its
+# tracks for the signals that cross the tiles.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 mesh
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# M9 under the bumps
+# Each bump column gets a band of three 2 um straps across the 16 um pad, VDD along the VDD bump
+# columns and VSS 25 um further east along the VSS columns. A pad sees only straps of its own rail.
+# pdngen takes the offset to the strap's centre line.
+set band_offset [expr {$bump_x - $core_x0 - floor(($bump_x - $core_x0) / $bump_pitch) * $bump_pitch}]
+foreach shift {-6.0 0.0 6.0} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] \
+    -pitch $bump_pitch -offset [expr {$band_offset + $shift}] -starts_with POWER
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 arrays stand 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# The default V8 arrays break the cut spacing in the GDS.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+# The tile's own grid ends in M6 straps, which take V6 from the M7 straps above.
+define_pdn_grid -macro -cells cmu_tile -name tiles -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# Their supply pins are M4 bars across the full width. The densest M5 straps of the unit cross them,
+# because each SRAM draws 4 mW from one small footprint.
+define_pdn_grid -macro -cells {fakeram_256x64 fakeram7_256x32} -name srams -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.12 -pitch 0.96 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,72 @@
+# Top settings, by stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tile_dir build/cmu_tile
+
+# synthesis
+set top_module cmu
+set synth_blackboxes {cmu_tile fakeram_256x64 fakeram7_256x32}
+set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_256x32.lef $tile_dir/cmu_tile.lef]
+set extra_libs [dict create \
+  ss [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib $tile_dir/cmu_tile_SS.lib] \
+  ff [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib $tile_dir/cmu_tile_FF.lib]]
+
+# floorplan
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set tile_channel 12.0
+set link_channel_rows 44
+set logic_column 30.0
+set macro_halo 2.16
+set min_row_width 14.0
+
+# The outline follows the tile abstract and the two SRAM masters: one row of eight tiles, and east of it
+# a channel and the top's region of four SRAM columns with two logic columns between them. Only the
+# OpenROAD stages need it, and synthesis runs before the tile abstract exists.
+if {[info commands initialize_floorplan] ne ""} {
+  proc lef_size {file macro} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "MACRO $macro\\s.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)\\s*;" $text -> width height]} {
+      error "no SIZE of $macro in $file"
+    }
+    return [list $width $height]
+  }
+  lassign [lef_size $tile_dir/cmu_tile.lef cmu_tile] tile_width tile_height
+  lassign [lef_size $platform_dir/lef/fakeram_256x64.lef fakeram_256x64] desc_ram_width desc_ram_height
+  lassign [lef_size $platform_dir/lef/fakeram7_256x32.lef fakeram7_256x32] parent_ram_width parent_ram_height
+
+  set tile_pitch [expr {floor(($tile_width + $tile_channel) / $site_width) * $site_width}]
+  set region_width [expr {2 * $desc_ram_width + 2 * $parent_ram_width + 2 * $logic_column}]
+  set core_width [expr {7 * $tile_pitch + $tile_width + $tile_channel + $region_width}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set link_channel [expr {$link_channel_rows * $row_height}]
+  set core_height [expr {ceil(($link_channel + $tile_height) / $row_height) * $row_height}]
+  set core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  set die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+}
+
+# bumps
+# VDD and VSS each sit on a 50 um lattice, the VSS lattice shifted 25 um both ways, and every pad lies
+# wholly on the die. The VDD lattice is anchored 2.3 um west of the parent RAM seam and 22.94 um below
+# the lower SRAM centres. That phase puts a bump of each rail within 25 um of every SRAM centre, the
+# east descriptor RAMs included, whose nearest VDD column would otherwise fall off the die.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_column_offset -2.3
+set bump_row_offset 22.94
+
+# routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set power_pin_layer M9
+
+# placement
+set place_density 0.60
+set setup_margin 0
+
+# threads
+set threads 4
