@@ -5,7 +5,7 @@ import argparse
 import sys
 from dataclasses import dataclass
 
-SITES = 24
+SITES = 25
 CUTS = 8
 NORTH = 0
 SOUTH = 1

@@ -1,7 +1,7 @@
 package cmu_pkg;
 
   // sizing
-  localparam int SITES = 24;
+  localparam int SITES = 25;
   localparam int SITE_BITS = 5;
   localparam int SLOT_BITS = 5;
   localparam int EXPORT_DEPTH = 32;

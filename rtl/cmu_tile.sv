@@ -157,6 +157,7 @@ module cmu_tile
 
   // rounds
   logic active;
+  logic prepare;
   logic seed;
   logic [4:0] level;
   logic combine;
@@ -173,6 +174,7 @@ module cmu_tile
     .max_rounds(max_rounds),
     .any_add((|north_add) | (|south_add)),
     .active(active),
+    .prepare(prepare),
     .seed(seed),
     .level(level),
     .combine(combine),
@@ -189,6 +191,7 @@ module cmu_tile
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .prepare(prepare),
     .seed(seed),
     .level(level),
     .combine(combine),

@@ -1,9 +1,9 @@
 // Group finder of one round: seeds, the two-direction segmented scan, and the group of every run.
-// In the seed cycle a one-bit prefix along each chain tells every joined site whether its north or
-// south run already holds a joined site further left (or right), which marks where groups begin and
-// end and which joined site takes up each run's parity. The five level cycles are then a plain
-// segmented scan of the group aggregate in both directions, with one state register per site and
-// direction. The combine cycle joins both directions and gives every owned site the group of its run.
+// A one-bit reach along each chain tells every joined site whether its north or south run already
+// holds a joined site further left (or right), which marks where groups begin and end and which joined
+// site takes up each run's parity. The reach inside blocks of eight sites is registered in the cycle
+// before the seed, and the seed cycle carries it across the blocks. The five level cycles are then a
+// plain segmented scan in both directions, and the combine cycle gives every owned site its run's group.
 module cmu_tile_network
   import cmu_pkg::*;
 (
@@ -11,6 +11,7 @@ module cmu_tile_network
   input  logic reset,
   input  logic scan_en,
 
+  input  logic prepare,
   input  logic seed,
   input  logic [4:0] level,
   input  logic combine,
@@ -72,37 +73,118 @@ module cmu_tile_network
     compose.group = later.bound ? later.group : merge(earlier.group, later.group);
   endfunction
 
-  // joined sites found along one chain, left to right and right to left
-  function automatic logic [SITES-1:0] reach_up(input logic [SITES-1:0] hit, input logic [SITES-1:0] link);
+  // Joined sites found along one chain, in blocks of BLOCK sites. The near reach ripples inside each
+  // block, and the far reach carries it from block to block.
+  localparam int BLOCK = 8;
+
+  function automatic logic [SITES-1:0] near_up(input logic [SITES-1:0] hit, input logic [SITES-1:0] link);
     logic [SITES-1:0] found;
-    logic [SITES-1:0] through;
     found = hit;
-    through = link;
-    for (int distance = 1; distance < SITES; distance = distance * 2) begin
-      found = found | (through & (found << distance));
-      through = through & (through << distance);
+    for (int site = 1; site < SITES; site++) begin
+      if (site % BLOCK != 0) begin
+        found[site] = hit[site] | (link[site] & found[site - 1]);
+      end
     end
     return found;
   endfunction
 
-  function automatic logic [SITES-1:0] reach_down(input logic [SITES-1:0] hit, input logic [SITES-1:0] link);
+  function automatic logic [SITES-1:0] near_down(input logic [SITES-1:0] hit, input logic [SITES-1:0] link);
     logic [SITES-1:0] found;
-    logic [SITES-1:0] through;
     found = hit;
-    through = link;
-    for (int distance = 1; distance < SITES; distance = distance * 2) begin
-      found = found | (through & (found >> distance));
-      through = through & (through >> distance);
+    for (int site = SITES - 2; site >= 0; site--) begin
+      if (site % BLOCK != BLOCK - 1) begin
+        found[site] = hit[site] | (link[site] & found[site + 1]);
+      end
     end
     return found;
   endfunction
 
-  // seed cycle: joined sites and run continuity
-  logic [SITES-1:0] joined;
+  function automatic logic [SITES-1:0] far_up(input logic [SITES-1:0] near, input logic [SITES-1:0] link);
+    logic [SITES-1:0] found;
+    logic carry;
+    logic through;
+    carry = 1'b0;
+    through = 1'b0;
+    for (int site = 0; site < SITES; site++) begin
+      if (site % BLOCK == 0) begin
+        carry = (site == 0) ? 1'b0 : found[site - 1];
+        through = link[site];
+      end else begin
+        through = through & link[site];
+      end
+      found[site] = near[site] | (through & carry);
+    end
+    return found;
+  endfunction
+
+  function automatic logic [SITES-1:0] far_down(input logic [SITES-1:0] near, input logic [SITES-1:0] link);
+    logic [SITES-1:0] found;
+    logic carry;
+    logic through;
+    carry = 1'b0;
+    through = 1'b0;
+    for (int site = SITES - 1; site >= 0; site--) begin
+      if (site % BLOCK == BLOCK - 1 || site == SITES - 1) begin
+        carry = (site == SITES - 1) ? 1'b0 : found[site + 1];
+        through = link[site];
+      end else begin
+        through = through & link[site];
+      end
+      found[site] = near[site] | (through & carry);
+    end
+    return found;
+  endfunction
+
+  // run continuity, fixed while the window is in the tables
+  // up links site s-1 to site s, down links site s to site s+1
   logic [SITES-1:0] north_link_up;
   logic [SITES-1:0] north_link_down;
   logic [SITES-1:0] south_link_up;
   logic [SITES-1:0] south_link_down;
+
+  assign north_link_up = north_owned & ~north_start;
+  assign north_link_down = north_owned & ~north_end;
+  assign south_link_up = south_owned & ~south_start;
+  assign south_link_down = south_owned & ~south_end;
+
+  // prepare cycle
+  // Loaded in the cycle before the seed (the start of the rounds or cycle 9), from the grown flags as
+  // they stand after that cycle's regrow. The reach is cut at this register because ABC maps a reach
+  // done in one cycle to a ripple across all sites whenever that still meets its delay target.
+  logic [SITES-1:0] joined_next;
+  logic prepare_clk;
+  logic [SITES-1:0] joined;
+  logic [SITES-1:0] north_near_left;
+  logic [SITES-1:0] north_near_right;
+  logic [SITES-1:0] south_near_left;
+  logic [SITES-1:0] south_near_right;
+
+  assign joined_next = north_owned & (north_grown | north_add) & south_owned & (south_grown | south_add);
+
+  cmu_clock_gate u_prepare_gate (
+    .clk(clk),
+    .enable(prepare | reset),
+    .test_enable(scan_en),
+    .gated_clk(prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    if (reset) begin
+      joined <= '0;
+      north_near_left <= '0;
+      north_near_right <= '0;
+      south_near_left <= '0;
+      south_near_right <= '0;
+    end else begin
+      joined <= joined_next;
+      north_near_left <= near_up(joined_next, north_link_up);
+      north_near_right <= near_down(joined_next, north_link_down);
+      south_near_left <= near_up(joined_next, south_link_up);
+      south_near_right <= near_down(joined_next, south_link_down);
+    end
+  end
+
+  // seed cycle: far reach, group ends and seed parity
   logic [SITES-1:0] north_left;
   logic [SITES-1:0] north_right;
   logic [SITES-1:0] south_left;
@@ -113,18 +195,10 @@ module cmu_tile_network
   logic [SITES-1:0] group_end;
   logic [SITES-1:0] seed_parity;
 
-  assign joined = north_owned & north_grown & south_owned & south_grown;
-
-  // up links site s-1 to site s, down links site s to site s+1
-  assign north_link_up = north_owned & ~north_start;
-  assign north_link_down = north_owned & ~north_end;
-  assign south_link_up = south_owned & ~south_start;
-  assign south_link_down = south_owned & ~south_end;
-
-  assign north_left = reach_up(joined, north_link_up);
-  assign north_right = reach_down(joined, north_link_down);
-  assign south_left = reach_up(joined, south_link_up);
-  assign south_right = reach_down(joined, south_link_down);
+  assign north_left = far_up(north_near_left, north_link_up);
+  assign north_right = far_down(north_near_right, north_link_down);
+  assign south_left = far_up(south_near_left, south_link_up);
+  assign south_right = far_down(south_near_right, south_link_down);
 
   // A run's parity is taken up by its first joined site only, so that every run counts once.
   assign north_before = north_link_up & (north_left << 1);

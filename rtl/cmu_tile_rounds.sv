@@ -9,6 +9,7 @@ module cmu_tile_rounds (
   input  logic any_add,
 
   output logic active,
+  output logic prepare,
   output logic seed,
   output logic [4:0] level,
   output logic combine,
@@ -30,6 +31,7 @@ module cmu_tile_rounds (
   assign again = phase[8] & any_add;
   assign done = phase[8] & !any_add;
 
+  assign prepare = start | phase[8];
   assign seed = phase[0];
   assign level = phase[5:1];
   assign combine = phase[6];
