@@ -3,7 +3,7 @@ Cluster merge unit: interface
 
 This is what the cluster merge unit (``cmu``) shows at its ports and
 registers. It is written so that a testbench can be built from it alone.
-Sizes are given for ``SITES`` = 24, the value the unit is built with. The
+Sizes are given for ``SITES`` = 25, the value the unit is built with. The
 sizing parameter ``SITES`` (16 to 32) lives in ``cmu_pkg``.
 
 Clocks and resets

@@ -76,7 +76,10 @@ Tile pipeline
   ``SITES`` slots (48 bits each, in flops, one clock gate per slot). Intake
   also writes, per site and side, the owning run's root, parity, boundary and
   cross flags, and owned, run-start, run-end and grown flags.
-* Rounds: nine cycles each. Cycle 1 computes the joined sites, and a one-bit
+* Rounds: nine cycles each. In the cycle before a round (the cycle that
+  starts the rounds, or cycle 9 of the previous round, with its regrow) the
+  joined sites and the reach of each chain within blocks of eight sites are
+  registered. Cycle 1 carries that reach across the blocks, so that a one-bit
   prefix along each chain in each direction tells for every joined site
   whether its north or south run already holds a joined site further left or
   right. That marks where each group begins and ends, and each run's parity

@@ -51,15 +51,19 @@ Tile
 
 A tile holds one window in its tables and the previous window's records in
 its export queue, so the intake and rounds of window ``w+1`` overlap the
-export of window ``w``. The four steps are shown below for ``SITES`` = 24.
+export of window ``w``. The four steps are shown below for ``SITES`` = 25,
+the value set from the trial placement (see Size).
 
 ============ ================================================================
 Step         What happens
 ============ ================================================================
 Intake       One descriptor per side per cycle, through an entry register,
-             into that side's table of 24 slots of 48 bits. Each slot has its
+             into that side's table of 25 slots of 48 bits. Each slot has its
              own clock gate. Intake also marks the sites the run owns.
-Rounds       Nine cycles each. Cycle 1 finds joined sites and seeds them,
+Rounds       Nine cycles each. The joined sites, and how far each run's
+             joins reach within blocks of eight sites, are registered in the
+             cycle before (the start, or the previous round's regrow cycle).
+             Cycle 1 carries the reach across blocks and seeds the sites,
              cycles 2 to 6 are the five scan levels (distance 1, 2, 4, 8, 16)
              in both directions, cycle 7 combines the directions, cycle 8
              gathers each run's group, cycle 9 regrows.
@@ -339,6 +343,25 @@ Because the growth from synthesis to routing is so wide, ``SITES`` and the
 tile outline are set from a trial placement of the full tile, not from
 synthesis. Its cell count is recorded with the runs, and the outline above
 is replaced by the one that the trial placement supports.
+
+The estimate above was made for the first form of the scan element. The
+tile as built carries 14 bits per scan element (see the microarchitecture
+document) and synthesizes to about 6,800 flops and 21,900 cells at 24 sites.
+The trial placements, at SS with ideal clocks, gave:
+
+========= ================= ============== =============================
+``SITES`` Placed instances  Core area      Worst flop-to-flop setup
+========= ================= ============== =============================
+24        24,841            7,598 um2      +143.6 ps
+25        25,617            7,854 um2      +157.1 ps
+26        26,427            8,090 um2      +160.4 ps
+========= ================= ============== =============================
+
+``SITES`` = 25 comes nearest the planned 26,000 instances as placed, so the
+unit is built with 25 sites. The core follows the placed area at 58%
+utilization with the 3:2 outline (about 71 x 107 um at 25 sites). The
+throughput bound scales with the sites, so at 25 sites a window may take
+256 x 25 / 24 = 267 cycles.
 
 Top
 ~~~
