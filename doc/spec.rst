@@ -359,7 +359,7 @@ The trial placements, at SS with ideal clocks, gave:
 
 ``SITES`` = 25 comes nearest the planned 26,000 instances as placed, so the
 unit is built with 25 sites. The core follows the placed area at 58%
-utilization with the 3:2 outline (about 71 x 107 um at 25 sites). The
+utilization with the 3:2 outline (7,854 um2, about 72 x 109 um, at 25 sites). The
 throughput bound scales with the sites, so at 25 sites a window may take
 256 x 25 / 24 = 267 cycles.
 
