@@ -120,7 +120,11 @@ Top
   write-back entries, one taken per cut, so that records of interleaved tiles
   still find their set roots without a store read. A record whose root and
   label are each fresh or held in an entry is merged in one cycle with at
-  most one link write. Any other record follows the parent links in the
+  most one link write. While a record waits at the head of the queue, its
+  label's parent word (and its root's, when that lies in the other bank) is
+  read ahead on a bank that no write uses in that cycle, and kept up to date
+  by later writes to it, so a record whose one valid side is a set root in
+  the store also merges in one cycle. Any other record follows the parent links in the
   store, one read per hop. Unions are serialized: a record's finds start only
   after the previous record's link has been written, and a find holds while
   its word or entry is still being written.

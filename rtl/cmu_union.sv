@@ -1,8 +1,9 @@
 // Union unit over the parent store.
 // Records wait in a two-entry queue, look up their valid and counted bits, and are then decided one
 // at a time. Set-root words are held in eight write-back entries, and a record whose root and label
-// are each fresh or held in an entry is merged in one cycle with at most one link write. Any other
-// record follows the parent links in the SRAM, holding only on a word or entry still being written.
+// are each fresh or held in an entry is merged in one cycle with at most one link write, and so is
+// a record whose one valid side is a set root read from the store while it waited. Any other record
+// follows the parent links in the SRAM, holding only on a word or entry still being written.
 // The apply stage writes the link and folds the record into its entry, and a replaced dirty entry
 // leaves through the spill register.
 module cmu_union
@@ -158,6 +159,13 @@ module cmu_union
   logic decide_same;
   logic decide_root_less;
   logic decide_complete;
+  logic prefetch_label;
+  logic prefetch_root;
+  logic label_retry;
+  logic label_read;
+  logic [ROOT_BITS-1:0] label_read_node;
+  logic decide_label_read;
+  logic decide_root_read;
 
   assign move = (queue_count != 2'd0) & (!decide_valid | decide_complete);
 
@@ -170,9 +178,13 @@ module cmu_union
       decide_root_counted <= 1'b0;
       decide_same <= 1'b0;
       decide_root_less <= 1'b0;
+      decide_label_read <= 1'b0;
+      decide_root_read <= 1'b0;
       set_pending <= 1'b0;
     end else begin
       set_pending <= move;
+      decide_label_read <= (move & prefetch_label) | label_retry;
+      decide_root_read <= move & prefetch_root;
       if (move) begin
         decide_valid <= 1'b1;
         decide <= queue[0];
@@ -213,6 +225,10 @@ module cmu_union
   assign label_hit = label_hits != '0;
   assign fast = (!decide_root_valid | root_hit) & (!decide_label_valid | label_hit)
       & !(root_hit & label_hit & !decide_same);
+
+  logic prefetch_fast;
+  logic quick;
+  set_sum_t prefetch_data;
 
   // slow path
   typedef enum logic [1:0] {
@@ -329,7 +345,7 @@ module cmu_union
     end else begin
       case (slow_state)
         SLOW_IDLE: begin
-          if (decide_valid & !fast) begin
+          if (decide_valid & !quick & !label_retry) begin
             slow_state <= SLOW_ISSUE;
             find_node <= decide.root;
             find_first <= 1'b1;
@@ -387,7 +403,7 @@ module cmu_union
 
   assign apply_accept = !apply_valid | apply_done;
   assign decide_complete = decide_valid & apply_accept
-      & (((slow_state == SLOW_IDLE) & fast) | (slow_state == SLOW_COMMIT));
+      & (((slow_state == SLOW_IDLE) & quick) | (slow_state == SLOW_COMMIT));
 
   always_comb begin
     if (slow_state == SLOW_COMMIT) begin
@@ -407,7 +423,7 @@ module cmu_union
       handoff_link = !decide_same;
       handoff_keep = root_hit | label_hit;
       handoff_evict = !(root_hit | label_hit) & ((entry_valid & entry_dirty & cut_select) != '0);
-      handoff_base = '0;
+      handoff_base = prefetch_fast ? prefetch_data : '0;
     end
     handoff_evict_root = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -436,7 +452,8 @@ module cmu_union
   set_data_t next_data;
 
   assign link_write = apply_valid & apply_link;
-  assign spill_drain = spill_valid & !(link_write & (bank_of(apply_child) == bank_of(spill_root)));
+  assign spill_drain = spill_valid & !(link_write & (bank_of(apply_child) == bank_of(spill_root)))
+      & !(label_read & (bank_of(label_read_node) == bank_of(spill_root)));
   assign apply_done = apply_valid & (!apply_evict | !spill_valid | spill_drain);
 
   always_comb begin
@@ -445,6 +462,93 @@ module cmu_union
           | (spill_drain & (bank_of(spill_root) == 2'(bank)));
     end
   end
+
+  // Prefetched set roots. The queue head reads its label's word, and its root's word when that lies
+  // in the other bank, so that a set root spilled from the entries still takes the fast path. The
+  // read is only issued on a bank that is not written in that cycle, and the word is then kept
+  // with every later write to it while the record waits in decide. It is current unless its link
+  // or spill is still pending, and a pending word goes the slow way.
+  logic label_held;
+  logic root_held;
+  logic [31:0] label_word_held;
+  logic [31:0] root_word_held;
+  logic [31:0] label_word;
+  logic [31:0] root_word_read;
+  logic label_pending;
+  logic root_pending;
+  logic label_found;
+  logic root_found;
+
+  assign label_word = decide_label_read ? parent_read_data[bank_of(decide.label)] : label_word_held;
+  assign root_word_read = decide_root_read ? parent_read_data[bank_of(decide.root)]
+      : (decide_label_read & decide_same) ? parent_read_data[bank_of(decide.label)]
+      : root_word_held;
+  assign label_pending = (apply_valid & apply_link & (apply_child == decide.label))
+      | (apply_valid & apply_evict & (apply_evict_root == decide.label))
+      | (spill_valid & (spill_root == decide.label));
+  assign root_pending = (apply_valid & apply_link & (apply_child == decide.root))
+      | (apply_valid & apply_evict & (apply_evict_root == decide.root))
+      | (spill_valid & (spill_root == decide.root));
+  assign label_found = (decide_label_read | label_held) & !label_word[31] & !label_pending;
+  assign root_found = (decide_root_read | root_held | ((decide_label_read | label_held) & decide_same))
+      & !root_word_read[31] & !root_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      label_held <= 1'b0;
+      root_held <= 1'b0;
+      label_word_held <= '0;
+      root_word_held <= '0;
+    end else begin
+      label_held <= (decide_label_read | label_held) & !decide_complete & (slow_state == SLOW_IDLE);
+      root_held <= (decide_root_read | root_held) & !decide_complete & (slow_state == SLOW_IDLE);
+      label_word_held <= label_word;
+      if (link_write & (apply_child == decide.label)) begin
+        label_word_held <= link_word(apply_parent);
+      end else if (spill_drain & (spill_root == decide.label)) begin
+        label_word_held <= root_word(spill_data);
+      end
+      root_word_held <= root_word_read;
+      if (link_write & (apply_child == decide.root)) begin
+        root_word_held <= link_word(apply_parent);
+      end else if (spill_drain & (spill_root == decide.root)) begin
+        root_word_held <= root_word(spill_data);
+      end
+    end
+  end
+
+  // one side read as a set root, the other side fresh or the same root
+  assign prefetch_fast = !root_hit & !label_hit
+      & ((decide_same & decide_root_valid & root_found)
+      | (!decide_root_valid & decide_label_valid & label_found)
+      | (decide_root_valid & root_found & !decide_label_valid));
+  assign prefetch_data = decide_root_valid ? root_word_read[25:9] : label_word[25:9];
+  assign quick = fast | prefetch_fast;
+
+  // The label read goes ahead of a spill, which can wait in its register, unless the apply stage
+  // is waiting for that spill to drain. A record whose label could not be read while it was the
+  // queue head reads it once from decide before it takes the slow path.
+  logic prefetch_slot;
+  logic spill_first;
+  logic [3:0] label_bank_free;
+
+  always_comb begin
+    spill_first = spill_valid & apply_valid & apply_evict;
+    for (int bank = 0; bank < 4; bank++) begin
+      label_bank_free[bank] = !(spill_first & (bank_of(spill_root) == 2'(bank)))
+          & !(link_write & (bank_of(apply_child) == 2'(bank)));
+    end
+  end
+
+  assign label_read_node = label_retry ? decide.label : queue[0].label;
+  assign label_retry = decide_valid & (slow_state == SLOW_IDLE) & !quick & !decide_label_read
+      & !label_held & decide_label_valid & !label_hit & label_bank_free[bank_of(decide.label)];
+  assign prefetch_slot = (queue_count != 2'd0) & !label_retry
+      & ((slow_state == SLOW_IDLE) | (slow_state == SLOW_COMMIT));
+  assign prefetch_label = prefetch_slot & label_bank_free[bank_of(queue[0].label)];
+  assign label_read = label_retry | prefetch_label;
+  assign prefetch_root = prefetch_slot & (bank_of(queue[0].root) != bank_of(queue[0].label))
+      & !bank_written[bank_of(queue[0].root)];
 
   always_comb begin
     target_data = '0;
@@ -609,6 +713,12 @@ module cmu_union
         parent_write_data[bank] = root_word(spill_data);
       end else if (slow_read & (bank_of(find_node) == 2'(bank))) begin
         parent_enable[bank] = 1'b1;
+      end else if (label_read & (bank_of(label_read_node) == 2'(bank))) begin
+        parent_enable[bank] = 1'b1;
+        parent_address[bank] = label_read_node[8:1];
+      end else if (prefetch_root & (bank_of(queue[0].root) == 2'(bank))) begin
+        parent_enable[bank] = 1'b1;
+        parent_address[bank] = queue[0].root[8:1];
       end
     end
   end
