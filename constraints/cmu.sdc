@@ -68,7 +68,10 @@ set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core_outside -max [expr {$clk_period / 4}] $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
-set_output_delay {*}$core_outside -max [expr {$clk_period / 4}] $core_chain_outputs
+# In functional mode the chain outputs show the last flop through its lockup latch and nothing
+# outside samples them, so they get no outside delay there; shift mode keeps the quarter period.
+set chain_output_delay [dict get [list func 0 shift [expr {$clk_period / 4}]] $mode]
+set_output_delay {*}$core_outside -max $chain_output_delay $core_chain_outputs
 set_output_delay {*}$core_outside -min 0 $core_chain_outputs
 set_input_delay {*}$apb_outside -max [expr {$pclk_period / 4}] [get_ports {scan_in[9]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[9]}]

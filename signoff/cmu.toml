@@ -36,13 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
 
-# Scan ports: the lockup latches launch scan_out on the falling edge in
-# functional mode; in shift mode every port gets the 10 ns clock's budget
+# Scan ports: nothing outside samples scan_out in functional mode; in shift
+# mode every port gets the 10 ns clock's budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"

@@ -1,6 +1,6 @@
 """Bump feed points of the top grid, as TOML for the power sources of the sign-off configuration.
 
-Run as: openroad -python -exit flow/cmu/bumps.py build/cmu/2_floorplan.odb
+Run as: openroad -no_init -no_splash -python -exit flow/cmu/bumps.py build/cmu/2_floorplan.odb > bumps.toml
 """
 import math
 import sys

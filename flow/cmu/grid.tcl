@@ -41,11 +41,22 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 # M9 under the bumps
 # Each bump column gets a band of three 2 um straps across the 16 um pad, VDD along the VDD bump
 # columns and VSS 25 um further east along the VSS columns. A pad sees only straps of its own rail.
-# pdngen takes the offset to the strap's centre line.
-set band_offset [expr {$bump_x - $core_x0 - floor(($bump_x - $core_x0) / $bump_pitch) * $bump_pitch}]
+# pdngen takes the offset to the strap's centre line. Each set of straps starts with the rail whose
+# column comes first from the core's west edge, or the VSS column west of the first VDD column would
+# get no strap.
+set half_pitch [expr {$bump_pitch / 2}]
 foreach shift {-6.0 0.0 6.0} {
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] \
-    -pitch $bump_pitch -offset [expr {$band_offset + $shift}] -starts_with POWER
+  set offset [expr {fmod($bump_x - $core_x0 + $shift, $bump_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $bump_pitch}]
+  }
+  set first_rail POWER
+  if {$offset >= $half_pitch} {
+    set offset [expr {$offset - $half_pitch}]
+    set first_rail GROUND
+  }
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$half_pitch - 2.0}] \
+    -pitch $bump_pitch -offset $offset -starts_with $first_rail
 }
 
 add_pdn_connect -grid top -layers {M1 M2}

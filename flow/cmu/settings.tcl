@@ -1,7 +1,14 @@
 # Top settings, by stage
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# tile views
+# The tile's back end rewrites its views in place, so a run can take a fixed copy instead (TILE_VIEWS
+# on make's command line).
 set tile_dir build/cmu_tile
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_dir $::env(TILE_VIEWS)
+}
 
 # synthesis
 set top_module cmu
@@ -17,6 +24,10 @@ set row_height 0.27
 set core_margin 1.08
 set tile_channel 12.0
 set link_channel_rows 44
+
+# Rows north of the tile row take the input buffers of the north descriptor ports, because the tiles
+# leave no room under those pins. The first 8 rows lie in the tiles' halo.
+set port_strip_rows 16
 set logic_column 30.0
 set macro_halo 2.16
 set min_row_width 14.0
@@ -43,7 +54,7 @@ if {[info commands initialize_floorplan] ne ""} {
   set core_width [expr {7 * $tile_pitch + $tile_width + $tile_channel + $region_width}]
   set core_width [expr {ceil($core_width / $site_width) * $site_width}]
   set link_channel [expr {$link_channel_rows * $row_height}]
-  set core_height [expr {ceil(($link_channel + $tile_height) / $row_height) * $row_height}]
+  set core_height [expr {ceil(($link_channel + $tile_height) / $row_height + $port_strip_rows) * $row_height}]
   set core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
   set die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
 }

@@ -1,0 +1,102 @@
+# Top scan chains by location, one for each clock: scan_in, the clock's own flops, then its lockup latch
+
+set block [ord::get_db_block]
+
+# Returns the port that a clock net comes from, through clock gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# lockup latches
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]] && [string match *lockup* [$inst getName]]} {
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$clock eq "" || [dict exists $lockups $clock]} {
+      error "lockup latch [$inst getName] has no clock of its own"
+    }
+    dict set lockups $clock $inst
+  }
+}
+
+# flops by clock
+# A chain runs east along the south half of the link channel, combs the top's region in columns of 40
+# sites and comes back west along the north half. It ends next to its lockup latch by the west scan
+# pins, because a long last hop would not fit the func-mode budget of scan_out.
+set region_x 0
+set channel_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cmu_tile"} continue
+  set box [$inst getBBox]
+  set region_x [expr {max($region_x, [$box xMax])}]
+  set channel_top [expr {min($channel_top, [$box yMin])}]
+}
+set channel_middle [expr {([[$block getCoreArea] yMin] + $channel_top) / 2}]
+set column_width [expr {40 * 54}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $lockups $clock]} {
+    error "scan flop [$inst getName] on clock '$clock' has no lockup latch"
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $region_x && $y < $channel_middle} {
+    set key [list 0 $x 0]
+  } elseif {$x < $region_x} {
+    set key [list 2 [expr {-$x}] 0]
+  } else {
+    set column [expr {$x / $column_width}]
+    set key [list 1 $column [expr {$column % 2 ? -$y : $y}]]
+  }
+  dict lappend flops $clock [list {*}$key $inst]
+}
+
+# stitching
+# The RTL ties each scan_in straight to its latch, and the flops go in between.
+dict for {clock lockup} $lockups {
+  set chain {}
+  if {[dict exists $flops $clock]} {
+    set chain [dict get $flops $clock]
+    foreach index {2 1 0} {
+      set chain [lsort -integer -index $index $chain]
+    }
+  }
+  set latch_input [$lockup findITerm D]
+  set previous [$latch_input getNet]
+  $latch_input disconnect
+  foreach entry $chain {
+    set flop [lindex $entry 3]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  $latch_input connect $previous
+  puts "Scan chain on $clock: [llength $chain] flops to [$lockup getName]"
+}
