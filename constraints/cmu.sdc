@@ -91,6 +91,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # the synchronized request settles. One clk period bounds the skew between the bits of a crossing bus.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The bridge holds the request's address, write flag and data while the request is high, and the core
+# uses them only in the cycle after the request has passed its two-flop synchronizer. That cycle ends
+# at least two clk periods after the request arrives, so two periods bound these paths.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells {request_address* request_write* request_wdata*}] -to [get_clocks clk]
 # The two clocks have no phase relation, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

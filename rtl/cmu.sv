@@ -318,8 +318,11 @@ module cmu
   logic grant_valid;
   logic [2:0] grant_cut;
   logic [RECORD_BITS-1:0] grant_record;
-  logic grant_epoch;
-  logic [8:0] grant_arrival;
+  logic granted_valid;
+  logic [2:0] granted_cut;
+  logic [RECORD_BITS-1:0] granted_record;
+  logic granted_epoch;
+  logic [8:0] granted_arrival;
   logic [1:0] clear_half;
   logic [1:0] closed_half;
   logic [1:0] merge_busy;
@@ -333,7 +336,6 @@ module cmu
   logic [9:0] emit_count;
   logic epoch_idle;
 
-  assign grant_epoch = grant_record[R_ROOT_HI];
   assign head_take = grant | marker_take;
 
   cmu_epoch u_epoch (
@@ -344,9 +346,9 @@ module cmu
     .head_epoch(head_epoch),
     .record_request(record_request),
     .marker_take(marker_take),
-    .grant_valid(grant_valid),
-    .grant_epoch(grant_epoch),
-    .grant_arrival(grant_arrival),
+    .grant_valid(granted_valid),
+    .grant_epoch(granted_epoch),
+    .grant_arrival(granted_arrival),
     .clear_half(clear_half),
     .merge_busy(merge_busy),
     .emit_busy(emit_busy),
@@ -370,8 +372,25 @@ module cmu
     .grant_record(grant_record)
   );
 
-  // Descriptor store write, one cycle after the grant. The label is kept in the set-root field, so
-  // that the emitter can start its find at the label, which is usually the set root already.
+  // The granted record is registered before anything uses it, because the heads lie along the
+  // whole link channel and the arbitration takes most of the cycle. The epoch control counts it and
+  // gives its arrival number in the next cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_valid <= 1'b0;
+      granted_cut <= '0;
+      granted_record <= '0;
+    end else begin
+      granted_valid <= grant_valid;
+      granted_cut <= grant_cut;
+      granted_record <= grant_record;
+    end
+  end
+
+  assign granted_epoch = granted_record[R_ROOT_HI];
+
+  // Descriptor store write, one cycle after the arrival number. The label is kept in the set-root
+  // field, so that the emitter can start its find at the label, which is usually the set root already.
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
@@ -384,23 +403,29 @@ module cmu
       desc_write_address <= '0;
       desc_write_data <= '0;
     end else begin
-      desc_write_valid <= grant_valid;
-      desc_write_bank <= {grant_epoch, grant_arrival[0]};
-      desc_write_address <= grant_arrival[8:1];
+      desc_write_valid <= granted_valid;
+      desc_write_bank <= {granted_epoch, granted_arrival[0]};
+      desc_write_address <= granted_arrival[8:1];
       desc_write_data <= '0;
-      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= grant_record[R_LABEL_HI:R_LABEL_LO];
-      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= grant_record[R_ROOT_HI:R_ROOT_LO];
-      desc_write_data[W_CUT_HI:W_CUT_LO] <= grant_cut;
-      desc_write_data[W_SIDE] <= grant_record[R_SIDE];
-      desc_write_data[W_GFIRST_HI:W_GFIRST_LO] <= grant_record[R_GFIRST_HI:R_GFIRST_LO];
-      desc_write_data[W_GLAST_HI:W_GLAST_LO] <= grant_record[R_GLAST_HI:R_GLAST_LO];
-      desc_write_data[W_RFIRST_HI:W_RFIRST_LO] <= grant_record[R_RFIRST_HI:R_RFIRST_LO];
-      desc_write_data[W_RLAST_HI:W_RLAST_LO] <= grant_record[R_RLAST_HI:R_RLAST_LO];
+      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= granted_record[R_LABEL_HI:R_LABEL_LO];
+      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= granted_record[R_ROOT_HI:R_ROOT_LO];
+      desc_write_data[W_CUT_HI:W_CUT_LO] <= granted_cut;
+      desc_write_data[W_SIDE] <= granted_record[R_SIDE];
+      desc_write_data[W_GFIRST_HI:W_GFIRST_LO] <= granted_record[R_GFIRST_HI:R_GFIRST_LO];
+      desc_write_data[W_GLAST_HI:W_GLAST_LO] <= granted_record[R_GLAST_HI:R_GLAST_LO];
+      desc_write_data[W_RFIRST_HI:W_RFIRST_LO] <= granted_record[R_RFIRST_HI:R_RFIRST_LO];
+      desc_write_data[W_RLAST_HI:W_RLAST_LO] <= granted_record[R_RLAST_HI:R_RLAST_LO];
     end
   end
 
-  assign merge_busy[0] = union_busy[0] | (desc_write_valid & !desc_write_bank[1]);
-  assign merge_busy[1] = union_busy[1] | (desc_write_valid & desc_write_bank[1]);
+  // records not yet in the union unit or the descriptor store
+  logic [1:0] records_in_flight;
+
+  assign records_in_flight[0] = (granted_valid & !granted_epoch)
+      | (desc_write_valid & !desc_write_bank[1]);
+  assign records_in_flight[1] = (granted_valid & granted_epoch)
+      | (desc_write_valid & desc_write_bank[1]);
+  assign merge_busy = union_busy | records_in_flight;
 
   // union unit
   logic bist_clear;
@@ -413,18 +438,18 @@ module cmu
   cmu_union u_union (
     .clk(clk),
     .reset(reset),
-    .push(grant_valid),
-    .push_root(grant_record[R_ROOT_HI:R_ROOT_LO]),
-    .push_label(grant_record[R_LABEL_HI:R_LABEL_LO]),
-    .push_parity(grant_record[R_PARITY]),
-    .push_boundary(grant_record[R_BOUNDARY]),
-    .push_size(grant_record[R_SIZE_HI:R_SIZE_LO]),
-    .push_arrival(grant_arrival),
-    .push_cut(grant_cut),
+    .push(granted_valid),
+    .push_root(granted_record[R_ROOT_HI:R_ROOT_LO]),
+    .push_label(granted_record[R_LABEL_HI:R_LABEL_LO]),
+    .push_parity(granted_record[R_PARITY]),
+    .push_boundary(granted_record[R_BOUNDARY]),
+    .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
+    .push_arrival(granted_arrival),
+    .push_cut(granted_cut),
     .ready(union_ready),
     .clear_half(clear_half),
     .clear_all(bist_clear),
-    .epoch_closed(closed_half),
+    .epoch_closed(closed_half & ~records_in_flight),
     .parent_enable(union_enable),
     .parent_write(union_write),
     .parent_address(union_address),
@@ -607,7 +632,16 @@ module cmu
   logic [31:0] response_rdata;
   logic response_error;
 
-  assign top_idle = epoch_idle & union_idle & emit_idle & !desc_write_valid & (link_empty == '1);
+  // registered, because the link receivers lie along the whole channel
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      top_idle <= 1'b0;
+    end else begin
+      top_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid
+          & (link_empty == '1);
+    end
+  end
+
   assign cfg_run = run & !bist_busy;
 
   cmu_regs u_regs (

@@ -17,10 +17,12 @@ module cmu_arbiter
   logic [CUTS-1:0] priority_mask;
   logic [CUTS-1:0] masked;
   logic [CUTS-1:0] candidates;
+  logic [CUTS-1:0] pick;
 
   assign masked = request & priority_mask;
   assign candidates = (masked != '0) ? masked : request;
-  assign grant = enable ? (candidates & (~candidates + 1'b1)) : '0;
+  assign pick = candidates & (~candidates + 1'b1);
+  assign grant = enable ? pick : '0;
   assign grant_valid = grant != '0;
 
   always_ff @(posedge clk) begin
@@ -31,12 +33,13 @@ module cmu_arbiter
     end
   end
 
-  // granted record
+  // The record is selected whether or not the union unit is ready, so that the enable only reaches
+  // grant_valid and the link heads. It is used only with grant_valid.
   always_comb begin
     grant_cut = '0;
     grant_record = '0;
     for (int cut = 0; cut < CUTS; cut++) begin
-      if (grant[cut]) begin
+      if (pick[cut]) begin
         grant_cut = grant_cut | 3'(cut);
         grant_record = grant_record | record[cut];
       end

@@ -1,9 +1,9 @@
 // Epoch control for the two halves of the stores.
 // Each half (root bit 9) is free, merging or emitting. The first record or end marker of a free
-// half starts its merge and clears its valid and counted bits; once all eight links have closed
-// the half and the union unit holds nothing of it, the emitter walks it and the half is free again.
-// A link's head waits while its half is emitting, or while the link has already closed that half,
-// because the head then belongs to the window after next.
+// half starts its merge, and the clear of its valid and counted bits follows a cycle later. Once
+// all eight links have closed the half and the union unit holds nothing of it, the emitter walks it
+// and the half is free again. A link's head waits while its half is emitting, or while the link has
+// already closed that half, because the head then belongs to the window after next.
 module cmu_epoch
   import cmu_pkg::*;
 (
@@ -43,11 +43,25 @@ module cmu_epoch
   logic oldest;
 
   // link heads
+  // The block of each half and link is taken from the state a cycle old. That is safe because a
+  // link's next head arrives at least two cycles after its marker was taken, and a half starts
+  // emitting only after every link has closed it.
+  logic [CUTS-1:0] half_blocked [2];
   logic [CUTS-1:0] blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_blocked[0] <= '0;
+      half_blocked[1] <= '0;
+    end else begin
+      half_blocked[0] <= {CUTS{state[0] == EMITTING}} | closed[0];
+      half_blocked[1] <= {CUTS{state[1] == EMITTING}} | closed[1];
+    end
+  end
 
   always_comb begin
     for (int cut = 0; cut < CUTS; cut++) begin
-      blocked[cut] = (state[head_epoch[cut]] == EMITTING) | closed[head_epoch[cut]][cut];
+      blocked[cut] = half_blocked[head_epoch[cut]][cut];
     end
   end
 
@@ -67,16 +81,37 @@ module cmu_epoch
     end
   end
 
-  assign clear_half = start;
-  assign grant_arrival = (state[grant_epoch] == FREE) ? 9'd0 : count[grant_epoch][8:0];
+  // The clear strobe fans out to every flag of the half, so it leaves from a register. The union
+  // unit masks the lookups of that half in the strobe cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_half <= '0;
+    end else begin
+      clear_half <= start;
+    end
+  end
+  assign grant_arrival = count[grant_epoch][8:0];
 
   // emission order
+  // The emitter is started from registers a cycle after the half turns to emitting, so that the
+  // state does not reach the emitter's start loads.
   logic ready_oldest;
+  logic launch;
 
   assign ready_oldest = (state[oldest] == MERGING) & (closed[oldest] == '1) & !merge_busy[oldest];
-  assign emit_start = ready_oldest & !emit_busy & (state[!oldest] != EMITTING);
-  assign emit_epoch = oldest;
-  assign emit_count = count[oldest];
+  assign launch = ready_oldest & !emit_busy & (state[!oldest] != EMITTING);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      emit_start <= 1'b0;
+      emit_epoch <= 1'b0;
+      emit_count <= '0;
+    end else begin
+      emit_start <= launch;
+      emit_epoch <= oldest;
+      emit_count <= count[oldest];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,6 +125,8 @@ module cmu_epoch
     end
   end
 
+  // A free half holds no closes and a zero count, so closes and grants are taken in whatever
+  // state, and neither waits for the start decision.
   for (genvar half = 0; half < 2; half++) begin : g_half
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -97,18 +134,16 @@ module cmu_epoch
         closed[half] <= '0;
         count[half] <= '0;
       end else begin
+        closed[half] <= closed[half] | marker_close[half];
+        count[half] <= count[half] + {9'd0, granted[half]};
         case (state[half])
           FREE: begin
             if (start[half]) begin
               state[half] <= MERGING;
-              closed[half] <= marker_close[half];
-              count[half] <= {9'd0, granted[half]};
             end
           end
           MERGING: begin
-            closed[half] <= closed[half] | marker_close[half];
-            count[half] <= count[half] + {9'd0, granted[half]};
-            if (emit_start & (oldest == half[0])) begin
+            if (launch & (oldest == half[0])) begin
               state[half] <= EMITTING;
             end
           end
@@ -116,6 +151,7 @@ module cmu_epoch
             if (emit_done) begin
               state[half] <= FREE;
               closed[half] <= '0;
+              count[half] <= '0;
             end
           end
         endcase
@@ -123,8 +159,15 @@ module cmu_epoch
     end
   end
 
-  assign closed_half[0] = (state[0] == MERGING) & (closed[0] == '1);
-  assign closed_half[1] = (state[1] == MERGING) & (closed[1] == '1);
+  // registered, because the union unit's write-back decision hangs off it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_half <= '0;
+    end else begin
+      closed_half[0] <= (state[0] == MERGING) & (closed[0] == '1);
+      closed_half[1] <= (state[1] == MERGING) & (closed[1] == '1);
+    end
+  end
   assign idle = (state[0] == FREE) & (state[1] == FREE);
 
 endmodule

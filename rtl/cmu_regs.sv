@@ -63,6 +63,11 @@ module cmu_regs
   end
 
   // counters
+  // The events are registered first, because result_ready comes late from outside and the
+  // emitter's queue is far away. A counter therefore lags its event by a cycle.
+  logic window_seen;
+  logic word_seen;
+  logic odd_seen;
   logic [31:0] windows;
   logic [31:0] results;
   logic [31:0] odd_sets;
@@ -73,6 +78,9 @@ module cmu_regs
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      window_seen <= 1'b0;
+      word_seen <= 1'b0;
+      odd_seen <= 1'b0;
       windows <= '0;
       results <= '0;
       odd_sets <= '0;
@@ -80,9 +88,12 @@ module cmu_regs
       results_snapshot <= '0;
       odd_sets_snapshot <= '0;
     end else begin
-      windows <= windows + {31'd0, window_done};
-      results <= results + {31'd0, word_sent};
-      odd_sets <= odd_sets + {31'd0, odd_set};
+      window_seen <= window_done;
+      word_seen <= word_sent;
+      odd_seen <= odd_set;
+      windows <= windows + {31'd0, window_seen};
+      results <= results + {31'd0, word_seen};
+      odd_sets <= odd_sets + {31'd0, odd_seen};
       if (snapshot) begin
         windows_snapshot <= windows;
         results_snapshot <= results;
@@ -101,7 +112,15 @@ module cmu_regs
   logic bist_refused;
   logic [31:0] read_value;
 
-  assign status_idle = !run & (tile_idle_seen == '1) & top_idle;
+  // STATUS.IDLE is registered, so that the whole unit's idle terms do not reach the write decode.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_idle <= 1'b0;
+    end else begin
+      status_idle <= !run & (tile_idle_seen == '1) & top_idle;
+    end
+  end
+
   assign is_tile_status = (request_address[11:5] == A_TILE_STATUS[11:5]) & (request_address[1:0] == 2'b00);
   assign tile_index = request_address[4:2];
 

@@ -45,8 +45,15 @@ module cmu_root_flags
     end
   end
 
-  assign root_valid = valid[lookup_root];
-  assign label_valid = valid[lookup_label];
-  assign root_counted = counted[lookup_root];
+  // A half's clear lands at the end of its strobe cycle, so a lookup of that half already reads it
+  // as clear.
+  logic root_cleared;
+  logic label_cleared;
+
+  assign root_cleared = clear_half[lookup_root[ROOT_BITS-1]];
+  assign label_cleared = clear_half[lookup_label[ROOT_BITS-1]];
+  assign root_valid = valid[lookup_root] & !root_cleared;
+  assign label_valid = valid[lookup_label] & !label_cleared;
+  assign root_counted = counted[lookup_root] & !root_cleared;
 
 endmodule

@@ -1,9 +1,9 @@
 // Union unit over the parent store.
-// Records wait in a two-entry queue, look up their valid and counted bits, and are then decided one
-// at a time. Set-root words are held in eight write-back entries, and a record whose root and label
-// are each fresh or held in an entry is merged in one cycle with at most one link write, and so is
-// a record whose one valid side is a set root read from the store while it waited. Any other record
-// follows the parent links in the SRAM, holding only on a word or entry still being written.
+// Records wait in a four-entry queue, look up their valid and counted bits, and are then decided
+// one at a time. Set-root words are held in eight write-back entries, and a record whose root and
+// label are each fresh or held in an entry is merged in one cycle with at most one link write, and
+// so is a record whose one valid side is a set root read from the store while it waited. Any other
+// record follows the parent links in the SRAM, holding only on a word or entry still being written.
 // The apply stage writes the link and folds the record into its entry, and a replaced dirty entry
 // leaves through the spill register.
 module cmu_union
@@ -37,6 +37,7 @@ module cmu_union
 );
 
   localparam int ENTRIES = CUTS;
+  localparam int QUEUE_DEPTH = 4;
 
   typedef struct packed {
     logic [ROOT_BITS-1:0] root;
@@ -79,8 +80,9 @@ module cmu_union
   endfunction
 
   // intake queue
-  union_record_t queue [2];
-  logic [1:0] queue_count;
+  union_record_t queue [QUEUE_DEPTH];
+  logic [2:0] queue_count;
+  logic [2:0] queue_base;
   logic move;
   union_record_t push_record;
 
@@ -93,25 +95,24 @@ module cmu_union
     arrival: push_arrival,
     cut: push_cut
   };
-  assign ready = queue_count != 2'd2;
+  // The arbiter's grant reaches push a cycle later, so ready leaves room for the push of this cycle
+  // and one more. It depends on the count alone.
+  assign ready = queue_count < 3'(QUEUE_DEPTH - 1);
+  assign queue_base = queue_count - {2'd0, move};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
-      queue[0] <= '0;
-      queue[1] <= '0;
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        queue[index] <= '0;
+      end
     end else begin
-      queue_count <= queue_count + {1'b0, push} - {1'b0, move};
-      if (move) begin
-        queue[0] <= (queue_count == 2'd2) ? queue[1] : push_record;
-        if (queue_count == 2'd2) begin
-          queue[1] <= push_record;
-        end
-      end else if (push) begin
-        if (queue_count == 2'd0) begin
-          queue[0] <= push_record;
-        end else begin
-          queue[1] <= push_record;
+      queue_count <= queue_count + {2'd0, push} - {2'd0, move};
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        if (push & (queue_base == 3'(index))) begin
+          queue[index] <= push_record;
+        end else if (move & (index < QUEUE_DEPTH - 1)) begin
+          queue[index] <= queue[(index + 1) % QUEUE_DEPTH];
         end
       end
     end
@@ -167,7 +168,7 @@ module cmu_union
   logic decide_label_read;
   logic decide_root_read;
 
-  assign move = (queue_count != 2'd0) & (!decide_valid | decide_complete);
+  assign move = (queue_count != 3'd0) & (!decide_valid | decide_complete);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -345,7 +346,7 @@ module cmu_union
     end else begin
       case (slow_state)
         SLOW_IDLE: begin
-          if (decide_valid & !quick & !label_retry) begin
+          if (decide_valid & !quick & !label_retry & !decide_label_read & !decide_root_read) begin
             slow_state <= SLOW_ISSUE;
             find_node <= decide.root;
             find_first <= 1'b1;
@@ -467,7 +468,9 @@ module cmu_union
   // in the other bank, so that a set root spilled from the entries still takes the fast path. The
   // read is only issued on a bank that is not written in that cycle, and the word is then kept
   // with every later write to it while the record waits in decide. It is current unless its link
-  // or spill is still pending, and a pending word goes the slow way.
+  // or spill is still pending, and a pending word goes the slow way. The decision uses the held
+  // copy only, a cycle after the read, because the SRAM's clock-to-output leaves no time to choose
+  // the next address from the read data.
   logic label_held;
   logic root_held;
   logic [31:0] label_word_held;
@@ -489,9 +492,8 @@ module cmu_union
   assign root_pending = (apply_valid & apply_link & (apply_child == decide.root))
       | (apply_valid & apply_evict & (apply_evict_root == decide.root))
       | (spill_valid & (spill_root == decide.root));
-  assign label_found = (decide_label_read | label_held) & !label_word[31] & !label_pending;
-  assign root_found = (decide_root_read | root_held | ((decide_label_read | label_held) & decide_same))
-      & !root_word_read[31] & !root_pending;
+  assign label_found = label_held & !label_word_held[31] & !label_pending;
+  assign root_found = (root_held | (label_held & decide_same)) & !root_word_held[31] & !root_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -522,7 +524,7 @@ module cmu_union
       & ((decide_same & decide_root_valid & root_found)
       | (!decide_root_valid & decide_label_valid & label_found)
       | (decide_root_valid & root_found & !decide_label_valid));
-  assign prefetch_data = decide_root_valid ? root_word_read[25:9] : label_word[25:9];
+  assign prefetch_data = decide_root_valid ? root_word_held[25:9] : label_word_held[25:9];
   assign quick = fast | prefetch_fast;
 
   // The label read goes ahead of a spill, which can wait in its register, unless the apply stage
@@ -543,7 +545,7 @@ module cmu_union
   assign label_read_node = label_retry ? decide.label : queue[0].label;
   assign label_retry = decide_valid & (slow_state == SLOW_IDLE) & !quick & !decide_label_read
       & !label_held & decide_label_valid & !label_hit & label_bank_free[bank_of(decide.label)];
-  assign prefetch_slot = (queue_count != 2'd0) & !label_retry
+  assign prefetch_slot = (queue_count != 3'd0) & !label_retry
       & ((slow_state == SLOW_IDLE) | (slow_state == SLOW_COMMIT));
   assign prefetch_label = prefetch_slot & label_bank_free[bank_of(queue[0].label)];
   assign label_read = label_retry | prefetch_label;
@@ -616,10 +618,12 @@ module cmu_union
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      epoch_in_flight[half] = ((queue_count != 2'd0) & (queue[0].root[ROOT_BITS-1] == half[0]))
-          | ((queue_count == 2'd2) & (queue[1].root[ROOT_BITS-1] == half[0]))
-          | (decide_valid & (decide.root[ROOT_BITS-1] == half[0]))
+      epoch_in_flight[half] = (decide_valid & (decide.root[ROOT_BITS-1] == half[0]))
           | (apply_valid & (apply_epoch == half[0]));
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        epoch_in_flight[half] = epoch_in_flight[half]
+            | ((queue_count > 3'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
+      end
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       flush_candidates[entry] = entry_valid[entry] & entry_dirty[entry]
