@@ -5,7 +5,7 @@ The chip carries four cluster merge units, one per patch quadrant. Each is
 the same hard block (``cmu``), placed between the growth blocks of its
 quadrant and the peeling stage. The growth blocks sit north and south of the
 unit's long edges, one pair per cut, the peeling stage and the APB master
-to the east, and the clock, reset and scan connections to the west. The unit is
+to the east, and the clock, reset and test controls to the west. The unit is
 about 744 x 117 um by estimate. Its LEF gives the final outline and pin
 positions.
 
@@ -19,11 +19,13 @@ north       For each cut ``k`` from 0 (west) to 7 (east), one group straight
             above tile ``k``: ``north_data[48k]`` to ``north_data[48k+47]``
             from west to east, then ``north_valid[k]``, ``north_last[k]``,
             ``north_ready[k]``
-south       The same for ``south_*``, straight below tile ``k``
-east        ``result_*`` in the north half, then ``pclk``, ``presetn`` and
-            the ``apb_*`` pins in the south half
-west        ``clk`` and ``rst_n`` at the middle of the edge, ``scan_mode``,
-            ``scan_en``, ``scan_in[9:0]`` and ``scan_out[9:0]`` around them
+south       The same for ``south_*``, straight below tile ``k``, with the
+            tile's chain pins ``scan_in[k]`` and ``scan_out[k]``
+east        ``result_*`` in the south half, then ``pclk``, ``presetn`` and
+            the ``apb_*`` pins in the north half
+west        ``clk`` and ``rst_n``, ``scan_mode``, ``scan_en``, and the top's
+            own chain pins ``scan_in[9:8]`` and ``scan_out[9:8]``, level
+            with the link channel
 =========== =================================================================
 
 Each cut's pins sit within its tile's width, so a descriptor link stays

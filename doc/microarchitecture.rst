@@ -115,8 +115,10 @@ Top
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
 * Arbiter: round robin over the eight links, one record per cycle, holding
-  records of an epoch that is still being emitted.
-* Union unit: one record at a time. Set-root words are held in eight
+  records of an epoch that is still being emitted. The grant is registered
+  before it is given its arrival number and pushed into the union unit, and
+  the descriptor store is written a cycle later.
+* Union unit: one record at a time, from a queue of four. Set-root words are held in eight
   write-back entries, one taken per cut, so that records of interleaved tiles
   still find their set roots without a store read. A record whose root and
   label are each fresh or held in an entry is merged in one cycle with at
@@ -124,7 +126,8 @@ Top
   label's parent word (and its root's, when that lies in the other bank) is
   read ahead on a bank that no write uses in that cycle, and kept up to date
   by later writes to it, so a record whose one valid side is a set root in
-  the store also merges in one cycle. Any other record follows the parent links in the
+  the store also merges in one cycle, decided from the registered word a
+  cycle after the read. Any other record follows the parent links in the
   store, one read per hop. Unions are serialized: a record's finds start only
   after the previous record's link has been written, and a find holds while
   its word or entry is still being written.
@@ -139,7 +142,8 @@ Top
   ([53:20]), with the group label in [63:54]. Bank ``{epoch, arrival[0]}``,
   word ``arrival[8:1]``.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
-  cleared when its first record is granted, by reset and after BIST.
+  cleared by a registered strobe in the cycle after the half starts merging
+  (lookups of that half read clear in that cycle), by reset and after BIST.
 * Emitter: walks the arrival numbers of the window, finds each member's set
   root starting from its group label, and sends a word for every member of an
   emitted set. It holds the last word back by one so that it can carry

@@ -393,7 +393,10 @@ micrometres before its entry register. A 12 um link channel runs along the
 south side of the row and carries the record links east to the top's region
 at the east end of the die, which holds the SRAMs, union unit, arbiter,
 emitter, APB bridge, registers and BIST, next to the east-edge result and
-APB pins. Clock, reset and scan pins are on the west edge.
+APB pins. Clock, reset, the test controls and the top's own chain pins
+are on the west edge. Each tile's chain pins sit on the south edge under
+its tile, because a tile's lockup latch launches half a cycle late and
+could not reach the west edge within a functional-mode cycle.
 
 Inside a tile the north table and intake sit against the north edge, the
 south table and intake against the south edge, and the scan network between

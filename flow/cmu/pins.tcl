@@ -79,10 +79,20 @@ proc port_names {pattern} {
 # descriptor links
 # Each port goes on the free M5 track nearest to the tile pin on its net, so the route from the die
 # edge to the tile is a straight vertical wire.
+# The tiles' chain pins join the south side under their tiles: from the west edge a chain output would
+# need over 500 um of wire from the tile's lockup latch, which launches half a cycle late.
+set tile_chain_ports {}
+for {set cut 0} {$cut < 8} {incr cut} {
+  lappend tile_chain_ports "scan_in\[$cut\]" "scan_out\[$cut\]"
+}
 foreach side {north south} {
   set free [free_tracks M5 $side]
   set taken {}
-  foreach port [port_names ${side}_*] {
+  set ports [port_names ${side}_*]
+  if {$side eq "south"} {
+    lappend ports {*}$tile_chain_ports
+  }
+  foreach port $ports {
     set target ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "cmu_tile"} {
@@ -134,8 +144,9 @@ spread [concat [port_names pclk] [port_names presetn] [port_names apb_sel] [port
   [port_names apb_write] [port_names apb_ready] [port_names apb_slverr] [port_names apb_addr*] \
   [port_names apb_wdata*] [port_names apb_rdata*]] M6 east $middle $core_y1
 
-# clock, reset and scan
-# They sit level with the link channel, which carries the clock trunk and the scan wiring east.
+# clock, reset and test
+# They sit level with the link channel, which carries the clock trunk and the scan enables east. Only
+# the top's own chains (8 and 9) end here.
 set link_top [expr {$core_y0 + $link_channel}]
-spread [concat [port_names scan_in*] [port_names scan_en] [port_names rst_n] [port_names clk] \
-  [port_names scan_mode] [port_names scan_out*]] M4 west $core_y0 $link_top
+spread [concat [port_names scan_in\[8\]] [port_names scan_in\[9\]] [port_names scan_en] [port_names rst_n] \
+  [port_names clk] [port_names scan_mode] [port_names scan_out\[8\]] [port_names scan_out\[9\]]] M4 west $core_y0 $link_top
