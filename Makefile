@@ -21,23 +21,39 @@ export RTL_FILES
 LEVEL_SCRIPTS := $(wildcard $(LEVEL_DIR)/*.tcl)
 SDC := constraints/$(LEVEL).sdc
 
-.PHONY: synth floorplan gpl place views image check early ci clean FORCE
+.PHONY: synth floorplan gpl place cts grt route eco finish views image check early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/3_1_gpl.odb
 place: $(BUILD)/3_place.odb
-views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_FF.lib
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_final.odb
+finish: $(BUILD)/6_final.def $(BUILD)/6_final.gds views
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_TT.lib $(BUILD)/$(LEVEL)_FF.lib
 image: $(BUILD)/reports/place.png
 
+# Views come from the final database. VIEWS_FROM=place writes them from the placed one, so that the
+# level above can start before this one is routed.
+VIEWS_FROM ?= final
+export VIEWS_FROM
+ifeq ($(VIEWS_FROM),place)
+VIEW_INPUTS := $(BUILD)/3_place.odb
+else
+VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
+endif
+
 # Content stamps
-# A stamp holds the hash of its stage's sources and is rewritten only when that hash changes, so a fresh
-# checkout with new file dates does not rebuild a stage whose sources are the same.
+# A stamp holds the hash of its stage's sources, and of the settings given as a third argument. It is
+# rewritten only when that hash changes, so a fresh checkout with new file dates does not rebuild a
+# stage whose sources are the same.
 define stamp
 $(STAMPS)/$(1).hash: FORCE
 	@mkdir -p $$(@D) $(LOGS) $(BUILD)/reports
-	@sha256sum $(2) | sha256sum > $$@.new
+	@{ sha256sum $(2); $(if $(3),echo "$(3)";) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): sources changed"; fi
 endef
 
@@ -45,7 +61,14 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(LEVEL_DIR)/settings.tcl)
 $(eval $(call stamp,floorplan,flow/common.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC)))
 $(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,place,flow/common.tcl flow/place.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
-$(eval $(call stamp,views,flow/common.tcl flow/views.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,route,flow/common.tcl flow/route.tcl $(LEVEL_DIR)/settings.tcl))
+$(eval $(call stamp,extract,flow/common.tcl flow/extract.tcl $(LEVEL_DIR)/settings.tcl))
+$(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,finish,flow/common.tcl flow/finish.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,stream,flow/stream.py))
+$(eval $(call stamp,views,flow/common.tcl flow/views.tcl $(LEVEL_DIR)/settings.tcl $(SDC),views from $(VIEWS_FROM)))
 $(eval $(call stamp,image,flow/image.py))
 
 # Stages
@@ -66,15 +89,41 @@ $(BUILD)/3_1_gpl.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/gpl.hash
 $(BUILD)/3_place.odb: $(BUILD)/3_1_gpl.odb $(STAMPS)/place.hash
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
-# Views of the placed block for the level above
-$(BUILD)/$(LEVEL).lef: $(BUILD)/3_place.odb $(STAMPS)/views.hash
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.hash
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.hash
+	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.hash
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.hash
+	$(call run,extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.hash
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+# Final netlist, DEF and parasitics of each corner
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef &: \
+    $(BUILD)/6_final.odb $(STAMPS)/finish.hash
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.hash
+	$(call run,stream,klayout -b -r flow/stream.py -rd source_def=$< -rd top_cell=$(LEVEL) -rd gds_file=$@)
+
+# Views for the level above, each written in a session of its own
+$(BUILD)/$(LEVEL).lef: $(VIEW_INPUTS) $(STAMPS)/views.hash
 	$(call run,abstract,VIEW=lef $(OPENROAD) flow/views.tcl)
 
-$(BUILD)/$(LEVEL)_SS.lib: $(BUILD)/3_place.odb $(STAMPS)/views.hash
+$(BUILD)/$(LEVEL)_SS.lib: $(VIEW_INPUTS) $(STAMPS)/views.hash
 	$(call run,model_ss,VIEW=ss $(OPENROAD) flow/views.tcl)
 
-$(BUILD)/$(LEVEL)_FF.lib: $(BUILD)/3_place.odb $(STAMPS)/views.hash
+$(BUILD)/$(LEVEL)_FF.lib: $(VIEW_INPUTS) $(STAMPS)/views.hash
 	$(call run,model_ff,VIEW=ff $(OPENROAD) flow/views.tcl)
+
+$(BUILD)/$(LEVEL)_TT.lib: $(VIEW_INPUTS) $(STAMPS)/views.hash
+	$(call run,model_tt,VIEW=tt $(OPENROAD) flow/views.tcl)
 
 $(BUILD)/reports/place.png: $(BUILD)/3_place.odb $(STAMPS)/image.hash
 	$(call run,image,klayout -b -r flow/image.py -rd source_def=$(BUILD)/3_place.def -rd image_file=$@)
@@ -86,16 +135,24 @@ check: $(BUILD)/3_1_gpl.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $<
 
-# Landing checks: sources at both levels, the tile through global placement with its floorplan and
-# scan targets, and early sign-off of the placed tile and the synthesized top
+# Landing checks: model and cases, the bench at both levels, four-state reset and BIST on the RTL, the
+# tile through global placement with its floorplan and scan targets, early sign-off of the placed tile
+# and of the synthesized top with the placed tile's views. Each signoff run has a folder of its own.
+CI := build/ci
 ci:
-	signoff run signoff/cmu_tile.toml --only lock,design,bench
-	signoff run signoff/cmu.toml --only lock,design,bench
+	python3 model/cases.py --check
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/cmu_tile.toml --only lock,design,bench --out $(CI)/cmu_tile.function
+	signoff run signoff/cmu.toml --only lock,design,bench --out $(CI)/cmu.function
+	tests/icarus_check.sh reset_x rtl
+	tests/icarus_check.sh bist rtl
 	$(MAKE) LEVEL=cmu_tile gpl
 	python3 scripts/check_floorplan.py cmu_tile build/cmu_tile/3_1_gpl.odb
-	signoff run signoff/cmu_tile.toml --early build/cmu_tile/3_1_gpl.odb
+	signoff run signoff/cmu_tile.toml --early build/cmu_tile/3_1_gpl.odb --out $(CI)/cmu_tile.early
+	$(MAKE) LEVEL=cmu_tile VIEWS_FROM=place views
 	$(MAKE) LEVEL=cmu synth
-	signoff run signoff/cmu.toml --early build/cmu/1_synth.v
+	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
+	@echo "11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

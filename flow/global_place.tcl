@@ -10,7 +10,11 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 global_placement -timing_driven -density $place_density
-source flow/scan_stitch.tcl
+if {[file exists flow/$level/scan_stitch.tcl]} {
+  source flow/$level/scan_stitch.tcl
+} else {
+  source flow/scan_stitch.tcl
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/gpl_summary.txt

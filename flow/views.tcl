@@ -1,6 +1,7 @@
-# Abstract LEF or one corner's timing model of the placed block
+# Abstract LEF or one corner's timing model of the block, from the final or the placed database
 
-read_db $::env(BUILD_DIR)/3_place.odb
+set database [dict get {final 6_final.odb place 3_place.odb} $::env(VIEWS_FROM)]
+read_db $::env(BUILD_DIR)/$database
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
@@ -12,7 +13,18 @@ if {$view eq "lef"} {
 set corners $view
 source flow/common.tcl
 set timing_model_view 1
-read_sdc constraints/$level.sdc
-estimate_parasitics -placement
-write_timing_model -library_name ${top_module}_[string toupper $view] -cell_name $top_module \
-  $build_dir/${top_module}_[string toupper $view].lib
+set model_name ${top_module}_[string toupper $view]
+
+# The routed block is timed with its own parasitics. They are read again after the SDC, because a load
+# set after them is not timed until they are.
+if {$::env(VIEWS_FROM) eq "final"} {
+  set spef $build_dir/6_final_[string toupper $view].spef
+  set ::clock_tree_built 1
+  read_spef $spef
+  read_sdc constraints/$level.sdc
+  read_spef $spef
+} else {
+  read_sdc constraints/$level.sdc
+  estimate_parasitics -placement
+}
+write_timing_model -library_name $model_name -cell_name $top_module $build_dir/$model_name.lib

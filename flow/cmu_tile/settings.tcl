@@ -25,5 +25,21 @@ set power_pin_layer M6
 set place_density 0.66
 set setup_margin 0
 
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 40
+set hold_margin 5
+
+# routing
+# Detailed route of the first trial took an hour for its first pass and left 16,777 violations, most of
+# them end-of-line keep-outs on M2 under the flop pins. M2 and M3 get less of the global route's
+# capacity, which moves wires to M4 and M5.
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # threads
 set threads 6
