@@ -43,7 +43,7 @@ export VIEWS_FROM
 ifeq ($(VIEWS_FROM),place)
 VIEW_INPUTS := $(BUILD)/3_place.odb
 else
-VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
+VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef $(BUILD)/6_final_FF.spef
 endif
 
 # Content stamps
@@ -105,7 +105,8 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.h
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 # Final netlist, DEF and parasitics of each corner
-$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef &: \
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef \
+    $(BUILD)/6_final_FF.spef &: \
     $(BUILD)/6_final.odb $(STAMPS)/finish.hash
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 
@@ -152,7 +153,7 @@ ci:
 	$(MAKE) LEVEL=cmu_tile VIEWS_FROM=place views
 	$(MAKE) LEVEL=cmu synth
 	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
-	@echo "11 passed, 0 failed"
+	@echo "12 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -69,8 +69,8 @@ set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[
 set_input_delay {*}$core_outside -max [expr {$clk_period / 4}] $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
 # In functional mode the chain outputs show the last flop through its lockup latch and nothing
-# outside samples them, so they get no outside delay there; shift mode keeps the quarter period.
-set chain_output_delay [dict get [list func 0 shift [expr {$clk_period / 4}]] $mode]
+# outside samples them, so they get a token 10 ps outside there; shift mode keeps the quarter period.
+set chain_output_delay [dict get [list func 10 shift [expr {$clk_period / 4}]] $mode]
 set_output_delay {*}$core_outside -max $chain_output_delay $core_chain_outputs
 set_output_delay {*}$core_outside -min 0 $core_chain_outputs
 set_input_delay {*}$apb_outside -max [expr {$pclk_period / 4}] [get_ports {scan_in[9]}]

@@ -42,7 +42,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run that decided something, newest last. Setup and hold are the worst
+slacks in ps at SS (setup) and FF (hold) as the stage's own report gives
+them; before the clock tree they are with ideal clocks. Records of the runs
+that led to a decision are beside this table.
+
+====================== ======== ========= ======== ========== ======= ========= ====== =====================
+Run                    Commit   Stage     Setup    TNS        Hold    Overflow  DRC    Instances, area
+====================== ======== ========= ======== ========== ======= ========= ====== =====================
+tile, 24 sites         722ba7d  place     +4.6     0          +0.9    --        --     24,237, 4,298 um2
+tile, 24 sites,        8130adc  place     +5.7     0          +1.6    --        --     24,841
+registered reach
+tile, 25 sites         8130adc  place     +16.6    0          +0.7    --        --     25,617, 4,474 um2 (57%)
+tile, 26 sites         8130adc  place     +22.4    0          +7.0    --        --     26,427
+tile, 24 sites         86c8b7a  global    +6.3     0          +3.6    0         --     24,334, 4,532 um2
+                                route
+tile, 24 sites         86c8b7a  detailed  --       --         --      --        16,777 stopped in the second
+                                route                                                  iteration
+top, first placement   1d8cfd3  place     -448.2   -387.6 ns  -11.1   --        --     72,170 um2 with
+                                                                                       macros (74%)
+top, registered grant  0f0d386  place     -176.3   -0.40 ns   -11.9   --        --     --
+and flag clear
+====================== ======== ========= ======== ========== ======= ========= ====== =====================
+
+The tile's clock tree and routing runs used the RTL of 86c8b7a (24 sites)
+with the back-end scripts as committed in 3cd3bf5.
+
+Records:
+
+* Tile trial placement and the choice of ``SITES`` (tile_trial_placement.rst)
+* Sustained rate on the RTL (throughput.rst)
+* Top placement and its timing (top_placement.rst)
+
+Not run yet: the tile's detailed routing to the end, the top's clock tree
+and routing, and a whole ``signoff run`` at either level.
