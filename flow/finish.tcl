@@ -8,11 +8,12 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
 
 # parasitics
-# ASAP7 has one set of extraction rules, so the two corner files hold the same values.
+# ASAP7 has one set of extraction rules, so the files of the three corners hold the same values. The
+# typical one serves the TT timing view.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-  set spef $build_dir/6_final_[string toupper $corner].spef
+foreach corner {SS TT FF} {
+  set spef $build_dir/6_final_$corner.spef
   write_spef $spef
   if {![file exists $spef]} {
     error "no parasitics were extracted from the final database"
