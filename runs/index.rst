@@ -22,6 +22,8 @@ top, first placement   1d8cfd3  place     -448.2   -387.6 ns  -11.1   --        
                                                                                        macros (74%)
 top, registered grant  0f0d386  place     -176.3   -0.40 ns   -11.9   --        --     --
 and flag clear
+top, chain pins under  4d658df  global    -58.3    -1.47 ns   --      --        --     --
+the tiles                       placement
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs used the RTL of 86c8b7a (24 sites)

@@ -39,8 +39,9 @@ case (586 to 644).
 The chain outputs failed because a tile's lockup latch launches half a cycle
 late and its output then had over 500 um to go to the west edge. Commit
 6235f78 puts each tile's chain pins on the south edge under its tile; the
-floorplan with the new pins was checked, but the top has not been placed
-again since.
+top's global placement with the new pins (commit 4d658df) reports -58.3 ps
+and -1.47 ns, against -271 ps and -3.11 ns before the move; detailed
+placement and its repair have not been run on it.
 
 Open: hold at FF misses by 9 to 12 ps into the descriptor RAMs' wd_in before
 the clock tree, and the scan_mode net (held by case analysis) is left

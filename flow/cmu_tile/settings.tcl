@@ -35,9 +35,8 @@ set clock_gate_cluster_diameter 40
 set hold_margin 5
 
 # routing
-# Detailed route of the first trial took an hour for its first pass and left 16,777 violations, most of
-# them end-of-line keep-outs on M2 under the flop pins. M2 and M3 get less of the global route's
-# capacity, which moves wires to M4 and M5.
+# M2 and M3 get less of the global route's capacity, to move wires off the layers where detailed route
+# leaves most of its markers (end-of-line keep-outs on M2 under the flop pins).
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

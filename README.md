@@ -32,7 +32,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Tile size as placed | about 26,000 | 25,617 at `SITES` = 25 | 8130adc, tile placement | met |
 | Top size of its own | about 15,000 | 30,976 cells from synthesis, 16 macros included | 0f0d386, top synthesis | over the estimate |
 | Tile setup at placement (SS, ideal clocks) | within 50 ps of 1.0 ns | +16.6 ps | 8130adc, tile placement | met |
-| Top setup at placement (SS, ideal clocks) | within 50 ps of 1.0 ns | -176 ps on three chain outputs, internal paths +0.5 ps | 0f0d386, top placement | open: the chain pins moved in 6235f78, not placed since |
+| Top setup at placement (SS, ideal clocks) | within 50 ps of 1.0 ns | -176 ps on three chain outputs, internal paths +0.5 ps; -58.3 ps at global placement once the chain pins moved under their tiles | 0f0d386, top placement; 4d658df, top global placement | open |
 | Tile outline | 3:2 at 58% | 3:2, 57% of a 7,854 um2 core | 8130adc, tile placement | met |
 | Top channels | at most 12 um | 11.99 um, link channel 11.88 um | 1d8cfd3, top placement | met |
 | SLVT share | at most 25% | tile 0.0%, top 2.0% after placement | 8130adc, 0f0d386 | met so far |
