@@ -18,6 +18,8 @@ tile, 24 sites         86c8b7a  global    +6.3     0          +3.6    0         
                                 route
 tile, 24 sites         86c8b7a  detailed  --       --         --      --        16,777 stopped in the second
                                 route                                                  iteration
+tile, 24 sites, M2     86c8b7a  detailed  --       --         --      --        13,790 stopped after the
+and M3 eased                    route                                                  first pass (54 min)
 top, first placement   1d8cfd3  place     -448.2   -387.6 ns  -11.1   --        --     72,170 um2 with
                                                                                        macros (74%)
 top, registered grant  0f0d386  place     -176.3   -0.40 ns   -11.9   --        --     --
