@@ -41,5 +41,5 @@ cycles for a 256-record window. Reaching the bound needs both the union unit
 and the emitter to take one record a cycle with almost no stall; the
 candidates are one-hop path compression, an emitter that answers from the
 write-back entries, and an emitter that walks two arrivals a cycle (each
-store has two banks per epoch). The miss is listed in tb/pending with its
+store has two banks per epoch). The miss is listed in signoff/pending with its
 figure.

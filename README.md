@@ -15,8 +15,7 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 **Status: not signed off.** Both levels are placed at full size from the
 RTL; neither has been routed to GDS, and no whole `signoff run` has been
-made. The open items are listed below and in `signoff/pending` and
-`tb/pending`.
+made. The open items are listed below and in `signoff/pending`.
 
 Targets
 -------
