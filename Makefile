@@ -18,7 +18,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 -include $(LEVEL_DIR)/sources.mk
 export RTL_FILES
 
-LEVEL_SCRIPTS := $(wildcard $(LEVEL_DIR)/*.tcl)
+LEVEL_SCRIPTS := $(wildcard $(addprefix $(LEVEL_DIR)/,settings.tcl pins.tcl macros.tcl grid.tcl))
+
+# A level may replace a back-end stage with a script of its own, flow/LEVEL/STAGE.tcl
+stage = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) flow/$(1).tcl)
 SDC := constraints/$(LEVEL).sdc
 
 .PHONY: synth floorplan gpl place cts grt route eco finish views image check early ci clean FORCE
@@ -59,14 +62,14 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,floorplan,flow/common.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC)))
-$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl $(call stage,scan_stitch) $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,place,flow/common.tcl flow/place.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
-$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
-$(eval $(call stamp,grt,flow/common.tcl flow/global_route.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
-$(eval $(call stamp,route,flow/common.tcl flow/route.tcl $(LEVEL_DIR)/settings.tcl))
+$(eval $(call stamp,cts,flow/common.tcl $(call stage,cts) flow/scan_order.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,grt,flow/common.tcl $(call stage,global_route) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,route,flow/common.tcl $(call stage,route) $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,extract,flow/common.tcl flow/extract.tcl $(LEVEL_DIR)/settings.tcl))
-$(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
-$(eval $(call stamp,finish,flow/common.tcl flow/finish.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,eco,flow/common.tcl $(call stage,eco) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,finish,flow/common.tcl $(call stage,finish) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,views,flow/common.tcl flow/views.tcl $(LEVEL_DIR)/settings.tcl $(SDC),views from $(VIEWS_FROM)))
 $(eval $(call stamp,image,flow/image.py))
@@ -90,25 +93,25 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_gpl.odb $(STAMPS)/place.hash
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.hash
-	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts,$(OPENROAD) $(call stage,cts))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.hash
-	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
+	$(call run,grt,$(OPENROAD) $(call stage,global_route))
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.hash
-	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call run,route,$(OPENROAD) $(call stage,route))
 
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.hash
 	$(call run,extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.hash
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(OPENROAD) $(call stage,eco))
 
 # Final netlist, DEF and parasitics of each corner
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef \
     $(BUILD)/6_final_FF.spef &: \
     $(BUILD)/6_final.odb $(STAMPS)/finish.hash
-	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run,finish,$(OPENROAD) $(call stage,finish))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.hash
 	$(call run,stream,klayout -b -r flow/stream.py -rd source_def=$< -rd top_cell=$(LEVEL) -rd gds_file=$@)

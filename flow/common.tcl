@@ -5,6 +5,11 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
+# A trial overrides settings from a file outside the repository: FLOW_TRIAL=build/trials/NAME.tcl
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  puts "Trial settings from $::env(FLOW_TRIAL)"
+  source $::env(FLOW_TRIAL)
+}
 set_thread_count $threads
 
 # technology and cells, unless a database brought them
@@ -56,3 +61,8 @@ source $platform/setRC.tcl
 
 # Clock nets are estimated as M5, whose resistance is well below the platform's blended clock value.
 set_wire_rc -clock -layer M5
+
+# Cell padding for every legalization, in sites on each side, for pin access on M2
+if {[ord::get_db_block] ne "NULL" && $dpl_padding > 0} {
+  set_placement_padding -global -left $dpl_padding -right $dpl_padding
+}

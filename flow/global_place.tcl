@@ -9,7 +9,7 @@ read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $gpl_padding -pad_right $gpl_padding
 if {[file exists flow/$level/scan_stitch.tcl]} {
   source flow/$level/scan_stitch.tcl
 } else {

@@ -23,6 +23,9 @@ set power_pin_layer M6
 
 # placement
 set place_density 0.66
+# cell padding in sites on each side, in global placement and in every legalization
+set gpl_padding 0
+set dpl_padding 0
 set setup_margin 0
 
 # clock tree
