@@ -124,13 +124,19 @@ Top
   label are each fresh or held in an entry is merged in one cycle with at
   most one link write. While a record waits at the head of the queue, its
   label's parent word (and its root's, when that lies in the other bank) is
-  read ahead on a bank that no write uses in that cycle, and kept up to date
-  by later writes to it, so a record whose one valid side is a set root in
-  the store also merges in one cycle, decided from the registered word a
-  cycle after the read. Any other record follows the parent links in the
-  store, one read per hop. Unions are serialized: a record's finds start only
-  after the previous record's link has been written, and a find holds while
-  its word or entry is still being written.
+  read ahead on a bank that no write uses in that cycle. The word is
+  registered and kept up to date by every later write to it, both while the
+  record is still at the head and after it has moved on to be decided, so a
+  record whose one valid side is a set root in the store merges in its first
+  cycle when the read went out at least a cycle before it moved, and in its
+  second cycle otherwise. Any other record follows the parent links in the
+  store. Its finds start from the words read ahead: a set root found there
+  costs no read, and a link found there gives the first hop without one. The
+  root's step is taken in the cycle that sends the record to the find path,
+  and every further hop costs one read and one cycle for the data. Unions
+  are serialized: a record's finds start only after the previous record's
+  link has been written, and a find holds while its word or entry is still
+  being written.
 * Parent word: bit 31 set marks a link, with the parent root in [9:0]. With
   bit 31 clear the word is a set root holding parity [25], boundary [24],
   size [23:9] and the arrival number of the set's newest record [8:0].

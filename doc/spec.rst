@@ -176,17 +176,40 @@ Descriptor, emission  256                              256       512
 
 The bank cycles therefore fit with room to spare. Time is the tighter
 limit. The arbiter grants at most one record per cycle and the union unit
-takes one record at a time, so a window of 256 records keeps the union unit
-busy for exactly 256 cycles when no record stalls it. Every find step adds
-at least one cycle. In the testbench's throughput windows (256 records
-each) the model shows 43 to 45 records per window that repeat
-a root already seen in the window, so the union unit needs roughly 300
-cycles or more for such a window as it is now structured. The eight end
-markers add eight more cycles if they take a grant. The emitter likewise
-needs one cycle per result word, 256 for a window whose sets are all
-emitted. The 256-cycle rate at 256 records is therefore met only if finds
-and markers cost no grant cycle, and it is at risk as the union unit is
-planned.
+decides one record at a time, so a window of 256 records keeps the union
+unit busy for at least 256 cycles. At ``SITES`` = 25 the bound is 267
+cycles, which leaves 11 cycles a window for every record that takes more
+than one. The emitter also takes one member a cycle, and window ``w+2``
+cannot start merging until window ``w`` has been emitted, so the emitter
+has to finish within the same 267 cycles of the end of merging.
+
+The union unit as built decides a record in one of three ways. The
+figures below are from the testbench's throughput windows (256 records
+each, of which about 75 repeat a root already seen in the window):
+
+================================================= ======= ====== =========
+Record                                            Records Cycles Cycles
+                                                  per     each   per
+                                                  window         window
+================================================= ======= ====== =========
+Root and label each fresh or held in an entry     154     1.08   166
+One valid side a set root, read ahead             58      1.8    104
+Find path (a linked side, or two valid sets)      45      5.9    263
+Total                                             256            534
+================================================= ======= ====== =========
+
+The read-ahead record costs a second cycle when its word was read in the
+cycle it moved into decide. A find-path record costs one cycle to be sent
+there, which also takes the root's step from the word read ahead, one cycle
+for the label's step, two more for every hop that needs a store read and
+one to commit. The emitter needs 357 to 645 cycles for a window of 256
+members, because each member whose label has been linked under another set
+root (about 59 a window) replays the members behind it while its hop is
+read. The throughput run therefore measures 554 cycles per window, and the
+rate is not met by this structure. Meeting it needs a union unit that
+decides every record in one cycle, with the set root of a linked root or
+label known before its word is read, and an emitter that walks two members
+a cycle over the two banks of each store that an epoch owns.
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints

@@ -269,6 +269,12 @@ module cmu_union
   logic [ROOT_BITS-1:0] found_node;
   set_sum_t found_data;
   logic slow_read;
+  logic held_step;
+  logic [31:0] held_word;
+  logic root_start_found;
+  logic root_start_link;
+  logic [ROOT_BITS-1:0] root_start_node;
+  set_sum_t root_start_data;
 
   always_comb begin
     node_entry_data = '0;
@@ -296,15 +302,15 @@ module cmu_union
       | (spill_valid & (spill_root == find_node));
   assign node_hold = (node_hits != '0) ? node_entry_pending
       : !node_fresh & (node_word_pending | bank_written[bank_of(find_node)]);
-  assign slow_read = (slow_state == SLOW_ISSUE) & (node_hits == '0) & !node_fresh & !node_hold;
+  assign slow_read = (slow_state == SLOW_ISSUE) & (node_hits == '0) & !node_fresh & !node_hold & !held_step;
 
   always_comb begin
     found_now = 1'b0;
     found_node = find_node;
     found_data = '0;
     if (slow_state == SLOW_ISSUE) begin
-      found_now = ((node_hits != '0) | node_fresh) & !node_hold;
-      found_data = (node_hits != '0) ? node_entry_data : '0;
+      found_now = (((node_hits != '0) | node_fresh) & !node_hold) | (held_step & !held_word[31]);
+      found_data = (node_hits != '0) ? node_entry_data : held_step ? held_word[25:9] : '0;
     end else if (slow_state == SLOW_DATA) begin
       found_now = !node_link;
       found_data = node_fields[25:9];
@@ -351,6 +357,20 @@ module cmu_union
             find_node <= decide.root;
             find_first <= 1'b1;
             find_label <= 1'b0;
+            if (root_start_found) begin
+              found_root <= decide.root;
+              found_root_data <= root_start_data;
+              found_label <= decide.root;
+              found_label_data <= root_start_data;
+              find_node <= decide.label;
+              find_label <= 1'b1;
+              if (decide_same) begin
+                slow_state <= SLOW_COMMIT;
+              end
+            end else if (root_start_link) begin
+              find_node <= root_start_node;
+              find_first <= 1'b0;
+            end
           end
         end
 
@@ -373,6 +393,9 @@ module cmu_union
               find_first <= 1'b1;
               find_label <= 1'b1;
             end
+          end else if (held_step) begin
+            find_node <= held_word[ROOT_BITS-1:0];
+            find_first <= 1'b0;
           end else if (slow_read) begin
             slow_state <= SLOW_DATA;
           end else if (slow_state == SLOW_DATA) begin
@@ -492,6 +515,59 @@ module cmu_union
   assign root_pending = (apply_valid & apply_link & (apply_child == decide.root))
       | (apply_valid & apply_evict & (apply_evict_root == decide.root))
       | (spill_valid & (spill_root == decide.root));
+  // A word read for the queue head while the record ahead of it is still being decided is kept for
+  // the head in the same way, so that the head can be decided in its first cycle in decide.
+  logic head_label_read;
+  logic head_root_read;
+  logic head_label_held;
+  logic head_root_held;
+  logic head_label_have;
+  logic head_root_have;
+  logic head_same;
+  logic [31:0] head_label_word;
+  logic [31:0] head_root_word;
+  logic [31:0] head_label_now;
+  logic [31:0] head_root_now;
+
+  assign head_same = queue[0].root == queue[0].label;
+  assign head_label_have = head_label_held | head_label_read;
+  assign head_root_have = head_root_held | head_root_read;
+
+  always_comb begin
+    head_label_now = head_label_read ? parent_read_data[bank_of(queue[0].label)] : head_label_word;
+    if (link_write & (apply_child == queue[0].label)) begin
+      head_label_now = link_word(apply_parent);
+    end else if (spill_drain & (spill_root == queue[0].label)) begin
+      head_label_now = root_word(spill_data);
+    end
+    head_root_now = head_root_read ? parent_read_data[bank_of(queue[0].root)]
+        : (head_label_read & head_same) ? parent_read_data[bank_of(queue[0].label)]
+        : head_root_word;
+    if (link_write & (apply_child == queue[0].root)) begin
+      head_root_now = link_word(apply_parent);
+    end else if (spill_drain & (spill_root == queue[0].root)) begin
+      head_root_now = root_word(spill_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_label_read <= 1'b0;
+      head_root_read <= 1'b0;
+      head_label_held <= 1'b0;
+      head_root_held <= 1'b0;
+      head_label_word <= '0;
+      head_root_word <= '0;
+    end else begin
+      head_label_read <= prefetch_label & !move;
+      head_root_read <= prefetch_root & !move;
+      head_label_held <= head_label_have & !move;
+      head_root_held <= head_root_have & !move;
+      head_label_word <= head_label_now;
+      head_root_word <= head_root_now;
+    end
+  end
+
   assign label_found = label_held & !label_word_held[31] & !label_pending;
   assign root_found = (root_held | (label_held & decide_same)) & !root_word_held[31] & !root_pending;
 
@@ -502,8 +578,8 @@ module cmu_union
       label_word_held <= '0;
       root_word_held <= '0;
     end else begin
-      label_held <= (decide_label_read | label_held) & !decide_complete & (slow_state == SLOW_IDLE);
-      root_held <= (decide_root_read | root_held) & !decide_complete & (slow_state == SLOW_IDLE);
+      label_held <= (decide_label_read | label_held) & !decide_complete;
+      root_held <= (decide_root_read | root_held) & !decide_complete;
       label_word_held <= label_word;
       if (link_write & (apply_child == decide.label)) begin
         label_word_held <= link_word(apply_parent);
@@ -516,8 +592,30 @@ module cmu_union
       end else if (spill_drain & (spill_root == decide.root)) begin
         root_word_held <= root_word(spill_data);
       end
+      if (move) begin
+        label_held <= head_label_have;
+        root_held <= head_root_have;
+        label_word_held <= head_label_now;
+        root_word_held <= head_root_now;
+      end
     end
   end
+
+  // The first step of each find starts from the word read ahead, when that word is current.
+  logic label_usable;
+  logic root_usable;
+
+  assign label_usable = label_held & !label_pending;
+  assign root_usable = (root_held | (label_held & decide_same)) & !root_pending;
+  assign held_step = (slow_state == SLOW_ISSUE) & find_first & (node_hits == '0) & !node_fresh
+      & (find_label ? label_usable : root_usable);
+  assign held_word = find_label ? label_word_held : root_word_held;
+
+  // The root's step is taken in the cycle that sends the record to the slow path.
+  assign root_start_found = !decide_root_valid | (root_usable & !root_hit & !root_word_held[31]);
+  assign root_start_link = decide_root_valid & root_usable & !root_hit & root_word_held[31];
+  assign root_start_data = decide_root_valid ? root_word_held[25:9] : '0;
+  assign root_start_node = root_word_held[ROOT_BITS-1:0];
 
   // one side read as a set root, the other side fresh or the same root
   assign prefetch_fast = !root_hit & !label_hit
@@ -547,9 +645,10 @@ module cmu_union
       & !label_held & decide_label_valid & !label_hit & label_bank_free[bank_of(decide.label)];
   assign prefetch_slot = (queue_count != 3'd0) & !label_retry
       & ((slow_state == SLOW_IDLE) | (slow_state == SLOW_COMMIT));
-  assign prefetch_label = prefetch_slot & label_bank_free[bank_of(queue[0].label)];
+  assign prefetch_label = prefetch_slot & !head_label_have & label_bank_free[bank_of(queue[0].label)];
   assign label_read = label_retry | prefetch_label;
-  assign prefetch_root = prefetch_slot & (bank_of(queue[0].root) != bank_of(queue[0].label))
+  assign prefetch_root = prefetch_slot & !head_root_have
+      & (bank_of(queue[0].root) != bank_of(queue[0].label))
       & !bank_written[bank_of(queue[0].root)];
 
   always_comb begin

@@ -28,18 +28,41 @@ its label's parent word ahead while it waits at the head of the queue, so a
 record whose valid side is a set root in the store merges in one cycle
 (commit 6c62f79).
 
-============================ ========== ========== ==================
-Run (cycles per window)      edd088d    0a7d97e    6c62f79
-============================ ========== ========== ==================
-power_virus                  153        114        95 (25 sites)
-throughput                   1040       764        586 (bound 267)
-============================ ========== ========== ==================
+============================ ========== ========== ========== ==========
+Run (cycles per window)      edd088d    0a7d97e    6c62f79    read-ahead
+                                                              kept
+============================ ========== ========== ========== ==========
+power_virus                  153        114        95         96
+throughput                   1040       764        586        554
+============================ ========== ========== ========== ==========
 
-The throughput case is still missed by a factor of 2.2. About 51 records a
-window still take the find path, and the emitter alone needs 385 to 495
-cycles for a 256-record window. Reaching the bound needs both the union unit
-and the emitter to take one record a cycle with almost no stall; the
-candidates are one-hop path compression, an emitter that answers from the
-write-back entries, and an emitter that walks two arrivals a cycle (each
-store has two banks per epoch). The miss is listed in signoff/pending with its
-figure.
+The power-virus figures from 6c62f79 on are at 25 sites, and the
+throughput bound is 267 cycles.
+
+With the tiles unchanged the same run later measured 644 cycles, and a
+debug copy of the bench then counted the cycles each record spends in the
+union unit's decide stage. They added up to 626 cycles a window: 154
+records at 1.1 cycles, 57 records read ahead at 2.1 cycles and 45 records on
+the find path at 7.5 cycles. Two costs were plain waste. A find-path record
+first read again the words that had already been read ahead for it, and a
+word read for the queue head was dropped whenever the record ahead of it
+did not finish in that cycle. The find path now starts from the words read
+ahead (the root's step in the cycle that sends the record there), and the
+head keeps its word, updated by later writes, until it moves on::
+
+    FIGURE throughput_window_cycles 554
+    ERROR: 15408.7 ns: 554 cycles per window, more than 267
+
+The decide stage now takes 534 cycles a window (1.8 cycles for a record
+read ahead, 5.9 on the find path), and the other eleven runs still pass.
+The case is still missed by a factor of 2.1, and the emitter (357 to 645
+cycles a window, about 59 hops) is now nearly as slow as the union unit,
+so neither change alone can reach the bound. Counters on the recorded
+record streams give the sizes for the next structure. A table of 32 nodes
+that maps each linked root and each relinked set root to its current set
+root would leave about 0.5 records a window that still need a hop, and
+about 5 records a window touch a set that one of the two records ahead
+of them is changing. The emitter needs a second parent read for about 59
+members a window whatever its cache, because a cache of the last 16 set
+roots would catch only half of them, so it has to walk two members a cycle.
+The miss is listed in signoff/pending with its figure.
