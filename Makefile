@@ -24,7 +24,7 @@ LEVEL_SCRIPTS := $(wildcard $(addprefix $(LEVEL_DIR)/,settings.tcl pins.tcl macr
 stage = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) flow/$(1).tcl)
 SDC := constraints/$(LEVEL).sdc
 
-.PHONY: synth floorplan gpl place cts grt route eco finish views image check early ci clean FORCE
+.PHONY: synth floorplan gpl place cts grt route eco finish views handoff image check early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -114,7 +114,8 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_fina
 	$(call run,finish,$(OPENROAD) $(call stage,finish))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/stream.hash
-	$(call run,stream,klayout -b -r flow/stream.py -rd source_def=$< -rd top_cell=$(LEVEL) -rd gds_file=$@)
+	$(call run,stream,klayout -b -r flow/stream.py -rd source_def=$< -rd top_cell=$(LEVEL) -rd gds_file=$@ \
+	  -rd macro_lefs="$(MACRO_LEFS)" -rd macro_gds="$(MACRO_GDS)")
 
 # Views for the level above, each written in a session of its own
 $(BUILD)/$(LEVEL).lef: $(VIEW_INPUTS) $(STAMPS)/views.hash
@@ -157,6 +158,26 @@ ci:
 	$(MAKE) LEVEL=cmu synth
 	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
 	@echo "12 passed, 0 failed"
+
+# Hand-off views of a level: GDS, abstract, timing models, netlist, parasitics and constraints
+handoff: finish
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(LEVEL).gds
+	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_TT.lib $(BUILD)/$(LEVEL)_FF.lib $(BUILD)/handoff/
+	cp $(BUILD)/6_final.v $(BUILD)/handoff/$(LEVEL).v
+	for corner in SS TT FF; do cp $(BUILD)/6_final_$$corner.spef $(BUILD)/handoff/$(LEVEL)_$$corner.spef; done
+	cp $(SDC) $(BUILD)/handoff/$(LEVEL).sdc
+
+# Whole sign-off from a clean checkout: both levels to GDS with their hand-off views, the command on
+# each level, then the project's own checks. Every step runs, and the target fails if any failed.
+signoff:
+	$(MAKE) LEVEL=cmu_tile handoff
+	$(MAKE) LEVEL=cmu handoff
+	@status=0; \
+	signoff run signoff/cmu_tile.toml || status=1; \
+	signoff run signoff/cmu.toml || status=1; \
+	$(MAKE) -f mk/checks.mk own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

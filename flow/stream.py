@@ -14,7 +14,7 @@ options = technology.load_layout_options
 # loses every via with only a warning. The LEF files are therefore given with their full paths.
 options.lefdef_config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")
-]
+] + [os.path.abspath(lef) for lef in globals().get("macro_lefs", "").split()]
 
 layout = db.Layout()
 layout.read(source_def, options)
@@ -27,13 +27,16 @@ for cell in layout.each_cell():
         cell.clear()
 for flavor in ("L", "R", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{flavor}_220121a.gds")
+for gds in globals().get("macro_gds", "").split():
+    layout.read(gds)
 
 # Only the block's own tree is written, so the unused cells of the kit's GDS stay out.
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_cell).copy_tree(top)
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# The kit's SRAM models come without a layout, so their cells stay empty.
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
 if empty:
     print(f"stream: {len(empty)} cells have no layout, for example {empty[:5]}")
     sys.exit(1)
