@@ -259,6 +259,46 @@ def directed_windows():
     return windows
 
 
+# group selection at the combine step
+
+
+def network_pattern(window, cut, side, toward_east, site, roots):
+    """A run whose end site is unjoined, on an other-side run joined on both sides of it.
+
+    With toward_east, run N starts at site, unjoined there, and joins the long run S
+    east of it, while run L joins S west of it. Otherwise the picture is mirrored and
+    site is N's last site. Only the whole group {L, S, N} touches the boundary, so a
+    site that took the group from one direction alone would regrow N.
+    """
+    other = SOUTH if side == NORTH else NORTH
+    low, long_run, high = roots
+    if toward_east:
+        window.run(cut, side, low, (site - 4, site - 2), (site - 3, site - 2), parity=0, size=3, boundary=1)
+        window.run(cut, other, long_run, (site - 3, site + 2), (site - 3, site + 2), parity=0, size=6)
+        window.run(cut, side, high, (site, site + 2), (site + 1, site + 2), parity=1, size=2)
+    else:
+        window.run(cut, side, high, (site - 2, site), (site - 2, site - 1), parity=1, size=2)
+        window.run(cut, other, long_run, (site - 2, site + 3), (site - 2, site + 3), parity=0, size=6)
+        window.run(cut, side, low, (site + 2, site + 4), (site + 2, site + 3), parity=0, size=3, boundary=1)
+
+
+def network_windows():
+    """The pattern at every site where it fits, on both sides of every cut."""
+    windows = []
+    for side in (NORTH, SOUTH):
+        for toward_east in (True, False):
+            for shift in range(8):
+                win = Window(len(windows) % 2)
+                first = 4 + shift if toward_east else 2 + shift
+                last = SITES - 3 if toward_east else SITES - 5
+                for cut in range(CUTS):
+                    for slot, site in enumerate(range(first, last + 1, 8)):
+                        base = 30 * cut + 3 * slot + 1
+                        network_pattern(win, cut, side, toward_east, site, (base, base + 1, base + 2))
+                windows.append(win.finish())
+    return windows
+
+
 # random windows
 
 
@@ -531,6 +571,7 @@ def build_cases():
         ("power_virus", power_virus_case(3, 150), ()),
         ("throughput", throughput_case(4, 24), ()),
         ("root_error", windows, faults),
+        ("network", network_windows(), ()),
     ]
 
 

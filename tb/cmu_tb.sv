@@ -14,9 +14,14 @@ module cmu_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 20;
 
-  // Ports may take a few clk cycles to go quiet after rst_n falls, because the
-  // synchronized reset reaches the tiles through two register stages.
-  localparam int RESET_GRACE = 8;
+  // Reset latency at the descriptor ports. The synchronizer passes rst_n falling
+  // at once, and the top's and the tile's reset stages follow, so ready is low
+  // from the third clk edge on. A release also waits for the synchronizer's two
+  // edges and the tile's cfg_run register, so ready rises at the sixth edge at
+  // the earliest, or at the fourth in test mode, which skips the synchronizer.
+  localparam int RESET_GRACE = 3;
+  localparam int READY_EARLIEST = 6;
+  localparam int READY_EARLIEST_TEST = 4;
   localparam int READY_AFTER_RESET = 32;
 
   // An access in core reset must not wait for the core handshake. We allow
@@ -60,6 +65,7 @@ module cmu_tb;
   logic [31:0] apb_rdata;
   logic apb_ready;
   logic apb_slverr;
+  logic scan_mode = 1'b0;
   logic [CHAINS-1:0] scan_out;
 
   cmu dut (
@@ -87,7 +93,7 @@ module cmu_tb;
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -347,13 +353,24 @@ module cmu_tb;
     if (result_valid && result_ready) last_progress_cycle = cycle;
   end
 
-  // port rules during a core reset
+  // port rules during a core reset and right after it
   int reset_age = 0;
+  int release_age = NEVER;
+  int ready_earliest = READY_EARLIEST;
   bit reset_checks = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if (reset_age != 0) begin
+        release_age = 0;
+        ready_earliest = scan_mode ? READY_EARLIEST_TEST : READY_EARLIEST;
+      end
       reset_age = 0;
+      if (release_age < NEVER) release_age++;
+      if (release_age <= ready_earliest && (north_ready != '0 || south_ready != '0)) begin
+        fail($sformatf("descriptor ready high %0d clk edges after rst_n rose (north %02h, south %02h)",
+                       release_age - 1, north_ready, south_ready));
+      end
     end else begin
       reset_age++;
       if (reset_checks && reset_age > RESET_GRACE) begin
@@ -597,7 +614,7 @@ module cmu_tb;
 
   // Core reset at minimum length with the port checks of the interface, then
   // the recovery: first-cycle APB and descriptor, CTRL reset value, counters.
-  task automatic core_reset(input bit with_apb_reset, input int first_access_cycle);
+  task automatic core_reset(input bit with_apb_reset, input int first_access_cycle, input bit test_mode = 1'b0);
     realtime fall_time;
     logic [31:0] rdata;
     bit slverr;
@@ -608,11 +625,13 @@ module cmu_tb;
     resume_window = highest_window + 1;
     if (resume_window + 3 >= case_windows[stream_bank] || resume_window + 3 >= window_limit) resume_window = random_below(4);
     fall_time = $realtime;
+    if (test_mode) scan_mode = 1'b1;
     rst_n = 1'b0;
     if (with_apb_reset) presetn = 1'b0;
     stream_enable = 1'b0;
     u_scoreboard.restart(resume_window);
-    $display("core reset%s at %0.1f ns, restart at window %0d", with_apb_reset ? " with APB reset" : "", $realtime, resume_window);
+    $display("core reset%s%s at %0.1f ns, restart at window %0d", with_apb_reset ? " with APB reset" : "",
+             test_mode ? " in test mode" : "", $realtime, resume_window);
 
     // APB in reset: completes at once with slverr
     if (!with_apb_reset) begin
@@ -635,6 +654,17 @@ module cmu_tb;
     release_count = pclk_count;
     restart_cycle = cycle;
     ctrl_value = CTRL_RESET;
+
+    // Test mode takes both resets straight from the pins. We leave it only once
+    // both synchronizers hold 1 again, because leaving earlier resets the unit again.
+    if (test_mode) begin
+      fork
+        begin
+          wait_pclk(3);
+          scan_mode = 1'b0;
+        end
+      join_none
+    end
 
     // first accesses after the release
     wait (pclk_count >= release_count + first_access_cycle);
@@ -675,6 +705,22 @@ module cmu_tb;
   task automatic test_traffic(input string name, input int gap, input int ready);
     start_case(name, gap, ready);
     finish_traffic(1'b1);
+  endtask
+
+  // The network case numbers its windows from epoch 0 again, so a core reset
+  // comes between the two cases.
+  task automatic test_directed();
+    realtime fall_time;
+    test_traffic("directed", 0, 1000);
+
+    fall_time = $realtime;
+    stream_enable = 1'b0;
+    rst_n = 1'b0;
+    release_at(fall_time);
+    rst_n = 1'b1;
+    ctrl_value = CTRL_RESET;
+    wait_pclk(6);
+    test_traffic("network", 0, 1000);
   endtask
 
   task automatic test_power_virus();
@@ -745,7 +791,7 @@ module cmu_tb;
     for (int i = 0; i < 5; i++) begin
       wait_cycles(400 + random_below(800));
       #(clk_period * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
-      core_reset(1'b0, i % 3);
+      core_reset(1'b0, i % 3, i == 4);
       wait_checked_window(20000);
     end
     finish_traffic(1'b1);
@@ -817,7 +863,7 @@ module cmu_tb;
     for (int i = 0; i < 3; i++) begin
       wait_cycles(500 + random_below(1200));
       #(clk_period * real'(random_below(100)) / 100.0);
-      core_reset(1'b1, i);
+      core_reset(1'b1, i, i == 2);
       wait_checked_window(20000);
     end
 
@@ -1076,7 +1122,7 @@ module cmu_tb;
 
     case (test_name)
       "power_virus": test_power_virus();
-      "directed": test_traffic("directed", 0, 1000);
+      "directed": test_directed();
       "random1": test_traffic("random1", 250, 750);
       "random2": test_traffic("random2", 500, 400);
       "throughput": test_throughput();
