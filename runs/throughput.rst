@@ -66,3 +66,30 @@ of them is changing. The emitter needs a second parent read for about 59
 members a window whatever its cache, because a cache of the last 16 set
 roots would catch only half of them, so it has to walk two members a cycle.
 The miss is listed in signoff/pending with its figure.
+
+A further structure was tried and not adopted. A 32-entry table in flops
+mapped every root linked in the window to its current set root, looked up
+when a record is queued, and the emitter got a second read lane with six
+hop slots and a six-word output queue. The bench passed the other eleven
+runs with it and measured::
+
+    FIGURE throughput_window_cycles 469
+    FIGURE window_cycles 82
+
+========================== ============== ==============
+Figure                     committed      set-root table
+========================== ============== ==============
+throughput (cycles)        554            469
+power_virus (cycles)       96             82
+top cells at synthesis     32,434         41,972
+union unit worst path      990 ps         1,057 ps
+========================== ============== ==============
+
+The unit timing is Yosys against the SS LVT libraries with buffering only,
+at a 1,000 ps clock, so it is a first look and not a placed figure. The
+table cost 29% more cells and a 65 ps setup miss for a rate still 1.8
+times the bound, so the committed RTL keeps the simpler union unit. The
+decide stage then set the figure (about 465 cycles a window), because a
+record read ahead still costs two cycles when its word leaves in the cycle
+it moves. Meeting the bound needs the read-ahead at least two records ahead
+of decide, with forwarding.
