@@ -80,9 +80,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[9]}]
 
 # resets
 # rst_n and presetn are asynchronous at the pins and each clears its own synchronizer. The bound of one
-# clk period keeps the assertion edge short, and hold is meaningless for a signal with no clock.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# clk period keeps the assertion edge short, and hold is meaningless for a signal with no clock. Their
+# delays count from the clock edge at the pin rather than from the registers' mean arrival, because
+# -ignore_clock_latency removes only the capture clock's latency, not a reference pin's.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -28,7 +28,7 @@ if {[llength $tiles] != 8 || [llength $desc_rams] != 4 || [llength $parent_rams]
 set tile_y [expr {$core_y0 + $link_channel}]
 for {set cut 0} {$cut < 8} {incr cut} {
   place_macro -macro_name [lindex $tiles $cut] \
-    -location [list [expr {$core_x0 + $cut * $tile_pitch}] $tile_y] -orientation R0 -exact
+    -location [list [expr {$core_x0 + $tile_offset + $cut * $tile_pitch}] $tile_y] -orientation R0 -exact
 }
 
 # SRAM columns
@@ -38,7 +38,7 @@ for {set cut 0} {$cut < 8} {incr cut} {
 proc on_sites {x} {
   return [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
 }
-set region_x [on_sites [expr {$core_x0 + 7 * $tile_pitch + $tile_width + $tile_channel}]]
+set region_x [on_sites [expr {$core_x0 + $tile_offset + 7 * $tile_pitch + $tile_width + $tile_channel}]]
 set seam_x [on_sites [expr {$region_x + $desc_ram_width + $logic_column + $parent_ram_width}]]
 set column_x [list \
   $region_x \

@@ -100,3 +100,18 @@ dict for {clock lockup} $lockups {
   $latch_input connect $previous
   puts "Scan chain on $clock: [llength $chain] flops to [$lockup getName]"
 }
+
+# test mode net
+# scan_mode is held by case analysis, so buffer_ports and repair_design both leave its net alone, and it
+# would cross all eight tiles from the west pin unbuffered. It gets its port buffer and repeaters here,
+# with the case lifted for the repair.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set pin_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+set buffer_location [list [expr {[$pin_box xMax] / $scale + 1.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $scale}]]
+insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_L -location $buffer_location \
+  -buffer_name scan_mode_port -net_name scan_mode_buffered
+set port_buffer [get_cells scan_mode_port*]
+rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]] 0 0 0
+set_case_analysis 0 [get_ports scan_mode]

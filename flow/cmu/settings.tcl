@@ -49,9 +49,15 @@ if {[info commands initialize_floorplan] ne ""} {
   lassign [lef_size $platform_dir/lef/fakeram_256x64.lef fakeram_256x64] desc_ram_width desc_ram_height
   lassign [lef_size $platform_dir/lef/fakeram7_256x32.lef fakeram7_256x32] parent_ram_width parent_ram_height
 
-  set tile_pitch [expr {floor(($tile_width + $tile_channel) / $site_width) * $site_width}]
+  # A tile's M5 pins are 24 nm wide, so the router reaches them only when they lie on the top's M5 tracks
+  # (48 nm pitch from the die origin). The tiles therefore stand on a pitch of whole sites and whole
+  # tracks (0.432 um), and the first 0.216 um in from the core edge, where 1.296 um is a whole number of
+  # both.
+  set tile_grid 0.432
+  set tile_offset 0.216
+  set tile_pitch [expr {floor(($tile_width + $tile_channel) / $tile_grid) * $tile_grid}]
   set region_width [expr {2 * $desc_ram_width + 2 * $parent_ram_width + 2 * $logic_column}]
-  set core_width [expr {7 * $tile_pitch + $tile_width + $tile_channel + $region_width}]
+  set core_width [expr {$tile_offset + 7 * $tile_pitch + $tile_width + $tile_channel + $region_width}]
   set core_width [expr {ceil($core_width / $site_width) * $site_width}]
   set link_channel [expr {$link_channel_rows * $row_height}]
   set core_height [expr {ceil(($link_channel + $tile_height) / $row_height + $port_strip_rows) * $row_height}]
@@ -74,6 +80,8 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set power_pin_layer M9
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement
 set place_density 0.60
@@ -82,5 +90,22 @@ set gpl_padding 0
 set dpl_padding 0
 set setup_margin 0
 
+# clock tree
+# Trunk, taps and zone roots all use the root buffer. The tile's own tree takes 186 to 243 ps at SS and
+# 109 to 147 ps at FF from its clk pin to its flops (the clock tree arcs of the tile's view with its
+# tree), so the registers are balanced to the mean of that span past the tile pins.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 40
+set clock_repeater_spacing 150.0
+set tile_clock_insertion {ss 215 ff 128}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 8.0
+set max_clock_balance_rounds 8
+set hold_margin 5
+
 # threads
-set threads 4
+set threads 5

@@ -1,0 +1,304 @@
+# Top clock tree: a balanced trunk of our own to the tile clock pins and the register zones, the tree
+# builder's trees inside each zone, and the SRAMs on register leaves
+
+read_db $::env(BUILD_DIR)/3_place.odb
+source flow/common.tcl
+set stage_start [clock seconds]
+read_sdc constraints/$level.sdc
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+set block [ord::get_db_block]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Returns the mean rising arrival in ps of a list of pins at one corner.
+proc mean_arrival {pins corner} {
+  sta::worst_slack -max
+  set total 0.0
+  foreach pin $pins {
+    set arrival ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner " [$path tag]]} {
+        set arrival [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc place_buffer {name x y} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  $buffer setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc drive_net {name driver} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  return $net
+}
+
+# Joins a net to the input of a buffer further along the link channel, through repeaters at most
+# clock_repeater_spacing apart.
+proc branch {net from_x to_x load} {
+  set stages [expr {int(ceil(abs($to_x - $from_x) / $::clock_repeater_spacing))}]
+  for {set index 1} {$index < $stages} {incr index} {
+    set name trunk_repeater_[incr ::clock_repeaters]
+    set repeater [place_buffer clkbuf_$name [expr {$from_x + ($to_x - $from_x) * $index / $stages}] $::channel_y]
+    [$repeater findITerm A] connect $net
+    set net [drive_net clknet_$name $repeater]
+  }
+  [$load findITerm A] connect $net
+}
+
+# macro clock pins
+# Left on the clock net, the tiles and SRAMs would get a macro tree of their own, far from the registers'
+# arrival. They come off now, and the SRAMs go back on register leaves once the trees are built.
+set tile_pins {}
+set ram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "cmu_tile"} {
+    lappend tile_pins $iterm
+  } else {
+    lappend ram_pins $iterm
+  }
+}
+foreach iterm [concat $tile_pins $ram_pins] {
+  $iterm disconnect
+}
+
+# trunk
+# The tile clock pins lie in one row, so the trunk is a binary tree along the link channel with a tap
+# under the west edge of each tile. Every branch of a level has the same length and load, which keeps
+# the taps balanced at both corners. Rows exist only in the link channel, so every trunk buffer stands
+# there.
+set channel_y [expr {[[$block getCoreArea] yMin] / $scale + $link_channel / 2}]
+set clock_repeaters 0
+set taps {}
+foreach iterm $tile_pins {
+  set x [expr {[[$iterm getBBox] xMin] / $scale}]
+  set tap [place_buffer clkbuf_trunk_tap_[[$iterm getInst] getName] $x $channel_y]
+  $iterm connect [drive_net clknet_trunk_tap_[[$iterm getInst] getName] $tap]
+  lappend taps [list $x $tap]
+}
+set taps [lsort -real -index 0 $taps]
+set branches $taps
+set depth 0
+while {[llength $branches] > 1} {
+  incr depth
+  set upper {}
+  foreach {left right} $branches {
+    set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    set node [place_buffer clkbuf_trunk_${depth}_[llength $upper] $x $channel_y]
+    set net [drive_net clknet_trunk_${depth}_[llength $upper] $node]
+    branch $net $x {*}$left
+    branch $net $x {*}$right
+    lappend upper [list $x $node]
+  }
+  set branches $upper
+}
+lassign [lindex $branches 0] root_x trunk_root
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] / $scale}]
+set port_y [expr {[$port_box yMin] / $scale}]
+set feed [place_buffer clkbuf_trunk_feed [expr {$port_x + 1.0}] $port_y]
+[$feed findITerm A] connect $clock_net
+branch [drive_net clknet_trunk_feed $feed] $port_x $root_x $trunk_root
+
+# register zones
+# Registers under tile k, from its west edge to the next tile's, form zone k and hang on the input net of
+# tap k. The rest, east of the tile row, form the east zone on a branch from the trunk's root.
+set tile_x [lmap entry $taps {lindex $entry 0}]
+set row_end 0
+foreach iterm $tile_pins {
+  set row_end [expr {max($row_end, [[[$iterm getInst] getBBox] xMax] / $scale)}]
+}
+set zone_sinks {}
+set zone_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $feed} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $scale}]
+  set zone east
+  if {$x < $row_end} {
+    set zone 0
+    while {$zone < [llength $tile_x] - 1 && $x >= [lindex $tile_x [expr {$zone + 1}]]} {
+      incr zone
+    }
+  }
+  dict lappend zone_sinks $zone $iterm
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$gated isInputSignal]} {
+        dict lappend zone_registers $zone "[[$gated getInst] getName]/[[$gated getMTerm] getName]"
+      }
+    }
+  } else {
+    dict lappend zone_registers $zone "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+set zone_roots {}
+dict for {zone sinks} $zone_sinks {
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x / $scale}]
+    set y [expr {$y + $sink_y / $scale}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$zone eq "east" ? $y / [llength $sinks] : $channel_y}]
+  set root [place_buffer clkbuf_zone_$zone $x $y]
+  set net [drive_net clknet_zone_$zone $root]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$zone eq "east"} {
+    branch [[$trunk_root findITerm Y] getNet] $root_x $x $root
+  } else {
+    [$root findITerm A] connect [[[lindex $taps $zone 1] findITerm A] getNet]
+  }
+  dict set zone_roots $zone $root
+}
+
+# zone trees
+# The tree builder works on the zone nets, the clock gates' outputs and pclk alone, so that it keeps the
+# trunk as it is.
+set tree_nets [lmap zone [dict keys $zone_roots] {string cat clknet_zone_$zone}]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [join $tree_nets " "] \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -repair_clock_nets -dont_use_dummy_load
+puts "Clock tree took [expr {[clock seconds] - $stage_start}] s"
+
+# SRAMs
+# Each SRAM clock pin joins the nearest leaf of the ungated register tree, so that it is clocked with the
+# registers that write and read it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  # only leaves that reach the clk pin through buffers alone
+  set upstream [$driver getInst]
+  while {$upstream ne "" && [string match BUF* [[$upstream getMaster] getName]]} {
+    set input [[[$upstream findITerm A] getNet] getFirstOutput]
+    set upstream [expr {$input eq "NULL" ? "" : [$input getInst]}]
+  }
+  if {$upstream eq ""} {
+    dict set leaves [[$driver getInst] getName] 1
+  }
+}
+foreach iterm $ram_pins {
+  set box [$iterm getBBox]
+  set nearest ""
+  foreach leaf [dict keys $leaves] {
+    lassign [[$block findInst $leaf] getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  $iterm connect [[[$block findInst $nearest] findITerm Y] getNet]
+  dict lappend zone_registers east "[[$iterm getInst] getName]/clk"
+}
+detailed_placement
+
+# balance
+# A tile's own tree takes about tile_clock_insertion from its pin to its flops, which its timing view
+# does not carry. Each zone gets delay buffers at its root until its registers meet the tiles' flops at
+# SS. Each round fills most of the gap, at the step that the zone's last buffers gave.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+unset_case_analysis [get_ports scan_en]
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cmu_tile"] -filter "lib_pin_name == clk"]
+set zone_pins [dict map {zone names} $zone_registers {lmap name $names {get_pins $name}}]
+set tile_insertion [dict get $tile_clock_insertion ss]
+set steps [dict map {zone root} $zone_roots {expr {15.0}}]
+set delay_buffers 0
+for {set round 0} {$round <= $max_clock_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $tile_clock_pins ss] + $tile_insertion}]
+  set early {}
+  dict for {zone pins} $zone_pins {
+    set arrival [mean_arrival $pins ss]
+    if {$round > 0 && [dict get $added $zone] > 0} {
+      dict set steps $zone [expr {max(2.0, ($arrival - [dict get $arrivals $zone]) / [dict get $added $zone])}]
+    }
+    dict set arrivals $zone $arrival
+    puts [format "Clock balance round %d: zone %-4s %6.1f ps, target %6.1f ps" $round $zone $arrival $target]
+    if {$arrival > $target + $clock_balance_tolerance} {
+      puts [format "Warning: clock zone %s arrives %.1f ps after the tiles' flops" $zone [expr {$arrival - $target}]]
+    }
+    if {$arrival < $target - $clock_balance_tolerance} {
+      dict set early $zone [expr {max(1, int(0.7 * ($target - $arrival) / [dict get $steps $zone]))}]
+    }
+  }
+  if {![dict size $early]} break
+  if {$round == $max_clock_balance_rounds} {
+    puts "Warning: clock zones [dict keys $early] are still early after $round rounds"
+    break
+  }
+  set added [dict map {zone root} $zone_roots {expr {0}}]
+  dict for {zone count} $early {
+    set root [dict get $zone_roots $zone]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [[[$root findITerm A] getNet] getName] -load_pins [get_pins [$root getName]/A] \
+        -buffer_cell $clock_delay_buffer -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+        -buffer_name clkbuf_zone_${zone}_delay -net_name clknet_zone_${zone}_delay
+    }
+    dict set added $zone $count
+    incr delay_buffers $count
+  }
+  detailed_placement
+}
+puts "Clock balance: $delay_buffers delay buffers"
+
+# setup, then hold with a margin for the flat timing of the top
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "Timing repair took [expr {[clock seconds] - $stage_start}] s"
+
+# reports
+source flow/clock_report.tcl
+source flow/summary.tcl
+clock_report $reports/cts_clock.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.txt
+summary_report $reports/cts_summary.txt
+
+write_db $build_dir/4_cts.odb
