@@ -147,8 +147,8 @@ CI := build/ci
 ci:
 	python3 model/cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model
-	signoff run signoff/cmu_tile.toml --only lock,design,bench --out $(CI)/cmu_tile.function
-	signoff run signoff/cmu.toml --only lock,design,bench --out $(CI)/cmu.function
+	signoff run signoff/cmu_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu_tile.function
+	signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu.function
 	tests/icarus_check.sh reset_x rtl
 	tests/icarus_check.sh bist rtl
 	$(MAKE) LEVEL=cmu_tile gpl

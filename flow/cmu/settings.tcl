@@ -82,6 +82,7 @@ set clock_min_layer M4
 set power_pin_layer M9
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_threads {5 5}
 
 # placement
 set place_density 0.60
