@@ -58,3 +58,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no reset synchronizer or test-controlled logic of its own; the port keeps every tile's test pins the same as the top's, which routes scan_mode along the tile row"
