@@ -26,4 +26,5 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(image_file, 800, 1200)
+width = int(globals().get("image_width", "800"))
+view.save_image(image_file, width, width * 3 // 2)

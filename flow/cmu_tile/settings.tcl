@@ -22,10 +22,10 @@ set clock_min_layer M4
 set power_pin_layer M6
 
 # placement
-set place_density 0.66
+set place_density 0.72
 # cell padding in sites on each side, in global placement and in every legalization
-set gpl_padding 0
-set dpl_padding 0
+set gpl_padding 1
+set dpl_padding 1
 set setup_margin 0
 
 # clock tree
@@ -39,9 +39,12 @@ set hold_margin 5
 
 # routing
 # M2 and M3 get less of the global route's capacity, to move wires off the layers where detailed route
-# leaves most of its markers (end-of-line keep-outs on M2 under the flop pins).
-set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25}
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# leaves most of its markers (end-of-line keep-outs on M2 next to the cell pins).
+set routing_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.2 M6 0.15}
+set route_threads {12 12}
+# detailed route passes in all, 64 being the router's own limit
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # threads
-set threads 6
+set threads 8

@@ -1,0 +1,62 @@
+Tile detailed routing
+=====================
+
+Two detailed routes of the 24-site tile had been stopped without converging
+(runs/index.rst). The first pass alone took 54 minutes at six threads and
+9 GB, and left 13,790 markers, most of them on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       65    294      0   1008      0    492      0    270
+    Recheck             15   1771      0   1294      0    420      0     98
+    Short                0    779     47    440     23    308     30    232
+    eolKeepOut           0   3624      0    529      0    568      0    108
+
+Trials
+------
+
+The global route of that run used 60% of the derated M2 and 67% of M3, but
+only 12% of M6. We gave M2 and M3 a larger share of their capacity away
+(adjustments of 0.65 and 0.5, with 0.2 on M4 and M5 and 0.15 on M6), and in
+a second trial also padded every cell by one site on each side in global and
+detailed placement, for pin access on M2. A third trial placed the same
+netlist at 50% utilization instead of 58% to see how much of the trouble
+was density. All three ran from the same 24-site netlist, and the router's
+progress lines after the same share of the first pass compare them:
+
+=============================== ============ ============ ==============
+Trial                           Markers at   Markers      Markers after
+                                30% of the   after the    the second
+                                first pass   first pass   pass
+=============================== ============ ============ ==============
+as before (M2 0.5, M3 0.35)     3,064        13,790       16,777 midway,
+                                                          stopped
+M2 0.65, M3 0.5, padding 1      3,007        13,345       1,896
+same at 50% utilization         2,944        not run      not run
+=============================== ============ ============ ==============
+
+Density hardly moves the first pass, and each 10% of it took the same time
+at 50% as at 58%. The second pass is where the settings tell: with the
+padding and the new adjustments it fell from 13,345 to 1,896 markers, where
+the run without them rose. Each pass still takes 50 to 55 minutes at eight
+threads and about 10 GB. The 1,896 markers are spread evenly over the core
+(between 111 and 317 in each 10 um band), mostly net to net (1,181),
+net to supply rail (349) and clock net to net (181)::
+
+       498 M2   Lef58EolKeepOut
+       309 M3   Metal Spacing
+       158 M2   Recheck
+       130 M4   Lef58EolKeepOut
+       110 M3   Recheck
+       100 M4   Metal Spacing
+        86 M2   Lef58SpacingEndOfLine
+
+A third pass started from these wires ended at 2,266 markers after 30
+minutes at eleven threads, and was stopped. The padding and the adjustments
+are now the tile's settings, and the route stage takes two passes first and
+then continues from their wires (flow/route.tcl).
+
+A whole sign-off run on the routed 24-site database showed that its
+netlist was not the RTL's: gatesim failed every run, and the rtl check
+found 2,762 registers whose next state differs and 412 without a partner.
+That netlist predates `SITES` = 25 (commit 8130adc), so the trials above
+routed the old tile. The tile was built again from the RTL.

@@ -1,0 +1,66 @@
+Top clock tree
+==============
+
+The top was built through its clock tree on the RTL of commit 1a99ce7 with
+tile views written from the 24-site tile's global-route database, with its
+clock tree propagated (commit ca474bc for the scripts). The placed tile's
+views had given the tile's clk pin the load of its whole unbuffered tree
+(501 fF) and no internal insertion, which made the tap slews about 3 ns.
+The outline of those views is the 24-site tile's, so the run has to be
+repeated on the 25-site tile's final views.
+
+The first global route stopped in pin access (DRT-0073, no access point
+for ``u_tile0/north_data[0]``). The tiles' 24 nm M5 pins lie on the top's
+M5 tracks only when a tile's origin is a multiple of 48 nm, so the tiles now
+stand on a pitch of whole sites and whole tracks (0.432 um), the first one
+0.216 um in from the core edge, and the channels are 11.88 um.
+
+Structure
+---------
+
+The tile and SRAM clock pins come off the clock net first. A trunk of our
+own runs along the link channel from a buffer at the clk pin, with a tap
+under each tile's west edge and repeaters at most 150 um apart. Register
+zones, one per tile span and one for the east region, hang off the trunk,
+and the tree builder works only inside the zones, behind the clock gates
+and on pclk. Each SRAM goes onto its nearest ungated register leaf. Each
+zone then gets delay buffers until its registers sit the tile's internal
+insertion (215 ps at SS, the mean of the tile view's clock-tree arcs) past
+the tile pins.
+
+Results
+-------
+
+======================= =========== ============ ============================
+Stage                   Setup (SS)  Hold (SS/FF) Other
+======================= =========== ============ ============================
+global placement        -105.0 ps
+placement               +2.3 ps     -2.3 ps      39,440 instances
+clock tree              +3.8 ps     +9.0/+3.9 ps 39,710 instances, 63 delay
+                                                 buffers, 72,574 um2
+global route            -79.3 ps                 no overflow, 441,160 um;
+                        before                   repair not finished
+                        repair
+======================= =========== ============ ============================
+
+Insertion and skew flat through the tiles (scripts/clock_tree.tcl on the
+clock-tree netlist with estimated parasitics and the tile's global-route
+netlist, functional mode):
+
+===== ====== ==================== ======== ============================
+Clock Corner Insertion            Skew     Limit (600 ps, 100 ps)
+===== ====== ==================== ======== ============================
+clk   SS     583.9 to 690.7 ps    106.8 ps over both
+clk   FF     379.8 to 468.2 ps    88.4 ps  met
+pclk  SS     549.5 to 933.2 ps    383.7 ps over both
+pclk  FF     420.3 to 724.6 ps    304.3 ps over both
+===== ====== ==================== ======== ============================
+
+The trunk alone takes about 420 ps from the pin to the tile clock pins
+(0.45 to 0.5 ps per um of M5), and the tile's tree adds 190 to 270 ps, so
+clk misses the 600 ps cap by the trunk's excess over its 300 ps budget.
+pclk's chain-9 lockup latch sits at the west scan pins, about 780 um from
+the east pclk pin, and its tree is not balanced. Candidates: the trunk on
+M6 and M7 with a wide rule, a shallower trunk, and the chain-9 end near the
+pclk pin. None has been tried. The shift-mode check was run only on an
+earlier clock tree of the old RTL.
