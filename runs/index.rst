@@ -26,16 +26,35 @@ top, registered grant  0f0d386  place     -176.3   -0.40 ns   -11.9   --        
 and flag clear
 top, chain pins under  4d658df  global    -58.3    -1.47 ns   --      --        --     --
 the tiles                       placement
+tile, 24 sites, M2     b637d6e  detailed  --       --         --      --        1,896  second pass; 13,345
+0.65, M3 0.5, padding           route                                                  after the first
+tile, 24 sites, 50%    b637d6e  detailed  --       --         --      --        2,944  stopped at 30% of
+utilization                     route                                                  the first pass
+tile, 24 sites, two    b637d6e  finish    +10.2    0          -9.1    --        1,896  wrong netlist for
+passes, no ECO                                                                         the RTL (gatesim)
+top, own clock trunk,  ca474bc  clock     +3.8     0          +3.9    --        --     39,710, 72,574 um2
+24-site tile views              tree
+top, same              ca474bc  global    -79.3    --         --      0         --     repair stopped
+                                route
+tile, 25 sites         862ebe4  global    -20.1    -72.2 ps   -16.9   0         --     25,865, 4,783 um2
+                                route
+tile, 25 sites, two    862ebe4  finish    -20.4    -229.7 ps  -13.3   --        1,706  25,865, 4,783 um2
+passes, no ECO                                                                         (61% with repairs)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
-The tile's clock tree and routing runs used the RTL of 86c8b7a (24 sites)
-with the back-end scripts as committed in 3cd3bf5.
+The tile's clock tree and routing runs up to the 25-site rows used the
+netlist of the RTL of 86c8b7a (24 sites); the trials ran the committed
+scripts with their settings given in a trial file, as the commit named.
 
 Records:
 
 * Tile trial placement and the choice of ``SITES`` (tile_trial_placement.rst)
 * Sustained rate on the RTL (throughput.rst)
 * Top placement and its timing (top_placement.rst)
+* Tile detailed routing (tile_route.rst)
+* Top clock tree (top_clock_tree.rst)
+* Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the tile's detailed routing to the end, the top's clock tree
-and routing, and a whole ``signoff run`` at either level.
+Not run yet: the tile's detailed routing to the end and its ECO stage, the
+top's routing on the 25-site tile's views, and a whole ``signoff run`` of
+the top.

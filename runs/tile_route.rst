@@ -60,3 +60,49 @@ netlist was not the RTL's: gatesim failed every run, and the rtl check
 found 2,762 registers whose next state differs and 412 without a partner.
 That netlist predates `SITES` = 25 (commit 8130adc), so the trials above
 routed the old tile. The tile was built again from the RTL.
+
+25-site tile
+------------
+
+The tile was synthesized again from the RTL and run with the new settings
+through global route (commit 862ebe4): no overflow, -20.1 ps and -72.2 ps of
+setup at SS and -16.9 ps of hold at FF after repair, 25,865 instances and
+4,783 um2 of cells, 57.7% utilization at global placement. At twelve threads
+the first pass took 29 minutes and left 13,840 markers, the second 52
+minutes and left 1,706::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0     57      0     66      0      5
+    EOL                  0     89     12      0     30      0      5      0
+    Metal Spacing       40     32    261      0     78      0     31      0
+    Recheck              7    133     76      0      9      0      0      0
+    Short                0     32     52      0     34      0      2      0
+
+plus 456 end-of-line keep-outs on M2 and 121 on M4. The route was stopped
+there to leave time for the rest of the flow, and the routed database went
+to finish without its ECO stage (6_final.odb is 5_route.odb). Its own
+reports at finish, with extracted parasitics:
+
+========================== ============== ==============
+Figure                     SS             FF
+========================== ============== ==============
+setup WNS, TNS             -20.4, -229.7  +91.6
+hold WNS, TNS              +10.6          -13.3, -174.0
+clock insertion            216.7-277.1    125.7-172.9
+clock skew                 60.4           47.2
+========================== ============== ==============
+
+Seventy pins are over the 320 ps slew limit. The scan shift check passes
+through the chain of 6,984 flops on the final netlist, and the SLVT share is
+0.01% (three instances). The whole sign-off run on this database
+(``signoff run signoff/cmu_tile.toml --record``, figures in runs/signoff.csv)
+ended in SIGNOFF FAIL with 16 checks passed. It failed routing, drc and lvs
+(47 shorts) on the route's markers, slack, electrical and clocks (clock
+slew 67.2 ps at TT on 16 pins, over 60 ps) for want of the ECO stage, and
+gatesim on the throughput run alone. The rtl, equiv, structure, crossings,
+placement, grid, power (3.12 mW) and ir checks passed; the static drop was
+0.23% (1.43 mV) against the tile's 0.4%. Bench, coverage and mutants stay
+open on the throughput run.
+
+Open: the remaining passes of the detailed route, the ECO stage for setup,
+hold and slew, and the clock tree's share (over 200 ps and 40 ps).

@@ -13,34 +13,41 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Placed top: eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_place.png)
 
-**Status: not signed off.** Both levels are placed at full size from the
-RTL; neither has been routed to GDS, and no whole `signoff run` has been
-made. The open items are listed below and in `signoff/pending`.
+![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
+
+**Status: not signed off.** The tile has been routed to GDS and through a
+whole `signoff run`, which fails (on the unfinished route's markers, on setup, hold and slew without an ECO stage, on clock slew, and on the throughput run). The top is built through
+its clock tree on the 24-site tile's views and has no routed database, so it
+has had no whole run. The RTL is frozen at commit 1a99ce7 with the sustained
+rate at 256 runs a window still missed. The open items are listed below and
+in `signoff/pending`.
 
 Targets
 -------
 
 Figures name the commit and the run that made them. Runs are described in
-`runs/`.
+`runs/` (runs/index.rst has the table of runs).
 
 | Target | Limit | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Bench on the RTL | 12 runs pass | 11 pass; `test=throughput` fails | 3cd3bf5, `make ci` | open |
-| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 101 at 25 sites, 97 at 24 | 0f0d386, `test=power_virus` | met on the RTL |
-| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 644 | 0f0d386, `test=throughput` | missed |
-| Tile size as placed | about 26,000 | 25,617 at `SITES` = 25 | 8130adc, tile placement | met |
-| Top size of its own | about 15,000 | 30,976 cells from synthesis, 16 macros included | 0f0d386, top synthesis | over the estimate |
-| Tile setup at placement (SS, ideal clocks) | within 50 ps of 1.0 ns | +16.6 ps | 8130adc, tile placement | met |
-| Top setup at placement (SS, ideal clocks) | within 50 ps of 1.0 ns | -176 ps on three chain outputs, internal paths +0.5 ps; -58.3 ps at global placement once the chain pins moved under their tiles | 0f0d386, top placement; 4d658df, top global placement | open |
-| Tile outline | 3:2 at 58% | 3:2, 57% of a 7,854 um2 core | 8130adc, tile placement | met |
-| Top channels | at most 12 um | 11.99 um, link channel 11.88 um | 1d8cfd3, top placement | met |
-| SLVT share | at most 25% | tile 0.0%, top 2.0% after placement | 8130adc, 0f0d386 | met so far |
-| Tile clock tree (budget 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 207 to 255 ps, 47 ps skew at SS | 86c8b7a RTL, tile clock tree | over the tile's share; unit not measured |
-| Tile hold after the clock tree | not negative | +3.6 ps at FF | 86c8b7a RTL, tile global route | met so far |
-| Routing, DRC, LVS | no violation | tile detailed route not finished | 3cd3bf5 | open |
-| Static IR drop at 1.25 x power virus | 0.5% tile, 2.5% top | not run | | open |
-| Scan shift and BIST on the final netlist | pass | scan shift through the placed 24-site tile's 6,687 flops; BIST passes on the RTL | 9d97705 | partial |
-| Sign-off | SIGNOFF PASS at both levels | no whole run | | open |
+| Bench on the RTL | 12 runs pass | 11 pass; `test=throughput` fails | e32c463, `make ci` | open |
+| Coverage, all runs | 90% of lines and branches | cannot run while a run fails; a preview without `test=throughput` gave 99.8% and 99.1% (top), 100% (tile) | e32c463, coverage preview | open |
+| Mutants | 26 of 30 and 14 of 20 caught | cannot run while a run fails; a preview on a working copy gave 27 of 30 and 19 of 20 | e32c463, mutant preview | open |
+| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 96 at 25 sites | 1a99ce7, `test=power_virus` | met on the RTL |
+| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 554 | 1a99ce7, `test=throughput` | missed |
+| Tile size as placed | about 26,000 | 25,865 after routing, fill cells aside, instances at `SITES` = 25 | 862ebe4, tile route | met |
+| Top size of its own | about 15,000 | about 32,400 cells from synthesis, 16 macros included | 1a99ce7, top synthesis | over the estimate |
+| Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
+| Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
+| Tile timing, routed, SS setup / FF hold | not negative | setup -20.4 ps (23 endpoints), hold -13.3 ps at FF (55 endpoints), no ECO stage run | 862ebe4, tile sign-off | missed |
+| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.7 to 277.1 ps, 60.4 ps skew at SS | 862ebe4, tile route | over the tile's share |
+| Top setup after its clock tree (SS) | not negative | +3.8 ps on the 24-site tile's views | ca474bc, top clock tree | met on old views |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 584 to 691 ps, 107 ps skew at SS; pclk 384 ps skew | ca474bc, top clock tree | missed |
+| SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
+| Routing, DRC, LVS | no violation | tile: 1,706 router markers after two passes | 862ebe4, tile route | open |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.23% (1.43 mV) at the power virus's 3.12 mW, fed at its M6 pins; top not run | 862ebe4, tile sign-off | tile met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 862ebe4 | tile met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL; top: no whole run | 862ebe4, runs/signoff.csv | open |
 
 Documents
 ---------
@@ -66,8 +73,10 @@ pytest.
 | --- | --- |
 | `bash .ci/run` | the landing checks (calls `make ci`) |
 | `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the tile through global placement with its floorplan and scan check, early sign-off at both levels |
-| `make LEVEL=cmu_tile place` | the tile from RTL through detailed placement (`synth`, `floorplan`, `gpl`, `place` are its stages) |
-| `make LEVEL=cmu place` | the top, with the tile's views |
+| `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
+| `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
+| `make LEVEL=... handoff` | a level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) in `build/LEVEL/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `python3 model/cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 Stages restart from the one whose inputs changed; the stamps hash the
@@ -77,24 +86,45 @@ Open items
 ----------
 
 - The sustained rate at 256 member runs a window is missed by a factor of
-  2.4 (644 cycles against 267 at 25 sites). Records whose root is already
-  valid still take the union unit's find path, and the emitter needs one
-  cycle per member plus its hops (runs/throughput.rst). The power virus,
-  which keeps every tile in back-to-back regrow rounds, meets the rate.
-- Mutants and coverage are not in the landing checks yet. The mutant check
-  needs every bench run to pass with no mutant on, and `test=throughput`
-  fails. The RTL is not frozen.
-- Neither level is routed. The tile's clock tree and global route are done
-  on the 24-site netlist, and its first detailed route was stopped after 77
-  minutes without converging (runs/index.rst). The top is placed only.
-- The tile's clock tree is 207 to 255 ps deep with 47 ps of skew at SS, over
-  the plan's share of 200 ps and 40 ps for a tile.
-- Static IR drop, power, DRC, LVS, equivalence and the netlist runs of scan,
-  BIST and the four-state reset check have not been run on a final netlist.
+  2.1 (554 cycles against 267 at 25 sites). The union unit's decide stage
+  and the emitter's hops each take most of a window (runs/throughput.rst).
+  A 32-entry set-root table reached 469 cycles for 29% more cells and a
+  65 ps setup miss, and was not adopted. The power virus meets the rate.
+- Because that run fails, signoff's coverage and mutant checks cannot run;
+  both are in CI and stay open. Previews without the run: coverage 99.8% of
+  lines and 99.1% of branches at the top, 100% at the tile; 27 of 30 and 19
+  of 20 mutants caught. Four survivors had no bench check that can reach
+  them: a clock gate of the distance-16 scan level at site 11 (no effect at
+  25 sites), the lockup latch's clock (only `scan_out`, which gate-level
+  simulation sees), `busy` held on a spill of the other half (a cycle of
+  delay), and the intake's ready rising a cycle early on a closed side.
+  The union unit's `decide_root_less` comparator is never true for a legal
+  input, and two of its branches were not reached.
+- The tile's detailed route was stopped after two passes, so the routed tile
+  carries router markers, and drc, lvs and routing fail on them
+  (runs/tile_route.rst). No ECO stage was run on it.
+- The routed tile misses setup by 20.4 ps at SS and hold by 13.3 ps at FF,
+  has 70 pins over the slew limit and 16 clock pins over 60 ps of clock slew
+  at TT. These are the ECO stage's work. Its clock tree is 217 to 277 ps deep
+  with 60 ps of skew at SS, over the plan's share of 200 ps and 40 ps.
+- The top's flat clock insertion is 584 to 691 ps at SS with 107 ps of skew,
+  over 600 ps and 100 ps, and pclk is not balanced (runs/top_clock_tree.rst).
+  The top ran on the 24-site tile's views, its global-route repair did not
+  finish, and it has no routed database, GDS or whole sign-off run.
+- The own checks that need both final netlists (flat timing, unit scan
+  shift, netlist BIST, netlist four-state reset, unit clock tree) have not
+  run on final netlists, because the top has none.
 - The locked `cells` of both levels (52,000 and 30,000) are twice the
   specification's planned sizes (26,000 and 15,000 instances), so the size
   check's bound is twice as loose as the specification implies. It is listed
   in `signoff/pending`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1a99ce7. A later change needs a reason from a
+report, a review or a failing test; the failing `test=throughput` run is
+one such reason that stands open.
 
 Own checks
 ----------
@@ -107,5 +137,7 @@ share (`scripts/vt_share.py`), channel widths (`scripts/channels.tcl`),
 the floorplan and scan targets (`scripts/check_floorplan.py`), a four-state
 reset simulation (`tests/reset_x`), scan shift through every chain
 (`tests/scan_shift`) and BIST from APB (`tests/bist_netlist`). Each was seen
-to fail on a bad input. Those that need a routed database have only been
-run on small test inputs.
+to fail on a bad input. On the routed tile (commit 862ebe4) the scan shift
+(`tests/scan_shift/run.sh tile`), the SLVT share and the tile's clock tree
+ran and passed (the tile's clock tree is reported against its share, which
+it exceeds). The checks that need the top's final netlist have not run.
