@@ -1,6 +1,9 @@
-# Last timing fixes on the routed block, against its extracted parasitics
+# Last fixes on the routed block, against its extracted parasitics
 
 read_db $::env(BUILD_DIR)/5_route.odb
+
+# The typical corner is loaded too, because sign-off judges the clock slew there.
+set corners {ss tt ff}
 source flow/common.tcl
 set stage_start [clock seconds]
 set ::clock_tree_built 1
@@ -13,29 +16,94 @@ foreach corner $corners {
 source flow/summary.tcl
 summary_report $reports/eco_before.txt
 
-set met 1
-foreach corner $corners {
-  if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
-    set met 0
+# Returns a signature of every net: its pins with their cells' masters and places.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
   }
-}
-if {$met} {
-  puts "Timing is met at both corners, so the routed database is kept as it is."
-  file copy -force $build_dir/5_route.odb $build_dir/6_final.odb
-  exit
+  return $signatures
 }
 
-# repair round
+set block [ord::get_db_block]
+set nets_before [net_signatures]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # Fill is taken out so that new and resized cells can be placed, and only the nets they touch are
 # routed again.
 remove_fillers
 global_route -start_incremental
+
+# slew, setup and hold
+# The margins cover the change in parasitics once the repaired nets are routed again.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin [expr {$hold_margin + 3}] -setup_margin 5
+
+# clock slew
+# The drivers of clock pins that are slow at the typical corner move up one size. This comes after the
+# timing repair, because a resized driver's net loses its extracted parasitics until it is routed again.
+set clock_slew_limit 55.0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  dict set slow_drivers [get_full_name $driver] $driver
+}
+dict for {name driver} $slow_drivers {
+  set master [get_property $driver ref_name]
+  set index [lsearch $clock_sizes $master]
+  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+    puts "Clock driver $name ($master) has no larger size"
+    continue
+  }
+  replace_cell $driver [lindex $clock_sizes [expr {$index + 1}]]
+  puts "Clock driver $name sized up to [lindex $clock_sizes [expr {$index + 1}]]"
+}
+
+# legalization
+# Cells that the repair left as they were are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net whose pins changed go, so that the router draws them again.
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "$rerouted nets to route again"
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+if {$rerouted > 0} {
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

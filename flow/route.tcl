@@ -6,18 +6,11 @@ set stage_start [clock seconds]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # detailed route
-# The first two passes keep a marker report of their own, and the rest start from their wires. One call
-# takes the passes in another order, so the split stays to repeat the routed database.
-lassign $route_threads first_threads threads
-set_thread_count $first_threads
-detailed_route -output_drc $reports/route_drc_first.rpt -verbose 1 -droute_end_iter 1
-if {$route_iterations > 2} {
-  set_thread_count $threads
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 4 \
-    -droute_end_iter [expr {$route_iterations - 1}]
-} else {
-  file copy -force $reports/route_drc_first.rpt $reports/route_drc.rpt
-}
+# One call runs every pass, so that the router's late passes work only around its markers. A second
+# call would start its schedule again and rip up the whole block.
+set_thread_count [lindex $route_threads 0]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 1 \
+  -droute_end_iter [expr {$route_iterations - 1}]
 puts "Detailed route took [expr {[clock seconds] - $stage_start}] s"
 
 # antennas

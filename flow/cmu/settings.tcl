@@ -82,7 +82,7 @@ set clock_min_layer M4
 set power_pin_layer M9
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set route_threads {5 5}
+set route_threads 5
 # detailed route passes in all, 64 being the router's own limit
 set route_iterations 64
 

@@ -41,7 +41,7 @@ set hold_margin 5
 # M2 and M3 get less of the global route's capacity, to move wires off the layers where detailed route
 # leaves most of its markers (end-of-line keep-outs on M2 next to the cell pins).
 set routing_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.2 M6 0.15}
-set route_threads {12 12}
+set route_threads 10
 # detailed route passes in all, 64 being the router's own limit
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
