@@ -61,6 +61,8 @@ if {$level eq "cmu"} {
   read_verilog $top_netlist
 }
 link_design $level
+# Port budgets follow the propagated clocks, as in the routed stages.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -52,753 +52,978 @@ output_ns = [0.0, 0.4]
 
 # Bump feed points, written by flow/cmu/bumps.py from the top's floorplan
 [power]
-# (VDD 32 bumps, VSS 30 bumps, twelve points on the M9 strap under each pad)
+# VDD: 48 bumps, 576 feed points
+# VSS: 32 bumps, 384 feed points
+# u_desc_ram0.u_macro at (700.96, 43.14): VDD bump 23.6 um, VSS bump 19.5 um
+# u_desc_ram1.u_macro at (700.96, 93.36): VDD bump 23.8 um, VSS bump 19.5 um
+# u_desc_ram2.u_macro at (794.44, 43.14): VDD bump 23.0 um, VSS bump 24.1 um
+# u_desc_ram3.u_macro at (794.44, 93.36): VDD bump 23.2 um, VSS bump 24.1 um
+# u_parent_ram0.u_macro at (743.50, 43.14): VDD bump 23.0 um, VSS bump 23.2 um
+# u_parent_ram1.u_macro at (743.50, 93.36): VDD bump 23.2 um, VSS bump 23.2 um
+# u_parent_ram2.u_macro at (751.86, 43.14): VDD bump 23.8 um, VSS bump 18.6 um
+# u_parent_ram3.u_macro at (751.86, 93.36): VDD bump 24.0 um, VSS bump 18.6 um
 # worst SRAM centre to bump: 24.1 um
 sources.VDD = [
-  ["M9", 22.104, 12.580],
-  ["M9", 22.104, 16.580],
-  ["M9", 22.104, 20.580],
-  ["M9", 22.104, 24.580],
-  ["M9", 28.104, 12.580],
-  ["M9", 28.104, 16.580],
-  ["M9", 28.104, 20.580],
-  ["M9", 28.104, 24.580],
-  ["M9", 34.104, 12.580],
-  ["M9", 34.104, 16.580],
-  ["M9", 34.104, 20.580],
-  ["M9", 34.104, 24.580],
-  ["M9", 22.104, 62.580],
-  ["M9", 22.104, 66.580],
-  ["M9", 22.104, 70.580],
-  ["M9", 22.104, 74.580],
-  ["M9", 28.104, 62.580],
-  ["M9", 28.104, 66.580],
-  ["M9", 28.104, 70.580],
-  ["M9", 28.104, 74.580],
-  ["M9", 34.104, 62.580],
-  ["M9", 34.104, 66.580],
-  ["M9", 34.104, 70.580],
-  ["M9", 34.104, 74.580],
-  ["M9", 72.104, 12.580],
-  ["M9", 72.104, 16.580],
-  ["M9", 72.104, 20.580],
-  ["M9", 72.104, 24.580],
-  ["M9", 78.104, 12.580],
-  ["M9", 78.104, 16.580],
-  ["M9", 78.104, 20.580],
-  ["M9", 78.104, 24.580],
-  ["M9", 84.104, 12.580],
-  ["M9", 84.104, 16.580],
-  ["M9", 84.104, 20.580],
-  ["M9", 84.104, 24.580],
-  ["M9", 72.104, 62.580],
-  ["M9", 72.104, 66.580],
-  ["M9", 72.104, 70.580],
-  ["M9", 72.104, 74.580],
-  ["M9", 78.104, 62.580],
-  ["M9", 78.104, 66.580],
-  ["M9", 78.104, 70.580],
-  ["M9", 78.104, 74.580],
-  ["M9", 84.104, 62.580],
-  ["M9", 84.104, 66.580],
-  ["M9", 84.104, 70.580],
-  ["M9", 84.104, 74.580],
-  ["M9", 122.104, 12.580],
-  ["M9", 122.104, 16.580],
-  ["M9", 122.104, 20.580],
-  ["M9", 122.104, 24.580],
-  ["M9", 128.104, 12.580],
-  ["M9", 128.104, 16.580],
-  ["M9", 128.104, 20.580],
-  ["M9", 128.104, 24.580],
-  ["M9", 134.104, 12.580],
-  ["M9", 134.104, 16.580],
-  ["M9", 134.104, 20.580],
-  ["M9", 134.104, 24.580],
-  ["M9", 122.104, 62.580],
-  ["M9", 122.104, 66.580],
-  ["M9", 122.104, 70.580],
-  ["M9", 122.104, 74.580],
-  ["M9", 128.104, 62.580],
-  ["M9", 128.104, 66.580],
-  ["M9", 128.104, 70.580],
-  ["M9", 128.104, 74.580],
-  ["M9", 134.104, 62.580],
-  ["M9", 134.104, 66.580],
-  ["M9", 134.104, 70.580],
-  ["M9", 134.104, 74.580],
-  ["M9", 172.104, 12.580],
-  ["M9", 172.104, 16.580],
-  ["M9", 172.104, 20.580],
-  ["M9", 172.104, 24.580],
-  ["M9", 178.104, 12.580],
-  ["M9", 178.104, 16.580],
-  ["M9", 178.104, 20.580],
-  ["M9", 178.104, 24.580],
-  ["M9", 184.104, 12.580],
-  ["M9", 184.104, 16.580],
-  ["M9", 184.104, 20.580],
-  ["M9", 184.104, 24.580],
-  ["M9", 172.104, 62.580],
-  ["M9", 172.104, 66.580],
-  ["M9", 172.104, 70.580],
-  ["M9", 172.104, 74.580],
-  ["M9", 178.104, 62.580],
-  ["M9", 178.104, 66.580],
-  ["M9", 178.104, 70.580],
-  ["M9", 178.104, 74.580],
-  ["M9", 184.104, 62.580],
-  ["M9", 184.104, 66.580],
-  ["M9", 184.104, 70.580],
-  ["M9", 184.104, 74.580],
-  ["M9", 222.104, 12.580],
-  ["M9", 222.104, 16.580],
-  ["M9", 222.104, 20.580],
-  ["M9", 222.104, 24.580],
-  ["M9", 228.104, 12.580],
-  ["M9", 228.104, 16.580],
-  ["M9", 228.104, 20.580],
-  ["M9", 228.104, 24.580],
-  ["M9", 234.104, 12.580],
-  ["M9", 234.104, 16.580],
-  ["M9", 234.104, 20.580],
-  ["M9", 234.104, 24.580],
-  ["M9", 222.104, 62.580],
-  ["M9", 222.104, 66.580],
-  ["M9", 222.104, 70.580],
-  ["M9", 222.104, 74.580],
-  ["M9", 228.104, 62.580],
-  ["M9", 228.104, 66.580],
-  ["M9", 228.104, 70.580],
-  ["M9", 228.104, 74.580],
-  ["M9", 234.104, 62.580],
-  ["M9", 234.104, 66.580],
-  ["M9", 234.104, 70.580],
-  ["M9", 234.104, 74.580],
-  ["M9", 272.104, 12.580],
-  ["M9", 272.104, 16.580],
-  ["M9", 272.104, 20.580],
-  ["M9", 272.104, 24.580],
-  ["M9", 278.104, 12.580],
-  ["M9", 278.104, 16.580],
-  ["M9", 278.104, 20.580],
-  ["M9", 278.104, 24.580],
-  ["M9", 284.104, 12.580],
-  ["M9", 284.104, 16.580],
-  ["M9", 284.104, 20.580],
-  ["M9", 284.104, 24.580],
-  ["M9", 272.104, 62.580],
-  ["M9", 272.104, 66.580],
-  ["M9", 272.104, 70.580],
-  ["M9", 272.104, 74.580],
-  ["M9", 278.104, 62.580],
-  ["M9", 278.104, 66.580],
-  ["M9", 278.104, 70.580],
-  ["M9", 278.104, 74.580],
-  ["M9", 284.104, 62.580],
-  ["M9", 284.104, 66.580],
-  ["M9", 284.104, 70.580],
-  ["M9", 284.104, 74.580],
-  ["M9", 322.104, 12.580],
-  ["M9", 322.104, 16.580],
-  ["M9", 322.104, 20.580],
-  ["M9", 322.104, 24.580],
-  ["M9", 328.104, 12.580],
-  ["M9", 328.104, 16.580],
-  ["M9", 328.104, 20.580],
-  ["M9", 328.104, 24.580],
-  ["M9", 334.104, 12.580],
-  ["M9", 334.104, 16.580],
-  ["M9", 334.104, 20.580],
-  ["M9", 334.104, 24.580],
-  ["M9", 322.104, 62.580],
-  ["M9", 322.104, 66.580],
-  ["M9", 322.104, 70.580],
-  ["M9", 322.104, 74.580],
-  ["M9", 328.104, 62.580],
-  ["M9", 328.104, 66.580],
-  ["M9", 328.104, 70.580],
-  ["M9", 328.104, 74.580],
-  ["M9", 334.104, 62.580],
-  ["M9", 334.104, 66.580],
-  ["M9", 334.104, 70.580],
-  ["M9", 334.104, 74.580],
-  ["M9", 372.104, 12.580],
-  ["M9", 372.104, 16.580],
-  ["M9", 372.104, 20.580],
-  ["M9", 372.104, 24.580],
-  ["M9", 378.104, 12.580],
-  ["M9", 378.104, 16.580],
-  ["M9", 378.104, 20.580],
-  ["M9", 378.104, 24.580],
-  ["M9", 384.104, 12.580],
-  ["M9", 384.104, 16.580],
-  ["M9", 384.104, 20.580],
-  ["M9", 384.104, 24.580],
-  ["M9", 372.104, 62.580],
-  ["M9", 372.104, 66.580],
-  ["M9", 372.104, 70.580],
-  ["M9", 372.104, 74.580],
-  ["M9", 378.104, 62.580],
-  ["M9", 378.104, 66.580],
-  ["M9", 378.104, 70.580],
-  ["M9", 378.104, 74.580],
-  ["M9", 384.104, 62.580],
-  ["M9", 384.104, 66.580],
-  ["M9", 384.104, 70.580],
-  ["M9", 384.104, 74.580],
-  ["M9", 422.104, 12.580],
-  ["M9", 422.104, 16.580],
-  ["M9", 422.104, 20.580],
-  ["M9", 422.104, 24.580],
-  ["M9", 428.104, 12.580],
-  ["M9", 428.104, 16.580],
-  ["M9", 428.104, 20.580],
-  ["M9", 428.104, 24.580],
-  ["M9", 434.104, 12.580],
-  ["M9", 434.104, 16.580],
-  ["M9", 434.104, 20.580],
-  ["M9", 434.104, 24.580],
-  ["M9", 422.104, 62.580],
-  ["M9", 422.104, 66.580],
-  ["M9", 422.104, 70.580],
-  ["M9", 422.104, 74.580],
-  ["M9", 428.104, 62.580],
-  ["M9", 428.104, 66.580],
-  ["M9", 428.104, 70.580],
-  ["M9", 428.104, 74.580],
-  ["M9", 434.104, 62.580],
-  ["M9", 434.104, 66.580],
-  ["M9", 434.104, 70.580],
-  ["M9", 434.104, 74.580],
-  ["M9", 472.104, 12.580],
-  ["M9", 472.104, 16.580],
-  ["M9", 472.104, 20.580],
-  ["M9", 472.104, 24.580],
-  ["M9", 478.104, 12.580],
-  ["M9", 478.104, 16.580],
-  ["M9", 478.104, 20.580],
-  ["M9", 478.104, 24.580],
-  ["M9", 484.104, 12.580],
-  ["M9", 484.104, 16.580],
-  ["M9", 484.104, 20.580],
-  ["M9", 484.104, 24.580],
-  ["M9", 472.104, 62.580],
-  ["M9", 472.104, 66.580],
-  ["M9", 472.104, 70.580],
-  ["M9", 472.104, 74.580],
-  ["M9", 478.104, 62.580],
-  ["M9", 478.104, 66.580],
-  ["M9", 478.104, 70.580],
-  ["M9", 478.104, 74.580],
-  ["M9", 484.104, 62.580],
-  ["M9", 484.104, 66.580],
-  ["M9", 484.104, 70.580],
-  ["M9", 484.104, 74.580],
-  ["M9", 522.104, 12.580],
-  ["M9", 522.104, 16.580],
-  ["M9", 522.104, 20.580],
-  ["M9", 522.104, 24.580],
-  ["M9", 528.104, 12.580],
-  ["M9", 528.104, 16.580],
-  ["M9", 528.104, 20.580],
-  ["M9", 528.104, 24.580],
-  ["M9", 534.104, 12.580],
-  ["M9", 534.104, 16.580],
-  ["M9", 534.104, 20.580],
-  ["M9", 534.104, 24.580],
-  ["M9", 522.104, 62.580],
-  ["M9", 522.104, 66.580],
-  ["M9", 522.104, 70.580],
-  ["M9", 522.104, 74.580],
-  ["M9", 528.104, 62.580],
-  ["M9", 528.104, 66.580],
-  ["M9", 528.104, 70.580],
-  ["M9", 528.104, 74.580],
-  ["M9", 534.104, 62.580],
-  ["M9", 534.104, 66.580],
-  ["M9", 534.104, 70.580],
-  ["M9", 534.104, 74.580],
-  ["M9", 572.104, 12.580],
-  ["M9", 572.104, 16.580],
-  ["M9", 572.104, 20.580],
-  ["M9", 572.104, 24.580],
-  ["M9", 578.104, 12.580],
-  ["M9", 578.104, 16.580],
-  ["M9", 578.104, 20.580],
-  ["M9", 578.104, 24.580],
-  ["M9", 584.104, 12.580],
-  ["M9", 584.104, 16.580],
-  ["M9", 584.104, 20.580],
-  ["M9", 584.104, 24.580],
-  ["M9", 572.104, 62.580],
-  ["M9", 572.104, 66.580],
-  ["M9", 572.104, 70.580],
-  ["M9", 572.104, 74.580],
-  ["M9", 578.104, 62.580],
-  ["M9", 578.104, 66.580],
-  ["M9", 578.104, 70.580],
-  ["M9", 578.104, 74.580],
-  ["M9", 584.104, 62.580],
-  ["M9", 584.104, 66.580],
-  ["M9", 584.104, 70.580],
-  ["M9", 584.104, 74.580],
-  ["M9", 622.104, 12.580],
-  ["M9", 622.104, 16.580],
-  ["M9", 622.104, 20.580],
-  ["M9", 622.104, 24.580],
-  ["M9", 628.104, 12.580],
-  ["M9", 628.104, 16.580],
-  ["M9", 628.104, 20.580],
-  ["M9", 628.104, 24.580],
-  ["M9", 634.104, 12.580],
-  ["M9", 634.104, 16.580],
-  ["M9", 634.104, 20.580],
-  ["M9", 634.104, 24.580],
-  ["M9", 622.104, 62.580],
-  ["M9", 622.104, 66.580],
-  ["M9", 622.104, 70.580],
-  ["M9", 622.104, 74.580],
-  ["M9", 628.104, 62.580],
-  ["M9", 628.104, 66.580],
-  ["M9", 628.104, 70.580],
-  ["M9", 628.104, 74.580],
-  ["M9", 634.104, 62.580],
-  ["M9", 634.104, 66.580],
-  ["M9", 634.104, 70.580],
-  ["M9", 634.104, 74.580],
-  ["M9", 672.104, 12.580],
-  ["M9", 672.104, 16.580],
-  ["M9", 672.104, 20.580],
-  ["M9", 672.104, 24.580],
-  ["M9", 678.104, 12.580],
-  ["M9", 678.104, 16.580],
-  ["M9", 678.104, 20.580],
-  ["M9", 678.104, 24.580],
-  ["M9", 684.104, 12.580],
-  ["M9", 684.104, 16.580],
-  ["M9", 684.104, 20.580],
-  ["M9", 684.104, 24.580],
-  ["M9", 672.104, 62.580],
-  ["M9", 672.104, 66.580],
-  ["M9", 672.104, 70.580],
-  ["M9", 672.104, 74.580],
-  ["M9", 678.104, 62.580],
-  ["M9", 678.104, 66.580],
-  ["M9", 678.104, 70.580],
-  ["M9", 678.104, 74.580],
-  ["M9", 684.104, 62.580],
-  ["M9", 684.104, 66.580],
-  ["M9", 684.104, 70.580],
-  ["M9", 684.104, 74.580],
-  ["M9", 722.104, 12.580],
-  ["M9", 722.104, 16.580],
-  ["M9", 722.104, 20.580],
-  ["M9", 722.104, 24.580],
-  ["M9", 728.104, 12.580],
-  ["M9", 728.104, 16.580],
-  ["M9", 728.104, 20.580],
-  ["M9", 728.104, 24.580],
-  ["M9", 734.104, 12.580],
-  ["M9", 734.104, 16.580],
-  ["M9", 734.104, 20.580],
-  ["M9", 734.104, 24.580],
-  ["M9", 722.104, 62.580],
-  ["M9", 722.104, 66.580],
-  ["M9", 722.104, 70.580],
-  ["M9", 722.104, 74.580],
-  ["M9", 728.104, 62.580],
-  ["M9", 728.104, 66.580],
-  ["M9", 728.104, 70.580],
-  ["M9", 728.104, 74.580],
-  ["M9", 734.104, 62.580],
-  ["M9", 734.104, 66.580],
-  ["M9", 734.104, 70.580],
-  ["M9", 734.104, 74.580],
-  ["M9", 772.104, 12.580],
-  ["M9", 772.104, 16.580],
-  ["M9", 772.104, 20.580],
-  ["M9", 772.104, 24.580],
-  ["M9", 778.104, 12.580],
-  ["M9", 778.104, 16.580],
-  ["M9", 778.104, 20.580],
-  ["M9", 778.104, 24.580],
-  ["M9", 784.104, 12.580],
-  ["M9", 784.104, 16.580],
-  ["M9", 784.104, 20.580],
-  ["M9", 784.104, 24.580],
-  ["M9", 772.104, 62.580],
-  ["M9", 772.104, 66.580],
-  ["M9", 772.104, 70.580],
-  ["M9", 772.104, 74.580],
-  ["M9", 778.104, 62.580],
-  ["M9", 778.104, 66.580],
-  ["M9", 778.104, 70.580],
-  ["M9", 778.104, 74.580],
-  ["M9", 784.104, 62.580],
-  ["M9", 784.104, 66.580],
-  ["M9", 784.104, 70.580],
-  ["M9", 784.104, 74.580],
+  ["M9", 39.384, 14.200],
+  ["M9", 39.384, 18.200],
+  ["M9", 39.384, 22.200],
+  ["M9", 39.384, 26.200],
+  ["M9", 45.384, 14.200],
+  ["M9", 45.384, 18.200],
+  ["M9", 45.384, 22.200],
+  ["M9", 45.384, 26.200],
+  ["M9", 51.384, 14.200],
+  ["M9", 51.384, 18.200],
+  ["M9", 51.384, 22.200],
+  ["M9", 51.384, 26.200],
+  ["M9", 39.384, 64.200],
+  ["M9", 39.384, 68.200],
+  ["M9", 39.384, 72.200],
+  ["M9", 39.384, 76.200],
+  ["M9", 45.384, 64.200],
+  ["M9", 45.384, 68.200],
+  ["M9", 45.384, 72.200],
+  ["M9", 45.384, 76.200],
+  ["M9", 51.384, 64.200],
+  ["M9", 51.384, 68.200],
+  ["M9", 51.384, 72.200],
+  ["M9", 51.384, 76.200],
+  ["M9", 39.384, 114.200],
+  ["M9", 39.384, 118.200],
+  ["M9", 39.384, 122.200],
+  ["M9", 39.384, 126.200],
+  ["M9", 45.384, 114.200],
+  ["M9", 45.384, 118.200],
+  ["M9", 45.384, 122.200],
+  ["M9", 45.384, 126.200],
+  ["M9", 51.384, 114.200],
+  ["M9", 51.384, 118.200],
+  ["M9", 51.384, 122.200],
+  ["M9", 51.384, 126.200],
+  ["M9", 89.384, 14.200],
+  ["M9", 89.384, 18.200],
+  ["M9", 89.384, 22.200],
+  ["M9", 89.384, 26.200],
+  ["M9", 95.384, 14.200],
+  ["M9", 95.384, 18.200],
+  ["M9", 95.384, 22.200],
+  ["M9", 95.384, 26.200],
+  ["M9", 101.384, 14.200],
+  ["M9", 101.384, 18.200],
+  ["M9", 101.384, 22.200],
+  ["M9", 101.384, 26.200],
+  ["M9", 89.384, 64.200],
+  ["M9", 89.384, 68.200],
+  ["M9", 89.384, 72.200],
+  ["M9", 89.384, 76.200],
+  ["M9", 95.384, 64.200],
+  ["M9", 95.384, 68.200],
+  ["M9", 95.384, 72.200],
+  ["M9", 95.384, 76.200],
+  ["M9", 101.384, 64.200],
+  ["M9", 101.384, 68.200],
+  ["M9", 101.384, 72.200],
+  ["M9", 101.384, 76.200],
+  ["M9", 89.384, 114.200],
+  ["M9", 89.384, 118.200],
+  ["M9", 89.384, 122.200],
+  ["M9", 89.384, 126.200],
+  ["M9", 95.384, 114.200],
+  ["M9", 95.384, 118.200],
+  ["M9", 95.384, 122.200],
+  ["M9", 95.384, 126.200],
+  ["M9", 101.384, 114.200],
+  ["M9", 101.384, 118.200],
+  ["M9", 101.384, 122.200],
+  ["M9", 101.384, 126.200],
+  ["M9", 139.384, 14.200],
+  ["M9", 139.384, 18.200],
+  ["M9", 139.384, 22.200],
+  ["M9", 139.384, 26.200],
+  ["M9", 145.384, 14.200],
+  ["M9", 145.384, 18.200],
+  ["M9", 145.384, 22.200],
+  ["M9", 145.384, 26.200],
+  ["M9", 151.384, 14.200],
+  ["M9", 151.384, 18.200],
+  ["M9", 151.384, 22.200],
+  ["M9", 151.384, 26.200],
+  ["M9", 139.384, 64.200],
+  ["M9", 139.384, 68.200],
+  ["M9", 139.384, 72.200],
+  ["M9", 139.384, 76.200],
+  ["M9", 145.384, 64.200],
+  ["M9", 145.384, 68.200],
+  ["M9", 145.384, 72.200],
+  ["M9", 145.384, 76.200],
+  ["M9", 151.384, 64.200],
+  ["M9", 151.384, 68.200],
+  ["M9", 151.384, 72.200],
+  ["M9", 151.384, 76.200],
+  ["M9", 139.384, 114.200],
+  ["M9", 139.384, 118.200],
+  ["M9", 139.384, 122.200],
+  ["M9", 139.384, 126.200],
+  ["M9", 145.384, 114.200],
+  ["M9", 145.384, 118.200],
+  ["M9", 145.384, 122.200],
+  ["M9", 145.384, 126.200],
+  ["M9", 151.384, 114.200],
+  ["M9", 151.384, 118.200],
+  ["M9", 151.384, 122.200],
+  ["M9", 151.384, 126.200],
+  ["M9", 189.384, 14.200],
+  ["M9", 189.384, 18.200],
+  ["M9", 189.384, 22.200],
+  ["M9", 189.384, 26.200],
+  ["M9", 195.384, 14.200],
+  ["M9", 195.384, 18.200],
+  ["M9", 195.384, 22.200],
+  ["M9", 195.384, 26.200],
+  ["M9", 201.384, 14.200],
+  ["M9", 201.384, 18.200],
+  ["M9", 201.384, 22.200],
+  ["M9", 201.384, 26.200],
+  ["M9", 189.384, 64.200],
+  ["M9", 189.384, 68.200],
+  ["M9", 189.384, 72.200],
+  ["M9", 189.384, 76.200],
+  ["M9", 195.384, 64.200],
+  ["M9", 195.384, 68.200],
+  ["M9", 195.384, 72.200],
+  ["M9", 195.384, 76.200],
+  ["M9", 201.384, 64.200],
+  ["M9", 201.384, 68.200],
+  ["M9", 201.384, 72.200],
+  ["M9", 201.384, 76.200],
+  ["M9", 189.384, 114.200],
+  ["M9", 189.384, 118.200],
+  ["M9", 189.384, 122.200],
+  ["M9", 189.384, 126.200],
+  ["M9", 195.384, 114.200],
+  ["M9", 195.384, 118.200],
+  ["M9", 195.384, 122.200],
+  ["M9", 195.384, 126.200],
+  ["M9", 201.384, 114.200],
+  ["M9", 201.384, 118.200],
+  ["M9", 201.384, 122.200],
+  ["M9", 201.384, 126.200],
+  ["M9", 239.384, 14.200],
+  ["M9", 239.384, 18.200],
+  ["M9", 239.384, 22.200],
+  ["M9", 239.384, 26.200],
+  ["M9", 245.384, 14.200],
+  ["M9", 245.384, 18.200],
+  ["M9", 245.384, 22.200],
+  ["M9", 245.384, 26.200],
+  ["M9", 251.384, 14.200],
+  ["M9", 251.384, 18.200],
+  ["M9", 251.384, 22.200],
+  ["M9", 251.384, 26.200],
+  ["M9", 239.384, 64.200],
+  ["M9", 239.384, 68.200],
+  ["M9", 239.384, 72.200],
+  ["M9", 239.384, 76.200],
+  ["M9", 245.384, 64.200],
+  ["M9", 245.384, 68.200],
+  ["M9", 245.384, 72.200],
+  ["M9", 245.384, 76.200],
+  ["M9", 251.384, 64.200],
+  ["M9", 251.384, 68.200],
+  ["M9", 251.384, 72.200],
+  ["M9", 251.384, 76.200],
+  ["M9", 239.384, 114.200],
+  ["M9", 239.384, 118.200],
+  ["M9", 239.384, 122.200],
+  ["M9", 239.384, 126.200],
+  ["M9", 245.384, 114.200],
+  ["M9", 245.384, 118.200],
+  ["M9", 245.384, 122.200],
+  ["M9", 245.384, 126.200],
+  ["M9", 251.384, 114.200],
+  ["M9", 251.384, 118.200],
+  ["M9", 251.384, 122.200],
+  ["M9", 251.384, 126.200],
+  ["M9", 289.384, 14.200],
+  ["M9", 289.384, 18.200],
+  ["M9", 289.384, 22.200],
+  ["M9", 289.384, 26.200],
+  ["M9", 295.384, 14.200],
+  ["M9", 295.384, 18.200],
+  ["M9", 295.384, 22.200],
+  ["M9", 295.384, 26.200],
+  ["M9", 301.384, 14.200],
+  ["M9", 301.384, 18.200],
+  ["M9", 301.384, 22.200],
+  ["M9", 301.384, 26.200],
+  ["M9", 289.384, 64.200],
+  ["M9", 289.384, 68.200],
+  ["M9", 289.384, 72.200],
+  ["M9", 289.384, 76.200],
+  ["M9", 295.384, 64.200],
+  ["M9", 295.384, 68.200],
+  ["M9", 295.384, 72.200],
+  ["M9", 295.384, 76.200],
+  ["M9", 301.384, 64.200],
+  ["M9", 301.384, 68.200],
+  ["M9", 301.384, 72.200],
+  ["M9", 301.384, 76.200],
+  ["M9", 289.384, 114.200],
+  ["M9", 289.384, 118.200],
+  ["M9", 289.384, 122.200],
+  ["M9", 289.384, 126.200],
+  ["M9", 295.384, 114.200],
+  ["M9", 295.384, 118.200],
+  ["M9", 295.384, 122.200],
+  ["M9", 295.384, 126.200],
+  ["M9", 301.384, 114.200],
+  ["M9", 301.384, 118.200],
+  ["M9", 301.384, 122.200],
+  ["M9", 301.384, 126.200],
+  ["M9", 339.384, 14.200],
+  ["M9", 339.384, 18.200],
+  ["M9", 339.384, 22.200],
+  ["M9", 339.384, 26.200],
+  ["M9", 345.384, 14.200],
+  ["M9", 345.384, 18.200],
+  ["M9", 345.384, 22.200],
+  ["M9", 345.384, 26.200],
+  ["M9", 351.384, 14.200],
+  ["M9", 351.384, 18.200],
+  ["M9", 351.384, 22.200],
+  ["M9", 351.384, 26.200],
+  ["M9", 339.384, 64.200],
+  ["M9", 339.384, 68.200],
+  ["M9", 339.384, 72.200],
+  ["M9", 339.384, 76.200],
+  ["M9", 345.384, 64.200],
+  ["M9", 345.384, 68.200],
+  ["M9", 345.384, 72.200],
+  ["M9", 345.384, 76.200],
+  ["M9", 351.384, 64.200],
+  ["M9", 351.384, 68.200],
+  ["M9", 351.384, 72.200],
+  ["M9", 351.384, 76.200],
+  ["M9", 339.384, 114.200],
+  ["M9", 339.384, 118.200],
+  ["M9", 339.384, 122.200],
+  ["M9", 339.384, 126.200],
+  ["M9", 345.384, 114.200],
+  ["M9", 345.384, 118.200],
+  ["M9", 345.384, 122.200],
+  ["M9", 345.384, 126.200],
+  ["M9", 351.384, 114.200],
+  ["M9", 351.384, 118.200],
+  ["M9", 351.384, 122.200],
+  ["M9", 351.384, 126.200],
+  ["M9", 389.384, 14.200],
+  ["M9", 389.384, 18.200],
+  ["M9", 389.384, 22.200],
+  ["M9", 389.384, 26.200],
+  ["M9", 395.384, 14.200],
+  ["M9", 395.384, 18.200],
+  ["M9", 395.384, 22.200],
+  ["M9", 395.384, 26.200],
+  ["M9", 401.384, 14.200],
+  ["M9", 401.384, 18.200],
+  ["M9", 401.384, 22.200],
+  ["M9", 401.384, 26.200],
+  ["M9", 389.384, 64.200],
+  ["M9", 389.384, 68.200],
+  ["M9", 389.384, 72.200],
+  ["M9", 389.384, 76.200],
+  ["M9", 395.384, 64.200],
+  ["M9", 395.384, 68.200],
+  ["M9", 395.384, 72.200],
+  ["M9", 395.384, 76.200],
+  ["M9", 401.384, 64.200],
+  ["M9", 401.384, 68.200],
+  ["M9", 401.384, 72.200],
+  ["M9", 401.384, 76.200],
+  ["M9", 389.384, 114.200],
+  ["M9", 389.384, 118.200],
+  ["M9", 389.384, 122.200],
+  ["M9", 389.384, 126.200],
+  ["M9", 395.384, 114.200],
+  ["M9", 395.384, 118.200],
+  ["M9", 395.384, 122.200],
+  ["M9", 395.384, 126.200],
+  ["M9", 401.384, 114.200],
+  ["M9", 401.384, 118.200],
+  ["M9", 401.384, 122.200],
+  ["M9", 401.384, 126.200],
+  ["M9", 439.384, 14.200],
+  ["M9", 439.384, 18.200],
+  ["M9", 439.384, 22.200],
+  ["M9", 439.384, 26.200],
+  ["M9", 445.384, 14.200],
+  ["M9", 445.384, 18.200],
+  ["M9", 445.384, 22.200],
+  ["M9", 445.384, 26.200],
+  ["M9", 451.384, 14.200],
+  ["M9", 451.384, 18.200],
+  ["M9", 451.384, 22.200],
+  ["M9", 451.384, 26.200],
+  ["M9", 439.384, 64.200],
+  ["M9", 439.384, 68.200],
+  ["M9", 439.384, 72.200],
+  ["M9", 439.384, 76.200],
+  ["M9", 445.384, 64.200],
+  ["M9", 445.384, 68.200],
+  ["M9", 445.384, 72.200],
+  ["M9", 445.384, 76.200],
+  ["M9", 451.384, 64.200],
+  ["M9", 451.384, 68.200],
+  ["M9", 451.384, 72.200],
+  ["M9", 451.384, 76.200],
+  ["M9", 439.384, 114.200],
+  ["M9", 439.384, 118.200],
+  ["M9", 439.384, 122.200],
+  ["M9", 439.384, 126.200],
+  ["M9", 445.384, 114.200],
+  ["M9", 445.384, 118.200],
+  ["M9", 445.384, 122.200],
+  ["M9", 445.384, 126.200],
+  ["M9", 451.384, 114.200],
+  ["M9", 451.384, 118.200],
+  ["M9", 451.384, 122.200],
+  ["M9", 451.384, 126.200],
+  ["M9", 489.384, 14.200],
+  ["M9", 489.384, 18.200],
+  ["M9", 489.384, 22.200],
+  ["M9", 489.384, 26.200],
+  ["M9", 495.384, 14.200],
+  ["M9", 495.384, 18.200],
+  ["M9", 495.384, 22.200],
+  ["M9", 495.384, 26.200],
+  ["M9", 501.384, 14.200],
+  ["M9", 501.384, 18.200],
+  ["M9", 501.384, 22.200],
+  ["M9", 501.384, 26.200],
+  ["M9", 489.384, 64.200],
+  ["M9", 489.384, 68.200],
+  ["M9", 489.384, 72.200],
+  ["M9", 489.384, 76.200],
+  ["M9", 495.384, 64.200],
+  ["M9", 495.384, 68.200],
+  ["M9", 495.384, 72.200],
+  ["M9", 495.384, 76.200],
+  ["M9", 501.384, 64.200],
+  ["M9", 501.384, 68.200],
+  ["M9", 501.384, 72.200],
+  ["M9", 501.384, 76.200],
+  ["M9", 489.384, 114.200],
+  ["M9", 489.384, 118.200],
+  ["M9", 489.384, 122.200],
+  ["M9", 489.384, 126.200],
+  ["M9", 495.384, 114.200],
+  ["M9", 495.384, 118.200],
+  ["M9", 495.384, 122.200],
+  ["M9", 495.384, 126.200],
+  ["M9", 501.384, 114.200],
+  ["M9", 501.384, 118.200],
+  ["M9", 501.384, 122.200],
+  ["M9", 501.384, 126.200],
+  ["M9", 539.384, 14.200],
+  ["M9", 539.384, 18.200],
+  ["M9", 539.384, 22.200],
+  ["M9", 539.384, 26.200],
+  ["M9", 545.384, 14.200],
+  ["M9", 545.384, 18.200],
+  ["M9", 545.384, 22.200],
+  ["M9", 545.384, 26.200],
+  ["M9", 551.384, 14.200],
+  ["M9", 551.384, 18.200],
+  ["M9", 551.384, 22.200],
+  ["M9", 551.384, 26.200],
+  ["M9", 539.384, 64.200],
+  ["M9", 539.384, 68.200],
+  ["M9", 539.384, 72.200],
+  ["M9", 539.384, 76.200],
+  ["M9", 545.384, 64.200],
+  ["M9", 545.384, 68.200],
+  ["M9", 545.384, 72.200],
+  ["M9", 545.384, 76.200],
+  ["M9", 551.384, 64.200],
+  ["M9", 551.384, 68.200],
+  ["M9", 551.384, 72.200],
+  ["M9", 551.384, 76.200],
+  ["M9", 539.384, 114.200],
+  ["M9", 539.384, 118.200],
+  ["M9", 539.384, 122.200],
+  ["M9", 539.384, 126.200],
+  ["M9", 545.384, 114.200],
+  ["M9", 545.384, 118.200],
+  ["M9", 545.384, 122.200],
+  ["M9", 545.384, 126.200],
+  ["M9", 551.384, 114.200],
+  ["M9", 551.384, 118.200],
+  ["M9", 551.384, 122.200],
+  ["M9", 551.384, 126.200],
+  ["M9", 589.384, 14.200],
+  ["M9", 589.384, 18.200],
+  ["M9", 589.384, 22.200],
+  ["M9", 589.384, 26.200],
+  ["M9", 595.384, 14.200],
+  ["M9", 595.384, 18.200],
+  ["M9", 595.384, 22.200],
+  ["M9", 595.384, 26.200],
+  ["M9", 601.384, 14.200],
+  ["M9", 601.384, 18.200],
+  ["M9", 601.384, 22.200],
+  ["M9", 601.384, 26.200],
+  ["M9", 589.384, 64.200],
+  ["M9", 589.384, 68.200],
+  ["M9", 589.384, 72.200],
+  ["M9", 589.384, 76.200],
+  ["M9", 595.384, 64.200],
+  ["M9", 595.384, 68.200],
+  ["M9", 595.384, 72.200],
+  ["M9", 595.384, 76.200],
+  ["M9", 601.384, 64.200],
+  ["M9", 601.384, 68.200],
+  ["M9", 601.384, 72.200],
+  ["M9", 601.384, 76.200],
+  ["M9", 589.384, 114.200],
+  ["M9", 589.384, 118.200],
+  ["M9", 589.384, 122.200],
+  ["M9", 589.384, 126.200],
+  ["M9", 595.384, 114.200],
+  ["M9", 595.384, 118.200],
+  ["M9", 595.384, 122.200],
+  ["M9", 595.384, 126.200],
+  ["M9", 601.384, 114.200],
+  ["M9", 601.384, 118.200],
+  ["M9", 601.384, 122.200],
+  ["M9", 601.384, 126.200],
+  ["M9", 639.384, 14.200],
+  ["M9", 639.384, 18.200],
+  ["M9", 639.384, 22.200],
+  ["M9", 639.384, 26.200],
+  ["M9", 645.384, 14.200],
+  ["M9", 645.384, 18.200],
+  ["M9", 645.384, 22.200],
+  ["M9", 645.384, 26.200],
+  ["M9", 651.384, 14.200],
+  ["M9", 651.384, 18.200],
+  ["M9", 651.384, 22.200],
+  ["M9", 651.384, 26.200],
+  ["M9", 639.384, 64.200],
+  ["M9", 639.384, 68.200],
+  ["M9", 639.384, 72.200],
+  ["M9", 639.384, 76.200],
+  ["M9", 645.384, 64.200],
+  ["M9", 645.384, 68.200],
+  ["M9", 645.384, 72.200],
+  ["M9", 645.384, 76.200],
+  ["M9", 651.384, 64.200],
+  ["M9", 651.384, 68.200],
+  ["M9", 651.384, 72.200],
+  ["M9", 651.384, 76.200],
+  ["M9", 639.384, 114.200],
+  ["M9", 639.384, 118.200],
+  ["M9", 639.384, 122.200],
+  ["M9", 639.384, 126.200],
+  ["M9", 645.384, 114.200],
+  ["M9", 645.384, 118.200],
+  ["M9", 645.384, 122.200],
+  ["M9", 645.384, 126.200],
+  ["M9", 651.384, 114.200],
+  ["M9", 651.384, 118.200],
+  ["M9", 651.384, 122.200],
+  ["M9", 651.384, 126.200],
+  ["M9", 689.384, 14.200],
+  ["M9", 689.384, 18.200],
+  ["M9", 689.384, 22.200],
+  ["M9", 689.384, 26.200],
+  ["M9", 695.384, 14.200],
+  ["M9", 695.384, 18.200],
+  ["M9", 695.384, 22.200],
+  ["M9", 695.384, 26.200],
+  ["M9", 701.384, 14.200],
+  ["M9", 701.384, 18.200],
+  ["M9", 701.384, 22.200],
+  ["M9", 701.384, 26.200],
+  ["M9", 689.384, 64.200],
+  ["M9", 689.384, 68.200],
+  ["M9", 689.384, 72.200],
+  ["M9", 689.384, 76.200],
+  ["M9", 695.384, 64.200],
+  ["M9", 695.384, 68.200],
+  ["M9", 695.384, 72.200],
+  ["M9", 695.384, 76.200],
+  ["M9", 701.384, 64.200],
+  ["M9", 701.384, 68.200],
+  ["M9", 701.384, 72.200],
+  ["M9", 701.384, 76.200],
+  ["M9", 689.384, 114.200],
+  ["M9", 689.384, 118.200],
+  ["M9", 689.384, 122.200],
+  ["M9", 689.384, 126.200],
+  ["M9", 695.384, 114.200],
+  ["M9", 695.384, 118.200],
+  ["M9", 695.384, 122.200],
+  ["M9", 695.384, 126.200],
+  ["M9", 701.384, 114.200],
+  ["M9", 701.384, 118.200],
+  ["M9", 701.384, 122.200],
+  ["M9", 701.384, 126.200],
+  ["M9", 739.384, 14.200],
+  ["M9", 739.384, 18.200],
+  ["M9", 739.384, 22.200],
+  ["M9", 739.384, 26.200],
+  ["M9", 745.384, 14.200],
+  ["M9", 745.384, 18.200],
+  ["M9", 745.384, 22.200],
+  ["M9", 745.384, 26.200],
+  ["M9", 751.384, 14.200],
+  ["M9", 751.384, 18.200],
+  ["M9", 751.384, 22.200],
+  ["M9", 751.384, 26.200],
+  ["M9", 739.384, 64.200],
+  ["M9", 739.384, 68.200],
+  ["M9", 739.384, 72.200],
+  ["M9", 739.384, 76.200],
+  ["M9", 745.384, 64.200],
+  ["M9", 745.384, 68.200],
+  ["M9", 745.384, 72.200],
+  ["M9", 745.384, 76.200],
+  ["M9", 751.384, 64.200],
+  ["M9", 751.384, 68.200],
+  ["M9", 751.384, 72.200],
+  ["M9", 751.384, 76.200],
+  ["M9", 739.384, 114.200],
+  ["M9", 739.384, 118.200],
+  ["M9", 739.384, 122.200],
+  ["M9", 739.384, 126.200],
+  ["M9", 745.384, 114.200],
+  ["M9", 745.384, 118.200],
+  ["M9", 745.384, 122.200],
+  ["M9", 745.384, 126.200],
+  ["M9", 751.384, 114.200],
+  ["M9", 751.384, 118.200],
+  ["M9", 751.384, 122.200],
+  ["M9", 751.384, 126.200],
+  ["M9", 789.384, 14.200],
+  ["M9", 789.384, 18.200],
+  ["M9", 789.384, 22.200],
+  ["M9", 789.384, 26.200],
+  ["M9", 795.384, 14.200],
+  ["M9", 795.384, 18.200],
+  ["M9", 795.384, 22.200],
+  ["M9", 795.384, 26.200],
+  ["M9", 801.384, 14.200],
+  ["M9", 801.384, 18.200],
+  ["M9", 801.384, 22.200],
+  ["M9", 801.384, 26.200],
+  ["M9", 789.384, 64.200],
+  ["M9", 789.384, 68.200],
+  ["M9", 789.384, 72.200],
+  ["M9", 789.384, 76.200],
+  ["M9", 795.384, 64.200],
+  ["M9", 795.384, 68.200],
+  ["M9", 795.384, 72.200],
+  ["M9", 795.384, 76.200],
+  ["M9", 801.384, 64.200],
+  ["M9", 801.384, 68.200],
+  ["M9", 801.384, 72.200],
+  ["M9", 801.384, 76.200],
+  ["M9", 789.384, 114.200],
+  ["M9", 789.384, 118.200],
+  ["M9", 789.384, 122.200],
+  ["M9", 789.384, 126.200],
+  ["M9", 795.384, 114.200],
+  ["M9", 795.384, 118.200],
+  ["M9", 795.384, 122.200],
+  ["M9", 795.384, 126.200],
+  ["M9", 801.384, 114.200],
+  ["M9", 801.384, 118.200],
+  ["M9", 801.384, 122.200],
+  ["M9", 801.384, 126.200],
 ]
 sources.VSS = [
-  ["M9", 47.104, 37.580],
-  ["M9", 47.104, 41.580],
-  ["M9", 47.104, 45.580],
-  ["M9", 47.104, 49.580],
-  ["M9", 53.104, 37.580],
-  ["M9", 53.104, 41.580],
-  ["M9", 53.104, 45.580],
-  ["M9", 53.104, 49.580],
-  ["M9", 59.104, 37.580],
-  ["M9", 59.104, 41.580],
-  ["M9", 59.104, 45.580],
-  ["M9", 59.104, 49.580],
-  ["M9", 47.104, 87.580],
-  ["M9", 47.104, 91.580],
-  ["M9", 47.104, 95.580],
-  ["M9", 47.104, 99.580],
-  ["M9", 53.104, 87.580],
-  ["M9", 53.104, 91.580],
-  ["M9", 53.104, 95.580],
-  ["M9", 53.104, 99.580],
-  ["M9", 59.104, 87.580],
-  ["M9", 59.104, 91.580],
-  ["M9", 59.104, 95.580],
-  ["M9", 59.104, 99.580],
-  ["M9", 97.104, 37.580],
-  ["M9", 97.104, 41.580],
-  ["M9", 97.104, 45.580],
-  ["M9", 97.104, 49.580],
-  ["M9", 103.104, 37.580],
-  ["M9", 103.104, 41.580],
-  ["M9", 103.104, 45.580],
-  ["M9", 103.104, 49.580],
-  ["M9", 109.104, 37.580],
-  ["M9", 109.104, 41.580],
-  ["M9", 109.104, 45.580],
-  ["M9", 109.104, 49.580],
-  ["M9", 97.104, 87.580],
-  ["M9", 97.104, 91.580],
-  ["M9", 97.104, 95.580],
-  ["M9", 97.104, 99.580],
-  ["M9", 103.104, 87.580],
-  ["M9", 103.104, 91.580],
-  ["M9", 103.104, 95.580],
-  ["M9", 103.104, 99.580],
-  ["M9", 109.104, 87.580],
-  ["M9", 109.104, 91.580],
-  ["M9", 109.104, 95.580],
-  ["M9", 109.104, 99.580],
-  ["M9", 147.104, 37.580],
-  ["M9", 147.104, 41.580],
-  ["M9", 147.104, 45.580],
-  ["M9", 147.104, 49.580],
-  ["M9", 153.104, 37.580],
-  ["M9", 153.104, 41.580],
-  ["M9", 153.104, 45.580],
-  ["M9", 153.104, 49.580],
-  ["M9", 159.104, 37.580],
-  ["M9", 159.104, 41.580],
-  ["M9", 159.104, 45.580],
-  ["M9", 159.104, 49.580],
-  ["M9", 147.104, 87.580],
-  ["M9", 147.104, 91.580],
-  ["M9", 147.104, 95.580],
-  ["M9", 147.104, 99.580],
-  ["M9", 153.104, 87.580],
-  ["M9", 153.104, 91.580],
-  ["M9", 153.104, 95.580],
-  ["M9", 153.104, 99.580],
-  ["M9", 159.104, 87.580],
-  ["M9", 159.104, 91.580],
-  ["M9", 159.104, 95.580],
-  ["M9", 159.104, 99.580],
-  ["M9", 197.104, 37.580],
-  ["M9", 197.104, 41.580],
-  ["M9", 197.104, 45.580],
-  ["M9", 197.104, 49.580],
-  ["M9", 203.104, 37.580],
-  ["M9", 203.104, 41.580],
-  ["M9", 203.104, 45.580],
-  ["M9", 203.104, 49.580],
-  ["M9", 209.104, 37.580],
-  ["M9", 209.104, 41.580],
-  ["M9", 209.104, 45.580],
-  ["M9", 209.104, 49.580],
-  ["M9", 197.104, 87.580],
-  ["M9", 197.104, 91.580],
-  ["M9", 197.104, 95.580],
-  ["M9", 197.104, 99.580],
-  ["M9", 203.104, 87.580],
-  ["M9", 203.104, 91.580],
-  ["M9", 203.104, 95.580],
-  ["M9", 203.104, 99.580],
-  ["M9", 209.104, 87.580],
-  ["M9", 209.104, 91.580],
-  ["M9", 209.104, 95.580],
-  ["M9", 209.104, 99.580],
-  ["M9", 247.104, 37.580],
-  ["M9", 247.104, 41.580],
-  ["M9", 247.104, 45.580],
-  ["M9", 247.104, 49.580],
-  ["M9", 253.104, 37.580],
-  ["M9", 253.104, 41.580],
-  ["M9", 253.104, 45.580],
-  ["M9", 253.104, 49.580],
-  ["M9", 259.104, 37.580],
-  ["M9", 259.104, 41.580],
-  ["M9", 259.104, 45.580],
-  ["M9", 259.104, 49.580],
-  ["M9", 247.104, 87.580],
-  ["M9", 247.104, 91.580],
-  ["M9", 247.104, 95.580],
-  ["M9", 247.104, 99.580],
-  ["M9", 253.104, 87.580],
-  ["M9", 253.104, 91.580],
-  ["M9", 253.104, 95.580],
-  ["M9", 253.104, 99.580],
-  ["M9", 259.104, 87.580],
-  ["M9", 259.104, 91.580],
-  ["M9", 259.104, 95.580],
-  ["M9", 259.104, 99.580],
-  ["M9", 297.104, 37.580],
-  ["M9", 297.104, 41.580],
-  ["M9", 297.104, 45.580],
-  ["M9", 297.104, 49.580],
-  ["M9", 303.104, 37.580],
-  ["M9", 303.104, 41.580],
-  ["M9", 303.104, 45.580],
-  ["M9", 303.104, 49.580],
-  ["M9", 309.104, 37.580],
-  ["M9", 309.104, 41.580],
-  ["M9", 309.104, 45.580],
-  ["M9", 309.104, 49.580],
-  ["M9", 297.104, 87.580],
-  ["M9", 297.104, 91.580],
-  ["M9", 297.104, 95.580],
-  ["M9", 297.104, 99.580],
-  ["M9", 303.104, 87.580],
-  ["M9", 303.104, 91.580],
-  ["M9", 303.104, 95.580],
-  ["M9", 303.104, 99.580],
-  ["M9", 309.104, 87.580],
-  ["M9", 309.104, 91.580],
-  ["M9", 309.104, 95.580],
-  ["M9", 309.104, 99.580],
-  ["M9", 347.104, 37.580],
-  ["M9", 347.104, 41.580],
-  ["M9", 347.104, 45.580],
-  ["M9", 347.104, 49.580],
-  ["M9", 353.104, 37.580],
-  ["M9", 353.104, 41.580],
-  ["M9", 353.104, 45.580],
-  ["M9", 353.104, 49.580],
-  ["M9", 359.104, 37.580],
-  ["M9", 359.104, 41.580],
-  ["M9", 359.104, 45.580],
-  ["M9", 359.104, 49.580],
-  ["M9", 347.104, 87.580],
-  ["M9", 347.104, 91.580],
-  ["M9", 347.104, 95.580],
-  ["M9", 347.104, 99.580],
-  ["M9", 353.104, 87.580],
-  ["M9", 353.104, 91.580],
-  ["M9", 353.104, 95.580],
-  ["M9", 353.104, 99.580],
-  ["M9", 359.104, 87.580],
-  ["M9", 359.104, 91.580],
-  ["M9", 359.104, 95.580],
-  ["M9", 359.104, 99.580],
-  ["M9", 397.104, 37.580],
-  ["M9", 397.104, 41.580],
-  ["M9", 397.104, 45.580],
-  ["M9", 397.104, 49.580],
-  ["M9", 403.104, 37.580],
-  ["M9", 403.104, 41.580],
-  ["M9", 403.104, 45.580],
-  ["M9", 403.104, 49.580],
-  ["M9", 409.104, 37.580],
-  ["M9", 409.104, 41.580],
-  ["M9", 409.104, 45.580],
-  ["M9", 409.104, 49.580],
-  ["M9", 397.104, 87.580],
-  ["M9", 397.104, 91.580],
-  ["M9", 397.104, 95.580],
-  ["M9", 397.104, 99.580],
-  ["M9", 403.104, 87.580],
-  ["M9", 403.104, 91.580],
-  ["M9", 403.104, 95.580],
-  ["M9", 403.104, 99.580],
-  ["M9", 409.104, 87.580],
-  ["M9", 409.104, 91.580],
-  ["M9", 409.104, 95.580],
-  ["M9", 409.104, 99.580],
-  ["M9", 447.104, 37.580],
-  ["M9", 447.104, 41.580],
-  ["M9", 447.104, 45.580],
-  ["M9", 447.104, 49.580],
-  ["M9", 453.104, 37.580],
-  ["M9", 453.104, 41.580],
-  ["M9", 453.104, 45.580],
-  ["M9", 453.104, 49.580],
-  ["M9", 459.104, 37.580],
-  ["M9", 459.104, 41.580],
-  ["M9", 459.104, 45.580],
-  ["M9", 459.104, 49.580],
-  ["M9", 447.104, 87.580],
-  ["M9", 447.104, 91.580],
-  ["M9", 447.104, 95.580],
-  ["M9", 447.104, 99.580],
-  ["M9", 453.104, 87.580],
-  ["M9", 453.104, 91.580],
-  ["M9", 453.104, 95.580],
-  ["M9", 453.104, 99.580],
-  ["M9", 459.104, 87.580],
-  ["M9", 459.104, 91.580],
-  ["M9", 459.104, 95.580],
-  ["M9", 459.104, 99.580],
-  ["M9", 497.104, 37.580],
-  ["M9", 497.104, 41.580],
-  ["M9", 497.104, 45.580],
-  ["M9", 497.104, 49.580],
-  ["M9", 503.104, 37.580],
-  ["M9", 503.104, 41.580],
-  ["M9", 503.104, 45.580],
-  ["M9", 503.104, 49.580],
-  ["M9", 509.104, 37.580],
-  ["M9", 509.104, 41.580],
-  ["M9", 509.104, 45.580],
-  ["M9", 509.104, 49.580],
-  ["M9", 497.104, 87.580],
-  ["M9", 497.104, 91.580],
-  ["M9", 497.104, 95.580],
-  ["M9", 497.104, 99.580],
-  ["M9", 503.104, 87.580],
-  ["M9", 503.104, 91.580],
-  ["M9", 503.104, 95.580],
-  ["M9", 503.104, 99.580],
-  ["M9", 509.104, 87.580],
-  ["M9", 509.104, 91.580],
-  ["M9", 509.104, 95.580],
-  ["M9", 509.104, 99.580],
-  ["M9", 547.104, 37.580],
-  ["M9", 547.104, 41.580],
-  ["M9", 547.104, 45.580],
-  ["M9", 547.104, 49.580],
-  ["M9", 553.104, 37.580],
-  ["M9", 553.104, 41.580],
-  ["M9", 553.104, 45.580],
-  ["M9", 553.104, 49.580],
-  ["M9", 559.104, 37.580],
-  ["M9", 559.104, 41.580],
-  ["M9", 559.104, 45.580],
-  ["M9", 559.104, 49.580],
-  ["M9", 547.104, 87.580],
-  ["M9", 547.104, 91.580],
-  ["M9", 547.104, 95.580],
-  ["M9", 547.104, 99.580],
-  ["M9", 553.104, 87.580],
-  ["M9", 553.104, 91.580],
-  ["M9", 553.104, 95.580],
-  ["M9", 553.104, 99.580],
-  ["M9", 559.104, 87.580],
-  ["M9", 559.104, 91.580],
-  ["M9", 559.104, 95.580],
-  ["M9", 559.104, 99.580],
-  ["M9", 597.104, 37.580],
-  ["M9", 597.104, 41.580],
-  ["M9", 597.104, 45.580],
-  ["M9", 597.104, 49.580],
-  ["M9", 603.104, 37.580],
-  ["M9", 603.104, 41.580],
-  ["M9", 603.104, 45.580],
-  ["M9", 603.104, 49.580],
-  ["M9", 609.104, 37.580],
-  ["M9", 609.104, 41.580],
-  ["M9", 609.104, 45.580],
-  ["M9", 609.104, 49.580],
-  ["M9", 597.104, 87.580],
-  ["M9", 597.104, 91.580],
-  ["M9", 597.104, 95.580],
-  ["M9", 597.104, 99.580],
-  ["M9", 603.104, 87.580],
-  ["M9", 603.104, 91.580],
-  ["M9", 603.104, 95.580],
-  ["M9", 603.104, 99.580],
-  ["M9", 609.104, 87.580],
-  ["M9", 609.104, 91.580],
-  ["M9", 609.104, 95.580],
-  ["M9", 609.104, 99.580],
-  ["M9", 647.104, 37.580],
-  ["M9", 647.104, 41.580],
-  ["M9", 647.104, 45.580],
-  ["M9", 647.104, 49.580],
-  ["M9", 653.104, 37.580],
-  ["M9", 653.104, 41.580],
-  ["M9", 653.104, 45.580],
-  ["M9", 653.104, 49.580],
-  ["M9", 659.104, 37.580],
-  ["M9", 659.104, 41.580],
-  ["M9", 659.104, 45.580],
-  ["M9", 659.104, 49.580],
-  ["M9", 647.104, 87.580],
-  ["M9", 647.104, 91.580],
-  ["M9", 647.104, 95.580],
-  ["M9", 647.104, 99.580],
-  ["M9", 653.104, 87.580],
-  ["M9", 653.104, 91.580],
-  ["M9", 653.104, 95.580],
-  ["M9", 653.104, 99.580],
-  ["M9", 659.104, 87.580],
-  ["M9", 659.104, 91.580],
-  ["M9", 659.104, 95.580],
-  ["M9", 659.104, 99.580],
-  ["M9", 697.104, 37.580],
-  ["M9", 697.104, 41.580],
-  ["M9", 697.104, 45.580],
-  ["M9", 697.104, 49.580],
-  ["M9", 703.104, 37.580],
-  ["M9", 703.104, 41.580],
-  ["M9", 703.104, 45.580],
-  ["M9", 703.104, 49.580],
-  ["M9", 709.104, 37.580],
-  ["M9", 709.104, 41.580],
-  ["M9", 709.104, 45.580],
-  ["M9", 709.104, 49.580],
-  ["M9", 697.104, 87.580],
-  ["M9", 697.104, 91.580],
-  ["M9", 697.104, 95.580],
-  ["M9", 697.104, 99.580],
-  ["M9", 703.104, 87.580],
-  ["M9", 703.104, 91.580],
-  ["M9", 703.104, 95.580],
-  ["M9", 703.104, 99.580],
-  ["M9", 709.104, 87.580],
-  ["M9", 709.104, 91.580],
-  ["M9", 709.104, 95.580],
-  ["M9", 709.104, 99.580],
-  ["M9", 747.104, 37.580],
-  ["M9", 747.104, 41.580],
-  ["M9", 747.104, 45.580],
-  ["M9", 747.104, 49.580],
-  ["M9", 753.104, 37.580],
-  ["M9", 753.104, 41.580],
-  ["M9", 753.104, 45.580],
-  ["M9", 753.104, 49.580],
-  ["M9", 759.104, 37.580],
-  ["M9", 759.104, 41.580],
-  ["M9", 759.104, 45.580],
-  ["M9", 759.104, 49.580],
-  ["M9", 747.104, 87.580],
-  ["M9", 747.104, 91.580],
-  ["M9", 747.104, 95.580],
-  ["M9", 747.104, 99.580],
-  ["M9", 753.104, 87.580],
-  ["M9", 753.104, 91.580],
-  ["M9", 753.104, 95.580],
-  ["M9", 753.104, 99.580],
-  ["M9", 759.104, 87.580],
-  ["M9", 759.104, 91.580],
-  ["M9", 759.104, 95.580],
-  ["M9", 759.104, 99.580],
+  ["M9", 14.384, 39.200],
+  ["M9", 14.384, 43.200],
+  ["M9", 14.384, 47.200],
+  ["M9", 14.384, 51.200],
+  ["M9", 20.384, 39.200],
+  ["M9", 20.384, 43.200],
+  ["M9", 20.384, 47.200],
+  ["M9", 20.384, 51.200],
+  ["M9", 26.384, 39.200],
+  ["M9", 26.384, 43.200],
+  ["M9", 26.384, 47.200],
+  ["M9", 26.384, 51.200],
+  ["M9", 14.384, 89.200],
+  ["M9", 14.384, 93.200],
+  ["M9", 14.384, 97.200],
+  ["M9", 14.384, 101.200],
+  ["M9", 20.384, 89.200],
+  ["M9", 20.384, 93.200],
+  ["M9", 20.384, 97.200],
+  ["M9", 20.384, 101.200],
+  ["M9", 26.384, 89.200],
+  ["M9", 26.384, 93.200],
+  ["M9", 26.384, 97.200],
+  ["M9", 26.384, 101.200],
+  ["M9", 64.384, 39.200],
+  ["M9", 64.384, 43.200],
+  ["M9", 64.384, 47.200],
+  ["M9", 64.384, 51.200],
+  ["M9", 70.384, 39.200],
+  ["M9", 70.384, 43.200],
+  ["M9", 70.384, 47.200],
+  ["M9", 70.384, 51.200],
+  ["M9", 76.384, 39.200],
+  ["M9", 76.384, 43.200],
+  ["M9", 76.384, 47.200],
+  ["M9", 76.384, 51.200],
+  ["M9", 64.384, 89.200],
+  ["M9", 64.384, 93.200],
+  ["M9", 64.384, 97.200],
+  ["M9", 64.384, 101.200],
+  ["M9", 70.384, 89.200],
+  ["M9", 70.384, 93.200],
+  ["M9", 70.384, 97.200],
+  ["M9", 70.384, 101.200],
+  ["M9", 76.384, 89.200],
+  ["M9", 76.384, 93.200],
+  ["M9", 76.384, 97.200],
+  ["M9", 76.384, 101.200],
+  ["M9", 114.384, 39.200],
+  ["M9", 114.384, 43.200],
+  ["M9", 114.384, 47.200],
+  ["M9", 114.384, 51.200],
+  ["M9", 120.384, 39.200],
+  ["M9", 120.384, 43.200],
+  ["M9", 120.384, 47.200],
+  ["M9", 120.384, 51.200],
+  ["M9", 126.384, 39.200],
+  ["M9", 126.384, 43.200],
+  ["M9", 126.384, 47.200],
+  ["M9", 126.384, 51.200],
+  ["M9", 114.384, 89.200],
+  ["M9", 114.384, 93.200],
+  ["M9", 114.384, 97.200],
+  ["M9", 114.384, 101.200],
+  ["M9", 120.384, 89.200],
+  ["M9", 120.384, 93.200],
+  ["M9", 120.384, 97.200],
+  ["M9", 120.384, 101.200],
+  ["M9", 126.384, 89.200],
+  ["M9", 126.384, 93.200],
+  ["M9", 126.384, 97.200],
+  ["M9", 126.384, 101.200],
+  ["M9", 164.384, 39.200],
+  ["M9", 164.384, 43.200],
+  ["M9", 164.384, 47.200],
+  ["M9", 164.384, 51.200],
+  ["M9", 170.384, 39.200],
+  ["M9", 170.384, 43.200],
+  ["M9", 170.384, 47.200],
+  ["M9", 170.384, 51.200],
+  ["M9", 176.384, 39.200],
+  ["M9", 176.384, 43.200],
+  ["M9", 176.384, 47.200],
+  ["M9", 176.384, 51.200],
+  ["M9", 164.384, 89.200],
+  ["M9", 164.384, 93.200],
+  ["M9", 164.384, 97.200],
+  ["M9", 164.384, 101.200],
+  ["M9", 170.384, 89.200],
+  ["M9", 170.384, 93.200],
+  ["M9", 170.384, 97.200],
+  ["M9", 170.384, 101.200],
+  ["M9", 176.384, 89.200],
+  ["M9", 176.384, 93.200],
+  ["M9", 176.384, 97.200],
+  ["M9", 176.384, 101.200],
+  ["M9", 214.384, 39.200],
+  ["M9", 214.384, 43.200],
+  ["M9", 214.384, 47.200],
+  ["M9", 214.384, 51.200],
+  ["M9", 220.384, 39.200],
+  ["M9", 220.384, 43.200],
+  ["M9", 220.384, 47.200],
+  ["M9", 220.384, 51.200],
+  ["M9", 226.384, 39.200],
+  ["M9", 226.384, 43.200],
+  ["M9", 226.384, 47.200],
+  ["M9", 226.384, 51.200],
+  ["M9", 214.384, 89.200],
+  ["M9", 214.384, 93.200],
+  ["M9", 214.384, 97.200],
+  ["M9", 214.384, 101.200],
+  ["M9", 220.384, 89.200],
+  ["M9", 220.384, 93.200],
+  ["M9", 220.384, 97.200],
+  ["M9", 220.384, 101.200],
+  ["M9", 226.384, 89.200],
+  ["M9", 226.384, 93.200],
+  ["M9", 226.384, 97.200],
+  ["M9", 226.384, 101.200],
+  ["M9", 264.384, 39.200],
+  ["M9", 264.384, 43.200],
+  ["M9", 264.384, 47.200],
+  ["M9", 264.384, 51.200],
+  ["M9", 270.384, 39.200],
+  ["M9", 270.384, 43.200],
+  ["M9", 270.384, 47.200],
+  ["M9", 270.384, 51.200],
+  ["M9", 276.384, 39.200],
+  ["M9", 276.384, 43.200],
+  ["M9", 276.384, 47.200],
+  ["M9", 276.384, 51.200],
+  ["M9", 264.384, 89.200],
+  ["M9", 264.384, 93.200],
+  ["M9", 264.384, 97.200],
+  ["M9", 264.384, 101.200],
+  ["M9", 270.384, 89.200],
+  ["M9", 270.384, 93.200],
+  ["M9", 270.384, 97.200],
+  ["M9", 270.384, 101.200],
+  ["M9", 276.384, 89.200],
+  ["M9", 276.384, 93.200],
+  ["M9", 276.384, 97.200],
+  ["M9", 276.384, 101.200],
+  ["M9", 314.384, 39.200],
+  ["M9", 314.384, 43.200],
+  ["M9", 314.384, 47.200],
+  ["M9", 314.384, 51.200],
+  ["M9", 320.384, 39.200],
+  ["M9", 320.384, 43.200],
+  ["M9", 320.384, 47.200],
+  ["M9", 320.384, 51.200],
+  ["M9", 326.384, 39.200],
+  ["M9", 326.384, 43.200],
+  ["M9", 326.384, 47.200],
+  ["M9", 326.384, 51.200],
+  ["M9", 314.384, 89.200],
+  ["M9", 314.384, 93.200],
+  ["M9", 314.384, 97.200],
+  ["M9", 314.384, 101.200],
+  ["M9", 320.384, 89.200],
+  ["M9", 320.384, 93.200],
+  ["M9", 320.384, 97.200],
+  ["M9", 320.384, 101.200],
+  ["M9", 326.384, 89.200],
+  ["M9", 326.384, 93.200],
+  ["M9", 326.384, 97.200],
+  ["M9", 326.384, 101.200],
+  ["M9", 364.384, 39.200],
+  ["M9", 364.384, 43.200],
+  ["M9", 364.384, 47.200],
+  ["M9", 364.384, 51.200],
+  ["M9", 370.384, 39.200],
+  ["M9", 370.384, 43.200],
+  ["M9", 370.384, 47.200],
+  ["M9", 370.384, 51.200],
+  ["M9", 376.384, 39.200],
+  ["M9", 376.384, 43.200],
+  ["M9", 376.384, 47.200],
+  ["M9", 376.384, 51.200],
+  ["M9", 364.384, 89.200],
+  ["M9", 364.384, 93.200],
+  ["M9", 364.384, 97.200],
+  ["M9", 364.384, 101.200],
+  ["M9", 370.384, 89.200],
+  ["M9", 370.384, 93.200],
+  ["M9", 370.384, 97.200],
+  ["M9", 370.384, 101.200],
+  ["M9", 376.384, 89.200],
+  ["M9", 376.384, 93.200],
+  ["M9", 376.384, 97.200],
+  ["M9", 376.384, 101.200],
+  ["M9", 414.384, 39.200],
+  ["M9", 414.384, 43.200],
+  ["M9", 414.384, 47.200],
+  ["M9", 414.384, 51.200],
+  ["M9", 420.384, 39.200],
+  ["M9", 420.384, 43.200],
+  ["M9", 420.384, 47.200],
+  ["M9", 420.384, 51.200],
+  ["M9", 426.384, 39.200],
+  ["M9", 426.384, 43.200],
+  ["M9", 426.384, 47.200],
+  ["M9", 426.384, 51.200],
+  ["M9", 414.384, 89.200],
+  ["M9", 414.384, 93.200],
+  ["M9", 414.384, 97.200],
+  ["M9", 414.384, 101.200],
+  ["M9", 420.384, 89.200],
+  ["M9", 420.384, 93.200],
+  ["M9", 420.384, 97.200],
+  ["M9", 420.384, 101.200],
+  ["M9", 426.384, 89.200],
+  ["M9", 426.384, 93.200],
+  ["M9", 426.384, 97.200],
+  ["M9", 426.384, 101.200],
+  ["M9", 464.384, 39.200],
+  ["M9", 464.384, 43.200],
+  ["M9", 464.384, 47.200],
+  ["M9", 464.384, 51.200],
+  ["M9", 470.384, 39.200],
+  ["M9", 470.384, 43.200],
+  ["M9", 470.384, 47.200],
+  ["M9", 470.384, 51.200],
+  ["M9", 476.384, 39.200],
+  ["M9", 476.384, 43.200],
+  ["M9", 476.384, 47.200],
+  ["M9", 476.384, 51.200],
+  ["M9", 464.384, 89.200],
+  ["M9", 464.384, 93.200],
+  ["M9", 464.384, 97.200],
+  ["M9", 464.384, 101.200],
+  ["M9", 470.384, 89.200],
+  ["M9", 470.384, 93.200],
+  ["M9", 470.384, 97.200],
+  ["M9", 470.384, 101.200],
+  ["M9", 476.384, 89.200],
+  ["M9", 476.384, 93.200],
+  ["M9", 476.384, 97.200],
+  ["M9", 476.384, 101.200],
+  ["M9", 514.384, 39.200],
+  ["M9", 514.384, 43.200],
+  ["M9", 514.384, 47.200],
+  ["M9", 514.384, 51.200],
+  ["M9", 520.384, 39.200],
+  ["M9", 520.384, 43.200],
+  ["M9", 520.384, 47.200],
+  ["M9", 520.384, 51.200],
+  ["M9", 526.384, 39.200],
+  ["M9", 526.384, 43.200],
+  ["M9", 526.384, 47.200],
+  ["M9", 526.384, 51.200],
+  ["M9", 514.384, 89.200],
+  ["M9", 514.384, 93.200],
+  ["M9", 514.384, 97.200],
+  ["M9", 514.384, 101.200],
+  ["M9", 520.384, 89.200],
+  ["M9", 520.384, 93.200],
+  ["M9", 520.384, 97.200],
+  ["M9", 520.384, 101.200],
+  ["M9", 526.384, 89.200],
+  ["M9", 526.384, 93.200],
+  ["M9", 526.384, 97.200],
+  ["M9", 526.384, 101.200],
+  ["M9", 564.384, 39.200],
+  ["M9", 564.384, 43.200],
+  ["M9", 564.384, 47.200],
+  ["M9", 564.384, 51.200],
+  ["M9", 570.384, 39.200],
+  ["M9", 570.384, 43.200],
+  ["M9", 570.384, 47.200],
+  ["M9", 570.384, 51.200],
+  ["M9", 576.384, 39.200],
+  ["M9", 576.384, 43.200],
+  ["M9", 576.384, 47.200],
+  ["M9", 576.384, 51.200],
+  ["M9", 564.384, 89.200],
+  ["M9", 564.384, 93.200],
+  ["M9", 564.384, 97.200],
+  ["M9", 564.384, 101.200],
+  ["M9", 570.384, 89.200],
+  ["M9", 570.384, 93.200],
+  ["M9", 570.384, 97.200],
+  ["M9", 570.384, 101.200],
+  ["M9", 576.384, 89.200],
+  ["M9", 576.384, 93.200],
+  ["M9", 576.384, 97.200],
+  ["M9", 576.384, 101.200],
+  ["M9", 614.384, 39.200],
+  ["M9", 614.384, 43.200],
+  ["M9", 614.384, 47.200],
+  ["M9", 614.384, 51.200],
+  ["M9", 620.384, 39.200],
+  ["M9", 620.384, 43.200],
+  ["M9", 620.384, 47.200],
+  ["M9", 620.384, 51.200],
+  ["M9", 626.384, 39.200],
+  ["M9", 626.384, 43.200],
+  ["M9", 626.384, 47.200],
+  ["M9", 626.384, 51.200],
+  ["M9", 614.384, 89.200],
+  ["M9", 614.384, 93.200],
+  ["M9", 614.384, 97.200],
+  ["M9", 614.384, 101.200],
+  ["M9", 620.384, 89.200],
+  ["M9", 620.384, 93.200],
+  ["M9", 620.384, 97.200],
+  ["M9", 620.384, 101.200],
+  ["M9", 626.384, 89.200],
+  ["M9", 626.384, 93.200],
+  ["M9", 626.384, 97.200],
+  ["M9", 626.384, 101.200],
+  ["M9", 664.384, 39.200],
+  ["M9", 664.384, 43.200],
+  ["M9", 664.384, 47.200],
+  ["M9", 664.384, 51.200],
+  ["M9", 670.384, 39.200],
+  ["M9", 670.384, 43.200],
+  ["M9", 670.384, 47.200],
+  ["M9", 670.384, 51.200],
+  ["M9", 676.384, 39.200],
+  ["M9", 676.384, 43.200],
+  ["M9", 676.384, 47.200],
+  ["M9", 676.384, 51.200],
+  ["M9", 664.384, 89.200],
+  ["M9", 664.384, 93.200],
+  ["M9", 664.384, 97.200],
+  ["M9", 664.384, 101.200],
+  ["M9", 670.384, 89.200],
+  ["M9", 670.384, 93.200],
+  ["M9", 670.384, 97.200],
+  ["M9", 670.384, 101.200],
+  ["M9", 676.384, 89.200],
+  ["M9", 676.384, 93.200],
+  ["M9", 676.384, 97.200],
+  ["M9", 676.384, 101.200],
+  ["M9", 714.384, 39.200],
+  ["M9", 714.384, 43.200],
+  ["M9", 714.384, 47.200],
+  ["M9", 714.384, 51.200],
+  ["M9", 720.384, 39.200],
+  ["M9", 720.384, 43.200],
+  ["M9", 720.384, 47.200],
+  ["M9", 720.384, 51.200],
+  ["M9", 726.384, 39.200],
+  ["M9", 726.384, 43.200],
+  ["M9", 726.384, 47.200],
+  ["M9", 726.384, 51.200],
+  ["M9", 714.384, 89.200],
+  ["M9", 714.384, 93.200],
+  ["M9", 714.384, 97.200],
+  ["M9", 714.384, 101.200],
+  ["M9", 720.384, 89.200],
+  ["M9", 720.384, 93.200],
+  ["M9", 720.384, 97.200],
+  ["M9", 720.384, 101.200],
+  ["M9", 726.384, 89.200],
+  ["M9", 726.384, 93.200],
+  ["M9", 726.384, 97.200],
+  ["M9", 726.384, 101.200],
+  ["M9", 764.384, 39.200],
+  ["M9", 764.384, 43.200],
+  ["M9", 764.384, 47.200],
+  ["M9", 764.384, 51.200],
+  ["M9", 770.384, 39.200],
+  ["M9", 770.384, 43.200],
+  ["M9", 770.384, 47.200],
+  ["M9", 770.384, 51.200],
+  ["M9", 776.384, 39.200],
+  ["M9", 776.384, 43.200],
+  ["M9", 776.384, 47.200],
+  ["M9", 776.384, 51.200],
+  ["M9", 764.384, 89.200],
+  ["M9", 764.384, 93.200],
+  ["M9", 764.384, 97.200],
+  ["M9", 764.384, 101.200],
+  ["M9", 770.384, 89.200],
+  ["M9", 770.384, 93.200],
+  ["M9", 770.384, 97.200],
+  ["M9", 770.384, 101.200],
+  ["M9", 776.384, 89.200],
+  ["M9", 776.384, 93.200],
+  ["M9", 776.384, 97.200],
+  ["M9", 776.384, 101.200],
 ]

@@ -48,14 +48,17 @@ def m9_straps(block, rail):
 
 
 def feed_points(block, centres, half):
-    # Points on each strap of the pad's own rail under its footprint, spread along the strap.
+    # Points on each strap of the pad's own rail under its footprint, spread along the strap. The straps
+    # end at the core's edge, which a pad in the top or bottom row may overhang by a fraction of a um, so
+    # a strap has to reach the points rather than the whole pad.
     points = {}
     for rail in RAILS:
         straps = m9_straps(block, rail)
         points[rail] = []
         for x, y in centres[rail]:
             found = [(low + high) / 2 for low, high, bottom, top in straps
-                     if low >= x - half and high <= x + half and bottom <= y - half and top >= y + half]
+                     if low >= x - half and high <= x + half
+                     and bottom <= y + min(ALONG_PAD) and top >= y + max(ALONG_PAD)]
             if not found:
                 sys.exit(f"bumps.py: no {rail} strap on M9 under the bump at ({x:.3f}, {y:.3f})")
             points[rail] += [(strap, y + step) for strap in sorted(found) for step in ALONG_PAD]

@@ -34,10 +34,13 @@ proc mean_arrival {pins corner} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc place_buffer {name x y} {
+proc place_buffer {name x y {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_trunk_buffer
+  }
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -50,7 +53,7 @@ proc drive_net {name driver} {
   return $net
 }
 
-# Joins a net to the input of a buffer further along the link channel, through repeaters at most
+# Joins a net to a load pin further along the link channel, through repeaters at most
 # clock_repeater_spacing apart.
 proc branch {net from_x to_x load} {
   set stages [expr {int(ceil(abs($to_x - $from_x) / $::clock_repeater_spacing))}]
@@ -60,7 +63,7 @@ proc branch {net from_x to_x load} {
     [$repeater findITerm A] connect $net
     set net [drive_net clknet_$name $repeater]
   }
-  [$load findITerm A] connect $net
+  $load connect $net
 }
 
 # macro clock pins
@@ -93,7 +96,7 @@ foreach iterm $tile_pins {
   set x [expr {[[$iterm getBBox] xMin] / $scale}]
   set tap [place_buffer clkbuf_trunk_tap_[[$iterm getInst] getName] $x $channel_y]
   $iterm connect [drive_net clknet_trunk_tap_[[$iterm getInst] getName] $tap]
-  lappend taps [list $x $tap]
+  lappend taps [list $x [$tap findITerm A]]
 }
 set taps [lsort -real -index 0 $taps]
 set branches $taps
@@ -107,22 +110,24 @@ while {[llength $branches] > 1} {
     set net [drive_net clknet_trunk_${depth}_[llength $upper] $node]
     branch $net $x {*}$left
     branch $net $x {*}$right
-    lappend upper [list $x $node]
+    lappend upper [list $x [$node findITerm A]]
   }
   set branches $upper
 }
-lassign [lindex $branches 0] root_x trunk_root
+lassign [lindex $branches 0] root_x root_input
+set trunk_root [$root_input getInst]
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] / $scale}]
 set port_y [expr {[$port_box yMin] / $scale}]
 set feed [place_buffer clkbuf_trunk_feed [expr {$port_x + 1.0}] $port_y]
 [$feed findITerm A] connect $clock_net
-branch [drive_net clknet_trunk_feed $feed] $port_x $root_x $trunk_root
+branch [drive_net clknet_trunk_feed $feed] $port_x $root_x $root_input
 
 # register zones
-# Registers under tile k, from its west edge to the next tile's, form zone k and hang on the input net of
-# tap k. The rest, east of the tile row, form the east zone on a branch from the trunk's root.
+# Registers under tile k, from its west edge to the next tile's, form zone k. Its root hangs on the
+# tile's clock net behind tap k, so that the trunk's branches keep equal loads. The rest, east of the
+# tile row, form the east zone on a branch from the trunk's root.
 set tile_x [lmap entry $taps {lindex $entry 0}]
 set row_end 0
 foreach iterm $tile_pins {
@@ -163,18 +168,22 @@ dict for {zone sinks} $zone_sinks {
     set x [expr {$x + $sink_x / $scale}]
     set y [expr {$y + $sink_y / $scale}]
   }
-  set x [expr {$x / [llength $sinks]}]
+  set x [expr {$zone eq "east" ? $x / [llength $sinks] : [lindex $tile_x $zone] + 1.0}]
   set y [expr {$zone eq "east" ? $y / [llength $sinks] : $channel_y}]
-  set root [place_buffer clkbuf_zone_$zone $x $y]
+  set root [place_buffer clkbuf_zone_$zone $x $y $clock_root_buffer]
   set net [drive_net clknet_zone_$zone $root]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $net
   }
   if {$zone eq "east"} {
-    branch [[$trunk_root findITerm Y] getNet] $root_x $x $root
+    # A buffer beside the trunk's root takes the east branch, so that both halves of the root net keep
+    # the same wire.
+    set east [place_buffer clkbuf_trunk_east [expr {$root_x + 1.0}] $channel_y]
+    [$east findITerm A] connect [[$trunk_root findITerm Y] getNet]
+    branch [drive_net clknet_trunk_east $east] $root_x $x [$root findITerm A]
   } else {
-    [$root findITerm A] connect [[[lindex $taps $zone 1] findITerm A] getNet]
+    [$root findITerm A] connect [[[[lindex $taps $zone 1] getInst] findITerm Y] getNet]
   }
   dict set zone_roots $zone $root
 }
@@ -197,6 +206,31 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
   -repair_clock_nets -dont_use_dummy_load
 puts "Clock tree took [expr {[clock seconds] - $stage_start}] s"
 
+# The tree builder's wire repair also puts small buffers on the longest trunk runs, whose repeaters are
+# already spaced for M6. Those buffers come out again, and their loads go back on the trunk net.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![string match clknet_trunk_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match wire* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      break
+    }
+  }
+}
+
 # SRAMs
 # Each SRAM clock pin joins the nearest leaf of the ungated register tree, so that it is clocked with the
 # registers that write and read it.
@@ -205,13 +239,15 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  # only leaves that reach the clk pin through buffers alone
+  # only leaves that reach the clk pin through buffers alone, because pclk's leaves stand among the
+  # SRAMs too
   set upstream [$driver getInst]
   while {$upstream ne "" && [string match BUF* [[$upstream getMaster] getName]]} {
-    set input [[[$upstream findITerm A] getNet] getFirstOutput]
+    set net [[$upstream findITerm A] getNet]
+    set input [$net getFirstOutput]
     set upstream [expr {$input eq "NULL" ? "" : [$input getInst]}]
   }
-  if {$upstream eq ""} {
+  if {$upstream eq "" && $net eq $clock_net} {
     dict set leaves [[$driver getInst] getName] 1
   }
 }
@@ -238,6 +274,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
+# The balance estimates clock wires as M6, where global route puts the trunk. With the M5 estimate the
+# east zone, behind 440 um of its own trunk branch, came out 40 ps early at global route.
+set_wire_rc -clock -layer M6
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cmu_tile"] -filter "lib_pin_name == clk"]
 set zone_pins [dict map {zone names} $zone_registers {lmap name $names {get_pins $name}}]
 set tile_insertion [dict get $tile_clock_insertion ss]

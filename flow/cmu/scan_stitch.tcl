@@ -99,6 +99,12 @@ dict for {clock lockup} $lockups {
   }
   $latch_input connect $previous
   puts "Scan chain on $clock: [llength $chain] flops to [$lockup getName]"
+
+  # The pclk latch moves next to its last flop, because at the west pins it would stretch pclk's tree
+  # over the whole die. scan_out[9] has a quarter of the 10 ns period outside, which covers the way back.
+  if {$clock eq "pclk" && [llength $chain] > 0} {
+    $lockup setLocation {*}[[lindex $chain end 3] getLocation]
+  }
 }
 
 # test mode net

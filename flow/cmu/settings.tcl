@@ -16,6 +16,7 @@ set synth_blackboxes {cmu_tile fakeram_256x64 fakeram7_256x32}
 set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_256x32.lef $tile_dir/cmu_tile.lef]
 set extra_libs [dict create \
   ss [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib $tile_dir/cmu_tile_SS.lib] \
+  tt [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib $tile_dir/cmu_tile_TT.lib] \
   ff [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib $tile_dir/cmu_tile_FF.lib]]
 
 # floorplan
@@ -78,7 +79,9 @@ set bump_row_offset 22.94
 # routing
 set min_layer M2
 set max_layer M7
-set clock_min_layer M4
+# The router keeps this range for clock nets that drive no register, which puts the trunk's long runs
+# along the link channel on M6.
+set clock_min_layer M5
 set power_pin_layer M9
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -94,21 +97,24 @@ set dpl_padding 0
 set setup_margin 0
 
 # clock tree
-# Trunk, taps and zone roots all use the root buffer. The tile's own tree takes 186 to 243 ps at SS and
-# 109 to 147 ps at FF from its clk pin to its flops (the clock tree arcs of the tile's view with its
-# tree), so the registers are balanced to the mean of that span past the tile pins.
+# The trunk's buffers are SLVT, which takes 5 to 6 ps off each of its seven stages. They are a few dozen
+# instances against the SLVT cap of a quarter. The tile's own tree takes 217 to 277 ps at SS from its
+# clk pin to its flops (flat, with the routed tile's parasitics). The zones are balanced 17 ps short of
+# the middle of that span past the tile pins, because their gated branches come up to 35 ps after
+# their mean and would otherwise set the insertion delay.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 40
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 40
-set clock_repeater_spacing 150.0
-set tile_clock_insertion {ss 215 ff 128}
+set clock_repeater_spacing 160.0
+set tile_clock_insertion {ss 230 ff 137}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8.0
 set max_clock_balance_rounds 8
-set hold_margin 5
+set hold_margin 10
 
 # threads
 set threads 5

@@ -1,0 +1,42 @@
+# Top global route, with setup and hold repair on its parasitics
+
+read_db $::env(BUILD_DIR)/4_cts.odb
+source flow/common.tcl
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The link channel and the top's region offer M2 to the router first, where the long links, the reset
+# fan-out and the clock taps lost up to 150 ps a wire. The resistance-aware layer assignment moves the
+# critical nets onto M6 and M7 instead.
+pin_access
+global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+puts "Global route took [expr {[clock seconds] - $stage_start}] s"
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "Repair took [expr {[clock seconds] - $stage_start}] s"
+
+# reports
+source flow/clock_report.tcl
+source flow/summary.tcl
+clock_report $reports/grt_clock.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold.txt
+summary_report $reports/grt_summary.txt
+
+write_db $build_dir/5_1_grt.odb
