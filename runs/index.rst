@@ -40,6 +40,14 @@ tile, 25 sites         862ebe4  global    -20.1    -72.2 ps   -16.9   0         
                                 route
 tile, 25 sites, two    862ebe4  finish    -20.4    -229.7 ps  -13.3   --        1,706  25,865, 4,783 um2
 passes, no ECO                                                                         (61% with repairs)
+tile, 25 sites, every   3d5876d  detailed  --       --         --      --        0      seven passes, 3 h 45
+pass in one call                route                                                  min at ten threads
+tile, same, ECO stage  3d5876d  ECO       --       --         --      --        --     stopped in detailed
+                                                                                       route (DRT-1231)
+top, SLVT trunk on M6, ee92789  global    -41.2    -1.81 ns   -14.4   0         --     flat clk 502.7 to
+25-site tile views              route                                                  585.7 ps at SS
+top, find-window       not      place     -253.3   -1.63 ns   --      --        --     44,369 cells at
+union unit (patch)     adopted                                                         synthesis
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -55,6 +63,7 @@ Records:
 * Top clock tree (top_clock_tree.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the tile's detailed routing to the end and its ECO stage, the
-top's routing on the 25-site tile's views, and a whole ``signoff run`` of
-the top.
+Not run yet: the tile's ECO stage to its end and a whole ``signoff run`` of
+the converged tile, the top's detailed routing on the 25-site tile's views
+(stopped in its first pass with DRT-0255 at the mirrored descriptor RAMs),
+and a whole ``signoff run`` of the top.

@@ -28,13 +28,13 @@ its label's parent word ahead while it waits at the head of the queue, so a
 record whose valid side is a set root in the store merges in one cycle
 (commit 6c62f79).
 
-============================ ========== ========== ========== ==========
-Run (cycles per window)      edd088d    0a7d97e    6c62f79    read-ahead
-                                                              kept
-============================ ========== ========== ========== ==========
-power_virus                  153        114        95         96
-throughput                   1040       764        586        554
-============================ ========== ========== ========== ==========
+============================ ========== ========== ========== ========== ==========
+Run (cycles per window)      edd088d    0a7d97e    6c62f79    read-ahead find
+                                                              kept       window
+============================ ========== ========== ========== ========== ==========
+power_virus                  153        114        95         96         62
+throughput                   1040       764        586        554        267
+============================ ========== ========== ========== ========== ==========
 
 The power-virus figures from 6c62f79 on are at 25 sites, and the
 throughput bound is 267 cycles.
@@ -93,3 +93,70 @@ decide stage then set the figure (about 465 cycles a window), because a
 record read ahead still costs two cycles when its word leaves in the cycle
 it moves. Meeting the bound needs the read-ahead at least two records ahead
 of decide, with forwarding.
+
+The find window (not adopted)
+-----------------------------
+
+Counters on the committed RTL showed where the 554 cycles went: the decide
+stage took 534 cycles a window and the emitter 357 to 645, so both had to
+change. The union unit now decides the head of a window of six records,
+whose sides read their parent words and follow links while they wait. Each
+decision tells the sides behind it which set roots it joined, and a reused
+entry hands its set word to the sides that hold its root. Writes are taken
+off the decision: set words are summed in sixteen entries that are cleaned
+into the store on free bank cycles, and links wait in a ring of four per
+bank pair. The emitter reads two descriptors a cycle into a window of ten
+members, which resolve their labels on both parent banks of the epoch and
+leave the head two a cycle, with at most one word. A fresh root without the
+cross flag no longer writes its link, which cut the link writes from 95 to
+31 a window.
+
+Trials on the way showed that the parent store sets the limit. A window of
+256 records costs about 139 reads, 31 links and 243 cleanings on the two
+banks of its epoch. With a window of eight records, a write queue of eight
+entries a bank pair in front of eight set-word entries measured 264 cycles,
+and one of twelve 261, but the queues alone took about a thousand flops, so
+the entries themselves now hold the pending writes. A window of six with
+eight such entries measured 279 cycles and with sixteen 267.
+The debug bench counted, per window, 1 to 29 cycles in which the head waited
+(10 on average) and 200 to 271 cycles of emission::
+
+    FIGURE throughput_window_cycles 267
+    FIGURE window_cycles 62
+
+All twelve runs of the bench pass on the RTL. Coverage measured 100% of
+lines and branches, and the mutant check caught 26 of 30 and 19 of 20. Two
+of the surviving mutants are in the union unit: a stuck bit of the
+round-robin mark, which changes only which clean entry is reused, and a
+read that hits an entry and then takes the store word instead, which the
+decision overrides with the entry's data.
+
+========================== ============== ============== ==============
+Figure                     committed      set-root table find window
+========================== ============== ============== ==============
+throughput (cycles)        554            469            267
+power_virus (cycles)       96             82             62
+top cells at synthesis     32,434         41,972         44,369
+union unit worst path      990 ps         1,057 ps       909 ps
+emitter worst path         not recorded   not recorded   745 ps
+========================== ============== ============== ==============
+
+The unit figures are Yosys against the SS LVT libraries and OpenROAD's
+buffering at a 1,000 ps clock, with the read data arriving at 400 ps and
+150 ps kept before the SRAM pins. The union unit's worst path runs from the
+queue head through the valid-bit lookup into a new side's state, 59 ps over
+the 850 ps wanted before placement, and read data reach the side flops
+434 ps after they arrive. The rate is met with no margin, at 37% more cells
+than the committed top and within 1,000 cells of the size check's bound of
+45,000. Both of these are open.
+
+The top was then synthesized and placed on this RTL with the committed
+scripts and the 25-site tile's views (two threads): 44,369 cells, and
+setup at SS of -441.4 ps after global placement and -253.3 ps (TNS -1.63
+ns) after placement, against +3.2 ps for the committed RTL in the same
+flow. That is five times the 50 ps allowed at placement, so the committed
+RTL keeps the serialized union unit and the miss of the throughput run.
+The change is kept as runs/throughput_rate.patch (``git diff`` of the RTL
+and the documents against commit d9f9936) for the next round, whose first
+work is the union unit's decide path and the read data's depth after the
+SRAMs.

@@ -104,5 +104,30 @@ placement, grid, power (3.12 mW) and ir checks passed; the static drop was
 0.23% (1.43 mV) against the tile's 0.4%. Bench, coverage and mutants stay
 open on the throughput run.
 
-Open: the remaining passes of the detailed route, the ECO stage for setup,
-hold and slew, and the clock tree's share (over 200 ps and 40 ps).
+Route to the end
+----------------
+
+Started again from the second pass, the router restarts its schedule and
+rips up the whole block (2,266 markers after the resumed first pass), so
+the route stage now runs every pass in one call (commit 3d5876d). From the
+same global-route database at ten threads it converged::
+
+    pass        0       1      2     3     4     5     6
+    markers     13,840  1,706  1,360 63    6     6     0
+
+The first three passes took most of the 3 h 45 min.
+
+The ECO stage was tried first on the two-pass database with its extracted
+parasitics. Repair took setup at SS from -20.4 to +7.8 ps with six resized
+cells, and hold at FF from -13.3 to +8.0 ps with 165 buffers, and fifteen
+clock drivers over 55 ps at TT went up one size. On the converged route it
+repaired 31 setup endpoints and added 155 hold buffers, and then its
+detailed route of the 383 changed nets stopped with DRT-1231 (a pin without
+an access point). The nets of that pin need their wires taken off as well
+before the router runs again. Until then the tile has no final database of
+the converged route, and its views, GDS and whole sign-off run are still
+those of the two-pass route above.
+
+Open: the ECO stage's detailed route, the final database, views and whole
+sign-off of the converged tile, and the clock tree's share (over 200 ps and
+40 ps).

@@ -64,3 +64,34 @@ the east pclk pin, and its tree is not balanced. Candidates: the trunk on
 M6 and M7 with a wide rule, a shallower trunk, and the chain-9 end near the
 pclk pin. None has been tried. The shift-mode check was run only on an
 earlier clock tree of the old RTL.
+
+25-site tile views
+------------------
+
+On the 25-site tile's views the same scripts gave clk 629 to 758 ps at SS
+with 129 ps of skew, and pclk 290 ps of skew. The trunk's cell delay was
+about 266 of its 414 ps, and its taps loaded the branches unevenly. The
+trunk buffers are now SLVT, the zone roots hang behind the taps, a buffer
+at the root takes the east branch, the tree builder's wire buffers come off
+the trunk, and the clock nets use M5 to M7 so that the trunk runs on M6.
+The pclk lockup latch now sits beside its chain's last flop. The global
+route assigns layers by resistance, which also moved the reset fan-out and
+the links off M2. The flat check (mk/checks.mk check-clock) on the
+global-route netlist of commit ee92789, with the two-pass tile's netlist
+and parasitics:
+
+===== ====== ==================== ======== ========================
+Clock Corner Insertion            Skew     Limit (600 ps, 100 ps)
+===== ====== ==================== ======== ========================
+clk   SS     502.7 to 585.7 ps    83.0 ps  met
+clk   FF     339.1 to 397.8 ps    58.7 ps  met
+pclk  SS     86.1 to 92.1 ps      6.0 ps   met
+pclk  FF     49.0 to 53.9 ps      4.9 ps   met
+===== ====== ==================== ======== ========================
+
+Shift mode gave the same figures. The tile pins arrive at 312 to 315 ps,
+about 150 ps earlier than before. The global route's repair left -41.2 ps
+of setup at SS and -14.4 ps of hold at FF, and the detailed route stopped
+in its first pass with DRT-0255 on pins of the mirrored descriptor RAMs.
+Their rows lie off the M4 track grid, which is the first candidate; a
+strap moved away from those pins did not change the error.

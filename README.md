@@ -16,8 +16,8 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
 **Status: not signed off.** The tile has been routed to GDS and through a
-whole `signoff run`, which fails (on the unfinished route's markers, on setup, hold and slew without an ECO stage, on clock slew, and on the throughput run). The top is built through
-its clock tree on the 24-site tile's views and has no routed database, so it
+whole `signoff run`, which fails (on the unfinished route's markers, on setup, hold and slew without an ECO stage, on clock slew, and on the throughput run). Its route has since converged to no marker, and the ECO stage on it stopped in detailed route. The top is built through
+global route on the 25-site tile's views with its flat clock insertion met there, and its detailed route stopped in the first pass, so it
 has had no whole run. The RTL is frozen at commit 1a99ce7 with the sustained
 rate at 256 runs a window still missed. The open items are listed below and
 in `signoff/pending`.
@@ -34,17 +34,17 @@ Figures name the commit and the run that made them. Runs are described in
 | Coverage, all runs | 90% of lines and branches | cannot run while a run fails; a preview without `test=throughput` gave 99.8% and 99.1% (top), 100% (tile) | e32c463, coverage preview | open |
 | Mutants | 26 of 30 and 14 of 20 caught | cannot run while a run fails; a preview on a working copy gave 27 of 30 and 19 of 20 | e32c463, mutant preview | open |
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 96 at 25 sites | 1a99ce7, `test=power_virus` | met on the RTL |
-| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 554 | 1a99ce7, `test=throughput` | missed |
+| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 554 (a find-window union unit, not adopted, reached 267 and placed at -253.3 ps) | 1a99ce7, `test=throughput` | missed |
 | Tile size as placed | about 26,000 | 25,865 after routing, fill cells aside, instances at `SITES` = 25 | 862ebe4, tile route | met |
 | Top size of its own | about 15,000 | about 32,400 cells from synthesis, 16 macros included | 1a99ce7, top synthesis | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup -20.4 ps (23 endpoints), hold -13.3 ps at FF (55 endpoints), no ECO stage run | 862ebe4, tile sign-off | missed |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.7 to 277.1 ps, 60.4 ps skew at SS | 862ebe4, tile route | over the tile's share |
-| Top setup after its clock tree (SS) | not negative | +3.8 ps on the 24-site tile's views | ca474bc, top clock tree | met on old views |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 584 to 691 ps, 107 ps skew at SS; pclk 384 ps skew | ca474bc, top clock tree | missed |
+| Top setup (SS) / hold (FF), global route | not negative | -41.2 ps / -14.4 ps after repair; +3.2 ps at placement | ee92789, top global route | missed |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789, top global route | met before routing |
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
-| Routing, DRC, LVS | no violation | tile: 1,706 router markers after two passes | 862ebe4, tile route | open |
+| Routing, DRC, LVS | no violation | tile: 0 router markers after seven passes, ECO stage not finished; sign-off ran on the two-pass route (1,706) | 3d5876d, tile route | open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.23% (1.43 mV) at the power virus's 3.12 mW, fed at its M6 pins; top not run | 862ebe4, tile sign-off | tile met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 862ebe4 | tile met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL; top: no whole run | 862ebe4, runs/signoff.csv | open |
@@ -100,15 +100,19 @@ Open items
   delay), and the intake's ready rising a cycle early on a closed side.
   The union unit's `decide_root_less` comparator is never true for a legal
   input, and two of its branches were not reached.
-- The tile's detailed route was stopped after two passes, so the routed tile
-  carries router markers, and drc, lvs and routing fail on them
-  (runs/tile_route.rst). No ECO stage was run on it.
+- The tile's detailed route now converges to no marker (seven passes, 3 h
+  45 min at ten threads), but the ECO stage on it stopped in its detailed
+  route with DRT-1231, so the tile's final database, views, GDS and whole
+  sign-off run are still those of the two-pass route, on whose markers drc,
+  lvs and routing fail (runs/tile_route.rst).
 - The routed tile misses setup by 20.4 ps at SS and hold by 13.3 ps at FF,
   has 70 pins over the slew limit and 16 clock pins over 60 ps of clock slew
   at TT. These are the ECO stage's work. Its clock tree is 217 to 277 ps deep
   with 60 ps of skew at SS, over the plan's share of 200 ps and 40 ps.
-- The top's flat clock insertion is 584 to 691 ps at SS with 107 ps of skew,
-  over 600 ps and 100 ps, and pclk is not balanced (runs/top_clock_tree.rst).
+- The top's flat clock insertion is met on its global-route netlist (502.7 to
+  585.7 ps at SS, 83.0 ps of skew, pclk balanced), but its detailed route
+  stopped in the first pass with DRT-0255 at the mirrored descriptor RAMs'
+  pins, and the earlier figures below predate that run (runs/top_clock_tree.rst).
   The top ran on the 24-site tile's views, its global-route repair did not
   finish, and it has no routed database, GDS or whole sign-off run.
 - The own checks that need both final netlists (flat timing, unit scan
