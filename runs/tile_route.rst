@@ -118,7 +118,8 @@ same global-route database at ten threads it converged::
 The first three passes took most of the 3 h 45 min.
 
 The ECO stage was tried first on the two-pass database with its extracted
-parasitics. Repair took setup at SS from -20.4 to +7.8 ps with six resized
+parasitics, in a copy of the stage that stopped before its reroute, so its
+figures are the resizer's, with the repaired nets unrouted. Repair took setup at SS from -20.4 to +7.8 ps with six resized
 cells, and hold at FF from -13.3 to +8.0 ps with 165 buffers, and fifteen
 clock drivers over 55 ps at TT went up one size. On the converged route it
 repaired 31 setup endpoints and added 155 hold buffers, and then its

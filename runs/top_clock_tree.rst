@@ -76,9 +76,13 @@ at the root takes the east branch, the tree builder's wire buffers come off
 the trunk, and the clock nets use M5 to M7 so that the trunk runs on M6.
 The pclk lockup latch now sits beside its chain's last flop. The global
 route assigns layers by resistance, which also moved the reset fan-out and
-the links off M2. The flat check (mk/checks.mk check-clock) on the
-global-route netlist of commit ee92789, with the two-pass tile's netlist
-and parasitics:
+the links off M2. The run (build/cmu, run 3b of this trial series) used
+the scripts of commit ee92789 except two later changes: the balance still
+estimated clock wires as M5, and the rule that gives SRAM clock pins only
+leaves of clk (one had gone onto a pclk leaf) was applied to its clock-tree
+database by a separate script. A rebuild from ee92789 will therefore differ
+a little. The flat check (mk/checks.mk check-clock) on its global-route
+netlist, with the two-pass tile's netlist and parasitics:
 
 ===== ====== ==================== ======== ========================
 Clock Corner Insertion            Skew     Limit (600 ps, 100 ps)
@@ -95,3 +99,8 @@ of setup at SS and -14.4 ps of hold at FF, and the detailed route stopped
 in its first pass with DRT-0255 on pins of the mirrored descriptor RAMs.
 Their rows lie off the M4 track grid, which is the first candidate; a
 strap moved away from those pins did not change the error.
+
+.. image:: top_grt.png
+
+The top after global route (run 3b): the eight tiles in grey, the SRAMs in
+orange, the union unit in red and the emitter in green (scripts/placement_picture.py).

@@ -41,8 +41,8 @@ Figures name the commit and the run that made them. Runs are described in
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup -20.4 ps (23 endpoints), hold -13.3 ps at FF (55 endpoints), no ECO stage run | 862ebe4, tile sign-off | missed |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.7 to 277.1 ps, 60.4 ps skew at SS | 862ebe4, tile route | over the tile's share |
-| Top setup (SS) / hold (FF), global route | not negative | -41.2 ps / -14.4 ps after repair; +3.2 ps at placement | ee92789, top global route | missed |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789, top global route | met before routing |
+| Top setup (SS) / hold (FF), global route | not negative | -41.2 ps / -14.4 ps after repair; +3.2 ps at placement | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | missed |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
 | Routing, DRC, LVS | no violation | tile: 0 router markers after seven passes, ECO stage not finished; sign-off ran on the two-pass route (1,706) | 3d5876d, tile route | open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.23% (1.43 mV) at the power virus's 3.12 mW, fed at its M6 pins; top not run | 862ebe4, tile sign-off | tile met |
