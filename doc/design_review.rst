@@ -203,9 +203,10 @@ are part of the interface, function and microarchitecture documents.
      - test=directed (lone even cluster at cut 6)
    * - Two unions in flight could relink one set root.
      - high
-     - Unions are serialized. A record's finds start only after the
-       previous record's link is written. The stalls count in the
-       throughput budget.
+     - Every union decision tells the finds still running behind it which
+       set roots it joined, and a find whose node was relinked takes the
+       new parent. Reads take pending words from the write-back entries and
+       link rings, so a word not yet in the store is never used.
      - test=directed (set of root 20 over cuts 0, 3 and 6), test=random1,
        test=random2
 

@@ -118,25 +118,8 @@ Top
   records of an epoch that is still being emitted. The grant is registered
   before it is given its arrival number and pushed into the union unit, and
   the descriptor store is written a cycle later.
-* Union unit: one record at a time, from a queue of four. Set-root words are held in eight
-  write-back entries, one taken per cut, so that records of interleaved tiles
-  still find their set roots without a store read. A record whose root and
-  label are each fresh or held in an entry is merged in one cycle with at
-  most one link write. While a record waits at the head of the queue, its
-  label's parent word (and its root's, when that lies in the other bank) is
-  read ahead on a bank that no write uses in that cycle. The word is
-  registered and kept up to date by every later write to it, both while the
-  record is still at the head and after it has moved on to be decided, so a
-  record whose one valid side is a set root in the store merges in its first
-  cycle when the read went out at least a cycle before it moved, and in its
-  second cycle otherwise. Any other record follows the parent links in the
-  store. Its finds start from the words read ahead: a set root found there
-  costs no read, and a link found there gives the first hop without one. The
-  root's step is taken in the cycle that sends the record to the find path,
-  and every further hop costs one read and one cycle for the data. Unions
-  are serialized: a record's finds start only after the previous record's
-  link has been written, and a find holds while its word or entry is still
-  being written.
+* Union unit: decides one record a cycle, in arrival order, from a window
+  of six records whose finds run ahead of the decision (see below).
 * Parent word: bit 31 set marks a link, with the parent root in [9:0]. With
   bit 31 clear the word is a set root holding parity [25], boundary [24],
   size [23:9] and the arrival number of the set's newest record [8:0].
@@ -150,11 +133,92 @@ Top
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.
-* Emitter: walks the arrival numbers of the window, finds each member's set
-  root starting from its group label, and sends a word for every member of an
-  emitted set. It holds the last word back by one so that it can carry
+* Emitter: reads the window's descriptors two arrival numbers a cycle into
+  a window of ten members. Each member follows the parent words from its
+  group label to its set root, with one read a cycle on each of the epoch's
+  two parent banks, oldest member first. Up to two resolved members leave
+  the head in a cycle, but they give at most one word, because the result
+  port takes one, and close at most one odd set, because ``ODD_SETS``
+  counts one. The last word is held back by one so that it can carry
   ``last_of_window``.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
   handshake to the core-domain registers. After the acknowledge it waits two
   more ``pclk`` edges and answers with ``apb_slverr`` if the core went into
   reset meanwhile, because a core reset clears the held response.
+
+Union unit
+~~~~~~~~~~
+
+Records pass from a queue of four into a window of six, and the record at
+the head is decided in one cycle once both of its sides are resolved. A
+record has a root side and a label side, and a record whose root is its own
+label uses only the root side. The valid and counted bits of a record are
+looked up when it is pushed into the queue and travel with it, and every
+decision and clear that lands while it waits updates them there. That keeps
+the 1,024-way lookup off the path from the queue head into the window. When
+a record enters the window, each side is compared with the records ahead of
+it and with the entries, and it starts in one of these states:
+
+============ ==============================================================
+State        Meaning
+============ ==============================================================
+fresh        the root is not seen before in the window
+follow       a record ahead holds the same root; its decision gives the set
+             root
+done         the set root is known: the root is held in an entry, or it was
+             in the record decided in the last cycle
+need         the parent word must be read
+============ ==============================================================
+
+A side that needs its word asks for a read on its bank pair (root bit 0).
+Each bank pair takes one read a cycle, for the oldest side that asks. The
+data come back a cycle later. A link sends the side on to its parent's word
+at once, and a set word leaves the side done with that word's parity,
+boundary and size. A record therefore reaches the head with one read when
+it entered the window at least three cycles earlier, and with two when it
+entered five cycles earlier.
+
+The finds run ahead of decisions that change the sets, so every decision
+tells the sides behind it what it did. A decision joins its two set roots
+under the smaller one, and every side whose node is one of them, or whose
+root follows the decided record, becomes done with that parent. So a find
+that started before an earlier union never keeps a set root that the union
+relinked, which is the case of two unions in flight in the second review of
+the design review document.
+
+Every read also looks up the entries and the link rings, and a hit replaces
+the read data, so a word not yet in the store is never used. The lookup is
+made in the cycle the data come back, which keeps it off the read grant. In
+between, an entry or a ring changes for the node that was read only through
+the decision of the issue cycle, which has already told the side, or through
+the reuse of a clean entry, whose word is handed to the side anyway. A link
+of that node cannot drain meanwhile, because the read holds its bank.
+
+Set words are summed in sixteen write-back entries. The decision picks the
+parent's entry (its own, the child's, or a free or clean one in round-robin
+order), and the sum is added a cycle later. The decision also takes both
+set words, from the entries or from the sides, so that the sum starts from
+flops, and an entry that the previous sum writes in that cycle passes its
+new word straight on. When a clean entry is reused,
+its set word is handed to every side that holds its root, because such a
+side relied on the entry for its data. A dirty entry is cleaned, that is
+written to the store, on any bank that no read wants. A decision needs a
+spare entry and waits unless four were spare in the last cycle, because it
+may hit two entries itself and a cycle turns at most one entry dirty.
+
+Links wait in a ring of four per bank pair and drain on any cycle in which
+their bank is not read. A full ring, or fewer than five spare entries,
+holds reads back on the bank that the link or the next cleaning needs. A
+fresh root without the cross flag has one run in the window and is never
+the label of another run, so nothing looks its word up again and its link
+is not written. That saves about 60 writes a window.
+
+The busy flags that tell the epoch control whether a half still holds work
+are registered, because the emitter's launch decision hangs off them. A
+record pushed in a cycle counts at once, so the flags cover everything the
+unit holds in the next cycle, and a half is released one cycle later than
+the logic alone would allow.
+
+In the throughput run a window of 256 records takes about 139 reads, 31
+link writes and 243 cleaning writes on the two banks of its epoch, and the
+union unit decides about 256 records in 267 cycles.

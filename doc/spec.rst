@@ -103,15 +103,17 @@ from beat pairs and follows each link's window from its end markers.
 
 The arbiter grants one record per cycle, round robin over the eight links.
 It holds records of epoch ``e`` while the previous window of epoch ``e`` is
-still being emitted. The union unit processes one record at a time against
-the parent store. A record whose root is not yet valid is linked under its
-group label with one write. A record whose root is already valid (a cross
-member, or a later run of a multi-run cluster) first finds the set roots of
-its root and of its label, and the larger set root is then linked under the
-smaller. Unions are serialized, so a record's finds start only after the
-previous record's link has been written. A read of a word written in the
-previous cycles is forwarded from the write. Read data from an SRAM is used
-only in the cycle after the read.
+still being emitted. The union unit decides one record a cycle, in arrival
+order. A record whose root is not yet valid is linked under its group label.
+A record whose root is already valid (a cross member, or a later run of a
+multi-run cluster) joins the set roots of its root and of its label, the
+larger linked under the smaller. The finds of the next records run ahead of
+the decision in a window of six, and every decision tells the records
+behind it which set roots it joined, so a find never keeps a set root that
+an earlier union relinked. Set words and links wait in write-back entries
+and link rings until their bank is free, and a read that hits them takes
+their word instead of the store's. Read data from an SRAM is used only in
+the cycle after the read.
 
 The parent store is four ``fakeram7_256x32`` macros with bank
 ``{root[9], root[0]}`` and word ``root[8:1]``. Root bit 9 toggles every
@@ -140,76 +142,57 @@ window ``w`` is merged in its epoch's banks, window ``w-1`` is emitted from
 the other epoch's banks, so merging and emission each have 512 bank cycles
 of each store.
 
-Costs per member record, in bank cycles:
+Each record costs the parent store one read for every side (root or
+label) that is already valid and not held in an entry, and one more for
+every link on its way to the set root. Its set word is summed in a
+write-back entry and costs a write when the entry is cleaned, and a link
+costs a write unless the linked root is fresh and has no cross flag, because
+such a root is never looked up again. In emission every member costs one
+descriptor read and one parent read, and one more for every hop from its
+label to the set root. The testbench's throughput windows (256 records
+each) give these counts per window, against two banks for 267 cycles:
 
-=================================== ========================= ==============
-Record                              Parent store              Descriptor
-                                                              store
-=================================== ========================= ==============
-Merging, root not yet valid         1 write (the link)        1 write
-Merging, root already valid         1 write + 1 read per      1 write
-                                    find step
-Emission, every member              1 read per find step      1 read
-=================================== ========================= ==============
+===================== ======================================= ===== ==========
+Store and activity    Accesses per window                     Used  Available
+===================== ======================================= ===== ==========
+Parent, merging       139 reads, 31 links, 243 cleanings      413   534
+Parent, emission      256 label reads, about 65 hops          321   534
+Descriptor, merging   256 writes                              256   534
+Descriptor, emission  256 reads, two a cycle                  256   534
+===================== ======================================= ===== ==========
 
-A fresh record also updates its set root's parity and size. While the
-records of one group arrive back to back that word stays in the forwarding
-register, so the update costs no extra bank cycle. Otherwise it costs one
-more write. In emission the set root's word is usually held in a register
-from the previous member of the same set.
+The bank cycles fit, but the parent store is three quarters busy while a
+window merges, so reads must start well before a record is decided. The
+arbiter grants at most one record a cycle, so a window of 256 records keeps
+the union unit busy for at least 256 cycles, and at ``SITES`` = 25 the
+bound of 267 cycles leaves 11 cycles a window for records that are not
+decided in their first cycle at the head.
 
-We assume that a record with an already valid root needs two find steps on
-average (one for its root, one for its label) and that an emitted member
-needs one. Sets of one window span few cuts and the larger root is always
-linked under the smaller, so chains stay short. As an example, take a
-window of 256 records of which 64 have an already valid root and 64
-set-root updates miss the forwarding register:
+The union unit decides the head of a window of six records in one cycle
+once its sides are resolved. A side needs three cycles from entering the
+window to the head when it reads one word, and five when it follows a link,
+so a record that enters behind at least three others is ready when it reaches
+the head unless its read lost its bank. The cycles lost a window are the
+reads delayed by other reads or by a full link queue, and the decisions
+held back because fewer than four entries were spare. In the throughput run
+they add 1 to 29 cycles to a window, and 10 on average, which makes 1.04
+cycles per record.
 
-===================== ================================ ========= ==========
-Store and activity    Count                            Used      Available
-===================== ================================ ========= ==========
-Parent, merging       256 + 64 x 2 + 64                448       512
-Parent, emission      256 x 1                          256       512
-Descriptor, merging   256                              256       512
-Descriptor, emission  256                              256       512
-===================== ================================ ========= ==========
+None of these cycles holds a lookup in series with the decision. The valid
+and counted bits are looked up when a record is queued, a read checks the
+entries and link rings in the cycle its data come back, and the decision
+takes both set words, so the sum a cycle later starts from flops. These
+moves shorten the decide path without adding a cycle per record.
 
-The bank cycles therefore fit with room to spare. Time is the tighter
-limit. The arbiter grants at most one record per cycle and the union unit
-decides one record at a time, so a window of 256 records keeps the union
-unit busy for at least 256 cycles. At ``SITES`` = 25 the bound is 267
-cycles, which leaves 11 cycles a window for every record that takes more
-than one. The emitter also takes one member a cycle, and window ``w+2``
-cannot start merging until window ``w`` has been emitted, so the emitter
-has to finish within the same 267 cycles of the end of merging.
-
-The union unit as built decides a record in one of three ways. The
-figures below are from the testbench's throughput windows (256 records
-each, of which about 75 repeat a root already seen in the window):
-
-================================================= ======= ====== =========
-Record                                            Records Cycles Cycles
-                                                  per     each   per
-                                                  window         window
-================================================= ======= ====== =========
-Root and label each fresh or held in an entry     154     1.08   166
-One valid side a set root, read ahead             58      1.8    104
-Find path (a linked side, or two valid sets)      45      5.9    263
-Total                                             256            534
-================================================= ======= ====== =========
-
-The read-ahead record costs a second cycle when its word was read in the
-cycle it moved into decide. A find-path record costs one cycle to be sent
-there, which also takes the root's step from the word read ahead, one cycle
-for the label's step, two more for every hop that needs a store read and
-one to commit. The emitter needs 357 to 645 cycles for a window of 256
-members, because each member whose label has been linked under another set
-root (about 59 a window) replays the members behind it while its hop is
-read. The throughput run therefore measures 554 cycles per window, and the
-rate is not met by this structure. Meeting it needs a union unit that
-decides every record in one cycle, with the set root of a linked root or
-label known before its word is read, and an emitter that walks two members
-a cycle over the two banks of each store that an epoch owns.
+The emitter needs 200 to 271 cycles for a window of 256 members (224 on
+average). It takes two members a cycle, but it sends at most one word a
+cycle, and 176 of the 256 members give a word. Window ``w+2`` cannot start
+merging until window ``w`` has been emitted, and emission starts about ten
+cycles after the last decision of its window, so with a merge time ``M``,
+that start latency ``L`` and an emission time ``E`` the window period is at
+least the larger of ``M`` and ``(M + L + E) / 2``. With ``M`` = 267, ``L`` =
+10 and ``E`` = 224 the union unit sets the rate, and the throughput run
+measures 267 cycles per window, exactly the bound.
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints

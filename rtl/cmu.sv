@@ -445,11 +445,10 @@ module cmu
     .push_boundary(granted_record[R_BOUNDARY]),
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
     .push_arrival(granted_arrival),
-    .push_cut(granted_cut),
+    .push_cross(granted_record[R_CROSS]),
     .ready(union_ready),
     .clear_half(clear_half),
     .clear_all(bist_clear),
-    .epoch_closed(closed_half & ~records_in_flight),
     .parent_enable(union_enable),
     .parent_write(union_write),
     .parent_address(union_address),
@@ -464,7 +463,7 @@ module cmu
   logic [7:0] emit_desc_address;
   logic [3:0][63:0] desc_read_data;
   logic [3:0] emit_parent_enable;
-  logic [7:0] emit_parent_address;
+  logic [3:0][7:0] emit_parent_address;
   logic emit_idle;
   logic odd_set;
 
@@ -543,7 +542,7 @@ module cmu
         desc_write_value[bank] = desc_write_data;
         parent_enable[bank] = union_enable[bank] | emit_parent_enable[bank];
         parent_write[bank] = union_write[bank];
-        parent_address[bank] = emit_parent_enable[bank] ? emit_parent_address : union_address[bank];
+        parent_address[bank] = emit_parent_enable[bank] ? emit_parent_address[bank] : union_address[bank];
         parent_write_value[bank] = union_write_data[bank];
       end
     end

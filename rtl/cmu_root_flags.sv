@@ -45,15 +45,20 @@ module cmu_root_flags
     end
   end
 
-  // A half's clear lands at the end of its strobe cycle, so a lookup of that half already reads it
-  // as clear.
+  // The lookup gives the bits as they stand after this cycle, so that the union unit can keep them
+  // with a queued record and update them there.
   logic root_cleared;
   logic label_cleared;
+  logic root_set;
+  logic label_set;
 
-  assign root_cleared = clear_half[lookup_root[ROOT_BITS-1]];
-  assign label_cleared = clear_half[lookup_label[ROOT_BITS-1]];
-  assign root_valid = valid[lookup_root] & !root_cleared;
-  assign label_valid = valid[lookup_label] & !label_cleared;
-  assign root_counted = counted[lookup_root] & !root_cleared;
+  assign root_cleared = clear_all | clear_half[lookup_root[ROOT_BITS-1]];
+  assign label_cleared = clear_all | clear_half[lookup_label[ROOT_BITS-1]];
+  assign root_set = set_enable & (lookup_root == set_root);
+  assign label_set = set_enable & ((lookup_label == set_root) | (lookup_label == set_label));
+  assign root_valid = !root_cleared & (valid[lookup_root] | root_set
+      | (set_enable & (lookup_root == set_label)));
+  assign label_valid = !label_cleared & (valid[lookup_label] | label_set);
+  assign root_counted = !root_cleared & (counted[lookup_root] | root_set);
 
 endmodule

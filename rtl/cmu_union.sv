@@ -1,11 +1,10 @@
 // Union unit over the parent store.
-// Records wait in a four-entry queue, look up their valid and counted bits, and are then decided
-// one at a time. Set-root words are held in eight write-back entries, and a record whose root and
-// label are each fresh or held in an entry is merged in one cycle with at most one link write, and
-// so is a record whose one valid side is a set root read from the store while it waited. Any other
-// record follows the parent links in the SRAM, holding only on a word or entry still being written.
-// The apply stage writes the link and folds the record into its entry, and a replaced dirty entry
-// leaves through the spill register.
+// Records are decided in order, one a cycle, from a window of records whose finds run ahead of the
+// decision. Each side of a waiting record (its root and its label) reads its parent word, follows a
+// link, and is told by every decision ahead of it when its set root is relinked or its entry
+// reused, so a record reaches the head with both set roots known. Set words live in write-back
+// entries that are cleaned into the store whenever a bank is free, and links wait in a short queue
+// per bank pair. Every read also looks up the entries and the link queue.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -19,12 +18,11 @@ module cmu_union
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
-  input  logic [2:0] push_cut,
+  input  logic push_cross,
   output logic ready,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
-  input  logic [1:0] epoch_closed,
 
   output logic [3:0] parent_enable,
   output logic [3:0] parent_write,
@@ -36,8 +34,11 @@ module cmu_union
   output logic idle
 );
 
-  localparam int ENTRIES = CUTS;
   localparam int QUEUE_DEPTH = 4;
+  localparam int SLOTS = 6;
+  localparam int SIDES = 2 * SLOTS;
+  localparam int ENTRIES = 16;
+  localparam int LINK_DEPTH = 4;
 
   typedef struct packed {
     logic [ROOT_BITS-1:0] root;
@@ -46,7 +47,10 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
-    logic [2:0] cut;
+    logic cross_flag;
+    logic root_valid;
+    logic label_valid;
+    logic root_counted;
   } union_record_t;
 
   typedef struct packed {
@@ -60,6 +64,34 @@ module cmu_union
     logic [8:0] newest;
   } set_data_t;
 
+  // A side is fresh (not seen before), follows a record ahead that holds the same root, needs or
+  // waits for a read, holds a word, or is done with its set root in node.
+  typedef enum logic [2:0] {
+    SIDE_FRESH,
+    SIDE_FOLLOW,
+    SIDE_NEED,
+    SIDE_WAIT,
+    SIDE_WORD,
+    SIDE_DONE
+  } side_state_t;
+
+  typedef struct packed {
+    side_state_t state;
+    logic [ROOT_BITS-1:0] root;
+    logic [ROOT_BITS-1:0] node;
+    set_sum_t word;
+  } side_t;
+
+  typedef struct packed {
+    logic same;
+    logic cross_flag;
+    logic counted;
+    logic parity;
+    logic boundary;
+    logic [SIZE_BITS-1:0] size;
+    logic [8:0] arrival;
+  } slot_t;
+
   function automatic logic [31:0] root_word(input set_data_t data);
     return {6'd0, data};
   endfunction
@@ -68,22 +100,61 @@ module cmu_union
     return {1'b1, 21'd0, parent};
   endfunction
 
-  function automatic logic [SIZE_BITS-1:0] add_size(input logic [SIZE_BITS-1:0] a,
-                                                     input logic [SIZE_BITS-1:0] b);
-    logic [SIZE_BITS:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[SIZE_BITS] ? '1 : sum[SIZE_BITS-1:0];
-  endfunction
-
   function automatic logic [1:0] bank_of(input logic [ROOT_BITS-1:0] root);
     return {root[ROOT_BITS-1], root[0]};
   endfunction
 
+  // Every bit below the first one is set in the prefix, so that a pick takes a few gate levels
+  // rather than a carry chain.
+  function automatic logic [2*ENTRIES-1:0] first_one(input logic [2*ENTRIES-1:0] value);
+    logic [2*ENTRIES-1:0] below;
+    below = {value[2*ENTRIES-2:0], 1'b0};
+    for (int step = 1; step < 2 * ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return value & ~below;
+  endfunction
+
+  function automatic logic [SIZE_BITS-1:0] add_sizes(input logic [SIZE_BITS-1:0] a,
+                                                      input logic [SIZE_BITS-1:0] b,
+                                                      input logic [SIZE_BITS-1:0] c);
+    logic [SIZE_BITS+1:0] sum;
+    sum = {2'd0, a} + {2'd0, b} + {2'd0, c};
+    return (sum[SIZE_BITS+1:SIZE_BITS] != 2'd0) ? '1 : sum[SIZE_BITS-1:0];
+  endfunction
+
+  // the record decided in the last cycle
+  logic apply_valid;
+  logic [ROOT_BITS-1:0] apply_root;
+  logic [ROOT_BITS-1:0] apply_label;
+
+  // Flags of a pushed record are looked up on entry to the queue and kept up to date there, so that
+  // the lookup stays out of the path from the queue head to the window.
+  logic push_root_valid;
+  logic push_label_valid;
+  logic push_root_counted;
+
+  cmu_root_flags u_flags (
+    .clk(clk),
+    .reset(reset),
+    .clear_half(clear_half),
+    .clear_all(clear_all),
+    .set_enable(apply_valid),
+    .set_root(apply_root),
+    .set_label(apply_label),
+    .lookup_root(push_root),
+    .lookup_label(push_label),
+    .root_valid(push_root_valid),
+    .label_valid(push_label_valid),
+    .root_counted(push_root_counted)
+  );
+
   // intake queue
   union_record_t queue [QUEUE_DEPTH];
+  union_record_t queue_aged [QUEUE_DEPTH];
   logic [2:0] queue_count;
   logic [2:0] queue_base;
-  logic move;
+  logic enter;
   union_record_t push_record;
 
   assign push_record = '{
@@ -93,12 +164,35 @@ module cmu_union
     boundary: push_boundary,
     size: push_size,
     arrival: push_arrival,
-    cut: push_cut
+    cross_flag: push_cross,
+    root_valid: push_root_valid,
+    label_valid: push_label_valid,
+    root_counted: push_root_counted
   };
   // The arbiter's grant reaches push a cycle later, so ready leaves room for the push of this cycle
   // and one more. It depends on the count alone.
   assign ready = queue_count < 3'(QUEUE_DEPTH - 1);
-  assign queue_base = queue_count - {2'd0, move};
+  assign queue_base = queue_count - {2'd0, enter};
+
+  // queued flags follow the sets and clears of the flag array
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      logic root_cleared;
+      logic label_cleared;
+      logic root_set;
+      logic label_set;
+
+      root_cleared = clear_all | clear_half[queue[index].root[ROOT_BITS-1]];
+      label_cleared = clear_all | clear_half[queue[index].label[ROOT_BITS-1]];
+      root_set = apply_valid & (queue[index].root == apply_root);
+      label_set = apply_valid & ((queue[index].label == apply_root) | (queue[index].label == apply_label));
+      queue_aged[index] = queue[index];
+      queue_aged[index].root_valid = !root_cleared & (queue[index].root_valid | root_set
+          | (apply_valid & (queue[index].root == apply_label)));
+      queue_aged[index].label_valid = !label_cleared & (queue[index].label_valid | label_set);
+      queue_aged[index].root_counted = !root_cleared & (queue[index].root_counted | root_set);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -107,549 +201,148 @@ module cmu_union
         queue[index] <= '0;
       end
     end else begin
-      queue_count <= queue_count + {2'd0, push} - {2'd0, move};
+      queue_count <= queue_count + {2'd0, push} - {2'd0, enter};
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         if (push & (queue_base == 3'(index))) begin
           queue[index] <= push_record;
-        end else if (move & (index < QUEUE_DEPTH - 1)) begin
-          queue[index] <= queue[(index + 1) % QUEUE_DEPTH];
+        end else if (enter & (index < QUEUE_DEPTH - 1)) begin
+          queue[index] <= queue_aged[(index + 1) % QUEUE_DEPTH];
+        end else begin
+          queue[index] <= queue_aged[index];
         end
       end
     end
   end
 
-  // flag lookup for the queue head
-  union_record_t decide;
-  logic decide_valid;
-  logic set_pending;
-  logic lookup_root_valid;
-  logic lookup_label_valid;
-  logic lookup_root_counted;
+  // window, set-root entries and link queues
+  side_t side [SIDES];
+  slot_t slot [SLOTS];
+  logic [3:0] slot_count;
 
-  cmu_root_flags u_flags (
-    .clk(clk),
-    .reset(reset),
-    .clear_half(clear_half),
-    .clear_all(clear_all),
-    .set_enable(set_pending),
-    .set_root(decide.root),
-    .set_label(decide.label),
-    .lookup_root(queue[0].root),
-    .lookup_label(queue[0].label),
-    .root_valid(lookup_root_valid),
-    .label_valid(lookup_label_valid),
-    .root_counted(lookup_root_counted)
-  );
-
-  // The record in decide marks its root and label a cycle after it arrives, so the head compares
-  // against it directly.
-  logic head_root_valid;
-  logic head_label_valid;
-  logic head_root_counted;
-
-  assign head_root_valid = lookup_root_valid
-      | (decide_valid & ((queue[0].root == decide.root) | (queue[0].root == decide.label)));
-  assign head_label_valid = lookup_label_valid
-      | (decide_valid & ((queue[0].label == decide.root) | (queue[0].label == decide.label)));
-  assign head_root_counted = lookup_root_counted | (decide_valid & (queue[0].root == decide.root));
-
-  // decide stage
-  logic decide_root_valid;
-  logic decide_label_valid;
-  logic decide_root_counted;
-  logic decide_same;
-  logic decide_root_less;
-  logic decide_complete;
-  logic prefetch_label;
-  logic prefetch_root;
-  logic label_retry;
-  logic label_read;
-  logic [ROOT_BITS-1:0] label_read_node;
-  logic decide_label_read;
-  logic decide_root_read;
-
-  assign move = (queue_count != 3'd0) & (!decide_valid | decide_complete);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      decide_valid <= 1'b0;
-      decide <= '0;
-      decide_root_valid <= 1'b0;
-      decide_label_valid <= 1'b0;
-      decide_root_counted <= 1'b0;
-      decide_same <= 1'b0;
-      decide_root_less <= 1'b0;
-      decide_label_read <= 1'b0;
-      decide_root_read <= 1'b0;
-      set_pending <= 1'b0;
-    end else begin
-      set_pending <= move;
-      decide_label_read <= (move & prefetch_label) | label_retry;
-      decide_root_read <= move & prefetch_root;
-      if (move) begin
-        decide_valid <= 1'b1;
-        decide <= queue[0];
-        decide_root_valid <= head_root_valid;
-        decide_label_valid <= head_label_valid;
-        decide_root_counted <= head_root_counted;
-        decide_same <= queue[0].root == queue[0].label;
-        decide_root_less <= queue[0].root < queue[0].label;
-      end else if (decide_complete) begin
-        decide_valid <= 1'b0;
-      end
-    end
-  end
-
-  // set-root entries
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_dirty;
   logic [ROOT_BITS-1:0] entry_root [ENTRIES];
   set_data_t entry_data [ENTRIES];
 
-  // fast path
-  logic [ENTRIES-1:0] root_hits;
-  logic [ENTRIES-1:0] label_hits;
-  logic [ENTRIES-1:0] cut_select;
-  logic root_hit;
-  logic label_hit;
-  logic fast;
+  logic [ROOT_BITS-1:0] link_child [2][LINK_DEPTH];
+  logic [ROOT_BITS-1:0] link_parent [2][LINK_DEPTH];
+  logic [LINK_DEPTH-1:0] link_valid [2];
+  logic [1:0] link_write_index [2];
+  logic [1:0] link_read_index [2];
+  logic [ROOT_BITS-1:0] link_head_child [2];
+  logic [ROOT_BITS-1:0] link_head_parent [2];
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      root_hits[entry] = entry_valid[entry] & (entry_root[entry] == decide.root);
-      label_hits[entry] = entry_valid[entry] & (entry_root[entry] == decide.label);
-      cut_select[entry] = decide.cut == 3'(entry);
-    end
-  end
+  assign link_head_child[0] = link_child[0][link_read_index[0]];
+  assign link_head_child[1] = link_child[1][link_read_index[1]];
+  assign link_head_parent[0] = link_parent[0][link_read_index[0]];
+  assign link_head_parent[1] = link_parent[1][link_read_index[1]];
 
-  assign root_hit = root_hits != '0;
-  assign label_hit = label_hits != '0;
-  assign fast = (!decide_root_valid | root_hit) & (!decide_label_valid | label_hit)
-      & !(root_hit & label_hit & !decide_same);
-
-  logic prefetch_fast;
-  logic quick;
-  set_sum_t prefetch_data;
-
-  // slow path
-  typedef enum logic [1:0] {
-    SLOW_IDLE,
-    SLOW_ISSUE,
-    SLOW_DATA,
-    SLOW_COMMIT
-  } slow_state_t;
-
-  slow_state_t slow_state;
-  logic [ROOT_BITS-1:0] find_node;
-  logic find_first;
-  logic find_label;
-  logic [ROOT_BITS-1:0] found_root;
-  set_sum_t found_root_data;
-  logic [ROOT_BITS-1:0] found_label;
-  set_sum_t found_label_data;
-
-  logic apply_valid;
-  logic apply_done;
-  logic apply_accept;
-  logic spill_valid;
-  logic [ENTRIES-1:0] apply_target;
-  logic apply_link;
-  logic [ROOT_BITS-1:0] apply_child;
+  logic [ROOT_BITS-1:0] apply_parent;
   logic apply_evict;
   logic [ROOT_BITS-1:0] apply_evict_root;
-  logic [ROOT_BITS-1:0] spill_root;
-  logic [3:0] bank_written;
+  logic [ENTRIES-1:0] apply_target;
+  set_data_t target_data;
 
-  logic [ENTRIES-1:0] node_hits;
-  set_sum_t node_entry_data;
-  logic node_link;
-  logic [25:0] node_fields;
-  logic node_fresh;
-  logic found_now;
-  logic [ROOT_BITS-1:0] found_node;
-  set_sum_t found_data;
-  logic slow_read;
-  logic held_step;
-  logic [31:0] held_word;
-  logic root_start_found;
-  logic root_start_link;
-  logic [ROOT_BITS-1:0] root_start_node;
-  set_sum_t root_start_data;
+  // flags of the queue head
+  // The flag array clears a half at the end of its strobe cycle, so a head of that half already
+  // reads clear.
+  logic lookup_root_valid;
+  logic lookup_label_valid;
+  logic lookup_root_counted;
+
+  assign lookup_root_valid = queue[0].root_valid & !clear_half[queue[0].root[ROOT_BITS-1]];
+  assign lookup_label_valid = queue[0].label_valid & !clear_half[queue[0].label[ROOT_BITS-1]];
+  assign lookup_root_counted = queue[0].root_counted & !clear_half[queue[0].root[ROOT_BITS-1]];
+
+  // decision at the head
+  logic head_ready;
+  logic fire;
+  logic root_valid;
+  logic label_valid;
+  logic [ROOT_BITS-1:0] root_node;
+  logic [ROOT_BITS-1:0] label_node;
+  logic nodes_same;
+  logic root_less;
+  logic [ROOT_BITS-1:0] parent;
+  logic [ROOT_BITS-1:0] child;
+  logic [ENTRIES-1:0] root_hits;
+  logic [ENTRIES-1:0] label_hits;
+  logic [ENTRIES-1:0] parent_hits;
+  logic [ENTRIES-1:0] child_hits;
+  logic [ENTRIES-1:0] victim;
+  logic [ENTRIES-1:0] victim_candidates;
+  logic [2*ENTRIES-1:0] victim_pick;
+  logic [ENTRIES-1:0] target;
+  logic [ENTRIES-1:0] drop;
+  logic allocate;
+  logic [ENTRIES-1:0] rotate_mask;
+  logic link_room;
+  logic spare;
+
+  function automatic logic side_ready(input side_t value);
+    return (value.state == SIDE_FRESH) | (value.state == SIDE_DONE) | (value.state == SIDE_WORD);
+  endfunction
+
+  assign head_ready = (slot_count != 4'd0) & side_ready(side[0]) & (slot[0].same | side_ready(side[1]));
+  assign fire = head_ready & link_room & spare;
+
+  assign root_valid = side[0].state != SIDE_FRESH;
+  assign root_node = side[0].node;
+  // A record whose root is its label keeps its label side fresh, and the side's node is the root
+  // itself, which is in the same set.
+  assign label_valid = slot[0].same ? root_valid : (side[1].state != SIDE_FRESH);
+  assign label_node = side[1].node;
+  assign nodes_same = slot[0].same | (root_node == label_node);
+  assign root_less = !slot[0].same & (root_node < label_node);
+  assign parent = (root_less | nodes_same) ? root_node : label_node;
+  assign child = root_less ? label_node : root_node;
 
   always_comb begin
-    node_entry_data = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      node_hits[entry] = entry_valid[entry] & (entry_root[entry] == find_node);
-      if (node_hits[entry]) begin
-        node_entry_data = node_entry_data | entry_data[entry].sum;
+      root_hits[entry] = root_valid & entry_valid[entry] & (entry_root[entry] == root_node);
+      label_hits[entry] = slot[0].same ? root_hits[entry]
+          : ((side[1].state != SIDE_FRESH) & entry_valid[entry] & (entry_root[entry] == label_node));
+    end
+    parent_hits = (root_less | nodes_same) ? root_hits : label_hits;
+    child_hits = nodes_same ? '0 : root_less ? label_hits : root_hits;
+    allocate = (parent_hits == '0) & (child_hits == '0);
+
+    // The victim is a free or clean entry that the record does not use, taken in round-robin
+    // order from the entry after the last victim. The mask covers the entries from there up, and
+    // the first candidate of the masked copy wins over the first of all.
+    victim_candidates = ~(entry_valid & entry_dirty) & ~(root_hits | label_hits);
+    victim_pick = first_one({victim_candidates, victim_candidates & rotate_mask});
+    victim = victim_pick[ENTRIES-1:0] | victim_pick[2*ENTRIES-1:ENTRIES];
+
+    target = (parent_hits != '0) ? parent_hits : (child_hits != '0) ? child_hits : victim;
+    drop = (parent_hits != '0) ? child_hits : '0;
+  end
+
+  logic victim_evict;
+  logic [ROOT_BITS-1:0] victim_root;
+
+  always_comb begin
+    victim_evict = 1'b0;
+    victim_root = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (victim[entry]) begin
+        victim_evict = entry_valid[entry];
+        victim_root = entry_root[entry];
       end
     end
+    victim_evict = victim_evict & allocate;
   end
 
-  assign node_link = parent_read_data[bank_of(find_node)][31];
-  assign node_fields = parent_read_data[bank_of(find_node)][25:0];
-  assign node_fresh = find_first & !(find_label ? decide_label_valid : decide_root_valid);
-
-  // A find does not wait for the previous record's apply and spill to drain. It only holds while
-  // the node's entry is still being folded, its word has a write pending, or its bank is taken.
-  logic node_entry_pending;
-  logic node_word_pending;
-  logic node_hold;
-
-  assign node_entry_pending = apply_valid & ((node_hits & apply_target) != '0);
-  assign node_word_pending = (apply_valid & apply_link & (apply_child == find_node))
-      | (apply_valid & apply_evict & (apply_evict_root == find_node))
-      | (spill_valid & (spill_root == find_node));
-  assign node_hold = (node_hits != '0) ? node_entry_pending
-      : !node_fresh & (node_word_pending | bank_written[bank_of(find_node)]);
-  assign slow_read = (slow_state == SLOW_ISSUE) & (node_hits == '0) & !node_fresh & !node_hold & !held_step;
-
-  always_comb begin
-    found_now = 1'b0;
-    found_node = find_node;
-    found_data = '0;
-    if (slow_state == SLOW_ISSUE) begin
-      found_now = (((node_hits != '0) | node_fresh) & !node_hold) | (held_step & !held_word[31]);
-      found_data = (node_hits != '0) ? node_entry_data : held_step ? held_word[25:9] : '0;
-    end else if (slow_state == SLOW_DATA) begin
-      found_now = !node_link;
-      found_data = node_fields[25:9];
-    end
-  end
-
-  // merge of two sets found in the store
-  logic merge_same;
-  set_sum_t merge_data;
-  logic [ENTRIES-1:0] held;
-  logic [ENTRIES-1:0] merge_target;
-  logic [ENTRIES-1:0] merge_drop;
-  logic merge_evict;
-
-  always_comb begin
-    merge_same = found_root == found_label;
-    merge_data.parity = found_root_data.parity ^ (!merge_same & found_label_data.parity);
-    merge_data.boundary = found_root_data.boundary | found_label_data.boundary;
-    merge_data.size = add_size(found_root_data.size, merge_same ? '0 : found_label_data.size);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      held[entry] = entry_valid[entry]
-          & ((entry_root[entry] == found_root) | (entry_root[entry] == found_label));
-    end
-    merge_target = (held != '0) ? (held & (~held + 1'b1)) : cut_select;
-    merge_drop = held & ~merge_target;
-    merge_evict = (held == '0) & ((entry_valid & entry_dirty & cut_select) != '0);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slow_state <= SLOW_IDLE;
-      find_node <= '0;
-      find_first <= 1'b0;
-      find_label <= 1'b0;
-      found_root <= '0;
-      found_root_data <= '0;
-      found_label <= '0;
-      found_label_data <= '0;
-    end else begin
-      case (slow_state)
-        SLOW_IDLE: begin
-          if (decide_valid & !quick & !label_retry & !decide_label_read & !decide_root_read) begin
-            slow_state <= SLOW_ISSUE;
-            find_node <= decide.root;
-            find_first <= 1'b1;
-            find_label <= 1'b0;
-            if (root_start_found) begin
-              found_root <= decide.root;
-              found_root_data <= root_start_data;
-              found_label <= decide.root;
-              found_label_data <= root_start_data;
-              find_node <= decide.label;
-              find_label <= 1'b1;
-              if (decide_same) begin
-                slow_state <= SLOW_COMMIT;
-              end
-            end else if (root_start_link) begin
-              find_node <= root_start_node;
-              find_first <= 1'b0;
-            end
-          end
-        end
-
-        SLOW_ISSUE, SLOW_DATA: begin
-          if (found_now) begin
-            if (!find_label) begin
-              found_root <= found_node;
-              found_root_data <= found_data;
-              found_label <= found_node;
-              found_label_data <= found_data;
-            end else begin
-              found_label <= found_node;
-              found_label_data <= found_data;
-            end
-            if (find_label | decide_same) begin
-              slow_state <= SLOW_COMMIT;
-            end else begin
-              slow_state <= SLOW_ISSUE;
-              find_node <= decide.label;
-              find_first <= 1'b1;
-              find_label <= 1'b1;
-            end
-          end else if (held_step) begin
-            find_node <= held_word[ROOT_BITS-1:0];
-            find_first <= 1'b0;
-          end else if (slow_read) begin
-            slow_state <= SLOW_DATA;
-          end else if (slow_state == SLOW_DATA) begin
-            slow_state <= SLOW_ISSUE;
-            find_node <= node_fields[ROOT_BITS-1:0];
-            find_first <= 1'b0;
-          end
-        end
-
-        default: begin
-          if (apply_accept) begin
-            slow_state <= SLOW_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  // hand-off to the apply stage
-  logic [ENTRIES-1:0] handoff_target;
-  logic [ENTRIES-1:0] handoff_drop;
-  logic [ROOT_BITS-1:0] handoff_parent;
-  logic [ROOT_BITS-1:0] handoff_child;
-  logic handoff_link;
-  logic handoff_keep;
-  logic handoff_evict;
-  set_sum_t handoff_base;
-  logic [ROOT_BITS-1:0] handoff_evict_root;
-
-  assign apply_accept = !apply_valid | apply_done;
-  assign decide_complete = decide_valid & apply_accept
-      & (((slow_state == SLOW_IDLE) & quick) | (slow_state == SLOW_COMMIT));
-
-  always_comb begin
-    if (slow_state == SLOW_COMMIT) begin
-      handoff_target = merge_target;
-      handoff_drop = merge_drop;
-      handoff_parent = (found_root < found_label) ? found_root : found_label;
-      handoff_child = (found_root < found_label) ? found_label : found_root;
-      handoff_link = !merge_same;
-      handoff_keep = 1'b0;
-      handoff_evict = merge_evict;
-      handoff_base = merge_data;
-    end else begin
-      handoff_target = (root_hit | label_hit) ? (root_hits | label_hits) : cut_select;
-      handoff_drop = '0;
-      handoff_parent = decide_root_less ? decide.root : decide.label;
-      handoff_child = decide_root_less ? decide.label : decide.root;
-      handoff_link = !decide_same;
-      handoff_keep = root_hit | label_hit;
-      handoff_evict = !(root_hit | label_hit) & ((entry_valid & entry_dirty & cut_select) != '0);
-      handoff_base = prefetch_fast ? prefetch_data : '0;
-    end
-    handoff_evict_root = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (handoff_target[entry]) begin
-        handoff_evict_root = handoff_evict_root | entry_root[entry];
-      end
-    end
-  end
-
-  // apply stage
-  logic [ROOT_BITS-1:0] apply_parent;
-  logic apply_keep;
-  logic apply_add;
-  set_sum_t apply_base;
-  logic apply_epoch;
+  // apply stage: the set word of the parent is summed into its entry a cycle after the decision
+  // The decision picks the two set words, so the apply stage starts from flops. An entry that the
+  // apply stage writes in the same cycle passes its new word on.
+  set_sum_t apply_root_data;
+  set_sum_t apply_label_data;
   logic apply_parity;
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
-
-  set_data_t spill_data;
-  logic link_write;
-  logic spill_drain;
-  set_data_t target_data;
-  set_sum_t base_data;
   set_data_t next_data;
-
-  assign link_write = apply_valid & apply_link;
-  assign spill_drain = spill_valid & !(link_write & (bank_of(apply_child) == bank_of(spill_root)))
-      & !(label_read & (bank_of(label_read_node) == bank_of(spill_root)));
-  assign apply_done = apply_valid & (!apply_evict | !spill_valid | spill_drain);
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_written[bank] = (link_write & (bank_of(apply_child) == 2'(bank)))
-          | (spill_drain & (bank_of(spill_root) == 2'(bank)));
-    end
-  end
-
-  // Prefetched set roots. The queue head reads its label's word, and its root's word when that lies
-  // in the other bank, so that a set root spilled from the entries still takes the fast path. The
-  // read is only issued on a bank that is not written in that cycle, and the word is then kept
-  // with every later write to it while the record waits in decide. It is current unless its link
-  // or spill is still pending, and a pending word goes the slow way. The decision uses the held
-  // copy only, a cycle after the read, because the SRAM's clock-to-output leaves no time to choose
-  // the next address from the read data.
-  logic label_held;
-  logic root_held;
-  logic [31:0] label_word_held;
-  logic [31:0] root_word_held;
-  logic [31:0] label_word;
-  logic [31:0] root_word_read;
-  logic label_pending;
-  logic root_pending;
-  logic label_found;
-  logic root_found;
-
-  assign label_word = decide_label_read ? parent_read_data[bank_of(decide.label)] : label_word_held;
-  assign root_word_read = decide_root_read ? parent_read_data[bank_of(decide.root)]
-      : (decide_label_read & decide_same) ? parent_read_data[bank_of(decide.label)]
-      : root_word_held;
-  assign label_pending = (apply_valid & apply_link & (apply_child == decide.label))
-      | (apply_valid & apply_evict & (apply_evict_root == decide.label))
-      | (spill_valid & (spill_root == decide.label));
-  assign root_pending = (apply_valid & apply_link & (apply_child == decide.root))
-      | (apply_valid & apply_evict & (apply_evict_root == decide.root))
-      | (spill_valid & (spill_root == decide.root));
-  // A word read for the queue head while the record ahead of it is still being decided is kept for
-  // the head in the same way, so that the head can be decided in its first cycle in decide.
-  logic head_label_read;
-  logic head_root_read;
-  logic head_label_held;
-  logic head_root_held;
-  logic head_label_have;
-  logic head_root_have;
-  logic head_same;
-  logic [31:0] head_label_word;
-  logic [31:0] head_root_word;
-  logic [31:0] head_label_now;
-  logic [31:0] head_root_now;
-
-  assign head_same = queue[0].root == queue[0].label;
-  assign head_label_have = head_label_held | head_label_read;
-  assign head_root_have = head_root_held | head_root_read;
-
-  always_comb begin
-    head_label_now = head_label_read ? parent_read_data[bank_of(queue[0].label)] : head_label_word;
-    if (link_write & (apply_child == queue[0].label)) begin
-      head_label_now = link_word(apply_parent);
-    end else if (spill_drain & (spill_root == queue[0].label)) begin
-      head_label_now = root_word(spill_data);
-    end
-    head_root_now = head_root_read ? parent_read_data[bank_of(queue[0].root)]
-        : (head_label_read & head_same) ? parent_read_data[bank_of(queue[0].label)]
-        : head_root_word;
-    if (link_write & (apply_child == queue[0].root)) begin
-      head_root_now = link_word(apply_parent);
-    end else if (spill_drain & (spill_root == queue[0].root)) begin
-      head_root_now = root_word(spill_data);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_label_read <= 1'b0;
-      head_root_read <= 1'b0;
-      head_label_held <= 1'b0;
-      head_root_held <= 1'b0;
-      head_label_word <= '0;
-      head_root_word <= '0;
-    end else begin
-      head_label_read <= prefetch_label & !move;
-      head_root_read <= prefetch_root & !move;
-      head_label_held <= head_label_have & !move;
-      head_root_held <= head_root_have & !move;
-      head_label_word <= head_label_now;
-      head_root_word <= head_root_now;
-    end
-  end
-
-  assign label_found = label_held & !label_word_held[31] & !label_pending;
-  assign root_found = (root_held | (label_held & decide_same)) & !root_word_held[31] & !root_pending;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      label_held <= 1'b0;
-      root_held <= 1'b0;
-      label_word_held <= '0;
-      root_word_held <= '0;
-    end else begin
-      label_held <= (decide_label_read | label_held) & !decide_complete;
-      root_held <= (decide_root_read | root_held) & !decide_complete;
-      label_word_held <= label_word;
-      if (link_write & (apply_child == decide.label)) begin
-        label_word_held <= link_word(apply_parent);
-      end else if (spill_drain & (spill_root == decide.label)) begin
-        label_word_held <= root_word(spill_data);
-      end
-      root_word_held <= root_word_read;
-      if (link_write & (apply_child == decide.root)) begin
-        root_word_held <= link_word(apply_parent);
-      end else if (spill_drain & (spill_root == decide.root)) begin
-        root_word_held <= root_word(spill_data);
-      end
-      if (move) begin
-        label_held <= head_label_have;
-        root_held <= head_root_have;
-        label_word_held <= head_label_now;
-        root_word_held <= head_root_now;
-      end
-    end
-  end
-
-  // The first step of each find starts from the word read ahead, when that word is current.
-  logic label_usable;
-  logic root_usable;
-
-  assign label_usable = label_held & !label_pending;
-  assign root_usable = (root_held | (label_held & decide_same)) & !root_pending;
-  assign held_step = (slow_state == SLOW_ISSUE) & find_first & (node_hits == '0) & !node_fresh
-      & (find_label ? label_usable : root_usable);
-  assign held_word = find_label ? label_word_held : root_word_held;
-
-  // The root's step is taken in the cycle that sends the record to the slow path.
-  assign root_start_found = !decide_root_valid | (root_usable & !root_hit & !root_word_held[31]);
-  assign root_start_link = decide_root_valid & root_usable & !root_hit & root_word_held[31];
-  assign root_start_data = decide_root_valid ? root_word_held[25:9] : '0;
-  assign root_start_node = root_word_held[ROOT_BITS-1:0];
-
-  // one side read as a set root, the other side fresh or the same root
-  assign prefetch_fast = !root_hit & !label_hit
-      & ((decide_same & decide_root_valid & root_found)
-      | (!decide_root_valid & decide_label_valid & label_found)
-      | (decide_root_valid & root_found & !decide_label_valid));
-  assign prefetch_data = decide_root_valid ? root_word_held[25:9] : label_word_held[25:9];
-  assign quick = fast | prefetch_fast;
-
-  // The label read goes ahead of a spill, which can wait in its register, unless the apply stage
-  // is waiting for that spill to drain. A record whose label could not be read while it was the
-  // queue head reads it once from decide before it takes the slow path.
-  logic prefetch_slot;
-  logic spill_first;
-  logic [3:0] label_bank_free;
-
-  always_comb begin
-    spill_first = spill_valid & apply_valid & apply_evict;
-    for (int bank = 0; bank < 4; bank++) begin
-      label_bank_free[bank] = !(spill_first & (bank_of(spill_root) == 2'(bank)))
-          & !(link_write & (bank_of(apply_child) == 2'(bank)));
-    end
-  end
-
-  assign label_read_node = label_retry ? decide.label : queue[0].label;
-  assign label_retry = decide_valid & (slow_state == SLOW_IDLE) & !quick & !decide_label_read
-      & !label_held & decide_label_valid & !label_hit & label_bank_free[bank_of(decide.label)];
-  assign prefetch_slot = (queue_count != 3'd0) & !label_retry
-      & ((slow_state == SLOW_IDLE) | (slow_state == SLOW_COMMIT));
-  assign prefetch_label = prefetch_slot & !head_label_have & label_bank_free[bank_of(queue[0].label)];
-  assign label_read = label_retry | prefetch_label;
-  assign prefetch_root = prefetch_slot & !head_root_have
-      & (bank_of(queue[0].root) != bank_of(queue[0].label))
-      & !bank_written[bank_of(queue[0].root)];
 
   always_comb begin
     target_data = '0;
@@ -658,106 +351,482 @@ module cmu_union
         target_data = target_data | entry_data[entry];
       end
     end
-    base_data = apply_keep ? target_data.sum : apply_base;
-    next_data.sum.parity = base_data.parity ^ (apply_add & apply_parity);
-    next_data.sum.boundary = base_data.boundary | (apply_add & apply_boundary);
-    next_data.sum.size = add_size(base_data.size, apply_add ? apply_size : '0);
+    next_data.sum.parity = apply_root_data.parity ^ apply_label_data.parity ^ apply_parity;
+    next_data.sum.boundary = apply_root_data.boundary | apply_label_data.boundary | apply_boundary;
+    next_data.sum.size = add_sizes(apply_root_data.size, apply_label_data.size, apply_size);
     next_data.newest = apply_arrival;
+  end
+
+  // The set word of a reused entry is handed to every side that holds its root, so that a side
+  // done through the entry keeps its data.
+  logic spill_now;
+  logic [ROOT_BITS-1:0] spill_root;
+
+  assign spill_now = apply_valid & apply_evict;
+  assign spill_root = apply_evict_root;
+
+  // set words of the head
+  set_sum_t root_entry_data;
+  set_sum_t label_entry_data;
+  set_sum_t head_root_data;
+  set_sum_t head_label_data;
+
+  always_comb begin
+    root_entry_data = '0;
+    label_entry_data = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (root_hits[entry]) begin
+        root_entry_data = root_entry_data | entry_data[entry].sum;
+      end
+      if (label_hits[entry]) begin
+        label_entry_data = label_entry_data | entry_data[entry].sum;
+      end
+    end
+    if (apply_valid & ((apply_target & root_hits) != '0)) begin
+      root_entry_data = next_data.sum;
+    end
+    if (apply_valid & ((apply_target & label_hits) != '0)) begin
+      label_entry_data = next_data.sum;
+    end
+
+    head_root_data = side[0].word;
+    if (spill_now & (root_node == spill_root)) begin
+      head_root_data = target_data.sum;
+    end
+    if (root_hits != '0) begin
+      head_root_data = root_entry_data;
+    end
+    if (!root_valid) begin
+      head_root_data = '0;
+    end
+
+    head_label_data = side[1].word;
+    if (spill_now & (label_node == spill_root)) begin
+      head_label_data = target_data.sum;
+    end
+    if (label_hits != '0) begin
+      head_label_data = label_entry_data;
+    end
+    if (!label_valid | nodes_same) begin
+      head_label_data = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       apply_valid <= 1'b0;
-      apply_target <= '0;
-      apply_link <= 1'b0;
+      apply_root <= '0;
+      apply_label <= '0;
       apply_parent <= '0;
-      apply_child <= '0;
-      apply_keep <= 1'b0;
-      apply_add <= 1'b0;
       apply_evict <= 1'b0;
       apply_evict_root <= '0;
-      apply_base <= '0;
-      apply_epoch <= 1'b0;
+      apply_target <= '0;
+      apply_root_data <= '0;
+      apply_label_data <= '0;
       apply_parity <= 1'b0;
       apply_boundary <= 1'b0;
       apply_size <= '0;
       apply_arrival <= '0;
-    end else if (decide_complete) begin
-      apply_valid <= 1'b1;
-      apply_target <= handoff_target;
-      apply_link <= handoff_link;
-      apply_parent <= handoff_parent;
-      apply_child <= handoff_child;
-      apply_keep <= handoff_keep;
-      apply_add <= !decide_root_counted;
-      apply_evict <= handoff_evict;
-      apply_evict_root <= handoff_evict_root;
-      apply_base <= handoff_base;
-      apply_epoch <= decide.root[ROOT_BITS-1];
-      apply_parity <= decide.parity;
-      apply_boundary <= decide.boundary;
-      apply_size <= decide.size;
-      apply_arrival <= decide.arrival;
-    end else if (apply_done) begin
-      apply_valid <= 1'b0;
-    end else if (link_write) begin
-      // the spill drains next cycle, and the link must not take its bank again
-      apply_link <= 1'b0;
+    end else begin
+      apply_valid <= fire;
+      apply_root <= side[0].root;
+      apply_label <= side[1].root;
+      apply_parent <= parent;
+      apply_evict <= victim_evict;
+      apply_evict_root <= victim_root;
+      apply_target <= target;
+      apply_root_data <= head_root_data;
+      apply_label_data <= head_label_data;
+      apply_parity <= slot[0].parity & !slot[0].counted;
+      apply_boundary <= slot[0].boundary & !slot[0].counted;
+      apply_size <= slot[0].counted ? '0 : slot[0].size;
+      apply_arrival <= slot[0].arrival;
     end
   end
 
-  // Dirty entries of an epoch whose links have all closed are written back one a cycle, so the
-  // emitter can start without waiting for an idle union unit.
+  // epochs in flight
   logic [1:0] epoch_in_flight;
-  logic [ENTRIES-1:0] flush_candidates;
-  logic [ENTRIES-1:0] flush_select;
-  logic flush;
-  logic [ROOT_BITS-1:0] flush_root;
-  set_data_t flush_data;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      epoch_in_flight[half] = (decide_valid & (decide.root[ROOT_BITS-1] == half[0]))
-          | (apply_valid & (apply_epoch == half[0]));
+      epoch_in_flight[half] = apply_valid & (apply_root[ROOT_BITS-1] == half[0]);
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
             | ((queue_count > 3'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
       end
-    end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      flush_candidates[entry] = entry_valid[entry] & entry_dirty[entry]
-          & epoch_closed[entry_root[entry][ROOT_BITS-1]]
-          & !epoch_in_flight[entry_root[entry][ROOT_BITS-1]];
-    end
-    flush_select = flush_candidates & (~flush_candidates + 1'b1);
-    flush = (flush_candidates != '0) & !spill_valid & !(apply_valid & apply_evict)
-        & (slow_state == SLOW_IDLE);
-    flush_root = '0;
-    flush_data = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (flush_select[entry]) begin
-        flush_root = flush_root | entry_root[entry];
-        flush_data = flush_data | entry_data[entry];
+      for (int index = 0; index < SLOTS; index++) begin
+        epoch_in_flight[half] = epoch_in_flight[half]
+            | ((slot_count > 4'(index)) & (side[2 * index].root[ROOT_BITS-1] == half[0]));
       end
     end
   end
 
-  // spill register
+  // A fresh root without the cross flag has one run in the window and is never the label of
+  // another run, so nothing will look its word up, and its link is not written.
+  logic link_needed;
+  logic [1:0] link_push;
+
+  assign link_needed = !nodes_same & (slot[0].cross_flag | root_valid | root_less);
+
+  always_comb begin
+    link_room = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      link_push[lane] = fire & link_needed & (child[0] == lane[0]);
+      if (link_valid[lane] == '1) begin
+        link_room = 1'b0;
+      end
+    end
+  end
+
+  // A decision needs a free or clean entry that it does not use itself, and it uses at most two.
+  // The count is a cycle old and a cycle turns at most one entry dirty, so a decision waits unless
+  // four were spare. Below five, cleaning goes ahead of reads.
+  logic [4:0] spare_count;
+  logic clean_urgent;
+  logic [ENTRIES-1:0] clean_candidates [2];
+  logic [ENTRIES-1:0] clean_pick [2];
+  logic [3:0] bank_urgent;
+
+  always_comb begin
+    spare_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      spare_count = spare_count + {4'd0, !(entry_valid[entry] & entry_dirty[entry])};
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        clean_candidates[lane][entry] = entry_valid[entry] & entry_dirty[entry]
+            & !(apply_valid & apply_target[entry]) & (entry_root[entry][0] == lane[0]);
+      end
+    end
+  end
+
+  // Bank use, one access a bank a cycle. A full link queue and a short supply of clean entries
+  // hold reads back on the bank they need, otherwise reads go first, then links, then cleaning.
+  // The hold is registered, because it is only a priority.
   always_ff @(posedge clk) begin
     if (reset) begin
-      spill_valid <= 1'b0;
-      spill_root <= '0;
-      spill_data <= '0;
-    end else if (apply_done & apply_evict) begin
-      spill_valid <= 1'b1;
-      spill_root <= apply_evict_root;
-      spill_data <= target_data;
-    end else if (flush) begin
-      spill_valid <= 1'b1;
-      spill_root <= flush_root;
-      spill_data <= flush_data;
-    end else if (spill_drain) begin
-      spill_valid <= 1'b0;
+      spare <= 1'b0;
+      clean_urgent <= 1'b0;
+      bank_urgent <= '0;
+    end else begin
+      spare <= spare_count >= 5'd4;
+      clean_urgent <= spare_count < 5'd5;
+      bank_urgent <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (link_valid[lane] == '1) begin
+          bank_urgent[{link_head_child[lane][ROOT_BITS-1], lane[0]}] <= 1'b1;
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (clean_urgent & clean_pick[lane][entry]) begin
+            bank_urgent[{entry_root[entry][ROOT_BITS-1], lane[0]}] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // read issue per bank pair, oldest side first
+  // A side that leaves the window is cleared to fresh, so requests need no window bound. A read
+  // that loses its bank to an urgent write is dropped and asked for again.
+  logic [SIDES-1:0] request;
+  logic [1:0][SIDES-1:0] grant;
+  logic [1:0] issue;
+  logic [1:0][ROOT_BITS-1:0] issue_node;
+  logic [3:0] bank_read;
+
+  always_comb begin
+    for (int index = 0; index < SIDES; index++) begin
+      request[index] = side[index].state == SIDE_NEED;
+    end
+    bank_read = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      grant[lane] = '0;
+      issue_node[lane] = '0;
+      for (int index = SIDES - 1; index >= 0; index--) begin
+        if (request[index] & (side[index].node[0] == lane[0])) begin
+          grant[lane] = '0;
+          grant[lane][index] = 1'b1;
+        end
+      end
+      for (int index = 0; index < SIDES; index++) begin
+        if (grant[lane][index]) begin
+          issue_node[lane] = issue_node[lane] | side[index].node;
+        end
+      end
+      issue[lane] = (grant[lane] != '0) & !bank_urgent[{issue_node[lane][ROOT_BITS-1], lane[0]}];
+      bank_read[{issue_node[lane][ROOT_BITS-1], lane[0]}] = issue[lane];
+    end
+  end
+
+  // link drains and cleaning on the banks left
+  // Each bank pair keeps the entry it will clean next in a register, and the choice moves on once
+  // that entry is clean or no longer waits.
+  logic [1:0] drain;
+  logic [1:0] clean;
+  logic [1:0] clean_live;
+  logic [ROOT_BITS-1:0] clean_root [2];
+  set_data_t clean_data [2];
+  logic [ENTRIES-1:0] clean_other [2];
+
+  // Cleaning waits for any read wanted on its bank, rather than for the grant, to keep the
+  // grant out of the entry updates. On an urgent bank reads are held back, so it goes ahead.
+  logic [3:0] clean_blocked;
+  logic [3:0] bank_wanted;
+
+  always_comb begin
+    bank_wanted = '0;
+    for (int index = 0; index < SIDES; index++) begin
+      if (request[index]) begin
+        bank_wanted[bank_of(side[index].node)] = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      drain[lane] = link_valid[lane][link_read_index[lane]]
+          & !bank_read[{link_head_child[lane][ROOT_BITS-1], lane[0]}];
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank])
+          | (link_valid[bank[0]][link_read_index[bank[0]]]
+          & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1]));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [ENTRIES-1:0] others;
+      logic [2*ENTRIES-1:0] others_first;
+
+      clean_root[lane] = '0;
+      clean_data[lane] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (clean_pick[lane][entry]) begin
+          clean_root[lane] = clean_root[lane] | entry_root[entry];
+          clean_data[lane] = clean_data[lane] | entry_data[entry];
+        end
+      end
+      clean_live[lane] = (clean_pick[lane] & clean_candidates[lane]) != '0;
+      clean[lane] = clean_live[lane] & !clean_blocked[{clean_root[lane][ROOT_BITS-1], lane[0]}];
+      others = clean_candidates[lane] & ~clean_pick[lane];
+      others_first = first_one({{ENTRIES{1'b0}}, others});
+      clean_other[lane] = others_first[ENTRIES-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clean_pick[0] <= '0;
+      clean_pick[1] <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (clean[lane] | !clean_live[lane]) begin
+          clean_pick[lane] <= clean_other[lane];
+        end
+      end
+    end
+  end
+
+  // Every read also looks up the entries and the link queue when its data come back, and a hit
+  // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
+  // changes in between touches only nodes that the decision of that cycle has already told its
+  // sides about, and a link of the node read cannot drain, because the read holds its bank.
+  logic [1:0][ROOT_BITS-1:0] issued_node;
+  logic [1:0] issued_epoch;
+  logic [1:0] issued_entry;
+  logic [1:0] issued_link;
+  logic [1:0][ROOT_BITS-1:0] issued_parent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_node <= '0;
+    end else begin
+      issued_node <= issue_node;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      issued_epoch[lane] = issued_node[lane][ROOT_BITS-1];
+      issued_entry[lane] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_valid[entry] & (entry_root[entry] == issued_node[lane])) begin
+          issued_entry[lane] = 1'b1;
+        end
+      end
+      issued_link[lane] = 1'b0;
+      issued_parent[lane] = '0;
+      for (int index = 0; index < LINK_DEPTH; index++) begin
+        if (link_valid[lane][index] & (link_child[lane][index] == issued_node[lane])) begin
+          issued_link[lane] = 1'b1;
+          issued_parent[lane] = issued_parent[lane] | link_parent[lane][index];
+        end
+      end
+    end
+  end
+
+  // side updates
+  side_t side_next [SIDES];
+  logic [1:0][31:0] lane_data;
+
+  assign lane_data[0] = parent_read_data[{issued_epoch[0], 1'b0}];
+  assign lane_data[1] = parent_read_data[{issued_epoch[1], 1'b1}];
+
+  function automatic logic has_node(input side_state_t state);
+    return (state != SIDE_FRESH) & (state != SIDE_FOLLOW);
+  endfunction
+
+  always_comb begin
+    for (int index = 0; index < SIDES; index++) begin
+      logic lane;
+      logic [31:0] data;
+      logic [ROOT_BITS-1:0] effective;
+
+      side_next[index] = side[index];
+      lane = side[index].node[0];
+      data = issued_link[lane] ? link_word(issued_parent[lane]) : lane_data[lane];
+      effective = side[index].node;
+      case (side[index].state)
+        SIDE_NEED: begin
+          if (issue[lane] & grant[lane][index]) begin
+            side_next[index].state = SIDE_WAIT;
+          end
+        end
+        SIDE_WORD: begin
+          side_next[index].state = SIDE_DONE;
+        end
+        SIDE_WAIT: begin
+          // A link sends the side on to its parent's word at once.
+          if (issued_entry[lane]) begin
+            side_next[index].state = SIDE_DONE;
+          end else if (data[31]) begin
+            side_next[index].state = SIDE_NEED;
+            side_next[index].node = data[ROOT_BITS-1:0];
+          end else begin
+            side_next[index].state = SIDE_WORD;
+            side_next[index].word = data[25:9];
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (spill_now & has_node(side[index].state) & (effective == spill_root)) begin
+        side_next[index].state = SIDE_DONE;
+        side_next[index].node = spill_root;
+        side_next[index].word = target_data.sum;
+      end
+      if (fire & (((side[index].state == SIDE_FOLLOW)
+          & ((side[index].root == side[0].root) | (side[index].root == side[1].root)))
+          | (has_node(side[index].state) & ((effective == root_node) | (effective == label_node))))) begin
+        side_next[index].state = SIDE_DONE;
+        side_next[index].node = parent;
+      end
+    end
+  end
+
+  // new record from the queue head
+  logic [3:0] enter_index;
+  side_t enter_side [2];
+  slot_t enter_slot;
+  logic [1:0] enter_valid;
+  logic [1:0] enter_follow;
+  logic [1:0] enter_last;
+  logic [1:0] enter_entry;
+  logic enter_counted;
+  logic [ROOT_BITS-1:0] enter_root [2];
+
+  assign enter = (queue_count != 3'd0) & ((slot_count < 4'(SLOTS)) | fire);
+  assign enter_index = slot_count - {3'd0, fire};
+  assign enter_root[0] = queue[0].root;
+  assign enter_root[1] = queue[0].label;
+
+  always_comb begin
+    enter_counted = lookup_root_counted | (apply_valid & (queue[0].root == apply_root));
+    for (int half = 0; half < 2; half++) begin
+      enter_follow[half] = 1'b0;
+      for (int index = 0; index < SLOTS; index++) begin
+        if ((slot_count > 4'(index)) & ((enter_root[half] == side[2 * index].root)
+            | (enter_root[half] == side[2 * index + 1].root))) begin
+          enter_follow[half] = 1'b1;
+        end
+      end
+      enter_last[half] = apply_valid & ((enter_root[half] == apply_root) | (enter_root[half] == apply_label));
+      enter_valid[half] = ((half == 0) ? lookup_root_valid : lookup_label_valid)
+          | enter_follow[half] | enter_last[half];
+      enter_entry[half] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_valid[entry] & (entry_root[entry] == enter_root[half])) begin
+          enter_entry[half] = 1'b1;
+        end
+      end
+    end
+    for (int index = 0; index < SLOTS; index++) begin
+      if ((slot_count > 4'(index)) & (queue[0].root == side[2 * index].root)) begin
+        enter_counted = 1'b1;
+      end
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      enter_side[half].root = enter_root[half];
+      enter_side[half].node = enter_root[half];
+      enter_side[half].word = '0;
+      if (!enter_valid[half] | ((half == 1) & (queue[0].root == queue[0].label))) begin
+        enter_side[half].state = SIDE_FRESH;
+      end else if (enter_follow[half]) begin
+        enter_side[half].state = SIDE_FOLLOW;
+      end else if (enter_last[half]) begin
+        enter_side[half].state = SIDE_DONE;
+        enter_side[half].node = apply_parent;
+      end else if (enter_entry[half]) begin
+        enter_side[half].state = SIDE_DONE;
+      end else begin
+        enter_side[half].state = SIDE_NEED;
+      end
+      if (spill_now & has_node(enter_side[half].state) & (enter_side[half].node == spill_root)) begin
+        enter_side[half].state = SIDE_DONE;
+        enter_side[half].word = target_data.sum;
+      end
+      if (fire & (((enter_side[half].state == SIDE_FOLLOW)
+          & ((enter_root[half] == side[0].root) | (enter_root[half] == side[1].root)))
+          | (has_node(enter_side[half].state)
+          & ((enter_side[half].node == root_node) | (enter_side[half].node == label_node))))) begin
+        enter_side[half].state = SIDE_DONE;
+        enter_side[half].node = parent;
+      end
+    end
+
+    enter_slot.same = queue[0].root == queue[0].label;
+    enter_slot.cross_flag = queue[0].cross_flag;
+    enter_slot.counted = enter_counted;
+    enter_slot.parity = queue[0].parity;
+    enter_slot.boundary = queue[0].boundary;
+    enter_slot.size = queue[0].size;
+    enter_slot.arrival = queue[0].arrival;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_count <= '0;
+      for (int index = 0; index < SLOTS; index++) begin
+        slot[index] <= '0;
+      end
+      for (int index = 0; index < SIDES; index++) begin
+        side[index] <= '0;
+      end
+    end else begin
+      slot_count <= slot_count + {3'd0, enter} - {3'd0, fire};
+      for (int index = 0; index < SLOTS; index++) begin
+        if (enter & (enter_index == 4'(index))) begin
+          slot[index] <= enter_slot;
+          side[2 * index] <= enter_side[0];
+          side[2 * index + 1] <= enter_side[1];
+        end else if (fire & (index < SLOTS - 1)) begin
+          slot[index] <= slot[(index + 1) % SLOTS];
+          side[2 * index] <= side_next[(2 * index + 2) % SIDES];
+          side[2 * index + 1] <= side_next[(2 * index + 3) % SIDES];
+        end else if (fire) begin
+          side[2 * index] <= '0;
+          side[2 * index + 1] <= '0;
+        end else begin
+          side[2 * index] <= side_next[2 * index];
+          side[2 * index + 1] <= side_next[2 * index + 1];
+        end
+      end
     end
   end
 
@@ -770,20 +839,38 @@ module cmu_union
     end
   end
 
+  // round-robin mask, every entry above the victim
+  logic [ENTRIES-1:0] victim_above;
+
+  always_comb begin
+    victim_above = {victim[ENTRIES-2:0], 1'b0};
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      victim_above = victim_above | (victim_above << step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotate_mask <= '0;
+    end else if (fire & allocate) begin
+      rotate_mask <= victim_above;
+    end
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (reset) begin
         entry_valid[entry] <= 1'b0;
         entry_dirty[entry] <= 1'b0;
         entry_root[entry] <= '0;
-      end else if (decide_complete & handoff_target[entry]) begin
+      end else if (fire & target[entry]) begin
         entry_valid[entry] <= 1'b1;
         entry_dirty[entry] <= 1'b1;
-        entry_root[entry] <= handoff_parent;
-      end else if ((decide_complete & handoff_drop[entry]) | clear_entries[entry]) begin
+        entry_root[entry] <= parent;
+      end else if ((fire & drop[entry]) | clear_entries[entry]) begin
         entry_valid[entry] <= 1'b0;
         entry_dirty[entry] <= 1'b0;
-      end else if (flush & flush_select[entry]) begin
+      end else if ((clean[0] & clean_pick[0][entry]) | (clean[1] & clean_pick[1][entry])) begin
         entry_dirty[entry] <= 1'b0;
       end
     end
@@ -791,8 +878,42 @@ module cmu_union
     always_ff @(posedge clk) begin
       if (reset) begin
         entry_data[entry] <= '0;
-      end else if (apply_done & apply_target[entry]) begin
+      end else if (apply_valid & apply_target[entry]) begin
         entry_data[entry] <= next_data;
+      end
+    end
+  end
+
+  // link queue updates
+  // The queue is a ring, so that a push does not wait for this cycle's drain.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        link_valid[lane] <= '0;
+        link_write_index[lane] <= '0;
+        link_read_index[lane] <= '0;
+        for (int index = 0; index < LINK_DEPTH; index++) begin
+          link_child[lane][index] <= '0;
+          link_parent[lane][index] <= '0;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (link_push[lane]) begin
+          link_write_index[lane] <= link_write_index[lane] + 2'd1;
+          link_child[lane][link_write_index[lane]] <= child;
+          link_parent[lane][link_write_index[lane]] <= parent;
+        end
+        if (drain[lane]) begin
+          link_read_index[lane] <= link_read_index[lane] + 2'd1;
+        end
+        for (int index = 0; index < LINK_DEPTH; index++) begin
+          if (link_push[lane] & (link_write_index[lane] == 2'(index))) begin
+            link_valid[lane][index] <= 1'b1;
+          end else if (drain[lane] & (link_read_index[lane] == 2'(index))) begin
+            link_valid[lane][index] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -802,42 +923,53 @@ module cmu_union
     for (int bank = 0; bank < 4; bank++) begin
       parent_enable[bank] = 1'b0;
       parent_write[bank] = 1'b0;
-      parent_address[bank] = find_node[8:1];
+      parent_address[bank] = issue_node[bank[0]][8:1];
       parent_write_data[bank] = '0;
-      if (link_write & (bank_of(apply_child) == 2'(bank))) begin
+      if (bank_read[bank]) begin
+        parent_enable[bank] = 1'b1;
+      end else if (drain[bank[0]] & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1])) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = apply_child[8:1];
-        parent_write_data[bank] = link_word(apply_parent);
-      end else if (spill_drain & (bank_of(spill_root) == 2'(bank))) begin
+        parent_address[bank] = link_head_child[bank[0]][8:1];
+        parent_write_data[bank] = link_word(link_head_parent[bank[0]]);
+      end else if (clean[bank[0]] & (clean_root[bank[0]][ROOT_BITS-1] == bank[1])) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = spill_root[8:1];
-        parent_write_data[bank] = root_word(spill_data);
-      end else if (slow_read & (bank_of(find_node) == 2'(bank))) begin
-        parent_enable[bank] = 1'b1;
-      end else if (label_read & (bank_of(label_read_node) == 2'(bank))) begin
-        parent_enable[bank] = 1'b1;
-        parent_address[bank] = label_read_node[8:1];
-      end else if (prefetch_root & (bank_of(queue[0].root) == 2'(bank))) begin
-        parent_enable[bank] = 1'b1;
-        parent_address[bank] = queue[0].root[8:1];
+        parent_address[bank] = clean_root[bank[0]][8:1];
+        parent_write_data[bank] = root_word(clean_data[bank[0]]);
       end
     end
   end
 
   // status
+  // Busy is registered, because the epoch control's launch decision hangs off it. A record pushed in
+  // this cycle counts at once, so the flop covers everything that the unit holds in the next cycle.
+  logic [1:0] busy_now;
+
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      busy[half] = epoch_in_flight[half]
-          | (spill_valid & (spill_root[ROOT_BITS-1] == half[0]));
+      busy_now[half] = epoch_in_flight[half] | (push & (push_root[ROOT_BITS-1] == half[0]));
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        busy[half] = busy[half] | (entry_valid[entry] & entry_dirty[entry]
+        busy_now[half] = busy_now[half] | (entry_valid[entry] & entry_dirty[entry]
             & (entry_root[entry][ROOT_BITS-1] == half[0]));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int index = 0; index < LINK_DEPTH; index++) begin
+          busy_now[half] = busy_now[half] | (link_valid[lane][index]
+              & (link_child[lane][index][ROOT_BITS-1] == half[0]));
+        end
       end
     end
   end
 
-  assign idle = (busy == 2'b00) & (slow_state == SLOW_IDLE);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= '0;
+    end else begin
+      busy <= busy_now;
+    end
+  end
+
+  assign idle = busy == 2'b00;
 
 endmodule

@@ -94,8 +94,8 @@ record read ahead still costs two cycles when its word leaves in the cycle
 it moves. Meeting the bound needs the read-ahead at least two records ahead
 of decide, with forwarding.
 
-The find window (not adopted)
------------------------------
+The find window
+---------------
 
 Counters on the committed RTL showed where the 554 cycles went: the decide
 stage took 534 cycles a window and the emitter 357 to 645, so both had to
@@ -151,12 +151,79 @@ than the committed top and within 1,000 cells of the size check's bound of
 45,000. Both of these are open.
 
 The top was then synthesized and placed on this RTL with the committed
-scripts and the 25-site tile's views (two threads): 44,369 cells, and
-setup at SS of -441.4 ps after global placement and -253.3 ps (TNS -1.63
-ns) after placement, against +3.2 ps for the committed RTL in the same
-flow. That is five times the 50 ps allowed at placement, so the committed
-RTL keeps the serialized union unit and the miss of the throughput run.
-The change is kept as runs/throughput_rate.patch (``git diff`` of the RTL
-and the documents against commit d9f9936) for the next round, whose first
-work is the union unit's decide path and the read data's depth after the
-SRAMs.
+scripts and the 25-site tile's views: 44,369 cells, and setup at SS of
+-441.4 ps after global placement and -253.3 ps (TNS -1.63 ns) after
+placement, against +3.2 ps for the committed RTL in the same flow. That is
+five times the 50 ps allowed at placement.
+
+Placed timing of the find window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run was ``make LEVEL=cmu TILE_VIEWS=... place`` with the tile views of
+the main build, and the paths were read with ``report_checks`` on
+3_place.odb. One endpoint failed badly and about 200 more were within 20 ps
+of failing::
+
+    -253.3 granted_valid -> (epoch launch flop)
+     -47.4 granted_valid -> u_epoch.oldest
+     -36.3 u_union.queue[0].root -> u_union.side[1] (node)
+     -30.4 u_union.queue[0].label -> u_union.side[0] (node)
+       3.9 u_union.apply_root_index -> u_union.entry_data
+
+The first two run from the granted record through the epoch control's
+launch decision, whose merge-busy input was the union unit's OR over every
+slot, queue entry, dirty entry and link. That cone spread the launch logic
+across the union unit. The next group ran from the queue head through the
+1,024-way valid-bit lookup into the new sides' states, and the apply stage
+selected an entry's set word and summed it in the same cycle. We changed
+four things in the union unit, none of which moves a decision by a cycle:
+
+* The busy flags are registered, with a record pushed in the cycle counted
+  at once.
+* The valid and counted bits are looked up when a record is pushed into the
+  queue and kept with it, updated by every set and clear while it waits.
+* A read checks the entries and link rings in the cycle its data come back
+  rather than behind the read grant.
+* The decision takes both set words, forwarding the word that the apply
+  stage writes in that cycle, so the sum starts from flops. The round-robin
+  victim and the cleaning pick use a prefix OR instead of a carry chain.
+
+The first two alone placed at -16.6 ps (TNS -0.25 ns), with the apply stage
+then binding. With all four the top placed at -25.4 ps with a single
+failing endpoint, the granted record's path into the epoch control::
+
+    -25.4 granted_valid -> (epoch launch flop)
+      1.4 core_reset_n -> u_union.entry_data
+      1.5 granted_record -> u_union.queue[0]
+      4.1 u_union.side[0] (node) -> u_union.apply_label_data
+
+That path is 942 ps, of which about 500 ps are placement buffers on the
+granted valid bit and its route to the epoch control. It lies in the top
+and the epoch control and is left open. The bench gave the same figures as
+before, and the debug bench the same counts per window, so the retiming
+moved no decision.
+
+========================== ============== ============== ==============
+Figure                     find window    busy, flags    retimed
+========================== ============== ============== ==============
+throughput (cycles)        267            267            267
+power_virus (cycles)       62             62             62
+top cells at synthesis     44,369         44,657         44,476
+setup at SS, global place  -441.4 ps      -419.6 ps      -180.2 ps
+setup at SS, placed        -253.3 ps      -16.6 ps       -25.4 ps
+TNS at SS, placed          -1.63 ns       -0.25 ns       -0.03 ns
+union unit worst path      909 ps         919 ps         761 ps
+========================== ============== ============== ==============
+
+The unit figure is Yosys and OpenROAD's buffering at a 1,000 ps clock as
+above. In the retimed union unit read data reach the side flops 396 ps after
+they arrive, and the parent address leaves at 685 ps. The emitter is
+unchanged (745 ps). The size is 107 cells over the find window's, because
+the queued flags need four root comparators per queue entry. Routing, clock
+tree and hold were not run on this RTL.
+
+All twelve bench runs pass on the retimed RTL. Coverage measured 100% of
+lines and branches, and the mutant check caught 27 of 30 and 19 of 20. The
+one survivor in the union unit holds an entry's valid bit at 1 where the
+cleaning picks dirty entries, which changes nothing because an entry is
+dirty only while it is valid.
