@@ -8,7 +8,10 @@ source flow/common.tcl
 set stage_start [clock seconds]
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+# The test ports are freed so that their nets get slew repair too. Held constant, the top's scan_mode
+# nets across the tile row kept slews of up to 527 ps at global route.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route.spef
@@ -100,17 +103,52 @@ dict for {name pins} [net_signatures] {
 puts "$rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-if {$rerouted > 0} {
-  set_thread_count $route_threads
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
+
+# The router can stop on a pin that has no access point (DRT-1231), on a net that kept its wires. The
+# wires of each such net go too, and the route is run again, at most five times. The pins are read from
+# the stage's log, because OpenROAD's tee leaves the report redirection that the summary uses broken.
+set_thread_count [lindex $route_threads 0]
+set stage_log $build_dir/logs/eco.log
+set attempt 0
+set handled {}
+while {$rerouted > 0} {
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
+  } message]
+  if {!$failed} break
+  set pins {}
+  set stream [open $stage_log]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $handled} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  if {[llength $pins] == 0 || [incr attempt] > 5} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  foreach pin $pins {
+    lappend handled $pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the ECO's detailed route stopped on $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    puts "Route again with the wires of [$net getName] taken off, for $pin"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 puts "ECO took [expr {[clock seconds] - $stage_start}] s"
 
-# Extraction drops the router's patches, so the database is written first.
-write_db $build_dir/6_final.odb
+# Extraction drops the router's patches, so the database is written first. A copy outside make's
+# targets survives a failure in the reports below, since make deletes the target of a failed stage.
+write_db $build_dir/6_eco_routed.odb
+file copy -force $build_dir/6_eco_routed.odb $build_dir/6_final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 summary_report $reports/eco_after.txt

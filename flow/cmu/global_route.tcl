@@ -26,6 +26,16 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# second round
+# Legalizing the hold buffers moves flops and their clock wires, and the nets routed again lose the
+# resistance-aware layers, which gave back 40 ps of setup and 24 ps of hold in a run with one round.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "Repair took [expr {[clock seconds] - $stage_start}] s"

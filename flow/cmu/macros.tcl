@@ -48,7 +48,7 @@ set column_x [list \
 set column_orient {MY R0 MY R0}
 set column_rams [list [lrange $desc_rams 0 1] [lrange $parent_rams 0 1] [lrange $parent_rams 2 3] [lrange $desc_rams 2 3]]
 
-# The two SRAMs of a column stand 50.22 um apart (186 rows), so both sit at the same place in the
+# The two SRAMs of a column stand about 50.22 um apart (186 rows), so both sit at the same place in the
 # bump lattice. The pair is centred on the tile row. The west parent RAMs abut the seam exactly, off
 # the site grid, which only the standard cells need.
 set ram_step [expr {186 * $row_height}]
@@ -58,6 +58,81 @@ foreach x $column_x orient $column_orient rams $column_rams {
   foreach ram $rams y [list $stack_y [expr {$stack_y + $ram_step}]] {
     place_macro -macro_name $ram -location [list $x $y] -orientation $orient -exact
   }
+}
+
+# The SRAM pins are 24 nm squares on M4. Where an M5 track runs through them, the router takes a via
+# up from the pin, which the macro's M4 obstruction around it does not leave room for, and stops on those
+# pins (DRT-0255, seen on the mirrored descriptor RAMs with a track 4 nm from the pins' centre). A column
+# whose pins a track crosses, or passes within 6 nm of, moves west by whole sites until it is clear; the
+# two parent columns abut at the seam and must be clear where they stand.
+set m5_grid [$block findTrackGrid [[$block getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+proc pin_clearance {inst} {
+  global m5_origin m5_step
+  set clearance {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    # distance from the pin's edges to the nearest M5 track outside it, negative for a track inside
+    set below [expr {$m5_origin + ([$box xMin] - $m5_origin) / $m5_step * $m5_step}]
+    set above [expr {$below + $m5_step}]
+    set margin [expr {min([$box xMin] - $below, $above - [$box xMax])}]
+    if {$above <= [$box xMax]} {
+      set margin -1
+    }
+    if {$clearance eq "" || $margin < $clearance} {
+      set clearance $margin
+    }
+  }
+  return $clearance
+}
+set min_clearance 6
+set site_dbu [expr {round($site_width * $scale)}]
+foreach x $column_x orient $column_orient rams $column_rams column {0 1 2 3} {
+  set shift 0
+  while {[pin_clearance [$block findInst [lindex $rams 0]]] < $min_clearance} {
+    if {$column == 1 || $column == 2 || [incr shift] > 8} {
+      error "the pins of [lindex $rams 0] lie on an M5 track and its column cannot move"
+    }
+    foreach ram $rams {
+      set inst [$block findInst $ram]
+      lassign [$inst getLocation] ram_x ram_y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$ram_x - $site_dbu}] $ram_y
+      $inst setPlacementStatus $status
+    }
+  }
+  foreach ram $rams {
+    puts [format "%s: pins %d nm from the nearest M5 track, moved west by %d sites" \
+      $ram [pin_clearance [$block findInst $ram]] $shift]
+  }
+}
+
+# The pins' centres also go onto the M4 tracks, which run 48 nm apart. Off them, the router warned on
+# every SRAM pin (DRT-0418, DRT-0419) and one pin of u_desc_ram0 was left open after the first pass
+# (DRT-0206). Each RAM moves down by less than one track pitch.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+proc track_offset {iterm} {
+  global m4_origin m4_step
+  set box [$iterm getBBox]
+  return [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step}]
+}
+foreach ram [concat $desc_rams $parent_rams] {
+  set inst [$block findInst $ram]
+  set offset [track_offset [$inst findITerm clk]]
+  lassign [$inst getLocation] ram_x ram_y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $ram_x [expr {$ram_y - $offset}]
+  $inst setPlacementStatus $status
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [track_offset $iterm] != 0} {
+      error "pin [[$iterm getMTerm] getName] of $ram is off the M4 tracks"
+    }
+  }
+  puts [format "%s: moved down by %d nm onto the M4 tracks" $ram $offset]
 }
 
 # halos and rows
