@@ -48,6 +48,18 @@ top, SLVT trunk on M6, ee92789  global    -41.2    -1.81 ns   -14.4   0         
 25-site tile views              route                                                  585.7 ps at SS
 top, find-window       not      place     -253.3   -1.63 ns   --      --        --     44,369 cells at
 union unit (patch)     adopted                                                         synthesis
+top, retimed find      88e276a  place     -25.4    -0.03 ns   --      --        --     44,476 cells at
+window, old macros                                                                     synthesis
+tile, ECO stage on     3d5876d  ECO       +10.9    0          +6.4    --        0      26,028, 4,797 um2;
+the converged route                                                                    database lost
+top, run 4, RAMs off   38cfd0c  global    -2.6     -2.6 ps    +10.0   0         --     two repair rounds
+M5 tracks              RTL      route
+top, run 4             38cfd0c  detailed  --       --         --      --        12,523 first pass; one
+                       RTL      route                                                  open SRAM pin
+top, run 4 database,   trial    detailed  --       --         --      --        14,655 first pass, no
+RAMs on M4 tracks               route                                                  open pin
+top, run 5             88e276a  clock     -94.1    -317.7 ps  +6.5    --        --     54,069 instances
+                                tree
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -61,9 +73,9 @@ Records:
 * Top placement and its timing (top_placement.rst)
 * Tile detailed routing (tile_route.rst)
 * Top clock tree (top_clock_tree.rst)
+* Top detailed routing (top_route.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the tile's ECO stage to its end and a whole ``signoff run`` of
-the converged tile, the top's detailed routing on the 25-site tile's views
-(stopped in its first pass with DRT-0255 at the mirrored descriptor RAMs),
+Not run yet: the tile's ECO stage again to a kept database, and a whole
+``signoff run`` of the converged tile; the top's detailed route to its end,
 and a whole ``signoff run`` of the top.

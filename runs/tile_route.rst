@@ -129,6 +129,36 @@ before the router runs again. Until then the tile has no final database of
 the converged route, and its views, GDS and whole sign-off run are still
 those of the two-pass route above.
 
-Open: the ECO stage's detailed route, the final database, views and whole
-sign-off of the converged tile, and the clock tree's share (over 200 ps and
-40 ps).
+ECO stage on the converged route
+--------------------------------
+
+With the wires of each DRT-1231 pin's net taken off and the route run
+again (commit 8c09890's form of the stage; the first run used OpenROAD's
+tee for the same loop), the stage ran to its end at ten threads. The first
+attempt stopped as before on ``u_export.entries[1066]/SE`` (net1461), and
+the second routed the 384 nets and their neighbourhoods to no marker::
+
+    pass        0      1     2     3 ...  last
+    markers     2,616  831   759   ...    0
+
+It took 11,207 s, 2 h 50 min of it in detailed route, against the
+stage's own parasitics before and after:
+
+========================== ============== ==============
+Figure                     routed         after the ECO
+========================== ============== ==============
+setup at SS, WNS, TNS      -22.7, -241.8  +10.9, 0
+hold at TT                 -1.4           +14.9
+hold at FF, WNS, TNS       -12.0, -95.0   +6.4, 0
+setup at FF                +112.6         +111.9
+instances, cell area       25,865, 4,783  26,028, 4,797 um2
+RVT, SLVT                  563, 3         719, 14
+========================== ============== ==============
+
+That run's database was lost: the summary after extraction failed on a
+report redirection that tee had broken, and make deleted the stage's
+target. The stage now reads the failing pins from its log, keeps the routed
+database outside make's targets as well, and was run again from the same
+inputs.
+
+Open: the clock tree's share (over 200 ps and 40 ps).

@@ -15,12 +15,16 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
-**Status: not signed off.** The tile has been routed to GDS and through a
-whole `signoff run`, which fails (on the unfinished route's markers, on setup, hold and slew without an ECO stage, on clock slew, and on the throughput run). Its route has since converged to no marker, and the ECO stage on it stopped in detailed route. The top is built through
-global route on the 25-site tile's views with its flat clock insertion met there, and its detailed route stopped in the first pass, so it
-has had no whole run. The RTL is frozen at commit 1a99ce7 with the sustained
-rate at 256 runs a window still missed. The open items are listed below and
-in `signoff/pending`.
+**Status: not signed off.** The RTL now meets the sustained rate, and all
+twelve bench runs, coverage and mutants pass at both levels. The tile has
+been through a whole `signoff run` on its two-pass route, which failed; its
+route has since converged to no marker and its ECO stage met setup and hold
+at every corner, but that run's database was lost after it finished and the
+stage was running again when these records were written. The top has been
+through global route, not detailed route: its first routes stopped at the
+SRAM pins, whose placement is now fixed, and on the new RTL it misses setup
+by 94 ps after its clock tree on one path. Neither level is signed off. The
+open items are listed below and in `signoff/pending`.
 
 Targets
 -------
@@ -30,21 +34,21 @@ Figures name the commit and the run that made them. Runs are described in
 
 | Target | Limit | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Bench on the RTL | 12 runs pass | 11 pass; `test=throughput` fails | e32c463, `make ci` | open |
-| Coverage, all runs | 90% of lines and branches | cannot run while a run fails; a preview without `test=throughput` gave 99.8% and 99.1% (top), 100% (tile) | e32c463, coverage preview | open |
-| Mutants | 26 of 30 and 14 of 20 caught | cannot run while a run fails; a preview on a working copy gave 27 of 30 and 19 of 20 | e32c463, mutant preview | open |
-| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 96 at 25 sites | 1a99ce7, `test=power_virus` | met on the RTL |
-| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 554 (a find-window union unit, not adopted, reached 267 and placed at -253.3 ps) | 1a99ce7, `test=throughput` | missed |
+| Bench on the RTL | 12 runs pass | 12 pass | 88e276a, `signoff run --only bench` | met |
+| Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | 88e276a, `signoff run --only coverage` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | 88e276a, `signoff run --only mutants` | met |
+| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | 88e276a, `test=power_virus` | met on the RTL |
+| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | 88e276a, `test=throughput` | met on the RTL |
 | Tile size as placed | about 26,000 | 25,865 after routing, fill cells aside, instances at `SITES` = 25 | 862ebe4, tile route | met |
-| Top size of its own | about 15,000 | about 32,400 cells from synthesis, 16 macros included | 1a99ce7, top synthesis | over the estimate |
+| Top size of its own | about 15,000 | 44,476 cells from synthesis, 16 macros included | 88e276a, top synthesis (run 5) | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
-| Tile timing, routed, SS setup / FF hold | not negative | setup -20.4 ps (23 endpoints), hold -13.3 ps at FF (55 endpoints), no ECO stage run | 862ebe4, tile sign-off | missed |
+| Tile timing, routed, SS setup / FF hold | not negative | after the ECO stage: setup +10.9 ps at SS, hold +6.4 ps at FF, +14.9 ps at TT (stage report; that run's database was lost, see runs/tile_route.rst) | 3d5876d route, first complete ECO run | met in the stage, not signed off |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.7 to 277.1 ps, 60.4 ps skew at SS | 862ebe4, tile route | over the tile's share |
-| Top setup (SS) / hold (FF), global route | not negative | -41.2 ps / -14.4 ps after repair; +3.2 ps at placement | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | missed |
+| Top setup (SS) / hold (FF) | not negative | run 4 (RTL of 1a99ce7): -2.6 ps / +10.0 ps after global route; run 5 (RTL of 88e276a): -93.3 ps placed, -94.1 ps after the clock tree | 8c09890, runs/top_route.rst | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
-| Routing, DRC, LVS | no violation | tile: 0 router markers after seven passes, ECO stage not finished; sign-off ran on the two-pass route (1,706) | 3d5876d, tile route | open |
+| Routing, DRC, LVS | no violation | tile: no router marker after its route and after its ECO route; top: first pass of run 4 stopped on one open SRAM pin (fixed by the macro placement of 8c09890, trial only) | 3d5876d, 8c09890 | open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.23% (1.43 mV) at the power virus's 3.12 mW, fed at its M6 pins; top not run | 862ebe4, tile sign-off | tile met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 862ebe4 | tile met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL; top: no whole run | 862ebe4, runs/signoff.csv | open |
@@ -85,39 +89,32 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- The sustained rate at 256 member runs a window is missed by a factor of
-  2.1 (554 cycles against 267 at 25 sites). The union unit's decide stage
-  and the emitter's hops each take most of a window (runs/throughput.rst).
-  A 32-entry set-root table reached 469 cycles for 29% more cells and a
-  65 ps setup miss, and was not adopted. The power virus meets the rate.
-- Because that run fails, signoff's coverage and mutant checks cannot run;
-  both are in CI and stay open. Previews without the run: coverage 99.8% of
-  lines and 99.1% of branches at the top, 100% at the tile; 27 of 30 and 19
-  of 20 mutants caught. Four survivors had no bench check that can reach
-  them: a clock gate of the distance-16 scan level at site 11 (no effect at
-  25 sites), the lockup latch's clock (only `scan_out`, which gate-level
-  simulation sees), `busy` held on a spill of the other half (a cycle of
-  delay), and the intake's ready rising a cycle early on a closed side.
-  The union unit's `decide_root_less` comparator is never true for a legal
-  input, and two of its branches were not reached.
-- The tile's detailed route now converges to no marker (seven passes, 3 h
-  45 min at ten threads), but the ECO stage on it stopped in its detailed
-  route with DRT-1231, so the tile's final database, views, GDS and whole
-  sign-off run are still those of the two-pass route, on whose markers drc,
-  lvs and routing fail (runs/tile_route.rst).
-- The routed tile misses setup by 20.4 ps at SS and hold by 13.3 ps at FF,
-  has 70 pins over the slew limit and 16 clock pins over 60 ps of clock slew
-  at TT. These are the ECO stage's work. Its clock tree is 217 to 277 ps deep
-  with 60 ps of skew at SS, over the plan's share of 200 ps and 40 ps.
-- The top's flat clock insertion is met on its global-route netlist (502.7 to
-  585.7 ps at SS, 83.0 ps of skew, pclk balanced), but its detailed route
-  stopped in the first pass with DRT-0255 at the mirrored descriptor RAMs'
-  pins, and the earlier figures below predate that run (runs/top_clock_tree.rst).
-  The top ran on the 24-site tile's views, its global-route repair did not
-  finish, and it has no routed database, GDS or whole sign-off run.
-- The own checks that need both final netlists (flat timing, unit scan
-  shift, netlist BIST, netlist four-state reset, unit clock tree) have not
-  run on final netlists, because the top has none.
+- The top on the retimed union unit (run 5) misses setup by 94.1 ps at SS
+  after its clock tree, on the path from the arbiter's `granted_valid`
+  through the epoch and union logic about 200 um east and back to the epoch
+  control's launch flop (runs/top_route.rst). On the previous RTL the same
+  flow met setup within 2.6 ps at global route. The path needs a register
+  or the epoch control moved beside the union unit, which is an RTL change.
+- The top has no routed database. Its first routes stopped at SRAM pins
+  that sat off the M4 tracks and under an M5 track. The macro placement now
+  puts them on the tracks (pin access then warns on none of the 856 SRAM
+  pins), and a trial route with that placement finished its first pass
+  with no open pin, but no route of the committed flow has run to its end.
+  The top's GDS, whole sign-off run, final-netlist own checks and drop map
+  therefore do not exist.
+- The tile's ECO stage met setup and hold at every corner and routed to no
+  marker, but that run's database was deleted by make after a report step
+  failed behind it. The stage has been mended and was running again from
+  the same inputs, so the tile's final database, views, GDS and whole
+  sign-off run are still those of the two-pass route (SIGNOFF FAIL), on
+  whose markers drc, lvs and routing fail (runs/tile_route.rst).
+- The tile's clock tree is 217 to 277 ps deep with 60 ps of skew at SS,
+  over the plan's share of 200 ps and 40 ps.
+- The top was built on the tile's two-pass views (`TILE_VIEWS=build/tile_views`),
+  so a rebuild on the final tile views is still to come.
+- The top's own size is about three times the specification's estimate of
+  15,000 instances (44,476 cells at synthesis with the find-window union
+  unit, 32,434 before).
 - The locked `cells` of both levels (52,000 and 30,000) are twice the
   specification's planned sizes (26,000 and 15,000 instances), so the size
   check's bound is twice as loose as the specification implies. It is listed
@@ -126,9 +123,11 @@ Open items
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1a99ce7. A later change needs a reason from a
-report, a review or a failing test; the failing `test=throughput` run is
-one such reason that stands open.
+The RTL is frozen at commit 88e276a. It changed after the first freeze
+(commit 1a99ce7) for the failing `test=throughput` run, which now passes.
+The next change that the records ask for is the top's `granted_valid` path
+above. A later change needs a reason from a report, a review or a failing
+test.
 
 Own checks
 ----------
