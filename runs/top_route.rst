@@ -77,6 +77,15 @@ um) and comes back to the epoch control's launch flop (x = 392 um)::
     _79701_/D                       1538.2   (clock at 450.0)
     slack                            -94.1
 
-About 450 ps of it is wire and repeaters, and the capture clock is 66 ps
-earlier than the launch. The path needs a register at one end of the trip,
-or the epoch control next to the union unit, which is RTL work.
+About 450 ps of it is wire and repeaters. The two flops stand within 1 um
+of each other, yet the capture clock arrives 66 ps before the launch clock,
+because they hang on different leaves of the tree. The next five failing
+endpoints also start at ``granted_valid`` and end in the epoch control
+(``clear_half`` -72.6 ps, ``state`` -51.2 and -32.5 ps, ``oldest`` -25.1 ps),
+through its grant and start decode. The launch path can be cut without
+changing any cycle: the records in flight are a function of
+``granted_valid``, ``granted_epoch`` and the descriptor write one cycle
+behind them, so they can be registered from the arbiter's grant and
+``granted_valid`` a cycle earlier, and ``merge_busy`` then comes from flops
+alone. The grant's decode into ``start`` needs the same treatment or the
+epoch control placed beside the arbiter. Neither has been made or run.
