@@ -147,8 +147,13 @@ CI := build/ci
 ci:
 	python3 model/cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model
-	signoff run signoff/cmu_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu_tile.function
-	signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu.function
+	@mkdir -p $(CI)
+	@# The two levels' function checks run side by side, the tile's printed after the top's.
+	signoff run signoff/cmu_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu_tile.function \
+	  > $(CI)/cmu_tile.function.log 2>&1 & tile=$$!; \
+	signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu.function; top=$$?; \
+	wait $$tile; tile=$$?; cat $(CI)/cmu_tile.function.log; \
+	test $$top -eq 0 && test $$tile -eq 0
 	tests/icarus_check.sh reset_x rtl
 	tests/icarus_check.sh bist rtl
 	$(MAKE) LEVEL=cmu_tile gpl
