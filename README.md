@@ -95,6 +95,8 @@ Open items
   control's launch flop (runs/top_route.rst). On the previous RTL the same
   flow met setup within 2.6 ps at global route. The path needs a register
   or the epoch control moved beside the union unit, which is an RTL change.
+  Run 5's global route had not cleared its overflow after the router's 50
+  extra iterations.
 - The top has no routed database. Its first routes stopped at SRAM pins
   that sat off the M4 tracks and under an M5 track. The macro placement now
   puts them on the tracks (pin access then warns on none of the 856 SRAM
