@@ -60,6 +60,8 @@ top, run 4 database,   trial    detailed  --       --         --      --        
 RAMs on M4 tracks               route                                                  open pin
 top, run 5             88e276a  clock     -94.1    -317.7 ps  +6.5    --        --     54,069 instances
                                 tree
+tile, final, whole     8c09890  sign-off  -4.0     --         -6.2    --        0      26,028; routing, drc,
+sign-off                                                                               lvs pass
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -76,6 +78,5 @@ Records:
 * Top detailed routing (top_route.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the tile's ECO stage again to a kept database, and a whole
-``signoff run`` of the converged tile; the top's detailed route to its end,
-and a whole ``signoff run`` of the top.
+Not run yet: the top's detailed route to its end, and a whole ``signoff
+run`` of the top.

@@ -138,11 +138,11 @@ tee for the same loop), the stage ran to its end at ten threads. The first
 attempt stopped as before on ``u_export.entries[1066]/SE`` (net1461), and
 the second routed the 384 nets and their neighbourhoods to no marker::
 
-    pass        0      1     2     3 ...  last
-    markers     2,616  831   759   ...    0
+    pass        0      1     2     3     4     5
+    markers     2,616  831   759   21    3     0
 
-It took 11,207 s, 2 h 50 min of it in detailed route, against the
-stage's own parasitics before and after:
+It took 11,207 s, 2 h 50 min of it in detailed route. The stage's own
+parasitics before and after gave:
 
 ========================== ============== ==============
 Figure                     routed         after the ECO
@@ -159,6 +159,33 @@ That run's database was lost: the summary after extraction failed on a
 report redirection that tee had broken, and make deleted the stage's
 target. The stage now reads the failing pins from its log, keeps the routed
 database outside make's targets as well, and was run again from the same
-inputs.
+inputs at the same ten threads (12,079 s). It repeated the first run:
+the same repairs, the same markers after each of the first three passes
+(the later ones were not read in the first run's log), and the same
+figures in the table above.
 
-Open: the clock tree's share (over 200 ps and 40 ps).
+Whole sign-off of the final tile
+--------------------------------
+
+``make LEVEL=cmu_tile finish`` wrote the final netlist, parasitics, GDS and
+views of that database, and ``signoff run signoff/cmu_tile.toml --record``
+judged them (runs/signoff.csv). Routing, drc, lvs, electrical and gatesim
+now pass; the run reported FAIL on them only because their pending rows
+were still listed, and those rows are removed. Two checks stay open:
+
+* slack: ``scan_out`` misses setup at SS by 4.0 ps, from the lockup latch's
+  half cycle against the port budget, and 26 endpoints miss hold at FF by
+  up to 6.2 ps (57.8 ps in all), the worst ``south_root[88]`` into a scan
+  input. The ECO stage's own report after its extraction read +6.4 ps at
+  FF, and the finish stage's report reads -6.2 ps, as sign-off does.
+* clocks: clock slew at TT reaches 89.3 ps at 8 of 6,985 pins, worst at
+  ``u_network.forward[194]/CLK``, over the 60 ps limit.
+
+Power is 3.87 mW on the power virus at SS, and the static drop 1.44 mV
+(0.229% of 0.63 V, against the tile's 0.4%), worst at the clock buffer
+``clkbuf_1_1__f_clk``, with the next hot spots on the same column near the middle of the
+tile (scripts/drop_map.py, runs/tile_drop.png). The final report gives the
+clock tree 216.8 to 281.0 ps at SS with 64.3 ps of skew.
+
+Open: the two checks above, and the clock tree's share (over 200 ps and
+40 ps).

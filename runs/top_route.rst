@@ -92,8 +92,8 @@ epoch control placed beside the arbiter. Neither has been made or run.
 
 Run 5's global route did not clear its overflow in the router's 50 extra
 iterations (about 70 minutes), took the non-default rule off the clock net
-``clknet_zone_7`` and began another 50; it had not ended when this record
-was written. Its pin access found planar access for all 922 SRAM access
+``clknet_zone_7`` and began another 50, and then a third round. It was
+stopped in that round, three hours into the stage, with no database. Its pin access found planar access for all 922 SRAM access
 points it generated, with none left without one. The old RTL's run 4
 cleared its overflow within its first global route (1,914 s for the whole
 stage). Run 5 has 54,069 instances after its clock tree against run 4's

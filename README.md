@@ -15,16 +15,15 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
-**Status: not signed off.** The RTL now meets the sustained rate, and all
-twelve bench runs, coverage and mutants pass at both levels. The tile has
-been through a whole `signoff run` on its two-pass route, which failed; its
-route has since converged to no marker and its ECO stage met setup and hold
-at every corner, but that run's database was lost after it finished and the
-stage was running again when these records were written. The top has been
-through global route, not detailed route: its first routes stopped at the
-SRAM pins, whose placement is now fixed, and on the new RTL it misses setup
-by 94 ps after its clock tree on one path. Neither level is signed off. The
-open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL meets the sustained rate, and all
+twelve bench runs, coverage and mutants pass at both levels. The tile is
+routed to no marker, repaired by its ECO stage, and through a whole
+`signoff run`: routing, drc, lvs and gatesim pass, and setup (4.0 ps on
+`scan_out`), hold (6.2 ps at FF) and clock slew at TT stay open. The top
+has been through global route, not detailed route: its first routes
+stopped at the SRAM pins, whose placement is now fixed, and on the new RTL
+it misses setup by 94 ps after its clock tree on one path. The open items
+are listed below and in `signoff/pending`.
 
 Targets
 -------
@@ -43,15 +42,15 @@ Figures name the commit and the run that made them. Runs are described in
 | Top size of its own | about 15,000 | 44,476 cells from synthesis, 16 macros included | 88e276a, top synthesis (run 5) | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
-| Tile timing, routed, SS setup / FF hold | not negative | after the ECO stage: setup +10.9 ps at SS, hold +6.4 ps at FF, +14.9 ps at TT (stage report; that run's database was lost, see runs/tile_route.rst) | 3d5876d route, first complete ECO run | met in the stage, not signed off |
-| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.7 to 277.1 ps, 60.4 ps skew at SS | 862ebe4, tile route | over the tile's share |
+| Tile timing, routed, SS setup / FF hold | not negative | setup -4.0 ps at SS (`scan_out` only), hold -6.2 ps at FF (26 endpoints) after the ECO stage | 8c09890, tile sign-off | missed by a few ps |
+| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.8 to 281.0 ps, 64.3 ps skew at SS; clock slew 89.3 ps at TT on 8 pins (limit 60) | 8c09890, tile finish and sign-off | over the tile's share; clock slew open |
 | Top setup (SS) / hold (FF) | not negative | run 4 (RTL of 1a99ce7): -2.6 ps / +10.0 ps after global route; run 5 (RTL of 88e276a): -93.3 ps placed, -94.1 ps after the clock tree | 8c09890, runs/top_route.rst | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
-| Routing, DRC, LVS | no violation | tile: no router marker after its route and after its ECO route; top: first pass of run 4 stopped on one open SRAM pin (fixed by the macro placement of 8c09890, trial only) | 3d5876d, 8c09890 | open |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.23% (1.43 mV) at the power virus's 3.12 mW, fed at its M6 pins; top not run | 862ebe4, tile sign-off | tile met |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: first pass of run 4 stopped on one open SRAM pin (fixed by the macro placement of 8c09890, trial only) | 8c09890, tile sign-off | tile met, top open |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top not run | 8c09890, tile sign-off | tile met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 862ebe4 | tile met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL; top: no whole run | 862ebe4, runs/signoff.csv | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on stale pending rows, with slack and clocks open; top: no whole run | 8c09890, runs/signoff.csv | open |
 
 Documents
 ---------
@@ -104,13 +103,12 @@ Open items
   with no open pin, but no route of the committed flow has run to its end.
   The top's GDS, whole sign-off run, final-netlist own checks and drop map
   therefore do not exist.
-- The tile's ECO stage met setup and hold at every corner and routed to no
-  marker, but that run's database was deleted by make after a report step
-  failed behind it. The stage has been mended and was running again from
-  the same inputs, so the tile's final database, views, GDS and whole
-  sign-off run are still those of the two-pass route (SIGNOFF FAIL), on
-  whose markers drc, lvs and routing fail (runs/tile_route.rst).
-- The tile's clock tree is 217 to 277 ps deep with 60 ps of skew at SS,
+- The tile's final database (converged route and ECO stage) passes
+  routing, drc, lvs, electrical and gatesim in its whole sign-off run, but
+  `scan_out` misses setup by 4.0 ps at SS, 26 endpoints miss hold by up to
+  6.2 ps at FF, and 8 clock pins reach 89.3 ps of clock slew at TT
+  (runs/tile_route.rst).
+- The tile's clock tree is 217 to 281 ps deep with 64 ps of skew at SS,
   over the plan's share of 200 ps and 40 ps.
 - The top was built on the tile's two-pass views (`TILE_VIEWS=build/tile_views`),
   so a rebuild on the final tile views is still to come.
