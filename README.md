@@ -49,7 +49,7 @@ Figures name the commit and the run that made them. Runs are described in
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: first pass of run 4 stopped on one open SRAM pin (fixed by the macro placement of 8c09890, trial only) | 8c09890, tile sign-off | tile met, top open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top not run | 8c09890, tile sign-off | tile met |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 862ebe4 | tile met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 8c09890, `tests/scan_shift/run.sh tile` | tile met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on stale pending rows, with slack and clocks open; top: no whole run | 8c09890, runs/signoff.csv | open |
 
 Documents
@@ -143,4 +143,7 @@ reset simulation (`tests/reset_x`), scan shift through every chain
 to fail on a bad input. On the routed tile (commit 862ebe4) the scan shift
 (`tests/scan_shift/run.sh tile`), the SLVT share and the tile's clock tree
 ran and passed (the tile's clock tree is reported against its share, which
-it exceeds). The checks that need the top's final netlist have not run.
+it exceeds). On the final tile of commit 8c09890 the scan shift ran again
+and passed (one chain of 6,984 flops, 64 bits compared, none wrong); the
+SLVT share and clock-tree scripts were not run again there. The checks that
+need the top's final netlist have not run.
