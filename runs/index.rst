@@ -56,8 +56,8 @@ top, run 4, RAMs off   38cfd0c  global    -2.6     -2.6 ps    +10.0   0         
 M5 tracks              RTL      route
 top, run 4             38cfd0c  detailed  --       --         --      --        12,523 first pass; one
                        RTL      route                                                  open SRAM pin
-top, run 4 database,   trial    detailed  --       --         --      --        14,655 first pass, no
-RAMs on M4 tracks               route                                                  open pin
+top, run 4 database,   trial    detailed  --       --         --      --        0      seven passes, 3 h
+RAMs on M4 tracks               route                                                  32 min at five threads
 top, run 5             88e276a  clock     -94.1    -317.7 ps  +6.5    --        --     54,069 instances
                                 tree
 tile, final, whole     8c09890  sign-off  -4.0     --         -6.2    --        0      26,028; routing, drc,

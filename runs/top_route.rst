@@ -30,9 +30,16 @@ centres also lay off the M4 tracks (48 nm apart), and pin access warned
 about every SRAM pin (DRT-0418, DRT-0419). We ran ``pin_access`` on run 4's
 global-route database as it stood and with each SRAM moved down 12 or 24 nm
 onto the M4 tracks: the 856 warnings fell to none. A trial route of that
-database with the RAMs so moved (build/cmu_trials/route_y) finished its
-first pass with 14,655 markers and no open pin, and went on into its second
-pass, where it was stopped. Both moves are in flow/cmu/macros.tcl (commit
+database with the RAMs so moved (build/cmu_trials/route_y, the committed
+route stage at five threads) routed to the end with no open pin::
+
+    pass        0       1      2      3     4     5     6
+    markers     14,655  1,951  1,335  43    9     9     0
+
+It took 12,726 s in detailed route, and the antenna check found no
+violation. That database is a trial, not a stage of the flow: its RAMs
+were moved by 12 and 24 nm after global route, and its RTL is the one
+before the find-window union unit. Both moves are in flow/cmu/macros.tcl (commit
 8c09890), which checks every SRAM pin against the M4 tracks.
 
 Global-route repair

@@ -47,7 +47,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Top setup (SS) / hold (FF) | not negative | run 4 (RTL of 1a99ce7): -2.6 ps / +10.0 ps after global route; run 5 (RTL of 88e276a): -93.3 ps placed, -94.1 ps after the clock tree | 8c09890, runs/top_route.rst | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
 | SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: first pass of run 4 stopped on one open SRAM pin (fixed by the macro placement of 8c09890, trial only) | 8c09890, tile sign-off | tile met, top open |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: run 4's first pass stopped on one open SRAM pin; a trial of its database with the SRAMs on the M4 tracks (the placement of 8c09890) routed to no marker in seven passes | 8c09890, tile sign-off | tile met, top open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top not run | 8c09890, tile sign-off | tile met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 8c09890, `tests/scan_shift/run.sh tile` | tile met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on stale pending rows, with slack and clocks open; top: no whole run | 8c09890, runs/signoff.csv | open |
@@ -99,8 +99,9 @@ Open items
 - The top has no routed database. Its first routes stopped at SRAM pins
   that sat off the M4 tracks and under an M5 track. The macro placement now
   puts them on the tracks (pin access then warns on none of the 856 SRAM
-  pins), and a trial route with that placement finished its first pass
-  with no open pin, but no route of the committed flow has run to its end.
+  pins), and a trial route of the previous RTL's global-route database with
+  the SRAMs so moved converged to no marker in seven passes (3 h 32 min at
+  five threads), but no route of the committed flow and RTL has run.
   The top's GDS, whole sign-off run, final-netlist own checks and drop map
   therefore do not exist.
 - The tile's final database (converged route and ECO stage) passes
