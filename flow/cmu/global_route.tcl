@@ -19,25 +19,20 @@ global_route -resistance_aware -congestion_iterations 50 -congestion_report_file
 puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 
 # repair on global route parasitics
+# Two rounds, because legalizing the hold buffers moves flops and their clock wires, and the nets
+# routed again lose the resistance-aware layers: with one round that gave back 40 ps of setup and 24 ps
+# of hold.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# second round
-# Legalizing the hold buffers moves flops and their clock wires, and the nets routed again lose the
-# resistance-aware layers, which gave back 40 ps of setup and 24 ps of hold in a run with one round.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
-estimate_parasitics -global_routing
 puts "Repair took [expr {[clock seconds] - $stage_start}] s"
 
 # reports

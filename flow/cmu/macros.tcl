@@ -60,6 +60,15 @@ foreach x $column_x orient $column_orient rams $column_rams {
   }
 }
 
+# Moves a placed macro by dx and dy in database units. place_macro locks it, so it is unlocked for the move.
+proc move_macro {inst dx dy} {
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus $status
+}
+
 # The SRAM pins are 24 nm squares on M4. Where an M5 track runs through them, the router takes a via
 # up from the pin, which the macro's M4 obstruction around it does not leave room for, and stops on those
 # pins (DRT-0255, seen on the mirrored descriptor RAMs with a track 4 nm from the pins' centre). A column
@@ -95,12 +104,7 @@ foreach x $column_x orient $column_orient rams $column_rams column {0 1 2 3} {
       error "the pins of [lindex $rams 0] lie on an M5 track and its column cannot move"
     }
     foreach ram $rams {
-      set inst [$block findInst $ram]
-      lassign [$inst getLocation] ram_x ram_y
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$ram_x - $site_dbu}] $ram_y
-      $inst setPlacementStatus $status
+      move_macro [$block findInst $ram] -$site_dbu 0
     }
   }
   foreach ram $rams {
@@ -122,11 +126,7 @@ proc track_offset {iterm} {
 foreach ram [concat $desc_rams $parent_rams] {
   set inst [$block findInst $ram]
   set offset [track_offset [$inst findITerm clk]]
-  lassign [$inst getLocation] ram_x ram_y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation $ram_x [expr {$ram_y - $offset}]
-  $inst setPlacementStatus $status
+  move_macro $inst 0 -$offset
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [track_offset $iterm] != 0} {
       error "pin [[$iterm getMTerm] getName] of $ram is off the M4 tracks"
