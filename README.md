@@ -38,7 +38,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | 88e276a, `signoff run --only mutants` | met |
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | 88e276a, `test=power_virus` | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | 88e276a, `test=throughput` | met on the RTL |
-| Tile size as placed | about 26,000 | 25,865 after routing, fill cells aside, instances at `SITES` = 25 | 862ebe4, tile route | met |
+| Tile size as placed | about 26,000 | 26,028 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 8c09890, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,476 cells from synthesis, 16 macros included | 88e276a, top synthesis (run 5) | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
@@ -46,7 +46,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.8 to 281.0 ps, 64.3 ps skew at SS; clock slew 89.3 ps at TT on 8 pins (limit 60) | 8c09890, tile finish and sign-off | over the tile's share; clock slew open |
 | Top setup (SS) / hold (FF) | not negative | run 4 (RTL of 1a99ce7): -2.6 ps / +10.0 ps after global route; run 5 (RTL of 88e276a): -93.3 ps placed, -94.1 ps after the clock tree | 8c09890, runs/top_route.rst | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
-| SLVT share | at most 25% | 0.01% tile, 0.5% top after its clock tree | 862ebe4, ca474bc | met |
+| SLVT share | at most 25% | 0.1% tile after its ECO stage (14 instances), 1.6% top after its clock tree (860 instances) | 8c09890, tile ECO stage and top run 5 clock-tree summaries | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: run 4's first pass stopped on one open SRAM pin; a trial of its database with the SRAMs on the M4 tracks (the placement of 8c09890) routed to no marker in seven passes | 8c09890, tile sign-off | tile met, top open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top not run | 8c09890, tile sign-off | tile met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 8c09890, `tests/scan_shift/run.sh tile` | tile met |
