@@ -19,6 +19,9 @@ read_slang --top cmu --ignore-assertions \
   --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_256x32 {*}$files
 hierarchy -check -top cmu
 yosys proc
+# Icarus has no model of Yosys's bitwise multiplexer, which read_slang makes of masked part-select
+# writes: lower it to gates (a mask bit that is X then gives X, as the multiplexer does).
+bwmuxmap
 opt_clean
 
 write_verilog -noattr $::env(OUTPUT)
