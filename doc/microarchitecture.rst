@@ -117,7 +117,11 @@ Top
 * Arbiter: round robin over the eight links, one record per cycle, holding
   records of an epoch that is still being emitted. The grant is registered
   before it is given its arrival number and pushed into the union unit, and
-  the descriptor store is written a cycle later.
+  the descriptor store is written a cycle later. The grant is also
+  registered decoded by epoch (``granted_half``, and ``desc_write_half`` a
+  cycle later), so that the epoch control's start and emission decisions
+  and the records in flight start from flops with few loads rather than
+  from the registered grant, which fans out into the union unit.
 * Union unit: decides one record a cycle, in arrival order, from a window
   of six records whose finds run ahead of the decision (see below).
 * Parent word: bit 31 set marks a link, with the parent root in [9:0]. With

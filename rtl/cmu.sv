@@ -322,6 +322,7 @@ module cmu
   logic [2:0] granted_cut;
   logic [RECORD_BITS-1:0] granted_record;
   logic granted_epoch;
+  logic [1:0] granted_half;
   logic [8:0] granted_arrival;
   logic [1:0] clear_half;
   logic [1:0] closed_half;
@@ -346,7 +347,7 @@ module cmu
     .head_epoch(head_epoch),
     .record_request(record_request),
     .marker_take(marker_take),
-    .grant_valid(granted_valid),
+    .grant_half(granted_half),
     .grant_epoch(granted_epoch),
     .grant_arrival(granted_arrival),
     .clear_half(clear_half),
@@ -389,6 +390,19 @@ module cmu
 
   assign granted_epoch = granted_record[R_ROOT_HI];
 
+  // The grant decoded by half, in registers of its own beside the arbiter, so that the epoch control's
+  // start and emission decisions and the records in flight below start from flops with few loads
+  // instead of granted_valid, which fans out to the union unit. granted_half[h] equals
+  // granted_valid & (granted_epoch == h) in every cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_half <= '0;
+    end else begin
+      granted_half[0] <= grant_valid & !grant_record[R_ROOT_HI];
+      granted_half[1] <= grant_valid & grant_record[R_ROOT_HI];
+    end
+  end
+
   // Descriptor store write, one cycle after the arrival number. The label is kept in the set-root
   // field, so that the emitter can start its find at the label, which is usually the set root already.
   logic desc_write_valid;
@@ -419,12 +433,20 @@ module cmu
   end
 
   // records not yet in the union unit or the descriptor store
+  // desc_write_half[h] equals desc_write_valid & (desc_write_bank[1] == h) in every cycle, so the
+  // flags come from flops alone.
+  logic [1:0] desc_write_half;
   logic [1:0] records_in_flight;
 
-  assign records_in_flight[0] = (granted_valid & !granted_epoch)
-      | (desc_write_valid & !desc_write_bank[1]);
-  assign records_in_flight[1] = (granted_valid & granted_epoch)
-      | (desc_write_valid & desc_write_bank[1]);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_write_half <= '0;
+    end else begin
+      desc_write_half <= granted_half;
+    end
+  end
+
+  assign records_in_flight = granted_half | desc_write_half;
   assign merge_busy = union_busy | records_in_flight;
 
   // union unit

@@ -16,7 +16,7 @@ module cmu_epoch
   output logic [CUTS-1:0] record_request,
   output logic [CUTS-1:0] marker_take,
 
-  input  logic grant_valid,
+  input  logic [1:0] grant_half,
   input  logic grant_epoch,
   output logic [8:0] grant_arrival,
   output logic [1:0] clear_half,
@@ -75,7 +75,7 @@ module cmu_epoch
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      granted[half] = grant_valid & (grant_epoch == half[0]);
+      granted[half] = grant_half[half];
       marker_close[half] = marker_take & ((half != 0) ? head_epoch : ~head_epoch);
       start[half] = (state[half] == FREE) & (granted[half] | (marker_close[half] != '0));
     end
