@@ -39,12 +39,15 @@ finish: $(BUILD)/6_final.def $(BUILD)/6_final.gds views
 views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_TT.lib $(BUILD)/$(LEVEL)_FF.lib
 image: $(BUILD)/reports/place.png
 
-# Views come from the final database. VIEWS_FROM=place writes them from the placed one, so that the
-# level above can start before this one is routed.
+# Views come from the final database. VIEWS_FROM=place or grt writes them from the placed or the
+# global-route one, so that the level above can start before this one is routed; only the grt views
+# carry the block's clock tree.
 VIEWS_FROM ?= final
 export VIEWS_FROM
 ifeq ($(VIEWS_FROM),place)
 VIEW_INPUTS := $(BUILD)/3_place.odb
+else ifeq ($(VIEWS_FROM),grt)
+VIEW_INPUTS := $(BUILD)/5_1_grt.odb
 else
 VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef $(BUILD)/6_final_FF.spef
 endif

@@ -1,6 +1,7 @@
-# Abstract LEF or one corner's timing model of the block, from the final or the placed database
+# Abstract LEF or one corner's timing model of the block, from the final, the global-route or the
+# placed database
 
-set database [dict get {final 6_final.odb place 3_place.odb} $::env(VIEWS_FROM)]
+set database [dict get {final 6_final.odb grt 5_1_grt.odb place 3_place.odb} $::env(VIEWS_FROM)]
 read_db $::env(BUILD_DIR)/$database
 set view $::env(VIEW)
 
@@ -23,6 +24,12 @@ if {$::env(VIEWS_FROM) eq "final"} {
   read_spef $spef
   read_sdc constraints/$level.sdc
   read_spef $spef
+} elseif {$::env(VIEWS_FROM) eq "grt"} {
+  # The global-route views carry the block's clock tree, which the placed views leave ideal, so that
+  # the level above can be built and balanced against the tree's latency before this level is routed.
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  estimate_parasitics -global_routing
 } else {
   read_sdc constraints/$level.sdc
   estimate_parasitics -placement
