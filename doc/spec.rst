@@ -418,10 +418,10 @@ pins on the west edge on M4. From west to east:
 Column                        Width        Orientation Pins face
 ============================= ============ =========== =======================
 descriptor RAMs, epoch 0      16.72 um     MY          east, toward the logic
-logic, epoch 0 side           about 20 um
+logic, epoch 0 side           36 um
 parent RAMs, epoch 0          8.36 um      R0          west, toward the logic
 parent RAMs, epoch 1          8.36 um      MY          east, toward the logic
-logic, epoch 1 side           about 20 um
+logic, epoch 1 side           36 um
 descriptor RAMs, epoch 1      16.72 um     R0          west, toward the logic
 ============================= ============ =========== =======================
 
@@ -436,6 +436,13 @@ of macro halos, 101 um in all. The die is then about
 8 x 68 + 7 x 12 + 12 + 101 + 3 = 744 um wide and 102 + 12 + 3 = 117 um high,
 with 1.5 um at each die edge for the port buffers. With 24% tile growth it
 becomes about 808 x 129 um.
+
+The find-window union unit made the region's logic about 4,900 um2 of
+cells, which at 58% over the region's 127 um of height needs about 66 um.
+With logic columns of 30 um the placer pushed about 1,300 of its cells into
+the port strip above the last three tiles, where no horizontal layer
+crosses a tile, and global routing could not clear its overflow. The logic
+columns are therefore 36 um each, and the die is about 816 x 129 um.
 
 The link channel holds the link stages and carries, at its east end,
 8 x 32 link wires, 8 x 5 status wires, 4 shared configuration wires, the

@@ -29,7 +29,10 @@ set link_channel_rows 44
 # Rows north of the tile row take the input buffers of the north descriptor ports, because the tiles
 # leave no room under those pins. The first 8 rows lie in the tiles' halo.
 set port_strip_rows 16
-set logic_column 30.0
+
+# The logic columns hold the union unit at about 58%. Their width moves the parent RAMs' seam, whose pins
+# must stay clear of the M5 tracks, so it changes only in steps of 0.432 um (whole sites and tracks).
+set logic_column 36.048
 set macro_halo 2.16
 set min_row_width 14.0
 
