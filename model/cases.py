@@ -251,6 +251,21 @@ def directed_windows():
         win.run(7, SOUTH, 401, (4, 9), (4, 4), parity=1, size=15000)
         win.run(1, SOUTH, 402, (6, 8), (6, 6), parity=0, size=SIZE_FIELD_MAX, boundary=1)
 
+    # Three full windows in a row, with one 25-run side at cuts 0 and 1. The export queues still
+    # hold most of the previous window, so a 25-run side is loaded while the queue is full and the
+    # load waits with its slot counter past 16.
+    def crowded_tiles(win):
+        for cut in range(CUTS):
+            counts = {NORTH: 16, SOUTH: 16}
+            if cut < 2:
+                counts = {NORTH: 25 if cut == 0 else 7, SOUTH: 7 if cut == 0 else 25}
+            for side, count in counts.items():
+                for site in range(count):
+                    win.run(cut, side, cut << 6 | side << 5 | site, (site, site), (site, site),
+                            parity=site // 2 % 2, size=1 + site, boundary=int(site % 7 == 3))
+
+    builders += [crowded_tiles] * 3
+
     windows = []
     for index, builder in enumerate(builders):
         win = Window(index % 2)
@@ -282,8 +297,50 @@ def network_pattern(window, cut, side, toward_east, site, roots):
         window.run(cut, side, low, (site + 2, site + 4), (site + 2, site + 3), parity=0, size=3, boundary=1)
 
 
+def linked_site_pattern(window, cut, side, toward_east, site, roots, crossing):
+    """Run A leaves its end site unjoined, and the other side's run S is joined on both sides of it.
+
+    With toward_east, A starts at site and joins S east of it, while the one-site run B joins S
+    west of it; otherwise the picture is mirrored. A's site takes its group from both scan
+    directions at once. For the parity kind the group is even without boundary, so A is left
+    as it is. For the crossing kind S touches the boundary and only B crosses, so A regrows
+    because of B's flag alone, which reaches A's site from the other direction.
+    """
+    other = SOUTH if side == NORTH else NORTH
+    near, long_run, far = roots
+    long_span = (site - 1, site + 1)
+    if toward_east:
+        near_span = (site - 1, site - 1)
+        far_span, far_grown = (site, site + 2), (site + 1, site + 2)
+    else:
+        near_span = (site + 1, site + 1)
+        far_span, far_grown = (site - 2, site), (site - 2, site - 1)
+    if crossing:
+        window.run(cut, side, near, near_span, near_span, parity=0, size=4, cross=1)
+        window.run(cut, other, long_run, long_span, long_span, parity=1, size=3, boundary=1)
+        window.run(cut, side, far, far_span, far_grown, parity=1, size=2)
+    else:
+        window.run(cut, side, near, near_span, near_span, parity=1, size=1)
+        window.run(cut, other, long_run, long_span, long_span, parity=1, size=3)
+        window.run(cut, side, far, far_span, far_grown, parity=0, size=2)
+
+
+def far_join_pattern(window, cut, side, toward_east, site, roots, lone_parity):
+    """Run L reaches from its only join, with run J 16 sites away, to site, where the one-site run C is grown.
+
+    The odd group {L, J} reaches site only at the scan's fifth level. Its regrow then joins C,
+    which makes an even set if C is odd (lone_parity 1) and an odd one otherwise.
+    """
+    other = SOUTH if side == NORTH else NORTH
+    joined, long_run, lone = roots
+    join = site - 16 if toward_east else site + 16
+    window.run(cut, side, long_run, (min(join, site), max(join, site)), (join, join), parity=1, size=5)
+    window.run(cut, other, joined, (join, join), (join, join), parity=0, size=2)
+    window.run(cut, other, lone, (site, site), (site, site), parity=lone_parity, size=1)
+
+
 def network_windows():
-    """The pattern at every site where it fits, on both sides of every cut."""
+    """The patterns at the sites where they fit, on both sides of every cut."""
     windows = []
     for side in (NORTH, SOUTH):
         for toward_east in (True, False):
@@ -296,6 +353,34 @@ def network_windows():
                         base = 30 * cut + 3 * slot + 1
                         network_pattern(win, cut, side, toward_east, site, (base, base + 1, base + 2))
                 windows.append(win.finish())
+
+    # linked sites, the kind alternating by slot and cut and swapped between the sides
+    for side in (NORTH, SOUTH):
+        for toward_east in (True, False):
+            for shift in range(5):
+                win = Window(len(windows) % 2)
+                first = 1 + shift if toward_east else 2 + shift
+                last = SITES - 3 if toward_east else SITES - 2
+                for cut in range(CUTS):
+                    for slot, site in enumerate(range(first, last + 1, 5)):
+                        base = 50 * cut + 3 * slot + 1
+                        crossing = (cut + slot + side) % 2 == 1
+
+                        # the crossing B runs of a window are all runs of one cluster
+                        roots = (500 if crossing else base, base + 1, base + 2)
+                        linked_site_pattern(win, cut, side, toward_east, site, roots, crossing)
+                windows.append(win.finish())
+
+    # joins at the scan's full reach, one per cut
+    for shift in range(9):
+        win = Window(len(windows) % 2)
+        for cut in range(CUTS):
+            toward_east = (cut + shift) % 2 == 0
+            side = NORTH if (cut // 2 + shift) % 2 == 0 else SOUTH
+            offset = (cut + shift) % 9
+            site = SITES - 9 + offset if toward_east else offset
+            far_join_pattern(win, cut, side, toward_east, site, (3 * cut + 1, 3 * cut + 2, 3 * cut + 3), cut % 2)
+        windows.append(win.finish())
     return windows
 
 

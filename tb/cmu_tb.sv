@@ -14,6 +14,10 @@ module cmu_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 20;
 
+  // Shifts to fill the longest scan chain after stitching, the top's clk chain
+  // of about 8,600 flops
+  localparam int SCAN_SHIFTS = 10240;
+
   // Reset latency at the descriptor ports. The synchronizer passes rst_n falling
   // at once, and the top's and the tile's reset stages follow, so ready is low
   // from the third clk edge on. A release also waits for the synchronizer's two
@@ -65,7 +69,9 @@ module cmu_tb;
   logic [31:0] apb_rdata;
   logic apb_ready;
   logic apb_slverr;
+  logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
   cmu dut (
@@ -92,9 +98,9 @@ module cmu_tb;
     .apb_rdata(apb_rdata),
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in('0),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -955,6 +961,70 @@ module cmu_tb;
       polls++;
     end while (rdata[8] && polls < 100);
     if (rdata != 32'h200) fail($sformatf("BIST_STATUS after the second run: %08h", rdata));
+
+    test_scan_chains();
+  endtask
+
+  // scan chains
+  task automatic wait_scan_out(input logic [CHAINS-1:0] expected, input int start_cycle);
+    logic [CHAINS-1:0] wrong;
+    string chains = "";
+    while (scan_out != expected && cycle - start_cycle < SCAN_SHIFTS) begin
+      @(posedge clk);
+      #(clk_period / 8.0);
+    end
+    wrong = scan_out ^ expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (wrong[chain]) chains = $sformatf("%s %0d", chains, chain);
+    end
+    if (wrong != '0) begin
+      fail($sformatf("scan_out %03h after %0d shifts, expected %03h, chains not turned:%s",
+                     scan_out, cycle - start_cycle, expected, chains));
+    end
+    last_progress_cycle = cycle;
+  endtask
+
+  // Shift mode with the core held in reset, so that the RTL, whose chains are
+  // only their lockup latches, keeps its registers still while every gate is open.
+  task automatic test_scan_chains();
+    logic [CHAINS-1:0] settled;
+    logic [CHAINS-1:0] held;
+    int ones_cycle;
+    stream_enable = 1'b0;
+    rst_n = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    $display("scan shift at %0.1f ns", $realtime);
+
+    // zeros through every chain
+    // A stitched chain can invert, because the scan flops have only QN, so we
+    // take each chain's output after the zeros as its reference.
+    scan_in = '0;
+    repeat (SCAN_SHIFTS) @(posedge clk);
+    #(clk_period / 8.0);
+    settled = scan_out;
+    last_progress_cycle = cycle;
+
+    // lockup latches hold while their clock is high
+    @(posedge clk);
+    #(clk_period / 8.0);
+    held = scan_out;
+    #(clk_period / 8.0);
+    scan_in[CHAINS-2:0] = '1;
+    ones_cycle = cycle;
+    #(clk_period / 8.0);
+    if (scan_out[CHAINS-2:0] != held[CHAINS-2:0]) fail($sformatf("scan_out %03h changed while clk was high", scan_out));
+    @(posedge pclk);
+    #(PCLK_HALF / 4.0);
+    held = scan_out;
+    #(PCLK_HALF / 4.0);
+    scan_in[CHAINS-1] = 1'b1;
+    #(PCLK_HALF / 4.0);
+    if (scan_out[CHAINS-1] != held[CHAINS-1]) fail($sformatf("scan_out[%0d] changed while pclk was high", CHAINS - 1));
+
+    // ones through every chain
+    wait_scan_out(~settled, ones_cycle);
+    scan_en = 1'b0;
   endtask
 
   task automatic test_registers();
