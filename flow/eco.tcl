@@ -45,20 +45,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew, setup and hold
-# The margins cover the change in parasitics once the repaired nets are routed again.
-repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin [expr {$hold_margin + 3}] -setup_margin 5
-
 # clock slew
-# The drivers of clock pins that are slow at the typical corner move up one size. This comes after the
-# timing repair, because a resized driver's net loses its extracted parasitics until it is routed again.
+# The drivers of clock pins over 55 ps at the typical corner, where sign-off limits clock slew, move up
+# one size. This comes before the timing repair, which then sees the new clock arrivals. Sized after it,
+# the drivers took their flops' hold and setup below zero again once routed.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scene tt $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no typical slew for [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
 set clock_slew_limit 55.0
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slow_drivers {}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  if {[typical_slew $pin] <= $clock_slew_limit} continue
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   dict set slow_drivers [get_full_name $driver] $driver
 }
@@ -72,6 +77,13 @@ dict for {name driver} $slow_drivers {
   replace_cell $driver [lindex $clock_sizes [expr {$index + 1}]]
   puts "Clock driver $name sized up to [lindex $clock_sizes [expr {$index + 1}]]"
 }
+
+# slew, setup and hold
+# The margins cover the change in parasitics once the repaired nets are routed again. A hold margin of
+# 15 ps asked for 1,915 buffers on the tile, most of them on scan paths, against 155 at 8 ps.
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin 10
 
 # legalization
 # Cells that the repair left as they were are locked, so that only new and resized cells move.
@@ -149,6 +161,14 @@ puts "ECO took [expr {[clock seconds] - $stage_start}] s"
 # targets survives a failure in the reports below, since make deletes the target of a failed stage.
 write_db $build_dir/6_eco_routed.odb
 file copy -force $build_dir/6_eco_routed.odb $build_dir/6_final.odb
+
+# The report after the ECO reads the parasitics for each corner and holds the test ports, as the finish
+# stage and sign-off do.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_sdc constraints/$level.sdc
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
 summary_report $reports/eco_after.txt
