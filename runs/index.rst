@@ -62,6 +62,16 @@ top, run 5             88e276a  clock     -94.1    -317.7 ps  +6.5    --        
                                 tree
 tile, final, whole     8c09890  sign-off  -4.0     --         -6.2    --        0      26,028; routing, drc,
 sign-off                                                                               lvs pass
+top, run 6, grant      e935bcc  clock     -21.2    -227.5 ps  +8.7    30,409    --     core reset path; overflow
+decoded by epoch                tree                                (trial)          from a separate global route
+tile, rebuilt          d111b67  detailed  --       --         --      --        0      same markers as before,
+                                route                                                  5,665 s at ten threads
+tile, ECO with clock   9dc2d29  ECO       -3.7     -3.7 ps    -4.6    --        0      26,087, 4,800 um2;
+drivers sized first                                                                    sign-off figures
+top, run 7, 36 um      b053087  global    +0.1     0          +9.9    0         --     55,713 instances
+logic columns                   route
+top, run 7             b053087  detailed  -68.5    -3.77 ns   -20.6   --        0      no ECO stage; final tile
+                                route                                                  views; sign-off figures
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -78,5 +88,5 @@ Records:
 * Top detailed routing (top_route.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the top's detailed route to its end, and a whole ``signoff
-run`` of the top.
+Not run yet: the ECO stage on the top, and a top built on the final tile
+views.

@@ -1,16 +1,33 @@
 name,figure,value
+cmu,bench_sites,25
+cmu,bench_throughput_window_cycles,267
+cmu,bench_window_cycles,62
+cmu,cell_area_um2,7984.65
+cmu,core_area_um2,103276
+cmu,die_area_um2,105312
+cmu,excepted_endpoints,1288
+cmu,exceptions,9
+cmu,hold_slack_ns,-0.020626
+cmu,max_delays_ns,3
+cmu,period_ns,1
+cmu,power_mw,103.759
+cmu,setup_slack_ns,-0.068484
+cmu,synth_cells,44576
+cmu,timed_endpoints,37769
+cmu,window_cycles_at_24_sites,59.52
+cmu,wire_length_um,489966
 cmu_tile,bench_sites,25
 cmu_tile,bench_throughput_window_cycles,267
 cmu_tile,bench_window_cycles,62
-cmu_tile,cell_area_um2,4796.46
+cmu_tile,cell_area_um2,4800.29
 cmu_tile,core_area_um2,7853.95
 cmu_tile,die_area_um2,8249.36
 cmu_tile,excepted_endpoints,0
 cmu_tile,exceptions,2
-cmu_tile,hold_slack_ns,-0.006158
+cmu_tile,hold_slack_ns,-0.004587
 cmu_tile,period_ns,1
-cmu_tile,power_mw,3.87045
-cmu_tile,setup_slack_ns,-0.00399
+cmu_tile,power_mw,3.86685
+cmu_tile,setup_slack_ns,-0.003665
 cmu_tile,synth_cells,23063
 cmu_tile,timed_endpoints,28388
-cmu_tile,wire_length_um,260952
+cmu_tile,wire_length_um,260941

@@ -189,3 +189,55 @@ clock tree 216.8 to 281.0 ps at SS with 64.3 ps of skew.
 
 Open: the two checks above, and the clock tree's share (over 200 ps and
 40 ps).
+
+ECO stage with the clock drivers sized first
+--------------------------------------------
+
+The tile was built again on a new machine from commit d111b67 (the RTL of
+the tile is unchanged). Its route repeated the recorded one at ten threads:
+the same global-route figures (-20.1 ps setup, -16.9 ps hold, 25,865
+instances) and the same markers after each pass, down to none after the
+seventh, in 5,665 s here.
+
+Read on the routed database, the finish stage's view and the ECO stage's
+view agree (setup -22.7 ps at SS, hold -12.0 ps at FF in both). The worst
+hold endpoint after the previous ECO, ``u_network.forward[194]``, hangs on
+a clock driver that the ECO had sized up after its timing repair, so its
+clock arrival moved after the repair had been done. The stage now sizes the
+clock drivers first, and only those over 55 ps at TT (six, where the old
+test of the worst corner took fifteen), repairs with 10 ps margins for
+setup and hold, and reports with each corner's parasitics read after the
+SDC. A hold margin of 15 ps was tried first and asked for 1,915 buffers,
+most of them on scan paths, so that run was stopped before routing.
+
+========================== ============== ============== ==============
+Figure                     routed         previous ECO   this ECO
+========================== ============== ============== ==============
+hold buffers               --             155            214
+nets routed again          --             384            479
+markers after each pass    --             2,616 to 0     2,207, 765,
+                                          in six         733, 20, 0
+setup at SS (sign-off)     -22.7          -4.0           -3.7
+hold at FF (sign-off)      -12.0          -6.2, 26       -4.6, 32
+                                          endpoints      endpoints
+clock slew at TT           67.7 ps        89.3 ps,       71.8 ps,
+                                          8 pins         3 pins
+clock tree at SS           --             216.8 to 281.0 215.4 to 269.9
+========================== ============== ============== ==============
+
+The stage took 3,762 s. The whole sign-off run on the result
+(``signoff run signoff/cmu_tile.toml --record``, runs/signoff.csv) passes 24
+checks, gatesim and mutants (30 of 30, 20 of 20) with the new scan test
+among them, and leaves slack and clocks open:
+
+* ``scan_out`` misses setup at SS by 3.7 ps. The lockup latch drives 15.8
+  fF of wire to its output buffer (106 ps), and the resizer may not size a
+  latch, so the repair left the path as it was.
+* 32 endpoints miss hold at FF by up to 4.6 ps, the worst the input port
+  ``north_data[8]`` into its entry register. The stage's own report read
+  -3.7 ps.
+* Clock slew at TT is 71.8 ps at three pins below the driver of
+  ``u_network.g_site[13]``'s group clock, which was sized up from 67.7 ps
+  and came out slower.
+
+Power is 3.87 mW and the static drop 1.44 mV (0.229%), as before.

@@ -107,3 +107,116 @@ stage). Run 5 has 54,069 instances after its clock tree against run 4's
 40,177, which is the likely cause, but the congestion map has not been
 read.
 
+
+Run 6, the grant decoded by epoch
+---------------------------------
+
+The epoch control now takes the grant decoded by epoch from registers of
+its own (``granted_half``, and ``desc_write_half`` a cycle later, commit
+e935bcc), which equal the old decode of ``granted_valid`` in every cycle.
+All bench runs pass with the same figures, and coverage and mutants pass at
+both levels. Run 6 built the top from that RTL with the tile's global-route
+views (``TILE_VIEWS=build/tile_grt``, written by ``VIEWS_FROM=grt`` so that
+they carry the tile's clock tree). It placed at +4.1 ps and was -21.2 ps
+(TNS -227.5 ps) after its clock tree, now on the core reset: the
+distribution register ``core_reset_n`` stands beside the reset synchronizer
+at the east end (x = 786 um) and reaches the epoch control's flops in the
+link channel at x = 350 um through 870 ps of buffered wire.
+
+Run 6's global route did not clear its overflow either. A separate global
+route of its clock-tree database with five extra iterations ended at 30,409
+overflow, 12,845 of the 13,768 overflowed cells at zero capacity over tiles 6
+and 7 (x = 520 to 680 um), where the tiles block M2 to M6 and no horizontal
+layer crosses. The nets there belong to union unit cells that the placer had
+put into the port strip above those tiles: 2,277 cells (313 um2) west of the
+region, against 4,451 um2 of cells inside it. The logic columns of 30 um
+held the union unit at the placement density of 0.6 with nothing to spare.
+
+Run 7, wider logic columns
+--------------------------
+
+Run 7 widens both logic columns to 36.048 um (commit b053087; a whole number
+of sites and M5 tracks away from 30 um, because 36.0 um put the parent RAM
+seam's pins on an M5 track and the floorplan stopped). The die grows from
+803.9 to 816.0 um. With the same netlist and tile views:
+
+========================== ================ ==============
+Figure                     run 6            run 7
+========================== ================ ==============
+cells in the port strip    313 um2          28 um2
+setup at SS, placed        +4.1             +1.8
+setup at SS, clock tree    -21.2, -227.5    -1.7, -2.1
+hold at FF, clock tree     +8.7             +8.7
+overflow at global route   30,409 (trial)   0 after 10 extra iterations
+setup at SS, global route  --               +0.1, 0
+hold at FF, global route   --               +9.9
+instances, global route    --               55,713
+========================== ================ ==============
+
+At global route the worst paths are the registered grant into the union
+unit's queue (+0.1 ps), the window counter of the registers (+0.4 ps) and the
+emitter into a descriptor RAM (+1.6 ps). Nine pins are over the 320 ps
+slew limit, the worst ``granted_record[23]`` (521 ps) on the way from the
+arbiter in the link channel to the union unit. The stage's own clock report
+gives clk insertion up to 631.6 ps at SS (86.5 ps for the earliest sink,
+which is on ``pclk``), over the 600 ps of the unit; the flat check across
+the hierarchy has not been run on this database.
+
+Run 7, routed
+-------------
+
+Run 7's detailed route (the committed route stage, five threads) converged
+in 5,778 s with no antenna violation::
+
+    pass        0       1      2      3     4     5     6     7
+    markers     20,935  2,649  1,836  63    6     5     5     0
+
+Its first pass left more markers than the trial of run 4's database
+(14,655), on the denser netlist, and the last passes worked on a short to
+VSS and a spacing marker beside the SRAM columns. The top then went to its
+GDS without the ECO stage, which had not been run on it: the routed
+database was copied to ``6_final.odb``, the finish stage wrote the netlist,
+DEF and parasitics with the final tile views, and the GDS was streamed
+with the final tile's GDS. The top's figures at finish, with extracted
+parasitics and the final tile views:
+
+========================== ================ ================
+Figure                     global route     routed, no ECO
+========================== ================ ================
+setup at SS, WNS, TNS      +0.1, 0          -68.5, -3.77 ns
+hold at FF, WNS, TNS       +9.9, 0          -20.6, -0.29 ns
+clk insertion at SS        86.5 to 631.6    83.5 to 637.6
+========================== ================ ================
+
+The worst setup path starts at the core reset's distribution register
+``core_reset_n``, which stands beside the reset synchronizer at the east
+end and is clocked 616 ps after the clock pin, and ends in the link
+receivers of tile 1 (clock at 446 ps) after 780 ps of buffered reset
+fan-out. The hold misses are in the link receivers too, where the final
+tile views moved the tiles' clock arrivals against the global-route views
+that the top was built with.
+
+Whole sign-off of run 7
+-----------------------
+
+``signoff run signoff/cmu.toml --record`` (35 minutes, figures in
+runs/signoff.csv) ended in SIGNOFF FAIL with 19 checks passed, among them
+routing, drc (on 214 of 1,066 windows), equiv, rtl, gatesim with the scan
+test on the final netlists, mutants, sdc and power (103.8 mW on the power
+virus at SS, each tile counted with its own 3.87 mW). It failed:
+
+* structure and crossings, for want of entries in the configuration: the
+  top's two lockup latches, the reserved result bits, the unread write data
+  bits and the clk to pclk crossings of the APB bridge. Those entries are
+  now in signoff/cmu.toml, and ``--only structure,crossings`` passes with
+  them.
+* slack, electrical and clocks, on the figures above, for want of the ECO
+  stage.
+* grid, macros and ir: the parent RAMs' VDD is cut off. Each parent RAM's
+  SRAM grid has M6 straps over about 5 um of its width, and only one M7
+  strap crosses that span, of VSS, so no V6 reaches VDD. The IR check then
+  cannot run.
+* lvs: that open, and one short from net9898 into ``u_tile7``, where the
+  top routed inside the final tile's obstruction, 0.33 um wider on the
+  east than the global-route abstract that run 7 was built on. The macros
+  check reports the same difference of the LEFs.

@@ -36,6 +36,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["u_core_lockup.u_latch", "u_apb_lockup.u_latch"]
+reason = "lockup latches at the ends of the top's own clk and pclk chains, so that the next chain samples half a cycle later"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[0]", "result_data[1]"]
+reason = "reserved bits of the result word, always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register has a writable field above bit 7, and unlisted bits are ignored when written"
+
+# Crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "request", "core_reset_n"]
+reason = "the four-phase handshake of the APB bridge, each level through a two-flop synchronizer in the other domain, and the core reset as the bridge sees it, so that an access during a core reset ends with an error"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stable"]
+reason = "asynchronous core reset, asserted at once and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.stable"]
+reason = "asynchronous APB reset, asserted at once and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error", "response_rdata"]
+to = ["apb_rdata", "apb_slverr"]
+reason = "the core holds the response while acknowledge is high, and the bridge takes it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_wdata", "request_write"]
+reason = "the bridge holds the request while request is high, and the core takes it only after its synchronized request"
+
 # Scan ports: nothing outside samples scan_out in functional mode; in shift
 # mode every port gets the 10 ns clock's budget
 [[timing.port]]

@@ -11,19 +11,21 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Placed top: eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_place.png)
+![Routed top (run 7, commit b053087): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
 **Status: not signed off.** The RTL meets the sustained rate, and all
 twelve bench runs, coverage and mutants pass at both levels. The tile is
-routed to no marker, repaired by its ECO stage, and through a whole
-`signoff run`: routing, drc, lvs and gatesim pass, and setup (4.0 ps on
-`scan_out`), hold (6.2 ps at FF) and clock slew at TT stay open. The top
-has been through global route, not detailed route: its first routes
-stopped at the SRAM pins, whose placement is now fixed, and on the new RTL
-it misses setup by 94 ps after its clock tree on one path. The open items
-are listed below and in `signoff/pending`.
+routed, repaired by its ECO stage and through a whole `signoff run`: 24
+checks pass, and setup (3.7 ps on `scan_out`), hold (4.6 ps at FF) and clock
+slew at TT (71.8 ps) stay open. The top (run 7) is routed to no marker and
+streamed to GDS without its ECO stage, and has been through a whole
+`signoff run`: it misses setup by 68.5 ps on the core reset's fan-out and
+hold by 20.6 ps, its parent RAMs' VDD is cut off from the grid, so the IR
+check cannot run, and it has one short into a tile from being routed on the
+tile's global-route abstract. The open items are listed below and in
+`signoff/pending`.
 
 Targets
 -------
@@ -33,24 +35,24 @@ Figures name the commit and the run that made them. Runs are described in
 
 | Target | Limit | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Bench on the RTL | 12 runs pass | 12 pass | 88e276a, `signoff run --only bench` | met |
-| Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | 88e276a, `signoff run --only coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | 88e276a, `signoff run --only mutants` | met |
+| Bench on the RTL | 12 runs pass | 12 pass | d111b67, `signoff run --only bench` | met |
+| Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | d111b67, `signoff run --only coverage` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | d111b67, `signoff run --only mutants` (top) and the tile's whole sign-off run | met |
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | 88e276a, `test=power_virus` | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | 88e276a, `test=throughput` | met on the RTL |
-| Tile size as placed | about 26,000 | 26,028 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 8c09890, tile ECO stage | met |
+| Tile size as placed | about 26,000 | 26,087 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 9dc2d29, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,476 cells from synthesis, 16 macros included | 88e276a, top synthesis (run 5) | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
-| Tile timing, routed, SS setup / FF hold | not negative | setup -4.0 ps at SS (`scan_out` only), hold -6.2 ps at FF (26 endpoints) after the ECO stage | 8c09890, tile sign-off | missed by a few ps |
-| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 216.8 to 281.0 ps, 64.3 ps skew at SS; clock slew 89.3 ps at TT on 8 pins (limit 60) | 8c09890, tile finish and sign-off | over the tile's share; clock slew open |
-| Top setup (SS) / hold (FF) | not negative | run 4 (RTL of 1a99ce7): -2.6 ps / +10.0 ps after global route; run 5 (RTL of 88e276a): -93.3 ps placed, -94.1 ps after the clock tree | 8c09890, runs/top_route.rst | missed |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 502.7 to 585.7 ps, 83.0 ps skew at SS; pclk 6 ps skew (global-route netlist) | ee92789 (run 3b, see runs/top_clock_tree.rst), top global route | met before routing |
+| Tile timing, routed, SS setup / FF hold | not negative | setup -3.7 ps at SS (`scan_out` only), hold -4.6 ps at FF (32 endpoints) after the ECO stage | 9dc2d29, tile sign-off | missed by a few ps |
+| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.4 to 269.9 ps, 54.5 ps skew at SS; clock slew 71.8 ps at TT on 3 pins (limit 60) | 9dc2d29, tile finish and sign-off | over the tile's share; clock slew open |
+| Top setup (SS) / hold (FF) | not negative | run 7: +0.1 ps / +9.9 ps at global route; -68.5 ps / -20.6 ps routed without the ECO stage, with the final tile views (sign-off) | b053087, runs/top_route.rst and runs/signoff.csv | missed |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 498.5 to 637.1 ps, 138.5 ps skew at SS, 330.8 to 444.0 ps, 113.2 ps at FF; pclk 4.5 ps skew (run 7's final netlists) | b053087, `make -f mk/checks.mk check-clock` | missed |
 | SLVT share | at most 25% | 0.1% tile after its ECO stage (14 instances), 1.6% top after its clock tree (860 instances) | 8c09890, tile ECO stage and top run 5 clock-tree summaries | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: run 4's first pass stopped on one open SRAM pin; a trial of its database with the SRAMs on the M4 tracks (the placement of 8c09890) routed to no marker in seven passes | 8c09890, tile sign-off | tile met, top open |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top not run | 8c09890, tile sign-off | tile met |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: routing passes, lvs finds one short into `u_tile7` and the parent RAMs' VDD open, drc passes on the windows it drew | 9dc2d29 tile, b053087 top, runs/signoff.csv | tile met, top open |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top: not computed, VDD is not in one piece | 9dc2d29 tile, b053087 top | tile met, top open |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 8c09890, `tests/scan_shift/run.sh tile` | tile met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on stale pending rows, with slack and clocks open; top: no whole run | 8c09890, runs/signoff.csv | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, slack and clocks open; top: SIGNOFF FAIL (see below) | 9dc2d29 tile, b053087 top, runs/signoff.csv | open |
 
 Documents
 ---------
@@ -88,31 +90,31 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- The top on the retimed union unit (run 5) misses setup by 94.1 ps at SS
-  after its clock tree, on the path from the arbiter's `granted_valid`
-  through the epoch and union logic about 200 um east and back to the epoch
-  control's launch flop (runs/top_route.rst). On the previous RTL the same
-  flow met setup within 2.6 ps at global route. The path needs a register
-  or the epoch control moved beside the union unit, which is an RTL change.
-  Run 5's global route had not cleared its overflow after the router's 50
-  extra iterations.
-- The top has no routed database. Its first routes stopped at SRAM pins
-  that sat off the M4 tracks and under an M5 track. The macro placement now
-  puts them on the tracks (pin access then warns on none of the 856 SRAM
-  pins), and a trial route of the previous RTL's global-route database with
-  the SRAMs so moved converged to no marker in seven passes (3 h 32 min at
-  five threads), but no route of the committed flow and RTL has run.
-  The top's GDS, whole sign-off run, final-netlist own checks and drop map
-  therefore do not exist.
-- The tile's final database (converged route and ECO stage) passes
-  routing, drc, lvs, electrical and gatesim in its whole sign-off run, but
-  `scan_out` misses setup by 4.0 ps at SS, 26 endpoints miss hold by up to
-  6.2 ps at FF, and 8 clock pins reach 89.3 ps of clock slew at TT
-  (runs/tile_route.rst).
-- The tile's clock tree is 217 to 281 ps deep with 64 ps of skew at SS,
+- The top (run 7) went from its route to GDS without the ECO stage. Timed
+  with the final tile views it misses setup by 68.5 ps at SS (165
+  endpoints), from the core reset's distribution register at the east end,
+  clocked 616 ps after the pin, into the link receivers in the west, and
+  hold by 20.6 ps at FF in the link receivers (runs/top_route.rst). The
+  reset fan-out needs a register nearer its loads or a tree of them, and
+  the ECO stage has to run on the top. Nineteen pins are over the slew
+  limit, 83 clock pins over the clock slew limit at TT, and one port
+  register is 0.8 ps over its skew.
+- The parent RAMs' VDD is cut off from the top's grid: each parent RAM's
+  M6 straps reach only one M7 strap, of VSS. The IR check cannot run until
+  VDD is in one piece, so the top has no drop map.
+- Run 7 was placed and routed on the tile's global-route views, whose
+  obstructions end 0.33 um short of the final tile's, and LVS finds one
+  short from the top's net9898 into `u_tile7` there. The next top run is
+  built on the final tile views (`make LEVEL=cmu`, `TILE_VIEWS` at its
+  default).
+- The flat clock tree is 498.5 to 637.1 ps at SS with 138.5 ps of skew,
+  over 600 ps and 100 ps.
+- The tile's `scan_out` misses setup by 3.7 ps, because its lockup latch,
+  which the resizer may not size, drives 15.8 fF of wire, and 32 endpoints
+  miss hold at FF by up to 4.6 ps. Three clock pins reach 71.8 ps of clock slew at
+  TT below a driver that the ECO stage sized up (runs/tile_route.rst).
+- The tile's clock tree is 215 to 270 ps deep with 54.5 ps of skew at SS,
   over the plan's share of 200 ps and 40 ps.
-- The top was built on the tile's two-pass views (`TILE_VIEWS=build/tile_views`),
-  so a rebuild on the final tile views is still to come.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,476 cells at synthesis with the find-window union
   unit, 32,434 before).
@@ -124,11 +126,31 @@ Open items
 RTL freeze
 ----------
 
-The RTL is frozen at commit 88e276a. It changed after the first freeze
-(commit 1a99ce7) for the failing `test=throughput` run, which now passes.
-The next change that the records ask for is the top's `granted_valid` path
-above. A later change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit e935bcc. It changed after the first freeze
+(commit 1a99ce7) for the failing `test=throughput` run, and after the
+second (commit 88e276a) for the top's setup miss of 94.1 ps after its clock
+tree on `granted_valid` (run 5, runs/top_route.rst): the epoch control and
+the records in flight now take the grant decoded by epoch from registers of
+their own, which equal the old decode in every cycle. A later change needs
+a reason from a report, a review or a failing test.
+
+Known weaknesses of the bench
+-----------------------------
+
+- Two mutants survive at the top (`signoff run signoff/cmu.toml --only
+  mutants`, commit d111b67). Inverting the enable of a group clock gate in
+  the label network (tile 4, site 11) lets the site's label and need
+  registers load one level early, when their value is already final for
+  that site, so no port shows it. Holding `closed_next` low in a tile's
+  south intake raises `south_ready` two cycles after `last`, and the next
+  window's first descriptor is then held in the entry register; results,
+  counters and errors stay the same, and the interface does not say when
+  ready may rise after `last`, so no check is drawn from it.
+- The scan check at the end of `test=bist` takes each chain's output after
+  10,240 shifts of zeros as its reference, because a stitched chain of
+  ASAP7 scan flops (QN only) may invert. A lockup latch that inverted its
+  data would therefore pass it. It has run on the RTL only; gatesim on the
+  final netlists has not run with it.
 
 Own checks
 ----------
