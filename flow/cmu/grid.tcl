@@ -80,6 +80,12 @@ define_pdn_grid -macro -cells {fakeram_256x64 fakeram7_256x32} -name srams -volt
   -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.12 -pitch 0.96 -offset 0.3
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+
+# The parent RAMs stand back to back, so each one's M6 straps span only about 5 um of its width, where
+# one M7 strap of the top's 10.8 um pitch crosses, of one rail. M7 straps of their own give every SRAM
+# both rails up to the M8 mesh.
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}

@@ -1,5 +1,11 @@
 # Top pins: descriptor links over their tiles, result stream and APB east, clock and test west
 
+# supply check
+# The grid is complete here, and each rail must be one piece. A floating SRAM supply would otherwise show
+# only at sign-off, after routing.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -71,12 +71,12 @@ if {[info commands initialize_floorplan] ne ""} {
 
 # bumps
 # VDD and VSS each sit on a 50 um lattice, the VSS lattice shifted 25 um both ways, and every pad lies
-# wholly on the die. The VDD lattice is anchored 2.3 um west of the parent RAM seam and 22.94 um below
-# the lower SRAM centres. That phase puts a bump of each rail within 25 um of every SRAM centre, the
-# east descriptor RAMs included, whose nearest VDD column would otherwise fall off the die.
+# wholly on the die. The VDD lattice is anchored 3.5 um east of the parent RAM seam and 22.94 um below
+# the lower SRAM centres. With the 36 um logic columns that phase puts a bump of each rail within 24.4 um
+# of every SRAM centre, where the previous phase left the east descriptor RAMs 30.2 um from VSS.
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_column_offset -2.3
+set bump_column_offset 3.5
 set bump_row_offset 22.94
 
 # routing
