@@ -48,10 +48,10 @@ Figures name the commit and the run that made them. Runs are described in
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.4 to 269.9 ps, 54.5 ps skew at SS; clock slew 71.8 ps at TT on 3 pins (limit 60) | 9dc2d29, tile finish and sign-off | over the tile's share; clock slew open |
 | Top setup (SS) / hold (FF) | not negative | run 7: +0.1 ps / +9.9 ps at global route; -68.5 ps / -20.6 ps routed without the ECO stage, with the final tile views (sign-off) | b053087, runs/top_route.rst and runs/signoff.csv | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 498.5 to 637.1 ps, 138.5 ps skew at SS, 330.8 to 444.0 ps, 113.2 ps at FF; pclk 4.5 ps skew (run 7's final netlists) | b053087, `make -f mk/checks.mk check-clock` | missed |
-| SLVT share | at most 25% | 0.1% tile after its ECO stage (14 instances), 1.6% top after its clock tree (860 instances) | 8c09890, tile ECO stage and top run 5 clock-tree summaries | met |
+| SLVT share | at most 25% | tile 0.05% (12), top 0.43% (238), unit 0.13% of 264,393 cells | 9dc2d29 tile, b053087 top, `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: routing passes, lvs finds one short into `u_tile7` and the parent RAMs' VDD open, drc passes on the windows it drew | 9dc2d29 tile, b053087 top, runs/signoff.csv | tile met, top open |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top: not computed, VDD is not in one piece | 9dc2d29 tile, b053087 top | tile met, top open |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops shifts through on the final netlist; the unit's chains wait for the top | 8c09890, `tests/scan_shift/run.sh tile` | tile met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 9dc2d29 tile, b053087 top, `tests/scan_shift/run.sh` | met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, slack and clocks open; top: SIGNOFF FAIL (see below) | 9dc2d29 tile, b053087 top, runs/signoff.csv | open |
 
 Documents
@@ -99,9 +99,12 @@ Open items
   the ECO stage has to run on the top. Nineteen pins are over the slew
   limit, 83 clock pins over the clock slew limit at TT, and one port
   register is 0.8 ps over its skew.
-- The parent RAMs' VDD is cut off from the top's grid: each parent RAM's
-  M6 straps reach only one M7 strap, of VSS. The IR check cannot run until
-  VDD is in one piece, so the top has no drop map.
+- Run 7's parent RAMs' VDD is cut off from the top's grid: each parent
+  RAM's M6 straps reach only one M7 strap, of VSS, so the IR check could
+  not run and the top has no drop map. Commit afb0211 gives the SRAM grid
+  M7 straps of its own (both rails pass `check_power_grid` at the
+  floorplan, which now stops on a floating rail) and moves the bump
+  lattice for the wider region; no routed run has used them yet.
 - Run 7 was placed and routed on the tile's global-route views, whose
   obstructions end 0.33 um short of the final tile's, and LVS finds one
   short from the top's net9898 into `u_tile7` there. The next top run is
@@ -163,10 +166,15 @@ share (`scripts/vt_share.py`), channel widths (`scripts/channels.tcl`),
 the floorplan and scan targets (`scripts/check_floorplan.py`), a four-state
 reset simulation (`tests/reset_x`), scan shift through every chain
 (`tests/scan_shift`) and BIST from APB (`tests/bist_netlist`). Each was seen
-to fail on a bad input. On the routed tile (commit 862ebe4) the scan shift
-(`tests/scan_shift/run.sh tile`), the SLVT share and the tile's clock tree
-ran and passed (the tile's clock tree is reported against its share, which
-it exceeds). On the final tile of commit 8c09890 the scan shift ran again
-and passed (one chain of 6,984 flops, 64 bits compared, none wrong); the
-SLVT share and clock-tree scripts were not run again there. The checks that
-need the top's final netlist have not run.
+to fail on a bad input. The floorplan stage also runs OpenROAD's
+`check_power_grid` on both rails of the top (it stopped the floorplan with
+run 7's grid).
+
+All of them ran on the final netlists of the tile (commit 9dc2d29) and of
+run 7 (commit b053087, routed without its ECO stage): the SLVT share,
+channel widths, four-state reset on RTL and netlist, scan shift through all
+10 chains and BIST from APB pass. Flat timing fails (setup -79.8 ps at SS,
+hold -32.0 ps at FF, against -68.5 ps and -20.6 ps in sign-off's timing of
+the top with the tile's views), and so does the flat clock tree (clk 498.5
+to 637.1 ps, 138.5 ps of skew at SS). The tile alone meets the unit's
+limits and exceeds its own share (215.4 to 269.9 ps, 54.5 ps of skew).
