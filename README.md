@@ -41,7 +41,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | 88e276a, `test=power_virus` | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | 88e276a, `test=throughput` | met on the RTL |
 | Tile size as placed | about 26,000 | 26,087 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 9dc2d29, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,476 cells from synthesis, 16 macros included | 88e276a, top synthesis (run 5) | over the estimate |
+| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 55,697 after routing | b053087, run 7 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup -3.7 ps at SS (`scan_out` only), hold -4.6 ps at FF (32 endpoints) after the ECO stage | 9dc2d29, tile sign-off | missed by a few ps |
@@ -119,7 +119,7 @@ Open items
 - The tile's clock tree is 215 to 270 ps deep with 54.5 ps of skew at SS,
   over the plan's share of 200 ps and 40 ps.
 - The top's own size is about three times the specification's estimate of
-  15,000 instances (44,476 cells at synthesis with the find-window union
+  15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
 - The locked `cells` of both levels (52,000 and 30,000) are twice the
   specification's planned sizes (26,000 and 15,000 instances), so the size
