@@ -72,6 +72,8 @@ top, run 7, 36 um      b053087  global    +0.1     0          +9.9    0         
 logic columns                   route
 top, run 7             b053087  detailed  -68.5    -3.77 ns   -20.6   --        0      no ECO stage; final tile
                                 route                                                  views; sign-off figures
+top, run 7, ECO stage  9dc2d29  ECO       +10.1    --         +15.0   --        4,539  resizer's figures; route
+(trial, 8 threads)                                                                     stopped after five passes
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -220,3 +220,26 @@ virus at SS, each tile counted with its own 3.87 mW). It failed:
   top routed inside the final tile's obstruction, 0.33 um wider on the
   east than the global-route abstract that run 7 was built on. The macros
   check reports the same difference of the LEFs.
+
+ECO stage on run 7, trial
+-------------------------
+
+The committed ECO stage ran on a copy of run 7's routed database with the
+final tile views, at eight threads from a trial file (the top's setting is
+five). Before its reroute the resizer reached setup +10.1 ps at SS and
+hold +15.0 ps at FF against -68.5 ps and -20.6 ps: seven clock drivers
+sized up, 54 cells resized for setup, 6 slew buffers and 2,351 hold buffers
+(most on scan inputs, at the top's hold margin of 10 ps plus 5). Its
+detailed route of 5,211 nets took the wires off two more nets for DRT-1231
+and did not converge::
+
+    pass        0      1     2      3     4
+    markers     3,725  428   4,148  855   4,539
+
+It was stopped after the fifth pass, 1 h 50 min into the stage, with no
+database. The markers rise on every even pass, where the router's schedule
+rips up wider regions around the 2,351 new buffers. The next try should
+ask for fewer hold buffers (the tile's ECO at a 10 ps margin needed 214
+against 1,915 at 15 ps), after the top is built on the final tile views,
+which removes most of these hold misses at their source. The trial is not
+a stage of the flow and no sign-off ran on it.

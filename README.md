@@ -96,7 +96,9 @@ Open items
   clocked 616 ps after the pin, into the link receivers in the west, and
   hold by 20.6 ps at FF in the link receivers (runs/top_route.rst). The
   reset fan-out needs a register nearer its loads or a tree of them, and
-  the ECO stage has to run on the top. Nineteen pins are over the slew
+  the ECO stage has to run on the top. A trial of it on run 7 asked for
+  2,351 hold buffers and its route did not converge in five passes, so it
+  was stopped (runs/top_route.rst). Nineteen pins are over the slew
   limit, 83 clock pins over the clock slew limit at TT, and one port
   register is 0.8 ps over its skew.
 - Run 7's parent RAMs' VDD is cut off from the top's grid: each parent
