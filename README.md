@@ -154,8 +154,8 @@ Known weaknesses of the bench
 - The scan check at the end of `test=bist` takes each chain's output after
   10,240 shifts of zeros as its reference, because a stitched chain of
   ASAP7 scan flops (QN only) may invert. A lockup latch that inverted its
-  data would therefore pass it. It has run on the RTL only; gatesim on the
-  final netlists has not run with it.
+  data would therefore pass it. It passes on the RTL and, in gatesim, on
+  the final netlists of the tile (commit 9dc2d29) and of top run 7.
 
 Own checks
 ----------
