@@ -38,12 +38,12 @@ Figures name the commit and the run that made them. Runs are described in
 | Bench on the RTL | 12 runs pass | 12 pass | d111b67, `signoff run --only bench` | met |
 | Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | d111b67, `signoff run --only coverage` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | d111b67, `signoff run --only mutants` (top) and the tile's whole sign-off run | met |
-| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | 88e276a, `test=power_virus` | met on the RTL |
-| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | 88e276a, `test=throughput` | met on the RTL |
+| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
+| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
 | Tile size as placed | about 26,000 | 26,087 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 9dc2d29, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 55,697 after routing | b053087, run 7 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles | ca474bc, top clock tree | met |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | b053087, `scripts/channels.tcl` on run 7 | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup -3.7 ps at SS (`scan_out` only), hold -4.6 ps at FF (32 endpoints) after the ECO stage | 9dc2d29, tile sign-off | missed by a few ps |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.4 to 269.9 ps, 54.5 ps skew at SS; clock slew 71.8 ps at TT on 3 pins (limit 60) | 9dc2d29, tile finish and sign-off | over the tile's share; clock slew open |
 | Top setup (SS) / hold (FF) | not negative | run 7: +0.1 ps / +9.9 ps at global route; -68.5 ps / -20.6 ps routed without the ECO stage, with the final tile views (sign-off) | b053087, runs/top_route.rst and runs/signoff.csv | missed |
