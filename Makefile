@@ -65,7 +65,7 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,floorplan,flow/common.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC) $(TILE_VIEW_FILES)))
-$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl $(call stage,scan_stitch) $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl $(call stage,scan_stitch) $(wildcard $(LEVEL_DIR)/placement.tcl) $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,place,flow/common.tcl flow/place.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,cts,flow/common.tcl $(call stage,cts) flow/cts_repair.tcl flow/scan_order.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,grt,flow/common.tcl $(call stage,global_route) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))

@@ -80,10 +80,14 @@ dict for {name driver} $slow_drivers {
 
 # slew, setup and hold
 # The margins cover the change in parasitics once the repaired nets are routed again. A hold margin of
-# 15 ps asked for 1,915 buffers on the tile, most of them on scan paths, against 155 at 8 ps.
+# 15 ps asked for 1,915 buffers on the tile, most of them on scan paths, against 155 at 8 ps. A level
+# gives its own as eco_hold_margin; the default is 5 ps over the margin of its earlier stages.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin [expr {$hold_margin + 5}]
+}
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 10
 
 # legalization
 # Cells that the repair left as they were are locked, so that only new and resized cells move.

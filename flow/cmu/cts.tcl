@@ -232,8 +232,10 @@ while {$removed} {
 }
 
 # SRAMs
-# Each SRAM clock pin joins the nearest leaf of the ungated register tree, so that it is clocked with the
-# registers that write and read it.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf of the ungated register tree, fed
+# from that leaf's input, so that it is clocked with the registers that write and read it. Hung on the
+# leaf itself, its 25 fF pin slowed the leaf's registers: in run 7 those beside the SRAMs came 35 to 75 ps
+# after the rest of the east zone.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -262,8 +264,13 @@ foreach iterm $ram_pins {
       set nearest_distance $distance
     }
   }
-  $iterm connect [[[$block findInst $nearest] findITerm Y] getNet]
-  dict lappend zone_registers east "[[$iterm getInst] getName]/clk"
+  set leaf [$block findInst $nearest]
+  lassign [$leaf getLocation] x y
+  set ram [[$iterm getInst] getName]
+  set buffer [place_buffer clkbuf_ram_$ram [expr {$x / $scale}] [expr {$y / $scale}] [[$leaf getMaster] getName]]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  $iterm connect [drive_net clknet_ram_$ram $buffer]
+  dict lappend zone_registers east "$ram/clk"
 }
 detailed_placement
 
@@ -280,46 +287,97 @@ set_wire_rc -clock -layer M6
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cmu_tile"] -filter "lib_pin_name == clk"]
 set zone_pins [dict map {zone names} $zone_registers {lmap name $names {get_pins $name}}]
 set tile_insertion [dict get $tile_clock_insertion ss]
-set steps [dict map {zone root} $zone_roots {expr {15.0}}]
-set delay_buffers 0
-for {set round 0} {$round <= $max_clock_balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set target [expr {[mean_arrival $tile_clock_pins ss] + $tile_insertion}]
-  set early {}
-  dict for {zone pins} $zone_pins {
-    set arrival [mean_arrival $pins ss]
-    if {$round > 0 && [dict get $added $zone] > 0} {
-      dict set steps $zone [expr {max(2.0, ($arrival - [dict get $arrivals $zone]) / [dict get $added $zone])}]
-    }
-    dict set arrivals $zone $arrival
-    puts [format "Clock balance round %d: zone %-4s %6.1f ps, target %6.1f ps" $round $zone $arrival $target]
-    if {$arrival > $target + $clock_balance_tolerance} {
-      puts [format "Warning: clock zone %s arrives %.1f ps after the tiles' flops" $zone [expr {$arrival - $target}]]
-    }
-    if {$arrival < $target - $clock_balance_tolerance} {
-      dict set early $zone [expr {max(1, int(0.7 * ($target - $arrival) / [dict get $steps $zone]))}]
-    }
+
+# Where a zone holds clock gates, the tree builder gives its ungated registers a subtree of their own
+# (clknet_zone_K_regs), which came about 60 ps before the gated registers in run 7. Such a zone is
+# balanced on its gated registers first, and its ungated subtree then gets delay buffers of its own.
+proc upstream_nets {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $nets] < 40} {
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {![dict size $early]} break
-  if {$round == $max_clock_balance_rounds} {
-    puts "Warning: clock zones [dict keys $early] are still early after $round rounds"
-    break
-  }
-  set added [dict map {zone root} $zone_roots {expr {0}}]
-  dict for {zone count} $early {
-    set root [dict get $zone_roots $zone]
-    lassign [$root getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -net [[[$root findITerm A] getNet] getName] -load_pins [get_pins [$root getName]/A] \
-        -buffer_cell $clock_delay_buffer -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
-        -buffer_name clkbuf_zone_${zone}_delay -net_name clknet_zone_${zone}_delay
-    }
-    dict set added $zone $count
-    incr delay_buffers $count
-  }
-  detailed_placement
+  return $nets
 }
-puts "Clock balance: $delay_buffers delay buffers"
+set subtree_roots {}
+set subtree_pins {}
+dict for {zone root} $zone_roots {
+  set net [$block findNet clknet_zone_${zone}_regs]
+  if {$net eq "NULL"} continue
+  dict set subtree_roots $zone [[$net getFirstOutput] getInst]
+  set gated {}
+  set ungated {}
+  foreach name [dict get $zone_registers $zone] {
+    if {"clknet_zone_${zone}_regs" in [upstream_nets $name]} {
+      lappend ungated [get_pins $name]
+    } else {
+      lappend gated [get_pins $name]
+    }
+  }
+  dict set subtree_pins $zone $ungated
+  dict set zone_pins $zone $gated
+  puts "Clock zone $zone: [llength $gated] gated and [llength $ungated] ungated sinks"
+}
+
+# Gives each group's root delay buffers (named with the tag) at its input until the mean arrival of the
+# group's sinks meets the tiles' flops at SS. Each round fills most of the gap, at the step that the
+# group's last buffers gave. Returns the number of buffers.
+proc balance {roots group_pins tag} {
+  set kind [expr {$tag eq "" ? "all" : "ungated"}]
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set steps [dict map {zone root} $roots {expr {15.0}}]
+  set buffers 0
+  for {set round 0} {$round <= $::max_clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival $::tile_clock_pins ss] + $::tile_insertion}]
+    set early {}
+    dict for {zone pins} $group_pins {
+      set arrival [mean_arrival $pins ss]
+      if {$round > 0 && [dict get $added $zone] > 0} {
+        dict set steps $zone [expr {max(2.0, ($arrival - [dict get $arrivals $zone]) / [dict get $added $zone])}]
+      }
+      dict set arrivals $zone $arrival
+      puts [format "Clock balance round %d: zone %-4s %s %6.1f ps, target %6.1f ps" $round $zone $kind $arrival $target]
+      if {$arrival > $target + $::clock_balance_tolerance} {
+        puts [format "Warning: clock zone %s (%s) arrives %.1f ps after the tiles' flops" $zone $kind \
+          [expr {$arrival - $target}]]
+      }
+      if {$arrival < $target - $::clock_balance_tolerance} {
+        dict set early $zone [expr {max(1, int(0.7 * ($target - $arrival) / [dict get $steps $zone]))}]
+      }
+    }
+    if {![dict size $early]} break
+    if {$round == $::max_clock_balance_rounds} {
+      puts "Warning: clock zones [dict keys $early] ($kind) are still early after $round rounds"
+      break
+    }
+    set added [dict map {zone root} $roots {expr {0}}]
+    dict for {zone count} $early {
+      set root [dict get $roots $zone]
+      lassign [$root getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [[[$root findITerm A] getNet] getName] -load_pins [get_pins [$root getName]/A] \
+          -buffer_cell $::clock_delay_buffer -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+          -buffer_name clkbuf_zone_${zone}${tag}_delay -net_name clknet_zone_${zone}${tag}_delay
+      }
+      dict set added $zone $count
+      incr buffers $count
+    }
+    detailed_placement
+  }
+  return $buffers
+}
+puts "Clock balance: [balance $zone_roots $zone_pins {}] delay buffers"
+# ungated subtrees, against the same target
+if {[dict size $subtree_roots]} {
+  puts "Clock balance of the ungated subtrees: [balance $subtree_roots $subtree_pins _regs] delay buffers"
+}
 
 source flow/cts_repair.tcl
 

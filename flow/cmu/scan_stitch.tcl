@@ -1,5 +1,7 @@
 # Top scan chains by location, one for each clock: scan_in, the clock's own flops, then its lockup latch
 
+source flow/cmu/placement.tcl
+
 set block [ord::get_db_block]
 
 # Returns the port that a clock net comes from, through clock gates and buffers.

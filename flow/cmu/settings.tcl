@@ -88,7 +88,7 @@ set clock_min_layer M5
 set power_pin_layer M9
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set route_threads 5
+set route_threads 10
 # detailed route passes in all, 64 being the router's own limit
 set route_iterations 64
 
@@ -118,6 +118,10 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8.0
 set max_clock_balance_rounds 8
 set hold_margin 10
+# The ECO stage's hold margin. At 15 ps (the default, 5 over the earlier stages') the trial ECO on run 7
+# asked for 2,351 hold buffers, most on scan inputs that global route had left between 10 and 15 ps, and
+# its detailed route did not converge.
+set eco_hold_margin 8
 
 # threads
-set threads 5
+set threads 10
