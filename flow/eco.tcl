@@ -45,6 +45,53 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# tie cells
+# Each cell whose constant pins stand further than tie_reach (um) from their tie cell gets a tie
+# cell of its own beside it. Run 8 put the core reset synchronizer under the die's centre, whose
+# tied pins then shared a TIEHI with the APB reset synchronizer 400 um east and saw 601 ps of slew
+# at global route; the resizer buffers no tie net.
+set tie_reach 100.0
+set scale [$block getDbUnitsPerMicron]
+set tie_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+    lappend tie_nets $net
+  }
+}
+set new_ties 0
+foreach net $tie_nets {
+  set tie [[$net getFirstOutput] getInst]
+  lassign [$tie getLocation] tie_x tie_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {abs($x - $tie_x) + abs($y - $tie_y) > $tie_reach * $scale} {
+      dict lappend far [$inst getName] $iterm
+    }
+  }
+  dict for {name iterms} $far {
+    set inst [$block findInst $name]
+    set copy [odb::dbInst_create $block [$tie getMaster] eco_tie_[incr new_ties]]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block eco_tie_net_$new_ties]
+    foreach pin [$copy getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin connect $copy_net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "Tie cell eco_tie_$new_ties for $name, [llength $iterms] pins"
+  }
+}
+puts "Tie cells added: $new_ties"
+
 # clock slew
 # The drivers of clock pins over 55 ps at the typical corner, where sign-off limits clock slew, move up
 # one size. This comes before the timing repair, which then sees the new clock arrivals. Sized after it,
