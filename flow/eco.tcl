@@ -16,6 +16,59 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+
+# Input hold at FF as sign-off counts it, where a level asks for it (eco_port_hold). The SDC counts
+# port delays from one register, chosen near the mean clock arrival over all the corners loaded here.
+# Sign-off loads one corner at a time and counts at FF from the register nearest that corner's mean.
+# On the tile's routed database the register chosen here arrives 20.7 ps after the FF mean, and
+# input paths that passed hold here by 6.4 ps failed sign-off by up to 4.6 ps. The minimum input
+# delays move earlier by that difference (here, at every corner).
+proc corner_arrival {pin corner} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+if {[info exists eco_port_hold] && $eco_port_hold} {
+  sta::worst_slack -max
+  write_sdc -digits 6 $build_dir/eco_ports.sdc
+  set stream [open $build_dir/eco_ports.sdc]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set shifted 0
+  set shifts {}
+  foreach line $lines {
+    if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min (?:-add_delay )?-reference_pin \[get_pins \{(.+?)\}\] \[get_ports \{(.+)\}\]$} \
+        $line -> value clock reference ports]} continue
+    if {![dict exists $shifts $reference]} {
+      set total 0.0
+      set count 0
+      foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [corner_arrival $pin ff]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+      set shift [expr {max(0.0, [corner_arrival [get_pins $reference] ff] - $total / $count)}]
+      puts [format "Input hold at FF: %s arrives %.1f ps after the mean of %d registers" $reference \
+        [expr {$shift * 1e12}] $count]
+      dict set shifts $reference $shift
+    }
+    # write_sdc gives times in the libraries' unit, ps
+    set_input_delay [expr {$value - [dict get $shifts $reference] * 1e12}] -clock [get_clocks $clock] -min \
+      -reference_pin [get_pins $reference] [get_ports $ports]
+    incr shifted
+  }
+  puts "Input hold at FF: $shifted minimum input delays moved"
+}
+
 source flow/summary.tcl
 summary_report $reports/eco_before.txt
 
@@ -114,8 +167,45 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   dict set slow_drivers [get_full_name $driver] $driver
 }
+# A buffer whose loads stand further than clock_leaf_reach (um) from it is not sized up: those loads go
+# to a copy of it beside them, fed from its input, so that they keep their arrival and lose the long
+# wire. On the tile, a leaf at (32, 40) um also drove three flops 31 to 43 um north, whose slew the
+# larger driver of commit 9dc2d29 made no better (71.8 ps at TT).
+set clock_leaf_reach 20.0
+set leaf_copies 0
 dict for {name driver} $slow_drivers {
   set master [get_property $driver ref_name]
+  set inst [sta::sta_to_db_inst $driver]
+  if {[string match BUF* $master]} {
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_leaf_reach * $scale} {
+        lappend far $iterm
+        incr far_x $x
+        incr far_y $y
+      }
+    }
+    if {[llength $far]} {
+      set copy [odb::dbInst_create $block [$inst getMaster] eco_clkbuf_[incr leaf_copies]]
+      $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block eco_clknet_$leaf_copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      puts "Clock driver $name: [llength $far] far loads moved to eco_clkbuf_$leaf_copies"
+      continue
+    }
+  }
   set index [lsearch $clock_sizes $master]
   if {$index < 0 || $index == [llength $clock_sizes] - 1} {
     puts "Clock driver $name ($master) has no larger size"
@@ -132,6 +222,9 @@ dict for {name driver} $slow_drivers {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin [expr {$hold_margin + 5}]
 }
+# The lockup latches may take a larger size here. The tile's drives scan_out through 15.8 fF of wire
+# and missed setup by 3.7 ps at sign-off as DLLx1, which the resizer was not allowed to size.
+unset_dont_use [get_lib_cells {*/DLLx2_* */DLLx3_*}]
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 10
