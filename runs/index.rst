@@ -74,6 +74,13 @@ top, run 7             b053087  detailed  -68.5    -3.77 ns   -20.6   --        
                                 route                                                  views; sign-off figures
 top, run 7, ECO stage  9dc2d29  ECO       +10.1    --         +15.0   --        4,539  resizer's figures; route
 (trial, 8 threads)                                                                     stopped after five passes
+top, run 8, final      cd69ba1  global    +1.3     0          +10.0   0         --     54,125 instances;
+tile views, reset at            route                                                  placed +7.7 ps
+centre, zones balanced
+top, run 8             cd69ba1  detailed  -56.1    -0.71 ns   -28.5   --        0      no ECO stage; sign-off
+                                route                                                  figures, 54,109 cells
+top, run 8, ECO stage  cd69ba1  ECO       -108.5   -1.54 ns   -13.8   --        289    not adopted; route
+                                                                                       stalled in the link channel
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -90,5 +97,4 @@ Records:
 * Top detailed routing (top_route.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: the ECO stage on the top, and a top built on the final tile
-views.
+Not run yet: an ECO stage on the top that converges.

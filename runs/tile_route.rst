@@ -241,3 +241,35 @@ among them, and leaves slack and clocks open:
   and came out slower.
 
 Power is 3.87 mW and the static drop 1.44 mV (0.229%), as before.
+
+ECO stage of commit cd69ba1, trial
+----------------------------------
+
+The ECO stage of commit cd69ba1 ran on the tile's converged route (the
+database of the rebuild above) as a trial: four threads, and
+``eco_port_hold`` set, both from a trial file (the tile's settings give ten
+route threads and leave ``eco_port_hold`` unset), in a build folder of its
+own. Its new steps did this:
+
+* Input hold at FF: the SDC's reference register (``north_root[98]``)
+  arrives 20.7 ps after the mean of the 6,985 registers at FF, so 107
+  minimum input delays moved 20.7 ps earlier for the repair.
+* Six clock buffers with loads over 20 um away had those loads moved to a
+  copy beside them, among them ``u_network.g_site[13]``'s group leaf that
+  left 71.8 ps at TT.
+* The lockup latch became DLLx2.
+
+Its detailed route of 1,099 nets converged (2,423, 809, 754, ... 0
+markers) in 10,128 s at four threads. The finish stage and the GDS were
+made by the committed scripts in that folder, and ``signoff run`` ran on a
+copy of signoff/cmu_tile.toml that points at it (build/trials, not
+committed; its record check errs because the copy's name has no row in
+runs/signoff.csv). 25 checks passed, slack among them: setup +3.6 ps at SS,
+hold +1.1 ps at FF, electrical, routing, drc, lvs, power (3.87 mW) and ir
+(0.229%). Clocks failed on one pin: ``south_root[119]$_DFF_P_/CLK`` at
+78.5 ps at TT.
+
+It was not adopted: with the settings as committed the ECO routes at ten
+threads and gives a different route, and a new tile changes the views the
+top is built on. The tile and the top are both to be built again from the
+committed settings with ``eco_port_hold`` set.

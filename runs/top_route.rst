@@ -243,3 +243,152 @@ ask for fewer hold buffers (the tile's ECO at a 10 ps margin needed 214
 against 1,915 at 15 ps), after the top is built on the final tile views,
 which removes most of these hold misses at their source. The trial is not
 a stage of the flow and no sign-off ran on it.
+
+Run 8, final tile views
+-----------------------
+
+Run 8 is the RTL of commit e935bcc built with the tile's final views (the
+tile of commit 9dc2d29 after its ECO stage, ``build/cmu_tile``), the grid of
+commit afb0211, and the scripts of commit e63fbc5, at ten threads:
+
+* The core reset's register stage and its synchronizer stand under the
+  die's centre in the link channel (x = 408 um, flow/cmu/placement.tcl),
+  so that no load is further than about 400 um from them.
+* Each SRAM clock pin has a buffer of its own beside its nearest register
+  leaf, fed from the leaf's input, instead of loading the leaf. In run 7's
+  clock-tree database the registers beside the SRAMs came up to 75 ps
+  after the rest of the east zone.
+* In the three zones that hold clock gates, the tree builder splits the
+  ungated registers into a subtree of their own, which in run 7 came 55
+  to 62 ps before the gated registers (mean arrivals at SS with the
+  placement estimates, zone by zone). Those zones are now balanced on their
+  gated registers, and the ungated subtree gets delay buffers of its own.
+* The ECO stage's hold margin is 8 ps (``eco_hold_margin``), not 15.
+
+The clock-tree stage ran from the script before its balance loop became one
+procedure; the committed script (same commit) gave a byte-identical
+clock-tree database from run 8's placed database.
+
+========================== ================ ================
+Figure                     run 7            run 8
+========================== ================ ================
+setup at SS, placed        +1.8             +7.7
+setup at SS, clock tree    -1.7, -2.1 ps    -11.9, -194.5 ps
+hold at FF, clock tree     +8.7             +9.0
+delay buffers in the zones 63               52 and 8 (ungated)
+top clk sinks, clock tree  83.5 to 631.6    86.8 to 562.5
+setup at SS, global route  +0.1, 0          +1.3, 0
+hold at FF, global route   +9.9             +10.0
+overflow at global route   0                0
+instances, global route    55,713           54,125
+========================== ================ ================
+
+The clock-tree figures for the top's sinks are the stage's own clock
+report (placement estimates, the platform's clock wire RC). With clock
+wires estimated as M6, the mean arrivals of the zones' registers at SS lie
+between 542.6 and 555.0 ps, gated and ungated alike; the east zone spans
+486.8 to 553.8 ps, and only one register (``u_union.side[1][14]``, on a
+leaf that the tree builder hangs at its fourth level) is earlier than
+519.7 ps (build/trials, not committed).
+
+The worst path after the clock tree starts at ``core_reset_n`` (clocked
+at 552.3 ps) and ends in the union unit's entry registers at the east end
+(clocked at 470.2 ps), through 887 ps of buffered fan-out; global route
+repaired it. Global route left five pins over the slew limit: the core
+reset synchronizer's D and SETN pins, tied high by a TIEHI that stayed
+beside the APB reset synchronizer 400 um east (601.8 ps), and two data
+pins of the union unit and the arbiter (405.5 and 365.6 ps). The ECO stage
+now gives such pins a tie cell of their own.
+
+Run 8, routed
+-------------
+
+Run 8's detailed route (the committed route stage, ten threads) converged in
+3,791 s with no antenna violation::
+
+    pass        0       1      2      3     4     5     6
+    markers     21,723  2,491  1,933  53    2     2     0
+
+With its extracted parasitics and the final tile views, the routed top
+misses setup at SS by 56.1 ps (TNS -712.9 ps) and hold at FF by 28.5 ps
+(TNS -723.5 ps), against +1.3 ps and +10.0 ps at global route. The worst
+setup path runs from the epoch control at the east end (``u_epoch``,
+clocked at 602.1 ps) to the arbiter's ``granted_record`` (clocked at 522.1
+ps): the routed clock of the east zone, behind its 440 um trunk branch,
+arrives about 80 ps after that of the link-channel zones, where the
+balance at the clock-tree stage had put them within 16 ps of each other
+on M6 estimates. The hold misses are in the link receivers.
+
+ECO stage on run 8
+------------------
+
+The committed ECO stage (commit cd69ba1, eco_hold_margin 8 ps) ran on run
+8's routed database in make's chain:
+
+* two tie cells for the core reset synchronizer;
+* two trunk taps' far loads moved to copies of the tap buffer: the first
+  delay buffer of zones 1 and 7, which legalization had put 49 um and 37
+  um from their taps (the copy rule takes any buffer's loads over 20 um
+  away, trunk taps included);
+* repair_design: 6 buffers in 5 nets; setup repair from -84.9 ps (with
+  wire-load estimates on the nets the steps above had changed): 36 cells
+  sized up, 87 swapped to a faster Vt, 4 cloned, one load split; it
+  stopped short (RSZ-0062);
+* hold repair: 269 buffers for 306 endpoints, to +8.0 ps.
+
+Its detailed route of 756 nets stopped once on DRT-1231 and started again,
+then ran 2,863, 309 (first start) and 3,154, 595, 563, 307 and 289 markers,
+where it stayed for the remaining passes: 272 of the 289 lie in the link
+channel (y < 13 um), 247 of them metal spacing and 19 shorts. The stage took
+4,587 s. Its extracted result was worse than its input: setup -108.5 ps at
+SS, through a cloned BUFx8 whose input reads 438 ps of slew, and hold -13.8
+ps at FF. It was not adopted (database kept in the build folder, not
+committed). As for run 7, the routed database went to ``6_final.odb``
+unchanged, and the finish stage, the GDS and the views were made from it.
+
+What the ECO stage needs, from this run: the nets it changes have no
+parasitics until they are routed, so its repair should run on
+global-route estimates of them (``estimate_parasitics -global_routing``
+after an incremental global route) rather than on wire-load models; no
+cloning; hold buffers in the link channel only where it has room, or the
+channel's clock skew fixed first, which is where most of the 306 hold
+endpoints come from; and a full detailed route from the ECO's guides when
+the incremental one stalls.
+
+Whole sign-off of run 8
+-----------------------
+
+``signoff run signoff/cmu.toml --record`` on run 8 finished without its ECO
+stage (27 minutes, figures in runs/signoff.csv) ended in SIGNOFF FAIL with 19
+checks passed, among them equiv, bench, coverage, gatesim, mutants, power
+(103.8 mW on the power virus at SS), crossings and structure. Grid, macros and
+clocks passed every item of their own and failed only because pending rows
+for them were still listed (run 7's VDD cut-off, LEF mismatch, clock slew and
+port skew), which are now removed: both rails are connected and fed, the
+clock slew at TT is at most 42.0 ps and the worst port register is 39.2 ps
+from the mean at FF. Open or failed:
+
+* slack: setup -56.1 ps at SS (45 endpoints), hold -28.5 ps at FF (49
+  endpoints), both shown above; in shift mode ``rst_n`` reaches
+  ``core_reset_n`` 45.9 ps after its 1 ns bound, because that register now
+  stands at the die's centre, about 400 um from the west pin.
+* electrical: 21 pins over the slew limit at SS, the worst the core reset
+  synchronizer's tied pins (679 ps).
+* ir: VDD drops 0.55% (3.45 mV), VSS rises 2.16% (13.6 mV at
+  ``place12620``, 642.3 um, 10.8 um), over the top's 2.0%. The worst
+  terminals all lie in the link channel under tile 7 (x = 630 to 660 um,
+  y = 10.8 um). The nearest VSS feed points stand 28 um north of them, at
+  y = 39.2 um, against 3.4 um for VDD (runs/top_drop.png,
+  scripts/drop_map.py).
+* lvs and routing: one short on M4 at 592.208 um, 10.248 um between VSS and
+  ``net10275`` (``rst_n`` into ``u_tile7``), where an M5 VSS strap of the
+  link channel ends on its via stack to the rail; the router had reported
+  no marker.
+* drc: 21 markers of V7.AUX.1 (V7 must be inside M7 and M8) in a row at
+  710.25 to 710.40 um, 70.08 um, at the end of the SRAM grid's new M7 straps;
+  the deck ran on 214 of 1,066 windows.
+* levels: the tile is still open (its own sign-off of commit 9dc2d29).
+
+.. image:: top_drop.png
+
+The drop map of run 8 (1 um bins, blue none, red the worst, 13.6 mV).

@@ -11,7 +11,7 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed top (run 7, commit b053087): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
+![Routed top (run 8, commit cd69ba1): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
@@ -19,12 +19,14 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 twelve bench runs, coverage and mutants pass at both levels. The tile is
 routed, repaired by its ECO stage and through a whole `signoff run`: 24
 checks pass, and setup (3.7 ps on `scan_out`), hold (4.6 ps at FF) and clock
-slew at TT (71.8 ps) stay open. The top (run 7) is routed to no marker and
-streamed to GDS without its ECO stage, and has been through a whole
-`signoff run`: it misses setup by 68.5 ps on the core reset's fan-out and
-hold by 20.6 ps, its parent RAMs' VDD is cut off from the grid, so the IR
-check cannot run, and it has one short into a tile from being routed on the
-tile's global-route abstract. The open items are listed below and in
+slew at TT (71.8 ps) stay open. The top (run 8, built on the final tile
+views) is routed to no marker and streamed to GDS without its ECO stage,
+whose run on it stalled at 289 markers and was not adopted. Its whole
+`signoff run` passes 19 checks, now with the grid, macros and clocks clean;
+it misses setup by 56.1 ps and hold by 28.5 ps from the routed clock
+tree's skew between zones, VSS drops 2.16% in the link channel against
+2.0%, and one short at a grid via stack and 21 V7 enclosure markers at
+the SRAM grid's M7 straps remain. The open items are listed below and in
 `signoff/pending`.
 
 Targets
@@ -41,18 +43,18 @@ Figures name the commit and the run that made them. Runs are described in
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
 | Tile size as placed | about 26,000 | 26,087 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 9dc2d29, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 55,697 after routing | b053087, run 7 sign-off and `scripts/vt_share.py` | over the estimate |
+| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 54,109 after routing | cd69ba1, run 8 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | b053087, `scripts/channels.tcl` on run 7 | met |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | cd69ba1, `scripts/channels.tcl` on run 8 | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup -3.7 ps at SS (`scan_out` only), hold -4.6 ps at FF (32 endpoints) after the ECO stage | 9dc2d29, tile sign-off | missed by a few ps |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.4 to 269.9 ps, 54.5 ps skew at SS; clock slew 71.8 ps at TT on 3 pins (limit 60) | 9dc2d29, tile finish and sign-off | over the tile's share; clock slew open |
-| Top setup (SS) / hold (FF) | not negative | run 7: +0.1 ps / +9.9 ps at global route; -68.5 ps / -20.6 ps routed without the ECO stage, with the final tile views (sign-off) | b053087, runs/top_route.rst and runs/signoff.csv | missed |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 498.5 to 637.1 ps, 138.5 ps skew at SS, 330.8 to 444.0 ps, 113.2 ps at FF; pclk 4.5 ps skew (run 7's final netlists) | b053087, `make -f mk/checks.mk check-clock` | missed |
-| SLVT share | at most 25% | tile 0.05% (12), top 0.43% (238), unit 0.13% of 264,393 cells | 9dc2d29 tile, b053087 top, `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top: routing passes, lvs finds one short into `u_tile7` and the parent RAMs' VDD open, drc passes on the windows it drew | 9dc2d29 tile, b053087 top, runs/signoff.csv | tile met, top open |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top: not computed, VDD is not in one piece | 9dc2d29 tile, b053087 top | tile met, top open |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 9dc2d29 tile, b053087 top, `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, slack and clocks open; top: SIGNOFF FAIL (see below) | 9dc2d29 tile, b053087 top, runs/signoff.csv | open |
+| Top setup (SS) / hold (FF) | not negative | run 8: +1.3 ps / +10.0 ps at global route; -56.1 ps / -28.5 ps routed without the ECO stage (sign-off) | cd69ba1, runs/top_route.rst and runs/signoff.csv | missed |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 494.6 to 610.0 ps, 115.4 ps skew at SS; 338.4 to 419.4 ps, 81.0 ps at FF; pclk 5.0 ps skew (run 8's final netlists) | cd69ba1, `make -f mk/checks.mk check-clock` | missed at SS, met at FF |
+| SLVT share | at most 25% | tile 0.05% (12), top 1.15% (624), unit 0.27% of 262,805 cells | 9dc2d29 tile, cd69ba1 top (run 8), `scripts/vt_share.py` on the final netlists | met |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 8): one short between VSS and `net10275` at a grid via stack (routing, lvs), 21 V7.AUX.1 markers at the SRAM grid's M7 straps on the 214 windows drawn (drc) | 9dc2d29 tile, cd69ba1 top, runs/signoff.csv | tile met, top open |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top: VDD 0.55%, VSS 2.16% (13.6 mV in the link channel under tile 7) at 103.8 mW from the bumps (runs/top_drop.png) | 9dc2d29 tile, cd69ba1 top (run 8) | tile met, top VSS over |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 9dc2d29 tile, cd69ba1 top (run 8), `tests/scan_shift/run.sh` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, slack and clocks open; top: SIGNOFF FAIL, 19 passed (see below) | 9dc2d29 tile, cd69ba1 top (run 8), runs/signoff.csv | open |
 
 Documents
 ---------
@@ -90,34 +92,46 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- The top (run 7) went from its route to GDS without the ECO stage. Timed
-  with the final tile views it misses setup by 68.5 ps at SS (165
-  endpoints), from the core reset's distribution register at the east end,
-  clocked 616 ps after the pin, into the link receivers in the west, and
-  hold by 20.6 ps at FF in the link receivers (runs/top_route.rst). The
-  reset fan-out needs a register nearer its loads or a tree of them, and
-  the ECO stage has to run on the top. A trial of it on run 7 asked for
-  2,351 hold buffers and its route did not converge in five passes, so it
-  was stopped (runs/top_route.rst). Nineteen pins are over the slew
-  limit, 83 clock pins over the clock slew limit at TT, and one port
-  register is 0.8 ps over its skew.
-- Run 7's parent RAMs' VDD is cut off from the top's grid: each parent
-  RAM's M6 straps reach only one M7 strap, of VSS, so the IR check could
-  not run and the top has no drop map. Commit afb0211 gives the SRAM grid
-  M7 straps of its own (both rails pass `check_power_grid` at the
-  floorplan, which now stops on a floating rail) and moves the bump
-  lattice for the wider region; no routed run has used them yet.
-- Run 7 was placed and routed on the tile's global-route views, whose
-  obstructions end 0.33 um short of the final tile's, and LVS finds one
-  short from the top's net9898 into `u_tile7` there. The next top run is
-  built on the final tile views (`make LEVEL=cmu`, `TILE_VIEWS` at its
-  default).
-- The flat clock tree is 498.5 to 637.1 ps at SS with 138.5 ps of skew,
-  over 600 ps and 100 ps.
+- Top timing (run 8, routed, no ECO stage): setup -56.1 ps at SS and hold
+  -28.5 ps at FF. Both come from the routed clock tree: the zones were
+  balanced at the clock-tree stage on M6 estimates to within 16 ps, but
+  routed, the east zone arrives about 80 ps after the link-channel zones
+  (setup, epoch control into the arbiter), and tile 4's link receiver,
+  whose gated registers hang on zone 3 and ungated ones on zone 4, sees
+  93 ps between them at FF (hold). The east half of the trunk's second
+  level carries 45.2 fF of routed net against 21.9 fF on the west half.
+  The balance needs the routed or global-route parasitics, or a trunk
+  routed first on fixed layers, and one link receiver in one zone
+  (runs/top_route.rst).
+- The committed ECO stage ran on run 8 and did not converge: 269 hold
+  buffers and a few setup moves, 756 nets rerouted, 289 markers left in the
+  link channel after many passes, and setup worse (-108.5 ps) through a
+  cloned buffer. It needs its repair on global-route estimates of the nets
+  it changes, no cloning, and a full detailed route from its guides when
+  the incremental one stalls (runs/top_route.rst).
+- In shift mode `rst_n` misses its 1 ns bound to `core_reset_n` by 45.9 ps,
+  since that register now stands at the die's centre.
+- Electrical: 21 pins over the slew limit, the worst the core reset
+  synchronizer's tied pins (679 ps, one TIEHI 400 um away); the ECO stage's
+  tie step covers them once it is adopted.
+- IR: VSS rises 2.16% (13.6 mV) in the link channel under tile 7, over
+  2.0%; the nearest VSS feed points are 28 um away, the VDD ones 3.4 um
+  (runs/top_drop.png).
+- Routing and LVS: one short on M4 between VSS and `rst_n`'s net into
+  `u_tile7` at the end of a link-channel M5 strap, which the router did not
+  report. DRC: 21 V7.AUX.1 markers at the end of the SRAM grid's M7 straps.
+- The flat clock tree is 494.6 to 610.0 ps at SS with 115.4 ps of skew,
+  over 600 ps and 100 ps; at FF it meets both (338.4 to 419.4 ps, 81.0 ps).
 - The tile's `scan_out` misses setup by 3.7 ps, because its lockup latch,
   which the resizer may not size, drives 15.8 fF of wire, and 32 endpoints
-  miss hold at FF by up to 4.6 ps. Three clock pins reach 71.8 ps of clock slew at
-  TT below a driver that the ECO stage sized up (runs/tile_route.rst).
+  miss hold at FF by up to 4.6 ps: sign-off counts input delays at FF from
+  a register near that corner's mean arrival, and the flow's reference
+  register, chosen over all corners, arrives 20.7 ps later at FF. Three
+  clock pins reach 71.8 ps of clock slew at TT below a leaf buffer that
+  also drives flops 31 to 43 um away (runs/tile_route.rst). The ECO stage
+  now sizes lockup latches, splits such leaves, and can move the input
+  delays as sign-off counts them (`eco_port_hold`); the tile has not been
+  rebuilt with it.
 - The tile's clock tree is 215 to 270 ps deep with 54.5 ps of skew at SS,
   over the plan's share of 200 ps and 40 ps.
 - The top's own size is about three times the specification's estimate of
@@ -155,7 +169,7 @@ Known weaknesses of the bench
   10,240 shifts of zeros as its reference, because a stitched chain of
   ASAP7 scan flops (QN only) may invert. A lockup latch that inverted its
   data would therefore pass it. It passes on the RTL and, in gatesim, on
-  the final netlists of the tile (commit 9dc2d29) and of top run 7.
+  the final netlists of the tile (commit 9dc2d29) and of top runs 7 and 8.
 
 Own checks
 ----------
@@ -173,10 +187,12 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 run 7's grid).
 
 All of them ran on the final netlists of the tile (commit 9dc2d29) and of
-run 7 (commit b053087, routed without its ECO stage): the SLVT share,
+top run 8 (commit cd69ba1, routed without its ECO stage): the SLVT share,
 channel widths, four-state reset on RTL and netlist, scan shift through all
-10 chains and BIST from APB pass. Flat timing fails (setup -79.8 ps at SS,
-hold -32.0 ps at FF, against -68.5 ps and -20.6 ps in sign-off's timing of
-the top with the tile's views), and so does the flat clock tree (clk 498.5
-to 637.1 ps, 138.5 ps of skew at SS). The tile alone meets the unit's
-limits and exceeds its own share (215.4 to 269.9 ps, 54.5 ps of skew).
+10 chains and BIST from APB pass. Flat timing fails (setup -56.1 ps at SS,
+hold -35.7 ps at FF with -13.4 ns in all, most of it on descriptor inputs
+into tile 7, against -56.1 ps and -28.5 ps in sign-off's timing of the top
+with the tile's views), and so does the flat clock tree at SS (clk 494.6 to
+610.0 ps, 115.4 ps of skew); at FF it meets both limits. The tile alone
+meets the unit's limits and exceeds its own share (215.4 to 269.9 ps, 54.5
+ps of skew).
