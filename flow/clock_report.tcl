@@ -1,5 +1,20 @@
 # Clock insertion and skew at each corner, from the clock port to every flop and latch
 
+# Returns the rising arrival in ps of a clock pin at one corner, or "" where the clock reaches it there
+# by no path.
+proc corner_arrival {pin corner} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
 proc clock_report {file} {
   sta::worst_slack -max
   set latest {}

@@ -16,6 +16,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+source flow/clock_report.tcl
 
 # Input hold at FF as sign-off counts it, where a level asks for it (eco_port_hold). The SDC counts
 # port delays from one register, chosen near the mean clock arrival over all the corners loaded here.
@@ -23,18 +24,6 @@ foreach corner $corners {
 # On the tile's routed database the register chosen here arrives 20.7 ps after the FF mean, and
 # input paths that passed hold here by 6.4 ps failed sign-off by up to 4.6 ps. The minimum input
 # delays move earlier by that difference (here, at every corner).
-proc corner_arrival {pin corner} {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ $corner " [$path tag]]} {
-      set arrival [$path arrival]
-    }
-  }
-  $paths finish
-  return $arrival
-}
 if {[info exists eco_port_hold] && $eco_port_hold} {
   sta::worst_slack -max
   write_sdc -digits 6 $build_dir/eco_ports.sdc
@@ -58,11 +47,11 @@ if {[info exists eco_port_hold] && $eco_port_hold} {
       }
       set shift [expr {max(0.0, [corner_arrival [get_pins $reference] ff] - $total / $count)}]
       puts [format "Input hold at FF: %s arrives %.1f ps after the mean of %d registers" $reference \
-        [expr {$shift * 1e12}] $count]
+        $shift $count]
       dict set shifts $reference $shift
     }
     # write_sdc gives times in the libraries' unit, ps
-    set_input_delay [expr {$value - [dict get $shifts $reference] * 1e12}] -clock [get_clocks $clock] -min \
+    set_input_delay [expr {$value - [dict get $shifts $reference]}] -clock [get_clocks $clock] -min \
       -reference_pin [get_pins $reference] [get_ports $ports]
     incr shifted
   }

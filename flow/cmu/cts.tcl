@@ -12,20 +12,14 @@ set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set clock_net [[$block findBTerm clk] getNet]
 
+source flow/clock_report.tcl
+
 # Returns the mean rising arrival in ps of a list of pins at one corner.
 proc mean_arrival {pins corner} {
   sta::worst_slack -max
   set total 0.0
   foreach pin $pins {
-    set arrival ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner " [$path tag]]} {
-        set arrival [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
+    set arrival [corner_arrival $pin $corner]
     if {$arrival eq ""} {
       error "no clock arrival at [get_full_name $pin]"
     }
