@@ -5,6 +5,10 @@ read_db $::env(BUILD_DIR)/5_route.odb
 # The typical corner is loaded too, because sign-off judges the clock slew there.
 set corners {ss tt ff}
 source flow/common.tcl
+# A level's settings for this stage alone, so that changing them reruns only this stage
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 set stage_start [clock seconds]
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -156,44 +160,78 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   dict set slow_drivers [get_full_name $driver] $driver
 }
-# A buffer whose loads stand further than clock_leaf_reach (um) from it is not sized up: those loads go
-# to a copy of it beside them, fed from its input, so that they keep their arrival and lose the long
+# A leaf buffer whose loads stand further than clock_leaf_reach (um) from it is not sized up: those loads
+# go to copies of it beside them, fed from its input, so that they keep their arrival and lose the long
 # wire. On the tile, a leaf at (32, 40) um also drove three flops 31 to 43 um north, whose slew the
-# larger driver of commit 9dc2d29 made no better (71.8 ps at TT).
+# larger driver of commit 9dc2d29 made no better (71.8 ps at TT). Distances are taken between pins. The
+# far loads are grouped so that each group lies within clock_leaf_reach of its first load, and each
+# group gets its own copy at its centre: one copy at the centre of all of them (the trial of commit
+# cd69ba1) stood 52 um from a flop 52 um south of the other three and left it at 78.5 ps at TT. Only
+# leaves are split, whose loads are all register or clock-gate pins; a driver of buffers or of a
+# macro (a trunk tap at the top) is sized up instead.
 set clock_leaf_reach 20.0
 set leaf_copies 0
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "no shape for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list $x $y]
+}
 dict for {name driver} $slow_drivers {
   set master [get_property $driver ref_name]
   set inst [sta::sta_to_db_inst $driver]
-  if {[string match BUF* $master]} {
-    lassign [$inst getLocation] driver_x driver_y
-    set far {}
-    set far_x 0
-    set far_y 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_leaf_reach * $scale} {
-        lappend far $iterm
-        incr far_x $x
-        incr far_y $y
+  set loads {}
+  set leaf [string match BUF* $master]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load_master [[$iterm getInst] getMaster]
+    if {[$load_master isBlock] || [regexp {^(BUF|INV|HB)} [$load_master getName]]} {
+      set leaf 0
+    }
+    lappend loads $iterm
+  }
+  if {$leaf} {
+    lassign [pin_xy [$inst findITerm Y]] driver_x driver_y
+    set groups {}
+    foreach iterm $loads {
+      lassign [pin_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_leaf_reach * $scale} continue
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_leaf_reach * $scale} {
+          lset groups $index [concat [lindex $groups $index] [list [list $x $y $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y $iterm]]
       }
     }
-    if {[llength $far]} {
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
       set copy [odb::dbInst_create $block [$inst getMaster] eco_clkbuf_[incr leaf_copies]]
-      $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect [[$inst findITerm A] getNet]
       set copy_net [odb::dbNet_create $block eco_clknet_$leaf_copies]
       $copy_net setSigType CLOCK
       [$copy findITerm Y] connect $copy_net
-      foreach iterm $far {
+      foreach member $group {
+        set iterm [lindex $member 2]
         $iterm disconnect
         $iterm connect $copy_net
       }
-      puts "Clock driver $name: [llength $far] far loads moved to eco_clkbuf_$leaf_copies"
-      continue
+      puts "Clock driver $name: [llength $group] far loads moved to eco_clkbuf_$leaf_copies"
     }
+    if {[llength $groups]} continue
   }
   set index [lsearch $clock_sizes $master]
   if {$index < 0 || $index == [llength $clock_sizes] - 1} {

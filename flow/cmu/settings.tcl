@@ -118,10 +118,6 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_tolerance 8.0
 set max_clock_balance_rounds 8
 set hold_margin 10
-# The ECO stage's hold margin. At 15 ps (the default, 5 over the earlier stages') the trial ECO on run 7
-# asked for 2,351 hold buffers, most on scan inputs that global route had left between 10 and 15 ps, and
-# its detailed route did not converge.
-set eco_hold_margin 8
 
 # threads
 set threads 10
