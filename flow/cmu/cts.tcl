@@ -225,6 +225,23 @@ while {$removed} {
   }
 }
 
+# trunk wires
+# Every trunk net gets twice the width and twice the spacing on M5 to M7, where it runs. The balance
+# below and global route count its wire alone, and the router then set other wires beside it where it
+# pleased: in run 8, the two level-2 trunk nets, equal at global route (32.8 and 33.4 fF), were routed
+# with 21.9 and 45.2 fF on wires of the same length (172 um), and the east half of the tile row came
+# about 60 ps after the west half at SS, which set the worst setup and hold paths of its sign-off.
+create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[string match clknet_trunk_* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "Trunk nets with the wide rule: $trunk_nets"
+
 # SRAMs
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf of the ungated register tree, fed
 # from that leaf's input, so that it is clocked with the registers that write and read it. Hung on the

@@ -6,6 +6,11 @@ set stage_start [clock seconds]
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
+# In shift mode the reset synchronizers pass rst_n straight on (scan_mode), a path that the flow's SDC,
+# holding scan_mode at 0, never showed to the repair: run 8 missed the 1 ns bound from rst_n to
+# core_reset_n by 45.9 ps at sign-off in shift mode, through six BUFx3 of the placement's repair.
+# scan_mode is freed here, as in the ECO stage, so that both ways are repaired.
+unset_case_analysis [get_ports scan_mode]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -23,7 +28,9 @@ puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 # routed again lose the resistance-aware layers: with one round that gave back 40 ps of setup and 24 ps
 # of hold.
 estimate_parasitics -global_routing
-repair_design
+# A slew margin of 10%: run 8 repaired to the limit here and came out of detailed route with 16 pins
+# between 330 and 450 ps against the limit of 320 ps at SS.
+repair_design -slew_margin 10
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -70,7 +70,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # The tile's own grid ends in M6 straps, which take V6 from the M7 straps above.
-define_pdn_grid -macro -cells cmu_tile -name tiles -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+# The halo below the tiles is 1.89 um, one row less than the placement halo: at 2.16 um its edge fell on
+# the VSS rail of the link channel's top row (y = 10.8 um), which then got no via stack from the M5
+# straps, only from those in the channels between the tiles. Run 8's VSS drop of 13.6 mV (2.16%) was
+# in that row, 70 um from the nearest such channel. The order is left, bottom, right, top.
+define_pdn_grid -macro -cells cmu_tile -name tiles -voltage_domains CORE -halo {2.16 1.89 2.16 2.16}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
@@ -89,3 +93,34 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid srams -layers {M7 M8}
+
+# After pdngen: V7 arrays on slivers
+# Where an SRAM grid's M7 strap ends 28 nm into an M8 strap, pdngen puts a V7 array 24 nm tall that
+# reaches past the M8 edge (V7.AUX.1: V7 must be inside M7 and M8). Run 8 had six, above the lower
+# SRAMs at y = 70.08 um. Such arrays are taken out; their straps keep their other vias. The pins script
+# calls this first, since pdngen runs after this file.
+proc remove_sliver_vias {} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {![regexp {^via[78]_} [$via getName]]} continue
+        set side [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+        if {$side < 0.2 * $scale} {
+          puts [format "Sliver via %s of %s at %.3f, %.3f taken out" [$via getName] $net_name \
+            [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}]]
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "Sliver vias taken out: $removed"
+}

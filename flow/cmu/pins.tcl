@@ -1,5 +1,8 @@
 # Top pins: descriptor links over their tiles, result stream and APB east, clock and test west
 
+# grid fixes of grid.tcl, after pdngen
+remove_sliver_vias
+
 # supply check
 # The grid is complete here, and each rail must be one piece. A floating SRAM supply would otherwise show
 # only at sign-off, after routing.

@@ -27,3 +27,36 @@ foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_res
     [expr {$reset_y / double($scale)}]]
   incr offset [[$inst getMaster] getWidth]
 }
+
+# The synchronizer's constant pins (meta's D and both SETN) were tied by a TIEHI that stayed beside the
+# APB reset synchronizer 400 um east, and saw 679 ps of slew at sign-off on run 8, whose ECO stage was
+# not adopted. Each placed cell whose tied pins stand over 20 um from their tie cell gets its own.
+set tie_count 0
+foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_reset_sync.meta$_DFF_PN0_} {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set new_net ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] tie_x tie_y
+    if {abs($x - $tie_x) + abs($y - $tie_y) <= 20 * $scale} continue
+    set master [[$driver getInst] getMaster]
+    set key [$master getName]
+    if {![info exists ties($name,$key)]} {
+      set tie [odb::dbInst_create $block $master reset_tie_[incr tie_count]]
+      $tie setLocation $x [expr {$y + round($row_height * $scale)}]
+      $tie setPlacementStatus PLACED
+      set ties($name,$key) [odb::dbNet_create $block reset_tie_net_$tie_count]
+      foreach pin [$tie getITerms] {
+        if {[$pin isOutputSignal]} {
+          $pin connect $ties($name,$key)
+        }
+      }
+    }
+    $iterm disconnect
+    $iterm connect $ties($name,$key)
+    puts "Tied $name/[[$iterm getMTerm] getName] to reset_tie_$tie_count"
+  }
+}
