@@ -226,12 +226,14 @@ while {$removed} {
 }
 
 # trunk wires
-# Every trunk net gets twice the width and twice the spacing on M5 to M7, where it runs. The balance
-# below and global route count its wire alone, and the router then set other wires beside it where it
-# pleased: in run 8, the two level-2 trunk nets, equal at global route (32.8 and 33.4 fF), were routed
-# with 21.9 and 45.2 fF on wires of the same length (172 um), and the east half of the tile row came
-# about 60 ps after the west half at SS, which set the worst setup and hold paths of its sign-off.
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Every trunk net gets twice the spacing on M5 to M7, where it runs. The balance below and global route
+# count its wire alone, and the router then set other wires beside it where it pleased: in run 8, the
+# two level-2 trunk nets, equal at global route (32.8 and 33.4 fF), were routed with 21.9 and 45.2 fF on
+# wires of the same length (172 um), and the east half of the tile row came about 60 ps after the west
+# half at SS, which set the worst setup and hold paths of its sign-off. The width stays: with twice the
+# width as well (run 9), detailed route stalled at 167 to 244 markers after 52 passes, most of them
+# Rect Only on M5 (165 of 188), where a wide wire's joints are not rectangles.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
