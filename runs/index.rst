@@ -40,7 +40,7 @@ tile, 25 sites         862ebe4  global    -20.1    -72.2 ps   -16.9   0         
                                 route
 tile, 25 sites, two    862ebe4  finish    -20.4    -229.7 ps  -13.3   --        1,706  25,865, 4,783 um2
 passes, no ECO                                                                         (61% with repairs)
-tile, 25 sites, every   3d5876d  detailed  --       --         --      --        0      seven passes, 3 h 45
+tile, 25 sites, every  3d5876d  detailed  --       --         --      --        0      seven passes, 3 h 45
 pass in one call                route                                                  min at ten threads
 tile, same, ECO stage  3d5876d  ECO       --       --         --      --        --     stopped in detailed
                                                                                        route (DRT-1231)
@@ -63,7 +63,7 @@ top, run 5             88e276a  clock     -94.1    -317.7 ps  +6.5    --        
 tile, final, whole     8c09890  sign-off  -4.0     --         -6.2    --        0      26,028; routing, drc,
 sign-off                                                                               lvs pass
 top, run 6, grant      e935bcc  clock     -21.2    -227.5 ps  +8.7    30,409    --     core reset path; overflow
-decoded by epoch                tree                                (trial)          from a separate global route
+decoded by epoch                tree                                  (trial)          from a separate global route
 tile, rebuilt          d111b67  detailed  --       --         --      --        0      same markers as before,
                                 route                                                  5,665 s at ten threads
 tile, ECO with clock   9dc2d29  ECO       -3.7     -3.7 ps    -4.6    --        0      26,087, 4,800 um2;
@@ -81,6 +81,13 @@ top, run 8             cd69ba1  detailed  -56.1    -0.71 ns   -28.5   --        
                                 route                                                  figures, 54,109 cells
 top, run 8, ECO stage  cd69ba1  ECO       -108.5   -1.54 ns   -13.8   --        289    not adopted; route
                                                                                        stalled in the link channel
+tile, ECO with port    0437177  ECO       +4.0     0          +1.4    --        0      26,420, 4,826 um2;
+hold and grouped                                                                       sign-off figures
+clock leaves
+top, run 9, wide       3bfd67f  global    +0.4     0          +10.1   0         --     53,378
+trunk                           route
+top, run 9, wide       3bfd67f  detailed  --       --         --      --        188    stopped in pass 52,
+trunk                           route                                                  165 Rect Only on M5
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -273,3 +273,52 @@ It was not adopted: with the settings as committed the ECO routes at ten
 threads and gives a different route, and a new tile changes the views the
 top is built on. The tile and the top are both to be built again from the
 committed settings with ``eco_port_hold`` set.
+
+ECO stage of commit 0437177
+---------------------------
+
+The tile's settings of the ECO stage now lie in a file that only that stage
+reads (``flow/cmu_tile/eco_settings.tcl``, with ``eco_port_hold`` set), so
+the stage ran again on the routed database of commit 9dc2d29 in make's chain
+at the committed ten threads. The clock-tree and global-route stages ran
+again first because a shared script they hash had changed (commit 9f84cea),
+and gave byte-identical databases, so the route was kept. The stage's
+clock-leaf split now groups a leaf's far loads by pin position, each group
+within 20 um of its first load, with one copy of the leaf for each group,
+and it splits only leaves (a driver of buffers or macros is sized instead).
+
+* Input hold at FF: the same 107 minimum input delays moved 20.7 ps earlier.
+* Six slow clock leaves had their far loads moved to ten copies: the group
+  leaf of ``u_south.g_site[11]``, whose single copy in the trial stood 52
+  um from ``south_root[119]``, now has one copy for that flop and one for
+  the other three.
+* repair_design: 8 buffers; setup repair: 3 cells; hold repair: 537
+  buffers, from -12.0 ps at FF.
+
+Its detailed route of 1,118 nets stopped once on DRT-1231 and started again
+with that net's wires taken off, then converged (2,400, 795, 772, 7, 0
+markers). The stage took 3,562 s; the finish stage, the GDS and the views
+followed in make's chain.
+
+========================== ============== ==============
+Figure                     ECO of 9dc2d29 ECO of 0437177
+========================== ============== ==============
+hold buffers               214            537
+nets routed again          479            1,118
+setup at SS (sign-off)     -3.7           +4.0
+hold at FF (sign-off)      -4.6           +1.4
+clock slew at TT           71.8 ps        54.0 ps
+port skew at SS            --             37.1 ps
+clock tree at SS, alone    215.4 to 269.9 215.1 to 276.3
+clock tree at FF, alone    --             125.6 to 170.7
+instances, taps and fill   26,087         26,420
+aside
+========================== ============== ==============
+
+The clock-tree figures are the project's script alone on the tile
+(``scripts/clock_tree.tcl`` with the tile's final netlist and parasitics,
+func mode), over the plan's tile share of 200 ps and 40 ps (61.3 ps of skew
+at SS, 45.0 ps at FF) and within the unit's 600 ps and 100 ps. Sign-off's
+figures are from ``signoff run signoff/cmu_tile.toml --record``
+(runs/signoff.csv). Hold at FF has 1.4 ps left; flat timing at the top has
+read hold inside a tile a few ps worse than the tile alone.

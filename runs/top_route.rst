@@ -392,3 +392,45 @@ from the mean at FF. Open or failed:
 .. image:: top_drop.png
 
 The drop map of run 8 (1 um bins, blue none, red the worst, 13.6 mV).
+
+Run 9, commit 3bfd67f
+---------------------
+
+Run 9 is the RTL of commit e935bcc on the tile views of commit 0437177,
+with the top scripts of commit 3bfd67f, each aimed at an item of run 8's
+sign-off:
+
+* The tile grid's halo is 1.89 um below the tiles (2.16 um before), so the
+  link channel's M5 straps reach the VSS rail of its top row (y = 10.8 um)
+  with via stacks. At 2.16 um that rail lay on the halo's edge and was fed
+  only in the channels between the tiles, about 100 um apart; run 8's VSS
+  hot spots (13.6 mV) were all on it. The new floorplan was read back: the
+  straps now end at 10.823 um with a via at 10.8 um.
+* pdngen's V7 arrays 24 nm tall, where an SRAM grid's M7 strap ends 28 nm
+  into an M8 strap (six above the lower SRAMs, y = 70.08 um), are taken out
+  after the grid is built.
+* Every trunk net got twice the width and twice the spacing on M5 to M7.
+  Run 8's two level-2 trunk nets had 32.8 and 33.4 fF at global route and
+  21.9 and 45.2 fF routed, on wires of the same 172 um.
+* Global route frees ``scan_mode`` for its repair, so that the shift-mode
+  path from ``rst_n`` through the synchronizer's bypass is repaired (run 8:
+  -45.9 ps against its 1 ns bound), and repairs slew with a 10% margin.
+* The core reset synchronizer's tied pins get TIEHI cells of their own
+  beside it (run 8: 679 ps of slew from a TIEHI 400 um east).
+
+Global route and its repair gave +0.4 ps of setup at SS and +10.1 ps of
+hold at FF, 53,378 instances. The second round of repair started from
+-84.9 ps (329 endpoints; run 8: -19.8 ps, 14 endpoints) after the first
+round's incremental global route. A trial of the same scripts at four
+threads on the previous tile views (build folder of its own, not committed)
+started that round from -174.6 ps on 2,801 endpoints, with ``core_reset_n``
+clocked at 595.9 ps against 428.6 ps at the emitter, and ended at -79.1 ps;
+its thread count gives a different placement of the repairs, so only the
+ten-thread run counts.
+
+Detailed route did not converge: after 23,183, 3,317, 2,327 and 316
+markers it stayed between 167 and 278 for 48 passes, and was stopped in its
+52nd pass (188 markers, 165 of them Rect Only on M5 and 12 on M6, where the
+wide trunk wires' joints are not rectangles). No database of it was kept.
+The trunk rule keeps only the double spacing from commit 1d25069 on; run
+10 is that change alone.

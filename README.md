@@ -15,12 +15,14 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
-**Status: not signed off.** The RTL meets the sustained rate, and all
-twelve bench runs, coverage and mutants pass at both levels. The tile is
-routed, repaired by its ECO stage and through a whole `signoff run`: 24
-checks pass, and setup (3.7 ps on `scan_out`), hold (4.6 ps at FF) and clock
-slew at TT (71.8 ps) stay open. The top (run 8, built on the final tile
-views) is routed to no marker and streamed to GDS without its ECO stage,
+**Status: the tile is signed off; the unit is not.** The RTL meets the sustained rate, and all
+twelve bench runs, coverage and mutants pass at both levels. The tile
+(commit 0437177, its ECO stage rerun with input hold counted as sign-off
+counts it and slow clock leaves split by group) is routed and through a
+whole `signoff run`: SIGNOFF PASS, 26 checks passed (runs/signoff.csv). The top's records below are of run 8, built on the previous
+tile views (commit 9dc2d29); its scripts have changed since (commits
+3bfd67f and 1d25069, see below), and no top run on them has reached
+sign-off yet. Run 8 is routed to no marker and streamed to GDS without its ECO stage,
 whose run on it stalled at 289 markers and was not adopted. Its whole
 `signoff run` passes 19 checks, now with the grid, macros and clocks clean;
 it misses setup by 56.1 ps and hold by 28.5 ps from the routed clock
@@ -42,19 +44,19 @@ Figures name the commit and the run that made them. Runs are described in
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | d111b67, `signoff run --only mutants` (top) and the tile's whole sign-off run | met |
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
-| Tile size as placed | about 26,000 | 26,087 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 9dc2d29, tile ECO stage | met |
+| Tile size as placed | about 26,000 | 26,420 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 0437177, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 54,109 after routing | cd69ba1, run 8 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | cd69ba1, `scripts/channels.tcl` on run 8 | met |
-| Tile timing, routed, SS setup / FF hold | not negative | setup -3.7 ps at SS (`scan_out` only), hold -4.6 ps at FF (32 endpoints) after the ECO stage | 9dc2d29, tile sign-off | missed by a few ps |
-| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.4 to 269.9 ps, 54.5 ps skew at SS; clock slew 71.8 ps at TT on 3 pins (limit 60) | 9dc2d29, tile finish and sign-off | over the tile's share; clock slew open |
+| Tile timing, routed, SS setup / FF hold | not negative | setup +4.0 ps at SS, hold +1.4 ps at FF after the ECO stage, both modes | 0437177, tile sign-off | met |
+| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.1 to 276.3 ps, 61.3 ps skew at SS, 125.6 to 170.7 ps, 45.0 ps at FF; clock slew 54.0 ps at TT (limit 60), port skew 37.1 ps at SS (limit 50) | 0437177, `scripts/clock_tree.tcl` (func mode) and tile sign-off | within the unit's limits, over the tile's share |
 | Top setup (SS) / hold (FF) | not negative | run 8: +1.3 ps / +10.0 ps at global route; -56.1 ps / -28.5 ps routed without the ECO stage (sign-off) | cd69ba1, runs/top_route.rst and runs/signoff.csv | missed |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 494.6 to 610.0 ps, 115.4 ps skew at SS; 338.4 to 419.4 ps, 81.0 ps at FF; pclk 5.0 ps skew (run 8's final netlists) | cd69ba1, `make -f mk/checks.mk check-clock` | missed at SS, met at FF |
 | SLVT share | at most 25% | tile 0.05% (12), top 1.15% (624), unit 0.27% of 262,805 cells | 9dc2d29 tile, cd69ba1 top (run 8), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 8): one short between VSS and `net10275` at a grid via stack (routing, lvs), 21 V7.AUX.1 markers at the SRAM grid's M7 straps on the 214 windows drawn (drc) | 9dc2d29 tile, cd69ba1 top, runs/signoff.csv | tile met, top open |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.87 mW, fed at its M6 pins (runs/tile_drop.png); top: VDD 0.55%, VSS 2.16% (13.6 mV in the link channel under tile 7) at 103.8 mW from the bumps (runs/top_drop.png) | 9dc2d29 tile, cd69ba1 top (run 8) | tile met, top VSS over |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 8): one short between VSS and `net10275` at a grid via stack (routing, lvs), 21 V7.AUX.1 markers at the SRAM grid's M7 straps on the 214 windows drawn (drc) | 0437177 tile, cd69ba1 top, runs/signoff.csv | tile met, top open |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 0437177; runs/tile_drop.png is of 9dc2d29); top: VDD 0.55%, VSS 2.16% (13.6 mV in the link channel under tile 7) at 103.8 mW from the bumps (runs/top_drop.png) | 0437177 tile, cd69ba1 top (run 8) | tile met, top VSS over |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 9dc2d29 tile, cd69ba1 top (run 8), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, slack and clocks open; top: SIGNOFF FAIL, 19 passed (see below) | 9dc2d29 tile, cd69ba1 top (run 8), runs/signoff.csv | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF FAIL, 19 passed (run 8, on the previous tile views; see below) | 0437177 tile, cd69ba1 top (run 8), runs/signoff.csv | tile met, top open |
 
 Documents
 ---------
@@ -122,18 +124,25 @@ Open items
   report. DRC: 21 V7.AUX.1 markers at the end of the SRAM grid's M7 straps.
 - The flat clock tree is 494.6 to 610.0 ps at SS with 115.4 ps of skew,
   over 600 ps and 100 ps; at FF it meets both (338.4 to 419.4 ps, 81.0 ps).
-- The tile's `scan_out` misses setup by 3.7 ps, because its lockup latch,
-  which the resizer may not size, drives 15.8 fF of wire, and 32 endpoints
-  miss hold at FF by up to 4.6 ps: sign-off counts input delays at FF from
-  a register near that corner's mean arrival, and the flow's reference
-  register, chosen over all corners, arrives 20.7 ps later at FF. Three
-  clock pins reach 71.8 ps of clock slew at TT below a leaf buffer that
-  also drives flops 31 to 43 um away (runs/tile_route.rst). The ECO stage
-  now sizes lockup latches, splits such leaves, and can move the input
-  delays as sign-off counts them (`eco_port_hold`); the tile has not been
-  rebuilt with it.
-- The tile's clock tree is 215 to 270 ps deep with 54.5 ps of skew at SS,
-  over the plan's share of 200 ps and 40 ps.
+- The tile's clock tree is 215 to 276 ps deep with 61.3 ps of skew at SS
+  (own script, tile alone), over the plan's share of 200 ps and 40 ps and
+  within the unit's 600 ps and 100 ps. Its hold at FF has 1.4 ps left,
+  and flat timing at the top has read hold inside a tile a few ps worse
+  than the tile alone.
+- Top scripts changed after run 8, aimed at its items, and not yet shown
+  by a run that reached sign-off (runs/top_route.rst): via stacks for the
+  link channel's top VSS rail (the IR hot spot), removal of the six 24 nm
+  V7 arrays (V7.AUX.1), a double-spacing rule on the trunk nets (the
+  routed trunk's imbalance), `scan_mode` freed and a 10% slew margin at
+  global route (the shift-mode reset bound and routed slew), and tie cells
+  beside the reset synchronizer. Run 9 (commit 3bfd67f, with the trunk
+  also at double width) reached +0.4 ps / +10.1 ps at global route, but
+  its detailed route stalled at 167 to 278 markers, nearly all Rect Only on
+  M5 at the wide trunk's joints, and was stopped in its 52nd pass. Run 10
+  (commit 1d25069, double spacing only) was started and has not landed.
+- The top's records (run 8) were made on the tile views of commit 9dc2d29;
+  the tile has since been rebuilt from its routed database (commit
+  0437177), so the top is to be built again on the new views.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
@@ -187,7 +196,9 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 run 7's grid).
 
 All of them ran on the final netlists of the tile (commit 9dc2d29) and of
-top run 8 (commit cd69ba1, routed without its ECO stage): the SLVT share,
+top run 8; on the tile of commit 0437177 only the clock-tree script has run,
+for the tile alone (figures above). On top run 8 (commit cd69ba1, routed
+without its ECO stage) the SLVT share,
 channel widths, four-state reset on RTL and netlist, scan shift through all
 10 chains and BIST from APB pass. Flat timing fails (setup -56.1 ps at SS,
 hold -35.7 ps at FF with -13.4 ns in all, most of it on descriptor inputs
