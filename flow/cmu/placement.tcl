@@ -16,7 +16,8 @@ set reset_x [expr {([$die xMin] + [$die xMax]) / 2}]
 # three rows under the channel's middle, where the clock trunk's buffers stand
 set reset_y [expr {[$core yMin] + round(($link_channel / 2) / $row_height - 3) * round($row_height * $scale)}]
 set offset 0
-foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_reset_sync.meta$_DFF_PN0_} {
+set reset_cells {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_reset_sync.meta$_DFF_PN0_}
+foreach name $reset_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no instance $name to place"
@@ -32,10 +33,9 @@ foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_res
 # APB reset synchronizer 400 um east, and saw 679 ps of slew at sign-off on run 8, whose ECO stage was
 # not adopted. Each placed cell whose tied pins stand over 20 um from their tie cell gets its own.
 set tie_count 0
-foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_reset_sync.meta$_DFF_PN0_} {
+foreach name $reset_cells {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  set new_net ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
@@ -57,6 +57,6 @@ foreach name {core_reset_n$_DFF_P_ u_core_reset_sync.stable$_DFF_PN0_ u_core_res
     }
     $iterm disconnect
     $iterm connect $ties($name,$key)
-    puts "Tied $name/[[$iterm getMTerm] getName] to reset_tie_$tie_count"
+    puts "Tied $name/[[$iterm getMTerm] getName] to [[[$ties($name,$key) getFirstOutput] getInst] getName]"
   }
 }
