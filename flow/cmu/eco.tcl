@@ -1,0 +1,250 @@
+# Top ECO stage: last fixes on the routed top that keep its wiring
+#
+# The shared ECO stage (flow/eco.tcl) repairs with every move the resizer has and routes again every
+# net whose cells changed master. On the top it did not converge twice: on run 8 it stalled at 289
+# markers in the link channel around 269 new hold buffers, and on run 10 its 153 resized cells (134
+# of them a faster Vt of the same cell) sent 399 nets back to the router, which stopped twice on pins
+# without access (DRT-1231) beside moved cells, took the wires off two scan enable nets of the whole
+# die and ended at 1,947 markers. Here the setup repair only swaps a cell for its twin of a faster Vt,
+# whose layout and pins are the same, so the wires stay as routed. New cells, and cells sized to another
+# footprint, come only from the slew, capacitance and hold repairs; their nets alone are routed again.
+
+read_db $::env(BUILD_DIR)/5_route.odb
+
+# The typical corner is loaded too, because sign-off judges the clock slew there.
+set corners {ss tt ff}
+source flow/common.tcl
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+# The test ports are freed so that the shift-mode paths (the reset bypass into core_reset_n) are
+# repaired too; sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+source flow/summary.tcl
+summary_report $reports/eco_before.txt
+set block [ord::get_db_block]
+
+# Vt swaps
+# Each round takes the paths that miss setup at SS by less than eco_vt_margin and swaps every
+# combinational cell and buffer on them, registers and clock cells aside, to its SLVT twin. The twins
+# share the cell's outline and pins; that is checked for every master pair before a swap.
+proc vt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  set lib_cells [get_lib_cells -quiet */$twin]
+  if {[llength $lib_cells] == 0} {
+    return ""
+  }
+  return $twin
+}
+proc same_layout {master_a master_b} {
+  set db [ord::get_db]
+  set a [$db findMaster $master_a]
+  set b [$db findMaster $master_b]
+  if {$a eq "NULL" || $b eq "NULL"} {
+    return 0
+  }
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes_a {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes_a [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shapes_b {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes_b [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes_a] ne [lsort $shapes_b]} {
+      return 0
+    }
+  }
+  return 1
+}
+set vt_swaps 0
+set layout_checked {}
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_vt_margin -sort_by_slack]
+  set swapped 0
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(ICG|DFF|SDF|DLL|DHL|TIE)} $master]} continue
+      set twin [vt_twin $master]
+      if {$twin eq ""} continue
+      if {![dict exists $layout_checked $master]} {
+        dict set layout_checked $master [same_layout $master $twin]
+      }
+      if {![dict get $layout_checked $master]} {
+        puts "Vt swap: $master and $twin differ in layout, [get_full_name $cell] kept"
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr swapped
+    }
+  }
+  incr vt_swaps $swapped
+  puts [format "Vt swap round %d: %d paths within %.1f ps, %d cells swapped, setup WNS at SS %.1f ps" \
+    $round [llength $path_ends] $eco_vt_margin $swapped [sta::worst_slack -max -scene ss]]
+  if {$swapped == 0} break
+}
+puts "Vt swaps: $vt_swaps cells to SLVT"
+
+# Net signatures: every pin of the net with its master's layout and its place. A Vt twin keeps its
+# net's signature, so only nets whose pins moved or changed shape are routed again.
+proc layout_key {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [layout_key [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set nets_before [net_signatures]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [layout_key [[$inst getMaster] getName]]
+}
+
+# slew, capacitance and hold
+# Sizing and buffering are allowed here where a level asks for them (eco_wire_repairs); each change is a
+# cell with a new layout and is routed below. No setup repair follows, since its moves would move and
+# reroute far more nets than these.
+if {$eco_wire_repairs} {
+  repair_design
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_gate_cloning
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [layout_key [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+puts "Cells new or of a new layout: [llength $changed]"
+
+if {[llength $changed] > 0} {
+  # Fill goes so that the changed cells can be placed; cells that kept their layout are locked, so
+  # that only the changed ones move.
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$inst in $changed} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set rerouted {}
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  puts "[llength $rerouted] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # The router can stop on a pin that has no access point (DRT-1231) on a net that kept its wires: on
+  # run 10 it stopped so on the scan enable pin of a link receiver flop in every try, with 26, 11 and
+  # 2 new cells. The wires of such a net go too, and the route is run again, at most five times, but
+  # only for a net of at most eco_reroute_pins pins: the shared stage took the wires off two scan
+  # enable nets across the die there and ended at 1,947 markers. The pins are read from the stage's
+  # log, because OpenROAD's tee leaves the report redirection broken.
+  set_thread_count [lindex $route_threads 0]
+  set stage_log $build_dir/logs/eco.log
+  set attempt 0
+  set handled {}
+  while 1 {
+    set failed [catch {
+      detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
+    } message]
+    if {!$failed} break
+    set pins {}
+    set stream [open $stage_log]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $handled} {
+        lappend pins $pin
+      }
+    }
+    close $stream
+    if {[llength $pins] == 0 || [incr attempt] > 5} {
+      error "the ECO's detailed route stopped: $message"
+    }
+    foreach pin $pins {
+      lappend handled $pin
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the ECO's detailed route stopped on $pin, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      set count [llength [$net getITerms]]
+      if {$count > $eco_reroute_pins} {
+        error "the ECO's detailed route stopped on $pin, whose net [$net getName] has $count pins"
+      }
+      puts "Route again with the wires of [$net getName] ($count pins) taken off, for $pin"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+puts "ECO took [expr {[clock seconds] - $stage_start}] s"
+
+write_db $build_dir/6_eco_routed.odb
+file copy -force $build_dir/6_eco_routed.odb $build_dir/6_final.odb
+
+# The report after the ECO reads the parasitics for each corner, as the finish stage and sign-off do.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_sdc constraints/$level.sdc
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
+summary_report $reports/eco_after.txt
