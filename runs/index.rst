@@ -88,6 +88,15 @@ top, run 9, wide       3bfd67f  global    +0.4     0          +10.1   0         
 trunk                           route
 top, run 9, wide       3bfd67f  detailed  --       --         --      --        188    stopped in pass 52,
 trunk                           route                                                  165 Rect Only on M5
+top, run 10, trunk at  1d25069  global    +0.3     0          +10.0   0         --     53,367
+double spacing                  route
+top, run 10            1d25069  detailed  -39.7    -0.89 ns   +0.2    --        0      no ECO stage; sign-off
+                                route                                                  hold +0.17 ps
+top, run 10, shared    1d25069  ECO       -87.6    -0.61 ns   +2.2    --        1,947  not adopted; 399 nets
+ECO stage                                                                              routed again
+top, run 10, the top's 1255e99  ECO       +5.7     0          +0.2    --        0      1,098 cells to SLVT,
+own ECO stage                                                                          no wire changed;
+                                                                                       53,351
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -104,4 +113,4 @@ Records:
 * Top detailed routing (top_route.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: an ECO stage on the top that converges.
+Not run yet: an ECO stage on the top that adds cells and whose route converges.

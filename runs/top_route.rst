@@ -389,9 +389,8 @@ from the mean at FF. Open or failed:
   the deck ran on 214 of 1,066 windows.
 * levels: the tile is still open (its own sign-off of commit 9dc2d29).
 
-.. image:: top_drop.png
-
-The drop map of run 8 (1 um bins, blue none, red the worst, 13.6 mV).
+Run 8's drop map (runs/top_drop.png at commit bff4b70) has since been
+replaced by run 10's, below.
 
 Run 9, commit 3bfd67f
 ---------------------
@@ -434,3 +433,126 @@ markers it stayed between 167 and 278 for 48 passes, and was stopped in its
 wide trunk wires' joints are not rectangles). No database of it was kept.
 The trunk rule keeps only the double spacing from commit 1d25069 on; run
 10 is that change alone.
+
+Run 10, commit 1d25069
+----------------------
+
+Run 10 is run 9 with the trunk rule at double spacing only (commit
+1d25069; the placement script of commit ce0b186 gives the same placements
+and ties), the RTL of commit e935bcc and the tile views of commit 0437177,
+at ten threads. Make reran it from global placement.
+
+========================== ================ ================
+Figure                     run 9            run 10
+========================== ================ ================
+setup at SS, clock tree    --               -21.4, -27.3 ps
+hold at FF, clock tree     --               +8.7
+delay buffers in the zones --               52 and 7 (ungated)
+setup at SS, global route  +0.4, 0          +0.3, 0
+hold at FF, global route   +10.1            +10.0
+second repair round from   -84.9 ps         -73.5 ps (288 endpoints)
+overflow at global route   0                0
+instances, global route    53,378           53,367
+========================== ================ ================
+
+Its detailed route (the committed route stage) converged in 3,780 s with no
+antenna violation::
+
+    pass        0       1      2      3     4     5     6
+    markers     22,903  2,662  1,976  41    3     3     0
+
+With its extracted parasitics the routed top misses setup at SS by 39.7 ps
+(TNS -0.89 ns) and holds at FF by 0.2 ps. The worst path is run 8's: from
+the epoch control (``u_epoch.half_blocked[0][6]``, zone 5, clocked at 540.4
+ps) into the arbiter's ``granted_record[26]`` in the east zone (clocked at
+464.8 ps with the early derate), through 923 ps of logic and wire. The
+routed registers' median clock arrivals at SS, in 40 um bins from x = 160
+um on, lie at 517 to 554 ps under the tile row (536 to 554 ps under tiles
+4 to 7) and at 522 to 530 ps in the east region: the east zone, behind its
+own 440 um trunk branch, comes up to 30 ps before zones 4 to 7 once
+routed, where the clock-tree stage had balanced it 6 ps early (542.0
+against 547.9 ps).
+
+Whole sign-off of run 10 without an ECO stage
+---------------------------------------------
+
+The routed database was copied to ``6_final.odb`` and the finish stage and
+the GDS were made from it by hand (the committed scripts, outside make).
+``signoff run signoff/cmu.toml --record -j 4`` (84 minutes, beside the ECO
+trials below) ended in SIGNOFF FAIL with 23 passed. Routing, drc, lvs and
+ir passed every item of their own and failed only on their pending rows
+from run 8, now removed:
+
+* lvs and routing: no short; run 8's short at the link channel's via stack
+  is gone.
+* drc: no V7.AUX.1 marker on the 214 windows drawn.
+* ir: VSS rises 1.04% (6.53 mV, at the east descriptor RAMs' terminals),
+  VDD drops 0.56% (3.56 mV), both within 2.0%. Run 8's VSS hot spot in the
+  link channel (13.6 mV) is gone with the via stacks on the channel's top
+  rail.
+* clocks: 16 of 16 items; grid and macros pass.
+
+Open: slack, setup -39.7 ps at SS (122 endpoints, 0.888 ns in all) and, in
+shift mode, ``rst_n`` to ``core_reset_n`` 24.8 ps over its 1 ns bound;
+hold passed (+0.17 ps at FF). Electrical: ``granted_record[31]/D`` at 410.7
+ps of slew and ``_47882_/A1`` at 324.6 ps (limit 320 ps), and ``_47484_/Y``
+driving 24.09 fF (limit 23.04 fF).
+
+The project's checks on these final netlists: the flat clock check passes
+in both modes (clk 471.4 to 563.6 ps, 92.1 ps of skew at SS; 319.4 to 385.9
+ps, 66.5 ps at FF; run 8 had 115.4 ps at SS). Flat timing gives setup -39.1
+ps at SS, hold +9.5 ps at SS and -1.0 ps at FF (TNS -4.2 ps), the FF misses
+inside tile 3 (``u_tile3/north_add[1]``), where the top's trunk adds
+on-chip-variation pessimism that the tile alone does not see: the tile
+signed off with 1.4 ps of hold.
+
+ECO stages on run 10
+--------------------
+
+The shared ECO stage (flow/eco.tcl with the top's hold margin at 5 ps; run
+in a build folder of its own) resized 153 cells for setup (134 of them to a
+faster Vt), cloned 3, added 4 slew buffers and 26 hold buffers, and sent 399
+nets to the router. The router stopped twice on scan enable pins without
+access (DRT-1231, ``g_link[4].u_link_rx.entries[92]`` and
+``u_emitter.member[0][314]``), the stage took those nets' wires off, and
+the route then stayed at 1,947 markers from its fifth pass to its last
+(4,309, 2,261, 2,226, 1,951, 1,947, ...). Its extracted setup was -87.6 ps;
+it was not adopted.
+
+The top now has an ECO stage of its own (flow/cmu/eco.tcl), which repairs
+setup by Vt swaps alone: a cell on a path within 10 ps of failing goes to
+its SLVT twin, after a check that the twin's outline and pin shapes are
+the same, so no wire changes. Slew, capacitance and hold repairs, whose new
+cells must be routed, are a setting (``eco_wire_repairs``). Three trials
+with them on, each in a build folder of its own, stopped in detailed route
+on the same scan enable pin, whatever was added: 11 hold and 2 slew buffers
+(hold margin 2 ps), then the 2 slew buffers alone (6 nets); with the wires
+of the two scan enable nets (25 and 22 pins) taken off, the third try was
+stopped unfinished for time. The committed setting is off. In make's chain
+the stage swapped 1,098 cells to SLVT in two rounds (103 s) and changed no
+wire: setup +5.7 ps at SS and hold +0.2 ps at FF with the stage's own
+extraction.
+
+Whole sign-off of run 10 after its ECO stage
+--------------------------------------------
+
+``signoff run signoff/cmu.toml --record -j 10`` on that final database (55
+minutes, figures in runs/signoff.csv) ended in SIGNOFF FAIL with 23 passed.
+Slack, routing, drc, lvs and ir met every item of their own and failed
+only on run 8's pending rows, still listed then and removed since: setup
++5.7 ps at SS and hold +0.17 ps at FF in both modes (``rst_n`` meets its
+1 ns bound to ``core_reset_n`` in shift mode), VSS 1.04% (6.53 mV at the
+east descriptor RAMs) and VDD 0.56% of IR drop, no short, no marker on the
+214 windows drawn. Power is 103.9 mW on the power virus. Electrical stays
+open with the three pins above (``granted_record[31]/D`` at 402.3 ps).
+
+.. image:: top_drop.png
+
+The drop map of run 10 after its ECO stage (1 um bins, blue none, red the
+worst, 6.53 mV at the east descriptor RAMs' terminals).
+
+The project's checks on the final netlists (``make -f mk/checks.mk
+own-checks``): flat clock check, SLVT share (3.12% of the top), channels,
+four-state reset, scan shift through all 10 chains and netlist BIST pass;
+flat timing passes at SS (setup +3.4 ps, hold +9.5 ps) and misses hold at
+FF by 1.0 ps inside tile 3, as before the ECO stage.

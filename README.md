@@ -11,7 +11,7 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed top (run 8, commit cd69ba1): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
+![Routed top (run 10, commit 1d25069, after the ECO stage of commit 1255e99): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
@@ -19,16 +19,18 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 twelve bench runs, coverage and mutants pass at both levels. The tile
 (commit 0437177, its ECO stage rerun with input hold counted as sign-off
 counts it and slow clock leaves split by group) is routed and through a
-whole `signoff run`: SIGNOFF PASS, 26 checks passed (runs/signoff.csv). The top's records below are of run 8, built on the previous
-tile views (commit 9dc2d29); its scripts have changed since (commits
-3bfd67f and 1d25069, see below), and no top run on them has reached
-sign-off yet. Run 8 is routed to no marker and streamed to GDS without its ECO stage,
-whose run on it stalled at 289 markers and was not adopted. Its whole
-`signoff run` passes 19 checks, now with the grid, macros and clocks clean;
-it misses setup by 56.1 ps and hold by 28.5 ps from the routed clock
-tree's skew between zones, VSS drops 2.16% in the link channel against
-2.0%, and one short at a grid via stack and 21 V7 enclosure markers at
-the SRAM grid's M7 straps remain. The open items are listed below and in
+whole `signoff run`: SIGNOFF PASS, 26 checks passed (runs/signoff.csv).
+The top's run 10 (commit 1d25069, on the tile's final views) is routed to
+no marker, its own ECO stage (commit 1255e99) swapped 1,098 cells to SLVT without changing
+a wire, and it is streamed to GDS. Its whole `signoff run` (SIGNOFF FAIL,
+23 passed) found every item of slack, routing, drc, lvs and ir met, and
+failed those five only on run 8's pending rows, which were still listed
+and are now removed: setup +5.7 ps at SS, hold +0.17 ps at FF, VSS 1.04%
+and VDD 0.56% of IR drop, no short, and no DRC marker on the 214 windows
+drawn. It leaves `electrical` open: two pins over the slew limit and one
+over the capacitance limit, which need a new buffer or a larger cell, and
+the ECO stage's router has not yet added such cells without stopping
+(runs/top_route.rst). The open items are listed below and in
 `signoff/pending`.
 
 Targets
@@ -45,18 +47,18 @@ Figures name the commit and the run that made them. Runs are described in
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
 | Tile size as placed | about 26,000 | 26,420 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 0437177, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 54,109 after routing | cd69ba1, run 8 sign-off and `scripts/vt_share.py` | over the estimate |
+| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,351 after routing | 1d25069, run 10 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | cd69ba1, `scripts/channels.tcl` on run 8 | met |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 1d25069, `scripts/channels.tcl` on run 10 | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup +4.0 ps at SS, hold +1.4 ps at FF after the ECO stage, both modes | 0437177, tile sign-off | met |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.1 to 276.3 ps, 61.3 ps skew at SS, 125.6 to 170.7 ps, 45.0 ps at FF; clock slew 54.0 ps at TT (limit 60), port skew 37.1 ps at SS (limit 50) | 0437177, `scripts/clock_tree.tcl` (func mode) and tile sign-off | within the unit's limits, over the tile's share |
-| Top setup (SS) / hold (FF) | not negative | run 8: +1.3 ps / +10.0 ps at global route; -56.1 ps / -28.5 ps routed without the ECO stage (sign-off) | cd69ba1, runs/top_route.rst and runs/signoff.csv | missed |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 494.6 to 610.0 ps, 115.4 ps skew at SS; 338.4 to 419.4 ps, 81.0 ps at FF; pclk 5.0 ps skew (run 8's final netlists) | cd69ba1, `make -f mk/checks.mk check-clock` | missed at SS, met at FF |
-| SLVT share | at most 25% | tile 0.05% (12), top 1.15% (624), unit 0.27% of 262,805 cells | 9dc2d29 tile, cd69ba1 top (run 8), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 8): one short between VSS and `net10275` at a grid via stack (routing, lvs), 21 V7.AUX.1 markers at the SRAM grid's M7 straps on the 214 windows drawn (drc) | 0437177 tile, cd69ba1 top, runs/signoff.csv | tile met, top open |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 0437177; runs/tile_drop.png is of 9dc2d29); top: VDD 0.55%, VSS 2.16% (13.6 mV in the link channel under tile 7) at 103.8 mW from the bumps (runs/top_drop.png) | 0437177 tile, cd69ba1 top (run 8) | tile met, top VSS over |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 9dc2d29 tile, cd69ba1 top (run 8), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF FAIL, 19 passed (run 8, on the previous tile views; see below) | 0437177 tile, cd69ba1 top (run 8), runs/signoff.csv | tile met, top open |
+| Top setup (SS) / hold (FF) | not negative | run 10: +0.3 ps / +10.0 ps at global route; -39.7 ps / +0.17 ps routed; +5.7 ps / +0.17 ps after the top's ECO stage (Vt swaps alone), both modes, sign-off | 1d25069 and 1255e99 (ECO stage), runs/top_route.rst and runs/signoff.csv | met |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.4 to 563.6 ps, 92.1 ps skew at SS; 319.4 to 385.9 ps, 66.5 ps at FF, both modes; pclk 5.6 ps skew (run 10's final netlists) | 1d25069, `make -f mk/checks.mk check-clock` | met |
+| SLVT share | at most 25% | tile 0.03% (9), top 3.12% (1,664, after the ECO stage's Vt swaps), unit 0.66% of 264,711 cells | 0437177 tile, 1d25069 and 1255e99 top (run 10), `scripts/vt_share.py` on the final netlists | met |
+| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 0437177 tile, 1d25069 top, runs/signoff.csv | met |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 0437177; runs/tile_drop.png is of 9dc2d29); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 0437177 tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 0437177 tile, 1d25069 top (run 10), `tests/scan_shift/run.sh` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF FAIL, 23 passed, every item met but electrical's (run 10 after its ECO stage; see above) | 0437177 tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
 
 Documents
 ---------
@@ -94,55 +96,29 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- Top timing (run 8, routed, no ECO stage): setup -56.1 ps at SS and hold
-  -28.5 ps at FF. Both come from the routed clock tree: the zones were
-  balanced at the clock-tree stage on M6 estimates to within 16 ps, but
-  routed, the east zone arrives about 80 ps after the link-channel zones
-  (setup, epoch control into the arbiter), and tile 4's link receiver,
-  whose gated registers hang on zone 3 and ungated ones on zone 4, sees
-  93 ps between them at FF (hold). The east half of the trunk's second
-  level carries 45.2 fF of routed net against 21.9 fF on the west half.
-  The balance needs the routed or global-route parasitics, or a trunk
-  routed first on fixed layers, and one link receiver in one zone
-  (runs/top_route.rst).
-- The committed ECO stage ran on run 8 and did not converge: 269 hold
-  buffers and a few setup moves, 756 nets rerouted, 289 markers left in the
-  link channel after many passes, and setup worse (-108.5 ps) through a
-  cloned buffer. It needs its repair on global-route estimates of the nets
-  it changes, no cloning, and a full detailed route from its guides when
-  the incremental one stalls (runs/top_route.rst).
-- In shift mode `rst_n` misses its 1 ns bound to `core_reset_n` by 45.9 ps,
-  since that register now stands at the die's centre.
-- Electrical: 21 pins over the slew limit, the worst the core reset
-  synchronizer's tied pins (679 ps, one TIEHI 400 um away); the ECO stage's
-  tie step covers them once it is adopted.
-- IR: VSS rises 2.16% (13.6 mV) in the link channel under tile 7, over
-  2.0%; the nearest VSS feed points are 28 um away, the VDD ones 3.4 um
-  (runs/top_drop.png).
-- Routing and LVS: one short on M4 between VSS and `rst_n`'s net into
-  `u_tile7` at the end of a link-channel M5 strap, which the router did not
-  report. DRC: 21 V7.AUX.1 markers at the end of the SRAM grid's M7 straps.
-- The flat clock tree is 494.6 to 610.0 ps at SS with 115.4 ps of skew,
-  over 600 ps and 100 ps; at FF it meets both (338.4 to 419.4 ps, 81.0 ps).
+- Electrical at the top (run 10 after its ECO stage): `granted_record[31]/D`
+  at 402.3 ps of slew at SS, at the end of a 248 um net from an SLVT
+  BUFx6f to that one flop, and `_47882_/A1` at 324.6 ps (limit 320 ps),
+  whose driver `_47484_` (AOI21x1) carries 24.09 fF (limit 23.04 fF). Each
+  needs a new buffer or a larger cell. The top's ECO stage can add them
+  (`eco_wire_repairs`), but every run of it that routed any net stopped on
+  scan enable pins without access (DRT-1231) on unchanged nets, even with
+  two new cells; see runs/top_route.rst.
+- The shared ECO stage does not converge on the top (run 8: 289 markers;
+  run 10: 1,947 markers after taking off two scan enable nets), and the top
+  now has an ECO stage of its own that keeps the wires (Vt swaps).
+- The routed east zone comes up to 30 ps before the zones under tiles 4 to
+  7 at SS, where the clock-tree stage balanced it 6 ps early on estimates;
+  the setup paths from the epoch control into the arbiter carry that skew,
+  and the ECO stage's Vt swaps absorbed it on run 10.
 - The tile's clock tree is 215 to 276 ps deep with 61.3 ps of skew at SS
   (own script, tile alone), over the plan's share of 200 ps and 40 ps and
-  within the unit's 600 ps and 100 ps. Its hold at FF has 1.4 ps left,
-  and flat timing at the top has read hold inside a tile a few ps worse
-  than the tile alone.
-- Top scripts changed after run 8, aimed at its items, and not yet shown
-  by a run that reached sign-off (runs/top_route.rst): via stacks for the
-  link channel's top VSS rail (the IR hot spot), removal of the six 24 nm
-  V7 arrays (V7.AUX.1), a double-spacing rule on the trunk nets (the
-  routed trunk's imbalance), `scan_mode` freed and a 10% slew margin at
-  global route (the shift-mode reset bound and routed slew), and tie cells
-  beside the reset synchronizer. Run 9 (commit 3bfd67f, with the trunk
-  also at double width) reached +0.4 ps / +10.1 ps at global route, but
-  its detailed route stalled at 167 to 278 markers, nearly all Rect Only on
-  M5 at the wide trunk's joints, and was stopped in its 52nd pass. Run 10
-  (commit 1d25069, double spacing only) was started and has not landed.
-- The top's records (run 8) were made on the tile views of commit 9dc2d29;
-  the tile has since been rebuilt from its routed database (commit
-  0437177), so the top is to be built again on the new views.
+  within the unit's 600 ps and 100 ps. Its hold at FF has 1.4 ps left at
+  its own sign-off, and flat timing on run 10's final netlists misses hold
+  at FF by 1.0 ps (TNS -4.2 ps) inside tile 3 (`u_tile3/north_add[1]`),
+  where the top's trunk adds on-chip-variation pessimism that the tile
+  alone does not see. Mending it takes a hold margin in the tile, a tile
+  rebuild and a top rebuild on its views.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
@@ -178,7 +154,8 @@ Known weaknesses of the bench
   10,240 shifts of zeros as its reference, because a stitched chain of
   ASAP7 scan flops (QN only) may invert. A lockup latch that inverted its
   data would therefore pass it. It passes on the RTL and, in gatesim, on
-  the final netlists of the tile (commit 9dc2d29) and of top runs 7 and 8.
+  the final netlists of the tile (commit 9dc2d29) and of top runs 7, 8 and
+10.
 
 Own checks
 ----------
@@ -195,15 +172,12 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 `check_power_grid` on both rails of the top (it stopped the floorplan with
 run 7's grid).
 
-All of them ran on the final netlists of the tile (commit 9dc2d29) and of
-top run 8; on the tile of commit 0437177 only the clock-tree script has run,
-for the tile alone (figures above). On top run 8 (commit cd69ba1, routed
-without its ECO stage) the SLVT share,
-channel widths, four-state reset on RTL and netlist, scan shift through all
-10 chains and BIST from APB pass. Flat timing fails (setup -56.1 ps at SS,
-hold -35.7 ps at FF with -13.4 ns in all, most of it on descriptor inputs
-into tile 7, against -56.1 ps and -28.5 ps in sign-off's timing of the top
-with the tile's views), and so does the flat clock tree at SS (clk 494.6 to
-610.0 ps, 115.4 ps of skew); at FF it meets both limits. The tile alone
-meets the unit's limits and exceeds its own share (215.4 to 269.9 ps, 54.5
-ps of skew).
+All of them ran on the final netlists of the tile (commit 0437177) and of
+top run 10 after its ECO stage (`make -f mk/checks.mk own-checks`). The flat
+clock tree meets both limits in both modes (figures above), and the SLVT
+share, channel widths, four-state reset on RTL and netlist, scan shift
+through all 10 chains (640 bits, none wrong) and BIST from APB pass. Flat
+timing passes at SS (setup +3.4 ps, hold +9.5 ps) and fails at FF: hold
+-1.0 ps inside tile 3 (see the open items), setup +244.6 ps. The tile alone
+meets the unit's clock limits and exceeds its own share (215.1 to 276.3
+ps, 61.3 ps of skew).
