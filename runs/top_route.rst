@@ -523,15 +523,21 @@ The top now has an ECO stage of its own (flow/cmu/eco.tcl), which repairs
 setup by Vt swaps alone: a cell on a path within 10 ps of failing goes to
 its SLVT twin, after a check that the twin's outline and pin shapes are
 the same, so no wire changes. Slew, capacitance and hold repairs, whose new
-cells must be routed, are a setting (``eco_wire_repairs``). Three trials
+cells must be routed, are a setting (``eco_wire_repairs``). Two trials
 with them on, each in a build folder of its own, stopped in detailed route
 on the same scan enable pin, whatever was added: 11 hold and 2 slew buffers
-(hold margin 2 ps), then the 2 slew buffers alone (6 nets); with the wires
-of the two scan enable nets (25 and 22 pins) taken off, the third try was
-stopped unfinished for time. The committed setting is off. In make's chain
+(hold margin 2 ps), then the 2 slew buffers alone (6 nets). Two more tries
+with the 2 slew buffers took off the wires of the two scan enable nets
+(25 and 22 pins) as the router stopped on them. The first was stopped for
+time in its second retry; the second left 613 markers after its first
+pass and 598 at 40% of its second, where it was ended by the machine
+running out of memory beside a sign-off run, which is far from converging
+for 8 changed nets. The committed setting is off. In make's chain
 the stage swapped 1,098 cells to SLVT in two rounds (103 s) and changed no
 wire: setup +5.7 ps at SS and hold +0.2 ps at FF with the stage's own
-extraction.
+extraction. After the stage's last edit (the retry limit, with the wire
+repairs off), make ran it again from the same routed database and gave
+the same DEF and netlist.
 
 Whole sign-off of run 10 after its ECO stage
 --------------------------------------------
@@ -550,6 +556,10 @@ open with the three pins above (``granted_record[31]/D`` at 402.3 ps).
 
 The drop map of run 10 after its ECO stage (1 um bins, blue none, red the
 worst, 6.53 mV at the east descriptor RAMs' terminals).
+
+With those rows removed, the same command on the same database (40
+minutes) gave SIGNOFF OPEN with 28 passed and electrical alone open, with
+the same figures.
 
 The project's checks on the final netlists (``make -f mk/checks.mk
 own-checks``): flat clock check, SLVT share (3.12% of the top), channels,

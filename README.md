@@ -22,15 +22,13 @@ counts it and slow clock leaves split by group) is routed and through a
 whole `signoff run`: SIGNOFF PASS, 26 checks passed (runs/signoff.csv).
 The top's run 10 (commit 1d25069, on the tile's final views) is routed to
 no marker, its own ECO stage (commit 1255e99) swapped 1,098 cells to SLVT without changing
-a wire, and it is streamed to GDS. Its whole `signoff run` (SIGNOFF FAIL,
-23 passed) found every item of slack, routing, drc, lvs and ir met, and
-failed those five only on run 8's pending rows, which were still listed
-and are now removed: setup +5.7 ps at SS, hold +0.17 ps at FF, VSS 1.04%
-and VDD 0.56% of IR drop, no short, and no DRC marker on the 214 windows
-drawn. It leaves `electrical` open: two pins over the slew limit and one
-over the capacitance limit, which need a new buffer or a larger cell, and
-the ECO stage's router has not yet added such cells without stopping
-(runs/top_route.rst). The open items are listed below and in
+a wire, and it is streamed to GDS. Its whole `signoff run` gives SIGNOFF
+OPEN, 28 checks passed, with `electrical` alone open: setup +5.7 ps at SS,
+hold +0.17 ps at FF, VSS 1.04% and VDD 0.56% of IR drop, routing, LVS and
+DRC on the 214 windows drawn all pass. Electrical has two pins over the
+slew limit and one over the capacitance limit, which need a new buffer or
+a larger cell, and the ECO stage's router has not yet added such cells
+without stopping (runs/top_route.rst). The open items are listed below and in
 `signoff/pending`.
 
 Targets
@@ -58,7 +56,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 0437177 tile, 1d25069 top, runs/signoff.csv | met |
 | Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 0437177; runs/tile_drop.png is of 9dc2d29); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 0437177 tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 0437177 tile, 1d25069 top (run 10), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF FAIL, 23 passed, every item met but electrical's (run 10 after its ECO stage; see above) | 0437177 tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF OPEN, 28 passed, electrical open (run 10 after its ECO stage; see above) | 0437177 tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
 
 Documents
 ---------
@@ -119,6 +117,9 @@ Open items
   where the top's trunk adds on-chip-variation pessimism that the tile
   alone does not see. Mending it takes a hold margin in the tile, a tile
   rebuild and a top rebuild on its views.
+- `make signoff` has not run end to end from a clean checkout: the stages
+  of both levels, both `signoff run`s and the own checks ran from their own
+  make targets, on build folders that earlier sessions had left.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
