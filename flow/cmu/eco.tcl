@@ -37,15 +37,23 @@ set block [ord::get_db_block]
 # combinational cell and buffer on them, registers and clock cells aside, to its SLVT twin. The twins
 # share the cell's outline and pins; that is checked for every master pair before a swap.
 proc vt_twin {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+  if {![regexp {^(.*)_ASAP7_75t_(?:L|R)$} $master -> base]} {
     return ""
   }
   set twin ${base}_ASAP7_75t_SL
-  set lib_cells [get_lib_cells -quiet */$twin]
-  if {[llength $lib_cells] == 0} {
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
     return ""
   }
   return $twin
+}
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
 }
 proc same_layout {master_a master_b} {
   set db [ord::get_db]
@@ -59,22 +67,7 @@ proc same_layout {master_a master_b} {
   }
   foreach mterm [$a getMTerms] {
     set other [$b findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set shapes_a {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes_a [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set shapes_b {}
-    foreach mpin [$other getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes_b [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    if {[lsort $shapes_a] ne [lsort $shapes_b]} {
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
       return 0
     }
   }

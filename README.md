@@ -50,7 +50,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 1d25069, `scripts/channels.tcl` on run 10 | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup +4.0 ps at SS, hold +1.4 ps at FF after the ECO stage, both modes | 0437177, tile sign-off | met |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.1 to 276.3 ps, 61.3 ps skew at SS, 125.6 to 170.7 ps, 45.0 ps at FF; clock slew 54.0 ps at TT (limit 60), port skew 37.1 ps at SS (limit 50) | 0437177, `scripts/clock_tree.tcl` (func mode) and tile sign-off | within the unit's limits, over the tile's share |
-| Top setup (SS) / hold (FF) | not negative | run 10: +0.3 ps / +10.0 ps at global route; -39.7 ps / +0.17 ps routed; +5.7 ps / +0.17 ps after the top's ECO stage (Vt swaps alone), both modes, sign-off | 1d25069 and 1255e99 (ECO stage), runs/top_route.rst and runs/signoff.csv | met |
+| Top setup (SS) / hold (FF) | not negative | run 10: +0.3 ps / +10.0 ps at global route; -39.7 ps / +0.17 ps routed; +5.7 ps / +0.17 ps after the top's ECO stage (Vt swaps alone), both modes, sign-off; flat timing (own check): hold -1.0 ps at FF inside tile 3 | 1d25069 and 1255e99 (ECO stage), runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | met at sign-off, flat hold open |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.4 to 563.6 ps, 92.1 ps skew at SS; 319.4 to 385.9 ps, 66.5 ps at FF, both modes; pclk 5.6 ps skew (run 10's final netlists) | 1d25069, `make -f mk/checks.mk check-clock` | met |
 | SLVT share | at most 25% | tile 0.03% (9), top 3.12% (1,664, after the ECO stage's Vt swaps), unit 0.66% of 264,711 cells | 0437177 tile, 1d25069 and 1255e99 top (run 10), `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 0437177 tile, 1d25069 top, runs/signoff.csv | met |
