@@ -178,12 +178,14 @@ handoff: finish
 
 # Whole sign-off from a clean checkout: both levels to GDS with their hand-off views, the command on
 # each level, then the project's own checks. Every step runs, and the target fails if any failed.
+# SIGNOFF_FLAGS go to each signoff run: "--record -j 10" writes the verdicts to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=cmu_tile handoff
 	$(MAKE) LEVEL=cmu handoff
 	@status=0; \
-	signoff run signoff/cmu_tile.toml || status=1; \
-	signoff run signoff/cmu.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cmu_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cmu.toml || status=1; \
 	$(MAKE) -f mk/checks.mk own-checks || status=1; \
 	exit $$status
 

@@ -566,3 +566,54 @@ own-checks``): flat clock check, SLVT share (3.12% of the top), channels,
 four-state reset, scan shift through all 10 chains and netlist BIST pass;
 flat timing passes at SS (setup +3.4 ps, hold +9.5 ps) and misses hold at
 FF by 1.0 ps inside tile 3, as before the ECO stage.
+
+ECO trials with routed new cells on run 10
+------------------------------------------
+
+Three more trials of the top's ECO stage ran on run 10's routed database,
+each with the stage's script edited for the trial (not committed) and in a
+build folder of its own, at ten threads. Their logs went with the build
+folder when the machine was restarted; the figures below are those read
+from the logs during the runs.
+
+* Incremental detailed route of the new cells alone (no Vt swaps, 2 slew
+  buffers): the router stopped again with DRT-1231 on
+  ``g_link[4].u_link_rx.entries[92]/SE`` (25 pins), then on
+  ``u_emitter.member[0][314]/SE`` (22 pins), with the same pin access
+  figures as the route stage (378 unique instances). With the first
+  net's wires taken off, the first pass left 203 markers (613 when the
+  1,098 Vt swaps were made first), and each restart costs a first pass of
+  16 minutes over the whole die.
+* Full detailed route from the global route's guides: slew and
+  capacitance repair with 5% margins and hold repair with a 3 ps margin
+  (4 slew and 17 hold buffers), then the wires of every signal net
+  (54,868) taken off and detailed route run again. It converged in 4,080 s
+  with no antenna violation (22,684, 2,803, 1,913, 64, 1, 1, 0 markers),
+  and the three electrical pins were met. With its parasitics setup was
+  -41.3 ps at SS and hold +1.6 ps at FF, and 12 pins of a 150-pin net from
+  a BUFx24 (``place10146``) lay at 320.2 to 323.4 ps. Vt swaps after it
+  (1,199 cells) took setup to -9.8 ps, with 34 paths left with nothing to
+  swap, and those pins to 333 ps, since the SLVT inputs load more. Not
+  adopted: a new route moves the critical paths by about 40 ps.
+* The same with 10% margins and the Vt swaps first was in its first route
+  pass when the machine was restarted; it has no result.
+
+``repair_timing -setup`` on the routed database stopped with a
+segmentation fault unless the global router had been started on it
+(``global_route -start_incremental``) first.
+
+So the three pins are now to be repaired before detailed route: the
+top's global-route stage repairs with 20% slew and 10% capacitance margins
+and buffers wires over 200 um. On a trial top built on views of the tile's
+global route (four threads), that repair found 66 slew and 1 capacitance
+violations and 12 long wires and inserted 103 buffers in 69 nets, and the
+first round's setup repair ended at +0.9 ps. A second slew repair in the
+second round found 58 more pins over the 20% margin, but it stopped the
+stage with DRT-9419 (a cell added after the first round's incremental
+global route was not known to it) whether pin access was run again first
+or not; with the incremental global route started before it, the setup
+repair that followed started from -192.6 ps on 3,927 endpoints and was
+stopped after 25 minutes. It is not in the stage. The build folder was lost
+with the machine, so the tile and the top are built again from the
+committed scripts, the tile with a hold margin of 8 ps (13 ps in its ECO
+stage) for the flat hold miss inside tile 3.

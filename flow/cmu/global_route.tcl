@@ -28,9 +28,14 @@ puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 # routed again lose the resistance-aware layers: with one round that gave back 40 ps of setup and 24 ps
 # of hold.
 estimate_parasitics -global_routing
-# A slew margin of 10%: run 8 repaired to the limit here and came out of detailed route with 16 pins
-# between 330 and 450 ps against the limit of 320 ps at SS.
-repair_design -slew_margin 10
+# Slew and capacitance margins: run 8 repaired to the slew limit here and came out of detailed route
+# with 16 pins between 330 and 450 ps against the limit of 320 ps at SS. Run 10 repaired with a 10% slew
+# margin and came out with 402.3 ps at granted_record[31]/D, the end of a 248 um wire from a buffer to
+# that one flop, 324.6 ps at _47882_/A1 and 24.09 fF on an AOI21x1 (limit 23.04 fF). So the margins are
+# 20% for slew and 10% for capacitance, and wires over 200 um get a buffer. A second repair_design in
+# the second round stopped the stage: the incremental global route of the first round does not know
+# cells added after it ended, and legalizing them gives DRT-9419.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -35,7 +35,10 @@ set clock_cluster_size 30
 set clock_cluster_diameter 40
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 40
-set hold_margin 5
+# Hold margin of the clock-tree and global-route repairs; the ECO stage adds 5 ps to it. With 5 ps the
+# tile of commit 0437177 met hold at FF by 1.4 ps alone, and by -1.0 ps inside tile 3 in the flat
+# timing of the top (u_tile3/north_add[1]), where its clock comes from the top's trunk.
+set hold_margin 8
 
 # routing
 # M2 and M3 get less of the global route's capacity, to move wires off the layers where detailed route
