@@ -97,6 +97,10 @@ ECO stage                                                                       
 top, run 10, the top's 1255e99  ECO       +5.7     0          +0.2    --        0      1,098 cells to SLVT,
 own ECO stage                                                                          no wire changed;
                                                                                        53,351
+tile, hold margin 8    a198297  detailed  --       --         --      --        0      4,578 s at ten threads
+                                route
+tile, same, ECO stage  a198297  ECO       +4.3     0          +3.6    --        1,618  not adopted; stopped
+                                                                                       routes left wires
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -322,3 +322,41 @@ at SS, 45.0 ps at FF) and within the unit's 600 ps and 100 ps. Sign-off's
 figures are from ``signoff run signoff/cmu_tile.toml --record``
 (runs/signoff.csv). Hold at FF has 1.4 ps left; flat timing at the top has
 read hold inside a tile a few ps worse than the tile alone.
+
+Hold margin of 8 ps, not adopted
+--------------------------------
+
+Flat timing on top run 10's final netlists missed hold at FF by 1.0 ps
+inside tile 3 (``u_tile3/north_add[1]``), where the tile alone had 1.4 ps
+left. The tile was built again from RTL (commit a198297) with a hold
+margin of 8 ps in the clock-tree and global-route repairs, so 13 ps in the
+ECO stage, at the committed threads:
+
+========================== ==============
+Figure                     hold margin 8
+========================== ==============
+hold buffers, clock tree   382
+hold at FF, global route   -14.9 ps (estimate)
+detailed route             0 markers in 4,578 s
+hold buffers, ECO stage    712
+nets routed again          1,458
+setup at SS, ECO stage     +4.3 ps
+hold at FF, ECO stage      +3.6 ps
+markers after the ECO      1,618 (1,388 metal spacing, 1,161 on M2)
+instances, taps and fill   26,706
+aside
+========================== ==============
+
+The setup and hold figures are the stage's own, with its extraction. The
+ECO stage's detailed route stopped twice with DRT-1231
+(``u_export.entries[550]/D``, then ``u_north.g_slot[7].slot_q[29]/D``),
+each time after two passes, and each restart took that net's wires off and
+started again. The first restart began with 822 markers before it had
+routed anything and the second with 1,618, and the second stayed at 1,618
+from its fifth pass to its last (63rd): the stopped routes had left wires
+in the database that the next one did not move. Nearly all of those
+markers are gated clock nets (``clknet_0_u_export.g_entry[*].entry_clk``
+and the like) against the M2 rails; about 240 clock nets had their wires
+changed by the ECO stage's routes. The stage took 8,759 s. So the tile was
+not adopted and the margin stays at 5 ps; the restart has to begin from
+the wires as they were before the first route.

@@ -615,5 +615,5 @@ or not; with the incremental global route started before it, the setup
 repair that followed started from -192.6 ps on 3,927 endpoints and was
 stopped after 25 minutes. It is not in the stage. The build folder was lost
 with the machine, so the tile and the top are built again from the
-committed scripts, the tile with a hold margin of 8 ps (13 ps in its ECO
-stage) for the flat hold miss inside tile 3.
+committed scripts. A tile with a hold margin of 8 ps, for the flat hold
+miss inside tile 3, was not adopted (runs/tile_route.rst).
