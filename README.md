@@ -28,8 +28,12 @@ hold +0.17 ps at FF, VSS 1.04% and VDD 0.56% of IR drop, routing, LVS and
 DRC on the 214 windows drawn all pass. Electrical has two pins over the
 slew limit and one over the capacitance limit, which need a new buffer or
 a larger cell, and the ECO stage's router has not yet added such cells
-without stopping (runs/top_route.rst). The open items are listed below and in
-`signoff/pending`.
+without stopping (runs/top_route.rst). The top's global-route stage now
+repairs slew and capacitance with wider margins and buffers wires over 200
+um (commit a198297) so that such pins are mended before detailed route; the
+top has not yet been built to its end with that stage, so run 10's figures
+are those of the scripts of commit 1d25069. The open items are listed below
+and in `signoff/pending`.
 
 Targets
 -------
@@ -85,7 +89,7 @@ pytest.
 | `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
 | `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
 | `make LEVEL=... handoff` | a level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) in `build/LEVEL/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks; `SIGNOFF_FLAGS="--record -j 10"` is passed to each `signoff run` |
 | `python3 model/cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 Stages restart from the one whose inputs changed; the stamps hash the
@@ -101,7 +105,13 @@ Open items
   needs a new buffer or a larger cell. The top's ECO stage can add them
   (`eco_wire_repairs`), but every run of it that routed any net stopped on
   scan enable pins without access (DRT-1231) on unchanged nets, even with
-  two new cells; see runs/top_route.rst.
+  two new cells; see runs/top_route.rst. A full detailed route from the
+  global route's guides with the new cells converged and met those pins,
+  but moved the critical paths by about 40 ps (setup -41.3 ps at SS). The
+  top's global-route stage now repairs with 20% slew and 10% capacitance
+  margins and buffers wires over 200 um (commit a198297); on a trial top
+  built on the tile's global-route views that repair inserted 103 buffers
+  in 69 nets. The top has not been routed with it yet.
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
   run 10: 1,947 markers after taking off two scan enable nets), and the top
   now has an ECO stage of its own that keeps the wires (Vt swaps).
@@ -116,7 +126,11 @@ Open items
   at FF by 1.0 ps (TNS -4.2 ps) inside tile 3 (`u_tile3/north_add[1]`),
   where the top's trunk adds on-chip-variation pessimism that the tile
   alone does not see. Mending it takes a hold margin in the tile, a tile
-  rebuild and a top rebuild on its views.
+  rebuild and a top rebuild on its views. A tile with an 8 ps margin
+  (13 ps in its ECO stage) reached +3.6 ps at FF in its ECO stage, but
+  that stage's route ended at 1,618 markers, left by its two routes that
+  stopped with DRT-1231 (runs/tile_route.rst); the restart of the ECO
+  stage's route has to begin from the wires as they were before it.
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
   make targets, on build folders that earlier sessions had left.
