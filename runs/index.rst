@@ -99,8 +99,8 @@ own ECO stage                                                                   
                                                                                        53,351
 tile, hold margin 8    a198297  detailed  --       --         --      --        0      4,578 s at ten threads
                                 route
-tile, same, ECO stage  a198297  ECO       +4.3     0          +3.6    --        1,618  not adopted; stopped
-                                                                                       routes left wires
+tile, same, ECO stage  a198297  ECO       +4.3     0          +3.6    --        1,618  not adopted; markers
+                                                                                       kept over restarts
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -353,10 +353,18 @@ ECO stage's detailed route stopped twice with DRT-1231
 each time after two passes, and each restart took that net's wires off and
 started again. The first restart began with 822 markers before it had
 routed anything and the second with 1,618, and the second stayed at 1,618
-from its fifth pass to its last (63rd): the stopped routes had left wires
-in the database that the next one did not move. Nearly all of those
-markers are gated clock nets (``clknet_0_u_export.g_entry[*].entry_clk``
-and the like) against the M2 rails; about 240 clock nets had their wires
-changed by the ECO stage's routes. The stage took 8,759 s. So the tile was
-not adopted and the margin stays at 5 ps; the restart has to begin from
-the wires as they were before the first route.
+from its fifth pass to its last (63rd). Nearly all of those markers are
+gated clock nets (``clknet_0_u_export.g_entry[*].entry_clk`` and the like)
+against the M2 rails; about 240 clock nets had their wires changed by the
+ECO stage's routes. The stage took 8,759 s. So the tile was not adopted
+and the margin stays at 5 ps.
+
+A trial of the same ECO stage on the same routed database (in a build
+folder of its own, at the committed threads) took off, before the restart,
+the wires of every net whose wire had changed since before the first
+route. It found none: the stopped route had written nothing to the
+database. The restart still began with 822 markers, as before, so they are
+held in the router's own state, which a second ``detailed_route`` in the
+same OpenROAD process keeps. The trial was stopped there. The restart has
+to run in a new process, from the database as it was before the first
+route.

@@ -129,8 +129,10 @@ Open items
   rebuild and a top rebuild on its views. A tile with an 8 ps margin
   (13 ps in its ECO stage) reached +3.6 ps at FF in its ECO stage, but
   that stage's route ended at 1,618 markers, left by its two routes that
-  stopped with DRT-1231 (runs/tile_route.rst); the restart of the ECO
-  stage's route has to begin from the wires as they were before it.
+  stopped with DRT-1231 (runs/tile_route.rst). Those markers are held in
+  the router's own state, which a second `detailed_route` in the same
+  OpenROAD process keeps, so the ECO stage's restart has to run in a new
+  process.
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
   make targets, on build folders that earlier sessions had left.
