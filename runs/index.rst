@@ -101,6 +101,8 @@ tile, hold margin 8    a198297  detailed  --       --         --      --        
                                 route
 tile, same, ECO stage  a198297  ECO       +4.3     0          +3.6    --        1,618  not adopted; markers
                                                                                        kept over restarts
+top, on the 8 ps       a198297  global    -101.0   -1.51 ns   -5.8    0         --     54,195; not adopted;
+tile's views                    route                                                  slew over the limit
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

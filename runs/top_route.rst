@@ -617,3 +617,34 @@ stopped after 25 minutes. It is not in the stage. The build folder was lost
 with the machine, so the tile and the top are built again from the
 committed scripts. A tile with a hold margin of 8 ps, for the flat hold
 miss inside tile 3, was not adopted (runs/tile_route.rst).
+
+Top on the views of the 8 ps tile, not adopted
+----------------------------------------------
+
+Make built the top from RTL on the views of the tile with the 8 ps hold
+margin (runs/tile_route.rst), with the committed scripts of commit a198297
+at ten threads, before that tile was found to be unusable; it was stopped
+in detailed route. Its figures are those of a top on views of a tile
+whose ECO route had 1,618 markers, so they judge only the global-route
+stage's new repair:
+
+========================== ================
+Figure                     on the 8 ps tile
+========================== ================
+setup at SS, clock tree    -100.8 ps
+setup at SS, global route  -101.0, -1.51 ns
+hold at FF, global route   -5.8 ps
+slew repair before rounds  19 slew, 1 capacitance, 3 long wires: 36
+                           buffers in 21 nets
+hold buffers, rounds 1, 2  42, 653
+instances, global route    54,195
+========================== ================
+
+The worst setup path is ``core_reset_n`` into the tiles' ``rst_n``, which
+arrives 587 ps after the clock edge at its flop and must meet the tile
+pin's clock at 300 ps. The stage's report still lists slew over the limit
+after its two rounds: 1,013.7 ps at ``place12712/A`` on that reset path,
+339.3 ps at ``granted_record[36]/D`` and 335.1 ps at ``place9811/A``. So
+the repair before the rounds does not hold through them, and a repair
+after them is needed, which stopped the stage with DRT-9419 when tried in
+the second round (above). The electrical row stays open.

@@ -111,7 +111,12 @@ Open items
   top's global-route stage now repairs with 20% slew and 10% capacitance
   margins and buffers wires over 200 um (commit a198297); on a trial top
   built on the tile's global-route views that repair inserted 103 buffers
-  in 69 nets. The top has not been routed with it yet.
+  in 69 nets. Make's build of the top on the views of the 8 ps tile
+  below (not adopted) still listed slew over the limit after the stage's
+  two rounds (1,013.7 ps on the reset path, 339.3 ps at
+  `granted_record[36]/D`), so a repair after the rounds is needed too;
+  tried in the second round, it stopped the stage with DRT-9419
+  (runs/top_route.rst).
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
   run 10: 1,947 markers after taking off two scan enable nets), and the top
   now has an ECO stage of its own that keeps the wires (Vt swaps).
