@@ -140,7 +140,12 @@ Open items
   process.
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
-  make targets, on build folders that earlier sessions had left.
+  make targets. From an empty build folder, `make LEVEL=cmu_tile handoff`
+  built the tile with the 8 ps hold margin from RTL to its hand-off views
+  in one run (its ECO route ended with markers, above), and `make LEVEL=cmu
+  handoff` built the top on those views from RTL through global route
+  before it was stopped. The signed tile (5 ps) has not been rebuilt from
+  an empty folder with the current scripts.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
