@@ -605,7 +605,7 @@ segmentation fault unless the global router had been started on it
 So the three pins are now to be repaired before detailed route: the
 top's global-route stage repairs with 20% slew and 10% capacitance margins
 and buffers wires over 200 um. On a trial top built on views of the tile's
-global route (four threads), that repair found 66 slew and 1 capacitance
+global route (the 8 ps tile below; three and four threads), that repair found 66 slew and 1 capacitance
 violations and 12 long wires and inserted 103 buffers in 69 nets, and the
 first round's setup repair ended at +0.9 ps. A second slew repair in the
 second round found 58 more pins over the 20% margin, but it stopped the

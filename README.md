@@ -30,9 +30,11 @@ slew limit and one over the capacitance limit, which need a new buffer or
 a larger cell, and the ECO stage's router has not yet added such cells
 without stopping (runs/top_route.rst). The top's global-route stage now
 repairs slew and capacitance with wider margins and buffers wires over 200
-um (commit a198297) so that such pins are mended before detailed route; the
-top has not yet been built to its end with that stage, so run 10's figures
-are those of the scripts of commit 1d25069. The open items are listed below
+um (commit a198297), to mend such pins before detailed route; the one top
+built with it (on an unadopted tile's views, stopped in detailed route)
+still had slew over the limit after that stage, so it does not mend them
+alone. The top has not been built to its end with that stage, so run 10's
+figures are those of the scripts of commit 1d25069. The open items are listed below
 and in `signoff/pending`.
 
 Targets
@@ -89,7 +91,7 @@ pytest.
 | `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
 | `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
 | `make LEVEL=... handoff` | a level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) in `build/LEVEL/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks; `SIGNOFF_FLAGS="--record -j 10"` is passed to each `signoff run` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks; `SIGNOFF_FLAGS` (empty by default, for instance `"--record -j 10"`) goes to each `signoff run` |
 | `python3 model/cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 Stages restart from the one whose inputs changed; the stamps hash the
