@@ -287,59 +287,46 @@ puts "$rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router can stop on a pin that has no access point (DRT-1231), on a net that kept its wires. The
-# wires of each such net go too, and the route is run again, at most five times. The pins are read from
-# the stage's log, because OpenROAD's tee leaves the report redirection that the summary uses broken.
-set_thread_count [lindex $route_threads 0]
-set stage_log $build_dir/logs/eco.log
-set attempt 0
+# detailed route
+# The route runs in a process of its own (flow/eco_route.tcl), from the database written here. It can
+# stop on a pin that has no access point (DRT-1231), on a net that kept its wires; the next attempt
+# takes that net's wires off too and starts again in a new process, at most six attempts. A restart
+# in the same process, as this stage did up to commit eb39996, began from the markers that the stopped
+# route held in the router's own state (822 on the tile with an 8 ps hold margin, whose database
+# wires had not changed) and ended that tile's ECO at 1,618 markers. The pins are read from each
+# attempt's log, because OpenROAD's tee leaves the report redirection that the summary uses broken.
+write_db $build_dir/6_eco_placed.odb
+set pin_file $build_dir/eco_route_pins.txt
 set handled {}
-while {$rerouted > 0} {
+set attempt 0
+while 1 {
+  incr attempt
+  set stream [open $pin_file w]
+  puts -nonewline $stream [join $handled "\n"]
+  close $stream
+  set route_log $build_dir/logs/eco_route_$attempt.log
+  puts "ECO route attempt $attempt, [llength $handled] more nets taken off, log $route_log"
   set failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
+    exec env ECO_REROUTED=$rerouted ECO_ROUTE_PINS=$pin_file openroad -no_splash -exit flow/eco_route.tcl \
+      >& $route_log
   } message]
   if {!$failed} break
   set pins {}
-  set stream [open $stage_log]
+  set stream [open $route_log]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $handled} {
       lappend pins $pin
     }
   }
   close $stream
-  if {[llength $pins] == 0 || [incr attempt] > 5} {
-    error "the ECO's detailed route stopped: $message"
+  if {[llength $pins] == 0 || $attempt >= 6} {
+    puts [exec tail -30 $route_log]
+    error "the ECO's detailed route stopped in attempt $attempt: $message"
   }
   foreach pin $pins {
+    puts "Attempt $attempt stopped on $pin"
     lappend handled $pin
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "the ECO's detailed route stopped on $pin, which is not a connected pin"
-    }
-    set net [$iterm getNet]
-    puts "Route again with the wires of [$net getName] taken off, for $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-puts "ECO took [expr {[clock seconds] - $stage_start}] s"
-
-# Extraction drops the router's patches, so the database is written first. A copy outside make's
-# targets survives a failure in the reports below, since make deletes the target of a failed stage.
-write_db $build_dir/6_eco_routed.odb
-file copy -force $build_dir/6_eco_routed.odb $build_dir/6_final.odb
-
-# The report after the ECO reads the parasitics for each corner and holds the test ports, as the finish
-# stage and sign-off do.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-read_sdc constraints/$level.sdc
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_eco.spef
-}
-summary_report $reports/eco_after.txt
+puts [exec tail -40 $route_log]
+puts "ECO took [expr {[clock seconds] - $stage_start}] s in $attempt route attempts"
