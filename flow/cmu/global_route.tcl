@@ -24,25 +24,49 @@ global_route -resistance_aware -congestion_iterations 50 -congestion_report_file
 puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 
 # repair on global route parasitics
-# Two rounds, because legalizing the hold buffers moves flops and their clock wires, and the nets
-# routed again lose the resistance-aware layers: with one round that gave back 40 ps of setup and 24 ps
-# of hold.
+# Each round repairs slew, capacitance and long wires, then setup and hold, legalizes, and routes the
+# whole block again, resistance-aware like the first route, and the last round repairs slew alone.
+# The rounds of commit a198297 rerouted only the changed nets, in an incremental global route, which
+# keeps no resistance-aware layers: on the top built on the views of the tile of commit a198297 the
+# reset nets into the tiles fell back to the lower layers, the second round began at -227.2 ps at SS
+# (core_reset_n to u_tile0/rst_n) and the stage ended at -101.0 ps, with 1,013.7 ps of slew on the
+# reset path and 339.3 ps at granted_record[36]/D. A slew repair after those rounds had to run inside
+# an incremental route of its own, since after one has ended the detailed placer does not know the new
+# cells (DRT-9419). On the same clock-tree database these rounds gave -8.8 ps at SS, +8.2 ps of hold at
+# FF and no slew or capacitance miss, with 717 fewer cells (runs/top_route.rst).
+# Margins: run 8 repaired to the slew limit here and came out of detailed route with 16 pins between
+# 330 and 450 ps against the limit of 320 ps at SS; run 10 repaired with a 10% slew margin and came out
+# with 402.3 ps at granted_record[31]/D, the end of a 248 um wire from a buffer to that one flop,
+# 324.6 ps at _47882_/A1 and 24.09 fF on an AOI21x1 (limit 23.04 fF). So the margins are 20% for slew
+# and 10% for capacitance, and wires over 200 um get a buffer. Each new route moved setup at SS by 5 to
+# 30 ps against the repaired estimate, so setup is repaired with grt_setup_margin: with none the rounds
+# ended at -13.1 ps before the last one, with 20 ps at -3.8 ps.
+set grt_setup_margin 20
 estimate_parasitics -global_routing
-# Slew and capacitance margins: run 8 repaired to the slew limit here and came out of detailed route
-# with 16 pins between 330 and 450 ps against the limit of 320 ps at SS. Run 10 repaired with a 10% slew
-# margin and came out with 402.3 ps at granted_record[31]/D, the end of a 248 um wire from a buffer to
-# that one flop, 324.6 ps at _47882_/A1 and 24.09 fF on an AOI21x1 (limit 23.04 fF). So the margins are
-# 20% for slew and 10% for capacitance, and wires over 200 um get a buffer. A second repair_design in
-# the second round stopped the stage: the incremental global route of the first round does not know
-# cells added after it ended, and legalizing them gives DRT-9419.
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
-foreach round {1 2} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  global_route -start_incremental
+foreach round {1 2 3 4} {
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
+  if {$round < 4} {
+    repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
+  }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+  global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt \
+    -verbose
   estimate_parasitics -global_routing
+  puts [format "Round %d: setup at SS %.1f ps, hold at FF %.1f ps" $round \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+}
+# The router's timing-driven passes warn of pins without a route (EST-0026) while it works. Every net
+# that has to be routed must have its guides once it has ended.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no global route, among them [lrange $unrouted 0 4]"
 }
 check_placement -verbose
 puts "Repair took [expr {[clock seconds] - $stage_start}] s"
