@@ -648,3 +648,57 @@ after its two rounds: 1,013.7 ps at ``place12712/A`` on that reset path,
 the repair before the rounds does not hold through them, and a repair
 after them is needed, which stopped the stage with DRT-9419 when tried in
 the second round (above). The electrical row stays open.
+
+Global-route rounds routed again in full (trials)
+-------------------------------------------------
+
+The top's global-route stage of commit a198297 legalized each repair round
+and routed only the changed nets again, in an incremental global route.
+On the top above, its first round ended at +0.6 ps at SS on the estimate,
+but the second round began at -227.2 ps on ``u_tile0/rst_n``: the
+incremental route keeps no resistance-aware layers, and the reset nets
+into the tiles fell back to the lower layers (1,013.7 ps of slew at
+``place12712/A``, at the end of a 110.7 fF wire from the ``rst_n`` port's
+buffer). Trials of the stage ran on that top's clock-tree database (commit
+a198297's scripts otherwise, the same tile views, two or three threads
+each, in build folders of their own):
+
+============================ ========== ========== ========== ==========
+Figure                       A          A2         B          C
+============================ ========== ========== ========== ==========
+timing rounds, then slew     2, 1       2, 1       2, 1       3, 1
+route after each round       full       full       incre-     full
+                                                   mental
+setup margin of the rounds   0          20 ps      0          20 ps
+setup at SS, end of round 1  -12.9 ps   -9.1 ps    --         -9.1 ps
+setup at SS, end of round 2  -13.1 ps   -3.8 ps    --         -3.8 ps
+setup at SS, end of round 3  --         --         --         -11.9 ps
+setup at SS, end of stage    -8.8 ps    -8.8 ps    -101.0 ps  -1.1 ps
+TNS at SS, end of stage      -64.8 ps   -17.5 ps   -1.65 ns   -1.1 ps
+hold at FF, end of stage     +8.7 ps    +8.2 ps    -5.8 ps    +9.5 ps
+slew and capacitance misses  none       none       1 (325.8)  none
+instances                    53,478     53,493     54,217     53,522
+============================ ========== ========== ========== ==========
+
+C is the committed stage of commit d57758c, run as a trial on the same
+database at three threads.
+
+"Full" is ``global_route -resistance_aware`` of the whole block after each
+legalization, as the stage's first route; "slew" is a last round of
+``repair_design`` alone (20% slew and 10% capacitance margins, wires over
+200 um buffered), legalized and routed again the same way. In B the last
+round ran inside an incremental global route of its own, which did not
+stop with DRT-9419, but the incremental rounds before it had already lost
+the reset paths. The full route after each round costs about two minutes
+at ten threads. Each new route moved setup at SS against the estimate the
+repair had ended on (+0.6 to -12.9 ps in A's first round), so the stage
+repairs setup with a 20 ps margin. In A the reset paths into the tiles
+met with 98.1 ps to spare at ``core_reset_n``; the worst paths were inside
+the union unit (``u_union.queue[0][2]``, -8.8 ps).
+
+The stage now runs three such rounds of slew, setup and hold repair and
+then the slew round, each routed again in full, and stops if any net has
+no global route at the end (commit d57758c). The router's timing-driven
+passes warned of pins without a route (EST-0026) while they ran, the first
+time on the second route; on A2's database every one of 55,013 nets has
+its guides.

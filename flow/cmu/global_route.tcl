@@ -32,8 +32,8 @@ puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 # (core_reset_n to u_tile0/rst_n) and the stage ended at -101.0 ps, with 1,013.7 ps of slew on the
 # reset path and 339.3 ps at granted_record[36]/D. A slew repair after those rounds had to run inside
 # an incremental route of its own, since after one has ended the detailed placer does not know the new
-# cells (DRT-9419). On the same clock-tree database these rounds gave -8.8 ps at SS, +8.2 ps of hold at
-# FF and no slew or capacitance miss, with 717 fewer cells (runs/top_route.rst).
+# cells (DRT-9419). On the same clock-tree database these rounds gave -1.1 ps at SS, +9.5 ps of hold at
+# FF and no slew or capacitance miss, with 695 fewer cells (runs/top_route.rst, trial C).
 # Margins: run 8 repaired to the slew limit here and came out of detailed route with 16 pins between
 # 330 and 450 ps against the limit of 320 ps at SS; run 10 repaired with a 10% slew margin and came out
 # with 402.3 ps at granted_record[31]/D, the end of a 248 um wire from a buffer to that one flop,
