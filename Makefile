@@ -72,6 +72,7 @@ $(eval $(call stamp,grt,flow/common.tcl $(call stage,global_route) flow/clock_re
 $(eval $(call stamp,route,flow/common.tcl $(call stage,route) $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,extract,flow/common.tcl flow/extract.tcl $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,eco,flow/common.tcl $(call stage,eco) $(if $(filter flow/eco.tcl,$(call stage,eco)),flow/eco_route.tcl) $(wildcard $(LEVEL_DIR)/eco_settings.tcl) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,eco_slew,flow/common.tcl flow/eco_slew.tcl flow/vt_twin.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,finish,flow/common.tcl $(call stage,finish) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,stream,flow/stream.py))
 $(eval $(call stamp,views,flow/common.tcl flow/views.tcl $(LEVEL_DIR)/settings.tcl $(SDC),views from $(VIEWS_FROM)))
@@ -107,8 +108,11 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.hash
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.hash
 	$(call run,extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.hash
+$(BUILD)/6_eco_routed.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) $(call stage,eco))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_eco_routed.odb $(STAMPS)/eco_slew.hash
+	$(call run,eco_slew,$(OPENROAD) flow/eco_slew.tcl)
 
 # Final netlist, DEF and parasitics of each corner
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef \
