@@ -103,6 +103,14 @@ tile, same, ECO stage  a198297  ECO       +4.3     0          +3.6    --        
                                                                                        kept over restarts
 top, on the 8 ps       a198297  global    -101.0   -1.51 ns   -5.8    0         --     54,195; not adopted;
 tile's views                    route                                                  slew over the limit
+top, global-route      d57758c  global    -1.1     -1.1 ps    +9.5    0         --     53,522; trial C on the
+rounds routed in full           route                                                  8 ps tile's CTS database
+tile, hold margin 8,   536e1ec  detailed  --       --         --      --        0      identical to a198297's;
+again                           route                                                  3,904 s at ten threads
+tile, same, ECO route  536e1ec  ECO       +7.1     0          +3.8    --        0      26,706; three route
+in new processes                                                                       attempts, 10,045 s
+tile, same, slew       7fac3ff  slew      +7.1     0          +3.8    --        0      one INVx1 to SLVT; no
+stage                                                                                  wire changed
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

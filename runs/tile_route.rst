@@ -368,3 +368,63 @@ held in the router's own state, which a second ``detailed_route`` in the
 same OpenROAD process keeps. The trial was stopped there. The restart has
 to run in a new process, from the database as it was before the first
 route.
+
+Hold margin of 8 ps, ECO route in new processes (commit 536e1ec)
+-----------------------------------------------------------------
+
+The ECO stage now writes the repaired database before any detailed route
+and runs each route attempt in a new OpenROAD process from it
+(``flow/eco_route.tcl``). After a DRT-1231 stop the next attempt takes off
+the wires of the nets of every pin that stopped an earlier attempt, and of
+nothing else; every net left without wires must have its guides. With the
+hold margin at 8 ps again, make rebuilt the tile (commit 536e1ec, ten
+threads): synthesis to global route in 291 s, and a detailed route
+identical to the one above, bit for bit (``5_route.odb``), in 3,904 s,
+with no marker.
+
+========================== ==============================
+Figure                     hold margin 8, new processes
+========================== ==============================
+setup at SS, before ECO    -14.2 ps (route's extraction)
+hold at FF, before ECO     -14.3 ps
+hold buffers, ECO stage    712
+nets routed again          1,458
+route attempt 1            stopped in pass 2, DRT-1231 on
+                           ``u_export.entries[550]/D``
+route attempt 2            stopped in pass 2, DRT-1231 on
+                           ``u_north.g_slot[7].slot_q[29]/D``
+route attempt 3            2,631, 831, 798, 26, 4, 4, 0
+                           markers; 4,527 s
+ECO stage in all           10,045 s
+setup at SS, ECO stage     +7.1 ps
+hold at FF, ECO stage      +3.8 ps
+slew over the limit        ``_27797_/C`` 333.2 ps at SS
+instances, taps and fill   26,706
+aside
+========================== ==============================
+
+Each attempt began from the same database and the same markers (2,628 or
+2,631 after its first pass), where the restart in one process of commit
+a198297 had begun with 822 and ended at 1,618. The stopped pins are those
+of that run, so the stops repeat with the database. The figures after the
+ECO are the stage's own, with its extraction.
+
+One pin was over the slew limit after the ECO route, at the end of a 43
+um wire from an INVx1 (``_23491_``) to an AOI211x1 far south of it. The
+new slew stage after the ECO stage (``flow/eco_slew.tcl``, commit 7fac3ff)
+swapped that inverter to its SLVT twin, which has the same outline and
+pins, so no wire changed; setup (+7.1 ps) and hold (+3.8 ps) did not move
+and no pin is left over the limit. The tile's views written after it are
+the same, byte for byte, as those written before it.
+
+The tile alone, with ``scripts/clock_tree.tcl`` on its final netlist and
+parasitics: 215.2 to 278.9 ps with 63.6 ps of skew at SS, 128.7 to 173.9
+ps with 45.2 ps at FF, in both modes.
+
+Sign-off of this tile: ``signoff run signoff/cmu_tile.toml --record -j 4``
+on its final database gave SIGNOFF PASS, 26 checks passed
+(runs/signoff.csv): setup +4.4 ps at SS and hold +3.8 ps at FF in both
+modes, electrical 13 of 13, routing, LVS and DRC (36 of 96 windows drawn)
+pass, 0.225% (1.42 mV) of static drop at 3.88 mW of power-virus power fed
+at its M6 pins, 26,706 instances with taps and fill aside, 4,845.4 um2 of
+cells. It replaces the tile of commit 0437177 (hold +1.4 ps at FF).
