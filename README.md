@@ -17,10 +17,11 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 **Status: the tile is signed off; the unit is not.** The RTL meets the sustained rate, and all
 twelve bench runs, coverage and mutants pass at both levels. The tile
-(commit 0437177, its ECO stage rerun with input hold counted as sign-off
-counts it and slow clock leaves split by group) is routed and through a
-whole `signoff run`: SIGNOFF PASS, 26 checks passed (runs/signoff.csv).
-The top's run 10 (commit 1d25069, on the tile's final views) is routed to
+(commit 7fac3ff: an 8 ps hold margin, the ECO stage's route in new
+processes and the slew stage after it) was rebuilt by make from RTL and is
+through a whole `signoff run`: SIGNOFF PASS, 26 checks passed, setup +4.4
+ps at SS, hold +3.8 ps at FF (runs/signoff.csv, runs/tile_route.rst).
+The top's run 10 (commit 1d25069, on the final views of the earlier tile of commit 0437177) is routed to
 no marker, its own ECO stage (commit 1255e99) swapped 1,098 cells to SLVT without changing
 a wire, and it is streamed to GDS. Its whole `signoff run` gives SIGNOFF
 OPEN, 28 checks passed, with `electrical` alone open: setup +5.7 ps at SS,
@@ -50,19 +51,19 @@ Figures name the commit and the run that made them. Runs are described in
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | d111b67, `signoff run --only mutants` (top) and the tile's whole sign-off run | met |
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
-| Tile size as placed | about 26,000 | 26,420 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 0437177, tile ECO stage | met |
+| Tile size as placed | about 26,000 | 26,706 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 7fac3ff, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,351 after routing | 1d25069, run 10 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 1d25069, `scripts/channels.tcl` on run 10 | met |
-| Tile timing, routed, SS setup / FF hold | not negative | setup +4.0 ps at SS, hold +1.4 ps at FF after the ECO stage, both modes | 0437177, tile sign-off | met |
-| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.1 to 276.3 ps, 61.3 ps skew at SS, 125.6 to 170.7 ps, 45.0 ps at FF; clock slew 54.0 ps at TT (limit 60), port skew 37.1 ps at SS (limit 50) | 0437177, `scripts/clock_tree.tcl` (func mode) and tile sign-off | within the unit's limits, over the tile's share |
+| Tile timing, routed, SS setup / FF hold | not negative | setup +4.4 ps at SS (scan_out; +7.1 ps between registers), hold +3.8 ps at FF after the ECO and slew stages, both modes | 7fac3ff, tile sign-off | met |
+| Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.2 to 278.9 ps, 63.6 ps skew at SS, 128.7 to 173.9 ps, 45.2 ps at FF, both modes; clock slew 53.2 ps at TT (limit 60), port skew 43.5 ps at SS (limit 50) | 7fac3ff, `scripts/clock_tree.tcl` and tile sign-off | within the unit's limits, over the tile's share |
 | Top setup (SS) / hold (FF) | not negative | run 10: +0.3 ps / +10.0 ps at global route; -39.7 ps / +0.17 ps routed; +5.7 ps / +0.17 ps after the top's ECO stage (Vt swaps alone), both modes, sign-off; flat timing (own check): hold -1.0 ps at FF inside tile 3 | 1d25069 and 1255e99 (ECO stage), runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | met at sign-off, flat hold open |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.4 to 563.6 ps, 92.1 ps skew at SS; 319.4 to 385.9 ps, 66.5 ps at FF, both modes; pclk 5.6 ps skew (run 10's final netlists) | 1d25069, `make -f mk/checks.mk check-clock` | met |
 | SLVT share | at most 25% | tile 0.03% (9), top 3.12% (1,664, after the ECO stage's Vt swaps), unit 0.66% of 264,711 cells | 0437177 tile, 1d25069 and 1255e99 top (run 10), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 0437177 tile, 1d25069 top, runs/signoff.csv | met |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.229% (1.44 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 0437177; runs/tile_drop.png is of 9dc2d29); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 0437177 tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
+| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 7fac3ff tile, 1d25069 top, runs/signoff.csv | met |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff; runs/tile_drop.png is of 9dc2d29); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 0437177 tile, 1d25069 top (run 10), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF OPEN, 28 passed, electrical open (run 10 after its ECO stage; see above) | 0437177 tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF OPEN, 28 passed, electrical open (run 10 after its ECO stage, on the tile of 0437177; see above) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
 
 Documents
 ---------
@@ -106,19 +107,17 @@ Open items
   whose driver `_47484_` (AOI21x1) carries 24.09 fF (limit 23.04 fF). Each
   needs a new buffer or a larger cell. The top's ECO stage can add them
   (`eco_wire_repairs`), but every run of it that routed any net stopped on
-  scan enable pins without access (DRT-1231) on unchanged nets, even with
-  two new cells; see runs/top_route.rst. A full detailed route from the
-  global route's guides with the new cells converged and met those pins,
-  but moved the critical paths by about 40 ps (setup -41.3 ps at SS). The
-  top's global-route stage now repairs with 20% slew and 10% capacitance
-  margins and buffers wires over 200 um (commit a198297); on a trial top
-  built on the tile's global-route views that repair inserted 103 buffers
-  in 69 nets. Make's build of the top on the views of the 8 ps tile
-  below (not adopted) still listed slew over the limit after the stage's
-  two rounds (1,013.7 ps on the reset path, 339.3 ps at
-  `granted_record[36]/D`), so a repair after the rounds is needed too;
-  tried in the second round, it stopped the stage with DRT-9419
-  (runs/top_route.rst).
+  scan enable pins without access (DRT-1231) on unchanged nets; see
+  runs/top_route.rst. The top's global-route stage now repairs slew,
+  capacitance and long wires in every round and routes the whole block
+  again, resistance-aware, after each (commit d57758c); run as a trial on a
+  top's clock-tree database it ended with no slew or capacitance miss,
+  -1.1 ps of setup at SS and +9.5 ps of hold at FF, where the incremental
+  rounds before it ended at -101.0 ps with slew over the limit
+  (runs/top_route.rst). A slew stage after the ECO stage (commit 7fac3ff)
+  swaps the driver of any pin still over the limit to its SLVT twin,
+  without a wire change. The top has not yet been built through detailed
+  route with either.
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
   run 10: 1,947 markers after taking off two scan enable nets), and the top
   now has an ECO stage of its own that keeps the wires (Vt swaps).
@@ -126,28 +125,22 @@ Open items
   7 at SS, where the clock-tree stage balanced it 6 ps early on estimates;
   the setup paths from the epoch control into the arbiter carry that skew,
   and the ECO stage's Vt swaps absorbed it on run 10.
-- The tile's clock tree is 215 to 276 ps deep with 61.3 ps of skew at SS
+- The tile's clock tree is 215 to 279 ps deep with 63.6 ps of skew at SS
   (own script, tile alone), over the plan's share of 200 ps and 40 ps and
-  within the unit's 600 ps and 100 ps. Its hold at FF has 1.4 ps left at
-  its own sign-off, and flat timing on run 10's final netlists misses hold
-  at FF by 1.0 ps (TNS -4.2 ps) inside tile 3 (`u_tile3/north_add[1]`),
-  where the top's trunk adds on-chip-variation pessimism that the tile
-  alone does not see. Mending it takes a hold margin in the tile, a tile
-  rebuild and a top rebuild on its views. A tile with an 8 ps margin
-  (13 ps in its ECO stage) reached +3.6 ps at FF in its ECO stage, but
-  that stage's route ended at 1,618 markers, left by its two routes that
-  stopped with DRT-1231 (runs/tile_route.rst). Those markers are held in
-  the router's own state, which a second `detailed_route` in the same
-  OpenROAD process keeps, so the ECO stage's restart has to run in a new
-  process.
+  within the unit's 600 ps and 100 ps. Flat timing on run 10's final
+  netlists missed hold at FF by 1.0 ps (TNS -4.2 ps) inside tile 3
+  (`u_tile3/north_add[1]`), where the top's trunk adds on-chip-variation
+  pessimism that the tile alone does not see; that tile met hold at FF by
+  1.4 ps alone. The tile now keeps an 8 ps hold margin (13 ps in its ECO
+  stage) and meets hold at FF by 3.8 ps at its own sign-off (commit
+  7fac3ff); flat timing on a top built on its views has not run yet.
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
-  make targets. From an empty build folder, `make LEVEL=cmu_tile handoff`
-  built the tile with the 8 ps hold margin from RTL to its hand-off views
-  in one run (its ECO route ended with markers, above), and `make LEVEL=cmu
-  handoff` built the top on those views from RTL through global route
-  before it was stopped. The signed tile (5 ps) has not been rebuilt from
-  an empty folder with the current scripts.
+  make targets. The signed tile (commit 7fac3ff) was built by make from RTL
+  through its hand-off views, in two runs (to detailed route, then the rest)
+  and a third after the slew stage was added; from an empty build folder,
+  `make LEVEL=cmu handoff` built an earlier top from RTL through global
+  route before it was stopped.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
