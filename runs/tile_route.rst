@@ -184,7 +184,7 @@ were still listed, and those rows are removed. Two checks stay open:
 Power is 3.87 mW on the power virus at SS, and the static drop 1.44 mV
 (0.229% of 0.63 V, against the tile's 0.4%), worst at the clock buffer
 ``clkbuf_1_1__f_clk``, with the next hot spots on the same column near the middle of the
-tile (scripts/drop_map.py, runs/tile_drop.png). The final report gives the
+tile (scripts/drop_map.py; runs/tile_drop.png now shows the tile of commit 7fac3ff, below). The final report gives the
 clock tree 216.8 to 281.0 ps at SS with 64.3 ps of skew.
 
 Open: the two checks above, and the clock tree's share (over 200 ps and
@@ -428,3 +428,7 @@ modes, electrical 13 of 13, routing, LVS and DRC (36 of 96 windows drawn)
 pass, 0.225% (1.42 mV) of static drop at 3.88 mW of power-virus power fed
 at its M6 pins, 26,706 instances with taps and fill aside, 4,845.4 um2 of
 cells. It replaces the tile of commit 0437177 (hold +1.4 ps at FF).
+The drop map of that sign-off's ir run (runs/tile_drop.png,
+``python3 scripts/drop_map.py IR_DIR 0.63 PNG 1 3``) has its worst
+terminal at the clock buffer ``clkbuf_1_1__f_clk`` (1.42 mV, at 36.6 um,
+71.8 um), with ``delaybuf_13_clk`` next (1.24 mV), as before.

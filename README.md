@@ -61,7 +61,7 @@ Figures name the commit and the run that made them. Runs are described in
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.4 to 563.6 ps, 92.1 ps skew at SS; 319.4 to 385.9 ps, 66.5 ps at FF, both modes; pclk 5.6 ps skew (run 10's final netlists) | 1d25069, `make -f mk/checks.mk check-clock` | met |
 | SLVT share | at most 25% | tile 0.03% (9), top 3.12% (1,664, after the ECO stage's Vt swaps), unit 0.66% of 264,711 cells | 0437177 tile, 1d25069 and 1255e99 top (run 10), `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 7fac3ff tile, 1d25069 top, runs/signoff.csv | met |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff; runs/tile_drop.png is of 9dc2d29); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff, runs/tile_drop.png); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 0437177 tile, 1d25069 top (run 10), `tests/scan_shift/run.sh` | met |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF OPEN, 28 passed, electrical open (run 10 after its ECO stage, on the tile of 0437177; see above) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
 
