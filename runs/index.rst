@@ -111,6 +111,13 @@ tile, same, ECO route  536e1ec  ECO       +7.1     0          +3.8    --        
 in new processes                                                                       attempts, 10,045 s
 tile, same, slew       7fac3ff  slew      +7.1     0          +3.8    --        0      one INVx1 to SLVT; no
 stage                                                                                  wire changed
+top, run 11, signed    7fac3ff  global    +3.9     0          +9.7    0         --     53,741
+tile, rounds in full            route
+top, run 11            7fac3ff  detailed  -90.4    -5.41 ns   +0.8    --        0      3,391 s at ten threads
+                                route
+top, run 11, ECO and   7fac3ff  ECO       -68.7    -3.55 ns   +0.8    --        0      365 cells to SLVT; the
+slew stages                                                                            core reset into the
+                                                                                       link receivers
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

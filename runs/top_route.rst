@@ -702,3 +702,67 @@ no global route at the end (commit d57758c). The router's timing-driven
 passes warned of pins without a route (EST-0026) while they ran, the first
 time on the second route; on A2's database every one of 55,013 nets has
 its guides.
+
+Run 11: on the tile of commit 7fac3ff, global-route rounds routed in full
+--------------------------------------------------------------------------
+
+Make built the top from its synthesized netlist (unchanged since run 10's
+RTL, e935bcc) on the signed tile's views, with the scripts of commit
+7fac3ff at ten threads: the new global-route rounds, the ECO stage (Vt
+swaps alone) and the slew stage.
+
+========================== ================================
+Figure                     run 11
+========================== ================================
+setup at SS, clock tree    -78.6 ps, TNS -77.7 ns (estimate)
+hold at FF, clock tree     +6.5 ps
+global route, rounds 1-4   -10.4, -11.4, +1.1, +3.9 ps at
+                           SS; hold +7.9 to +9.7 ps at FF
+setup at SS, global route  +3.9 ps, TNS 0
+hold at FF, global route   +9.7 ps
+overflow                   0
+slew, global route         three pins 0.3 to 0.7 ps over
+instances, global route    53,741
+detailed route             21,709, 4,191, 3,314, 104, 10,
+                           0 markers; 3,391 s; no antenna
+                           violation
+setup at SS, routed        -90.4 ps, TNS -5.41 ns
+hold at FF, routed         +0.8 ps
+ECO stage (Vt swaps)       365 cells to SLVT; -68.7 ps,
+                           TNS -3.55 ns
+slew stage                 no pin over the limit, nothing
+                           swapped
+========================== ================================
+
+The stage figures are their own, with the route's extraction. Slew and
+capacitance met after routing, where run 10 had three pins over. Setup
+did not: every one of the 43 worst endpoints is a synchronous reset
+input of a link receiver (``g_link[1..4].u_link_rx``) behind
+``core_reset_n``. That register is clocked at 540.3 ps at SS and the
+receivers at 460.7 ps, and its path runs through ten buffers across
+the link channel to ``place12701`` and then through a chain of four
+buffers from the placement stage's repair (``place12681`` to
+``place12678``, each driving 26 to 59 loads as well as the next), 872 ps
+from the register's output to the receiver's input. The global route's estimate had met it; the routed wires made it
+about 70 ps slower, and the Vt swaps found nothing left to swap on it.
+So the reset fan-out needs a tree built for it, not a chain, and the
+register that launches it an earlier clock; neither is in the flow yet.
+
+Sign-off of run 11 (``signoff run signoff/cmu.toml --record -j 10``, on
+the final database after the slew stage): SIGNOFF FAIL, 27 checks passed,
+slack and electrical failed. Slack: setup -68.7 ps at SS on 72 of 18,759
+endpoints (the reset paths above), hold +0.8 ps at FF. Electrical failed
+only because its pending row named misses that are gone: every slew and
+capacitance item passed, where run 10 had three pins over; the row is now
+replaced by one for the setup miss. IR drop VDD 0.58%, VSS 1.04% (6.54 mV
+at ``u_desc_ram3``, runs/top_drop.png), power 104.1 mW, routing, LVS and
+DRC pass, 53,725 cells in the netlist (SLVT 3.52%). Own checks on its
+final netlists: flat setup at SS -68.9 ps (the same paths); flat hold at
+FF -11.7 ps, but only on input ports, whose minimum input delays the SDC
+counts from the register at the mean clock arrival, which in the flat
+netlist is one inside ``u_tile0`` (296.7 ps at FF) and not one of the
+top's own; register to register, flat hold at FF is +0.8 ps and +1.3 ps
+inside the tiles (``u_tile3/rec_data[4]``), where run 10 missed by 1.0 ps.
+The clock check (clk 472.5 to 558.5 ps, 86.0 ps of skew at SS), SLVT
+share, channels, four-state reset, scan shift through all 10 chains and
+netlist BIST pass. runs/top_route.png shows run 11.

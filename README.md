@@ -11,7 +11,7 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed top (run 10, commit 1d25069, after the ECO stage of commit 1255e99): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
+![Routed top (run 11, commit 7fac3ff, after its ECO and slew stages): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
@@ -21,22 +21,18 @@ twelve bench runs, coverage and mutants pass at both levels. The tile
 processes and the slew stage after it) was rebuilt by make from RTL and is
 through a whole `signoff run`: SIGNOFF PASS, 26 checks passed, setup +4.4
 ps at SS, hold +3.8 ps at FF (runs/signoff.csv, runs/tile_route.rst).
-The top's run 10 (commit 1d25069, on the final views of the earlier tile of commit 0437177) is routed to
-no marker, its own ECO stage (commit 1255e99) swapped 1,098 cells to SLVT without changing
-a wire, and it is streamed to GDS. Its whole `signoff run` gives SIGNOFF
-OPEN, 28 checks passed, with `electrical` alone open: setup +5.7 ps at SS,
-hold +0.17 ps at FF, VSS 1.04% and VDD 0.56% of IR drop, routing, LVS and
-DRC on the 214 windows drawn all pass. Electrical has two pins over the
-slew limit and one over the capacitance limit, which need a new buffer or
-a larger cell, and the ECO stage's router has not yet added such cells
-without stopping (runs/top_route.rst). The top's global-route stage now
-repairs slew and capacitance with wider margins and buffers wires over 200
-um (commit a198297), to mend such pins before detailed route; the one top
-built with it (on an unadopted tile's views, stopped in detailed route)
-still had slew over the limit after that stage, so it does not mend them
-alone. The top has not been built to its end with that stage, so run 10's
-figures are those of the scripts of commit 1d25069. The open items are listed below
-and in `signoff/pending`.
+The top's run 11 (scripts of commit 7fac3ff, on the signed tile's views)
+was built by make from its netlist: global route met timing (+3.9 ps at
+SS, +9.7 ps hold at FF) with its new rounds, detailed route ended with no
+marker, and its whole `signoff run` gives SIGNOFF FAIL with 27 checks
+passed: slack fails on setup at SS by 68.7 ps on 72 endpoints, all on the
+core reset's way into the link receivers, and electrical fails only on its
+pending row, whose slew and capacitance misses are gone (every electrical
+item passes, where run 10 had three pins over). Hold at FF +0.8 ps, IR
+drop VSS 1.04% and VDD 0.58%, routing, LVS and DRC pass. The reset
+fan-out's buffer chain and the late clock of its register are the next
+change (runs/top_route.rst). The open items are listed below and in
+`signoff/pending`.
 
 Targets
 -------
@@ -52,18 +48,18 @@ Figures name the commit and the run that made them. Runs are described in
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
 | Tile size as placed | about 26,000 | 26,706 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 7fac3ff, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,351 after routing | 1d25069, run 10 sign-off and `scripts/vt_share.py` | over the estimate |
+| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,725 in the final netlist | 7fac3ff, run 11 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
 | Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 1d25069, `scripts/channels.tcl` on run 10 | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup +4.4 ps at SS (scan_out; +7.1 ps between registers), hold +3.8 ps at FF after the ECO and slew stages, both modes | 7fac3ff, tile sign-off | met |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.2 to 278.9 ps, 63.6 ps skew at SS, 128.7 to 173.9 ps, 45.2 ps at FF, both modes; clock slew 53.2 ps at TT (limit 60), port skew 43.5 ps at SS (limit 50) | 7fac3ff, `scripts/clock_tree.tcl` and tile sign-off | within the unit's limits, over the tile's share |
-| Top setup (SS) / hold (FF) | not negative | run 10: +0.3 ps / +10.0 ps at global route; -39.7 ps / +0.17 ps routed; +5.7 ps / +0.17 ps after the top's ECO stage (Vt swaps alone), both modes, sign-off; flat timing (own check): hold -1.0 ps at FF inside tile 3 | 1d25069 and 1255e99 (ECO stage), runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | met at sign-off, flat hold open |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.4 to 563.6 ps, 92.1 ps skew at SS; 319.4 to 385.9 ps, 66.5 ps at FF, both modes; pclk 5.6 ps skew (run 10's final netlists) | 1d25069, `make -f mk/checks.mk check-clock` | met |
-| SLVT share | at most 25% | tile 0.03% (9), top 3.12% (1,664, after the ECO stage's Vt swaps), unit 0.66% of 264,711 cells | 0437177 tile, 1d25069 and 1255e99 top (run 10), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 10): routing and lvs pass, drc passes on the 214 windows drawn | 7fac3ff tile, 1d25069 top, runs/signoff.csv | met |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff, runs/tile_drop.png); top: VDD 0.56%, VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.9 mW from the bumps (runs/top_drop.png) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10 after its ECO stage) | met |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 0437177 tile, 1d25069 top (run 10), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top: SIGNOFF OPEN, 28 passed, electrical open (run 10 after its ECO stage, on the tile of 0437177; see above) | 7fac3ff tile, 1d25069 and 1255e99 top (run 10), runs/signoff.csv | tile met, top open |
+| Top setup (SS) / hold (FF) | not negative | run 11: +3.9 ps / +9.7 ps at global route; -90.4 ps / +0.8 ps routed; -68.7 ps / +0.8 ps after the ECO stage's Vt swaps, sign-off (core reset into the link receivers); flat timing (own check): setup -68.9 ps at SS, hold -11.7 ps at FF on input ports counted from a tile register, +0.8 ps register to register (run 10: +5.7 ps / +0.17 ps at sign-off, flat hold -1.0 ps inside tile 3) | 7fac3ff, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | setup open |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 472.5 to 558.5 ps, 86.0 ps skew at SS; 323.0 to 385.6 ps, 62.6 ps at FF, both modes; pclk 5.6 ps skew (run 11's final netlists) | 7fac3ff, `make -f mk/checks.mk check-clock` | met |
+| SLVT share | at most 25% | tile 0.05% (13), top 3.52% (1,891, after the ECO stage's Vt swaps), unit 0.75% of 267,373 cells | 7fac3ff tile and top (run 11), `scripts/vt_share.py` on the final netlists | met |
+| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 11): routing, drc and lvs pass | 7fac3ff, runs/signoff.csv | met |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff, runs/tile_drop.png); top: VDD 0.58%, VSS 1.04% (6.54 mV at the east descriptor RAMs) at 104.1 mW from the bumps (runs/top_drop.png) | 7fac3ff tile and top (run 11) | met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and top (run 11), `tests/scan_shift/run.sh` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top (run 11): SIGNOFF FAIL, 27 passed, slack failed (setup -68.7 ps at SS), electrical failed on its stale pending row alone, which is now replaced by one for slack | 7fac3ff, runs/signoff.csv | tile met, top open |
 
 Documents
 ---------
@@ -101,23 +97,21 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- Electrical at the top (run 10 after its ECO stage): `granted_record[31]/D`
-  at 402.3 ps of slew at SS, at the end of a 248 um net from an SLVT
-  BUFx6f to that one flop, and `_47882_/A1` at 324.6 ps (limit 320 ps),
-  whose driver `_47484_` (AOI21x1) carries 24.09 fF (limit 23.04 fF). Each
-  needs a new buffer or a larger cell. The top's ECO stage can add them
-  (`eco_wire_repairs`), but every run of it that routed any net stopped on
-  scan enable pins without access (DRT-1231) on unchanged nets; see
-  runs/top_route.rst. The top's global-route stage now repairs slew,
-  capacitance and long wires in every round and routes the whole block
-  again, resistance-aware, after each (commit d57758c); run as a trial on a
-  top's clock-tree database it ended with no slew or capacitance miss,
-  -1.1 ps of setup at SS and +9.5 ps of hold at FF, where the incremental
-  rounds before it ended at -101.0 ps with slew over the limit
-  (runs/top_route.rst). A slew stage after the ECO stage (commit 7fac3ff)
-  swaps the driver of any pin still over the limit to its SLVT twin,
-  without a wire change. The top has not yet been built through detailed
-  route with either.
+- Setup at the top (run 11, sign-off): -68.7 ps at SS on 72 endpoints
+  (TNS -3.55 ns), the synchronous resets of the link receivers behind
+  `core_reset_n`. That register is clocked about 80 ps after the receivers,
+  and its path runs through ten buffers along the link channel and a chain
+  of four buffers from the placement repair, each driving 26 to 59 loads
+  as well as the next. The global route met it (+3.9 ps), the routed wires
+  lost about 70 ps, and the ECO stage's Vt swaps found nothing left to
+  swap. The reset fan-out needs a buffer tree of its own and its register
+  an earlier clock (runs/top_route.rst).
+- Electrical at the top is met on run 11 (every slew and capacitance item
+  passes at sign-off), after the global-route rounds that route the whole
+  block again (commit d57758c); run 10 had three pins over. The top's ECO
+  stage still cannot add cells without its router stopping (DRT-1231), so
+  it keeps the routed wires (Vt swaps), and the slew stage after it swaps
+  drivers only.
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
   run 10: 1,947 markers after taking off two scan enable nets), and the top
   now has an ECO stage of its own that keeps the wires (Vt swaps).
@@ -127,20 +121,25 @@ Open items
   and the ECO stage's Vt swaps absorbed it on run 10.
 - The tile's clock tree is 215 to 279 ps deep with 63.6 ps of skew at SS
   (own script, tile alone), over the plan's share of 200 ps and 40 ps and
-  within the unit's 600 ps and 100 ps. Flat timing on run 10's final
-  netlists missed hold at FF by 1.0 ps (TNS -4.2 ps) inside tile 3
-  (`u_tile3/north_add[1]`), where the top's trunk adds on-chip-variation
-  pessimism that the tile alone does not see; that tile met hold at FF by
-  1.4 ps alone. The tile now keeps an 8 ps hold margin (13 ps in its ECO
-  stage) and meets hold at FF by 3.8 ps at its own sign-off (commit
-  7fac3ff); flat timing on a top built on its views has not run yet.
+  within the unit's 600 ps and 100 ps.
+- Flat timing (own check) on run 11's final netlists fails: setup at SS
+  on the reset paths above (-68.9 ps), and hold at FF by 11.7 ps (TNS
+  -385.8 ps) on input ports alone (`result_ready`, and `north_data` and
+  `south_data` into tile 5). The SDC counts their minimum input delays from
+  the register at the mean clock arrival, which in the flat netlist is one
+  inside `u_tile0` (296.7 ps at FF), not one of the top's own, so the flat
+  check holds those ports to another budget than the top's sign-off, which
+  meets them. Register to register, flat hold at FF is +0.8 ps, and +1.3
+  ps inside the tiles, where run 10 missed by 1.0 ps (the tile's hold
+  margin is 8 ps since commit 536e1ec).
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
   make targets. The signed tile (commit 7fac3ff) was built by make from RTL
   through its hand-off views, in two runs (to detailed route, then the rest)
-  and a third after the slew stage was added; from an empty build folder,
-  `make LEVEL=cmu handoff` built an earlier top from RTL through global
-  route before it was stopped.
+  and a third after the slew stage was added. Top run 11 was built by
+  `make LEVEL=cmu handoff` from the synthesized netlist that an earlier run
+  of the same target had written, through its hand-off views, stopped once
+  in placement to take up the slew stage and started again.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
@@ -194,12 +193,13 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 `check_power_grid` on both rails of the top (it stopped the floorplan with
 run 7's grid).
 
-All of them ran on the final netlists of the tile (commit 0437177) and of
-top run 10 after its ECO stage (`make -f mk/checks.mk own-checks`). The flat
-clock tree meets both limits in both modes (figures above), and the SLVT
-share, channel widths, four-state reset on RTL and netlist, scan shift
-through all 10 chains (640 bits, none wrong) and BIST from APB pass. Flat
-timing passes at SS (setup +3.4 ps, hold +9.5 ps) and fails at FF: hold
--1.0 ps inside tile 3 (see the open items), setup +244.6 ps. The tile alone
-meets the unit's clock limits and exceeds its own share (215.1 to 276.3
-ps, 61.3 ps of skew).
+All of them ran on the final netlists of the tile and of top run 11
+(commit 7fac3ff, `make -f mk/checks.mk own-checks`). The flat clock tree
+meets both limits in both modes (figures above), and the SLVT share,
+channel widths, four-state reset on RTL and netlist, scan shift through all
+10 chains (640 bits, none wrong) and BIST from APB pass. Flat timing fails:
+setup -68.9 ps at SS on the core reset paths, and hold -11.7 ps at FF on
+input ports counted from a tile register (see the open items); register to
+register it meets hold at FF by 0.8 ps. The tile alone meets the unit's
+clock limits and exceeds its own share (215.2 to 278.9 ps, 63.6 ps of
+skew).
