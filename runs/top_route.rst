@@ -754,7 +754,9 @@ slack and electrical failed. Slack: setup -68.7 ps at SS on 72 of 18,759
 endpoints (the reset paths above), hold +0.8 ps at FF. Electrical failed
 only because its pending row named misses that are gone: every slew and
 capacitance item passed, where run 10 had three pins over; the row is now
-replaced by one for the setup miss. IR drop VDD 0.58%, VSS 1.04% (6.54 mV
+replaced by one for the setup miss, and ``signoff run signoff/cmu.toml
+--only slack,electrical`` with the new rows gives electrical PASS and
+slack OPEN. IR drop VDD 0.58%, VSS 1.04% (6.54 mV
 at ``u_desc_ram3``, runs/top_drop.png), power 104.1 mW, routing, LVS and
 DRC pass, 53,725 cells in the netlist (SLVT 3.52%). Own checks on its
 final netlists: flat setup at SS -68.9 ps (the same paths); flat hold at

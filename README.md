@@ -31,7 +31,10 @@ pending row, whose slew and capacitance misses are gone (every electrical
 item passes, where run 10 had three pins over). Hold at FF +0.8 ps, IR
 drop VSS 1.04% and VDD 0.58%, routing, LVS and DRC pass. The reset
 fan-out's buffer chain and the late clock of its register are the next
-change (runs/top_route.rst). The open items are listed below and in
+change (runs/top_route.rst). With the pending row for electrical replaced
+by one for this setup miss, `signoff run signoff/cmu.toml --only
+slack,electrical` on the same database gives electrical PASS and slack
+OPEN; the whole run has not been repeated with the new rows. The open items are listed below and in
 `signoff/pending`.
 
 Targets
