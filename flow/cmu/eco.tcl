@@ -36,43 +36,7 @@ set block [ord::get_db_block]
 # Each round takes the paths that miss setup at SS by less than eco_vt_margin and swaps every
 # combinational cell and buffer on them, registers and clock cells aside, to its SLVT twin. The twins
 # share the cell's outline and pins; that is checked for every master pair before a swap.
-proc vt_twin {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(?:L|R)$} $master -> base]} {
-    return ""
-  }
-  set twin ${base}_ASAP7_75t_SL
-  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
-    return ""
-  }
-  return $twin
-}
-proc pin_shapes {mterm} {
-  set shapes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-proc same_layout {master_a master_b} {
-  set db [ord::get_db]
-  set a [$db findMaster $master_a]
-  set b [$db findMaster $master_b]
-  if {$a eq "NULL" || $b eq "NULL"} {
-    return 0
-  }
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
-    return 0
-  }
-  foreach mterm [$a getMTerms] {
-    set other [$b findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
-      return 0
-    }
-  }
-  return 1
-}
+source flow/vt_twin.tcl
 set vt_swaps 0
 set layout_checked {}
 for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
