@@ -736,7 +736,7 @@ slew stage                 no pin over the limit, nothing
 
 The stage figures are their own, with the route's extraction. Slew and
 capacitance met after routing, where run 10 had three pins over. Setup
-did not: every one of the 43 worst endpoints is a synchronous reset
+did not: every one of the 40 worst endpoints is a synchronous reset
 input of a link receiver (``g_link[1..4].u_link_rx``) behind
 ``core_reset_n``. That register is clocked at 540.3 ps at SS and the
 receivers at 460.7 ps, and its path runs through ten buffers across

@@ -25,8 +25,9 @@ The top's run 11 (scripts of commit 7fac3ff, on the signed tile's views)
 was built by make from its netlist: global route met timing (+3.9 ps at
 SS, +9.7 ps hold at FF) with its new rounds, detailed route ended with no
 marker, and its whole `signoff run` gives SIGNOFF FAIL with 27 checks
-passed: slack fails on setup at SS by 68.7 ps on 72 endpoints, all on the
-core reset's way into the link receivers, and electrical fails only on its
+passed: slack fails on setup at SS by 68.7 ps on 72 endpoints, the 40
+worst of them (all that were listed) on the core reset's way into the link
+receivers, and electrical fails only on its
 pending row, whose slew and capacitance misses are gone (every electrical
 item passes, where run 10 had three pins over). Hold at FF +0.8 ps, IR
 drop VSS 1.04% and VDD 0.58%, routing, LVS and DRC pass. The reset
@@ -101,8 +102,8 @@ Open items
 ----------
 
 - Setup at the top (run 11, sign-off): -68.7 ps at SS on 72 endpoints
-  (TNS -3.55 ns), the synchronous resets of the link receivers behind
-  `core_reset_n`. That register is clocked about 80 ps after the receivers,
+  (TNS -3.55 ns); the 40 worst, all that were listed, are the synchronous
+  resets of the link receivers behind `core_reset_n`. That register is clocked about 80 ps after the receivers,
   and its path runs through ten buffers along the link channel and a chain
   of four buffers from the placement repair, each driving 26 to 59 loads
   as well as the next. The global route met it (+3.9 ps), the routed wires
