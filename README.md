@@ -54,10 +54,10 @@ Figures name the commit and the run that made them. Runs are described in
 | Tile size as placed | about 26,000 | 26,706 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 7fac3ff, tile ECO stage | met |
 | Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,725 in the final netlist | 7fac3ff, run 11 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 1d25069, `scripts/channels.tcl` on run 10 | met |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 7fac3ff, `scripts/channels.tcl` on run 11 (same figures on run 10) | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup +4.4 ps at SS (scan_out; +7.1 ps between registers), hold +3.8 ps at FF after the ECO and slew stages, both modes | 7fac3ff, tile sign-off | met |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.2 to 278.9 ps, 63.6 ps skew at SS, 128.7 to 173.9 ps, 45.2 ps at FF, both modes; clock slew 53.2 ps at TT (limit 60), port skew 43.5 ps at SS (limit 50) | 7fac3ff, `scripts/clock_tree.tcl` and tile sign-off | within the unit's limits, over the tile's share |
-| Top setup (SS) / hold (FF) | not negative | run 11: +3.9 ps / +9.7 ps at global route; -90.4 ps / +0.8 ps routed; -68.7 ps / +0.8 ps after the ECO stage's Vt swaps, sign-off (core reset into the link receivers); flat timing (own check): setup -68.9 ps at SS, hold -11.7 ps at FF on input ports counted from a tile register, +0.8 ps register to register (run 10: +5.7 ps / +0.17 ps at sign-off, flat hold -1.0 ps inside tile 3) | 7fac3ff, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | setup open |
+| Top setup (SS) / hold (FF) | not negative | run 11: +3.9 ps / +9.7 ps at global route; -90.4 ps / +0.8 ps routed; -68.7 ps / +0.8 ps after the ECO stage's Vt swaps, sign-off (core reset into the link receivers); flat timing (own check): setup -68.9 ps at SS, hold -11.7 ps at FF on input ports counted from a tile register, +0.8 ps register to register (run 10: +5.7 ps / +0.17 ps at sign-off, flat hold -1.0 ps inside tile 3) | 7fac3ff, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | setup open; flat port hold open |
 | Clock insertion and skew, flat | 600 ps, 100 ps | clk 472.5 to 558.5 ps, 86.0 ps skew at SS; 323.0 to 385.6 ps, 62.6 ps at FF, both modes; pclk 5.6 ps skew (run 11's final netlists) | 7fac3ff, `make -f mk/checks.mk check-clock` | met |
 | SLVT share | at most 25% | tile 0.05% (13), top 3.52% (1,891, after the ECO stage's Vt swaps), unit 0.75% of 267,373 cells | 7fac3ff tile and top (run 11), `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 11): routing, drc and lvs pass | 7fac3ff, runs/signoff.csv | met |
