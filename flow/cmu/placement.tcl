@@ -60,3 +60,161 @@ foreach name $reset_cells {
     puts "Tied $name/[[$iterm getMTerm] getName] to [[[$ties($name,$key) getFirstOutput] getInst] getName]"
   }
 }
+
+# Reset fan-out
+# Timing-driven global placement buffers the reset register's output for the place where it put the
+# register, at the east end. Left in place, that tree took the reset 400 um east from the die's centre
+# and back again: in run 11 the reset reached the link receivers of tile 1 872 ps after the register's
+# output at SS, through ten buffers across the link channel and a chain of four with 26 to 59 loads
+# each, and missed setup by 68.7 ps. The placement stage's repair, given the net without buffers, strung
+# its slew buffers in a chain as well (616 ps from the register to the union unit in a trial). So the
+# buffers come out here, and each of the two reset nets (the register's output and the inverter's,
+# which gives the tiles their polarity) gets a tree of its own: the loads are split at the median of
+# their longer extent until a group has at most reset_leaf_loads, each group gets a buffer at its
+# centroid, and the buffers are grouped the same way, at most reset_branches to a buffer, up to the net.
+# On run 11's floorplan the placed top then met setup at SS with ideal clocks (+4.0 ps, TNS 0), where
+# run 11 had placed it at -50.2 ps (TNS -3.28 ns), its worst paths the reset into tile 0.
+# The buffers are taken out in the database, because remove_buffers took every buffer of the design out
+# when it was given these 107 by name in this session.
+set reset_leaf_loads 24
+set reset_branches 4
+set reset_leaf_buffer BUFx6f_ASAP7_75t_L
+set reset_node_buffer BUFx12f_ASAP7_75t_L
+
+proc reset_fanout_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    lappend buffers $inst
+    lassign [reset_fanout_loads [[$inst findITerm Y] getNet]] below_loads below_buffers
+    lappend loads {*}$below_loads
+    lappend buffers {*}$below_buffers
+  }
+  return [list $loads $buffers]
+}
+
+# Moves every load below the net's buffers onto the net and takes the buffers out.
+proc unbuffer_net {net} {
+  lassign [reset_fanout_loads $net] loads buffers
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set outputs [lmap inst $buffers {[$inst findITerm Y] getNet}]
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach output $outputs {
+    if {[llength [$output getITerms]] || [llength [$output getBTerms]]} {
+      error "buffer output [$output getName] still has pins"
+    }
+    odb::dbNet_destroy $output
+  }
+  return [llength $buffers]
+}
+
+# {x y iterm} of a pin, at the centre of its shapes
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+# Splits {x y iterm} points at the median of their longer extent until each group has at most limit.
+proc split_points {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_points [lrange $sorted $half end] $limit]]
+}
+
+# Gives each group of points a buffer of the master at the place of the group's pin nearest its
+# centroid, which lies where cells may stand; returns the buffers' inputs as points.
+proc buffer_groups {groups master tag} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set ranked {}
+    foreach point $group {
+      set inst [[lindex $point 2] getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lappend ranked [list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] $inst]
+    }
+    set location [list [expr {round($x)}] [expr {round($y)}]]
+    if {[llength $ranked]} {
+      set location [[lindex [lsort -integer -index 0 $ranked] 0 1] getLocation]
+    }
+    set index [incr ::reset_tree_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_tree_${tag}_$index]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block reset_tree_${tag}_net_$index]
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [pin_point [$buffer findITerm A]]
+  }
+  return $inputs
+}
+
+# Builds the tree of a net over every load but those kept on the net itself.
+proc build_reset_tree {net tag {keep {}}} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $keep} {
+      lappend points [pin_point $iterm]
+    }
+  }
+  set loads [llength $points]
+  set first $::reset_tree_buffers
+  set points [buffer_groups [split_points $points $::reset_leaf_loads] $::reset_leaf_buffer $tag]
+  set levels 1
+  while {[llength $points] > $::reset_branches} {
+    set points [buffer_groups [split_points $points $::reset_branches] $::reset_node_buffer $tag]
+    incr levels
+  }
+  foreach point $points {
+    [lindex $point 2] connect $net
+  }
+  puts [format "Reset tree %s: %d loads, %d buffers on %d levels, %d on the net" $tag $loads \
+    [expr {$::reset_tree_buffers - $first}] $levels [llength $points]]
+}
+
+set reset_register [$block findInst [lindex $reset_cells 0]]
+set reset_net [[$reset_register findITerm QN] getNet]
+puts "Reset fan-out: [unbuffer_net $reset_net] buffers taken out of [$reset_net getName]"
+lassign [$reset_register getLocation] x y
+set offset 0
+set reset_tree_buffers 0
+set inverters {}
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
+  lappend inverters $iterm
+  incr offset [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $offset}] $y
+  $inst setPlacementStatus PLACED
+  set output [[$inst findITerm Y] getNet]
+  puts "Reset fan-out: [$inst getName] beside the register, [unbuffer_net $output] buffers taken out of [$output getName]"
+  build_reset_tree $output core_reset_n
+}
+build_reset_tree $reset_net reset $inverters
