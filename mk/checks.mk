@@ -14,6 +14,7 @@ OWN_CHECKS = check-clock check-flat-timing check-vt check-channels check-reset-x
 
 STA_CHECK = TMPDIR=/tmp TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   TILE_SPEF=$(CHECK_TILE_SPEF_DIR)/6_final_$$corner.spef TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/6_final_$$corner.spef \
+  TILE_LIB=$(CHECK_TILE_SPEF_DIR)/cmu_tile_$$corner.lib \
   CORNER=$$corner sta -no_init -exit
 
 .PHONY: own-checks $(OWN_CHECKS)

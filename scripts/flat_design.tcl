@@ -61,12 +61,9 @@ if {$level eq "cmu"} {
   read_verilog $top_netlist
 }
 link_design $level
-# Port budgets follow the propagated clocks, as in the routed stages.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
-# parasitics, each tile's under its instance
+# parasitics, each tile's under its instance, before the SDC, whose port budgets count from the
+# registers' clock arrivals
 if {$level eq "cmu"} {
   read_spef $top_spef
   set tiles [get_cells -filter "ref_name == cmu_tile" *]
@@ -79,4 +76,48 @@ if {$level eq "cmu"} {
 } else {
   read_spef $tile_spef
 }
+
+# The SDC counts the port budgets from the register nearest the mean clock arrival. Flat, that mean
+# would take in the tiles' registers too, which the top's own timing, with the tiles' views, does not
+# see; so the top's ports count from the registers that the top's own timing picks, found in a session
+# of its own (scripts/port_reference.tcl), and put in place of at_mean_arrival in a copy of the SDC.
+if {$level eq "cmu"} {
+  if {[catch {exec sta -no_init -exit scripts/port_reference.tcl 2>@1} output]} {
+    check_fail "port reference session failed: [lindex [split $output \n] end]"
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set references 0
+  foreach line [split $output \n] {
+    if {![regexp {^port_reference (\S+) (\S+)$} $line -> clock pin]} continue
+    set call "\[at_mean_arrival $clock\]"
+    set uses 0
+    set start 0
+    while {[set found [string first $call $text $start]] >= 0} {
+      incr uses
+      set start [expr {$found + 1}]
+    }
+    if {$uses != 1} {
+      check_fail "$call stands $uses times in $sdc, expected once"
+    }
+    # brackets in the pin's name are literal, not a pattern
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+    puts "Port budgets of $clock count from $pin"
+    incr references
+  }
+  if {$references == 0 || [string first {[at_mean_arrival} $text] >= 0} {
+    check_fail "no port reference for every clock of $sdc"
+  }
+  set sdc [file join [setting TMPDIR /tmp] flat_[pid].sdc]
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Port budgets follow the propagated clocks, as in the routed stages.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_parasitic_annotation
