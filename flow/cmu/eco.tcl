@@ -194,7 +194,6 @@ if {[llength $changed] > 0} {
 puts "ECO took [expr {[clock seconds] - $stage_start}] s"
 
 write_db $build_dir/6_eco_routed.odb
-file copy -force $build_dir/6_eco_routed.odb $build_dir/6_final.odb
 
 # The report after the ECO reads the parasitics for each corner, as the finish stage and sign-off do.
 define_process_corner -ext_model_index 0 X
