@@ -392,6 +392,57 @@ if {[dict size $subtree_roots]} {
   puts "Clock balance of the ungated subtrees: [balance $subtree_roots $subtree_pins _regs] delay buffers"
 }
 
+# core reset register's clock
+# The core reset register launches the reset to every register of the top and to every tile, whose
+# loads stand up to 400 um from it. On a leaf of zone 4 it was clocked among the zone's latest (run 11:
+# 540.3 ps at SS; run 12 at global route: 578.2 ps), 80 to 90 ps after the registers on which its worst
+# paths end, which cost those paths as much. It now takes its clock from the net of its own tree, up
+# from its leaf, that reaches it earliest but not before the earliest register of clk, so that the
+# spread of the registers' arrivals, which the unit's skew limit bounds, stays as it was. The trunk's
+# nets are left alone. Its data input comes from the synchronizer beside it, and hold repair below
+# takes the scan path from it to the next flop of its chain.
+estimate_parasitics -placement
+sta::worst_slack -max
+set reset_clock [[$block findInst {core_reset_n$_DFF_P_}] findITerm CLK]
+set reset_clock_pin [get_pins {core_reset_n$_DFF_P_/CLK}]
+set earliest ""
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {$pin eq $reset_clock_pin || [regexp {^(ICG|cmu_tile)} [get_property $cell ref_name]]} continue
+  set arrival [corner_arrival $pin ss]
+  if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+    set earliest $arrival
+  }
+}
+if {$earliest eq ""} {
+  error "no register of clk has a clock arrival"
+}
+set reset_arrival [corner_arrival $reset_clock_pin ss]
+set chosen ""
+set net [$reset_clock getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set upstream [[[$driver getInst] findITerm A] getNet]
+  if {[string match clknet_trunk_* [$upstream getName]]} break
+  set upstream_driver [$upstream getFirstOutput]
+  if {$upstream_driver eq "NULL"} break
+  set arrival [corner_arrival [get_pins [[$upstream_driver getInst] getName]/[[$upstream_driver getMTerm] getName]] ss]
+  if {$arrival eq "" || $arrival < $earliest} break
+  set chosen $upstream
+  set net $upstream
+}
+if {$chosen ne ""} {
+  $reset_clock disconnect
+  $reset_clock connect $chosen
+  estimate_parasitics -placement
+  puts [format "Core reset register: clocked from %s, %.1f ps at SS (was %.1f ps; earliest register %.1f ps)" \
+    [$chosen getName] [corner_arrival $reset_clock_pin ss] $reset_arrival $earliest]
+} else {
+  puts [format "Core reset register: kept on its leaf, %.1f ps at SS (earliest register %.1f ps)" \
+    $reset_arrival $earliest]
+}
+
 source flow/cts_repair.tcl
 
 write_db $build_dir/4_cts.odb
