@@ -70,18 +70,18 @@ foreach name $reset_cells {
 # its slew buffers in a chain as well (616 ps from the register to the union unit in a trial). So the
 # buffers come out here, and each of the two reset nets (the register's output and the inverter's,
 # which gives the tiles their polarity) gets a tree of its own: the loads are split at the median of
-# their longer extent until a group has at most reset_leaf_loads, each group gets a buffer at its
-# centroid, and the buffers are grouped the same way, at most reset_branches to a buffer, up to the net.
+# their longer extent until a group has at most fanout_leaf_loads, each group gets a buffer at its
+# centroid, and the buffers are grouped the same way, at most fanout_branches to a buffer, up to the net.
 # On run 11's floorplan the placed top then met setup at SS with ideal clocks (+4.0 ps, TNS 0), where
 # run 11 had placed it at -50.2 ps (TNS -3.28 ns), its worst paths the reset into tile 0.
 # The buffers are taken out in the database, because remove_buffers took every buffer of the design out
 # when it was given these 107 by name in this session.
-set reset_leaf_loads 24
-set reset_branches 4
-set reset_leaf_buffer BUFx6f_ASAP7_75t_L
-set reset_node_buffer BUFx12f_ASAP7_75t_L
+set fanout_leaf_loads 24
+set fanout_branches 4
+set fanout_leaf_buffer BUFx6f_ASAP7_75t_L
+set fanout_node_buffer BUFx12f_ASAP7_75t_L
 
-proc reset_fanout_loads {net} {
+proc fanout_loads {net} {
   set loads {}
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -92,7 +92,7 @@ proc reset_fanout_loads {net} {
       continue
     }
     lappend buffers $inst
-    lassign [reset_fanout_loads [[$inst findITerm Y] getNet]] below_loads below_buffers
+    lassign [fanout_loads [[$inst findITerm Y] getNet]] below_loads below_buffers
     lappend loads {*}$below_loads
     lappend buffers {*}$below_buffers
   }
@@ -101,7 +101,7 @@ proc reset_fanout_loads {net} {
 
 # Moves every load below the net's buffers onto the net and takes the buffers out.
 proc unbuffer_net {net} {
-  lassign [reset_fanout_loads $net] loads buffers
+  lassign [fanout_loads $net] loads buffers
   foreach iterm $loads {
     if {[$iterm getNet] ne $net} {
       $iterm disconnect
@@ -160,11 +160,11 @@ proc buffer_groups {groups master tag} {
     if {[llength $ranked]} {
       set location [[lindex [lsort -integer -index 0 $ranked] 0 1] getLocation]
     }
-    set index [incr ::reset_tree_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_tree_${tag}_$index]
+    set index [incr ::fanout_tree_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] fanout_${tag}_$index]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block reset_tree_${tag}_net_$index]
+    set net [odb::dbNet_create $block fanout_${tag}_net_$index]
     [$buffer findITerm Y] connect $net
     foreach point $group {
       set iterm [lindex $point 2]
@@ -177,7 +177,7 @@ proc buffer_groups {groups master tag} {
 }
 
 # Builds the tree of a net over every load but those kept on the net itself.
-proc build_reset_tree {net tag {keep {}}} {
+proc build_fanout_tree {net tag {keep {}}} {
   set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && $iterm ni $keep} {
@@ -185,18 +185,18 @@ proc build_reset_tree {net tag {keep {}}} {
     }
   }
   set loads [llength $points]
-  set first $::reset_tree_buffers
-  set points [buffer_groups [split_points $points $::reset_leaf_loads] $::reset_leaf_buffer $tag]
+  set first $::fanout_tree_buffers
+  set points [buffer_groups [split_points $points $::fanout_leaf_loads] $::fanout_leaf_buffer $tag]
   set levels 1
-  while {[llength $points] > $::reset_branches} {
-    set points [buffer_groups [split_points $points $::reset_branches] $::reset_node_buffer $tag]
+  while {[llength $points] > $::fanout_branches} {
+    set points [buffer_groups [split_points $points $::fanout_branches] $::fanout_node_buffer $tag]
     incr levels
   }
   foreach point $points {
     [lindex $point 2] connect $net
   }
-  puts [format "Reset tree %s: %d loads, %d buffers on %d levels, %d on the net" $tag $loads \
-    [expr {$::reset_tree_buffers - $first}] $levels [llength $points]]
+  puts [format "Fan-out tree %s: %d loads, %d buffers on %d levels, %d on the net" $tag $loads \
+    [expr {$::fanout_tree_buffers - $first}] $levels [llength $points]]
 }
 
 set reset_register [$block findInst [lindex $reset_cells 0]]
@@ -204,7 +204,7 @@ set reset_net [[$reset_register findITerm QN] getNet]
 puts "Reset fan-out: [unbuffer_net $reset_net] buffers taken out of [$reset_net getName]"
 lassign [$reset_register getLocation] x y
 set offset 0
-set reset_tree_buffers 0
+set fanout_tree_buffers 0
 set inverters {}
 foreach iterm [$reset_net getITerms] {
   set inst [$iterm getInst]
@@ -215,6 +215,27 @@ foreach iterm [$reset_net getITerms] {
   $inst setPlacementStatus PLACED
   set output [[$inst findITerm Y] getNet]
   puts "Reset fan-out: [$inst getName] beside the register, [unbuffer_net $output] buffers taken out of [$output getName]"
-  build_reset_tree $output core_reset_n
+  build_fanout_tree $output core_reset_n
 }
-build_reset_tree $reset_net reset $inverters
+build_fanout_tree $reset_net reset $inverters
+
+# Other nets of at least fanout_tree_loads loads, the clock and the scan enable aside, get such a tree
+# too. These are the clears of the union unit's valid and counted flags (1,024 flags each), whose
+# placement buffers ran in a chain of four with 18 to 50 loads each (300 ps), and on which 58 of the
+# 63 setup misses at run 12's global route ended, every one from the core reset register (-26.8 ps).
+set fanout_tree_loads 1000
+set fanout_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || $net eq $reset_net} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+  if {[$driver getInst] in [lmap iterm $inverters {$iterm getInst}]} continue
+  if {[llength [lindex [fanout_loads $net] 0]] >= $fanout_tree_loads} {
+    lappend fanout_nets $net
+  }
+}
+foreach net $fanout_nets {
+  set driver [[$net getFirstOutput] getInst]
+  puts "Fan-out: [unbuffer_net $net] buffers taken out of [$net getName], driven by [$driver getName]"
+  build_fanout_tree $net [$driver getName]
+}
