@@ -1,16 +1,6 @@
 # Load one level for sta at one corner: the top flat with its tiles, or the tile alone
 
-proc check_fail {message} {
-  puts "$::check_name: FAIL: $message"
-  exit 1
-}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source scripts/sta_setup.tcl
 
 set corner [setting CORNER SS]
 set level [setting LEVEL cmu]
@@ -38,22 +28,7 @@ foreach file $inputs {
 }
 
 # libraries
-# The kit's SIMPLE libraries have timing groups on output pins, which sta warns about and ignores.
-suppress_msg 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-# The SRAMs have a typical view only, which serves both corners.
-if {$level eq "cmu"} {
-  read_liberty $lib_dir/fakeram_256x64.lib
-  read_liberty $lib_dir/fakeram7_256x32.lib
-}
-set_cmd_units -time ps -capacitance fF
+read_cell_libraries $corner [expr {$level eq "cmu"}]
 
 # design
 read_verilog $tile_netlist

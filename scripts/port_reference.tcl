@@ -2,17 +2,8 @@
 # netlist with the tiles' timing views, its parasitics and its SDC. Prints one line a clock,
 # "port_reference CLOCK PIN", for the flat timing, whose netlist also holds the tiles' registers.
 
-proc check_fail {message} {
-  puts "port_reference: FAIL: $message"
-  exit 1
-}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name port_reference
+source scripts/sta_setup.tcl
 
 set corner [setting CORNER SS]
 if {$corner ni {SS FF}} {
@@ -28,19 +19,8 @@ foreach file [list $top_netlist $top_spef $tile_lib $sdc] {
   }
 }
 
-suppress_msg 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_cell_libraries $corner 1
 read_liberty $tile_lib
-set_cmd_units -time ps -capacitance fF
 read_verilog $top_netlist
 link_design cmu
 set ::clock_tree_built 1
