@@ -72,6 +72,77 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
 }
 puts "Vt swaps: $vt_swaps cells to SLVT"
 
+# Hold Vt swaps
+# The stage adds no hold buffers (eco_wire_repairs), so a hold miss at FF is mended the other way round:
+# a combinational cell on the path goes to its slower twin of the same layout (SLVT to LVT, LVT to RVT),
+# nearest the endpoint first, and is kept only where setup at SS through it still has eco_vt_margin.
+# Run 12's routed top held at FF by -0.3 ps on one link receiver's register, and by at most 3.5 ps on
+# the next four.
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[dict get {SL L L R} $flavor]
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+proc setup_slack_through {pin} {
+  set path_ends [find_timing_paths -path_delay max -through $pin -scene ss]
+  if {![llength $path_ends]} {
+    return 1e30
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+set hold_swaps 0
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set path_ends [find_timing_paths -path_delay min -scene ff -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $eco_hold_vt_margin -sort_by_slack]
+  # The output pins of each path, nearest the endpoint first, by name, since a swap invalidates the
+  # paths found before it.
+  set path_pins {}
+  foreach path_end $path_ends {
+    set pins {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set pins [linsert $pins 0 [get_full_name $pin]]
+      }
+    }
+    lappend path_pins $pins
+  }
+  set swapped 0
+  foreach pins $path_pins {
+    foreach name $pins {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq "" || [string match clkbuf* [get_full_name $cell]]} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {^(ICG|DFF|SDF|DLL|DHL|TIE)} $master]} continue
+      set twin [slower_twin $master]
+      if {$twin eq ""} continue
+      if {![dict exists $layout_checked $master,$twin]} {
+        dict set layout_checked $master,$twin [same_layout $master $twin]
+      }
+      if {![dict get $layout_checked $master,$twin]} continue
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      if {[setup_slack_through $pin] < $eco_vt_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr swapped
+      break
+    }
+  }
+  incr hold_swaps $swapped
+  puts [format "Hold Vt swap round %d: %d paths within %.1f ps, %d cells swapped, hold WNS at FF %.1f ps, setup WNS at SS %.1f ps" \
+    $round [llength $path_ends] $eco_hold_vt_margin $swapped [sta::worst_slack -min -scene ff] \
+    [sta::worst_slack -max -scene ss]]
+  if {$swapped == 0} break
+}
+puts "Hold Vt swaps: $hold_swaps cells to a slower twin"
+
 # Net signatures: every pin of the net with its master's layout and its place. A Vt twin keeps its
 # net's signature, so only nets whose pins moved or changed shape are routed again.
 proc layout_key {master} {

@@ -14,6 +14,9 @@ set eco_vt_rounds 4
 # shared stage's first stop on run 10 with 26 hold buffers at 5 ps.
 set eco_hold_margin 0
 
+# Hold Vt swaps (ps): paths that hold at FF by less than this get a cell swapped to its slower twin.
+set eco_hold_vt_margin 2.0
+
 # A net whose wires go when the router finds no access to one of its pins has at most this many pins.
 set eco_reroute_pins 64
 
