@@ -33,43 +33,59 @@ summary_report $reports/eco_before.txt
 set block [ord::get_db_block]
 
 # Vt swaps
-# Each round takes the paths that miss setup at SS by less than eco_vt_margin and swaps every
-# combinational cell and buffer on them, registers and clock cells aside, to its SLVT twin. The twins
-# share the cell's outline and pins; that is checked for every master pair before a swap.
+# Each round takes the paths that miss setup at SS by less than a margin and swaps every combinational
+# cell and buffer on them, registers and clock cells aside, to its SLVT twin. The twins share the cell's
+# outline and pins; that is checked for every master pair before a swap. Paths are taken by their pins'
+# names before any swap, since a swap invalidates the paths found before it. Returns the swaps.
 source flow/vt_twin.tcl
-set vt_swaps 0
 set layout_checked {}
-for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
-  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_vt_margin -sort_by_slack]
-  set swapped 0
-  foreach path_end $path_ends {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
+proc vt_swap_rounds {margin label args} {
+  set swaps 0
+  for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack {*}$args]
+    set path_pins {}
+    foreach path_end $path_ends {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend path_pins [get_full_name $pin]
+        }
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $path_pins] {
+      set cell [get_cells -of_objects [get_pins $name]]
       if {$cell eq ""} continue
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
+      set master [get_property $cell ref_name]
       if {[regexp {^(ICG|DFF|SDF|DLL|DHL|TIE)} $master]} continue
       set twin [vt_twin $master]
       if {$twin eq ""} continue
-      if {![dict exists $layout_checked $master]} {
-        dict set layout_checked $master [same_layout $master $twin]
+      if {![dict exists $::layout_checked $master]} {
+        dict set ::layout_checked $master [same_layout $master $twin]
       }
-      if {![dict get $layout_checked $master]} {
+      if {![dict get $::layout_checked $master]} {
         puts "Vt swap: $master and $twin differ in layout, [get_full_name $cell] kept"
         continue
       }
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
       incr swapped
     }
+    incr swaps $swapped
+    puts [format "Vt swap round %d (%s): %d paths within %.1f ps, %d cells swapped, setup WNS at SS %.1f ps" \
+      $round $label [llength $path_ends] $margin $swapped [sta::worst_slack -max -scene ss]]
+    if {$swapped == 0} break
   }
-  incr vt_swaps $swapped
-  puts [format "Vt swap round %d: %d paths within %.1f ps, %d cells swapped, setup WNS at SS %.1f ps" \
-    $round [llength $path_ends] $eco_vt_margin $swapped [sta::worst_slack -max -scene ss]]
-  if {$swapped == 0} break
+  return $swaps
 }
+set vt_swaps [vt_swap_rounds $eco_vt_margin "all endpoints"]
+
+# The tiles' timing views time their inputs against a lighter load than the tile's wire behind the pin
+# gives: on run 12, the top timed the path from cfg_max_rounds[2] into u_tile0 at +65.3 ps and the flat
+# timing of both netlists at -0.9 ps. Paths into the tiles' inputs therefore get swaps within a margin
+# of their own.
+set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == cmu_tile" *] -filter "direction == input"]
+incr vt_swaps [vt_swap_rounds $eco_tile_input_margin "tile inputs" -to $tile_inputs]
 puts "Vt swaps: $vt_swaps cells to SLVT"
 
 # Hold Vt swaps

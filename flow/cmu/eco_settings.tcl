@@ -6,6 +6,10 @@
 set eco_vt_margin 10.0
 set eco_vt_rounds 4
 
+# Setup margin (ps) of the Vt swaps on paths into the tiles' inputs, whose timing views the flat timing
+# found 66 ps optimistic on run 12 (flow/cmu/eco.tcl).
+set eco_tile_input_margin 80.0
+
 # Hold margin (ps): only endpoints that miss hold are repaired. Run 10's routed top holds at FF by
 # 0.2 ps with the stage's own extraction and by 0.17 ps at sign-off, so the two agree. At 8 ps, on run
 # 8, the shared stage asked for 269 hold buffers, most of them in the link channel, where its detailed
