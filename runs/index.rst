@@ -118,6 +118,16 @@ top, run 11            7fac3ff  detailed  -90.4    -5.41 ns   +0.8    --        
 top, run 11, ECO and   7fac3ff  ECO       -68.7    -3.55 ns   +0.8    --        0      365 cells to SLVT; the
 slew stages                                                                            core reset into the
                                                                                        link receivers
+top, run 12, reset    082b5ef  place     +4.0     0          +0.2    --        --     reset trees; run 11:
+trees                                                                                  -50.2 ps placed
+top, same              082b5ef  global    -26.8    -670.1 ps  +3.3    0         --     stopped; the flag
+                                route                                                  clears' chains
+top, run 12, flag      0e3ceaa  global    -4.5     -4.5 ps    +8.5    0         --     53,780; reset paths
+clear trees                     route                                                  +36.4 ps
+top, run 12            0e3ceaa  detailed  -11.0    -15.3 ps   -0.3    --        0      3,252 s at ten threads
+                                route
+top, run 12, ECO and   697e8d4  ECO       +12.0    0          +1.4    --        0      59 cells to SLVT, 3 to
+slew stages                                                                            a slower twin
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

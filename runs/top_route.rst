@@ -768,3 +768,99 @@ inside the tiles (``u_tile3/rec_data[4]``), where run 10 missed by 1.0 ps.
 The clock check (clk 472.5 to 558.5 ps, 86.0 ps of skew at SS), SLVT
 share, channels, four-state reset, scan shift through all 10 chains and
 netlist BIST pass. runs/top_route.png shows run 11.
+
+Run 12: reset and flag-clear trees, hold and tile-input Vt swaps
+----------------------------------------------------------------
+
+Run 11's setup misses all ran from ``core_reset_n``. Read on run 11's
+placed database, the register's buffer tree was the one that timing-driven
+global placement had built for the register at the east end (x = 795 um),
+before the placement script moved it to the die's centre: the reset went
+400 um east through three wire buffers and came back west along a chain
+of placement buffers. The placement script now takes those buffers out of
+both reset nets (the register's output and the inverter that gives the
+tiles their polarity) and builds a tree for each, splitting the loads at
+the median of their longer extent into groups of at most 24, with four
+branches to a buffer above them (commit 07d6754). The placement stage's
+own repair, given the bare net in a trial, had strung its slew buffers
+in a chain again (616 ps from the register to the union unit).
+
+Make then built the top from run 11's synthesized netlist and the signed
+tile at ten threads. The first attempt (scripts of commit 082b5ef) placed
+at +4.0 ps with ideal clocks (run 11: -50.2 ps) and reached -5.7 ps after
+the clock tree, but its global route ended at -26.8 ps (TNS -670.1 ps):
+58 of its 63 misses went from ``core_reset_n`` through the two clears of
+the union unit's valid and counted flags (an OR3x4 each, 1,024 loads),
+whose placement buffers ran in a chain of four with 18 to 50 loads (about
+300 ps), and the register was clocked at 578.2 ps against 491.7 ps at the
+flags. It was stopped as detailed routing began. Two changes followed:
+
+* every other net of 1,000 loads or more, the clock and the scan enable
+  aside, gets the same tree (commit 0e3ceaa; here the
+  two flag clears, 84 buffers each);
+* the clock-tree stage hangs the reset register on an earlier net of its
+  own tree if one reaches it no earlier than the earliest register of
+  ``clk`` (commit 5a10956). In both runs that had it, it kept the register on its leaf
+  (551.3 ps at SS against the earliest register's 521.7 ps), so it
+  changed nothing here.
+
+========================== ================================
+Figure                     run 12
+========================== ================================
+setup at SS, placed        +4.0 ps (ideal clocks)
+setup at SS, clock tree    -0.3 ps (estimate)
+hold at FF, clock tree     +6.9 ps
+global route, rounds 1-4   -16.2, -9.5, -7.4, -4.5 ps at
+                           SS; hold +7.0 to +9.3 ps at FF
+setup at SS, global route  -4.5 ps, TNS -4.5 ps (one
+                           endpoint, ``u_union.queue[0][1]``);
+                           reset paths +36.4 ps
+hold at FF, global route   +8.5 ps
+overflow                   0
+instances, global route    53,780
+detailed route             22,806, 4,185, 3,502, 146, 2,
+                           0 markers; 3,252 s
+setup at SS, routed        -11.0 ps, TNS -15.3 ps
+hold at FF, routed         -0.3 ps (one endpoint)
+ECO stage                  51 cells to SLVT on paths within
+                           10 ps, 8 on the one tile-input
+                           path within 80 ps, 3 to a slower
+                           twin for hold; +12.0 ps setup,
+                           +1.4 ps hold
+slew stage                 no pin over the limit
+========================== ================================
+
+The stage figures are their own, with the route's extraction. The routed
+top held at FF by -0.3 ps on one link receiver register
+(``g_link[4].u_link_rx.head_record[16]``). The top's ECO stage adds no
+cells (its routes had not converged when it did), so it now mends such a
+miss the other way round: a combinational cell on the path goes to its
+slower twin of the same layout, nearest the endpoint first, and stays
+only where setup at SS through it keeps 10 ps (commit 65319d0). Three
+swaps took hold to +1.4 ps.
+
+On that database the whole sign-off failed only on the stale ``cmu:slack``
+row (every slack item passed: setup +12.0 ps, hold +1.4 ps), but the flat
+timing of both netlists missed setup at SS by 0.9 ps from
+``cfg_max_rounds[2]`` into ``u_tile0``, which the top, timing the tile by
+its views, passed by 65.3 ps: behind the pin the tile's wire and its
+first hold buffer (155 ps in the flat path) load the top's weak driver
+more than the view's pin does. The ECO stage therefore also swaps the
+paths into the tiles' inputs within 80 ps of failing (commit 697e8d4);
+on a trial of the stage on run 12's route it swapped the eight cells of
+that one path, and flat setup at SS rose to +6.5 ps (hold at FF +1.2 ps).
+
+Make then ran the ECO, slew and finish stages and the views again with
+the committed stage (commit 697e8d4); its final netlist is the trial's,
+byte for byte. Whole sign-off of run 12 (``signoff run signoff/cmu.toml
+--record -j 10``, with the ``cmu:slack`` row gone from signoff/pending):
+SIGNOFF PASS, 29 checks passed. Setup +12.0 ps at SS, hold +1.4 ps at FF;
+electrical, routing, LVS and DRC pass; IR drop VDD 0.56% (3.5 mV), VSS
+1.04% (6.53 mV at ``u_desc_ram3``, runs/top_drop.png); 103.8 mW on the
+power virus; 53,764 cells placed. The own checks on its final netlists
+(``make -f mk/checks.mk own-checks``) all pass: flat timing setup +6.5 ps
+at SS and hold +1.2 ps at FF; flat clock 464.2 to 552.9 ps with 88.7 ps
+of skew at SS and 315.8 to 377.9 ps with 62.1 ps at FF; SLVT 0.88% of the
+top and 0.22% of the unit; channels 11.77 to 11.88 um; four-state reset,
+scan shift through all 10 chains and BIST pass. runs/top_route.png shows
+run 12.

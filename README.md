@@ -11,31 +11,26 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed top (run 11, commit 7fac3ff, after its ECO and slew stages): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
+![Routed top (run 12, commit 697e8d4, after its ECO and slew stages): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
 
 ![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
 
-**Status: the tile is signed off; the unit is not.** The RTL meets the sustained rate, and all
-twelve bench runs, coverage and mutants pass at both levels. The tile
-(commit 7fac3ff: an 8 ps hold margin, the ECO stage's route in new
+**Status: both levels are signed off.** The RTL meets the sustained rate,
+and all twelve bench runs, coverage and mutants pass at both levels. The
+tile (commit 7fac3ff: an 8 ps hold margin, the ECO stage's route in new
 processes and the slew stage after it) was rebuilt by make from RTL and is
 through a whole `signoff run`: SIGNOFF PASS, 26 checks passed, setup +4.4
-ps at SS, hold +3.8 ps at FF (runs/signoff.csv, runs/tile_route.rst).
-The top's run 11 (scripts of commit 7fac3ff, on the signed tile's views)
-was built by make from its netlist: global route met timing (+3.9 ps at
-SS, +9.7 ps hold at FF) with its new rounds, detailed route ended with no
-marker, and its whole `signoff run` gives SIGNOFF FAIL with 27 checks
-passed: slack fails on setup at SS by 68.7 ps on 72 endpoints, the 40
-worst of them (all that were listed) on the core reset's way into the link
-receivers, and electrical fails only on its
-pending row, whose slew and capacitance misses are gone (every electrical
-item passes, where run 10 had three pins over). Hold at FF +0.8 ps, IR
-drop VSS 1.04% and VDD 0.58%, routing, LVS and DRC pass. The reset
-fan-out's buffer chain and the late clock of its register are the next
-change (runs/top_route.rst). With the pending row for electrical replaced
-by one for this setup miss, `signoff run signoff/cmu.toml --only
-slack,electrical` on the same database gives electrical PASS and slack
-OPEN; the whole run has not been repeated with the new rows. The open items are listed below and in
+ps at SS, hold +3.8 ps at FF (runs/signoff.csv, runs/tile_route.rst). The
+top's run 12 (scripts of commit 697e8d4, on the signed tile's views) was
+built by make from its netlist, with buffer trees of their own for the core
+reset and the union unit's flag clears, and hold and tile-input Vt swaps in
+its ECO stage: global route -4.5 ps at SS on one endpoint, detailed route
+to no marker, and its whole `signoff run` gives SIGNOFF PASS with 29 checks
+passed: setup +12.0 ps at SS, hold +1.4 ps at FF, IR drop VSS 1.04% and
+VDD 0.56%, 103.8 mW on the power virus, routing, LVS and DRC pass
+(runs/signoff.csv, runs/top_route.rst). The project's own checks all pass
+on the final netlists, flat timing included (setup +6.5 ps at SS, hold +1.2
+ps at FF). The margins are thin, and the open items are listed below and in
 `signoff/pending`.
 
 Targets
@@ -52,18 +47,18 @@ Figures name the commit and the run that made them. Runs are described in
 | Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
 | Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
 | Tile size as placed | about 26,000 | 26,706 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 7fac3ff, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,725 in the final netlist | 7fac3ff, run 11 sign-off and `scripts/vt_share.py` | over the estimate |
+| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,764 placed in the final netlist | 697e8d4, run 12 sign-off and `scripts/vt_share.py` | over the estimate |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 7fac3ff, `scripts/channels.tcl` on run 11 (same figures on run 10) | met |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 697e8d4, `scripts/channels.tcl` on run 12 (same figures on runs 10 and 11) | met |
 | Tile timing, routed, SS setup / FF hold | not negative | setup +4.4 ps at SS (scan_out; +7.1 ps between registers), hold +3.8 ps at FF after the ECO and slew stages, both modes | 7fac3ff, tile sign-off | met |
 | Tile clock tree (plan: 200 ps, 40 ps skew) | unit: 600 ps, 100 ps | tile alone: 215.2 to 278.9 ps, 63.6 ps skew at SS, 128.7 to 173.9 ps, 45.2 ps at FF, both modes; clock slew 53.2 ps at TT (limit 60), port skew 43.5 ps at SS (limit 50) | 7fac3ff, `scripts/clock_tree.tcl` and tile sign-off | within the unit's limits, over the tile's share |
-| Top setup (SS) / hold (FF) | not negative | run 11: +3.9 ps / +9.7 ps at global route; -90.4 ps / +0.8 ps routed; -68.7 ps / +0.8 ps after the ECO stage's Vt swaps, sign-off (core reset into the link receivers); flat timing (own check): setup -68.9 ps at SS, hold -11.7 ps at FF on input ports counted from a tile register, +0.8 ps register to register (run 10: +5.7 ps / +0.17 ps at sign-off, flat hold -1.0 ps inside tile 3) | 7fac3ff, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | setup open; flat port hold open |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 472.5 to 558.5 ps, 86.0 ps skew at SS; 323.0 to 385.6 ps, 62.6 ps at FF, both modes; pclk 5.6 ps skew (run 11's final netlists) | 7fac3ff, `make -f mk/checks.mk check-clock` | met |
-| SLVT share | at most 25% | tile 0.05% (13), top 3.52% (1,891, after the ECO stage's Vt swaps), unit 0.75% of 267,373 cells | 7fac3ff tile and top (run 11), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 11): routing, drc and lvs pass | 7fac3ff, runs/signoff.csv | met |
-| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff, runs/tile_drop.png); top: VDD 0.58%, VSS 1.04% (6.54 mV at the east descriptor RAMs) at 104.1 mW from the bumps (runs/top_drop.png) | 7fac3ff tile and top (run 11) | met |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and top (run 11), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top (run 11): SIGNOFF FAIL, 27 passed, slack failed (setup -68.7 ps at SS), electrical failed on its stale pending row alone, which is now replaced by one for slack | 7fac3ff, runs/signoff.csv | tile met, top open |
+| Top setup (SS) / hold (FF) | not negative | run 12: -4.5 ps / +8.5 ps at global route; -11.0 ps / -0.3 ps routed; +12.0 ps / +1.4 ps after the ECO stage's Vt swaps, sign-off; flat timing (own check): setup +6.5 ps at SS, hold +1.2 ps at FF (run 11: -68.7 ps / +0.8 ps at sign-off) | 697e8d4, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | met |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 464.2 to 552.9 ps, 88.7 ps skew at SS; 315.8 to 377.9 ps, 62.1 ps at FF, both modes; pclk 5.7 ps skew (run 12's final netlists) | 697e8d4, `make -f mk/checks.mk check-clock` | met |
+| SLVT share | at most 25% | tile 0.05% (13), top 0.88% (474, after the ECO stage's Vt swaps), unit 0.22% of 267,412 cells | 7fac3ff tile and 697e8d4 top (run 12), `scripts/vt_share.py` on the final netlists | met |
+| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 12): routing, drc and lvs pass | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
+| Static IR drop at 1.25 x power virus | 0.4% tile, 2.0% top | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (commit 7fac3ff, runs/tile_drop.png); top: VDD 0.56% (3.5 mV), VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.8 mW from the bumps (runs/top_drop.png) | 7fac3ff tile and 697e8d4 top (run 12) | met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and 697e8d4 top (run 12), `tests/scan_shift/run.sh` | met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top (run 12): SIGNOFF PASS, 29 passed | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
 
 Documents
 ---------
@@ -101,17 +96,26 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- Setup at the top (run 11, sign-off): -68.7 ps at SS on 72 endpoints
-  (TNS -3.55 ns); the 40 worst, all that were listed, are the synchronous
-  resets of the link receivers behind `core_reset_n`. That register is clocked about 80 ps after the receivers,
-  and its path runs through ten buffers along the link channel and a chain
-  of four buffers from the placement repair, each driving 26 to 59 loads
-  as well as the next. The global route met it (+3.9 ps), the routed wires
-  lost about 70 ps, and the ECO stage's Vt swaps found nothing left to
-  swap. The reset fan-out needs a buffer tree of its own and its register
-  an earlier clock (runs/top_route.rst).
-- Electrical at the top is met on run 11 (every slew and capacitance item
-  passes at sign-off), after the global-route rounds that route the whole
+- Top timing is met on run 12 (sign-off: setup +12.0 ps at SS, hold +1.4
+  ps at FF) after three changes: the core reset's two nets and the union
+  unit's two flag clears get buffer trees of their own in placement (run
+  11's reset tree ran 400 um east and back), the ECO stage swaps a cell to
+  its slower twin for hold misses within 2 ps, and paths into the tiles'
+  inputs get Vt swaps within 80 ps. The margin is thin: 12.0 ps of setup
+  and 1.4 ps of hold at sign-off, 6.5 ps and 1.2 ps flat.
+- The tiles' timing views are optimistic on an input that a weak top
+  driver reaches over a long wire: the top timed `cfg_max_rounds[2]` into
+  `u_tile0` at +65.3 ps and flat timing of both netlists at -0.9 ps on
+  run 12's first ECO database, since the tile's wire and first hold
+  buffer behind the pin load the driver more than the view's pin does.
+  The ECO stage's 80 ps margin on tile-input paths covers that path; only
+  the flat check (own script) sees such a gap.
+- The clock-tree stage's rule that hangs the reset register on an earlier
+  net of its own tree left it on its leaf in run 12 (551.3 ps at SS, the
+  earliest register 521.7 ps), so it was clocked 86 ps after the registers
+  its worst paths end on; the trees made up for it.
+- Electrical at the top is met on runs 11 and 12 (every slew and
+  capacitance item passes at sign-off), after the global-route rounds that route the whole
   block again (commit d57758c); run 10 had three pins over. The top's ECO
   stage still cannot add cells without its router stopping (DRT-1231), so
   it keeps the routed wires (Vt swaps), and the slew stage after it swaps
@@ -126,16 +130,13 @@ Open items
 - The tile's clock tree is 215 to 279 ps deep with 63.6 ps of skew at SS
   (own script, tile alone), over the plan's share of 200 ps and 40 ps and
   within the unit's 600 ps and 100 ps.
-- Flat timing (own check) on run 11's final netlists fails: setup at SS
-  on the reset paths above (-68.9 ps), and hold at FF by 11.7 ps (TNS
-  -385.8 ps) on input ports alone (`result_ready`, and `north_data` and
-  `south_data` into tile 5). The SDC counts their minimum input delays from
-  the register at the mean clock arrival, which in the flat netlist is one
-  inside `u_tile0` (296.7 ps at FF), not one of the top's own, so the flat
-  check holds those ports to another budget than the top's sign-off, which
-  meets them. Register to register, flat hold at FF is +0.8 ps, and +1.3
-  ps inside the tiles, where run 10 missed by 1.0 ps (the tile's hold
-  margin is 8 ps since commit 536e1ec).
+- Flat timing (own check) passes on run 12's final netlists: setup +6.5 ps
+  at SS, hold +1.2 ps at FF. It now counts the top's port budgets from the
+  registers that the top's own timing picks (`scripts/port_reference.tcl`):
+  flat, the mean clock arrival took in the tiles' registers, and run 11's
+  input ports missed hold at FF by 11.7 ps against a register inside
+  `u_tile0`; with the top's reference the same run 11 netlists held by
+  0.8 ps at FF.
 - `make signoff` has not run end to end from a clean checkout: the stages
   of both levels, both `signoff run`s and the own checks ran from their own
   make targets. The signed tile (commit 7fac3ff) was built by make from RTL
@@ -143,7 +144,10 @@ Open items
   and a third after the slew stage was added. Top run 11 was built by
   `make LEVEL=cmu handoff` from the synthesized netlist that an earlier run
   of the same target had written, through its hand-off views, stopped once
-  in placement to take up the slew stage and started again.
+  in placement to take up the slew stage and started again. Top run 12 was
+  built by the same target from run 11's synthesized netlist, stopped after
+  its global route and again after its clock tree to take up the changes
+  above, and its ECO stage was run again twice on the same route.
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
@@ -197,13 +201,15 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 `check_power_grid` on both rails of the top (it stopped the floorplan with
 run 7's grid).
 
-All of them ran on the final netlists of the tile and of top run 11
-(commit 7fac3ff, `make -f mk/checks.mk own-checks`). The flat clock tree
-meets both limits in both modes (figures above), and the SLVT share,
-channel widths, four-state reset on RTL and netlist, scan shift through all
-10 chains (640 bits, none wrong) and BIST from APB pass. Flat timing fails:
-setup -68.9 ps at SS on the core reset paths, and hold -11.7 ps at FF on
-input ports counted from a tile register (see the open items); register to
-register it meets hold at FF by 0.8 ps. The tile alone meets the unit's
+All of them ran on the final netlists of the tile and of top run 12
+(commit 697e8d4, `make -f mk/checks.mk own-checks`), and all pass: the
+flat clock tree meets both limits in both modes (figures above), flat
+timing meets setup at SS by 6.5 ps and hold at FF by 1.2 ps, and the SLVT
+share, channel widths, four-state reset on RTL and netlist, scan shift
+through all 10 chains (640 bits, none wrong) and BIST from APB pass. Flat
+timing takes the top's port reference registers from a session of the top
+with the tiles' views (`scripts/port_reference.tcl`); that step was seen
+to fail on a missing tile view, on an SDC without the reference for `clk`,
+and on one that calls `at_mean_arrival` twice. The tile alone meets the unit's
 clock limits and exceeds its own share (215.2 to 278.9 ps, 63.6 ps of
 skew).
