@@ -864,3 +864,19 @@ of skew at SS and 315.8 to 377.9 ps with 62.1 ps at FF; SLVT 0.88% of the
 top and 0.22% of the unit; channels 11.77 to 11.88 um; four-state reset,
 scan shift through all 10 chains and BIST pass. runs/top_route.png shows
 run 12.
+
+Excerpts of run 12 (the finish stage's summary, the worst hold path that
+the hold swaps took, and the sign-off verdict)::
+
+  SS  setup WNS     12.0 ps  TNS        0.0 ps  hold WNS     28.7 ps
+  FF  setup WNS    240.7 ps  TNS        0.0 ps  hold WNS      1.4 ps
+
+  routed, before the ECO stage, hold at FF:
+  g_link[4].u_link_rx.head_record[16]$_SDFFE_PN0P_/D  358.8  358.4  -0.3 (VIOLATED)
+  g_link[4].u_link_rx.high_beat[15]$_SDFFE_PN0P_/SI   352.9  354.3   1.4 (MET)
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
