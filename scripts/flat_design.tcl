@@ -94,5 +94,8 @@ if {$level eq "cmu"} {
 # Port budgets follow the propagated clocks, as in the routed stages.
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$level eq "cmu"} {
+  file delete $sdc
+}
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
