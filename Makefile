@@ -169,7 +169,7 @@ ci:
 	$(MAKE) LEVEL=cmu_tile VIEWS_FROM=place views
 	$(MAKE) LEVEL=cmu synth
 	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
-	@echo "12 passed, 0 failed"
+	@echo "ci: every step above ran and passed"
 
 # Hand-off views of a level: GDS, abstract, timing models, netlist, parasitics and constraints
 handoff: finish

@@ -151,10 +151,6 @@ Open items
 - The top's own size is about three times the specification's estimate of
   15,000 instances (44,576 cells at synthesis with the find-window union
   unit, 32,434 before).
-- The locked `cells` of both levels (52,000 and 30,000) are twice the
-  specification's planned sizes (26,000 and 15,000 instances), so the size
-  check's bound is twice as loose as the specification implies. It is listed
-  in `signoff/pending`.
 
 RTL freeze
 ----------
