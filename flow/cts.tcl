@@ -24,7 +24,76 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
 
-# legalize the clock buffers
+# legalize the clock buffers, spread apart
+set clock_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$output getNet] getSigType] eq "CLOCK" && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend clock_buffers [$inst getName]
+  }
+}
+# A list of escaped names matches nothing in get_cells, so each instance is looked up by its name.
+if {$clock_buffer_padding > 0} {
+  set_placement_padding -instances [lmap name $clock_buffers { sta::find_instance $name }] \
+    -left $clock_buffer_padding -right $clock_buffer_padding
+}
+puts "Clock buffers: [llength $clock_buffers], padded by $clock_buffer_padding sites"
+
+# Each clock buffer moves along its row to the nearest pair of M5 straps, whose via stacks reach its
+# rails there. Its current, the largest of any cell's, then takes no run of the 18 nm rails. Rows share
+# their rails with the rows above and below, so a pair that a buffer in the same or a next row already
+# took is passed over for the next nearest.
+if {$clock_buffer_align} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set core [$block getCoreArea]
+  set strap_x {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set strap_x [lsort -integer -unique $strap_x]
+  set pairs {}
+  for {set index 0} {$index + 1 < [llength $strap_x]} {incr index 2} {
+    lappend pairs [expr {([lindex $strap_x $index] + [lindex $strap_x [expr {$index + 1}]]) / 2}]
+  }
+  set moved 0
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set taken {}
+  foreach name $clock_buffers {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + $width / 2}]
+    set row [expr {round(($y - [$core yMin]) / double($row_height))}]
+    set nearest ""
+    foreach pair [lsort -command [list apply {{centre a b} {
+        expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}}} $centre] $pairs] {
+      if {![dict exists $taken $pair,[expr {$row - 1}]] && ![dict exists $taken $pair,$row] &&
+          ![dict exists $taken $pair,[expr {$row + 1}]]} {
+        set nearest $pair
+        break
+      }
+    }
+    if {$nearest eq "" || abs($nearest - $centre) > $clock_buffer_align_reach * $scale} continue
+    dict set taken $nearest,$row 1
+    set new_x [expr {[$core xMin] + round(($nearest - $width / 2 - [$core xMin]) / double($site_width)) * $site_width}]
+    set new_x [expr {min(max($new_x, [$core xMin]), [$core xMax] - $width)}]
+    if {$new_x != $x} {
+      $inst setLocation $new_x $y
+      incr moved
+    }
+  }
+  puts "Clock buffers moved onto M5 strap pairs: $moved of [llength $clock_buffers], [llength $pairs] pairs"
+}
 estimate_parasitics -placement
 detailed_placement
 

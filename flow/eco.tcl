@@ -249,12 +249,15 @@ dict for {name driver} $slow_drivers {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin [expr {$hold_margin + 5}]
 }
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 10
+}
 # The lockup latches may take a larger size here. The tile's drives scan_out through 15.8 fF of wire
 # and missed setup by 3.7 ps at sign-off as DLLx1, which the resizer was not allowed to size.
 unset_dont_use [get_lib_cells {*/DLLx2_* */DLLx3_*}]
 repair_design
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # legalization
 # Cells that the repair left as they were are locked, so that only new and resized cells move.

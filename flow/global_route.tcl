@@ -17,15 +17,43 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 
 # repair on global route parasitics
+# The incremental route after a repair also routes the clock nets near moved cells again, and on the
+# tile of commit 7fac3ff their wire grew enough to take FF hold from +8.0 ps to -14.9 ps and SS setup
+# from +1.7 ps to -21.0 ps, as the routed tile then showed. So the repair runs again on the new
+# parasitics until both hold, for a few rounds at most.
+# The cells on clock nets (tree buffers, clock gates and registers) are locked while the repair's cells
+# are legalized, so that no clock net is routed again.
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -start_incremental
+  dict for {name inst} $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {name inst} $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  puts [format "Repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
+  if {$setup_slack >= 0 && $hold_slack >= $hold_margin - 1.0} break
+}
 check_placement -verbose
-estimate_parasitics -global_routing
 puts "Repair took [expr {[clock seconds] - $stage_start}] s"
 
 # reports

@@ -9,9 +9,33 @@ read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# port buffers and electrical repair
+# port buffers
+# Each port gets a buffer at its pin, and the net between them is closed to repair, so that the load
+# of an input pin in the block's timing view is that buffer's. On the tile of commit 7fac3ff hold repair
+# had put a buffer in front of 104 of the 109 input buffers, and the top read the tile's input pins
+# 66 ps faster than flat timing did (cfg_max_rounds[2] into u_tile0).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set pin [$port getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set_dont_touch [get_nets [$net getName]]
+  incr port_buffers
+}
+puts "Port buffers placed at their pins: $port_buffers"
+
+# electrical repair
 repair_design
 puts "Repair took [expr {[clock seconds] - $stage_start}] s"
 

@@ -36,7 +36,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # M8 mesh
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+# M9 runs north to south only, so M8 carries each rail east and west to its bump columns. VSS has two
+# bump rows to VDD's three, so it gets three straps of every five. With one of each, the east descriptor
+# RAMs' VSS current crossed 18 um of M8 to the nearest VSS column, and they dropped 6.53 mV on VSS
+# against 3.5 mV on VDD (run 12). On run 12's routed database with this grid, the drop was 5.52 mV on
+# VSS and 5.17 mV on VDD; with two VSS straps of every three, 5.35 mV and 5.94 mV. The straps are at the
+# layer's widest, 2 um, and 1 um apart, which the deck asks beside an edge of 1 um or more (M8.S.8).
+add_pdn_stripe -grid top -layer M8 -nets {VSS VDD VSS VDD VSS} -width 2.0 -spacing 1.0 -pitch 15.0 -offset 1.0
 
 # M9 under the bumps
 # Each bump column gets a band of three 2 um straps across the 16 um pad, VDD along the VDD bump

@@ -20,6 +20,11 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set power_pin_layer M6
+# M5 straps of each rail, um apart. The rails between them are 18 nm wide, so most of a cell's drop is
+# along its rail to the nearest strap. At 2.7 um the drop at the clock tree stage halved, but the
+# doubled via stacks down to the rails took M3 and M4 tracks from the clock nets, which after global
+# route reached 361 ps at SS with 93 ps of skew, against 291 ps and 72 ps at 5.4 um.
+set grid_m5_pitch 5.4
 
 # placement
 set place_density 0.72
@@ -35,11 +40,21 @@ set clock_cluster_size 30
 set clock_cluster_diameter 40
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 40
-# Hold margin of the clock-tree and global-route repairs; the ECO stage adds 5 ps to it. With 5 ps the
+# sites kept free on each side of a clock buffer, so that the buffers of the tree's upper levels, which
+# stand together near its root, do not share their rail segments with each other and other cells
+set clock_buffer_padding 4
+# clock buffers moved along their rows onto the nearest free pair of M5 straps, at most this far (um)
+set clock_buffer_align 1
+set clock_buffer_align_reach 5.4
+# Hold margin of the clock-tree and global-route repairs; the ECO stage has its own. With 5 ps the
 # tile of commit 0437177 met hold at FF by 1.4 ps alone, and by -1.0 ps inside tile 3 in the flat
 # timing of the top (u_tile3/north_add[1]), where its clock comes from the top's trunk; so the tile
 # keeps 8 ps (runs/tile_route.rst).
 set hold_margin 8
+
+# global route
+# repair rounds on global-route parasitics, each followed by an incremental route
+set grt_repair_rounds 3
 
 # routing
 # M2 and M3 get less of the global route's capacity, to move wires off the layers where detailed route
