@@ -171,25 +171,80 @@ ci:
 	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
 	@echo "ci: every step above ran and passed"
 
-# Hand-off views of a level: GDS, abstract, timing models, netlist, parasitics and constraints
-handoff: finish
-	mkdir -p $(BUILD)/handoff
-	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(LEVEL).gds
-	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_TT.lib $(BUILD)/$(LEVEL)_FF.lib $(BUILD)/handoff/
-	cp $(BUILD)/6_final.v $(BUILD)/handoff/$(LEVEL).v
-	for corner in SS TT FF; do cp $(BUILD)/6_final_$$corner.spef $(BUILD)/handoff/$(LEVEL)_$$corner.spef; done
-	cp $(SDC) $(BUILD)/handoff/$(LEVEL).sdc
+# Hand-off set of a level: layout, abstract, timing views, netlists, parasitics and one SDC a mode. The
+# SDC is timed again in sta from the folder alone, one mode and corner a session, and the target fails
+# when a worst slack differs from the level's last sign-off run.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 
-# Whole sign-off from a clean checkout: both levels to GDS with their hand-off views, the command on
-# each level, then the project's own checks. Every step runs, and the target fails if any failed.
-# SIGNOFF_FLAGS go to each signoff run: "--record -j 10" writes the verdicts to runs/signoff.csv.
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_SS.lib $(BUILD)/$(LEVEL)_TT.lib $(BUILD)/$(LEVEL)_FF.lib $(HANDOFF)/
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(LEVEL).v
+	for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/6_final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
+ifeq ($(LEVEL),cmu)
+	cp $(TILE_VIEWS)/6_final.v $(HANDOFF)/cmu_tile.v
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TILE_VIEWS)/6_final_$$corner.spef $(HANDOFF)/cmu_tile_$$corner.spef; \
+	  cp $(TILE_VIEWS)/cmu_tile_$$corner.lib $(HANDOFF)/; \
+	done
+endif
+	rm -f $(HANDOFF)/$(LEVEL).sdc
+	python3 scripts/handoff_lef.py --level $(LEVEL) --lef $(HANDOFF)/$(LEVEL).lef --netlist $(HANDOFF)/$(LEVEL).v \
+	  --settings $(LEVEL_DIR)/settings.tcl
+	python3 scripts/handoff_notes.py --level $(LEVEL) --netlist $(HANDOFF)/$(LEVEL).v --out $(HANDOFF)
+	@# The SEQ libraries of both sessions are copies whose clock gates time GCLK with scan_en held high.
+	@# OpenROAD reads them through a mirror of the platform, since flow/common.tcl reads the kit in place.
+	python3 scripts/handoff_liberty.py --kit $(FLOW_HOME)/platforms/asap7 --out $(HANDOFF)/liberty \
+	  --flow-home $(LOGS)/handoff_kit
+	$(call run,handoff_sdc_func,FLOW_HOME=$(LOGS)/handoff_kit SIGNOFF_MODE=func HANDOFF_RAW_SDC=$(LOGS)/handoff_func.sdc \
+	  $(OPENROAD) scripts/handoff_sdc.tcl)
+	$(call run,handoff_sdc_shift,FLOW_HOME=$(LOGS)/handoff_kit SIGNOFF_MODE=shift HANDOFF_RAW_SDC=$(LOGS)/handoff_shift.sdc \
+	  $(OPENROAD) scripts/handoff_sdc.tcl)
+	for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/handoff_sdc.py --raw $(LOGS)/handoff_$$mode.sdc --references $(LOGS)/handoff_$$mode.sdc.references \
+	    --netlist $(HANDOFF)/$(LEVEL).v --database $(BUILD)/6_final.odb --constraints $(SDC) --level $(LEVEL) \
+	    --mode $$mode --out $(HANDOFF)/$(LEVEL)_$$mode.sdc || exit 1; \
+	done
+ifeq ($(LEVEL),cmu)
+	$(MAKE) -f mk/handoff_ir.mk handoff-ir HANDOFF_IR_DIR=$(HANDOFF)/ir
+	$(MAKE) -f mk/handoff_power_virus.mk handoff-power-virus POWER_VIRUS_DIR=$(HANDOFF)/power_virus
+endif
+	@# Last step: the hand-off SDC in sta alone against the sign-off run.
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(LOGS)/handoff_sta_$${mode}_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_init -exit scripts/handoff_sta.tcl \
+	      > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	    grep "^handoff_sta: " $$log || true; \
+	  done; \
+	done; \
+	test $$status -eq 0 && python3 scripts/handoff_compare.py --level $(LEVEL) --report $(HANDOFF_REPORT) \
+	  --database $(BUILD)/6_final.odb --handoff $(HANDOFF) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/handoff_sta_$(mode)_$(corner).log))
+
+# Whole sign-off from a clean checkout: both levels to GDS with their views, the command on each level,
+# the hand-off sets, whose SDC sessions are compared with those sign-off runs, then the project's own
+# checks. The tile's sign-off runs beside the top's build, which needs only the tile's views. Every
+# step runs, and the target fails if any failed. SIGNOFF_FLAGS go to each signoff run: "--record -j 6"
+# writes the verdicts to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) LEVEL=cmu_tile handoff
-	$(MAKE) LEVEL=cmu handoff
+	$(MAKE) LEVEL=cmu_tile finish
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_FLAGS) signoff/cmu_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/cmu_tile.toml > build/signoff/cmu_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) LEVEL=cmu finish; built=$$?; \
+	wait $$tile || status=1; \
+	tail -3 build/signoff/cmu_tile.log; \
+	test $$built -eq 0 || exit 1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/cmu.toml || status=1; \
+	$(MAKE) LEVEL=cmu_tile handoff || status=1; \
+	$(MAKE) LEVEL=cmu handoff || status=1; \
 	$(MAKE) -f mk/checks.mk own-checks || status=1; \
 	exit $$status
 
