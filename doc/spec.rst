@@ -372,6 +372,8 @@ throughput bound scales with the sites, so at 25 sites a window may take
 Top
 ~~~
 
+The first estimate counted the top's flops by structure:
+
 ================================= ======================================= =======
 Structure                         Count                                   Flops
 ================================= ======================================= =======
@@ -386,8 +388,94 @@ BIST, APB bridge
 
 With about 9,000 gates the top has about 15,000 cells of its own and about
 2,200 + 800 = 3,000 um2 of cell area. The unit then has about
-8 x 26,000 + 15,000 = 223,000 cells as placed. The eight SRAMs add
+8 x 26,000 + 15,000 = 223,000 cells as placed, and that is the size the
+unit is specified at. The eight SRAMs add
 4 x (16.72 x 42.0) + 4 x (8.36 x 42.0) = 2,809 + 1,404 = 4,213 um2.
+
+The estimate above was made for the first form of the top. The top as
+built synthesizes to 44,576 cells of its own, three times the estimate,
+and before the union unit got its find window it synthesized to 32,434
+(see the record "Sustained rate on the RTL", section "The find window").
+The counts below are those of top run 12 (commit 697e8d4, synthesized from
+the RTL of commit e935bcc), taken from its synthesized netlist and its
+final database:
+
+=========================== ============ ============ =======
+Unit                        Cells at     Instances    Flops
+                            synthesis    as placed
+=========================== ============ ============ =======
+union unit                  14,569       14,569       1,840
+emitter                     7,508        7,508        964
+link receivers              7,334        7,334        2,745
+link stages                 1,058        1,058        512
+stores' flag arrays (valid  9,154        9,154        2,048
+and counted bits)
+epoch control and arbiter   2,930        2,930        198
+APB registers and BIST      1,946        1,946        376
+test and clock cells        66           814          0
+repair buffers              0            8,438        0
+other                       11           13           5
+**total**                   **44,576**   **53,764**   **8,688**
+=========================== ============ ============ =======
+
+The cells are counted by these rules:
+
+* Only the top's standard cells count. The tiles and the SRAMs are macros,
+  and taps and fill (372,328 in the final database) are left out.
+* A register belongs to the unit in its name. Yosys names a register after
+  the signal it drives, so the output registers of a unit carry the top's
+  signal name and are counted with the unit that drives it (for example
+  ``result_data`` with the emitter, ``granted_*`` and ``desc_write_*`` with
+  the arbiter). The link stages are ``stage_*``, ``push``, ``credit_stage``
+  and ``rec_credit`` of each link receiver.
+* Synthesis names every gate and ten registers by number (35,832 of the
+  44,576 cells). Such a cell takes the unit of the nearest register,
+  counted in gates through its loads or through its drivers, and the loads
+  win a tie. The reset synchronizers and the core reset register lend
+  their unit to no gate, because they reach nearly every register.
+* The 64 clock gates of the link receivers' FIFOs, the two lockup latches,
+  the clock tree buffers (``clkbuf_*``, 747) and the ``scan_mode`` port
+  buffer are test and clock cells.
+* Every synthesized cell is found by its name in the final database, so a
+  unit's placed count equals its count at synthesis. The cells added
+  after synthesis are counted by the names that their stages give them: hold buffers
+  (``hold*``, 2,538), placement and timing repair (``place*``,
+  ``rebuffer*``, ``clone*``, 3,965), slew and long-wire buffers
+  (``load_slew*``, ``wire*``, 554), port buffers (``input*``, ``output*``,
+  959) and the reset and flag-clear trees (``fanout_*``, 422). The database
+  holds no ``split*`` cell.
+* The row "other" holds the reset synchronizers, the core reset register
+  and their tie cells.
+* Flops are flip-flops. Scan replaces them one for one, so the count is the
+  same as placed.
+
+With the tile of commit 7fac3ff, the unit as placed is:
+
+============================== ====================
+Part                           Instances as placed
+============================== ====================
+tiles, 8 x 26,706              213,648
+top, its own cells             53,764
+**unit**                       **267,412**
+specified                      about 223,000
+============================== ====================
+
+The unit is 44,412 instances (20%) over its specified size. The tiles come
+within 3% of their planned 26,000 (5,648 over in all), and the other 38,764
+are the top's.
+The union unit and its flag arrays take 23,723 of the top's 44,576 cells at
+synthesis. The union unit's window of six records, its sixteen write-back
+entries and its link rings (see the microarchitecture document, section
+"Union unit") hold 1,840 flops, and the flag arrays hold
+2,048 flops with their set decoders and three lookups over 1,024 roots
+each. The emitter's window of ten members adds 7,508 cells. The link
+receivers (7,334) keep most of their flops in the beat FIFOs. Placement,
+the clock tree and the repairs then add 9,188 instances (21%), most of them
+hold and placement buffers.
+
+The tables were made by ``openroad -no_init -no_splash -python -exit
+scripts/cell_census.py --netlist build/cmu/1_synth.v --top
+build/cmu/6_final.odb --tile build/cmu_tile/6_final.odb``.
 
 Floorplan
 ---------
@@ -460,33 +548,80 @@ Clock
 -----
 
 The clock enters at the west edge and must reach every flop and SRAM
-within 600 ps in both modes, with a skew of at most 100 ps. We budget from
-the east-end sinks, which lie up to about 740 um from the pin. The trunk
-runs along the link channel, with taps up each tile's west channel to its
-clock pin and one into the top's region. The trunk is balanced to the same
-delay at every tap, because sign-off also holds the clock arrivals of the
-port registers close to their mean.
+within 600 ps in both modes, with a skew of at most 100 ps, both held flat
+across the tiles. The trunk is a binary tree of buffers along the link
+channel, with a tap under each tile's west edge that drives the tile's
+clock pin. The top's register zone under tile ``k`` hangs behind that
+tile's tap, and the east region's zone has a branch of its own from the
+trunk's root. Each zone gets delay buffers at its root until its registers
+arrive with the tiles' flops. The trunk is balanced to the same delay at
+every tap, because sign-off also holds the clock arrivals of the port
+registers close to their mean.
 
-===================================================== ==========
-Insertion delay, pin to any flop or SRAM              Budget
-===================================================== ==========
-trunk, pin to every tile pin and the east-region root 300 ps
-local tree, tile pin or east-region root to sinks     200 ps
-buffer spreading over hot spots                       50 ps
-driver of the ``clk`` port                            25 ps
-margin                                                25 ps
-**total**                                             **600 ps**
-===================================================== ==========
+The first plan gave the trunk 300 ps and each local tree 200 ps, with 40 ps
+of skew inside a tile. The built trees divide the time differently. The
+trunk reaches its latest tap in 266 ps at SS, but the tile's own tree takes
+up to 279 ps, because 6,719 of its 6,985 sinks sit behind 186 clock gates,
+each with a tree of its own under the tree that reaches the gates. The
+tree builder gives the 266 ungated sinks five delay buffers (113.7 ps at SS
+on the path to ``u_tile5/level[3]``) to meet them, and the top's zones are
+padded in the same way to meet the tiles' flops. The budgets below are set from these trees, measured flat on the final
+netlists of top run 12 and the tile of commit 7fac3ff with the unit's own
+clock check (``make -f mk/checks.mk check-clock``, the same in shift mode
+as in functional mode). The arrivals at the taps and along the latest
+paths were read in the same flat timing, with ``report_checks -format
+full_clock_expanded`` on the latest sinks.
 
-============================================================ ==========
-Skew                                                         Budget
-============================================================ ==========
-inside a tile                                                40 ps
-inside the top's region and link stages                      40 ps
-trunk wire at FF, where wire delay does not scale with the   20 ps
-cells
-**total**                                                    **100 ps**
-============================================================ ==========
+================================ ========== =========== ==================================
+Insertion delay, pin to any      Budget     Built at SS From
+flop or SRAM
+================================ ========== =========== ==================================
+driver of the ``clk`` port       5 ps       4.3 ps      the SDC's BUFx4 to the trunk's
+                                                        feed buffer
+trunk, feed buffer to the tap    270 ps     266.2 ps    the tap of tile 5, the latest
+outputs                                                 (the taps span 247.1 to
+                                                        266.2 ps)
+local tree, tap output to the    285 ps     283.5 ps    the top's zone under tile 4 to
+sinks                                                   ``g_link[6]``, the latest sink
+                                                        (tiles 212.8 to 278.4 ps, the
+                                                        tile alone 215.2 to 278.9 ps)
+buffer spreading over hot spots  35 ps      none        kept for the power grid
+margin                           5 ps
+**total**                        **600 ps** **552.9**   the flat check (FF: 377.9 ps)
+================================ ========== =========== ==================================
+
+The latest sink hangs on the tap of tile 4, 1.1 ps before that of tile 5,
+so the rows' own maxima add up to 1.1 ps more than the total. The built
+trees leave 47.1 ps under the limit at SS, so the spreading row is 35 ps
+where the first plan gave it 50 ps. Buffers spread over the tiles' scan
+networks for IR drop (see Power) must come out of it.
+
+============================== ========== =============== ================================
+Skew                           Budget     Built at SS     From
+                                          (FF)
+============================== ========== =============== ================================
+inside a tile                  65 ps      63.7 (45.8)     tile 5 flat, and 63.6 (45.2)
+                                                          for the tile alone
+trunk, between the tiles       22 ps      21.0 (16.3)     earliest sinks of tile 0
+                                                          (464.2 ps) and tile 5 (485.2 ps)
+the top's zones past the       5 ps       4.0 (none)      ``g_link[6]`` at 552.9 ps
+tiles' latest sink                                        against tile 5's 548.9 ps (at
+                                                          FF the top's sinks lie inside
+                                                          the tiles')
+margin                         8 ps
+**total**                      **100 ps** **88.7 (62.1)** the flat check
+============================== ========== =============== ================================
+
+The trunk row is the taps' own spread (19.1 ps at SS) and 1.9 ps from the
+wires and loads behind them. Spread buffers that move a branch by more than the skew margin need
+the zones balanced again.
+
+The tile is built alone, so its share is checked there, with the SDC's
+driver on its ``clk`` port: at most 285 ps of insertion and 65 ps of skew
+at SS. Its clock-tree stage gave 207.3 to 256.4 ps with 49.2 ps of skew at
+SS, and routing and the ECO stage added 22.5 ps to the latest sink and
+14.4 ps to the skew. The tile's clock-tree stage therefore has to end
+about 25 ps inside its share.
 
 Timing budgets
 --------------
@@ -581,7 +716,8 @@ most 12.6 mV / 15.9 mA = 0.8 ohm. Over the tiles a bump feeds only about
 Level            Grid
 ================ ============================================================
 tile             M1 and M2 rails, M5 and M6 straps, power pins on M6
-top, over tiles  M9 and M8 from the bumps, M7 straps down to the tiles' M6
+top, over tiles  M9 and M8 from the bumps (M8 three VSS straps of every
+                 five), M7 straps down to the tiles' M6
 top, own region  M9, M8 and M7 as above, M5 and M6 straps, M1 and M2 rails.
                  The SRAMs' VDD and VSS pins are M4 stripes across their full
                  width, reached by vias from the M5 straps
@@ -590,7 +726,72 @@ top, own region  M9, M8 and M7 as above, M5 and M6 straps, M1 and M2 rails.
 The mesh is densest over the SRAM columns. In the power virus every tile
 runs back-to-back regrow rounds, so the top's other hot spots lie over the
 tiles' scan networks, where the top adds M7 straps. Clock buffers spread
-there for IR come out of the 50 ps spreading budget of the clock tree.
+there for IR come out of the 35 ps spreading budget of the clock tree.
+
+Hot spots
+~~~~~~~~~
+
+A hot spot is a 10 um square whose drop stands well above the rest of its
+level because of something local: a cluster of large cells on a few rail
+segments, or a load far from the feed of its own rail. We count a hot spot
+as cleared when its drop at 1.25 times the power-virus power is at most half
+of its level's share, that is 0.25% (1.58 mV) in a tile and 1.25% (7.9 mV)
+at the top, so that the unit's worst stays within 1.5% on each rail. Half
+of each share is kept back because the static analysis loads the grid with
+the power virus's mean power, while the eight label networks switch in the
+same cycles, so a cycle's own drop is larger than the mean's. The hot spots
+are the five worst squares of each rail in sign-off's drop map, listed with
+their cells and nearest feed by ``scripts/drop_map.py``.
+
+Before the changes below (tile of commit 7fac3ff, top run 12), the worst
+squares were:
+
+======= ==== ======================================= ========== =========
+Level   Rail Worst square and its largest cell        Drop       At 1.25 x
+======= ==== ======================================= ========== =========
+tile    VDD  (30, 70) um, ``clkbuf_1_1__f_clk``       1.42 mV    0.28%
+tile    VSS  (30, 70) um, ``clkbuf_1_1__f_clk``       1.35 mV    0.27%
+top     VDD  (800, 60) um, the east SRAMs' clock      3.50 mV    0.69%
+             buffer
+top     VSS  (800, 90) um, ``u_desc_ram3``            6.53 mV    1.30%
+======= ==== ======================================= ========== =========
+
+The tile's five worst squares on each rail all hold the upper levels of
+its clock tree (the root's two children, the five delay buffers that
+balance the ungated registers against the gated ones, and the register
+tree's first levels), which stand together near the tree's root and draw
+the largest currents of any cells. A cell's drop is mostly along its 18 nm
+rails to the nearest M5 strap, up to 2.7 um away. The fix spreads the clock
+buffers: each keeps four sites free on both sides, and each moves along its
+row onto the nearest pair of M5 straps that no clock buffer in the same or
+a neighbouring row has taken, so that its current goes straight up the via
+stacks there. Halving the M5 pitch gave the same drop, but its via stacks
+took the M3 and M4 tracks that the clock nets use, and the tile's tree then
+reached 361 ps at SS after global route. The clock-tree trial gave:
+
+======= ======== =========== ============= ==========================
+Tile    Worst    Worst VSS   Skew at SS,   Global route, SS setup and
+        VDD                  global route  FF hold
+======= ======== =========== ============= ==========================
+before  1.63 mV  1.67 mV     67.2 ps       -21.0 ps, -14.9 ps
+after   0.83 mV  0.90 mV     59.3 ps       +7.8 ps, +8.0 ps
+======= ======== =========== ============= ==========================
+
+(Both with the power of the sign-off run of commit 7fac3ff on each cell,
+by ``scripts/ir_trial.tcl`` on the clock-tree databases; on the routed
+tile the same script gives sign-off's 1.42 mV.)
+
+At the top, the four SRAM squares lead on VSS. The VDD bump columns run
+over every SRAM, so VDD reaches them down M9, but the nearest VSS column to
+the east descriptor RAMs lies 18 um west, and their VSS current crosses
+that on M8. VSS also has two bump rows to VDD's three. The fix gives VSS
+three M8 straps of every five, at the layer's widest. On run 12's routed
+database with the grid built again, the worst drop became 5.52 mV on VSS
+(``u_desc_ram3``) and 5.17 mV on VDD (``u_parent_ram1``), 1.10% at 1.25
+times. Two VSS straps of every three gave 5.35 mV and 5.94 mV, which moves
+the hot spot to VDD. Wider straps are not possible, since M8 is drawn at
+its 2 um maximum with the 1 um spacing that the deck asks beside a long
+edge.
 
 Figures from the runs
 ---------------------

@@ -9,14 +9,14 @@ if {[setting SIGNOFF_MODE func] eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Only the top is held to the limits. The tile's own budget is reported.
+# Only the top is held to the limits. The tile's own share (at SS) is reported.
 if {$level eq "cmu"} {
   set insertion_limit 600.0
   set skew_limit 100.0
   set judged 1
 } else {
-  set insertion_limit 200.0
-  set skew_limit 40.0
+  set insertion_limit 285.0
+  set skew_limit 65.0
   set judged 0
 }
 

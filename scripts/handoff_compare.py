@@ -111,9 +111,12 @@ def main():
     print(f"{'clock':<6} {'mode':<6} {'corner':<6} {'registers':>9} {'reference ps':>12} {'hand-off mean':>13} "
           f"{'sign-off mean':>13}  result")
     for clock, mode, corner, registers, arrival, mean, signed in rows:
-        result = "ok" if abs(mean - signed) <= MEAN_MARGIN else "differs"
+        problems = []
+        if abs(mean - signed) > MEAN_MARGIN:
+            problems.append("mean differs")
         if len(set(counts[clock].values())) > 1:
-            result += ", registers differ between modes"
+            problems.append("registers differ between modes")
+        result = ", ".join(problems) or "ok"
         failed |= result != "ok"
         print(f"{clock:<6} {mode:<6} {corner:<6} {registers:>9} {arrival:>12.1f} {mean:>13.1f} {signed:>13.1f}  {result}")
 

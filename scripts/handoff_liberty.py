@@ -15,7 +15,8 @@ SEQ = "asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"
 # OpenSTA finds the first condition true and disables the unconditional arc, so the rising GCLK edge is
 # lost and every register behind a clock gate goes untimed in shift mode. The copy drops that one when
 # line, which leaves the arcs' tables as they are.
-WHEN = '        when : "(ENA) + (!ENA * SE)";\n'
+CONDITION = "(ENA) + (!ENA * SE)"
+WHEN = f'        when : "{CONDITION}";\n'
 
 
 def fail(message):
@@ -59,7 +60,9 @@ def strip_condition(path):
     if sorted(edited) != sorted(cells):
         missing = sorted(set(cells) - set(edited))
         twice = sorted({name for name in edited if edited.count(name) > 1})
-        fail(f"{path}: condition not found in {missing or 'none'}, found more than once in {twice or 'none'}")
+        if missing:
+            fail(f"{path}: no CLK to GCLK arc with the condition \"{CONDITION}\" in {', '.join(missing)}")
+        fail(f"{path}: more than one CLK to GCLK arc with the condition \"{CONDITION}\" in {', '.join(twice)}")
     return "".join(kept), cells
 
 
@@ -91,7 +94,7 @@ def main():
         text, cells = strip_condition(source)
         with open(f"{args.out}/{name}", "w") as handle:
             handle.write(f"/* {name} of the kit, written by scripts/handoff_liberty.py without the when\n"
-                         f"   condition {WHEN.split(':')[1].strip()[:-1]} on CLK to GCLK of its ICG cells */\n")
+                         f"   condition \"{CONDITION}\" on CLK to GCLK of its ICG cells */\n")
             handle.write(text)
         print(f"handoff_liberty: {name}, condition dropped in {len(cells)} ICG cells")
 
@@ -104,7 +107,9 @@ def main():
             for entry in sorted(os.listdir(args.kit + folder)):
                 if entry == skip:
                     continue
-                target = f"{args.out}/{entry}" if folder == "/lib/NLDM" and entry in names else f"{args.kit}{folder}/{entry}"
+                target = f"{args.kit}{folder}/{entry}"
+                if folder == "/lib/NLDM" and entry in names:
+                    target = f"{args.out}/{entry}"
                 link = f"{platform}{folder}/{entry}"
                 if os.path.lexists(link):
                     os.remove(link)

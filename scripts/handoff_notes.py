@@ -25,10 +25,10 @@ The shift mode has no view. It is timed on the netlist {level}.v with the corner
 {level}_func.sdc times the func mode the same way, which can serve to check the views.
 
 Both modes are timed with the SEQ libraries of liberty/ in place of the kit's files of the same names,
-and shift mode needs them. The kit's clock gates (ICG cells) give CLK to GCLK a falling arc with the condition when
-"(ENA) + (!ENA * SE)". With scan_en held high that condition is true, and OpenSTA then disables the
-unconditional arc that carries the rising GCLK edge, so every register behind a clock gate goes
-untimed in shift mode. The copies leave out that one condition and are otherwise the kit's files.
+and shift mode needs them. The kit's clock gates (ICG cells) give CLK to GCLK a falling arc with the
+condition when "(ENA) + (!ENA * SE)". With scan_en held high that condition is true, and OpenSTA then
+disables the unconditional arc that carries the rising GCLK edge, so every register behind a clock gate
+goes untimed in shift mode. The copies leave out that one condition and are otherwise the kit's files.
 """
 
 TILE_VIEWS_NOTE = "\nThe tiles are cells of cmu_tile_<corner>.lib there, as sign-off times them."

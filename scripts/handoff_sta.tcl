@@ -1,4 +1,4 @@
-# Worst setup and hold of one mode at one corner, from the hand-off folder and the kit's libraries alone
+# Worst setup and hold of one mode at one corner, from the hand-off folder and the kit's other libraries
 
 set check_name handoff_sta
 source scripts/sta_setup.tcl

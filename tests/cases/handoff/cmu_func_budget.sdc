@@ -1,13 +1,17 @@
-# Bad input of the hand-off comparison: cmu_func.sdc of run 12 with the result_ready input budget
-# raised from 450 to 490 ps. scripts/handoff_compare.py must fail on the func setup slacks at TT and FF.
+# Bad input of the hand-off comparison: cmu_func.sdc of run 12, from constraints/cmu.sdc as that run read
+# it, with the result_ready input budget raised from 450 to 490 ps. scripts/handoff_compare.py must fail
+# on the func setup slacks at TT and FF.
 #
 # cmu constraints, func mode (ps, fF)
 #
 # Written by scripts/handoff_sdc.tcl and scripts/handoff_sdc.py. OpenROAD read the final database
-# (build/cmu/6_final.odb, sha256 aa657647cddbf8d6) with its SS, TT and FF parasitics and the project's
-# constraints/cmu.sdc with SIGNOFF_MODE=func, and wrote them back with write_sdc. The port
-# commands were then grouped by bus and the derates written once. No file of the sign-off command
-# and no environment variable is read here.
+# (build/cmu/6_final.odb, sha256 aa657647cddbf8d6) with its SS, TT and FF parasitics and the constraints
+# constraints/cmu.sdc (sha256 15e3b0384d21d96a) with SIGNOFF_MODE=func.
+# write_sdc wrote them back, and the port commands were then grouped by bus and the derates written
+# once. No file of the sign-off command and no environment variable is read here.
+#
+# The kit's SEQ libraries were read as the copies in liberty/ of this folder, whose clock gates keep
+# their rising GCLK arc when scan_en is held high.
 #
 # Port budgets count from the clock arrival at one register a clock, the one nearest the mean arrival
 # of the clock's registers at every corner (the project SDC's at_mean_arrival). Arrivals in ps, with
