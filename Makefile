@@ -71,7 +71,7 @@ $(eval $(call stamp,cts,flow/common.tcl $(call stage,cts) flow/cts_repair.tcl fl
 $(eval $(call stamp,grt,flow/common.tcl $(call stage,global_route) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,route,flow/common.tcl $(call stage,route) $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,extract,flow/common.tcl flow/extract.tcl $(LEVEL_DIR)/settings.tcl))
-$(eval $(call stamp,eco,flow/common.tcl $(call stage,eco) $(if $(filter flow/eco.tcl,$(call stage,eco)),flow/eco_route.tcl,flow/vt_twin.tcl) $(wildcard $(LEVEL_DIR)/eco_settings.tcl) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,eco,flow/common.tcl $(call stage,eco) $(if $(filter flow/eco.tcl,$(call stage,eco)),flow/eco_route.tcl,flow/vt_twin.tcl flow/eco_route.tcl) $(wildcard $(LEVEL_DIR)/eco_settings.tcl) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,eco_slew,flow/common.tcl flow/eco_slew.tcl flow/vt_twin.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,finish,flow/common.tcl $(call stage,finish) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,stream,flow/stream.py))
