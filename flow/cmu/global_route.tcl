@@ -56,6 +56,18 @@ foreach round {1 2 3 4} {
   puts [format "Round %d: setup at SS %.1f ps, hold at FF %.1f ps" $round \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
 }
+# Slew on the last route
+# The last round's route put some nets lower than the estimate it repaired on: the top built on the
+# global-route views of the tile of commit eef2b33 (trial) ended with 18 pins over the slew limit, up
+# to 673 ps, on runs of 100 um or more in M2 from BUFx3 drivers. Those nets are repaired on the final
+# routes in an incremental route, which routes only them again (47 buffers, no pin left over and setup
+# unchanged in that trial).
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_slew.rpt
+estimate_parasitics -global_routing
+
 # The router's timing-driven passes warn of pins without a route (EST-0026) while it works. Every net
 # that has to be routed must have its guides once it has ended.
 set unrouted {}
