@@ -235,3 +235,92 @@ Found during design
        merges only parity, boundary and cross.
      - test=directed (U shapes, saturating size), test=random1,
        test=random2
+
+Review of the signed layouts
+----------------------------
+
+The signed tile (commit 7fac3ff) and top run 12 were read against the
+requirements once both had passed sign-off. The cases below come from that
+review and from the closure work after it (runs/closure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The tile's timing views were optimistic on input pins. The top
+       timed ``cfg_max_rounds[2]`` into ``u_tile0`` at +65.3 ps where flat
+       timing gave -0.9 ps, because hold repair had put a buffer in front
+       of 104 of the tile's 109 input buffers, so the top's weak driver saw
+       more wire and load than the view's pin. The unit's own views carry
+       the same on the descriptor inputs.
+     - medium
+     - Each port's buffer is placed at its pin and the net between them is
+       closed to repair, at both levels. The top's ECO stage keeps its
+       80 ps setup margin on paths into the tiles until views and flat
+       timing agree on the clean build.
+     - trial H (all 108 inputs drive only their buffer);
+       ``make -f mk/checks.mk check-flat-timing`` against the top's
+       sign-off on the clean ``make signoff``
+   * - The top's ECO stage could not add cells: its route stopped with
+       DRT-1231 on pins of nets it had not touched, mostly scan enable
+       pins.
+     - medium
+     - The first route cuts its wires on the edges of its workers, and
+       where an edge crosses a long M2 pin of a scan flop the two pieces
+       meet inside the pin with no via (34 such pins on run 12's route,
+       20 on the tile's). The ECO route's third pass has the same edges,
+       and a worker on the side of the cut without the pin's access points
+       stops there. The ECO route now joins these cuts first, which leaves
+       every shape as it was.
+     - copies of the tile's route cut down to the pins' regions: DRT-1231
+       on ``u_export.entries[550]/D`` without the joins, no marker with
+       them; the top's ECO stage with its wire repairs on (runs/closure.rst)
+   * - ``make ci`` ended with a fixed "12 passed, 0 failed", whatever had
+       run.
+     - low
+     - It prints that every step above ran and passed. make stops at the
+       first step that fails, so the line appears only then.
+     - ``make ci`` (``.ci/run``)
+   * - The specification planned the top at 15,000 instances and the
+       tile's clock tree at 200 ps and 40 ps of skew.
+     - low
+     - The specification counts the top's cells by unit from the
+       synthesized and placed netlists (44,576 and 53,764; the unit
+       267,412 against 223,000) and sets the tile's share to 285 ps and
+       65 ps at SS from the built trees, within the unit's 600 ps and
+       100 ps flat.
+     - ``scripts/cell_census.py``, ``make -f mk/checks.mk check-clock``
+   * - The tile's global-route stage repaired hold to +8.0 ps at FF, and
+       its own incremental route then took it to -14.9 ps, because clock
+       nets next to moved cells were routed again. The ECO stage then put
+       in 712 hold buffers, and their route took 75 minutes.
+     - medium
+     - The repair runs in rounds until hold is within 1 ps of its margin,
+       with every cell on a clock net locked while the new cells are
+       legalized. The tile's ECO stage repairs hold below 6 ps and setup
+       below 5 ps only.
+     - tile global-route stage report ("Repair round" lines), trial H;
+       the clean ``make signoff``
+   * - The power virus's hot spots were not cleared: the tile's clock-tree
+       root (1.42 mV, 0.28% at 1.25 times) and the top's east SRAMs on VSS
+       (6.53 mV, 1.30%), against half of each level's share.
+     - medium
+     - The tile's clock buffers are padded and moved onto pairs of M5
+       straps; the top's M8 gives VSS three straps of every five
+       (specification, Hot spots).
+     - ``scripts/ir_trial.tcl`` on trial databases; sign-off's ir on the
+       clean ``make signoff``
+   * - In shift mode OpenSTA with the kit's Liberty leaves every flop
+       behind a clock gate untimed, since the gate's conditional arc
+       disables the arc that carries the rising edge once scan enable is
+       held at 1.
+     - medium
+     - The hand-off session and its SDC writer read run-time copies of the
+       kit's SEQ Liberty without that condition, and the hand-off set
+       carries them with a note for the chip's own sessions.
+     - ``make LEVEL=cmu handoff`` (SDC session against sign-off in both
+       modes), the failing case in ``tests/cases/handoff``

@@ -58,7 +58,7 @@ foreach round {1 2 3 4} {
 }
 # Slew on the last route
 # The last round's route put some nets lower than the estimate it repaired on: the top built on the
-# global-route views of the tile of commit eef2b33 (trial) ended with 18 pins over the slew limit, up
+# global-route views of the tile's trial H (runs/closure.rst) ended with 18 pins over the slew limit, up
 # to 673 ps, on runs of 100 um or more in M2 from BUFx3 drivers. Those nets are repaired on the final
 # routes in an incremental route, which routes only them again (47 buffers, no pin left over and setup
 # unchanged in that trial).
