@@ -128,6 +128,12 @@ top, run 12            0e3ceaa  detailed  -11.0    -15.3 ps   -0.3    --        
                                 route
 top, run 12, ECO and   697e8d4  ECO       +12.0    0          +1.4    --        0      59 cells to SLVT, 3 to
 slew stages                                                                            a slower twin
+tile, trial H (grid,   d423235  global    +7.8     0          +8.0    0         --     26,029; 0.83 mV and
+clock buffers, ports,           route                                                  0.90 mV at the clock
+rounds)                                                                                tree (was 1.63, 1.67)
+top on trial H's       d423235  global    -11.7    -42.5 ps   +9.7    0         --     54,957; 18 slew pins
+views                           route                                                  over, none after the
+                                                                                       slew repair (a6cc77f)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -142,6 +148,8 @@ Records:
 * Tile detailed routing (tile_route.rst)
 * Top clock tree (top_clock_tree.rst)
 * Top detailed routing (top_route.rst)
+* Closure on the final scripts: hot spots, review findings and the clean
+  ``make signoff`` (closure.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
 Not run yet: an ECO stage on the top that adds cells and whose route converges.

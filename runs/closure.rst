@@ -1,0 +1,167 @@
+Closure on the final scripts
+============================
+
+This record covers the changes made for the power virus's hot spots and
+for the review of the signed layouts (tile of commit 7fac3ff, top run 12),
+the trials that decided them, and the clean ``make signoff`` on the
+resulting scripts.
+
+Hot spots before the changes
+----------------------------
+
+``scripts/drop_map.py`` on the sign-off IR results of the tile of commit
+7fac3ff and of top run 12 lists the five worst 10 um squares of each rail
+(full tables in the hand-off set's ``ir/ir.txt``)::
+
+    tile: 3.879 mW, 0.63 V
+    VDD: 1 (30,70) 1.42 mV 0.225% clkbuf_1_1__f_clk (BUFx12f) 18 clkbuf,4 ICG,56 flops,389 cells; M6 strap y 72.2, 0.5 um
+         2 (30,60) 1.24 0.197 delaybuf_13_clk (BUFx12f) M6 y 61.4, 1.9 um
+         3 (30,80) 1.13 0.180 clkbuf_1_1__f_clk_regs; 4 (30,50) 1.10 0.175 clkbuf_0_clk_regs; 5 (40,30) 1.04 0.165 clkbuf_1_0__f_clk
+    VSS: 1 (30,70) 1.35 0.214 clkbuf_1_1__f_clk M6 y 71.8, 0.0 um; 2 (30,30) 1.04; 3 (30,50) 1.03; 4 (40,30) 1.03; 5 (10,80) 0.93 clkbuf_leaf_4_clk
+    top: 103.829 mW
+    VDD: 1 (800,60) 3.50 mV 0.555% clkbuf_ram_u_desc_ram2.u_macro (BUFx8), SRAM u_desc_ram2; bump (807.2,70.2) 6.4 um
+         2 (810,60) 3.47 input12737; 3 (740,30) 3.33 clkbuf_2_1_0_clknet_zone_east; 4 (790,60) 3.16 load_slew16514; 5 (740,90) 3.14
+    VSS: 1 (800,90) 6.53 1.036% u_desc_ram3.u_macro; bump (782.2,95.2) 24.4 um; M9 strap x 788.2, 17.3 um
+         2 (800,40) 6.33 u_desc_ram2; 3 (750,90) 6.14 u_parent_ram3; 4 (750,40) 5.95 u_parent_ram2; 5 (740,90) 5.58 u_parent_ram1
+
+At 1.25 times the power-virus power that is 0.28% in the tile and 1.30% at
+the top, 1.58% for the unit on VSS. The specification (Power, Hot spots)
+counts a hot spot as cleared at half of its level's share, 0.25% and
+1.25%, so neither level's worst square was cleared.
+
+The tile's hot squares all hold upper levels of its clock tree near the
+root. The top's VSS squares are the SRAMs, whose VSS current crosses 18 um
+of M8 west to the nearest VSS bump column, while VDD comes straight down
+the M9 column over them.
+
+Trials
+------
+
+The trials ran in build folders of their own (``make ... BUILD=...`` with
+a settings file in ``FLOW_TRIAL``), from synthesis to global route, and
+the drop was estimated with ``scripts/ir_trial.tcl`` (OpenROAD's own grid
+analysis, with the power of each cell from the sign-off power run of the
+signed level). On the signed routed databases that script gives sign-off's
+figures exactly (tile VDD 1.42 mV, top VSS 6.53 mV). Drops are at the power
+virus's power, on the clock-tree databases; clock figures are the stage's
+own report at global route.
+
+========================= ========= ========= =============== ======== =================
+Tile trial                VDD drop  VSS drop  SS insertion,   FF skew  Global route: SS
+                                              skew                     setup, FF hold
+========================= ========= ========= =============== ======== =================
+signed (7fac3ff)          1.63 mV   1.67 mV   223.4-290.6,    46.6     -21.0, -14.9
+                                              67.2
+A: M5 pitch 2.7 um,       0.86      0.75      219.6-303.6,    57.5     +11.8, +8.1
+padding 4 sites, rounds                       84.0
+B: as A, M5 5.4 um        1.52      1.55      218.6-288.0,    48.1     +9.5, +8.0
+                                              69.4
+C: as A, no padding       0.77      0.86      219.7-321.5,    73.1     +18.2, +8.1
+                                              101.8
+D: as B, clock cells      --        --        219.6-291.3,    47.0     +11.1, +8.1
+locked in the rounds                          71.7
+E: as A, clock cells      --        --        268.0-361.3,    70.5     +1.4, +8.0
+locked                                        93.3
+F: M5 5.4 um, padding,    0.81      1.44      231.6-301.8,    52.2     +0.8, +8.0
+buffers on strap pairs,                       70.2
+locked
+G: as F, M5 3.6 um        --        --        212.0-370.4,    120.8    +12.1, +8.0
+                                              158.4
+H: as F, a pair taken in  0.83      0.90      224.2-283.4,    45.1     +7.8, +8.0
+the same or next row is                       59.3
+passed over (committed)
+========================= ========= ========= =============== ======== =================
+
+In A and B the padding reached only 85 of about 970 clock buffers, because
+a list of escaped names matches nothing in ``get_cells``; F to H look each
+name up alone. The denser M5 grids halved the drop but took the M3 and M4
+tracks of the clock nets with their via stacks, and the clock tree came out
+of global route up to 80 ps later (E, G). Padding alone (B) gave 7%. Moving
+each clock buffer onto a pair of M5 straps halved the VDD drop (F), and one
+VSS square stayed at 1.44 mV where two leaf buffers in neighbouring rows
+shared a pair, which H then avoids. H was built twice, the second time
+after the settings' comments changed, with the same figures.
+
+For the top, the grid of the top's run 12 was built again on its routed
+database with ``pdngen -ripup`` and the changed grid script, and the drop
+estimated on both rails:
+
+==================================== ========== ==========
+Top M8 straps (VSS : VDD)            VSS worst  VDD worst
+==================================== ========== ==========
+1 : 1, 6 um pitch (run 12)           6.53 mV    3.50 mV
+2 : 1, 9 um pitch                    5.35 mV    5.94 mV
+3 : 2, 15 um pitch (committed)       5.52 mV    5.17 mV
+==================================== ========== ==========
+
+A 3 um VSS strap gave 5.17 mV in an estimate made by adding shapes, but M8
+allows at most 2 um (PDN-0107), with 1 um between long edges (M8.S.8).
+
+Global route undone by its incremental route
+--------------------------------------------
+
+The tile's routed hold at FF was -14.3 ps where its global-route stage had
+repaired to +8 ps, so its ECO stage put in 712 hold buffers, and their
+route took 75 minutes (2.8 hours for the stage with two routes that
+stopped on DRT-1231). A probe of the stage on the signed clock-tree
+database showed why: the repair met +8.0 ps at FF and +1.7 ps at SS, and
+after ``detailed_placement`` and the incremental route the same estimate
+gave -14.9 ps and -21.0 ps. The clock nets next to the moved cells were
+routed again (``clknet_1_1__leaf_clk_regs`` went from 20.3 fF to 25.2 fF of
+wire, and ``clkbuf_1_1__f_clk_regs`` from 19.1 ps to 34.2 ps). The stage
+now repairs in rounds until hold is within 1 ps of its margin, with every
+cell on a clock net locked while the new cells are legalized, so that no
+clock net is routed again. In trial H the first round held (+7.8 ps, +6.5
+ps) and the second met +8.0 ps.
+
+Port buffers at the pins
+------------------------
+
+Hold repair had put a buffer in front of 104 of the tile's 109 input
+buffers, so a tile input pin's load in the view was a hold buffer's wire
+and pin, not the input buffer that flat timing saw. Each port's buffer is
+now placed at its pin, and the net between them is closed to repair. In
+trial H all 108 signal inputs drive only their input buffer, within 8 um
+of the pin, and all 147 port nets are closed to repair.
+
+ECO route stops on pins without access (DRT-1231)
+-------------------------------------------------
+
+Pin access found an access point for every pin (``#stdCellPinNoAp = 0``
+in every route log); the stops came from the routed wires. The detailed
+router cuts its wires on its workers' edges (every 7 gcells, 3.99 um).
+Where such an edge crosses a scan flop's long M2 pin, the net's wire keeps
+two pieces in line that meet inside the pin with no via. The ECO route
+uses the same gcell grid, so its third pass has the same edges, and a
+worker on the side of the cut that holds none of the pin's access points
+takes the pin up at the loose end and stops. The tile's route had 20 such
+pins (13 D, 5 SI, 2 SE, all SDFHx1), among them both pins its ECO route
+stopped on; top run 12's route had 34 (19 SE, 12 SI, 3 D). An example,
+net ``net2835`` of the tile, whose D pin on ``u_export.entries[550]``
+spans 17.078 to 17.230 um on M2 with its access point at 17.109 um::
+
+    205 POINT [17001, 20097]   206 POINT_EXT [17100, 20097, 0]
+    259 POINT [17100, 20097]   260 POINT_EXT [17109, 20097, 0]
+
+The third pass's edge is at x = 17.100 um, where the two pieces meet.
+
+Copies of the tile's routed database cut down to the nets with a pin in
+the 3 x 3 worker regions around the pin were routed at four threads:
+
+=============================================== ======================== ==========================
+Copy                                            Markers per pass         End
+=============================================== ======================== ==========================
+tile route, one net's wires taken off           80, 80                   DRT-1231 on
+                                                                         ``entries[550]/D``, third
+                                                                         pass
+same, cuts joined                               80, 80, 80, 0            no marker, 867 s
+the tile ECO stage's placed database            167, 83                  same DRT-1231
+same, cuts joined                               167, 83, 83, 0           no marker, 857 s
+=============================================== ======================== ==========================
+
+Copies of the top's route never stopped, with or without the joins, so
+they show nothing either way. The ECO route (``flow/eco_route.tcl``) now
+joins the cuts before it routes, and the top's ECO stage does the same
+before its own route; on both full routed databases the joins left the
+same shapes and vias on every layer and no cut inside a pin (tile 20 nets,
+top 34). The retry that takes a stopped net's wires off stays as a guard.
