@@ -4,8 +4,9 @@
 # their guides from the routed database stay. ECO_REROUTED is the count of nets that the repair
 # touched; with none, nothing is routed.
 #
-# The first part defines the procedures that join the breaks of routed wires inside pins. The top's
-# ECO stage sources this file for them alone, with eco_route_procs_only set.
+# The first part defines the procedures that find the breaks of routed wires inside pins and take
+# those nets' wires off. The top's ECO stage sources this file for them alone, with
+# eco_route_procs_only set.
 
 # Returns {iterm point layer} for each point inside a pin's shape where exactly two pieces of its
 # net's wire on the pin's layer meet in line, with no via.
@@ -97,159 +98,23 @@ proc pin_breaks {block} {
 }
 
 
-# The wire as a list of pieces {layer type items}, one a path, each item a point {point x y ?ext?},
-# a via {via VIA} or {block_via VIA}, a patch {rect dx1 dy1 dx2 dy2} or a pin {iterm ITERM}. Returns
-# "" for a wire with junctions, shorts, virtual wires or rules, which the detailed router does not write.
-proc wire_pieces {wire} {
-  set pieces {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH} {
-      lappend pieces [list [$decoder getLayer] [$decoder getWireType] {}]
-      continue
-    }
-    if {[llength $pieces] == 0} {
-      return ""
-    }
-    if {$op == $odb::dbWireDecoder_POINT} {
-      set item [list point {*}[lrange [$decoder getPoint] 0 1]]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      set item [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set item [list via [$decoder getTechVia]]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      set item [list block_via [$decoder getVia]]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      # The decoder gives the patch's offsets only through references, so they are read from the
-      # wire's own data, four values from the patch's index.
-      set index [$decoder getJunctionId]
-      set item [list rect [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-    } elseif {$op == $odb::dbWireDecoder_ITERM} {
-      set item [list iterm [$decoder getITerm]]
-    } else {
-      return ""
-    }
-    lset pieces end 2 [concat [lindex $pieces end 2] [list $item]]
-  }
-  return $pieces
-}
-
-proc write_wire_pieces {wire pieces} {
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach piece $pieces {
-    lassign $piece layer type items
-    $encoder newPath $layer $type
-    foreach item $items {
-      set values [lrange $item 1 end]
-      switch [lindex $item 0] {
-        point { $encoder addPoint {*}$values }
-        via { $encoder addTechVia {*}$values }
-        block_via { $encoder addVia {*}$values }
-        rect { $encoder addRect {*}$values }
-        iterm { $encoder addITerm {*}$values }
-      }
-    }
-  }
-  $encoder end
-}
-
 # The detailed router cuts its wires on the edges of its workers. Where an edge crosses a pin, a wire
 # running along the pin's M2 keeps a break there, and a worker of a later route with the same edges
 # (the ECO route's third pass repeats the first route's) takes the pin in from the loose end while
-# every access point lies beyond the edge, and stops with DRT-1231. Each break is joined into one
-# segment of the same shapes. A wire that cannot be read as plain pieces has its wires taken off, to
-# be routed again. Returns the count of nets joined and of nets taken off.
-proc join_pin_breaks {block} {
-  set breaks {}
+# every access point lies beyond the edge, and stops with DRT-1231. The wires of each such net are
+# taken off, so that the router draws the net again from its guides. Joining the two pieces in the
+# wire instead left 2 of 22 nets open on the tile of commit eef2b33. Returns the nets taken off.
+proc reroute_pin_breaks {block} {
+  set nets {}
   foreach item [pin_breaks $block] {
-    lassign $item iterm point layer
-    dict lappend breaks [[$iterm getNet] getName] [list $layer {*}$point]
-  }
-  set joined 0
-  set removed 0
-  dict for {name points} $breaks {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    set pieces [wire_pieces $wire]
-    if {$pieces eq "" || [$net getNonDefaultRule] ne "NULL"} {
-      puts "Wires of $name taken off, for a break inside a pin"
-      odb::dbWire_destroy $wire
-      incr removed
-      continue
+    set net [[lindex $item 0] getNet]
+    if {[$net getName] in $nets} continue
+    lappend nets [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    foreach break [lsort -unique $points] {
-      lassign $break layer x y
-      # the two segments with an end on the break, and their other ends
-      set ends {}
-      for {set index 0} {$index < [llength $pieces]} {incr index} {
-        lassign [lindex $pieces $index] piece_layer type items
-        if {[$piece_layer getName] ne $layer} continue
-        set piece_points [lsearch -all -inline -index 0 $items point]
-        if {[llength $piece_points] != 2 || [llength [lsearch -all -index 0 $items *via]]} continue
-        foreach side {0 1} {
-          if {[lrange [lindex $piece_points $side] 1 2] eq [list $x $y]} {
-            lappend ends [list $index [lindex $piece_points [expr {1 - $side}]]]
-          }
-        }
-      }
-      if {[llength $ends] != 2} {
-        error "the break of $name at $x $y on $layer does not join two segments"
-      }
-      lassign [lindex $ends 0] first first_far
-      lassign [lindex $ends 1] second second_far
-      lassign [lindex $pieces $first] piece_layer type first_items
-      set second_items [lindex $pieces $second 2]
-      # The joined segment covers what the two covered: an end keeps its extension unless the other
-      # piece's extension over the break reached further.
-      set axis [expr {[lindex $first_far 2] == $y ? 1 : 2}]
-      set half [expr {[$piece_layer getWidth] / 2}]
-      set low ""
-      set high ""
-      foreach items [list $first_items $second_items] {
-        set coords {}
-        foreach point [lsearch -all -inline -index 0 $items point] {
-          set extension [expr {[llength $point] == 4 ? [lindex $point 3] : $half}]
-          lappend coords [list [lindex $point $axis] $extension]
-        }
-        set coords [lsort -integer -index 0 $coords]
-        set start [expr {[lindex $coords 0 0] - [lindex $coords 0 1]}]
-        set end [expr {[lindex $coords 1 0] + [lindex $coords 1 1]}]
-        set low [expr {$low eq "" ? $start : min($low, $start)}]
-        set high [expr {$high eq "" ? $end : max($high, $end)}]
-      }
-      set joined_points {}
-      foreach far [list $first_far $second_far] other [list $second_far $first_far] {
-        set coord [lindex $far $axis]
-        set extension [expr {$coord < [lindex $other $axis] ? $coord - $low : $high - $coord}]
-        set point [lrange $far 0 2]
-        if {$extension != $half} {
-          lappend point $extension
-        }
-        lappend joined_points $point
-      }
-      # Patches and pin marks keep the point they follow, as paths of their own.
-      set kept {}
-      foreach items [list $first_items $second_items] {
-        set last ""
-        foreach item $items {
-          if {[lindex $item 0] eq "point"} {
-            set last [lrange $item 0 2]
-          } else {
-            lappend kept [list $piece_layer $type [list $last $item]]
-          }
-        }
-      }
-      lset pieces $first [list $piece_layer $type $joined_points]
-      set pieces [lreplace $pieces $second $second]
-      lappend pieces {*}$kept
-    }
-    write_wire_pieces $wire $pieces
-    incr joined
   }
-  return [list $joined $removed]
+  return $nets
 }
 
 if {[info exists ::eco_route_procs_only]} {
@@ -300,11 +165,10 @@ if {[llength $unguided]} {
 # pin breaks
 # The routed wires are cut on the edges of the first route's workers, and some cuts lie inside long
 # M2 pins (20 on the tile of commit 7fac3ff, all of SDFHx1). The ECO route's third pass has the same
-# edges, and on that tile it stopped there with DRT-1231 on two D pins. The cuts are joined first,
-# which leaves every shape as it was.
+# edges, and on that tile it stopped there with DRT-1231 on two D pins. Those nets are routed again.
 if {$::env(ECO_REROUTED) > 0} {
-  lassign [join_pin_breaks $block] joined taken_off
-  puts "Pin breaks: $joined nets joined, $taken_off nets taken off"
+  set broken [reroute_pin_breaks $block]
+  puts "Pin breaks: wires of [llength $broken] nets taken off"
   set_thread_count [lindex $route_threads 0]
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$route_iterations - 1}]
 }

@@ -233,17 +233,17 @@ if {[llength $changed] > 0} {
 
   # pin breaks
   # The first route cut its wires on its workers' edges, 34 times inside a pin on run 12 (19 of them
-  # scan enable pins of SDFHx1), and the ECO route's third pass has the same edges. The cuts are
-  # joined first (flow/eco_route.tcl), which leaves every shape as it was.
+  # scan enable pins of SDFHx1), and the ECO route's third pass has the same edges. Those nets are
+  # routed again (flow/eco_route.tcl).
   set ::eco_route_procs_only 1
   source flow/eco_route.tcl
   unset ::eco_route_procs_only
-  lassign [join_pin_breaks $block] joined taken_off
-  puts "Pin breaks: $joined nets joined, $taken_off nets taken off"
+  set broken [reroute_pin_breaks $block]
+  puts "Pin breaks: wires of [llength $broken] nets taken off"
 
   # The router can stop on a pin that has no access point (DRT-1231) on a net that kept its wires: on
   # run 10 it stopped so on the scan enable pin of a link receiver flop in every try, with 26, 11 and
-  # 2 new cells, at cuts that the joins above now remove. The wires of such a net go too, and the route is run again, at most five times, but
+  # 2 new cells, at such cuts. The wires of such a net go too, and the route is run again, at most five times, but
   # only for a net of at most eco_reroute_pins pins: the shared stage took the wires off two scan
   # enable nets across the die there and ended at 1,947 markers. The pins are read from the stage's
   # log, because OpenROAD's tee leaves the report redirection broken.
