@@ -274,11 +274,15 @@ review and from the closure work after it (runs/closure.rst).
        meet inside the pin with no via (34 such pins on run 12's route,
        20 on the tile's). The ECO route's third pass has the same edges,
        and a worker on the side of the cut without the pin's access points
-       stops there. The ECO route now joins these cuts first, which leaves
-       every shape as it was.
-     - copies of the tile's route cut down to the pins' regions: DRT-1231
-       on ``u_export.entries[550]/D`` without the joins, no marker with
-       them; the top's ECO stage with its wire repairs on (runs/closure.rst)
+       stops there. The ECO route now takes the wires of those nets off
+       before it routes, so that they are drawn again from their guides.
+       Joining the two pieces in the wire instead, which copies of the
+       route passed, left 2 of 22 nets open in the clean build's tile.
+       Not yet shown on the top: its trial with four hold buffers was ended
+       by the machine's memory in the first pass.
+     - copies of the tile's route cut down to the pins' regions (DRT-1231
+       on ``u_export.entries[550]/D``); the tile's ECO stage of the clean
+       ``make signoff`` (runs/closure.rst)
    * - ``make ci`` ended with a fixed "12 passed, 0 failed", whatever had
        run.
      - low

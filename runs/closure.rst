@@ -160,8 +160,68 @@ same, cuts joined                               167, 83, 83, 0           no mark
 =============================================== ======================== ==========================
 
 Copies of the top's route never stopped, with or without the joins, so
-they show nothing either way. The ECO route (``flow/eco_route.tcl``) now
-joins the cuts before it routes, and the top's ECO stage does the same
-before its own route; on both full routed databases the joins left the
-same shapes and vias on every layer and no cut inside a pin (tile 20 nets,
-top 34). The retry that takes a stopped net's wires off stays as a guard.
+they show nothing either way. On both full routed databases the joins left
+the same shapes and vias on every layer and no cut inside a pin (tile 20
+nets, top 34), and the ECO route took them up at commit eef2b33. In the
+clean build (below) the tile's ECO stage joined 22 nets, routed its 593
+nets in one attempt with no stop, and its sign-off then found two of the
+joined nets open, each at the V1 of the pin whose cut was joined::
+
+    FAIL  routing      4 of 6 items passed, 419 s
+            fail opens: 2 of 26439 signal nets open: u_south.write_data[12] (u_south.g_slot[6].slot_q[12]$_DFF_P_/D
+            on V1 at 61.101 46.323 um does not reach _24500_/Y), net1432 (u_export.entries[1352]$_DFF_P_/SE on V1 at
+            13.743 8.055 um does not reach u_export.entries[1172]$_DFF_P_/SE)
+            fail rules/Min_Area/M2: 1 in .../routing/violations.txt: u_south.write_data[12] at 60.741 46.323 um
+
+LVS and parasitics failed on the same two nets; every slack, electrical,
+clock and SDC item passed. The ECO route now takes the wires of the nets
+with a cut inside a pin off before it routes (commit 2efc147; 22 nets on
+that ECO database, none left), and the top's ECO stage does the same
+before its own route. The retry that takes a stopped net's wires off stays
+as a guard.
+
+The top's ECO stage was tried on a copy of run 12's route with its wire
+repairs on and a 4 ps hold margin, with the joins: it added 4 hold
+buffers, joined 34 nets and sent 10 to the router, and the machine's
+memory ended it (22.5 GB) at 40% of the first pass with 48 markers and no
+stop, beside the clean build's tile ECO. It shows nothing about the third
+pass, and it was not run again, so that it would not take the clean
+build's memory.
+
+The clean ``make signoff``
+--------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` started at 22:13 on
+2026-12-25 in a fresh clone of commit fc19793 with an empty build folder,
+at the settings' thread counts (8, and 10 for detailed route). The clone
+was moved forward (``git pull``) to commits eef2b33, a6cc77f and 6ea39ff
+while the tile was routing; none of them changed an input of a stage that
+had run by then (they changed the ECO route, which had not started, the
+top's global route and stamp list, and documents). The tile's stages
+repeated trial H to the figure (global route +7.8 ps and +8.0 ps, clock
+224.2 to 283.4 ps at SS). Stage times and figures of this first attempt:
+
+================= ========= ============================================
+Tile stage        Time      Figures
+================= ========= ============================================
+synth to grt      5.5 min   global route +7.8 ps SS, +8.0 ps FF hold
+route             4,426 s   0 markers
+ECO               3,668 s   routed -15.4 ps SS and -2.1 ps FF hold before
+                            it; 289 hold buffers, 593 nets routed in one
+                            attempt (22 nets joined), no DRT-1231 stop;
+                            after it +12.0 ps SS, +3.6 ps FF hold
+slew, finish,     3.8 min   clock 215.2 to 270.8 ps (55.6 ps skew) at SS,
+views                       125.8 to 163.4 ps (37.6 ps) at FF
+================= ========= ============================================
+
+The tile's ECO stage took one hour, against 2.8 hours for the signed
+tile's (712 hold buffers, two routes stopped on DRT-1231). The tile's
+sign-off, run beside the top's build, failed routing, LVS and parasitics
+on the two nets that the joins had left open (above); its slack,
+electrical, clocks, SDC, crossings, bench and coverage items passed before
+the run was stopped to mend the cause. The top had reached its clock tree
+on those views.
+
+The run was started again at 00:48 on 2026-12-26 in the same build folder
+at commit 2efc147. Its stamps kept every tile stage before the ECO stage,
+whose script had changed.

@@ -96,61 +96,43 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- Top timing is met on run 12 (sign-off: setup +12.0 ps at SS, hold +1.4
-  ps at FF) after three changes: the core reset's two nets and the union
-  unit's two flag clears get buffer trees of their own in placement (run
-  11's reset tree ran 400 um east and back), the ECO stage swaps a cell to
-  its slower twin for hold misses within 2 ps, and paths into the tiles'
-  inputs get Vt swaps within 80 ps. The margin is thin: 12.0 ps of setup
-  and 1.4 ps of hold at sign-off, 6.5 ps and 1.2 ps flat.
-- The tiles' timing views are optimistic on an input that a weak top
-  driver reaches over a long wire: the top timed `cfg_max_rounds[2]` into
-  `u_tile0` at +65.3 ps and flat timing of both netlists at -0.9 ps on
-  run 12's first ECO database, since the tile's wire and first hold
-  buffer behind the pin load the driver more than the view's pin does.
-  The ECO stage's 80 ps margin on tile-input paths covers that path; only
-  the flat check (own script) sees such a gap.
+- The clean `make signoff` has not finished. It started from a fresh clone
+  of commit fc19793 with an empty build folder (moved forward to 6ea39ff
+  while the tile routed, with no input of a finished stage changed), built
+  the tile through its views, and the tile's sign-off failed routing, LVS
+  and parasitics on two nets that the ECO route's joining of wire breaks
+  had left open. The cause is mended (commit 2efc147: those nets are routed
+  again instead), and the run was started again on the same build folder,
+  where the stamps kept the tile's stages before its ECO stage. Stage times
+  and figures are in runs/closure.rst. Until it passes, the unit is not
+  signed off.
+- The power virus's hot spots are cleared on estimates only (tile 0.83 mV
+  VDD and 0.90 mV VSS at its clock-tree stage, top 5.52 mV VSS on run 12's
+  route with the new grid); sign-off's ir on the clean build decides.
+- The top's ECO stage has not yet been shown to add and route cells. The
+  cause of its DRT-1231 stops is found (the first route's wire breaks
+  inside long scan flop pins at its workers' edges) and the ECO route now
+  routes those nets again, which the tile's ECO stage uses; a trial on the
+  top with four hold buffers ran out of the machine's memory in its first
+  pass. Its wire repairs stay off.
+- The top on the new tile's views reached global route at -11.7 ps at SS
+  in trial (run 12: -4.5 ps), with 18 pins over the slew limit that the
+  slew repair on the last route now clears; its routed timing is not known
+  yet. The tile's final hold at FF was +3.6 ps in the first attempt, under
+  the 4 to 6 ps by which hold inside a tile reads worse in flat timing.
+- The tile's views against flat timing on the tiles' input paths (the
+  +65.3 ps against -0.9 ps of run 12) are to be compared on the clean
+  build; the top's ECO stage keeps its 80 ps margin on those paths until
+  then.
 - The clock-tree stage's rule that hangs the reset register on an earlier
   net of its own tree left it on its leaf in run 12 (551.3 ps at SS, the
-  earliest register 521.7 ps), so it was clocked 86 ps after the registers
-  its worst paths end on; the trees made up for it.
-- Electrical at the top is met on runs 11 and 12 (every slew and
-  capacitance item passes at sign-off), after the global-route rounds that route the whole
-  block again (commit d57758c); run 10 had three pins over. The top's ECO
-  stage still cannot add cells without its router stopping (DRT-1231), so
-  it keeps the routed wires (Vt swaps), and the slew stage after it swaps
-  drivers only.
+  earliest register 521.7 ps); the trees made up for it.
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
-  run 10: 1,947 markers after taking off two scan enable nets), and the top
-  now has an ECO stage of its own that keeps the wires (Vt swaps).
-- The routed east zone comes up to 30 ps before the zones under tiles 4 to
-  7 at SS, where the clock-tree stage balanced it 6 ps early on estimates;
-  the setup paths from the epoch control into the arbiter carry that skew,
-  and the ECO stage's Vt swaps absorbed it on run 10.
-- The tile's clock tree is 215 to 279 ps deep with 63.6 ps of skew at SS
-  (own script, tile alone), over the plan's share of 200 ps and 40 ps and
-  within the unit's 600 ps and 100 ps.
-- Flat timing (own check) passes on run 12's final netlists: setup +6.5 ps
-  at SS, hold +1.2 ps at FF. It now counts the top's port budgets from the
-  registers that the top's own timing picks (`scripts/port_reference.tcl`):
-  flat, the mean clock arrival took in the tiles' registers, and run 11's
-  input ports missed hold at FF by 11.7 ps against a register inside
-  `u_tile0`; with the top's reference the same run 11 netlists held by
-  0.8 ps at FF.
-- `make signoff` has not run end to end from a clean checkout: the stages
-  of both levels, both `signoff run`s and the own checks ran from their own
-  make targets. The signed tile (commit 7fac3ff) was built by make from RTL
-  through its hand-off views, in two runs (to detailed route, then the rest)
-  and a third after the slew stage was added. Top run 11 was built by
-  `make LEVEL=cmu handoff` from the synthesized netlist that an earlier run
-  of the same target had written, through its hand-off views, stopped once
-  in placement to take up the slew stage and started again. Top run 12 was
-  built by the same target from run 11's synthesized netlist, stopped after
-  its global route and again after its clock tree to take up the changes
-  above, and its ECO stage was run again twice on the same route.
-- The top's own size is about three times the specification's estimate of
-  15,000 instances (44,576 cells at synthesis with the find-window union
-  unit, 32,434 before).
+  run 10: 1,947 markers after taking off two scan enable nets), so the top
+  has an ECO stage of its own that keeps the wires (Vt swaps).
+- The unit is 267,412 instances as placed against the specification's
+  223,000, the top's own 53,764 against the first estimate of 15,000
+  (44,576 at synthesis; the specification now counts them by unit).
 
 RTL freeze
 ----------
