@@ -436,6 +436,7 @@ if {$chosen ne ""} {
   $reset_clock disconnect
   $reset_clock connect $chosen
   estimate_parasitics -placement
+  sta::worst_slack -max
   puts [format "Core reset register: clocked from %s, %.1f ps at SS (was %.1f ps; earliest register %.1f ps)" \
     [$chosen getName] [corner_arrival $reset_clock_pin ss] $reset_arrival $earliest]
 } else {
