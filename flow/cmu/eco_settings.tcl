@@ -10,13 +10,12 @@ set eco_vt_rounds 4
 # found 66 ps optimistic on run 12 (flow/cmu/eco.tcl).
 set eco_tile_input_margin 80.0
 
-# Hold margin (ps): only endpoints that miss hold are repaired. Run 10's routed top holds at FF by
-# 0.2 ps with the stage's own extraction and by 0.17 ps at sign-off, so the two agree. At 8 ps, on run
-# 8, the shared stage asked for 269 hold buffers, most of them in the link channel, where its detailed
-# route stalled at 289 markers. At 2 ps, on run 10, this stage put 11 hold buffers beside tile 4's link
-# receiver, and the router then stopped on a pin there without access (DRT-1231), the same pin as the
-# shared stage's first stop on run 10 with 26 hold buffers at 5 ps.
-set eco_hold_margin 0
+# Hold margin (ps) of the hold buffers. At 8 ps, on run 8, the shared stage asked for 269 hold buffers,
+# most of them in the link channel, where its detailed route stalled at 289 markers. At 4 ps on run 12's
+# route, after the hold Vt swaps, this stage added 4 buffers, and the route of those nets and of the 34
+# whose wires broke inside a pin ended with no marker: hold at FF +4.1 ps against +1.4 ps with swaps
+# alone, setup +12.2 ps (runs/closure.rst).
+set eco_hold_margin 4
 
 # Hold Vt swaps (ps): paths that hold at FF by less than this get a cell swapped to its slower twin.
 set eco_hold_vt_margin 2.0
@@ -25,7 +24,6 @@ set eco_hold_vt_margin 2.0
 set eco_reroute_pins 64
 
 # Slew, capacitance and hold repairs, whose new cells are routed. On run 10 the router stopped on pins
-# without access (DRT-1231) on unchanged nets whenever any net was routed again, even with 2 new cells,
-# so the stage keeps the routed wires as they are and leaves the slew and capacitance pins to sign-off's
-# list.
-set eco_wire_repairs 0
+# without access (DRT-1231) whenever any net was routed again; the wires that broke inside those pins
+# are now taken off before the route (flow/eco_route.tcl).
+set eco_wire_repairs 1
