@@ -278,11 +278,13 @@ review and from the closure work after it (runs/closure.rst).
        before it routes, so that they are drawn again from their guides.
        Joining the two pieces in the wire instead, which copies of the
        route passed, left 2 of 22 nets open in the clean build's tile.
-       Not yet shown on the top: its trial with four hold buffers was ended
-       by the machine's memory in the first pass.
+       The top's ECO stage adds and routes cells again (hold buffers below
+       4 ps, slew and capacitance repairs).
      - copies of the tile's route cut down to the pins' regions (DRT-1231
        on ``u_export.entries[550]/D``); the tile's ECO stage of the clean
-       ``make signoff`` (runs/closure.rst)
+       ``make signoff`` (one route attempt); the top's ECO stage on run
+       12's route with 4 hold buffers, routed to no marker
+       (runs/closure.rst)
    * - ``make ci`` ended with a fixed "12 passed, 0 failed", whatever had
        run.
      - low

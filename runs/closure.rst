@@ -185,8 +185,13 @@ repairs on and a 4 ps hold margin, with the joins: it added 4 hold
 buffers, joined 34 nets and sent 10 to the router, and the machine's
 memory ended it (22.5 GB) at 40% of the first pass with 48 markers and no
 stop, beside the clean build's tile ECO. It shows nothing about the third
-pass, and it was not run again, so that it would not take the clean
-build's memory.
+pass. Run again at commit 6620c7e, with the nets' wires taken off in
+place of the joins (34 nets) and the trial process marked as the first
+for the kernel to end should memory run out, it routed the 4 buffers'
+10 nets and the 34 to no marker in seven passes (614, 321, 310, 7, 1, 1,
+0) with no DRT-1231 stop, in 4,474 s at four threads; after it setup was
++12.2 ps at SS and hold +4.1 ps at FF (+1.4 ps on run 12 with Vt swaps
+alone), by the stage's own extraction.
 
 The clean ``make signoff``
 --------------------------
@@ -225,3 +230,35 @@ on those views.
 The run was started again at 00:48 on 2026-12-26 in the same build folder
 at commit 2efc147. Its stamps kept every tile stage before the ECO stage,
 whose script had changed.
+
+In the second attempt the tile's ECO stage took the wires of the 22 nets
+with a break inside a pin off, added 289 hold buffers and 5 slew buffers,
+and routed in one attempt to no marker (3,617 s): setup +11.6 ps at SS and
+hold +5.9 ps at FF after it (+12.0 ps and +3.6 ps in the first attempt).
+The tile's ``signoff run --record -j 6``, beside the top's build, gave::
+
+    SIGNOFF PASS cmu_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=3.8845 period_ns=1 setup_slack_ns=0.011644 hold_slack_ns=0.005931 timed_endpoints=28388
+
+Its drop at the power virus is 1.04 mV on VDD (0.164%) and 1.00 mV on
+VSS, against 1.42 mV and 1.35 mV before; the clock root's square,
+``clkbuf_1_1__f_clk``, went from 1.42 mV to 0.87 mV, and the worst square
+is now a leaf buffer's (``clkbuf_leaf_8_clk_regs``). At 1.25 times that is
+0.21%, within the 0.25% that clears a tile's hot spot. Sign-off's clock
+figures are 223.4 ps of latency and 52.1 ps of skew (the stage's own
+report: 215.2 to 270.8 ps at SS). runs/tile_drop_closure.png is its drop
+map (1 um bins, blue none, red the worst).
+
+.. image:: tile_drop_closure.png
+
+The top's clock-tree stage then stopped in its new branch that moves the
+core reset register to an earlier net of its tree: that branch ran for
+the first time, and the report line after it read an arrival before
+timing was brought up to date. Commit ffb8f92 mends that, and the top's
+stages from the clock tree on were started again with ``make LEVEL=cmu
+finish`` in the same build folder, the command that ``make signoff``
+runs, so that the tile's sign-off is not repeated yet. Commit 81994bb
+turns the top's ECO wire repairs on before that stage is reached (the
+trial above). When this record was written the top was in its clock-tree
+stage; ``make signoff`` on the same build folder finishes the run, with
+the tile's stages kept by their stamps.

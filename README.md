@@ -54,7 +54,7 @@ Figures name the commit and the run that made them. Runs are described in
 | SLVT share | at most 25% | tile 0.05% (13), top 0.88% (474, after the ECO stage's Vt swaps), unit 0.22% of 267,412 cells | 7fac3ff tile and 697e8d4 top (run 12), `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 12): routing, drc and lvs pass | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
 | Static IR drop per rail at the power virus | 0.4% tile, 2.0% top (0.5% and 2.5% at 1.25 times; unit 3%) | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (runs/tile_drop.png); top: VDD 0.56% (3.5 mV), VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.8 mW from the bumps (runs/top_drop.png); at 1.25 times: tile 0.28%, top 1.30%, unit 1.58% (VSS) | 7fac3ff tile and 697e8d4 top (run 12) | met |
-| Power-virus hot spots, cleared (specification, Power) | at 1.25 times, half the share: tile 0.25%, top 1.25% | run 12 and tile 7fac3ff: tile 0.28% (clock-tree root), top 1.30% (VSS at `u_desc_ram3`), not cleared; estimates for the scripts of commit fc19793: tile 0.83 mV VDD, 0.90 mV VSS at its clock-tree stage (0.18% at 1.25 times), top 5.52 mV VSS and 5.17 mV VDD on run 12's route with the new grid (1.10%) | `scripts/ir_trial.tcl` on trial databases (specification, Hot spots) | estimated cleared, sign-off pending |
+| Power-virus hot spots, cleared (specification, Power) | at 1.25 times, half the share: tile 0.25%, top 1.25% | run 12 and tile 7fac3ff: tile 0.28% (clock-tree root), top 1.30% (VSS at `u_desc_ram3`), not cleared; clean build's tile: 1.04 mV VDD, 1.00 mV VSS, 0.21% at 1.25 times (sign-off, runs/tile_drop_closure.png); top estimate with the new grid on run 12's route: 5.52 mV VSS, 5.17 mV VDD (1.10%) | tile: ffb8f92 clean build, sign-off; top: `scripts/ir_trial.tcl` (specification, Hot spots) | tile cleared; top estimated, sign-off pending |
 | Die area | tile at most 8,300 um2, top at most 105,500 um2 | tile 8,249 um2, top 105,312 um2 | 7fac3ff tile and 697e8d4 top, sign-off | met |
 | Throughput window over the scaled window | at most 0.999 cycles | 267 - 256 x 25 / 24 = 0.33 | e935bcc, `test=throughput` | met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and 697e8d4 top (run 12), `tests/scan_shift/run.sh` | met |
@@ -103,18 +103,24 @@ Open items
   and parasitics on two nets that the ECO route's joining of wire breaks
   had left open. The cause is mended (commit 2efc147: those nets are routed
   again instead), and the run was started again on the same build folder,
-  where the stamps kept the tile's stages before its ECO stage. Stage times
-  and figures are in runs/closure.rst. Until it passes, the unit is not
-  signed off.
-- The power virus's hot spots are cleared on estimates only (tile 0.83 mV
-  VDD and 0.90 mV VSS at its clock-tree stage, top 5.52 mV VSS on run 12's
-  route with the new grid); sign-off's ir on the clean build decides.
-- The top's ECO stage has not yet been shown to add and route cells. The
-  cause of its DRT-1231 stops is found (the first route's wire breaks
-  inside long scan flop pins at its workers' edges) and the ECO route now
-  routes those nets again, which the tile's ECO stage uses; a trial on the
-  top with four hold buffers ran out of the machine's memory in its first
-  pass. Its wire repairs stay off.
+  where the stamps kept the tile's stages before its ECO stage: the tile
+  then passed its whole sign-off (SIGNOFF PASS, 26 checks, setup +11.6 ps
+  at SS, hold +5.9 ps at FF). The top's clock-tree stage stopped on a
+  report line of its reset-register branch (mended in commit ffb8f92) and
+  was started again; the top's stages, its sign-off, the hand-off sets and
+  the own checks remain. Stage times and figures are in runs/closure.rst.
+  Until it passes, the unit is not signed off.
+- The tile's hot spots are cleared on the clean build's tile sign-off
+  (SIGNOFF PASS, 26 checks; 1.04 mV, 0.21% at 1.25 times, against 0.25%);
+  the top's are cleared on an estimate only (5.52 mV VSS on run 12's route
+  with the new grid, 1.10% at 1.25 times); the top's sign-off decides.
+- The cause of the ECO routes' DRT-1231 stops is found (the first route's
+  wire breaks inside long scan flop pins at its workers' edges), and the
+  ECO route now routes those nets again. The tile's ECO stage routed in one
+  attempt, and a trial of the top's ECO stage on run 12's route added 4
+  hold buffers and routed to no marker (hold at FF +4.1 ps, was +1.4 ps);
+  the top's wire repairs are on again (commit 81994bb), not yet run in the
+  clean build.
 - The top on the new tile's views reached global route at -11.7 ps at SS
   in trial (run 12: -4.5 ps), with 18 pins over the slew limit that the
   slew repair on the last route now clears; its routed timing is not known
