@@ -259,6 +259,11 @@ stages from the clock tree on were started again with ``make LEVEL=cmu
 finish`` in the same build folder, the command that ``make signoff``
 runs, so that the tile's sign-off is not repeated yet. Commit 81994bb
 turns the top's ECO wire repairs on before that stage is reached (the
-trial above). When this record was written the top was in its clock-tree
-stage; ``make signoff`` on the same build folder finishes the run, with
-the tile's stages kept by their stamps.
+trial above). The clock-tree stage then moved the core reset register up its
+tree (``Core reset register: clocked from clknet_1_1__leaf_clknet_zone_4,
+508.7 ps at SS (was 553.8 ps; earliest register 490.4 ps)``) and ended at
++0.9 ps setup at SS and +9.0 ps hold at FF (run 12: -0.3 ps and +6.9 ps;
+the top on trial H's views, with the register on its leaf: -20.0 ps on
+the reset path into ``granted_record[35]``). When this record was written
+the top was in its global-route stage; ``make signoff`` on the same build
+folder finishes the run, with the finished stages kept by their stamps.

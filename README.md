@@ -107,8 +107,9 @@ Open items
   then passed its whole sign-off (SIGNOFF PASS, 26 checks, setup +11.6 ps
   at SS, hold +5.9 ps at FF). The top's clock-tree stage stopped on a
   report line of its reset-register branch (mended in commit ffb8f92) and
-  was started again; the top's stages, its sign-off, the hand-off sets and
-  the own checks remain. Stage times and figures are in runs/closure.rst.
+  was started again: the branch moved the reset register 45 ps earlier and
+  the stage ended at +0.9 ps setup at SS, +9.0 ps hold at FF. The top's
+  later stages, its sign-off, the hand-off sets and the own checks remain. Stage times and figures are in runs/closure.rst.
   Until it passes, the unit is not signed off.
 - The tile's hot spots are cleared on the clean build's tile sign-off
   (SIGNOFF PASS, 26 checks; 1.04 mV, 0.21% at 1.25 times, against 0.25%);
@@ -130,9 +131,6 @@ Open items
   +65.3 ps against -0.9 ps of run 12) are to be compared on the clean
   build; the top's ECO stage keeps its 80 ps margin on those paths until
   then.
-- The clock-tree stage's rule that hangs the reset register on an earlier
-  net of its own tree left it on its leaf in run 12 (551.3 ps at SS, the
-  earliest register 521.7 ps); the trees made up for it.
 - The shared ECO stage does not converge on the top (run 8: 289 markers;
   run 10: 1,947 markers after taking off two scan enable nets), so the top
   has an ECO stage of its own that keeps the wires (Vt swaps).
