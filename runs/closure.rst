@@ -267,3 +267,9 @@ the top on trial H's views, with the register on its leaf: -20.0 ps on
 the reset path into ``granted_record[35]``). When this record was written
 the top was in its global-route stage; ``make signoff`` on the same build
 folder finishes the run, with the finished stages kept by their stamps.
+
+.. image:: tile_route_closure.png
+
+The clean build's final tile (``scripts/placement_picture.py`` on its
+6_final.odb at 2 pixels a um): standard cells coloured by the unit prefix
+of their names, the rest grey.

@@ -243,9 +243,9 @@ if {[llength $changed] > 0} {
 
   # The router can stop on a pin that has no access point (DRT-1231) on a net that kept its wires: on
   # run 10 it stopped so on the scan enable pin of a link receiver flop in every try, with 26, 11 and
-  # 2 new cells, at such cuts. The wires of such a net go too, and the route is run again, at most five times, but
-  # only for a net of at most eco_reroute_pins pins: the shared stage took the wires off two scan
-  # enable nets across the die there and ended at 1,947 markers. The pins are read from the stage's
+  # 2 new cells, at such cuts. The wires of such a net go too, and the route is run again, at most
+  # five times, but only for a net of at most eco_reroute_pins pins: the shared stage took the wires
+  # off two scan enable nets across the die there and ended at 1,947 markers. The pins are read from the stage's
   # log, because OpenROAD's tee leaves the report redirection broken.
   set_thread_count [lindex $route_threads 0]
   set stage_log $build_dir/logs/eco.log

@@ -54,11 +54,11 @@ Figures name the commit and the run that made them. Runs are described in
 | SLVT share | at most 25% | tile 0.05% (13), top 0.88% (474, after the ECO stage's Vt swaps), unit 0.22% of 267,412 cells | 7fac3ff tile and 697e8d4 top (run 12), `scripts/vt_share.py` on the final netlists | met |
 | Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 12): routing, drc and lvs pass | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
 | Static IR drop per rail at the power virus | 0.4% tile, 2.0% top (0.5% and 2.5% at 1.25 times; unit 3%) | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (runs/tile_drop.png); top: VDD 0.56% (3.5 mV), VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.8 mW from the bumps (runs/top_drop.png); at 1.25 times: tile 0.28%, top 1.30%, unit 1.58% (VSS) | 7fac3ff tile and 697e8d4 top (run 12) | met |
-| Power-virus hot spots, cleared (specification, Power) | at 1.25 times, half the share: tile 0.25%, top 1.25% | run 12 and tile 7fac3ff: tile 0.28% (clock-tree root), top 1.30% (VSS at `u_desc_ram3`), not cleared; clean build's tile: 1.04 mV VDD, 1.00 mV VSS, 0.21% at 1.25 times (sign-off, runs/tile_drop_closure.png); top estimate with the new grid on run 12's route: 5.52 mV VSS, 5.17 mV VDD (1.10%) | tile: ffb8f92 clean build, sign-off; top: `scripts/ir_trial.tcl` (specification, Hot spots) | tile cleared; top estimated, sign-off pending |
+| Power-virus hot spots, cleared (specification, Power) | at 1.25 times, half the share: tile 0.25%, top 1.25% | run 12 and tile 7fac3ff: tile 0.28% (clock-tree root), top 1.30% (VSS at `u_desc_ram3`), not cleared; clean build's tile: 1.04 mV VDD, 1.00 mV VSS, 0.21% at 1.25 times (sign-off, runs/tile_drop_closure.png); top estimate with the new grid on run 12's route: 5.52 mV VSS, 5.17 mV VDD (1.10%) | tile: clean build (stage inputs of 2efc147), sign-off; top: `scripts/ir_trial.tcl` (specification, Hot spots) | tile cleared; top estimated, sign-off pending |
 | Die area | tile at most 8,300 um2, top at most 105,500 um2 | tile 8,249 um2, top 105,312 um2 | 7fac3ff tile and 697e8d4 top, sign-off | met |
 | Throughput window over the scaled window | at most 0.999 cycles | 267 - 256 x 25 / 24 = 0.33 | e935bcc, `test=throughput` | met |
 | Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and 697e8d4 top (run 12), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed; top (run 12): SIGNOFF PASS, 29 passed | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed (7fac3ff, built stage by stage; and in the clean `make signoff`, stage inputs of 2efc147: setup +11.6 ps at SS, hold +5.9 ps at FF); top (run 12): SIGNOFF PASS, 29 passed; the clean build's top not yet built | 7fac3ff and 2efc147 tile, 697e8d4 top, runs/signoff.csv (tile row of the clean build), runs/closure.rst | tile met in the clean build; top open |
 
 Documents
 ---------
