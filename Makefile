@@ -193,8 +193,14 @@ ifeq ($(LEVEL),cmu)
 	done
 endif
 	rm -f $(HANDOFF)/$(LEVEL).sdc
+ifeq ($(LEVEL),cmu)
+	@# The unit's M9 carries the supply alone, so its obstruction there is cut around the supply pins.
+	python3 scripts/handoff_lef.py --level $(LEVEL) --lef $(BUILD)/$(LEVEL).lef --netlist $(HANDOFF)/$(LEVEL).v \
+	  --settings $(LEVEL_DIR)/settings.tcl --out $(HANDOFF)/$(LEVEL).lef --clear-pins
+else
 	python3 scripts/handoff_lef.py --level $(LEVEL) --lef $(HANDOFF)/$(LEVEL).lef --netlist $(HANDOFF)/$(LEVEL).v \
 	  --settings $(LEVEL_DIR)/settings.tcl
+endif
 	python3 scripts/handoff_notes.py --level $(LEVEL) --netlist $(HANDOFF)/$(LEVEL).v --out $(HANDOFF)
 	@# The SEQ libraries of both sessions are copies whose clock gates time GCLK with scan_en held high.
 	@# OpenROAD reads them through a mirror of the platform, since flow/common.tcl reads the kit in place.

@@ -92,9 +92,12 @@ west   M4    ``scan_in[8]`` (y = 1.84), ``scan_in[9]`` (3.32), ``scan_en``
 Positions are pin centres in um from the die's lower left corner, as the
 final LEF gives them. A descriptor link stays short and straight when the
 growth blocks of cut ``k`` are placed straight north and south of tile
-``k``. The LEF obstructs M1 to M9 over the whole outline, so no chip
+``k``. The LEF obstructs M1 to M8 over the whole outline, so no chip
 signal crosses the unit. Inside, top signals are routed up to M7, and M8
-and M9 carry the supply only.
+and M9 carry the supply only. On M9 the obstruction covers the outline
+except the supply pins and 1.0 um round each (M9's spacing beside a wide
+strap), so that the chip's tools see the pins free; the hand-off step
+checks that no obstruction comes nearer.
 
 Neighbours and timing budgets
 -----------------------------
