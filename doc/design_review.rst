@@ -259,12 +259,22 @@ review and from the closure work after it (runs/closure.rst).
        the same on the descriptor inputs.
      - medium
      - Each port's buffer is placed at its pin and the net between them is
-       closed to repair, at both levels. The top's ECO stage keeps its
-       80 ps setup margin on paths into the tiles until views and flat
-       timing agree on the clean build.
-     - trial H (all 108 inputs drive only their buffer);
-       ``make -f mk/checks.mk check-flat-timing`` against the top's
-       sign-off on the clean ``make signoff``
+       closed to repair, at both levels, so the view's pin capacitance is
+       the real load. That did not close the gap: on the clean build the
+       views still read up to 50.3 ps better than flat timing at SS
+       (65.1 ps on run 12), on the configuration inputs and ``rst_n``. Its
+       cause is in the views themselves: ``write_timing_model`` writes each
+       input's setup and hold as one scalar, taken at one input slew, so a
+       slow edge at the pin is not charged. ``cfg_max_rounds[0]`` reaches
+       ``u_tile0`` at 216 ps of slew, and the tile's port buffer then takes
+       56.9 ps. Not mended: a view with constraint tables over the input
+       slew, or a slew limit on the tiles' input pins at the top, changes
+       the tile's views or the top's constraints and rebuilds the top. The
+       top's ECO stage therefore keeps its 80 ps setup margin on paths into
+       the tiles, and flat timing stays an own check of every build.
+     - ``make -f mk/reports.mk tile-inputs`` (views against flat timing on
+       every tile input pin, runs/closure.rst); ``make -f mk/checks.mk
+       check-flat-timing``
    * - The top's ECO stage could not add cells: its route stopped with
        DRT-1231 on pins of nets it had not touched, mostly scan enable
        pins.
@@ -281,9 +291,9 @@ review and from the closure work after it (runs/closure.rst).
        The top's ECO stage adds and routes cells again (hold buffers below
        4 ps, slew and capacitance repairs).
      - copies of the tile's route cut down to the pins' regions (DRT-1231
-       on ``u_export.entries[550]/D``); the tile's ECO stage of the clean
-       ``make signoff`` (one route attempt); the top's ECO stage on run
-       12's route with 4 hold buffers, routed to no marker
+       on ``u_export.entries[550]/D``); the ECO stages of the clean
+       ``make signoff``: the tile's 289 hold buffers and the top's 3, with
+       22 and 36 nets taken off, each routed to no marker in one attempt
        (runs/closure.rst)
    * - ``make ci`` ended with a fixed "12 passed, 0 failed", whatever had
        run.

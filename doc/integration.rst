@@ -19,22 +19,23 @@ reasons for its sizes and budgets are in the specification.
 Signed runs
 -----------
 
-The figures in these notes come from the last signed runs: the tile of
-commit 7fac3ff and the top's run 12, built with the scripts of commit
-697e8d4 on that tile's views. A clean rebuild with ``make signoff``
-replaces them with its own, and the README and the run records carry the
-figures of each run.
+The figures in these notes come from the clean ``make signoff`` of the
+release (README, Release 1.0): both levels built from an empty build
+folder with the design and flow files of commit f3f7aa8, each signed off
+by ``signoff run``, and the hand-off sets and own checks made from those
+databases.
 
 ===================================== ======================= =======================
-Figure                                Tile (commit 7fac3ff)   Top (run 12, 697e8d4)
+Figure                                Tile                    Top
 ===================================== ======================= =======================
-sign-off verdict                      SIGNOFF PASS, 26 checks SIGNOFF PASS, 29 checks
-setup at SS (0.63 V, 100 C)           +4.4 ps                 +12.0 ps
-hold at FF (0.77 V, 0 C)              +3.8 ps                 +1.4 ps
-flat timing, top with tiles (own)     in the top's figure      setup +6.5 ps, hold +1.2 ps
-power at power-virus activity, SS     3.879 mW                103.8 mW
-static drop at power virus, VDD       1.42 mV (0.225%)        3.50 mV (0.555%)
-static drop at power virus, VSS       1.35 mV (0.214%)        6.53 mV (1.036%)
+sign-off verdict                      SIGNOFF PASS, 26 checks SIGNOFF PASS, 28 checks
+release run (``--release``)           SIGNOFF PASS, 28 checks SIGNOFF PASS, 30 checks
+setup at SS (0.63 V, 100 C)           +11.6 ps                +9.3 ps
+hold at FF (0.77 V, 0 C)              +5.9 ps                 +3.6 ps
+flat timing, top with tiles (own)     in the top's figure     {FLAT_ROW}
+power at power-virus activity, SS     3.884 mW                103.8 mW
+static drop at power virus, VDD       1.04 mV (0.164%)        5.17 mV (0.820%)
+static drop at power virus, VSS       1.00 mV (0.159%)        5.52 mV (0.876%)
 routing, DRC, LVS                     pass                    pass
 ===================================== ======================= =======================
 
@@ -144,9 +145,9 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other
 and must both run whenever either reset is asserted. The unit's insertion
 delay from the ``clk`` pin to every flop and SRAM is budgeted at 600 ps in
-both modes, with at most 100 ps of skew. Run 12's final netlists, timed
-flat with the tiles, give 464.2 to 552.9 ps (88.7 ps of skew) at SS and
-315.8 to 377.9 ps (62.1 ps) at FF in both modes, and 5.7 ps of skew on
+both modes, with at most 100 ps of skew. The final netlists, timed flat
+with the tiles, give 471.6 to 553.4 ps (81.9 ps of skew) at SS and 321.6
+to 375.2 ps (53.6 ps) at FF in both modes, and 4.7 ps of skew on
 ``pclk``. The Liberty views time every port from the ``clk`` or ``pclk``
 pin, so their arcs include this latency (``clk`` to ``result_valid`` is
 about 840 ps at SS into 5 fF, for example).
@@ -197,7 +198,7 @@ columns 6 um apart, four rows 4 um apart), and the chip's bumps must sit at
 exactly these positions. Every SRAM has a VDD bump within 24.4 um and a VSS
 bump within 24.4 um of its centre.
 
-At the power virus the unit draws 103.8 mW (top run 12), which is
+At the power virus the unit draws 103.8 mW (the top's sign-off), which is
 103.8 mW / 0.63 V = 165 mA per rail, and 206 mA at 1.25 times. That is
 4.3 mA per VDD bump and 6.4 mA per VSS bump on average at 1.25 times. The
 bumps over the SRAM region carry more, because the SRAMs are the densest
@@ -210,8 +211,8 @@ the measured drops times 1.25:
 ============ ========= ========= ========== ===========================
 Rail         Tile      Top       Unit       Limit at 1.25 x
 ============ ========= ========= ========== ===========================
-VDD          0.281%    0.694%    0.975%     0.5%, 2.5%, 3% (18.9 mV)
-VSS          0.268%    1.295%    1.563%     0.5%, 2.5%, 3% (18.9 mV)
+VDD          0.206%    1.026%    1.231%     0.5%, 2.5%, 3% (18.9 mV)
+VSS          0.199%    1.094%    1.293%     0.5%, 2.5%, 3% (18.9 mV)
 ============ ========= ========= ========== ===========================
 
 The unit's figure adds the worst terminal of each level, wherever they lie,
@@ -221,12 +222,14 @@ therefore hold 0.63 V between VDD and VSS at every bump, at SS, with the
 currents above flowing, and any drop it takes before the bumps comes out
 of the chip's margin, not out of the unit's 3%.
 
-The worst spots lie on VSS over the east SRAMs. At the top, the five worst
-10 um squares of VSS are the SRAMs themselves (6.53 mV at
-``u_desc_ram3.u_macro``, 24.4 um from its VSS bump), and those of VDD lie
-on the SRAMs' clock buffers and the port buffers beside them (3.50 mV). In
-the tile, the worst squares are over the clock tree's root buffers at
-x = 30 to 40 um, a fraction of a um from an M6 strap. The tables in
+The worst spots lie over the east SRAMs. At the top, the five worst 10 um
+squares of VSS are the SRAMs themselves (5.52 mV at ``u_desc_ram2.u_macro``,
+24.4 um from its VSS bump), and VDD's worst is ``u_parent_ram1.u_macro``
+(5.17 mV, 24.5 um from its VDD bump), then the SRAMs' clock and port
+buffers (3.8 mV). The top's M8 gives VSS three straps of every five for
+these SRAMs (specification, Hot spots). In the tile, the worst squares hold
+clock leaf buffers (1.04 mV at ``clkbuf_leaf_8_clk_regs``), each on or
+within 2.5 um of an M6 strap. The tables in
 ``ir/ir.txt`` give every square with its cells and nearest feed. Sign-off
 takes each macro, SRAM or tile, as one load at its centre, so the drop
 inside a tile is the tile's own run, and the unit adds the two.
@@ -247,27 +250,27 @@ of them to four regrows, and spent 72.7% of the 9,283 cycles from the first
 round to the last in rounds. The whole run, reset and the APB checks at the
 end included, is 11,458.7 ns, or 11,458 ``clk`` cycles.
 
-The activity of that run on the final netlists of top run 12 and the tile
-of commit 7fac3ff is in ``power_virus/power_virus.saif``, from time 0 to
-11,458.7 ns, with every one of the 1,090,079 cell pins annotated. The run
-uses the kit's cell models without delays, so glitch power is left out, as
-it is in sign-off. OpenSTA gives at SS with the SS parasitics:
+The activity of that run on the final netlists of the clean build is in
+``power_virus/power_virus.saif``, from time 0 to 11,458.7 ns, with every
+one of the 1,084,077 cell pins annotated. The run uses the kit's cell
+models without delays, so glitch power is left out, as it is in sign-off.
+OpenSTA gives at SS with the SS parasitics:
 
 ==================================== ======== ============= ================
-Group                                Cells    Gate level    Sign-off, run 12
+Group                                Cells    Gate level    Sign-off
 ==================================== ======== ============= ================
-top's own cells                      53,764   18.09 mW      18.10 mW
-eight tiles                          213,648  31.05 mW      8 x 3.879 mW
+top's own cells                      53,779   18.07 mW      18.07 mW
+eight tiles                          210,632  31.09 mW      8 x 3.884 mW
 eight SRAMs, from their Liberty      8        22.62 mW      22.70 mW
 eight SRAMs, 4 mW each on top                 not included  32.0 mW
-**unit**                                      **71.76 mW**  **103.8 mW**
+**unit**                                      **71.78 mW**  **103.84 mW**
 ==================================== ======== ============= ================
 
 Sign-off's power settings give each SRAM 4 mW, the specification's
 estimate at one access per cycle, and its figure carries that on top of
 the SRAMs' Liberty power. With the same 32 mW added, the gate-level
-activity gives 103.76 mW, which agrees with sign-off within 0.1 mW. A tile
-takes 3.881 mW inside the unit, against 3.879 mW in its own sign-off run.
+activity gives 103.78 mW, which agrees with sign-off within 0.1 mW. A tile
+takes 3.886 mW inside the unit, against 3.884 mW in its own sign-off run.
 ``power_virus/power.txt`` has the report, and ``power_virus/rounds.txt``
 the rounds of every tile.
 
@@ -360,8 +363,8 @@ Chain    Pins                     Clock  Flops  Lockup latch                Outp
 Every flop inverts, so a chain of an odd length shows its data inverted at
 ``scan_out``. Chain 8 runs east along the south half of the link channel,
 through the top's region in columns and back west along the north half, so
-it ends by the west pins. The lengths are those of run 12 and the tile of
-commit 7fac3ff, as ``tests/scan_shift/chains.py`` traced them, and the scan
+it ends by the west pins. The lengths are those of the final netlists,
+as ``tests/scan_shift/chains.py`` traced them, and the scan
 shift check on those netlists compared 640 bits through all ten chains with
 none wrong.
 
@@ -414,38 +417,39 @@ The sequence:
 
 After BIST every valid and counted bit is clear, so nothing the test wrote
 is read as live, and the next window starts clean. ``tests/bist_netlist``
-runs this sequence on the final netlists (top run 12 and the tile of
-commit 7fac3ff) and passes.
+runs this sequence on the final netlists and passes.
 
 Limitations
 -----------
 
-These items were still open at the signed runs (README, Open items, and the
-pending list of the sign-off):
+These items are open at the release (README, Open items, and the pending
+list of the sign-off):
 
-* The timing margins are thin: 12.0 ps of setup and 1.4 ps of hold at
-  sign-off, 6.5 ps and 1.2 ps flat. The chip's timing of the unit through
+* The timing margins are thin: 9.3 ps of setup and 3.6 ps of hold at
+  sign-off, 9.1 ps and 3.5 ps flat. The chip's timing of the unit through
   the Liberty views should keep the derates and uncertainties of the
   specification.
-* The tiles' timing views are optimistic on an input that a weak top
-  driver reaches over a long wire (``cfg_max_rounds[2]`` into ``u_tile0``:
-  +65.3 ps in the views, -0.9 ps flat on run 12's first ECO database). The
-  top's ECO stage keeps 80 ps of margin on such paths, and only a flat
-  timing session sees the gap.
-* The reset register of the core was left on its own leaf of the clock
-  tree in run 12, 86 ps after the registers its worst paths end on.
-* The top's ECO stage cannot add cells without its router stopping, so it
-  only swaps the threshold voltage of routed cells.
-* The routed east zone of the clock comes up to 30 ps before the zones
-  under tiles 4 to 7 at SS.
-* The tile's clock tree is 215 to 279 ps deep with 63.6 ps of skew at SS,
-  over the tile's share of 200 ps and 40 ps and within the unit's 600 ps
-  and 100 ps.
-* ``make signoff`` has not run end to end from a clean checkout. Each
-  stage, both ``signoff run`` calls and the own checks ran from their own
-  make targets.
-* The top has about three times the specification's estimate of its own
-  instances (44,576 cells at synthesis against 15,000).
+* Every Liberty view here, the unit's and the tile's, gives each input's
+  setup and hold as one scalar, written by OpenSTA's
+  ``write_timing_model`` at one input slew, so a slow edge at an input pin
+  is not charged to the unit. Inside the unit, the tiles' views read the
+  top's paths into the tiles up to 50.3 ps better in setup at SS and
+  17.2 ps better in hold at FF than flat timing, on pins that the top
+  reaches with up to 216 ps of slew; the top keeps 80 ps of setup margin
+  on those paths, and flat timing passes. At the chip, keep the edges at
+  the unit's inputs sharp (the views were written from constraints
+  without a driving cell), or time the unit from its netlists and SPEF
+  with ``cmu_func.sdc`` as shown above.
+* The unit's TT and FF views give ``max_clock_tree_path`` at the tiles'
+  clock pins, not at their registers; the SS view includes the tiles'
+  trees. Take the clock latency from the SS view or from the figures
+  under Clocks and resets.
+* The unit's GDS repeats the shapes of the library and via cells that it
+  shares with the tile's GDS; the shapes are equal, and DRC and LVS pass
+  on it.
+* The unit has 264,411 instances as placed against the specification's
+  about 223,000; its own top has 53,779 against a first estimate of
+  15,000.
 * The SRAMs have only a typical timing view, so every figure through them
   (timing, power and drop) is an estimate.
 * Sign-off's power and drop come from a run without cell delays, so glitch

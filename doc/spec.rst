@@ -396,8 +396,8 @@ The estimate above was made for the first form of the top. The top as
 built synthesizes to 44,576 cells of its own, three times the estimate,
 and before the union unit got its find window it synthesized to 32,434
 (see the record "Sustained rate on the RTL", section "The find window").
-The counts below are those of top run 12 (commit 697e8d4, synthesized from
-the RTL of commit e935bcc), taken from its synthesized netlist and its
+The counts below are those of the release's clean build (scripts of commit
+f3f7aa8, RTL of commit e935bcc), taken from its synthesized netlist and its
 final database:
 
 =========================== ============ ============ =======
@@ -412,16 +412,16 @@ stores' flag arrays (valid  9,154        9,154        2,048
 and counted bits)
 epoch control and arbiter   2,930        2,930        198
 APB registers and BIST      1,946        1,946        376
-test and clock cells        66           814          0
-repair buffers              0            8,438        0
-other                       11           13           5
-**total**                   **44,576**   **53,764**   **8,688**
+test and clock cells        66           813          0
+repair buffers              0            8,453        0
+other                       11           14           5
+**total**                   **44,576**   **53,779**   **8,688**
 =========================== ============ ============ =======
 
 The cells are counted by these rules:
 
 * Only the top's standard cells count. The tiles and the SRAMs are macros,
-  and taps and fill (372,328 in the final database) are left out.
+  and taps and fill (372,432 in the final database) are left out.
 * A register belongs to the unit in its name. Yosys names a register after
   the signal it drives, so the output registers of a unit carry the top's
   signal name and are counted with the unit that drives it (for example
@@ -434,35 +434,35 @@ The cells are counted by these rules:
   win a tie. The reset synchronizers and the core reset register lend
   their unit to no gate, because they reach nearly every register.
 * The 64 clock gates of the link receivers' FIFOs, the two lockup latches,
-  the clock tree buffers (``clkbuf_*``, 747) and the ``scan_mode`` port
+  the clock tree buffers (``clkbuf_*``, 746) and the ``scan_mode`` port
   buffer are test and clock cells.
 * Every synthesized cell is found by its name in the final database, so a
   unit's placed count equals its count at synthesis. The cells added
   after synthesis are counted by the names that their stages give them: hold buffers
-  (``hold*``, 2,538), placement and timing repair (``place*``,
-  ``rebuffer*``, ``clone*``, 3,965), slew and long-wire buffers
-  (``load_slew*``, ``wire*``, 554), port buffers (``input*``, ``output*``,
-  959) and the reset and flag-clear trees (``fanout_*``, 422). The database
-  holds no ``split*`` cell.
+  (``hold*``, 2,599), placement and timing repair (``place*``,
+  ``rebuffer*``, ``clone*``, 3,983), slew and long-wire buffers
+  (``load_slew*``, ``wire*``, 490), port buffers (``input*``, ``output*``,
+  959) and the reset and flag-clear trees (``fanout_*``, 422). One
+  ``split*`` cell has no known stage and is counted as other.
 * The row "other" holds the reset synchronizers, the core reset register
   and their tie cells.
 * Flops are flip-flops. Scan replaces them one for one, so the count is the
   same as placed.
 
-With the tile of commit 7fac3ff, the unit as placed is:
+With the clean build's tile, the unit as placed is:
 
 ============================== ====================
 Part                           Instances as placed
 ============================== ====================
-tiles, 8 x 26,706              213,648
-top, its own cells             53,764
-**unit**                       **267,412**
+tiles, 8 x 26,329              210,632
+top, its own cells             53,779
+**unit**                       **264,411**
 specified                      about 223,000
 ============================== ====================
 
-The unit is 44,412 instances (20%) over its specified size. The tiles come
-within 3% of their planned 26,000 (5,648 over in all), and the other 38,764
-are the top's.
+The unit is 41,411 instances (18.6%) over its specified size. The tiles
+come within 1.3% of their planned 26,000 (2,632 over in all), and the
+other 38,779 are the top's.
 The union unit and its flag arrays take 23,723 of the top's 44,576 cells at
 synthesis. The union unit's window of six records, its sixteen write-back
 entries and its link rings (see the microarchitecture document, section
@@ -470,7 +470,7 @@ entries and its link rings (see the microarchitecture document, section
 2,048 flops with their set decoders and three lookups over 1,024 roots
 each. The emitter's window of ten members adds 7,508 cells. The link
 receivers (7,334) keep most of their flops in the beat FIFOs. Placement,
-the clock tree and the repairs then add 9,188 instances (21%), most of them
+the clock tree and the repairs then add 9,203 instances (21%), most of them
 hold and placement buffers.
 
 The tables were made by ``openroad -no_init -no_splash -python -exit
@@ -792,6 +792,22 @@ times. Two VSS straps of every three gave 5.35 mV and 5.94 mV, which moves
 the hot spot to VDD. Wider straps are not possible, since M8 is drawn at
 its 2 um maximum with the 1 um spacing that the deck asks beside a long
 edge.
+
+The clean ``make signoff`` of the release measured both levels' drop at
+sign-off, with every hot spot cleared:
+
+======= ==== ========================================= ========== =========
+Level   Rail Worst square and its worst terminal        Drop       At 1.25 x
+======= ==== ========================================= ========== =========
+tile    VDD  (30, 10) um, ``clkbuf_leaf_8_clk_regs``    1.04 mV    0.21%
+tile    VSS  (30, 10) um, ``clkbuf_leaf_8_clk_regs``    1.00 mV    0.20%
+top     VDD  (740, 90) um, ``u_parent_ram1``            5.17 mV    1.03%
+top     VSS  (800, 40) um, ``u_desc_ram2``              5.52 mV    1.09%
+======= ==== ========================================= ========== =========
+
+The tile's former worst square, the clock root's, fell from 1.42 mV to
+0.87 mV, and the unit's worst at 1.25 times is 1.23% on VDD and 1.29% on
+VSS, within the 1.5% that the halved shares give.
 
 Figures from the runs
 ---------------------

@@ -264,9 +264,167 @@ tree (``Core reset register: clocked from clknet_1_1__leaf_clknet_zone_4,
 508.7 ps at SS (was 553.8 ps; earliest register 490.4 ps)``) and ended at
 +0.9 ps setup at SS and +9.0 ps hold at FF (run 12: -0.3 ps and +6.9 ps;
 the top on trial H's views, with the register on its leaf: -20.0 ps on
-the reset path into ``granted_record[35]``). When this record was written
-the top was in its global-route stage; ``make signoff`` on the same build
-folder finishes the run, with the finished stages kept by their stamps.
+the reset path into ``granted_record[35]``). The session that ran it
+ended in the top's global-route stage, which was lost with it.
+
+The third start, at 02:46 on 2026-12-26, was ``make signoff
+SIGNOFF_FLAGS="--record -j 6"`` on the same build folder in the clone
+moved to commit 96c3ff7, whose changes since 81994bb touched no input of
+a stage (documents, records, the pending list and one comment of the
+top's ECO stage, which had not run). Its stamps kept every tile stage and
+the top's stages up to the clock tree; the tile's sign-off ran again
+beside the top's build and passed as before (SIGNOFF PASS, 26 checks,
+the same figures). The clone was moved to commit f3f7aa8 while the top's
+views were written, before its sign-off; that commit changed the
+hand-off step's LEF and two report scripts, and no input of a layout
+stage. The third start ended at 06:39 with every step passed and make's
+exit status 0, 3 hours 53 minutes after it began. The top's stages in this
+start:
+
+================= ========= ============================================
+Top stage         Time      Figures
+================= ========= ============================================
+global route      1,464 s   four repair rounds (setup at SS -16.0,
+                            -6.4, -7.4, -4.3 ps; 96 hold buffers in
+                            all), then the slew repair on the last
+                            route (11 pins, 14 buffers): -2.4 ps at SS,
+                            hold +9.6 ps at FF; 0 overflow
+route             3,159 s   0 markers
+extract, ECO      2,260 s   routed -13.6 ps at SS (TNS -43.5 ps), hold
+                            +2.2 ps at FF; 82 cells to SLVT on 11
+                            paths and 16 on 3 tile-input paths, 3 hold
+                            buffers, 8 nets with changed pins and 36
+                            with a break inside a pin routed in one
+                            attempt (502, 308, 287, 6, 0 markers, no
+                            DRT-1231 stop); +9.3 ps at SS, +3.6 ps at
+                            FF after it
+slew, finish,     7.5 min   no pin over the slew limit; 53,795 cells
+views                       (taps and fill aside), 475 SLVT (0.9%)
+================= ========= ============================================
+
+The top's global route came out 9 ps better than on the trial's views
+(-2.4 ps against -11.7 ps), and its detailed route 11 ps worse than its
+global route, as run 12's did (-4.5 to -11.0 ps). The ECO stage's route
+took 35 minutes at ten threads, against 75 at four threads in the trial
+on run 12's route, and took hold from +2.2 ps to +3.6 ps with 3 buffers
+where the trial added 4.
+
+The top's ``signoff run --record -j 6`` then gave (2,889 s, the deck's
+windows the longest)::
+
+    PASS  slack        42 of 42 items passed, 484 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  mutants      2 of 2 items passed, 2444 s
+    PASS  drc          3 of 3 items passed, 2889 s
+            note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+    SIGNOFF PASS cmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=103.84 period_ns=1 setup_slack_ns=0.00935 hold_slack_ns=0.003611 ...
+
+(The clone's ``../shared/lock`` does not exist, so the lock is not
+applicable in it.) Both hand-off sets were built, and each one's SDC in
+sta alone gave sign-off's worst setup and hold in both modes at all three
+corners (``handoff_compare: PASS``; the top's func mode: setup 9.350 ps at
+SS, hold 3.611 ps at FF). The power-virus activity on the final netlists
+gives 71.78 mW at gate level, 103.78 mW with the SRAMs' 32 mW, against
+sign-off's 103.84 mW. The own checks all passed::
+
+    clk  64510 sinks  471.6 to 553.4 ps  81.9 ps skew  (SS, both modes)
+    clk  64510 sinks  321.6 to 375.2 ps  53.6 ps skew  (FF, both modes)
+    cmu_tile alone    214.7 to 270.8 ps  56.1 ps skew at SS, 125.1 to 163.4 ps 38.3 ps at FF
+    flat timing       setup SS +9.1 ps, hold FF +3.5 ps
+    vt_share          unit, 8 tiles and top: 264,411 cells, SLVT 0.20%
+    channels          11.88 um between tiles and in the link channel, 11.77 um to the SRAM region
+    reset_x           1001 checks, 0 with an unknown control output (RTL and netlist)
+    scan_shift        10 chains, longest 8619 flops, 640 bits compared, 0 wrong
+    bist              BIST_STATUS 0x00000200 after 29 polls (FAIL 00000000, BUSY 0, DONE 1)
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` on the same databases, each with its own
+``--out``, from the clone at commit f3f7aa8 with the lock beside it: the
+top gave SIGNOFF PASS with 30 checks (``lock`` and ``record`` passed, the
+figures equal to the recorded ones), and the tile SIGNOFF PASS with 28.
+A first release run of the tile, before the lock was beside the clone,
+gave SIGNOFF PASS with 27 checks and the lock not applicable.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each level before the changes of this record (tile of commit 7fac3ff, top
+run 12) and in the clean build. Drops are sign-off's at the power virus;
+clocks are the own check's, flat for the unit and alone for the tile, both
+modes; the top's cells are its own, the tiles and SRAMs aside.
+
+=============================== ===================== =====================
+Figure                          Before                Clean build
+=============================== ===================== =====================
+tile, worst VDD / VSS           1.42 / 1.35 mV        1.04 / 1.00 mV
+tile, clock root square         1.42 mV               0.87 mV
+tile, at 1.25 times (share      0.28% (not cleared)   0.21% (cleared)
+0.25%)
+tile clock at SS                215.2 to 278.9 ps,    214.7 to 270.8 ps,
+                                63.6 ps skew          56.1 ps skew
+tile clock at FF                128.7 to 173.9 ps,    125.1 to 163.4 ps,
+                                45.2 ps skew          38.3 ps skew
+tile setup SS / hold FF         +4.4 / +3.8 ps        +11.6 / +5.9 ps
+tile instances                  26,706                26,329 (-377: 289
+                                                      hold buffers in the
+                                                      ECO stage, 712
+                                                      before)
+top, worst VDD / VSS            3.50 / 6.53 mV        5.17 / 5.52 mV
+top, ``u_desc_ram3`` square     6.53 mV (VSS)         5.33 mV (VSS)
+top, at 1.25 times (share       1.30% (not cleared)   1.09% (cleared)
+1.25%)
+unit at 1.25 times, VDD / VSS   0.98% / 1.56%         1.23% / 1.29%
+flat clock at SS                464.2 to 552.9 ps,    471.6 to 553.4 ps,
+                                88.7 ps skew          81.9 ps skew
+flat clock at FF                315.8 to 377.9 ps,    321.6 to 375.2 ps,
+                                62.1 ps skew          53.6 ps skew
+top setup SS / hold FF          +12.0 / +1.4 ps       +9.3 / +3.6 ps
+flat setup SS / hold FF         +6.5 / +1.2 ps        +9.1 / +3.5 ps
+top instances                   53,764                53,779
+=============================== ===================== =====================
+
+.. image:: top_drop_closure.png
+
+runs/top_drop_closure.png is the top's drop map in the clean build (both
+rails, 1 um bins, blue none, red the worst; run 12's is
+runs/top_drop.png), and runs/top_route_closure.png its layout.
+
+Tile views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f mk/reports.mk tile-inputs`` times the worst path through every
+input pin of every tile (856 pins) twice at each corner: with the tiles'
+timing views, as the top's stages and sign-off do, and flat, with the
+tiles' netlists and parasitics. On run 12 (tile of 7fac3ff) and on the
+clean build:
+
+=============================== ======================= =======================
+Pin, corner                     Run 12: views, flat     Clean build: views,
+                                                        flat
+=============================== ======================= =======================
+largest gap, setup at SS        65.1 ps on              50.3 ps on
+                                ``u_tile0/cfg_max_      ``u_tile0/cfg_max_
+                                rounds[2]`` (146.2,     rounds[0]`` (147.6,
+                                81.1)                   97.3)
+least flat setup at SS          41.0 ps                 53.0 ps
+largest gap, hold at FF         17.6 ps on              17.2 ps on
+                                ``u_tile3/north_valid`` ``u_tile3/north_last``
+least flat hold at FF           9.7 ps                  20.6 ps
+=============================== ======================= =======================
+
+The port buffers at the tiles' pins took the gap down by 15 ps at most:
+the views still read the configuration inputs and ``rst_n`` 35 to 50 ps
+better at SS. The path shows why. ``cfg_max_rounds[0]`` leaves the top's
+register and its buffer chain and reaches ``u_tile0`` at 216 ps of slew
+over 49 fF; flat, the tile's port buffer there takes 56.9 ps, while the
+view's setup at that pin is one scalar (13.8 ps, ``setup_rising``), which
+``write_timing_model`` takes at one input slew. The views have no slew
+axis for their constraints, so no placement of the tile changes this. The
+top's ECO stage keeps its 80 ps margin on paths into the tiles (it swapped
+16 cells on three such paths in the clean build), and flat timing passes.
 
 .. image:: tile_route_closure.png
 

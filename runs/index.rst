@@ -134,6 +134,16 @@ rounds)                                                                         
 top on trial H's       d423235  global    -11.7    -42.5 ps   +9.7    0         --     54,957; 18 slew pins
 views                           route                                                  over, none after the
                                                                                        slew repair (a6cc77f)
+tile, clean make       2efc147  ECO       +11.6    0          +5.9    --        0      26,329; 289 hold
+signoff                                                                                buffers, one route
+                                                                                       attempt (3,617 s)
+top, clean make        96c3ff7  global    -2.4     -4.7 ps    +9.6    0         --     four repair rounds and
+signoff                         route                                                  the slew repair
+top, clean make        96c3ff7  detailed  -13.6    -43.5 ps   +2.2    --        0      3,159 s at ten threads
+signoff                         route
+top, clean make        96c3ff7  ECO       +9.3     0          +3.6    --        0      98 cells to SLVT, 3 hold
+signoff                                                                                buffers, 44 nets routed
+                                                                                       (one attempt)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -152,4 +162,6 @@ Records:
   ``make signoff`` (closure.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
-Not run yet: an ECO stage on the top that adds cells and whose route converges.
+The top's ECO stage adds cells and routes them: in the clean ``make
+signoff`` it added 3 hold buffers and routed them with 44 nets to no
+marker in one attempt.

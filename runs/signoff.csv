@@ -2,20 +2,21 @@ name,figure,value
 cmu,bench_sites,25
 cmu,bench_throughput_window_cycles,267
 cmu,bench_window_cycles,62
-cmu,cell_area_um2,7907.51
+cmu,cell_area_um2,7901.76
 cmu,core_area_um2,103276
 cmu,die_area_um2,105312
 cmu,excepted_endpoints,1288
 cmu,exceptions,9
-cmu,hold_slack_ns,0.001382
+cmu,hold_slack_ns,0.003611
 cmu,max_delays_ns,3
 cmu,period_ns,1
-cmu,power_mw,103.829
-cmu,setup_slack_ns,0.012006
+cmu,power_mw,103.841
+cmu,setup_slack_ns,0.00935
 cmu,synth_cells,44576
+cmu,throughput_cycles_over_scaled_window,0.333333
 cmu,timed_endpoints,37769
 cmu,window_cycles_at_24_sites,59.52
-cmu,wire_length_um,496328
+cmu,wire_length_um,493250
 cmu_tile,bench_sites,25
 cmu_tile,bench_throughput_window_cycles,267
 cmu_tile,bench_window_cycles,62

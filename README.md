@@ -11,54 +11,68 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed top (run 12, commit 697e8d4, after its ECO and slew stages): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route.png)
+![Routed top of the clean make signoff (commit f3f7aa8): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route_closure.png)
 
-![Routed tile, M4 to M6 shown (commit 862ebe4)](runs/tile_route.png)
+![Routed tile of the clean make signoff, cells coloured by unit](runs/tile_route_closure.png)
 
-**Status: both levels have passed whole sign-off runs, each built stage by
-stage; the unit is not signed off yet.** It is signed off when one `make
-signoff` from a clean checkout gives SIGNOFF PASS at both levels with every
-own check passing, and that run has not yet finished. The tile of commit
-7fac3ff passed its whole `signoff run` (SIGNOFF PASS, 26 checks, setup +4.4
-ps at SS, hold +3.8 ps at FF) and the top's run 12 (scripts of commit
-697e8d4, on that tile's views) passed its own (SIGNOFF PASS, 29 checks,
-setup +12.0 ps at SS, hold +1.4 ps at FF, IR drop VSS 1.04% and VDD 0.56%
-at 103.8 mW on the power virus), with every own check passing on their
-final netlists (flat setup +6.5 ps, hold +1.2 ps). Both were built by make,
-but in parts and with stops (see the open items), and the scripts have
-changed since for the power virus's hot spots and the review below. The
-RTL meets the sustained rate, and all twelve bench runs, coverage and
-mutants pass at both levels.
+**Status: signed off.** One `make signoff SIGNOFF_FLAGS="--record -j 6"`
+on an empty build folder, in a clone whose design and flow files are those
+of commit f3f7aa8, gave SIGNOFF PASS at both levels (tile 26 checks, top
+28), built both hand-off sets, and every own check passed
+(runs/closure.rst, "The clean make signoff"). `signoff run --release` on
+its databases gave SIGNOFF PASS at both levels (tile 28 checks, top 30,
+the lock and the recorded figures compared). Open items are listed below.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged `v1.0`. Its figures all come from the
+clean `make signoff` and the release runs above, made with the design,
+constraint and flow files of commit f3f7aa8; the commits after f3f7aa8 up
+to the tag change only documents, run records and the pending list. The
+hand-off set is `build/cmu/handoff` after `make signoff` (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF per corner, one SDC a mode, drop
+maps and the power-virus activity); doc/integration.rst describes it and
+how to use it.
+
+| Level | Verdict | Setup at SS | Hold at FF | Drop at the power virus (VDD, VSS) | Power |
+| --- | --- | --- | --- | --- | --- |
+| tile | SIGNOFF PASS, 26 checks; release 28 | +11.6 ps | +5.9 ps | 1.04 mV, 1.00 mV (0.16%) | 3.88 mW |
+| top | SIGNOFF PASS, 28 checks; release 30 | +9.3 ps | +3.6 ps | 5.17 mV (0.82%), 5.52 mV (0.88%) | 103.8 mW |
+| unit, flat (own checks) | all pass | setup +9.1 ps at SS | hold +3.5 ps at FF | VDD 1.23%, VSS 1.29% at 1.25 times, against 3% | |
 
 Targets
 -------
 
-Figures name the commit and the run that made them. Runs are described in
-`runs/` (runs/index.rst has the table of runs).
+Figures name the commit and the run that made them. "Clean build" is the
+clean `make signoff` of commit f3f7aa8 (layout stages unchanged since
+96c3ff7; the tile's since 2efc147). Runs are described in `runs/`
+(runs/index.rst has the table of runs).
 
 | Target | Limit | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Bench on the RTL | 12 runs pass | 12 pass | d111b67, `signoff run --only bench` | met |
-| Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | d111b67, `signoff run --only coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | d111b67, `signoff run --only mutants` (top) and the tile's whole sign-off run | met |
-| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites | e935bcc, `test=power_virus` (same figure at 88e276a) | met on the RTL |
-| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | e935bcc, `test=throughput` (same figure at 88e276a) | met on the RTL |
-| Tile size as placed | about 26,000 | 26,706 instances after the ECO stage, taps and fill aside, at `SITES` = 25 | 7fac3ff, tile ECO stage | met |
-| Top size of its own | about 15,000 | 44,576 cells from synthesis (sign-off's count), 53,764 placed in the final netlist | 697e8d4, run 12 sign-off and `scripts/vt_share.py` | over the estimate |
+| Bench on the RTL | 12 runs pass | 12 pass at each level | clean build, both sign-off runs (bench) | met |
+| Coverage, all runs | 90% of lines and branches | 100% of lines and branches at both levels | clean build, both sign-off runs | met |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | clean build, both sign-off runs | met |
+| Sustained rate, power virus (scaled to 24 sites) | 256 cycles a window | 62 at 25 sites (59.52 at 24) | clean build, sign-off (bench) | met |
+| Sustained rate, 256 runs a window | 267 cycles at 25 sites | 267 | clean build, sign-off (bench) | met |
+| Throughput window over the scaled window | at most 0.999 cycles | 267 - 256 x 25 / 24 = 0.33 | clean build, top sign-off (goals) | met |
+| Tile size as placed | about 26,000 | 26,329 instances, taps and fill aside, at `SITES` = 25 | clean build, tile sign-off | met |
+| Unit size as placed | about 223,000 | 8 x 26,329 + 53,779 = 264,411 (18.6% over; the top's own 53,779 against the first estimate of 15,000) | clean build, both sign-off runs | over, listed in signoff/pending |
+| Die area | tile at most 8,300 um2, top at most 105,500 um2 | tile 8,249 um2, top 105,312 um2 | clean build, sign-off (goals) | met |
 | Tile outline | 3:2 at 58% | 3:2, 57.7% of a 7,854 um2 core at global placement | 862ebe4, tile route | met |
-| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | 697e8d4, `scripts/channels.tcl` on run 12 (same figures on runs 10 and 11) | met |
-| Tile timing, routed, SS setup / FF hold | not negative | setup +4.4 ps at SS (scan_out; +7.1 ps between registers), hold +3.8 ps at FF after the ECO and slew stages, both modes | 7fac3ff, tile sign-off | met |
-| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | tile alone: 215.2 to 278.9 ps, 63.6 ps skew at SS, 128.7 to 173.9 ps, 45.2 ps at FF, both modes; clock slew 53.2 ps at TT (limit 60), port skew 43.5 ps at SS (limit 50) | 7fac3ff, `scripts/clock_tree.tcl` and tile sign-off | met |
-| Top setup (SS) / hold (FF) | not negative | run 12: -4.5 ps / +8.5 ps at global route; -11.0 ps / -0.3 ps routed; +12.0 ps / +1.4 ps after the ECO stage's Vt swaps, sign-off; flat timing (own check): setup +6.5 ps at SS, hold +1.2 ps at FF (run 11: -68.7 ps / +0.8 ps at sign-off) | 697e8d4, runs/top_route.rst, runs/signoff.csv and `make -f mk/checks.mk check-flat-timing` | met |
-| Clock insertion and skew, flat | 600 ps, 100 ps | clk 464.2 to 552.9 ps, 88.7 ps skew at SS; 315.8 to 377.9 ps, 62.1 ps at FF, both modes; pclk 5.7 ps skew (run 12's final netlists) | 697e8d4, `make -f mk/checks.mk check-clock` | met |
-| SLVT share | at most 25% | tile 0.05% (13), top 0.88% (474, after the ECO stage's Vt swaps), unit 0.22% of 267,412 cells | 7fac3ff tile and 697e8d4 top (run 12), `scripts/vt_share.py` on the final netlists | met |
-| Routing, DRC, LVS | no violation | tile: routing, drc (36 of 96 windows drawn) and lvs pass; top (run 12): routing, drc and lvs pass | 7fac3ff tile, 697e8d4 top, runs/signoff.csv | met |
-| Static IR drop per rail at the power virus | 0.4% tile, 2.0% top (0.5% and 2.5% at 1.25 times; unit 3%) | tile: 0.225% (1.42 mV) at the power virus's 3.88 mW, fed at its M6 pins (runs/tile_drop.png); top: VDD 0.56% (3.5 mV), VSS 1.04% (6.53 mV at the east descriptor RAMs) at 103.8 mW from the bumps (runs/top_drop.png); at 1.25 times: tile 0.28%, top 1.30%, unit 1.58% (VSS) | 7fac3ff tile and 697e8d4 top (run 12) | met |
-| Power-virus hot spots, cleared (specification, Power) | at 1.25 times, half the share: tile 0.25%, top 1.25% | run 12 and tile 7fac3ff: tile 0.28% (clock-tree root), top 1.30% (VSS at `u_desc_ram3`), not cleared; clean build's tile: 1.04 mV VDD, 1.00 mV VSS, 0.21% at 1.25 times (sign-off, runs/tile_drop_closure.png); top estimate with the new grid on run 12's route: 5.52 mV VSS, 5.17 mV VDD (1.10%) | tile: clean build (stage inputs of 2efc147), sign-off; top: `scripts/ir_trial.tcl` (specification, Hot spots) | tile cleared; top estimated, sign-off pending |
-| Die area | tile at most 8,300 um2, top at most 105,500 um2 | tile 8,249 um2, top 105,312 um2 | 7fac3ff tile and 697e8d4 top, sign-off | met |
-| Throughput window over the scaled window | at most 0.999 cycles | 267 - 256 x 25 / 24 = 0.33 | e935bcc, `test=throughput` | met |
-| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops), 640 bits compared, none wrong | 7fac3ff tile and 697e8d4 top (run 12), `tests/scan_shift/run.sh` | met |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 passed (7fac3ff, built stage by stage; and in the clean `make signoff`, stage inputs of 2efc147: setup +11.6 ps at SS, hold +5.9 ps at FF); top (run 12): SIGNOFF PASS, 29 passed; the clean build's top not yet built | 7fac3ff and 2efc147 tile, 697e8d4 top, runs/signoff.csv (tile row of the clean build), runs/closure.rst | tile met in the clean build; top open |
+| Top channels | at most 12 um | 11.88 um between tiles and in the link channel, 11.77 um from the tile row to the SRAM region | clean build, `scripts/channels.tcl` | met |
+| Tile timing, SS setup / FF hold | not negative | +11.6 ps / +5.9 ps, both modes | clean build, tile sign-off | met |
+| Top timing, SS setup / FF hold | not negative | +9.3 ps / +3.6 ps, both modes (global route -2.4 / +9.6, routed -13.6 / +2.2, after the ECO stage +9.3 / +3.6) | clean build, top sign-off, runs/closure.rst | met |
+| Flat timing, top with its tiles | not negative | setup +9.1 ps at SS, hold +3.5 ps at FF, func mode (run 12: +6.5 ps, +1.2 ps) | clean build, `make -f mk/checks.mk check-flat-timing` | met |
+| Clock insertion and skew, flat | 600 ps, 100 ps | clk 471.6 to 553.4 ps, 81.9 ps skew at SS; 321.6 to 375.2 ps, 53.6 ps at FF, both modes; pclk 4.7 ps skew at SS | clean build, `make -f mk/checks.mk check-clock` | met |
+| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | tile alone 214.7 to 270.8 ps, 56.1 ps skew at SS; 125.1 to 163.4 ps, 38.3 ps at FF, both modes; clock slew 52.2 ps at TT (limit 60), port skew 18.8 ps at SS (limit 50) | clean build, `scripts/clock_tree.tcl`, tile sign-off | met |
+| SLVT share | at most 25% | tile 0.03% (8), top 0.88% (475, after the ECO stage's Vt swaps), unit 0.20% of 264,411 cells | clean build, `scripts/vt_share.py` | met |
+| Static IR drop per rail at the power virus | 0.4% tile, 2.0% top; at 1.25 times 0.5% and 2.5%, unit 3% | tile VDD 1.04 mV (0.164%), VSS 1.00 mV (0.159%) at 3.88 mW; top VDD 5.17 mV (0.820%), VSS 5.52 mV (0.876%) at 103.8 mW from the bumps; at 1.25 times: tile 0.206% / 0.199%, top 1.026% / 1.094%, unit VDD 1.231%, VSS 1.293% | clean build, both sign-off runs, hand-off `ir/ir.txt` | met |
+| Power-virus hot spots cleared (specification, Hot spots) | at 1.25 times at most half the share: tile 0.25%, top 1.25% | tile 0.206% (a clock leaf buffer), top 1.094% (VSS at `u_desc_ram2`); before: tile 0.28%, top 1.30% (tile 7fac3ff, run 12) | clean build, runs/closure.rst | met |
+| Routing, DRC, LVS | no violation | both levels: routing, drc and lvs pass (the deck ran on 36 of the tile's 96 windows and 214 of the top's 1,066; 16,903 and 304,959 markers lie in rules that stock blocks break too, which sign-off does not judge) | clean build, both sign-off runs | met |
+| Scan shift on the final netlist | every chain | tile: one chain of 6,984 flops in each tile; unit: all 10 chains (8 x 6,984, 8,619 and 65 flops, 64,556 scan flops), 640 bits compared, none wrong | clean build, `tests/scan_shift/run.sh` | met |
+| Hand-off SDC in sta alone | equal to sign-off per mode and corner | tile and top: 12 worst slacks each, all equal | clean build, `make LEVEL=... handoff` | met |
 
 Documents
 ---------
@@ -86,8 +100,10 @@ pytest.
 | `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the tile through global placement with its floorplan and scan check, early sign-off at both levels |
 | `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
 | `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
-| `make LEVEL=... handoff` | a level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC) in `build/LEVEL/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks; `SIGNOFF_FLAGS` (empty by default, for instance `"--record -j 10"`) goes to each `signoff run` |
+| `make LEVEL=... handoff` | a level's hand-off set in `build/LEVEL/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, one SDC a mode; at `LEVEL=cmu` also drop maps and the power-virus activity), ending with its SDC timed in sta from the folder alone against the level's last sign-off run |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, both hand-off sets and the own checks; `SIGNOFF_FLAGS` (empty by default, for instance `"--record -j 6"`) goes to each `signoff run`. The release's run took three starts on one build folder; stage times are in runs/closure.rst |
+| `make -f mk/checks.mk own-checks` | the project's own checks on the final netlists (below) |
+| `make -f mk/reports.mk tile-inputs` | a report, no check: the slack through every tile input pin with the tiles' views and flat |
 | `python3 model/cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 Stages restart from the one whose inputs changed; the stamps hash the
@@ -96,47 +112,39 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
-- The clean `make signoff` has not finished. It started from a fresh clone
-  of commit fc19793 with an empty build folder (moved forward to 6ea39ff
-  while the tile routed, with no input of a finished stage changed), built
-  the tile through its views, and the tile's sign-off failed routing, LVS
-  and parasitics on two nets that the ECO route's joining of wire breaks
-  had left open. The cause is mended (commit 2efc147: those nets are routed
-  again instead), and the run was started again on the same build folder,
-  where the stamps kept the tile's stages before its ECO stage: the tile
-  then passed its whole sign-off (SIGNOFF PASS, 26 checks, setup +11.6 ps
-  at SS, hold +5.9 ps at FF). The top's clock-tree stage stopped on a
-  report line of its reset-register branch (mended in commit ffb8f92) and
-  was started again: the branch moved the reset register 45 ps earlier and
-  the stage ended at +0.9 ps setup at SS, +9.0 ps hold at FF. The top's
-  later stages, its sign-off, the hand-off sets and the own checks remain. Stage times and figures are in runs/closure.rst.
-  Until it passes, the unit is not signed off.
-- The tile's hot spots are cleared on the clean build's tile sign-off
-  (SIGNOFF PASS, 26 checks; 1.04 mV, 0.21% at 1.25 times, against 0.25%);
-  the top's are cleared on an estimate only (5.52 mV VSS on run 12's route
-  with the new grid, 1.10% at 1.25 times); the top's sign-off decides.
-- The cause of the ECO routes' DRT-1231 stops is found (the first route's
-  wire breaks inside long scan flop pins at its workers' edges), and the
-  ECO route now routes those nets again. The tile's ECO stage routed in one
-  attempt, and a trial of the top's ECO stage on run 12's route added 4
-  hold buffers and routed to no marker (hold at FF +4.1 ps, was +1.4 ps);
-  the top's wire repairs are on again (commit 81994bb), not yet run in the
-  clean build.
-- The top on the new tile's views reached global route at -11.7 ps at SS
-  in trial (run 12: -4.5 ps), with 18 pins over the slew limit that the
-  slew repair on the last route now clears; its routed timing is not known
-  yet. The tile's final hold at FF was +3.6 ps in the first attempt, under
-  the 4 to 6 ps by which hold inside a tile reads worse in flat timing.
-- The tile's views against flat timing on the tiles' input paths (the
-  +65.3 ps against -0.9 ps of run 12) are to be compared on the clean
-  build; the top's ECO stage keeps its 80 ps margin on those paths until
-  then.
-- The shared ECO stage does not converge on the top (run 8: 289 markers;
-  run 10: 1,947 markers after taking off two scan enable nets), so the top
-  has an ECO stage of its own that keeps the wires (Vt swaps).
-- The unit is 267,412 instances as placed against the specification's
-  223,000, the top's own 53,764 against the first estimate of 15,000
-  (44,576 at synthesis; the specification now counts them by unit).
+- The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
+  over the specification's about 223,000; the top's own cells are 53,779
+  against its first estimate of 15,000 (44,576 at synthesis). The
+  specification counts them by unit (Size).
+- The tiles' timing views read the top's paths into the tiles better than
+  flat timing does: by up to 50.3 ps of setup at SS on the clean build
+  (`u_tile0/cfg_max_rounds[0]`; 65.1 ps on run 12) and 17.2 ps of hold
+  at FF (`make -f mk/reports.mk tile-inputs`). The port buffers now placed
+  at the tiles' pins made the pin capacitance right, but
+  `write_timing_model` writes each input's setup and hold as one scalar at
+  one input slew, and the top delivers up to 216 ps of slew at those pins.
+  The top's ECO stage keeps 80 ps of setup margin on paths into the tiles,
+  and flat timing (an own check) passes, so the unit is not affected; a
+  view with slew-dependent constraints, or a slew limit at the tiles' pins,
+  would rebuild the top. The unit's own Liberty views carry the same
+  scalar constraints at its inputs (doc/integration.rst, Limitations).
+- Margins are thin: hold +3.6 ps at FF at the top, +3.5 ps flat;
+  setup +9.3 ps at SS at the top.
+- The unit's TT and FF views give `max_clock_tree_path` at the tiles' clock
+  pins rather than at their registers (SS includes the tiles' trees).
+- The unit's GDS repeats the shapes of the library and via cells that it
+  shares with the tile's GDS (the merge adds the tile's copies to the
+  same cells); DRC and LVS pass on it.
+- Left in the flow, because mending them would run signed stages again:
+  the pin-break procedures live in the ECO route script behind a
+  procedures-only switch that the top's ECO stage uses; the reason for
+  taking those nets' wires off is written at the procedure and at both
+  call sites; the top's global route repairs slew in its fourth round and
+  again after it; the top's ECO stage repeats a twin check in its hold and
+  setup swap loops; the fan-out tree settings sit in the top's placement
+  script; the ECO route copies its database to 6_final.odb; the slew
+  stage keeps an unused stage timer; the guide check loop is written
+  twice.
 
 RTL freeze
 ----------
@@ -183,15 +191,15 @@ to fail on a bad input. The floorplan stage also runs OpenROAD's
 `check_power_grid` on both rails of the top (it stopped the floorplan with
 run 7's grid).
 
-All of them ran on the final netlists of the tile and of top run 12
-(commit 697e8d4, `make -f mk/checks.mk own-checks`), and all pass: the
-flat clock tree meets both limits in both modes (figures above), flat
-timing meets setup at SS by 6.5 ps and hold at FF by 1.2 ps, and the SLVT
-share, channel widths, four-state reset on RTL and netlist, scan shift
-through all 10 chains (640 bits, none wrong) and BIST from APB pass. Flat
-timing takes the top's port reference registers from a session of the top
-with the tiles' views (`scripts/port_reference.tcl`); that step was seen
-to fail on a missing tile view, on an SDC without the reference for `clk`,
-and on one that calls `at_mean_arrival` twice. The tile alone meets the unit's
-clock limits and exceeds its own share (215.2 to 278.9 ps, 63.6 ps of
-skew).
+All of them ran on the final netlists of the clean build, as the last step
+of `make signoff`, and all pass: the flat clock tree meets both limits in
+both modes (figures above), flat timing meets setup at SS by 9.1 ps and
+hold at FF by 3.5 ps, and the SLVT share, channel widths, four-state reset
+on RTL and netlist, scan shift through all 10 chains (640 bits, none
+wrong) and BIST from APB pass. Flat timing takes the top's port reference
+registers from a session of the top with the tiles' views
+(`scripts/port_reference.tcl`); that step was seen to fail on a missing
+tile view, on an SDC without the reference for `clk`, and on one that
+calls `at_mean_arrival` twice. The tile alone meets its own share of the
+clock (214.7 to 270.8 ps, 56.1 ps of skew at SS, against 285 ps and
+65 ps).
