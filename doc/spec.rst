@@ -623,6 +623,12 @@ SS, and routing and the ECO stage added 22.5 ps to the latest sink and
 14.4 ps to the skew. The tile's clock-tree stage therefore has to end
 about 25 ps inside its share.
 
+The release's clean build, with the tile's clock buffers spread over the
+M5 straps for the hot spots, stays inside these budgets. Flat, the clock
+reaches the sinks in 471.6 to 553.4 ps at SS with 81.9 ps of skew (321.6
+to 375.2 ps and 53.6 ps at FF), and the tile alone takes 214.7 to
+270.8 ps with 56.1 ps of skew at SS, in both modes.
+
 Timing budgets
 --------------
 
