@@ -5,7 +5,7 @@ The chip carries four cluster merge units, one per patch quadrant. Each is
 the same hard block (``cmu``), 815.994 x 129.06 um, placed between the
 growth blocks of its quadrant and the peeling stage. Inside, eight hardened
 tiles (``cmu_tile``, 74.52 x 110.70 um each) stand in a row from west to
-east in cut order, 86.4 um apart, with the link channel along their south
+east in cut order at a pitch of 86.4 um, with the link channel along their south
 side. The top's own region at the east end holds the eight SRAMs, the union
 unit, the emitter, the APB bridge, the registers and the memory BIST. The
 growth blocks of cut ``k`` sit north and south of tile ``k``, the peeling
@@ -32,7 +32,7 @@ sign-off verdict                      SIGNOFF PASS, 26 checks SIGNOFF PASS, 28 c
 release run (``--release``)           SIGNOFF PASS, 28 checks SIGNOFF PASS, 30 checks
 setup at SS (0.63 V, 100 C)           +11.6 ps                +9.3 ps
 hold at FF (0.77 V, 0 C)              +5.9 ps                 +3.6 ps
-flat timing, top with tiles (own)     in the top's figure     {FLAT_ROW}
+flat timing, top with tiles (own)     in the top's figure     +9.1 ps, +3.5 ps
 power at power-virus activity, SS     3.884 mW                103.8 mW
 static drop at power virus, VDD       1.04 mV (0.164%)        5.17 mV (0.820%)
 static drop at power virus, VSS       1.00 mV (0.159%)        5.52 mV (0.876%)
@@ -66,7 +66,9 @@ Pins
 
 All signal pins are on the die edge, 0.2 um deep. The power pins are the
 M9 straps (51 for VDD, 48 for VSS), and the chip connects to them only
-through the bumps described under Power.
+through the bumps described under Power. The three VDD straps at the west
+end (x = 1.2 to 13.2 um) have no bump over them and are fed through the
+grid.
 
 ====== ===== ===================================================================
 Edge   Layer Pins
@@ -125,8 +127,9 @@ APB master          ``apb_*``                      5 ns         4.97 ns
 The budgets come from the specification (Timing budgets). Of the 1,000 ps
 cycle, 30 ps go to setup uncertainty, the growth block gets 400 ps, and the
 unit keeps 570 ps, of which the top's route to the tile (under 20 um) takes
-30 ps and the tile 540 ps. The result ports leave from registers next to the
-east pins, so the peeling stage gets 450 ps. APB has half of the 10 ns
+30 ps and the tile 540 ps. The result ports come from the emitter's
+registers near the east pins, ``result_valid`` through a few gates (about
+300 ps at SS), so the peeling stage gets 450 ps. APB has half of the 10 ns
 ``pclk`` period each way. Every budget counts from the mean clock arrival
 at the unit's port registers, so the chip's clock tree must give the growth
 blocks and the peeling stage that same arrival at their registers. The
@@ -136,8 +139,10 @@ neighbour's register may drive a pin directly. Sign-off timed every input
 behind a ``BUFx4_ASAP7_75t_L`` driver and every output into 5 fF.
 
 The scan ports have a quarter of their clock's period outside: 2.5 ns in
-shift mode, and in functional mode 250 ps on ``scan_in`` and a token 10 ps
-on ``scan_out``, which nothing samples there.
+shift mode, and in functional mode 250 ps on ``scan_in[0]`` to
+``scan_in[8]`` and a token 10 ps on ``scan_out[0]`` to ``scan_out[8]``,
+which nothing samples there. Chain 9 runs on ``pclk`` and has 2.5 ns in
+both modes.
 
 Clocks and resets
 -----------------
@@ -150,7 +155,7 @@ with the tiles, give 471.6 to 553.4 ps (81.9 ps of skew) at SS and 321.6
 to 375.2 ps (53.6 ps) at FF in both modes, and 4.7 ps of skew on
 ``pclk``. The Liberty views time every port from the ``clk`` or ``pclk``
 pin, so their arcs include this latency (``clk`` to ``result_valid`` is
-about 840 ps at SS into 5 fF, for example).
+about 770 ps at SS into 5 fF, for example).
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and
 released inside the unit after two edges of their own clock. Each must be
@@ -225,7 +230,7 @@ of the chip's margin, not out of the unit's 3%.
 The worst spots lie over the east SRAMs. At the top, the five worst 10 um
 squares of VSS are the SRAMs themselves (5.52 mV at ``u_desc_ram2.u_macro``,
 24.4 um from its VSS bump), and VDD's worst is ``u_parent_ram1.u_macro``
-(5.17 mV, 24.5 um from its VDD bump), then the SRAMs' clock and port
+(5.17 mV, about 24 um from its VDD bump), then the SRAMs' clock and port
 buffers (3.8 mV). The top's M8 gives VSS three straps of every five for
 these SRAMs (specification, Hot spots). In the tile, the worst squares hold
 clock leaf buffers (1.04 mV at ``clkbuf_leaf_8_clk_regs``), each on or
@@ -297,14 +302,23 @@ File                            Contents and use
                                 (``u_tile0`` to ``u_tile7``), so both files
                                 are read together
 ``cmu_SS.spef``, ``_TT``,       parasitics of the top at each corner, tiles
-``_FF``                         as instances
+``_FF``                         as instances. The kit has one set of RC
+                                rules, so the three files differ only in
+                                their date
 ``cmu_tile_SS.spef``, ``_TT``,  parasitics of one tile at each corner, read
 ``_FF``                         once under each of ``u_tile0`` to ``u_tile7``
 ``cmu_func.sdc``,               the unit's constraints in functional and shift
 ``cmu_shift.sdc``               mode, as the timer holds them on the final
                                 database, with the port references in
                                 comments
-``cmu_views.txt``,               how the timing views were written, and where
+``liberty/``                    the kit's SEQ libraries of each Vt and corner
+                                without the clock gates' condition
+                                ``(ENA) + (!ENA * SE)`` on the CLK to GCLK
+                                arc. Read them in place of the kit's files:
+                                with ``scan_en`` held high, OpenSTA
+                                otherwise leaves every register behind a
+                                clock gate untimed in shift mode
+``cmu_views.txt``,              how the timing views were written, and where
 ``cmu_parasitics.txt``          the tiles' parasitics go
 ``ir/``                         drop maps of both levels and both rails
                                 (PNG), and ``ir.txt``, the hot-spot tables
@@ -317,25 +331,43 @@ For chip timing in functional mode, the LEF, the Liberty views and the
 GDS are enough, with the port budgets above applied on the chip's side.
 Shift mode has no view. It is timed on the netlists with their parasitics
 and ``cmu_shift.sdc``, and ``cmu_func.sdc`` times functional mode the same
-way, which can serve to check the views. With OpenSTA and the kit's and
-the SRAMs' libraries of the corner already read:
+way, which can serve to check the views. Read for the corner the kit's AO,
+INVBUF, OA and SIMPLE libraries at RVT, LVT and SLVT from
+``$FLOW_HOME/platforms/asap7/lib/NLDM`` (at FF the SIMPLE_RVT file of
+211120), the SEQ libraries from ``liberty/`` of this folder, and the SRAMs'
+``fakeram_256x64.lib`` and ``fakeram7_256x32.lib`` from the same platform
+folder, which are typical views used at every corner. Then, at SS:
 
 .. code-block:: tcl
 
    read_verilog cmu_tile.v
    read_verilog cmu.v
    link_design cmu
+   read_sdc cmu_func.sdc
    read_spef cmu_SS.spef
    foreach tile {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
      read_spef -path $tile cmu_tile_SS.spef
    }
-   read_sdc cmu_func.sdc
 
-The parasitics go in before the SDC, because the port budgets count from
-the clock arrival at the reference registers. ``make LEVEL=cmu handoff``
-ends with such sessions, one for each mode and corner from the folder
-alone, and fails when a worst slack differs from the level's last sign-off
-run.
+The SDC goes in first, as its header says, because OpenSTA times a load set
+after the parasitics only once they are read again. Leave
+``cmu_tile_SS.lib`` out of this session, or ``u_tile0`` to ``u_tile7`` link
+to it and the tiles' netlist and parasitics go unused. This flat session
+gives the own checks' figures (setup +9.1 ps at SS, hold +3.5 ps at FF).
+Sign-off instead times the tiles as cells of ``cmu_tile_SS.lib``, without
+``cmu_tile.v`` and the tiles' parasitics, and gives +9.3 ps and +3.6 ps.
+OpenSTA reports 32 drivers without parasitics: the unused inputs
+``apb_wdata[31:8]`` and, in each tile, a buffer (``wire3658``) whose
+output drives nothing.
+
+``make LEVEL=cmu handoff`` ends with the sign-off kind of session, one for
+each mode and corner from the folder alone. It fails when a worst slack
+differs from the level's last sign-off run by more than the reference
+register's offset from the mean clock arrival at that corner plus 1 ps,
+because the hand-off SDC keeps one reference register a clock for every
+corner. At TT and FF the hand-off SDC of the top gives up to 4.9 ps less
+setup in functional mode than sign-off; at SS, and for hold at every
+corner, the slacks are equal.
 
 Scan
 ----

@@ -431,3 +431,25 @@ top's ECO stage keeps its 80 ps margin on paths into the tiles (it swapped
 The clean build's final tile (``scripts/placement_picture.py`` on its
 6_final.odb at 2 pixels a um): standard cells coloured by the unit prefix
 of their names, the rest grey.
+
+Integration notes tried from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit f8af64b, with a copy of the clean build as its
+build folder, was used with only the README and the integration notes as
+the guide. ``make LEVEL=cmu handoff`` remade the hand-off set in 33.7
+minutes (7.5 GB at most) with no layout stage run, every file equal to the
+clean build's but the simulation log, and its SDC sessions passed. An
+OpenSTA session written from the notes gave setup +9.12 ps at SS and hold
++3.48 ps at FF, the own checks' flat figures. The trial found gaps in the
+notes, mended in the next commit: the libraries to read were not named,
+the ``liberty/`` folder was not listed (shift mode with the kit's own SEQ
+libraries leaves 55,672 endpoints untimed, flat, with the same worst
+slack), the reading order contradicted the SDC's header, the flat session
+was not told apart from sign-off's with the tiles as cells, the hand-off
+comparison was called exact where it allows the reference register's
+offset (the top's setup at FF is 4.9 ps less than sign-off's), a table
+cell was left unfilled, ``clk`` to ``result_valid`` is about 770 ps at SS
+rather than 840 ps, chain 9's budget was left out, and three VDD straps
+at the west end have no bump. The BIST registers, the reset behaviour, the
+clock figures and the GDS were not tried.
