@@ -442,7 +442,7 @@ minutes (7.5 GB at most) with no layout stage run, every file equal to the
 clean build's but the simulation log, and its SDC sessions passed. An
 OpenSTA session written from the notes gave setup +9.12 ps at SS and hold
 +3.48 ps at FF, the own checks' flat figures. The trial found gaps in the
-notes, mended in the next commit: the libraries to read were not named,
+notes, each mended in them since: the libraries to read were not named,
 the ``liberty/`` folder was not listed (shift mode with the kit's own SEQ
 libraries leaves 55,672 endpoints untimed, flat, with the same worst
 slack), the reading order contradicted the SDC's header, the flat session
