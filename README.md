@@ -29,7 +29,8 @@ Release 1.0
 Release 1.0 is the commit tagged `v1.0`. Its figures all come from the
 clean `make signoff` and the release runs above, made with the design,
 constraint and flow files of commit f3f7aa8; the commits after f3f7aa8 up
-to the tag change only documents, run records and the pending list. The
+to the tag change only documents, run records, the pending list and the
+CI script's installation of pytest. The
 hand-off set is `build/cmu/handoff` after `make signoff` (GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF per corner, one SDC a mode, drop
 maps and the power-virus activity); doc/integration.rst describes it and
