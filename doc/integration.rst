@@ -274,7 +274,8 @@ eight SRAMs, 4 mW each on top                 not included  32.0 mW
 Sign-off's power settings give each SRAM 4 mW, the specification's
 estimate at one access per cycle, and its figure carries that on top of
 the SRAMs' Liberty power. With the same 32 mW added, the gate-level
-activity gives 103.78 mW, which agrees with sign-off within 0.1 mW. A tile
+activity gives 103.78 mW, which agrees with sign-off within 0.1 mW (the
+sign-off column's top row is its total less its macro power). A tile
 takes 3.886 mW inside the unit, against 3.884 mW in its own sign-off run.
 ``power_virus/power.txt`` has the report, and ``power_virus/rounds.txt``
 the rounds of every tile.
@@ -477,8 +478,7 @@ list of the sign-off):
   trees. Take the clock latency from the SS view or from the figures
   under Clocks and resets.
 * The unit's GDS repeats the shapes of the library and via cells that it
-  shares with the tile's GDS; the shapes are equal, and DRC and LVS pass
-  on it.
+  shares with the tile's GDS; DRC and LVS pass on it.
 * The unit has 264,411 instances as placed against the specification's
   about 223,000; its own top has 53,779 against a first estimate of
   15,000.

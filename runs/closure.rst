@@ -320,11 +320,14 @@ windows the longest)::
     SIGNOFF PASS cmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     figures: ... power_mw=103.84 period_ns=1 setup_slack_ns=0.00935 hold_slack_ns=0.003611 ...
 
-(The clone's ``../shared/lock`` does not exist, so the lock is not
-applicable in it.) Both hand-off sets were built, and each one's SDC in
-sta alone gave sign-off's worst setup and hold in both modes at all three
-corners (``handoff_compare: PASS``; the top's func mode: setup 9.350 ps at
-SS, hold 3.611 ps at FF). The power-virus activity on the final netlists
+(The lock was not applicable in the clone, where sign-off found no locked
+limits to compare; the release runs below compared them.) Both hand-off
+sets were built, and each one's SDC in sta alone came within the
+comparison's tolerance of sign-off's worst setup and hold in both modes at
+all three corners (``handoff_compare: PASS``). Hold was equal everywhere,
+and the top's setup at SS too (9.350 ps; hold 3.611 ps at FF); the top's
+setup in func mode read 1.8 ps less at TT and 4.9 ps less at FF, because
+the hand-off SDC keeps one reference register for every corner. The power-virus activity on the final netlists
 gives 71.78 mW at gate level, 103.78 mW with the SRAMs' 32 mW, against
 sign-off's 103.84 mW. The own checks all passed::
 
@@ -342,11 +345,11 @@ Release runs
 ~~~~~~~~~~~~
 
 ``signoff run --release`` on the same databases, each with its own
-``--out``, from the clone at commit f3f7aa8 with the lock beside it: the
-top gave SIGNOFF PASS with 30 checks (``lock`` and ``record`` passed, the
-figures equal to the recorded ones), and the tile SIGNOFF PASS with 28.
-A first release run of the tile, before the lock was beside the clone,
-gave SIGNOFF PASS with 27 checks and the lock not applicable.
+``--out``, from the clone at commit f3f7aa8 with the locked limits in
+place: the top gave SIGNOFF PASS with 30 checks (``lock`` and ``record``
+passed, the figures equal to the recorded ones), and the tile SIGNOFF PASS
+with 28. A first release run of the tile, before the locked limits were in
+place, gave SIGNOFF PASS with 27 checks and the lock not applicable.
 
 Before and after
 ~~~~~~~~~~~~~~~~
