@@ -170,12 +170,15 @@ Reset alone  What it does
 ``rst_n``    Every core register returns to its reset value: tables, rounds,
              export queues, link FIFOs, valid and counted bits, counters,
              ``CTRL`` and ``ERROR``. A window in flight is lost. SRAM
-             contents stay but are never read as live. While it is low,
-             ``*_ready`` and ``result_valid`` are low, and an APB access ends
-             after at most one wait state with ``apb_slverr``.
+             contents stay but are never read as live. From the third
+             rising edge of ``clk`` after ``rst_n`` falls until the tiles
+             leave reset, ``north_ready``, ``south_ready`` and
+             ``result_valid`` are low. While the core is in reset, an APB
+             access ends after at most one wait state with ``apb_slverr``.
 ``presetn``  Only the APB bridge is reset, and an access in flight is
-             abandoned. Core registers keep their values, and descriptor and
-             result traffic goes on.
+             abandoned. A write cut off by ``presetn`` takes effect whole or
+             not at all. Core registers keep their values, and descriptor
+             and result traffic goes on.
 ============ ================================================================
 
 After ``rst_n`` rises, the descriptor ports raise ``*_ready`` a few ``clk``
@@ -423,7 +426,8 @@ Memory BIST
 
 The BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 up r0) with solid backgrounds of all zeros and all ones on all eight SRAMs
-at once, in about 2,600 ``clk`` cycles. It is started and read over APB:
+at once. ``BUSY`` is 1 for 2,560 ``clk`` cycles (ten operations on each of
+the 256 words) and at most two more. It is started and read over APB:
 
 ======= ============ ====== ==================================================
 Address Register     Access Fields used

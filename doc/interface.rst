@@ -33,13 +33,16 @@ What a reset of one domain alone does:
 * ``rst_n`` alone. Every core register returns to its reset value: tables,
   rounds, export queues, link FIFOs, valid and counted bits, counters,
   ``CTRL`` and ``ERROR``. SRAM contents are left as they are but are never
-  read as live, because the valid bits are clear. While the core is in reset,
-  ``north_ready`` and ``south_ready`` are low, ``result_valid`` is low, and an
-  APB access to any register completes after at most one wait state with
-  ``apb_slverr`` high and ``apb_rdata`` zero. A window that was in flight is lost. The growth blocks
+  read as live, because the valid bits are clear. From the third rising
+  edge of ``clk`` after ``rst_n`` falls until the tiles leave reset,
+  ``north_ready``, ``south_ready`` and ``result_valid`` are low. While the
+  core is in reset, an APB access to any register completes after at most
+  one wait state with ``apb_slverr`` high and ``apb_rdata`` zero. A window
+  that was in flight is lost. The growth blocks
   share ``rst_n``, so both sides of every cut start again in the same window.
 * ``presetn`` alone. Only the APB bridge is reset. An access in flight is
-  abandoned (the APB master is in reset too). Core registers keep their
+  abandoned (the APB master is in reset too). A write cut off by
+  ``presetn`` takes effect whole or not at all. Core registers keep their
   values, and traffic on the descriptor and result ports goes on.
 
 After a reset ends:
@@ -102,7 +105,8 @@ except where an error flag is named):
   lies inside its run's vertex span, or is empty (``gfirst > glast``).
 * Roots are unique within the window across the quadrant, a cluster that
   reaches two cuts has the same root at both, and bit 9 toggles from one
-  window to the next.
+  window to the next. The first window after a reset may carry either value
+  of bit 9.
 * A side with no boundary cluster closes the window with one empty descriptor:
   ``last`` set and ``vfirst > vlast``. The empty descriptor carries the
   window's root bit 9, and the unit drops it.
@@ -223,7 +227,9 @@ and is emitted. While BIST runs, intake is stopped whatever ``RUN`` holds.
 
 ``CTRL.MAX_ROUNDS`` caps the regrow steps of a window at every tile (0 to 4;
 5 to 7 act as 4). It is sampled by a tile when it starts the rounds of a
-window.
+window. A tile starts the rounds of a window once both of its sides have
+closed it and its tables are free, within three ``clk`` cycles of the
+closing transfer when they already are.
 
 ``STATUS.IDLE`` is 1 when ``RUN`` is 0 and no window is held anywhere in the
 unit: every tile's tables and export queue are empty, the link FIFOs are
@@ -244,9 +250,10 @@ Writing 1 to ``BIST_CTRL.START`` runs a March C- test (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) with solid backgrounds of all zeros
 and all ones on all eight SRAMs at once. The start is accepted only while
 ``STATUS.IDLE`` is 1 and BIST is not running; otherwise the write completes
-with ``apb_slverr`` and nothing starts. ``BUSY`` is 1 while the test runs,
-about 2,600 ``clk`` cycles. At the end ``BUSY`` falls, ``DONE`` rises and
-stays until the next start, and ``FAIL`` holds one bit per SRAM that read a
+with ``apb_slverr`` and nothing starts. ``BUSY`` is 1 for 2,560 ``clk``
+cycles (ten operations on each of the 256 words) and at most two more. At
+the end ``BUSY`` falls, ``DONE`` rises and stays until the next start or
+core reset, and ``FAIL`` holds one bit per SRAM that read a
 wrong value: bits 0 to 3 for the descriptor RAMs 0 to 3, bits 4 to 7 for the
 parent RAMs 0 to 3. A start clears ``DONE`` and ``FAIL``. After BIST every
 valid and counted bit is clear, so no word written by the test is read as
