@@ -13,6 +13,8 @@ module cmu_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 20;
+  localparam int IDLE_POLLS = 100;
+  localparam int STOP_IDLE_POLLS = 150;
 
   // Shifts to fill the longest scan chain after stitching, the top's clk chain
   // of about 8,600 flops
@@ -150,10 +152,12 @@ module cmu_tb;
   endfunction
 
   // descriptor cases, two banks
+  string case_folder = "tests/cases";
   logic [71:0] desc_buffer [0:MAX_LINES-1];
   logic [71:0] desc_lines [2][$];
   int stream_lines [2][STREAMS][$];
   int case_windows [2];
+  int window_runs [2][int];
   int fault_windows [$];
   logic [CUTS-1:0] fault_cuts [int];
 
@@ -166,7 +170,7 @@ module cmu_tb;
   endfunction
 
   function automatic void load_case(int bank, string name);
-    string path = {"tests/cases/", name, ".desc.hex"};
+    string path = {case_folder, "/", name, ".desc.hex"};
     bit ended = 1'b0;
     int previous_window = 0;
 
@@ -175,6 +179,7 @@ module cmu_tb;
     desc_lines[bank].delete();
     for (int s = 0; s < STREAMS; s++) stream_lines[bank][s].delete();
     case_windows[bank] = 0;
+    window_runs[bank].delete();
 
     for (int i = 0; i < MAX_LINES; i++) begin
       logic [71:0] line = desc_buffer[i];
@@ -186,6 +191,8 @@ module cmu_tb;
         fail($sformatf("%s line %0d: malformed descriptor line %018h", path, i + 2, line));
       end
       previous_window = line_window(line);
+      if (!window_runs[bank].exists(line_window(line))) window_runs[bank][line_window(line)] = 0;
+      if (line[D_VFIRST_HI:D_VFIRST_LO] <= line[D_VLAST_HI:D_VLAST_LO]) window_runs[bank][line_window(line)]++;
       stream_lines[bank][line_stream(line)].push_back(desc_lines[bank].size());
       desc_lines[bank].push_back(line);
       case_windows[bank] = line_window(line) + 1;
@@ -227,6 +234,8 @@ module cmu_tb;
   int window_limit = NEVER;
   int gap_permille = 0;
   int stream_position [STREAMS];
+  int stream_stop [STREAMS];
+  int refused_window = NEVER;
   bit stream_fresh [STREAMS];
   bit stream_expected [STREAMS];
   int first_accept_cycle [STREAMS];
@@ -245,6 +254,7 @@ module cmu_tb;
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
       stream_position[s] = 0;
+      stream_stop[s] = NEVER;
       stream_fresh[s] = 1'b1;
       stream_expected[s] = 1'b0;
       first_accept_cycle[s] = -1;
@@ -253,7 +263,7 @@ module cmu_tb;
 
   function automatic bit stream_pending(int s);
     int position = stream_position[s];
-    if (position >= stream_lines[stream_bank][s].size()) return 1'b0;
+    if (position >= stream_lines[stream_bank][s].size() || position >= stream_stop[s]) return 1'b0;
     return line_window(desc_lines[stream_bank][stream_lines[stream_bank][s][position]]) < window_limit;
   endfunction
 
@@ -264,6 +274,9 @@ module cmu_tb;
              || line_window(desc_lines[stream_bank][stream_lines[stream_bank][s][stream_position[s] - 1]]) != window;
     accepted_total++;
     last_progress_cycle = cycle;
+    if (window >= refused_window) begin
+      fail($sformatf("%s: descriptor of window %0d taken with RUN = 0", stream_name(s), window));
+    end
     if (window > highest_window) highest_window = window;
     if (first_accept_cycle[s] < 0) first_accept_cycle[s] = cycle;
     if (s == 0 && first) window_accept_cycle[window] = cycle;
@@ -517,10 +530,11 @@ module cmu_tb;
     if (!streams_finished()) fail($sformatf("descriptor streams did not finish within %0d cycles", limit_cycles));
   endtask
 
-  task automatic wait_results(input int limit_cycles);
+  task automatic wait_results(input int limit_cycles, input int end_window = -1);
     int start = cycle;
-    while (!u_scoreboard.done(window_limit) && cycle - start < limit_cycles) @(posedge clk);
-    if (!u_scoreboard.done(window_limit)) fail($sformatf("result stream incomplete after %0d cycles", limit_cycles));
+    if (end_window < 0) end_window = window_limit;
+    while (!u_scoreboard.done(end_window) && cycle - start < limit_cycles) @(posedge clk);
+    if (!u_scoreboard.done(end_window)) fail($sformatf("result stream incomplete after %0d cycles", limit_cycles));
   endtask
 
   task automatic wait_checked_window(input int limit_cycles);
@@ -562,14 +576,17 @@ module cmu_tb;
     end
   endtask
 
-  task automatic wait_idle(input string label);
+  task automatic wait_idle(input string label, input int poll_limit = IDLE_POLLS);
     logic [31:0] status;
     int polls = 0;
     do begin
       register_read(A_STATUS, status);
       polls++;
-    end while (!status[0] && polls < 100);
-    if (!status[0]) fail($sformatf("%s: STATUS.IDLE still 0", label));
+    end while (!status[0] && polls < poll_limit);
+    if (!status[0]) begin
+      fail($sformatf("%s: STATUS.IDLE still 0 after %0d reads", label, polls));
+      return;
+    end
     for (int k = 0; k < CUTS; k++) apb_expect(A_TILE_STATUS + 12'(4 * k), 32'h8, 32'h8, $sformatf("%s: TILE_STATUS%0d.IDLE", label, k));
   endtask
 
@@ -595,6 +612,7 @@ module cmu_tb;
   task automatic start_case(input string name, input int gap, input int ready);
     load_case(0, name);
     u_scoreboard.load(name);
+    window_accept_cycle.delete();
     gap_permille = gap;
     ready_permille = ready;
     restart_streams(0, 0);
@@ -610,6 +628,14 @@ module cmu_tb;
     end
     return (window_accept_cycle[last_window] - window_accept_cycle[from_window] + last_window - from_window - 1)
            / (last_window - from_window);
+  endfunction
+
+  function automatic int fewest_runs(int from_window);
+    int fewest = NEVER;
+    for (int w = from_window; w < case_windows[0]; w++) begin
+      if (window_runs[0].exists(w) && window_runs[0][w] < fewest) fewest = window_runs[0][w];
+    end
+    return fewest;
   endfunction
 
   // resets
@@ -699,6 +725,22 @@ module cmu_tb;
     end
   endtask
 
+  // A plain reset between cases, with streams and APB idle
+  task automatic reset_between(input bit with_apb_reset);
+    realtime fall_time = $realtime;
+    stream_enable = 1'b0;
+    rst_n = 1'b0;
+    if (with_apb_reset) presetn = 1'b0;
+    release_at(fall_time);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    ctrl_value = CTRL_RESET;
+    for (int s = 0; s < STREAMS; s++) stream_stop[s] = NEVER;
+    refused_window = NEVER;
+    window_limit = NEVER;
+    wait_pclk(6);
+  endtask
+
   task automatic apb_reset_pulse(input string label);
     realtime fall_time = $realtime;
     presetn = 1'b0;
@@ -716,16 +758,8 @@ module cmu_tb;
   // The network case numbers its windows from epoch 0 again, so a core reset
   // comes between the two cases.
   task automatic test_directed();
-    realtime fall_time;
     test_traffic("directed", 0, 1000);
-
-    fall_time = $realtime;
-    stream_enable = 1'b0;
-    rst_n = 1'b0;
-    release_at(fall_time);
-    rst_n = 1'b1;
-    ctrl_value = CTRL_RESET;
-    wait_pclk(6);
+    reset_between(1'b0);
     test_traffic("network", 0, 1000);
   endtask
 
@@ -736,14 +770,23 @@ module cmu_tb;
     $display("FIGURE sites %0d", SITES);
   endtask
 
-  task automatic test_throughput();
+  // Windows back to back at full rate, measured from window 10 on
+  task automatic sustained_run(input string name);
     int measured;
     int bound = (256 * SITES + 23) / 24;
-    start_case("throughput", 0, 1000);
+    start_case(name, 0, 1000);
     finish_traffic(1'b1);
     measured = window_cycles(10);
-    $display("FIGURE throughput_window_cycles %0d", measured);
-    if (measured > bound) fail($sformatf("%0d cycles per window, more than %0d", measured, bound));
+    $display("FIGURE %s_window_cycles %0d", name, measured);
+    $display("FIGURE %s_window_runs %0d", name, fewest_runs(10));
+    if (measured > bound) fail($sformatf("%s: %0d cycles per window, more than %0d", name, measured, bound));
+  endtask
+
+  // The spanning case starts again at window 0, so a core reset comes between.
+  task automatic test_throughput();
+    sustained_run("throughput");
+    reset_between(1'b0);
+    sustained_run("spanning");
   endtask
 
   task automatic test_root_error();
@@ -910,10 +953,127 @@ module cmu_tb;
     finish_traffic(1'b1);
   endtask
 
+  function automatic string stream_name(int s);
+    return $sformatf("cut %0d %s", s / 2, s[0] ? "south" : "north");
+  endfunction
+
+  function automatic int window_start(int s, int window);
+    int position = 0;
+    while (position < stream_lines[stream_bank][s].size()
+           && line_window(desc_lines[stream_bank][stream_lines[stream_bank][s][position]]) < window) position++;
+    return position;
+  endfunction
+
+  task automatic wait_position(input int s, input int position, input int limit_cycles, output bit reached);
+    int start = cycle;
+    while (stream_position[s] < position && cycle - start < limit_cycles) @(posedge clk);
+    reached = stream_position[s] >= position;
+  endtask
+
+  task automatic run_bist_after_stop(input string label);
+    logic [31:0] rdata;
+    bit slverr;
+    int polls = 0;
+    apb_access(1'b1, A_BIST_CTRL, 32'h1, rdata, slverr);
+    if (slverr) begin
+      fail($sformatf("%s: BIST start refused", label));
+      return;
+    end
+    do begin
+      wait_cycles(300);
+      register_read(A_BIST_STATUS, rdata);
+      polls++;
+    end while (rdata[8] && polls < 100);
+    if (rdata != 32'h200) fail($sformatf("%s: BIST_STATUS at the end: %08h, expected 00000200", label, rdata));
+  endtask
+
+  // BIST sequence of the integration notes with cut 3 north inside window 0:
+  // RUN = 0 must still let its window finish, and IDLE rise.
+  task automatic stop_in_window();
+    int held = 2 * 3;
+    int taken_cycle;
+    bit reached;
+    window_limit = 1;
+    stream_stop[held] = 1;
+    start_case("stop", 0, 1000);
+    wait (first_accept_cycle[held] >= 0);
+    taken_cycle = first_accept_cycle[held];
+    wait (cycle >= taken_cycle + 50);
+    ctrl_value = 32'h40;
+    register_write(A_CTRL, ctrl_value);
+    stream_stop[held] = NEVER;
+
+    wait_idle("RUN = 0 inside a window", STOP_IDLE_POLLS);
+    wait_position(held, window_start(held, 1), 100, reached);
+    if (!reached) begin
+      fail($sformatf("%s: %0d of %0d descriptors of window 0 taken, ready %0d", stream_name(held),
+                     stream_position[held], window_start(held, 1), north_ready[3]));
+    end
+    wait_results(2000);
+    run_bist_after_stop("RUN = 0 inside a window");
+  endtask
+
+  // Cut 5 south has not begun window 1 when RUN = 0 is written, every other
+  // side has sent it whole. Cut 5 south must still take window 1, and no side
+  // may take a descriptor of window 2 until RUN = 1.
+  task automatic stop_before_window();
+    int late = 2 * 5 + 1;
+    int accepted;
+    bit reached;
+    int end_of_window [STREAMS];
+    int start;
+    window_limit = 2;
+    restart_streams(0, 1);
+    u_scoreboard.restart(1);
+    resume_window = 1;
+    stream_stop[late] = stream_position[late];
+    for (int s = 0; s < STREAMS; s++) end_of_window[s] = window_start(s, 2);
+    stream_enable = 1'b1;
+    start = cycle;
+    while (!streams_finished() && cycle - start < 2000) @(posedge clk);
+    if (!streams_finished()) fail("window 1 not taken at the sides that offered it");
+
+    ctrl_value = 32'h40;
+    register_write(A_CTRL, ctrl_value);
+    refused_window = 2;
+    window_limit = 3;
+    stream_stop[late] = NEVER;
+    wait_position(late, end_of_window[late], 1000, reached);
+    if (!reached) begin
+      fail($sformatf("%s: %0d of %0d descriptors of window 1 taken after RUN = 0, ready %0d", stream_name(late),
+                     stream_position[late] - window_start(late, 1), end_of_window[late] - window_start(late, 1),
+                     south_ready[5]));
+      return;
+    end
+    wait_idle("RUN = 0 before a side began its window", STOP_IDLE_POLLS);
+    wait_results(2000, 2);
+
+    // window 2 offered at every side and refused
+    wait_cycles(20);
+    if (north_valid != '1 || south_valid != '1) fail("bench: window 2 not offered at every side");
+    accepted = accepted_total;
+    wait_cycles(400);
+    if (accepted_total != accepted) fail($sformatf("%0d descriptors taken with RUN = 0", accepted_total - accepted));
+    apb_expect(A_STATUS, 32'h1, 32'h1, "STATUS.IDLE with window 2 offered and RUN = 0");
+
+    // the unit may take descriptors before the write completes
+    refused_window = NEVER;
+    ctrl_value = CTRL_RESET;
+    register_write(A_CTRL, ctrl_value);
+    finish_traffic(1'b1);
+  endtask
+
   task automatic test_bist();
     logic [31:0] rdata;
     int accepted;
     int polls = 0;
+
+    // stopping inside a window and at its edge, each from both resets
+    stop_in_window();
+    reset_between(1'b1);
+    stop_before_window();
+    reset_between(1'b1);
+
     start_case("directed", 0, 1000);
 
     // refused during traffic
@@ -1183,6 +1343,7 @@ module cmu_tb;
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if ($value$plusargs("cases=%s", case_folder)) u_scoreboard.case_folder = case_folder;
     $display("test %s, clk period %0.3f ns, SITES %0d", test_name, clk_period, SITES);
 
     #(RESET_NS + 20.0);

@@ -14,6 +14,7 @@ module cmu_tb_scoreboard (
   localparam logic [63:0] FLAG_MASK = ~((64'd1 << W_LAST_OF_SET) | (64'd1 << W_LAST_OF_WINDOW));
 
   // expected data
+  string case_folder = "tests/cases";
   logic [79:0] result_buffer [0:MAX_LINES-1];
   logic [31:0] odd_buffer [0:MAX_LINES-1];
   logic [63:0] expected_word [$];
@@ -51,8 +52,8 @@ module cmu_tb_scoreboard (
 
   // case loading
   function automatic void load(string name);
-    string result_path = {"tests/cases/", name, ".result.hex"};
-    string odd_path = {"tests/cases/", name, ".odd.hex"};
+    string result_path = {case_folder, "/", name, ".result.hex"};
+    string odd_path = {case_folder, "/", name, ".odd.hex"};
     int count = 0;
     bit ended = 1'b0;
     int previous_window = -1;
