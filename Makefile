@@ -148,8 +148,9 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $<
 
 # Landing checks: model and cases, the bench at both levels, four-state reset and BIST on the RTL, the
-# tile through global placement with its floorplan and scan targets, early sign-off of the placed tile
-# and of the synthesized top with the placed tile's views. Each signoff run has a folder of its own.
+# bench's bist and throughput runs at 16 sites, the tile through global placement with its floorplan
+# and scan targets, early sign-off of the placed tile and of the synthesized top with the placed
+# tile's views. Each signoff run has a folder of its own.
 CI := build/ci
 ci:
 	python3 model/cases.py --check
@@ -163,6 +164,7 @@ ci:
 	test $$top -eq 0 && test $$tile -eq 0
 	tests/icarus_check.sh reset_x rtl
 	tests/icarus_check.sh bist rtl
+	CHECKS_DIR=$(CI) tests/sites16/run.sh
 	$(MAKE) LEVEL=cmu_tile gpl
 	python3 scripts/check_floorplan.py cmu_tile build/cmu_tile/3_1_gpl.odb
 	signoff run signoff/cmu_tile.toml --early build/cmu_tile/3_1_gpl.odb --out $(CI)/cmu_tile.early
