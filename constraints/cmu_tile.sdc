@@ -46,8 +46,8 @@ set_output_delay {*}$outside -min 0 [get_ports {north_ready south_ready}]
 # record link, configuration, status and reset
 # These are registered at both ends, in the tile and in the top, so each side gets half the period.
 # rst_n comes from the top's distribution register, so it is synchronous to clk here.
-set registered_inputs [get_ports {rec_credit cfg_run cfg_max_rounds[*] rst_n}]
-set registered_outputs [get_ports {rec_valid rec_data[*] stat_idle stat_rounds[*] stat_root_error}]
+set registered_inputs [get_ports {rec_credit cfg_run cfg_max_rounds[*] cfg_windows[*] rst_n}]
+set registered_outputs [get_ports {rec_valid rec_data[*] stat_idle stat_rounds[*] stat_root_error stat_windows[*]}]
 set_input_delay {*}$outside -max 500 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 500 $registered_outputs

@@ -71,6 +71,8 @@ module cmu
   logic [CUTS-1:0] tile_idle;
   logic [CUTS-1:0][2:0] tile_rounds;
   logic [CUTS-1:0] tile_root_error;
+  logic [CUTS-1:0][WINDOW_BITS-1:0] tile_windows;
+  logic [WINDOW_BITS-1:0] unit_windows;
 
   cmu_tile u_tile0 (
     .clk(clk),
@@ -88,9 +90,11 @@ module cmu
     .rec_credit(rec_credit[0]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[0]),
     .stat_rounds(tile_rounds[0]),
     .stat_root_error(tile_root_error[0]),
+    .stat_windows(tile_windows[0]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[0]),
@@ -113,9 +117,11 @@ module cmu
     .rec_credit(rec_credit[1]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[1]),
     .stat_rounds(tile_rounds[1]),
     .stat_root_error(tile_root_error[1]),
+    .stat_windows(tile_windows[1]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[1]),
@@ -138,9 +144,11 @@ module cmu
     .rec_credit(rec_credit[2]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[2]),
     .stat_rounds(tile_rounds[2]),
     .stat_root_error(tile_root_error[2]),
+    .stat_windows(tile_windows[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[2]),
@@ -163,9 +171,11 @@ module cmu
     .rec_credit(rec_credit[3]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[3]),
     .stat_rounds(tile_rounds[3]),
     .stat_root_error(tile_root_error[3]),
+    .stat_windows(tile_windows[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[3]),
@@ -188,9 +198,11 @@ module cmu
     .rec_credit(rec_credit[4]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[4]),
     .stat_rounds(tile_rounds[4]),
     .stat_root_error(tile_root_error[4]),
+    .stat_windows(tile_windows[4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[4]),
@@ -213,9 +225,11 @@ module cmu
     .rec_credit(rec_credit[5]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[5]),
     .stat_rounds(tile_rounds[5]),
     .stat_root_error(tile_root_error[5]),
+    .stat_windows(tile_windows[5]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[5]),
@@ -238,9 +252,11 @@ module cmu
     .rec_credit(rec_credit[6]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[6]),
     .stat_rounds(tile_rounds[6]),
     .stat_root_error(tile_root_error[6]),
+    .stat_windows(tile_windows[6]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[6]),
@@ -263,14 +279,45 @@ module cmu
     .rec_credit(rec_credit[7]),
     .cfg_run(cfg_run),
     .cfg_max_rounds(cfg_max_rounds),
+    .cfg_windows(unit_windows),
     .stat_idle(tile_idle[7]),
     .stat_rounds(tile_rounds[7]),
     .stat_root_error(tile_root_error[7]),
+    .stat_windows(tile_windows[7]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[7]),
     .scan_out(scan_out[7])
   );
+
+  // windows begun in the unit
+  // The count steps by one a cycle while a tile reports more, so it never passes a window that some
+  // side has begun. The reports are registered on arrival, because the tiles lie along the whole row.
+  logic [CUTS-1:0][WINDOW_BITS-1:0] tile_windows_seen;
+  logic [CUTS-1:0] tile_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_windows_seen <= '0;
+    end else begin
+      tile_windows_seen <= tile_windows;
+    end
+  end
+
+  for (genvar cut = 0; cut < CUTS; cut++) begin : g_windows
+    logic [WINDOW_BITS-1:0] lead;
+
+    assign lead = tile_windows_seen[cut] - unit_windows;
+    assign tile_ahead[cut] = (lead != '0) & !lead[WINDOW_BITS-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_windows <= '0;
+    end else begin
+      unit_windows <= unit_windows + WINDOW_BITS'(tile_ahead != '0);
+    end
+  end
 
   // top scan chains end in their own lockup latches
   cmu_lockup u_core_lockup (

@@ -13,6 +13,17 @@ package cmu_pkg;
   localparam int BEAT_BITS = 30;
   localparam int RECORD_BITS = 60;
 
+  // window counts for the stop at a unit-wide window boundary
+  // Counts are compared modulo 2^WINDOW_BITS, so one side must never lead another by half that
+  // range. The top takes a link's end marker only once the window two before it has been emitted,
+  // which needs every side to have closed that window, so a side is at most two windows ahead
+  // there. Behind the top, a link holds one more in its head and LINK_CREDITS / 2 end markers in
+  // its FIFO, the export queue EXPORT_DEPTH markers of empty windows, the tables one window, and
+  // after a root error the entry register holds the first descriptor of one more. That is 41
+  // windows, against 63 for 7-bit counts.
+  localparam int WINDOW_LEAD = EXPORT_DEPTH + LINK_CREDITS / 2 + 5;
+  localparam int WINDOW_BITS = $clog2(WINDOW_LEAD + 1) + 1;
+
   // descriptor fields
   localparam int DESC_BITS = 48;
   localparam int ROOT_BITS = 10;

@@ -24,9 +24,11 @@ module cmu_tile
 
   input  logic cfg_run,
   input  logic [2:0] cfg_max_rounds,
+  input  logic [WINDOW_BITS-1:0] cfg_windows,
   output logic stat_idle,
   output logic [2:0] stat_rounds,
   output logic stat_root_error,
+  output logic [WINDOW_BITS-1:0] stat_windows,
 
   input  logic scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -41,6 +43,7 @@ module cmu_tile
   logic reset;
   logic run;
   logic [2:0] max_rounds;
+  logic [WINDOW_BITS-1:0] unit_windows;
 
   always_ff @(posedge clk) begin
     reset <= !rst_n;
@@ -50,9 +53,11 @@ module cmu_tile
     if (reset) begin
       run <= 1'b0;
       max_rounds <= '0;
+      unit_windows <= '0;
     end else begin
       run <= cfg_run;
       max_rounds <= cfg_max_rounds;
+      unit_windows <= cfg_windows;
     end
   end
 
@@ -63,6 +68,7 @@ module cmu_tile
   logic [SITES-1:0] south_add;
 
   logic [DESC_BITS-1:0] north_desc;
+  logic [WINDOW_BITS-1:0] north_windows;
   logic [SLOT_BITS:0] north_count;
   logic north_closed;
   logic north_idle;
@@ -79,6 +85,7 @@ module cmu_tile
   logic [SITES-1:0] north_cross;
 
   logic [DESC_BITS-1:0] south_desc;
+  logic [WINDOW_BITS-1:0] south_windows;
   logic [SLOT_BITS:0] south_count;
   logic south_closed;
   logic south_idle;
@@ -102,6 +109,8 @@ module cmu_tile
     .reset(reset),
     .scan_en(scan_en),
     .run(run),
+    .unit_windows(unit_windows),
+    .windows(north_windows),
     .desc_valid(north_valid),
     .desc_last(north_last),
     .desc_data(north_data),
@@ -131,6 +140,8 @@ module cmu_tile
     .reset(reset),
     .scan_en(scan_en),
     .run(run),
+    .unit_windows(unit_windows),
+    .windows(south_windows),
     .desc_valid(south_valid),
     .desc_last(south_last),
     .desc_data(south_data),
@@ -260,13 +271,23 @@ module cmu_tile
   );
 
   // status
+  // One side leads the other by two windows at most (after a root error), so the later count is the
+  // one ahead modulo the range.
+  logic [WINDOW_BITS-1:0] side_lead;
+  logic north_ahead;
+
+  assign side_lead = north_windows - south_windows;
+  assign north_ahead = (side_lead != '0) & !side_lead[WINDOW_BITS-1];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stat_idle <= 1'b0;
       stat_root_error <= 1'b0;
+      stat_windows <= '0;
     end else begin
       stat_idle <= north_idle & south_idle & !active & export_idle;
       stat_root_error <= north_error | south_error;
+      stat_windows <= north_ahead ? north_windows : south_windows;
     end
   end
 

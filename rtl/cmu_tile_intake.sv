@@ -2,7 +2,9 @@
 // A descriptor taken at the port waits one cycle in the entry register and is then written to the
 // next free slot, with its sites marked in the per-site registers. A descriptor whose root bit 9
 // disagrees with the window closes the side and stays in the entry register until the window has
-// left the tables, where it becomes the first descriptor of the next window.
+// left the tables, where it becomes the first descriptor of the next window. With run low the side
+// still takes descriptors while it is inside a window at the port or its count of windows begun is
+// behind the unit's, so intake stops at the same window boundary at every side of every cut.
 module cmu_tile_intake
   import cmu_pkg::*;
 (
@@ -10,6 +12,8 @@ module cmu_tile_intake
   input  logic reset,
   input  logic scan_en,
   input  logic run,
+  input  logic [WINDOW_BITS-1:0] unit_windows,
+  output logic [WINDOW_BITS-1:0] windows,
 
   input  logic desc_valid,
   input  logic desc_last,
@@ -96,22 +100,67 @@ module cmu_tile_intake
     entry_valid <= entry_valid_next;
   end
 
+  // windows begun at the port
+  // A root error begins a window too, because its descriptor is the first of the next window.
+  logic take;
+  logic begins_window;
+  logic in_window;
+  logic port_root9;
+
+  assign take = desc_valid & desc_ready;
+  assign begins_window = take & (!in_window | (desc_data[D_ROOT_HI] != port_root9));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_window <= 1'b0;
+      port_root9 <= 1'b0;
+      windows <= '0;
+    end else if (take) begin
+      in_window <= !desc_last;
+      port_root9 <= desc_data[D_ROOT_HI];
+      windows <= windows + WINDOW_BITS'(begins_window);
+    end
+  end
+
+  // distance to the unit's count
+  // Both outcomes of a transfer are formed from registers, so the port only selects one. The unit's
+  // count arrives a few cycles late and can only lag, so a side may drop ready and raise it again,
+  // but never runs past a window begun elsewhere.
+  logic [WINDOW_BITS-1:0] lag;
+  logic behind;
+  logic behind_after_begin;
+  logic behind_next;
+  logic in_window_next;
+
+  assign lag = unit_windows - windows;
+  assign behind = (lag != '0) & !lag[WINDOW_BITS-1];
+  assign behind_after_begin = behind & (lag != WINDOW_BITS'(1));
+  assign behind_next = begins_window ? behind_after_begin : behind;
+  assign in_window_next = take ? !desc_last : in_window;
+
+  // never behind by more than the lead bound in cmu_pkg
+  lead_bound : assert property (@(posedge clk) disable iff (reset)
+      (lag <= WINDOW_BITS'(WINDOW_LEAD)) || lag[WINDOW_BITS-1]);
+
   // ready for the next cycle
   logic next_last;
   logic next_root9;
   logic next_mismatch;
+  logic intake_open;
 
   assign next_last = desc_ready ? desc_last : entry_last;
   assign next_root9 = desc_ready ? desc_data[D_ROOT_HI] : entry_root9;
   assign next_mismatch = started_next & (next_root9 != root9_next);
+  assign intake_open = run | in_window_next | behind_next;
 
   // Ready drops as soon as a last or a root error is in the entry, so that at most one descriptor
   // of the next window is ever held.
   always_ff @(posedge clk) begin
-    desc_ready <= !reset & run & !closed_next & !(entry_valid_next & (next_last | next_mismatch));
+    desc_ready <= !reset & intake_open & !closed_next & !(entry_valid_next & (next_last | next_mismatch));
   end
 
-  assign idle = !started & !entry_valid;
+  // A side behind the unit still owes a window.
+  assign idle = !started & !entry_valid & !behind;
 
   // run table
   logic [DESC_BITS-1:0] write_data;
