@@ -36,11 +36,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # descriptor links
-# The top's port budget is 400 ps, and 20 ps more covers the route from the unit's pins to the tile.
+# The growth blocks take 400 ps outside the unit, and the top's route from the unit's pins to the tile
+# (under 20 um) takes 30 ps more.
 set descriptor_inputs [get_ports {north_valid north_last north_data[*] south_valid south_last south_data[*]}]
-set_input_delay {*}$outside -max 420 $descriptor_inputs
+set_input_delay {*}$outside -max 430 $descriptor_inputs
 set_input_delay {*}$outside -min 0 $descriptor_inputs
-set_output_delay {*}$outside -max 420 [get_ports {north_ready south_ready}]
+set_output_delay {*}$outside -max 430 [get_ports {north_ready south_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {north_ready south_ready}]
 
 # record link, configuration, status and reset

@@ -27,17 +27,18 @@ what = "latch"
 names = ["u_scan_lockup.u_latch"]
 reason = "lockup latch at the end of the tile's scan chain, so the next chain on the same clock samples half a cycle later"
 
-# Tile port budgets. Descriptor ports see the unit's 400 ps plus the top's
-# route; every other port is registered at both ends and gets half the cycle.
+# Tile port budgets. Descriptor ports see the growth blocks' 400 ps plus 30 ps
+# of the top's route; every other port is registered at both ends and gets
+# half the cycle.
 [[timing.port]]
 name = "north_*"
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "south_*"
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 
 # The lockup latch launches scan_out on the falling edge
 [[timing.port]]
