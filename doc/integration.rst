@@ -441,9 +441,11 @@ Address Register     Access Fields used
 The sequence:
 
 #. Write ``CTRL`` = 0x0000_0040 (``RUN`` = 0, ``MAX_ROUNDS`` kept at 4) to
-   stop intake.
-#. Read ``STATUS`` until ``IDLE`` is 1, which means every window taken has
-   been emitted.
+   stop intake. The write may land inside a window, which the unit then
+   still takes whole at every side (interface, ``CTRL.RUN``).
+#. Read ``STATUS`` until ``IDLE`` is 1, which means every window begun at
+   any side has been taken whole at every side and emitted. The growth
+   blocks must go on offering the rest of that window.
 #. Write ``BIST_CTRL`` = 0x0000_0001. The write ends with ``apb_slverr``,
    and nothing starts, if the unit is not idle or BIST is already running.
 #. Read ``BIST_STATUS`` until ``DONE`` (bit 9) is 1. ``BUSY`` is then 0, and

@@ -161,10 +161,11 @@ whichever word of a set comes last. A window with no emitted set sends no
 word, and so no ``last_of_window``. A word that is offered and not taken
 stays the same until it is taken.
 
-Throughput. The unit takes one window per 256 cycles for windows of at most
-256 member runs over the eight cuts, with ``result_ready`` held high. A denser
-window, or a stalled result stream, lowers ``*_ready`` on the descriptor
-ports. Nothing is dropped.
+Throughput. The unit takes one window of at most 256 x ``SITES`` / 24
+member runs per 256 x ``SITES`` / 24 cycles (266 runs in 266.67 cycles at
+``SITES`` = 25), whatever the make-up of the window, with ``result_ready``
+held high. A denser window, or a stalled result stream, lowers ``*_ready``
+on the descriptor ports. Nothing is dropped.
 
 APB
 ---
@@ -221,9 +222,14 @@ their snapshots. ``WINDOWS`` counts every window that has been emitted,
 including a window that sent no word. ``ODD_SETS`` counts each withheld set
 once.
 
-``CTRL.RUN`` stops intake at every cut when 0: ``*_ready`` stays low once
-the current descriptor has been taken. A window already taken still finishes
-and is emitted. While BIST runs, intake is stopped whatever ``RUN`` holds.
+``CTRL.RUN`` stops intake at a window boundary when 0. Every window that any
+side of any cut has begun (one of its descriptors taken) is still taken whole
+at every side of every cut, finished and emitted, and no descriptor of a
+later window is taken. A side that has closed that window keeps ``*_ready``
+low from then on, while a side that is inside it, or has not yet begun it,
+keeps taking descriptors until its ``last``. Its ``*_ready`` may fall and
+rise again meanwhile. While BIST runs, intake is stopped whatever ``RUN``
+holds.
 
 ``CTRL.MAX_ROUNDS`` caps the regrow steps of a window at every tile (0 to 4;
 5 to 7 act as 4). It is sampled by a tile when it starts the rounds of a
@@ -232,8 +238,9 @@ closed it and its tables are free, within three ``clk`` cycles of the
 closing transfer when they already are.
 
 ``STATUS.IDLE`` is 1 when ``RUN`` is 0 and no window is held anywhere in the
-unit: every tile's tables and export queue are empty, the link FIFOs are
-empty, and every window taken has been emitted.
+unit: every window begun at any side has been taken whole at every side,
+every tile's tables and export queue are empty, the link FIFOs are empty,
+and every window taken has been emitted.
 
 ``ERROR.ROOT[k]`` is set by a root error at cut ``k`` (either side) and
 cleared by writing 1 to it. An error in the same cycle as the clearing write

@@ -25,9 +25,14 @@ Port                 Dir   Width Meaning
 ``rec_credit``       in    1     one beat slot freed at the top
 ``cfg_run``          in    1     intake enable, registered on entry
 ``cfg_max_rounds``   in    3     regrow cap, registered on entry
-``stat_idle``        out   1     tables and export queue empty, intake idle
+``cfg_windows``      in    7     windows begun in the unit, registered on
+                                 entry
+``stat_idle``        out   1     tables and export queue empty, intake idle,
+                                 no window owed to the unit
 ``stat_rounds``      out   3     regrow steps of the last finished window
 ``stat_root_error``  out   1     one-cycle pulse on a root error, either side
+``stat_windows``     out   7     windows begun at the tile, the later side's
+                                 count
 ``scan_en``          in    1
 ``scan_mode``        in    1
 ``scan_in``          in    1
@@ -36,6 +41,31 @@ Port                 Dir   Width Meaning
 
 Descriptor inputs are registered on entry, and ``*_ready`` comes straight
 from a register.
+
+Stopping at a window boundary
+-----------------------------
+
+Each side counts the windows it has begun at its port. A transfer begins a
+window when the side is not inside one, or when its root bit 9 differs from
+the window's (a root error, whose descriptor is the first of the next
+window). The tile reports the later of its two sides' counts on
+``stat_windows``, and the top keeps the unit's count, which steps by one a
+cycle while any tile reports more. It reaches every tile on
+``cfg_windows``. With ``cfg_run`` low a side still takes descriptors while
+it is inside a window or while its count is behind the unit's, so intake
+stops at the same boundary at every side, and a tile is not idle while a
+side is behind.
+
+The counts are compared modulo 128 (``WINDOW_BITS`` = 7 in ``cmu_pkg``).
+One side can lead another by at most 41 windows: two at the top, which
+takes a link's end marker only once the window two before it has been
+emitted, one in a link's head, ``LINK_CREDITS`` / 2 end markers in its FIFO,
+``EXPORT_DEPTH`` markers of empty windows in the export queue, one window
+in the tables and, after a root error, the first descriptor of one more in
+the entry register. An assertion in the intake holds the lag to that bound.
+The unit's count reaches a tile a few cycles late and can only lag, so a
+side may lower ``*_ready`` and raise it again, but never takes a descriptor
+of a window beyond the last one begun anywhere.
 
 Record link
 -----------

@@ -134,8 +134,13 @@ handshake. Memory BIST runs March C- on all eight SRAMs at once from APB.
 Throughput
 ~~~~~~~~~~
 
-The sustained rate is one window per 256 cycles at ``SITES`` = 24 for
-windows of at most 256 member records, which is 32 records per tile on
+Requirement 1 fixes one window per 256 cycles at ``SITES`` = 24, and the
+window's time scales with the sites. A window's runs scale with the sites
+as its time does, so the rate per run does not depend on ``SITES``. The
+sustained rate is therefore one run a cycle: a window of at most
+256 x ``SITES`` / 24 member records per 256 x ``SITES`` / 24 cycles (266
+records in 266.67 cycles at ``SITES`` = 25, 170 in 170.67 at 16), whatever
+the make-up of the window. At 25 sites that is 33 records per tile on
 average. Each store has four banks of 256 words, so it offers 1,024 bank
 cycles per window. Two banks of each store belong to each epoch. While
 window ``w`` is merged in its epoch's banks, window ``w-1`` is emitted from
@@ -220,9 +225,10 @@ reset, because the ASAP7 scan flops have no reset pin. Each domain has one
 of its clock. In ``scan_mode`` the synchronizer is bypassed and the reset
 comes straight from the pin, so that the tester controls it. The
 synchronized core reset goes through one register stage in the top and one
-more on entry to each tile. Static configuration (``cfg_run``,
-``cfg_max_rounds``) is also registered on entry, so no multicycle or false
-path is needed inside ``clk``.
+more on entry to each tile. Configuration (``cfg_run``,
+``cfg_max_rounds``) and the unit's window count (``cfg_windows``) are also
+registered on entry, and the tiles' status outputs on arrival at the top,
+so no multicycle or false path is needed inside ``clk``.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -366,8 +372,9 @@ The trial placements, at SS with ideal clocks, gave:
 ``SITES`` = 25 comes nearest the planned 26,000 instances as placed, so the
 unit is built with 25 sites. The core follows the placed area at 58%
 utilization with the 3:2 outline (7,854 um2, about 72 x 109 um, at 25 sites). The
-throughput bound scales with the sites, so at 25 sites a window may take
-256 x 25 / 24 = 267 cycles.
+throughput bound scales with the sites, so at 25 sites a window of 266
+runs may take 256 x 25 / 24 = 266.67 cycles, which the testbench, counting
+whole cycles, reads as 267.
 
 Top
 ~~~
