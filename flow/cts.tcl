@@ -9,12 +9,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 
 # clock tree
 # Dummy loads are left out because the tree builder finds no layout for the CKINVDC cell it picks (CTS-0118).
+# The root nets get no double-spacing rule: with it the register tree's trunk found no M5 track between
+# the straps and ran 200 um of M4 guides, 41 fF where the tree was balanced on 13 fF.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 puts "Clock tree took [expr {[clock seconds] - $stage_start}] s"
 source flow/scan_order.tcl
 
