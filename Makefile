@@ -108,8 +108,16 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route.hash
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.hash
 	$(call run,extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
+# The shared ECO stage runs twice. Its repairs see the nets that it changes with estimated parasitics,
+# and on the tile of the stop RTL the clock loads it moved for slew took hold at FF from +1.9 ps to
+# -18.2 ps once routed. The second round repairs against the first round's extracted parasitics.
 $(BUILD)/6_eco_routed.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) $(call stage,eco))
+ifeq ($(call stage,eco),flow/eco.tcl)
+	cp $(BUILD)/6_eco_routed.odb $(BUILD)/6_eco_first.odb
+	cp $(BUILD)/6_eco.spef $(BUILD)/6_eco_first.spef
+	$(call run,eco_second,ECO_FROM=6_eco_first $(OPENROAD) flow/eco.tcl)
+endif
 
 $(BUILD)/6_final.odb: $(BUILD)/6_eco_routed.odb $(STAMPS)/eco_slew.hash
 	$(call run,eco_slew,$(OPENROAD) flow/eco_slew.tcl)

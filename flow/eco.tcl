@@ -1,6 +1,11 @@
 # Last fixes on the routed block, against its extracted parasitics
 
-read_db $::env(BUILD_DIR)/5_route.odb
+# ECO_FROM names the database and parasitics to start from: the route, or the first round's result
+set eco_from 5_route
+if {[info exists ::env(ECO_FROM)]} {
+  set eco_from $::env(ECO_FROM)
+}
+read_db $::env(BUILD_DIR)/$eco_from.odb
 
 # The typical corner is loaded too, because sign-off judges the clock slew there.
 set corners {ss tt ff}
@@ -18,7 +23,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
 source flow/clock_report.tcl
 
