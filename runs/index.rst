@@ -144,6 +144,22 @@ signoff                         route
 top, clean make        96c3ff7  ECO       +9.3     0          +3.6    --        0      98 cells to SLVT, 3 hold
 signoff                                                                                buffers, 44 nets routed
                                                                                        (one attempt)
+tile, stop RTL         2c2f598  global    -21.3    -21.3 ps   +8.0    0         --     clock 230.9 to 342.0 ps
+                                route                                                  at SS (root nets with
+                                                                                       double spacing)
+tile, stop RTL, no     2d255e0  global    +1.0     0          +8.0    0         --     clock 223.4 to 299.0 ps
+root spacing rule               route                                                  at SS, 217 s
+tile, same             2d255e0  detailed  -17.3    -17.3 ps   +1.9    --        0      589 s at ten threads
+                                route
+tile, same             2d255e0  ECO       +2.4     0          -18.2   --        0      13 hold buffers; moved
+                                                                                       clock loads slowed the
+                                                                                       north entry clock
+tile, ECO in two       f89e13d  ECO       +17.8    0          +5.3    --        0      second round 9 hold
+rounds                                                                                 buffers; clock 223.9 to
+                                                                                       297.8 ps (73.9 ps skew)
+tile, same, clusters   trial    ECO       +18.1    0          +3.2    --        0      clock 218.2 to 295.6 ps
+of 20 um                                                                               (77.4 ps skew); not
+                                                                                       adopted
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
@@ -160,6 +176,8 @@ Records:
 * Top detailed routing (top_route.rst)
 * Closure on the final scripts: hot spots, review findings and the clean
   ``make signoff`` (closure.rst)
+* Stopping intake inside a window (window_stop.rst)
+* The tile on the stop RTL (tile_stop_layout.rst)
 * Whole sign-off runs: runs/signoff.csv, written by ``signoff run --record``
 
 The top's ECO stage adds cells and routes them: in the clean ``make
