@@ -336,6 +336,7 @@ module cmu
   logic emit_epoch;
   logic [9:0] emit_count;
   logic epoch_idle;
+  logic oldest_half;
 
   assign head_take = grant | marker_take;
 
@@ -358,6 +359,7 @@ module cmu
     .emit_epoch(emit_epoch),
     .emit_count(emit_count),
     .closed_half(closed_half),
+    .oldest_half(oldest_half),
     .idle(epoch_idle)
   );
 
@@ -366,6 +368,7 @@ module cmu
     .reset(reset),
     .enable(union_ready),
     .request(record_request),
+    .first(~(head_epoch ^ {CUTS{oldest_half}})),
     .record(head_record),
     .grant(grant),
     .grant_valid(grant_valid),
@@ -403,12 +406,25 @@ module cmu
     end
   end
 
-  // Descriptor store write, one cycle after the arrival number. The label is kept in the set-root
-  // field, so that the emitter can start its find at the label, which is usually the set root already.
+  // run fields of the granted record, kept with it in the union unit until its decision
+  logic [RUN_BITS-1:0] granted_run;
+
+  assign granted_run = {granted_cut, granted_record[R_SIDE], granted_record[R_GFIRST_HI:R_GFIRST_LO],
+      granted_record[R_GLAST_HI:R_GLAST_LO], granted_record[R_RFIRST_HI:R_RFIRST_LO],
+      granted_record[R_RLAST_HI:R_RLAST_LO]};
+
+  // Descriptor store write, one cycle after the decision. The set root of the decision goes in the
+  // set-root field, so that the emitter starts its find there rather than at the group label.
+  logic decided_valid;
+  logic [8:0] decided_arrival;
+  logic [ROOT_BITS-1:0] decided_root;
+  logic [ROOT_BITS-1:0] decided_parent;
+  logic [RUN_BITS-1:0] decided_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
   logic [63:0] desc_write_data;
+  logic [1:0] desc_write_half;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -416,35 +432,22 @@ module cmu
       desc_write_bank <= '0;
       desc_write_address <= '0;
       desc_write_data <= '0;
+      desc_write_half <= '0;
     end else begin
-      desc_write_valid <= granted_valid;
-      desc_write_bank <= {granted_epoch, granted_arrival[0]};
-      desc_write_address <= granted_arrival[8:1];
+      desc_write_valid <= decided_valid;
+      desc_write_bank <= {decided_root[ROOT_BITS-1], decided_arrival[0]};
+      desc_write_address <= decided_arrival[8:1];
       desc_write_data <= '0;
-      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= granted_record[R_LABEL_HI:R_LABEL_LO];
-      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= granted_record[R_ROOT_HI:R_ROOT_LO];
-      desc_write_data[W_CUT_HI:W_CUT_LO] <= granted_cut;
-      desc_write_data[W_SIDE] <= granted_record[R_SIDE];
-      desc_write_data[W_GFIRST_HI:W_GFIRST_LO] <= granted_record[R_GFIRST_HI:R_GFIRST_LO];
-      desc_write_data[W_GLAST_HI:W_GLAST_LO] <= granted_record[R_GLAST_HI:R_GLAST_LO];
-      desc_write_data[W_RFIRST_HI:W_RFIRST_LO] <= granted_record[R_RFIRST_HI:R_RFIRST_LO];
-      desc_write_data[W_RLAST_HI:W_RLAST_LO] <= granted_record[R_RLAST_HI:R_RLAST_LO];
+      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= decided_parent;
+      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= decided_root;
+      desc_write_data[W_CUT_HI:W_RLAST_LO] <= decided_run;
+      desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
+      desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
     end
   end
 
   // records not yet in the union unit or the descriptor store
-  // desc_write_half[h] equals desc_write_valid & (desc_write_bank[1] == h) in every cycle, so the
-  // flags come from flops alone.
-  logic [1:0] desc_write_half;
   logic [1:0] records_in_flight;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      desc_write_half <= '0;
-    end else begin
-      desc_write_half <= granted_half;
-    end
-  end
 
   assign records_in_flight = granted_half | desc_write_half;
   assign merge_busy = union_busy | records_in_flight;
@@ -468,7 +471,13 @@ module cmu
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
     .push_arrival(granted_arrival),
     .push_cross(granted_record[R_CROSS]),
+    .push_run(granted_run),
     .ready(union_ready),
+    .decided_valid(decided_valid),
+    .decided_arrival(decided_arrival),
+    .decided_root(decided_root),
+    .decided_parent(decided_parent),
+    .decided_run(decided_run),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .parent_enable(union_enable),

@@ -1,4 +1,4 @@
-// Round-robin grant of one record a cycle over the eight links
+// Round-robin grant of one record a cycle over the eight links, links in the first group first
 module cmu_arbiter
   import cmu_pkg::*;
 (
@@ -6,6 +6,7 @@ module cmu_arbiter
   input  logic reset,
   input  logic enable,
   input  logic [CUTS-1:0] request,
+  input  logic [CUTS-1:0] first,
   input  logic [CUTS-1:0][RECORD_BITS-1:0] record,
   output logic [CUTS-1:0] grant,
   output logic grant_valid,
@@ -15,12 +16,14 @@ module cmu_arbiter
 
   // links above the last grant go first
   logic [CUTS-1:0] priority_mask;
+  logic [CUTS-1:0] eligible;
   logic [CUTS-1:0] masked;
   logic [CUTS-1:0] candidates;
   logic [CUTS-1:0] pick;
 
-  assign masked = request & priority_mask;
-  assign candidates = (masked != '0) ? masked : request;
+  assign eligible = ((request & first) != '0) ? (request & first) : request;
+  assign masked = eligible & priority_mask;
+  assign candidates = (masked != '0) ? masked : eligible;
   assign pick = candidates & (~candidates + 1'b1);
   assign grant = enable ? pick : '0;
   assign grant_valid = grant != '0;

@@ -28,6 +28,7 @@ module cmu_epoch
   output logic emit_epoch,
   output logic [9:0] emit_count,
   output logic [1:0] closed_half,
+  output logic oldest_half,
   output logic idle
 );
 
@@ -169,5 +170,6 @@ module cmu_epoch
     end
   end
   assign idle = (state[0] == FREE) & (state[1] == FREE);
+  assign oldest_half = oldest;
 
 endmodule

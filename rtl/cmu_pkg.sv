@@ -80,6 +80,9 @@ package cmu_pkg;
   localparam int W_LAST_OF_SET = 3;
   localparam int W_LAST_OF_WINDOW = 2;
 
+  // run fields of a result word, cut to the regrown span
+  localparam int RUN_BITS = W_CUT_HI - W_RLAST_LO + 1;
+
   // register map
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;

@@ -19,7 +19,14 @@ module cmu_union
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
   input  logic push_cross,
+  input  logic [RUN_BITS-1:0] push_run,
   output logic ready,
+
+  output logic decided_valid,
+  output logic [8:0] decided_arrival,
+  output logic [ROOT_BITS-1:0] decided_root,
+  output logic [ROOT_BITS-1:0] decided_parent,
+  output logic [RUN_BITS-1:0] decided_run,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -48,6 +55,7 @@ module cmu_union
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
     logic cross_flag;
+    logic [RUN_BITS-1:0] run;
     logic root_valid;
     logic label_valid;
     logic root_counted;
@@ -65,18 +73,21 @@ module cmu_union
   } set_data_t;
 
   // A side is fresh (not seen before), follows a record ahead that holds the same root, needs or
-  // waits for a read, holds a word, or is done with its set root in node.
+  // waits for a read, has just followed a link, holds a word, or is done with its set root in node.
   typedef enum logic [2:0] {
     SIDE_FRESH,
     SIDE_FOLLOW,
     SIDE_NEED,
     SIDE_WAIT,
+    SIDE_HOP,
     SIDE_WORD,
     SIDE_DONE
   } side_state_t;
 
   typedef struct packed {
     side_state_t state;
+    logic hopped;
+    logic via;
     logic [ROOT_BITS-1:0] root;
     logic [ROOT_BITS-1:0] node;
     set_sum_t word;
@@ -90,6 +101,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
+    logic [RUN_BITS-1:0] run;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
@@ -165,6 +177,7 @@ module cmu_union
     size: push_size,
     arrival: push_arrival,
     cross_flag: push_cross,
+    run: push_run,
     root_valid: push_root_valid,
     label_valid: push_label_valid,
     root_counted: push_root_counted
@@ -342,6 +355,7 @@ module cmu_union
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
+  logic [RUN_BITS-1:0] apply_run;
   set_data_t next_data;
 
   always_comb begin
@@ -427,6 +441,7 @@ module cmu_union
       apply_boundary <= 1'b0;
       apply_size <= '0;
       apply_arrival <= '0;
+      apply_run <= '0;
     end else begin
       apply_valid <= fire;
       apply_root <= side[0].root;
@@ -441,8 +456,17 @@ module cmu_union
       apply_boundary <= slot[0].boundary & !slot[0].counted;
       apply_size <= slot[0].counted ? '0 : slot[0].size;
       apply_arrival <= slot[0].arrival;
+      apply_run <= slot[0].run;
     end
   end
+
+  // The descriptor of a decided record is written with the set root of its decision, where the
+  // emitter starts its find.
+  assign decided_valid = apply_valid;
+  assign decided_arrival = apply_arrival;
+  assign decided_root = apply_root;
+  assign decided_parent = apply_parent;
+  assign decided_run = apply_run;
 
   // epochs in flight
   logic [1:0] epoch_in_flight;
@@ -468,6 +492,31 @@ module cmu_union
 
   assign link_needed = !nodes_same & (slot[0].cross_flag | root_valid | root_less);
 
+  // A side that followed links leaves its root linked to the new set root, so that the next find
+  // from that root takes one step. Such a write goes only into a ring with two spare places that
+  // the decision does not use and that holds no link of the same root, because a read takes the
+  // OR of every matching ring entry.
+  logic [1:0] shorten;
+  logic [1:0][ROOT_BITS-1:0] shorten_child;
+  logic [1:0] ring_low;
+  logic [1:0][1:0] side_pending;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_low[lane] = $countones(link_valid[lane]) <= 1;
+    end
+    for (int half = 0; half < 2; half++) begin
+      side_pending[half] = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int index = 0; index < LINK_DEPTH; index++) begin
+          if (link_valid[lane][index] & (link_child[lane][index] == side[half].root)) begin
+            side_pending[half][lane] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     link_room = 1'b1;
     for (int lane = 0; lane < 2; lane++) begin
@@ -475,6 +524,17 @@ module cmu_union
       if (link_valid[lane] == '1) begin
         link_room = 1'b0;
       end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      logic root_shortens;
+      logic label_shortens;
+
+      root_shortens = side[0].hopped & (side[0].root != parent) & (side[0].root[0] == lane[0])
+          & (side_pending[0] == '0);
+      label_shortens = !slot[0].same & side[1].hopped & (side[1].root != parent)
+          & (side[1].root[0] == lane[0]) & (side_pending[1] == '0);
+      shorten[lane] = fire & !link_push[lane] & ring_low[lane] & (root_shortens | label_shortens);
+      shorten_child[lane] = root_shortens ? side[0].root : side[1].root;
     end
   end
 
@@ -536,7 +596,8 @@ module cmu_union
 
   always_comb begin
     for (int index = 0; index < SIDES; index++) begin
-      request[index] = side[index].state == SIDE_NEED;
+      request[index] = (side[index].state == SIDE_NEED)
+          | ((side[index].state == SIDE_HOP) & !hop_hit[side[index].via]);
     end
     bank_read = '0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -667,6 +728,32 @@ module cmu_union
   assign lane_data[0] = parent_read_data[{issued_epoch[0], 1'b0}];
   assign lane_data[1] = parent_read_data[{issued_epoch[1], 1'b1}];
 
+  // A side that follows a link looks its new node up in the entries in the next cycle, from the
+  // link target kept per lane, so that the read data see no comparator.
+  logic [1:0][ROOT_BITS-1:0] hop_node;
+  logic [1:0] hop_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hop_node <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        hop_node[lane] <= issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      hop_hit[lane] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_valid[entry] & (entry_root[entry] == hop_node[lane])) begin
+          hop_hit[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
   function automatic logic has_node(input side_state_t state);
     return (state != SIDE_FRESH) & (state != SIDE_FOLLOW);
   endfunction
@@ -690,12 +777,23 @@ module cmu_union
         SIDE_WORD: begin
           side_next[index].state = SIDE_DONE;
         end
+        SIDE_HOP: begin
+          if (hop_hit[side[index].via]) begin
+            side_next[index].state = SIDE_DONE;
+          end else if (issue[lane] & grant[lane][index]) begin
+            side_next[index].state = SIDE_WAIT;
+          end else begin
+            side_next[index].state = SIDE_NEED;
+          end
+        end
         SIDE_WAIT: begin
           // A link sends the side on to its parent's word at once.
           if (issued_entry[lane]) begin
             side_next[index].state = SIDE_DONE;
           end else if (data[31]) begin
-            side_next[index].state = SIDE_NEED;
+            side_next[index].state = SIDE_HOP;
+            side_next[index].hopped = 1'b1;
+            side_next[index].via = lane;
             side_next[index].node = data[ROOT_BITS-1:0];
           end else begin
             side_next[index].state = SIDE_WORD;
@@ -765,6 +863,8 @@ module cmu_union
       enter_side[half].root = enter_root[half];
       enter_side[half].node = enter_root[half];
       enter_side[half].word = '0;
+      enter_side[half].hopped = 1'b0;
+      enter_side[half].via = 1'b0;
       if (!enter_valid[half] | ((half == 1) & (queue[0].root == queue[0].label))) begin
         enter_side[half].state = SIDE_FRESH;
       end else if (enter_follow[half]) begin
@@ -797,6 +897,7 @@ module cmu_union
     enter_slot.boundary = queue[0].boundary;
     enter_slot.size = queue[0].size;
     enter_slot.arrival = queue[0].arrival;
+    enter_slot.run = queue[0].run;
   end
 
   always_ff @(posedge clk) begin
@@ -899,16 +1000,16 @@ module cmu_union
       end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (link_push[lane]) begin
+        if (link_push[lane] | shorten[lane]) begin
           link_write_index[lane] <= link_write_index[lane] + 2'd1;
-          link_child[lane][link_write_index[lane]] <= child;
+          link_child[lane][link_write_index[lane]] <= shorten[lane] ? shorten_child[lane] : child;
           link_parent[lane][link_write_index[lane]] <= parent;
         end
         if (drain[lane]) begin
           link_read_index[lane] <= link_read_index[lane] + 2'd1;
         end
         for (int index = 0; index < LINK_DEPTH; index++) begin
-          if (link_push[lane] & (link_write_index[lane] == 2'(index))) begin
+          if ((link_push[lane] | shorten[lane]) & (link_write_index[lane] == 2'(index))) begin
             link_valid[lane][index] <= 1'b1;
           end else if (drain[lane] & (link_read_index[lane] == 2'(index))) begin
             link_valid[lane][index] <= 1'b0;
