@@ -480,6 +480,7 @@ module cmu
     .decided_run(decided_run),
     .clear_half(clear_half),
     .clear_all(bist_clear),
+    .closed_half(closed_half),
     .parent_enable(union_enable),
     .parent_write(union_write),
     .parent_address(union_address),

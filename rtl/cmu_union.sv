@@ -30,6 +30,7 @@ module cmu_union
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
+  input  logic [1:0] closed_half,
 
   output logic [3:0] parent_enable,
   output logic [3:0] parent_write,
@@ -42,10 +43,11 @@ module cmu_union
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 8;
   localparam int SIDES = 2 * SLOTS;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 20;
   localparam int LINK_DEPTH = 4;
+  localparam int CLEAN_SPARE = 10;
 
   typedef struct packed {
     logic [ROOT_BITS-1:0] root;
@@ -229,6 +231,8 @@ module cmu_union
 
   // window, set-root entries and link queues
   side_t side [SIDES];
+  logic [1:0][ROOT_BITS-1:0] hop_node;
+  logic [1:0] hop_hit;
   slot_t slot [SLOTS];
   logic [3:0] slot_count;
 
@@ -543,6 +547,7 @@ module cmu_union
   // four were spare. Below five, cleaning goes ahead of reads.
   logic [4:0] spare_count;
   logic clean_urgent;
+  logic clean_early;
   logic [ENTRIES-1:0] clean_candidates [2];
   logic [ENTRIES-1:0] clean_pick [2];
   logic [3:0] bank_urgent;
@@ -555,7 +560,8 @@ module cmu_union
     for (int lane = 0; lane < 2; lane++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         clean_candidates[lane][entry] = entry_valid[entry] & entry_dirty[entry]
-            & !(apply_valid & apply_target[entry]) & (entry_root[entry][0] == lane[0]);
+            & !(apply_valid & apply_target[entry]) & (entry_root[entry][0] == lane[0])
+            & (clean_early | closed_half[entry_root[entry][ROOT_BITS-1]]);
       end
     end
   end
@@ -567,10 +573,12 @@ module cmu_union
     if (reset) begin
       spare <= 1'b0;
       clean_urgent <= 1'b0;
+      clean_early <= 1'b0;
       bank_urgent <= '0;
     end else begin
       spare <= spare_count >= 5'd4;
       clean_urgent <= spare_count < 5'd5;
+      clean_early <= spare_count <= 5'(CLEAN_SPARE);
       bank_urgent <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         if (link_valid[lane] == '1) begin
@@ -730,9 +738,6 @@ module cmu_union
 
   // A side that follows a link looks its new node up in the entries in the next cycle, from the
   // link target kept per lane, so that the read data see no comparator.
-  logic [1:0][ROOT_BITS-1:0] hop_node;
-  logic [1:0] hop_hit;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       hop_node <= '0;
