@@ -34,8 +34,9 @@ module cmu_emitter
 
   localparam int MEMBERS = 10;
   localparam int OUT_DEPTH = 4;
-  localparam int FINDS = 8;
+  localparam int FINDS = 4;
   localparam int MEMBER_BITS = W_MEMBER_HI - W_RLAST_LO + 1;
+  localparam int COUNT_BITS = $clog2(MEMBERS + 1);
 
   typedef struct packed {
     logic parity;
@@ -72,8 +73,8 @@ module cmu_emitter
   logic [9:0] read_index;
   logic [9:0] retire_index;
   member_t member [MEMBERS];
-  logic [3:0] member_count;
-  logic [3:0] enter_base;
+  logic [COUNT_BITS-1:0] member_count;
+  logic [COUNT_BITS-1:0] enter_base;
   logic [1:0] enter_count;
   logic [1:0] retire_count;
 
@@ -82,7 +83,7 @@ module cmu_emitter
   logic desc_pair;
 
   assign desc_pair = (total - read_index) > 10'd1;
-  assign desc_issue = busy & (read_index != total) & (enter_base <= 4'(MEMBERS - 2));
+  assign desc_issue = busy & (read_index != total) & (enter_base <= COUNT_BITS'(MEMBERS - 2));
   assign desc_address = read_index[8:1];
 
   always_comb begin
@@ -135,7 +136,7 @@ module cmu_emitter
 
   always_comb begin
     for (int index = 0; index < MEMBERS; index++) begin
-      request[index] = (member_count > 4'(index)) & (member[index].state == MEMBER_NEED);
+      request[index] = (member_count > COUNT_BITS'(index)) & (member[index].state == MEMBER_NEED);
     end
     for (int lane = 0; lane < 2; lane++) begin
       grant[lane] = '0;
@@ -225,7 +226,7 @@ module cmu_emitter
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      resolved[index] = (member_count > 4'(index)) & (member[index].state == MEMBER_WORD);
+      resolved[index] = (member_count > COUNT_BITS'(index)) & (member[index].state == MEMBER_WORD);
       emit[index] = !member[index].word.parity | member[index].word.boundary;
       last_of_set[index] = (retire_index[8:0] + 9'(index)) == member[index].word.newest;
       closes_odd[index] = !emit[index] & last_of_set[index];
@@ -293,7 +294,7 @@ module cmu_emitter
       endcase
     end
     enter_count = desc_issue ? (desc_pair ? 2'd2 : 2'd1) : 2'd0;
-    enter_base = member_count - {2'd0, retire_count};
+    enter_base = member_count - COUNT_BITS'(retire_count);
   end
 
   always_ff @(posedge clk) begin
@@ -322,7 +323,7 @@ module cmu_emitter
         read_index <= read_index + {8'd0, enter_count};
       end
       retire_index <= retire_index + {8'd0, retire_count};
-      member_count <= enter_base + {2'd0, enter_count};
+      member_count <= enter_base + COUNT_BITS'(enter_count);
       for (int index = 0; index < MEMBERS; index++) begin
         if (retire_count == 2'd2) begin
           member[index] <= member_next[(index + 2) % MEMBERS];
@@ -332,7 +333,7 @@ module cmu_emitter
           member[index] <= member_next[index];
         end
         for (int slot = 0; slot < 2; slot++) begin
-          if ((slot < enter_count) & (enter_base + 4'(slot) == 4'(index))) begin
+          if ((slot < enter_count) & (enter_base + COUNT_BITS'(slot) == COUNT_BITS'(index))) begin
             member[index] <= '{state: MEMBER_DESC, odd: slot[0], default: '0};
           end
         end
