@@ -340,6 +340,18 @@ module cmu
 
   assign head_take = grant | marker_take;
 
+  // Links whose head belongs to the oldest merging window, a cycle old, so that the arbiter's
+  // preference starts from flops beside it. A stale bit only changes which link goes first.
+  logic [CUTS-1:0] oldest_heads;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_heads <= '0;
+    end else begin
+      oldest_heads <= ~(head_epoch ^ {CUTS{oldest_half}});
+    end
+  end
+
   cmu_epoch u_epoch (
     .clk(clk),
     .reset(reset),
@@ -368,7 +380,7 @@ module cmu
     .reset(reset),
     .enable(union_ready),
     .request(record_request),
-    .first(~(head_epoch ^ {CUTS{oldest_half}})),
+    .first(oldest_heads),
     .record(head_record),
     .grant(grant),
     .grant_valid(grant_valid),
@@ -406,12 +418,6 @@ module cmu
     end
   end
 
-  // run fields of the granted record, kept with it in the union unit until its decision
-  logic [RUN_BITS-1:0] granted_run;
-
-  assign granted_run = {granted_cut, granted_record[R_SIDE], granted_record[R_GFIRST_HI:R_GFIRST_LO],
-      granted_record[R_GLAST_HI:R_GLAST_LO], granted_record[R_RFIRST_HI:R_RFIRST_LO],
-      granted_record[R_RLAST_HI:R_RLAST_LO]};
 
   // Descriptor store write, one cycle after the decision. The set root of the decision goes in the
   // set-root field, so that the emitter starts its find there rather than at the group label.
@@ -425,6 +431,38 @@ module cmu
   logic [7:0] desc_write_address;
   logic [63:0] desc_write_data;
   logic [1:0] desc_write_half;
+
+  // Run fields wait for the decision in a queue of their own, because the union unit decides in
+  // arrival order. It holds at most the union unit's queue, window and apply stage.
+  localparam int RUN_DEPTH = 16;
+
+  logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
+  logic [$clog2(RUN_DEPTH)-1:0] run_write;
+  logic [$clog2(RUN_DEPTH)-1:0] run_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_write <= '0;
+      run_read <= '0;
+    end else begin
+      if (granted_valid) begin
+        run_write <= run_write + 1'b1;
+      end
+      if (decided_valid) begin
+        run_read <= run_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted_valid) begin
+      run_queue[run_write] <= {granted_cut, granted_record[R_SIDE],
+          granted_record[R_GFIRST_HI:R_GFIRST_LO], granted_record[R_GLAST_HI:R_GLAST_LO],
+          granted_record[R_RFIRST_HI:R_RFIRST_LO], granted_record[R_RLAST_HI:R_RLAST_LO]};
+    end
+  end
+
+  assign decided_run = run_queue[run_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -471,13 +509,11 @@ module cmu
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
     .push_arrival(granted_arrival),
     .push_cross(granted_record[R_CROSS]),
-    .push_run(granted_run),
     .ready(union_ready),
     .decided_valid(decided_valid),
     .decided_arrival(decided_arrival),
     .decided_root(decided_root),
     .decided_parent(decided_parent),
-    .decided_run(decided_run),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),

@@ -19,14 +19,12 @@ module cmu_union
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
   input  logic push_cross,
-  input  logic [RUN_BITS-1:0] push_run,
   output logic ready,
 
   output logic decided_valid,
   output logic [8:0] decided_arrival,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
-  output logic [RUN_BITS-1:0] decided_run,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -43,9 +41,9 @@ module cmu_union
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 6;
   localparam int SIDES = 2 * SLOTS;
-  localparam int ENTRIES = 20;
+  localparam int ENTRIES = 16;
   localparam int LINK_DEPTH = 4;
   localparam int CLEAN_SPARE = 10;
 
@@ -57,7 +55,6 @@ module cmu_union
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
     logic cross_flag;
-    logic [RUN_BITS-1:0] run;
     logic root_valid;
     logic label_valid;
     logic root_counted;
@@ -103,7 +100,6 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
-    logic [RUN_BITS-1:0] run;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
@@ -179,7 +175,6 @@ module cmu_union
     size: push_size,
     arrival: push_arrival,
     cross_flag: push_cross,
-    run: push_run,
     root_valid: push_root_valid,
     label_valid: push_label_valid,
     root_counted: push_root_counted
@@ -359,7 +354,6 @@ module cmu_union
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
-  logic [RUN_BITS-1:0] apply_run;
   set_data_t next_data;
 
   always_comb begin
@@ -445,7 +439,6 @@ module cmu_union
       apply_boundary <= 1'b0;
       apply_size <= '0;
       apply_arrival <= '0;
-      apply_run <= '0;
     end else begin
       apply_valid <= fire;
       apply_root <= side[0].root;
@@ -460,7 +453,6 @@ module cmu_union
       apply_boundary <= slot[0].boundary & !slot[0].counted;
       apply_size <= slot[0].counted ? '0 : slot[0].size;
       apply_arrival <= slot[0].arrival;
-      apply_run <= slot[0].run;
     end
   end
 
@@ -470,7 +462,6 @@ module cmu_union
   assign decided_arrival = apply_arrival;
   assign decided_root = apply_root;
   assign decided_parent = apply_parent;
-  assign decided_run = apply_run;
 
   // epochs in flight
   logic [1:0] epoch_in_flight;
@@ -902,7 +893,6 @@ module cmu_union
     enter_slot.boundary = queue[0].boundary;
     enter_slot.size = queue[0].size;
     enter_slot.arrival = queue[0].arrival;
-    enter_slot.run = queue[0].run;
   end
 
   always_ff @(posedge clk) begin
