@@ -16,6 +16,14 @@ set core_margin 1.08
 # (58.1%) from 5,539 um2.
 set placement_growth 1.05
 
+# The outline stays the one frozen with the RTL, a 72.36 x 108.54 um core (7,854 um2), around which the
+# top's floorplan and channels are drawn. Sized from the cell area of the stop RTL it grew a step to
+# 72.576 x 109.080 um, and the die to 8,313.6 um2 against the specification's 8,300.
+set core_width 72.36
+set core_height 108.54
+set core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+
 set min_layer M2
 set max_layer M6
 set clock_min_layer M4
