@@ -227,3 +227,86 @@ lines and branches, and the mutant check caught 27 of 30 and 19 of 20. The
 one survivor in the union unit holds an entry's valid bit at 1 where the
 cleaning picks dirty entries, which changes nothing because an entry is
 dirty only while it is valid.
+
+One run a cycle, whatever the make-up
+-------------------------------------
+
+A window's runs scale with the sites as its time does, so the rate is one
+run a cycle: 266 runs in 266.67 cycles at 25 sites, whatever the make-up
+of the window (specification, Throughput). The bench's throughput windows
+now hold 266 runs, and a second sustained run (spanning windows) holds
+266 runs a window of which 64% lie in clusters of several runs at cuts
+drawn at random. On the RTL of commit c4e9e69 (bench of commit 182b0db)::
+
+    FIGURE throughput_window_cycles 277
+    ERROR: 8958.7 ns: throughput: 277 cycles per window, more than 267
+    FIGURE spanning_window_cycles 430
+    ERROR: 21588.7 ns: spanning: 430 cycles per window, more than 267
+
+and at 16 sites (``tests/sites16/run.sh``) 181 and 260 cycles against 171.
+
+A scratch generator (not committed) measured windows in which each run
+joins a cluster drawn earlier with a given chance. Counters in a debug copy
+of the RTL found three causes. Emission set the period: every member
+followed the parent words from its group label to its set root, and with
+links never shortened the chains grew with the sets (465 to 687 parent
+reads a window at 40% joins, against 533 bank cycles). The union unit's
+head waited for finds (13 cycles a window at 20% joins, 62 at 40%). And
+about five cycles a window were lost even with no multi-run cluster,
+because the arbiter mixed the next window's records into the current one,
+so that the current window's emission ended later and the window after
+next waited at the link heads.
+
+The rework (commits 94b2067 to d9b2bfa) writes each record's descriptor at
+its decision with the set root it had then, so that emission starts its
+find there; keeps a table of four resolved finds in the emitter, where
+every member waiting at a node takes that node's read; relinks roots that
+took hops straight to the new set root; lets a side that follows a link
+check the entries for its new node instead of reading it; queues the run
+fields beside the union unit rather than through its window; and grants
+the oldest merging window first. Cycles a window at the result port on the
+scratch mixes (19 windows measured of 24):
+
+================================== ========== ========== ==========
+Mix                                bound      c4e9e69    d9b2bfa
+================================== ========== ========== ==========
+no joins, 171 runs, 16 sites       170.67     175.4      171.2
+no joins, 266 runs, 25 sites       266.67     270.2      265.8
+8% joins, 266 runs, 25 sites       266.67     280.3      268.8
+20% joins, 266 runs, 25 sites      266.67     301.2      279.1
+40% joins, 266 runs, 25 sites      266.67     465.9      313.9
+60% joins, 266 runs, 25 sites      266.67     555.6      320.0
+40% joins, 170 runs, 16 sites      170.67     256.0      191.4
+================================== ========== ========== ==========
+
+Two larger structures were tried and dropped for timing: a union window of
+eight records with twenty entries (271.3, 301.9 and 300.7 cycles at 20, 40
+and 60% joins, but placed at -341.6 ps with 53,298 cells at synthesis),
+and an emitter window of sixteen members (4,900 cells for 8 cycles at 40%).
+
+On the committed bench, merged with the unit-wide stop (commit b89be78),
+the spanning windows went from 430 to 310 cycles, and at 16 sites from 260
+to 189. The throughput windows stayed at 277 cycles (179 at 16 sites):
+they are limited by something that the scratch mixes do not show, and the
+merge commit's message, which gave 266 cycles, quoted the old bench's
+256-run case. The top with this RTL has 50,244 cells at synthesis
+(44,592 before) and placed at -184.2 ps at SS (TNS -172.4 ns), against
++1.7 ps for the RTL of c4e9e69 in the same flow, on tile views of a placed
+tile. The worst path runs from ``u_union.hop_node`` through the entry
+lookup, the read request and its grant to the parent-store address; the
+next from the union unit's busy flags to ``top_idle`` through about 600 ps
+of placement buffers, and from the window head to the entries' roots. The
+rate is therefore still missed on every mix that the bench measures, and
+the top has not been laid out on this RTL.
+
+What is left, from the bank counts at 266 runs and 25 sites: merging
+needs 465 bank cycles of 533 at 20% joins and 548 at 60%, so finds at the
+head wait 8 to 48 cycles a window; the emitter is busy 273 to 277 cycles
+a window at 40 to 60% joins; and with two epochs, merging, its start
+latency and emission of one window must fit in two periods, which leaves
+only about seven cycles when nearly every set is sent. Closing it needs
+per-set member lists written at the decision, so that emission reads one
+parent word per set, a third epoch or a result buffer, so that a window
+can start merging before the window two back has been emitted, and a
+parent word wide enough to link by rank while keeping the smallest root,
+which bounds the finds.
