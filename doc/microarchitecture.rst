@@ -145,9 +145,14 @@ Top
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
 * Arbiter: round robin over the eight links, one record per cycle, holding
-  records of an epoch that is still being emitted. The grant is registered
-  before it is given its arrival number and pushed into the union unit, and
-  the descriptor store is written a cycle later. The grant is also
+  records of an epoch that is still being emitted. Records of the oldest
+  window that is still merging go first, so that a window is complete
+  before the next one's records are taken. Which links hold such records
+  is registered beside the arbiter. The grant is registered before it is
+  given its arrival number and pushed into the union unit. The record's
+  run fields wait in a queue of sixteen beside the union unit, written at
+  the grant and read at the decision, and the descriptor store is written
+  a cycle after the decision. The grant is also
   registered decoded by epoch (``granted_half``, and ``desc_write_half`` a
   cycle later), so that the epoch control's start and emission decisions
   and the records in flight start from flops with few loads rather than
@@ -162,18 +167,21 @@ Top
   window never competes with emitting the other.
 * Descriptor store: four ``fakeram_256x64`` macros holding each record's
   member data at its arrival number, in the bit positions of the result word
-  ([53:20]), with the group label in [63:54]. Bank ``{epoch, arrival[0]}``,
-  word ``arrival[8:1]``.
+  ([53:20]), with the set root of its decision in [63:54]. Bank
+  ``{epoch, arrival[0]}``, word ``arrival[8:1]``.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.
 * Emitter: reads the window's descriptors two arrival numbers a cycle into
-  a window of ten members. Each member follows the parent words from its
-  group label to its set root, with one read a cycle on each of the epoch's
-  two parent banks, oldest member first. Up to two resolved members leave
-  the head in a cycle, but they give at most one word, because the result
-  port takes one, and close at most one odd set, because ``ODD_SETS``
-  counts one. The last word is held back by one so that it can carry
+  a window of ten members. Each member starts its find at the set root of
+  its decision. A table of the last four resolved finds (start node, set
+  root and set word), looked up as each descriptor arrives, gives most
+  members their set at once. The others follow the parent words, with one
+  read a cycle on each of the epoch's two parent banks, oldest member
+  first, and every member waiting at the node read takes the word. Up to
+  two resolved members leave the head in a cycle into a queue of four
+  words, and they close at most one odd set, because ``ODD_SETS`` counts
+  one. The last word is held back by one so that it can carry
   ``last_of_window``.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
   handshake to the core-domain registers. After the acknowledge it waits two
@@ -206,9 +214,12 @@ need         the parent word must be read
 
 A side that needs its word asks for a read on its bank pair (root bit 0).
 Each bank pair takes one read a cycle, for the oldest side that asks. The
-data come back a cycle later. A link sends the side on to its parent's word
-at once, and a set word leaves the side done with that word's parity,
-boundary and size. A record therefore reaches the head with one read when
+data come back a cycle later. A link sends the side on to its parent's
+node, which it looks up in the entries a cycle later and reads only if no
+entry holds it, and a set word leaves the side done with that word's
+parity, boundary and size. A decided side that followed links leaves its
+root linked straight to the new set root, written only into spare room
+of the link ring, so that later finds from that root take one hop. A record therefore reaches the head with one read when
 it entered the window at least three cycles earlier, and with two when it
 entered five cycles earlier.
 
@@ -253,6 +264,9 @@ record pushed in a cycle counts at once, so the flags cover everything the
 unit holds in the next cycle, and a half is released one cycle later than
 the logic alone would allow.
 
-In the throughput run a window of 256 records takes about 139 reads, 31
-link writes and 243 cleaning writes on the two banks of its epoch, and the
-union unit decides about 256 records in 267 cycles.
+At 25 sites and 266 records a window, a window in which 20% of the runs
+join an earlier cluster takes about 146 reads, 75 link and shortening
+writes and 244 cleaning writes on the two banks of its epoch, 465 of the
+533 bank cycles of a scaled window. At 60% it takes 290 reads, 159 writes
+and 99 cleanings, 548 bank cycles, so the head then waits for finds
+(specification, Throughput).

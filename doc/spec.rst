@@ -152,52 +152,60 @@ label) that is already valid and not held in an entry, and one more for
 every link on its way to the set root. Its set word is summed in a
 write-back entry and costs a write when the entry is cleaned, and a link
 costs a write unless the linked root is fresh and has no cross flag, because
-such a root is never looked up again. In emission every member costs one
-descriptor read and one parent read, and one more for every hop from its
-label to the set root. The testbench's throughput windows (256 records
-each) give these counts per window, against two banks for 267 cycles:
+such a root is never looked up again. A root whose find took hops is
+linked again straight to the new set root, where the link ring has room.
+In emission every member costs one descriptor read. Its find starts at the
+set root of its decision, and a member whose start node is in the
+emitter's table of resolved finds needs no parent read; the others need
+one, and one more for every hop to the set root. Counted at 25 sites on
+windows of 266 records, against two banks for 266.67 cycles:
 
-===================== ======================================= ===== ==========
-Store and activity    Accesses per window                     Used  Available
-===================== ======================================= ===== ==========
-Parent, merging       139 reads, 31 links, 243 cleanings      413   534
-Parent, emission      256 label reads, about 65 hops          321   534
-Descriptor, merging   256 writes                              256   534
-Descriptor, emission  256 reads, two a cycle                  256   534
-===================== ======================================= ===== ==========
+===================== ============================================ ===== ==========
+Store and activity    Accesses per window                          Used  Available
+===================== ============================================ ===== ==========
+Parent, merging       20% joins: 146 reads, 75 links, 244 cleanings 465   533
+Parent, merging       60% joins: 290 reads, 159 links, 99 cleanings 548   533
+Parent, emission      20% joins: 292 reads; 60% joins: 239          292   533
+Descriptor, merging   266 writes                                   266   533
+Descriptor, emission  266 reads, two a cycle                       266   533
+===================== ============================================ ===== ==========
 
-The bank cycles fit, but the parent store is three quarters busy while a
-window merges, so reads must start well before a record is decided. The
-arbiter grants at most one record a cycle, so a window of 256 records keeps
-the union unit busy for at least 256 cycles, and at ``SITES`` = 25 the
-bound of 267 cycles leaves 11 cycles a window for records that are not
-decided in their first cycle at the head.
-
-The union unit decides the head of a window of six records in one cycle
-once its sides are resolved. A side needs three cycles from entering the
-window to the head when it reads one word, and five when it follows a link,
-so a record that enters behind at least three others is ready when it reaches
-the head unless its read lost its bank. The cycles lost a window are the
-reads delayed by other reads or by a full link queue, and the decisions
-held back because fewer than four entries were spare. In the throughput run
-they add 1 to 29 cycles to a window, and 10 on average, which makes 1.04
-cycles per record.
+The arbiter grants at most one record a cycle and the union unit decides
+at most one, so a window of 266 records keeps the union unit busy for at
+least 266 cycles, and at ``SITES`` = 25 the window of 266.67 cycles leaves
+less than one cycle for a record that is not decided in its first cycle at
+the head. The union unit decides the head of a window of six records once
+its sides are resolved. A side needs three cycles from entering the window
+to the head when it reads one word, and five when it follows a link, so a
+record that enters behind at least three others is ready when it reaches
+the head unless its read lost its bank. Where the merging banks are nearly
+full, as above, reads lose their banks, and the head waits 8 to 48 cycles
+a window at 20 to 60% joins.
 
 None of these cycles holds a lookup in series with the decision. The valid
 and counted bits are looked up when a record is queued, a read checks the
 entries and link rings in the cycle its data come back, and the decision
-takes both set words, so the sum a cycle later starts from flops. These
-moves shorten the decide path without adding a cycle per record.
+takes both set words, so the sum a cycle later starts from flops.
 
-The emitter needs 200 to 271 cycles for a window of 256 members (224 on
-average). It takes two members a cycle, but it sends at most one word a
-cycle, and 176 of the 256 members give a word. Window ``w+2`` cannot start
-merging until window ``w`` has been emitted, and emission starts about ten
-cycles after the last decision of its window, so with a merge time ``M``,
-that start latency ``L`` and an emission time ``E`` the window period is at
-least the larger of ``M`` and ``(M + L + E) / 2``. With ``M`` = 267, ``L`` =
-10 and ``E`` = 224 the union unit sets the rate, and the throughput run
-measures 267 cycles per window, exactly the bound.
+Window ``w+2`` cannot start merging until window ``w`` has been emitted,
+and emission starts a few cycles after the last decision of its window, so
+with a merge time ``M``, that start latency ``L`` and an emission time ``E``
+the window period ``T`` is at least the larger of ``M`` and
+``(M + L + E) / 2``. The emitter takes two members a cycle and the result
+port one word, so with ``N`` records of which ``W`` give a word the slack
+is about ``2 (T - N) + (N - W)`` cycles, which is about seven at 60% joins,
+where the emitter is busy 273 to 277 cycles a window.
+
+The present structure therefore misses the rate. The bench's throughput
+windows (266 runs, about 8% of runs joining earlier clusters) take 277
+cycles and its spanning windows (64% of runs in clusters of several runs)
+310, against 266.67 (record "Sustained rate on the RTL", section "One run
+a cycle, whatever the make-up"). Meeting it for every make-up
+needs bounded work per record in both phases: per-set member lists written
+at the decision, so that emission reads one parent word per set, a third
+epoch or a result buffer, so that merging need not wait for the window two
+back to be emitted, and a parent word wide enough to link by rank while
+keeping the smallest root, which bounds the finds.
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints
