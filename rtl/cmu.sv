@@ -423,8 +423,6 @@ module cmu
   );
 
   cmu_arbiter u_arbiter (
-    .clk(clk),
-    .reset(reset),
     .enable(union_ready),
     .request(record_request),
     .first(oldest_heads),
