@@ -144,10 +144,14 @@ Top
 
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
-* Arbiter: round robin over the eight links, one record per cycle, holding
-  records of an epoch that is still being emitted. Records of the oldest
-  window that is still merging go first, so that a window is complete
-  before the next one's records are taken. Which links hold such records
+* Arbiter: one record per cycle over the eight links, holding records of
+  an epoch that is still being emitted. Records of the oldest window that
+  is still merging go first, so that a window is complete before the next
+  one's records are taken, and among them the lowest cut goes first. That
+  fixed order drains the tiles about two at a time, so the runs of a
+  tile's groups reach the union unit close together, while their set
+  words are still in the entries (about 2 stalls a window against 10 with
+  round robin on the bench's throughput windows). Which links hold such records
   is registered beside the arbiter. The grant is registered before it is
   given its arrival number and pushed into the union unit. The record's
   run fields wait in a queue of sixteen beside the union unit, written at

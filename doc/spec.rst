@@ -101,7 +101,8 @@ register and two stages back, and the tile's credit input register), so
 eight credits keep a link busy every cycle. The receiver rebuilds records
 from beat pairs and follows each link's window from its end markers.
 
-The arbiter grants one record per cycle, round robin over the eight links.
+The arbiter grants one record per cycle over the eight links, records of
+the oldest merging window first and the lowest cut first among them.
 It holds records of epoch ``e`` while the previous window of epoch ``e`` is
 still being emitted. The union unit decides one record a cycle, in arrival
 order. A record whose root is not yet valid is linked under its group label.
@@ -197,9 +198,9 @@ is about ``2 (T - N) + (N - W)`` cycles, which is about seven at 60% joins,
 where the emitter is busy 273 to 277 cycles a window.
 
 The present structure therefore misses the rate. The bench's throughput
-windows (266 runs, about 8% of runs joining earlier clusters) take 277
-cycles and its spanning windows (64% of runs in clusters of several runs)
-310, against 266.67 (record "Sustained rate on the RTL", section "One run
+windows (266 runs, about 16% of runs reusing an earlier root) read 267
+cycles, but 268 over a run of 64 windows, and its spanning windows (64% of
+runs in clusters of several runs) 314, against 266.67 (record "Sustained rate on the RTL", section "One run
 a cycle, whatever the make-up"). Meeting it for every make-up
 needs bounded work per record in both phases: per-set member lists written
 at the decision, so that emission reads one parent word per set, a third
