@@ -310,3 +310,40 @@ parent word per set, a third epoch or a result buffer, so that a window
 can start merging before the window two back has been emitted, and a
 parent word wide enough to link by rank while keeping the smallest root,
 which bounds the finds.
+
+The arbiter's order
+~~~~~~~~~~~~~~~~~~~
+
+Counters in a debug copy of the bench on the throughput windows of commit
+b89be78 showed the union unit never empty: each window it made its 266
+decisions and stalled about 10 cycles, 6 waiting for a find at its head
+and 4 for a spare entry. The records had all entered at the sixth place of
+the window, and 71 of 81 head waits and every spare wait fell on records
+from the 128th on. With round robin, a tile's south runs, whose labels
+point at its north roots, reached the union unit about 8 x 17 decisions
+after the north runs, when those set words had left the entries. The
+links always had records waiting, the tiles took 73 cycles a window, and
+emission about 198. The case is heavier than the scratch 8% mix: 43 runs a
+window reuse an earlier root (16%) against 22, and 126 sets against 160.
+
+Granting the lowest cut first in place of round robin (commit 5a72de0,
+merged in 756afd2) drains the tiles about two at a time, and the stalls
+fell to about 2 a window:
+
+=============================== ========== ==========
+Run                             b89be78    756afd2
+=============================== ========== ==========
+bench, throughput windows       277        267
+bench, spanning windows         310        314
+16 sites, throughput windows    179        172
+16 sites, spanning windows      189        193
+64 throughput windows, debug    277        268
+64 spanning windows, debug      319        318
+=============================== ========== ==========
+
+The bench's figure counts 13 windows from cut 0's first descriptor, and
+with the fixed order cut 0 runs ahead of cut 7 by about 230 cycles, a
+steady lag, so the bench reads 267 where 64 windows give 268 against the
+266.67 allowed. The rate is still missed by about 1.3 cycles a window on
+the throughput windows (1.6 head waits and 0.3 spare waits a window
+remain) and by far more on the spanning windows.
