@@ -160,6 +160,13 @@ rounds                                                                          
 tile, same, clusters   trial    ECO       +18.1    0          +3.2    --        0      clock 218.2 to 295.6 ps
 of 20 um                                                                               (77.4 ps skew); not
                                                                                        adopted
+tile, frozen outline   c424fa4  global    +8.2     0          +7.5    0         --     clock 215.6 to 302.2 ps
+                                route                                                  at SS
+tile, same             c424fa4  detailed  -22.0    -253.6 ps  -2.9    --        0      739 s at ten threads
+                                route
+tile, same             c424fa4  ECO, two  +12.6    0          +6.1    --        0      53 and 30 hold buffers;
+                                rounds                                                 sign-off 23 checks pass,
+                                                                                       bench fails on the rate
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -15,13 +15,15 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed tile of the clean make signoff, cells coloured by unit](runs/tile_route_closure.png)
 
-**Status: signed off.** One `make signoff SIGNOFF_FLAGS="--record -j 6"`
-on an empty build folder, in a clone whose design and flow files are those
-of commit f3f7aa8, gave SIGNOFF PASS at both levels (tile 26 checks, top
-28), built both hand-off sets, and every own check passed
-(runs/closure.rst, "The clean make signoff"). `signoff run --release` on
-its databases gave SIGNOFF PASS at both levels (tile 28 checks, top 30,
-the lock and the recorded figures compared). Open items are listed below.
+**Status: not signed off at this commit.** Release 1.0 (below) is the
+last signed-off state. Since then the RTL has changed for three faults
+(RTL freeze, below): intake now stops at a window boundary decided for the
+whole unit, the top's union unit and emitter were reworked toward one run
+a cycle, and the tile's descriptor ports are held to the specification's
+430 ps. The tile has been laid out again on the new RTL and its layout
+checks pass, but the sustained rate is still missed, so `test=throughput`
+fails at both levels and the top has not been laid out (Since release 1.0,
+below; signoff/pending).
 
 Release 1.0
 -----------
@@ -42,8 +44,32 @@ how to use it.
 | top | SIGNOFF PASS, 28 checks; release 30 | +9.3 ps | +3.6 ps | 5.17 mV (0.82%), 5.52 mV (0.88%) | 103.8 mW |
 | unit, flat (own checks) | all pass | setup +9.1 ps at SS | hold +3.5 ps at FF | VDD 1.23%, VSS 1.29% at 1.25 times, against 3% | |
 
-Targets
--------
+Since release 1.0
+-----------------
+
+These figures are of the RTL after release 1.0. The bench figures are of
+commit 756afd2 (`signoff run signoff/cmu.toml --only design,bench`, and
+`tests/sites16/run.sh` at 16 sites); the tile figures are of its layout at
+commit c424fa4, the first at which the tile's flow holds its frozen
+outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 6
+signoff/cmu_tile.toml`), records in runs/window_stop.rst,
+runs/tile_stop_layout.rst and runs/throughput.rst.
+
+| Target | Limit | Measured | State |
+| --- | --- | --- | --- |
+| Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
+| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 267 at 25 sites, but 268 over 64 windows of the same case; 172 at 16 (277 and 181 on c4e9e69) | missed, listed in signoff/pending |
+| Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 314 at 25 sites, 193 at 16 (430 and 260 on c4e9e69) | missed, listed in signoff/pending |
+| Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels | missed |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
+| Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
+| Tile layout checks | sign-off | 23 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.19%; VSS 1.34 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput` | SIGNOFF FAIL on the rate alone |
+| Tile timing, SS setup / FF hold | not negative | +12.6 ps / +6.1 ps (sign-off); 26,684 instances, taps and fill aside | met |
+| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 210.9 to 302.2 ps, 91.2 ps skew at SS; 121.3 to 183.3 ps, 62.0 ps at FF (the stage's report) | over the share, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out; a trial placed it at -184.2 ps (TNS -172.4 ns) against +1.7 ps for the RTL of c4e9e69 | open, listed in signoff/pending |
+
+Targets at release 1.0
+----------------------
 
 Figures name the commit and the run that made them. "Clean build" is the
 clean `make signoff` of commit f3f7aa8 (layout stages unchanged since
@@ -98,7 +124,7 @@ pytest.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (calls `make ci`) |
-| `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the tile through global placement with its floorplan and scan check, early sign-off at both levels |
+| `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the bench's stop and rate runs at 16 sites (`tests/sites16/run.sh`), the tile through global placement with its floorplan and scan check, early sign-off at both levels |
 | `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
 | `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
 | `make LEVEL=... handoff` | a level's hand-off set in `build/LEVEL/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, one SDC a mode; at `LEVEL=cmu` also drop maps and the power-virus activity), ending with its SDC timed in sta from the folder alone against the level's last sign-off run |
@@ -113,6 +139,18 @@ inputs' content, not their dates. Build output goes to `build/`.
 Open items
 ----------
 
+- The sustained rate is missed on the RTL after release 1.0: the bench's
+  spanning windows take 314 cycles against 267 at 25 sites (193 against
+  171 at 16 sites), so `test=throughput` fails and sign-off does not judge
+  coverage and mutants. Its throughput windows read 267 but take 268 over
+  64 windows (172 at 16 sites).
+  runs/throughput.rst gives the causes that remain (bank cycles of the
+  finds, emitter lookahead, two epochs) and the structures that would
+  close them.
+- The top has not been laid out on that RTL: its reworked union unit
+  placed at -184.2 ps at SS in a trial. Release 1.0 stands for the layout.
+- The tile's clock tree on the new RTL is over its share: 210.9 to
+  302.2 ps with 91.2 ps of skew at SS, against 285 ps and 65 ps at SS (runs/tile_stop_layout.rst).
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
@@ -152,16 +190,38 @@ Open items
 RTL freeze
 ----------
 
-The RTL is frozen at commit e935bcc. It changed after the first freeze
-(commit 1a99ce7) for the failing `test=throughput` run, and after the
-second (commit 88e276a) for the top's setup miss of 94.1 ps after its clock
-tree on `granted_valid` (run 5, runs/top_route.rst): the epoch control and
-the records in flight now take the grant decoded by epoch from registers of
-their own, which equal the old decode in every cycle. A later change needs
-a reason from a report, a review or a failing test.
+Release 1.0 was built on the RTL frozen at commit e935bcc. It had changed
+after the first freeze (commit 1a99ce7) for the failing `test=throughput`
+run, and after the second (commit 88e276a) for the top's setup miss of
+94.1 ps after its clock tree on `granted_valid` (run 5, runs/top_route.rst).
+
+After release 1.0 the RTL changed again for three faults found against the
+specification, each with a bench test that failed before the change:
+
+- With `CTRL.RUN` written to 0 inside a window, a side that had taken part
+  of the window, or had not begun it, could never close it, and
+  `STATUS.IDLE` never rose, so the BIST sequence of the integration notes
+  did not end. Intake now stops at a window boundary decided for the whole
+  unit (commit 1f8a8a7; `test=bist`, runs/window_stop.rst).
+- The sustained rate is one run a cycle, windows of 256 x `SITES` / 24
+  runs whatever their make-up, which the bench's throughput windows (266
+  runs) and spanning windows missed. The top's union unit, emitter and
+  arbiter were reworked (commits 94b2067 to d9b2bfa, merged in b89be78;
+  `test=throughput`, runs/throughput.rst). The rate is still missed.
+- The tile's descriptor ports were constrained to 420 ps outside where the
+  specification derives 430 ps (commit bf02642).
+
+A later change needs a reason from a report, a review or a failing test.
 
 Known weaknesses of the bench
 -----------------------------
+
+- The sustained runs measure from the first descriptor of window 10 at
+  cut 0 north to that of the last window, 13 windows. With the arbiter's
+  fixed order cut 0 runs ahead of the higher cuts by a steady lag, and the
+  short measure can read below the long-run rate: the throughput windows
+  read 267 cycles on the bench and 268 over 64 windows in a debug copy
+  (commit 756afd2).
 
 - Two mutants survive at the top (`signoff run signoff/cmu.toml --only
   mutants`, commit d111b67). Inverting the enable of a group clock gate in
