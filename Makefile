@@ -158,27 +158,31 @@ early: $(BUILD)/3_place.odb
 # Landing checks: model and cases, the bench at both levels, four-state reset and BIST on the RTL, the
 # bench's bist and throughput runs at 16 sites, the tile through global placement with its floorplan
 # and scan targets, early sign-off of the placed tile and of the synthesized top with the placed
-# tile's views. Each signoff run has a folder of its own.
+# tile's views. Each signoff run has a folder of its own. A failing function check or 16-site run is
+# noted and the later steps still run, and the target fails at its end.
 CI := build/ci
 ci:
 	python3 model/cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model
 	@mkdir -p $(CI)
+	@rm -f $(CI)/failed
 	@# The two levels' function checks run side by side, the tile's printed after the top's.
 	signoff run signoff/cmu_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu_tile.function \
 	  > $(CI)/cmu_tile.function.log 2>&1 & tile=$$!; \
 	signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants --out $(CI)/cmu.function; top=$$?; \
 	wait $$tile; tile=$$?; cat $(CI)/cmu_tile.function.log; \
-	test $$top -eq 0 && test $$tile -eq 0
+	test $$top -eq 0 || echo "function checks of cmu" >> $(CI)/failed; \
+	test $$tile -eq 0 || echo "function checks of cmu_tile" >> $(CI)/failed
 	tests/icarus_check.sh reset_x rtl
 	tests/icarus_check.sh bist rtl
-	CHECKS_DIR=$(CI) tests/sites16/run.sh
+	CHECKS_DIR=$(CI) tests/sites16/run.sh || echo "bench at 16 sites" >> $(CI)/failed
 	$(MAKE) LEVEL=cmu_tile gpl
 	python3 scripts/check_floorplan.py cmu_tile build/cmu_tile/3_1_gpl.odb
 	signoff run signoff/cmu_tile.toml --early build/cmu_tile/3_1_gpl.odb --out $(CI)/cmu_tile.early
 	$(MAKE) LEVEL=cmu_tile VIEWS_FROM=place views
 	$(MAKE) LEVEL=cmu synth
 	signoff run signoff/cmu.toml --early build/cmu/1_synth.v --out $(CI)/cmu.early
+	@if test -f $(CI)/failed; then echo "ci: every step ran; failed:"; cat $(CI)/failed; exit 1; fi
 	@echo "ci: every step above ran and passed"
 
 # Hand-off set of a level: layout, abstract, timing views, netlists, parasitics and one SDC a mode. The
