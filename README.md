@@ -28,8 +28,12 @@ below; signoff/pending).
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged `v1.0`. Its figures all come from the
-clean `make signoff` and the release runs above, made with the design,
+Release 1.0 is the commit tagged `v1.0`. One `make signoff
+SIGNOFF_FLAGS="--record -j 6"` on an empty build folder gave SIGNOFF PASS
+at both levels (tile 26 checks, top 28), built both hand-off sets, and
+every own check passed (runs/closure.rst, "The clean make signoff");
+`signoff run --release` on its databases gave SIGNOFF PASS at both levels
+(tile 28 checks, top 30). Its figures all come from those runs, made with the design,
 constraint and flow files of commit f3f7aa8; the commits after f3f7aa8 up
 to the tag change only documents, run records, the pending list and the
 CI script's installation of pytest. The
@@ -51,7 +55,7 @@ These figures are of the RTL after release 1.0. The bench figures are of
 commit 756afd2 (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout at
 commit c424fa4, the first at which the tile's flow holds its frozen
-outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 6
+outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 5
 signoff/cmu_tile.toml`), records in runs/window_stop.rst,
 runs/tile_stop_layout.rst and runs/throughput.rst.
 
