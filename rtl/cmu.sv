@@ -744,13 +744,21 @@ module cmu
   logic [31:0] response_rdata;
   logic response_error;
 
-  // registered, because the link receivers lie along the whole channel
+  // The idle terms are registered where they are made, the links' along the channel and the core's
+  // beside the stores, and then joined, so that no term crosses the die behind logic. The registers
+  // make STATUS.IDLE a cycle later, and the tiles' flags wait as long in the register block.
+  logic links_idle;
+  logic core_idle;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      links_idle <= 1'b0;
+      core_idle <= 1'b0;
       top_idle <= 1'b0;
     end else begin
-      top_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid
-          & (link_empty == '1);
+      links_idle <= link_empty == '1;
+      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid;
+      top_idle <= links_idle & core_idle;
     end
   end
 

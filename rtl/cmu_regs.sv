@@ -113,11 +113,17 @@ module cmu_regs
   logic [31:0] read_value;
 
   // STATUS.IDLE is registered, so that the whole unit's idle terms do not reach the write decode.
+  // The tiles' flags pass one more register, because the top's own flag is two registers from its
+  // terms, and a record that leaves an idle tile must be seen by the links' term in the same cycle.
+  logic tiles_idle;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      tiles_idle <= 1'b0;
       status_idle <= 1'b0;
     end else begin
-      status_idle <= !run & (tile_idle_seen == '1) & top_idle;
+      tiles_idle <= tile_idle_seen == '1;
+      status_idle <= !run & tiles_idle & top_idle;
     end
   end
 

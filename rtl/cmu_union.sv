@@ -319,10 +319,11 @@ module cmu_union
     child_hits = nodes_same ? '0 : root_less ? label_hits : root_hits;
     allocate = (parent_hits == '0) & (child_hits == '0);
 
-    // The victim is a free or clean entry that the record does not use, taken in round-robin
-    // order from the entry after the last victim. The mask covers the entries from there up, and
-    // the first candidate of the masked copy wins over the first of all.
-    victim_candidates = ~(entry_valid & entry_dirty) & ~(root_hits | label_hits);
+    // The victim is a free or clean entry, taken in round-robin order from the entry after the
+    // last victim. The mask covers the entries from there up, and the first candidate of the masked
+    // copy wins over the first of all. It is used only when neither side hits an entry, so it is
+    // picked from flops without the hits.
+    victim_candidates = ~(entry_valid & entry_dirty);
     victim_pick = first_one({victim_candidates, victim_candidates & rotate_mask});
     victim = victim_pick[ENTRIES-1:0] | victim_pick[2*ENTRIES-1:ENTRIES];
 
@@ -727,26 +728,40 @@ module cmu_union
   assign lane_data[0] = parent_read_data[{issued_epoch[0], 1'b0}];
   assign lane_data[1] = parent_read_data[{issued_epoch[1], 1'b1}];
 
-  // A side that follows a link looks its new node up in the entries in the next cycle, from the
-  // link target kept per lane, so that the read data see no comparator.
+  // A side that follows a link is looked up in the entries as its data come back, and the matches
+  // are registered, so that the hit reaches the read grant through an OR alone. Only an entry
+  // written by the decision of that cycle can have changed its root since, and it now holds the
+  // parent of that decision.
+  logic [1:0][ROOT_BITS-1:0] hop_target;
+  logic [1:0][ENTRIES-1:0] hop_match;
+  logic [ENTRIES-1:0] entry_written;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      hop_target[lane] = issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       hop_node <= '0;
+      hop_match <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        hop_node[lane] <= issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
+        hop_node[lane] <= hop_target[lane];
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          hop_match[lane][entry] <= entry_root[entry] == hop_target[lane];
+        end
       end
     end
   end
 
+  assign entry_written = apply_valid ? (apply_target & entry_valid) : '0;
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      hop_hit[lane] = 1'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_valid[entry] & (entry_root[entry] == hop_node[lane])) begin
-          hop_hit[lane] = 1'b1;
-        end
-      end
+      hop_hit[lane] = ((hop_match[lane] & entry_valid & ~entry_written) != '0)
+          | ((entry_written != '0) & (hop_node[lane] == apply_parent));
     end
   end
 
