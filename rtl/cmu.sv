@@ -292,9 +292,15 @@ module cmu
 
   // windows begun in the unit
   // The count steps by one a cycle while a tile reports more, so it never passes a window that some
-  // side has begun. The reports are registered on arrival, because the tiles lie along the whole row.
+  // side has begun. The reports are registered on arrival, because the tiles lie along the whole row,
+  // and so is each cut's lead over the count, as at least one and at least two windows, so that
+  // the count's loop crosses the row once each way between flops. A count that stepped in the last
+  // cycle looks at the second.
   logic [CUTS-1:0][WINDOW_BITS-1:0] tile_windows_seen;
   logic [CUTS-1:0] tile_ahead;
+  logic [CUTS-1:0] tile_ahead_two;
+  logic unit_stepped;
+  logic unit_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -308,14 +314,27 @@ module cmu
     logic [WINDOW_BITS-1:0] lead;
 
     assign lead = tile_windows_seen[cut] - unit_windows;
-    assign tile_ahead[cut] = (lead != '0) & !lead[WINDOW_BITS-1];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tile_ahead[cut] <= 1'b0;
+        tile_ahead_two[cut] <= 1'b0;
+      end else begin
+        tile_ahead[cut] <= (lead != '0) & !lead[WINDOW_BITS-1];
+        tile_ahead_two[cut] <= (lead != '0) & (lead != WINDOW_BITS'(1)) & !lead[WINDOW_BITS-1];
+      end
+    end
   end
+
+  assign unit_step = unit_stepped ? (tile_ahead_two != '0) : (tile_ahead != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      unit_stepped <= 1'b0;
       unit_windows <= '0;
     end else begin
-      unit_windows <= unit_windows + WINDOW_BITS'(tile_ahead != '0);
+      unit_stepped <= unit_step;
+      unit_windows <= unit_windows + WINDOW_BITS'(unit_step);
     end
   end
 

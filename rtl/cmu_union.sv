@@ -496,6 +496,7 @@ module cmu_union
   logic [1:0][ROOT_BITS-1:0] shorten_child;
   logic [1:0] ring_low;
   logic [1:0][1:0] side_pending;
+  logic [1:0] root_off_parent;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -521,13 +522,19 @@ module cmu_union
         link_room = 1'b0;
       end
     end
+    // Each root is compared with both nodes of the head, and the order of the nodes picks one, to
+    // keep the node comparison from feeding another comparator.
+    for (int half = 0; half < 2; half++) begin
+      root_off_parent[half] = (root_less | nodes_same) ? (side[half].root != root_node)
+          : (side[half].root != label_node);
+    end
     for (int lane = 0; lane < 2; lane++) begin
       logic root_shortens;
       logic label_shortens;
 
-      root_shortens = side[0].hopped & (side[0].root != parent) & (side[0].root[0] == lane[0])
+      root_shortens = side[0].hopped & root_off_parent[0] & (side[0].root[0] == lane[0])
           & (side_pending[0] == '0);
-      label_shortens = !slot[0].same & side[1].hopped & (side[1].root != parent)
+      label_shortens = !slot[0].same & side[1].hopped & root_off_parent[1]
           & (side[1].root[0] == lane[0]) & (side_pending[1] == '0);
       shorten[lane] = fire & !link_push[lane] & ring_low[lane] & (root_shortens | label_shortens);
       shorten_child[lane] = root_shortens ? side[0].root : side[1].root;
