@@ -167,6 +167,13 @@ tile, same             c424fa4  detailed  -22.0    -253.6 ps  -2.9    --        
 tile, same             c424fa4  ECO, two  +12.6    0          +6.1    --        0      53 and 30 hold buffers;
                                 rounds                                                 sign-off 23 checks pass,
                                                                                        bench fails on the rate
+top, rate RTL, wider   b89be78  place     -179.3   -111.07 ns --      --        --     50,501 instances;
+tile's views, 36.264   trial                                                  columns (not kept)
+um columns
+top, hop lookup and    f88aec6  place     -139.5   -1.65 ns   --      --        --     50,648 instances
+victim from flops
+top, window count      268cce5  place     -43.0    -0.82 ns   --      --        --     50,563 instances
+registered per cut
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -46,3 +46,79 @@ placement and its repair have not been run on it.
 Open: hold at FF misses by 9 to 12 ps into the descriptor RAMs' wd_in before
 the clock tree, and the scan_mode net (held by case analysis) is left
 unbuffered with a 6 ns slew; both belong to the stages after placement.
+
+Placement of the rate RTL
+-------------------------
+
+The rate work (descriptors written at the decision, the emitter's find
+table, hops and shortening in the union unit) was merged with the stop at a
+window boundary in b89be78. We placed it with the views of the stop RTL's
+first tile layout, ``make LEVEL=cmu TILE_VIEWS=... place`` at three
+threads. That tile was 74.736 um wide, before the tile's flow held its
+frozen outline again (74.52 um), and with it the 36.048 um logic columns put
+the pins of ``u_parent_ram0`` on an M5 track and the floorplan stopped, so
+these runs widened the columns to 36.264 um in a trial file. That width was
+not kept, since the frozen outline restores the committed floorplan. Every
+run below used the wider floorplan and read its paths with ``report_checks``
+on 3_place.odb, with ideal clocks::
+
+    -179.3 u_union.entry_root[0] -> u_union.entry_root[1]
+    -177.4 unit_windows[1] -> unit_windows[6]
+    -167.0 u_union.label_node -> u_union.apply_evict_root
+    -154.3 u_union.hop_node -> u_parent_ram2 addr_in
+
+Three cones set these. A side that followed a link compared ``hop_node``
+with the sixteen entries behind the read grant, so a read's address waited
+for four buffer levels, the comparators and the grant (hop_hit ready at
+500 ps, address at 1,074 ps). The round-robin victim excluded the entries
+that the head hits, which put the prefix OR behind the head's comparators,
+although the victim is only used when neither side hits. And the unit's
+window count, which the stop added, compared itself with all eight tiles'
+reports and stepped in the same cycle, crossing the tile row twice.
+
+The fixes keep every decision in its cycle. The hop lookup compares the
+read data with the entries as they come back and registers the sixteen
+matches, and in the next cycle an entry written by the last decision is
+compared with that decision's parent instead. The victim comes from the
+valid, dirty and mask flops. Each cut registers whether its tile leads the
+count by at least one and by at least two windows, and a count that has
+just stepped takes the second. The idle terms are registered at their
+sources, so STATUS.IDLE rises one cycle later, and the tiles' flags wait as
+long. The bench figures stayed the same in every run.
+
+======================================= ======== ========== ========= ==========
+Run                                     Setup    TNS        Instances Adopted
+======================================= ======== ========== ========= ==========
+b89be78, columns of 36.264 um           -179.3   -111.07 ns 50,501    --
+hop lookup, victim, idle (f88aec6)      -139.5   -1.65 ns   50,648    yes
+  and grant chosen late, per-side nodes -119.0   -68.82 ns  51,599    no
+window count, shortening (268cce5)      -43.0    -0.82 ns   50,563    yes
+  and victim picked a cycle ahead       -54.9    -0.65 ns   51,016    no
+  and victim ahead, grant chosen late   -158.9   -73.33 ns  51,415    no
+  and grant chosen late, hop nodes      -100.9   -11.93 ns  50,888    no
+======================================= ======== ========== ========= ==========
+
+The trials that were not adopted moved no decision either (same bench
+figures). Choosing the grant late, between the oldest waiting side of each
+lane and the hop sides, takes the grant chain off the hop lookup, but in
+all three runs the placement got worse elsewhere (the queue head into new
+sides at -100.9 ps, the reset into the window-count flops at -158.9 ps, the
+head's node into the entries' valid and dirty flags at -100.9 ps). Picking
+the first two victims a cycle ahead moved the miss to the round-robin mask
+and the evicted root. With runs this far apart on small changes, we kept
+the changes that remove logic from a path.
+
+On ee83884 the worst paths are wire-bound::
+
+    -43.0 u_union.enter_root -> u_union.side[0]   (queue head through the
+                                                   window and entry lookups)
+    -31.0 arbiter pick -> granted_record[23]      (300 ps of buffers east)
+    -18.4 u_union.root_node -> u_union.entry_root (head's node through
+                                                   the entry lookup)
+
+The queue head's root feeds the window, entry and fire comparators and
+every slot's side registers, and its buffers alone take about 310 ps. Only
+placement was run. The clock tree, routing and hold were not run on this
+RTL. Note that the throughput run measures 277 cycles a window on b89be78
+and on every commit here, against its bound of 267, and the spanning run
+310.
