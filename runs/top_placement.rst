@@ -108,7 +108,7 @@ the first two victims a cycle ahead moved the miss to the round-robin mask
 and the evicted root. With runs this far apart on small changes, we kept
 the changes that remove logic from a path.
 
-On ee83884 the worst paths are wire-bound::
+On 268cce5 the worst paths are wire-bound::
 
     -43.0 u_union.enter_root -> u_union.side[0]   (queue head through the
                                                    window and entry lookups)
@@ -121,4 +121,6 @@ every slot's side registers, and its buffers alone take about 310 ps. Only
 placement was run. The clock tree, routing and hold were not run on this
 RTL. Note that the throughput run measures 277 cycles a window on b89be78
 and on every commit here, against its bound of 267, and the spanning run
-310.
+310. These runs had the round-robin arbiter; the fixed order merged in
+756afd2 (267 and 314 cycles) was not placed, and its RTL with these two
+changes is what the top's next layout starts from.
