@@ -70,7 +70,7 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Tile layout checks | sign-off | 23 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.19%; VSS 1.34 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput` | SIGNOFF FAIL on the rate alone |
 | Tile timing, SS setup / FF hold | not negative | +12.6 ps / +6.1 ps (sign-off); 26,684 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 210.9 to 302.2 ps, 91.2 ps skew at SS; 121.3 to 183.3 ps, 62.0 ps at FF (the stage's report) | over the share, listed in signoff/pending |
-| Top layout on the new RTL | not negative at SS | not laid out; a trial placed it at -184.2 ps (TNS -172.4 ns) against +1.7 ps for the RTL of c4e9e69 | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out; placement trials read -179.3 ps (TNS -111.07 ns) on b89be78 and -43.0 ps (TNS -0.82 ns) with the union unit's hop lookup, victim and the window count taken off their paths (commits f88aec6 and 268cce5), against +1.7 ps for the RTL of c4e9e69; the arbiter's fixed order was not placed (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -152,7 +152,10 @@ Open items
   finds, emitter lookahead, two epochs) and the structures that would
   close them.
 - The top has not been laid out on that RTL: its reworked union unit
-  placed at -184.2 ps at SS in a trial. Release 1.0 stands for the layout.
+  placed at -43.0 ps at SS in the last trial (from -179.3 ps), with the
+  queue head's root into the new sides and the arbiter's record into the
+  east region the worst paths, both wire-bound. Release 1.0 stands for the
+  layout.
 - The tile's clock tree on the new RTL is over its share: 210.9 to
   302.2 ps with 91.2 ps of skew at SS, against 285 ps and 65 ps at SS (runs/tile_stop_layout.rst).
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
