@@ -139,7 +139,7 @@ Budgets:
      - high
      - An export queue lets window ``w+1``'s intake and rounds overlap
        window ``w``'s export. The sustained rate is specified for at most
-       256 member records per window.
+       256 x ``SITES`` / 24 member records per window, one a cycle.
      - test=power_virus and test=throughput (window figures),
        test=backpressure (intake stalls through ready)
    * - Emission used most of the parent store's bank cycles. Walking all 512
