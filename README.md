@@ -52,7 +52,8 @@ Since release 1.0
 -----------------
 
 These figures are of the RTL after release 1.0. The bench figures are of
-commit 756afd2 (`signoff run signoff/cmu.toml --only design,bench`, and
+commit 756afd2 and were the same after the union unit's timing changes of
+268cce5 (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout at
 commit c424fa4, the first at which the tile's flow holds its frozen
 outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 5
@@ -157,7 +158,8 @@ Open items
   east region the worst paths, both wire-bound. Release 1.0 stands for the
   layout.
 - The tile's clock tree on the new RTL is over its share: 210.9 to
-  302.2 ps with 91.2 ps of skew at SS, against 285 ps and 65 ps at SS (runs/tile_stop_layout.rst).
+  302.2 ps with 91.2 ps of skew at SS, against 285 ps and 65 ps
+  (runs/tile_stop_layout.rst).
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
