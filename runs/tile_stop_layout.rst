@@ -87,6 +87,11 @@ arbiter changed while the run was under way (commit 756afd2), so its bench
 and mutant runs compiled the newer top and its gate-level runs the older
 one; both fail on the rate alone.
 
+runs/tile_route_stop.png is the finished tile, cells coloured by unit
+(``scripts/placement_picture.py`` on its final database).
+
+.. image:: tile_route_stop.png
+
 The clock tree ended at 210.9 to 302.2 ps with 91.2 ps of skew at SS
 (121.3 to 183.3 ps, 62.0 ps at FF), against the tile's share of 285 ps and
 65 ps. The spread lies inside the clock-gated trees: the site gates' sinks

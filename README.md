@@ -65,7 +65,7 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
 | Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 267 at 25 sites, but 268 over 64 windows of the same case; 172 at 16 (277 and 181 on c4e9e69) | missed, listed in signoff/pending |
 | Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 314 at 25 sites, 193 at 16 (430 and 260 on c4e9e69) | missed, listed in signoff/pending |
-| Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels | missed |
+| Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
 | Tile layout checks | sign-off | 23 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.19%; VSS 1.34 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput` | SIGNOFF FAIL on the rate alone |
