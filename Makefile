@@ -159,7 +159,8 @@ early: $(BUILD)/3_place.odb
 # bench's bist and throughput runs at 16 sites, the tile through global placement with its floorplan
 # and scan targets, early sign-off of the placed tile and of the synthesized top with the placed
 # tile's views. Each signoff run has a folder of its own. A failing function check or 16-site run is
-# noted and the later steps still run, and the target fails at its end.
+# noted and the later steps still run, and the target fails at its end. Listed misses (signoff/pending)
+# fail neither: sign-off reports them OPEN, and tests/sites16/run.sh reads the row sites16.
 CI := build/ci
 ci:
 	python3 model/cases.py --check

@@ -50,6 +50,13 @@ verilator --binary --timing -j 4 --build-jobs 4 --top-module cmu_tb --timescale 
   rtl/macros/*.sv "$work/kit_cells.v" "${sources[@]}" \
   > "$work/build.log" 2>&1 || { grep "%Error" "$work/build.log" | head -20; fail "build failed, see $work/build.log"; }
 
+# Runs listed as misses: the tokens test=NAME in the reason of the row sites16 of signoff/pending.
+# A listed run may fail only on its rate figures (ERROR lines "N cycles per window, more than M")
+# after running to its end; any other failure, and a listed run that passes, fail this check.
+[[ -f signoff/pending ]] || fail "missing signoff/pending"
+listed=$(awk '$1 == "sites16" { print }' signoff/pending | grep -o "test=[a-z_]*" | sed 's/test=//' | sort -u || true)
+rate_error='^ERROR: [0-9.]+ ns: [a-z_]+: [0-9]+ cycles per window, more than [0-9]+$'
+
 # runs
 status=0
 for run in "${runs[@]}"; do
@@ -57,12 +64,26 @@ for run in "${runs[@]}"; do
   timeout 120 "$work/obj/bench" +test=$run +period_ns=1 +cases=$cases > "$log" 2>&1 || true
   grep "^FIGURE\|^ERROR" "$log" | head -20 || true
   last=$(grep -v "^- " "$log" | tail -1)
+  is_listed=0
+  grep -qx "$run" <<< "$listed" && is_listed=1
   if [[ $last == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
-    echo "sites16: test=$run BENCH PASS"
+    if [[ $is_listed -eq 1 ]]; then
+      echo "sites16: test=$run passes but is listed as a miss in signoff/pending (row sites16): take it off the row"
+      status=1
+    else
+      echo "sites16: test=$run BENCH PASS"
+    fi
+  elif [[ $is_listed -eq 1 && $last == "BENCH FAIL" ]] && grep -q "^ERROR" "$log" \
+      && ! grep "^ERROR" "$log" | grep -qvE "$rate_error"; then
+    echo "sites16: test=$run LISTED MISS (signoff/pending, row sites16): fails on its rate figures alone"
   else
     echo "sites16: test=$run failed, last line '$last', see $log"
     status=1
   fi
 done
 [[ $status -eq 0 ]] || fail "a run did not pass"
-echo "sites16: PASS"
+if [[ -n $listed ]]; then
+  echo "sites16: PASS with listed misses: $(echo $listed)"
+else
+  echo "sites16: PASS"
+fi

@@ -129,7 +129,7 @@ pytest.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (calls `make ci`) |
-| `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the bench's stop and rate runs at 16 sites (`tests/sites16/run.sh`), the tile through global placement with its floorplan and scan check, early sign-off at both levels |
+| `make ci` | model and case checks, the bench at both levels through `signoff`, four-state reset and BIST on the RTL, the bench's stop and rate runs at 16 sites (`tests/sites16/run.sh`; a run named as `test=NAME` in the row `sites16` of signoff/pending is a listed miss, which may fail on its rate figures alone, and fails the check if it passes), the tile through global placement with its floorplan and scan check, early sign-off at both levels |
 | `make LEVEL=cmu_tile finish` | the tile from RTL to its final database, GDS and views (`synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` are its stages) |
 | `make LEVEL=cmu finish` | the top, with the tile's views from `build/cmu_tile` |
 | `make LEVEL=... handoff` | a level's hand-off set in `build/LEVEL/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, one SDC a mode; at `LEVEL=cmu` also drop maps and the power-virus activity), ending with its SDC timed in sta from the folder alone against the level's last sign-off run |
