@@ -347,3 +347,21 @@ steady lag, so the bench reads 267 where 64 windows give 268 against the
 266.67 allowed. The rate is still missed by about 1.3 cycles a window on
 the throughput windows (1.6 head waits and 0.3 spare waits a window
 remain) and by far more on the spanning windows.
+
+Measuring at the result port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained runs timed only intake at cut 0 north, which with the fixed
+grant order runs ahead of the other cuts by a steady lag. The bench now
+also times the last word of each window at the result port and reports
+the larger figure. On the RTL of 756afd2 (bench of commit 660ce59 plus
+this change, ``signoff run signoff/cmu.toml --only design,bench``)::
+
+    window timing from window 10: 267 cycles a window at intake, 270 at the result port
+    FIGURE throughput_window_cycles 270
+    window timing from window 10: 314 cycles a window at intake, 301 at the result port
+    FIGURE spanning_window_cycles 314
+    window timing from window 10: 62 cycles a window at intake, 63 at the result port
+    FIGURE window_cycles 63
+
+At 16 sites (``tests/sites16/run.sh``) the figures stay 172 and 193.

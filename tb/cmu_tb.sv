@@ -620,14 +620,25 @@ module cmu_tb;
     stream_enable = 1'b1;
   endtask
 
+  // Cycles a window, rounded up, from the first descriptor of each window at cut 0 north and from
+  // the last word of each window at the result port; the larger counts. Intake alone can run
+  // ahead of the result port by a steady lag.
   function automatic int window_cycles(int from_window);
     int last_window = case_windows[0] - 1;
-    if (!window_accept_cycle.exists(from_window) || !window_accept_cycle.exists(last_window) || last_window <= from_window) begin
+    int windows = last_window - from_window;
+    int accepted;
+    int results;
+    if (!window_accept_cycle.exists(from_window) || !window_accept_cycle.exists(last_window) || windows <= 0 ||
+        !u_scoreboard.window_close_cycle.exists(from_window) || !u_scoreboard.window_close_cycle.exists(last_window)) begin
       fail("window timing not recorded");
       return 0;
     end
-    return (window_accept_cycle[last_window] - window_accept_cycle[from_window] + last_window - from_window - 1)
-           / (last_window - from_window);
+    accepted = (window_accept_cycle[last_window] - window_accept_cycle[from_window] + windows - 1) / windows;
+    results = (u_scoreboard.window_close_cycle[last_window] - u_scoreboard.window_close_cycle[from_window]
+               + windows - 1) / windows;
+    $display("window timing from window %0d: %0d cycles a window at intake, %0d at the result port",
+             from_window, accepted, results);
+    return accepted > results ? accepted : results;
   endfunction
 
   function automatic int fewest_runs(int from_window);

@@ -37,6 +37,7 @@ module cmu_tb_scoreboard (
   int received_words = 0;
   int windows_checked = 0;
   int last_word_cycle = 0;
+  int window_close_cycle [int];
   int cycle = 0;
   bit held_valid = 1'b0;
   logic [63:0] held_data = '0;
@@ -121,6 +122,7 @@ module cmu_tb_scoreboard (
     window_received = 0;
     received_words = 0;
     windows_checked = 0;
+    window_close_cycle.delete();
     held_valid = 1'b0;
     next_slot = 0;
     while (next_slot < word_windows.size() && word_windows[next_slot] < window) next_slot++;
@@ -169,6 +171,7 @@ module cmu_tb_scoreboard (
     if (closed_sets.num() != window_sets[window]) begin
       fail($sformatf("window %0d: %0d sets closed by last_of_set, %0d expected", window, closed_sets.num(), window_sets[window]));
     end
+    window_close_cycle[window] = cycle;
     windows_checked++;
     next_slot++;
     window_received = 0;

@@ -63,7 +63,7 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
-| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 267 at 25 sites, but 268 over 64 windows of the same case; 172 at 16 (277 and 181 on c4e9e69) | missed, listed in signoff/pending |
+| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 270 at 25 sites (267 at intake, 270 at the result port); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
 | Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 314 at 25 sites, 193 at 16 (430 and 260 on c4e9e69) | missed, listed in signoff/pending |
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
@@ -147,8 +147,8 @@ Open items
 - The sustained rate is missed on the RTL after release 1.0: the bench's
   spanning windows take 314 cycles against 267 at 25 sites (193 against
   171 at 16 sites), so `test=throughput` fails and sign-off does not judge
-  coverage and mutants. Its throughput windows read 267 but take 268 over
-  64 windows (172 at 16 sites).
+  coverage and mutants. Its throughput windows take 270 cycles at the result
+  port (172 at 16 sites).
   runs/throughput.rst gives the causes that remain (bank cycles of the
   finds, emitter lookahead, two epochs) and the structures that would
   close them.
@@ -225,12 +225,13 @@ A later change needs a reason from a report, a review or a failing test.
 Known weaknesses of the bench
 -----------------------------
 
-- The sustained runs measure from the first descriptor of window 10 at
-  cut 0 north to that of the last window, 13 windows. With the arbiter's
-  fixed order cut 0 runs ahead of the higher cuts by a steady lag, and the
-  short measure can read below the long-run rate: the throughput windows
-  read 267 cycles on the bench and 268 over 64 windows in a debug copy
-  (commit 756afd2).
+- The sustained runs measure 13 windows, from window 10 to the last of
+  24, both at intake (the first descriptor of each window at cut 0 north)
+  and at the result port (the last word of each window), and report the
+  larger. A rate within a cycle of the bound can still differ over a
+  longer run: the throughput windows took 268 cycles over 64 windows in a
+  debug copy of the bench (commit 756afd2), where the bench now reads 270
+  at the result port.
 
 - Two mutants survive at the top (`signoff run signoff/cmu.toml --only
   mutants`, commit d111b67). Inverting the enable of a group clock gate in
