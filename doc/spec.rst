@@ -200,7 +200,8 @@ where the emitter is busy 273 to 277 cycles a window.
 The present structure therefore misses the rate. The bench's throughput
 windows (266 runs, about 16% of runs reusing an earlier root) take 270
 cycles at the result port, and its spanning windows (64% of
-runs in clusters of several runs) 314, against 266.67 (record "Sustained rate on the RTL", section "One run
+runs in clusters of several runs) 314 and its dense windows (85%) 317,
+against 266.67 (record "Sustained rate on the RTL", section "One run
 a cycle, whatever the make-up"). Meeting it for every make-up
 needs bounded work per record in both phases: per-set member lists written
 at the decision, so that emission reads one parent word per set, a third

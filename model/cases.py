@@ -625,17 +625,17 @@ def spanning_window(rng, epoch, join=0.4, odd=0.4, boundary=0.15):
     return window.finish(), shared
 
 
-def spanning_case(seed, count):
+def spanning_case(seed, count, join=0.4, least=0.4):
     rng = random.Random(seed)
     windows = []
     shares = []
     for index in range(count):
-        streams, shared = spanning_window(rng, index % 2)
-        if shared < 0.4:
+        streams, shared = spanning_window(rng, index % 2, join)
+        if shared < least:
             raise ValueError(f"spanning window {index}: {shared:.1%} of runs in clusters of several runs")
         windows.append(streams)
         shares.append(shared)
-    print(f"spanning at {SITES} sites: {sum(shares) / len(shares):.1%} of runs in clusters of several runs,"
+    print(f"spanning at {SITES} sites, {join:.0%} joins: {sum(shares) / len(shares):.1%} of runs in clusters of several runs,"
           f" {min(shares):.1%} in the least window")
     return windows
 
@@ -767,6 +767,7 @@ def build_cases():
         ("root_error", windows, faults),
         ("network", network_windows(), ()),
         ("spanning", spanning_case(6, 24), ()),
+        ("dense", spanning_case(8, 24, join=0.6, least=0.6), ()),
         ("stop", stop_case(7), ()),
     ]
 
@@ -778,6 +779,7 @@ def build_small_cases():
         ("stop", stop_case(7), ()),
         ("throughput", throughput_case(4, 24), ()),
         ("spanning", spanning_case(6, 24), ()),
+        ("dense", spanning_case(8, 24, join=0.6, least=0.6), ()),
     ]
 
 

@@ -365,3 +365,8 @@ this change, ``signoff run signoff/cmu.toml --only design,bench``)::
     FIGURE window_cycles 63
 
 At 16 sites (``tests/sites16/run.sh``) the figures stay 172 and 193.
+
+A third sustained run, the dense windows, has 60% of the runs join an
+earlier cluster (85% of runs in clusters of several runs, ``spanning_case``
+with ``join=0.6`` in model/cases.py). On the same RTL it reads 317 cycles a
+window (312 at the result port), and 206 at 16 sites.

@@ -793,11 +793,14 @@ module cmu_tb;
     if (measured > bound) fail($sformatf("%s: %0d cycles per window, more than %0d", name, measured, bound));
   endtask
 
-  // The spanning case starts again at window 0, so a core reset comes between.
+  // Each case starts again at window 0, so a core reset comes between. The spanning windows have
+  // 40% of their runs join an earlier cluster, the dense ones 60%.
   task automatic test_throughput();
     sustained_run("throughput");
     reset_between(1'b0);
     sustained_run("spanning");
+    reset_between(1'b0);
+    sustained_run("dense");
   endtask
 
   task automatic test_root_error();

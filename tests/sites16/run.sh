@@ -19,7 +19,7 @@ sed -E 's/(localparam int SITES = )[0-9]+;/\116;/' rtl/cmu_pkg.sv > "$work/cmu_p
 grep -q "localparam int SITES = 16;" "$work/cmu_pkg.sv" || fail "no SITES in rtl/cmu_pkg.sv"
 
 # cases of both runs
-for name in directed stop throughput spanning; do
+for name in directed stop throughput spanning dense; do
   for kind in desc result odd; do
     [[ -f $cases/$name.$kind.hex ]] || fail "missing $cases/$name.$kind.hex"
   done

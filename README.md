@@ -65,6 +65,7 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
 | Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 270 at 25 sites (267 at intake, 270 at the result port); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
 | Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 314 at 25 sites, 193 at 16 (430 and 260 on c4e9e69) | missed, listed in signoff/pending |
+| Sustained rate, dense windows (85% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 317 at 25 sites, 206 at 16 | missed, listed in signoff/pending |
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
@@ -148,7 +149,8 @@ Open items
   spanning windows take 314 cycles against 267 at 25 sites (193 against
   171 at 16 sites), so `test=throughput` fails and sign-off does not judge
   coverage and mutants. Its throughput windows take 270 cycles at the result
-  port (172 at 16 sites).
+  port (172 at 16 sites), and its dense windows (60% of runs joining an
+  earlier cluster) 317 (206).
   runs/throughput.rst gives the causes that remain (bank cycles of the
   finds, emitter lookahead, two epochs) and the structures that would
   close them.
