@@ -12,8 +12,12 @@ dict for {layer adjustment} $routing_adjustments {
 }
 
 # Global route stops with GRT-0116 on any overflow, and the congestion report shows where.
+set route_options {}
+if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+  lappend route_options -resistance_aware
+}
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route {*}$route_options -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 
 # repair on global route parasitics

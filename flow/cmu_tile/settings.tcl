@@ -61,6 +61,12 @@ set clock_buffer_align_reach 5.4
 set hold_margin 8
 
 # global route
+# Resistance-aware layer assignment. The registers of one site, scan or group gate stand in a column up
+# to 83 um tall. The plain assignment took the vertical nets of those gates' trees on detours over M4,
+# M6 and M3: clknet_0_u_south.g_site[11].site_clk grew from 7.8 fF at the tree stage to 16.7 fF, and
+# that gate's registers from 259.6 to 302.2 ps at SS. With the option the net keeps to M5 (8.1 fF), and
+# on the same clock tree database global route read 211.4 to 275.3 ps, against 215.6 to 302.2 ps.
+set grt_resistance_aware 1
 # repair rounds on global-route parasitics, each followed by an incremental route
 set grt_repair_rounds 3
 
