@@ -26,6 +26,22 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 unset_case_analysis [get_ports scan_en]
 
+# delay on early gated branches
+if {[info exists clock_gate_delays]} {
+  source flow/clock_report.tcl
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  dict for {gate cell} $clock_gate_delays {
+    set pin [get_pins $gate/CLK]
+    set before [corner_arrival [sta::find_pin $gate/CLK] ss]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clkdelay -net_name clkdelay
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    puts [format "Clock gate %s: %s in front, CLK at SS %.1f ps (was %.1f ps)" $gate $cell \
+      [corner_arrival [sta::find_pin $gate/CLK] ss] $before]
+  }
+}
+
 # legalize the clock buffers, spread apart
 set clock_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {

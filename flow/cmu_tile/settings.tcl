@@ -54,6 +54,11 @@ set clock_buffer_padding 4
 # clock buffers moved along their rows onto the nearest free pair of M5 straps, at most this far (um)
 set clock_buffer_align 1
 set clock_buffer_align_reach 5.4
+# The network's prepare gate has the deepest gated tree (109 registers), and the tree builder clocks it
+# earliest to make up for it, by too much: its registers came at 206.5 to 215.8 ps at SS at the tree
+# stage and from 210.9 ps in the finished tile of commit c424fa4, the earliest of all. A BUFx2 in front
+# of its clock pin moves them 24 ps later, into the others' range.
+set clock_gate_delays {u_network.u_prepare_gate.u_icg BUFx2_ASAP7_75t_L}
 # Hold margin of the clock-tree and global-route repairs; the ECO stage has its own. With 5 ps the
 # tile of commit 0437177 met hold at FF by 1.4 ps alone, and by -1.0 ps inside tile 3 in the flat
 # timing of the top (u_tile3/north_add[1]), where its clock comes from the top's trunk; so the tile
