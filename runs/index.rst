@@ -174,6 +174,14 @@ top, hop lookup and    f88aec6  place     -139.5   -1.65 ns   --      --        
 victim from flops
 top, window count      268cce5  place     -43.0    -0.82 ns   --      --        --     50,563 instances
 registered per cut
+tile, resistance-aware trial    global    +32.1    0          +8.0    0         --     clock 211.4 to 275.3 ps
+global route                    route                                                  at SS on c424fa4's tree
+tile, clock balance    1001bd4  global    +21.0    0          +8.1    0         --     clock 217.9 to 277.0 ps
+                                route                                                  at SS
+tile, same             1001bd4  detailed  -27.5    -245.7 ps  +4.5    --        0      704 s at ten threads
+                                route
+tile, same             1001bd4  ECO, two  +27.0    0          +5.6    --        0      26,531; clock 228.5 to
+                                rounds                                                 290.2 ps (61.6 ps skew)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -99,3 +99,122 @@ span 226.3 to 302.2 ps and the network's prepare gate's 210.9 to 222.0 ps,
 while the register tree spans 239.0 to 278.9 ps. That is over the share
 and is listed; flat timing and the unit's clock limits (600 ps, 100 ps)
 were not run, because the top has not been laid out on this RTL.
+
+Clock balance
+-------------
+
+Of the tile's 7,017 clock sinks, 6,719 sit behind the 186 clock gates,
+each with a tree of its own below the tree that reaches the gates, and
+298 hang on the register tree. We read the tree of commit c424fa4 gate by
+gate at the tree stage, at global route and in the finished tile with its
+extracted parasitics, with each sink traced back through its clock nets to
+its gate. The late and the early sinks had different causes.
+
+The late sinks belong to the site gates of both intake sides and to the
+network's scan and group gates. Their 16 to 32 registers stand in
+columns up to 83 um tall, so their trees have long vertical nets, and
+global route sent those on detours over M4, M6 and M3. The root net of
+``u_south.g_site[11]``, for one, was 45.7 um at the tree stage's estimate
+and 92.3 um routed (26.5 um on M4, 32.2 on M5, 24.6 on M6 and 8.4 on M3),
+7.8 fF against 17.7 fF extracted, and that gate's registers went from
+250.0 to 259.6 ps at SS at the tree stage to 283.7 to 302.2 ps finished.
+Over all gates, the gates' own clock pins came 10 ps later at global route
+than at the tree stage (23 ps at most), and the trees below them added
+6 ps (25 ps at most, on the site gates).
+
+The early sinks are those of the prepare gate. Its 109 registers have the
+deepest gated tree, and the tree builder makes up for it by clocking that
+gate first, by too much: its clock pin came at 112.5 ps at SS at the tree
+stage (the next gate at 119.4 ps), and its registers at 206.5 to 215.8 ps,
+and at 210.9 to 222.0 ps in the finished tile.
+
+Fix
+~~~
+
+Global route now assigns layers by resistance (``-resistance_aware``,
+the setting ``grt_resistance_aware``, commit b556b57). On the clock tree
+database of c424fa4 it read 211.4 to 275.3 ps at SS against 215.6 to
+302.2 ps, the root net of ``u_south.g_site[11]`` kept to M5 (8.1 fF), and
+the guides of the clock nets moved from M2, M3 and M4 up to M5 and M6 (on
+M6 from 2.3 mm to 10.1 mm, on M3 from 19.4 mm to 6.4 mm). Setup at global
+route went from +8.2 ps to +32.1 ps. The tile's repair rounds route only
+the changed nets again, and the clock nets keep their layers because the
+cells on them stay locked.
+
+A BUFx2 now drives the prepare gate's clock pin (the setting
+``clock_gate_delays``, commit 1001bd4). The stage's log reads::
+
+    Clock gate u_network.u_prepare_gate.u_icg: BUFx2_ASAP7_75t_L in front, CLK at SS 136.6 ps (was 112.3 ps)
+
+and at global route its registers arrive at 237.2 to 246.3 ps, inside the
+others' range. Both changes were tried in build folders of their own from
+the placed database of c424fa4, and the tile was then built with ``make
+LEVEL=cmu_tile finish`` from synthesis, because the settings are an input
+of every stage; synthesis and placement came out identical to those of
+c424fa4, and the clock tree and global route identical to the trial.
+
+======================= ====================== ======================
+Figure                  c424fa4                Clock balance
+======================= ====================== ======================
+tree stage, SS          206.5 to 268.4 ps,     212.5 to 268.4 ps,
+                        61.9 ps skew           55.9 ps skew
+tree stage, FF          118.4 to 157.2 ps,     124.2 to 157.2 ps,
+                        38.7 ps                33.0 ps
+global route, SS        215.6 to 302.2 ps,     217.9 to 277.0 ps,
+                        86.6 ps                59.1 ps
+global route, FF        124.3 to 183.8 ps,     127.6 to 160.9 ps,
+                        59.5 ps                33.3 ps
+global route, setup SS  +8.2 / +7.5 ps         +21.0 / +8.1 ps
+and hold FF
+detailed route, setup   -22.0 / -2.9 ps        -27.5 / +4.5 ps
+SS and hold FF
+finished tile, SS       210.9 to 302.2 ps,     228.5 to 290.2 ps,
+                        91.2 ps                61.6 ps
+finished tile, FF       121.3 to 183.3 ps,     132.1 to 169.6 ps,
+                        62.0 ps                37.5 ps
+finished tile, setup    +11.9 / +6.1 ps        +27.0 / +5.6 ps
+SS and hold FF
+instances (taps and     26,684                 26,531
+fill aside)
+======================= ====================== ======================
+
+Clock figures are the stages' own reports (``flow/clock_report.tcl``),
+slacks their summaries. The ECO stage's first round moved far loads of
+the north entry clock to copies again, added 10 hold buffers and routed
+67 nets, and read -29.4 ps at SS and -14.3 ps at FF once extracted; the
+second round added 70 hold buffers and routed 148 nets in one attempt.
+
+What is left
+~~~~~~~~~~~~
+
+Skew is inside the share, but the latest register is 5.2 ps over its
+285 ps. From global route to the finished tile every gate's clock pin came
+6 to 11 ps later, on the tree above the gates (``delaynet_22_clk``, for one,
+read 16.6 fF at global route and 19.3 fF extracted). The extracted clock
+wires average 0.21 fF/um, where the tree builder and the estimates count
+M5's 0.17 fF/um. The latest registers sit behind two of the delay buffers
+that the tree builder put in to balance the gates, ``delaynet_14_clk``
+(scan gates 6, 7 and 9, and site gate 9 of the south side) and
+``delaynet_18_clk`` (scan gates 15 and 17, and south site gate 14). Their
+branches were already the tree builder's latest at the tree stage (263 to
+268 ps). Two fixes were left untried when the time for trials ended:
+hanging those branches ahead of their delay buffers, and building the tree
+with the wire capacitance that extraction gives. The tile's clock is
+therefore still listed. Flat timing and the unit's clock limits were not
+run, because the top has not been laid out on this RTL.
+
+``signoff run signoff/cmu_tile.toml -j 4`` on the finished tile passed
+slack, electrical, clocks (clock-pin slew 54.3 ps at TT, port registers
+within 15.8 ps of their mean), routing, DRC, LVS, equivalence, crossings
+and IR (VDD 1.18 mV or 0.19%, VSS 1.35 mV), and reported as open only the
+listed misses, the throughput run's rate and the record of release 1.0's
+figures::
+
+    figures: ... cell_area_um2=4876.7 wire_length_um=2.7996e+05 power_mw=4.0994
+      setup_slack_ns=0.026996 hold_slack_ns=0.005622 timed_endpoints=28530
+    SIGNOFF OPEN cmu_tile (not signed off): 22 passed; open: bench, coverage,
+      mutants, gatesim, record
+
+The layout of the finished tile differs from that of c424fa4 in under 1%
+of the pixels of ``scripts/placement_picture.py``'s picture, so the
+picture above still stands for it.

@@ -68,9 +68,9 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
-| Tile layout checks | sign-off | 23 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.19%; VSS 1.34 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput` | SIGNOFF FAIL on the rate alone |
-| Tile timing, SS setup / FF hold | not negative | +12.6 ps / +6.1 ps (sign-off); 26,684 instances, taps and fill aside | met |
-| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 210.9 to 302.2 ps, 91.2 ps skew at SS; 121.3 to 183.3 ps, 62.0 ps at FF (the stage's report) | over the share, listed in signoff/pending |
+| Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.18 mV, 0.19%; VSS 1.35 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
+| Tile timing, SS setup / FF hold | not negative | +27.0 ps / +5.6 ps (sign-off); 26,531 instances, taps and fill aside | met |
+| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 228.5 to 290.2 ps, 61.6 ps skew at SS; 132.1 to 169.6 ps, 37.5 ps at FF (the stage's report) | skew inside the share, insertion 5.2 ps over it; listed in signoff/pending |
 | Top layout on the new RTL | not negative at SS | not laid out; placement trials read -179.3 ps (TNS -111.07 ns) on b89be78 and -43.0 ps (TNS -0.82 ns) with the union unit's hop lookup, victim and the window count taken off their paths (commits f88aec6 and 268cce5), against +1.7 ps for the RTL of c4e9e69; the arbiter's fixed order was not placed (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
@@ -157,9 +157,10 @@ Open items
   queue head's root into the new sides and the arbiter's record into the
   east region the worst paths, both wire-bound. Release 1.0 stands for the
   layout.
-- The tile's clock tree on the new RTL is over its share: 210.9 to
-  302.2 ps with 91.2 ps of skew at SS, against 285 ps and 65 ps
-  (runs/tile_stop_layout.rst).
+- The tile's clock tree on the new RTL reaches its latest register 5.2 ps
+  after its share of 285 ps at SS: 228.5 to 290.2 ps, with 61.6 ps of
+  skew against 65 ps (The tile on the stop RTL, Clock balance). The
+  latest registers hang behind two of the tree builder's delay buffers.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
