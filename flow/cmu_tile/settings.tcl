@@ -54,6 +54,11 @@ set clock_buffer_padding 4
 # clock buffers moved along their rows onto the nearest free pair of M5 straps, at most this far (um)
 set clock_buffer_align 1
 set clock_buffer_align_reach 5.4
+# The network's prepare gate has the deepest gated tree (109 registers), and the tree builder clocks it
+# earliest to make up for it, by too much: its registers came at 206.5 to 215.8 ps at SS at the tree
+# stage and from 210.9 ps in the finished tile of commit c424fa4, the earliest of all. A BUFx2 in front
+# of its clock pin moves them 24 ps later, into the others' range.
+set clock_gate_delays {u_network.u_prepare_gate.u_icg BUFx2_ASAP7_75t_L}
 # Hold margin of the clock-tree and global-route repairs; the ECO stage has its own. With 5 ps the
 # tile of commit 0437177 met hold at FF by 1.4 ps alone, and by -1.0 ps inside tile 3 in the flat
 # timing of the top (u_tile3/north_add[1]), where its clock comes from the top's trunk; so the tile
@@ -61,6 +66,12 @@ set clock_buffer_align_reach 5.4
 set hold_margin 8
 
 # global route
+# Resistance-aware layer assignment. The registers of one site, scan or group gate stand in a column up
+# to 83 um tall. The plain assignment took the vertical nets of those gates' trees on detours over M4,
+# M6 and M3: clknet_0_u_south.g_site[11].site_clk grew from 7.8 fF at the tree stage to 16.7 fF, and
+# that gate's registers from 259.6 to 302.2 ps at SS. With the option the net keeps to M5 (8.1 fF), and
+# on the same clock tree database global route read 211.4 to 275.3 ps, against 215.6 to 302.2 ps.
+set grt_resistance_aware 1
 # repair rounds on global-route parasitics, each followed by an incremental route
 set grt_repair_rounds 3
 
