@@ -118,7 +118,7 @@ top, run 11            7fac3ff  detailed  -90.4    -5.41 ns   +0.8    --        
 top, run 11, ECO and   7fac3ff  ECO       -68.7    -3.55 ns   +0.8    --        0      365 cells to SLVT; the
 slew stages                                                                            core reset into the
                                                                                        link receivers
-top, run 12, reset    082b5ef  place     +4.0     0          +0.2    --        --     reset trees; run 11:
+top, run 12, reset     082b5ef  place     +4.0     0          +0.2    --        --     reset trees; run 11:
 trees                                                                                  -50.2 ps placed
 top, same              082b5ef  global    -26.8    -670.1 ps  +3.3    0         --     stopped; the flag
                                 route                                                  clears' chains
@@ -168,7 +168,7 @@ tile, same             c424fa4  ECO, two  +12.6    0          +6.1    --        
                                 rounds                                                 sign-off 23 checks pass,
                                                                                        bench fails on the rate
 top, rate RTL, wider   b89be78  place     -179.3   -111.07 ns --      --        --     50,501 instances;
-tile's views, 36.264   trial                                                  columns (not kept)
+tile's views, 36.264   trial                                                           columns (not kept)
 um columns
 top, hop lookup and    f88aec6  place     -139.5   -1.65 ns   --      --        --     50,648 instances
 victim from flops
