@@ -93,7 +93,11 @@ set route_threads 10
 set route_iterations 64
 
 # placement
-set place_density 0.60
+# At 0.60 the top's region could not hold the union unit, and global placement spread its registers
+# into the link channel up to 200 um west of the region (x = 492 um, under tile 5), where its internal
+# paths and the resets into the epoch control missed by up to 128 ps. At 0.70 the unit stays within
+# 90 um of the region, and placement met setup at SS on two arbiter variants.
+set place_density 0.70
 # cell padding in sites on each side, in global placement and in every legalization
 set gpl_padding 0
 set dpl_padding 0
