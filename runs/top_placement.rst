@@ -124,3 +124,93 @@ and on every commit here, against its bound of 267, and the spanning run
 310. These runs had the round-robin arbiter; the fixed order merged in
 756afd2 (267 and 314 cycles) was not placed, and its RTL with these two
 changes is what the top's next layout starts from.
+
+Placement density of the top
+----------------------------
+
+We placed the RTL of 660ce59 (fixed-order arbiter) with the frozen tile's
+views (74.52 um outline) and the committed floorplan, whose 36.048 um
+logic columns now pass the floorplan stage. It placed far worse than the
+last trial, with -127.7 ps and -90.32 ns over 2,675 endpoints::
+
+    -127.7 u_union.enter_root -> u_union.side[0]
+    -117.6 core_reset_n -> u_epoch.closed[0][0]
+    -117.4 u_union.hop_match[22] -> u_parent_ram2 addr_in[5]
+     -78.5 core_reset_n -> u_emitter.member[0]
+     -46.5 g_link[1] head_valid -> granted_record[31]
+
+At a density of 0.60 the top's region does not hold the union unit.
+Global placement spread its registers into the link channel as far as
+x = 492 um, 200 um west of the region and under tile 5, and pulled the
+granted record (x = 448 to 729 um) and the link heads (x = 206 to 400 um)
+after it. Every group above is wire-bound. The arbiter's path, for
+example, spends 300 ps in the pick next to the link heads and another
+200 ps in four buffers on its way east to the granted record. At 0.70
+the unit stays east of x = 606 um and setup is met at SS.
+
+The arbiter's decisions cannot move to an earlier cycle without a change
+in a unit next to it. Computing the pick a cycle ahead needs the link
+heads' next state, which the link receiver does not give out. A second
+register level on the record needs room in the union unit's queue for two
+records in flight, while its ready leaves room for one. So we tried two
+record selects that keep the decision in its cycle, and neither was kept.
+The first makes the pick of the oldest window's links and the pick over
+all links side by side, and chooses between their records last. The
+second selects the records through trees of two-way selects, which take
+the link requests directly. A SAT miter in Yosys proved both equal to the
+committed arbiter (grants always, records whenever a link requests), and
+both left the bench figures as they were (267 and 314 cycles, 172 and
+193 at 16 sites). Their arbiter paths came out no better than those of
+the committed arbiter once the density was changed, while the tree cost
+1,020 cells at synthesis.
+
+A region that held the union unit's registers east of x = 668.6 um (an
+inclusive region at 0.70) stopped global placement with a segmentation
+fault in its first timing-driven iteration, so it was not judged.
+
+The core reset register was then moved 100 um east of the die's centre
+(``core_reset_offset``). It is placed after global placement, so that run
+shares its global placement with the run of cbb7b74 and differs only in
+the reset's tree and the repair. In the runs at 0.65 and above without the
+move, the reset's worst path had only +2.0 to +15.8 ps, into the emitter
+or the epoch control, because it ran 300 um from the register to the
+region and then through their logic. The tiles' reset pins had 130 to
+420 ps to spare in the two of those runs where we read them. With the
+move the reset's worst path is +28.2 ps (into u_epoch.closed), the tiles'
+reset pins keep at least 282 ps, and timing repair starts from -53.2 ps
+on 107 endpoints instead of -121.3 ps on 1,651.
+
+Every run below is the place stage at one thread, read with
+``report_checks`` on 3_place.odb at SS with ideal clocks. "Start" is the
+worst slack before timing repair, and "Arbiter" is the worst path into
+the granted registers.
+
+============================== ======= ======== ======= ========= ======== ========= =======
+Run                            Density Start    Setup   TNS       Arbiter  Instances Adopted
+============================== ======= ======== ======= ========= ======== ========= =======
+660ce59 (three threads)        0.60    -325.2   -127.7  -90.32 ns -46.5    61,438    --
+side-by-side picks             0.60    -307.8   -27.5   -5.30 ns  +6.2     61,357    no
+660ce59                        0.65    -104.1   +3.4    0         +4.8     60,577    --
+side-by-side picks             0.65    -147.5   +0.9    0         +2.2     60,348    no
+select trees                   0.65    -119.7   +1.7    0         +5.4     61,528    no
+660ce59 (cbb7b74)              0.70    -121.3   +2.5    0         +53.2    59,748    yes
+and the reset 100 um east      0.70    -53.2    +5.2    0         +8.7     59,737    yes
+side-by-side picks             0.70    -135.7   +2.3    0         +36.2    59,823    no
+select trees                   0.70    -69.3    +2.8    0         +43.4    60,951    no
+select trees                   0.75    -112.2   +2.7    0         +12.1    60,696    no
+============================== ======= ======== ======= ========= ======== ========= =======
+
+Timing repair stops at zero slack, so the final figures show only that it
+closed every path. The start figures and the repair's time (853 s at
+0.60, 88 to 181 s above) show how far each placement was from closure.
+Densities of 0.65 and 0.70 met setup with all three arbiters, and 0.75
+with the select trees, so 0.70 is committed, in the middle of that range.
+On the adopted run the worst paths are the queue head of the union unit
+into its sides (+5.2 ps), the arbiter's record (+8.7 ps, from the head of
+link 1) and the descriptor RAMs' data into the emitter's members
+(+9.6 ps). The arbiter's path moved by 45 ps between the two adopted runs,
+although their global placements are the same, so its margin is only what the
+repair leaves and is not settled.
+
+Only placement was run. The clock tree, routing and hold were not run at
+the new density, and neither was a check of routing congestion.

@@ -5,14 +5,16 @@
 # and its synchronizer. Global placement put the three beside the APB bridge at the east end (run 7:
 # x = 796 um), where the register was clocked 616 ps after the clock pin at SS, and the buffered reset
 # then crossed 436 um of the link channel into the link receivers of tile 1, clocked at 446 ps: setup
-# missed by 68.5 ps. They now stand in the middle of the link channel, under the die's centre, so that
-# no load is further than about 400 um from them; detailed placement legalizes them with the rest.
+# missed by 68.5 ps. They now stand in the link channel, core_reset_offset east of the die's centre;
+# detailed placement legalizes them with the rest. Under the centre itself, the reset reached the
+# emitter and the epoch control in the top's region 300 um east through logic with as little as 2 ps
+# to spare, while the tiles' reset pins had 130 to 420 ps.
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set reset_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set reset_x [expr {([$die xMin] + [$die xMax]) / 2 + round($core_reset_offset * $scale)}]
 # three rows under the channel's middle, where the clock trunk's buffers stand
 set reset_y [expr {[$core yMin] + round(($link_channel / 2) / $row_height - 3) * round($row_height * $scale)}]
 set offset 0

@@ -102,6 +102,10 @@ set place_density 0.70
 set gpl_padding 0
 set dpl_padding 0
 set setup_margin 0
+# The core reset register stands this far east of the die's centre (flow/cmu/placement.tcl). On the
+# RTL of 660ce59 at 0.70, 100 um took its worst path from +15.8 to +28.2 ps, and the tiles' reset pins
+# kept at least 282 ps.
+set core_reset_offset 100.0
 
 # clock tree
 # The trunk's buffers are SLVT, which takes 5 to 6 ps off each of its seven stages. They are a few dozen
