@@ -141,9 +141,9 @@ last trial, with -127.7 ps and -90.32 ns over 2,675 endpoints::
 
 At a density of 0.60 the top's region does not hold the union unit.
 Global placement spread its registers into the link channel as far as
-x = 492 um, 200 um west of the region and under tile 5, and pulled the
-granted record (x = 448 to 729 um) and the link heads (x = 206 to 400 um)
-after it. Every group above is wire-bound. The arbiter's path, for
+x = 492 um, 200 um west of the region and under tile 5, and the granted
+record's registers stood anywhere from x = 448 to 729 um, between the
+link heads (x = 206 to 400 um) and the unit. Every group above is wire-bound. The arbiter's path, for
 example, spends 300 ps in the pick next to the link heads and another
 200 ps in four buffers on its way east to the granted record. At 0.70
 the unit stays east of x = 606 um and setup is met at SS.
@@ -212,5 +212,16 @@ link 1) and the descriptor RAMs' data into the emitter's members
 although their global placements are the same, so its margin is only what the
 repair leaves and is not settled.
 
-Only placement was run. The clock tree, routing and hold were not run at
-the new density, and neither was a check of routing congestion.
+The committed flow of f2aa4f2, placed again from synthesis at three
+threads, gave the same figures as its run at one thread (+5.2 ps, TNS 0,
+59,737 instances, 50,494 cells at synthesis as before). Hold at FF with
+ideal clocks reads +1.8 ps, and one repair buffer's input (place14794)
+keeps a slew of 382 ps against the limit of 320 ps, where the first run
+left six.
+
+Only placement was run. The clock tree, routing and hold repair were not
+run at the new density, and neither was a check of routing congestion.
+``scripts/check_floorplan.py`` fails on every run here, the first one
+included. It expects the scan pins of chains 0 to 7 on the west edge,
+where they stood before 6235f78, and reports those chains broken after no
+flops, which we did not look into.
