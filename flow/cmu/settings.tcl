@@ -93,11 +93,19 @@ set route_threads 10
 set route_iterations 64
 
 # placement
-set place_density 0.60
+# At 0.60 the top's region could not hold the union unit, and global placement spread its registers
+# into the link channel up to 200 um west of the region (x = 492 um, under tile 5), where its internal
+# paths and the resets into the epoch control missed by up to 128 ps. At 0.70 the unit stays within
+# 90 um of the region, and placement met setup at SS on two arbiter variants.
+set place_density 0.70
 # cell padding in sites on each side, in global placement and in every legalization
 set gpl_padding 0
 set dpl_padding 0
 set setup_margin 0
+# The core reset register stands this far east of the die's centre (flow/cmu/placement.tcl). On the
+# RTL of 660ce59 at 0.70, 100 um took its worst path from +15.8 to +28.2 ps, and the tiles' reset pins
+# kept at least 282 ps.
+set core_reset_offset 100.0
 
 # clock tree
 # The trunk's buffers are SLVT, which takes 5 to 6 ps off each of its seven stages. They are a few dozen
