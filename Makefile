@@ -149,7 +149,9 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb $(STAMPS)/image.hash
 	$(call run,image,klayout -b -r flow/image.py -rd source_def=$(BUILD)/3_place.def -rd image_file=$@)
 
 # Checks
-check: $(BUILD)/3_1_gpl.odb
+# The top is judged on its legalized placement, because global placement leaves cells in the macros'
+# keep-outs.
+check: $(if $(filter cmu,$(LEVEL)),$(BUILD)/3_place.odb,$(BUILD)/3_1_gpl.odb)
 	python3 scripts/check_floorplan.py $(LEVEL) $<
 
 early: $(BUILD)/3_place.odb

@@ -36,9 +36,9 @@ TARGETS = {
         "power_layer": "M9",
         "pins": {
             "north": ["north_*"],
-            "south": ["south_*"],
+            "south": ["south_*"] + [f"scan_{way}[{cut}]" for way in ("in", "out") for cut in range(8)],
             "east": ["result_*", "apb_*", "pclk", "presetn"],
-            "west": ["clk", "rst_n", "scan_*"],
+            "west": ["clk", "rst_n", "scan_en", "scan_mode"] + [f"scan_{way}[{cut}]" for way in ("in", "out") for cut in (8, 9)],
         },
         "macros": {
             "fakeram_256x64": {"R0", "MY"},
@@ -121,7 +121,7 @@ def check_pins(block, tech, target, errors):
                 errors.append(f"supply pin {name} is on {sorted(layers)}, not {power_layer}")
             continue
         sides = [side for side, patterns in target["pins"].items()
-                 if any(fnmatch.fnmatchcase(bus_base(name), pattern) for pattern in patterns)]
+                 if any(name == pattern or fnmatch.fnmatchcase(bus_base(name), pattern) for pattern in patterns)]
         if len(sides) != 1:
             errors.append(f"pin {name} has no single side in the targets")
             continue
@@ -201,6 +201,8 @@ def chain_successors(net):
             pin = iterm.getMTerm().getName()
             if master.startswith("SDF") and pin == "SI":
                 found.append(inst)
+            elif inst.getMaster().isBlock() and bus_base(pin) == "scan_in":
+                found.append(inst)
             elif master.startswith("DLL") and pin == "D":
                 found.append(inst)
             elif PASS_THROUGH.match(master):
@@ -226,6 +228,7 @@ def check_scan(block, target, errors):
     for start in inputs:
         net = start.getNet()
         length = 0
+        blocks = []
         while True:
             following = chain_successors(net) if net else []
             if len(following) != 1:
@@ -236,11 +239,16 @@ def check_scan(block, target, errors):
                 if bus_base(step.getName()) != "scan_out":
                     errors.append(f"chain from {start.getName()} ends at {step.getName()}")
                 else:
-                    print(f"chain {start.getName()} -> {step.getName()}: {length} flops")
+                    through = f", through {', '.join(blocks)}" if blocks else ""
+                    print(f"chain {start.getName()} -> {step.getName()}: {length} flops{through}")
                 break
             name = step.getName()
+            if step.getMaster().isBlock():
+                blocks.append(step.getName())
+                net = step.findITerm("scan_out").getNet() if step.findITerm("scan_out") else None
+                continue
             if step.getMaster().getName().startswith("DLL"):
-                if "scan_lockup" not in name:
+                if not re.search(r"(^|\.)u_\w*lockup\.u_latch$", name):
                     errors.append(f"chain from {start.getName()} passes latch {name}")
                     break
                 net = step.findITerm("Q").getNet()
