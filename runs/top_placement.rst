@@ -221,7 +221,17 @@ left six.
 
 Only placement was run. The clock tree, routing and hold repair were not
 run at the new density, and neither was a check of routing congestion.
-``scripts/check_floorplan.py`` fails on every run here, the first one
-included. It expects the scan pins of chains 0 to 7 on the west edge,
-where they stood before 6235f78, and reports those chains broken after no
-flops, which we did not look into.
+``scripts/check_floorplan.py`` failed on every run here, the first one
+included. It expected the scan pins of chains 0 to 7 on the west edge,
+where they stood before 6235f78, stopped each of those chains at its
+tile's scan_in pin, and took the top's own lockup latches for stray ones.
+After commit 513b34b it follows a chain through each tile and judges the
+top on its legalized placement, and the placed top of 534611e passes::
+
+    chain scan_in[0] -> scan_out[0]: 0 flops, through u_tile0
+    chain scan_in[8] -> scan_out[8]: 9587 flops
+    chain scan_in[9] -> scan_out[9]: 65 flops
+    cmu: PASS
+
+The same check still fails that run's global-placement database, where
+cells lie in the macros' keep-outs before legalization.
