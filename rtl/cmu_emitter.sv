@@ -4,8 +4,8 @@
 // finds, looked up as the descriptor arrives, gives most members their set at once, and the
 // others follow the parent words with one read a cycle on each of the epoch's two parent banks,
 // where every member at the node read takes the word. Up to two resolved members leave the head
-// each cycle into a short output queue, and the last word of the window is held back by one so
-// that it can carry last_of_window.
+// each cycle into an output queue of sixteen words, and the last word of the window is held back
+// by one so that it can carry last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -33,7 +33,8 @@ module cmu_emitter
 );
 
   localparam int MEMBERS = 10;
-  localparam int OUT_DEPTH = 4;
+  localparam int OUT_DEPTH = 16;
+  localparam int OUT_BITS = $clog2(OUT_DEPTH + 1);
   localparam int FINDS = 4;
   localparam int MEMBER_BITS = W_MEMBER_HI - W_RLAST_LO + 1;
   localparam int COUNT_BITS = $clog2(MEMBERS + 1);
@@ -221,8 +222,8 @@ module cmu_emitter
   logic [1:0][63:0] word;
   logic [1:0] retire;
   logic [1:0] give;
-  logic [2:0] out_count;
-  logic [2:0] out_room;
+  logic [OUT_BITS-1:0] out_count;
+  logic [OUT_BITS-1:0] out_room;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -239,10 +240,10 @@ module cmu_emitter
     end
     // Two members leave together when the queue has room for both words, and not when both close
     // an odd set, because the set counter takes one a cycle.
-    out_room = 3'(OUT_DEPTH) - out_count;
-    retire[0] = resolved[0] & (!emit[0] | (out_room != 3'd0));
+    out_room = OUT_BITS'(OUT_DEPTH) - out_count;
+    retire[0] = resolved[0] & (!emit[0] | (out_room != '0));
     retire[1] = retire[0] & resolved[1] & !(closes_odd[0] & closes_odd[1])
-        & (!emit[1] | (out_room > 3'(emit[0])));
+        & (!emit[1] | (out_room > OUT_BITS'(emit[0])));
     retire_count = {1'b0, retire[0]} + {1'b0, retire[1]};
     give[0] = retire[0] & emit[0];
     give[1] = retire[1] & emit[1];
@@ -343,7 +344,9 @@ module cmu_emitter
 
   // held-back word and output queue
   // The newest word waits in pending, so that the finish can mark it. Up to two words go into the
-  // queue a cycle, the pending one and the older of the two retired.
+  // queue a cycle, the pending one and the older of the two retired. The queue is sixteen words
+  // deep so that a window's last store reads, and with them the release of its epoch, come up to
+  // sixteen port cycles before its last word leaves. The window after next merges in that epoch.
   logic finish;
   logic pending_valid;
   logic [63:0] pending_word;
@@ -352,9 +355,9 @@ module cmu_emitter
   logic pop;
   logic [63:0] out_word [OUT_DEPTH];
 
-  assign finish = busy & !start & (retire_index == total) & (out_count != 3'(OUT_DEPTH));
+  assign finish = busy & !start & (retire_index == total) & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
-  assign pop = (out_count != 3'd0) & result_ready;
+  assign pop = (out_count != '0) & result_ready;
 
   always_comb begin
     push_count = '0;
@@ -394,16 +397,16 @@ module cmu_emitter
         out_word[index] <= '0;
       end
     end else begin
-      out_count <= out_count + {1'b0, push_count} - {2'd0, pop};
+      out_count <= out_count + OUT_BITS'(push_count) - OUT_BITS'(pop);
       for (int index = 0; index < OUT_DEPTH; index++) begin
-        logic [2:0] kept;
+        logic [OUT_BITS-1:0] kept;
 
-        kept = out_count - {2'd0, pop};
+        kept = out_count - OUT_BITS'(pop);
         if (pop & (index < OUT_DEPTH - 1)) begin
           out_word[index] <= out_word[index + 1];
         end
         for (int slot = 0; slot < 2; slot++) begin
-          if ((slot < push_count) & (kept + 3'(slot) == 3'(index))) begin
+          if ((slot < push_count) & (kept + OUT_BITS'(slot) == OUT_BITS'(index))) begin
             out_word[index] <= push_word[slot];
           end
         end
@@ -411,8 +414,8 @@ module cmu_emitter
     end
   end
 
-  assign result_valid = out_count != 3'd0;
+  assign result_valid = out_count != '0;
   assign result_data = out_word[0];
-  assign idle = !busy & (out_count == 3'd0);
+  assign idle = !busy & (out_count == '0);
 
 endmodule
