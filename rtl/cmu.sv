@@ -395,6 +395,7 @@ module cmu
   logic [1:0] merge_busy;
   logic [1:0] union_busy;
   logic union_ready;
+  logic run_room;
   logic union_idle;
   logic emit_busy;
   logic emit_done;
@@ -442,7 +443,7 @@ module cmu
   );
 
   cmu_arbiter u_arbiter (
-    .enable(union_ready),
+    .enable(union_ready & run_room),
     .request(record_request),
     .first(oldest_heads),
     .record(head_record),
@@ -496,25 +497,40 @@ module cmu
   logic [63:0] desc_write_data;
   logic [1:0] desc_write_half;
 
-  // Run fields wait for the decision in a queue of their own, because the union unit decides in
-  // arrival order. It holds at most the union unit's queue, window and apply stage.
+  // Run fields wait for the decision in a queue of their own, found again by the number the union
+  // unit carries with the record, because decisions may pass one another. It holds at most the union
+  // unit's queue, window, head and apply stage.
   localparam int RUN_DEPTH = 16;
 
   logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
   logic [$clog2(RUN_DEPTH)-1:0] run_write;
-  logic [$clog2(RUN_DEPTH)-1:0] run_read;
+  logic [$clog2(RUN_DEPTH)-1:0] decided_tag;
+  logic [RUN_DEPTH-1:0] run_used;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_write <= '0;
-      run_read <= '0;
+    end else if (granted_valid) begin
+      run_write <= run_write + 1'b1;
+    end
+  end
+
+  // A record that waits for a long find can be passed by many others, so the arbiter waits while
+  // one of the next four places still holds a record's fields. The flag is a cycle old, which the
+  // four places cover: two grants can land before it changes.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_used <= '0;
+      run_room <= 1'b0;
     end else begin
-      if (granted_valid) begin
-        run_write <= run_write + 1'b1;
+      for (int index = 0; index < RUN_DEPTH; index++) begin
+        if (granted_valid & (run_write == $clog2(RUN_DEPTH)'(index))) begin
+          run_used[index] <= 1'b1;
+        end else if (decided_valid & (decided_tag == $clog2(RUN_DEPTH)'(index))) begin
+          run_used[index] <= 1'b0;
+        end
       end
-      if (decided_valid) begin
-        run_read <= run_read + 1'b1;
-      end
+      run_room <= !(run_used[run_write + 2'd1] | run_used[run_write + 2'd2] | run_used[run_write + 2'd3]);
     end
   end
 
@@ -526,7 +542,7 @@ module cmu
     end
   end
 
-  assign decided_run = run_queue[run_read];
+  assign decided_run = run_queue[decided_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -572,10 +588,12 @@ module cmu
     .push_boundary(granted_record[R_BOUNDARY]),
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
     .push_arrival(granted_arrival),
+    .push_tag(run_write),
     .push_cross(granted_record[R_CROSS]),
     .ready(union_ready),
     .decided_valid(decided_valid),
     .decided_arrival(decided_arrival),
+    .decided_tag(decided_tag),
     .decided_root(decided_root),
     .decided_parent(decided_parent),
     .clear_half(clear_half),

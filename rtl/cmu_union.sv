@@ -18,11 +18,13 @@ module cmu_union
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
+  input  logic [3:0] push_tag,
   input  logic push_cross,
   output logic ready,
 
   output logic decided_valid,
   output logic [8:0] decided_arrival,
+  output logic [3:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
 
@@ -41,7 +43,7 @@ module cmu_union
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 7;
   localparam int SIDES = 2 * SLOTS;
   localparam int ENTRIES = 16;
   localparam int LINK_DEPTH = 4;
@@ -54,6 +56,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
+    logic [3:0] tag;
     logic cross_flag;
     logic root_valid;
     logic label_valid;
@@ -89,7 +92,7 @@ module cmu_union
     logic via;
     logic [ROOT_BITS-1:0] root;
     logic [ROOT_BITS-1:0] node;
-    set_sum_t word;
+    set_data_t word;
   } side_t;
 
   typedef struct packed {
@@ -100,6 +103,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
+    logic [3:0] tag;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
@@ -123,6 +127,13 @@ module cmu_union
       below = below | (below << step);
     end
     return value & ~below;
+  endfunction
+
+  function automatic logic [8:0] newest_of(input logic [8:0] a, input logic [8:0] b,
+                                            input logic [8:0] c);
+    logic [8:0] larger;
+    larger = (a > b) ? a : b;
+    return (larger > c) ? larger : c;
   endfunction
 
   function automatic logic [SIZE_BITS-1:0] add_sizes(input logic [SIZE_BITS-1:0] a,
@@ -174,6 +185,7 @@ module cmu_union
     boundary: push_boundary,
     size: push_size,
     arrival: push_arrival,
+    tag: push_tag,
     cross_flag: push_cross,
     root_valid: push_root_valid,
     label_valid: push_label_valid,
@@ -229,7 +241,16 @@ module cmu_union
   logic [1:0][ROOT_BITS-1:0] hop_node;
   logic [1:0] hop_hit;
   slot_t slot [SLOTS];
-  logic [3:0] slot_count;
+  logic head_valid;
+  logic [3:0] window_count;
+  logic [SLOTS-1:0] slot_valid;
+
+  always_comb begin
+    slot_valid[0] = head_valid;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_valid[index] = window_count >= 4'(index);
+    end
+  end
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_dirty;
@@ -295,8 +316,27 @@ module cmu_union
     return (value.state == SIDE_FRESH) | (value.state == SIDE_DONE) | (value.state == SIDE_WORD);
   endfunction
 
-  assign head_ready = (slot_count != 4'd0) & side_ready(side[0]) & (slot[0].same | side_ready(side[1]));
+  assign head_ready = head_valid & side_ready(side[0]) & (slot[0].same | side_ready(side[1]));
   assign fire = head_ready & link_room & spare;
+
+  // The head is refilled from the oldest ready record of the window, so a record whose find is
+  // still running lets the records behind it pass. Readiness is taken from the side registers, so
+  // the choice and the move start from flops. Records that share a root keep their order, because
+  // the later one follows the earlier and is not ready before it is decided.
+  logic [SLOTS-1:0] slot_ready;
+  logic [SLOTS-1:0] chosen;
+  logic move;
+
+  always_comb begin
+    slot_ready = '0;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_ready[index] = slot_valid[index] & side_ready(side[2 * index])
+          & (slot[index].same | side_ready(side[2 * index + 1]));
+    end
+    chosen = slot_ready & ~(slot_ready - 1'b1);
+  end
+
+  assign move = (slot_ready != '0) & (!head_valid | fire);
 
   assign root_valid = side[0].state != SIDE_FRESH;
   assign root_node = side[0].node;
@@ -349,12 +389,13 @@ module cmu_union
   // apply stage: the set word of the parent is summed into its entry a cycle after the decision
   // The decision picks the two set words, so the apply stage starts from flops. An entry that the
   // apply stage writes in the same cycle passes its new word on.
-  set_sum_t apply_root_data;
-  set_sum_t apply_label_data;
+  set_data_t apply_root_data;
+  set_data_t apply_label_data;
   logic apply_parity;
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
+  logic [3:0] apply_tag;
   set_data_t next_data;
 
   always_comb begin
@@ -364,10 +405,10 @@ module cmu_union
         target_data = target_data | entry_data[entry];
       end
     end
-    next_data.sum.parity = apply_root_data.parity ^ apply_label_data.parity ^ apply_parity;
-    next_data.sum.boundary = apply_root_data.boundary | apply_label_data.boundary | apply_boundary;
-    next_data.sum.size = add_sizes(apply_root_data.size, apply_label_data.size, apply_size);
-    next_data.newest = apply_arrival;
+    next_data.sum.parity = apply_root_data.sum.parity ^ apply_label_data.sum.parity ^ apply_parity;
+    next_data.sum.boundary = apply_root_data.sum.boundary | apply_label_data.sum.boundary | apply_boundary;
+    next_data.sum.size = add_sizes(apply_root_data.sum.size, apply_label_data.sum.size, apply_size);
+    next_data.newest = newest_of(apply_root_data.newest, apply_label_data.newest, apply_arrival);
   end
 
   // The set word of a reused entry is handed to every side that holds its root, so that a side
@@ -379,32 +420,32 @@ module cmu_union
   assign spill_root = apply_evict_root;
 
   // set words of the head
-  set_sum_t root_entry_data;
-  set_sum_t label_entry_data;
-  set_sum_t head_root_data;
-  set_sum_t head_label_data;
+  set_data_t root_entry_data;
+  set_data_t label_entry_data;
+  set_data_t head_root_data;
+  set_data_t head_label_data;
 
   always_comb begin
     root_entry_data = '0;
     label_entry_data = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (root_hits[entry]) begin
-        root_entry_data = root_entry_data | entry_data[entry].sum;
+        root_entry_data = root_entry_data | entry_data[entry];
       end
       if (label_hits[entry]) begin
-        label_entry_data = label_entry_data | entry_data[entry].sum;
+        label_entry_data = label_entry_data | entry_data[entry];
       end
     end
     if (apply_valid & ((apply_target & root_hits) != '0)) begin
-      root_entry_data = next_data.sum;
+      root_entry_data = next_data;
     end
     if (apply_valid & ((apply_target & label_hits) != '0)) begin
-      label_entry_data = next_data.sum;
+      label_entry_data = next_data;
     end
 
     head_root_data = side[0].word;
     if (spill_now & (root_node == spill_root)) begin
-      head_root_data = target_data.sum;
+      head_root_data = target_data;
     end
     if (root_hits != '0) begin
       head_root_data = root_entry_data;
@@ -415,7 +456,7 @@ module cmu_union
 
     head_label_data = side[1].word;
     if (spill_now & (label_node == spill_root)) begin
-      head_label_data = target_data.sum;
+      head_label_data = target_data;
     end
     if (label_hits != '0) begin
       head_label_data = label_entry_data;
@@ -440,6 +481,7 @@ module cmu_union
       apply_boundary <= 1'b0;
       apply_size <= '0;
       apply_arrival <= '0;
+      apply_tag <= '0;
     end else begin
       apply_valid <= fire;
       apply_root <= side[0].root;
@@ -454,6 +496,7 @@ module cmu_union
       apply_boundary <= slot[0].boundary & !slot[0].counted;
       apply_size <= slot[0].counted ? '0 : slot[0].size;
       apply_arrival <= slot[0].arrival;
+      apply_tag <= slot[0].tag;
     end
   end
 
@@ -461,6 +504,7 @@ module cmu_union
   // emitter starts its find.
   assign decided_valid = apply_valid;
   assign decided_arrival = apply_arrival;
+  assign decided_tag = apply_tag;
   assign decided_root = apply_root;
   assign decided_parent = apply_parent;
 
@@ -476,7 +520,7 @@ module cmu_union
       end
       for (int index = 0; index < SLOTS; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
-            | ((slot_count > 4'(index)) & (side[2 * index].root[ROOT_BITS-1] == half[0]));
+            | (slot_valid[index] & (side[2 * index].root[ROOT_BITS-1] == half[0]));
       end
     end
   end
@@ -815,7 +859,7 @@ module cmu_union
             side_next[index].node = data[ROOT_BITS-1:0];
           end else begin
             side_next[index].state = SIDE_WORD;
-            side_next[index].word = data[25:9];
+            side_next[index].word = data[25:0];
           end
         end
         default: begin
@@ -824,7 +868,7 @@ module cmu_union
       if (spill_now & has_node(side[index].state) & (effective == spill_root)) begin
         side_next[index].state = SIDE_DONE;
         side_next[index].node = spill_root;
-        side_next[index].word = target_data.sum;
+        side_next[index].word = target_data;
       end
       if (fire & (((side[index].state == SIDE_FOLLOW)
           & ((side[index].root == side[0].root) | (side[index].root == side[1].root)))
@@ -846,8 +890,8 @@ module cmu_union
   logic enter_counted;
   logic [ROOT_BITS-1:0] enter_root [2];
 
-  assign enter = (queue_count != 3'd0) & ((slot_count < 4'(SLOTS)) | fire);
-  assign enter_index = slot_count - {3'd0, fire};
+  assign enter = (queue_count != 3'd0) & ((window_count < 4'(SLOTS - 1)) | move);
+  assign enter_index = window_count + 4'd1 - {3'd0, move};
   assign enter_root[0] = queue[0].root;
   assign enter_root[1] = queue[0].label;
 
@@ -856,7 +900,7 @@ module cmu_union
     for (int half = 0; half < 2; half++) begin
       enter_follow[half] = 1'b0;
       for (int index = 0; index < SLOTS; index++) begin
-        if ((slot_count > 4'(index)) & ((enter_root[half] == side[2 * index].root)
+        if (slot_valid[index] & ((enter_root[half] == side[2 * index].root)
             | (enter_root[half] == side[2 * index + 1].root))) begin
           enter_follow[half] = 1'b1;
         end
@@ -872,7 +916,7 @@ module cmu_union
       end
     end
     for (int index = 0; index < SLOTS; index++) begin
-      if ((slot_count > 4'(index)) & (queue[0].root == side[2 * index].root)) begin
+      if (slot_valid[index] & (queue[0].root == side[2 * index].root)) begin
         enter_counted = 1'b1;
       end
     end
@@ -897,7 +941,7 @@ module cmu_union
       end
       if (spill_now & has_node(enter_side[half].state) & (enter_side[half].node == spill_root)) begin
         enter_side[half].state = SIDE_DONE;
-        enter_side[half].word = target_data.sum;
+        enter_side[half].word = target_data;
       end
       if (fire & (((enter_side[half].state == SIDE_FOLLOW)
           & ((enter_root[half] == side[0].root) | (enter_root[half] == side[1].root)))
@@ -915,11 +959,54 @@ module cmu_union
     enter_slot.boundary = queue[0].boundary;
     enter_slot.size = queue[0].size;
     enter_slot.arrival = queue[0].arrival;
+    enter_slot.tag = queue[0].tag;
+  end
+
+  // A record that moves to the head is ready, so of its side updates only the last decision and a
+  // reused entry apply, and they are made here without the read data.
+  function automatic side_t settle(input side_t value);
+    side_t next;
+    next = value;
+    if (value.state == SIDE_WORD) begin
+      next.state = SIDE_DONE;
+    end
+    if (spill_now & has_node(value.state) & (value.node == spill_root)) begin
+      next.state = SIDE_DONE;
+      next.node = spill_root;
+      next.word = target_data;
+    end
+    if (fire & has_node(value.state) & ((value.node == root_node) | (value.node == label_node))) begin
+      next.state = SIDE_DONE;
+      next.node = parent;
+    end
+    return next;
+  endfunction
+
+  slot_t moved_slot;
+  side_t moved_side [2];
+  logic [SLOTS-1:0] passed;
+
+  always_comb begin
+    moved_slot = '0;
+    moved_side[0] = '0;
+    moved_side[1] = '0;
+    passed[0] = 1'b0;
+    for (int index = 1; index < SLOTS; index++) begin
+      passed[index] = passed[index - 1] | chosen[index];
+    end
+    for (int index = 1; index < SLOTS; index++) begin
+      if (chosen[index]) begin
+        moved_slot = moved_slot | slot[index];
+        moved_side[0] = moved_side[0] | settle(side[2 * index]);
+        moved_side[1] = moved_side[1] | settle(side[2 * index + 1]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_count <= '0;
+      head_valid <= 1'b0;
+      window_count <= '0;
       for (int index = 0; index < SLOTS; index++) begin
         slot[index] <= '0;
       end
@@ -927,17 +1014,36 @@ module cmu_union
         side[index] <= '0;
       end
     end else begin
-      slot_count <= slot_count + {3'd0, enter} - {3'd0, fire};
-      for (int index = 0; index < SLOTS; index++) begin
+      head_valid <= move | (head_valid & !fire);
+      window_count <= window_count + {3'd0, enter} - {3'd0, move};
+
+      // head
+      if (move) begin
+        slot[0] <= moved_slot;
+        side[0] <= moved_side[0];
+        side[1] <= moved_side[1];
+      end else if (fire) begin
+        side[0] <= '0;
+        side[1] <= '0;
+      end else begin
+        side[0] <= side_next[0];
+        side[1] <= side_next[1];
+      end
+
+      // window, closing up behind the record that moved
+      for (int index = 1; index < SLOTS; index++) begin
+        logic shift;
+
+        shift = move & passed[index];
         if (enter & (enter_index == 4'(index))) begin
           slot[index] <= enter_slot;
           side[2 * index] <= enter_side[0];
           side[2 * index + 1] <= enter_side[1];
-        end else if (fire & (index < SLOTS - 1)) begin
+        end else if (shift & (index < SLOTS - 1)) begin
           slot[index] <= slot[(index + 1) % SLOTS];
           side[2 * index] <= side_next[(2 * index + 2) % SIDES];
           side[2 * index + 1] <= side_next[(2 * index + 3) % SIDES];
-        end else if (fire) begin
+        end else if (shift) begin
           side[2 * index] <= '0;
           side[2 * index + 1] <= '0;
         end else begin
