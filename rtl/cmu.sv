@@ -401,7 +401,6 @@ module cmu
   logic emit_done;
   logic emit_start;
   logic emit_epoch;
-  logic [9:0] emit_count;
   logic epoch_idle;
   logic oldest_half;
 
@@ -436,7 +435,6 @@ module cmu
     .emit_done(emit_done),
     .emit_start(emit_start),
     .emit_epoch(emit_epoch),
-    .emit_count(emit_count),
     .closed_half(closed_half),
     .oldest_half(oldest_half),
     .idle(epoch_idle)
@@ -485,11 +483,13 @@ module cmu
 
 
   // Descriptor store write, one cycle after the decision. The set root of the decision goes in the
-  // set-root field, so that the emitter starts its find there rather than at the group label.
+  // set-root field and the heads of the sets it joined in bits [19:0], the member tree's links.
   logic decided_valid;
   logic [8:0] decided_arrival;
   logic [ROOT_BITS-1:0] decided_root;
   logic [ROOT_BITS-1:0] decided_parent;
+  logic [19:0] decided_children;
+  logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
@@ -559,6 +559,7 @@ module cmu
       desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= decided_parent;
       desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= decided_root;
       desc_write_data[W_CUT_HI:W_RLAST_LO] <= decided_run;
+      desc_write_data[19:0] <= decided_children;
       desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
       desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
     end
@@ -596,6 +597,7 @@ module cmu
     .decided_tag(decided_tag),
     .decided_root(decided_root),
     .decided_parent(decided_parent),
+    .decided_children(decided_children),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),
@@ -604,15 +606,19 @@ module cmu
     .parent_address(union_address),
     .parent_write_data(union_write_data),
     .parent_read_data(parent_read_data),
+    .parent_held(union_held),
+    .parent_taken(emit_parent_enable),
+    .root_used(root_used),
     .busy(union_busy),
     .idle(union_idle)
   );
 
   // emitter
   logic [3:0] emit_desc_enable;
-  logic [7:0] emit_desc_address;
+  logic [3:0][7:0] emit_desc_address;
   logic [3:0][63:0] desc_read_data;
   logic [3:0] emit_parent_enable;
+  logic [3:0] union_held;
   logic [3:0][7:0] emit_parent_address;
   logic emit_idle;
   logic odd_set;
@@ -622,16 +628,17 @@ module cmu
     .reset(reset),
     .start(emit_start),
     .start_epoch(emit_epoch),
-    .start_count(emit_count),
     .busy(emit_busy),
     .done(emit_done),
     .idle(emit_idle),
+    .root_used(root_used),
     .desc_enable(emit_desc_enable),
     .desc_address(emit_desc_address),
     .desc_read_data(desc_read_data),
     .parent_enable(emit_parent_enable),
     .parent_address(emit_parent_address),
     .parent_read_data(parent_read_data),
+    .parent_busy(union_held),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_ready(result_ready),
@@ -688,7 +695,7 @@ module cmu
       end else begin
         desc_write[bank] = desc_write_valid & (desc_write_bank == 2'(bank));
         desc_enable[bank] = desc_write[bank] | emit_desc_enable[bank];
-        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address : desc_write_address;
+        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address[bank] : desc_write_address;
         desc_write_value[bank] = desc_write_data;
         parent_enable[bank] = union_enable[bank] | emit_parent_enable[bank];
         parent_write[bank] = union_write[bank];

@@ -1,11 +1,10 @@
 // Result emitter for one finished window.
-// Members are read from the descriptor store two at a time, in arrival order, into a window of
-// ten. Each member starts its find at the set root of its decision. A small table of resolved
-// finds, looked up as the descriptor arrives, gives most members their set at once, and the
-// others follow the parent words with one read a cycle on each of the epoch's two parent banks,
-// where every member at the node read takes the word. Up to two resolved members leave the head
-// each cycle into an output queue of sixteen words, and the last word of the window is held back
-// by one so that it can carry last_of_window.
+// Every root that the window used is looked up once in the parent store, two a cycle on the
+// epoch's two banks, and each set word found is a set root with the head of its member tree. An
+// emitted set's tree is walked from the head with one descriptor read a cycle, each read giving
+// one member's word and the next member, and a withheld set is only counted. The words go into an
+// output queue of sixteen, and the last word of the window is held back by one so that it can
+// carry last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -14,17 +13,19 @@ module cmu_emitter
 
   input  logic start,
   input  logic start_epoch,
-  input  logic [9:0] start_count,
   output logic busy,
   output logic done,
   output logic idle,
 
+  input  logic [(1 << ROOT_BITS)-1:0] root_used,
+
   output logic [3:0] desc_enable,
-  output logic [7:0] desc_address,
+  output logic [3:0][7:0] desc_address,
   input  logic [3:0][63:0] desc_read_data,
   output logic [3:0] parent_enable,
   output logic [3:0][7:0] parent_address,
   input  logic [3:0][31:0] parent_read_data,
+  input  logic [3:0] parent_busy,
 
   output logic result_valid,
   output logic [63:0] result_data,
@@ -32,311 +33,288 @@ module cmu_emitter
   output logic odd_set
 );
 
-  localparam int MEMBERS = 10;
   localparam int OUT_DEPTH = 16;
   localparam int OUT_BITS = $clog2(OUT_DEPTH + 1);
-  localparam int FINDS = 4;
-  localparam int MEMBER_BITS = W_MEMBER_HI - W_RLAST_LO + 1;
-  localparam int COUNT_BITS = $clog2(MEMBERS + 1);
+  localparam int SETS = 8;
+  localparam int SET_BITS = $clog2(SETS + 1);
+  localparam int STACK = 10;
+  localparam int STACK_BITS = $clog2(STACK + 1);
+  localparam int LANE_ROOTS = 1 << (ROOT_BITS - 2);
 
   typedef struct packed {
-    logic parity;
+    logic [8:0] root;
+    logic [8:0] head;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
-    logic [8:0] newest;
-  } set_data_t;
-
-  // A member waits for its descriptor, needs or waits for a parent read, or holds its set word.
-  typedef enum logic [1:0] {
-    MEMBER_DESC,
-    MEMBER_NEED,
-    MEMBER_WAIT,
-    MEMBER_WORD
-  } member_state_t;
-
-  typedef struct packed {
-    member_state_t state;
-    logic odd;
-    logic [MEMBER_BITS-1:0] fields;
-    logic [8:0] start;
-    logic [8:0] node;
-    set_data_t word;
-  } member_t;
-
-  typedef struct packed {
-    logic [8:0] start;
-    logic [8:0] root;
-    set_data_t word;
-  } find_t;
+  } set_t;
 
   logic epoch;
-  logic [9:0] total;
-  logic [9:0] read_index;
-  logic [9:0] retire_index;
-  member_t member [MEMBERS];
-  logic [COUNT_BITS-1:0] member_count;
-  logic [COUNT_BITS-1:0] enter_base;
-  logic [1:0] enter_count;
-  logic [1:0] retire_count;
 
-  // descriptor reads, a pair of arrival numbers a cycle
-  logic desc_issue;
-  logic desc_pair;
-
-  assign desc_pair = (total - read_index) > 10'd1;
-  assign desc_issue = busy & (read_index != total) & (enter_base <= COUNT_BITS'(MEMBERS - 2));
-  assign desc_address = read_index[8:1];
-
-  always_comb begin
-    desc_enable = '0;
-    desc_enable[{epoch, 1'b0}] = desc_issue;
-    desc_enable[{epoch, 1'b1}] = desc_issue & desc_pair;
-  end
-
-  // read data of the epoch's two banks
-  logic [1:0][63:0] desc_lane;
-  logic [1:0][31:0] parent_lane;
-
-  assign desc_lane[0] = desc_read_data[{epoch, 1'b0}];
-  assign desc_lane[1] = desc_read_data[{epoch, 1'b1}];
-  assign parent_lane[0] = parent_read_data[{epoch, 1'b0}];
-  assign parent_lane[1] = parent_read_data[{epoch, 1'b1}];
-
-  // resolved finds
-  // Every set word read is kept with the node where its member started, so that later members
-  // of the same set need no read. The table is emptied at the start of each window.
-  logic [FINDS-1:0] find_valid;
-  find_t find [FINDS];
-  logic [1:0] find_hit;
-  find_t [1:0] find_match;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [8:0] node;
-
-      node = desc_lane[lane][W_SET_ROOT_LO+8:W_SET_ROOT_LO];
-      find_hit[lane] = 1'b0;
-      find_match[lane] = '0;
-      for (int index = 0; index < FINDS; index++) begin
-        if (find_valid[index] & (find[index].start == node)) begin
-          find_hit[lane] = 1'b1;
-          find_match[lane] = find_match[lane] | find[index];
-        end
-      end
-    end
-  end
-
-  // parent reads, oldest member first on each of the epoch's banks
-  logic [MEMBERS-1:0] request;
-  logic [1:0][MEMBERS-1:0] grant;
-  logic [1:0][8:0] issue_node;
-  logic [1:0][8:0] issue_start;
+  // roots of the epoch, in two lanes by root bit 0
+  // Each lane keeps the next root it will look up in a register, taken from the first used root
+  // at or above its cursor. The union unit has the banks first, and a lane waits while the union
+  // unit uses the bank of its root.
+  logic [1:0][LANE_ROOTS-1:0] lane_used;
+  logic [1:0][8:0] cursor;
+  logic [1:0] pick_any;
+  logic [1:0][7:0] pick;
+  logic [1:0] candidate;
+  logic [1:0][7:0] candidate_word;
+  logic [1:0] issue;
   logic [1:0] issued;
-  logic [1:0][8:0] issued_node;
-  logic [1:0][8:0] issued_start;
+  logic [1:0][7:0] issued_word;
+  logic scan_room;
 
   always_comb begin
-    for (int index = 0; index < MEMBERS; index++) begin
-      request[index] = (member_count > COUNT_BITS'(index)) & (member[index].state == MEMBER_NEED);
-    end
     for (int lane = 0; lane < 2; lane++) begin
-      grant[lane] = '0;
-      issue_node[lane] = '0;
-      issue_start[lane] = '0;
-      for (int index = MEMBERS - 1; index >= 0; index--) begin
-        if (request[index] & (member[index].node[0] == lane[0])) begin
-          grant[lane] = '0;
-          grant[lane][index] = 1'b1;
-        end
+      logic [LANE_ROOTS-1:0] above;
+      logic [LANE_ROOTS-1:0] below;
+      logic [LANE_ROOTS-1:0] first;
+
+      for (int word = 0; word < LANE_ROOTS; word++) begin
+        lane_used[lane][word] = root_used[{epoch, 8'(word), lane[0]}];
+        above[word] = 9'(word) >= cursor[lane];
       end
-      for (int index = 0; index < MEMBERS; index++) begin
-        if (grant[lane][index]) begin
-          issue_node[lane] = issue_node[lane] | member[index].node;
-          issue_start[lane] = issue_start[lane] | member[index].start;
+      above = above & lane_used[lane];
+      below = {above[LANE_ROOTS-2:0], 1'b0};
+      for (int step = 1; step < LANE_ROOTS; step = step * 2) begin
+        below = below | (below << step);
+      end
+      first = above & ~below;
+      pick_any[lane] = above != '0;
+      pick[lane] = '0;
+      for (int word = 0; word < LANE_ROOTS; word++) begin
+        if (first[word]) begin
+          pick[lane] = pick[lane] | 8'(word);
         end
       end
     end
   end
+
+  // set words found, waiting for the walk
+  set_t set_queue [SETS];
+  logic [SET_BITS-1:0] set_count;
+  logic [1:0] found;
+  set_t [1:0] found_set;
+  logic set_take;
+  logic [1:0] withheld;
+  logic [1:0] odd_count;
+  logic [1:0][1:0] issued_bank;
+
+  assign scan_room = (32'(set_count) + 32'(issued[0]) + 32'(issued[1]) <= SETS - 2) & (odd_count <= 2'd1);
 
   always_comb begin
     parent_enable = '0;
     parent_address = '0;
     for (int lane = 0; lane < 2; lane++) begin
-      parent_enable[{epoch, lane[0]}] = grant[lane] != '0;
-      parent_address[{epoch, lane[0]}] = issue_node[lane][8:1];
+      issue[lane] = busy & !start & candidate[lane] & scan_room
+          & !parent_busy[{candidate_word[lane][0], lane[0]}];
+      parent_enable[{candidate_word[lane][0], lane[0]}] = issue[lane];
+      parent_address[{candidate_word[lane][0], lane[0]}] = {epoch, candidate_word[lane][7:1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      cursor <= '0;
+      candidate <= '0;
+      candidate_word <= '0;
       issued <= '0;
-      issued_node <= '0;
-      issued_start <= '0;
+      issued_word <= '0;
+      issued_bank <= '0;
+    end else if (start) begin
+      cursor <= '0;
+      candidate <= '0;
+      issued <= '0;
     end else begin
+      issued <= issue;
+      issued_word <= candidate_word;
       for (int lane = 0; lane < 2; lane++) begin
-        issued[lane] <= busy & (grant[lane] != '0);
+        issued_bank[lane] <= {candidate_word[lane][0], lane[0]};
       end
-      issued_node <= issue_node;
-      issued_start <= issue_start;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (busy & (!candidate[lane] | issue[lane])) begin
+          candidate[lane] <= pick_any[lane];
+          candidate_word[lane] <= pick[lane];
+          cursor[lane] <= pick_any[lane] ? {1'b0, pick[lane]} + 9'd1 : 9'(LANE_ROOTS);
+        end
+      end
     end
   end
 
-  // A set word that comes back goes into the table under the node where its reader started.
-  logic [1:0] found;
-  logic [$clog2(FINDS)-1:0] find_next;
+  // Every used root has been written in this window, as a link or as a set word. An emitted set
+  // waits for the walk, and a withheld one is counted, one a cycle.
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      found[lane] = issued[lane] & !parent_lane[lane][31];
+      logic [31:0] data;
+
+      data = parent_read_data[issued_bank[lane]];
+      found[lane] = issued[lane] & !data[31] & (!data[25] | data[24]);
+      withheld[lane] = issued[lane] & !data[31] & data[25] & !data[24];
+      found_set[lane] = '{
+        root: {issued_word[lane], lane[0]},
+        head: data[8:0],
+        boundary: data[24],
+        size: data[23:9]
+      };
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      find_valid <= '0;
-      find_next <= '0;
-      for (int index = 0; index < FINDS; index++) begin
-        find[index] <= '0;
+      set_count <= '0;
+      for (int index = 0; index < SETS; index++) begin
+        set_queue[index] <= '0;
       end
-    end else if (start) begin
-      find_valid <= '0;
     end else begin
-      if (found[0]) begin
-        find_valid[find_next] <= 1'b1;
-        find[find_next] <= '{start: issued_start[0], root: issued_node[0], word: parent_lane[0][25:0]};
+      logic [SET_BITS-1:0] base;
+
+      base = set_count - SET_BITS'(set_take);
+      set_count <= base + SET_BITS'(found[0]) + SET_BITS'(found[1]);
+      for (int index = 0; index < SETS; index++) begin
+        if (set_take & (index < SETS - 1)) begin
+          set_queue[index] <= set_queue[index + 1];
+        end
+        if (found[0] & (base == SET_BITS'(index))) begin
+          set_queue[index] <= found_set[0];
+        end
+        if (found[1] & (base + SET_BITS'(found[0]) == SET_BITS'(index))) begin
+          set_queue[index] <= found_set[1];
+        end
       end
-      if (found[1]) begin
-        find_valid[find_next + $clog2(FINDS)'(found[0])] <= 1'b1;
-        find[find_next + $clog2(FINDS)'(found[0])] <= '{start: issued_start[1], root: issued_node[1],
-            word: parent_lane[1][25:0]};
-      end
-      find_next <= find_next + $clog2(FINDS)'(found[0]) + $clog2(FINDS)'(found[1]);
     end
   end
 
-  // resolution at the head
-  logic [1:0] resolved;
-  logic [1:0] emit;
-  logic [1:0] last_of_set;
-  logic [1:0] closes_odd;
-  logic [1:0][63:0] word;
-  logic [1:0] retire;
-  logic [1:0] give;
+  assign odd_set = odd_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset | start) begin
+      odd_count <= '0;
+    end else begin
+      odd_count <= odd_count - 2'(odd_set) + 2'(withheld[0]) + 2'(withheld[1]);
+    end
+  end
+
+  // member tree walks
+  // Two walks run at once, each on its own set, so that the words of a window can leave up to two a
+  // cycle while the port takes one. A walk takes its next member from the read data in the cycle
+  // they arrive, so that a chain of members costs one read each. A member's first child is walked
+  // first and its second child waits on the walk's stack, which the children's ranks keep to one
+  // entry a rank. Walk 0 has the first pick of the descriptor banks and of the next set.
+  localparam int WALKS = 2;
+
+  logic [WALKS-1:0] walking;
+  set_t walk_set [WALKS];
+  logic [WALKS-1:0] reading;
+  logic [WALKS-1:0][8:0] read_node;
+  logic [WALKS-1:0] held;
+  logic [WALKS-1:0][8:0] held_node;
+  logic [8:0] stack [WALKS][STACK];
+  logic [WALKS-1:0][STACK_BITS-1:0] stack_count;
+
+  logic [WALKS-1:0][63:0] data;
+  logic [WALKS-1:0] next_valid;
+  logic [WALKS-1:0][8:0] next_node;
+  logic [WALKS-1:0] push_second;
+  logic [WALKS-1:0] pop_stack;
+  logic [WALKS-1:0] ends;
+  logic [WALKS-1:0][63:0] word;
+  logic [WALKS-1:0] wants;
+  logic [WALKS-1:0][8:0] want_node;
+  logic [WALKS-1:0] go;
+  logic [WALKS-1:0] begins;
+  logic [WALKS-1:0][8:0] go_node;
+  logic room;
+
   logic [OUT_BITS-1:0] out_count;
-  logic [OUT_BITS-1:0] out_room;
+
+  assign room = out_count <= OUT_BITS'(OUT_DEPTH - 4);
 
   always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      resolved[index] = (member_count > COUNT_BITS'(index)) & (member[index].state == MEMBER_WORD);
-      emit[index] = !member[index].word.parity | member[index].word.boundary;
-      last_of_set[index] = (retire_index[8:0] + 9'(index)) == member[index].word.newest;
-      closes_odd[index] = !emit[index] & last_of_set[index];
-      word[index] = '0;
-      word[index][W_SET_ROOT_HI:W_SET_ROOT_LO] = {epoch, member[index].node};
-      word[index][W_MEMBER_HI:W_RLAST_LO] = member[index].fields;
-      word[index][W_SIZE_HI:W_SIZE_LO] = member[index].word.size;
-      word[index][W_BOUNDARY] = member[index].word.boundary;
-      word[index][W_LAST_OF_SET] = last_of_set[index];
+    for (int walk = 0; walk < WALKS; walk++) begin
+      data[walk] = desc_read_data[{epoch, read_node[walk][0]}];
+      push_second[walk] = reading[walk] & data[walk][19] & data[walk][9];
+      pop_stack[walk] = reading[walk] & !data[walk][19] & (stack_count[walk] != '0);
+      next_valid[walk] = reading[walk] & (data[walk][19] | (stack_count[walk] != '0));
+      next_node[walk] = data[walk][19] ? data[walk][18:10] : stack[walk][stack_count[walk] - 1'b1];
+      ends[walk] = reading[walk] & !next_valid[walk];
+
+      word[walk] = '0;
+      word[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] = {epoch, walk_set[walk].root};
+      word[walk][W_MEMBER_HI:W_RLAST_LO] = data[walk][W_MEMBER_HI:W_RLAST_LO];
+      word[walk][W_SIZE_HI:W_SIZE_LO] = walk_set[walk].size;
+      word[walk][W_BOUNDARY] = walk_set[walk].boundary;
+      word[walk][W_LAST_OF_SET] = !next_valid[walk];
+
+      wants[walk] = next_valid[walk] | (!reading[walk] & held[walk]);
+      want_node[walk] = next_valid[walk] ? next_node[walk] : held_node[walk];
     end
-    // Two members leave together when the queue has room for both words, and not when both close
-    // an odd set, because the set counter takes one a cycle.
-    out_room = OUT_BITS'(OUT_DEPTH) - out_count;
-    retire[0] = resolved[0] & (!emit[0] | (out_room != '0));
-    retire[1] = retire[0] & resolved[1] & !(closes_odd[0] & closes_odd[1])
-        & (!emit[1] | (out_room > OUT_BITS'(emit[0])));
-    retire_count = {1'b0, retire[0]} + {1'b0, retire[1]};
-    give[0] = retire[0] & emit[0];
-    give[1] = retire[1] & emit[1];
+
+    // one read a bank a cycle, walk 0 first, and at most one new set a cycle
+    go = '0;
+    begins = '0;
+    go_node = want_node;
+    set_take = 1'b0;
+    for (int walk = 0; walk < WALKS; walk++) begin
+      logic [8:0] node;
+      logic free;
+      logic clash;
+
+      free = (!walking[walk] | ends[walk]) & !held[walk];
+      node = (wants[walk] | !free | set_take) ? want_node[walk] : set_queue[0].head;
+      clash = (walk == 1) & go[0] & (go_node[0][0] == node[0]);
+      if (busy & !start & room & !clash) begin
+        if (wants[walk]) begin
+          go[walk] = 1'b1;
+        end else if (free & !set_take & (set_count != '0)) begin
+          go[walk] = 1'b1;
+          begins[walk] = 1'b1;
+          set_take = 1'b1;
+        end
+      end
+      go_node[walk] = node;
+    end
   end
 
-  assign odd_set = (retire[0] & closes_odd[0]) | (retire[1] & closes_odd[1]);
-
-  // member window
-  member_t member_next [MEMBERS];
-
   always_comb begin
-    for (int index = 0; index < MEMBERS; index++) begin
-      logic lane;
-      logic taken;
-
-      member_next[index] = member[index];
-      lane = member[index].node[0];
-      taken = issued[lane] & (issued_node[lane] == member[index].node);
-      case (member[index].state)
-        MEMBER_DESC: begin
-          member_next[index].fields = desc_lane[member[index].odd][W_MEMBER_HI:W_RLAST_LO];
-          member_next[index].start = desc_lane[member[index].odd][W_SET_ROOT_LO+8:W_SET_ROOT_LO];
-          if (find_hit[member[index].odd]) begin
-            member_next[index].state = MEMBER_WORD;
-            member_next[index].node = find_match[member[index].odd].root;
-            member_next[index].word = find_match[member[index].odd].word;
-          end else begin
-            member_next[index].state = MEMBER_NEED;
-            member_next[index].node = desc_lane[member[index].odd][W_SET_ROOT_LO+8:W_SET_ROOT_LO];
-          end
-        end
-        MEMBER_NEED, MEMBER_WAIT: begin
-          // Every member at the node read takes the word, whoever asked for it. A link sends the
-          // member on to its parent.
-          if (taken & parent_lane[lane][31]) begin
-            member_next[index].state = MEMBER_NEED;
-            member_next[index].node = parent_lane[lane][8:0];
-          end else if (taken) begin
-            member_next[index].state = MEMBER_WORD;
-            member_next[index].word = parent_lane[lane][25:0];
-          end else if (grant[lane][index]) begin
-            member_next[index].state = MEMBER_WAIT;
-          end else begin
-            member_next[index].state = MEMBER_NEED;
-          end
-        end
-        default: begin
-        end
-      endcase
+    desc_enable = '0;
+    desc_address = '0;
+    for (int walk = WALKS - 1; walk >= 0; walk--) begin
+      if (go[walk]) begin
+        desc_enable[{epoch, go_node[walk][0]}] = 1'b1;
+        desc_address[{epoch, go_node[walk][0]}] = go_node[walk][8:1];
+      end
     end
-    enter_count = desc_issue ? (desc_pair ? 2'd2 : 2'd1) : 2'd0;
-    enter_base = member_count - COUNT_BITS'(retire_count);
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      busy <= 1'b0;
-      epoch <= 1'b0;
-      total <= '0;
-      read_index <= '0;
-      retire_index <= '0;
-      member_count <= '0;
-      for (int index = 0; index < MEMBERS; index++) begin
-        member[index] <= '0;
-      end
-    end else if (start) begin
-      busy <= 1'b1;
-      epoch <= start_epoch;
-      total <= start_count;
-      read_index <= '0;
-      retire_index <= '0;
-      member_count <= '0;
+    if (reset | start) begin
+      walking <= '0;
+      reading <= '0;
+      held <= '0;
+      stack_count <= '0;
     end else begin
-      if (done) begin
-        busy <= 1'b0;
-      end
-      if (desc_issue) begin
-        read_index <= read_index + {8'd0, enter_count};
-      end
-      retire_index <= retire_index + {8'd0, retire_count};
-      member_count <= enter_base + COUNT_BITS'(enter_count);
-      for (int index = 0; index < MEMBERS; index++) begin
-        if (retire_count == 2'd2) begin
-          member[index] <= member_next[(index + 2) % MEMBERS];
-        end else if (retire_count == 2'd1) begin
-          member[index] <= member_next[(index + 1) % MEMBERS];
-        end else begin
-          member[index] <= member_next[index];
+      reading <= go;
+      read_node <= go_node;
+      for (int walk = 0; walk < WALKS; walk++) begin
+        if (begins[walk]) begin
+          walking[walk] <= 1'b1;
+          walk_set[walk] <= set_queue[0];
+        end else if (ends[walk]) begin
+          walking[walk] <= 1'b0;
         end
-        for (int slot = 0; slot < 2; slot++) begin
-          if ((slot < enter_count) & (enter_base + COUNT_BITS'(slot) == COUNT_BITS'(index))) begin
-            member[index] <= '{state: MEMBER_DESC, odd: slot[0], default: '0};
-          end
+        if (wants[walk] & !go[walk]) begin
+          held[walk] <= 1'b1;
+          held_node[walk] <= want_node[walk];
+        end else if (go[walk]) begin
+          held[walk] <= 1'b0;
+        end
+        if (push_second[walk]) begin
+          stack[walk][stack_count[walk]] <= data[walk][8:0];
+          stack_count[walk] <= stack_count[walk] + 1'b1;
+        end else if (pop_stack[walk]) begin
+          stack_count[walk] <= stack_count[walk] - 1'b1;
         end
       end
     end
@@ -344,9 +322,9 @@ module cmu_emitter
 
   // held-back word and output queue
   // The newest word waits in pending, so that the finish can mark it. Up to two words go into the
-  // queue a cycle, the pending one and the older of the two retired. The queue is sixteen words
-  // deep so that a window's last store reads, and with them the release of its epoch, come up to
-  // sixteen port cycles before its last word leaves. The window after next merges in that epoch.
+  // queue a cycle, the pending one and the older of the two given. The window is done, and its
+  // epoch free for the window after next, once every word is in the queue, so the queue's depth is
+  // that many port cycles gained on the next merge.
   logic finish;
   logic pending_valid;
   logic [63:0] pending_word;
@@ -354,8 +332,12 @@ module cmu_emitter
   logic [1:0][63:0] push_word;
   logic pop;
   logic [63:0] out_word [OUT_DEPTH];
+  logic [1:0] give;
 
-  assign finish = busy & !start & (retire_index == total) & (out_count != OUT_BITS'(OUT_DEPTH));
+  assign give = reading;
+  assign finish = busy & !start & (cursor[0] == 9'(LANE_ROOTS)) & (cursor[1] == 9'(LANE_ROOTS))
+      & (candidate == '0) & (issued == '0) & (set_count == '0) & (odd_count == '0)
+      & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
   assign pop = (out_count != '0) & result_ready;
 
@@ -397,11 +379,11 @@ module cmu_emitter
         out_word[index] <= '0;
       end
     end else begin
-      out_count <= out_count + OUT_BITS'(push_count) - OUT_BITS'(pop);
-      for (int index = 0; index < OUT_DEPTH; index++) begin
-        logic [OUT_BITS-1:0] kept;
+      logic [OUT_BITS-1:0] kept;
 
-        kept = out_count - OUT_BITS'(pop);
+      kept = out_count - OUT_BITS'(pop);
+      out_count <= kept + OUT_BITS'(push_count);
+      for (int index = 0; index < OUT_DEPTH; index++) begin
         if (pop & (index < OUT_DEPTH - 1)) begin
           out_word[index] <= out_word[index + 1];
         end
@@ -411,6 +393,19 @@ module cmu_emitter
           end
         end
       end
+    end
+  end
+
+  // window state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      epoch <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      epoch <= start_epoch;
+    end else if (done) begin
+      busy <= 1'b0;
     end
   end
 

@@ -26,7 +26,6 @@ module cmu_epoch
   input  logic emit_done,
   output logic emit_start,
   output logic emit_epoch,
-  output logic [9:0] emit_count,
   output logic [1:0] closed_half,
   output logic oldest_half,
   output logic idle
@@ -106,11 +105,9 @@ module cmu_epoch
     if (reset) begin
       emit_start <= 1'b0;
       emit_epoch <= 1'b0;
-      emit_count <= '0;
     end else begin
       emit_start <= launch;
       emit_epoch <= oldest;
-      emit_count <= count[oldest];
     end
   end
 

@@ -15,7 +15,8 @@ module cmu_root_flags
   input  logic [ROOT_BITS-1:0] lookup_label,
   output logic root_valid,
   output logic label_valid,
-  output logic root_counted
+  output logic root_counted,
+  output logic [(1 << ROOT_BITS)-1:0] used
 );
 
   localparam int ROOTS = 1 << ROOT_BITS;
@@ -60,5 +61,6 @@ module cmu_root_flags
       | (set_enable & (lookup_root == set_label)));
   assign label_valid = !label_cleared & (valid[lookup_label] | label_set);
   assign root_counted = !root_cleared & (counted[lookup_root] | root_set);
+  assign used = valid;
 
 endmodule

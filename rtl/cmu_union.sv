@@ -1,10 +1,12 @@
 // Union unit over the parent store.
-// Records are decided in order, one a cycle, from a window of records whose finds run ahead of the
-// decision. Each side of a waiting record (its root and its label) reads its parent word, follows a
-// link, and is told by every decision ahead of it when its set root is relinked or its entry
-// reused, so a record reaches the head with both set roots known. Set words live in write-back
-// entries that are cleaned into the store whenever a bank is free, and links wait in a short queue
-// per bank pair. Every read also looks up the entries and the link queue.
+// Records are decided one a cycle from a window of records whose finds run ahead of the decision,
+// the oldest ready record first. Each side of a waiting record (its root and its label) reads its
+// parent word, follows a link, and is told by every decision when its set root is relinked or its
+// entry reused, so a record reaches the head with both set roots known. Set words live in
+// write-back entries that are cleaned into the store whenever a bank is free, and links wait in a
+// short queue per bank. Every read also looks up the entries and the link queue. Each decision
+// also leaves the heads of the sets it joined with its descriptor, which makes the member tree
+// that emission walks.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -27,6 +29,7 @@ module cmu_union
   output logic [3:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
+  output logic [19:0] decided_children,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -37,7 +40,10 @@ module cmu_union
   output logic [3:0][7:0] parent_address,
   output logic [3:0][31:0] parent_write_data,
   input  logic [3:0][31:0] parent_read_data,
+  output logic [3:0] parent_held,
+  input  logic [3:0] parent_taken,
 
+  output logic [(1 << ROOT_BITS)-1:0] root_used,
   output logic [1:0] busy,
   output logic idle
 );
@@ -47,6 +53,7 @@ module cmu_union
   localparam int SIDES = 2 * SLOTS;
   localparam int ENTRIES = 16;
   localparam int LINK_DEPTH = 4;
+  localparam int LANES = 4;
   localparam int CLEAN_SPARE = 10;
 
   typedef struct packed {
@@ -69,7 +76,10 @@ module cmu_union
     logic [SIZE_BITS-1:0] size;
   } set_sum_t;
 
+  // The newest record of a set is the head of its member tree, and the rank bounds the tree's
+  // depth of branches (see the descriptor's children).
   typedef struct packed {
+    logic [3:0] rank;
     set_sum_t sum;
     logic [8:0] newest;
   } set_data_t;
@@ -89,7 +99,7 @@ module cmu_union
   typedef struct packed {
     side_state_t state;
     logic hopped;
-    logic via;
+    logic [1:0] via;
     logic [ROOT_BITS-1:0] root;
     logic [ROOT_BITS-1:0] node;
     set_data_t word;
@@ -107,7 +117,7 @@ module cmu_union
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
-    return {6'd0, data};
+    return {2'd0, data};
   endfunction
 
   function automatic logic [31:0] link_word(input logic [ROOT_BITS-1:0] parent);
@@ -115,7 +125,11 @@ module cmu_union
   endfunction
 
   function automatic logic [1:0] bank_of(input logic [ROOT_BITS-1:0] root);
-    return {root[ROOT_BITS-1], root[0]};
+    return root[1:0];
+  endfunction
+
+  function automatic logic [7:0] word_of(input logic [ROOT_BITS-1:0] root);
+    return {root[ROOT_BITS-1], root[8:2]};
   endfunction
 
   // Every bit below the first one is set in the prefix, so that a pick takes a few gate levels
@@ -127,13 +141,6 @@ module cmu_union
       below = below | (below << step);
     end
     return value & ~below;
-  endfunction
-
-  function automatic logic [8:0] newest_of(input logic [8:0] a, input logic [8:0] b,
-                                            input logic [8:0] c);
-    logic [8:0] larger;
-    larger = (a > b) ? a : b;
-    return (larger > c) ? larger : c;
   endfunction
 
   function automatic logic [SIZE_BITS-1:0] add_sizes(input logic [SIZE_BITS-1:0] a,
@@ -167,7 +174,8 @@ module cmu_union
     .lookup_label(push_label),
     .root_valid(push_root_valid),
     .label_valid(push_label_valid),
-    .root_counted(push_root_counted)
+    .root_counted(push_root_counted),
+    .used(root_used)
   );
 
   // intake queue
@@ -238,8 +246,8 @@ module cmu_union
 
   // window, set-root entries and link queues
   side_t side [SIDES];
-  logic [1:0][ROOT_BITS-1:0] hop_node;
-  logic [1:0] hop_hit;
+  logic [LANES-1:0][ROOT_BITS-1:0] hop_node;
+  logic [LANES-1:0] hop_hit;
   slot_t slot [SLOTS];
   logic head_valid;
   logic [3:0] window_count;
@@ -257,18 +265,18 @@ module cmu_union
   logic [ROOT_BITS-1:0] entry_root [ENTRIES];
   set_data_t entry_data [ENTRIES];
 
-  logic [ROOT_BITS-1:0] link_child [2][LINK_DEPTH];
-  logic [ROOT_BITS-1:0] link_parent [2][LINK_DEPTH];
-  logic [LINK_DEPTH-1:0] link_valid [2];
-  logic [1:0] link_write_index [2];
-  logic [1:0] link_read_index [2];
-  logic [ROOT_BITS-1:0] link_head_child [2];
-  logic [ROOT_BITS-1:0] link_head_parent [2];
+  logic [ROOT_BITS-1:0] link_child [LANES][LINK_DEPTH];
+  logic [ROOT_BITS-1:0] link_parent [LANES][LINK_DEPTH];
+  logic [LINK_DEPTH-1:0] link_valid [LANES];
+  logic [1:0] link_write_index [LANES];
+  logic [1:0] link_read_index [LANES];
+  logic [ROOT_BITS-1:0] link_head_child [LANES];
+  logic [ROOT_BITS-1:0] link_head_parent [LANES];
 
-  assign link_head_child[0] = link_child[0][link_read_index[0]];
-  assign link_head_child[1] = link_child[1][link_read_index[1]];
-  assign link_head_parent[0] = link_parent[0][link_read_index[0]];
-  assign link_head_parent[1] = link_parent[1][link_read_index[1]];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_link_head
+    assign link_head_child[lane] = link_child[lane][link_read_index[lane]];
+    assign link_head_parent[lane] = link_parent[lane][link_read_index[lane]];
+  end
 
   logic [ROOT_BITS-1:0] apply_parent;
   logic apply_evict;
@@ -396,7 +404,42 @@ module cmu_union
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
   logic [3:0] apply_tag;
+  logic apply_root_child;
+  logic apply_label_child;
   set_data_t next_data;
+
+  // Member tree: the decided record is the new head, and its children are the heads of the sets it
+  // joins, the lower-ranked first. Emission walks the first child before the second, so its stack
+  // holds at most one entry a rank.
+  logic [3:0] tree_rank;
+  logic second_higher;
+
+  always_comb begin
+    second_higher = apply_root_data.rank >= apply_label_data.rank;
+    if (apply_root_child & apply_label_child) begin
+      tree_rank = second_higher ? apply_root_data.rank : apply_label_data.rank;
+      if (apply_root_data.rank == apply_label_data.rank) begin
+        tree_rank = tree_rank + 4'd1;
+      end
+    end else if (apply_root_child) begin
+      tree_rank = apply_root_data.rank;
+    end else if (apply_label_child) begin
+      tree_rank = apply_label_data.rank;
+    end else begin
+      tree_rank = '0;
+    end
+    if (apply_root_child & apply_label_child) begin
+      decided_children = second_higher
+          ? {1'b1, apply_label_data.newest, 1'b1, apply_root_data.newest}
+          : {1'b1, apply_root_data.newest, 1'b1, apply_label_data.newest};
+    end else if (apply_root_child) begin
+      decided_children = {1'b1, apply_root_data.newest, 10'd0};
+    end else if (apply_label_child) begin
+      decided_children = {1'b1, apply_label_data.newest, 10'd0};
+    end else begin
+      decided_children = '0;
+    end
+  end
 
   always_comb begin
     target_data = '0;
@@ -408,7 +451,8 @@ module cmu_union
     next_data.sum.parity = apply_root_data.sum.parity ^ apply_label_data.sum.parity ^ apply_parity;
     next_data.sum.boundary = apply_root_data.sum.boundary | apply_label_data.sum.boundary | apply_boundary;
     next_data.sum.size = add_sizes(apply_root_data.sum.size, apply_label_data.sum.size, apply_size);
-    next_data.newest = newest_of(apply_root_data.newest, apply_label_data.newest, apply_arrival);
+    next_data.newest = apply_arrival;
+    next_data.rank = tree_rank;
   end
 
   // The set word of a reused entry is handed to every side that holds its root, so that a side
@@ -482,6 +526,8 @@ module cmu_union
       apply_size <= '0;
       apply_arrival <= '0;
       apply_tag <= '0;
+      apply_root_child <= 1'b0;
+      apply_label_child <= 1'b0;
     end else begin
       apply_valid <= fire;
       apply_root <= side[0].root;
@@ -497,11 +543,13 @@ module cmu_union
       apply_size <= slot[0].counted ? '0 : slot[0].size;
       apply_arrival <= slot[0].arrival;
       apply_tag <= slot[0].tag;
+      apply_root_child <= root_valid;
+      apply_label_child <= label_valid & !nodes_same;
     end
   end
 
-  // The descriptor of a decided record is written with the set root of its decision, where the
-  // emitter starts its find.
+  // The descriptor of a decided record is written with the set root of its decision and the heads of
+  // the sets it joined.
   assign decided_valid = apply_valid;
   assign decided_arrival = apply_arrival;
   assign decided_tag = apply_tag;
@@ -525,30 +573,30 @@ module cmu_union
     end
   end
 
-  // A fresh root without the cross flag has one run in the window and is never the label of
-  // another run, so nothing will look its word up, and its link is not written.
+  // Every linked root gets its link, also a fresh root that no find will look up again, because
+  // emission takes every used root whose word is a set word for a set root.
   logic link_needed;
-  logic [1:0] link_push;
+  logic [LANES-1:0] link_push;
 
-  assign link_needed = !nodes_same & (slot[0].cross_flag | root_valid | root_less);
+  assign link_needed = !nodes_same;
 
   // A side that followed links leaves its root linked to the new set root, so that the next find
   // from that root takes one step. Such a write goes only into a ring with two spare places that
   // the decision does not use and that holds no link of the same root, because a read takes the
   // OR of every matching ring entry.
-  logic [1:0] shorten;
-  logic [1:0][ROOT_BITS-1:0] shorten_child;
-  logic [1:0] ring_low;
-  logic [1:0][1:0] side_pending;
+  logic [LANES-1:0] shorten;
+  logic [LANES-1:0][ROOT_BITS-1:0] shorten_child;
+  logic [LANES-1:0] ring_low;
+  logic [1:0][LANES-1:0] side_pending;
   logic [1:0] root_off_parent;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       ring_low[lane] = $countones(link_valid[lane]) <= 1;
     end
     for (int half = 0; half < 2; half++) begin
       side_pending[half] = '0;
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int index = 0; index < LINK_DEPTH; index++) begin
           if (link_valid[lane][index] & (link_child[lane][index] == side[half].root)) begin
             side_pending[half][lane] = 1'b1;
@@ -560,8 +608,8 @@ module cmu_union
 
   always_comb begin
     link_room = 1'b1;
-    for (int lane = 0; lane < 2; lane++) begin
-      link_push[lane] = fire & link_needed & (child[0] == lane[0]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_push[lane] = fire & link_needed & (child[1:0] == lane[1:0]);
       if (link_valid[lane] == '1) begin
         link_room = 1'b0;
       end
@@ -572,14 +620,14 @@ module cmu_union
       root_off_parent[half] = (root_less | nodes_same) ? (side[half].root != root_node)
           : (side[half].root != label_node);
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic root_shortens;
       logic label_shortens;
 
-      root_shortens = side[0].hopped & root_off_parent[0] & (side[0].root[0] == lane[0])
+      root_shortens = side[0].hopped & root_off_parent[0] & (side[0].root[1:0] == lane[1:0])
           & (side_pending[0] == '0);
       label_shortens = !slot[0].same & side[1].hopped & root_off_parent[1]
-          & (side[1].root[0] == lane[0]) & (side_pending[1] == '0);
+          & (side[1].root[1:0] == lane[1:0]) & (side_pending[1] == '0);
       shorten[lane] = fire & !link_push[lane] & ring_low[lane] & (root_shortens | label_shortens);
       shorten_child[lane] = root_shortens ? side[0].root : side[1].root;
     end
@@ -591,8 +639,8 @@ module cmu_union
   logic [4:0] spare_count;
   logic clean_urgent;
   logic clean_early;
-  logic [ENTRIES-1:0] clean_candidates [2];
-  logic [ENTRIES-1:0] clean_pick [2];
+  logic [ENTRIES-1:0] clean_candidates [LANES];
+  logic [ENTRIES-1:0] clean_pick [LANES];
   logic [3:0] bank_urgent;
 
   always_comb begin
@@ -600,10 +648,10 @@ module cmu_union
     for (int entry = 0; entry < ENTRIES; entry++) begin
       spare_count = spare_count + {4'd0, !(entry_valid[entry] & entry_dirty[entry])};
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         clean_candidates[lane][entry] = entry_valid[entry] & entry_dirty[entry]
-            & !(apply_valid & apply_target[entry]) & (entry_root[entry][0] == lane[0])
+            & !(apply_valid & apply_target[entry]) & (entry_root[entry][1:0] == lane[1:0])
             & (clean_early | closed_half[entry_root[entry][ROOT_BITS-1]]);
       end
     end
@@ -623,26 +671,21 @@ module cmu_union
       clean_urgent <= spare_count < 5'd5;
       clean_early <= spare_count <= 5'(CLEAN_SPARE);
       bank_urgent <= '0;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (link_valid[lane] == '1) begin
-          bank_urgent[{link_head_child[lane][ROOT_BITS-1], lane[0]}] <= 1'b1;
-        end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (clean_urgent & clean_pick[lane][entry]) begin
-            bank_urgent[{entry_root[entry][ROOT_BITS-1], lane[0]}] <= 1'b1;
-          end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((link_valid[lane] == '1) | (clean_urgent & (clean_pick[lane] != '0))) begin
+          bank_urgent[lane] <= 1'b1;
         end
       end
     end
   end
 
-  // read issue per bank pair, oldest side first
+  // read issue per bank, oldest side first
   // A side that leaves the window is cleared to fresh, so requests need no window bound. A read
   // that loses its bank to an urgent write is dropped and asked for again.
   logic [SIDES-1:0] request;
-  logic [1:0][SIDES-1:0] grant;
-  logic [1:0] issue;
-  logic [1:0][ROOT_BITS-1:0] issue_node;
+  logic [LANES-1:0][SIDES-1:0] grant;
+  logic [LANES-1:0] issue;
+  logic [LANES-1:0][ROOT_BITS-1:0] issue_node;
   logic [3:0] bank_read;
 
   always_comb begin
@@ -650,12 +693,11 @@ module cmu_union
       request[index] = (side[index].state == SIDE_NEED)
           | ((side[index].state == SIDE_HOP) & !hop_hit[side[index].via]);
     end
-    bank_read = '0;
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       grant[lane] = '0;
       issue_node[lane] = '0;
       for (int index = SIDES - 1; index >= 0; index--) begin
-        if (request[index] & (side[index].node[0] == lane[0])) begin
+        if (request[index] & (side[index].node[1:0] == lane[1:0])) begin
           grant[lane] = '0;
           grant[lane][index] = 1'b1;
         end
@@ -665,20 +707,24 @@ module cmu_union
           issue_node[lane] = issue_node[lane] | side[index].node;
         end
       end
-      issue[lane] = (grant[lane] != '0) & !bank_urgent[{issue_node[lane][ROOT_BITS-1], lane[0]}];
-      bank_read[{issue_node[lane][ROOT_BITS-1], lane[0]}] = issue[lane];
+      issue[lane] = (grant[lane] != '0) & !bank_urgent[lane];
+      bank_read[lane] = issue[lane];
     end
   end
 
+  // Emission reads a bank that the union unit neither reads nor holds for a write, and links and
+  // cleaning take what is left.
+  assign parent_held = bank_read | bank_urgent;
+
   // link drains and cleaning on the banks left
-  // Each bank pair keeps the entry it will clean next in a register, and the choice moves on once
+  // Each bank keeps the entry it will clean next in a register, and the choice moves on once
   // that entry is clean or no longer waits.
-  logic [1:0] drain;
-  logic [1:0] clean;
-  logic [1:0] clean_live;
-  logic [ROOT_BITS-1:0] clean_root [2];
-  set_data_t clean_data [2];
-  logic [ENTRIES-1:0] clean_other [2];
+  logic [LANES-1:0] drain;
+  logic [LANES-1:0] clean;
+  logic [LANES-1:0] clean_live;
+  logic [ROOT_BITS-1:0] clean_root [LANES];
+  set_data_t clean_data [LANES];
+  logic [ENTRIES-1:0] clean_other [LANES];
 
   // Cleaning waits for any read wanted on its bank, rather than for the grant, to keep the
   // grant out of the entry updates. On an urgent bank reads are held back, so it goes ahead.
@@ -692,16 +738,14 @@ module cmu_union
         bank_wanted[bank_of(side[index].node)] = 1'b1;
       end
     end
-    for (int lane = 0; lane < 2; lane++) begin
-      drain[lane] = link_valid[lane][link_read_index[lane]]
-          & !bank_read[{link_head_child[lane][ROOT_BITS-1], lane[0]}];
+    for (int lane = 0; lane < LANES; lane++) begin
+      drain[lane] = link_valid[lane][link_read_index[lane]] & !bank_read[lane] & !parent_taken[lane];
     end
     for (int bank = 0; bank < 4; bank++) begin
       clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank])
-          | (link_valid[bank[0]][link_read_index[bank[0]]]
-          & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1]));
+          | link_valid[bank][link_read_index[bank]] | parent_taken[bank];
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [ENTRIES-1:0] others;
       logic [2*ENTRIES-1:0] others_first;
 
@@ -714,7 +758,7 @@ module cmu_union
         end
       end
       clean_live[lane] = (clean_pick[lane] & clean_candidates[lane]) != '0;
-      clean[lane] = clean_live[lane] & !clean_blocked[{clean_root[lane][ROOT_BITS-1], lane[0]}];
+      clean[lane] = clean_live[lane] & !clean_blocked[lane];
       others = clean_candidates[lane] & ~clean_pick[lane];
       others_first = first_one({{ENTRIES{1'b0}}, others});
       clean_other[lane] = others_first[ENTRIES-1:0];
@@ -723,10 +767,11 @@ module cmu_union
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      clean_pick[0] <= '0;
-      clean_pick[1] <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        clean_pick[lane] <= '0;
+      end
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (clean[lane] | !clean_live[lane]) begin
           clean_pick[lane] <= clean_other[lane];
         end
@@ -738,11 +783,10 @@ module cmu_union
   // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
   // changes in between touches only nodes that the decision of that cycle has already told its
   // sides about, and a link of the node read cannot drain, because the read holds its bank.
-  logic [1:0][ROOT_BITS-1:0] issued_node;
-  logic [1:0] issued_epoch;
-  logic [1:0] issued_entry;
-  logic [1:0] issued_link;
-  logic [1:0][ROOT_BITS-1:0] issued_parent;
+  logic [LANES-1:0][ROOT_BITS-1:0] issued_node;
+  logic [LANES-1:0] issued_entry;
+  logic [LANES-1:0] issued_link;
+  logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -753,8 +797,7 @@ module cmu_union
   end
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      issued_epoch[lane] = issued_node[lane][ROOT_BITS-1];
+    for (int lane = 0; lane < LANES; lane++) begin
       issued_entry[lane] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_valid[entry] & (entry_root[entry] == issued_node[lane])) begin
@@ -774,21 +817,20 @@ module cmu_union
 
   // side updates
   side_t side_next [SIDES];
-  logic [1:0][31:0] lane_data;
+  logic [LANES-1:0][31:0] lane_data;
 
-  assign lane_data[0] = parent_read_data[{issued_epoch[0], 1'b0}];
-  assign lane_data[1] = parent_read_data[{issued_epoch[1], 1'b1}];
+  assign lane_data = parent_read_data;
 
   // A side that follows a link is looked up in the entries as its data come back, and the matches
   // are registered, so that the hit reaches the read grant through an OR alone. Only an entry
   // written by the decision of that cycle can have changed its root since, and it now holds the
   // parent of that decision.
-  logic [1:0][ROOT_BITS-1:0] hop_target;
-  logic [1:0][ENTRIES-1:0] hop_match;
+  logic [LANES-1:0][ROOT_BITS-1:0] hop_target;
+  logic [LANES-1:0][ENTRIES-1:0] hop_match;
   logic [ENTRIES-1:0] entry_written;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       hop_target[lane] = issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
     end
   end
@@ -798,7 +840,7 @@ module cmu_union
       hop_node <= '0;
       hop_match <= '0;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         hop_node[lane] <= hop_target[lane];
         for (int entry = 0; entry < ENTRIES; entry++) begin
           hop_match[lane][entry] <= entry_root[entry] == hop_target[lane];
@@ -810,7 +852,7 @@ module cmu_union
   assign entry_written = apply_valid ? (apply_target & entry_valid) : '0;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       hop_hit[lane] = ((hop_match[lane] & entry_valid & ~entry_written) != '0)
           | ((entry_written != '0) & (hop_node[lane] == apply_parent));
     end
@@ -822,12 +864,12 @@ module cmu_union
 
   always_comb begin
     for (int index = 0; index < SIDES; index++) begin
-      logic lane;
+      logic [1:0] lane;
       logic [31:0] data;
       logic [ROOT_BITS-1:0] effective;
 
       side_next[index] = side[index];
-      lane = side[index].node[0];
+      lane = side[index].node[1:0];
       data = issued_link[lane] ? link_word(issued_parent[lane]) : lane_data[lane];
       effective = side[index].node;
       case (side[index].state)
@@ -859,7 +901,7 @@ module cmu_union
             side_next[index].node = data[ROOT_BITS-1:0];
           end else begin
             side_next[index].state = SIDE_WORD;
-            side_next[index].word = data[25:0];
+            side_next[index].word = data[29:0];
           end
         end
         default: begin
@@ -926,7 +968,7 @@ module cmu_union
       enter_side[half].node = enter_root[half];
       enter_side[half].word = '0;
       enter_side[half].hopped = 1'b0;
-      enter_side[half].via = 1'b0;
+      enter_side[half].via = '0;
       if (!enter_valid[half] | ((half == 1) & (queue[0].root == queue[0].label))) begin
         enter_side[half].state = SIDE_FRESH;
       end else if (enter_follow[half]) begin
@@ -1081,6 +1123,15 @@ module cmu_union
     end
   end
 
+  logic [ENTRIES-1:0] entry_cleaned;
+
+  always_comb begin
+    entry_cleaned = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_cleaned = entry_cleaned | (clean[lane] ? clean_pick[lane] : '0);
+    end
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -1094,7 +1145,7 @@ module cmu_union
       end else if ((fire & drop[entry]) | clear_entries[entry]) begin
         entry_valid[entry] <= 1'b0;
         entry_dirty[entry] <= 1'b0;
-      end else if ((clean[0] & clean_pick[0][entry]) | (clean[1] & clean_pick[1][entry])) begin
+      end else if (entry_cleaned[entry]) begin
         entry_dirty[entry] <= 1'b0;
       end
     end
@@ -1112,7 +1163,7 @@ module cmu_union
   // The queue is a ring, so that a push does not wait for this cycle's drain.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         link_valid[lane] <= '0;
         link_write_index[lane] <= '0;
         link_read_index[lane] <= '0;
@@ -1122,7 +1173,7 @@ module cmu_union
         end
       end
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (link_push[lane] | shorten[lane]) begin
           link_write_index[lane] <= link_write_index[lane] + 2'd1;
           link_child[lane][link_write_index[lane]] <= shorten[lane] ? shorten_child[lane] : child;
@@ -1147,20 +1198,20 @@ module cmu_union
     for (int bank = 0; bank < 4; bank++) begin
       parent_enable[bank] = 1'b0;
       parent_write[bank] = 1'b0;
-      parent_address[bank] = issue_node[bank[0]][8:1];
+      parent_address[bank] = word_of(issue_node[bank]);
       parent_write_data[bank] = '0;
       if (bank_read[bank]) begin
         parent_enable[bank] = 1'b1;
-      end else if (drain[bank[0]] & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1])) begin
+      end else if (drain[bank]) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = link_head_child[bank[0]][8:1];
-        parent_write_data[bank] = link_word(link_head_parent[bank[0]]);
-      end else if (clean[bank[0]] & (clean_root[bank[0]][ROOT_BITS-1] == bank[1])) begin
+        parent_address[bank] = word_of(link_head_child[bank]);
+        parent_write_data[bank] = link_word(link_head_parent[bank]);
+      end else if (clean[bank]) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = clean_root[bank[0]][8:1];
-        parent_write_data[bank] = root_word(clean_data[bank[0]]);
+        parent_address[bank] = word_of(clean_root[bank]);
+        parent_write_data[bank] = root_word(clean_data[bank]);
       end
     end
   end
@@ -1177,7 +1228,7 @@ module cmu_union
         busy_now[half] = busy_now[half] | (entry_valid[entry] & entry_dirty[entry]
             & (entry_root[entry][ROOT_BITS-1] == half[0]));
       end
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int index = 0; index < LINK_DEPTH; index++) begin
           busy_now[half] = busy_now[half] | (link_valid[lane][index]
               & (link_child[lane][index][ROOT_BITS-1] == half[0]));
