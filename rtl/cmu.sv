@@ -573,6 +573,8 @@ module cmu
 
   // union unit
   logic bist_clear;
+  logic [3:0] emit_parent_enable;
+  logic [3:0] union_held;
   logic [3:0] union_enable;
   logic [3:0] union_write;
   logic [3:0][7:0] union_address;
@@ -617,8 +619,6 @@ module cmu
   logic [3:0] emit_desc_enable;
   logic [3:0][7:0] emit_desc_address;
   logic [3:0][63:0] desc_read_data;
-  logic [3:0] emit_parent_enable;
-  logic [3:0] union_held;
   logic [3:0][7:0] emit_parent_address;
   logic emit_idle;
   logic odd_set;

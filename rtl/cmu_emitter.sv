@@ -1,10 +1,10 @@
 // Result emitter for one finished window.
-// Every root that the window used is looked up once in the parent store, two a cycle on the
-// epoch's two banks, and each set word found is a set root with the head of its member tree. An
-// emitted set's tree is walked from the head with one descriptor read a cycle, each read giving
-// one member's word and the next member, and a withheld set is only counted. The words go into an
-// output queue of sixteen, and the last word of the window is held back by one so that it can
-// carry last_of_window.
+// Every root that the window used is looked up once in the parent store, up to two a cycle on the
+// banks that the union unit leaves free, and each set word found is a set root with the head of its
+// member tree. An emitted set's tree is walked from the head with one descriptor read a member,
+// each read giving the member's word and the next member, and a withheld set is only counted. The
+// words go into an output queue of sixteen, and the last word of the window is held back by one so
+// that it can carry last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -39,7 +39,6 @@ module cmu_emitter
   localparam int SET_BITS = $clog2(SETS + 1);
   localparam int STACK = 10;
   localparam int STACK_BITS = $clog2(STACK + 1);
-  localparam int LANE_ROOTS = 1 << (ROOT_BITS - 2);
 
   typedef struct packed {
     logic [8:0] root;
@@ -51,10 +50,11 @@ module cmu_emitter
   logic epoch;
 
   // roots of the epoch, in two lanes by root bit 0
-  // Each lane keeps the next root it will look up in a register, taken from the first used root
-  // at or above its cursor. The union unit has the banks first, and a lane waits while the union
-  // unit uses the bank of its root.
-  logic [1:0][LANE_ROOTS-1:0] lane_used;
+  // Each lane looks at the group of sixteen roots at its cursor, takes the first used one into its
+  // candidate register and moves on past it, or past the group when none is used. The union unit
+  // has the banks first, and a lane waits while the union unit uses the bank of its root.
+  localparam int GROUP = 16;
+
   logic [1:0][8:0] cursor;
   logic [1:0] pick_any;
   logic [1:0][7:0] pick;
@@ -67,25 +67,17 @@ module cmu_emitter
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [LANE_ROOTS-1:0] above;
-      logic [LANE_ROOTS-1:0] below;
-      logic [LANE_ROOTS-1:0] first;
+      logic [GROUP-1:0] group;
 
-      for (int word = 0; word < LANE_ROOTS; word++) begin
-        lane_used[lane][word] = root_used[{epoch, 8'(word), lane[0]}];
-        above[word] = 9'(word) >= cursor[lane];
+      for (int index = 0; index < GROUP; index++) begin
+        group[index] = !cursor[lane][8] & (4'(index) >= cursor[lane][3:0])
+            & root_used[{epoch, cursor[lane][7:4], 4'(index), lane[0]}];
       end
-      above = above & lane_used[lane];
-      below = {above[LANE_ROOTS-2:0], 1'b0};
-      for (int step = 1; step < LANE_ROOTS; step = step * 2) begin
-        below = below | (below << step);
-      end
-      first = above & ~below;
-      pick_any[lane] = above != '0;
-      pick[lane] = '0;
-      for (int word = 0; word < LANE_ROOTS; word++) begin
-        if (first[word]) begin
-          pick[lane] = pick[lane] | 8'(word);
+      pick_any[lane] = group != '0;
+      pick[lane] = {cursor[lane][7:4], 4'd0};
+      for (int index = GROUP - 1; index >= 0; index--) begin
+        if (group[index]) begin
+          pick[lane] = {cursor[lane][7:4], 4'(index)};
         end
       end
     end
@@ -136,7 +128,10 @@ module cmu_emitter
         if (busy & (!candidate[lane] | issue[lane])) begin
           candidate[lane] <= pick_any[lane];
           candidate_word[lane] <= pick[lane];
-          cursor[lane] <= pick_any[lane] ? {1'b0, pick[lane]} + 9'd1 : 9'(LANE_ROOTS);
+          if (!cursor[lane][8]) begin
+            cursor[lane] <= pick_any[lane] ? {1'b0, pick[lane]} + 9'd1
+                : {cursor[lane][8:4] + 5'd1, 4'd0};
+          end
         end
       end
     end
@@ -144,7 +139,6 @@ module cmu_emitter
 
   // Every used root has been written in this window, as a link or as a set word. An emitted set
   // waits for the walk, and a withheld one is counted, one a cycle.
-
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [31:0] data;
@@ -335,8 +329,7 @@ module cmu_emitter
   logic [1:0] give;
 
   assign give = reading;
-  assign finish = busy & !start & (cursor[0] == 9'(LANE_ROOTS)) & (cursor[1] == 9'(LANE_ROOTS))
-      & (candidate == '0) & (issued == '0) & (set_count == '0) & (odd_count == '0)
+  assign finish = busy & !start & cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0) & (set_count == '0) & (odd_count == '0)
       & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
   assign pop = (out_count != '0) & result_ready;

@@ -712,10 +712,6 @@ module cmu_union
     end
   end
 
-  // Emission reads a bank that the union unit neither reads nor holds for a write, and links and
-  // cleaning take what is left.
-  assign parent_held = bank_read | bank_urgent;
-
   // link drains and cleaning on the banks left
   // Each bank keeps the entry it will clean next in a register, and the choice moves on once
   // that entry is clean or no longer waits.
@@ -778,6 +774,11 @@ module cmu_union
       end
     end
   end
+
+  // Emission reads a bank that no side asks for and no write holds, and links and cleaning take what
+  // is left. The requests come from the side registers, which keeps the read grant off the
+  // emitter's path to the pins.
+  assign parent_held = bank_wanted | bank_urgent;
 
   // Every read also looks up the entries and the link queue when its data come back, and a hit
   // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
