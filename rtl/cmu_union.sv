@@ -707,7 +707,7 @@ module cmu_union
           issue_node[lane] = issue_node[lane] | side[index].node;
         end
       end
-      issue[lane] = (grant[lane] != '0) & !bank_urgent[lane];
+      issue[lane] = (grant[lane] != '0) & !bank_urgent[lane] & !parent_taken[lane];
       bank_read[lane] = issue[lane];
     end
   end
@@ -775,10 +775,16 @@ module cmu_union
     end
   end
 
-  // Emission reads a bank that no side asks for and no write holds, and links and cleaning take what
-  // is left. The requests come from the side registers, which keeps the read grant off the
-  // emitter's path to the pins.
-  assign parent_held = bank_wanted | bank_urgent;
+  // Emission reads a bank that no side asked for and no write held in the last cycle, and goes
+  // first there, so that its reads start from flops. A side that asks for that bank only now waits
+  // a cycle, and links and cleaning take what is left.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parent_held <= '1;
+    end else begin
+      parent_held <= bank_wanted | bank_urgent;
+    end
+  end
 
   // Every read also looks up the entries and the link queue when its data come back, and a hit
   // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
