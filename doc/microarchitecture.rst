@@ -155,38 +155,48 @@ Top
   is registered beside the arbiter. The grant is registered before it is
   given its arrival number and pushed into the union unit. The record's
   run fields wait in a queue of sixteen beside the union unit, written at
-  the grant and read at the decision, and the descriptor store is written
-  a cycle after the decision. The grant is also
+  the grant and read at the decision by a number that travels with the
+  record, because decisions pass one another. The arbiter waits while one
+  of the next three places of that queue still holds a record. The
+  descriptor store is written a cycle after the decision. The grant is also
   registered decoded by epoch (``granted_half``, and ``desc_write_half`` a
   cycle later), so that the epoch control's start and emission decisions
   and the records in flight start from flops with few loads rather than
   from the registered grant, which fans out into the union unit.
-* Union unit: decides one record a cycle, in arrival order, from a window
+* Union unit: decides one record a cycle, the oldest ready one of a window
   of six records whose finds run ahead of the decision (see below).
 * Parent word: bit 31 set marks a link, with the parent root in [9:0]. With
-  bit 31 clear the word is a set root holding parity [25], boundary [24],
-  size [23:9] and the arrival number of the set's newest record [8:0].
-* Parent store: four ``fakeram7_256x32`` macros. Bank ``{root[9], root[0]}``,
-  word ``root[8:1]``, so the two epochs use different banks and merging one
-  window never competes with emitting the other.
+  bit 31 clear the word is a set root holding the rank of its member tree
+  [29:26], parity [25], boundary [24], size [23:9] and the arrival number
+  of the set's newest record [8:0], which is the tree's head.
+* Parent store: four ``fakeram7_256x32`` macros. Bank ``root[1:0]``, word
+  ``{root[9], root[8:2]}``, so both epochs use all four banks. The emitter
+  reads a bank for which no side of the window asked and no write was held
+  in the last cycle (a registered flag of the union unit), and goes first
+  there, so its reads start from flops. A side that asks for that bank only
+  in this cycle waits a cycle, and links and cleaning take the rest.
 * Descriptor store: four ``fakeram_256x64`` macros holding each record's
   member data at its arrival number, in the bit positions of the result word
-  ([53:20]), with the set root of its decision in [63:54]. Bank
-  ``{epoch, arrival[0]}``, word ``arrival[8:1]``.
+  ([53:20]), with the set root of its decision in [63:54] and the heads of
+  the sets its decision joined in [19:0] (a valid bit and an arrival number
+  each, the lower-ranked set in [19:10]). Bank ``{epoch, arrival[0]}``, word
+  ``arrival[8:1]``.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.
-* Emitter: reads the window's descriptors two arrival numbers a cycle into
-  a window of ten members. Each member starts its find at the set root of
-  its decision. A table of the last four resolved finds (start node, set
-  root and set word), looked up as each descriptor arrives, gives most
-  members their set at once. The others follow the parent words, with one
-  read a cycle on each of the epoch's two parent banks, oldest member
-  first, and every member waiting at the node read takes the word. Up to
-  two resolved members leave the head in a cycle into a queue of four
-  words, and they close at most one odd set, because ``ODD_SETS`` counts
-  one. The last word is held back by one so that it can carry
-  ``last_of_window``.
+* Emitter: reads the parent word of every root that the window used, up
+  to two a cycle. Each lane (root bit 0) looks at sixteen roots at a time
+  and keeps its next used root in a register. A link is passed over, a
+  withheld set is counted in ``ODD_SETS``, one a cycle, and an emitted set
+  (root, head, size, boundary) waits in a queue of eight. Two walks then
+  take a set each and read its descriptors from the head down the tree,
+  one a cycle each, taking the next member from the read data as they
+  arrive. A member with two children walks its lower-ranked child first
+  and keeps the other on the walk's stack of ten, and the member with
+  nothing left to walk gives ``last_of_set``. Up to two words a cycle go
+  into a queue of sixteen words. The last word is held back by one so that
+  it can carry ``last_of_window``. The window is done, and its epoch free,
+  once its last word is in the queue.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
   handshake to the core-domain registers. After the acknowledge it waits two
   more ``pclk`` edges and answers with ``apb_slverr`` if the core went into
@@ -195,9 +205,11 @@ Top
 Union unit
 ~~~~~~~~~~
 
-Records pass from a queue of four into a window of six, and the record at
-the head is decided in one cycle once both of its sides are resolved. A
-record has a root side and a label side, and a record whose root is its own
+Records pass from a queue of four into a window of six, and the oldest
+record of the window whose sides are both resolved moves to the head,
+where it is decided in the next cycle. The move is chosen from the side
+registers' states, so it starts from flops. A record has a root side and a
+label side, and a record whose root is its own
 label uses only the root side. The valid and counted bits of a record are
 looked up when it is pushed into the queue and travel with it, and every
 decision and clear that lands while it waits updates them there. That keeps
@@ -216,8 +228,8 @@ done         the set root is known: the root is held in an entry, or it was
 need         the parent word must be read
 ============ ==============================================================
 
-A side that needs its word asks for a read on its bank pair (root bit 0).
-Each bank pair takes one read a cycle, for the oldest side that asks. The
+A side that needs its word asks for a read on its bank (root bits 1 and 0).
+Each bank takes one read a cycle, for the oldest side that asks. The
 data come back a cycle later. A link sends the side on to its parent's
 node, which it looks up in the entries a cycle later and reads only if no
 entry holds it, and a set word leaves the side done with that word's
@@ -228,12 +240,23 @@ it entered the window at least three cycles earlier, and with two when it
 entered five cycles earlier.
 
 The finds run ahead of decisions that change the sets, so every decision
-tells the sides behind it what it did. A decision joins its two set roots
-under the smaller one, and every side whose node is one of them, or whose
-root follows the decided record, becomes done with that parent. So a find
-that started before an earlier union never keeps a set root that the union
-relinked, which is the case of two unions in flight in the second review of
-the design review document.
+tells the sides in the window what it did. A decision joins its two set
+roots under the smaller one, and every side whose node is one of them, or
+whose root follows the decided record, becomes done with that parent. So a
+find that started before another union never keeps a set root that the
+union relinked, which is the case of two unions in flight in the second
+review of the design review document. A record passes only records with
+other roots: a side whose root is held by a record ahead follows it and is
+not ready before that record is decided, and the counted bit of a root
+therefore still goes with its first record.
+
+Each decision also makes its record the head of the joined set's member
+tree. The heads of the two sets it joined (the newest records of their set
+words) become the record's children in its descriptor, the lower-ranked
+first. A tree's rank is the larger of its children's, one more when both
+are equal, so a tree of rank ``k`` holds at least ``2^k`` records, and
+taking the lower-ranked child first keeps a walk's stack to one entry a
+rank, at most nine for a window of 512 records.
 
 Every read also looks up the entries and the link rings, and a hit replaces
 the read data, so a word not yet in the store is never used. The lookup is
@@ -255,12 +278,12 @@ written to the store, on any bank that no read wants. A decision needs a
 spare entry and waits unless four were spare in the last cycle, because it
 may hit two entries itself and a cycle turns at most one entry dirty.
 
-Links wait in a ring of four per bank pair and drain on any cycle in which
+Links wait in a ring of four per bank and drain on any cycle in which
 their bank is not read. A full ring, or fewer than five spare entries,
-holds reads back on the bank that the link or the next cleaning needs. A
-fresh root without the cross flag has one run in the window and is never
-the label of another run, so nothing looks its word up again and its link
-is not written. That saves about 60 writes a window.
+holds reads back on the bank that the link or the next cleaning needs.
+Every link is written, also that of a fresh root that no find looks up
+again, because emission takes a used root whose word is a set word for a
+set root.
 
 The busy flags that tell the epoch control whether a half still holds work
 are registered, because the emitter's launch decision hangs off them. A
@@ -269,8 +292,8 @@ unit holds in the next cycle, and a half is released one cycle later than
 the logic alone would allow.
 
 At 25 sites and 266 records a window, a window in which 20% of the runs
-join an earlier cluster takes about 146 reads, 75 link and shortening
-writes and 244 cleaning writes on the two banks of its epoch, 465 of the
-533 bank cycles of a scaled window. At 60% it takes 290 reads, 159 writes
-and 99 cleanings, 548 bank cycles, so the head then waits for finds
-(specification, Throughput).
+join an earlier cluster takes about 133 reads, 126 link and shortening
+writes and 234 cleaning writes, 493 of the 1,067 bank cycles of a scaled
+window, and at 60% 250 reads, 220 writes and 96 cleanings, 566 bank
+cycles. The union unit then waits 4 to 16 cycles a window for a ready
+record, mostly at the end of a window (specification, Throughput).

@@ -104,31 +104,39 @@ from beat pairs and follows each link's window from its end markers.
 The arbiter grants one record per cycle over the eight links, records of
 the oldest merging window first and the lowest cut first among them.
 It holds records of epoch ``e`` while the previous window of epoch ``e`` is
-still being emitted. The union unit decides one record a cycle, in arrival
-order. A record whose root is not yet valid is linked under its group label.
-A record whose root is already valid (a cross member, or a later run of a
-multi-run cluster) joins the set roots of its root and of its label, the
-larger linked under the smaller. The finds of the next records run ahead of
-the decision in a window of six, and every decision tells the records
-behind it which set roots it joined, so a find never keeps a set root that
-an earlier union relinked. Set words and links wait in write-back entries
-and link rings until their bank is free, and a read that hits them takes
-their word instead of the store's. Read data from an SRAM is used only in
-the cycle after the read.
+still being emitted. The union unit decides one record a cycle. A record
+whose root is not yet valid is linked under its group label. A record whose
+root is already valid (a cross member, or a later run of a multi-run
+cluster) joins the set roots of its root and of its label, the larger
+linked under the smaller. The finds of the next records run ahead of the
+decision in a window of six, and the oldest record whose finds are done is
+decided next, so a long find does not hold up the records behind it.
+Records that share a root keep their order. Every decision tells the
+records in the window which set roots it joined, so a find never keeps a
+set root that another union relinked. Set words and links wait in
+write-back entries and link rings until their bank is free, and a read that
+hits them takes their word instead of the store's. Read data from an SRAM
+is used only in the cycle after the read.
 
 The parent store is four ``fakeram7_256x32`` macros with bank
-``{root[9], root[0]}`` and word ``root[8:1]``. Root bit 9 toggles every
-window, so the window being merged and the window being emitted never use
-the same bank. The descriptor store is four ``fakeram_256x64`` macros that
-hold each record at its arrival number, with bank ``{epoch, arrival[0]}``
-and word ``arrival[8:1]``. Valid and counted bits (2 x 512 of each) are in
-flops, so stale or random SRAM words are never taken as live. An epoch's
+``root[1:0]`` and word ``{root[9], root[8:2]}``, so the window being merged
+and the window being emitted share the four banks at different words. The
+emitter reads a bank for which no record of the window asked and no write
+was held in the last cycle, and goes first there. The union unit reads the
+other banks, and links and cleaning take the cycles left.
+The descriptor store is four ``fakeram_256x64`` macros that hold each
+record at its arrival number, with bank ``{epoch, arrival[0]}`` and word
+``arrival[8:1]``. Each descriptor also holds the heads (arrival numbers) of
+the sets that its decision joined, so the descriptors of a set form a tree
+from the set's newest record. Valid and counted bits (2 x 512 of each) are
+in flops, so stale or random SRAM words are never taken as live. An epoch's
 half is cleared when its first record is granted, by reset and after BIST.
 
 Once all eight tiles have sent the end marker of window ``w`` and its
-records are merged, the emitter walks the window's arrival numbers, finds
-each member's set root and sends one word for every member of an emitted
-set. The APB bridge runs on ``pclk`` and reaches the registers, which all
+records are merged, the emitter reads the parent word of every root that
+the window used. A set word there is a set root, and the emitter counts
+the set if it is withheld, or walks its tree from the head and sends one
+word for every member. The APB bridge runs on ``pclk`` and reaches the registers, which all
 live in the core domain, through a four-phase request and acknowledge
 handshake. Memory BIST runs March C- on all eight SRAMs at once from APB.
 
@@ -143,70 +151,70 @@ sustained rate is therefore one run a cycle: a window of at most
 records in 266.67 cycles at ``SITES`` = 25, 170 in 170.67 at 16), whatever
 the make-up of the window. At 25 sites that is 33 records per tile on
 average. Each store has four banks of 256 words, so it offers 1,024 bank
-cycles per window. Two banks of each store belong to each epoch. While
-window ``w`` is merged in its epoch's banks, window ``w-1`` is emitted from
-the other epoch's banks, so merging and emission each have 512 bank cycles
-of each store.
+cycles per window. The parent store's four banks serve both the window
+being merged and the window being emitted, and two banks of the
+descriptor store belong to each epoch, so the merge writes its
+descriptors on 512 bank cycles while the emission reads on the other 512.
 
 Each record costs the parent store one read for every side (root or
 label) that is already valid and not held in an entry, and one more for
 every link on its way to the set root. Its set word is summed in a
-write-back entry and costs a write when the entry is cleaned, and a link
-costs a write unless the linked root is fresh and has no cross flag, because
-such a root is never looked up again. A root whose find took hops is
-linked again straight to the new set root, where the link ring has room.
-In emission every member costs one descriptor read. Its find starts at the
-set root of its decision, and a member whose start node is in the
-emitter's table of resolved finds needs no parent read; the others need
-one, and one more for every hop to the set root. Counted at 25 sites on
-windows of 266 records, against two banks for 266.67 cycles:
+write-back entry and costs a write when the entry is cleaned, and every
+link costs a write. A root whose find took hops is linked again straight
+to the new set root, where the link ring has room. In emission every root
+that the window used costs one parent read, every member of an emitted set
+one descriptor read, and a withheld set nothing more. Counted at 25 sites
+on windows of 266 records, against the banks' cycles in 266.67 cycles:
 
-===================== ============================================ ===== ==========
-Store and activity    Accesses per window                          Used  Available
-===================== ============================================ ===== ==========
-Parent, merging       20% joins: 146 reads, 75 links, 244 cleanings 465   533
-Parent, merging       60% joins: 290 reads, 159 links, 99 cleanings 548   533
-Parent, emission      20% joins: 292 reads; 60% joins: 239          292   533
-Descriptor, merging   266 writes                                   266   533
-Descriptor, emission  266 reads, two a cycle                       266   533
-===================== ============================================ ===== ==========
+==================== ============================================== ==== =========
+Store and activity   Accesses per window                            Used Available
+==================== ============================================== ==== =========
+Parent, merging      20% joins: 133 reads, 126 links, 234 cleanings 493  1,067
+Parent, merging      60% joins: 250 reads, 220 links, 96 cleanings  566  1,067
+Parent, emission     one read a used root, at most one a record     266  shared
+Descriptor, merging  266 writes                                     266  533
+Descriptor, emission one read a word, 202 at 20% and 261 at 60%     261  533
+==================== ============================================== ==== =========
 
 The arbiter grants at most one record a cycle and the union unit decides
 at most one, so a window of 266 records keeps the union unit busy for at
 least 266 cycles, and at ``SITES`` = 25 the window of 266.67 cycles leaves
-less than one cycle for a record that is not decided in its first cycle at
-the head. The union unit decides the head of a window of six records once
-its sides are resolved. A side needs three cycles from entering the window
-to the head when it reads one word, and five when it follows a link, so a
-record that enters behind at least three others is ready when it reaches
-the head unless its read lost its bank. Where the merging banks are nearly
-full, as above, reads lose their banks, and the head waits 8 to 48 cycles
-a window at 20 to 60% joins.
+less than one cycle a window in which no record is decided. A side needs
+three cycles from entering the window to the head when it reads one word,
+and five when it follows a link. Because the head takes the oldest ready
+record of the window of six, the union unit waits only when no record of
+the window is ready, 0.2 cycles a window on the bench's throughput windows
+and 4 to 16 cycles at 20 to 60% joins. Most of those come at the end of a
+window, while the next window's records wait for their epoch.
 
 None of these cycles holds a lookup in series with the decision. The valid
 and counted bits are looked up when a record is queued, a read checks the
 entries and link rings in the cycle its data come back, and the decision
-takes both set words, so the sum a cycle later starts from flops.
+takes both set words, so the sum a cycle later starts from flops. The head
+is filled from the side registers' states, so the choice of the next
+record starts from flops.
 
 Window ``w+2`` cannot start merging until window ``w`` has been emitted,
 and emission starts a few cycles after the last decision of its window, so
 with a merge time ``M``, that start latency ``L`` and an emission time ``E``
 the window period ``T`` is at least the larger of ``M`` and
-``(M + L + E) / 2``. The emitter takes two members a cycle and the result
-port one word, so with ``N`` records of which ``W`` give a word the slack
-is about ``2 (T - N) + (N - W)`` cycles, which is about seven at 60% joins,
-where the emitter is busy 273 to 277 cycles a window.
+``(M + L + E) / 2``. A window counts as emitted once its last word is in
+the emitter's output queue of sixteen words. The emitter walks two sets at
+a time and the result port takes one word a cycle, so with ``W`` words a
+window ``E`` is at least ``W - 16``. At 20 to 60% joins the emitter is busy
+225 to 256 cycles a window, and a window's merge spans about 300 cycles,
+because the first records of the next window are decided among its last.
 
-The present structure therefore misses the rate. The bench's throughput
-windows (266 runs, about 16% of runs reusing an earlier root) read 267
-cycles, but 268 over a run of 64 windows, and its spanning windows (64% of
-runs in clusters of several runs) 314, against 266.67 (record "Sustained rate on the RTL", section "One run
-a cycle, whatever the make-up"). Meeting it for every make-up
-needs bounded work per record in both phases: per-set member lists written
-at the decision, so that emission reads one parent word per set, a third
-epoch or a result buffer, so that merging need not wait for the window two
-back to be emitted, and a parent word wide enough to link by rank while
-keeping the smallest root, which bounds the finds.
+The present structure therefore still misses the rate on windows with
+joins. The bench's throughput windows (266 runs, about 16% of runs reusing
+an earlier root) read 266 cycles, 266.61 over a run of 64 windows, and its
+spanning windows (64% of runs in clusters of several runs) 284, against
+266.67 (record "Sustained rate on the RTL", section "Decisions out of
+order and member trees"). At 16 sites the bench reads 172 and 179 against
+170.67. What is left is the two-epoch bound. Merging need not wait for the
+window two back to be emitted once the parent store is needed only until
+the emitter has read the window's used roots, and the descriptor store
+holds three windows.
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints
@@ -493,6 +501,15 @@ The tables were made by ``openroad -no_init -no_splash -python -exit
 scripts/cell_census.py --netlist build/cmu/1_synth.v --top
 build/cmu/6_final.odb --tile build/cmu_tile/6_final.odb``.
 
+The RTL after release 1.0 is larger. At commit bf82295 the top synthesizes
+to 58,856 cells of its own, 10,659 of them flops, and at commit 4a1764d,
+which only deepened the emitter's output queue, to 55,308 (``make
+LEVEL=cmu synth``), against 50,244 for the rate RTL of commit b89be78
+(record "Sustained rate on the RTL"). The output queue of sixteen words and
+the union unit's head register, wider sides and per-bank lanes make most
+of the growth. The logic columns of 36 um no longer hold the top's cells
+(same record, section "Placement of the member trees").
+
 Floorplan
 ---------
 
@@ -529,10 +546,10 @@ logic, epoch 1 side           36 um
 descriptor RAMs, epoch 1      16.72 um     R0          west, toward the logic
 ============================= ============ =========== =======================
 
-The parent columns stand back to back in the middle. All parent words of
-one window lie in the two banks of its epoch, so every read-modify-write of
-the union unit stays on one side, between a parent column and its logic
-strip.
+The parent columns stand back to back in the middle. Each window's parent
+words lie in all four banks, so the union unit reads and writes both
+parent columns, from the logic strips on either side of the seam. The
+columns keep their epoch names from the layout of release 1.0.
 
 The region's width is the macros (2 x 16.72 + 2 x 8.36 = 50 um), the logic
 (about 2,800 um2 at 58% over a height of 117 um, so 41 um) and about 10 um

@@ -1,10 +1,10 @@
 // Result emitter for one finished window.
-// Every root that the window used is looked up once in the parent store, up to two a cycle on the
-// banks that the union unit leaves free, and each set word found is a set root with the head of its
-// member tree. An emitted set's tree is walked from the head with one descriptor read a member,
-// each read giving the member's word and the next member, and a withheld set is only counted. The
-// words go into an output queue of sixteen, and the last word of the window is held back by one so
-// that it can carry last_of_window.
+// Every root that the window used is looked up once in the parent store, up to two a cycle on
+// banks that the union unit did not ask for, and each set word found is a set root with the head
+// of its member tree. An emitted set's tree is walked from the head with one descriptor read a
+// member, each read giving the member's word and the next member, and a withheld set is only
+// counted. The words go into an output queue of sixteen, and the last word of the window is held
+// back by one so that it can carry last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -51,8 +51,8 @@ module cmu_emitter
 
   // roots of the epoch, in two lanes by root bit 0
   // Each lane looks at the group of sixteen roots at its cursor, takes the first used one into its
-  // candidate register and moves on past it, or past the group when none is used. The union unit
-  // has the banks first, and a lane waits while the union unit uses the bank of its root.
+  // candidate register and moves on past it, or past the group when none is used. A lane waits
+  // while the bank of its root was asked for or held by the union unit in the last cycle.
   localparam int GROUP = 16;
 
   logic [1:0][8:0] cursor;
@@ -93,7 +93,8 @@ module cmu_emitter
   logic [1:0] odd_count;
   logic [1:0][1:0] issued_bank;
 
-  assign scan_room = (32'(set_count) + 32'(issued[0]) + 32'(issued[1]) <= SETS - 2) & (odd_count <= 2'd1);
+  assign scan_room = (32'(set_count) + 32'(issued[0]) + 32'(issued[1]) <= SETS - 2)
+      & (odd_count <= 2'd1);
 
   always_comb begin
     parent_enable = '0;
@@ -329,8 +330,9 @@ module cmu_emitter
   logic [1:0] give;
 
   assign give = reading;
-  assign finish = busy & !start & cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0) & (set_count == '0) & (odd_count == '0)
-      & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
+  assign finish = busy & !start & cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0)
+      & (set_count == '0) & (odd_count == '0) & (walking == '0) & (reading == '0) & (held == '0)
+      & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
   assign pop = (out_count != '0) & result_ready;
 

@@ -449,7 +449,8 @@ module cmu_union
       end
     end
     next_data.sum.parity = apply_root_data.sum.parity ^ apply_label_data.sum.parity ^ apply_parity;
-    next_data.sum.boundary = apply_root_data.sum.boundary | apply_label_data.sum.boundary | apply_boundary;
+    next_data.sum.boundary = apply_root_data.sum.boundary | apply_label_data.sum.boundary
+        | apply_boundary;
     next_data.sum.size = add_sizes(apply_root_data.sum.size, apply_label_data.sum.size, apply_size);
     next_data.newest = apply_arrival;
     next_data.rank = tree_rank;
@@ -548,8 +549,8 @@ module cmu_union
     end
   end
 
-  // The descriptor of a decided record is written with the set root of its decision and the heads of
-  // the sets it joined.
+  // The descriptor of a decided record is written with the set root of its decision and the heads
+  // of the sets it joined.
   assign decided_valid = apply_valid;
   assign decided_arrival = apply_arrival;
   assign decided_tag = apply_tag;
@@ -735,7 +736,8 @@ module cmu_union
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      drain[lane] = link_valid[lane][link_read_index[lane]] & !bank_read[lane] & !parent_taken[lane];
+      drain[lane] = link_valid[lane][link_read_index[lane]] & !bank_read[lane]
+          & !parent_taken[lane];
     end
     for (int bank = 0; bank < 4; bank++) begin
       clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank])

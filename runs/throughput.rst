@@ -347,3 +347,192 @@ steady lag, so the bench reads 267 where 64 windows give 268 against the
 266.67 allowed. The rate is still missed by about 1.3 cycles a window on
 the throughput windows (1.6 head waits and 0.3 spare waits a window
 remain) and by far more on the spanning windows.
+
+Decisions out of order and member trees
+---------------------------------------
+
+We measured the top of commit 660ce59 on scratch mixes that are not
+committed: windows of 266 runs at 25 sites and 170 at 16 sites in which
+each run joins a cluster drawn earlier with a chance of 0, 20, 40 or 60%
+(never a cluster with a run on the other side of the same cut or a
+touching run on the same side), and the bench's own throughput and
+spanning generators run on for 75 windows. Each mix ran as
+``test=throughput`` on a build of the bench, with the cycles a window
+counted from window 10 to 74, that is over 64 windows. Counters bound into
+a debug copy gave, per window:
+
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+Mix            Period  Head   Spare  Epoch  Reads Links Cleaning Emitter Words
+                       waits  waits  waits                       busy
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+throughput     268.1   1.6    0.3    0.0    106   53    229      200     180
+20% joins      276.5   7.0    2.9    0.0    135   68    232      217     202
+40% joins      308.4   33.0   3.6    4.4    203   133   176      276     242
+60% joins      319.5   49.4   0.2    1.4    271   169   93       279     261
+spanning       312.1   32.6   3.4    8.3    204   132   176      280     240
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+
+Epoch waits are cycles in which the union unit was empty while a link held
+a record of an epoch still being emitted. The union unit made its 266
+decisions a window, so the period is those plus the head's waits and, at
+40% joins and more, the epoch waits. At 60% joins the merge took all 533
+bank cycles of its two banks. On the 40% and 60% mixes we also sorted the
+head's waits by the state of its sides: of 4,500 waiting cycles, 176 had a
+side that still asked for its bank, about 1,900 a side whose read was in
+flight and about 2,400 a side that had just followed a link. The head
+therefore waited for the length of its own finds, while the records
+behind it were mostly ready.
+
+Four steps followed:
+
+* The emitter's queue of result words holds sixteen words instead of four
+  (commit 4a1764d), so that a window is done up to sixteen port cycles
+  before its last word leaves.
+* The union unit decides out of arrival order (commit 1b1a209). A head
+  register is refilled from the oldest ready record of the window of six,
+  so a record whose find is running lets the others pass. Records that
+  share a root still keep their order. The run fields are found by a
+  number that travels with the record, and the arbiter waits while the
+  next places of their queue are held.
+* Emission walks per-set member trees (commit aa5ec43). Each decision
+  writes the heads of the sets it joins into its descriptor, and each set
+  word keeps its head and a rank. The emitter reads every root that the
+  window used once, counts the withheld sets and walks each emitted set
+  from its head, two sets at a time, with one descriptor read a word and
+  no finds. The parent store spreads each epoch over all four banks, and
+  the union unit reads, links and cleans per bank, so the merge has twice
+  the bank cycles. Every link is now written, because emission takes a
+  used root's word as it finds it.
+* The root scan looks at sixteen roots at a time instead of a whole lane,
+  and the emitter reads only banks for which no side of the union unit
+  asks (commit c5d80b5).
+
+Cycles a window over 64 windows:
+
+============================= ======== ======== ======== ======== ======== ========
+Mix                           Bound    660ce59  4a1764d  1b1a209  aa5ec43  c5d80b5
+============================= ======== ======== ======== ======== ======== ========
+throughput, 25 sites          266.67   267.70   267.14   266.12   266.52   266.47
+no joins, 25 sites            266.67   265.34   265.25   265.25   265.45   265.53
+20% joins, 25 sites           266.67   276.70   275.73   272.36   272.30   272.66
+40% joins, 25 sites           266.67   313.02   308.44   300.56   283.30   284.30
+60% joins, 25 sites           266.67   319.00   317.55   303.88   282.41   281.92
+spanning, 25 sites            266.67   311.64   309.03   300.22   280.11   280.12
+throughput, 16 sites          170.67   171.44   170.91   170.25   170.47   170.36
+no joins, 16 sites            170.67   170.39   169.89   169.91   170.28   170.47
+20% joins, 16 sites           170.67   177.53   175.58   173.89   174.92   175.84
+40% joins, 16 sites           170.67   193.72   188.94   183.72   176.78   177.28
+60% joins, 16 sites           170.67   202.66   199.28   191.42   182.06   182.17
+spanning, 16 sites            170.67   191.22   187.36   184.05   177.03   177.47
+============================= ======== ======== ======== ======== ======== ========
+
+The bench (``signoff run signoff/cmu.toml --only design,bench``) passed the
+other eleven runs on every commit, and ``test=throughput`` failed on its
+rate figures alone. At 16 sites (``tests/sites16/run.sh``) ``test=bist``
+passed on every commit:
+
+=============================== ======== ======== ======== ======== ========
+Bench figure                    660ce59  4a1764d  1b1a209  aa5ec43  c5d80b5
+=============================== ======== ======== ======== ======== ========
+throughput windows, 25 sites    267      267      266      266      266
+spanning windows, 25 sites      314      307      302      281      280
+throughput windows, 16 sites    172      171      171      171      172
+spanning windows, 16 sites      193      189      184      179      177
+=============================== ======== ======== ======== ======== ========
+
+The bench counts 13 windows from cut 0's first descriptor, so its figure
+for the throughput windows at 16 sites reads 172 on c5d80b5 where 64
+windows give 170.36. The counters on aa5ec43 (the union unit as on
+c5d80b5) gave, per window:
+
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+Mix            Period  Head   Spare  Epoch  Reads Links Cleaning Emitter Words
+                       empty  waits  waits                       busy
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+throughput     267.0   0.2    0.4    0.1    102   119   231      199     180
+20% joins      271.7   3.9    1.2    1.3    133   126   234      225     202
+40% joins      279.1   12.4   0.3    3.9    199   180   183      250     242
+60% joins      282.2   15.5   0.1    1.8    250   220   96       256     261
+spanning       280.2   13.1   0.5    4.7    200   179   182      249     240
+============== ======= ====== ====== ====== ===== ===== ======== ======= =====
+
+Head empty counts the cycles in which no record of the window was ready,
+epoch waits included. Of 2,043 such cycles on the 40% and 60% mixes, 1,656
+had records in the window, mostly two or three, 231 had no record at any
+link head and 108 were epoch waits. The window runs short at the end of a
+window, when the next window's records wait for their epoch: with two
+epochs the merge of a window, its start latency and its emission must fit
+in two periods, and the emitter, busy 225 to 256 cycles a window, is now
+close to the port's one word a cycle.
+
+Two trials were not adopted. Spreading the parent store over four banks
+with the old emitter lost 44 to 92 of the union unit's bank cycles a
+window to the emitter's finds when the emitter went first (the 40% mix
+rose from 313.02 to 334.14) and starved the emitter when the union unit
+went first (401.73). A window of eight records behind the head changed
+the figures by at most 1.6 cycles.
+
+The first placement trial (next section) then read -275.5 ps on the path
+from the union unit's requests through the emitter's choice of bank to the
+parent address. Commit bf82295 registers the banks that the union unit's
+sides asked for, and the emitter goes first on a bank that was free in the
+last cycle, so a side that asks for it only then waits a cycle. That cost
+0.1 to 3 cycles at 25 sites (266.61, 274.27, 286.80, 282.33 and 283.06
+cycles on the throughput windows and the 20%, 40%, 60% and spanning mixes,
+265.56 without joins), and the bench read 266 and 284, and 172 and 179 at
+16 sites.
+
+On c5d80b5 the rate is met on the throughput windows at both sizes over
+64 windows and on the windows without joins, and missed by 6 to 18 cycles
+a window at 25 sites and 5 to 12 at 16 sites on the mixes with joins. The
+scratch mixes were not run at 16 sites on bf82295. What
+is left is the two-epoch bound. A window of epoch ``e`` needs the parent
+store only until the emitter has read its used roots, and the descriptor
+store until its last member is read, so the next window of epoch ``e``
+could start merging before the port has taken the words, with the
+descriptors held in a ring of three windows (1,024 words hold three
+windows of 266) and the set words found kept until they are walked.
+Coverage, mutants, the gate-level runs and the unit timing of each unit
+were not run, because the bench still fails. The placement trials are in
+the next section.
+
+Placement of the member trees
+-----------------------------
+
+The top of commit c5d80b5 was placed with ``make LEVEL=cmu
+TILE_VIEWS=... place`` on the tile views of the main build, at four
+threads. It synthesized to 58,881 cells of its own, and detailed placement
+stopped on the committed floorplan: 180 repair buffers found no legal site
+in the logic columns of 36 um (effective utilization 0.767). The same run
+with columns of 44.688 um (20 sites more each, in a trial file that also
+recomputes the die) placed, and ``report_checks`` on 3_place.odb at SS with
+ideal clocks read -275.5 ps, TNS -214.75 ns::
+
+    -275.5 decided_parent -> u_parent_ram3 addr_in   (a side's hop hit, the
+                                                      read request, the
+                                                      emitter's bank choice,
+                                                      the union unit's drain)
+    -268.9 -> u_emitter.candidate_word               (same requests)
+    -265.6 -> u_emitter.cursor
+
+Commit bf82295 takes the emitter's choice off the union unit's requests.
+Placed the same way (58,856 cells at synthesis, 71,323 instances placed,
+wider columns), it read -286.6 ps, TNS -365.63 ns::
+
+    -286.6 decided_valid -> u_parent_ram0 addr_in    (the last decision's
+                                                      entry write, a side's
+                                                      hop hit, the read grant
+                                                      over fourteen sides, the
+                                                      drain and the address)
+    -258.8 -> u_union.clean_pick
+    -258.4 -> u_union.entry_dirty
+
+The union unit's read issue now grants over fourteen sides on each of four
+banks and chooses between a read, a link and a cleaning per bank, and that
+path runs from the apply stage to the SRAM pins in one cycle. It is about
+six times the -43.0 ps of the last trial on the in-order union unit
+(record "Top placement and its timing"), so the RTL of this section is not
+closable at 1 GHz as it stands. Registering the bank's choice of access,
+or the hop hit ahead of the request, would be the next step. Clock tree,
+routing and hold were not run, and the logic columns were widened only in
+the trial file.
