@@ -395,12 +395,12 @@ module cmu
   logic [1:0] merge_busy;
   logic [1:0] union_busy;
   logic union_ready;
+  logic run_room;
   logic union_idle;
   logic emit_busy;
   logic emit_done;
   logic emit_start;
   logic emit_epoch;
-  logic [9:0] emit_count;
   logic epoch_idle;
   logic oldest_half;
 
@@ -435,14 +435,13 @@ module cmu
     .emit_done(emit_done),
     .emit_start(emit_start),
     .emit_epoch(emit_epoch),
-    .emit_count(emit_count),
     .closed_half(closed_half),
     .oldest_half(oldest_half),
     .idle(epoch_idle)
   );
 
   cmu_arbiter u_arbiter (
-    .enable(union_ready),
+    .enable(union_ready & run_room),
     .request(record_request),
     .first(oldest_heads),
     .record(head_record),
@@ -484,11 +483,13 @@ module cmu
 
 
   // Descriptor store write, one cycle after the decision. The set root of the decision goes in the
-  // set-root field, so that the emitter starts its find there rather than at the group label.
+  // set-root field and the heads of the sets it joined in bits [19:0], the member tree's links.
   logic decided_valid;
   logic [8:0] decided_arrival;
   logic [ROOT_BITS-1:0] decided_root;
   logic [ROOT_BITS-1:0] decided_parent;
+  logic [19:0] decided_children;
+  logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
@@ -496,25 +497,40 @@ module cmu
   logic [63:0] desc_write_data;
   logic [1:0] desc_write_half;
 
-  // Run fields wait for the decision in a queue of their own, because the union unit decides in
-  // arrival order. It holds at most the union unit's queue, window and apply stage.
+  // Run fields wait for the decision in a queue of their own, found again by the number the union
+  // unit carries with the record, because decisions may pass one another. It holds at most the union
+  // unit's queue, window, head and apply stage.
   localparam int RUN_DEPTH = 16;
 
   logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
   logic [$clog2(RUN_DEPTH)-1:0] run_write;
-  logic [$clog2(RUN_DEPTH)-1:0] run_read;
+  logic [$clog2(RUN_DEPTH)-1:0] decided_tag;
+  logic [RUN_DEPTH-1:0] run_used;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_write <= '0;
-      run_read <= '0;
+    end else if (granted_valid) begin
+      run_write <= run_write + 1'b1;
+    end
+  end
+
+  // A record that waits for a long find can be passed by many others, so the arbiter waits while
+  // one of the next four places still holds a record's fields. The flag is a cycle old, which the
+  // four places cover: two grants can land before it changes.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_used <= '0;
+      run_room <= 1'b0;
     end else begin
-      if (granted_valid) begin
-        run_write <= run_write + 1'b1;
+      for (int index = 0; index < RUN_DEPTH; index++) begin
+        if (granted_valid & (run_write == $clog2(RUN_DEPTH)'(index))) begin
+          run_used[index] <= 1'b1;
+        end else if (decided_valid & (decided_tag == $clog2(RUN_DEPTH)'(index))) begin
+          run_used[index] <= 1'b0;
+        end
       end
-      if (decided_valid) begin
-        run_read <= run_read + 1'b1;
-      end
+      run_room <= !(run_used[run_write + 2'd1] | run_used[run_write + 2'd2] | run_used[run_write + 2'd3]);
     end
   end
 
@@ -526,7 +542,7 @@ module cmu
     end
   end
 
-  assign decided_run = run_queue[run_read];
+  assign decided_run = run_queue[decided_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -543,6 +559,7 @@ module cmu
       desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= decided_parent;
       desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= decided_root;
       desc_write_data[W_CUT_HI:W_RLAST_LO] <= decided_run;
+      desc_write_data[19:0] <= decided_children;
       desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
       desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
     end
@@ -556,6 +573,8 @@ module cmu
 
   // union unit
   logic bist_clear;
+  logic [3:0] emit_parent_enable;
+  logic [3:0] union_held;
   logic [3:0] union_enable;
   logic [3:0] union_write;
   logic [3:0][7:0] union_address;
@@ -572,12 +591,15 @@ module cmu
     .push_boundary(granted_record[R_BOUNDARY]),
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
     .push_arrival(granted_arrival),
+    .push_tag(run_write),
     .push_cross(granted_record[R_CROSS]),
     .ready(union_ready),
     .decided_valid(decided_valid),
     .decided_arrival(decided_arrival),
+    .decided_tag(decided_tag),
     .decided_root(decided_root),
     .decided_parent(decided_parent),
+    .decided_children(decided_children),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),
@@ -586,15 +608,17 @@ module cmu
     .parent_address(union_address),
     .parent_write_data(union_write_data),
     .parent_read_data(parent_read_data),
+    .parent_held(union_held),
+    .parent_taken(emit_parent_enable),
+    .root_used(root_used),
     .busy(union_busy),
     .idle(union_idle)
   );
 
   // emitter
   logic [3:0] emit_desc_enable;
-  logic [7:0] emit_desc_address;
+  logic [3:0][7:0] emit_desc_address;
   logic [3:0][63:0] desc_read_data;
-  logic [3:0] emit_parent_enable;
   logic [3:0][7:0] emit_parent_address;
   logic emit_idle;
   logic odd_set;
@@ -604,16 +628,17 @@ module cmu
     .reset(reset),
     .start(emit_start),
     .start_epoch(emit_epoch),
-    .start_count(emit_count),
     .busy(emit_busy),
     .done(emit_done),
     .idle(emit_idle),
+    .root_used(root_used),
     .desc_enable(emit_desc_enable),
     .desc_address(emit_desc_address),
     .desc_read_data(desc_read_data),
     .parent_enable(emit_parent_enable),
     .parent_address(emit_parent_address),
     .parent_read_data(parent_read_data),
+    .parent_busy(union_held),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_ready(result_ready),
@@ -670,7 +695,7 @@ module cmu
       end else begin
         desc_write[bank] = desc_write_valid & (desc_write_bank == 2'(bank));
         desc_enable[bank] = desc_write[bank] | emit_desc_enable[bank];
-        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address : desc_write_address;
+        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address[bank] : desc_write_address;
         desc_write_value[bank] = desc_write_data;
         parent_enable[bank] = union_enable[bank] | emit_parent_enable[bank];
         parent_write[bank] = union_write[bank];

@@ -1,10 +1,12 @@
 // Union unit over the parent store.
-// Records are decided in order, one a cycle, from a window of records whose finds run ahead of the
-// decision. Each side of a waiting record (its root and its label) reads its parent word, follows a
-// link, and is told by every decision ahead of it when its set root is relinked or its entry
-// reused, so a record reaches the head with both set roots known. Set words live in write-back
-// entries that are cleaned into the store whenever a bank is free, and links wait in a short queue
-// per bank pair. Every read also looks up the entries and the link queue.
+// Records are decided one a cycle from a window of records whose finds run ahead of the decision,
+// the oldest ready record first. Each side of a waiting record (its root and its label) reads its
+// parent word, follows a link, and is told by every decision when its set root is relinked or its
+// entry reused, so a record reaches the head with both set roots known. Set words live in
+// write-back entries that are cleaned into the store whenever a bank is free, and links wait in a
+// short queue per bank. Every read also looks up the entries and the link queue. Each decision
+// also leaves the heads of the sets it joined with its descriptor, which makes the member tree
+// that emission walks.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -18,13 +20,16 @@ module cmu_union
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
+  input  logic [3:0] push_tag,
   input  logic push_cross,
   output logic ready,
 
   output logic decided_valid,
   output logic [8:0] decided_arrival,
+  output logic [3:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
+  output logic [19:0] decided_children,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -35,16 +40,20 @@ module cmu_union
   output logic [3:0][7:0] parent_address,
   output logic [3:0][31:0] parent_write_data,
   input  logic [3:0][31:0] parent_read_data,
+  output logic [3:0] parent_held,
+  input  logic [3:0] parent_taken,
 
+  output logic [(1 << ROOT_BITS)-1:0] root_used,
   output logic [1:0] busy,
   output logic idle
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 7;
   localparam int SIDES = 2 * SLOTS;
   localparam int ENTRIES = 16;
   localparam int LINK_DEPTH = 4;
+  localparam int LANES = 4;
   localparam int CLEAN_SPARE = 10;
 
   typedef struct packed {
@@ -54,6 +63,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
+    logic [3:0] tag;
     logic cross_flag;
     logic root_valid;
     logic label_valid;
@@ -66,7 +76,10 @@ module cmu_union
     logic [SIZE_BITS-1:0] size;
   } set_sum_t;
 
+  // The newest record of a set is the head of its member tree, and the rank bounds the tree's
+  // depth of branches (see the descriptor's children).
   typedef struct packed {
+    logic [3:0] rank;
     set_sum_t sum;
     logic [8:0] newest;
   } set_data_t;
@@ -86,10 +99,10 @@ module cmu_union
   typedef struct packed {
     side_state_t state;
     logic hopped;
-    logic via;
+    logic [1:0] via;
     logic [ROOT_BITS-1:0] root;
     logic [ROOT_BITS-1:0] node;
-    set_sum_t word;
+    set_data_t word;
   } side_t;
 
   typedef struct packed {
@@ -100,10 +113,11 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
+    logic [3:0] tag;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
-    return {6'd0, data};
+    return {2'd0, data};
   endfunction
 
   function automatic logic [31:0] link_word(input logic [ROOT_BITS-1:0] parent);
@@ -111,7 +125,11 @@ module cmu_union
   endfunction
 
   function automatic logic [1:0] bank_of(input logic [ROOT_BITS-1:0] root);
-    return {root[ROOT_BITS-1], root[0]};
+    return root[1:0];
+  endfunction
+
+  function automatic logic [7:0] word_of(input logic [ROOT_BITS-1:0] root);
+    return {root[ROOT_BITS-1], root[8:2]};
   endfunction
 
   // Every bit below the first one is set in the prefix, so that a pick takes a few gate levels
@@ -156,7 +174,8 @@ module cmu_union
     .lookup_label(push_label),
     .root_valid(push_root_valid),
     .label_valid(push_label_valid),
-    .root_counted(push_root_counted)
+    .root_counted(push_root_counted),
+    .used(root_used)
   );
 
   // intake queue
@@ -174,6 +193,7 @@ module cmu_union
     boundary: push_boundary,
     size: push_size,
     arrival: push_arrival,
+    tag: push_tag,
     cross_flag: push_cross,
     root_valid: push_root_valid,
     label_valid: push_label_valid,
@@ -226,28 +246,37 @@ module cmu_union
 
   // window, set-root entries and link queues
   side_t side [SIDES];
-  logic [1:0][ROOT_BITS-1:0] hop_node;
-  logic [1:0] hop_hit;
+  logic [LANES-1:0][ROOT_BITS-1:0] hop_node;
+  logic [LANES-1:0] hop_hit;
   slot_t slot [SLOTS];
-  logic [3:0] slot_count;
+  logic head_valid;
+  logic [3:0] window_count;
+  logic [SLOTS-1:0] slot_valid;
+
+  always_comb begin
+    slot_valid[0] = head_valid;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_valid[index] = window_count >= 4'(index);
+    end
+  end
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_dirty;
   logic [ROOT_BITS-1:0] entry_root [ENTRIES];
   set_data_t entry_data [ENTRIES];
 
-  logic [ROOT_BITS-1:0] link_child [2][LINK_DEPTH];
-  logic [ROOT_BITS-1:0] link_parent [2][LINK_DEPTH];
-  logic [LINK_DEPTH-1:0] link_valid [2];
-  logic [1:0] link_write_index [2];
-  logic [1:0] link_read_index [2];
-  logic [ROOT_BITS-1:0] link_head_child [2];
-  logic [ROOT_BITS-1:0] link_head_parent [2];
+  logic [ROOT_BITS-1:0] link_child [LANES][LINK_DEPTH];
+  logic [ROOT_BITS-1:0] link_parent [LANES][LINK_DEPTH];
+  logic [LINK_DEPTH-1:0] link_valid [LANES];
+  logic [1:0] link_write_index [LANES];
+  logic [1:0] link_read_index [LANES];
+  logic [ROOT_BITS-1:0] link_head_child [LANES];
+  logic [ROOT_BITS-1:0] link_head_parent [LANES];
 
-  assign link_head_child[0] = link_child[0][link_read_index[0]];
-  assign link_head_child[1] = link_child[1][link_read_index[1]];
-  assign link_head_parent[0] = link_parent[0][link_read_index[0]];
-  assign link_head_parent[1] = link_parent[1][link_read_index[1]];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_link_head
+    assign link_head_child[lane] = link_child[lane][link_read_index[lane]];
+    assign link_head_parent[lane] = link_parent[lane][link_read_index[lane]];
+  end
 
   logic [ROOT_BITS-1:0] apply_parent;
   logic apply_evict;
@@ -295,8 +324,27 @@ module cmu_union
     return (value.state == SIDE_FRESH) | (value.state == SIDE_DONE) | (value.state == SIDE_WORD);
   endfunction
 
-  assign head_ready = (slot_count != 4'd0) & side_ready(side[0]) & (slot[0].same | side_ready(side[1]));
+  assign head_ready = head_valid & side_ready(side[0]) & (slot[0].same | side_ready(side[1]));
   assign fire = head_ready & link_room & spare;
+
+  // The head is refilled from the oldest ready record of the window, so a record whose find is
+  // still running lets the records behind it pass. Readiness is taken from the side registers, so
+  // the choice and the move start from flops. Records that share a root keep their order, because
+  // the later one follows the earlier and is not ready before it is decided.
+  logic [SLOTS-1:0] slot_ready;
+  logic [SLOTS-1:0] chosen;
+  logic move;
+
+  always_comb begin
+    slot_ready = '0;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_ready[index] = slot_valid[index] & side_ready(side[2 * index])
+          & (slot[index].same | side_ready(side[2 * index + 1]));
+    end
+    chosen = slot_ready & ~(slot_ready - 1'b1);
+  end
+
+  assign move = (slot_ready != '0) & (!head_valid | fire);
 
   assign root_valid = side[0].state != SIDE_FRESH;
   assign root_node = side[0].node;
@@ -349,13 +397,49 @@ module cmu_union
   // apply stage: the set word of the parent is summed into its entry a cycle after the decision
   // The decision picks the two set words, so the apply stage starts from flops. An entry that the
   // apply stage writes in the same cycle passes its new word on.
-  set_sum_t apply_root_data;
-  set_sum_t apply_label_data;
+  set_data_t apply_root_data;
+  set_data_t apply_label_data;
   logic apply_parity;
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
+  logic [3:0] apply_tag;
+  logic apply_root_child;
+  logic apply_label_child;
   set_data_t next_data;
+
+  // Member tree: the decided record is the new head, and its children are the heads of the sets it
+  // joins, the lower-ranked first. Emission walks the first child before the second, so its stack
+  // holds at most one entry a rank.
+  logic [3:0] tree_rank;
+  logic second_higher;
+
+  always_comb begin
+    second_higher = apply_root_data.rank >= apply_label_data.rank;
+    if (apply_root_child & apply_label_child) begin
+      tree_rank = second_higher ? apply_root_data.rank : apply_label_data.rank;
+      if (apply_root_data.rank == apply_label_data.rank) begin
+        tree_rank = tree_rank + 4'd1;
+      end
+    end else if (apply_root_child) begin
+      tree_rank = apply_root_data.rank;
+    end else if (apply_label_child) begin
+      tree_rank = apply_label_data.rank;
+    end else begin
+      tree_rank = '0;
+    end
+    if (apply_root_child & apply_label_child) begin
+      decided_children = second_higher
+          ? {1'b1, apply_label_data.newest, 1'b1, apply_root_data.newest}
+          : {1'b1, apply_root_data.newest, 1'b1, apply_label_data.newest};
+    end else if (apply_root_child) begin
+      decided_children = {1'b1, apply_root_data.newest, 10'd0};
+    end else if (apply_label_child) begin
+      decided_children = {1'b1, apply_label_data.newest, 10'd0};
+    end else begin
+      decided_children = '0;
+    end
+  end
 
   always_comb begin
     target_data = '0;
@@ -364,10 +448,12 @@ module cmu_union
         target_data = target_data | entry_data[entry];
       end
     end
-    next_data.sum.parity = apply_root_data.parity ^ apply_label_data.parity ^ apply_parity;
-    next_data.sum.boundary = apply_root_data.boundary | apply_label_data.boundary | apply_boundary;
-    next_data.sum.size = add_sizes(apply_root_data.size, apply_label_data.size, apply_size);
+    next_data.sum.parity = apply_root_data.sum.parity ^ apply_label_data.sum.parity ^ apply_parity;
+    next_data.sum.boundary = apply_root_data.sum.boundary | apply_label_data.sum.boundary
+        | apply_boundary;
+    next_data.sum.size = add_sizes(apply_root_data.sum.size, apply_label_data.sum.size, apply_size);
     next_data.newest = apply_arrival;
+    next_data.rank = tree_rank;
   end
 
   // The set word of a reused entry is handed to every side that holds its root, so that a side
@@ -379,32 +465,32 @@ module cmu_union
   assign spill_root = apply_evict_root;
 
   // set words of the head
-  set_sum_t root_entry_data;
-  set_sum_t label_entry_data;
-  set_sum_t head_root_data;
-  set_sum_t head_label_data;
+  set_data_t root_entry_data;
+  set_data_t label_entry_data;
+  set_data_t head_root_data;
+  set_data_t head_label_data;
 
   always_comb begin
     root_entry_data = '0;
     label_entry_data = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (root_hits[entry]) begin
-        root_entry_data = root_entry_data | entry_data[entry].sum;
+        root_entry_data = root_entry_data | entry_data[entry];
       end
       if (label_hits[entry]) begin
-        label_entry_data = label_entry_data | entry_data[entry].sum;
+        label_entry_data = label_entry_data | entry_data[entry];
       end
     end
     if (apply_valid & ((apply_target & root_hits) != '0)) begin
-      root_entry_data = next_data.sum;
+      root_entry_data = next_data;
     end
     if (apply_valid & ((apply_target & label_hits) != '0)) begin
-      label_entry_data = next_data.sum;
+      label_entry_data = next_data;
     end
 
     head_root_data = side[0].word;
     if (spill_now & (root_node == spill_root)) begin
-      head_root_data = target_data.sum;
+      head_root_data = target_data;
     end
     if (root_hits != '0) begin
       head_root_data = root_entry_data;
@@ -415,7 +501,7 @@ module cmu_union
 
     head_label_data = side[1].word;
     if (spill_now & (label_node == spill_root)) begin
-      head_label_data = target_data.sum;
+      head_label_data = target_data;
     end
     if (label_hits != '0) begin
       head_label_data = label_entry_data;
@@ -440,6 +526,9 @@ module cmu_union
       apply_boundary <= 1'b0;
       apply_size <= '0;
       apply_arrival <= '0;
+      apply_tag <= '0;
+      apply_root_child <= 1'b0;
+      apply_label_child <= 1'b0;
     end else begin
       apply_valid <= fire;
       apply_root <= side[0].root;
@@ -454,13 +543,17 @@ module cmu_union
       apply_boundary <= slot[0].boundary & !slot[0].counted;
       apply_size <= slot[0].counted ? '0 : slot[0].size;
       apply_arrival <= slot[0].arrival;
+      apply_tag <= slot[0].tag;
+      apply_root_child <= root_valid;
+      apply_label_child <= label_valid & !nodes_same;
     end
   end
 
-  // The descriptor of a decided record is written with the set root of its decision, where the
-  // emitter starts its find.
+  // The descriptor of a decided record is written with the set root of its decision and the heads
+  // of the sets it joined.
   assign decided_valid = apply_valid;
   assign decided_arrival = apply_arrival;
+  assign decided_tag = apply_tag;
   assign decided_root = apply_root;
   assign decided_parent = apply_parent;
 
@@ -476,35 +569,35 @@ module cmu_union
       end
       for (int index = 0; index < SLOTS; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
-            | ((slot_count > 4'(index)) & (side[2 * index].root[ROOT_BITS-1] == half[0]));
+            | (slot_valid[index] & (side[2 * index].root[ROOT_BITS-1] == half[0]));
       end
     end
   end
 
-  // A fresh root without the cross flag has one run in the window and is never the label of
-  // another run, so nothing will look its word up, and its link is not written.
+  // Every linked root gets its link, also a fresh root that no find will look up again, because
+  // emission takes every used root whose word is a set word for a set root.
   logic link_needed;
-  logic [1:0] link_push;
+  logic [LANES-1:0] link_push;
 
-  assign link_needed = !nodes_same & (slot[0].cross_flag | root_valid | root_less);
+  assign link_needed = !nodes_same;
 
   // A side that followed links leaves its root linked to the new set root, so that the next find
   // from that root takes one step. Such a write goes only into a ring with two spare places that
   // the decision does not use and that holds no link of the same root, because a read takes the
   // OR of every matching ring entry.
-  logic [1:0] shorten;
-  logic [1:0][ROOT_BITS-1:0] shorten_child;
-  logic [1:0] ring_low;
-  logic [1:0][1:0] side_pending;
+  logic [LANES-1:0] shorten;
+  logic [LANES-1:0][ROOT_BITS-1:0] shorten_child;
+  logic [LANES-1:0] ring_low;
+  logic [1:0][LANES-1:0] side_pending;
   logic [1:0] root_off_parent;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       ring_low[lane] = $countones(link_valid[lane]) <= 1;
     end
     for (int half = 0; half < 2; half++) begin
       side_pending[half] = '0;
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int index = 0; index < LINK_DEPTH; index++) begin
           if (link_valid[lane][index] & (link_child[lane][index] == side[half].root)) begin
             side_pending[half][lane] = 1'b1;
@@ -516,8 +609,8 @@ module cmu_union
 
   always_comb begin
     link_room = 1'b1;
-    for (int lane = 0; lane < 2; lane++) begin
-      link_push[lane] = fire & link_needed & (child[0] == lane[0]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_push[lane] = fire & link_needed & (child[1:0] == lane[1:0]);
       if (link_valid[lane] == '1) begin
         link_room = 1'b0;
       end
@@ -528,14 +621,14 @@ module cmu_union
       root_off_parent[half] = (root_less | nodes_same) ? (side[half].root != root_node)
           : (side[half].root != label_node);
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic root_shortens;
       logic label_shortens;
 
-      root_shortens = side[0].hopped & root_off_parent[0] & (side[0].root[0] == lane[0])
+      root_shortens = side[0].hopped & root_off_parent[0] & (side[0].root[1:0] == lane[1:0])
           & (side_pending[0] == '0);
       label_shortens = !slot[0].same & side[1].hopped & root_off_parent[1]
-          & (side[1].root[0] == lane[0]) & (side_pending[1] == '0);
+          & (side[1].root[1:0] == lane[1:0]) & (side_pending[1] == '0);
       shorten[lane] = fire & !link_push[lane] & ring_low[lane] & (root_shortens | label_shortens);
       shorten_child[lane] = root_shortens ? side[0].root : side[1].root;
     end
@@ -547,8 +640,8 @@ module cmu_union
   logic [4:0] spare_count;
   logic clean_urgent;
   logic clean_early;
-  logic [ENTRIES-1:0] clean_candidates [2];
-  logic [ENTRIES-1:0] clean_pick [2];
+  logic [ENTRIES-1:0] clean_candidates [LANES];
+  logic [ENTRIES-1:0] clean_pick [LANES];
   logic [3:0] bank_urgent;
 
   always_comb begin
@@ -556,10 +649,10 @@ module cmu_union
     for (int entry = 0; entry < ENTRIES; entry++) begin
       spare_count = spare_count + {4'd0, !(entry_valid[entry] & entry_dirty[entry])};
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         clean_candidates[lane][entry] = entry_valid[entry] & entry_dirty[entry]
-            & !(apply_valid & apply_target[entry]) & (entry_root[entry][0] == lane[0])
+            & !(apply_valid & apply_target[entry]) & (entry_root[entry][1:0] == lane[1:0])
             & (clean_early | closed_half[entry_root[entry][ROOT_BITS-1]]);
       end
     end
@@ -579,26 +672,21 @@ module cmu_union
       clean_urgent <= spare_count < 5'd5;
       clean_early <= spare_count <= 5'(CLEAN_SPARE);
       bank_urgent <= '0;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (link_valid[lane] == '1) begin
-          bank_urgent[{link_head_child[lane][ROOT_BITS-1], lane[0]}] <= 1'b1;
-        end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (clean_urgent & clean_pick[lane][entry]) begin
-            bank_urgent[{entry_root[entry][ROOT_BITS-1], lane[0]}] <= 1'b1;
-          end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((link_valid[lane] == '1) | (clean_urgent & (clean_pick[lane] != '0))) begin
+          bank_urgent[lane] <= 1'b1;
         end
       end
     end
   end
 
-  // read issue per bank pair, oldest side first
+  // read issue per bank, oldest side first
   // A side that leaves the window is cleared to fresh, so requests need no window bound. A read
   // that loses its bank to an urgent write is dropped and asked for again.
   logic [SIDES-1:0] request;
-  logic [1:0][SIDES-1:0] grant;
-  logic [1:0] issue;
-  logic [1:0][ROOT_BITS-1:0] issue_node;
+  logic [LANES-1:0][SIDES-1:0] grant;
+  logic [LANES-1:0] issue;
+  logic [LANES-1:0][ROOT_BITS-1:0] issue_node;
   logic [3:0] bank_read;
 
   always_comb begin
@@ -606,12 +694,11 @@ module cmu_union
       request[index] = (side[index].state == SIDE_NEED)
           | ((side[index].state == SIDE_HOP) & !hop_hit[side[index].via]);
     end
-    bank_read = '0;
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       grant[lane] = '0;
       issue_node[lane] = '0;
       for (int index = SIDES - 1; index >= 0; index--) begin
-        if (request[index] & (side[index].node[0] == lane[0])) begin
+        if (request[index] & (side[index].node[1:0] == lane[1:0])) begin
           grant[lane] = '0;
           grant[lane][index] = 1'b1;
         end
@@ -621,20 +708,20 @@ module cmu_union
           issue_node[lane] = issue_node[lane] | side[index].node;
         end
       end
-      issue[lane] = (grant[lane] != '0) & !bank_urgent[{issue_node[lane][ROOT_BITS-1], lane[0]}];
-      bank_read[{issue_node[lane][ROOT_BITS-1], lane[0]}] = issue[lane];
+      issue[lane] = (grant[lane] != '0) & !bank_urgent[lane] & !parent_taken[lane];
+      bank_read[lane] = issue[lane];
     end
   end
 
   // link drains and cleaning on the banks left
-  // Each bank pair keeps the entry it will clean next in a register, and the choice moves on once
+  // Each bank keeps the entry it will clean next in a register, and the choice moves on once
   // that entry is clean or no longer waits.
-  logic [1:0] drain;
-  logic [1:0] clean;
-  logic [1:0] clean_live;
-  logic [ROOT_BITS-1:0] clean_root [2];
-  set_data_t clean_data [2];
-  logic [ENTRIES-1:0] clean_other [2];
+  logic [LANES-1:0] drain;
+  logic [LANES-1:0] clean;
+  logic [LANES-1:0] clean_live;
+  logic [ROOT_BITS-1:0] clean_root [LANES];
+  set_data_t clean_data [LANES];
+  logic [ENTRIES-1:0] clean_other [LANES];
 
   // Cleaning waits for any read wanted on its bank, rather than for the grant, to keep the
   // grant out of the entry updates. On an urgent bank reads are held back, so it goes ahead.
@@ -648,16 +735,15 @@ module cmu_union
         bank_wanted[bank_of(side[index].node)] = 1'b1;
       end
     end
-    for (int lane = 0; lane < 2; lane++) begin
-      drain[lane] = link_valid[lane][link_read_index[lane]]
-          & !bank_read[{link_head_child[lane][ROOT_BITS-1], lane[0]}];
+    for (int lane = 0; lane < LANES; lane++) begin
+      drain[lane] = link_valid[lane][link_read_index[lane]] & !bank_read[lane]
+          & !parent_taken[lane];
     end
     for (int bank = 0; bank < 4; bank++) begin
       clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank])
-          | (link_valid[bank[0]][link_read_index[bank[0]]]
-          & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1]));
+          | link_valid[bank][link_read_index[bank]] | parent_taken[bank];
     end
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [ENTRIES-1:0] others;
       logic [2*ENTRIES-1:0] others_first;
 
@@ -670,7 +756,7 @@ module cmu_union
         end
       end
       clean_live[lane] = (clean_pick[lane] & clean_candidates[lane]) != '0;
-      clean[lane] = clean_live[lane] & !clean_blocked[{clean_root[lane][ROOT_BITS-1], lane[0]}];
+      clean[lane] = clean_live[lane] & !clean_blocked[lane];
       others = clean_candidates[lane] & ~clean_pick[lane];
       others_first = first_one({{ENTRIES{1'b0}}, others});
       clean_other[lane] = others_first[ENTRIES-1:0];
@@ -679,10 +765,11 @@ module cmu_union
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      clean_pick[0] <= '0;
-      clean_pick[1] <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        clean_pick[lane] <= '0;
+      end
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (clean[lane] | !clean_live[lane]) begin
           clean_pick[lane] <= clean_other[lane];
         end
@@ -690,15 +777,25 @@ module cmu_union
     end
   end
 
+  // Emission reads a bank that no side asked for and no write held in the last cycle, and goes
+  // first there, so that its reads start from flops. A side that asks for that bank only now waits
+  // a cycle, and links and cleaning take what is left.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parent_held <= '1;
+    end else begin
+      parent_held <= bank_wanted | bank_urgent;
+    end
+  end
+
   // Every read also looks up the entries and the link queue when its data come back, and a hit
   // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
   // changes in between touches only nodes that the decision of that cycle has already told its
   // sides about, and a link of the node read cannot drain, because the read holds its bank.
-  logic [1:0][ROOT_BITS-1:0] issued_node;
-  logic [1:0] issued_epoch;
-  logic [1:0] issued_entry;
-  logic [1:0] issued_link;
-  logic [1:0][ROOT_BITS-1:0] issued_parent;
+  logic [LANES-1:0][ROOT_BITS-1:0] issued_node;
+  logic [LANES-1:0] issued_entry;
+  logic [LANES-1:0] issued_link;
+  logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -709,8 +806,7 @@ module cmu_union
   end
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      issued_epoch[lane] = issued_node[lane][ROOT_BITS-1];
+    for (int lane = 0; lane < LANES; lane++) begin
       issued_entry[lane] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_valid[entry] & (entry_root[entry] == issued_node[lane])) begin
@@ -730,21 +826,20 @@ module cmu_union
 
   // side updates
   side_t side_next [SIDES];
-  logic [1:0][31:0] lane_data;
+  logic [LANES-1:0][31:0] lane_data;
 
-  assign lane_data[0] = parent_read_data[{issued_epoch[0], 1'b0}];
-  assign lane_data[1] = parent_read_data[{issued_epoch[1], 1'b1}];
+  assign lane_data = parent_read_data;
 
   // A side that follows a link is looked up in the entries as its data come back, and the matches
   // are registered, so that the hit reaches the read grant through an OR alone. Only an entry
   // written by the decision of that cycle can have changed its root since, and it now holds the
   // parent of that decision.
-  logic [1:0][ROOT_BITS-1:0] hop_target;
-  logic [1:0][ENTRIES-1:0] hop_match;
+  logic [LANES-1:0][ROOT_BITS-1:0] hop_target;
+  logic [LANES-1:0][ENTRIES-1:0] hop_match;
   logic [ENTRIES-1:0] entry_written;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       hop_target[lane] = issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
     end
   end
@@ -754,7 +849,7 @@ module cmu_union
       hop_node <= '0;
       hop_match <= '0;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         hop_node[lane] <= hop_target[lane];
         for (int entry = 0; entry < ENTRIES; entry++) begin
           hop_match[lane][entry] <= entry_root[entry] == hop_target[lane];
@@ -766,7 +861,7 @@ module cmu_union
   assign entry_written = apply_valid ? (apply_target & entry_valid) : '0;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       hop_hit[lane] = ((hop_match[lane] & entry_valid & ~entry_written) != '0)
           | ((entry_written != '0) & (hop_node[lane] == apply_parent));
     end
@@ -778,12 +873,12 @@ module cmu_union
 
   always_comb begin
     for (int index = 0; index < SIDES; index++) begin
-      logic lane;
+      logic [1:0] lane;
       logic [31:0] data;
       logic [ROOT_BITS-1:0] effective;
 
       side_next[index] = side[index];
-      lane = side[index].node[0];
+      lane = side[index].node[1:0];
       data = issued_link[lane] ? link_word(issued_parent[lane]) : lane_data[lane];
       effective = side[index].node;
       case (side[index].state)
@@ -815,7 +910,7 @@ module cmu_union
             side_next[index].node = data[ROOT_BITS-1:0];
           end else begin
             side_next[index].state = SIDE_WORD;
-            side_next[index].word = data[25:9];
+            side_next[index].word = data[29:0];
           end
         end
         default: begin
@@ -824,7 +919,7 @@ module cmu_union
       if (spill_now & has_node(side[index].state) & (effective == spill_root)) begin
         side_next[index].state = SIDE_DONE;
         side_next[index].node = spill_root;
-        side_next[index].word = target_data.sum;
+        side_next[index].word = target_data;
       end
       if (fire & (((side[index].state == SIDE_FOLLOW)
           & ((side[index].root == side[0].root) | (side[index].root == side[1].root)))
@@ -846,8 +941,8 @@ module cmu_union
   logic enter_counted;
   logic [ROOT_BITS-1:0] enter_root [2];
 
-  assign enter = (queue_count != 3'd0) & ((slot_count < 4'(SLOTS)) | fire);
-  assign enter_index = slot_count - {3'd0, fire};
+  assign enter = (queue_count != 3'd0) & ((window_count < 4'(SLOTS - 1)) | move);
+  assign enter_index = window_count + 4'd1 - {3'd0, move};
   assign enter_root[0] = queue[0].root;
   assign enter_root[1] = queue[0].label;
 
@@ -856,7 +951,7 @@ module cmu_union
     for (int half = 0; half < 2; half++) begin
       enter_follow[half] = 1'b0;
       for (int index = 0; index < SLOTS; index++) begin
-        if ((slot_count > 4'(index)) & ((enter_root[half] == side[2 * index].root)
+        if (slot_valid[index] & ((enter_root[half] == side[2 * index].root)
             | (enter_root[half] == side[2 * index + 1].root))) begin
           enter_follow[half] = 1'b1;
         end
@@ -872,7 +967,7 @@ module cmu_union
       end
     end
     for (int index = 0; index < SLOTS; index++) begin
-      if ((slot_count > 4'(index)) & (queue[0].root == side[2 * index].root)) begin
+      if (slot_valid[index] & (queue[0].root == side[2 * index].root)) begin
         enter_counted = 1'b1;
       end
     end
@@ -882,7 +977,7 @@ module cmu_union
       enter_side[half].node = enter_root[half];
       enter_side[half].word = '0;
       enter_side[half].hopped = 1'b0;
-      enter_side[half].via = 1'b0;
+      enter_side[half].via = '0;
       if (!enter_valid[half] | ((half == 1) & (queue[0].root == queue[0].label))) begin
         enter_side[half].state = SIDE_FRESH;
       end else if (enter_follow[half]) begin
@@ -897,7 +992,7 @@ module cmu_union
       end
       if (spill_now & has_node(enter_side[half].state) & (enter_side[half].node == spill_root)) begin
         enter_side[half].state = SIDE_DONE;
-        enter_side[half].word = target_data.sum;
+        enter_side[half].word = target_data;
       end
       if (fire & (((enter_side[half].state == SIDE_FOLLOW)
           & ((enter_root[half] == side[0].root) | (enter_root[half] == side[1].root)))
@@ -915,11 +1010,54 @@ module cmu_union
     enter_slot.boundary = queue[0].boundary;
     enter_slot.size = queue[0].size;
     enter_slot.arrival = queue[0].arrival;
+    enter_slot.tag = queue[0].tag;
+  end
+
+  // A record that moves to the head is ready, so of its side updates only the last decision and a
+  // reused entry apply, and they are made here without the read data.
+  function automatic side_t settle(input side_t value);
+    side_t next;
+    next = value;
+    if (value.state == SIDE_WORD) begin
+      next.state = SIDE_DONE;
+    end
+    if (spill_now & has_node(value.state) & (value.node == spill_root)) begin
+      next.state = SIDE_DONE;
+      next.node = spill_root;
+      next.word = target_data;
+    end
+    if (fire & has_node(value.state) & ((value.node == root_node) | (value.node == label_node))) begin
+      next.state = SIDE_DONE;
+      next.node = parent;
+    end
+    return next;
+  endfunction
+
+  slot_t moved_slot;
+  side_t moved_side [2];
+  logic [SLOTS-1:0] passed;
+
+  always_comb begin
+    moved_slot = '0;
+    moved_side[0] = '0;
+    moved_side[1] = '0;
+    passed[0] = 1'b0;
+    for (int index = 1; index < SLOTS; index++) begin
+      passed[index] = passed[index - 1] | chosen[index];
+    end
+    for (int index = 1; index < SLOTS; index++) begin
+      if (chosen[index]) begin
+        moved_slot = moved_slot | slot[index];
+        moved_side[0] = moved_side[0] | settle(side[2 * index]);
+        moved_side[1] = moved_side[1] | settle(side[2 * index + 1]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_count <= '0;
+      head_valid <= 1'b0;
+      window_count <= '0;
       for (int index = 0; index < SLOTS; index++) begin
         slot[index] <= '0;
       end
@@ -927,17 +1065,36 @@ module cmu_union
         side[index] <= '0;
       end
     end else begin
-      slot_count <= slot_count + {3'd0, enter} - {3'd0, fire};
-      for (int index = 0; index < SLOTS; index++) begin
+      head_valid <= move | (head_valid & !fire);
+      window_count <= window_count + {3'd0, enter} - {3'd0, move};
+
+      // head
+      if (move) begin
+        slot[0] <= moved_slot;
+        side[0] <= moved_side[0];
+        side[1] <= moved_side[1];
+      end else if (fire) begin
+        side[0] <= '0;
+        side[1] <= '0;
+      end else begin
+        side[0] <= side_next[0];
+        side[1] <= side_next[1];
+      end
+
+      // window, closing up behind the record that moved
+      for (int index = 1; index < SLOTS; index++) begin
+        logic shift;
+
+        shift = move & passed[index];
         if (enter & (enter_index == 4'(index))) begin
           slot[index] <= enter_slot;
           side[2 * index] <= enter_side[0];
           side[2 * index + 1] <= enter_side[1];
-        end else if (fire & (index < SLOTS - 1)) begin
+        end else if (shift & (index < SLOTS - 1)) begin
           slot[index] <= slot[(index + 1) % SLOTS];
           side[2 * index] <= side_next[(2 * index + 2) % SIDES];
           side[2 * index + 1] <= side_next[(2 * index + 3) % SIDES];
-        end else if (fire) begin
+        end else if (shift) begin
           side[2 * index] <= '0;
           side[2 * index + 1] <= '0;
         end else begin
@@ -975,6 +1132,15 @@ module cmu_union
     end
   end
 
+  logic [ENTRIES-1:0] entry_cleaned;
+
+  always_comb begin
+    entry_cleaned = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_cleaned = entry_cleaned | (clean[lane] ? clean_pick[lane] : '0);
+    end
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -988,7 +1154,7 @@ module cmu_union
       end else if ((fire & drop[entry]) | clear_entries[entry]) begin
         entry_valid[entry] <= 1'b0;
         entry_dirty[entry] <= 1'b0;
-      end else if ((clean[0] & clean_pick[0][entry]) | (clean[1] & clean_pick[1][entry])) begin
+      end else if (entry_cleaned[entry]) begin
         entry_dirty[entry] <= 1'b0;
       end
     end
@@ -1006,7 +1172,7 @@ module cmu_union
   // The queue is a ring, so that a push does not wait for this cycle's drain.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         link_valid[lane] <= '0;
         link_write_index[lane] <= '0;
         link_read_index[lane] <= '0;
@@ -1016,7 +1182,7 @@ module cmu_union
         end
       end
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (link_push[lane] | shorten[lane]) begin
           link_write_index[lane] <= link_write_index[lane] + 2'd1;
           link_child[lane][link_write_index[lane]] <= shorten[lane] ? shorten_child[lane] : child;
@@ -1041,20 +1207,20 @@ module cmu_union
     for (int bank = 0; bank < 4; bank++) begin
       parent_enable[bank] = 1'b0;
       parent_write[bank] = 1'b0;
-      parent_address[bank] = issue_node[bank[0]][8:1];
+      parent_address[bank] = word_of(issue_node[bank]);
       parent_write_data[bank] = '0;
       if (bank_read[bank]) begin
         parent_enable[bank] = 1'b1;
-      end else if (drain[bank[0]] & (link_head_child[bank[0]][ROOT_BITS-1] == bank[1])) begin
+      end else if (drain[bank]) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = link_head_child[bank[0]][8:1];
-        parent_write_data[bank] = link_word(link_head_parent[bank[0]]);
-      end else if (clean[bank[0]] & (clean_root[bank[0]][ROOT_BITS-1] == bank[1])) begin
+        parent_address[bank] = word_of(link_head_child[bank]);
+        parent_write_data[bank] = link_word(link_head_parent[bank]);
+      end else if (clean[bank]) begin
         parent_enable[bank] = 1'b1;
         parent_write[bank] = 1'b1;
-        parent_address[bank] = clean_root[bank[0]][8:1];
-        parent_write_data[bank] = root_word(clean_data[bank[0]]);
+        parent_address[bank] = word_of(clean_root[bank]);
+        parent_write_data[bank] = root_word(clean_data[bank]);
       end
     end
   end
@@ -1071,7 +1237,7 @@ module cmu_union
         busy_now[half] = busy_now[half] | (entry_valid[entry] & entry_dirty[entry]
             & (entry_root[entry][ROOT_BITS-1] == half[0]));
       end
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int index = 0; index < LINK_DEPTH; index++) begin
           busy_now[half] = busy_now[half] | (link_valid[lane][index]
               & (link_child[lane][index][ROOT_BITS-1] == half[0]));
