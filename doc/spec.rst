@@ -207,11 +207,11 @@ because the first records of the next window are decided among its last.
 
 The present structure therefore still misses the rate on windows with
 joins. The bench's throughput windows (266 runs, about 16% of runs reusing
-an earlier root) read 266 cycles, 266.61 over a run of 64 windows, and its
-spanning windows (64% of runs in clusters of several runs) 284, against
-266.67 (record "Sustained rate on the RTL", section "Decisions out of
-order and member trees"). At 16 sites the bench reads 172 and 179 against
-170.67. What is left is the two-epoch bound. Merging need not wait for the
+an earlier root) take 268 cycles at the result port (266 at intake), its
+spanning windows (64% of runs in clusters of several runs) 284 and its
+dense windows (85%) 283, against 266.67 (record "Sustained rate on the
+RTL", section "Decisions out of order and member trees"). At 16 sites the
+bench reads 172, 179 and 183 against 170.67. What is left is the two-epoch bound. Merging need not wait for the
 window two back to be emitted once the parent store is needed only until
 the emitter has read the window's used roots, and the descriptor store
 holds three windows.

@@ -235,3 +235,26 @@ top on its legalized placement, and the placed top of 534611e passes::
 
 The same check still fails that run's global-placement database, where
 cells lie in the macros' keep-outs before legalization.
+
+Placement of the merged rate RTL
+--------------------------------
+
+The rate rework (decisions out of order, member trees, four banks per
+epoch) was placed on the committed flow of 534611e, with placement density
+0.70 and the reset register moved east, on the tile views of c424fa4's
+layout, at six threads. At that density it fits the committed 36.048 um
+columns (78% utilization after placement), where at 0.60 detailed
+placement had left 180 buffers without a site. ``report_checks`` on
+3_place.odb at SS with ideal clocks::
+
+    RTL       cells at synthesis   setup      TNS
+    1b1a209   about 55,300         -9.3 ps    -11.1 ps   (density 0.70 only)
+    c5d80b5   about 58,900         -189.3 ps  -126.8 ns
+    bf82295   58,872               -266.8 ps  -125.9 ns
+
+    -266.8 decided_valid -> u_parent_ram2 addr_in
+
+The worst paths on bf82295, the RTL of the merge, are the union unit's
+read issue of the previous record (runs/throughput.rst, "Placement of the
+member trees"). The out-of-order head alone (1b1a209) placed within 10 ps.
+Clock tree, routing and hold were not run on any of these.

@@ -19,11 +19,14 @@ on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 last signed-off state. Since then the RTL has changed for three faults
 (RTL freeze, below): intake now stops at a window boundary decided for the
 whole unit, the top's union unit and emitter were reworked toward one run
-a cycle, and the tile's descriptor ports are held to the specification's
-430 ps. The tile has been laid out again on the new RTL and its layout
-checks pass, but the sustained rate is still missed, so `test=throughput`
-fails at both levels and the top has not been laid out (Since release 1.0,
-below; signoff/pending).
+a cycle (decisions out of arrival order, per-set member trees, the parent
+store spread over four banks per epoch), and the tile's descriptor ports
+are held to the specification's 430 ps. The tile has been laid out again
+on the new RTL and its layout checks pass, but the sustained rate is still
+missed on windows whose runs join earlier clusters, so `test=throughput`
+fails at both levels, and the top, whose reworked union unit places at
+-266.8 ps, has not been laid out (Since release 1.0, below;
+signoff/pending).
 
 Release 1.0
 -----------
@@ -52,27 +55,28 @@ Since release 1.0
 -----------------
 
 These figures are of the RTL after release 1.0. The bench figures are of
-commit 756afd2 and were the same after the union unit's timing changes of
-268cce5 (`signoff run signoff/cmu.toml --only design,bench`, and
-`tests/sites16/run.sh` at 16 sites); the tile figures are of its layout at
-commit c424fa4, the first at which the tile's flow holds its frozen
-outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 5
-signoff/cmu_tile.toml`), records in runs/window_stop.rst,
-runs/tile_stop_layout.rst and runs/throughput.rst.
+commit 6b89ae1 (`signoff run signoff/cmu.toml --only design,bench`, and
+`tests/sites16/run.sh` at 16 sites); the tile figures are of its layout
+with the clock balance of commit 1001bd4 on the RTL of c424fa4, the first
+at which the tile's flow holds its frozen outline (`make LEVEL=cmu_tile
+finish`, then `signoff run -j 4 signoff/cmu_tile.toml`); the top's
+placement is `make LEVEL=cmu place` on the RTL of 6b89ae1 with the tile's
+views. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
+runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
-| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 270 at 25 sites (267 at intake, 270 at the result port); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
-| Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 314 at 25 sites, 193 at 16 (430 and 260 on c4e9e69) | missed, listed in signoff/pending |
-| Sustained rate, dense windows (85% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 317 at 25 sites, 206 at 16 | missed, listed in signoff/pending |
+| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 268 at 25 sites (266 at intake, 268 at the result port); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
+| Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 284 at 25 sites, 179 at 16 (430 and 260 on c4e9e69, 314 and 193 on 756afd2) | missed, listed in signoff/pending |
+| Sustained rate, dense windows (85% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 283 at 25 sites, 183 at 16 (317 and 206 on 756afd2) | missed, listed in signoff/pending |
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
 | Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.18 mV, 0.19%; VSS 1.35 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +27.0 ps / +5.6 ps (sign-off); 26,531 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 228.5 to 290.2 ps, 61.6 ps skew at SS; 132.1 to 169.6 ps, 37.5 ps at FF (the stage's report) | skew inside the share, insertion 5.2 ps over it; listed in signoff/pending |
-| Top layout on the new RTL | not negative at SS | not laid out; placement trials read -179.3 ps (TNS -111.07 ns) on b89be78 and -43.0 ps (TNS -0.82 ns) with the union unit's hop lookup, victim and the window count taken off their paths (commits f88aec6 and 268cce5), against +1.7 ps for the RTL of c4e9e69; the arbiter's fixed order was not placed (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out; placed at +5.2 ps (TNS 0) on the in-order union unit of 660ce59 with placement density 0.70 and the core reset register moved east (534611e), and at -266.8 ps (TNS -125.9 ns, 58,872 cells at synthesis) on the reworked union unit of 6b89ae1, whose read issue grants over fourteen sides on four banks in one cycle (runs/top_placement.rst, runs/throughput.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -146,19 +150,20 @@ Open items
 ----------
 
 - The sustained rate is missed on the RTL after release 1.0: the bench's
-  spanning windows take 314 cycles against 267 at 25 sites (193 against
-  171 at 16 sites), so `test=throughput` fails and sign-off does not judge
-  coverage and mutants. Its throughput windows take 270 cycles at the result
-  port (172 at 16 sites), and its dense windows (60% of runs joining an
-  earlier cluster) 317 (206).
-  runs/throughput.rst gives the causes that remain (bank cycles of the
-  finds, emitter lookahead, two epochs) and the structures that would
-  close them.
-- The top has not been laid out on that RTL: its reworked union unit
-  placed at -43.0 ps at SS in the last trial (from -179.3 ps), with the
-  queue head's root into the new sides and the arbiter's record into the
-  east region the worst paths, both wire-bound. Release 1.0 stands for the
-  layout.
+  spanning windows take 284 cycles against 267 at 25 sites (179 against
+  171 at 16 sites) and its dense windows (60% of runs joining an earlier
+  cluster) 283 (183), so `test=throughput` fails and sign-off does not
+  judge coverage and mutants. Its throughput windows take 268 cycles at
+  the result port (172 at 16 sites). What remains is the two-epoch bound:
+  a window's merge, its start latency and its emission must fit in two
+  periods, and the next step is a descriptor ring of three windows
+  (runs/throughput.rst, "Decisions out of order and member trees").
+- The top has not been laid out on that RTL. The reworked union unit
+  places at -266.8 ps at SS (TNS -125.9 ns) on the committed floorplan,
+  from the last decision through a side's hop hit and the read grant over
+  fourteen sides to the parent SRAMs' address; the in-order union unit
+  had placed at +5.2 ps with the same flow. The top's cells at synthesis
+  grew from about 50,500 to 58,872. Release 1.0 stands for the layout.
 - The tile's clock tree on the new RTL reaches its latest register 5.2 ps
   after its share of 285 ps at SS: 228.5 to 290.2 ps, with 61.6 ps of
   skew against 65 ps (The tile on the stop RTL, Clock balance). The
