@@ -59,6 +59,10 @@ set clock_buffer_align_reach 5.4
 # stage and from 210.9 ps in the finished tile of commit c424fa4, the earliest of all. A BUFx2 in front
 # of its clock pin moves them 24 ps later, into the others' range.
 set clock_gate_delays {u_network.u_prepare_gate.u_icg BUFx2_ASAP7_75t_L}
+# Loads are hung ahead of the tree builder's delay buffers where those make the latest registers later.
+# On the placed tile of commit 1001bd4 this took the latest register from 268.4 to 260.8 ps at SS at
+# the tree stage, and from 277.0 to 268.0 ps at global route.
+set clock_delay_trim 1
 # Hold margin of the clock-tree and global-route repairs; the ECO stage has its own. With 5 ps the
 # tile of commit 0437177 met hold at FF by 1.4 ps alone, and by -1.0 ps inside tile 3 in the flat
 # timing of the top (u_tile3/north_add[1]), where its clock comes from the top's trunk; so the tile
