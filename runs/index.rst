@@ -182,6 +182,14 @@ tile, same             1001bd4  detailed  -27.5    -245.7 ps  +4.5    --        
                                 route
 tile, same             1001bd4  ECO, two  +27.0    0          +5.6    --        0      26,531; clock 228.5 to
                                 rounds                                                 290.2 ps (61.6 ps skew)
+tile, clock wire RC    trial    global    +12.9    0          +7.8    0         --     clock 218.4 to 280.1
+from extraction                 route                                                  ps at SS; not adopted
+tile, delay buffer     7a83a3c  global    +8.0     0          +8.1    0         --     clock 217.9 to 268.0
+trim                            route                                                  ps at SS
+tile, same             7a83a3c  detailed  -56.5    -1.29 ns   +5.0    --        0      797 s at ten threads
+                                route
+tile, same             7a83a3c  ECO, two  +16.8    0          +5.2    --        0      26,513; clock 223.1 to
+                                rounds                                                 277.2 ps (54.1 ps skew)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -218,3 +218,132 @@ figures::
 The layout of the finished tile differs from that of c424fa4 in under 1%
 of the pixels of ``scripts/placement_picture.py``'s picture, so the
 picture above still stands for it.
+
+Clock insertion
+---------------
+
+We read the finished tile of commit 1001bd4 register by register from its
+final database with the SS and FF parasitics. The latest registers belong
+to the network's scan gate of site 6 (286.1 to 290.2 ps at SS), and their
+clock passes two of the tree builder's delay buffers: ``delaybuf_22_clk``
+(31.8 ps) on the trunk of one half of the tree, and ``delaybuf_14_clk``
+(28.2 ps) ahead of that gate and four others. The tree builder put in 28
+delay buffers to balance the gated trees against the deepest of them, the
+32 export entry gates with 60 registers each, which it left without delay.
+Every other gated tree has at least one delay buffer on its path, and the
+buffers overshoot. At the tree stage the latest undelayed register came at
+248.8 ps, while the branches behind delay buffers reached 268.4 ps:
+
+============================== ============================ ================ ================
+Gate                           Delay buffers on the path    Tree stage, SS   Finished, SS
+============================== ============================ ================ ================
+``u_network.g_site[6]`` scan   ``delaybuf_22``, ``_14``     264.9 to 268.4   286.1 to 290.2
+``u_network.g_site[10]`` group ``delaybuf_22``, ``_13``     259.8 to 268.3   275.1 to 284.1
+``u_network.g_site[17]`` scan  ``delaybuf_22``, ``_18``     263.4 to 268.0   281.1 to 286.8
+``u_south.g_site[14]`` site    ``delaybuf_22``, ``_18``     257.7 to 267.2   274.7 to 288.0
+export entries, latest         none                         248.8            270.5
+============================== ============================ ================ ================
+
+Fix
+~~~
+
+The tree stage now trims the delay buffers (the setting
+``clock_delay_trim``, commit 7a83a3c). Once the clock buffers are aligned
+and legalized, it follows the latest register's path up to the root and,
+at each delay buffer on it (the lowest first), hangs first all the
+buffer's loads and then the one load on the path on the buffer's input
+net. A move is kept only if the latest register then comes earlier and no
+register comes before the tile's earliest. Otherwise it is undone, and the
+trim ends when no move on the path is kept. Whole buffers are tried first
+because a load added to a net delays the others on it. On the tree-stage
+database of 1001bd4, moving only the site 6 scan gate off
+``delaybuf_14_clk`` took the site 9 scan gate, still behind that buffer,
+from 267.5 to 269.0 ps. The stage's log reads::
+
+    Clock delay trim: registers at 214.9 to 270.1 ps at SS
+      5 loads off delaybuf_14_clk (27.6 ps): latest 269.7 ps, earliest 214.9 ps
+      ...
+      clkbuf_leaf_21_clk off delaybuf_21_clk: latest 263.6 ps (north_root\[111\]$_DFF_P_), earliest 214.9 ps; undone
+      8 loads off delaybuf_22_clk would clock a register before the earliest
+    Clock delay trim: 27 loads moved, registers at 214.9 to 262.7 ps at SS
+
+Seven delay buffers were removed (``delaybuf_1``, ``_2``, ``_3``, ``_13``,
+``_14``, ``_17`` and ``_18``), and one leaf buffer was moved ahead of
+``delaybuf_9_clk``. The trim ends at the north site gates on
+``clknet_leaf_17_clk``, which took the five gates of ``delaybuf_14_clk``
+and came out latest, and at the trunk buffer ``delaybuf_22_clk``, whose
+loads would have clocked registers before the earliest. In a first trial
+the trim ran ahead of the alignment of the clock buffers. The alignment
+then made the north slot gates behind ``delaybuf_2_clk`` the latest, and
+the tree stage read 268.7 ps, so the trim now runs after it.
+
+We also gave the tree builder the extracted clock wire figure (0.21 fF/um
+at M5's resistance, by ``set_wire_rc -clock`` ahead of it, an option that
+was not kept). It put in 30 delay buffers, and global
+route read 218.4 to 280.1 ps (61.7 ps of skew) with setup at +12.9 ps,
+against 217.9 to 277.0 ps (59.1 ps) and +21.0 ps, so it was not adopted.
+
+Both were tried from the placed database of commit 1001bd4, and the tile
+was then built with ``make LEVEL=cmu_tile finish`` from synthesis.
+Placement came out identical to that of 1001bd4, and the tree stage and
+global route identical to the trial.
+
+======================= ====================== ======================
+Figure                  1001bd4                Delay buffer trim
+======================= ====================== ======================
+tree stage, SS          212.5 to 268.4 ps,     212.5 to 260.8 ps,
+                        55.9 ps skew           48.3 ps skew
+tree stage, FF          124.2 to 157.2 ps,     124.2 to 154.7 ps,
+                        33.0 ps                30.5 ps
+tree stage, setup SS    +16.0 / +7.6 ps        +13.7 / +7.4 ps
+and hold FF
+global route, SS        217.9 to 277.0 ps,     217.9 to 268.0 ps,
+                        59.1 ps                50.2 ps
+global route, FF        127.6 to 160.9 ps,     127.1 to 158.6 ps,
+                        33.3 ps                31.5 ps
+global route, setup SS  +21.0 / +8.1 ps        +8.0 / +8.1 ps
+and hold FF
+detailed route, setup   -27.5 / +4.5 ps        -56.5 / +5.0 ps
+SS and hold FF
+finished tile, SS       228.5 to 290.2 ps,     223.1 to 277.2 ps,
+                        61.6 ps                54.1 ps
+finished tile, FF       132.1 to 169.6 ps,     129.1 to 168.1 ps,
+                        37.5 ps                39.0 ps
+finished tile, setup    +27.0 / +5.6 ps        +16.8 / +5.2 ps
+SS and hold FF
+instances (taps and     26,531                 26,513
+fill aside)
+======================= ====================== ======================
+
+Clock figures are the stages' own reports, slacks their summaries, and
+those of the finished tile sign-off's. The trimmed branches clock their
+gates earlier, and the gates' enables lost setup: the worst path at
+global route runs from ``reset`` to the enable of the site 14 scan gate.
+Detailed route read -56.5 ps at SS (TNS -1,292.1 ps). The ECO stage's
+first round moved 16 far loads of the north entry clock to copies, added
+11 hold buffers and routed 75 nets, and read -12.1 ps at SS and -24.7 ps
+at FF once extracted. The second round added 24 hold buffers and routed
+191 nets in one attempt. The finished tile reads 223.1 to 277.2 ps at SS,
+7.8 ps inside the share of 285 ps, with 54.1 ps of skew against 65 ps.
+Its latest registers are now those of the north site gates 13 and 18
+(277.2 ps), behind ``delaybuf_22_clk`` alone.
+
+``signoff run signoff/cmu_tile.toml -j 4`` on the finished tile passed
+slack (setup +16.8 ps at SS, hold +5.2 ps at FF), electrical, clocks
+(clock-pin slew 50.5 ps at TT, port registers within 15.0 ps of their
+mean at SS), routing, DRC, LVS, equivalence, crossings and IR (VDD
+1.17 mV or 0.18%, VSS 1.33 mV), and reported as open only the listed
+misses, the throughput run's rate and the record of release 1.0's
+figures::
+
+    figures: ... cell_area_um2=4874.6 wire_length_um=2.8033e+05 power_mw=4.0576
+      setup_slack_ns=0.016787 hold_slack_ns=0.005235 timed_endpoints=28530
+    SIGNOFF OPEN cmu_tile (not signed off): 22 passed; open: bench, coverage,
+      mutants, gatesim, record
+
+The tile's clock is inside its share at the finish stage and is no longer
+listed. The latest registers now sit behind ``delaybuf_22_clk``, the
+trunk delay buffer of one half of the tree (31.8 ps), which the trim cannot
+take out without clocking that half's early registers before the tile's
+earliest. Flat timing and the unit's clock limits (600 ps, 100 ps) were
+not run, because the top has not been laid out on this RTL.

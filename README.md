@@ -55,8 +55,8 @@ These figures are of the RTL after release 1.0. The bench figures are of
 commit 756afd2 and were the same after the union unit's timing changes of
 268cce5 (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout at
-commit c424fa4, the first at which the tile's flow holds its frozen
-outline (`make LEVEL=cmu_tile finish`, then `signoff run -j 5
+commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
+(`make LEVEL=cmu_tile finish`, then `signoff run -j 4
 signoff/cmu_tile.toml`), records in runs/window_stop.rst,
 runs/tile_stop_layout.rst and runs/throughput.rst.
 
@@ -69,9 +69,9 @@ runs/tile_stop_layout.rst and runs/throughput.rst.
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
-| Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.18 mV, 0.19%; VSS 1.35 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
-| Tile timing, SS setup / FF hold | not negative | +27.0 ps / +5.6 ps (sign-off); 26,531 instances, taps and fill aside | met |
-| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 228.5 to 290.2 ps, 61.6 ps skew at SS; 132.1 to 169.6 ps, 37.5 ps at FF (the stage's report) | skew inside the share, insertion 5.2 ps over it; listed in signoff/pending |
+| Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.18%; VSS 1.33 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
+| Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
+| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
 | Top layout on the new RTL | not negative at SS | not laid out; placement trials read -179.3 ps (TNS -111.07 ns) on b89be78 and -43.0 ps (TNS -0.82 ns) with the union unit's hop lookup, victim and the window count taken off their paths (commits f88aec6 and 268cce5), against +1.7 ps for the RTL of c4e9e69; the arbiter's fixed order was not placed (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
@@ -159,10 +159,6 @@ Open items
   queue head's root into the new sides and the arbiter's record into the
   east region the worst paths, both wire-bound. Release 1.0 stands for the
   layout.
-- The tile's clock tree on the new RTL reaches its latest register 5.2 ps
-  after its share of 285 ps at SS: 228.5 to 290.2 ps, with 61.6 ps of
-  skew against 65 ps (The tile on the stop RTL, Clock balance). The
-  latest registers hang behind two of the tree builder's delay buffers.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
