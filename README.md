@@ -219,8 +219,10 @@ specification, each with a bench test that failed before the change:
 - The sustained rate is one run a cycle, windows of 256 x `SITES` / 24
   runs whatever their make-up, which the bench's throughput windows (266
   runs) and spanning windows missed. The top's union unit, emitter and
-  arbiter were reworked (commits 94b2067 to d9b2bfa, merged in b89be78;
-  `test=throughput`, runs/throughput.rst). The rate is still missed.
+  arbiter were reworked (commits 94b2067 to d9b2bfa, merged in b89be78),
+  and again for decisions out of arrival order and per-set member trees
+  (commits 4a1764d to bf82295, merged in 6b89ae1; `test=throughput`,
+  runs/throughput.rst). The rate is still missed.
 - The tile's descriptor ports were constrained to 420 ps outside where the
   specification derives 430 ps (commit bf02642).
 
@@ -233,9 +235,10 @@ Known weaknesses of the bench
   24, both at intake (the first descriptor of each window at cut 0 north)
   and at the result port (the last word of each window), and report the
   larger. A rate within a cycle of the bound can still differ over a
-  longer run: the throughput windows took 268 cycles over 64 windows in a
-  debug copy of the bench (commit 756afd2), where the bench now reads 270
-  at the result port.
+  longer run: on commit 756afd2 the throughput windows took 268 cycles
+  over 64 windows in a debug copy of the bench, where the bench read 270
+  at the result port, and on bf82295 266.61 over 64 windows of a scratch
+  copy of the case, where the bench reads 268.
 
 - Two mutants survive at the top (`signoff run signoff/cmu.toml --only
   mutants`, commit d111b67). Inverting the enable of a group clock gate in
