@@ -170,11 +170,13 @@ Top
   [29:26], parity [25], boundary [24], size [23:9] and the arrival number
   of the set's newest record [8:0], which is the tree's head.
 * Parent store: four ``fakeram7_256x32`` macros. Bank ``root[1:0]``, word
-  ``{root[9], root[8:2]}``, so both epochs use all four banks. The emitter
-  reads a bank for which no side of the window asked and no write was held
-  in the last cycle (a registered flag of the union unit), and goes first
-  there, so its reads start from flops. A side that asks for that bank only
-  in this cycle waits a cycle, and links and cleaning take the rest.
+  ``{root[9], root[8:2]}``, so both epochs use all four banks. The union
+  unit drives each bank from registers that hold the access chosen in the
+  last cycle. The emitter reads a bank that the union unit did not hold in
+  the last cycle (a registered flag, set for every bank a side asked for and
+  every bank whose read was chosen), and goes first there, so its reads
+  start from flops. A link or cleaning chosen for that bank then waits for
+  another cycle.
 * Descriptor store: four ``fakeram_256x64`` macros holding each record's
   member data at its arrival number, in the bit positions of the result word
   ([53:20]), with the set root of its decision in [63:54] and the heads of
@@ -229,15 +231,23 @@ need         the parent word must be read
 ============ ==============================================================
 
 A side that needs its word asks for a read on its bank (root bits 1 and 0).
-Each bank takes one read a cycle, for the oldest side that asks. The
-data come back a cycle later. A link sends the side on to its parent's
-node, which it looks up in the entries a cycle later and reads only if no
-entry holds it, and a set word leaves the side done with that word's
+Each bank takes one access a cycle, and the union unit chooses it a cycle
+ahead: the read of the oldest side that asks, a link or a cleaning. The
+choice is held in registers next to the parent store, which drive the bank
+in the next cycle, and the data come back a cycle after that. A side that
+enters the window needing its word takes a bank that no side of the window
+wants in its entry cycle already. A link sends the side on to its parent's
+node, and the parent's read is chosen in the same cycle on a bank that no
+side wants, unless an entry holds the parent. The side looks the node up in
+the entries a cycle later, which ends the find if the decision of that
+cycle made an entry for it, and otherwise asks for the read if it has not
+been chosen yet. A set word leaves the side done with that word's
 parity, boundary and size. A decided side that followed links leaves its
 root linked straight to the new set root, written only into spare room
-of the link ring, so that later finds from that root take one hop. A record therefore reaches the head with one read when
-it entered the window at least three cycles earlier, and with two when it
-entered five cycles earlier.
+of the link ring, so that later finds from that root take one hop. A record
+therefore reaches the head with one read when it entered the window at
+least three cycles earlier, and with two when it entered five cycles
+earlier, as long as the banks it needs are free.
 
 The finds run ahead of decisions that change the sets, so every decision
 tells the sides in the window what it did. A decision joins its two set
@@ -260,11 +270,14 @@ rank, at most nine for a window of 512 records.
 
 Every read also looks up the entries and the link rings, and a hit replaces
 the read data, so a word not yet in the store is never used. The lookup is
-made in the cycle the data come back, which keeps it off the read grant. In
-between, an entry or a ring changes for the node that was read only through
-the decision of the issue cycle, which has already told the side, or through
-the reuse of a clean entry, whose word is handed to the side anyway. A link
-of that node cannot drain meanwhile, because the read holds its bank.
+made against the entries and rings of the cycle in which the store is read
+and registered, which keeps it off the read grant and off the read data.
+Until the data come back, an entry or a ring changes for the node that was
+read only through the decisions since the read was chosen, which have
+already told the side, or through the reuse of a clean entry, whose word is
+handed to the side anyway. The entries that the last decision wrote are
+left out of the lookup for that reason. A link of that node cannot drain
+meanwhile, because the read holds its bank.
 
 Set words are summed in sixteen write-back entries. The decision picks the
 parent's entry (its own, the child's, or a free or clean one in round-robin
@@ -281,6 +294,10 @@ may hit two entries itself and a cycle turns at most one entry dirty.
 Links wait in a ring of four per bank and drain on any cycle in which
 their bank is not read. A full ring, or fewer than five spare entries,
 holds reads back on the bank that the link or the next cleaning needs.
+A drain or cleaning that the emitter takes the bank from is chosen again,
+and its link or entry stays in place until it is written. A drain on a
+bank held against the emitter cannot lose it, so its place in the ring
+counts as free already, and an entry cleaned in a cycle counts as spare.
 Every link is written, also that of a fresh root that no find looks up
 again, because emission takes a used root whose word is a set word for a
 set root.
@@ -288,8 +305,9 @@ set root.
 The busy flags that tell the epoch control whether a half still holds work
 are registered, because the emitter's launch decision hangs off them. A
 record pushed in a cycle counts at once, so the flags cover everything the
-unit holds in the next cycle, and a half is released one cycle later than
-the logic alone would allow.
+unit holds in the next cycle, and a link or cleaning written to the store in
+a cycle no longer counts. A half is therefore released one cycle after its
+last write.
 
 At 25 sites and 266 records a window, a window in which 20% of the runs
 join an earlier cluster takes about 133 reads, 126 link and shortening

@@ -4,9 +4,9 @@
 // parent word, follows a link, and is told by every decision when its set root is relinked or its
 // entry reused, so a record reaches the head with both set roots known. Set words live in
 // write-back entries that are cleaned into the store whenever a bank is free, and links wait in a
-// short queue per bank. Every read also looks up the entries and the link queue. Each decision
-// also leaves the heads of the sets it joined with its descriptor, which makes the member tree
-// that emission walks.
+// short queue per bank. Each bank's access is chosen a cycle ahead and driven from registers.
+// Every read also looks up the entries and the link queue. Each decision also leaves the heads of
+// the sets it joined with its descriptor, which makes the member tree that emission walks.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -84,12 +84,14 @@ module cmu_union
     logic [8:0] newest;
   } set_data_t;
 
-  // A side is fresh (not seen before), follows a record ahead that holds the same root, needs or
-  // waits for a read, has just followed a link, holds a word, or is done with its set root in node.
+  // A side is fresh (not seen before), follows a record ahead that holds the same root, needs a
+  // read, has its read at the store (sent) or its data back (wait), has just followed a link
+  // (hop), holds a word, or is done with its set root in node.
   typedef enum logic [2:0] {
     SIDE_FRESH,
     SIDE_FOLLOW,
     SIDE_NEED,
+    SIDE_SENT,
     SIDE_WAIT,
     SIDE_HOP,
     SIDE_WORD,
@@ -246,8 +248,8 @@ module cmu_union
 
   // window, set-root entries and link queues
   side_t side [SIDES];
-  logic [LANES-1:0][ROOT_BITS-1:0] hop_node;
   logic [LANES-1:0] hop_hit;
+  logic [LANES-1:0] chased;
   slot_t slot [SLOTS];
   logic head_valid;
   logic [3:0] window_count;
@@ -270,13 +272,6 @@ module cmu_union
   logic [LINK_DEPTH-1:0] link_valid [LANES];
   logic [1:0] link_write_index [LANES];
   logic [1:0] link_read_index [LANES];
-  logic [ROOT_BITS-1:0] link_head_child [LANES];
-  logic [ROOT_BITS-1:0] link_head_parent [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_link_head
-    assign link_head_child[lane] = link_child[lane][link_read_index[lane]];
-    assign link_head_parent[lane] = link_parent[lane][link_read_index[lane]];
-  end
 
   logic [ROOT_BITS-1:0] apply_parent;
   logic apply_evict;
@@ -581,6 +576,41 @@ module cmu_union
 
   assign link_needed = !nodes_same;
 
+  // accesses at the store in this cycle
+  logic [LANES-1:0] access_read;
+  logic [LANES-1:0] access_drain;
+  logic [LANES-1:0] access_clean;
+  logic [LANES-1:0][7:0] access_address;
+  logic [LANES-1:0][31:0] access_data;
+  logic [ENTRIES-1:0] access_entry [LANES];
+  logic [LANES-1:0] drain_done;
+  logic [LANES-1:0] clean_done;
+
+  assign drain_done = access_drain & ~parent_taken;
+  assign clean_done = access_clean & ~parent_taken;
+
+  // A drain on a bank held against emission takes place for certain, so its place in the ring
+  // counts as free already.
+  logic [LANES-1:0] drain_sure;
+
+  assign drain_sure = access_drain & parent_held;
+
+  // Entries that the last decision wrote, registered apart from apply_target to keep them off the
+  // decided record's flag, which fans out across the unit.
+  logic [ENTRIES-1:0] entry_written;
+  logic entry_wrote;
+
+  // An entry cleaned in this cycle is clean from the next, unless the apply stage writes it now.
+  logic [ENTRIES-1:0] entry_cleaned;
+
+  always_comb begin
+    entry_cleaned = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_cleaned = entry_cleaned | (clean_done[lane] ? access_entry[lane] : '0);
+    end
+    entry_cleaned = entry_cleaned & ~entry_written;
+  end
+
   // A side that followed links leaves its root linked to the new set root, so that the next find
   // from that root takes one step. Such a write goes only into a ring with two spare places that
   // the decision does not use and that holds no link of the same root, because a read takes the
@@ -593,7 +623,8 @@ module cmu_union
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      ring_low[lane] = $countones(link_valid[lane]) <= 1;
+      ring_low[lane] = $countones(link_valid[lane]
+          & ~(drain_sure[lane] ? (LINK_DEPTH'(1) << link_read_index[lane]) : '0)) <= 1;
     end
     for (int half = 0; half < 2; half++) begin
       side_pending[half] = '0;
@@ -611,7 +642,7 @@ module cmu_union
     link_room = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       link_push[lane] = fire & link_needed & (child[1:0] == lane[1:0]);
-      if (link_valid[lane] == '1) begin
+      if ((link_valid[lane] == '1) & !drain_sure[lane]) begin
         link_room = 1'b0;
       end
     end
@@ -634,9 +665,19 @@ module cmu_union
     end
   end
 
+  // entries of a half being cleared
+  logic [ENTRIES-1:0] clear_entries;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      clear_entries[entry] = clear_half[entry_root[entry][ROOT_BITS-1]] | clear_all;
+    end
+  end
+
   // A decision needs a free or clean entry that it does not use itself, and it uses at most two.
   // The count is a cycle old and a cycle turns at most one entry dirty, so a decision waits unless
-  // four were spare. Below five, cleaning goes ahead of reads.
+  // four were spare. Below five, cleaning goes ahead of reads. Entries cleaned in this cycle
+  // count as spare.
   logic [4:0] spare_count;
   logic clean_urgent;
   logic clean_early;
@@ -647,12 +688,14 @@ module cmu_union
   always_comb begin
     spare_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      spare_count = spare_count + {4'd0, !(entry_valid[entry] & entry_dirty[entry])};
+      spare_count = spare_count
+          + {4'd0, !(entry_valid[entry] & entry_dirty[entry] & !entry_cleaned[entry])};
     end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         clean_candidates[lane][entry] = entry_valid[entry] & entry_dirty[entry]
-            & !(apply_valid & apply_target[entry]) & (entry_root[entry][1:0] == lane[1:0])
+            & !entry_written[entry] & !(access_clean[lane] & access_entry[lane][entry])
+            & !clear_entries[entry] & (entry_root[entry][1:0] == lane[1:0])
             & (clean_early | closed_half[entry_root[entry][ROOT_BITS-1]]);
       end
     end
@@ -680,23 +723,41 @@ module cmu_union
     end
   end
 
-  // read issue per bank, oldest side first
-  // A side that leaves the window is cleared to fresh, so requests need no window bound. A read
-  // that loses its bank to an urgent write is dropped and asked for again.
+  // sides of the record entering the window
+  logic [1:0] enter_valid;
+  logic [1:0] enter_follow;
+  logic [1:0] enter_last;
+  logic [1:0] enter_entry;
+  logic [1:0] enter_ask;
+  logic [1:0] enter_need;
+  logic [1:0] enter_sent;
+  logic [ROOT_BITS-1:0] enter_root [2];
+
+  // Bank access, chosen a cycle ahead
+  // Each bank's access (a side's read, a link drain or a cleaning) is chosen from this cycle's
+  // state and held in registers that drive the store in the next cycle, so the grant over the
+  // sides never reaches the SRAM pins. A read holds its bank against emission through
+  // parent_held, so it always takes place. A write can still lose its bank to emission, and it
+  // then counts as not done and is chosen again.
   logic [SIDES-1:0] request;
   logic [LANES-1:0][SIDES-1:0] grant;
-  logic [LANES-1:0] issue;
-  logic [LANES-1:0][ROOT_BITS-1:0] issue_node;
-  logic [3:0] bank_read;
+  logic [LANES-1:0][ROOT_BITS-1:0] grant_node;
+  logic [LANES-1:0] side_read;
+  logic [LANES-1:0] read_next;
+  logic [3:0] bank_wanted;
 
   always_comb begin
+    bank_wanted = '0;
     for (int index = 0; index < SIDES; index++) begin
-      request[index] = (side[index].state == SIDE_NEED)
-          | ((side[index].state == SIDE_HOP) & !hop_hit[side[index].via]);
+      request[index] = (side[index].state == SIDE_NEED) | ((side[index].state == SIDE_HOP)
+          & !hop_hit[side[index].via] & !chased[side[index].via]);
+      if (request[index]) begin
+        bank_wanted[bank_of(side[index].node)] = 1'b1;
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       grant[lane] = '0;
-      issue_node[lane] = '0;
+      grant_node[lane] = '0;
       for (int index = SIDES - 1; index >= 0; index--) begin
         if (request[index] & (side[index].node[1:0] == lane[1:0])) begin
           grant[lane] = '0;
@@ -705,20 +766,153 @@ module cmu_union
       end
       for (int index = 0; index < SIDES; index++) begin
         if (grant[lane][index]) begin
-          issue_node[lane] = issue_node[lane] | side[index].node;
+          grant_node[lane] = grant_node[lane] | side[index].node;
         end
       end
-      issue[lane] = (grant[lane] != '0) & !bank_urgent[lane] & !parent_taken[lane];
-      bank_read[lane] = issue[lane];
+      side_read[lane] = (grant[lane] != '0) & !bank_urgent[lane];
+    end
+  end
+
+  // Every read also looks up the entries and the link queue, and a hit replaces the read data.
+  // The lookup is made against the entries and links of the cycle in which the store is read and
+  // registered, which keeps it off the grant and off the read data. Whatever changes after the
+  // lookup touches only nodes that the decisions since the read was chosen have already told their
+  // sides about, or the root of a reused entry, whose word is handed to its sides anyway. Entries
+  // written by the last decision are therefore left out. A link of the node read cannot drain
+  // meanwhile, because the read holds its bank.
+  logic [LANES-1:0] issued_read;
+  logic [LANES-1:0][ENTRIES-1:0] issued_match;
+  logic [LANES-1:0] issued_entry;
+  logic [LANES-1:0] issued_link;
+  logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_read <= '0;
+      issued_match <= '0;
+      issued_link <= '0;
+      issued_parent <= '0;
+    end else begin
+      issued_read <= access_read;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [ROOT_BITS-1:0] node;
+        logic linked;
+        logic [ROOT_BITS-1:0] linked_parent;
+
+        node = {access_address[lane], 2'(lane)};
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          issued_match[lane][entry] <= entry_root[entry] == node;
+        end
+        linked = 1'b0;
+        linked_parent = '0;
+        for (int index = 0; index < LINK_DEPTH; index++) begin
+          if (link_valid[lane][index] & (link_child[lane][index] == node)) begin
+            linked = 1'b1;
+            linked_parent = linked_parent | link_parent[lane][index];
+          end
+        end
+        issued_link[lane] <= linked;
+        issued_parent[lane] <= linked_parent;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      issued_entry[lane] = (issued_match[lane] & entry_valid & ~entry_written) != '0;
+    end
+  end
+
+  // read data, with the link queue's parent in place of the word
+  logic [LANES-1:0][31:0] lane_data;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_data[lane] = issued_link[lane] ? link_word(issued_parent[lane]) : parent_read_data[lane];
+    end
+  end
+
+  // chasing a link
+  // A read that returns a link asks at once for the parent's word on a bank that no side wants,
+  // unless an entry holds the parent, rather than waiting for its side to ask in the next cycle.
+  // The side then looks its new node up in the entries while that read runs, and a hit through
+  // the decision of this cycle makes the read needless.
+  logic [LANES-1:0] chase_want;
+  logic [LANES-1:0] chase_next;
+  logic [LANES-1:0][ROOT_BITS-1:0] chase_node;
+  logic [LANES-1:0] chase_sent;
+  logic [LANES-1:0][LANES-1:0] chase_lane;
+  logic [LANES-1:0][ENTRIES-1:0] data_match;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        data_match[lane][entry] = entry_root[entry] == lane_data[lane][ROOT_BITS-1:0];
+      end
+      chase_want[lane] = issued_read[lane] & !issued_entry[lane] & lane_data[lane][31]
+          & ((data_match[lane] & entry_valid) == '0);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      chase_lane[bank] = '0;
+      chase_node[bank] = '0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (chase_want[lane] & (bank_of(lane_data[lane][ROOT_BITS-1:0]) == 2'(bank))) begin
+          chase_lane[bank] = '0;
+          chase_lane[bank][lane] = 1'b1;
+          chase_node[bank] = lane_data[lane][ROOT_BITS-1:0];
+        end
+      end
+      chase_next[bank] = (chase_lane[bank] != '0) & !bank_wanted[bank] & !bank_urgent[bank];
+    end
+    chase_sent = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      chase_sent = chase_sent | (chase_next[bank] ? chase_lane[bank] : '0);
+    end
+  end
+
+  // The side that hops on the data of a lane finds its chase here in the next cycle, which keeps
+  // the chase off the side registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chased <= '0;
+    end else begin
+      chased <= chase_sent;
+    end
+  end
+
+  // reads of the entering record
+  // A side that enters the window needing its word reads it at once on a bank that no side and no
+  // chase wants, the root side first, as if it had asked from the window. The read leaves out the
+  // last decision's roots, whose side is done at once, to keep it off the decided record's flag,
+  // and such a read is not used.
+  logic [1:0] enter_read [LANES];
+
+  always_comb begin
+    enter_sent = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      enter_read[lane] = '0;
+      if (enter & !bank_wanted[lane] & !bank_urgent[lane] & !chase_next[lane]) begin
+        if (enter_ask[0] & (bank_of(enter_root[0]) == 2'(lane))) begin
+          enter_read[lane][0] = 1'b1;
+        end else if (enter_ask[1] & (bank_of(enter_root[1]) == 2'(lane))) begin
+          enter_read[lane][1] = 1'b1;
+        end
+      end
+      enter_sent = enter_sent | enter_read[lane];
+      read_next[lane] = side_read[lane] | chase_next[lane] | (enter_read[lane] != '0);
     end
   end
 
   // link drains and cleaning on the banks left
-  // Each bank keeps the entry it will clean next in a register, and the choice moves on once
-  // that entry is clean or no longer waits.
-  logic [LANES-1:0] drain;
-  logic [LANES-1:0] clean;
+  // A drain or cleaning that emission took this cycle is chosen again. Each bank keeps the entry
+  // it will clean next in a register, and the choice moves on once that entry is ready for
+  // cleaning or no longer waits. A chase or an entering read can still take the bank from the
+  // cleaning, which leaves the entry for a later turn but keeps the read data off the choice.
+  logic [LANES-1:0] drain_next;
+  logic [LANES-1:0] clean_ready;
+  logic [LANES-1:0] clean_next;
   logic [LANES-1:0] clean_live;
+  logic [1:0] drain_index [LANES];
   logic [ROOT_BITS-1:0] clean_root [LANES];
   set_data_t clean_data [LANES];
   logic [ENTRIES-1:0] clean_other [LANES];
@@ -726,22 +920,16 @@ module cmu_union
   // Cleaning waits for any read wanted on its bank, rather than for the grant, to keep the
   // grant out of the entry updates. On an urgent bank reads are held back, so it goes ahead.
   logic [3:0] clean_blocked;
-  logic [3:0] bank_wanted;
+  logic [3:0] drain_ready;
 
   always_comb begin
-    bank_wanted = '0;
-    for (int index = 0; index < SIDES; index++) begin
-      if (request[index]) begin
-        bank_wanted[bank_of(side[index].node)] = 1'b1;
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      drain[lane] = link_valid[lane][link_read_index[lane]] & !bank_read[lane]
-          & !parent_taken[lane];
+      drain_index[lane] = link_read_index[lane] + {1'b0, drain_done[lane]};
+      drain_ready[lane] = link_valid[lane][drain_index[lane]];
+      drain_next[lane] = drain_ready[lane] & !read_next[lane];
     end
     for (int bank = 0; bank < 4; bank++) begin
-      clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank])
-          | link_valid[bank][link_read_index[bank]] | parent_taken[bank];
+      clean_blocked[bank] = (bank_wanted[bank] & !bank_urgent[bank]) | drain_ready[bank];
     end
     for (int lane = 0; lane < LANES; lane++) begin
       logic [ENTRIES-1:0] others;
@@ -756,7 +944,8 @@ module cmu_union
         end
       end
       clean_live[lane] = (clean_pick[lane] & clean_candidates[lane]) != '0;
-      clean[lane] = clean_live[lane] & !clean_blocked[lane];
+      clean_ready[lane] = clean_live[lane] & !clean_blocked[lane];
+      clean_next[lane] = clean_ready[lane] & !read_next[lane];
       others = clean_candidates[lane] & ~clean_pick[lane];
       others_first = first_one({{ENTRIES{1'b0}}, others});
       clean_other[lane] = others_first[ENTRIES-1:0];
@@ -770,100 +959,91 @@ module cmu_union
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (clean[lane] | !clean_live[lane]) begin
+        if (clean_ready[lane] | !clean_live[lane]) begin
           clean_pick[lane] <= clean_other[lane];
         end
       end
     end
   end
 
-  // Emission reads a bank that no side asked for and no write held in the last cycle, and goes
-  // first there, so that its reads start from flops. A side that asks for that bank only now waits
-  // a cycle, and links and cleaning take what is left.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_read <= '0;
+      access_drain <= '0;
+      access_clean <= '0;
+      access_address <= '0;
+      access_data <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        access_entry[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        access_read[lane] <= read_next[lane];
+        access_drain[lane] <= drain_next[lane];
+        access_clean[lane] <= clean_next[lane];
+        access_entry[lane] <= clean_ready[lane] ? clean_pick[lane] : '0;
+        access_data[lane] <= drain_ready[lane] ? link_word(link_parent[lane][drain_index[lane]])
+            : root_word(clean_data[lane]);
+        if (side_read[lane]) begin
+          access_address[lane] <= word_of(grant_node[lane]);
+        end else if (chase_next[lane]) begin
+          access_address[lane] <= word_of(chase_node[lane]);
+        end else if (enter_read[lane][0]) begin
+          access_address[lane] <= word_of(enter_root[0]);
+        end else if (enter_read[lane][1]) begin
+          access_address[lane] <= word_of(enter_root[1]);
+        end else if (drain_next[lane]) begin
+          access_address[lane] <= word_of(link_child[lane][drain_index[lane]]);
+        end else begin
+          access_address[lane] <= word_of(clean_root[lane]);
+        end
+      end
+    end
+  end
+
+  // Emission reads a bank that no side asked for and no write or read held in the last cycle,
+  // and goes first there, so that its reads start from flops. A drain or cleaning there is chosen
+  // again, and links and cleaning take what is left.
   always_ff @(posedge clk) begin
     if (reset) begin
       parent_held <= '1;
     end else begin
-      parent_held <= bank_wanted | bank_urgent;
-    end
-  end
-
-  // Every read also looks up the entries and the link queue when its data come back, and a hit
-  // replaces the read data. The lookup waits for that cycle to keep it off the grant. Whatever
-  // changes in between touches only nodes that the decision of that cycle has already told its
-  // sides about, and a link of the node read cannot drain, because the read holds its bank.
-  logic [LANES-1:0][ROOT_BITS-1:0] issued_node;
-  logic [LANES-1:0] issued_entry;
-  logic [LANES-1:0] issued_link;
-  logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issued_node <= '0;
-    end else begin
-      issued_node <= issue_node;
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      issued_entry[lane] = 1'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_valid[entry] & (entry_root[entry] == issued_node[lane])) begin
-          issued_entry[lane] = 1'b1;
-        end
-      end
-      issued_link[lane] = 1'b0;
-      issued_parent[lane] = '0;
-      for (int index = 0; index < LINK_DEPTH; index++) begin
-        if (link_valid[lane][index] & (link_child[lane][index] == issued_node[lane])) begin
-          issued_link[lane] = 1'b1;
-          issued_parent[lane] = issued_parent[lane] | link_parent[lane][index];
-        end
-      end
+      parent_held <= bank_wanted | bank_urgent | read_next;
     end
   end
 
   // side updates
   side_t side_next [SIDES];
-  logic [LANES-1:0][31:0] lane_data;
-
-  assign lane_data = parent_read_data;
 
   // A side that follows a link is looked up in the entries as its data come back, and the matches
   // are registered, so that the hit reaches the read grant through an OR alone. Only an entry
   // written by the decision of that cycle can have changed its root since, and it now holds the
-  // parent of that decision.
-  logic [LANES-1:0][ROOT_BITS-1:0] hop_target;
+  // parent of that decision, which is compared with the new node in the same cycle.
   logic [LANES-1:0][ENTRIES-1:0] hop_match;
-  logic [ENTRIES-1:0] entry_written;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      hop_target[lane] = issued_link[lane] ? issued_parent[lane] : lane_data[lane][ROOT_BITS-1:0];
-    end
-  end
+  logic [LANES-1:0] hop_parent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hop_node <= '0;
       hop_match <= '0;
+      hop_parent <= '0;
+      entry_written <= '0;
+      entry_wrote <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hop_node[lane] <= hop_target[lane];
+        hop_parent[lane] <= lane_data[lane][ROOT_BITS-1:0] == parent;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          hop_match[lane][entry] <= entry_root[entry] == hop_target[lane];
+          hop_match[lane][entry] <= data_match[lane][entry];
         end
       end
+      entry_written <= fire ? target : '0;
+      entry_wrote <= fire & (target != '0);
     end
   end
-
-  assign entry_written = apply_valid ? (apply_target & entry_valid) : '0;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       hop_hit[lane] = ((hop_match[lane] & entry_valid & ~entry_written) != '0)
-          | ((entry_written != '0) & (hop_node[lane] == apply_parent));
+          | (entry_wrote & hop_parent[lane]);
     end
   end
 
@@ -879,13 +1059,16 @@ module cmu_union
 
       side_next[index] = side[index];
       lane = side[index].node[1:0];
-      data = issued_link[lane] ? link_word(issued_parent[lane]) : lane_data[lane];
+      data = lane_data[lane];
       effective = side[index].node;
       case (side[index].state)
         SIDE_NEED: begin
-          if (issue[lane] & grant[lane][index]) begin
-            side_next[index].state = SIDE_WAIT;
+          if (side_read[lane] & grant[lane][index]) begin
+            side_next[index].state = SIDE_SENT;
           end
+        end
+        SIDE_SENT: begin
+          side_next[index].state = SIDE_WAIT;
         end
         SIDE_WORD: begin
           side_next[index].state = SIDE_DONE;
@@ -893,14 +1076,15 @@ module cmu_union
         SIDE_HOP: begin
           if (hop_hit[side[index].via]) begin
             side_next[index].state = SIDE_DONE;
-          end else if (issue[lane] & grant[lane][index]) begin
+          end else if (chased[side[index].via]) begin
             side_next[index].state = SIDE_WAIT;
+          end else if (side_read[lane] & grant[lane][index]) begin
+            side_next[index].state = SIDE_SENT;
           end else begin
             side_next[index].state = SIDE_NEED;
           end
         end
         SIDE_WAIT: begin
-          // A link sends the side on to its parent's word at once.
           if (issued_entry[lane]) begin
             side_next[index].state = SIDE_DONE;
           end else if (data[31]) begin
@@ -934,12 +1118,7 @@ module cmu_union
   logic [3:0] enter_index;
   side_t enter_side [2];
   slot_t enter_slot;
-  logic [1:0] enter_valid;
-  logic [1:0] enter_follow;
-  logic [1:0] enter_last;
-  logic [1:0] enter_entry;
   logic enter_counted;
-  logic [ROOT_BITS-1:0] enter_root [2];
 
   assign enter = (queue_count != 3'd0) & ((window_count < 4'(SLOTS - 1)) | move);
   assign enter_index = window_count + 4'd1 - {3'd0, move};
@@ -947,7 +1126,6 @@ module cmu_union
   assign enter_root[1] = queue[0].label;
 
   always_comb begin
-    enter_counted = lookup_root_counted | (apply_valid & (queue[0].root == apply_root));
     for (int half = 0; half < 2; half++) begin
       enter_follow[half] = 1'b0;
       for (int index = 0; index < SLOTS; index++) begin
@@ -965,7 +1143,14 @@ module cmu_union
           enter_entry[half] = 1'b1;
         end
       end
+      enter_ask[half] = ((half == 0) ? lookup_root_valid : lookup_label_valid) & !enter_follow[half]
+          & !enter_entry[half] & ((half == 0) | (queue[0].root != queue[0].label));
+      enter_need[half] = enter_ask[half] & !enter_last[half];
     end
+  end
+
+  always_comb begin
+    enter_counted = lookup_root_counted | (apply_valid & (queue[0].root == apply_root));
     for (int index = 0; index < SLOTS; index++) begin
       if (slot_valid[index] & (queue[0].root == side[2 * index].root)) begin
         enter_counted = 1'b1;
@@ -988,7 +1173,7 @@ module cmu_union
       end else if (enter_entry[half]) begin
         enter_side[half].state = SIDE_DONE;
       end else begin
-        enter_side[half].state = SIDE_NEED;
+        enter_side[half].state = enter_sent[half] ? SIDE_SENT : SIDE_NEED;
       end
       if (spill_now & has_node(enter_side[half].state) & (enter_side[half].node == spill_root)) begin
         enter_side[half].state = SIDE_DONE;
@@ -1106,14 +1291,6 @@ module cmu_union
   end
 
   // entry updates
-  logic [ENTRIES-1:0] clear_entries;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      clear_entries[entry] = clear_half[entry_root[entry][ROOT_BITS-1]] | clear_all;
-    end
-  end
-
   // round-robin mask, every entry above the victim
   logic [ENTRIES-1:0] victim_above;
 
@@ -1129,15 +1306,6 @@ module cmu_union
       rotate_mask <= '0;
     end else if (fire & allocate) begin
       rotate_mask <= victim_above;
-    end
-  end
-
-  logic [ENTRIES-1:0] entry_cleaned;
-
-  always_comb begin
-    entry_cleaned = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      entry_cleaned = entry_cleaned | (clean[lane] ? clean_pick[lane] : '0);
     end
   end
 
@@ -1188,13 +1356,13 @@ module cmu_union
           link_child[lane][link_write_index[lane]] <= shorten[lane] ? shorten_child[lane] : child;
           link_parent[lane][link_write_index[lane]] <= parent;
         end
-        if (drain[lane]) begin
+        if (drain_done[lane]) begin
           link_read_index[lane] <= link_read_index[lane] + 2'd1;
         end
         for (int index = 0; index < LINK_DEPTH; index++) begin
           if ((link_push[lane] | shorten[lane]) & (link_write_index[lane] == 2'(index))) begin
             link_valid[lane][index] <= 1'b1;
-          end else if (drain[lane] & (link_read_index[lane] == 2'(index))) begin
+          end else if (drain_done[lane] & (link_read_index[lane] == 2'(index))) begin
             link_valid[lane][index] <= 1'b0;
           end
         end
@@ -1203,31 +1371,15 @@ module cmu_union
   end
 
   // parent store ports
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      parent_enable[bank] = 1'b0;
-      parent_write[bank] = 1'b0;
-      parent_address[bank] = word_of(issue_node[bank]);
-      parent_write_data[bank] = '0;
-      if (bank_read[bank]) begin
-        parent_enable[bank] = 1'b1;
-      end else if (drain[bank]) begin
-        parent_enable[bank] = 1'b1;
-        parent_write[bank] = 1'b1;
-        parent_address[bank] = word_of(link_head_child[bank]);
-        parent_write_data[bank] = link_word(link_head_parent[bank]);
-      end else if (clean[bank]) begin
-        parent_enable[bank] = 1'b1;
-        parent_write[bank] = 1'b1;
-        parent_address[bank] = word_of(clean_root[bank]);
-        parent_write_data[bank] = root_word(clean_data[bank]);
-      end
-    end
-  end
+  assign parent_enable = access_read | drain_done | clean_done;
+  assign parent_write = drain_done | clean_done;
+  assign parent_address = access_address;
+  assign parent_write_data = access_data;
 
   // status
   // Busy is registered, because the epoch control's launch decision hangs off it. A record pushed in
   // this cycle counts at once, so the flop covers everything that the unit holds in the next cycle.
+  // A link or entry written to the store in this cycle no longer counts.
   logic [1:0] busy_now;
 
   always_comb begin
@@ -1235,11 +1387,12 @@ module cmu_union
       busy_now[half] = epoch_in_flight[half] | (push & (push_root[ROOT_BITS-1] == half[0]));
       for (int entry = 0; entry < ENTRIES; entry++) begin
         busy_now[half] = busy_now[half] | (entry_valid[entry] & entry_dirty[entry]
-            & (entry_root[entry][ROOT_BITS-1] == half[0]));
+            & !entry_cleaned[entry] & (entry_root[entry][ROOT_BITS-1] == half[0]));
       end
       for (int lane = 0; lane < LANES; lane++) begin
         for (int index = 0; index < LINK_DEPTH; index++) begin
           busy_now[half] = busy_now[half] | (link_valid[lane][index]
+              & !(drain_done[lane] & (link_read_index[lane] == 2'(index)))
               & (link_child[lane][index][ROOT_BITS-1] == half[0]));
         end
       end
