@@ -258,3 +258,135 @@ The worst paths on bf82295, the RTL of the merge, are the union unit's
 read issue of the previous record (runs/throughput.rst, "Placement of the
 member trees"). The out-of-order head alone (1b1a209) placed within 10 ps.
 Clock tree, routing and hold were not run on any of these.
+
+Bank accesses chosen a cycle ahead
+----------------------------------
+
+We placed main (63a9dc5) again on its own build, ``make LEVEL=cmu
+TILE_VIEWS=... place`` at four threads with the frozen tile's views, and
+read ``report_checks -group_path_count 50 -endpoint_path_count 1`` on
+3_place.odb at SS with ideal clocks. It synthesized to 58,872 cells and
+placed at -256.7 ps, TNS -165.0 ns, over 2,417 endpoints (timing repair
+started from -575.0 ps). The worst path of each group of endpoints::
+
+    -256.7 decided_valid -> u_parent_ram1 addr_in   (wd_in -249.6, ce_in -241.8)
+    -231.5 decided_valid -> u_union.side            (597 endpoints)
+    -228.3 decided_valid -> u_union.entry_dirty
+    -226.8 decided_valid -> u_union.clean_pick
+    -215.5 decided_valid -> u_union.link_read_index
+    -212.4 u_union.entry_root -> u_union.entry_root (the decision)
+    -166.4 granted_record -> u_union.queue
+    -105.7 u_epoch.state -> u_epoch.state
+
+The parent RAMs stand in the seam, banks 0 and 1 at x = 745.4 um and
+banks 2 and 3 at x = 753.7 um, each pair at y = 22.1 and 72.3 um, with the
+descriptor RAMs at x = 692.4 and 798.2 um. The union unit's registers lay
+between x = 508 and 804 um, centred at x = 713 um. On the worst path the
+hop hit was ready at 590 ps, about 350 ps of it in buffers on the decided
+record's flag and the entries it wrote, the grant over the fourteen sides
+at 880 ps, and the drain, the union unit's choice of access and the
+emitter's address mux took the address to 1,177 ps, against 920 ps at the
+pin.
+
+The union unit now chooses each bank's access a cycle ahead, from its own
+state, and holds it in registers (``access_read``, ``access_drain``,
+``access_clean``, ``access_address``, ``access_data``) that drive the bank
+in the next cycle. The SRAM address is such a register through the
+emitter's and the memory test's muxes in the top. A read holds its bank
+against the emitter through ``parent_held``, so it always takes place. A
+drain or cleaning can still lose its bank to the emitter, and it is then
+chosen again, with the link or the entry left in place until it is
+written. Three changes win back the cycle that a read would otherwise
+lose. A side that enters the window needing its word asks in its entry
+cycle, on a bank that no side wants. A read that returns a link chooses
+the parent's read in the same cycle, unless an entry holds the parent or
+a side wants the bank. And a drain on a held bank frees its place in the
+ring at once, an entry cleaned in a cycle counts as spare, and both stop
+counting as busy, so that a half is released as early as before. The
+hop hit takes the entries that the last decision wrote from a register
+of their own instead of the decided record's flag, and a read's lookup in
+the entries and link rings is registered in the cycle that reads the
+store.
+
+At the committed density of 0.70 the new RTL placed little better. Its
+paths were wire-bound, and four runs of nearly the same logic read -116.0
+to -556.0 ps. The top's logic (8,360 um2 of cells at synthesis) does not
+fit the region's logic columns, and the union unit's registers spread
+along the link channel from x = 350 um, so that, for example, the path
+from a read's lookup into ``access_data`` spent over 700 ps in buffers. At a
+density of 0.80 they stay east of x = 550 um, and the same RTL placed
+at -0.9 ps with timing repair starting from -193.8 ps. Logic columns of
+44.688 um at 0.70 (a die 17.3 um wider, in a trial copy of the settings)
+gave -25.0 ps and were not kept.
+
+Every run below is the place stage at two or four threads, read on
+3_place.odb at SS with ideal clocks. "Start" is the worst slack before
+timing repair.
+
+=========================================== ======= ====== ======== ======== ========== =======
+Run                                         Density Cells  Start    Setup    TNS        Adopted
+=========================================== ======= ====== ======== ======== ========== =======
+main, 63a9dc5                               0.70    58,872 -575.0   -256.7   -165.05 ns --
+accesses ahead, chases, entering reads      0.70    59,874 -538.1   -116.0   -95.43 ns  no
+  and chases only past entries, spare count 0.70    59,809 -613.6   -241.4   -282.91 ns no
+  and the read's lookup registered          0.70    59,922 -987.0   -556.0   -381.17 ns no
+  and cleaning off the chase                0.80    59,739 -193.8   -0.9     -0.001 ns  no
+  same, logic columns of 44.688 um          0.70    59,739 -235.2   -25.0    -1.16 ns   no
+  and busy off the last write               0.80    59,700 -213.2   -29.2    -0.044 ns  no
+  and the chase off the side registers      0.70    60,079 -504.8   -228.4   -106.54 ns no
+  same                                      0.80    60,079 -187.4   +0.6     0          yes
+=========================================== ======= ====== ======== ======== ========== =======
+
+"Cells" counts the top's own cells at synthesis. The first four runs and
+main ran at four threads, the others at two. On the adopted run the worst
+paths are the arbiter's record (+0.6 ps, from the head of link 0), the
+queue head's root into the sides (+3.4 ps) and the parent read data into
+``access_address`` through a chase (+4.5 ps), and the union unit's
+registers lie between x = 564 and 802 um. The run at 0.80 without the
+last RTL step missed by 29.2 ps on that same arbiter path, so, as on the
+runs before, its margin is what the repair leaves.
+
+The rate is measured with scratch mixes that are not committed (windows
+with 0 to 60% joins, the bench's throughput and spanning generators, 64
+windows from window 10, runs/throughput.rst), and with the bench:
+
+============================= ======== ======== ========
+Mix                           Bound    main     new
+============================= ======== ======== ========
+throughput, 25 sites          266.67   266.61   266.73
+no joins, 25 sites            266.67   265.56   265.53
+20% joins, 25 sites           266.67   274.27   273.12
+40% joins, 25 sites           266.67   286.80   284.50
+60% joins, 25 sites           266.67   282.33   282.83
+spanning, 25 sites            266.67   283.06   280.22
+throughput, 16 sites          170.67   170.58   170.39
+no joins, 16 sites            170.67   170.56   170.44
+20% joins, 16 sites           170.67   176.31   176.06
+40% joins, 16 sites           170.67   178.81   177.47
+60% joins, 16 sites           170.67   182.48   182.95
+spanning, 16 sites            170.67   178.77   177.83
+bench, throughput, 25 sites   267      268      269
+bench, spanning, 25 sites     267      284      281
+bench, dense, 25 sites        267      283      284
+bench, throughput, 16 sites   171      172      172
+bench, spanning, 16 sites     171      179      178
+bench, dense, 16 sites        171      183      183
+============================= ======== ======== ========
+
+The bench (``signoff run signoff/cmu.toml --only design,bench``) passed
+every run but ``test=throughput``, which failed on its rate figures alone,
+and ``tests/sites16/run.sh`` passed with ``test=throughput`` as its listed
+miss. The mix with 60% joins takes 0.5 cycles a window more at both
+sizes and the throughput windows 0.1 more at 25 sites, while the other
+mixes gain up to 2.8 cycles. Over its 13 windows the bench reads one
+cycle more on the throughput and dense windows and three fewer on the
+spanning windows. Without the entering reads, the chases and the early
+counts, the registered accesses alone cost up to 14.5 cycles a window
+(60% joins at 25 sites, 296.81).
+
+Only placement was run. The clock tree, routing and hold repair were not
+run on this RTL or at the new density. Hold at FF with ideal clocks reads
+-5.8 ps after placement (main: -4.8 ps), and at 0.80 the granted record's
+D pins keep slews of up to 573 ps against 320 ps, which main at 0.70 did
+not have. ``scripts/check_floorplan.py`` passes on the adopted run.
+Routing congestion at 0.80 was not checked.

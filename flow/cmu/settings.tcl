@@ -95,9 +95,11 @@ set route_iterations 64
 # placement
 # At 0.60 the top's region could not hold the union unit, and global placement spread its registers
 # into the link channel up to 200 um west of the region (x = 492 um, under tile 5), where its internal
-# paths and the resets into the epoch control missed by up to 128 ps. At 0.70 the unit stays within
-# 90 um of the region, and placement met setup at SS on two arbiter variants.
-set place_density 0.70
+# paths and the resets into the epoch control missed by up to 128 ps. At 0.70 that unit stayed within
+# 90 um of the region. The union unit of the rate rework is larger, and at 0.70 its registers reached
+# x = 350 um, so that its paths missed on wire alone by 116 to 556 ps. At 0.80 they stay east of
+# x = 550 um and placement meets setup at SS, where logic columns of 44.688 um at 0.70 left -25 ps.
+set place_density 0.80
 # cell padding in sites on each side, in global placement and in every legalization
 set gpl_padding 0
 set dpl_padding 0
