@@ -173,10 +173,10 @@ Top
   ``{root[9], root[8:2]}``, so both epochs use all four banks. The union
   unit drives each bank from registers that hold the access chosen in the
   last cycle. The emitter reads a bank that the union unit did not hold in
-  the last cycle (a registered flag, set for every bank a side asked for and
-  every bank whose read was chosen), and goes first there, so its reads
-  start from flops. A link or cleaning chosen for that bank then waits for
-  another cycle.
+  the last cycle (a registered flag, set for every bank that a side asked
+  for, whose read was chosen or whose write is urgent), and goes first
+  there, so its reads start from flops. A link or cleaning chosen for that
+  bank then waits for another cycle.
 * Descriptor store: four ``fakeram_256x64`` macros holding each record's
   member data at its arrival number, in the bit positions of the result word
   ([53:20]), with the set root of its decision in [63:54] and the heads of
