@@ -344,7 +344,10 @@ queue head's root into the sides (+3.4 ps) and the parent read data into
 ``access_address`` through a chase (+4.5 ps), and the union unit's
 registers lie between x = 564 and 802 um. The run at 0.80 without the
 last RTL step missed by 29.2 ps on that same arbiter path, so, as on the
-runs before, its margin is what the repair leaves.
+runs before, its margin is what the repair leaves. The committed flow of
+c9339e4, placed again from synthesis at four threads, gave the same
+figures as the adopted run at two (+0.6 ps, TNS 0, 60,079 cells at
+synthesis, repair from -187.4 ps).
 
 The rate is measured with scratch mixes that are not committed (windows
 with 0 to 60% joins, the bench's throughput and spanning generators, 64
