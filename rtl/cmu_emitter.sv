@@ -113,8 +113,8 @@ module cmu_emitter
   // set words found, waiting for the walk
   set_t set_queue [SETS];
   logic [SET_BITS-1:0] set_count;
-  logic [SET_INDEX-1:0] set_read;
-  logic [SET_INDEX-1:0] set_write;
+  logic [SET_INDEX:0] set_read;
+  logic [SET_INDEX:0] set_write;
   set_t set_next;
   logic [1:0] found;
   set_t [1:0] found_set;
@@ -123,8 +123,10 @@ module cmu_emitter
   logic [1:0] odd_count;
   logic [1:0][1:0] issued_bank;
 
-  assign scan_room = (32'(set_count) + 32'(issued[0]) + 32'(issued[1]) <= SETS - 2)
-      & (odd_count <= 2'd1);
+  // Room is a cycle old, so it leaves space for the sets of three cycles of reads.
+  logic set_room;
+
+  assign scan_room = set_room & (odd_count <= 2'd1);
 
   always_comb begin
     parent_enable = '0;
@@ -185,29 +187,31 @@ module cmu_emitter
     end
   end
 
-  // The sets wait in a ring, so that only the two places written move.
+  // The sets wait in a ring with a read and a write count, so that the taking of a set and the
+  // sets found each reach only their own count, and the fill comes from flops.
   always_ff @(posedge clk) begin
     if (reset) begin
-      set_count <= '0;
       set_read <= '0;
       set_write <= '0;
+      set_room <= 1'b0;
       for (int index = 0; index < SETS; index++) begin
         set_queue[index] <= '0;
       end
     end else begin
-      set_count <= set_count - SET_BITS'(set_take) + SET_BITS'(found[0]) + SET_BITS'(found[1]);
-      set_read <= set_read + SET_INDEX'(set_take);
-      set_write <= set_write + SET_INDEX'(found[0]) + SET_INDEX'(found[1]);
+      set_read <= set_take ? set_read + 1'b1 : set_read;
+      set_write <= (found == 2'b11) ? set_write + 2'd2 : (found != '0) ? set_write + 1'b1 : set_write;
+      set_room <= set_count <= SET_BITS'(SETS - 6);
       if (found[0]) begin
-        set_queue[set_write] <= found_set[0];
+        set_queue[set_write[SET_INDEX-1:0]] <= found_set[0];
       end
       if (found[1]) begin
-        set_queue[set_write + SET_INDEX'(found[0])] <= found_set[1];
+        set_queue[set_write[SET_INDEX-1:0] + SET_INDEX'(found[0])] <= found_set[1];
       end
     end
   end
 
-  assign set_next = set_queue[set_read];
+  assign set_count = SET_BITS'(set_write - set_read);
+  assign set_next = set_queue[set_read[SET_INDEX-1:0]];
 
   assign odd_set = odd_count != '0;
 
@@ -295,7 +299,7 @@ module cmu_emitter
       if (busy & !start & room & !clash) begin
         if (wants[walk]) begin
           go[walk] = 1'b1;
-        end else if (free & !set_take & (set_count != '0)) begin
+        end else if (free & !set_take & (set_write != set_read)) begin
           go[walk] = 1'b1;
           begins[walk] = 1'b1;
           set_take = 1'b1;
@@ -367,7 +371,7 @@ module cmu_emitter
   logic [1:0] give;
 
   assign give = reading;
-  assign finish = busy & !start & !scanning & (set_count == '0) & (odd_count == '0)
+  assign finish = busy & !start & !scanning & (set_write == set_read) & (odd_count == '0)
       & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
   assign pop = (out_count != '0) & result_ready;

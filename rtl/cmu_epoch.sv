@@ -49,8 +49,8 @@ module cmu_epoch
   // descriptor numbers
   // count runs on over the windows of a half, window_base is where the half's window began, and
   // walk_base where the window still being walked began. A half whose numbers have come within
-  // four of the walked window's first one takes no more records: the flag is a cycle old and
-  // three grants may be in flight behind it.
+  // four of the walked window's first one takes nothing more from the links: the block is a cycle
+  // old and three grants may be in flight behind it.
   logic [9:0] window_base [2];
   logic [9:0] walk_base [2];
   logic [1:0] walk_held;
@@ -63,29 +63,29 @@ module cmu_epoch
   // emitting only after every link has closed it.
   logic [CUTS-1:0] half_blocked [2];
   logic [CUTS-1:0] blocked;
-  logic [CUTS-1:0] full;
+
+  always_comb begin
+    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
+    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       half_blocked[0] <= '0;
       half_blocked[1] <= '0;
-      half_full <= '0;
     end else begin
-      half_blocked[0] <= {CUTS{state[0] == EMITTING}} | closed[0];
-      half_blocked[1] <= {CUTS{state[1] == EMITTING}} | closed[1];
-      half_full[0] <= walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
-      half_full[1] <= walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
+      half_blocked[0] <= {CUTS{(state[0] == EMITTING) | half_full[0]}} | closed[0];
+      half_blocked[1] <= {CUTS{(state[1] == EMITTING) | half_full[1]}} | closed[1];
     end
   end
 
   always_comb begin
     for (int cut = 0; cut < CUTS; cut++) begin
       blocked[cut] = half_blocked[head_epoch[cut]][cut];
-      full[cut] = half_full[head_epoch[cut]];
     end
   end
 
-  assign record_request = head_valid & ~head_marker & ~blocked & ~full;
+  assign record_request = head_valid & ~head_marker & ~blocked;
   assign marker_take = head_valid & head_marker & ~blocked;
 
   // starts and closes per half
