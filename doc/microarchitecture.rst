@@ -58,9 +58,9 @@ side is behind.
 
 The counts are compared modulo 128 (``WINDOW_BITS`` = 7 in ``cmu_pkg``).
 One side can lead another by at most 41 windows: two at the top, which
-takes a link's end marker only once the window two before it has been
-emitted, one in a link's head, ``LINK_CREDITS`` / 2 end markers in its FIFO,
-``EXPORT_DEPTH`` markers of empty windows in the export queue, one window
+takes a link's end marker only once the emitter has read the roots of the
+window two before it, one in a link's head, ``LINK_CREDITS`` / 2 end
+markers in its FIFO, ``EXPORT_DEPTH`` markers of empty windows in the export queue, one window
 in the tables and, after a root error, the first descriptor of one more in
 the entry register. An assertion in the intake holds the lag to that bound.
 The unit's count reaches a tile a few cycles late and can only lag, so a
@@ -144,8 +144,10 @@ Top
 
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
-* Arbiter: one record per cycle over the eight links, holding records of
-  an epoch that is still being emitted. Records of the oldest window that
+* Arbiter: one record per cycle over the eight links. A link's head waits
+  while the emitter still scans the previous window of its epoch, and
+  while that epoch's arrival numbers have come within four of the first
+  number of the window still walked there. Records of the oldest window that
   is still merging go first, so that a window is complete before the next
   one's records are taken, and among them the lowest cut goes first. That
   fixed order drains the tiles about two at a time, so the runs of a
@@ -158,7 +160,8 @@ Top
   the grant and read at the decision by a number that travels with the
   record, because decisions pass one another. The arbiter waits while one
   of the next three places of that queue still holds a record. The
-  descriptor store is written a cycle after the decision. The grant is also
+  descriptor store is written a cycle after the decision, or later when a
+  walk reads the bank (see the descriptor store). The grant is also
   registered decoded by epoch (``granted_half``, and ``desc_write_half`` a
   cycle later), so that the epoch control's start and emission decisions
   and the records in flight start from flops with few loads rather than
@@ -180,7 +183,15 @@ Top
   ([53:20]), with the set root of its decision in [63:54] and the heads of
   the sets its decision joined in [19:0] (a valid bit and an arrival number
   each, the lower-ranked set in [19:10]). Bank ``{epoch, arrival[0]}``, word
-  ``arrival[8:1]``.
+  ``arrival[8:1]``. An epoch's arrival numbers run on from one of its
+  windows to the next, modulo 512, so the window after next merges beside
+  the window still being walked. A write whose bank a walk reads in that
+  cycle waits in a queue of three for its bank pair (``cmu_desc_writes``).
+  The write offered to a bank is the oldest one not yet sent, so the write
+  port is driven from flops and only its enable waits for the walks. A
+  queue that fills takes its bank back from the walks with a registered
+  flag, so the decisions never wait for it. The epoch is not handed to the
+  emitter while its queue holds a write.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.
@@ -188,15 +199,19 @@ Top
   to two a cycle. Each lane (root bit 0) looks at sixteen roots at a time
   and keeps its next used root in a register. A link is passed over, a
   withheld set is counted in ``ODD_SETS``, one a cycle, and an emitted set
-  (root, head, size, boundary) waits in a queue of eight. Two walks then
-  take a set each and read its descriptors from the head down the tree,
-  one a cycle each, taking the next member from the read data as they
-  arrive. A member with two children walks its lower-ranked child first
-  and keeps the other on the walk's stack of ten, and the member with
+  (head, size, boundary) waits in a ring of 32, whose room flag is a cycle
+  old and leaves space for three cycles of reads. Once the last used root
+  has been read, the epoch's half of the parent store and of the valid bits
+  is free for the window after next, while the walks go on. Two walks take
+  a set each and read its descriptors from the head down the tree, one a
+  cycle each, taking the next member from the read data as they arrive.
+  The head's descriptor gives the set root for the set's words, because
+  the head's decision made it. A member with two children walks its
+  lower-ranked child first and keeps the other on the walk's stack of ten, and the member with
   nothing left to walk gives ``last_of_set``. Up to two words a cycle go
   into a queue of sixteen words. The last word is held back by one so that
-  it can carry ``last_of_window``. The window is done, and its epoch free,
-  once its last word is in the queue.
+  it can carry ``last_of_window``. The window is done, and the emitter free
+  for the next, once its last word is in the queue.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
   handshake to the core-domain registers. After the acknowledge it waits two
   more ``pclk`` edges and answers with ``apb_slverr`` if the core went into
@@ -295,5 +310,6 @@ At 25 sites and 266 records a window, a window in which 20% of the runs
 join an earlier cluster takes about 133 reads, 126 link and shortening
 writes and 234 cleaning writes, 493 of the 1,067 bank cycles of a scaled
 window, and at 60% 250 reads, 220 writes and 96 cleanings, 566 bank
-cycles. The union unit then waits 4 to 16 cycles a window for a ready
-record, mostly at the end of a window (specification, Throughput).
+cycles. The union unit then waits 1 to 8 cycles a window for a ready
+record, mostly while its window holds only records whose finds are still
+running (specification, Throughput).

@@ -103,8 +103,8 @@ from beat pairs and follows each link's window from its end markers.
 
 The arbiter grants one record per cycle over the eight links, records of
 the oldest merging window first and the lowest cut first among them.
-It holds records of epoch ``e`` while the previous window of epoch ``e`` is
-still being emitted. The union unit decides one record a cycle. A record
+It holds records of epoch ``e`` while the emitter still reads the roots of
+the previous window of epoch ``e``. The union unit decides one record a cycle. A record
 whose root is not yet valid is linked under its group label. A record whose
 root is already valid (a cross member, or a later run of a multi-run
 cluster) joins the set roots of its root and of its label, the larger
@@ -128,15 +128,25 @@ The descriptor store is four ``fakeram_256x64`` macros that hold each
 record at its arrival number, with bank ``{epoch, arrival[0]}`` and word
 ``arrival[8:1]``. Each descriptor also holds the heads (arrival numbers) of
 the sets that its decision joined, so the descriptors of a set form a tree
-from the set's newest record. Valid and counted bits (2 x 512 of each) are
+from the set's newest record. The arrival numbers of an epoch run on from
+one of its windows to the next, modulo 512, so the two halves of the store
+hold three windows: the one being walked, and the two after it. For
+example, if window ``w`` took numbers 0 to 265 of its epoch, window ``w+2``
+starts at 266 and may take 242 numbers (up to 507) before it waits for the
+walks of window ``w`` to end. A descriptor write that meets a walk on its
+bank waits in a queue of three per bank pair, and a full queue takes its bank
+back from the walks. Valid and counted bits (2 x 512 of each) are
 in flops, so stale or random SRAM words are never taken as live. An epoch's
 half is cleared when its first record is granted, by reset and after BIST.
 
 Once all eight tiles have sent the end marker of window ``w`` and its
 records are merged, the emitter reads the parent word of every root that
 the window used. A set word there is a set root, and the emitter counts
-the set if it is withheld, or walks its tree from the head and sends one
-word for every member. The APB bridge runs on ``pclk`` and reaches the registers, which all
+the set if it is withheld, or queues it for a walk of its tree from the
+head, which sends one word for every member. Up to 32 sets wait for the
+walks, so the scan of the roots ends well before the walks do, and the
+window's half of the parent store and of the valid bits is free from then
+on for the window after next. The APB bridge runs on ``pclk`` and reaches the registers, which all
 live in the core domain, through a four-phase request and acknowledge
 handshake. Memory BIST runs March C- on all eight SRAMs at once from APB.
 
@@ -152,9 +162,11 @@ records in 266.67 cycles at ``SITES`` = 25, 170 in 170.67 at 16), whatever
 the make-up of the window. At 25 sites that is 33 records per tile on
 average. Each store has four banks of 256 words, so it offers 1,024 bank
 cycles per window. The parent store's four banks serve both the window
-being merged and the window being emitted, and two banks of the
-descriptor store belong to each epoch, so the merge writes its
-descriptors on 512 bank cycles while the emission reads on the other 512.
+being merged and the window being emitted. Two banks of the descriptor
+store belong to each epoch, so the merge of one epoch writes its
+descriptors on 512 bank cycles while the emission of the other reads on
+the other 512, and only the window after next, which merges in the epoch
+being walked, shares banks with the walks.
 
 Each record costs the parent store one read for every side (root or
 label) that is already valid and not held in an entry, and one more for
@@ -183,9 +195,9 @@ less than one cycle a window in which no record is decided. A side needs
 three cycles from entering the window to the head when it reads one word,
 and five when it follows a link. Because the head takes the oldest ready
 record of the window of six, the union unit waits only when no record of
-the window is ready, 0.2 cycles a window on the bench's throughput windows
-and 4 to 16 cycles at 20 to 60% joins. Most of those come at the end of a
-window, while the next window's records wait for their epoch.
+the window is ready. That is 0.2 cycles a window on the bench's
+throughput windows and 1 to 8 cycles at 20 to 60% joins, mostly while
+the window of six holds only records whose finds are still running.
 
 None of these cycles holds a lookup in series with the decision. The valid
 and counted bits are looked up when a record is queued, a read checks the
@@ -194,27 +206,31 @@ takes both set words, so the sum a cycle later starts from flops. The head
 is filled from the side registers' states, so the choice of the next
 record starts from flops.
 
-Window ``w+2`` cannot start merging until window ``w`` has been emitted,
-and emission starts a few cycles after the last decision of its window, so
-with a merge time ``M``, that start latency ``L`` and an emission time ``E``
-the window period ``T`` is at least the larger of ``M`` and
-``(M + L + E) / 2``. A window counts as emitted once its last word is in
-the emitter's output queue of sixteen words. The emitter walks two sets at
-a time and the result port takes one word a cycle, so with ``W`` words a
-window ``E`` is at least ``W - 16``. At 20 to 60% joins the emitter is busy
-225 to 256 cycles a window, and a window's merge spans about 300 cycles,
-because the first records of the next window are decided among its last.
+Window ``w+2`` cannot start merging until the emitter has read every root
+that window ``w`` used, and emission starts a few cycles after the last
+decision of its window. With a merge time ``M``, that start latency ``L``
+and a scan time ``S``, the window period ``T`` is therefore at least the
+larger of ``M`` and ``(M + L + S) / 2``. A window's merge spans about 300
+cycles at 20 to 60% joins, because the first records of the next window
+are decided among its last, so the scan must end within about 230 cycles.
+It reads up to two roots a cycle, and with up to 32 emitted sets waiting
+for the walks it ends 95 to 192 cycles after the emission starts, while
+the last of ``W`` words is queued about ``W`` cycles after the start (178
+to 261 cycles for 180 to 261 words). The emitter
+walks one window at a time, so a window's emission must also fit in one
+period, which it does with ``W`` at most 266.
 
-The present structure therefore still misses the rate on windows with
-joins. The bench's throughput windows (266 runs, about 16% of runs reusing
-an earlier root) take 268 cycles at the result port (266 at intake), its
-spanning windows (64% of runs in clusters of several runs) 284 and its
-dense windows (85%) 283, against 266.67 (record "Sustained rate on the
-RTL", section "Decisions out of order and member trees"). At 16 sites the
-bench reads 172, 179 and 183 against 170.67. What is left is the two-epoch bound. Merging need not wait for the
-window two back to be emitted once the parent store is needed only until
-the emitter has read the window's used roots, and the descriptor store
-holds three windows.
+The rate is therefore set by the union unit on windows with joins. On the
+bench at 25 sites the throughput windows (266 runs, about 16% of runs
+reusing an earlier root) take 269 cycles at the result port (266 at
+intake), the spanning windows (64% of runs in clusters of several runs)
+273 and the dense windows (85%) 275, against 266.67. At 16 sites the bench
+reads 171, 172 and 176 against 170.67. The throughput windows' figure at
+the result port depends on the words of the first and the last window
+that the bench times, because a window's last word leaves about ``W``
+cycles after its merge ends. Over 64 windows the same windows take 266.52
+cycles at the result port (record "Sustained rate on the RTL", section
+"Three windows in the stores").
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints
@@ -507,7 +523,9 @@ which only deepened the emitter's output queue, to 55,308 (``make
 LEVEL=cmu synth``), against 50,244 for the rate RTL of commit b89be78
 (record "Sustained rate on the RTL"). The output queue of sixteen words and
 the union unit's head register, wider sides and per-bank lanes make most
-of the growth. The logic columns of 36 um no longer hold the top's cells
+of the growth. The ring of 32 emitted sets in the emitter and the queued
+descriptor writes (commit 10d5825) bring the top to 63,435 cells of its own,
+4,579 (7.8%) more than at bf82295, and 11,678 flops. The logic columns of 36 um no longer hold the top's cells
 (same record, section "Placement of the member trees").
 
 Floorplan

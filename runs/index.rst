@@ -190,6 +190,10 @@ tile, same             7a83a3c  detailed  -56.5    -1.29 ns   +5.0    --        
                                 route
 tile, same             7a83a3c  ECO, two  +16.8    0          +5.2    --        0      26,513; clock 223.1 to
                                 rounds                                                 277.2 ps (54.1 ps skew)
+top, three windows in  5803ede  place     -265.3   -332.3 ns  --      --        --     62,556 cells at
+the stores                                                                             synthesis, 79%
+top, new paths from    10d5825  place     -266.1   -425.4 ns  --      --        --     63,451 cells at
+flops                                                                                  synthesis, 79%
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -559,3 +559,191 @@ closable at 1 GHz as it stands. Registering the bank's choice of access,
 or the hop hit ahead of the request, would be the next step. Clock tree,
 routing and hold were not run, and the logic columns were widened only in
 the trial file.
+
+Three windows in the stores
+---------------------------
+
+On the RTL of bf82295 (merged in 6b89ae1) the scratch mixes gave, over 64
+windows at 25 sites, 266.61 cycles a window on the throughput windows,
+265.56 without joins, 274.27, 286.80 and 282.33 at 20, 40 and 60% joins and
+283.06 on the spanning windows. The union unit ran out of records at the end
+of each window, because a window of epoch ``e`` could start merging only
+once the window two before it had put its last word into the output queue.
+Two periods then had to hold a window's merge (about 300 cycles), its start
+latency and its whole emission (225 to 256 cycles), about 560 cycles
+against 533.
+
+A window needs its half of the parent store and of the valid bits only
+until the emitter has read its used roots, and its descriptors only until
+its walks end. We changed three things (commit 5803ede):
+
+* The emitter keeps the emitted sets that its scan finds in a ring of 32
+  (head, size and boundary). The set root of a set's words comes from the
+  head's descriptor, where the head's decision wrote it. The scan therefore
+  runs ahead of the walks, and the half is released when it has read the
+  last used root, not when the last word is queued.
+* The arrival numbers of an epoch run on from window to window, so the
+  window after next writes its descriptors beside those of the window still
+  walked. A record waits at its link while its number would come within
+  four of the walked window's first number. On the mixes that never
+  happened, since two windows of 266 leave 242 numbers free at the start of
+  the window after next.
+* That window's descriptor writes share two banks with the walks. A write
+  that meets a walk waits in a short queue of its bank pair, and a full
+  queue takes its bank back from the walks with a registered flag.
+
+Letting the write go first and holding the walk instead, with no queue,
+raised the 60% mix from 282.33 to 336.86 cycles: a large set is walked by a
+single walk at one word a cycle, so every held read cost a port cycle. A
+queue of four did no better than two. The ring's depth mattered at 40%
+joins: eight sets gave 286.95 (the scan waited for the walks, and the half
+was released 222 cycles into the emission), sixteen 279.05, 32 274.19 and 64
+273.67.
+
+The first placement trial of 5803ede (below) found three of the new paths
+among the failing ones, all through late signals: the walks' bank choice,
+which hangs off the descriptor read data, decided which queued write went
+and moved the queue (-189.0 ps) and selected the write data at the SRAM
+pins; the set ring's fill count added the set taken by a walk and the sets
+found in the same cycle (-117.7 ps); and the full flag of the descriptor
+numbers was a second term beside the link heads' block (-205.7 ps at
+``granted_record``). Commit 10d5825 offers every write from flops (the
+oldest queued write, or else the one just registered, with a queue of
+three), sends only the write enable through the walks' choice and takes a
+sent write off the queue a cycle later. The set ring keeps a read count
+and a write count, and its room flag is a cycle old with space for three
+cycles of reads. The full flag is folded into the registered block of the
+link heads, so it holds end markers as well. That cost up to 0.9 cycles a
+window on the mixes.
+
+Cycles a window over 64 windows, at cut 0's intake and, in brackets, at the
+result port (``measure.sh`` on the scratch mixes):
+
+============================= ======== ======== ================ ================
+Mix                           Bound    bf82295  5803ede          10d5825
+============================= ======== ======== ================ ================
+throughput, 25 sites          266.67   266.61   265.89 (266.56)  265.88 (266.52)
+no joins, 25 sites            266.67   265.56   265.17 (265.55)  265.20 (265.56)
+20% joins, 25 sites           266.67   274.27   268.08 (267.38)  268.22 (267.55)
+40% joins, 25 sites           266.67   286.80   274.19 (269.77)  274.47 (270.20)
+60% joins, 25 sites           266.67   282.33   273.41 (273.38)  273.50 (273.56)
+spanning, 25 sites            266.67   283.06   269.73 (269.20)  270.61 (270.11)
+throughput, 16 sites          170.67   170.58   169.98 (170.36)  170.02 (170.39)
+no joins, 16 sites            170.67   170.56   169.81 (170.00)  169.81 (170.00)
+20% joins, 16 sites           170.67   176.31   171.95 (170.06)  172.06 (170.23)
+40% joins, 16 sites           170.67   178.81   171.33 (171.78)  171.36 (171.84)
+60% joins, 16 sites           170.67   182.48   174.25 (174.70)  174.98 (176.23)
+spanning, 16 sites            170.67   178.77   170.89 (170.88)  171.03 (171.03)
+============================= ======== ======== ================ ================
+
+The bench (``signoff run signoff/cmu.toml --only design,bench``) passed the
+other fifteen runs on both commits, and ``test=throughput`` failed on its
+rate figures alone. At 16 sites (``tests/sites16/run.sh``) ``test=bist``
+passed. On 10d5825 the bench printed::
+
+    window timing from window 10: 266 cycles a window at intake, 269 at the result port
+    FIGURE throughput_window_cycles 269
+    window timing from window 10: 273 cycles a window at intake, 268 at the result port
+    FIGURE spanning_window_cycles 273
+    window timing from window 10: 274 cycles a window at intake, 275 at the result port
+    FIGURE dense_window_cycles 275
+
+=============================== ======== ======== ========
+Bench figure                    bf82295  5803ede  10d5825
+=============================== ======== ======== ========
+throughput windows, 25 sites    268      269      269
+spanning windows, 25 sites      284      270      273
+dense windows, 25 sites         283      274      275
+throughput windows, 16 sites    172      171      171
+spanning windows, 16 sites      179      172      172
+dense windows, 16 sites         183      175      176
+=============================== ======== ======== ========
+
+The bench times thirteen windows, so its figures move by a few cycles with
+the make-up of the first and the last of them. The throughput windows read
+269 at the result port, while over 64 windows they take 266.52 there. A
+window's last word leaves about as many cycles after the end of its merge as
+the window has words, and in the bench's case window 23 closed 199 cycles
+after its emission started, window 10 after 174.
+
+Counters bound into a debug copy on 10d5825 gave, per window at 25 sites
+(windows 10 to 72):
+
+============== ======= ======= ======== ===== ===== ======= ====== ======
+Mix            Period  Release Emission Words Full  Filling Other  Taken
+                                                            waits  back
+============== ======= ======= ======== ===== ===== ======= ====== ======
+throughput     266.4   170.8   178.0    180.1 0.0   0.0     0.0    0.0
+no joins       265.7   174.8   183.7    187.2 0.0   0.0     0.0    0.1
+20% joins      268.0   192.2   198.5    202.2 0.2   0.8     0.5    0.0
+40% joins      270.7   149.1   238.2    241.5 1.9   2.0     0.6    4.4
+60% joins      273.3   95.3    261.3    260.7 6.6   0.8     0.2    10.5
+spanning       270.5   147.4   237.8    240.1 1.9   2.3     0.5    6.1
+============== ======= ======= ======== ===== ===== ======= ====== ======
+
+Period is the time between the ends of two emissions. Release and
+emission count from the emitter's start, words are those sent at the port,
+and taken back counts the cycles in which a full write queue held a bank
+against the walks. Other waits are the cycles in which the head was ready
+but waited for a spare entry or for room in a link ring. Full counts the cycles in which the union unit's window
+of six held records and none was ready, and filling those in which it held
+fewer and none was ready. The union unit makes its 266 decisions a window,
+so the period is those and the cycles in which it waits. No record waited
+for its descriptor number. What is left is the union unit's own finds: at
+40 and 60% joins it waits 4 to 8 cycles a window, most of them with its
+window full of records whose sides wait for a read or have just followed a
+link, against the 0.67 cycles that the bound leaves. The
+emitter's reads cost it little: over the first 40,000 cycles of the 40% and
+60% mixes, in 767 cycles without a ready record, a bank that a waiting side
+wanted was the emitter's 31 times. A union window of eight records behind the head, tried on 5803ede
+and not kept, because it widens the read grant that the union unit's read
+issue already fails on, gave 267.58, 273.17, 271.31 and 269.27 cycles on
+the 20%, 40%, 60% and spanning mixes, so a deeper window alone does not
+close the rate either. Granting the newer of the two merging windows first
+on one cycle in four gave 273.88 and 274.12 at 40 and 60% joins and on
+every other cycle 276.84 and 277.75, and a trial form without the
+oldest-window preference 321.41 and 303.17.
+
+Placement of the three-window RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both commits were placed with ``make LEVEL=cmu TILE_VIEWS=... place`` on
+the committed floorplan (36.048 um logic columns) and the tile views of the
+main build, at four threads in a trial file, and read with
+``report_checks`` on 3_place.odb at SS with ideal clocks. Both fit the
+columns at 79% utilization:
+
+========= ============ ========== ========== ===============================
+RTL       Cells at     Setup      TNS        Worst endpoints
+          synthesis
+========= ============ ========== ========== ===============================
+bf82295   58,872       -266.8 ps  -125.9 ns  union unit's read issue
+5803ede   62,556       -265.3 ps  -332.3 ns  reset to ``desc_write_data``
+                                             (a 667 ps slew), then the union
+                                             unit
+10d5825   63,451       -266.1 ps  -425.4 ns  union unit's read issue
+========= ============ ========== ========== ===============================
+
+(The cells include the sixteen macros.) On 10d5825, 1,909 of the 3,000
+worst endpoints are the union unit's, with -280.6 ns of slack among them.
+The new paths read::
+
+     -51.2 u_desc_ram3 rd_out -> u_desc_writes.sent[0]   (the walk's bank
+                                                          choice to the
+                                                          sent flag)
+    -114.8 u_desc_ram3 rd_out -> u_desc_ram1 addr_in[4]  (the walk's next
+                                                          member, as on
+                                                          bf82295)
+    -134.3 u_emitter.cursor -> u_emitter.cursor          (the root scan)
+
+and the other failing endpoints outside the union unit are the reset's
+distribution to registers across the region (``desc_write_data``,
+``u_epoch.closed``, up to -209.7 ps), the link receivers (-210.8 ps), the
+arbiter's grant (-210.5 ps) and the window count (-253.6 ps), none of them
+changed here. The TNS grew mostly in the union unit (-184.2 ns on 5803ede, and
+at least -280.6 ns on 10d5825, with the same union RTL), so it moves with the
+placement of the region as much as with the new cells. We did not place
+bf82295 again, so its TNS is the record's.
+
+Coverage, mutants, the gate-level runs, the clock tree, routing and hold
+were not run on this RTL, because the bench still fails on the rate.
