@@ -250,7 +250,6 @@ module cmu_union
   // window, set-root entries and link queues
   side_t side [SIDES];
   logic [LANES-1:0] hop_hit;
-  logic [LANES-1:0] issued_entry;
   logic [LANES-1:0] chased;
   slot_t slot [SLOTS];
   logic head_valid;
@@ -332,21 +331,11 @@ module cmu_union
   logic [SLOTS-1:0] chosen;
   logic move;
 
-  // A side that will be done in the next cycle whatever the read data say counts as ready here
-  // already, so that its record reaches the head a cycle sooner. That is a hop onto a node held in
-  // an entry, or a read whose node hit an entry. Both come from registers.
-  logic [SIDES-1:0] side_soon;
-
   always_comb begin
-    for (int index = 0; index < SIDES; index++) begin
-      side_soon[index] = side_ready(side[index])
-          | ((side[index].state == SIDE_HOP) & hop_hit[side[index].via])
-          | ((side[index].state == SIDE_WAIT) & issued_entry[side[index].node[1:0]]);
-    end
     slot_ready = '0;
     for (int index = 1; index < SLOTS; index++) begin
-      slot_ready[index] = slot_valid[index] & side_soon[2 * index]
-          & (slot[index].same | side_soon[2 * index + 1]);
+      slot_ready[index] = slot_valid[index] & side_ready(side[2 * index])
+          & (slot[index].same | side_ready(side[2 * index + 1]));
     end
     chosen = slot_ready & ~(slot_ready - 1'b1);
   end
@@ -794,6 +783,7 @@ module cmu_union
   // meanwhile, because the read holds its bank.
   logic [LANES-1:0] issued_read;
   logic [LANES-1:0][ENTRIES-1:0] issued_match;
+  logic [LANES-1:0] issued_entry;
   logic [LANES-1:0] issued_link;
   logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
   logic [LANES-1:0][7:0] issued_address;
@@ -1225,12 +1215,12 @@ module cmu_union
     enter_slot.tag = queue[0].tag;
   end
 
-  // A record that moves to the head is ready or will be done without its read data, so of its side
-  // updates only the last decision and a reused entry apply, and they are made here.
+  // A record that moves to the head is ready, so of its side updates only the last decision and a
+  // reused entry apply, and they are made here without the read data.
   function automatic side_t settle(input side_t value);
     side_t next;
     next = value;
-    if ((value.state == SIDE_WORD) | (value.state == SIDE_HOP) | (value.state == SIDE_WAIT)) begin
+    if (value.state == SIDE_WORD) begin
       next.state = SIDE_DONE;
     end
     if (spill_now & has_node(value.state) & (value.node == spill_root)) begin
