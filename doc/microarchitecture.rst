@@ -249,7 +249,11 @@ A side that needs its word asks for a read on its bank (root bits 1 and 0).
 Each bank takes one access a cycle, and the union unit chooses it a cycle
 ahead: the read of the oldest side that asks, a link or a cleaning. The
 choice is held in registers next to the parent store, which drive the bank
-in the next cycle, and the data come back a cycle after that. A side that
+in the next cycle, and the data come back a cycle after that. The
+address of every read is kept until its data come back, and a side that
+still needs the same node takes those data as well, so two records whose
+finds meet at a node share one read. A grant that such a side gets in
+that cycle goes unused. A side that
 enters the window needing its word takes a bank that no side of the window
 wants in its entry cycle already. A link sends the side on to its parent's
 node, and the parent's read is chosen in the same cycle on a bank that no
@@ -328,6 +332,8 @@ At 25 sites and 266 records a window, a window in which 20% of the runs
 join an earlier cluster takes about 133 reads, 126 link and shortening
 writes and 234 cleaning writes, 493 of the 1,067 bank cycles of a scaled
 window, and at 60% 250 reads, 220 writes and 96 cleanings, 566 bank
-cycles. The union unit then waits 1 to 8 cycles a window for a ready
-record, mostly while its window holds only records whose finds are still
-running (specification, Throughput).
+cycles. At 40 and 60% joins the union unit still waits 4 to 7 cycles a
+window (specification, Throughput). Most of them come from a head decided
+while no other record is ready, which leaves the head empty for a cycle
+even when the next record is ready one cycle later, and about one from a
+decision waiting for a spare entry or room in a link ring.
