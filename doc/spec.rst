@@ -207,14 +207,17 @@ because the first records of the next window are decided among its last.
 
 The present structure therefore still misses the rate on windows with
 joins. The bench's throughput windows (266 runs, about 16% of runs reusing
-an earlier root) take 268 cycles at the result port (266 at intake), its
-spanning windows (64% of runs in clusters of several runs) 284 and its
-dense windows (85%) 283, against 266.67 (record "Sustained rate on the
-RTL", section "Decisions out of order and member trees"). At 16 sites the
-bench reads 172, 179 and 183 against 170.67. What is left is the two-epoch bound. Merging need not wait for the
-window two back to be emitted once the parent store is needed only until
-the emitter has read the window's used roots, and the descriptor store
-holds three windows.
+an earlier root) take 269 cycles at the result port (266 at intake), its
+spanning windows (64% of runs in clusters of several runs) 281 and its
+dense windows (85%) 284, against 266.67 (record "Sustained rate on the
+RTL"). At 16 sites the bench reads 172, 178 and 183 against 170.67. What
+is left is the two-epoch bound. Merging need not wait for the window two
+back to be emitted once the parent store is needed only until the emitter
+has read the window's used roots, and the descriptor store holds three
+windows. That structure was built and measured (same record, section
+"Three windows in the stores"): it reaches 269, 273 and 275 cycles on the
+bench, and what remains then is the union unit's own finds, but with it
+the top misses setup at placement by 243.9 ps or more.
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints
@@ -501,14 +504,17 @@ The tables were made by ``openroad -no_init -no_splash -python -exit
 scripts/cell_census.py --netlist build/cmu/1_synth.v --top
 build/cmu/6_final.odb --tile build/cmu_tile/6_final.odb``.
 
-The RTL after release 1.0 is larger. At commit bf82295 the top synthesizes
-to 58,856 cells of its own, 10,659 of them flops, and at commit 4a1764d,
+The RTL after release 1.0 is larger. At commit c9339e4 the top synthesizes
+to 60,079 cells of its own, at commit bf82295 to 58,856, 10,659 of them
+flops, and at commit 4a1764d,
 which only deepened the emitter's output queue, to 55,308 (``make
 LEVEL=cmu synth``), against 50,244 for the rate RTL of commit b89be78
 (record "Sustained rate on the RTL"). The output queue of sixteen words and
 the union unit's head register, wider sides and per-bank lanes make most
-of the growth. The logic columns of 36 um no longer hold the top's cells
-(same record, section "Placement of the member trees").
+of the growth. At the placement density of 0.70 the logic columns of
+36 um no longer hold the top's cells, and the flow places the top at 0.80
+(record "Top placement and its timing", section "Bank accesses chosen a
+cycle ahead").
 
 Floorplan
 ---------

@@ -190,6 +190,31 @@ tile, same             7a83a3c  detailed  -56.5    -1.29 ns   +5.0    --        
                                 route
 tile, same             7a83a3c  ECO, two  +16.8    0          +5.2    --        0      26,513; clock 223.1 to
                                 rounds                                                 277.2 ps (54.1 ps skew)
+top, three windows in  5803ede  place     -265.3   -332.3 ns  --      --        --     62,556 cells at
+the stores                                                                             synthesis, 79%
+top, new paths from    10d5825  place     -266.1   -425.4 ns  --      --        --     63,451 cells at
+flops                                                                                  synthesis, 79%
+top, bank accesses     c9339e4  place     +0.6     0          -5.8    --        --     60,079 cells at
+ahead, density 0.80                                                                    synthesis
+top, bank accesses     c9339e4  clock     -13.4    -22.9 ps   +6.7    --        --     71,293 instances;
+ahead, density 0.80             tree                                                   clock 66.4 to 575.3
+                                                                                       ps at SS
+top, three windows     3c5561c  place     -243.9   -126.46 ns --      --        --     64,758 cells at
+and bank accesses,                                                                     synthesis; -368.7 at
+density 0.78                                                                           0.76, 0.80 failed
+                                                                                       to legalize
+top, and early moves   c8d99c0  place     -33.1    -8.31 ns   --      --        --     65,244 cells at
+                                                                                       synthesis
+top, shared reads      e653241  place     -161.0   -71.44 ns  --      --        --     65,102 cells at
+alone, density 0.78                                                                    synthesis; 0.80
+                                                                                       failed to legalize
+top, in-order union    trial    clock     -1.5     -1.5 ps    +3.3    --        --     60,535 instances;
+unit of 660ce59, tile           tree                                                   clock 83.0 to 581.9
+views of 7a83a3c                                                                       ps at SS
+top, same              trial    global    -27.3    -123.8 ps  +9.6    0         --     60,955 instances;
+                                route                                                  clock to 603.4 ps
+top, same              trial    detailed  --       --         --      --        0      6,301 s at six
+                                route                                                  threads
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -393,3 +393,36 @@ run on this RTL or at the new density. Hold at FF with ideal clocks reads
 D pins keep slews of up to 573 ps against 320 ps, which main at 0.70 did
 not have. ``scripts/check_floorplan.py`` passes on the adopted run.
 Routing congestion at 0.80 was not checked.
+
+The flow through routing on the finished tile's views
+-----------------------------------------------------
+
+To see the top's later stages on the views of the tile laid out at
+7a83a3c before the RTL settles, we ran the flow of 63a9dc5 (placement
+density 0.70) with the in-order union unit of 660ce59 in a scratch copy,
+``make LEVEL=cmu TILE_VIEWS=... route`` at six threads. This is not the
+top's current RTL.
+
+=============== ======== ========== ======= =================================
+Stage           Setup    TNS        Hold    Notes
+=============== ======== ========== ======= =================================
+place           +1.3     0          +1.7    59,641 instances
+clock tree      -1.5     -1.5 ps    +3.3    clock 83.0 to 581.9 ps at SS
+global route    -27.3    -123.8 ps  +9.6    no overflow, clock to 603.4 ps
+detailed route  --       --         --      0 violations, 6,301 s
+=============== ======== ========== ======= =================================
+
+Setup is at SS and hold at FF as each stage's report gives them. Global
+route took 4,126 s in four rounds of repair (-33.3, -46.5, -19.9 and
+-27.3 ps). The clock figures are the stage report's arrivals at every
+clock pin of the top, the tiles' clock pins among them, and the latest
+at global route is 3.4 ps over the unit's 600 ps insertion. We did not
+look at which pins these are. The ECO stage, the final views, flat timing
+and sign-off were not run.
+
+The current RTL and flow (c9339e4, placement density 0.80) were taken on
+from the adopted placement through the clock tree at five threads: setup
+-13.4 ps at SS (TNS -22.9 ps), hold +6.7 ps at FF, 71,293 instances, and
+clock arrivals of 66.4 to 575.3 ps at SS on the same report. Global
+route was started on it and had not ended when this record was written,
+so routing and hold after it are not known.

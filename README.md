@@ -24,9 +24,9 @@ store spread over four banks per epoch), and the tile's descriptor ports
 are held to the specification's 430 ps. The tile has been laid out again
 on the new RTL and its layout checks pass, but the sustained rate is still
 missed on windows whose runs join earlier clusters, so `test=throughput`
-fails at both levels, and the top, whose reworked union unit places at
--266.8 ps, has not been laid out (Since release 1.0, below;
-signoff/pending).
+fails at both levels. The top's union unit now chooses its bank accesses
+a cycle ahead and the top places at +0.6 ps, but it has not been laid out
+(Since release 1.0, below; signoff/pending).
 
 Release 1.0
 -----------
@@ -55,28 +55,29 @@ Since release 1.0
 -----------------
 
 These figures are of the RTL after release 1.0. The bench figures are of
-commit 6b89ae1 (`signoff run signoff/cmu.toml --only design,bench`, and
+commit 40d6a2c (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout
 at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
 (`make LEVEL=cmu_tile finish`, then `signoff run -j 4
 signoff/cmu_tile.toml`); the top's
-placement is `make LEVEL=cmu place` on the RTL of 6b89ae1 with the views
-of the tile's layout at c424fa4. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
+placement and clock tree are `make LEVEL=cmu place` and `cts` on the flow
+and RTL of c9339e4 (the same as 40d6a2c) with the views of the tile's
+layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
 runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
 | Stop inside a window (interface, `CTRL.RUN`) | every window begun is taken whole, none later, `IDLE` rises | `test=bist` passes at 25 and 16 sites (failed on c4e9e69) | met |
-| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 268 at 25 sites (266 at intake, 268 at the result port); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
-| Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 284 at 25 sites, 179 at 16 (430 and 260 on c4e9e69, 314 and 193 on 756afd2) | missed, listed in signoff/pending |
-| Sustained rate, dense windows (85% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 283 at 25 sites, 183 at 16 (317 and 206 on 756afd2) | missed, listed in signoff/pending |
+| Sustained rate, throughput windows of 256 x `SITES` / 24 runs | 267 cycles at 25 sites (266.67), 171 at 16 | 269 at 25 sites (266 at intake, 269 at the result port; 266.73 over 64 windows at intake); 172 at 16 (277 and 181 on c4e9e69, measured at intake) | missed, listed in signoff/pending |
+| Sustained rate, spanning windows (64% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 281 at 25 sites, 178 at 16 (430 and 260 on c4e9e69, 314 and 193 on 756afd2) | missed, listed in signoff/pending |
+| Sustained rate, dense windows (85% of runs in clusters of several runs) | 267 at 25 sites, 171 at 16 | 284 at 25 sites, 183 at 16 (317 and 206 on 756afd2) | missed, listed in signoff/pending |
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
 | Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.18%; VSS 1.33 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | not laid out; placed at +5.2 ps (TNS 0) on the in-order union unit of 660ce59 with placement density 0.70 and the core reset register moved east (534611e), and at -266.8 ps (TNS -125.9 ns, 58,872 cells at synthesis) on the reworked union unit of 6b89ae1, whose read issue grants over fourteen sides on four banks in one cycle (runs/top_placement.rst, runs/throughput.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out; placed at +0.6 ps, TNS 0 at SS (60,079 cells at synthesis, placement density 0.80), with the union unit's bank accesses chosen a cycle ahead (was -256.7 ps, TNS -165.05 ns on 63a9dc5); after the clock tree -13.4 ps at SS (TNS -22.9 ps) and hold +6.7 ps at FF; routing not run on this RTL (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -150,20 +151,28 @@ Open items
 ----------
 
 - The sustained rate is missed on the RTL after release 1.0: the bench's
-  spanning windows take 284 cycles against 267 at 25 sites (179 against
+  spanning windows take 281 cycles against 267 at 25 sites (178 against
   171 at 16 sites) and its dense windows (60% of runs joining an earlier
-  cluster) 283 (183), so `test=throughput` fails and sign-off does not
-  judge coverage and mutants. Its throughput windows take 268 cycles at
-  the result port (172 at 16 sites). What remains is the two-epoch bound:
-  a window's merge, its start latency and its emission must fit in two
-  periods, and the next step is a descriptor ring of three windows
-  (runs/throughput.rst, "Decisions out of order and member trees").
-- The top has not been laid out on that RTL. The reworked union unit
-  places at -266.8 ps at SS (TNS -125.9 ns) on the committed floorplan,
-  from the last decision through a side's hop hit and the read grant over
-  fourteen sides to the parent SRAMs' address; the in-order union unit
-  had placed at +5.2 ps with the same flow. The top's cells at synthesis
-  grew from about 50,500 to 58,872. Release 1.0 stands for the layout.
+  cluster) 284 (183), so `test=throughput` fails and sign-off does not
+  judge coverage and mutants. Its throughput windows take 269 cycles at
+  the result port (172 at 16 sites). A ring of three windows in the
+  stores, which releases a window's half of the parent store once the
+  emitter has read its used roots, and reads shared between the union
+  unit's sides (commits 5803ede to e653241, kept in the history by
+  f8d7b6c) brought the bench to 269, 273 and 275 cycles (171, 172 and 175
+  at 16 sites) with the registered bank accesses, but the top then missed
+  setup at placement by 33.1 to 368.7 ps or failed to legalize, with the
+  core reset's distribution among the worst paths, so they are not in the
+  RTL (runs/throughput.rst, "Three windows in the stores" and "Shared
+  reads and early moves").
+- The top has not been laid out on that RTL. It places at +0.6 ps, TNS 0
+  at SS, with a placement density of 0.80, where the region's logic
+  fills its columns; the margin is what the timing repair left (the
+  arbiter's record, +0.6 ps), the granted record's inputs keep slews of up
+  to 573 ps after placement, and congestion at that density was not
+  checked. After the clock tree it reads -13.4 ps at SS and +6.7 ps of
+  hold at FF. The top's cells at synthesis grew from about 50,500 to 60,079.
+  Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
@@ -222,7 +231,9 @@ specification, each with a bench test that failed before the change:
   arbiter were reworked (commits 94b2067 to d9b2bfa, merged in b89be78),
   and again for decisions out of arrival order and per-set member trees
   (commits 4a1764d to bf82295, merged in 6b89ae1; `test=throughput`,
-  runs/throughput.rst). The rate is still missed.
+  runs/throughput.rst). The union unit's bank accesses were then chosen
+  a cycle ahead for the top's setup (commits f306224 to 42a0f91, merged in
+  40d6a2c; runs/top_placement.rst). The rate is still missed.
 - The tile's descriptor ports were constrained to 420 ps outside where the
   specification derives 430 ps (commit bf02642).
 
@@ -237,8 +248,8 @@ Known weaknesses of the bench
   larger. A rate within a cycle of the bound can still differ over a
   longer run: on commit 756afd2 the throughput windows took 268 cycles
   over 64 windows in a debug copy of the bench, where the bench read 270
-  at the result port, and on bf82295 266.61 over 64 windows of a scratch
-  copy of the case, where the bench reads 268.
+  at the result port, and on c9339e4 266.73 at intake over 64 windows of a
+  scratch copy of the case, where the bench reads 269.
 
 - Two mutants survive at the top (`signoff run signoff/cmu.toml --only
   mutants`, commit d111b67). Inverting the enable of a group clock gate in
