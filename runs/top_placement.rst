@@ -423,6 +423,11 @@ and sign-off were not run.
 The current RTL and flow (c9339e4, placement density 0.80) were taken on
 from the adopted placement through the clock tree at five threads: setup
 -13.4 ps at SS (TNS -22.9 ps), hold +6.7 ps at FF, 71,293 instances, and
-clock arrivals of 66.4 to 575.3 ps at SS on the same report. Global
-route was started on it and had not ended when this record was written,
-so routing and hold after it are not known.
+clock arrivals of 66.4 to 575.3 ps at SS on the same report. Its global
+route then spent 45 minutes in the first routing pass, in extra
+iterations against overflow, and took the non-default rule off the clock
+net ``clknet_zone_7`` to ease congestion (GRT-0273). On the run at 0.70
+above, each pass took about 5 minutes. The route had not ended when this
+record was written, so its overflow, timing and hold are not known. The
+logic region at 0.80 looks too crowded to route, so its density and room
+must be settled before the top is laid out.

@@ -169,9 +169,10 @@ Open items
   at SS, with a placement density of 0.80, where the region's logic
   fills its columns; the margin is what the timing repair left (the
   arbiter's record, +0.6 ps), the granted record's inputs keep slews of up
-  to 573 ps after placement, and congestion at that density was not
-  checked. After the clock tree it reads -13.4 ps at SS and +6.7 ps of
-  hold at FF. The top's cells at synthesis grew from about 50,500 to 60,079.
+  to 573 ps after placement, and after the clock tree it reads -13.4 ps
+  at SS and +6.7 ps of hold at FF. Its global route at that density spent
+  45 minutes in the first pass against overflow (about 5 minutes at 0.70)
+  and had not ended, so the region's density and room are open. The top's cells at synthesis grew from about 50,500 to 60,079.
   Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
