@@ -729,7 +729,6 @@ module cmu_union
   logic [1:0] enter_last;
   logic [1:0] enter_entry;
   logic [1:0] enter_ask;
-  logic [1:0] enter_need;
   logic [1:0] enter_sent;
   logic [ROOT_BITS-1:0] enter_root [2];
 
@@ -1145,7 +1144,6 @@ module cmu_union
       end
       enter_ask[half] = ((half == 0) ? lookup_root_valid : lookup_label_valid) & !enter_follow[half]
           & !enter_entry[half] & ((half == 0) | (queue[0].root != queue[0].label));
-      enter_need[half] = enter_ask[half] & !enter_last[half];
     end
   end
 
