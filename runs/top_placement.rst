@@ -431,3 +431,10 @@ above, each pass took about 5 minutes. The route had not ended when this
 record was written, so its overflow, timing and hold are not known. The
 logic region at 0.80 looks too crowded to route, so its density and room
 must be settled before the top is laid out.
+
+.. figure:: top_place_density80.png
+
+   The adopted placement at 0.80 (``scripts/placement_picture.py`` on its
+   3_place.odb): tiles grey, SRAMs orange, link receivers blue, union unit
+   red, emitter green. The union unit fills the region's logic columns
+   and the link channel's east end up to tile 7.
