@@ -18,17 +18,16 @@ cmu,timed_endpoints,37769
 cmu,window_cycles_at_24_sites,59.52
 cmu,wire_length_um,493250
 cmu_tile,bench_sites,25
-cmu_tile,bench_throughput_window_cycles,267
 cmu_tile,bench_window_cycles,62
-cmu_tile,cell_area_um2,4818.08
+cmu_tile,cell_area_um2,4874.56
 cmu_tile,core_area_um2,7853.95
 cmu_tile,die_area_um2,8249.36
 cmu_tile,excepted_endpoints,0
 cmu_tile,exceptions,2
-cmu_tile,hold_slack_ns,0.005931
+cmu_tile,hold_slack_ns,0.005235
 cmu_tile,period_ns,1
-cmu_tile,power_mw,3.88446
-cmu_tile,setup_slack_ns,0.011644
-cmu_tile,synth_cells,23063
-cmu_tile,timed_endpoints,28388
-cmu_tile,wire_length_um,262654
+cmu_tile,power_mw,4.0574
+cmu_tile,setup_slack_ns,0.016787
+cmu_tile,synth_cells,23253
+cmu_tile,timed_endpoints,28530
+cmu_tile,wire_length_um,280330

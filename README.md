@@ -74,7 +74,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
-| Tile layout checks | sign-off | 22 checks pass: slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, IR (VDD 1.17 mV, 0.18%; VSS 1.33 mV), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation fail on `test=throughput`, and the record on the release's figures, all listed in signoff/pending | SIGNOFF OPEN on listed misses alone |
+| Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
 | Top layout on the new RTL | not negative at SS | not laid out; placed at +0.6 ps, TNS 0 at SS (60,079 cells at synthesis, placement density 0.80), with the union unit's bank accesses chosen a cycle ahead (was -256.7 ps, TNS -165.05 ns on 63a9dc5); after the clock tree -13.4 ps at SS (TNS -22.9 ps) and hold +6.7 ps at FF; routing not run on this RTL (runs/top_placement.rst) | open, listed in signoff/pending |
