@@ -65,7 +65,7 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(LEVEL_DIR)/settings.tcl))
 $(eval $(call stamp,floorplan,flow/common.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC) $(TILE_VIEW_FILES)))
-$(eval $(call stamp,gpl,flow/common.tcl flow/global_place.tcl $(call stage,scan_stitch) $(wildcard $(LEVEL_DIR)/placement.tcl) $(LEVEL_DIR)/settings.tcl $(SDC)))
+$(eval $(call stamp,gpl,flow/common.tcl $(call stage,global_place) $(call stage,scan_stitch) $(wildcard $(LEVEL_DIR)/placement.tcl) $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,place,flow/common.tcl flow/place.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,cts,flow/common.tcl $(call stage,cts) flow/cts_repair.tcl flow/scan_order.tcl flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
 $(eval $(call stamp,grt,flow/common.tcl $(call stage,global_route) flow/clock_report.tcl flow/summary.tcl $(LEVEL_DIR)/settings.tcl $(SDC)))
@@ -91,7 +91,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.hash
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(BUILD)/3_1_gpl.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/gpl.hash
-	$(call run,gpl,$(OPENROAD) flow/global_place.tcl)
+	$(call run,gpl,$(OPENROAD) $(call stage,global_place))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_1_gpl.odb $(STAMPS)/place.hash
 	$(call run,place,$(OPENROAD) flow/place.tcl)

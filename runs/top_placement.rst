@@ -438,3 +438,110 @@ must be settled before the top is laid out.
    3_place.odb): tiles grey, SRAMs orange, link receivers blue, union unit
    red, emitter green. The union unit fills the region's logic columns
    and the link channel's east end up to tile 7.
+
+The global route at 0.80 and the root flag registers
+----------------------------------------------------
+
+To find why the global route of the adopted placement at 0.80 did not
+converge, we routed its clock-tree database (c9339e4) again in a scratch
+script at eight threads, with eight extra iterations a round and
+congestion allowed. It took 1,745 s, took the non-default rule off 13
+clock nets, and ended with 13,933 edges over capacity (M2 5,662, M4 6,206,
+M6 1,870, M3 123, M5 65, M7 7) and 918,996 um of wire; the in-order union
+unit of the rehearsal above routed to none with 650,386 um.
+
+The router's first pass alone, with no extra iterations and no pin access,
+takes about 20 s on a placed database and shows where the demand lies.
+On the adopted placement the overflow sat in the link channel under tile 7
+(x = 600 to 680 um, y under 13 um) and on 67 nets that the router sent
+straight over tile 7, where no horizontal layer is free (capacity 0 in
+every gcell on the way). 533 nets cross x = 650 um, against 308 on the
+rehearsal, while at x = 560 um the two have 260 and 276. Most cells in
+the channel between x = 560 and 680 um belong to the union unit's two root
+flag arrays, valid (``root_used``) and counted, 2 x 1,024 registers with
+their set decoders and read multiplexers (about 420 um2 there): global
+placement lays them out as a band along the south edge from x = 560 to
+760 um, about 75 registers in every 20 um, half of it in the channel, whose
+east end the record links already three quarters fill (specification,
+Floorplan).
+
+Trials of global placement alone, in scratch copies at four threads, each
+gauged by that first pass (edges over capacity, on the global placement's
+output unless the run says placed; "east" is x of 550 um and more, the
+region starting at 680.6 um), with the worst slack at SS after global
+placement:
+
+============================================== ======= ======= ======== ========
+Run                                            Die     East    550-680  Worst
+============================================== ======= ======= ======== ========
+rehearsal (union of 660ce59, 0.70), placed     3,036   765     367      --
+rehearsal, global placement                    3,906   1,108   598      --
+adopted, 0.80, placed                          23,025  20,911  14,692   --
+0.80                                           21,201  18,632  16,651   -962.8
+0.80, routability-driven, placed               39,422  37,454  32,057   -966.1
+0.80, channel blocked from x = 600 um          52,048  24,830  23,370   -1004.6
+0.80, channel at 40% from x = 560 um           36,280  27,748  25,486   -969.6
+0.80, channel at 20% from x = 560 um           46,242  24,367  22,613   -977.2
+0.80, channel blocked from x = 490 um          59,845  28,597  16,455   -1337.7
+0.85, same                                     35,949  20,907  15,892   -924.7
+0.90, same                                     28,501  5,293   1,097    -1158.3
+0.88                                           15,615  12,521  8,462    -798.7
+0.92                                           13,680  10,690  4,635    -748.7
+0.80, logic columns of 40.368 um               21,834  19,272  17,281   -744.5
+0.80, logic columns of 44.688 um               19,670  16,937  14,931   -935.9
+0.85, flags held in the west logic column      7,208   4,379   816      -868.3
+0.80, same                                     7,360   4,525   965      -868.4
+0.85, flags held in the east logic column      5,851   2,747   598      -660.5
+0.80, same                                     7,309   4,096   1,409    -781.0
+============================================== ======= ======= ======== ========
+
+The routability mode of global placement, which spreads cells where its
+estimate finds overflow, made it worse: its estimate counts the tiles'
+area, where no layer is free, as overflowed (63% of its tiles), and it
+placed the union unit's cells further into the channel. Blocking the
+channel, wholly or in part, moved the flag band west with the overflow.
+Wider logic columns (a die 8.6 or 17.3 um wider than the die area limit
+allows) did not move the band either, so the band is not a lack of room
+but the placer's answer to the arrays' wiring. Holding the 2,048
+registers on a grid in one logic column during global placement, eight
+valid and counted pairs across and 128 down, and letting the placer put
+their logic around them, emptied the channel's east end. The east column,
+next to the emitter that scans the valid flags, gave the least overflow
+and the best slack. Holding them in both columns (by the index's top bit)
+(on a grid of 16 pairs across, on which neighbouring registers overlapped)
+sent the union unit's lookups across the parent RAMs, where only M6 runs
+east and west, and left 21,482 edges over capacity east of x = 550 um at
+0.85.
+
+With 30 extra iterations and congestion allowed, the global placement of
+the east-column run at 0.85 ended with 432 edges over capacity in 396 s
+(without pin access or a clock tree), all of them on a few nets over the
+tiles, mostly the ``scan_mode`` repeaters, which stand over the tiles until
+legalization.
+
+The flow's top global placement (flow/cmu/global_place.tcl) now holds the
+flag registers in the east logic column, on the parent RAMs' east halo to
+the descriptor RAMs' west halo and over the descriptor RAMs' height, and
+frees them after global placement, and the placement density is 0.85.
+
+The committed flow, run from synthesis at four threads (``make LEVEL=cmu
+cts``), gave 60,023 cells at synthesis, a first pass over the global
+placement of 5,788 edges over capacity (2,885 east of x = 550 um, 432
+between x = 550 and 680.6 um) and a worst slack of -627.4 ps after global
+placement. Placement met setup at SS, +1.7 ps with TNS 0, with hold at FF
+at -6.0 ps on ideal clocks and two pins over the slew limit
+(``links_idle`` at 746.4 ps and ``granted_record[54]`` at 519.6 ps). After
+the clock tree (71,756 instances, clock pins reached 92.2 to 571.0 ps at
+SS on the stage report) setup read -48.9 ps at SS, TNS -141.0 ps, on the
+paths from link 2's head into the arbiter's granted record and on the
+core reset's path into ``links_idle``, whose last 247.3 ps are one wire;
+hold read +5.5 ps at FF. The same flow at 0.80 placed at -49.0 ps and was
+stopped.
+
+.. figure:: top_place_flags85.png
+
+   The placement at 0.85 with the root flag registers held in the east
+   logic column (``scripts/placement_picture.py`` on its 3_place.odb):
+   tiles grey, SRAMs orange, link receivers blue, union unit red, emitter
+   green. The flag registers stand in rows between the parent RAMs and the
+   east descriptor RAMs, and the link channel under tile 7 is nearly empty.

@@ -99,7 +99,12 @@ set route_iterations 64
 # 90 um of the region. The union unit of the rate rework is larger, and at 0.70 its registers reached
 # x = 350 um, so that its paths missed on wire alone by 116 to 556 ps. At 0.80 they stay east of
 # x = 550 um and placement meets setup at SS, where logic columns of 44.688 um at 0.70 left -25 ps.
-set place_density 0.80
+# But at 0.80 the global route did not converge (flow/cmu/global_place.tcl). In global placement trials
+# with the root flag registers held in the east logic column, the router's first pass, with no extra
+# iterations, left 2,747 edges over capacity east of x = 550 um at 0.85 against 4,096 at 0.80 (and
+# 18,632 at 0.80 without the held registers), and the worst slack after global placement was -660.5 ps
+# against -781.0 ps.
+set place_density 0.85
 # cell padding in sites on each side, in global placement and in every legalization
 set gpl_padding 0
 set dpl_padding 0
@@ -130,4 +135,5 @@ set max_clock_balance_rounds 8
 set hold_margin 10
 
 # threads
-set threads 10
+# A run repeats exactly only at the same thread count, and the top's placement trials ran at four.
+set threads 4
