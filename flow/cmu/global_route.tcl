@@ -42,14 +42,80 @@ puts "Global route took [expr {[clock seconds] - $stage_start}] s"
 # 30 ps against the repaired estimate, so setup is repaired with grt_setup_margin: with none the rounds
 # ended at -13.1 ps before the last one, with 20 ps at -3.8 ps.
 set grt_setup_margin 20
+
+# Nets routed round a tile
+# Where the link channel is full, the router takes a few of its nets up the gap between two tiles,
+# along the port strip and down the next gap. A repair that buffers such a net puts the new cells on
+# that route, deep in the gaps, and the router, which routes each new net at once inside a bounding box
+# of its pins, finds no way out of a gap there: on the top placed at 0.85 with the root flag registers
+# held (commit 94fdd1c), repair_design split a 127 um channel net that the first route had taken over
+# tile 5, put buffers at (422.1, 107.2) and (517.3, 114.5) um, and the stage stopped with GRT-0183
+# (heap underflow during 3D maze routing) on the net between them. Such nets are therefore held from
+# the repairs of each round (set_dont_touch) and freed before the next route, which may take them
+# along the channel again. Nets with a pin on a tile reach its edge pins through the gaps and are left
+# alone.
+set block [ord::get_db_block]
+set gaps {}
+set tile_boxes {}
+for {set cut 0} {$cut < 8} {incr cut} {
+  lappend tile_boxes [[$block findInst u_tile$cut] getBBox]
+}
+for {set cut 0} {$cut < 7} {incr cut} {
+  set west [lindex $tile_boxes $cut]
+  set east [lindex $tile_boxes [expr {$cut + 1}]]
+  lappend gaps [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+set held_nets {}
+proc hold_gap_nets {} {
+  global block gaps held_nets
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set on_tile 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set on_tile 1
+        break
+      }
+    }
+    if {$on_tile} continue
+    set in_gap 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach gap $gaps {
+        lassign $gap x0 y0 x1 y1
+        # a guide wholly inside a gap's width, above the channel and below the strip
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $y1 - 2000 && [$box yMax] > $y0 + 2000} {
+          set in_gap 1
+          break
+        }
+      }
+      if {$in_gap} break
+    }
+    if {$in_gap} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "Nets routed through the gaps between tiles, held from repair: [llength $held_nets]"
+}
+proc free_gap_nets {} {
+  global held_nets
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set held_nets {}
+}
+
 estimate_parasitics -global_routing
 foreach round {1 2 3 4} {
+  hold_gap_nets
   repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
   if {$round < 4} {
     repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
   }
   detailed_placement
+  free_gap_nets
   global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt \
     -verbose
   estimate_parasitics -global_routing
@@ -62,10 +128,12 @@ foreach round {1 2 3 4} {
 # to 673 ps, on runs of 100 um or more in M2 from BUFx3 drivers. Those nets are repaired on the final
 # routes in an incremental route, which routes only them again (47 buffers, no pin left over and setup
 # unchanged in that trial).
+hold_gap_nets
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_slew.rpt
+free_gap_nets
 estimate_parasitics -global_routing
 
 # The router's timing-driven passes warn of pins without a route (EST-0026) while it works. Every net
