@@ -504,17 +504,23 @@ The tables were made by ``openroad -no_init -no_splash -python -exit
 scripts/cell_census.py --netlist build/cmu/1_synth.v --top
 build/cmu/6_final.odb --tile build/cmu_tile/6_final.odb``.
 
-The RTL after release 1.0 is larger. At commit c9339e4 the top synthesizes
-to 60,079 cells of its own, at commit bf82295 to 58,856, 10,659 of them
+The RTL after release 1.0 is larger. At commit 3515969 the top synthesizes
+to 60,023 cells of its own, at commit c9339e4 to 60,079, at commit bf82295 to 58,856, 10,659 of them
 flops, and at commit 4a1764d,
 which only deepened the emitter's output queue, to 55,308 (``make
 LEVEL=cmu synth``), against 50,244 for the rate RTL of commit b89be78
 (record "Sustained rate on the RTL"). The output queue of sixteen words and
 the union unit's head register, wider sides and per-bank lanes make most
 of the growth. At the placement density of 0.70 the logic columns of
-36 um no longer hold the top's cells, and the flow places the top at 0.80
-(record "Top placement and its timing", section "Bank accesses chosen a
-cycle ahead").
+36 um no longer hold the top's cells. At 0.80 global placement laid the
+union unit's two 1,024-bit root flag arrays out along the south edge,
+half of them in the link channel under tile 7, whose east end the record
+links already three quarters fill, and the global route did not
+converge. The flow therefore holds the 2,048 flag registers on a grid in
+the logic column east of the parent RAMs, next to the emitter that scans
+them, while it places the rest around them, at a density of 0.85 (record
+"Top placement and its timing", sections "Bank accesses chosen a cycle
+ahead" and "The global route at 0.80 and the root flag registers").
 
 Floorplan
 ---------

@@ -215,6 +215,18 @@ top, same              trial    global    -27.3    -123.8 ps  +9.6    0         
                                 route                                                  clock to 603.4 ps
 top, same              trial    detailed  --       --         --      --        0      6,301 s at six
                                 route                                                  threads
+top, density 0.80,     c9339e4  global    --       --         --      13,933    --     rerouted with
+route again                     route                                                  congestion allowed,
+                                                                                       1,745 s; not adopted
+top, root flags held   94fdd1c  place     +1.7     0          -6.0    --        --     60,023 cells at
+in the east column,                                                                    synthesis
+density 0.85
+top, same              94fdd1c  clock     -48.9    -141.0 ps  +5.5    --        --     71,756 instances;
+                                tree                                                   clock 92.2 to 571.0
+                                                                                       ps at SS
+top, same              94fdd1c  global    --       --         --      0         --     first route 797,883
+                                route                                                  um; the repair then
+                                                                                       stopped (GRT-0183)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

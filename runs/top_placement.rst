@@ -545,3 +545,21 @@ stopped.
    tiles grey, SRAMs orange, link receivers blue, union unit red, emitter
    green. The flag registers stand in rows between the parent RAMs and the
    east descriptor RAMs, and the link channel under tile 7 is nearly empty.
+
+Its global route (``make LEVEL=cmu grt``, four threads) converged in the
+first route with no overflow, 797,883 um of wire and 73,332 nets, in
+1,836 s with pin access. The first round's ``repair_design`` then stopped
+the stage with GRT-0183 (heap underflow during 3D maze routing) on
+``net22803``. A scratch copy of the stage at eight threads stopped the same
+way and showed the net: the first route had taken a 127 um link channel
+net, from ``place15881`` at (419.4, 9.7) um to ``place15880`` at
+(546.3, 9.7) um, up the gap between tiles 4 and 5, along the port strip
+and down the gap between tiles 5 and 6, because the channel there was
+full. The repair split it for its length (over 200 um as routed) and put
+its buffers on that route, deep in the gaps, at (422.1, 107.2) and
+(517.3, 114.5) um; the router, which routes each new net at once within a
+box round its pins, found no way out of a gap between them. On that route
+22 nets without a tile pin had guides inside a gap. Running the repairs
+inside an incremental route did not help: the router still routed the new
+net at once and stopped on it. The stage now holds such nets from each
+round's repairs and frees them before the next route (commit ce47187).

@@ -25,8 +25,10 @@ are held to the specification's 430 ps. The tile has been laid out again
 on the new RTL and its layout checks pass, but the sustained rate is still
 missed on windows whose runs join earlier clusters, so `test=throughput`
 fails at both levels. The top's union unit now chooses its bank accesses
-a cycle ahead and the top places at +0.6 ps, but it has not been laid out
-(Since release 1.0, below; signoff/pending).
+a cycle ahead; with the root flag registers held in the east logic column
+during global placement the top places at +1.7 ps and its first global
+route has no overflow, but it has not been laid out (Since release 1.0,
+below; signoff/pending).
 
 Release 1.0
 -----------
@@ -58,11 +60,11 @@ These figures are of the RTL after release 1.0. The bench figures are of
 commit 40d6a2c (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout
 at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
-(`make LEVEL=cmu_tile finish`, then `signoff run -j 4
+(`make LEVEL=cmu_tile finish`, then `signoff run --record -j 4
 signoff/cmu_tile.toml`); the top's
-placement and clock tree are `make LEVEL=cmu place` and `cts` on the flow
-and RTL of c9339e4 (the same as 40d6a2c) with the views of the tile's
-layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
+placement, clock tree and first global route are `make LEVEL=cmu cts`
+and `grt` on the flow of 94fdd1c and the RTL of 3515969 with the views of
+the tile's layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
 runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
@@ -77,7 +79,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | not laid out; placed at +0.6 ps, TNS 0 at SS (60,079 cells at synthesis, placement density 0.80), with the union unit's bank accesses chosen a cycle ahead (was -256.7 ps, TNS -165.05 ns on 63a9dc5); after the clock tree -13.4 ps at SS (TNS -22.9 ps) and hold +6.7 ps at FF; routing not run on this RTL (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out. Placed at +1.7 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement); after the clock tree -48.9 ps at SS (TNS -141.0 ps) and hold +5.5 ps at FF; the first global route converged with no overflow (797,883 um), and its first repair round stopped on a router error (GRT-0183) on a net that the route had taken round a tile, which the stage of ce47187 holds from repair; that stage had not ended (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -165,15 +167,22 @@ Open items
   core reset's distribution among the worst paths, so they are not in the
   RTL (runs/throughput.rst, "Three windows in the stores" and "Shared
   reads and early moves").
-- The top has not been laid out on that RTL. It places at +0.6 ps, TNS 0
-  at SS, with a placement density of 0.80, where the region's logic
-  fills its columns; the margin is what the timing repair left (the
-  arbiter's record, +0.6 ps), the granted record's inputs keep slews of up
-  to 573 ps after placement, and after the clock tree it reads -13.4 ps
-  at SS and +6.7 ps of hold at FF. Its global route at that density spent
-  45 minutes in the first pass against overflow (about 5 minutes at 0.70)
-  and had not ended, so the region's density and room are open. The top's cells at synthesis grew from about 50,500 to 60,079.
-  Release 1.0 stands for the layout.
+- The top has not been laid out on that RTL. At a placement density of
+  0.80 its global route did not converge: global placement laid the
+  union unit's two 1,024-bit root flag arrays out as a band along the
+  south edge, half of it in the link channel under tile 7, and a route
+  with congestion allowed ended 13,933 edges over capacity. The flow now
+  holds those 2,048 registers on a grid in the east logic column during
+  global placement, at a density of 0.85. The top then places at +1.7 ps,
+  TNS 0 at SS, reads -48.9 ps at SS and +5.5 ps of hold at FF after the
+  clock tree (link 2's head into the arbiter's granted record, and the
+  core reset into `links_idle`), and its first global route converged
+  with no overflow. Its first repair round stopped on a router error on
+  a net that the route had taken round tile 5, through the gaps between
+  tiles; the stage now holds such nets from its repairs, and that stage,
+  the detailed route, the ECO stages and sign-off of the top have not
+  been run (runs/top_placement.rst). The top's cells at synthesis grew
+  from about 50,500 to 60,023. Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
