@@ -227,6 +227,9 @@ top, same              94fdd1c  clock     -48.9    -141.0 ps  +5.5    --        
 top, same              94fdd1c  global    --       --         --      0         --     first route 797,883
                                 route                                                  um; the repair then
                                                                                        stopped (GRT-0183)
+top, gap nets held     ce47187  global    -46.1    --         +2.3    0         --     after round 1; round
+from repair                     route                                                  2 stopped (GRT-0183)
+                                                                                       on a clock net
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

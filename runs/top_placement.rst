@@ -563,3 +563,17 @@ box round its pins, found no way out of a gap between them. On that route
 inside an incremental route did not help: the router still routed the new
 net at once and stopped on it. The stage now holds such nets from each
 round's repairs and frees them before the next route (commit ce47187).
+
+With that stage the first round held 22 nets, repaired, and routed again
+with no overflow (805,419 um, 9 minutes): setup -46.1 ps at SS, hold
++2.3 ps at FF. The second round held 29 nets, and its ``repair_design``
+stopped the stage with the same error on a clock net,
+``g_link[6].u_link_rx.g_entry[6].entry_clk``, the gated clock of one of
+link 6's entries under tile 5, which the hold does not cover (it takes
+signal nets alone) and which a repair of one of its sinks had made the
+router route again. So the link channel between x = 420 and 550 um (link
+6 and 7's receivers, the core reset register and its fan-out, the clock
+zones of tiles 5 and 6) is full enough that the router sends some of its
+nets, clock nets among them, round the tiles, and any later route of one
+of them can stop the stage. Holding nets does not mend that; room in that
+part of the channel, or a route that keeps its nets in it, would.

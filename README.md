@@ -27,7 +27,8 @@ missed on windows whose runs join earlier clusters, so `test=throughput`
 fails at both levels. The top's union unit now chooses its bank accesses
 a cycle ahead; with the root flag registers held in the east logic column
 during global placement the top places at +1.7 ps and its first global
-route has no overflow, but it has not been laid out (Since release 1.0,
+route has no overflow, but its global route stage stops on a router error
+on nets taken round the tiles, and it has not been laid out (Since release 1.0,
 below; signoff/pending).
 
 Release 1.0
@@ -79,7 +80,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | not laid out. Placed at +1.7 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement); after the clock tree -48.9 ps at SS (TNS -141.0 ps) and hold +5.5 ps at FF; the first global route converged with no overflow (797,883 um), and its first repair round stopped on a router error (GRT-0183) on a net that the route had taken round a tile, which the stage of ce47187 holds from repair; that stage had not ended (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | not laid out. Placed at +1.7 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement); after the clock tree -48.9 ps at SS (TNS -141.0 ps) and hold +5.5 ps at FF; the first global route converged with no overflow (797,883 um), and its first repair round stopped on a router error (GRT-0183) on a net that the route had taken round a tile; the stage of ce47187 holds such signal nets from repair and passed its first round (-46.1 ps at SS, +2.3 ps hold at FF, no overflow), and its second round stopped with the same error on a clock net of link 6's receiver (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -177,11 +178,17 @@ Open items
   TNS 0 at SS, reads -48.9 ps at SS and +5.5 ps of hold at FF after the
   clock tree (link 2's head into the arbiter's granted record, and the
   core reset into `links_idle`), and its first global route converged
-  with no overflow. Its first repair round stopped on a router error on
-  a net that the route had taken round tile 5, through the gaps between
-  tiles; the stage now holds such nets from its repairs, and that stage,
-  the detailed route, the ECO stages and sign-off of the top have not
-  been run (runs/top_placement.rst). The top's cells at synthesis grew
+  with no overflow. But the link channel between x = 420 and 550 um is
+  full enough that the route takes some of its nets round the tiles,
+  through the gaps between them, and a later route of such a net stops
+  the stage with a router error (GRT-0183, heap underflow during 3D maze
+  routing). Holding those signal nets from the repairs carried the stage
+  through its first round (-46.1 ps at SS, +2.3 ps of hold at FF, no
+  overflow), and the second stopped on a clock net of link 6's receiver.
+  Room in that part of the channel, or a route that keeps its nets in
+  it, is needed; the global route stage, the detailed route, the ECO
+  stages and sign-off of the top have not been run to their end
+  (runs/top_placement.rst). The top's cells at synthesis grew
   from about 50,500 to 60,023. Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
