@@ -576,4 +576,7 @@ router route again. So the link channel between x = 420 and 550 um (link
 zones of tiles 5 and 6) is full enough that the router sends some of its
 nets, clock nets among them, round the tiles, and any later route of one
 of them can stop the stage. Holding nets does not mend that; room in that
-part of the channel, or a route that keeps its nets in it, would.
+part of the channel, or a route that keeps its nets in it, would. A
+placement blockage over the gaps' rows, added to the stage in a working
+copy and not kept, gave the same figures and the same stop on the same
+net.
