@@ -50,10 +50,11 @@ set grt_setup_margin 20
 # of its pins, finds no way out of a gap there: on the top placed at 0.85 with the root flag registers
 # held (commit 94fdd1c), repair_design split a 127 um channel net that the first route had taken over
 # tile 5, put buffers at (422.1, 107.2) and (517.3, 114.5) um, and the stage stopped with GRT-0183
-# (heap underflow during 3D maze routing) on the net between them. Such nets are therefore held from
-# the repairs of each round (set_dont_touch) and freed before the next route, which may take them
-# along the channel again. Nets with a pin on a tile reach its edge pins through the gaps and are left
-# alone.
+# (heap underflow during 3D maze routing) on the net between them. Such signal nets are therefore
+# held from the repairs of each round (marked do-not-touch) and freed before the next route, which may
+# take them along the channel again. Nets with a pin on a tile reach its edge pins through the gaps and
+# are left alone. This does not cover clock nets: on the same placement the second round stopped with
+# GRT-0183 on the gated clock g_link[6].u_link_rx.g_entry[6].entry_clk, so the stage does not yet end.
 set block [ord::get_db_block]
 set gaps {}
 set tile_boxes {}
