@@ -292,8 +292,11 @@ Test
 
 The unit has full scan. Scan flops replace every functional flop (the
 reset synchronizers' own flops excepted), and the chains are stitched per
-clock domain after global placement, in placement order. There are ten
-chains:
+clock domain after global placement, in placement order. In the link
+channel a chain takes the registers behind each clock gate together, in
+steps of 10 um along it, so that few hops join two of a link receiver's
+entries, each of which has a clock gate of its own; such a hop needs hold
+buffers in shift mode. There are ten chains:
 
 ======= ======== =================================== ==========================
 Chain   Clock    Registers                           Length (estimate)

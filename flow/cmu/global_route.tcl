@@ -15,6 +15,12 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The link channel is the only way east and west under the tile row, and its horizontal layers above
+# the pin layer keep 15% of their tracks in reserve, as the tile's M6 does, instead of 25%. On the
+# clock-tree database of commit 94fdd1c a first route without pin access took 83 channel nets round a
+# tile with the reserve of 25% and 41 with 15%, with no edge over capacity in either.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
 
 # The link channel and the top's region offer M2 to the router first, where the long links, the reset
 # fan-out and the clock taps lost up to 150 ps a wire. The resistance-aware layer assignment moves the
@@ -45,16 +51,20 @@ set grt_setup_margin 20
 
 # Nets routed round a tile
 # Where the link channel is full, the router takes a few of its nets up the gap between two tiles,
-# along the port strip and down the next gap. A repair that buffers such a net puts the new cells on
-# that route, deep in the gaps, and the router, which routes each new net at once inside a bounding box
-# of its pins, finds no way out of a gap there: on the top placed at 0.85 with the root flag registers
-# held (commit 94fdd1c), repair_design split a 127 um channel net that the first route had taken over
-# tile 5, put buffers at (422.1, 107.2) and (517.3, 114.5) um, and the stage stopped with GRT-0183
-# (heap underflow during 3D maze routing) on the net between them. Such signal nets are therefore
-# held from the repairs of each round (marked do-not-touch) and freed before the next route, which may
-# take them along the channel again. Nets with a pin on a tile reach its edge pins through the gaps and
-# are left alone. This does not cover clock nets: on the same placement the second round stopped with
-# GRT-0183 on the gated clock g_link[6].u_link_rx.g_entry[6].entry_clk, so the stage does not yet end.
+# along the port strip and down the next gap. A later route of such a net, one that the repairs have
+# changed, can stop the stage (GRT-0183, heap underflow during 3D maze routing): on the top placed at
+# 0.85 with the root flag registers held (commit 94fdd1c) the first round's repair_design split a
+# 127 um channel net that the first route had taken over tile 5, put buffers at (422.1, 107.2) and
+# (517.3, 114.5) um, and the stage stopped on the net between them, whose way round the tile lies
+# outside the box of its pins. With such signal nets alone held (commit ce47187), the second round
+# stopped the same way on a two-pin clock net in the channel, g_link[6].u_link_rx.g_entry[6].entry_clk,
+# whose guides do not enter a gap; with their cells held as well, all four rounds ran on that
+# clock-tree database. So each round holds every net without a tile pin that has a guide
+# inside a gap, and the cells on it: the nets are marked do-not-touch, and the cells do-not-touch and
+# FIRM, so that neither the repairs nor the detailed placer change a pin of those nets. They are freed
+# before the next route, which may take them along the channel again. Nets with a pin on a tile reach
+# its edge pins through the gaps and are left alone. Held nets are not repaired, so the channel must
+# leave few of them (flow/cmu/scan_stitch.tcl).
 set block [ord::get_db_block]
 set gaps {}
 set tile_boxes {}
@@ -67,10 +77,12 @@ for {set cut 0} {$cut < 7} {incr cut} {
   lappend gaps [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
 }
 set held_nets {}
+set held_insts {}
 proc hold_gap_nets {} {
-  global block gaps held_nets
+  global block gaps held_nets held_insts
+  set clock_nets 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set on_tile 0
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -92,19 +104,36 @@ proc hold_gap_nets {} {
       }
       if {$in_gap} break
     }
-    if {$in_gap} {
+    if {!$in_gap} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+    if {![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held_nets $net
     }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus FIRM
+      lappend held_insts $inst
+    }
   }
-  puts "Nets routed through the gaps between tiles, held from repair: [llength $held_nets]"
+  puts "Nets routed through the gaps between tiles, held from repair: [llength $held_nets]\
+    ($clock_nets clock nets), with [llength $held_insts] cells"
 }
 proc free_gap_nets {} {
-  global held_nets
+  global held_nets held_insts
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
+  foreach inst $held_insts {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+  }
   set held_nets {}
+  set held_insts {}
 }
 
 estimate_parasitics -global_routing

@@ -58,18 +58,31 @@ foreach inst [$block getInsts] {
 set channel_middle [expr {([[$block getCoreArea] yMin] + $channel_top) / 2}]
 set column_width [expr {40 * 54}]
 
+# In the channel the chain takes the flops of each gated clock together, in steps of 10 um along it, and
+# by place inside a step. A hop between two of a link receiver's entries, each of which has a clock gate
+# and a small tree of its own, needs hold buffers in shift mode at FF: on the placement of commit
+# 94fdd1c the clock tree stage put 1,629 of its hold buffer chains in front of receiver entries' scan
+# inputs, and 68 of their nets crossed the channel at x = 480 um beside link 6's receiver, where the
+# global route then had no room for the channel's own nets (runs/top_placement.rst).
+set step [expr {10 * round([$block getDbUnitsPerMicron])}]
+set domains {}
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_root $clock_net]
   if {![dict exists $lockups $clock]} {
     error "scan flop [$inst getName] on clock '$clock' has no lockup latch"
   }
+  if {![dict exists $domains [$clock_net getName]]} {
+    dict set domains [$clock_net getName] [dict size $domains]
+  }
+  set domain [dict get $domains [$clock_net getName]]
   lassign [$inst getLocation] x y
   if {$x < $region_x && $y < $channel_middle} {
-    set key [list 0 $x 0]
+    set key [list 0 [expr {($x / $step) * 100000 + $domain}] $x]
   } elseif {$x < $region_x} {
-    set key [list 2 [expr {-$x}] 0]
+    set key [list 2 [expr {-($x / $step) * 100000 + $domain}] [expr {-$x}]]
   } else {
     set column [expr {$x / $column_width}]
     set key [list 1 $column [expr {$column % 2 ? -$y : $y}]]
