@@ -584,7 +584,10 @@ The link channel holds the link stages and carries, at its east end,
 8 x 32 link wires, 8 x 5 status wires, 4 shared configuration wires, the
 clock trunk, the reset and the scan chains, about 320 wires. The channel's
 M4 and M6 give 12 / 0.048 + 12 / 0.064 = 250 + 187 = 437 horizontal tracks,
-so the east end uses about three quarters of them. A link segment starts at
+so the east end uses about three quarters of them. The global route keeps
+15% of them in reserve for the detailed router, and the receivers' own
+wires and the hold buffers beside them share what is left under each
+tile (Test, for the scan chains' order in the channel). A link segment starts at
 a register and ends at a register. The first segment has the 470 ps that
 the tile leaves to the top, and we expect that to cover about 300 um of
 buffered wire at SS after setup, so we place one stage per 300 um. The

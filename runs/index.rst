@@ -230,6 +230,16 @@ top, same              94fdd1c  global    --       --         --      0         
 top, gap nets held     ce47187  global    -46.1    --         +2.3    0         --     after round 1; round
 from repair                     route                                                  2 stopped (GRT-0183)
                                                                                        on a clock net
+top, their cells held  94fdd1c  global    -63.5    -69.7 ps   +7.8    0         --     72,424 instances;
+too (stage in a                 route                                                  21 pins over the
+working copy)                                                                          slew limit on nets
+                                                                                       taken round a tile
+top, scan by gated     bd15462  place     +2.0     0          -6.0    --        --     --
+clock in the channel
+top, same              bd15462  clock     -46.5    -117.7 ps  +7.1    --        --     70,111 instances;
+                                tree                                                   1,293 hold buffers
+top, same              bd15462  global    -8.1     -24.0 ps   +4.4    0         --     70,558 instances;
+                                route                                                  794,428 um
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -580,3 +580,106 @@ part of the channel, or a route that keeps its nets in it, would. A
 placement blockage over the gaps' rows, added to the stage in a working
 copy and not kept, gave the same figures and the same stop on the same
 net.
+
+The link channel after the clock tree
+-------------------------------------
+
+With the cells on the held nets held as well (do-not-touch and FIRM, so
+that no repair or legalization changes a pin of a net routed through a
+gap), the global route stage ran all four rounds on the clock-tree
+database of 94fdd1c for the first time (5,633 s at four threads; the stage
+of commit bd15462 without its reserve of 15% on M4 and M6). The
+rounds read -14.2, -51.8, -29.6 and -63.5 ps at SS, and the stage ended
+at -63.5 ps (TNS -69.7 ps, link 2's head into ``granted_record[26]``),
+hold +7.8 ps at FF, 72,424 instances and 822,432 um with no edge over
+capacity. But 21 pins stayed over the slew limit, up to 1,067.9 ps. Eleven of the
+13 worst lie on seven channel nets that the route had taken up a gap and
+along the port strip (``net15284``, for instance, from x = 457 to 325 um,
+with guides up to y = 124.8 um), which the hold keeps from repair; the
+other two were not looked up. That layout was not
+routed further.
+
+Nets across the channel, counted on each database by the x span of their
+pins (a net with a pin in the channel whose pins lie on both sides of x):
+
+======================================= ====== ====== ====== ====== ======
+Database                                420    450    480    510    540
+======================================= ====== ====== ====== ====== ======
+placed, 94fdd1c                         265    308    247    248    197
+clock tree, 94fdd1c                     333    322    398    277    204
+rehearsal clock tree (660ce59, 0.70)    316    303    287    286    277
+clock tree, scan by gated clock (new)   304    322    277    273    204
+======================================= ====== ====== ====== ====== ======
+
+At x = 480 um the clock tree had added 30 clock nets and 68 nets of hold
+buffers to the placed database. Those buffers stood at x = 480 to 486 um,
+east of link 6's receiver entries (x = 473 to 479 um), in front of the
+entries' scan inputs: the chain ran along the channel by place, so nearly
+every hop joined two entries behind different clock gates, each with a
+small tree of its own, and such a hop misses hold in shift mode at FF.
+The clock tree stage had inserted 2,722 hold buffers for 3,104
+endpoints; of the chains of cells named as hold buffers on that database
+(3,328 cells), 1,629 ended at a receiver entry's scan input and 314 at
+another receiver register's. The first routes without pin access and with 50 extra
+iterations (about 3 to 19 minutes at four threads) showed the same: the
+placed database routed with no channel net leaving the channel, the
+clock-tree database with 83 of them taken up to the strip.
+
+Trials on the clock-tree database of 94fdd1c, none kept (first routes
+without pin access unless the run says otherwise; "left" counts channel
+nets with a guide above y = 20 um, "strip" those above 100 um):
+
+================================================ ========= ========== ====== ======
+Run                                              Overflow  Wire (um)  Left   Strip
+================================================ ========= ========== ====== ======
+the flow's reserve (M2 0.5, M3 0.35, 0.25 above) 0         847,065    86     83
+port strip closed over the gaps on M2, M4, M6    66        827,282    21     --
+M4 and M6 at 0.15                                0         811,984    42     41
+strip closed and M4, M6 at 0.15                  0         --         17     13
+strip closed from 2 um lower, M7 closed over     62        804,008    0      0
+the tiles, M4, M6 at 0.15
+the stage, strip closed and M4, M6 at 0.15       121 in    786,617    --     --
+                                                 round 1   (first)
+the stage, closed as in the row above, with 56   132       831,619    --     --
+cells moved from the strip to the channel
+================================================ ========= ========== ====== ======
+
+M7, which the tiles' abstract leaves free, let 13 nets over the tiles
+into the strip when only the strip was closed. Closing both left the
+overflow on the nets that have cells in the strip: the ``scan_mode``
+buffer chain, which feeds the tiles' west pins from the strip, and one
+long wire of the channel. The two stage runs stopped with GRT-0116
+(congestion left after the extra iterations). A partial placement
+blockage over the channel during global placement, at 60% and 45%, gave
+-687.7 and -960.1 ps after global placement (against -627.4 ps) and
+-23.8 and -48.8 ps after placement (against +1.7 ps), and the placed
+database at 60% left 1,688 edges over capacity in its first route.
+
+The chain now takes the flops of each gated clock together in steps of
+10 um along the channel, by place inside a step (flow/cmu/scan_stitch.tcl;
+commit bd15462). From synthesis on the same RTL (``make LEVEL=cmu grt``,
+four threads): -627.6 ps after global placement, placement +2.0 ps at SS
+with TNS 0 and -6.0 ps of hold on ideal clocks; the clock tree stage
+found 1,538 hold endpoints and inserted 1,293 hold buffers, and read
+-46.5 ps at SS (TNS -117.7 ps, link 2's head into ``granted_record[53]``)
+and +7.1 ps of hold at FF with 70,111 instances. A first route of that
+database without pin access, with M4 and M6 at 0.15, left no edge over
+capacity and no channel net outside the channel (163 s). The stage's
+first route with pin access converged with no overflow and 779,989 um in
+765 s. Its rounds held 17, 4, 22 and 14 nets and read -11.7, -12.2, +0.2
+and -8.1 ps at SS (hold +3.3, +6.3, +9.3 and +4.5 ps at FF), and the
+stage ended after 4,703 s at -8.1 ps at SS (TNS -24.0 ps) and +4.4 ps of
+hold at FF, with 70,558 instances, 794,428 um of wire, no edge over
+capacity, no pin over the slew or capacitance limit on the stage's report,
+and no channel net with a guide outside the channel. The worst paths are
+``rst_n`` into ``core_reset_n`` (-8.1 ps against the 1 ns bound, shift
+mode's reset bypass) and ``granted_record[41]`` into the union unit's
+queue (-6.3 ps). Clock pins read 91.4 to 588.2 ps at SS on the stage's
+report, which counts the clk port's driver and the tiles' pins, not their
+registers.
+
+.. figure:: top_grt_scan.png
+
+   The global-routed top of commit bd15462 (``scripts/placement_picture.py``
+   on its 5_1_grt.odb): tiles grey, SRAMs orange, link receivers blue,
+   union unit red, emitter green.

@@ -26,10 +26,11 @@ on the new RTL and its layout checks pass, but the sustained rate is still
 missed on windows whose runs join earlier clusters, so `test=throughput`
 fails at both levels. The top's union unit now chooses its bank accesses
 a cycle ahead; with the root flag registers held in the east logic column
-during global placement the top places at +1.7 ps and its first global
-route has no overflow, but its global route stage stops on a router error
-on nets taken round the tiles, and it has not been laid out (Since release 1.0,
-below; signoff/pending).
+during global placement, and the scan chains taking each gated clock's
+registers together along the link channel, the top places at +2.0 ps and
+its global route stage ends at -8.1 ps at SS with no overflow, but its
+detailed route, ECO stages and sign-off have not been run (Since release
+1.0, below; signoff/pending).
 
 Release 1.0
 -----------
@@ -63,9 +64,9 @@ commit 40d6a2c (`signoff run signoff/cmu.toml --only design,bench`, and
 at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
 (`make LEVEL=cmu_tile finish`, then `signoff run --record -j 4
 signoff/cmu_tile.toml`); the top's
-placement, clock tree and first global route are `make LEVEL=cmu cts`
-and `grt` on the flow of 94fdd1c and the RTL of 3515969 with the views of
-the tile's layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
+placement, clock tree and global route are `make LEVEL=cmu grt` on the
+flow of bd15462 and the RTL of 3515969 with the views of the tile's
+layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
 runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
@@ -80,7 +81,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | not laid out. Placed at +1.7 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement); after the clock tree -48.9 ps at SS (TNS -141.0 ps) and hold +5.5 ps at FF; the first global route converged with no overflow (797,883 um), and its first repair round stopped on a router error (GRT-0183) on a net that the route had taken round a tile; the stage of ce47187 holds such signal nets from repair and passed its first round (-46.1 ps at SS, +2.3 ps hold at FF, no overflow), and its second round stopped with the same error on a clock net of link 6's receiver (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | laid out to global route. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route, ECO stages and sign-off not run (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -168,28 +169,27 @@ Open items
   core reset's distribution among the worst paths, so they are not in the
   RTL (runs/throughput.rst, "Three windows in the stores" and "Shared
   reads and early moves").
-- The top has not been laid out on that RTL. At a placement density of
-  0.80 its global route did not converge: global placement laid the
-  union unit's two 1,024-bit root flag arrays out as a band along the
-  south edge, half of it in the link channel under tile 7, and a route
-  with congestion allowed ended 13,933 edges over capacity. The flow now
-  holds those 2,048 registers on a grid in the east logic column during
-  global placement, at a density of 0.85. The top then places at +1.7 ps,
-  TNS 0 at SS, reads -48.9 ps at SS and +5.5 ps of hold at FF after the
-  clock tree (link 2's head into the arbiter's granted record, and the
-  core reset into `links_idle`), and its first global route converged
-  with no overflow. But the link channel between x = 420 and 550 um is
-  full enough that the route takes some of its nets round the tiles,
-  through the gaps between them, and a later route of such a net stops
-  the stage with a router error (GRT-0183, heap underflow during 3D maze
-  routing). Holding those signal nets from the repairs carried the stage
-  through its first round (-46.1 ps at SS, +2.3 ps of hold at FF, no
-  overflow), and the second stopped on a clock net of link 6's receiver.
-  Room in that part of the channel, or a route that keeps its nets in
-  it, is needed; the global route stage, the detailed route, the ECO
-  stages and sign-off of the top have not been run to their end
-  (runs/top_placement.rst). The top's cells at synthesis grew
-  from about 50,500 to 60,023. Release 1.0 stands for the layout.
+- The top has not been laid out on that RTL past its global route. At
+  a placement density of 0.80 its global route did not converge: global
+  placement laid the union unit's two 1,024-bit root flag arrays out as a
+  band along the south edge, half of it in the link channel under tile 7,
+  and a route with congestion allowed ended 13,933 edges over capacity.
+  The flow now holds those 2,048 registers on a grid in the east logic
+  column during global placement, at a density of 0.85. Its first global
+  route then converged, but the route took channel nets round the tiles
+  (up a gap, along the port strip and down again), where a later route of
+  such a net stopped the stage with a router error (GRT-0183, heap
+  underflow during 3D maze routing), and those nets, held from repair,
+  kept up to 1,067.9 ps of slew. The channel beside link 6's receiver was
+  full of hold buffers that the clock tree stage had put on scan hops
+  between the receiver's entries, each behind a clock gate of its own.
+  With the chains taking each gated clock's registers together along the
+  channel, the clock tree stage inserts 1,293 hold buffers instead of
+  2,722, no channel net leaves the channel, and the global route stage
+  ends at -8.1 ps at SS and +4.4 ps of hold at FF with no overflow. The
+  detailed route, the ECO stages and sign-off of the top have not been
+  run (runs/top_placement.rst). The top's cells at synthesis grew from
+  about 50,500 to 60,023. Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
   against its first estimate of 15,000 (44,576 at synthesis). The
