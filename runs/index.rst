@@ -240,6 +240,9 @@ top, same              bd15462  clock     -46.5    -117.7 ps  +7.1    --        
                                 tree                                                   1,293 hold buffers
 top, same              bd15462  global    -8.1     -24.0 ps   +4.4    0         --     70,558 instances;
                                 route                                                  794,428 um
+top, same              bd15462  detailed  --       --         --      --        12,069 second pass,
+                                route                                                  11,208 in the top's
+                                                                                       region; not ended
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -678,6 +678,18 @@ queue (-6.3 ps). Clock pins read 91.4 to 588.2 ps at SS on the stage's
 report, which counts the clk port's driver and the tiles' pins, not their
 registers.
 
+The reserve of 15% on M4 and M6 is set per layer, so it holds for the
+whole die, the top's region east of the tiles too, not for the channel
+alone. A detailed route of this global route (``make LEVEL=cmu route``,
+ten threads) was started after commit c62b2c4 and had not ended when this
+record was written: its first pass left 33,630 markers (19,363 on the
+rehearsal) and its second 12,069 (5,038). The router's report after the
+second pass lists 12,775 markers (706 of them rechecks): 11,208 in the
+top's region east of x = 680 um, 1,566 in the channel, mostly on M2 to M4
+(end-of-line keep-out 5,667, spacing 2,331, shorts 2,072). The
+region at a density of 0.85, and M4's smaller reserve there, are the
+first places to look.
+
 .. figure:: top_grt_scan.png
 
    The global-routed top of commit bd15462 (``scripts/placement_picture.py``

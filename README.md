@@ -81,7 +81,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | laid out to global route. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route, ECO stages and sign-off not run (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | laid out to global route. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route not run to its end: a run on this global route left 12,069 markers after its second pass (5,038 on the rehearsal), and its report put 11,208 of 12,775 in the top's region east of the tiles, where M4's reserve of 15% also holds; ECO stages and sign-off not run (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -186,9 +186,12 @@ Open items
   With the chains taking each gated clock's registers together along the
   channel, the clock tree stage inserts 1,293 hold buffers instead of
   2,722, no channel net leaves the channel, and the global route stage
-  ends at -8.1 ps at SS and +4.4 ps of hold at FF with no overflow. The
-  detailed route, the ECO stages and sign-off of the top have not been
-  run (runs/top_placement.rst). The top's cells at synthesis grew from
+  ends at -8.1 ps at SS and +4.4 ps of hold at FF with no overflow. Its
+  reserve of 15% on M4 and M6 holds for the whole die. A detailed route
+  of it was started and had not ended at this commit (12,069 markers
+  after the second pass, most of them in the top's region); the ECO
+  stages and sign-off of the top have not been run
+  (runs/top_placement.rst). The top's cells at synthesis grew from
   about 50,500 to 60,023. Release 1.0 stands for the layout.
 - The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
   over the specification's about 223,000; the top's own cells are 53,779
