@@ -695,3 +695,34 @@ first places to look.
    The global-routed top of commit bd15462 (``scripts/placement_picture.py``
    on its 5_1_grt.odb): tiles grey, SRAMs orange, link receivers blue,
    union unit red, emitter green.
+
+The flow of bd15462 through its final database
+----------------------------------------------
+
+On a new machine (15 cores) the tile was built again from synthesis
+(``make LEVEL=cmu_tile finish``, its pinned threads), and every figure of
+its record at 7a83a3c came back: global route +8.0 ps at SS and +8.1 ps
+hold at FF; final +16.8 ps and +5.2 ps, 26,513 instances, clock 223.1 to
+277.2 ps at SS. ``signoff run -j 3 signoff/cmu_tile.toml`` on it: 24
+checks passed, open bench, coverage, mutants and gatesim on
+``test=throughput`` alone; IR worst 1.33 mV (0.21%).
+
+The top from synthesis on those views (``make LEVEL=cmu grt``, then
+``make LEVEL=cmu finish``, four threads, detailed route at ten) repeated
+the figures above to the global route (-8.1 ps at SS, +4.4 ps at FF,
+70,558 instances, 5,636 s). Its detailed route then ended with 0 markers
+in 7,251 s (33,630 after the first pass, as before). The routed database
+read -21.1 ps at SS (TNS -273.0 ps) before the ECO stage (3,648 s) and
+-3.0 ps (TNS -8.0 ps) after it, hold +4.8 ps at FF, 70,559 instances, on
+the finish stage's report. Setup at SS is therefore still missed by
+3.0 ps, so the top's sign-off was not run; the slack, its paths and a
+further ECO round remain.
+
+Trials in scratch copies, not kept: 25% on M4 with 15% on M6 in the
+global route stage took 36 nets through the gaps in its first route
+(17 with 15% on both) and read -1.2 and -8.4 ps after rounds 1 and 2; the
+detailed router's first pass alone on the placed database (four threads)
+left 38,867 markers against 41,287 with 15% on M4, and placement at
+density 0.80 placed at -49.0 ps and left 38,240. Most of those markers
+lie on M2 and M3 in the logic columns, whose cells fill 73 to 85% of each
+10 um bin.

@@ -28,9 +28,11 @@ fails at both levels. The top's union unit now chooses its bank accesses
 a cycle ahead; with the root flag registers held in the east logic column
 during global placement, and the scan chains taking each gated clock's
 registers together along the link channel, the top places at +2.0 ps and
-its global route stage ends at -8.1 ps at SS with no overflow, but its
-detailed route, ECO stages and sign-off have not been run (Since release
-1.0, below; signoff/pending).
+its global route stage ends at -8.1 ps at SS with no overflow; its
+detailed route ends with no marker, and after the ECO stage the final
+database reads -3.0 ps at SS and +4.8 ps hold at FF, so setup is still
+missed and the top's sign-off has not been run (runs/top_placement.rst;
+signoff/pending).
 
 Release 1.0
 -----------
