@@ -243,6 +243,12 @@ top, same              bd15462  global    -8.1     -24.0 ps   +4.4    0         
 top, same              bd15462  detailed  --       --         --      --        12,069 second pass,
                                 route                                                  11,208 in the top's
                                                                                        region; not ended
+top, same, rebuilt     bd15462  detailed  --       --         --      --        0      7,251 s at ten threads
+                                route
+top, same              bd15462  ECO       -3.0     -8.0 ps    +4.8    --        0      70,559 instances;
+                                                                                       sign-off not run
+top, M4 at 25% (not    trial    global    -8.4     --         +5.9    0         --     stopped after round 2;
+kept)                           route                                                  36 nets through gaps
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

@@ -723,6 +723,7 @@ global route stage took 36 nets through the gaps in its first route
 (17 with 15% on both) and read -1.2 and -8.4 ps after rounds 1 and 2; the
 detailed router's first pass alone on the placed database (four threads)
 left 38,867 markers against 41,287 with 15% on M4, and placement at
-density 0.80 placed at -49.0 ps and left 38,240. Most of those markers
-lie on M2 and M3 in the logic columns, whose cells fill 73 to 85% of each
-10 um bin.
+density 0.80 placed at -49.0 ps and left 38,240. The router's reports
+(which list at most 10,000 markers of a type) put about half of what they
+list in the two logic columns, whose cells fill 73 to 85% of each 10 um
+bin, mostly on M2 and M3. No picture of the routed top was made.

@@ -66,7 +66,7 @@ commit 40d6a2c (`signoff run signoff/cmu.toml --only design,bench`, and
 at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
 (`make LEVEL=cmu_tile finish`, then `signoff run --record -j 4
 signoff/cmu_tile.toml`); the top's
-placement, clock tree and global route are `make LEVEL=cmu grt` on the
+placement, clock tree, global route, detailed route and ECO stage are `make LEVEL=cmu finish` on the
 flow of bd15462 and the RTL of 3515969 with the views of the tile's
 layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
 runs/throughput.rst and runs/top_placement.rst.
@@ -83,7 +83,7 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | laid out to global route. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route not run to its end: a run on this global route left 12,069 markers after its second pass (5,038 on the rehearsal), and its report put 11,208 of 12,775 in the top's region east of the tiles, where M4's reserve of 15% also holds; ECO stages and sign-off not run (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS | laid out to its final database, setup missed by 3.0 ps. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route (`make LEVEL=cmu finish`, ten threads) ended with 0 markers and no antenna violation in 7,251 s; -21.1 ps at SS (TNS -273.0 ps) before the ECO stage, -3.0 ps (TNS -8.0 ps) and hold +4.8 ps at FF after it, 70,559 instances; sign-off, hand-off and own checks not run while setup is missed (runs/top_placement.rst) | open, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
