@@ -139,8 +139,23 @@ module cmu_tile_intake
   assign in_window_next = take ? !desc_last : in_window;
 
   // never behind by more than the lead bound in cmu_pkg
-  lead_bound : assert property (@(posedge clk) disable iff (reset)
+  // The bound holds once a reset has cleared both counts and the unit's. The flags start low, and a
+  // run that starts from random register values may read its first few cycles as a short reset
+  // before the reset from the port arrives, so the bound is judged only after a reset of four
+  // cycles or more (the specification's minimum is 200). The flags serve the assertion alone, and
+  // synthesis reads neither.
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;
+  logic lead_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) lead_armed <= 1'b1;
+  end
+
+  lead_bound : assert property (@(posedge clk) disable iff (reset || !lead_armed)
       (lag <= WINDOW_BITS'(WINDOW_LEAD)) || lag[WINDOW_BITS-1]);
+`endif
 
   // ready for the next cycle
   logic next_last;
