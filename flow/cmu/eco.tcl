@@ -88,6 +88,68 @@ set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == cmu_tile" 
 incr vt_swaps [vt_swap_rounds $eco_tile_input_margin "tile inputs" -to $tile_inputs]
 puts "Vt swaps: $vt_swaps cells to SLVT"
 
+# Register Vt swaps
+# A path still within the margin after those rounds has its logic at SLVT, and its launch and capture
+# registers are the last cells on it whose twins keep the wiring. Each such register goes to its SLVT
+# twin and is kept only where the worst setup at SS from and to it does not get worse and hold at FF
+# from and to it keeps eco_hold_vt_margin (or does not get worse where it held by less), since the
+# faster register shortens its hold paths. Without this step the final database of bd15462's flow
+# missed setup at SS by 3.0 ps on four endpoints, from granted_record[41] into the union unit's queue.
+proc register_slack {cell delay scene} {
+  set worst 1e30
+  foreach direction {-from -to} {
+    foreach path_end [find_timing_paths -path_delay $delay -scene $scene $direction $cell] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+proc register_swap_rounds {margin} {
+  set swaps 0
+  set tried {}
+  for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -scene ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    set names {}
+    foreach path_end $path_ends {
+      foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        set cell [get_cells -quiet -of_objects [get_pins -quiet [get_full_name $point]]]
+        if {$cell ne ""} {
+          lappend names [get_full_name $cell]
+        }
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $names] {
+      if {$name in $tried} continue
+      lappend tried $name
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(DFF|SDF)} $master]} continue
+      set twin [vt_twin $master]
+      if {$twin eq ""} continue
+      if {![dict exists $::layout_checked $master]} {
+        dict set ::layout_checked $master [same_layout $master $twin]
+      }
+      if {![dict get $::layout_checked $master]} continue
+      set setup_before [register_slack $cell max ss]
+      set hold_floor [expr {min($::eco_hold_vt_margin, [register_slack $cell min ff])}]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      if {[register_slack $cell max ss] < $setup_before || [register_slack $cell min ff] < $hold_floor} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr swapped
+    }
+    incr swaps $swapped
+    puts [format "Register Vt swap round %d: %d paths within %.1f ps, %d registers swapped, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
+      $round [llength $path_ends] $margin $swapped [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+    if {$swapped == 0} break
+  }
+  return $swaps
+}
+puts "Register Vt swaps: [register_swap_rounds $eco_vt_margin] registers to SLVT"
+
 # Hold Vt swaps
 # The stage adds no hold buffers (eco_wire_repairs), so a hold miss at FF is mended the other way round:
 # a combinational cell on the path goes to its slower twin of the same layout (SLVT to LVT, LVT to RVT),
