@@ -302,7 +302,7 @@ buffers in shift mode. There are ten chains:
 Chain   Clock    Registers                           Length (estimate)
 ======= ======== =================================== ==========================
 0 to 7  clk      tile ``k``, inside the hard block   about 7,100 each
-8       clk      the top's core registers            about 6,100
+8       clk      the top's core registers            about 10,900
 9       pclk     the APB bridge                      about 100
 ======= ======== =================================== ==========================
 
@@ -317,7 +317,7 @@ enable.
 There are two timing modes. In ``func`` the clocks run at their own periods
 with ``scan_mode`` and ``scan_en`` at 0. In ``shift`` both clocks run at
 10 ns with ``scan_mode`` and ``scan_en`` at 1. A full load of the longest
-chain takes about 7,100 shifts, or 71 us.
+chain, the top's, takes about 10,900 shifts, or 109 us.
 
 Size
 ----

@@ -142,18 +142,20 @@ module cmu_tile_intake
   // The bound holds once a reset has cleared both counts and the unit's. The flags start low, and a
   // run that starts from random register values may read its first few cycles as a short reset
   // before the reset from the port arrives, so the bound is judged only after a reset of four
-  // cycles or more (the specification's minimum is 200). The flags serve the assertion alone, and
-  // synthesis reads neither.
+  // cycles or more (the specification's minimum is 200). A scan shift loads the unit's count with
+  // chain data, so it disarms the bound until the next such reset. The flags serve the assertion
+  // alone, and synthesis reads neither.
 `ifndef SYNTHESIS
   logic [3:0] reset_history = '0;
   logic lead_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[2:0], reset};
-    if (&reset_history) lead_armed <= 1'b1;
+    if (scan_en) lead_armed <= 1'b0;
+    else if (&reset_history) lead_armed <= 1'b1;
   end
 
-  lead_bound : assert property (@(posedge clk) disable iff (reset || !lead_armed)
+  lead_bound : assert property (@(posedge clk) disable iff (reset || scan_en || !lead_armed)
       (lag <= WINDOW_BITS'(WINDOW_LEAD)) || lag[WINDOW_BITS-1]);
 `endif
 

@@ -17,8 +17,8 @@ module cmu_tb;
   localparam int STOP_IDLE_POLLS = 150;
 
   // Shifts to fill the longest scan chain after stitching, the top's clk chain
-  // of about 8,600 flops
-  localparam int SCAN_SHIFTS = 10240;
+  // of about 10,900 flops
+  localparam int SCAN_SHIFTS = 12288;
 
   // Reset latency at the descriptor ports. The synchronizer passes rst_n falling
   // at once, and the top's and the tile's reset stages follow, so ready is low
