@@ -249,6 +249,9 @@ top, same              bd15462  ECO       -3.0     -8.0 ps    +4.8    --        
                                                                                        sign-off not run
 top, M4 at 25% (not    trial    global    -8.4     --         +5.9    0         --     stopped after round 2;
 kept)                           route                                                  36 nets through gaps
+top, register Vt       39751b7  ECO       +0.4     0          +4.8    --        0      70,559 instances;
+swaps in the ECO                                                                       12 registers to SLVT
+stage                                                                                  (runs above repeated)
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

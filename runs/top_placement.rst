@@ -726,4 +726,54 @@ left 38,867 markers against 41,287 with 15% on M4, and placement at
 density 0.80 placed at -49.0 ps and left 38,240. The router's reports
 (which list at most 10,000 markers of a type) put about half of what they
 list in the two logic columns, whose cells fill 73 to 85% of each 10 um
-bin, mostly on M2 and M3. No picture of the routed top was made.
+bin, mostly on M2 and M3.
+
+The flow of 39751b7 and the top's sign-off
+------------------------------------------
+
+The tile's intake judges its window-lead assertion only after a reset of
+four cycles or more (309e7f9), in code that synthesis does not read: the
+tile's synthesized netlist from that RTL is byte for byte the one of
+7a83a3c, and the top's differs from the one before only in the order of
+its ports. The top's ECO stage now also swaps the launch and capture
+registers of paths within its Vt margin to their SLVT twins, where setup
+from and to the register does not get worse and hold at FF keeps 2 ps
+(39751b7).
+
+On an empty build folder the tile was built again (``make LEVEL=cmu_tile
+finish``) and repeated its record (+16.8 ps, +5.2 ps, 26,513 instances);
+``signoff run -j 3 signoff/cmu_tile.toml``: 24 checks passed, open bench,
+coverage, mutants and gatesim on ``test=throughput`` alone, and
+``make LEVEL=cmu_tile handoff`` passed its comparison.
+
+The top (``make LEVEL=cmu finish``) repeated every figure of bd15462's
+flow up to the routed database: clock tree -46.5 ps at SS and +7.1 ps at
+FF, 70,111 instances (578 s); global route -8.1 ps and +4.4 ps, 70,558
+instances (4,158 s); detailed route 0 markers (5,850 s at ten threads);
+-21.1 ps (TNS -273.0 ps) at SS and +1.1 ps at FF before the ECO stage.
+In the ECO stage (3,393 s) the combinational swaps (429 cells) brought
+setup at SS to -3.0 ps, as before; the register swaps then took 12
+registers to SLVT in one round (a second found none to keep) and setup to
++0.4 ps; one hold swap took hold at FF from +1.1 to +3.8 ps, and one cell
+of a new layout sent 4 nets back to the router. The final database reads
++0.4 ps at SS (TNS 0) and +4.8 ps hold at FF, +129.6 ps and +14.1 ps at
+TT, 70,559 instances, 4.6% of them SLVT; clock insertion 87.5 to 550.2 ps
+at SS as the finish stage reports it.
+
+``signoff run --record -j 8 signoff/cmu.toml`` on that database with the
+RTL of 309e7f9 was stopped after its gatesim group, which failed on
+``test=bist`` of the final netlist: the tile's window-lead assertion fired
+16 ns into the scan shift, since the shift loads the top's window count.
+With the assertion disarmed during a shift, the same run failed there
+again on chain 8, whose 10,884 flops the bench's 10,240 shifts did not
+fill (both mended in 3073fa9). Before it stopped, lock, placement, design,
+grid, structure, equiv, crossings, parasitics, electrical, slack (42
+items), corners, macros, lvs, power, routing, ir and rtl had passed, and
+size, bench, coverage and mutants were open on listed misses alone.
+
+.. figure:: top_route_rate.png
+
+   The routed top of commit 39751b7 (``scripts/placement_picture.py`` on
+   its 6_final.odb): tiles grey, SRAMs orange, link receivers blue, union
+   unit red, emitter green.
+

@@ -11,6 +11,8 @@ with a union-find over parent pointers in four SRAMs, keeps member records in
 four more, and sends every even or boundary-touching set to the peeling stage
 on a 64-bit stream. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
+![Routed top on the RTL after release 1.0 (commit 39751b7): tiles (grey), SRAMs (orange), link receivers (blue), union unit (red), emitter (green)](runs/top_route_rate.png)
+
 ![Routed top of the clean make signoff (commit f3f7aa8): eight tiles (grey), SRAMs (orange), the link receivers along the south channel (blue), union unit (red), emitter (green)](runs/top_route_closure.png)
 
 ![Routed tile of the clean make signoff, cells coloured by unit](runs/tile_route_closure.png)
@@ -21,18 +23,15 @@ last signed-off state. Since then the RTL has changed for three faults
 whole unit, the top's union unit and emitter were reworked toward one run
 a cycle (decisions out of arrival order, per-set member trees, the parent
 store spread over four banks per epoch), and the tile's descriptor ports
-are held to the specification's 430 ps. The tile has been laid out again
-on the new RTL and its layout checks pass, but the sustained rate is still
-missed on windows whose runs join earlier clusters, so `test=throughput`
-fails at both levels. The top's union unit now chooses its bank accesses
-a cycle ahead; with the root flag registers held in the east logic column
-during global placement, and the scan chains taking each gated clock's
-registers together along the link channel, the top places at +2.0 ps and
-its global route stage ends at -8.1 ps at SS with no overflow; its
-detailed route ends with no marker, and after the ECO stage the final
-database reads -3.0 ps at SS and +4.8 ps hold at FF, so setup is still
-missed and the top's sign-off has not been run (runs/top_placement.rst;
-signoff/pending).
+are held to the specification's 430 ps. Both levels are laid out on the
+new RTL and meet timing: the tile at +16.8 ps setup at SS and +5.2 ps hold
+at FF, the top at +0.4 ps and +4.8 ps (runs/top_placement.rst, "The flow
+of 39751b7 and the top's sign-off"). The tile's sign-off reports SIGNOFF
+OPEN, and the top's whole sign-off has not yet ended on this commit. Two
+targets are missed and listed in signoff/pending: the sustained rate (`test=throughput` fails at both levels, and with it
+coverage, mutants, gate-level simulation of that run and the top's rate
+goals), and the top's size at synthesis, 60,005 cells against at most
+45,000 (1.5 times the planned 30,000).
 
 Release 1.0
 -----------
@@ -65,11 +64,11 @@ commit 40d6a2c (`signoff run signoff/cmu.toml --only design,bench`, and
 `tests/sites16/run.sh` at 16 sites); the tile figures are of its layout
 at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
 (`make LEVEL=cmu_tile finish`, then `signoff run --record -j 4
-signoff/cmu_tile.toml`); the top's
-placement, clock tree, global route, detailed route and ECO stage are `make LEVEL=cmu finish` on the
-flow of bd15462 and the RTL of 3515969 with the views of the tile's
-layout at 7a83a3c. Records are in runs/window_stop.rst, runs/tile_stop_layout.rst,
-runs/throughput.rst and runs/top_placement.rst.
+signoff/cmu_tile.toml`), which an empty build folder repeated at 39751b7;
+the top's figures are of `make LEVEL=cmu finish` on the flow of 39751b7
+with the views of that tile layout, and of `signoff run --record -j 8
+signoff/cmu.toml` on it. Records are in runs/window_stop.rst,
+runs/tile_stop_layout.rst, runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
 | --- | --- | --- | --- |
@@ -83,7 +82,10 @@ runs/throughput.rst and runs/top_placement.rst.
 | Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
-| Top layout on the new RTL | not negative at SS | laid out to its final database, setup missed by 3.0 ps. Placed at +2.0 ps, TNS 0 at SS (60,023 cells at synthesis, placement density 0.85, the root flag registers held in the east logic column during global placement, the scan chains taking each gated clock's registers together along the link channel); after the clock tree -46.5 ps at SS (TNS -117.7 ps) and hold +7.1 ps at FF, 70,111 instances with 1,293 hold buffers (2,722 with the chains by place alone, whose hops between link receiver entries filled the channel beside link 6's receiver); after the global route stage -8.1 ps at SS (TNS -24.0 ps, `rst_n` into `core_reset_n` and `granted_record[41]` into the union unit's queue), hold +4.4 ps at FF, 70,558 instances, 794,428 um, no overflow, no channel net routed round a tile. Detailed route (`make LEVEL=cmu finish`, ten threads) ended with 0 markers and no antenna violation in 7,251 s; -21.1 ps at SS (TNS -273.0 ps) before the ECO stage, -3.0 ps (TNS -8.0 ps) and hold +4.8 ps at FF after it, 70,559 instances; sign-off, hand-off and own checks not run while setup is missed (runs/top_placement.rst) | open, listed in signoff/pending |
+| Top layout on the new RTL | not negative at SS and FF | setup +0.4 ps at SS (TNS 0), hold +4.8 ps at FF, 70,559 instances, 4.6% SLVT; 0 routing markers. The ECO stage's Vt swaps (429 cells) left -3.0 ps, and its register swaps (12 registers to SLVT) +0.4 ps (runs/top_placement.rst) | met |
+| Top sign-off | sign-off | `signoff run --record -j 8 signoff/cmu.toml` on 39751b7, stopped after its gatesim group: lock, placement, design, grid, structure, equiv, crossings, parasitics, electrical, slack (42 items), corners, macros, lvs, power, routing, ir and rtl passed; size, bench, coverage and mutants were open on listed misses; gatesim failed on `test=bist` of the final netlist (the bench shifted 10,240 times into a chain of 10,884 flops, mended in 3073fa9); drc, clocks, sdc and the project group did not run. The run on 3073fa9 had not ended when this was written | open |
+| Top size at synthesis | at most 1.5 times the planned 30,000 cells, buffers and ties aside | 60,005 (44,576 at release 1.0); 10,955 registers, 3,907 of them the union unit's, 3,240 the link receivers', 1,599 the emitter's | missed, listed in signoff/pending |
+| Unit size as placed | about 223,000 | 8 x 26,513 + 70,559 = 282,663 (26.8% over) | over, listed in signoff/pending |
 
 Targets at release 1.0
 ----------------------
@@ -171,34 +173,21 @@ Open items
   core reset's distribution among the worst paths, so they are not in the
   RTL (runs/throughput.rst, "Three windows in the stores" and "Shared
   reads and early moves").
-- The top has not been laid out on that RTL past its global route. At
-  a placement density of 0.80 its global route did not converge: global
-  placement laid the union unit's two 1,024-bit root flag arrays out as a
-  band along the south edge, half of it in the link channel under tile 7,
-  and a route with congestion allowed ended 13,933 edges over capacity.
-  The flow now holds those 2,048 registers on a grid in the east logic
-  column during global placement, at a density of 0.85. Its first global
-  route then converged, but the route took channel nets round the tiles
-  (up a gap, along the port strip and down again), where a later route of
-  such a net stopped the stage with a router error (GRT-0183, heap
-  underflow during 3D maze routing), and those nets, held from repair,
-  kept up to 1,067.9 ps of slew. The channel beside link 6's receiver was
-  full of hold buffers that the clock tree stage had put on scan hops
-  between the receiver's entries, each behind a clock gate of its own.
-  With the chains taking each gated clock's registers together along the
-  channel, the clock tree stage inserts 1,293 hold buffers instead of
-  2,722, no channel net leaves the channel, and the global route stage
-  ends at -8.1 ps at SS and +4.4 ps of hold at FF with no overflow. Its
-  reserve of 15% on M4 and M6 holds for the whole die. A detailed route
-  of it was started and had not ended at this commit (12,069 markers
-  after the second pass, most of them in the top's region); the ECO
-  stages and sign-off of the top have not been run
-  (runs/top_placement.rst). The top's cells at synthesis grew from
-  about 50,500 to 60,023. Release 1.0 stands for the layout.
-- The unit is 264,411 instances as placed (8 x 26,329 + 53,779), 18.6%
-  over the specification's about 223,000; the top's own cells are 53,779
-  against its first estimate of 15,000 (44,576 at synthesis). The
-  specification counts them by unit (Size).
+- The top's cells at synthesis are 60,005, buffers and ties aside,
+  against at most 45,000 (1.5 times the plan's 30,000); they were 44,576
+  at release 1.0. The rate rework grew the union unit and the emitter,
+  and no change has yet brought the count down. The unit is 282,663
+  instances as placed (8 x 26,513 + 70,559), 26.8% over the
+  specification's about 223,000, against the top's first estimate of
+  15,000 (the specification counts them by unit, Size).
+- The top's setup margin at SS is +0.4 ps on its final database. The
+  ECO stage reaches it by taking 12 launch and capture registers of the
+  worst paths to SLVT; its combinational Vt swaps alone left -3.0 ps
+  (runs/top_placement.rst). At placement density 0.85 the top needs the
+  root flag registers held in the east logic column during global
+  placement and the scan chains taking each gated clock's registers
+  together along the link channel, or its global route does not converge
+  (runs/top_placement.rst).
 - The tiles' timing views read the top's paths into the tiles better than
   flat timing does: by up to 50.3 ps of setup at SS on the clean build
   (`u_tile0/cfg_max_rounds[0]`; 65.1 ps on run 12) and 17.2 ps of hold
@@ -211,8 +200,8 @@ Open items
   view with slew-dependent constraints, or a slew limit at the tiles' pins,
   would rebuild the top. The unit's own Liberty views carry the same
   scalar constraints at its inputs (doc/integration.rst, Limitations).
-- Margins are thin: hold +3.6 ps at FF at the top, +3.5 ps flat;
-  setup +9.3 ps at SS at the top.
+- Margins are thin: at release 1.0 hold +3.6 ps at FF at the top, +3.5 ps
+  flat, and setup +9.3 ps at SS at the top.
 - The unit's TT and FF views give `max_clock_tree_path` at the tiles' clock
   pins rather than at their registers (SS includes the tiles' trees).
 - The unit's GDS repeats the shapes of the library and via cells that it
@@ -273,6 +262,12 @@ Known weaknesses of the bench
   at the result port, and on c9339e4 266.73 at intake over 64 windows of a
   scratch copy of the case, where the bench reads 269.
 
+- The tile intake's assertion on the lead of the unit's window count is
+  judged only after a reset of four cycles or more, and not during or
+  after a scan shift until the next such reset, because gate-level
+  simulation starts from random register values and a shift loads the
+  top's count with chain data. A violation before the first reset is not
+  caught; the bench drives each reset for the specification's 200 cycles.
 - Two mutants survive at the top (`signoff run signoff/cmu.toml --only
   mutants`, commit d111b67). Inverting the enable of a group clock gate in
   the label network (tile 4, site 11) lets the site's label and need
@@ -283,7 +278,8 @@ Known weaknesses of the bench
   counters and errors stay the same, and the interface does not say when
   ready may rise after `last`, so no check is drawn from it.
 - The scan check at the end of `test=bist` takes each chain's output after
-  10,240 shifts of zeros as its reference, because a stitched chain of
+  12,288 shifts of zeros (the longest chain, the top's, has 10,884
+  flops) as its reference, because a stitched chain of
   ASAP7 scan flops (QN only) may invert. A lockup latch that inverted its
   data would therefore pass it. It passes on the RTL and, in gatesim, on
   the final netlists of the tile (commit 9dc2d29) and of top runs 7, 8 and
