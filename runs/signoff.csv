@@ -1,22 +1,20 @@
 name,figure,value
 cmu,bench_sites,25
-cmu,bench_throughput_window_cycles,267
 cmu,bench_window_cycles,62
-cmu,cell_area_um2,7901.76
+cmu,cell_area_um2,10313.2
 cmu,core_area_um2,103276
 cmu,die_area_um2,105312
 cmu,excepted_endpoints,1288
 cmu,exceptions,9
-cmu,hold_slack_ns,0.003611
+cmu,hold_slack_ns,0.004765
 cmu,max_delays_ns,3
 cmu,period_ns,1
-cmu,power_mw,103.841
-cmu,setup_slack_ns,0.00935
-cmu,synth_cells,44576
-cmu,throughput_cycles_over_scaled_window,0.333333
-cmu,timed_endpoints,37769
+cmu,power_mw,110.064
+cmu,setup_slack_ns,0.000401
+cmu,synth_cells,60007
+cmu,timed_endpoints,46941
 cmu,window_cycles_at_24_sites,59.52
-cmu,wire_length_um,493250
+cmu,wire_length_um,646579
 cmu_tile,bench_sites,25
 cmu_tile,bench_window_cycles,62
 cmu_tile,cell_area_um2,4874.56

@@ -771,6 +771,16 @@ grid, structure, equiv, crossings, parasitics, electrical, slack (42
 items), corners, macros, lvs, power, routing, ir and rtl had passed, and
 size, bench, coverage and mutants were open on listed misses alone.
 
+The run on 3073fa9 (``signoff run --record -j 8 signoff/cmu.toml``, 3,375 s
+to its last check) gave SIGNOFF FAIL on ``levels`` alone: the tile's
+sign-off report predates 3073fa9's change to the tile intake's assertion
+code, which synthesis does not read. 22 checks passed, slack among them
+(+0.4 ps at SS, +4.8 ps hold at FF), and drc, lvs, routing, power
+(110.06 mW), ir, equiv and rtl; size, bench, coverage, mutants, gatesim
+(``test=throughput`` alone) and goals (the rate goals, not measured) were
+open on listed misses. ``make -f mk/checks.mk own-checks`` on the final
+netlists passed (flat timing +0.4 ps at SS and +4.5 ps hold at FF).
+
 .. figure:: top_route_rate.png
 
    The routed top of commit 39751b7 (``scripts/placement_picture.py`` on

@@ -27,7 +27,8 @@ are held to the specification's 430 ps. Both levels are laid out on the
 new RTL and meet timing: the tile at +16.8 ps setup at SS and +5.2 ps hold
 at FF, the top at +0.4 ps and +4.8 ps (runs/top_placement.rst, "The flow
 of 39751b7 and the top's sign-off"). The tile's sign-off reports SIGNOFF
-OPEN, and the top's whole sign-off has not yet ended on this commit. Two
+OPEN; the top's reports SIGNOFF FAIL on its `levels` check alone, which
+needs the tile's sign-off to be run again on this RTL (table below). Two
 targets are missed and listed in signoff/pending: the sustained rate (`test=throughput` fails at both levels, and with it
 coverage, mutants, gate-level simulation of that run and the top's rate
 goals), and the top's size at synthesis, 60,005 cells against at most
@@ -83,7 +84,7 @@ runs/tile_stop_layout.rst, runs/throughput.rst and runs/top_placement.rst.
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
 | Top layout on the new RTL | not negative at SS and FF | setup +0.4 ps at SS (TNS 0), hold +4.8 ps at FF, 70,559 instances, 4.6% SLVT; 0 routing markers. The ECO stage's Vt swaps (429 cells) left -3.0 ps, and its register swaps (12 registers to SLVT) +0.4 ps (runs/top_placement.rst) | met |
-| Top sign-off | sign-off | `signoff run --record -j 8 signoff/cmu.toml` on 39751b7, stopped after its gatesim group: lock, placement, design, grid, structure, equiv, crossings, parasitics, electrical, slack (42 items), corners, macros, lvs, power, routing, ir and rtl passed; size, bench, coverage and mutants were open on listed misses; gatesim failed on `test=bist` of the final netlist (the bench shifted 10,240 times into a chain of 10,884 flops, mended in 3073fa9); drc, clocks, sdc and the project group did not run. The run on 3073fa9 had not ended when this was written | open |
+| Top sign-off | sign-off | `signoff run --record -j 8 signoff/cmu.toml` on 3073fa9 (layout of 39751b7): SIGNOFF FAIL on `levels` alone, because the tile's sign-off report is older than 3073fa9's change to `rtl/cmu_tile_intake.sv` (assertion code that synthesis does not read; the tile's sign-off has not been run again); 22 checks passed, among them slack (setup +0.4 ps at SS, hold +4.8 ps at FF), equiv, rtl, crossings, drc, lvs, routing, power (110.06 mW) and ir; size, bench, coverage, mutants, gatesim (`test=throughput` alone) and goals (the four rate goals, not measured) are open on listed misses; drc passed. The run wrote its figures to runs/signoff.csv. The own checks passed on the final netlists (flat timing +0.4 ps at SS, +4.5 ps hold at FF; clk 484.9 to 551.6 ps, 66.7 ps skew at SS; SLVT 1.20% of the unit); the top's hand-off set was not built (its IR step needs the sign-off report, which did not yet exist) | open |
 | Top size at synthesis | at most 1.5 times the planned 30,000 cells, buffers and ties aside | 60,005 (44,576 at release 1.0); 10,955 registers, 3,907 of them the union unit's, 3,240 the link receivers', 1,599 the emitter's | missed, listed in signoff/pending |
 | Unit size as placed | about 223,000 | 8 x 26,513 + 70,559 = 282,663 (26.8% over) | over, listed in signoff/pending |
 
