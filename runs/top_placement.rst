@@ -781,6 +781,24 @@ code, which synthesis does not read. 22 checks passed, slack among them
 open on listed misses. ``make -f mk/checks.mk own-checks`` on the final
 netlists passed (flat timing +0.4 ps at SS and +4.5 ps hold at FF).
 
+``make signoff SIGNOFF_FLAGS="-j 8"`` on 2e2eb9b (00:48 to 03:18 UTC)
+read the same two layouts: the build folder held them from builds of the
+same inputs, so no stage ran again. The tile's sign-off (10 minutes) gave
+SIGNOFF OPEN, 24 checks passed, open bench, coverage, mutants and gatesim
+on ``test=throughput`` alone. The top's (44 minutes, drc the last at
+2,588 s) gave SIGNOFF OPEN, 23 checks passed (slack 42 of 42, drc, lvs,
+routing, power 110.06 mW, ir, equiv, rtl, crossings, record 18 of 18);
+size, bench, coverage, mutants, gatesim (22 of 24, ``test=throughput`` of
+both netlists), goals (the four rate goals, not measured) and levels (the
+tile's report is OPEN) were open on rows of signoff/pending. Both hand-off
+sets were built and their SDC timed in sta alone equalled the sign-off
+runs (top: setup +0.401 ps at SS and hold +4.765 ps at FF in func mode;
+drop at the power virus VDD 5.33 mV, VSS 5.78 mV). The own checks all
+passed: flat timing +0.4 ps at SS and +4.5 ps hold at FF, clk 484.9 to
+551.6 ps with 66.7 ps skew at SS, SLVT 1.20% of the unit, channels, the
+four-state reset on RTL and netlist, scan shift through all 10 chains
+(640 bits, none wrong) and BIST from APB.
+
 .. figure:: top_route_rate.png
 
    The routed top of commit 39751b7 (``scripts/placement_picture.py`` on

@@ -26,9 +26,10 @@ store spread over four banks per epoch), and the tile's descriptor ports
 are held to the specification's 430 ps. Both levels are laid out on the
 new RTL and meet timing: the tile at +16.8 ps setup at SS and +5.2 ps hold
 at FF, the top at +0.4 ps and +4.8 ps (runs/top_placement.rst, "The flow
-of 39751b7 and the top's sign-off"). The tile's sign-off reports SIGNOFF
-OPEN; the top's reports SIGNOFF FAIL on its `levels` check alone, which
-needs the tile's sign-off to be run again on this RTL (table below). Two
+of 39751b7 and the top's sign-off"). `make signoff SIGNOFF_FLAGS="-j 8"`
+on commit 2e2eb9b gave SIGNOFF OPEN at both levels (tile 24 checks passed,
+top 23), every failing item on the pending list, built both hand-off sets
+and passed every own check (table below). Two
 targets are missed and listed in signoff/pending: the sustained rate (`test=throughput` fails at both levels, and with it
 coverage, mutants, gate-level simulation of that run and the top's rate
 goals), and the top's size at synthesis, 60,005 cells against at most
@@ -67,8 +68,10 @@ at commit 7a83a3c, on the frozen outline that its flow holds since c424fa4
 (`make LEVEL=cmu_tile finish`, then `signoff run --record -j 4
 signoff/cmu_tile.toml`), which an empty build folder repeated at 39751b7;
 the top's figures are of `make LEVEL=cmu finish` on the flow of 39751b7
-with the views of that tile layout, and of `signoff run --record -j 8
-signoff/cmu.toml` on it. Records are in runs/window_stop.rst,
+with the views of that tile layout. The sign-off verdicts, hand-off sets
+and own checks are of `make signoff SIGNOFF_FLAGS="-j 8"` on 2e2eb9b,
+which read those two layouts: the build folder held them from builds of
+the same inputs, so no stage ran again. Records are in runs/window_stop.rst,
 runs/tile_stop_layout.rst, runs/throughput.rst and runs/top_placement.rst.
 
 | Target | Limit | Measured | State |
@@ -80,11 +83,11 @@ runs/tile_stop_layout.rst, runs/throughput.rst and runs/top_placement.rst.
 | Bench on the RTL | 12 runs pass | 11 pass, `test=throughput` fails at both levels; listed in signoff/pending with coverage, mutants and gate-level simulation, so those checks report OPEN | missed, listed |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not judged: sign-off measures them only when every run passes | not run |
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
-| Tile layout checks | sign-off | `signoff run --record -j 4 signoff/cmu_tile.toml` on the layout of 7a83a3c (run on e0ddfe5): 23 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power and IR (worst 1.33 mV, 0.21%), die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending. The run wrote the layout's figures to runs/signoff.csv, so the record check, which failed only because its pending row had nothing left to excuse, now holds them and the row is gone | SIGNOFF OPEN on listed misses alone |
+| Tile layout checks | sign-off | `make signoff SIGNOFF_FLAGS="-j 8"` on 2e2eb9b (the layout of 7a83a3c, built again on an empty build folder at 39751b7): 24 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power (4.06 mW), IR and record, die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending; the hand-off set passed its comparison with the sign-off run | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
 | Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
 | Top layout on the new RTL | not negative at SS and FF | setup +0.4 ps at SS (TNS 0), hold +4.8 ps at FF, 70,559 instances, 4.6% SLVT; 0 routing markers. The ECO stage's Vt swaps (429 cells) left -3.0 ps, and its register swaps (12 registers to SLVT) +0.4 ps (runs/top_placement.rst) | met |
-| Top sign-off | sign-off | `signoff run --record -j 8 signoff/cmu.toml` on 3073fa9 (layout of 39751b7): SIGNOFF FAIL on `levels` alone, because the tile's sign-off report is older than 3073fa9's change to `rtl/cmu_tile_intake.sv` (assertion code that synthesis does not read; the tile's sign-off has not been run again); 22 checks passed, among them slack (setup +0.4 ps at SS, hold +4.8 ps at FF), equiv, rtl, crossings, drc, lvs, routing, power (110.06 mW) and ir; size, bench, coverage, mutants, gatesim (`test=throughput` alone) and goals (the four rate goals, not measured) are open on listed misses; drc passed. The run wrote its figures to runs/signoff.csv. The own checks passed on the final netlists (flat timing +0.4 ps at SS, +4.5 ps hold at FF; clk 484.9 to 551.6 ps, 66.7 ps skew at SS; SLVT 1.20% of the unit); the top's hand-off set was not built (its IR step needs the sign-off report, which did not yet exist) | open |
+| Top sign-off | sign-off | `make signoff SIGNOFF_FLAGS="-j 8"` on 2e2eb9b (layout of 39751b7): SIGNOFF OPEN; 23 checks passed, among them slack (setup +0.4 ps at SS, hold +4.8 ps at FF), equiv, rtl, crossings, drc, lvs, routing, power (110.06 mW), ir and record; size, bench, coverage, mutants, gatesim (`test=throughput` alone), goals (the four rate goals, not measured) and levels (the tile's report is OPEN) are open on listed misses. The hand-off set was built and its SDC in sta alone equalled the sign-off run (hand-off drop at the power virus: VDD 5.33 mV, 0.85%, VSS 5.78 mV, 0.92%; unit at 1.25 times VDD 1.29%, VSS 1.41%, against 3%). The own checks passed on the final netlists: flat timing +0.4 ps at SS and +4.5 ps hold at FF; clk 484.9 to 551.6 ps, 66.7 ps skew at SS; SLVT 1.20% of the unit; scan shift through all 10 chains (longest 10,884 flops), four-state reset and BIST from APB | open on listed misses |
 | Top size at synthesis | at most 1.5 times the planned 30,000 cells, buffers and ties aside | 60,005 (44,576 at release 1.0); 10,955 registers, 3,907 of them the union unit's, 3,240 the link receivers', 1,599 the emitter's | missed, listed in signoff/pending |
 | Unit size as placed | about 223,000 | 8 x 26,513 + 70,559 = 282,663 (26.8% over) | over, listed in signoff/pending |
 
