@@ -85,7 +85,7 @@ runs/tile_stop_layout.rst, runs/throughput.rst and runs/top_placement.rst.
 | Tile descriptor ports | 430 ps outside, 540 ps to the tile | the tile's SDC and sign-off configuration give 430 ps | met |
 | Tile layout checks | sign-off | `make signoff SIGNOFF_FLAGS="-j 8"` on 2e2eb9b (the layout of 7a83a3c, built again on an empty build folder at 39751b7): 24 checks pass, among them slack, electrical, clocks, routing, DRC, LVS, equivalence, crossings, power (4.06 mW), IR and record, die 8,249.4 um2; bench, coverage, mutants and gate-level simulation are open on `test=throughput` alone, listed in signoff/pending; the hand-off set passed its comparison with the sign-off run | SIGNOFF OPEN on listed misses alone |
 | Tile timing, SS setup / FF hold | not negative | +16.8 ps / +5.2 ps (sign-off); 26,513 instances, taps and fill aside | met |
-| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF (the finish stage's report); flat timing and the unit's limits not run on this RTL | met (the tile's share) |
+| Tile clock tree (share: 285 ps, 65 ps skew at SS) | unit: 600 ps, 100 ps | 223.1 to 277.2 ps, 54.1 ps skew at SS; 129.1 to 168.1 ps, 39.0 ps at FF, both modes (`scripts/clock_tree.tcl` in the own checks of `make signoff` on 2e2eb9b); the unit flat: clk 484.9 to 551.6 ps, 66.7 ps skew at SS, 327.3 to 375.2 ps, 47.9 ps at FF | met |
 | Top layout on the new RTL | not negative at SS and FF | setup +0.4 ps at SS (TNS 0), hold +4.8 ps at FF, 70,559 instances, 4.6% SLVT; 0 routing markers. The ECO stage's Vt swaps (429 cells) left -3.0 ps, and its register swaps (12 registers to SLVT) +0.4 ps (runs/top_placement.rst) | met |
 | Top sign-off | sign-off | `make signoff SIGNOFF_FLAGS="-j 8"` on 2e2eb9b (layout of 39751b7): SIGNOFF OPEN; 23 checks passed, among them slack (setup +0.4 ps at SS, hold +4.8 ps at FF), equiv, rtl, crossings, drc, lvs, routing, power (110.06 mW), ir and record; size, bench, coverage, mutants, gatesim (`test=throughput` alone), goals (the four rate goals, not measured) and levels (the tile's report is OPEN) are open on listed misses. The hand-off set was built and its SDC in sta alone equalled the sign-off run (hand-off drop at the power virus: VDD 5.33 mV, 0.85%, VSS 5.78 mV, 0.92%; unit at 1.25 times VDD 1.29%, VSS 1.41%, against 3%). The own checks passed on the final netlists: flat timing +0.4 ps at SS and +4.5 ps hold at FF; clk 484.9 to 551.6 ps, 66.7 ps skew at SS; SLVT 1.20% of the unit; scan shift through all 10 chains (longest 10,884 flops), four-state reset and BIST from APB | open on listed misses |
 | Top size at synthesis | at most 1.5 times the planned 30,000 cells, buffers and ties aside | 60,005 (44,576 at release 1.0); 10,955 registers, 3,907 of them the union unit's, 3,240 the link receivers', 1,599 the emitter's | missed, listed in signoff/pending |
