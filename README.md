@@ -155,6 +155,7 @@ pytest.
 | `make -f mk/checks.mk own-checks` | the project's own checks on the final netlists (below) |
 | `make -f mk/reports.mk tile-inputs` | a report, no check: the slack through every tile input pin with the tiles' views and flat |
 | `python3 model/cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
+| `tests/rate/run.sh SITES FOLDER` | the sustained rate over join shares: writes streams of 266 runs a window (170 at 16 sites) in which each run joins an earlier cluster with a chance of 8, 20, 40, 60 or 90%, runs `test=throughput` on them with a copy of the bench that prints each window's last result word, and fails when a stream takes more than 256 x `SITES` / 24 cycles a window from window 4 on; not part of `make ci` |
 
 Stages restart from the one whose inputs changed; the stamps hash the
 inputs' content, not their dates. Build output goes to `build/`.
