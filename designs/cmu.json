@@ -18,6 +18,7 @@
   "rtl/cmu_link_rx.sv",
   "rtl/cmu_arbiter.sv",
   "rtl/cmu_epoch.sv",
+  "rtl/cmu_desc_writes.sv",
   "rtl/cmu_union.sv",
   "rtl/cmu_emitter.sv",
   "rtl/cmu_bist.sv",

@@ -398,6 +398,7 @@ module cmu
   logic run_room;
   logic union_idle;
   logic emit_busy;
+  logic emit_released;
   logic emit_done;
   logic emit_start;
   logic emit_epoch;
@@ -432,6 +433,7 @@ module cmu
     .clear_half(clear_half),
     .merge_busy(merge_busy),
     .emit_busy(emit_busy),
+    .emit_released(emit_released),
     .emit_done(emit_done),
     .emit_start(emit_start),
     .emit_epoch(emit_epoch),
@@ -482,8 +484,9 @@ module cmu
   end
 
 
-  // Descriptor store write, one cycle after the decision. The set root of the decision goes in the
-  // set-root field and the heads of the sets it joined in bits [19:0], the member tree's links.
+  // Descriptor store write, one cycle after the decision, or later if a walk holds its bank. The
+  // set root of the decision goes in the set-root field, where a walk takes it from the set's
+  // head, and the heads of the sets it joined in bits [19:0], the member tree's links.
   logic decided_valid;
   logic [8:0] decided_arrival;
   logic [ROOT_BITS-1:0] decided_root;
@@ -565,10 +568,35 @@ module cmu
     end
   end
 
+  logic [3:0] emit_desc_enable;
+  logic [3:0] desc_taken;
+  logic [3:0] desc_queue_write;
+  logic [3:0][7:0] desc_queue_address;
+  logic [3:0][63:0] desc_queue_data;
+  logic [1:0] desc_queue_half;
+  logic desc_queue_empty;
+
+  cmu_desc_writes u_desc_writes (
+    .clk(clk),
+    .reset(reset),
+    .write_valid(desc_write_valid),
+    .write_half(desc_write_bank[1]),
+    .write_parity(desc_write_bank[0]),
+    .write_address(desc_write_address),
+    .write_data(desc_write_data),
+    .emit_enable(emit_desc_enable),
+    .taken(desc_taken),
+    .bank_write(desc_queue_write),
+    .bank_address(desc_queue_address),
+    .bank_data(desc_queue_data),
+    .busy_half(desc_queue_half),
+    .empty(desc_queue_empty)
+  );
+
   // records not yet in the union unit or the descriptor store
   logic [1:0] records_in_flight;
 
-  assign records_in_flight = granted_half | desc_write_half;
+  assign records_in_flight = granted_half | desc_write_half | desc_queue_half;
   assign merge_busy = union_busy | records_in_flight;
 
   // union unit
@@ -616,7 +644,6 @@ module cmu
   );
 
   // emitter
-  logic [3:0] emit_desc_enable;
   logic [3:0][7:0] emit_desc_address;
   logic [3:0][63:0] desc_read_data;
   logic [3:0][7:0] emit_parent_address;
@@ -629,12 +656,14 @@ module cmu
     .start(emit_start),
     .start_epoch(emit_epoch),
     .busy(emit_busy),
+    .released(emit_released),
     .done(emit_done),
     .idle(emit_idle),
     .root_used(root_used),
     .desc_enable(emit_desc_enable),
     .desc_address(emit_desc_address),
     .desc_read_data(desc_read_data),
+    .desc_taken(desc_taken),
     .parent_enable(emit_parent_enable),
     .parent_address(emit_parent_address),
     .parent_read_data(parent_read_data),
@@ -693,10 +722,11 @@ module cmu
         parent_address[bank] = bist_address;
         parent_write_value[bank] = {32{bist_ones}};
       end else begin
-        desc_write[bank] = desc_write_valid & (desc_write_bank == 2'(bank));
+        desc_write[bank] = desc_queue_write[bank];
         desc_enable[bank] = desc_write[bank] | emit_desc_enable[bank];
-        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address[bank] : desc_write_address;
-        desc_write_value[bank] = desc_write_data;
+        desc_address[bank] = emit_desc_enable[bank] ? emit_desc_address[bank]
+            : desc_queue_address[bank];
+        desc_write_value[bank] = desc_queue_data[bank];
         parent_enable[bank] = union_enable[bank] | emit_parent_enable[bank];
         parent_write[bank] = union_write[bank];
         parent_address[bank] = emit_parent_enable[bank] ? emit_parent_address[bank] : union_address[bank];
@@ -801,7 +831,8 @@ module cmu
       top_idle <= 1'b0;
     end else begin
       links_idle <= link_empty == '1;
-      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid;
+      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid
+          & desc_queue_empty;
       top_idle <= links_idle & core_idle;
     end
   end

@@ -1,10 +1,12 @@
 // Result emitter for one finished window.
 // Every root that the window used is looked up once in the parent store, up to two a cycle on
 // banks that the union unit did not ask for, and each set word found is a set root with the head
-// of its member tree. An emitted set's tree is walked from the head with one descriptor read a
-// member, each read giving the member's word and the next member, and a withheld set is only
-// counted. The words go into an output queue of sixteen, and the last word of the window is held
-// back by one so that it can carry last_of_window.
+// of its member tree. The emitted sets wait in a ring of 32, so that the scan ends early and the
+// window's half of the parent store goes to the window after next while the walks go on. An
+// emitted set's tree is walked from the head with one descriptor read a member, each read giving
+// the member's word and the next member, and a withheld set is only counted. The words go into an
+// output queue of sixteen, and the last word of the window is held back by one so that it can
+// carry last_of_window.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -14,6 +16,7 @@ module cmu_emitter
   input  logic start,
   input  logic start_epoch,
   output logic busy,
+  output logic released,
   output logic done,
   output logic idle,
 
@@ -22,6 +25,7 @@ module cmu_emitter
   output logic [3:0] desc_enable,
   output logic [3:0][7:0] desc_address,
   input  logic [3:0][63:0] desc_read_data,
+  input  logic [3:0] desc_taken,
   output logic [3:0] parent_enable,
   output logic [3:0][7:0] parent_address,
   input  logic [3:0][31:0] parent_read_data,
@@ -35,13 +39,14 @@ module cmu_emitter
 
   localparam int OUT_DEPTH = 16;
   localparam int OUT_BITS = $clog2(OUT_DEPTH + 1);
-  localparam int SETS = 8;
+  localparam int SETS = 32;
   localparam int SET_BITS = $clog2(SETS + 1);
+  localparam int SET_INDEX = $clog2(SETS);
   localparam int STACK = 10;
   localparam int STACK_BITS = $clog2(STACK + 1);
 
+  // The set root is taken from the head's descriptor, which holds the root of its decision.
   typedef struct packed {
-    logic [8:0] root;
     logic [8:0] head;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
@@ -83,9 +88,34 @@ module cmu_emitter
     end
   end
 
+  // End of the scan. Once every used root has been read, the window no longer needs its half of
+  // the parent store or its valid bits, and the half is released to the window after next while
+  // the walks go on.
+  logic scanning;
+  logic scan_over;
+
+  assign scan_over = cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scanning <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      released <= scanning & !start & scan_over;
+      if (start) begin
+        scanning <= 1'b1;
+      end else if (scan_over) begin
+        scanning <= 1'b0;
+      end
+    end
+  end
+
   // set words found, waiting for the walk
   set_t set_queue [SETS];
   logic [SET_BITS-1:0] set_count;
+  logic [SET_INDEX:0] set_read;
+  logic [SET_INDEX:0] set_write;
+  set_t set_next;
   logic [1:0] found;
   set_t [1:0] found_set;
   logic set_take;
@@ -93,8 +123,10 @@ module cmu_emitter
   logic [1:0] odd_count;
   logic [1:0][1:0] issued_bank;
 
-  assign scan_room = (32'(set_count) + 32'(issued[0]) + 32'(issued[1]) <= SETS - 2)
-      & (odd_count <= 2'd1);
+  // Room is a cycle old, so it leaves space for the sets of three cycles of reads.
+  logic set_room;
+
+  assign scan_room = set_room & (odd_count <= 2'd1);
 
   always_comb begin
     parent_enable = '0;
@@ -148,7 +180,6 @@ module cmu_emitter
       found[lane] = issued[lane] & !data[31] & (!data[25] | data[24]);
       withheld[lane] = issued[lane] & !data[31] & data[25] & !data[24];
       found_set[lane] = '{
-        root: {issued_word[lane], lane[0]},
         head: data[8:0],
         boundary: data[24],
         size: data[23:9]
@@ -156,30 +187,31 @@ module cmu_emitter
     end
   end
 
+  // The sets wait in a ring with a read and a write count, so that the taking of a set and the
+  // sets found each reach only their own count, and the fill comes from flops.
   always_ff @(posedge clk) begin
     if (reset) begin
-      set_count <= '0;
+      set_read <= '0;
+      set_write <= '0;
+      set_room <= 1'b0;
       for (int index = 0; index < SETS; index++) begin
         set_queue[index] <= '0;
       end
     end else begin
-      logic [SET_BITS-1:0] base;
-
-      base = set_count - SET_BITS'(set_take);
-      set_count <= base + SET_BITS'(found[0]) + SET_BITS'(found[1]);
-      for (int index = 0; index < SETS; index++) begin
-        if (set_take & (index < SETS - 1)) begin
-          set_queue[index] <= set_queue[index + 1];
-        end
-        if (found[0] & (base == SET_BITS'(index))) begin
-          set_queue[index] <= found_set[0];
-        end
-        if (found[1] & (base + SET_BITS'(found[0]) == SET_BITS'(index))) begin
-          set_queue[index] <= found_set[1];
-        end
+      set_read <= set_take ? set_read + 1'b1 : set_read;
+      set_write <= (found == 2'b11) ? set_write + 2'd2 : (found != '0) ? set_write + 1'b1 : set_write;
+      set_room <= set_count <= SET_BITS'(SETS - 6);
+      if (found[0]) begin
+        set_queue[set_write[SET_INDEX-1:0]] <= found_set[0];
+      end
+      if (found[1]) begin
+        set_queue[set_write[SET_INDEX-1:0] + SET_INDEX'(found[0])] <= found_set[1];
       end
     end
   end
+
+  assign set_count = SET_BITS'(set_write - set_read);
+  assign set_next = set_queue[set_read[SET_INDEX-1:0]];
 
   assign odd_set = odd_count != '0;
 
@@ -196,11 +228,15 @@ module cmu_emitter
   // cycle while the port takes one. A walk takes its next member from the read data in the cycle
   // they arrive, so that a chain of members costs one read each. A member's first child is walked
   // first and its second child waits on the walk's stack, which the children's ranks keep to one
-  // entry a rank. Walk 0 has the first pick of the descriptor banks and of the next set.
+  // entry a rank. Walk 0 has the first pick of the descriptor banks and of the next set. A bank
+  // that a queued descriptor write has taken back is left to it for the cycle.
   localparam int WALKS = 2;
 
   logic [WALKS-1:0] walking;
   set_t walk_set [WALKS];
+  logic [WALKS-1:0] reading_head;
+  logic [WALKS-1:0][ROOT_BITS-1:0] walk_root;
+  logic [WALKS-1:0][ROOT_BITS-1:0] set_root;
   logic [WALKS-1:0] reading;
   logic [WALKS-1:0][8:0] read_node;
   logic [WALKS-1:0] held;
@@ -236,7 +272,8 @@ module cmu_emitter
       ends[walk] = reading[walk] & !next_valid[walk];
 
       word[walk] = '0;
-      word[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] = {epoch, walk_set[walk].root};
+      set_root[walk] = reading_head[walk] ? data[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] : walk_root[walk];
+      word[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] = set_root[walk];
       word[walk][W_MEMBER_HI:W_RLAST_LO] = data[walk][W_MEMBER_HI:W_RLAST_LO];
       word[walk][W_SIZE_HI:W_SIZE_LO] = walk_set[walk].size;
       word[walk][W_BOUNDARY] = walk_set[walk].boundary;
@@ -257,12 +294,12 @@ module cmu_emitter
       logic clash;
 
       free = (!walking[walk] | ends[walk]) & !held[walk];
-      node = (wants[walk] | !free | set_take) ? want_node[walk] : set_queue[0].head;
-      clash = (walk == 1) & go[0] & (go_node[0][0] == node[0]);
+      node = (wants[walk] | !free | set_take) ? want_node[walk] : set_next.head;
+      clash = ((walk == 1) & go[0] & (go_node[0][0] == node[0])) | desc_taken[{epoch, node[0]}];
       if (busy & !start & room & !clash) begin
         if (wants[walk]) begin
           go[walk] = 1'b1;
-        end else if (free & !set_take & (set_count != '0)) begin
+        end else if (free & !set_take & (set_write != set_read)) begin
           go[walk] = 1'b1;
           begins[walk] = 1'b1;
           set_take = 1'b1;
@@ -287,15 +324,20 @@ module cmu_emitter
     if (reset | start) begin
       walking <= '0;
       reading <= '0;
+      reading_head <= '0;
       held <= '0;
       stack_count <= '0;
     end else begin
       reading <= go;
+      reading_head <= begins;
       read_node <= go_node;
       for (int walk = 0; walk < WALKS; walk++) begin
+        if (reading_head[walk]) begin
+          walk_root[walk] <= data[walk][W_SET_ROOT_HI:W_SET_ROOT_LO];
+        end
         if (begins[walk]) begin
           walking[walk] <= 1'b1;
-          walk_set[walk] <= set_queue[0];
+          walk_set[walk] <= set_next;
         end else if (ends[walk]) begin
           walking[walk] <= 1'b0;
         end
@@ -317,9 +359,8 @@ module cmu_emitter
 
   // held-back word and output queue
   // The newest word waits in pending, so that the finish can mark it. Up to two words go into the
-  // queue a cycle, the pending one and the older of the two given. The window is done, and its
-  // epoch free for the window after next, once every word is in the queue, so the queue's depth is
-  // that many port cycles gained on the next merge.
+  // queue a cycle, the pending one and the older of the two given. The window is done once every
+  // word is in the queue.
   logic finish;
   logic pending_valid;
   logic [63:0] pending_word;
@@ -330,9 +371,8 @@ module cmu_emitter
   logic [1:0] give;
 
   assign give = reading;
-  assign finish = busy & !start & cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0)
-      & (set_count == '0) & (odd_count == '0) & (walking == '0) & (reading == '0) & (held == '0)
-      & (out_count != OUT_BITS'(OUT_DEPTH));
+  assign finish = busy & !start & !scanning & (set_write == set_read) & (odd_count == '0)
+      & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
   assign done = finish;
   assign pop = (out_count != '0) & result_ready;
 

@@ -1,8 +1,11 @@
 // Epoch control for the two halves of the stores.
 // Each half (root bit 9) is free, merging or emitting. The first record or end marker of a free
 // half starts its merge, and the clear of its valid and counted bits follows a cycle later. Once
-// all eight links have closed the half and the union unit holds nothing of it, the emitter walks it
-// and the half is free again. A link's head waits while its half is emitting, or while the link has
+// all eight links have closed the half and the union unit holds nothing of it, the emitter scans
+// it, and the half is free again as soon as the scan has read every used root. The walks of that
+// window go on while the window after next merges in the half, so the half's descriptor numbers
+// run on from window to window, and a record waits while its number would reach the descriptors
+// still being walked. A link's head waits while its half is emitting, or while the link has
 // already closed that half, because the head then belongs to the window after next.
 module cmu_epoch
   import cmu_pkg::*;
@@ -23,6 +26,7 @@ module cmu_epoch
 
   input  logic [1:0] merge_busy,
   input  logic emit_busy,
+  input  logic emit_released,
   input  logic emit_done,
   output logic emit_start,
   output logic emit_epoch,
@@ -42,6 +46,17 @@ module cmu_epoch
   logic [9:0] count [2];
   logic oldest;
 
+  // descriptor numbers
+  // count runs on over the windows of a half, window_base is where the half's window began, and
+  // walk_base where the window still being walked began. A half whose numbers have come within
+  // four of the walked window's first one takes nothing more from the links: the block is a cycle
+  // old and three grants may be in flight behind it.
+  logic [9:0] window_base [2];
+  logic [9:0] walk_base [2];
+  logic [1:0] walk_held;
+  logic walk_half;
+  logic [1:0] half_full;
+
   // link heads
   // The block of each half and link is taken from the state a cycle old. That is safe because a
   // link's next head arrives at least two cycles after its marker was taken, and a half starts
@@ -49,13 +64,18 @@ module cmu_epoch
   logic [CUTS-1:0] half_blocked [2];
   logic [CUTS-1:0] blocked;
 
+  always_comb begin
+    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
+    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       half_blocked[0] <= '0;
       half_blocked[1] <= '0;
     end else begin
-      half_blocked[0] <= {CUTS{state[0] == EMITTING}} | closed[0];
-      half_blocked[1] <= {CUTS{state[1] == EMITTING}} | closed[1];
+      half_blocked[0] <= {CUTS{(state[0] == EMITTING) | half_full[0]}} | closed[0];
+      half_blocked[1] <= {CUTS{(state[1] == EMITTING) | half_full[1]}} | closed[1];
     end
   end
 
@@ -111,10 +131,20 @@ module cmu_epoch
     end
   end
 
+  // The emitter's half moves on at the end of its scan, and the walk of that window keeps its
+  // descriptors until the emitter is done.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_half <= 1'b0;
+    end else if (launch) begin
+      walk_half <= oldest;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       oldest <= 1'b0;
-    end else if (emit_done) begin
+    end else if (emit_released) begin
       oldest <= !oldest;
     end else if (start[1] & (state[0] == FREE) & !start[0]) begin
       oldest <= 1'b1;
@@ -131,6 +161,7 @@ module cmu_epoch
         state[half] <= FREE;
         closed[half] <= '0;
         count[half] <= '0;
+        window_base[half] <= '0;
       end else begin
         closed[half] <= closed[half] | marker_close[half];
         count[half] <= count[half] + {9'd0, granted[half]};
@@ -138,6 +169,7 @@ module cmu_epoch
           FREE: begin
             if (start[half]) begin
               state[half] <= MERGING;
+              window_base[half] <= count[half];
             end
           end
           MERGING: begin
@@ -146,13 +178,26 @@ module cmu_epoch
             end
           end
           default: begin
-            if (emit_done) begin
+            if (emit_released) begin
               state[half] <= FREE;
               closed[half] <= '0;
-              count[half] <= '0;
             end
           end
         endcase
+      end
+    end
+
+    // The walked window's numbers stay reserved from the end of its scan until it is done. Both
+    // may come in the same cycle, and then nothing is held.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        walk_held[half] <= 1'b0;
+        walk_base[half] <= '0;
+      end else if (emit_done & (walk_half == half[0])) begin
+        walk_held[half] <= 1'b0;
+      end else if (emit_released & (walk_half == half[0])) begin
+        walk_held[half] <= 1'b1;
+        walk_base[half] <= window_base[half];
       end
     end
   end

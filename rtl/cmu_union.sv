@@ -2,11 +2,12 @@
 // Records are decided one a cycle from a window of records whose finds run ahead of the decision,
 // the oldest ready record first. Each side of a waiting record (its root and its label) reads its
 // parent word, follows a link, and is told by every decision when its set root is relinked or its
-// entry reused, so a record reaches the head with both set roots known. Set words live in
-// write-back entries that are cleaned into the store whenever a bank is free, and links wait in a
-// short queue per bank. Each bank's access is chosen a cycle ahead and driven from registers.
-// Every read also looks up the entries and the link queue. Each decision also leaves the heads of
-// the sets it joined with its descriptor, which makes the member tree that emission walks.
+// entry reused, so a record reaches the head with both set roots known. Sides that need the same
+// node share its read. Set words live in write-back entries that are cleaned into the store
+// whenever a bank is free, and links wait in a short queue per bank. Each bank's access is chosen
+// a cycle ahead and driven from registers. Every read also looks up the entries and the link
+// queue. Each decision also leaves the heads of the sets it joined with its descriptor, which
+// makes the member tree that emission walks.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -784,6 +785,7 @@ module cmu_union
   logic [LANES-1:0] issued_entry;
   logic [LANES-1:0] issued_link;
   logic [LANES-1:0][ROOT_BITS-1:0] issued_parent;
+  logic [LANES-1:0][7:0] issued_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -791,8 +793,10 @@ module cmu_union
       issued_match <= '0;
       issued_link <= '0;
       issued_parent <= '0;
+      issued_address <= '0;
     end else begin
       issued_read <= access_read;
+      issued_address <= access_address;
       for (int lane = 0; lane < LANES; lane++) begin
         logic [ROOT_BITS-1:0] node;
         logic linked;
@@ -1055,14 +1059,22 @@ module cmu_union
       logic [1:0] lane;
       logic [31:0] data;
       logic [ROOT_BITS-1:0] effective;
+      logic shared;
+      logic take;
 
       side_next[index] = side[index];
+      take = 1'b0;
       lane = side[index].node[1:0];
       data = lane_data[lane];
       effective = side[index].node;
+      // A side that still needs its node takes the word of any read of that node coming back now.
+      // Its own grant in this cycle, if any, is wasted.
+      shared = issued_read[lane] & ({issued_address[lane], lane} == side[index].node);
       case (side[index].state)
         SIDE_NEED: begin
-          if (side_read[lane] & grant[lane][index]) begin
+          if (shared) begin
+            take = 1'b1;
+          end else if (side_read[lane] & grant[lane][index]) begin
             side_next[index].state = SIDE_SENT;
           end
         end
@@ -1077,6 +1089,8 @@ module cmu_union
             side_next[index].state = SIDE_DONE;
           end else if (chased[side[index].via]) begin
             side_next[index].state = SIDE_WAIT;
+          end else if (shared) begin
+            take = 1'b1;
           end else if (side_read[lane] & grant[lane][index]) begin
             side_next[index].state = SIDE_SENT;
           end else begin
@@ -1084,21 +1098,24 @@ module cmu_union
           end
         end
         SIDE_WAIT: begin
-          if (issued_entry[lane]) begin
-            side_next[index].state = SIDE_DONE;
-          end else if (data[31]) begin
-            side_next[index].state = SIDE_HOP;
-            side_next[index].hopped = 1'b1;
-            side_next[index].via = lane;
-            side_next[index].node = data[ROOT_BITS-1:0];
-          end else begin
-            side_next[index].state = SIDE_WORD;
-            side_next[index].word = data[29:0];
-          end
+          take = 1'b1;
         end
         default: begin
         end
       endcase
+      if (take) begin
+        if (issued_entry[lane]) begin
+          side_next[index].state = SIDE_DONE;
+        end else if (data[31]) begin
+          side_next[index].state = SIDE_HOP;
+          side_next[index].hopped = 1'b1;
+          side_next[index].via = lane;
+          side_next[index].node = data[ROOT_BITS-1:0];
+        end else begin
+          side_next[index].state = SIDE_WORD;
+          side_next[index].word = data[29:0];
+        end
+      end
       if (spill_now & has_node(side[index].state) & (effective == spill_root)) begin
         side_next[index].state = SIDE_DONE;
         side_next[index].node = spill_root;
