@@ -387,9 +387,9 @@ module cmu
   logic granted_valid;
   logic [2:0] granted_cut;
   logic [RECORD_BITS-1:0] granted_record;
-  logic granted_epoch;
   logic [1:0] granted_half;
-  logic [8:0] granted_arrival;
+  logic [9:0] granted_number;
+  logic [9:0] second_number;
   logic [1:0] clear_half;
   logic [1:0] closed_half;
   logic [1:0] merge_busy;
@@ -428,8 +428,9 @@ module cmu
     .record_request(record_request),
     .marker_take(marker_take),
     .grant_half(granted_half),
-    .grant_epoch(granted_epoch),
-    .grant_arrival(granted_arrival),
+    .second_half(2'b00),
+    .grant_number(granted_number),
+    .second_number(second_number),
     .clear_half(clear_half),
     .merge_busy(merge_busy),
     .emit_busy(emit_busy),
@@ -455,7 +456,7 @@ module cmu
 
   // The granted record is registered before anything uses it, because the heads lie along the
   // whole link channel and the arbitration takes most of the cycle. The epoch control counts it and
-  // gives its arrival number in the next cycle.
+  // gives its descriptor number in the next cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= 1'b0;
@@ -468,12 +469,10 @@ module cmu
     end
   end
 
-  assign granted_epoch = granted_record[R_ROOT_HI];
-
   // The grant decoded by half, in registers of its own beside the arbiter, so that the epoch control's
   // start and emission decisions and the records in flight below start from flops with few loads
   // instead of granted_valid, which fans out to the union unit. granted_half[h] equals
-  // granted_valid & (granted_epoch == h) in every cycle.
+  // granted_valid & (granted_record[R_ROOT_HI] == h) in every cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_half <= '0;
@@ -486,12 +485,15 @@ module cmu
 
   // Descriptor store write, one cycle after the decision, or later if a walk holds its bank. The
   // set root of the decision goes in the set-root field, where a walk takes it from the set's
-  // head, and the heads of the sets it joined in bits [19:0], the member tree's links.
+  // head, and the numbers of the heads of the sets it joined in bits [19:0], the member tree's
+  // links. Bit 9 of both roots is the window's epoch, which the emitter knows, so those two bits
+  // carry the children's valid flags instead. The walk then takes a child's presence from a single
+  // bit of the read data.
   logic decided_valid;
-  logic [8:0] decided_arrival;
+  logic [9:0] decided_number;
   logic [ROOT_BITS-1:0] decided_root;
   logic [ROOT_BITS-1:0] decided_parent;
-  logic [19:0] decided_children;
+  logic [21:0] decided_children;
   logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
   logic desc_write_valid;
@@ -556,13 +558,15 @@ module cmu
       desc_write_half <= '0;
     end else begin
       desc_write_valid <= decided_valid;
-      desc_write_bank <= {decided_root[ROOT_BITS-1], decided_arrival[0]};
-      desc_write_address <= decided_arrival[8:1];
-      desc_write_data <= '0;
-      desc_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= decided_parent;
-      desc_write_data[W_MEMBER_HI:W_MEMBER_LO] <= decided_root;
+      desc_write_bank <= decided_number[1:0];
+      desc_write_address <= decided_number[9:2];
+      desc_write_data[W_SET_ROOT_HI] <= decided_children[21];
+      desc_write_data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] <= decided_parent[ROOT_BITS-2:0];
+      desc_write_data[W_MEMBER_HI] <= decided_children[10];
+      desc_write_data[W_MEMBER_HI-1:W_MEMBER_LO] <= decided_root[ROOT_BITS-2:0];
       desc_write_data[W_CUT_HI:W_RLAST_LO] <= decided_run;
-      desc_write_data[19:0] <= decided_children;
+      desc_write_data[19:10] <= decided_children[21] ? decided_children[20:11] : 10'h3FF;
+      desc_write_data[9:0] <= decided_children[10] ? decided_children[9:0] : 10'h3FF;
       desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
       desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
     end
@@ -579,11 +583,11 @@ module cmu
   cmu_desc_writes u_desc_writes (
     .clk(clk),
     .reset(reset),
-    .write_valid(desc_write_valid),
-    .write_half(desc_write_bank[1]),
-    .write_parity(desc_write_bank[0]),
-    .write_address(desc_write_address),
-    .write_data(desc_write_data),
+    .write_valid({1'b0, desc_write_valid}),
+    .write_half({1'b0, desc_write_half[1]}),
+    .write_bank({2'd0, desc_write_bank}),
+    .write_address({8'd0, desc_write_address}),
+    .write_data({64'd0, desc_write_data}),
     .emit_enable(emit_desc_enable),
     .taken(desc_taken),
     .bank_write(desc_queue_write),
@@ -618,12 +622,12 @@ module cmu
     .push_parity(granted_record[R_PARITY]),
     .push_boundary(granted_record[R_BOUNDARY]),
     .push_size(granted_record[R_SIZE_HI:R_SIZE_LO]),
-    .push_arrival(granted_arrival),
+    .push_arrival(granted_number),
     .push_tag(run_write),
     .push_cross(granted_record[R_CROSS]),
     .ready(union_ready),
     .decided_valid(decided_valid),
-    .decided_arrival(decided_arrival),
+    .decided_arrival(decided_number),
     .decided_tag(decided_tag),
     .decided_root(decided_root),
     .decided_parent(decided_parent),

@@ -1,11 +1,11 @@
 // Descriptor writes that wait for their bank.
-// The walks of a window go on while the window after next merges in the same half, so a decision's
-// descriptor may be due on a bank that a walk reads. The walk goes first, and the write waits in a
-// short queue of its bank pair (arrival bit 0). The write offered is the oldest one not yet sent,
-// from the queue or else the one just registered, so the write port is driven from flops and only
-// the bank's write enable waits for the walks. Every write enters the queue, and one that went is
-// taken off a cycle later, while the next one is offered. A queue that fills
-// takes its bank back from the walks with a registered flag, so it never overflows and the
+// A window's descriptors spread over all four banks, so the writes of the windows being merged
+// meet the walks of the window being emitted on every bank. The walk goes first, and the write
+// waits in a short queue of its bank. The write offered is the oldest one not yet sent, from the
+// queue or else one of those just registered, so the write port is driven from flops and only the
+// bank's write enable waits for the walks. Every write enters the queue, and one that went is taken
+// off a cycle later, while the next one is offered. A queue that fills takes its bank back from
+// the walks with a registered flag, so with one write a bank a cycle it never overflows and the
 // decisions never wait.
 module cmu_desc_writes #(
   parameter int DEPTH = 3
@@ -13,11 +13,11 @@ module cmu_desc_writes #(
   input  logic clk,
   input  logic reset,
 
-  input  logic write_valid,
-  input  logic write_half,
-  input  logic write_parity,
-  input  logic [7:0] write_address,
-  input  logic [63:0] write_data,
+  input  logic [1:0] write_valid,
+  input  logic [1:0] write_half,
+  input  logic [1:0][1:0] write_bank,
+  input  logic [1:0][7:0] write_address,
+  input  logic [1:0][63:0] write_data,
 
   input  logic [3:0] emit_enable,
   output logic [3:0] taken,
@@ -37,70 +37,79 @@ module cmu_desc_writes #(
     logic [63:0] data;
   } write_t;
 
-  write_t queue [2][DEPTH];
-  logic [1:0][COUNT_BITS-1:0] count;
-  logic [1:0] sent;
-  logic [1:0] offer;
-  write_t [1:0] offered;
-  logic [1:0] push;
-  write_t incoming;
+  write_t queue [4][DEPTH];
+  logic [3:0][COUNT_BITS-1:0] count;
+  logic [3:0] sent;
+  logic [3:0][1:0] push;
+  write_t [1:0] incoming;
 
-  assign incoming = '{half: write_half, address: write_address, data: write_data};
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    assign incoming[port] = '{half: write_half[port], address: write_address[port],
+        data: write_data[port]};
+  end
 
+  // offers
   always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
+    for (int bank = 0; bank < 4; bank++) begin
       logic queued;
+      write_t offered;
 
-      push[parity] = write_valid & (write_parity == parity[0]);
-      queued = count[parity] > COUNT_BITS'(sent[parity]);
-      offer[parity] = queued | push[parity];
-      offered[parity] = !queued ? incoming : sent[parity] ? queue[parity][1] : queue[parity][0];
-      for (int half = 0; half < 2; half++) begin
-        bank_address[2 * half + parity] = offered[parity].address;
-        bank_data[2 * half + parity] = offered[parity].data;
-        bank_write[2 * half + parity] = offer[parity] & (offered[parity].half == half[0])
-            & !emit_enable[2 * half + parity];
+      for (int port = 0; port < 2; port++) begin
+        push[bank][port] = write_valid[port] & (write_bank[port] == bank[1:0]);
       end
+      queued = count[bank] > COUNT_BITS'(sent[bank]);
+      offered = queued ? (sent[bank] ? queue[bank][1] : queue[bank][0])
+          : push[bank][0] ? incoming[0] : incoming[1];
+      bank_address[bank] = offered.address;
+      bank_data[bank] = offered.data;
+      bank_write[bank] = (queued | (push[bank] != '0)) & !emit_enable[bank];
     end
   end
 
+  // queues
+  // The second port's write goes in behind the first one's when both are for the same bank.
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
       sent <= '0;
       taken <= '0;
       busy_half <= '0;
-      for (int parity = 0; parity < 2; parity++) begin
+      for (int bank = 0; bank < 4; bank++) begin
         for (int index = 0; index < DEPTH; index++) begin
-          queue[parity][index] <= '0;
+          queue[bank][index] <= '0;
         end
       end
     end else begin
       busy_half <= '0;
-      for (int parity = 0; parity < 2; parity++) begin
+      for (int bank = 0; bank < 4; bank++) begin
         logic [COUNT_BITS-1:0] kept;
+        logic [COUNT_BITS-1:0] filled;
 
-        kept = count[parity] - COUNT_BITS'(sent[parity]);
-        count[parity] <= kept + COUNT_BITS'(push[parity]);
-        sent[parity] <= bank_write[parity] | bank_write[2 + parity];
-        taken[parity] <= kept + COUNT_BITS'(push[parity]) >= COUNT_BITS'(DEPTH - 1);
-        taken[2 + parity] <= kept + COUNT_BITS'(push[parity]) >= COUNT_BITS'(DEPTH - 1);
+        kept = count[bank] - COUNT_BITS'(sent[bank]);
+        filled = kept + COUNT_BITS'(push[bank][0]) + COUNT_BITS'(push[bank][1]);
+        count[bank] <= filled;
+        sent[bank] <= bank_write[bank];
+        taken[bank] <= filled >= COUNT_BITS'(DEPTH - 1);
         for (int index = 0; index < DEPTH; index++) begin
-          if (push[parity] & (kept == COUNT_BITS'(index))) begin
-            queue[parity][index] <= incoming;
-          end else if (sent[parity] & (index < DEPTH - 1)) begin
-            queue[parity][index] <= queue[parity][(index + 1) % DEPTH];
+          if (push[bank][0] & (kept == COUNT_BITS'(index))) begin
+            queue[bank][index] <= incoming[0];
+          end else if (push[bank][1] & (kept + COUNT_BITS'(push[bank][0]) == COUNT_BITS'(index))) begin
+            queue[bank][index] <= incoming[1];
+          end else if (sent[bank] & (index < DEPTH - 1)) begin
+            queue[bank][index] <= queue[bank][(index + 1) % DEPTH];
           end
         end
 
         // halves held in the next cycle
         for (int index = 0; index < DEPTH; index++) begin
-          if ((index >= int'(sent[parity])) & (count[parity] > COUNT_BITS'(index))) begin
-            busy_half[queue[parity][index].half] <= 1'b1;
+          if ((index >= int'(sent[bank])) & (count[bank] > COUNT_BITS'(index))) begin
+            busy_half[queue[bank][index].half] <= 1'b1;
           end
         end
-        if (push[parity]) begin
-          busy_half[write_half] <= 1'b1;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (write_valid[port]) begin
+          busy_half[write_half[port]] <= 1'b1;
         end
       end
     end

@@ -47,7 +47,7 @@ module cmu_emitter
 
   // The set root is taken from the head's descriptor, which holds the root of its decision.
   typedef struct packed {
-    logic [8:0] head;
+    logic [9:0] head;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
   } set_t;
@@ -177,12 +177,12 @@ module cmu_emitter
       logic [31:0] data;
 
       data = parent_read_data[issued_bank[lane]];
-      found[lane] = issued[lane] & !data[31] & (!data[25] | data[24]);
-      withheld[lane] = issued[lane] & !data[31] & data[25] & !data[24];
+      found[lane] = issued[lane] & !data[31] & (!data[26] | data[25]);
+      withheld[lane] = issued[lane] & !data[31] & data[26] & !data[25];
       found_set[lane] = '{
-        head: data[8:0],
-        boundary: data[24],
-        size: data[23:9]
+        head: data[9:0],
+        boundary: data[25],
+        size: data[24:10]
       };
     end
   end
@@ -229,33 +229,40 @@ module cmu_emitter
   // they arrive, so that a chain of members costs one read each. A member's first child is walked
   // first and its second child waits on the walk's stack, which the children's ranks keep to one
   // entry a rank. Walk 0 has the first pick of the descriptor banks and of the next set. A bank
-  // that a queued descriptor write has taken back is left to it for the cycle.
+  // that a queued descriptor write has taken back is left to it for the cycle. A descriptor's
+  // number gives its bank in [1:0] and its word in [9:2].
+  //
+  // Bit 9 of both roots in a stored descriptor is the window's epoch, and the store keeps the
+  // children's valid flags there instead, the first child's in the set root and the second's in the
+  // member root. The words get the epoch back here.
   localparam int WALKS = 2;
 
   logic [WALKS-1:0] walking;
   set_t walk_set [WALKS];
   logic [WALKS-1:0] reading_head;
-  logic [WALKS-1:0][ROOT_BITS-1:0] walk_root;
+  logic [WALKS-1:0][ROOT_BITS-2:0] walk_root;
   logic [WALKS-1:0][ROOT_BITS-1:0] set_root;
   logic [WALKS-1:0] reading;
-  logic [WALKS-1:0][8:0] read_node;
+  logic [WALKS-1:0][9:0] read_node;
   logic [WALKS-1:0] held;
-  logic [WALKS-1:0][8:0] held_node;
-  logic [8:0] stack [WALKS][STACK];
+  logic [WALKS-1:0][9:0] held_node;
+  logic [9:0] stack [WALKS][STACK];
   logic [WALKS-1:0][STACK_BITS-1:0] stack_count;
 
   logic [WALKS-1:0][63:0] data;
+  logic [WALKS-1:0] first_child;
+  logic [WALKS-1:0] second_child;
   logic [WALKS-1:0] next_valid;
-  logic [WALKS-1:0][8:0] next_node;
+  logic [WALKS-1:0][9:0] next_node;
   logic [WALKS-1:0] push_second;
   logic [WALKS-1:0] pop_stack;
   logic [WALKS-1:0] ends;
   logic [WALKS-1:0][63:0] word;
   logic [WALKS-1:0] wants;
-  logic [WALKS-1:0][8:0] want_node;
+  logic [WALKS-1:0][9:0] want_node;
   logic [WALKS-1:0] go;
   logic [WALKS-1:0] begins;
-  logic [WALKS-1:0][8:0] go_node;
+  logic [WALKS-1:0][9:0] go_node;
   logic room;
 
   logic [OUT_BITS-1:0] out_count;
@@ -264,17 +271,21 @@ module cmu_emitter
 
   always_comb begin
     for (int walk = 0; walk < WALKS; walk++) begin
-      data[walk] = desc_read_data[{epoch, read_node[walk][0]}];
-      push_second[walk] = reading[walk] & data[walk][19] & data[walk][9];
-      pop_stack[walk] = reading[walk] & !data[walk][19] & (stack_count[walk] != '0);
-      next_valid[walk] = reading[walk] & (data[walk][19] | (stack_count[walk] != '0));
-      next_node[walk] = data[walk][19] ? data[walk][18:10] : stack[walk][stack_count[walk] - 1'b1];
+      data[walk] = desc_read_data[read_node[walk][1:0]];
+      first_child[walk] = data[walk][W_SET_ROOT_HI];
+      second_child[walk] = data[walk][W_MEMBER_HI];
+      push_second[walk] = reading[walk] & first_child[walk] & second_child[walk];
+      pop_stack[walk] = reading[walk] & !first_child[walk] & (stack_count[walk] != '0);
+      next_valid[walk] = reading[walk] & (first_child[walk] | (stack_count[walk] != '0));
+      next_node[walk] = first_child[walk] ? data[walk][19:10] : stack[walk][stack_count[walk] - 1'b1];
       ends[walk] = reading[walk] & !next_valid[walk];
 
       word[walk] = '0;
-      set_root[walk] = reading_head[walk] ? data[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] : walk_root[walk];
+      set_root[walk] = {epoch, reading_head[walk] ? data[walk][W_SET_ROOT_HI-1:W_SET_ROOT_LO]
+          : walk_root[walk]};
       word[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] = set_root[walk];
-      word[walk][W_MEMBER_HI:W_RLAST_LO] = data[walk][W_MEMBER_HI:W_RLAST_LO];
+      word[walk][W_MEMBER_HI] = epoch;
+      word[walk][W_MEMBER_HI-1:W_RLAST_LO] = data[walk][W_MEMBER_HI-1:W_RLAST_LO];
       word[walk][W_SIZE_HI:W_SIZE_LO] = walk_set[walk].size;
       word[walk][W_BOUNDARY] = walk_set[walk].boundary;
       word[walk][W_LAST_OF_SET] = !next_valid[walk];
@@ -289,13 +300,13 @@ module cmu_emitter
     go_node = want_node;
     set_take = 1'b0;
     for (int walk = 0; walk < WALKS; walk++) begin
-      logic [8:0] node;
+      logic [9:0] node;
       logic free;
       logic clash;
 
       free = (!walking[walk] | ends[walk]) & !held[walk];
       node = (wants[walk] | !free | set_take) ? want_node[walk] : set_next.head;
-      clash = ((walk == 1) & go[0] & (go_node[0][0] == node[0])) | desc_taken[{epoch, node[0]}];
+      clash = ((walk == 1) & go[0] & (go_node[0][1:0] == node[1:0])) | desc_taken[node[1:0]];
       if (busy & !start & room & !clash) begin
         if (wants[walk]) begin
           go[walk] = 1'b1;
@@ -314,8 +325,8 @@ module cmu_emitter
     desc_address = '0;
     for (int walk = WALKS - 1; walk >= 0; walk--) begin
       if (go[walk]) begin
-        desc_enable[{epoch, go_node[walk][0]}] = 1'b1;
-        desc_address[{epoch, go_node[walk][0]}] = go_node[walk][8:1];
+        desc_enable[go_node[walk][1:0]] = 1'b1;
+        desc_address[go_node[walk][1:0]] = go_node[walk][9:2];
       end
     end
   end
@@ -333,7 +344,7 @@ module cmu_emitter
       read_node <= go_node;
       for (int walk = 0; walk < WALKS; walk++) begin
         if (reading_head[walk]) begin
-          walk_root[walk] <= data[walk][W_SET_ROOT_HI:W_SET_ROOT_LO];
+          walk_root[walk] <= data[walk][W_SET_ROOT_HI-1:W_SET_ROOT_LO];
         end
         if (begins[walk]) begin
           walking[walk] <= 1'b1;
@@ -348,7 +359,7 @@ module cmu_emitter
           held[walk] <= 1'b0;
         end
         if (push_second[walk]) begin
-          stack[walk][stack_count[walk]] <= data[walk][8:0];
+          stack[walk][stack_count[walk]] <= data[walk][9:0];
           stack_count[walk] <= stack_count[walk] + 1'b1;
         end else if (pop_stack[walk]) begin
           stack_count[walk] <= stack_count[walk] - 1'b1;

@@ -2,11 +2,11 @@
 // Each half (root bit 9) is free, merging or emitting. The first record or end marker of a free
 // half starts its merge, and the clear of its valid and counted bits follows a cycle later. Once
 // all eight links have closed the half and the union unit holds nothing of it, the emitter scans
-// it, and the half is free again as soon as the scan has read every used root. The walks of that
-// window go on while the window after next merges in the half, so the half's descriptor numbers
-// run on from window to window, and a record waits while its number would reach the descriptors
-// still being walked. A link's head waits while its half is emitting, or while the link has
-// already closed that half, because the head then belongs to the window after next.
+// it, and the half is free again as soon as the scan has read every used root. Descriptor numbers
+// come from one ring of 1,023 shared by both halves and given at the grant in order, and the walked
+// window's numbers stay reserved until its walks end. A link's head waits while its half is
+// emitting, while the link has already closed that half (the head then belongs to the window after
+// next), or while the ring is nearly full.
 module cmu_epoch
   import cmu_pkg::*;
 (
@@ -20,8 +20,9 @@ module cmu_epoch
   output logic [CUTS-1:0] marker_take,
 
   input  logic [1:0] grant_half,
-  input  logic grant_epoch,
-  output logic [8:0] grant_arrival,
+  input  logic [1:0] second_half,
+  output logic [9:0] grant_number,
+  output logic [9:0] second_number,
   output logic [1:0] clear_half,
 
   input  logic [1:0] merge_busy,
@@ -43,19 +44,25 @@ module cmu_epoch
 
   half_state_t state [2];
   logic [CUTS-1:0] closed [2];
-  logic [9:0] count [2];
   logic oldest;
 
   // descriptor numbers
-  // count runs on over the windows of a half, window_base is where the half's window began, and
-  // walk_base where the window still being walked began. A half whose numbers have come within
-  // four of the walked window's first one takes nothing more from the links: the block is a cycle
-  // old and three grants may be in flight behind it.
+  // Numbers run from 0 to 0x3FE, because 0x3FF marks a missing child in the descriptor. Up to two
+  // are given a cycle, the second one to the second grant. window_base is where a half's window
+  // began, and walk_base where the window still being walked began. Once the ring has come within
+  // eight numbers of a walked window's first one, no link takes anything more: the block is a
+  // cycle old, and four grants at two a cycle may be in flight behind it.
+  localparam logic [9:0] LAST_NUMBER = 10'h3FE;
+  localparam logic [9:0] FULL_DISTANCE = 10'd1015;
+
+  logic [9:0] number;
+  logic [9:0] number_next;
+  logic [9:0] number_after;
   logic [9:0] window_base [2];
   logic [9:0] walk_base [2];
   logic [1:0] walk_held;
   logic walk_half;
-  logic [1:0] half_full;
+  logic ring_full;
 
   // link heads
   // The block of each half and link is taken from the state a cycle old. That is safe because a
@@ -64,18 +71,16 @@ module cmu_epoch
   logic [CUTS-1:0] half_blocked [2];
   logic [CUTS-1:0] blocked;
 
-  always_comb begin
-    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
-    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
-  end
+  assign ring_full = (walk_held[0] & (number - walk_base[0] >= FULL_DISTANCE))
+      | (walk_held[1] & (number - walk_base[1] >= FULL_DISTANCE));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       half_blocked[0] <= '0;
       half_blocked[1] <= '0;
     end else begin
-      half_blocked[0] <= {CUTS{(state[0] == EMITTING) | half_full[0]}} | closed[0];
-      half_blocked[1] <= {CUTS{(state[1] == EMITTING) | half_full[1]}} | closed[1];
+      half_blocked[0] <= {CUTS{(state[0] == EMITTING) | ring_full}} | closed[0];
+      half_blocked[1] <= {CUTS{(state[1] == EMITTING) | ring_full}} | closed[1];
     end
   end
 
@@ -95,7 +100,7 @@ module cmu_epoch
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      granted[half] = grant_half[half];
+      granted[half] = grant_half[half] | second_half[half];
       marker_close[half] = marker_take & ((half != 0) ? head_epoch : ~head_epoch);
       start[half] = (state[half] == FREE) & (granted[half] | (marker_close[half] != '0));
     end
@@ -110,7 +115,22 @@ module cmu_epoch
       clear_half <= start;
     end
   end
-  assign grant_arrival = count[grant_epoch][8:0];
+
+  // numbering
+  assign number_next = (number == LAST_NUMBER) ? 10'd0 : number + 10'd1;
+  assign number_after = (number_next == LAST_NUMBER) ? 10'd0 : number_next + 10'd1;
+  assign grant_number = number;
+  assign second_number = (grant_half != '0) ? number_next : number;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      number <= '0;
+    end else if ((grant_half != '0) & (second_half != '0)) begin
+      number <= number_after;
+    end else if ((grant_half != '0) | (second_half != '0)) begin
+      number <= number_next;
+    end
+  end
 
   // emission order
   // The emitter is started from registers a cycle after the half turns to emitting, so that the
@@ -153,23 +173,22 @@ module cmu_epoch
     end
   end
 
-  // A free half holds no closes and a zero count, so closes and grants are taken in whatever
-  // state, and neither waits for the start decision.
+  // A free half holds no closes, so closes are taken in whatever state and do not wait for the
+  // start decision. A window started by an end marker takes the next number as its base, which
+  // is at or before its first one.
   for (genvar half = 0; half < 2; half++) begin : g_half
     always_ff @(posedge clk) begin
       if (reset) begin
         state[half] <= FREE;
         closed[half] <= '0;
-        count[half] <= '0;
         window_base[half] <= '0;
       end else begin
         closed[half] <= closed[half] | marker_close[half];
-        count[half] <= count[half] + {9'd0, granted[half]};
         case (state[half])
           FREE: begin
             if (start[half]) begin
               state[half] <= MERGING;
-              window_base[half] <= count[half];
+              window_base[half] <= !grant_half[half] & second_half[half] ? second_number : number;
             end
           end
           MERGING: begin

@@ -20,17 +20,17 @@ module cmu_union
   input  logic push_parity,
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
-  input  logic [8:0] push_arrival,
+  input  logic [9:0] push_arrival,
   input  logic [3:0] push_tag,
   input  logic push_cross,
   output logic ready,
 
   output logic decided_valid,
-  output logic [8:0] decided_arrival,
+  output logic [9:0] decided_arrival,
   output logic [3:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
-  output logic [19:0] decided_children,
+  output logic [21:0] decided_children,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -63,7 +63,7 @@ module cmu_union
     logic parity;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
-    logic [8:0] arrival;
+    logic [9:0] arrival;
     logic [3:0] tag;
     logic cross_flag;
     logic root_valid;
@@ -82,7 +82,7 @@ module cmu_union
   typedef struct packed {
     logic [3:0] rank;
     set_sum_t sum;
-    logic [8:0] newest;
+    logic [9:0] newest;
   } set_data_t;
 
   // A side is fresh (not seen before), follows a record ahead that holds the same root, needs a
@@ -115,12 +115,12 @@ module cmu_union
     logic parity;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
-    logic [8:0] arrival;
+    logic [9:0] arrival;
     logic [3:0] tag;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
-    return {2'd0, data};
+    return {1'b0, data};
   endfunction
 
   function automatic logic [31:0] link_word(input logic [ROOT_BITS-1:0] parent);
@@ -398,7 +398,7 @@ module cmu_union
   logic apply_parity;
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
-  logic [8:0] apply_arrival;
+  logic [9:0] apply_arrival;
   logic [3:0] apply_tag;
   logic apply_root_child;
   logic apply_label_child;
@@ -429,9 +429,9 @@ module cmu_union
           ? {1'b1, apply_label_data.newest, 1'b1, apply_root_data.newest}
           : {1'b1, apply_root_data.newest, 1'b1, apply_label_data.newest};
     end else if (apply_root_child) begin
-      decided_children = {1'b1, apply_root_data.newest, 10'd0};
+      decided_children = {1'b1, apply_root_data.newest, 11'd0};
     end else if (apply_label_child) begin
-      decided_children = {1'b1, apply_label_data.newest, 10'd0};
+      decided_children = {1'b1, apply_label_data.newest, 11'd0};
     end else begin
       decided_children = '0;
     end
@@ -1113,7 +1113,7 @@ module cmu_union
           side_next[index].node = data[ROOT_BITS-1:0];
         end else begin
           side_next[index].state = SIDE_WORD;
-          side_next[index].word = data[29:0];
+          side_next[index].word = data[30:0];
         end
       end
       if (spill_now & has_node(side[index].state) & (effective == spill_root)) begin
