@@ -180,8 +180,8 @@ are part of the interface, function and microarchitecture documents.
    * - The descriptor store kept one record per root, so a cluster with
        several runs lost result words.
      - high
-     - The store is addressed by epoch and arrival number, and the emitter
-       walks arrival numbers.
+     - The store is addressed by a descriptor number given to each record
+       as it arrives, and the emitter walks descriptor numbers.
      - test=directed (cluster 5 at cuts 2 and 3, the U shapes)
    * - The boundary flag never reached the top, so neutral sets were
        withheld.

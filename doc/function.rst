@@ -109,5 +109,5 @@ Windows at the top
 The top keeps two epochs, one per value of root bit 9. Records of a window
 are merged while the window before it is emitted. A window is emitted once
 all eight tiles have sent its end marker and all its records are merged.
-Records of epoch ``e`` wait while the previous window of epoch ``e`` is still
-being emitted.
+Records of epoch ``e`` wait while the emitter is still reading the used
+roots of the previous window of epoch ``e``.

@@ -145,15 +145,16 @@ Top
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
 * Arbiter: one record per cycle over the eight links, holding records of
-  an epoch that is still being emitted. Records of the oldest window that
-  is still merging go first, so that a window is complete before the next
+  an epoch whose last window the emitter is still scanning, and every
+  record while the descriptor numbers run short. Records of the oldest
+  window that is still merging go first, so that a window is complete before the next
   one's records are taken, and among them the lowest cut goes first. That
   fixed order drains the tiles about two at a time, so the runs of a
   tile's groups reach the union unit close together, while their set
   words are still in the entries (about 2 stalls a window against 10 with
   round robin on the bench's throughput windows). Which links hold such records
   is registered beside the arbiter. The grant is registered before it is
-  given its arrival number and pushed into the union unit. The record's
+  given its descriptor number and pushed into the union unit. The record's
   run fields wait in a queue of sixteen beside the union unit, written at
   the grant and read at the decision by a number that travels with the
   record, because decisions pass one another. The arbiter waits while one
@@ -167,8 +168,8 @@ Top
   of six records whose finds run ahead of the decision (see below).
 * Parent word: bit 31 set marks a link, with the parent root in [9:0]. With
   bit 31 clear the word is a set root holding the rank of its member tree
-  [29:26], parity [25], boundary [24], size [23:9] and the arrival number
-  of the set's newest record [8:0], which is the tree's head.
+  [30:27], parity [26], boundary [25], size [24:10] and the descriptor
+  number of the set's newest record [9:0], which is the tree's head.
 * Parent store: four ``fakeram7_256x32`` macros. Bank ``root[1:0]``, word
   ``{root[9], root[8:2]}``, so both epochs use all four banks. The union
   unit drives each bank from registers that hold the access chosen in the
@@ -177,12 +178,41 @@ Top
   for, whose read was chosen or whose write is urgent), and goes first
   there, so its reads start from flops. A link or cleaning chosen for that
   bank then waits for another cycle.
-* Descriptor store: four ``fakeram_256x64`` macros holding each record's
-  member data at its arrival number, in the bit positions of the result word
-  ([53:20]), with the set root of its decision in [63:54] and the heads of
-  the sets its decision joined in [19:0] (a valid bit and an arrival number
-  each, the lower-ranked set in [19:10]). Bank ``{epoch, arrival[0]}``, word
-  ``arrival[8:1]``.
+* Descriptor numbers: one ring of 1,023 numbers (0 to 0x3FE) shared by
+  both epochs, given in grant order by the epoch control, which can give
+  two consecutive numbers a cycle. 0x3FF marks a missing child. A window's
+  numbers stay reserved from the end of its scan until its walks end, and
+  the link heads wait once the ring has come within eight numbers of such a
+  window's first one.
+* Descriptor store: four ``fakeram_256x64`` macros holding each record at
+  its descriptor number, bank ``number[1:0]`` and word ``number[9:2]``, so
+  every window spreads over all four banks. The word is laid out as the
+  result word where it can be, and bit 9 of both roots, which is always the
+  window's epoch, holds the children's valid flags instead:
+
+  ========= ================================================================
+  Bits      Field
+  ========= ================================================================
+  [63]      first child present
+  [62:54]   set root of the record's decision, bits [8:0]
+  [53]      second child present
+  [52:44]   member root, bits [8:0]
+  [43:20]   run fields, as in the result word
+  [19:10]   first child: descriptor number of the lower-ranked joined set's
+            head, 0x3FF if none
+  [9:0]     second child, 0x3FF if none
+  ========= ================================================================
+
+* Descriptor writes: a decision's descriptor is registered a cycle after
+  the decision and offered to its bank from flops. A walk goes first, and
+  the write then waits in a queue of three for its bank. A queue that holds
+  two writes at the end of a cycle takes its bank back from the walks in the
+  next cycle with a registered flag, so with at most one write a bank a
+  cycle it never overflows and the decisions never wait. The queues take
+  two writes a cycle, the second one behind the first when both are for the
+  same bank. Two writes to one bank in a cycle, repeated over a few cycles,
+  can overflow a queue, which consecutive numbers never do. The top ties
+  the second port off, because the arbiter grants one record a cycle.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.
@@ -190,15 +220,30 @@ Top
   to two a cycle. Each lane (root bit 0) looks at sixteen roots at a time
   and keeps its next used root in a register. A link is passed over, a
   withheld set is counted in ``ODD_SETS``, one a cycle, and an emitted set
-  (root, head, size, boundary) waits in a queue of eight. Two walks then
-  take a set each and read its descriptors from the head down the tree,
-  one a cycle each, taking the next member from the read data as they
-  arrive. A member with two children walks its lower-ranked child first
-  and keeps the other on the walk's stack of ten, and the member with
-  nothing left to walk gives ``last_of_set``. Up to two words a cycle go
-  into a queue of sixteen words. The last word is held back by one so that
-  it can carry ``last_of_window``. The window is done, and its epoch free,
-  once its last word is in the queue.
+  (epoch, head, size, boundary) waits in a ring of 32. Once the scan has
+  read every used root, the half is released (``released`` for that
+  epoch), and the next window's scan may start while the walks of this one
+  go on, its sets queued behind this window's. Two walks take a set each
+  and read its descriptors from the head down the tree, one a cycle each,
+  taking the next member from the read data as they arrive. A member with
+  two children walks its lower-ranked child first and keeps the other on
+  the walk's stack of ten, and the member with nothing left to walk gives
+  ``last_of_set``. Up to two words a cycle go into a queue of sixteen
+  words. The next window's first set starts only once the other walk is
+  idle in its flops, so every word of a window leaves before any word of
+  the next, and it can start in the cycle in which the last walk of the
+  window ends.
+* Last word of a window: a member with nothing left to walk carries
+  ``last_of_window`` when no set of its window is left in the ring and the
+  other walk is idle. Walk 1's word goes into the queue after walk 0's, so
+  it also carries the flag when walk 0 ends in the same cycle. If the
+  window's scan is still running then, the member is read again a cycle
+  later instead of being given, until the scan ends or finds another set
+  of the window. The window is done (``done`` for its epoch) once its scan
+  is over, its sets are walked and its withheld sets counted, and the done
+  windows come in order. The window after next merges in the same half
+  from the end of the scan and is launched only once this window is done,
+  so the emitter holds at most two windows.
 * APB bridge in the ``pclk`` domain with a four-phase request and acknowledge
   handshake to the core-domain registers. After the acknowledge it waits two
   more ``pclk`` edges and answers with ``apb_slverr`` if the core went into

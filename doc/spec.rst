@@ -103,8 +103,9 @@ from beat pairs and follows each link's window from its end markers.
 
 The arbiter grants one record per cycle over the eight links, records of
 the oldest merging window first and the lowest cut first among them.
-It holds records of epoch ``e`` while the previous window of epoch ``e`` is
-still being emitted. The union unit decides one record a cycle. A record
+It holds records of epoch ``e`` while the emitter is still reading the used
+roots of the previous window of epoch ``e``, and every record while the
+descriptor numbers run short. The union unit decides one record a cycle. A record
 whose root is not yet valid is linked under its group label. A record whose
 root is already valid (a cross member, or a later run of a multi-run
 cluster) joins the set roots of its root and of its label, the larger
@@ -125,10 +126,12 @@ emitter reads a bank for which no record of the window asked and no write
 was held in the last cycle, and goes first there. The union unit reads the
 other banks, and links and cleaning take the cycles left.
 The descriptor store is four ``fakeram_256x64`` macros that hold each
-record at its arrival number, with bank ``{epoch, arrival[0]}`` and word
-``arrival[8:1]``. Each descriptor also holds the heads (arrival numbers) of
-the sets that its decision joined, so the descriptors of a set form a tree
-from the set's newest record. Valid and counted bits (2 x 512 of each) are
+record at a descriptor number given when its record is granted, from one
+ring of 1,023 numbers shared by both epochs, with bank ``number[1:0]`` and
+word ``number[9:2]``. Each descriptor also holds the heads (descriptor
+numbers) of the sets that its decision joined, so the descriptors of a set
+form a tree from the set's newest record. A window's numbers stay in use
+until its walks end. Valid and counted bits (2 x 512 of each) are
 in flops, so stale or random SRAM words are never taken as live. An epoch's
 half is cleared when its first record is granted, by reset and after BIST.
 
@@ -151,10 +154,10 @@ sustained rate is therefore one run a cycle: a window of at most
 records in 266.67 cycles at ``SITES`` = 25, 170 in 170.67 at 16), whatever
 the make-up of the window. At 25 sites that is 33 records per tile on
 average. Each store has four banks of 256 words, so it offers 1,024 bank
-cycles per window. The parent store's four banks serve both the window
-being merged and the window being emitted, and two banks of the
-descriptor store belong to each epoch, so the merge writes its
-descriptors on 512 bank cycles while the emission reads on the other 512.
+cycles per window. The four banks of each store serve both the windows
+being merged and the window being emitted, because a window's descriptors
+spread over all four descriptor banks as its parent words do over the
+parent banks.
 
 Each record costs the parent store one read for every side (root or
 label) that is already valid and not held in an entry, and one more for
@@ -172,8 +175,8 @@ Store and activity   Accesses per window                            Used Availab
 Parent, merging      20% joins: 133 reads, 126 links, 234 cleanings 493  1,067
 Parent, merging      60% joins: 250 reads, 220 links, 96 cleanings  566  1,067
 Parent, emission     one read a used root, at most one a record     266  shared
-Descriptor, merging  266 writes                                     266  533
-Descriptor, emission one read a word, 202 at 20% and 261 at 60%     261  533
+Descriptor, merging  266 writes                                     266  1,067
+Descriptor, emission one read a word, 202 at 20% and 261 at 60%     261  shared
 ==================== ============================================== ==== =========
 
 The arbiter grants at most one record a cycle and the union unit decides
@@ -194,30 +197,36 @@ takes both set words, so the sum a cycle later starts from flops. The head
 is filled from the side registers' states, so the choice of the next
 record starts from flops.
 
-Window ``w+2`` cannot start merging until window ``w`` has been emitted,
-and emission starts a few cycles after the last decision of its window, so
-with a merge time ``M``, that start latency ``L`` and an emission time ``E``
-the window period ``T`` is at least the larger of ``M`` and
-``(M + L + E) / 2``. A window counts as emitted once its last word is in
-the emitter's output queue of sixteen words. The emitter walks two sets at
-a time and the result port takes one word a cycle, so with ``W`` words a
-window ``E`` is at least ``W - 16``. At 20 to 60% joins the emitter is busy
-225 to 256 cycles a window, and a window's merge spans about 300 cycles,
-because the first records of the next window are decided among its last.
+Window ``w+2`` starts merging in its half as soon as the emitter has read
+the used roots of window ``w``, while the walks of ``w`` go on, and the
+emitter may scan window ``w+1`` during those walks. The walks of ``w+1``
+start in the cycle in which the last walk of ``w`` ends, so with ``W``
+words a window needs about ``W`` cycles at the result port, and the port
+waits between windows only when the next window's merge ends late. The
+scan reads two roots a cycle and stops while the ring of 32 found sets is
+full, so at 20 to 40% joins, where large sets hold the walks, it can take
+most of a window period, and window ``w+2``'s records then wait for their
+half. Counted in a copy of the bench over the streams of ``tests/rate``,
+the records waited that way with the union unit ready for at most 2.3
+cycles a window, the result port was empty while the emitter held work
+(and had started it more than eight cycles before) for at most 2.4 cycles
+a window at 25 sites and 2.2 at 16, and the walks lost a descriptor bank
+to a queued write in at most 2.6 cycles a window. No record waited for a
+descriptor number.
 
 The present structure therefore still misses the rate on windows with
-joins. The bench's throughput windows (266 runs, about 16% of runs reusing
-an earlier root) take 269 cycles at the result port (266 at intake), its
-spanning windows (64% of runs in clusters of several runs) 281 and its
-dense windows (85%) 284, against 266.67 (record "Sustained rate on the
-RTL"). At 16 sites the bench reads 172, 178 and 183 against 170.67. What
-is left is the two-epoch bound. Merging need not wait for the window two
-back to be emitted once the parent store is needed only until the emitter
-has read the window's used roots, and the descriptor store holds three
-windows. That structure was built and measured (same record, section
-"Three windows in the stores"): it reaches 269, 273 and 275 cycles on the
-bench, and what remains then is the union unit's own finds, but with it
-the top misses setup at placement by 243.9 ps or more.
+joins. On the bench, the throughput windows (266 runs, about 16% of runs
+reusing an earlier root) take 269 cycles at the result port, the spanning
+windows (64% of runs in clusters of several runs) 270 and the dense
+windows (85%) 274, against 266.67, and at 16 sites 171, 172 and 175
+against 170.67. The bench times thirteen windows, and over the longer
+streams of ``tests/rate`` (8 to 90% joins) a window takes 264.3 to 276.2
+cycles at 25 sites and 169.1 to 173.4 at 16. What is left is in the
+merge: at 40 and 60% joins the emitter waits for the next window's merge
+to end, and no merged window waits for the emitter (record "Shared reads
+and early moves" for the union unit's waits). The three-window stores
+missed setup at placement by 243.9 ps or more (record "Three windows in the
+stores").
 
 The real figure comes from the testbench. The power-virus run prints
 ``FIGURE window_cycles`` and the throughput run prints

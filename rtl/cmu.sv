@@ -397,9 +397,8 @@ module cmu
   logic union_ready;
   logic run_room;
   logic union_idle;
-  logic emit_busy;
-  logic emit_released;
-  logic emit_done;
+  logic [1:0] emit_released;
+  logic [1:0] emit_done;
   logic emit_start;
   logic emit_epoch;
   logic epoch_idle;
@@ -433,7 +432,6 @@ module cmu
     .second_number(second_number),
     .clear_half(clear_half),
     .merge_busy(merge_busy),
-    .emit_busy(emit_busy),
     .emit_released(emit_released),
     .emit_done(emit_done),
     .emit_start(emit_start),
@@ -659,7 +657,6 @@ module cmu
     .reset(reset),
     .start(emit_start),
     .start_epoch(emit_epoch),
-    .busy(emit_busy),
     .released(emit_released),
     .done(emit_done),
     .idle(emit_idle),
@@ -857,7 +854,7 @@ module cmu
     .tile_rounds(tile_rounds),
     .tile_root_error(tile_root_error),
     .top_idle(top_idle),
-    .window_done(emit_done),
+    .window_done(emit_done != '0),
     .word_sent(result_valid & result_ready),
     .odd_set(odd_set),
     .bist_busy(bist_busy),

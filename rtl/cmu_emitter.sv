@@ -1,12 +1,10 @@
-// Result emitter for one finished window.
-// Every root that the window used is looked up once in the parent store, up to two a cycle on
-// banks that the union unit did not ask for, and each set word found is a set root with the head
-// of its member tree. The emitted sets wait in a ring of 32, so that the scan ends early and the
-// window's half of the parent store goes to the window after next while the walks go on. An
-// emitted set's tree is walked from the head with one descriptor read a member, each read giving
-// the member's word and the next member, and a withheld set is only counted. The words go into an
-// output queue of sixteen, and the last word of the window is held back by one so that it can
-// carry last_of_window.
+// Result emitter for the finished windows.
+// Every root that a window used is read once in the parent store, up to two a cycle on banks that
+// the union unit did not ask for, and each set word found is a set root with the head of its member
+// tree. The emitted sets wait in a ring of 32 in window order, so that the scan ends early and
+// frees the window's half while the walks go on, and the next window's scan may run meanwhile. Each
+// tree is walked from its head with one descriptor read a member, and the words go into an output
+// queue of sixteen, the last one of a window marked as it is read.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -15,9 +13,8 @@ module cmu_emitter
 
   input  logic start,
   input  logic start_epoch,
-  output logic busy,
-  output logic released,
-  output logic done,
+  output logic [1:0] released,
+  output logic [1:0] done,
   output logic idle,
 
   input  logic [(1 << ROOT_BITS)-1:0] root_used,
@@ -47,12 +44,20 @@ module cmu_emitter
 
   // The set root is taken from the head's descriptor, which holds the root of its decision.
   typedef struct packed {
+    logic epoch;
     logic [9:0] head;
     logic boundary;
     logic [SIZE_BITS-1:0] size;
   } set_t;
 
-  logic epoch;
+  // windows held
+  // At most two windows are held, the one whose words go out and the next one, whose scan may
+  // start once the last one's scan is over. first_epoch is the older one.
+  logic [1:0] active;
+  logic [1:0] scanned;
+  logic first_epoch;
+  logic scanning;
+  logic scan_epoch;
 
   // roots of the epoch, in two lanes by root bit 0
   // Each lane looks at the group of sixteen roots at its cursor, takes the first used one into its
@@ -76,7 +81,7 @@ module cmu_emitter
 
       for (int index = 0; index < GROUP; index++) begin
         group[index] = !cursor[lane][8] & (4'(index) >= cursor[lane][3:0])
-            & root_used[{epoch, cursor[lane][7:4], 4'(index), lane[0]}];
+            & root_used[{scan_epoch, cursor[lane][7:4], 4'(index), lane[0]}];
       end
       pick_any[lane] = group != '0;
       pick[lane] = {cursor[lane][7:4], 4'd0};
@@ -90,8 +95,7 @@ module cmu_emitter
 
   // End of the scan. Once every used root has been read, the window no longer needs its half of
   // the parent store or its valid bits, and the half is released to the window after next while
-  // the walks go on.
-  logic scanning;
+  // the walks go on. Its sets are all in the ring by then.
   logic scan_over;
 
   assign scan_over = cursor[0][8] & cursor[1][8] & (candidate == '0) & (issued == '0);
@@ -99,13 +103,16 @@ module cmu_emitter
   always_ff @(posedge clk) begin
     if (reset) begin
       scanning <= 1'b0;
-      released <= 1'b0;
+      scan_epoch <= 1'b0;
+      released <= '0;
     end else begin
-      released <= scanning & !start & scan_over;
+      released <= '0;
       if (start) begin
         scanning <= 1'b1;
-      end else if (scan_over) begin
+        scan_epoch <= start_epoch;
+      end else if (scanning & scan_over) begin
         scanning <= 1'b0;
+        released[scan_epoch] <= 1'b1;
       end
     end
   end
@@ -116,26 +123,30 @@ module cmu_emitter
   logic [SET_INDEX:0] set_read;
   logic [SET_INDEX:0] set_write;
   set_t set_next;
+  logic set_ready;
   logic [1:0] found;
   set_t [1:0] found_set;
   logic set_take;
   logic [1:0] withheld;
-  logic [1:0] odd_count;
+  logic [1:0][1:0] odd_count;
+  logic odd_epoch;
   logic [1:0][1:0] issued_bank;
 
-  // Room is a cycle old, so it leaves space for the sets of three cycles of reads.
+  // Room is a cycle old, so it leaves space for the sets of three cycles of reads. The scan also
+  // waits while the last window still has withheld sets to count, because the count steps by one
+  // a cycle over both windows.
   logic set_room;
 
-  assign scan_room = set_room & (odd_count <= 2'd1);
+  assign scan_room = set_room & (odd_count[scan_epoch] <= 2'd1) & (odd_count[!scan_epoch] == '0);
 
   always_comb begin
     parent_enable = '0;
     parent_address = '0;
     for (int lane = 0; lane < 2; lane++) begin
-      issue[lane] = busy & !start & candidate[lane] & scan_room
+      issue[lane] = scanning & !start & candidate[lane] & scan_room
           & !parent_busy[{candidate_word[lane][0], lane[0]}];
       parent_enable[{candidate_word[lane][0], lane[0]}] = issue[lane];
-      parent_address[{candidate_word[lane][0], lane[0]}] = {epoch, candidate_word[lane][7:1]};
+      parent_address[{candidate_word[lane][0], lane[0]}] = {scan_epoch, candidate_word[lane][7:1]};
     end
   end
 
@@ -158,7 +169,7 @@ module cmu_emitter
         issued_bank[lane] <= {candidate_word[lane][0], lane[0]};
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (busy & (!candidate[lane] | issue[lane])) begin
+        if (scanning & (!candidate[lane] | issue[lane])) begin
           candidate[lane] <= pick_any[lane];
           candidate_word[lane] <= pick[lane];
           if (!cursor[lane][8]) begin
@@ -180,6 +191,7 @@ module cmu_emitter
       found[lane] = issued[lane] & !data[31] & (!data[26] | data[25]);
       withheld[lane] = issued[lane] & !data[31] & data[26] & !data[25];
       found_set[lane] = '{
+        epoch: scan_epoch,
         head: data[9:0],
         boundary: data[25],
         size: data[24:10]
@@ -211,15 +223,21 @@ module cmu_emitter
   end
 
   assign set_count = SET_BITS'(set_write - set_read);
+  assign set_ready = set_write != set_read;
   assign set_next = set_queue[set_read[SET_INDEX-1:0]];
 
+  // withheld sets, counted per window
+  assign odd_epoch = (odd_count[first_epoch] != '0) ? first_epoch : !first_epoch;
   assign odd_set = odd_count != '0;
 
   always_ff @(posedge clk) begin
-    if (reset | start) begin
+    if (reset) begin
       odd_count <= '0;
     end else begin
-      odd_count <= odd_count - 2'(odd_set) + 2'(withheld[0]) + 2'(withheld[1]);
+      for (int epoch = 0; epoch < 2; epoch++) begin
+        odd_count[epoch] <= odd_count[epoch] - 2'(odd_set & (odd_epoch == epoch[0]))
+            + ((scan_epoch == epoch[0]) ? 2'(withheld[0]) + 2'(withheld[1]) : 2'd0);
+      end
     end
   end
 
@@ -237,6 +255,7 @@ module cmu_emitter
   // member root. The words get the epoch back here.
   localparam int WALKS = 2;
 
+  logic walk_epoch;
   logic [WALKS-1:0] walking;
   set_t walk_set [WALKS];
   logic [WALKS-1:0] reading_head;
@@ -256,7 +275,11 @@ module cmu_emitter
   logic [WALKS-1:0][9:0] next_node;
   logic [WALKS-1:0] push_second;
   logic [WALKS-1:0] pop_stack;
+  logic [WALKS-1:0] last_member;
+  logic [WALKS-1:0] window_last;
+  logic [WALKS-1:0] unsure;
   logic [WALKS-1:0] ends;
+  logic [WALKS-1:0] give;
   logic [WALKS-1:0][63:0] word;
   logic [WALKS-1:0] wants;
   logic [WALKS-1:0][9:0] want_node;
@@ -264,11 +287,25 @@ module cmu_emitter
   logic [WALKS-1:0] begins;
   logic [WALKS-1:0][9:0] go_node;
   logic room;
+  logic sets_left;
+  logic walk_scanned;
 
   logic [OUT_BITS-1:0] out_count;
 
   assign room = out_count <= OUT_BITS'(OUT_DEPTH - 4);
 
+  // The ring holds the walked window's sets ahead of the next one's, so the walked window has
+  // sets left while the next set is its own.
+  assign sets_left = set_ready & (set_next.epoch == walk_epoch);
+  assign walk_scanned = scanned[walk_epoch];
+
+  // end of a window
+  // A member with nothing left to walk is the window's last one when no set of the window is left
+  // in the ring and the other walk is idle or ends in the same cycle (walk 1's word goes out
+  // second). That needs the window's scan to be over. While it still runs, the walk reads the
+  // member again a cycle later instead of giving its word, until the scan ends or finds another
+  // set of the window. The ring is then empty, so the walk cannot take a new set meanwhile, and
+  // the choice of the next read does not wait for this decision.
   always_comb begin
     for (int walk = 0; walk < WALKS; walk++) begin
       data[walk] = desc_read_data[read_node[walk][1:0]];
@@ -278,23 +315,36 @@ module cmu_emitter
       pop_stack[walk] = reading[walk] & !first_child[walk] & (stack_count[walk] != '0);
       next_valid[walk] = reading[walk] & (first_child[walk] | (stack_count[walk] != '0));
       next_node[walk] = first_child[walk] ? data[walk][19:10] : stack[walk][stack_count[walk] - 1'b1];
-      ends[walk] = reading[walk] & !next_valid[walk];
+      last_member[walk] = reading[walk] & !next_valid[walk];
+    end
+
+    window_last[0] = last_member[0] & !sets_left & !walking[1];
+    window_last[1] = last_member[1] & !sets_left & (!walking[0] | last_member[0]);
+    for (int walk = 0; walk < WALKS; walk++) begin
+      unsure[walk] = window_last[walk] & !walk_scanned;
+      ends[walk] = last_member[walk] & !unsure[walk];
+      give[walk] = reading[walk] & !unsure[walk];
 
       word[walk] = '0;
-      set_root[walk] = {epoch, reading_head[walk] ? data[walk][W_SET_ROOT_HI-1:W_SET_ROOT_LO]
+      set_root[walk] = {walk_epoch, reading_head[walk] ? data[walk][W_SET_ROOT_HI-1:W_SET_ROOT_LO]
           : walk_root[walk]};
       word[walk][W_SET_ROOT_HI:W_SET_ROOT_LO] = set_root[walk];
-      word[walk][W_MEMBER_HI] = epoch;
+      word[walk][W_MEMBER_HI] = walk_epoch;
       word[walk][W_MEMBER_HI-1:W_RLAST_LO] = data[walk][W_MEMBER_HI-1:W_RLAST_LO];
       word[walk][W_SIZE_HI:W_SIZE_LO] = walk_set[walk].size;
       word[walk][W_BOUNDARY] = walk_set[walk].boundary;
       word[walk][W_LAST_OF_SET] = !next_valid[walk];
+      word[walk][W_LAST_OF_WINDOW] = window_last[walk];
 
       wants[walk] = next_valid[walk] | (!reading[walk] & held[walk]);
       want_node[walk] = next_valid[walk] ? next_node[walk] : held_node[walk];
     end
+  end
 
-    // one read a bank a cycle, walk 0 first, and at most one new set a cycle
+  // One read a bank a cycle, walk 0 first, and at most one new set a cycle. The next window's
+  // first set waits until the other walk is idle in its flops, so that no word of the last window
+  // can follow it.
+  always_comb begin
     go = '0;
     begins = '0;
     go_node = want_node;
@@ -303,14 +353,17 @@ module cmu_emitter
       logic [9:0] node;
       logic free;
       logic clash;
+      logic other_idle;
 
-      free = (!walking[walk] | ends[walk]) & !held[walk];
+      other_idle = !walking[WALKS - 1 - walk];
+      free = (!walking[walk] | last_member[walk]) & !held[walk];
       node = (wants[walk] | !free | set_take) ? want_node[walk] : set_next.head;
       clash = ((walk == 1) & go[0] & (go_node[0][1:0] == node[1:0])) | desc_taken[node[1:0]];
-      if (busy & !start & room & !clash) begin
+      if (room & !clash) begin
         if (wants[walk]) begin
           go[walk] = 1'b1;
-        end else if (free & !set_take & (set_write != set_read)) begin
+        end else if (free & !set_take & set_ready
+            & ((set_next.epoch == walk_epoch) | other_idle)) begin
           go[walk] = 1'b1;
           begins[walk] = 1'b1;
           set_take = 1'b1;
@@ -332,7 +385,8 @@ module cmu_emitter
   end
 
   always_ff @(posedge clk) begin
-    if (reset | start) begin
+    if (reset) begin
+      walk_epoch <= 1'b0;
       walking <= '0;
       reading <= '0;
       reading_head <= '0;
@@ -342,17 +396,27 @@ module cmu_emitter
       reading <= go;
       reading_head <= begins;
       read_node <= go_node;
+      if (set_take) begin
+        walk_epoch <= set_next.epoch;
+      end
       for (int walk = 0; walk < WALKS; walk++) begin
         if (reading_head[walk]) begin
           walk_root[walk] <= data[walk][W_SET_ROOT_HI-1:W_SET_ROOT_LO];
         end
+        // A free walk loads the next set whether it takes it or not, so that the load does not
+        // wait for the bank choice. A walk that reads its last member again never sees a set here.
+        if ((!walking[walk] | last_member[walk]) & set_ready) begin
+          walk_set[walk] <= set_next;
+        end
         if (begins[walk]) begin
           walking[walk] <= 1'b1;
-          walk_set[walk] <= set_next;
         end else if (ends[walk]) begin
           walking[walk] <= 1'b0;
         end
-        if (wants[walk] & !go[walk]) begin
+        if (unsure[walk]) begin
+          held[walk] <= 1'b1;
+          held_node[walk] <= read_node[walk];
+        end else if (wants[walk] & !go[walk]) begin
           held[walk] <= 1'b1;
           held_node[walk] <= want_node[walk];
         end else if (go[walk]) begin
@@ -368,55 +432,22 @@ module cmu_emitter
     end
   end
 
-  // held-back word and output queue
-  // The newest word waits in pending, so that the finish can mark it. Up to two words go into the
-  // queue a cycle, the pending one and the older of the two given. The window is done once every
-  // word is in the queue.
-  logic finish;
-  logic pending_valid;
-  logic [63:0] pending_word;
+  // output queue
+  // Up to two words go into the queue a cycle, walk 0's first. Every word read is written, and
+  // one that is read again is left out of the count, which keeps the read data off the write
+  // enables. Such a word is always the last one written in its cycle, because the other walk is
+  // then idle or gives its word first.
+  logic [1:0] write_count;
   logic [1:0] push_count;
   logic [1:0][63:0] push_word;
   logic pop;
   logic [63:0] out_word [OUT_DEPTH];
-  logic [1:0] give;
 
-  assign give = reading;
-  assign finish = busy & !start & !scanning & (set_write == set_read) & (odd_count == '0)
-      & (walking == '0) & (reading == '0) & (held == '0) & (out_count != OUT_BITS'(OUT_DEPTH));
-  assign done = finish;
+  assign write_count = 2'(reading[0]) + 2'(reading[1]);
+  assign push_count = 2'(give[0]) + 2'(give[1]);
+  assign push_word[0] = reading[0] ? word[0] : word[1];
+  assign push_word[1] = word[1];
   assign pop = (out_count != '0) & result_ready;
-
-  always_comb begin
-    push_count = '0;
-    push_word = '0;
-    if (finish) begin
-      push_count = {1'b0, pending_valid};
-      push_word[0] = pending_word | (64'd1 << W_LAST_OF_WINDOW);
-    end else if (give[0] & give[1]) begin
-      push_count = pending_valid ? 2'd2 : 2'd1;
-      push_word[0] = pending_valid ? pending_word : word[0];
-      push_word[1] = word[0];
-    end else if (give[0] | give[1]) begin
-      push_count = {1'b0, pending_valid};
-      push_word[0] = pending_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_valid <= 1'b0;
-      pending_word <= '0;
-    end else if (finish) begin
-      pending_valid <= 1'b0;
-    end else if (give[1]) begin
-      pending_valid <= 1'b1;
-      pending_word <= word[1];
-    end else if (give[0]) begin
-      pending_valid <= 1'b1;
-      pending_word <= word[0];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -434,7 +465,7 @@ module cmu_emitter
           out_word[index] <= out_word[index + 1];
         end
         for (int slot = 0; slot < 2; slot++) begin
-          if ((slot < push_count) & (kept + OUT_BITS'(slot) == OUT_BITS'(index))) begin
+          if ((slot < write_count) & (kept + OUT_BITS'(slot) == OUT_BITS'(index))) begin
             out_word[index] <= push_word[slot];
           end
         end
@@ -443,20 +474,44 @@ module cmu_emitter
   end
 
   // window state
+  // The older window is done once its scan is over, its sets have all been walked and its withheld
+  // sets counted. Its last word is then in the queue.
+  logic first_done;
+
+  assign first_done = active[first_epoch] & scanned[first_epoch]
+      & !(set_ready & (set_next.epoch == first_epoch))
+      & !((walking != '0) & (walk_epoch == first_epoch)) & (odd_count[first_epoch] == '0);
+
+  always_comb begin
+    done = '0;
+    done[first_epoch] = first_done;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
-      epoch <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      epoch <= start_epoch;
-    end else if (done) begin
-      busy <= 1'b0;
+      active <= '0;
+      scanned <= '0;
+      first_epoch <= 1'b0;
+    end else begin
+      if (first_done) begin
+        active[first_epoch] <= 1'b0;
+        first_epoch <= !first_epoch;
+      end
+      if (scanning & scan_over & !start) begin
+        scanned[scan_epoch] <= 1'b1;
+      end
+      if (start) begin
+        active[start_epoch] <= 1'b1;
+        scanned[start_epoch] <= 1'b0;
+        if (!active[!start_epoch] | (first_done & (first_epoch == !start_epoch))) begin
+          first_epoch <= start_epoch;
+        end
+      end
     end
   end
 
   assign result_valid = out_count != '0;
   assign result_data = out_word[0];
-  assign idle = !busy & (out_count == '0);
+  assign idle = (active == '0) & (out_count == '0);
 
 endmodule

@@ -2,11 +2,12 @@
 // Each half (root bit 9) is free, merging or emitting. The first record or end marker of a free
 // half starts its merge, and the clear of its valid and counted bits follows a cycle later. Once
 // all eight links have closed the half and the union unit holds nothing of it, the emitter scans
-// it, and the half is free again as soon as the scan has read every used root. Descriptor numbers
-// come from one ring of 1,023 shared by both halves and given at the grant in order, and the walked
-// window's numbers stay reserved until its walks end. A link's head waits while its half is
-// emitting, while the link has already closed that half (the head then belongs to the window after
-// next), or while the ring is nearly full.
+// it, and the half is free again as soon as the scan has read every used root, while the walks of
+// that window and the scan of the next one go on. Descriptor numbers come from one ring of 1,023
+// shared by both halves and given at the grant in order, and each walked window's numbers stay
+// reserved until its walks end. A link's head waits while its half is emitting, while the link has
+// already closed that half (the head then belongs to the window after next), or while the ring is
+// nearly full.
 module cmu_epoch
   import cmu_pkg::*;
 (
@@ -26,9 +27,8 @@ module cmu_epoch
   output logic [1:0] clear_half,
 
   input  logic [1:0] merge_busy,
-  input  logic emit_busy,
-  input  logic emit_released,
-  input  logic emit_done,
+  input  logic [1:0] emit_released,
+  input  logic [1:0] emit_done,
   output logic emit_start,
   output logic emit_epoch,
   output logic [1:0] closed_half,
@@ -49,9 +49,9 @@ module cmu_epoch
   // descriptor numbers
   // Numbers run from 0 to 0x3FE, because 0x3FF marks a missing child in the descriptor. Up to two
   // are given a cycle, the second one to the second grant. window_base is where a half's window
-  // began, and walk_base where the window still being walked began. Once the ring has come within
-  // eight numbers of a walked window's first one, no link takes anything more: the block is a
-  // cycle old, and four grants at two a cycle may be in flight behind it.
+  // began, and walk_base where the window still being walked in that half began. Once the ring has
+  // come within eight numbers of a walked window's first one, no link takes anything more: the
+  // block is a cycle old, and four grants at two a cycle may be in flight behind it.
   localparam logic [9:0] LAST_NUMBER = 10'h3FE;
   localparam logic [9:0] FULL_DISTANCE = 10'd1015;
 
@@ -61,7 +61,6 @@ module cmu_epoch
   logic [9:0] window_base [2];
   logic [9:0] walk_base [2];
   logic [1:0] walk_held;
-  logic walk_half;
   logic ring_full;
 
   // link heads
@@ -134,12 +133,13 @@ module cmu_epoch
 
   // emission order
   // The emitter is started from registers a cycle after the half turns to emitting, so that the
-  // state does not reach the emitter's start loads.
+  // state does not reach the emitter's start loads. A window is launched once the last one's scan
+  // is over and the window two before it has been walked, so the emitter holds at most two.
   logic ready_oldest;
   logic launch;
 
   assign ready_oldest = (state[oldest] == MERGING) & (closed[oldest] == '1) & !merge_busy[oldest];
-  assign launch = ready_oldest & !emit_busy & (state[!oldest] != EMITTING);
+  assign launch = ready_oldest & !walk_held[oldest] & (state[!oldest] != EMITTING);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -151,20 +151,10 @@ module cmu_epoch
     end
   end
 
-  // The emitter's half moves on at the end of its scan, and the walk of that window keeps its
-  // descriptors until the emitter is done.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_half <= 1'b0;
-    end else if (launch) begin
-      walk_half <= oldest;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       oldest <= 1'b0;
-    end else if (emit_released) begin
+    end else if (emit_released != '0) begin
       oldest <= !oldest;
     end else if (start[1] & (state[0] == FREE) & !start[0]) begin
       oldest <= 1'b1;
@@ -197,7 +187,7 @@ module cmu_epoch
             end
           end
           default: begin
-            if (emit_released) begin
+            if (emit_released[half]) begin
               state[half] <= FREE;
               closed[half] <= '0;
             end
@@ -206,15 +196,15 @@ module cmu_epoch
       end
     end
 
-    // The walked window's numbers stay reserved from the end of its scan until it is done. Both
-    // may come in the same cycle, and then nothing is held.
+    // A walked window's numbers stay reserved from the end of its scan until it is done. Both may
+    // come in the same cycle, and then nothing is held.
     always_ff @(posedge clk) begin
       if (reset) begin
         walk_held[half] <= 1'b0;
         walk_base[half] <= '0;
-      end else if (emit_done & (walk_half == half[0])) begin
+      end else if (emit_done[half]) begin
         walk_held[half] <= 1'b0;
-      end else if (emit_released & (walk_half == half[0])) begin
+      end else if (emit_released[half]) begin
         walk_held[half] <= 1'b1;
         walk_base[half] <= window_base[half];
       end
