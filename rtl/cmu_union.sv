@@ -1022,18 +1022,25 @@ module cmu_union
   // are registered, so that the hit reaches the read grant through an OR alone. Only an entry
   // written by the decision of that cycle can have changed its root since, and it now holds the
   // parent of that decision, which is compared with the new node in the same cycle.
+  // A link onto a node that the decision of the same cycle joins is caught a cycle later
+  // (hop_joined), and the side then takes the decision's parent. The node is no longer a set root,
+  // and a read of it that was issued before the decision can still return its old set word.
   logic [LANES-1:0][ENTRIES-1:0] hop_match;
   logic [LANES-1:0] hop_parent;
+  logic [LANES-1:0] hop_joined;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hop_match <= '0;
       hop_parent <= '0;
+      hop_joined <= '0;
       entry_written <= '0;
       entry_wrote <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         hop_parent[lane] <= lane_data[lane][ROOT_BITS-1:0] == parent;
+        hop_joined[lane] <= fire & ((lane_data[lane][ROOT_BITS-1:0] == root_node)
+            | (lane_data[lane][ROOT_BITS-1:0] == label_node));
         for (int entry = 0; entry < ENTRIES; entry++) begin
           hop_match[lane][entry] <= data_match[lane][entry];
         end
@@ -1046,7 +1053,7 @@ module cmu_union
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       hop_hit[lane] = ((hop_match[lane] & entry_valid & ~entry_written) != '0)
-          | (entry_wrote & hop_parent[lane]);
+          | (entry_wrote & hop_parent[lane]) | hop_joined[lane];
     end
   end
 
@@ -1067,6 +1074,9 @@ module cmu_union
       lane = side[index].node[1:0];
       data = lane_data[lane];
       effective = side[index].node;
+      if ((side[index].state == SIDE_HOP) & hop_joined[side[index].via]) begin
+        effective = apply_parent;
+      end
       // A side that still needs its node takes the word of any read of that node coming back now.
       // Its own grant in this cycle, if any, is wasted.
       shared = issued_read[lane] & ({issued_address[lane], lane} == side[index].node);
@@ -1087,6 +1097,7 @@ module cmu_union
         SIDE_HOP: begin
           if (hop_hit[side[index].via]) begin
             side_next[index].state = SIDE_DONE;
+            side_next[index].node = effective;
           end else if (chased[side[index].via]) begin
             side_next[index].state = SIDE_WAIT;
           end else if (shared) begin
