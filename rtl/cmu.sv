@@ -390,12 +390,24 @@ module cmu
   logic granted_epoch;
   logic [1:0] granted_half;
   logic [8:0] granted_arrival;
+  logic [CUTS-1:0] grant_second;
+  logic grant_second_valid;
+  logic [2:0] grant_second_cut;
+  logic [RECORD_BITS-1:0] grant_second_record;
+  logic second_valid;
+  logic [2:0] second_cut;
+  logic [RECORD_BITS-1:0] second_record;
+  logic second_epoch;
+  logic [1:0] second_half;
+  logic [8:0] second_arrival;
   logic [1:0] clear_half;
   logic [1:0] closed_half;
   logic [1:0] merge_busy;
   logic [1:0] union_busy;
   logic union_ready;
+  logic union_ready_second;
   logic run_room;
+  logic run_room_second;
   logic union_idle;
   logic emit_busy;
   logic emit_released;
@@ -405,7 +417,7 @@ module cmu
   logic epoch_idle;
   logic oldest_half;
 
-  assign head_take = grant | marker_take;
+  assign head_take = grant | grant_second | marker_take;
 
   // Links whose head belongs to the oldest merging window, a cycle old, so that the arbiter's
   // preference starts from flops beside it. A stale bit only changes which link goes first.
@@ -430,6 +442,9 @@ module cmu
     .grant_half(granted_half),
     .grant_epoch(granted_epoch),
     .grant_arrival(granted_arrival),
+    .second_half(second_half),
+    .second_epoch(second_epoch),
+    .second_arrival(second_arrival),
     .clear_half(clear_half),
     .merge_busy(merge_busy),
     .emit_busy(emit_busy),
@@ -444,31 +459,45 @@ module cmu
 
   cmu_arbiter u_arbiter (
     .enable(union_ready & run_room),
+    .enable_second(union_ready_second & run_room_second),
     .request(record_request),
+    .request_second(record_request),
     .first(oldest_heads),
     .record(head_record),
     .grant(grant),
     .grant_valid(grant_valid),
     .grant_cut(grant_cut),
-    .grant_record(grant_record)
+    .grant_record(grant_record),
+    .grant_second(grant_second),
+    .grant_second_valid(grant_second_valid),
+    .grant_second_cut(grant_second_cut),
+    .grant_second_record(grant_second_record)
   );
 
-  // The granted record is registered before anything uses it, because the heads lie along the
-  // whole link channel and the arbitration takes most of the cycle. The epoch control counts it and
-  // gives its arrival number in the next cycle.
+  // The granted records are registered before anything uses them, because the heads lie along the
+  // whole link channel and the arbitration takes most of the cycle. The epoch control counts them
+  // and gives their arrival numbers in the next cycle, the second record the number after the
+  // first when both are of one half.
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= 1'b0;
       granted_cut <= '0;
       granted_record <= '0;
+      second_valid <= 1'b0;
+      second_cut <= '0;
+      second_record <= '0;
     end else begin
       granted_valid <= grant_valid;
       granted_cut <= grant_cut;
       granted_record <= grant_record;
+      second_valid <= grant_second_valid;
+      second_cut <= grant_second_cut;
+      second_record <= grant_second_record;
     end
   end
 
   assign granted_epoch = granted_record[R_ROOT_HI];
+  assign second_epoch = second_record[R_ROOT_HI];
 
   // The grant decoded by half, in registers of its own beside the arbiter, so that the epoch control's
   // start and emission decisions and the records in flight below start from flops with few loads
@@ -477,9 +506,12 @@ module cmu
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_half <= '0;
+      second_half <= '0;
     end else begin
       granted_half[0] <= grant_valid & !grant_record[R_ROOT_HI];
       granted_half[1] <= grant_valid & grant_record[R_ROOT_HI];
+      second_half[0] <= grant_second_valid & !grant_second_record[R_ROOT_HI];
+      second_half[1] <= grant_second_valid & grant_second_record[R_ROOT_HI];
     end
   end
 
@@ -502,38 +534,54 @@ module cmu
 
   // Run fields wait for the decision in a queue of their own, found again by the number the union
   // unit carries with the record, because decisions may pass one another. It holds at most the union
-  // unit's queue, window, head and apply stage.
-  localparam int RUN_DEPTH = 16;
+  // unit's queue, window, head and apply stage, and the two grants in the registers before it.
+  localparam int RUN_DEPTH = 32;
+  localparam int RUN_INDEX = $clog2(RUN_DEPTH);
 
   logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
-  logic [$clog2(RUN_DEPTH)-1:0] run_write;
-  logic [$clog2(RUN_DEPTH)-1:0] decided_tag;
+  logic [RUN_INDEX-1:0] run_write;
+  logic [RUN_INDEX-1:0] second_tag;
+  logic [RUN_INDEX-1:0] decided_tag;
   logic [RUN_DEPTH-1:0] run_used;
+
+  assign second_tag = run_write + 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_write <= '0;
-    end else if (granted_valid) begin
-      run_write <= run_write + 1'b1;
+    end else begin
+      run_write <= run_write + RUN_INDEX'(granted_valid) + RUN_INDEX'(second_valid);
     end
   end
 
   // A record that waits for a long find can be passed by many others, so the arbiter waits while
-  // one of the next four places still holds a record's fields. The flag is a cycle old, which the
-  // four places cover: two grants can land before it changes.
+  // one of the places that the grants in flight and its own grants may take still holds a
+  // record's fields. The flags are a cycle old, so up to four grants can land before they change,
+  // and the first grant looks at five places, the second at six.
+  logic [RUN_DEPTH-1:0] run_ahead;
+
+  always_comb begin
+    for (int index = 0; index < RUN_DEPTH; index++) begin
+      run_ahead[index] = run_used[RUN_INDEX'(run_write + RUN_INDEX'(index))];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       run_used <= '0;
       run_room <= 1'b0;
+      run_room_second <= 1'b0;
     end else begin
       for (int index = 0; index < RUN_DEPTH; index++) begin
-        if (granted_valid & (run_write == $clog2(RUN_DEPTH)'(index))) begin
+        if ((granted_valid & (run_write == RUN_INDEX'(index)))
+            | (second_valid & (second_tag == RUN_INDEX'(index)))) begin
           run_used[index] <= 1'b1;
-        end else if (decided_valid & (decided_tag == $clog2(RUN_DEPTH)'(index))) begin
+        end else if (decided_valid & (decided_tag == RUN_INDEX'(index))) begin
           run_used[index] <= 1'b0;
         end
       end
-      run_room <= !(run_used[run_write + 2'd1] | run_used[run_write + 2'd2] | run_used[run_write + 2'd3]);
+      run_room <= run_ahead[4:0] == '0;
+      run_room_second <= run_ahead[5:0] == '0;
     end
   end
 
@@ -542,6 +590,11 @@ module cmu
       run_queue[run_write] <= {granted_cut, granted_record[R_SIDE],
           granted_record[R_GFIRST_HI:R_GFIRST_LO], granted_record[R_GLAST_HI:R_GLAST_LO],
           granted_record[R_RFIRST_HI:R_RFIRST_LO], granted_record[R_RLAST_HI:R_RLAST_LO]};
+    end
+    if (second_valid) begin
+      run_queue[second_tag] <= {second_cut, second_record[R_SIDE],
+          second_record[R_GFIRST_HI:R_GFIRST_LO], second_record[R_GLAST_HI:R_GLAST_LO],
+          second_record[R_RFIRST_HI:R_RFIRST_LO], second_record[R_RLAST_HI:R_RLAST_LO]};
     end
   end
 
@@ -596,7 +649,7 @@ module cmu
   // records not yet in the union unit or the descriptor store
   logic [1:0] records_in_flight;
 
-  assign records_in_flight = granted_half | desc_write_half | desc_queue_half;
+  assign records_in_flight = granted_half | second_half | desc_write_half | desc_queue_half;
   assign merge_busy = union_busy | records_in_flight;
 
   // union unit
@@ -621,7 +674,17 @@ module cmu
     .push_arrival(granted_arrival),
     .push_tag(run_write),
     .push_cross(granted_record[R_CROSS]),
+    .second(second_valid),
+    .second_root(second_record[R_ROOT_HI:R_ROOT_LO]),
+    .second_label(second_record[R_LABEL_HI:R_LABEL_LO]),
+    .second_parity(second_record[R_PARITY]),
+    .second_boundary(second_record[R_BOUNDARY]),
+    .second_size(second_record[R_SIZE_HI:R_SIZE_LO]),
+    .second_arrival(second_arrival),
+    .second_tag(second_tag),
+    .second_cross(second_record[R_CROSS]),
     .ready(union_ready),
+    .ready_second(union_ready_second),
     .decided_valid(decided_valid),
     .decided_arrival(decided_arrival),
     .decided_tag(decided_tag),
@@ -831,8 +894,8 @@ module cmu
       top_idle <= 1'b0;
     end else begin
       links_idle <= link_empty == '1;
-      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid
-          & desc_queue_empty;
+      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !second_valid
+          & !desc_write_valid & desc_queue_empty;
       top_idle <= links_idle & core_idle;
     end
   end

@@ -22,6 +22,9 @@ module cmu_epoch
   input  logic [1:0] grant_half,
   input  logic grant_epoch,
   output logic [8:0] grant_arrival,
+  input  logic [1:0] second_half,
+  input  logic second_epoch,
+  output logic [8:0] second_arrival,
   output logic [1:0] clear_half,
 
   input  logic [1:0] merge_busy,
@@ -49,8 +52,8 @@ module cmu_epoch
   // descriptor numbers
   // count runs on over the windows of a half, window_base is where the half's window began, and
   // walk_base where the window still being walked began. A half whose numbers have come within
-  // four of the walked window's first one takes nothing more from the links: the block is a cycle
-  // old and three grants may be in flight behind it.
+  // eight of the walked window's first one takes nothing more from the links: the block is a cycle
+  // old and two cycles of two grants may be in flight behind it.
   logic [9:0] window_base [2];
   logic [9:0] walk_base [2];
   logic [1:0] walk_held;
@@ -65,8 +68,8 @@ module cmu_epoch
   logic [CUTS-1:0] blocked;
 
   always_comb begin
-    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
-    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
+    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd504);
+    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd504);
   end
 
   always_ff @(posedge clk) begin
@@ -95,7 +98,7 @@ module cmu_epoch
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      granted[half] = grant_half[half];
+      granted[half] = grant_half[half] | second_half[half];
       marker_close[half] = marker_take & ((half != 0) ? head_epoch : ~head_epoch);
       start[half] = (state[half] == FREE) & (granted[half] | (marker_close[half] != '0));
     end
@@ -111,6 +114,7 @@ module cmu_epoch
     end
   end
   assign grant_arrival = count[grant_epoch][8:0];
+  assign second_arrival = count[second_epoch][8:0] + {8'd0, grant_half[second_epoch]};
 
   // emission order
   // The emitter is started from registers a cycle after the half turns to emitting, so that the
@@ -164,7 +168,7 @@ module cmu_epoch
         window_base[half] <= '0;
       end else begin
         closed[half] <= closed[half] | marker_close[half];
-        count[half] <= count[half] + {9'd0, granted[half]};
+        count[half] <= count[half] + {9'd0, grant_half[half]} + {9'd0, second_half[half]};
         case (state[half])
           FREE: begin
             if (start[half]) begin

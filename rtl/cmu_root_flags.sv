@@ -11,11 +11,11 @@ module cmu_root_flags
   input  logic [ROOT_BITS-1:0] set_root,
   input  logic [ROOT_BITS-1:0] set_label,
 
-  input  logic [ROOT_BITS-1:0] lookup_root,
-  input  logic [ROOT_BITS-1:0] lookup_label,
-  output logic root_valid,
-  output logic label_valid,
-  output logic root_counted,
+  input  logic [1:0][ROOT_BITS-1:0] lookup_root,
+  input  logic [1:0][ROOT_BITS-1:0] lookup_label,
+  output logic [1:0] root_valid,
+  output logic [1:0] label_valid,
+  output logic [1:0] root_counted,
   output logic [(1 << ROOT_BITS)-1:0] used
 );
 
@@ -46,21 +46,26 @@ module cmu_root_flags
     end
   end
 
-  // The lookup gives the bits as they stand after this cycle, so that the union unit can keep them
+  // The lookups give the bits as they stand after this cycle, so that the union unit can keep them
   // with a queued record and update them there.
-  logic root_cleared;
-  logic label_cleared;
-  logic root_set;
-  logic label_set;
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      logic root_cleared;
+      logic label_cleared;
+      logic root_set;
+      logic label_set;
 
-  assign root_cleared = clear_all | clear_half[lookup_root[ROOT_BITS-1]];
-  assign label_cleared = clear_all | clear_half[lookup_label[ROOT_BITS-1]];
-  assign root_set = set_enable & (lookup_root == set_root);
-  assign label_set = set_enable & ((lookup_label == set_root) | (lookup_label == set_label));
-  assign root_valid = !root_cleared & (valid[lookup_root] | root_set
-      | (set_enable & (lookup_root == set_label)));
-  assign label_valid = !label_cleared & (valid[lookup_label] | label_set);
-  assign root_counted = !root_cleared & (counted[lookup_root] | root_set);
+      root_cleared = clear_all | clear_half[lookup_root[port][ROOT_BITS-1]];
+      label_cleared = clear_all | clear_half[lookup_label[port][ROOT_BITS-1]];
+      root_set = set_enable & (lookup_root[port] == set_root);
+      label_set = set_enable & ((lookup_label[port] == set_root) | (lookup_label[port] == set_label));
+      root_valid[port] = !root_cleared & (valid[lookup_root[port]] | root_set
+          | (set_enable & (lookup_root[port] == set_label)));
+      label_valid[port] = !label_cleared & (valid[lookup_label[port]] | label_set);
+      root_counted[port] = !root_cleared & (counted[lookup_root[port]] | root_set);
+    end
+  end
+
   assign used = valid;
 
 endmodule

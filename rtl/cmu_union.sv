@@ -7,7 +7,7 @@
 // whenever a bank is free, and links wait in a short queue per bank. Each bank's access is chosen
 // a cycle ahead and driven from registers. Every read also looks up the entries and the link
 // queue. Each decision also leaves the heads of the sets it joined with its descriptor, which
-// makes the member tree that emission walks.
+// makes the member tree that emission walks. Up to two records arrive a cycle.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -21,13 +21,23 @@ module cmu_union
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [8:0] push_arrival,
-  input  logic [3:0] push_tag,
+  input  logic [4:0] push_tag,
   input  logic push_cross,
+  input  logic second,
+  input  logic [ROOT_BITS-1:0] second_root,
+  input  logic [ROOT_BITS-1:0] second_label,
+  input  logic second_parity,
+  input  logic second_boundary,
+  input  logic [SIZE_BITS-1:0] second_size,
+  input  logic [8:0] second_arrival,
+  input  logic [4:0] second_tag,
+  input  logic second_cross,
   output logic ready,
+  output logic ready_second,
 
   output logic decided_valid,
   output logic [8:0] decided_arrival,
-  output logic [3:0] decided_tag,
+  output logic [4:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
   output logic [19:0] decided_children,
@@ -49,7 +59,7 @@ module cmu_union
   output logic idle
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
   localparam int SLOTS = 7;
   localparam int SIDES = 2 * SLOTS;
   localparam int ENTRIES = 16;
@@ -64,7 +74,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
-    logic [3:0] tag;
+    logic [4:0] tag;
     logic cross_flag;
     logic root_valid;
     logic label_valid;
@@ -116,7 +126,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [8:0] arrival;
-    logic [3:0] tag;
+    logic [4:0] tag;
   } slot_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
@@ -161,9 +171,9 @@ module cmu_union
 
   // Flags of a pushed record are looked up on entry to the queue and kept up to date there, so that
   // the lookup stays out of the path from the queue head to the window.
-  logic push_root_valid;
-  logic push_label_valid;
-  logic push_root_counted;
+  logic [1:0] push_root_valid;
+  logic [1:0] push_label_valid;
+  logic [1:0] push_root_counted;
 
   cmu_root_flags u_flags (
     .clk(clk),
@@ -173,8 +183,8 @@ module cmu_union
     .set_enable(apply_valid),
     .set_root(apply_root),
     .set_label(apply_label),
-    .lookup_root(push_root),
-    .lookup_label(push_label),
+    .lookup_root({second_root, push_root}),
+    .lookup_label({second_label, push_label}),
     .root_valid(push_root_valid),
     .label_valid(push_label_valid),
     .root_counted(push_root_counted),
@@ -184,10 +194,12 @@ module cmu_union
   // intake queue
   union_record_t queue [QUEUE_DEPTH];
   union_record_t queue_aged [QUEUE_DEPTH];
-  logic [2:0] queue_count;
-  logic [2:0] queue_base;
+  logic [3:0] queue_count;
+  logic [3:0] queue_base;
+  logic [3:0] second_base;
   logic enter;
   union_record_t push_record;
+  union_record_t second_record;
 
   assign push_record = '{
     root: push_root,
@@ -198,14 +210,31 @@ module cmu_union
     arrival: push_arrival,
     tag: push_tag,
     cross_flag: push_cross,
-    root_valid: push_root_valid,
-    label_valid: push_label_valid,
-    root_counted: push_root_counted
+    root_valid: push_root_valid[0],
+    label_valid: push_label_valid[0],
+    root_counted: push_root_counted[0]
   };
-  // The arbiter's grant reaches push a cycle later, so ready leaves room for the push of this cycle
-  // and one more. It depends on the count alone.
-  assign ready = queue_count < 3'(QUEUE_DEPTH - 1);
-  assign queue_base = queue_count - {2'd0, enter};
+  assign second_record = '{
+    root: second_root,
+    label: second_label,
+    parity: second_parity,
+    boundary: second_boundary,
+    size: second_size,
+    arrival: second_arrival,
+    tag: second_tag,
+    cross_flag: second_cross,
+    root_valid: push_root_valid[1],
+    label_valid: push_label_valid[1],
+    root_counted: push_root_counted[1]
+  };
+
+  // The arbiter's grants reach push a cycle later, so ready leaves room for the pushes of this
+  // cycle and the first grant of this cycle, and ready_second for both grants. They depend on the
+  // count alone.
+  assign ready = queue_count < 4'(QUEUE_DEPTH - 2);
+  assign ready_second = queue_count < 4'(QUEUE_DEPTH - 3);
+  assign queue_base = queue_count - {3'd0, enter};
+  assign second_base = queue_base + {3'd0, push};
 
   // queued flags follow the sets and clears of the flag array
   always_comb begin
@@ -234,10 +263,12 @@ module cmu_union
         queue[index] <= '0;
       end
     end else begin
-      queue_count <= queue_count + {2'd0, push} - {2'd0, enter};
+      queue_count <= queue_count + {3'd0, push} + {3'd0, second} - {3'd0, enter};
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        if (push & (queue_base == 3'(index))) begin
+        if (push & (queue_base == 4'(index))) begin
           queue[index] <= push_record;
+        end else if (second & (second_base == 4'(index))) begin
+          queue[index] <= second_record;
         end else if (enter & (index < QUEUE_DEPTH - 1)) begin
           queue[index] <= queue_aged[(index + 1) % QUEUE_DEPTH];
         end else begin
@@ -399,7 +430,7 @@ module cmu_union
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [8:0] apply_arrival;
-  logic [3:0] apply_tag;
+  logic [4:0] apply_tag;
   logic apply_root_child;
   logic apply_label_child;
   set_data_t next_data;
@@ -561,7 +592,7 @@ module cmu_union
       epoch_in_flight[half] = apply_valid & (apply_root[ROOT_BITS-1] == half[0]);
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
-            | ((queue_count > 3'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
+            | ((queue_count > 4'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
       end
       for (int index = 0; index < SLOTS; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
@@ -1147,7 +1178,7 @@ module cmu_union
   slot_t enter_slot;
   logic enter_counted;
 
-  assign enter = (queue_count != 3'd0) & ((window_count < 4'(SLOTS - 1)) | move);
+  assign enter = (queue_count != 4'd0) & ((window_count < 4'(SLOTS - 1)) | move);
   assign enter_index = window_count + 4'd1 - {3'd0, move};
   assign enter_root[0] = queue[0].root;
   assign enter_root[1] = queue[0].label;
@@ -1410,7 +1441,8 @@ module cmu_union
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      busy_now[half] = epoch_in_flight[half] | (push & (push_root[ROOT_BITS-1] == half[0]));
+      busy_now[half] = epoch_in_flight[half] | (push & (push_root[ROOT_BITS-1] == half[0]))
+          | (second & (second_root[ROOT_BITS-1] == half[0]));
       for (int entry = 0; entry < ENTRIES; entry++) begin
         busy_now[half] = busy_now[half] | (entry_valid[entry] & entry_dirty[entry]
             & !entry_cleaned[entry] & (entry_root[entry][ROOT_BITS-1] == half[0]));
