@@ -518,19 +518,31 @@ module cmu
 
   // Descriptor store write, one cycle after the decision, or later if a walk holds its bank. The
   // set root of the decision goes in the set-root field, where a walk takes it from the set's
-  // head, and the heads of the sets it joined in bits [19:0], the member tree's links.
+  // head, and the heads of the sets it joined in bits [19:0], the member tree's links. A quick
+  // decision makes a set of one record, which is its own set root and has no children.
   logic decided_valid;
   logic [8:0] decided_arrival;
   logic [ROOT_BITS-1:0] decided_root;
   logic [ROOT_BITS-1:0] decided_parent;
   logic [19:0] decided_children;
+  logic quick_valid;
+  logic [8:0] quick_arrival;
+  logic [ROOT_BITS-1:0] quick_root;
+  logic [ROOT_BITS-1:0] quick_parent;
   logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
+  logic [RUN_BITS-1:0] quick_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
   logic [63:0] desc_write_data;
   logic [1:0] desc_write_half;
+  logic quick_write_valid;
+  logic [1:0] quick_write_bank;
+  logic [7:0] quick_write_address;
+  logic [63:0] quick_write_data;
+  logic [1:0] quick_write_half;
+  logic [1:0] desc_room;
 
   // Run fields wait for the decision in a queue of their own, found again by the number the union
   // unit carries with the record, because decisions may pass one another. It holds at most the union
@@ -542,6 +554,7 @@ module cmu
   logic [RUN_INDEX-1:0] run_write;
   logic [RUN_INDEX-1:0] second_tag;
   logic [RUN_INDEX-1:0] decided_tag;
+  logic [RUN_INDEX-1:0] quick_tag;
   logic [RUN_DEPTH-1:0] run_used;
 
   assign second_tag = run_write + 1'b1;
@@ -576,7 +589,8 @@ module cmu
         if ((granted_valid & (run_write == RUN_INDEX'(index)))
             | (second_valid & (second_tag == RUN_INDEX'(index)))) begin
           run_used[index] <= 1'b1;
-        end else if (decided_valid & (decided_tag == RUN_INDEX'(index))) begin
+        end else if ((decided_valid & (decided_tag == RUN_INDEX'(index)))
+            | (quick_valid & (quick_tag == RUN_INDEX'(index)))) begin
           run_used[index] <= 1'b0;
         end
       end
@@ -599,6 +613,7 @@ module cmu
   end
 
   assign decided_run = run_queue[decided_tag];
+  assign quick_run = run_queue[quick_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -607,6 +622,11 @@ module cmu
       desc_write_address <= '0;
       desc_write_data <= '0;
       desc_write_half <= '0;
+      quick_write_valid <= 1'b0;
+      quick_write_bank <= '0;
+      quick_write_address <= '0;
+      quick_write_data <= '0;
+      quick_write_half <= '0;
     end else begin
       desc_write_valid <= decided_valid;
       desc_write_bank <= {decided_root[ROOT_BITS-1], decided_arrival[0]};
@@ -618,6 +638,15 @@ module cmu
       desc_write_data[19:0] <= decided_children;
       desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
       desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
+      quick_write_valid <= quick_valid;
+      quick_write_bank <= {quick_root[ROOT_BITS-1], quick_arrival[0]};
+      quick_write_address <= quick_arrival[8:1];
+      quick_write_data <= '0;
+      quick_write_data[W_SET_ROOT_HI:W_SET_ROOT_LO] <= quick_parent;
+      quick_write_data[W_MEMBER_HI:W_MEMBER_LO] <= quick_root;
+      quick_write_data[W_CUT_HI:W_RLAST_LO] <= quick_run;
+      quick_write_half[0] <= quick_valid & !quick_root[ROOT_BITS-1];
+      quick_write_half[1] <= quick_valid & quick_root[ROOT_BITS-1];
     end
   end
 
@@ -637,6 +666,12 @@ module cmu
     .write_parity(desc_write_bank[0]),
     .write_address(desc_write_address),
     .write_data(desc_write_data),
+    .second_valid(quick_write_valid),
+    .second_half(quick_write_bank[1]),
+    .second_parity(quick_write_bank[0]),
+    .second_address(quick_write_address),
+    .second_data(quick_write_data),
+    .room(desc_room),
     .emit_enable(emit_desc_enable),
     .taken(desc_taken),
     .bank_write(desc_queue_write),
@@ -649,7 +684,8 @@ module cmu
   // records not yet in the union unit or the descriptor store
   logic [1:0] records_in_flight;
 
-  assign records_in_flight = granted_half | second_half | desc_write_half | desc_queue_half;
+  assign records_in_flight = granted_half | second_half | desc_write_half | quick_write_half
+      | desc_queue_half;
   assign merge_busy = union_busy | records_in_flight;
 
   // union unit
@@ -691,6 +727,12 @@ module cmu
     .decided_root(decided_root),
     .decided_parent(decided_parent),
     .decided_children(decided_children),
+    .quick_room(desc_room),
+    .quick_valid(quick_valid),
+    .quick_arrival(quick_arrival),
+    .quick_tag(quick_tag),
+    .quick_root(quick_root),
+    .quick_parent(quick_parent),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),
@@ -895,7 +937,7 @@ module cmu
     end else begin
       links_idle <= link_empty == '1;
       core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !second_valid
-          & !desc_write_valid & desc_queue_empty;
+          & !desc_write_valid & !quick_write_valid & desc_queue_empty;
       top_idle <= links_idle & core_idle;
     end
   end

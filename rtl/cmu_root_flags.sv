@@ -10,6 +10,8 @@ module cmu_root_flags
   input  logic set_enable,
   input  logic [ROOT_BITS-1:0] set_root,
   input  logic [ROOT_BITS-1:0] set_label,
+  input  logic single_enable,
+  input  logic [ROOT_BITS-1:0] single_root,
 
   input  logic [1:0][ROOT_BITS-1:0] lookup_root,
   input  logic [1:0][ROOT_BITS-1:0] lookup_label,
@@ -29,9 +31,11 @@ module cmu_root_flags
 
   assign clear = {{(ROOTS / 2){clear_half[1]}}, {(ROOTS / 2){clear_half[0]}}};
 
+  // The single port sets both bits of a root that is its own label.
   always_comb begin
     for (int index = 0; index < ROOTS; index++) begin
-      root_select[index] = set_enable & (set_root == ROOT_BITS'(index));
+      root_select[index] = (set_enable & (set_root == ROOT_BITS'(index)))
+          | (single_enable & (single_root == ROOT_BITS'(index)));
       label_select[index] = set_enable & (set_label == ROOT_BITS'(index));
     end
   end
@@ -57,8 +61,10 @@ module cmu_root_flags
 
       root_cleared = clear_all | clear_half[lookup_root[port][ROOT_BITS-1]];
       label_cleared = clear_all | clear_half[lookup_label[port][ROOT_BITS-1]];
-      root_set = set_enable & (lookup_root[port] == set_root);
-      label_set = set_enable & ((lookup_label[port] == set_root) | (lookup_label[port] == set_label));
+      root_set = (set_enable & (lookup_root[port] == set_root))
+          | (single_enable & (lookup_root[port] == single_root));
+      label_set = (set_enable & ((lookup_label[port] == set_root) | (lookup_label[port] == set_label)))
+          | (single_enable & (lookup_label[port] == single_root));
       root_valid[port] = !root_cleared & (valid[lookup_root[port]] | root_set
           | (set_enable & (lookup_root[port] == set_label)));
       label_valid[port] = !label_cleared & (valid[lookup_label[port]] | label_set);

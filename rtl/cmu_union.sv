@@ -7,7 +7,9 @@
 // whenever a bank is free, and links wait in a short queue per bank. Each bank's access is chosen
 // a cycle ahead and driven from registers. Every read also looks up the entries and the link
 // queue. Each decision also leaves the heads of the sets it joined with its descriptor, which
-// makes the member tree that emission walks. Up to two records arrive a cycle.
+// makes the member tree that emission walks. Up to two records arrive a cycle, and the record
+// behind the intake queue's head is decided at once when its root is its own label and new to the
+// unit, as a set of one record in an entry of its own.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -42,6 +44,13 @@ module cmu_union
   output logic [ROOT_BITS-1:0] decided_parent,
   output logic [19:0] decided_children,
 
+  input  logic [1:0] quick_room,
+  output logic quick_valid,
+  output logic [8:0] quick_arrival,
+  output logic [4:0] quick_tag,
+  output logic [ROOT_BITS-1:0] quick_root,
+  output logic [ROOT_BITS-1:0] quick_parent,
+
   input  logic [1:0] clear_half,
   input  logic clear_all,
   input  logic [1:0] closed_half,
@@ -66,6 +75,7 @@ module cmu_union
   localparam int LINK_DEPTH = 4;
   localparam int LANES = 4;
   localparam int CLEAN_SPARE = 10;
+  localparam int QUICK_SPARE = 10;
 
   typedef struct packed {
     logic [ROOT_BITS-1:0] root;
@@ -76,6 +86,7 @@ module cmu_union
     logic [8:0] arrival;
     logic [4:0] tag;
     logic cross_flag;
+    logic same;
     logic root_valid;
     logic label_valid;
     logic root_counted;
@@ -164,10 +175,12 @@ module cmu_union
     return (sum[SIZE_BITS+1:SIZE_BITS] != 2'd0) ? '1 : sum[SIZE_BITS-1:0];
   endfunction
 
-  // the record decided in the last cycle
+  // the record decided in the last cycle, and the last quick decision
   logic apply_valid;
   logic [ROOT_BITS-1:0] apply_root;
   logic [ROOT_BITS-1:0] apply_label;
+  logic quick_apply;
+  logic [ROOT_BITS-1:0] quick_apply_root;
 
   // Flags of a pushed record are looked up on entry to the queue and kept up to date there, so that
   // the lookup stays out of the path from the queue head to the window.
@@ -183,6 +196,8 @@ module cmu_union
     .set_enable(apply_valid),
     .set_root(apply_root),
     .set_label(apply_label),
+    .single_enable(quick_apply),
+    .single_root(quick_apply_root),
     .lookup_root({second_root, push_root}),
     .lookup_label({second_label, push_label}),
     .root_valid(push_root_valid),
@@ -198,6 +213,7 @@ module cmu_union
   logic [3:0] queue_base;
   logic [3:0] second_base;
   logic enter;
+  logic quick;
   union_record_t push_record;
   union_record_t second_record;
 
@@ -210,6 +226,7 @@ module cmu_union
     arrival: push_arrival,
     tag: push_tag,
     cross_flag: push_cross,
+    same: push_root == push_label,
     root_valid: push_root_valid[0],
     label_valid: push_label_valid[0],
     root_counted: push_root_counted[0]
@@ -223,6 +240,7 @@ module cmu_union
     arrival: second_arrival,
     tag: second_tag,
     cross_flag: second_cross,
+    same: second_root == second_label,
     root_valid: push_root_valid[1],
     label_valid: push_label_valid[1],
     root_counted: push_root_counted[1]
@@ -233,7 +251,7 @@ module cmu_union
   // count alone.
   assign ready = queue_count < 4'(QUEUE_DEPTH - 2);
   assign ready_second = queue_count < 4'(QUEUE_DEPTH - 3);
-  assign queue_base = queue_count - {3'd0, enter};
+  assign queue_base = queue_count - {3'd0, enter} - {3'd0, quick};
   assign second_base = queue_base + {3'd0, push};
 
   // queued flags follow the sets and clears of the flag array
@@ -246,8 +264,10 @@ module cmu_union
 
       root_cleared = clear_all | clear_half[queue[index].root[ROOT_BITS-1]];
       label_cleared = clear_all | clear_half[queue[index].label[ROOT_BITS-1]];
-      root_set = apply_valid & (queue[index].root == apply_root);
-      label_set = apply_valid & ((queue[index].label == apply_root) | (queue[index].label == apply_label));
+      root_set = (apply_valid & (queue[index].root == apply_root))
+          | (quick_apply & (queue[index].root == quick_apply_root));
+      label_set = (apply_valid & ((queue[index].label == apply_root) | (queue[index].label == apply_label)))
+          | (quick_apply & (queue[index].label == quick_apply_root));
       queue_aged[index] = queue[index];
       queue_aged[index].root_valid = !root_cleared & (queue[index].root_valid | root_set
           | (apply_valid & (queue[index].root == apply_label)));
@@ -256,6 +276,8 @@ module cmu_union
     end
   end
 
+  // The head leaves for the window and the record behind it for a quick decision, so a place moves
+  // up by as many of the two as are leaving from below it.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
@@ -263,14 +285,17 @@ module cmu_union
         queue[index] <= '0;
       end
     end else begin
-      queue_count <= queue_count + {3'd0, push} + {3'd0, second} - {3'd0, enter};
+      queue_count <= queue_count + {3'd0, push} + {3'd0, second} - {3'd0, enter} - {3'd0, quick};
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        int from;
+
+        from = index + int'(enter) + ((index > 0) ? int'(quick) : (enter ? int'(quick) : 0));
         if (push & (queue_base == 4'(index))) begin
           queue[index] <= push_record;
         end else if (second & (second_base == 4'(index))) begin
           queue[index] <= second_record;
-        end else if (enter & (index < QUEUE_DEPTH - 1)) begin
-          queue[index] <= queue_aged[(index + 1) % QUEUE_DEPTH];
+        end else if (from < QUEUE_DEPTH) begin
+          queue[index] <= queue_aged[from % QUEUE_DEPTH];
         end else begin
           queue[index] <= queue_aged[index];
         end
@@ -346,6 +371,8 @@ module cmu_union
   logic [ENTRIES-1:0] rotate_mask;
   logic link_room;
   logic spare;
+  logic quick_spare;
+  logic [ENTRIES-1:0] quick_entry;
 
   function automatic logic side_ready(input side_t value);
     return (value.state == SIDE_FRESH) | (value.state == SIDE_DONE) | (value.state == SIDE_WORD);
@@ -397,14 +424,118 @@ module cmu_union
     // The victim is a free or clean entry, taken in round-robin order from the entry after the
     // last victim. The mask covers the entries from there up, and the first candidate of the masked
     // copy wins over the first of all. It is used only when neither side hits an entry, so it is
-    // picked from flops without the hits.
-    victim_candidates = ~(entry_valid & entry_dirty);
+    // picked from flops without the hits. The quick decision's entry is left out while quick
+    // decisions may go.
+    victim_candidates = ~(entry_valid & entry_dirty) & ~(quick_spare ? quick_entry : '0);
     victim_pick = first_one({victim_candidates, victim_candidates & rotate_mask});
     victim = victim_pick[ENTRIES-1:0] | victim_pick[2*ENTRIES-1:ENTRIES];
 
     target = (parent_hits != '0) ? parent_hits : (child_hits != '0) ? child_hits : victim;
     drop = (parent_hits != '0) ? child_hits : '0;
   end
+
+  // quick decision
+  // The record behind the queue head is decided at once when its root is its own label, is not
+  // valid and is held by no record ahead of it, in the queue head, the window or either apply
+  // stage. It takes the entry picked for it in the last cycle, which must still be free or clean
+  // and not hit by the head. Everything here starts from flops, and none of it waits for the head's
+  // decision.
+  logic quick_candidate;
+  logic quick_followed;
+  logic quick_entry_free;
+  logic quick_entry_hit;
+  union_record_t quick_record;
+  set_data_t quick_data;
+
+  assign quick_record = queue[1];
+
+  always_comb begin
+    quick_followed = (queue[0].root == quick_record.root) | (queue[0].label == quick_record.root)
+        | (apply_valid & ((apply_root == quick_record.root) | (apply_label == quick_record.root)))
+        | (quick_apply & (quick_apply_root == quick_record.root));
+    for (int index = 0; index < SLOTS; index++) begin
+      if (slot_valid[index] & ((side[2 * index].root == quick_record.root)
+          | (side[2 * index + 1].root == quick_record.root))) begin
+        quick_followed = 1'b1;
+      end
+    end
+    quick_candidate = (queue_count >= 4'd2) & quick_record.same & !quick_record.root_valid
+        & !quick_followed;
+    quick_entry_free = (quick_entry != '0) & ((quick_entry & entry_valid & entry_dirty) == '0);
+    quick_entry_hit = (quick_entry & (root_hits | label_hits)) != '0;
+    quick = quick_candidate & quick_spare & quick_room[quick_record.arrival[0]] & quick_entry_free
+        & !quick_entry_hit;
+
+    quick_data.rank = '0;
+    quick_data.sum.parity = quick_record.parity;
+    quick_data.sum.boundary = quick_record.boundary;
+    quick_data.sum.size = quick_record.size;
+    quick_data.newest = quick_record.arrival;
+  end
+
+  // The next quick entry is picked from the free entries, else the clean ones, from the top down,
+  // leaving out this cycle's victim and quick entry.
+  logic [ENTRIES-1:0] quick_free;
+  logic [ENTRIES-1:0] quick_clean;
+  logic [ENTRIES-1:0] quick_pool;
+  logic [ENTRIES-1:0] quick_reversed;
+  logic [2*ENTRIES-1:0] quick_pick;
+  logic [ENTRIES-1:0] quick_next;
+
+  always_comb begin
+    quick_free = ~entry_valid & ~victim & ~quick_entry;
+    quick_clean = ~(entry_valid & entry_dirty) & ~victim & ~quick_entry;
+    quick_pool = (quick_free != '0) ? quick_free : quick_clean;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      quick_reversed[entry] = quick_pool[ENTRIES - 1 - entry];
+    end
+    quick_pick = first_one({{ENTRIES{1'b0}}, quick_reversed});
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      quick_next[entry] = quick_pick[ENTRIES - 1 - entry];
+    end
+  end
+
+  // A clean entry taken by a quick decision hands its set word to the sides that hold its root in
+  // the next cycle, as the victim of a decision does.
+  logic quick_spill;
+  logic [ROOT_BITS-1:0] quick_spill_root;
+  set_data_t quick_spill_data;
+  logic [8:0] quick_apply_arrival;
+  logic [4:0] quick_apply_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quick_entry <= '0;
+      quick_spill <= 1'b0;
+      quick_spill_root <= '0;
+      quick_spill_data <= '0;
+      quick_apply <= 1'b0;
+      quick_apply_root <= '0;
+      quick_apply_arrival <= '0;
+      quick_apply_tag <= '0;
+    end else begin
+      quick_entry <= quick_next;
+      quick_spill <= quick & ((quick_entry & entry_valid) != '0);
+      quick_spill_root <= '0;
+      quick_spill_data <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (quick_entry[entry]) begin
+          quick_spill_root <= entry_root[entry];
+          quick_spill_data <= entry_data[entry];
+        end
+      end
+      quick_apply <= quick;
+      quick_apply_root <= quick_record.root;
+      quick_apply_arrival <= quick_record.arrival;
+      quick_apply_tag <= quick_record.tag;
+    end
+  end
+
+  assign quick_valid = quick_apply;
+  assign quick_arrival = quick_apply_arrival;
+  assign quick_tag = quick_apply_tag;
+  assign quick_root = quick_apply_root;
+  assign quick_parent = quick_apply_root;
 
   logic victim_evict;
   logic [ROOT_BITS-1:0] victim_root;
@@ -519,6 +650,9 @@ module cmu_union
     if (spill_now & (root_node == spill_root)) begin
       head_root_data = target_data;
     end
+    if (quick_spill & (root_node == quick_spill_root)) begin
+      head_root_data = quick_spill_data;
+    end
     if (root_hits != '0) begin
       head_root_data = root_entry_data;
     end
@@ -529,6 +663,9 @@ module cmu_union
     head_label_data = side[1].word;
     if (spill_now & (label_node == spill_root)) begin
       head_label_data = target_data;
+    end
+    if (quick_spill & (label_node == quick_spill_root)) begin
+      head_label_data = quick_spill_data;
     end
     if (label_hits != '0) begin
       head_label_data = label_entry_data;
@@ -589,7 +726,8 @@ module cmu_union
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      epoch_in_flight[half] = apply_valid & (apply_root[ROOT_BITS-1] == half[0]);
+      epoch_in_flight[half] = (apply_valid & (apply_root[ROOT_BITS-1] == half[0]))
+          | (quick_apply & (quick_apply_root[ROOT_BITS-1] == half[0]));
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
             | ((queue_count > 4'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
@@ -627,8 +765,10 @@ module cmu_union
 
   assign drain_sure = access_drain & parent_held;
 
-  // Entries that the last decision wrote, registered apart from apply_target to keep them off the
-  // decided record's flag, which fans out across the unit.
+  // Entries that the last decision or quick decision wrote, registered apart from apply_target to
+  // keep them off the decided record's flag, which fans out across the unit. A quick decision can
+  // take a free entry whose old root a registered lookup still matches, so its entry is left out
+  // of those lookups as well.
   logic [ENTRIES-1:0] entry_written;
   logic entry_wrote;
 
@@ -739,11 +879,13 @@ module cmu_union
   always_ff @(posedge clk) begin
     if (reset) begin
       spare <= 1'b0;
+      quick_spare <= 1'b0;
       clean_urgent <= 1'b0;
       clean_early <= 1'b0;
       bank_urgent <= '0;
     end else begin
       spare <= spare_count >= 5'd4;
+      quick_spare <= spare_count >= 5'(QUICK_SPARE);
       clean_urgent <= spare_count < 5'd5;
       clean_early <= spare_count <= 5'(CLEAN_SPARE);
       bank_urgent <= '0;
@@ -1076,7 +1218,7 @@ module cmu_union
           hop_match[lane][entry] <= data_match[lane][entry];
         end
       end
-      entry_written <= fire ? target : '0;
+      entry_written <= (fire ? target : '0) | (quick ? quick_entry : '0);
       entry_wrote <= fire & (target != '0);
     end
   end
@@ -1163,6 +1305,11 @@ module cmu_union
         side_next[index].node = spill_root;
         side_next[index].word = target_data;
       end
+      if (quick_spill & has_node(side[index].state) & (effective == quick_spill_root)) begin
+        side_next[index].state = SIDE_DONE;
+        side_next[index].node = quick_spill_root;
+        side_next[index].word = quick_spill_data;
+      end
       if (fire & (((side[index].state == SIDE_FOLLOW)
           & ((side[index].root == side[0].root) | (side[index].root == side[1].root)))
           | (has_node(side[index].state) & ((effective == root_node) | (effective == label_node))))) begin
@@ -1194,7 +1341,8 @@ module cmu_union
       end
       enter_last[half] = apply_valid & ((enter_root[half] == apply_root) | (enter_root[half] == apply_label));
       enter_valid[half] = ((half == 0) ? lookup_root_valid : lookup_label_valid)
-          | enter_follow[half] | enter_last[half];
+          | enter_follow[half] | enter_last[half]
+          | (quick_apply & (enter_root[half] == quick_apply_root));
       enter_entry[half] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_valid[entry] & (entry_root[entry] == enter_root[half])) begin
@@ -1207,7 +1355,8 @@ module cmu_union
   end
 
   always_comb begin
-    enter_counted = lookup_root_counted | (apply_valid & (queue[0].root == apply_root));
+    enter_counted = lookup_root_counted | (apply_valid & (queue[0].root == apply_root))
+        | (quick_apply & (queue[0].root == quick_apply_root));
     for (int index = 0; index < SLOTS; index++) begin
       if (slot_valid[index] & (queue[0].root == side[2 * index].root)) begin
         enter_counted = 1'b1;
@@ -1235,6 +1384,11 @@ module cmu_union
       if (spill_now & has_node(enter_side[half].state) & (enter_side[half].node == spill_root)) begin
         enter_side[half].state = SIDE_DONE;
         enter_side[half].word = target_data;
+      end
+      if (quick_spill & has_node(enter_side[half].state)
+          & (enter_side[half].node == quick_spill_root)) begin
+        enter_side[half].state = SIDE_DONE;
+        enter_side[half].word = quick_spill_data;
       end
       if (fire & (((enter_side[half].state == SIDE_FOLLOW)
           & ((enter_root[half] == side[0].root) | (enter_root[half] == side[1].root)))
@@ -1267,6 +1421,11 @@ module cmu_union
       next.state = SIDE_DONE;
       next.node = spill_root;
       next.word = target_data;
+    end
+    if (quick_spill & has_node(value.state) & (value.node == quick_spill_root)) begin
+      next.state = SIDE_DONE;
+      next.node = quick_spill_root;
+      next.word = quick_spill_data;
     end
     if (fire & has_node(value.state) & ((value.node == root_node) | (value.node == label_node))) begin
       next.state = SIDE_DONE;
@@ -1376,6 +1535,10 @@ module cmu_union
         entry_valid[entry] <= 1'b1;
         entry_dirty[entry] <= 1'b1;
         entry_root[entry] <= parent;
+      end else if (quick & quick_entry[entry]) begin
+        entry_valid[entry] <= 1'b1;
+        entry_dirty[entry] <= 1'b1;
+        entry_root[entry] <= quick_record.root;
       end else if ((fire & drop[entry]) | clear_entries[entry]) begin
         entry_valid[entry] <= 1'b0;
         entry_dirty[entry] <= 1'b0;
@@ -1389,6 +1552,8 @@ module cmu_union
         entry_data[entry] <= '0;
       end else if (apply_valid & apply_target[entry]) begin
         entry_data[entry] <= next_data;
+      end else if (quick & quick_entry[entry]) begin
+        entry_data[entry] <= quick_data;
       end
     end
   end
