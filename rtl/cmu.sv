@@ -390,6 +390,7 @@ module cmu
   logic granted_epoch;
   logic [1:0] granted_half;
   logic [8:0] granted_arrival;
+  logic [CUTS-1:0] second_request;
   logic [CUTS-1:0] grant_second;
   logic grant_second_valid;
   logic [2:0] grant_second_cut;
@@ -442,6 +443,7 @@ module cmu
     .grant_half(granted_half),
     .grant_epoch(granted_epoch),
     .grant_arrival(granted_arrival),
+    .second_request(second_request),
     .second_half(second_half),
     .second_epoch(second_epoch),
     .second_arrival(second_arrival),
@@ -461,7 +463,7 @@ module cmu
     .enable(union_ready & run_room),
     .enable_second(union_ready_second & run_room_second),
     .request(record_request),
-    .request_second(record_request),
+    .request_second(second_request),
     .first(oldest_heads),
     .record(head_record),
     .grant(grant),

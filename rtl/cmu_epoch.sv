@@ -22,6 +22,7 @@ module cmu_epoch
   input  logic [1:0] grant_half,
   input  logic grant_epoch,
   output logic [8:0] grant_arrival,
+  output logic [CUTS-1:0] second_request,
   input  logic [1:0] second_half,
   input  logic second_epoch,
   output logic [8:0] second_arrival,
@@ -52,8 +53,8 @@ module cmu_epoch
   // descriptor numbers
   // count runs on over the windows of a half, window_base is where the half's window began, and
   // walk_base where the window still being walked began. A half whose numbers have come within
-  // eight of the walked window's first one takes nothing more from the links: the block is a cycle
-  // old and two cycles of two grants may be in flight behind it.
+  // four of the walked window's first one takes nothing more from the links: the block is a cycle
+  // old and three grants may be in flight behind it.
   logic [9:0] window_base [2];
   logic [9:0] walk_base [2];
   logic [1:0] walk_held;
@@ -67,18 +68,28 @@ module cmu_epoch
   logic [CUTS-1:0] half_blocked [2];
   logic [CUTS-1:0] blocked;
 
+  // A second grant a cycle can put two more numbers in flight each cycle, so the second grant of a
+  // half stops eight numbers earlier, and the first grants in flight are single again by the time
+  // the half is full.
+  logic [1:0] half_near;
+  logic [1:0] second_blocked;
+
   always_comb begin
-    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd504);
-    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd504);
+    half_full[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd508);
+    half_full[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd508);
+    half_near[0] = walk_held[0] & (count[0] - walk_base[0] >= 10'd500);
+    half_near[1] = walk_held[1] & (count[1] - walk_base[1] >= 10'd500);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       half_blocked[0] <= '0;
       half_blocked[1] <= '0;
+      second_blocked <= '0;
     end else begin
       half_blocked[0] <= {CUTS{(state[0] == EMITTING) | half_full[0]}} | closed[0];
       half_blocked[1] <= {CUTS{(state[1] == EMITTING) | half_full[1]}} | closed[1];
+      second_blocked <= half_near;
     end
   end
 
@@ -89,6 +100,8 @@ module cmu_epoch
   end
 
   assign record_request = head_valid & ~head_marker & ~blocked;
+  assign second_request = record_request & ~(head_epoch & {CUTS{second_blocked[1]}})
+      & ~(~head_epoch & {CUTS{second_blocked[0]}});
   assign marker_take = head_valid & head_marker & ~blocked;
 
   // starts and closes per half
