@@ -390,12 +390,23 @@ module cmu
   logic [1:0] granted_half;
   logic [9:0] granted_number;
   logic [9:0] second_number;
+  logic [CUTS-1:0] second_request;
+  logic [CUTS-1:0] grant_second;
+  logic grant_second_valid;
+  logic [2:0] grant_second_cut;
+  logic [RECORD_BITS-1:0] grant_second_record;
+  logic second_valid;
+  logic [2:0] second_cut;
+  logic [RECORD_BITS-1:0] second_record;
+  logic [1:0] second_half;
   logic [1:0] clear_half;
   logic [1:0] closed_half;
   logic [1:0] merge_busy;
   logic [1:0] union_busy;
   logic union_ready;
+  logic union_ready_second;
   logic run_room;
+  logic run_room_second;
   logic union_idle;
   logic [1:0] emit_released;
   logic [1:0] emit_done;
@@ -404,7 +415,8 @@ module cmu
   logic epoch_idle;
   logic oldest_half;
 
-  assign head_take = grant | marker_take;
+  assign head_take = grant | grant_second | marker_take;
+  assign second_request = record_request;
 
   // Links whose head belongs to the oldest merging window, a cycle old, so that the arbiter's
   // preference starts from flops beside it. A stale bit only changes which link goes first.
@@ -427,7 +439,7 @@ module cmu
     .record_request(record_request),
     .marker_take(marker_take),
     .grant_half(granted_half),
-    .second_half(2'b00),
+    .second_half(second_half),
     .grant_number(granted_number),
     .second_number(second_number),
     .clear_half(clear_half),
@@ -443,27 +455,40 @@ module cmu
 
   cmu_arbiter u_arbiter (
     .enable(union_ready & run_room),
+    .enable_second(union_ready_second & run_room_second),
     .request(record_request),
+    .request_second(second_request),
     .first(oldest_heads),
     .record(head_record),
     .grant(grant),
     .grant_valid(grant_valid),
     .grant_cut(grant_cut),
-    .grant_record(grant_record)
+    .grant_record(grant_record),
+    .grant_second(grant_second),
+    .grant_second_valid(grant_second_valid),
+    .grant_second_cut(grant_second_cut),
+    .grant_second_record(grant_second_record)
   );
 
-  // The granted record is registered before anything uses it, because the heads lie along the
-  // whole link channel and the arbitration takes most of the cycle. The epoch control counts it and
-  // gives its descriptor number in the next cycle.
+  // The granted records are registered before anything uses them, because the heads lie along the
+  // whole link channel and the arbitration takes most of the cycle. The epoch control counts them
+  // and gives their descriptor numbers in the next cycle, the second record the number after the
+  // first.
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= 1'b0;
       granted_cut <= '0;
       granted_record <= '0;
+      second_valid <= 1'b0;
+      second_cut <= '0;
+      second_record <= '0;
     end else begin
       granted_valid <= grant_valid;
       granted_cut <= grant_cut;
       granted_record <= grant_record;
+      second_valid <= grant_second_valid;
+      second_cut <= grant_second_cut;
+      second_record <= grant_second_record;
     end
   end
 
@@ -474,9 +499,12 @@ module cmu
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_half <= '0;
+      second_half <= '0;
     end else begin
       granted_half[0] <= grant_valid & !grant_record[R_ROOT_HI];
       granted_half[1] <= grant_valid & grant_record[R_ROOT_HI];
+      second_half[0] <= grant_second_valid & !grant_second_record[R_ROOT_HI];
+      second_half[1] <= grant_second_valid & grant_second_record[R_ROOT_HI];
     end
   end
 
@@ -486,54 +514,84 @@ module cmu
   // head, and the numbers of the heads of the sets it joined in bits [19:0], the member tree's
   // links. Bit 9 of both roots is the window's epoch, which the emitter knows, so those two bits
   // carry the children's valid flags instead. The walk then takes a child's presence from a single
-  // bit of the read data.
+  // bit of the read data. A quick decision makes a set of one record, which is its own set root and
+  // has no children.
   logic decided_valid;
   logic [9:0] decided_number;
   logic [ROOT_BITS-1:0] decided_root;
   logic [ROOT_BITS-1:0] decided_parent;
   logic [21:0] decided_children;
+  logic quick_valid;
+  logic [9:0] quick_number;
+  logic [ROOT_BITS-1:0] quick_root;
+  logic [ROOT_BITS-1:0] quick_parent;
   logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
+  logic [RUN_BITS-1:0] quick_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
   logic [63:0] desc_write_data;
   logic [1:0] desc_write_half;
+  logic quick_write_valid;
+  logic [1:0] quick_write_bank;
+  logic [7:0] quick_write_address;
+  logic [63:0] quick_write_data;
+  logic [1:0] quick_write_half;
+  logic [3:0] desc_room;
 
   // Run fields wait for the decision in a queue of their own, found again by the number the union
   // unit carries with the record, because decisions may pass one another. It holds at most the union
-  // unit's queue, window, head and apply stage.
-  localparam int RUN_DEPTH = 16;
+  // unit's queue, window, head and apply stage, and the two grants in the registers before it.
+  localparam int RUN_DEPTH = 32;
+  localparam int RUN_INDEX = $clog2(RUN_DEPTH);
 
   logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
-  logic [$clog2(RUN_DEPTH)-1:0] run_write;
-  logic [$clog2(RUN_DEPTH)-1:0] decided_tag;
+  logic [RUN_INDEX-1:0] run_write;
+  logic [RUN_INDEX-1:0] second_tag;
+  logic [RUN_INDEX-1:0] decided_tag;
+  logic [RUN_INDEX-1:0] quick_tag;
   logic [RUN_DEPTH-1:0] run_used;
+
+  assign second_tag = run_write + 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_write <= '0;
-    end else if (granted_valid) begin
-      run_write <= run_write + 1'b1;
+    end else begin
+      run_write <= run_write + RUN_INDEX'(granted_valid) + RUN_INDEX'(second_valid);
     end
   end
 
   // A record that waits for a long find can be passed by many others, so the arbiter waits while
-  // one of the next four places still holds a record's fields. The flag is a cycle old, which the
-  // four places cover: two grants can land before it changes.
+  // one of the places that the grants in flight and its own grants may take still holds a
+  // record's fields. The flags are a cycle old, so up to four grants can land before they change,
+  // and the first grant looks at five places, the second at six.
+  logic [RUN_DEPTH-1:0] run_ahead;
+
+  always_comb begin
+    for (int index = 0; index < RUN_DEPTH; index++) begin
+      run_ahead[index] = run_used[RUN_INDEX'(run_write + RUN_INDEX'(index))];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       run_used <= '0;
       run_room <= 1'b0;
+      run_room_second <= 1'b0;
     end else begin
       for (int index = 0; index < RUN_DEPTH; index++) begin
-        if (granted_valid & (run_write == $clog2(RUN_DEPTH)'(index))) begin
+        if ((granted_valid & (run_write == RUN_INDEX'(index)))
+            | (second_valid & (second_tag == RUN_INDEX'(index)))) begin
           run_used[index] <= 1'b1;
-        end else if (decided_valid & (decided_tag == $clog2(RUN_DEPTH)'(index))) begin
+        end else if ((decided_valid & (decided_tag == RUN_INDEX'(index)))
+            | (quick_valid & (quick_tag == RUN_INDEX'(index)))) begin
           run_used[index] <= 1'b0;
         end
       end
-      run_room <= !(run_used[run_write + 2'd1] | run_used[run_write + 2'd2] | run_used[run_write + 2'd3]);
+      run_room <= run_ahead[4:0] == '0;
+      run_room_second <= run_ahead[5:0] == '0;
     end
   end
 
@@ -543,9 +601,15 @@ module cmu
           granted_record[R_GFIRST_HI:R_GFIRST_LO], granted_record[R_GLAST_HI:R_GLAST_LO],
           granted_record[R_RFIRST_HI:R_RFIRST_LO], granted_record[R_RLAST_HI:R_RLAST_LO]};
     end
+    if (second_valid) begin
+      run_queue[second_tag] <= {second_cut, second_record[R_SIDE],
+          second_record[R_GFIRST_HI:R_GFIRST_LO], second_record[R_GLAST_HI:R_GLAST_LO],
+          second_record[R_RFIRST_HI:R_RFIRST_LO], second_record[R_RLAST_HI:R_RLAST_LO]};
+    end
   end
 
   assign decided_run = run_queue[decided_tag];
+  assign quick_run = run_queue[quick_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -554,6 +618,11 @@ module cmu
       desc_write_address <= '0;
       desc_write_data <= '0;
       desc_write_half <= '0;
+      quick_write_valid <= 1'b0;
+      quick_write_bank <= '0;
+      quick_write_address <= '0;
+      quick_write_data <= '0;
+      quick_write_half <= '0;
     end else begin
       desc_write_valid <= decided_valid;
       desc_write_bank <= decided_number[1:0];
@@ -567,6 +636,17 @@ module cmu
       desc_write_data[9:0] <= decided_children[10] ? decided_children[9:0] : 10'h3FF;
       desc_write_half[0] <= decided_valid & !decided_root[ROOT_BITS-1];
       desc_write_half[1] <= decided_valid & decided_root[ROOT_BITS-1];
+      quick_write_valid <= quick_valid;
+      quick_write_bank <= quick_number[1:0];
+      quick_write_address <= quick_number[9:2];
+      quick_write_data[W_SET_ROOT_HI] <= 1'b0;
+      quick_write_data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] <= quick_parent[ROOT_BITS-2:0];
+      quick_write_data[W_MEMBER_HI] <= 1'b0;
+      quick_write_data[W_MEMBER_HI-1:W_MEMBER_LO] <= quick_root[ROOT_BITS-2:0];
+      quick_write_data[W_CUT_HI:W_RLAST_LO] <= quick_run;
+      quick_write_data[19:0] <= '1;
+      quick_write_half[0] <= quick_valid & !quick_root[ROOT_BITS-1];
+      quick_write_half[1] <= quick_valid & quick_root[ROOT_BITS-1];
     end
   end
 
@@ -581,11 +661,12 @@ module cmu
   cmu_desc_writes u_desc_writes (
     .clk(clk),
     .reset(reset),
-    .write_valid({1'b0, desc_write_valid}),
-    .write_half({1'b0, desc_write_half[1]}),
-    .write_bank({2'd0, desc_write_bank}),
-    .write_address({8'd0, desc_write_address}),
-    .write_data({64'd0, desc_write_data}),
+    .write_valid({quick_write_valid, desc_write_valid}),
+    .write_half({quick_write_half[1], desc_write_half[1]}),
+    .write_bank({quick_write_bank, desc_write_bank}),
+    .write_address({quick_write_address, desc_write_address}),
+    .write_data({quick_write_data, desc_write_data}),
+    .room(desc_room),
     .emit_enable(emit_desc_enable),
     .taken(desc_taken),
     .bank_write(desc_queue_write),
@@ -598,7 +679,8 @@ module cmu
   // records not yet in the union unit or the descriptor store
   logic [1:0] records_in_flight;
 
-  assign records_in_flight = granted_half | desc_write_half | desc_queue_half;
+  assign records_in_flight = granted_half | second_half | desc_write_half | quick_write_half
+      | desc_queue_half;
   assign merge_busy = union_busy | records_in_flight;
 
   // union unit
@@ -623,13 +705,29 @@ module cmu
     .push_arrival(granted_number),
     .push_tag(run_write),
     .push_cross(granted_record[R_CROSS]),
+    .second(second_valid),
+    .second_root(second_record[R_ROOT_HI:R_ROOT_LO]),
+    .second_label(second_record[R_LABEL_HI:R_LABEL_LO]),
+    .second_parity(second_record[R_PARITY]),
+    .second_boundary(second_record[R_BOUNDARY]),
+    .second_size(second_record[R_SIZE_HI:R_SIZE_LO]),
+    .second_arrival(second_number),
+    .second_tag(second_tag),
+    .second_cross(second_record[R_CROSS]),
     .ready(union_ready),
+    .ready_second(union_ready_second),
     .decided_valid(decided_valid),
     .decided_arrival(decided_number),
     .decided_tag(decided_tag),
     .decided_root(decided_root),
     .decided_parent(decided_parent),
     .decided_children(decided_children),
+    .quick_room(desc_room),
+    .quick_valid(quick_valid),
+    .quick_arrival(quick_number),
+    .quick_tag(quick_tag),
+    .quick_root(quick_root),
+    .quick_parent(quick_parent),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),
@@ -832,8 +930,8 @@ module cmu
       top_idle <= 1'b0;
     end else begin
       links_idle <= link_empty == '1;
-      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !desc_write_valid
-          & desc_queue_empty;
+      core_idle <= epoch_idle & union_idle & emit_idle & !granted_valid & !second_valid
+          & !desc_write_valid & !quick_write_valid & desc_queue_empty;
       top_idle <= links_idle & core_idle;
     end
   end

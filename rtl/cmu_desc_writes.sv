@@ -6,9 +6,11 @@
 // bank's write enable waits for the walks. Every write enters the queue, and one that went is taken
 // off a cycle later, while the next one is offered. A queue that fills takes its bank back from
 // the walks with a registered flag, so with one write a bank a cycle it never overflows and the
-// decisions never wait.
+// decisions never wait. The second port's write, a quick decision, is chosen only while its bank
+// has nothing queued (room), a cycle before it arrives. One write may land on that bank meanwhile
+// and two in the cycle after, so a queue holds up to four.
 module cmu_desc_writes #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 4
 ) (
   input  logic clk,
   input  logic reset,
@@ -19,6 +21,7 @@ module cmu_desc_writes #(
   input  logic [1:0][7:0] write_address,
   input  logic [1:0][63:0] write_data,
 
+  output logic [3:0] room,
   input  logic [3:0] emit_enable,
   output logic [3:0] taken,
 
@@ -58,6 +61,7 @@ module cmu_desc_writes #(
         push[bank][port] = write_valid[port] & (write_bank[port] == bank[1:0]);
       end
       queued = count[bank] > COUNT_BITS'(sent[bank]);
+      room[bank] = !queued;
       offered = queued ? (sent[bank] ? queue[bank][1] : queue[bank][0])
           : push[bank][0] ? incoming[0] : incoming[1];
       bank_address[bank] = offered.address;
