@@ -252,6 +252,15 @@ kept)                           route                                           
 top, register Vt       39751b7  ECO       +0.4     0          +4.8    --        0      70,559 instances;
 swaps in the ECO                                                                       12 registers to SLVT
 stage                                                                                  (runs above repeated)
+top, three-window      8195088  place     +1.6     0          -5.9    --        --     64,983 cells at
+stores on the current                                                                  synthesis
+flow
+top, descriptor ring   8cc39ef  place     -43.1    -0.54 ns   -5.0    --        --     66,811 cells at
+and overlapped                                                                         synthesis
+emission
+top, with two          2160dc1  place     --       --         --      --        --     85,519 cells at
+decisions a cycle                                                                      synthesis; detailed
+                                                                                       placement failed
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

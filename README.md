@@ -168,16 +168,23 @@ Open items
   171 at 16 sites) and its dense windows (60% of runs joining an earlier
   cluster) 284 (183), so `test=throughput` fails and sign-off does not
   judge coverage and mutants. Its throughput windows take 269 cycles at
-  the result port (172 at 16 sites). A ring of three windows in the
-  stores, which releases a window's half of the parent store once the
-  emitter has read its used roots, and reads shared between the union
-  unit's sides (commits 5803ede to e653241, kept in the history by
-  f8d7b6c) brought the bench to 269, 273 and 275 cycles (171, 172 and 175
-  at 16 sites) with the registered bank accesses, but the top then missed
-  setup at placement by 33.1 to 368.7 ps or failed to legalize, with the
-  core reset's distribution among the worst paths, so they are not in the
-  RTL (runs/throughput.rst, "Three windows in the stores" and "Shared
-  reads and early moves").
+  the result port (172 at 16 sites), and `tests/rate/run.sh` reads 265.9
+  to 287.8 cycles a window at 25 sites and 170.3 to 185.2 at 16 over join
+  shares of 8 to 90%. An RTL with three windows in the stores, one
+  descriptor number ring, emission overlapping window boundaries and two
+  union decisions a cycle (commit 2160dc1, kept in the history by a merge
+  without its changes) meets the rate on every share at 16, 25 and 32
+  sites and passes all twelve bench runs, but synthesizes to 85,519 cells
+  with the macros and fails detailed placement on the committed
+  floorplan, whose die cannot grow, so it is not in the top's RTL
+  (runs/throughput.rst, "Two decisions a cycle, one descriptor ring and
+  overlapped emission").
+- The union unit of the laid-out RTL has a race: a side that follows a
+  link onto a node relinked by the same cycle's decision keeps the node,
+  and a read issued before the decision can hand it the old set word. No
+  bench run or rate stream shows it on this RTL; with the descriptor ring
+  one stream at 32 sites gave wrong words. The mend (commit dbd79dc) is
+  part of the RTL above and not of the top's.
 - The top's cells at synthesis are 60,005, buffers and ties aside,
   against at most 45,000 (1.5 times the plan's 30,000); they were 44,576
   at release 1.0. The rate rework grew the union unit and the emitter,
