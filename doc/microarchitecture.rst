@@ -205,14 +205,18 @@ Top
 
 * Descriptor writes: a decision's descriptor is registered a cycle after
   the decision and offered to its bank from flops. A walk goes first, and
-  the write then waits in a queue of three for its bank. A queue that holds
-  two writes at the end of a cycle takes its bank back from the walks in the
-  next cycle with a registered flag, so with at most one write a bank a
-  cycle it never overflows and the decisions never wait. The queues take
-  two writes a cycle, the second one behind the first when both are for the
-  same bank. Two writes to one bank in a cycle, repeated over a few cycles,
-  can overflow a queue, which consecutive numbers never do. The top ties
-  the second port off, because the arbiter grants one record a cycle.
+  a write it blocks waits in a pool of seven entries, four for decisions
+  and three for quick decisions, whose descriptors have no children and
+  are kept as their two roots and run fields. Every
+  registered write takes an entry, which is let go a cycle later if the
+  write went. The pool writes one waiting entry back a cycle on a shared
+  bus, beside the walks. When the decisions' entries hold three writes,
+  counting the one registered, the next write back is picked a cycle ahead
+  and takes its bank from the walks with a registered flag, so those four
+  entries never overflow and the decisions never wait. Quick decisions
+  wait while their entries hold a write, counting the one registered,
+  because two more can be on their way, and their writes always go
+  through the pool.
 * Valid and counted bits: 2 x 512 of each, in flops. An epoch's half is
   cleared by a registered strobe in the cycle after the half starts merging
   (lookups of that half read clear in that cycle), by reset and after BIST.

@@ -536,7 +536,9 @@ module cmu
   logic quick_write_valid;
   logic [1:0] quick_write_bank;
   logic [7:0] quick_write_address;
-  logic [63:0] quick_write_data;
+  logic [ROOT_BITS-2:0] quick_write_root;
+  logic [ROOT_BITS-2:0] quick_write_parent;
+  logic [RUN_BITS-1:0] quick_write_run;
   logic [1:0] quick_write_half;
   logic [3:0] desc_room;
 
@@ -621,7 +623,9 @@ module cmu
       quick_write_valid <= 1'b0;
       quick_write_bank <= '0;
       quick_write_address <= '0;
-      quick_write_data <= '0;
+      quick_write_root <= '0;
+      quick_write_parent <= '0;
+      quick_write_run <= '0;
       quick_write_half <= '0;
     end else begin
       desc_write_valid <= decided_valid;
@@ -639,12 +643,9 @@ module cmu
       quick_write_valid <= quick_valid;
       quick_write_bank <= quick_number[1:0];
       quick_write_address <= quick_number[9:2];
-      quick_write_data[W_SET_ROOT_HI] <= 1'b0;
-      quick_write_data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] <= quick_parent[ROOT_BITS-2:0];
-      quick_write_data[W_MEMBER_HI] <= 1'b0;
-      quick_write_data[W_MEMBER_HI-1:W_MEMBER_LO] <= quick_root[ROOT_BITS-2:0];
-      quick_write_data[W_CUT_HI:W_RLAST_LO] <= quick_run;
-      quick_write_data[19:0] <= '1;
+      quick_write_root <= quick_root[ROOT_BITS-2:0];
+      quick_write_parent <= quick_parent[ROOT_BITS-2:0];
+      quick_write_run <= quick_run;
       quick_write_half[0] <= quick_valid & !quick_root[ROOT_BITS-1];
       quick_write_half[1] <= quick_valid & quick_root[ROOT_BITS-1];
     end
@@ -665,7 +666,10 @@ module cmu
     .write_half({quick_write_half[1], desc_write_half[1]}),
     .write_bank({quick_write_bank, desc_write_bank}),
     .write_address({quick_write_address, desc_write_address}),
-    .write_data({quick_write_data, desc_write_data}),
+    .write_data(desc_write_data),
+    .quick_root(quick_write_root),
+    .quick_parent(quick_write_parent),
+    .quick_run(quick_write_run),
     .room(desc_room),
     .emit_enable(emit_desc_enable),
     .taken(desc_taken),

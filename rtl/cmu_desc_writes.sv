@@ -1,16 +1,15 @@
 // Descriptor writes that wait for their bank.
 // A window's descriptors spread over all four banks, so the writes of the windows being merged
-// meet the walks of the window being emitted on every bank. The walk goes first, and the write
-// waits in a short queue of its bank. The write offered is the oldest one not yet sent, from the
-// queue or else one of those just registered, so the write port is driven from flops and only the
-// bank's write enable waits for the walks. Every write enters the queue, and one that went is taken
-// off a cycle later, while the next one is offered. A queue that fills takes its bank back from
-// the walks with a registered flag, so with one write a bank a cycle it never overflows and the
-// decisions never wait. The second port's write, a quick decision, is chosen only while its bank
-// has nothing queued (room), a cycle before it arrives. One write may land on that bank meanwhile
-// and two in the cycle after, so a queue holds up to four.
-module cmu_desc_writes #(
-  parameter int DEPTH = 4
+// meet the walks of the window being emitted on every bank. A decision's write goes to its bank in
+// the cycle after it is registered unless a walk reads there, and every write takes an entry of a
+// small pool, let go a cycle later if the write went. Each cycle the pool writes one waiting entry
+// back beside the walks, and takes the entry's bank from them only when port 0 runs short of
+// entries. Quick decisions (port 1) always go through the pool.
+module cmu_desc_writes
+  import cmu_pkg::*;
+#(
+  parameter int FIRST = 4,
+  parameter int SECOND = 3
 ) (
   input  logic clk,
   input  logic reset,
@@ -19,7 +18,10 @@ module cmu_desc_writes #(
   input  logic [1:0] write_half,
   input  logic [1:0][1:0] write_bank,
   input  logic [1:0][7:0] write_address,
-  input  logic [1:0][63:0] write_data,
+  input  logic [63:0] write_data,
+  input  logic [ROOT_BITS-2:0] quick_root,
+  input  logic [ROOT_BITS-2:0] quick_parent,
+  input  logic [RUN_BITS-1:0] quick_run,
 
   output logic [3:0] room,
   input  logic [3:0] emit_enable,
@@ -32,83 +34,200 @@ module cmu_desc_writes #(
   output logic empty
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int ENTRIES = FIRST + SECOND;
+  localparam int COUNT_BITS = $clog2(FIRST + 2);
 
   typedef struct packed {
     logic half;
+    logic [1:0] bank;
     logic [7:0] address;
     logic [63:0] data;
   } write_t;
 
-  write_t queue [4][DEPTH];
-  logic [3:0][COUNT_BITS-1:0] count;
-  logic [3:0] sent;
-  logic [3:0][1:0] push;
-  write_t [1:0] incoming;
+  // A quick decision's descriptor has no children, so only its roots and run fields are kept.
+  typedef struct packed {
+    logic half;
+    logic [1:0] bank;
+    logic [7:0] address;
+    logic [ROOT_BITS-2:0] parent;
+    logic [ROOT_BITS-2:0] root;
+    logic [RUN_BITS-1:0] run;
+  } quick_t;
 
-  for (genvar port = 0; port < 2; port++) begin : g_port
-    assign incoming[port] = '{half: write_half[port], address: write_address[port],
-        data: write_data[port]};
-  end
+  function automatic write_t expand(input quick_t quick);
+    write_t full;
 
-  // offers
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic queued;
-      write_t offered;
+    full = '{half: quick.half, bank: quick.bank, address: quick.address, data: '0};
+    full.data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] = quick.parent;
+    full.data[W_MEMBER_HI-1:W_MEMBER_LO] = quick.root;
+    full.data[W_CUT_HI:W_RLAST_LO] = quick.run;
+    full.data[19:0] = '1;
+    return full;
+  endfunction
 
-      for (int port = 0; port < 2; port++) begin
-        push[bank][port] = write_valid[port] & (write_bank[port] == bank[1:0]);
-      end
-      queued = count[bank] > COUNT_BITS'(sent[bank]);
-      room[bank] = !queued;
-      offered = queued ? (sent[bank] ? queue[bank][1] : queue[bank][0])
-          : push[bank][0] ? incoming[0] : incoming[1];
-      bank_address[bank] = offered.address;
-      bank_data[bank] = offered.data;
-      bank_write[bank] = (queued | (push[bank] != '0)) & !emit_enable[bank];
+  write_t first_entry [FIRST];
+  quick_t second_entry [SECOND];
+  write_t incoming;
+  quick_t incoming_quick;
+  write_t [ENTRIES-1:0] entry;
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] gone;
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] first_mask;
+  logic [1:0][ENTRIES-1:0] slot;
+
+  assign incoming = '{half: write_half[0], bank: write_bank[0], address: write_address[0],
+      data: write_data};
+  assign incoming_quick = '{half: write_half[1], bank: write_bank[1], address: write_address[1],
+      parent: quick_parent, root: quick_root, run: quick_run};
+  assign first_mask = {{SECOND{1'b0}}, {FIRST{1'b1}}};
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    if (index < FIRST) begin : g_first
+      assign entry[index] = first_entry[index];
+    end else begin : g_second
+      assign entry[index] = expand(second_entry[index - FIRST]);
     end
   end
 
-  // queues
-  // The second port's write goes in behind the first one's when both are for the same bank.
+  // entries
+  // Each port has entries of its own, and a write registered in the cycle takes the first free one
+  // of its port.
+  assign waiting = valid & ~gone;
+
+  always_comb begin
+    slot = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
+      if (!waiting[index]) begin
+        slot[index >= FIRST] = '0;
+        slot[index >= FIRST][index] = 1'b1;
+      end
+    end
+  end
+
+  // Port 0 holds at most FIRST writes, counting the one registered, because while it holds
+  // FIRST - 1 the pool's next write back is one of port 0's entries that cannot go before, and it
+  // takes its bank. Port 1 holds at most SECOND, because quick decisions wait while it holds
+  // SECOND - 2 and two more may be on their way.
+  logic [COUNT_BITS-1:0] first_held;
+  logic [COUNT_BITS-1:0] second_held;
+
+  always_comb begin
+    first_held = COUNT_BITS'(write_valid[0]);
+    second_held = COUNT_BITS'(write_valid[1]);
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (index < FIRST) begin
+        first_held = first_held + COUNT_BITS'(waiting[index]);
+      end else begin
+        second_held = second_held + COUNT_BITS'(waiting[index]);
+      end
+    end
+  end
+
+  assign room = {4{second_held <= COUNT_BITS'(SECOND - 2)}};
+
+  // write back
+  // The entry written back is picked among those waiting, in turn after the last one. An urgent
+  // one, picked a cycle ahead, goes first and holds its bank.
+  logic [ENTRIES-1:0] last;
+  logic [ENTRIES-1:0] pick;
+  logic [ENTRIES-1:0] chosen;
+  logic [ENTRIES-1:0] urgent;
+  logic [ENTRIES-1:0] next_urgent;
+  logic [3:0] pooled;
+  logic chosen_went;
+  write_t drained;
+
+  always_comb begin
+    logic [ENTRIES-1:0] later;
+    logic [ENTRIES-1:0] pool;
+    logic [ENTRIES-1:0] ahead;
+
+    later = ~((last << 1) - 1'b1);
+    pool = ((waiting & later) != '0) ? waiting & later : waiting;
+    pick = pool & ~(pool - 1'b1);
+    chosen = (urgent != '0) ? urgent : pick;
+
+    drained = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (chosen[index]) begin
+        drained = drained | entry[index];
+      end
+    end
+    pooled = '0;
+    pooled[drained.bank] = chosen != '0;
+    chosen_went = (chosen != '0) & !emit_enable[drained.bank];
+
+    // The entry written back now is picked again only if no other of port 0 waits, and is then
+    // urgent only if its write did not go.
+    ahead = waiting & first_mask & ~chosen;
+    if (ahead == '0) begin
+      ahead = waiting & first_mask & chosen & {ENTRIES{!chosen_went}};
+    end
+    next_urgent = (first_held >= COUNT_BITS'(FIRST - 1)) ? ahead & ~(ahead - 1'b1) : '0;
+  end
+
+  // offers
+  // A bank writes the pool's entry when it is the entry's bank, else port 0's write for it.
+  logic went;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic push;
+      write_t offered;
+
+      push = write_valid[0] & (write_bank[0] == bank[1:0]);
+      offered = pooled[bank] ? drained : incoming;
+      bank_address[bank] = offered.address;
+      bank_data[bank] = offered.data;
+      bank_write[bank] = (pooled[bank] | push) & !emit_enable[bank];
+    end
+    went = write_valid[0] & !pooled[write_bank[0]] & !emit_enable[write_bank[0]];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
-      sent <= '0;
+      valid <= '0;
+      gone <= '0;
+      last <= '0;
+      urgent <= '0;
       taken <= '0;
       busy_half <= '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int index = 0; index < DEPTH; index++) begin
-          queue[bank][index] <= '0;
-        end
+      for (int index = 0; index < FIRST; index++) begin
+        first_entry[index] <= '0;
+      end
+      for (int index = 0; index < SECOND; index++) begin
+        second_entry[index] <= '0;
       end
     end else begin
-      busy_half <= '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        logic [COUNT_BITS-1:0] kept;
-        logic [COUNT_BITS-1:0] filled;
-
-        kept = count[bank] - COUNT_BITS'(sent[bank]);
-        filled = kept + COUNT_BITS'(push[bank][0]) + COUNT_BITS'(push[bank][1]);
-        count[bank] <= filled;
-        sent[bank] <= bank_write[bank];
-        taken[bank] <= filled >= COUNT_BITS'(DEPTH - 1);
-        for (int index = 0; index < DEPTH; index++) begin
-          if (push[bank][0] & (kept == COUNT_BITS'(index))) begin
-            queue[bank][index] <= incoming[0];
-          end else if (push[bank][1] & (kept + COUNT_BITS'(push[bank][0]) == COUNT_BITS'(index))) begin
-            queue[bank][index] <= incoming[1];
-          end else if (sent[bank] & (index < DEPTH - 1)) begin
-            queue[bank][index] <= queue[bank][(index + 1) % DEPTH];
-          end
+      valid <= waiting | (write_valid[0] ? slot[0] : '0) | (write_valid[1] ? slot[1] : '0);
+      gone <= (chosen_went ? chosen : '0) | (went ? slot[0] : '0);
+      if (chosen != '0) begin
+        last <= chosen;
+      end
+      urgent <= next_urgent;
+      taken <= '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (next_urgent[index]) begin
+          taken[entry[index].bank] <= 1'b1;
         end
+      end
+      for (int index = 0; index < FIRST; index++) begin
+        if (write_valid[0] & slot[0][index]) begin
+          first_entry[index] <= incoming;
+        end
+      end
+      for (int index = 0; index < SECOND; index++) begin
+        if (write_valid[1] & slot[1][FIRST + index]) begin
+          second_entry[index] <= incoming_quick;
+        end
+      end
 
-        // halves held in the next cycle
-        for (int index = 0; index < DEPTH; index++) begin
-          if ((index >= int'(sent[bank])) & (count[bank] > COUNT_BITS'(index))) begin
-            busy_half[queue[bank][index].half] <= 1'b1;
-          end
+      // halves held in the next cycle
+      busy_half <= '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (waiting[index]) begin
+          busy_half[entry[index].half] <= 1'b1;
         end
       end
       for (int port = 0; port < 2; port++) begin
@@ -119,6 +238,6 @@ module cmu_desc_writes #(
     end
   end
 
-  assign empty = count == '0;
+  assign empty = valid == '0;
 
 endmodule
