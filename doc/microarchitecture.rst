@@ -232,8 +232,11 @@ Top
   taking the next member from the read data as they arrive. A member with
   two children walks its lower-ranked child first and keeps the other on
   the walk's stack of ten, and the member with nothing left to walk gives
-  ``last_of_set``. Up to two words a cycle go into a queue of sixteen
-  words. The next window's first set starts only once the other walk is
+  ``last_of_set``. A walk takes a new set while it is idle in its flops,
+  and in the cycle it reads its last member only when the other walk could
+  not take the set from its flops, so walk 1's choice sees walk 0's read
+  data only through the bank that walk 0 reads next. Up to two words a
+  cycle go into a queue of sixteen words. The next window's first set starts only once the other walk is
   idle in its flops, so every word of a window leaves before any word of
   the next, and it can start in the cycle in which the last walk of the
   window ends.

@@ -344,33 +344,53 @@ module cmu_emitter
   // One read a bank a cycle, walk 0 first, and at most one new set a cycle. The next window's
   // first set waits until the other walk is idle in its flops, so that no word of the last window
   // can follow it.
+  //
+  // A walk idle in its flops takes the next set, walk 0 first. A walk that reads its last member
+  // takes it at once only when the other walk could not take it from its flops: walk 0 while walk
+  // 1 walks or the set is the next window's, walk 1 only for the next window's first set while
+  // walk 0 is idle. So walk 1's choice never waits for walk 0's read data except through the bank
+  // clash, and a window still starts in the cycle its last walk ends.
+  logic [WALKS-1:0] free;
+  logic [WALKS-1:0] may_take;
+  logic [WALKS-1:0] chains;
+  logic idle_take;
+
+  always_comb begin
+    logic same;
+
+    same = set_next.epoch == walk_epoch;
+    for (int walk = 0; walk < WALKS; walk++) begin
+      free[walk] = !walking[walk] & !held[walk];
+      may_take[walk] = free[walk] & set_ready & (same | !walking[WALKS - 1 - walk]);
+    end
+    chains[0] = last_member[0] & set_ready & !(free[1] & same) & (same | !walking[1]);
+    chains[1] = last_member[1] & set_ready & !walking[0] & !same;
+    idle_take = may_take[0] & room & !desc_taken[set_next.head[1:0]];
+  end
+
   always_comb begin
     go = '0;
     begins = '0;
     go_node = want_node;
-    set_take = 1'b0;
     for (int walk = 0; walk < WALKS; walk++) begin
       logic [9:0] node;
-      logic free;
+      logic taking;
       logic clash;
-      logic other_idle;
 
-      other_idle = !walking[WALKS - 1 - walk];
-      free = (!walking[walk] | last_member[walk]) & !held[walk];
-      node = (wants[walk] | !free | set_take) ? want_node[walk] : set_next.head;
+      taking = chains[walk] | (may_take[walk] & ((walk == 0) | !idle_take));
+      node = taking ? set_next.head : want_node[walk];
       clash = ((walk == 1) & go[0] & (go_node[0][1:0] == node[1:0])) | desc_taken[node[1:0]];
       if (room & !clash) begin
         if (wants[walk]) begin
           go[walk] = 1'b1;
-        end else if (free & !set_take & set_ready
-            & ((set_next.epoch == walk_epoch) | other_idle)) begin
+        end else if (taking) begin
           go[walk] = 1'b1;
           begins[walk] = 1'b1;
-          set_take = 1'b1;
         end
       end
       go_node[walk] = node;
     end
+    set_take = begins != '0;
   end
 
   always_comb begin
