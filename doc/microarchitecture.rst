@@ -236,10 +236,11 @@ Top
   and in the cycle it reads its last member only when the other walk could
   not take the set from its flops, so walk 1's choice sees walk 0's read
   data only through the bank that walk 0 reads next. Up to two words a
-  cycle go into a queue of sixteen words. The next window's first set starts only once the other walk is
-  idle in its flops, so every word of a window leaves before any word of
-  the next, and it can start in the cycle in which the last walk of the
-  window ends.
+  cycle go into a queue of eight words, and the walks wait while it holds
+  more than four. The next window's first set starts only once the other
+  walk is idle in its flops, so every word of a window leaves before any
+  word of the next, and it can start in the cycle in which the last walk
+  of the window ends.
 * Last word of a window: a member with nothing left to walk carries
   ``last_of_window`` when no set of its window is left in the ring and the
   other walk is idle. Walk 1's word goes into the queue after walk 0's, so

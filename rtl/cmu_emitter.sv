@@ -4,7 +4,7 @@
 // tree. The emitted sets wait in a ring of 32 in window order, so that the scan ends early and
 // frees the window's half while the walks go on, and the next window's scan may run meanwhile. Each
 // tree is walked from its head with one descriptor read a member, and the words go into an output
-// queue of sixteen, the last one of a window marked as it is read.
+// queue of eight, the last one of a window marked as it is read.
 module cmu_emitter
   import cmu_pkg::*;
 (
@@ -34,7 +34,7 @@ module cmu_emitter
   output logic odd_set
 );
 
-  localparam int OUT_DEPTH = 16;
+  localparam int OUT_DEPTH = 8;
   localparam int OUT_BITS = $clog2(OUT_DEPTH + 1);
   localparam int SETS = 32;
   localparam int SET_BITS = $clog2(SETS + 1);
