@@ -144,7 +144,7 @@ Top
 
 * Link receivers: a FIFO of ``LINK_CREDITS`` beats per tile, reassembly into
   records, and per-link window tracking from the end markers.
-* Arbiter: one record per cycle over the eight links, holding records of
+* Arbiter: up to two records a cycle over the eight links, holding records of
   an epoch whose last window the emitter is still scanning, and every
   record while the descriptor numbers run short. Records of the oldest
   window that is still merging go first, so that a window is complete before the next
@@ -153,12 +153,16 @@ Top
   tile's groups reach the union unit close together, while their set
   words are still in the entries (about 2 stalls a window against 10 with
   round robin on the bench's throughput windows). Which links hold such records
-  is registered beside the arbiter. The grant is registered before it is
-  given its descriptor number and pushed into the union unit. The record's
-  run fields wait in a queue of sixteen beside the union unit, written at
-  the grant and read at the decision by a number that travels with the
-  record, because decisions pass one another. The arbiter waits while one
-  of the next three places of that queue still holds a record. The
+  is registered beside the arbiter. The second grant goes to the next
+  link in the same order and has its own enable. Both grants are
+  registered before they are given their descriptor numbers (n and n+1)
+  and passed to the union unit, the first into its intake queue and the
+  second into a queue of its own. The run fields of a record in the intake
+  queue wait in a queue of sixteen beside the union unit, written at the
+  push and read at the decision by a number that travels with the record,
+  because decisions pass one another. The arbiter waits while one of the
+  next three places of that queue still holds a record. A second record
+  carries its own run fields until it is decided or pushed. The
   descriptor store is written a cycle after the decision. The grant is also
   registered decoded by epoch (``granted_half``, and ``desc_write_half`` a
   cycle later), so that the epoch control's start and emission decisions
@@ -252,7 +256,7 @@ Top
 Union unit
 ~~~~~~~~~~
 
-Records pass from a queue of four into a window of six, and the oldest
+Records pass from a queue of six into a window of six, and the oldest
 record of the window whose sides are both resolved moves to the head,
 where it is decided in the next cycle. The move is chosen from the side
 registers' states, so it starts from flops. A record has a root side and a
@@ -260,7 +264,21 @@ label side, and a record whose root is its own
 label uses only the root side. The valid and counted bits of a record are
 looked up when it is pushed into the queue and travel with it, and every
 decision and clear that lands while it waits updates them there. That keeps
-the 1,024-way lookup off the path from the queue head into the window. When
+the 1,024-way lookup off the path from the queue head into the window.
+
+The arbiter's second record waits in a queue of three, with only the valid
+bit of its root looked up. The head of that queue is decided at once (a
+quick decision) when its root is its own label, that root is not valid and
+no record in the intake queue's head, the window or either apply stage
+holds it. It becomes a set of one record in a free or clean entry that was
+picked a cycle ahead and that no side holds, and its descriptor goes out
+through the second port of the descriptor writes. Any other record is
+marked for the intake queue. The arbiter then leaves out its first grant
+for a cycle, and the record is pushed in the next cycle through the same
+port and flag lookup as a granted record (``hold_push``), so the intake
+queue takes one push a cycle.
+
+When
 a record enters the window, each side is compared with the records ahead of
 it and with the entries, and it starts in one of these states:
 

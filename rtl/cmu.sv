@@ -405,8 +405,10 @@ module cmu
   logic [1:0] union_busy;
   logic union_ready;
   logic union_ready_second;
+  logic hold_request;
+  logic hold_take;
+  logic hold_push;
   logic run_room;
-  logic run_room_second;
   logic union_idle;
   logic [1:0] emit_released;
   logic [1:0] emit_done;
@@ -454,8 +456,8 @@ module cmu
   );
 
   cmu_arbiter u_arbiter (
-    .enable(union_ready & run_room),
-    .enable_second(union_ready_second & run_room_second),
+    .enable(union_ready & run_room & !(hold_request & !hold_push)),
+    .enable_second(union_ready_second),
     .request(record_request),
     .request_second(second_request),
     .first(oldest_heads),
@@ -473,7 +475,18 @@ module cmu
   // The granted records are registered before anything uses them, because the heads lie along the
   // whole link channel and the arbitration takes most of the cycle. The epoch control counts them
   // and gives their descriptor numbers in the next cycle, the second record the number after the
-  // first.
+  // first. A second record that the union unit sends on to its intake queue takes the first grant's
+  // place in a cycle of its own (hold_push), which it is given as the first grant would be.
+  assign hold_take = hold_request & union_ready & run_room & !hold_push;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_push <= 1'b0;
+    end else begin
+      hold_push <= hold_take;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= 1'b0;
@@ -524,10 +537,10 @@ module cmu
   logic quick_valid;
   logic [9:0] quick_number;
   logic [ROOT_BITS-1:0] quick_root;
-  logic [ROOT_BITS-1:0] quick_parent;
   logic [(1 << ROOT_BITS)-1:0] root_used;
   logic [RUN_BITS-1:0] decided_run;
   logic [RUN_BITS-1:0] quick_run;
+  logic [RUN_BITS-1:0] hold_run;
   logic desc_write_valid;
   logic [1:0] desc_write_bank;
   logic [7:0] desc_write_address;
@@ -542,56 +555,41 @@ module cmu
 
   // Run fields wait for the decision in a queue of their own, found again by the number the union
   // unit carries with the record, because decisions may pass one another. It holds at most the union
-  // unit's queue, window, head and apply stage, and the two grants in the registers before it.
-  localparam int RUN_DEPTH = 32;
-  localparam int RUN_INDEX = $clog2(RUN_DEPTH);
+  // unit's queue, window, head and apply stage. A quick decision carries its run fields with it.
+  localparam int RUN_DEPTH = 16;
 
   logic [RUN_BITS-1:0] run_queue [RUN_DEPTH];
-  logic [RUN_INDEX-1:0] run_write;
-  logic [RUN_INDEX-1:0] second_tag;
-  logic [RUN_INDEX-1:0] decided_tag;
-  logic [RUN_INDEX-1:0] quick_tag;
+  logic [$clog2(RUN_DEPTH)-1:0] run_write;
+  logic [$clog2(RUN_DEPTH)-1:0] decided_tag;
   logic [RUN_DEPTH-1:0] run_used;
+  logic run_push;
 
-  assign second_tag = run_write + 1'b1;
+  assign run_push = granted_valid | hold_push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_write <= '0;
-    end else begin
-      run_write <= run_write + RUN_INDEX'(granted_valid) + RUN_INDEX'(second_valid);
+    end else if (run_push) begin
+      run_write <= run_write + 1'b1;
     end
   end
 
   // A record that waits for a long find can be passed by many others, so the arbiter waits while
-  // one of the places that the grants in flight and its own grants may take still holds a
-  // record's fields. The flags are a cycle old, so up to four grants can land before they change,
-  // and the first grant looks at five places, the second at six.
-  logic [RUN_DEPTH-1:0] run_ahead;
-
-  always_comb begin
-    for (int index = 0; index < RUN_DEPTH; index++) begin
-      run_ahead[index] = run_used[RUN_INDEX'(run_write + RUN_INDEX'(index))];
-    end
-  end
-
+  // one of the next four places still holds a record's fields. The flag is a cycle old, which the
+  // four places cover: two pushes can land before it changes.
   always_ff @(posedge clk) begin
     if (reset) begin
       run_used <= '0;
       run_room <= 1'b0;
-      run_room_second <= 1'b0;
     end else begin
       for (int index = 0; index < RUN_DEPTH; index++) begin
-        if ((granted_valid & (run_write == RUN_INDEX'(index)))
-            | (second_valid & (second_tag == RUN_INDEX'(index)))) begin
+        if (run_push & (run_write == $clog2(RUN_DEPTH)'(index))) begin
           run_used[index] <= 1'b1;
-        end else if ((decided_valid & (decided_tag == RUN_INDEX'(index)))
-            | (quick_valid & (quick_tag == RUN_INDEX'(index)))) begin
+        end else if (decided_valid & (decided_tag == $clog2(RUN_DEPTH)'(index))) begin
           run_used[index] <= 1'b0;
         end
       end
-      run_room <= run_ahead[4:0] == '0;
-      run_room_second <= run_ahead[5:0] == '0;
+      run_room <= !(run_used[run_write + 2'd1] | run_used[run_write + 2'd2] | run_used[run_write + 2'd3]);
     end
   end
 
@@ -600,16 +598,12 @@ module cmu
       run_queue[run_write] <= {granted_cut, granted_record[R_SIDE],
           granted_record[R_GFIRST_HI:R_GFIRST_LO], granted_record[R_GLAST_HI:R_GLAST_LO],
           granted_record[R_RFIRST_HI:R_RFIRST_LO], granted_record[R_RLAST_HI:R_RLAST_LO]};
-    end
-    if (second_valid) begin
-      run_queue[second_tag] <= {second_cut, second_record[R_SIDE],
-          second_record[R_GFIRST_HI:R_GFIRST_LO], second_record[R_GLAST_HI:R_GLAST_LO],
-          second_record[R_RFIRST_HI:R_RFIRST_LO], second_record[R_RLAST_HI:R_RLAST_LO]};
+    end else if (hold_push) begin
+      run_queue[run_write] <= hold_run;
     end
   end
 
   assign decided_run = run_queue[decided_tag];
-  assign quick_run = run_queue[quick_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -640,7 +634,7 @@ module cmu
       quick_write_bank <= quick_number[1:0];
       quick_write_address <= quick_number[9:2];
       quick_write_data[W_SET_ROOT_HI] <= 1'b0;
-      quick_write_data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] <= quick_parent[ROOT_BITS-2:0];
+      quick_write_data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] <= quick_root[ROOT_BITS-2:0];
       quick_write_data[W_MEMBER_HI] <= 1'b0;
       quick_write_data[W_MEMBER_HI-1:W_MEMBER_LO] <= quick_root[ROOT_BITS-2:0];
       quick_write_data[W_CUT_HI:W_RLAST_LO] <= quick_run;
@@ -712,10 +706,15 @@ module cmu
     .second_boundary(second_record[R_BOUNDARY]),
     .second_size(second_record[R_SIZE_HI:R_SIZE_LO]),
     .second_arrival(second_number),
-    .second_tag(second_tag),
+    .second_run({second_cut, second_record[R_SIDE],
+        second_record[R_GFIRST_HI:R_GFIRST_LO], second_record[R_GLAST_HI:R_GLAST_LO],
+        second_record[R_RFIRST_HI:R_RFIRST_LO], second_record[R_RLAST_HI:R_RLAST_LO]}),
     .second_cross(second_record[R_CROSS]),
     .ready(union_ready),
     .ready_second(union_ready_second),
+    .hold_request(hold_request),
+    .hold_push(hold_push),
+    .hold_run(hold_run),
     .decided_valid(decided_valid),
     .decided_arrival(decided_number),
     .decided_tag(decided_tag),
@@ -725,9 +724,8 @@ module cmu
     .quick_room(desc_room),
     .quick_valid(quick_valid),
     .quick_arrival(quick_number),
-    .quick_tag(quick_tag),
     .quick_root(quick_root),
-    .quick_parent(quick_parent),
+    .quick_run(quick_run),
     .clear_half(clear_half),
     .clear_all(bist_clear),
     .closed_half(closed_half),

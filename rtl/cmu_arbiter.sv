@@ -61,7 +61,7 @@ module cmu_arbiter
 
   assign grant = enable ? pick : '0;
   assign grant_valid = grant != '0;
-  assign grant_second = (enable & enable_second) ? second_pick : '0;
+  assign grant_second = enable_second ? second_pick : '0;
   assign grant_second_valid = grant_second != '0;
 
   // The records are selected whether or not the union unit is ready, so that the enables only

@@ -13,11 +13,13 @@ module cmu_root_flags
   input  logic single_enable,
   input  logic [ROOT_BITS-1:0] single_root,
 
-  input  logic [1:0][ROOT_BITS-1:0] lookup_root,
-  input  logic [1:0][ROOT_BITS-1:0] lookup_label,
-  output logic [1:0] root_valid,
-  output logic [1:0] label_valid,
-  output logic [1:0] root_counted,
+  input  logic [ROOT_BITS-1:0] lookup_root,
+  input  logic [ROOT_BITS-1:0] lookup_label,
+  output logic root_valid,
+  output logic label_valid,
+  output logic root_counted,
+  input  logic [ROOT_BITS-1:0] second_root,
+  output logic second_root_valid,
   output logic [(1 << ROOT_BITS)-1:0] used
 );
 
@@ -52,25 +54,26 @@ module cmu_root_flags
 
   // The lookups give the bits as they stand after this cycle, so that the union unit can keep them
   // with a queued record and update them there.
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      logic root_cleared;
-      logic label_cleared;
-      logic root_set;
-      logic label_set;
+  logic root_cleared;
+  logic label_cleared;
+  logic root_set;
+  logic label_set;
 
-      root_cleared = clear_all | clear_half[lookup_root[port][ROOT_BITS-1]];
-      label_cleared = clear_all | clear_half[lookup_label[port][ROOT_BITS-1]];
-      root_set = (set_enable & (lookup_root[port] == set_root))
-          | (single_enable & (lookup_root[port] == single_root));
-      label_set = (set_enable & ((lookup_label[port] == set_root) | (lookup_label[port] == set_label)))
-          | (single_enable & (lookup_label[port] == single_root));
-      root_valid[port] = !root_cleared & (valid[lookup_root[port]] | root_set
-          | (set_enable & (lookup_root[port] == set_label)));
-      label_valid[port] = !label_cleared & (valid[lookup_label[port]] | label_set);
-      root_counted[port] = !root_cleared & (counted[lookup_root[port]] | root_set);
-    end
-  end
+  assign root_cleared = clear_all | clear_half[lookup_root[ROOT_BITS-1]];
+  assign label_cleared = clear_all | clear_half[lookup_label[ROOT_BITS-1]];
+  assign root_set = (set_enable & (lookup_root == set_root))
+      | (single_enable & (lookup_root == single_root));
+  assign label_set = (set_enable & ((lookup_label == set_root) | (lookup_label == set_label)))
+      | (single_enable & (lookup_label == single_root));
+  assign root_valid = !root_cleared & (valid[lookup_root] | root_set
+      | (set_enable & (lookup_root == set_label)));
+  assign label_valid = !label_cleared & (valid[lookup_label] | label_set);
+  assign root_counted = !root_cleared & (counted[lookup_root] | root_set);
+
+  // root valid bit alone for a second record
+  assign second_root_valid = !(clear_all | clear_half[second_root[ROOT_BITS-1]])
+      & (valid[second_root] | (set_enable & ((second_root == set_root) | (second_root == set_label)))
+      | (single_enable & (second_root == single_root)));
 
   assign used = valid;
 

@@ -7,9 +7,9 @@
 // whenever a bank is free, and links wait in a short queue per bank. Each bank's access is chosen
 // a cycle ahead and driven from registers. Every read also looks up the entries and the link
 // queue. Each decision also leaves the heads of the sets it joined with its descriptor, which
-// makes the member tree that emission walks. Up to two records arrive a cycle, and the record
-// behind the intake queue's head is decided at once when its root is its own label and new to the
-// unit, as a set of one record in an entry of its own.
+// makes the member tree that emission walks. A second record can arrive in each cycle and waits in
+// a short queue of its own. When its root is its own label and new to the unit, it is decided at
+// once as a set of one record in an entry of its own, and otherwise it joins the intake queue.
 module cmu_union
   import cmu_pkg::*;
 (
@@ -23,7 +23,7 @@ module cmu_union
   input  logic push_boundary,
   input  logic [SIZE_BITS-1:0] push_size,
   input  logic [9:0] push_arrival,
-  input  logic [4:0] push_tag,
+  input  logic [3:0] push_tag,
   input  logic push_cross,
   input  logic second,
   input  logic [ROOT_BITS-1:0] second_root,
@@ -32,14 +32,17 @@ module cmu_union
   input  logic second_boundary,
   input  logic [SIZE_BITS-1:0] second_size,
   input  logic [9:0] second_arrival,
-  input  logic [4:0] second_tag,
+  input  logic [RUN_BITS-1:0] second_run,
   input  logic second_cross,
   output logic ready,
   output logic ready_second,
+  output logic hold_request,
+  input  logic hold_push,
+  output logic [RUN_BITS-1:0] hold_run,
 
   output logic decided_valid,
   output logic [9:0] decided_arrival,
-  output logic [4:0] decided_tag,
+  output logic [3:0] decided_tag,
   output logic [ROOT_BITS-1:0] decided_root,
   output logic [ROOT_BITS-1:0] decided_parent,
   output logic [21:0] decided_children,
@@ -47,9 +50,8 @@ module cmu_union
   input  logic [3:0] quick_room,
   output logic quick_valid,
   output logic [9:0] quick_arrival,
-  output logic [4:0] quick_tag,
   output logic [ROOT_BITS-1:0] quick_root,
-  output logic [ROOT_BITS-1:0] quick_parent,
+  output logic [RUN_BITS-1:0] quick_run,
 
   input  logic [1:0] clear_half,
   input  logic clear_all,
@@ -68,7 +70,9 @@ module cmu_union
   output logic idle
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int SECOND_BITS = 3;
+  localparam int SECOND_DEPTH = 3;
   localparam int SLOTS = 7;
   localparam int SIDES = 2 * SLOTS;
   localparam int ENTRIES = 16;
@@ -84,7 +88,7 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [9:0] arrival;
-    logic [4:0] tag;
+    logic [3:0] tag;
     logic cross_flag;
     logic same;
     logic root_valid;
@@ -137,8 +141,23 @@ module cmu_union
     logic boundary;
     logic [SIZE_BITS-1:0] size;
     logic [9:0] arrival;
-    logic [4:0] tag;
+    logic [3:0] tag;
   } slot_t;
+
+  // A second record waits in a queue of its own until it is decided or sent on to the intake queue
+  // (main).
+  typedef struct packed {
+    logic [ROOT_BITS-1:0] root;
+    logic [ROOT_BITS-1:0] label;
+    logic parity;
+    logic boundary;
+    logic [SIZE_BITS-1:0] size;
+    logic [9:0] arrival;
+    logic [RUN_BITS-1:0] run;
+    logic cross_flag;
+    logic root_valid;
+    logic main;
+  } second_entry_t;
 
   function automatic logic [31:0] root_word(input set_data_t data);
     return {1'b0, data};
@@ -183,10 +202,20 @@ module cmu_union
   logic [ROOT_BITS-1:0] quick_apply_root;
 
   // Flags of a pushed record are looked up on entry to the queue and kept up to date there, so that
-  // the lookup stays out of the path from the queue head to the window.
-  logic [1:0] push_root_valid;
-  logic [1:0] push_label_valid;
-  logic [1:0] push_root_counted;
+  // the lookup stays out of the path from the queue head to the window. A second record needs only
+  // the valid bit of its root.
+  second_entry_t second_queue [SECOND_DEPTH];
+  logic push_root_valid;
+  logic push_label_valid;
+  logic push_root_counted;
+  logic second_root_valid;
+  logic main_push;
+  logic [ROOT_BITS-1:0] main_root;
+  logic [ROOT_BITS-1:0] main_label;
+
+  assign main_push = push | hold_push;
+  assign main_root = hold_push ? second_queue[0].root : push_root;
+  assign main_label = hold_push ? second_queue[0].label : push_label;
 
   cmu_root_flags u_flags (
     .clk(clk),
@@ -198,61 +227,64 @@ module cmu_union
     .set_label(apply_label),
     .single_enable(quick_apply),
     .single_root(quick_apply_root),
-    .lookup_root({second_root, push_root}),
-    .lookup_label({second_label, push_label}),
+    .lookup_root(main_root),
+    .lookup_label(main_label),
     .root_valid(push_root_valid),
     .label_valid(push_label_valid),
     .root_counted(push_root_counted),
+    .second_root(second_root),
+    .second_root_valid(second_root_valid),
     .used(root_used)
   );
 
   // intake queue
+  // A second record sent on from its own queue enters here in a cycle that the arbiter left free
+  // for it (hold_push), in place of a granted record.
   union_record_t queue [QUEUE_DEPTH];
   union_record_t queue_aged [QUEUE_DEPTH];
-  logic [3:0] queue_count;
-  logic [3:0] queue_base;
-  logic [3:0] second_base;
+  logic [2:0] queue_count;
+  logic [2:0] queue_base;
   logic enter;
-  logic quick;
   union_record_t push_record;
-  union_record_t second_record;
 
-  assign push_record = '{
-    root: push_root,
-    label: push_label,
-    parity: push_parity,
-    boundary: push_boundary,
-    size: push_size,
-    arrival: push_arrival,
-    tag: push_tag,
-    cross_flag: push_cross,
-    same: push_root == push_label,
-    root_valid: push_root_valid[0],
-    label_valid: push_label_valid[0],
-    root_counted: push_root_counted[0]
-  };
-  assign second_record = '{
-    root: second_root,
-    label: second_label,
-    parity: second_parity,
-    boundary: second_boundary,
-    size: second_size,
-    arrival: second_arrival,
-    tag: second_tag,
-    cross_flag: second_cross,
-    same: second_root == second_label,
-    root_valid: push_root_valid[1],
-    label_valid: push_label_valid[1],
-    root_counted: push_root_counted[1]
-  };
+  always_comb begin
+    if (hold_push) begin
+      push_record = '{
+        root: second_queue[0].root,
+        label: second_queue[0].label,
+        parity: second_queue[0].parity,
+        boundary: second_queue[0].boundary,
+        size: second_queue[0].size,
+        arrival: second_queue[0].arrival,
+        tag: push_tag,
+        cross_flag: second_queue[0].cross_flag,
+        same: second_queue[0].root == second_queue[0].label,
+        root_valid: push_root_valid,
+        label_valid: push_label_valid,
+        root_counted: push_root_counted
+      };
+    end else begin
+      push_record = '{
+        root: push_root,
+        label: push_label,
+        parity: push_parity,
+        boundary: push_boundary,
+        size: push_size,
+        arrival: push_arrival,
+        tag: push_tag,
+        cross_flag: push_cross,
+        same: push_root == push_label,
+        root_valid: push_root_valid,
+        label_valid: push_label_valid,
+        root_counted: push_root_counted
+      };
+    end
+  end
 
-  // The arbiter's grants reach push a cycle later, so ready leaves room for the pushes of this
-  // cycle and the first grant of this cycle, and ready_second for both grants. They depend on the
-  // count alone.
-  assign ready = queue_count < 4'(QUEUE_DEPTH - 2);
-  assign ready_second = queue_count < 4'(QUEUE_DEPTH - 3);
-  assign queue_base = queue_count - {3'd0, enter} - {3'd0, quick};
-  assign second_base = queue_base + {3'd0, push};
+  // The arbiter's grant reaches push a cycle later, so ready leaves room for the push of this cycle
+  // and one more. It depends on the count alone.
+  assign ready = queue_count < 3'(QUEUE_DEPTH - 1);
+  assign queue_base = queue_count - {2'd0, enter};
 
   // queued flags follow the sets and clears of the flag array
   always_comb begin
@@ -276,8 +308,6 @@ module cmu_union
     end
   end
 
-  // The head leaves for the window and the record behind it for a quick decision, so a place moves
-  // up by as many of the two as are leaving from below it.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
@@ -285,17 +315,12 @@ module cmu_union
         queue[index] <= '0;
       end
     end else begin
-      queue_count <= queue_count + {3'd0, push} + {3'd0, second} - {3'd0, enter} - {3'd0, quick};
+      queue_count <= queue_count + {2'd0, main_push} - {2'd0, enter};
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        int from;
-
-        from = index + int'(enter) + ((index > 0) ? int'(quick) : (enter ? int'(quick) : 0));
-        if (push & (queue_base == 4'(index))) begin
+        if (main_push & (queue_base == 3'(index))) begin
           queue[index] <= push_record;
-        end else if (second & (second_base == 4'(index))) begin
-          queue[index] <= second_record;
-        end else if (from < QUEUE_DEPTH) begin
-          queue[index] <= queue_aged[from % QUEUE_DEPTH];
+        end else if (enter & (index < QUEUE_DEPTH - 1)) begin
+          queue[index] <= queue_aged[(index + 1) % QUEUE_DEPTH];
         end else begin
           queue[index] <= queue_aged[index];
         end
@@ -435,19 +460,43 @@ module cmu_union
   end
 
   // quick decision
-  // The record behind the queue head is decided at once when its root is its own label, is not
-  // valid and is held by no record ahead of it, in the queue head, the window or either apply
+  // The head of the second records' queue is decided at once when its root is its own label, is
+  // not valid and is held by no record in the intake queue's head, the window or either apply
   // stage. It takes the entry picked for it in the last cycle, which must still be free or clean
-  // and not hit by the head. Everything here starts from flops, and none of it waits for the head's
-  // decision.
+  // and held by no side. Everything here starts from flops, and none of it waits for the head's
+  // decision. Any other record, or one that finds too few spare entries, is marked for the intake
+  // queue, and the arbiter then leaves it a push cycle (hold_request).
+  logic quick;
   logic quick_candidate;
   logic quick_followed;
   logic quick_entry_free;
-  logic quick_entry_hit;
-  union_record_t quick_record;
+  logic quick_entry_held;
+  logic [ROOT_BITS-1:0] quick_entry_root;
+  logic quick_main;
+  second_entry_t quick_record;
   set_data_t quick_data;
+  logic [SECOND_BITS-1:0] second_count;
 
-  assign quick_record = queue[1];
+  assign quick_record = second_queue[0];
+
+  // A side that is done through an entry keeps no set word of its own, so a quick decision takes
+  // no entry whose root a side holds, or the record entering the window.
+  always_comb begin
+    quick_entry_root = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (quick_entry[entry]) begin
+        quick_entry_root = quick_entry_root | entry_root[entry];
+      end
+    end
+    quick_entry_held = (queue[0].root == quick_entry_root) | (queue[0].label == quick_entry_root);
+    for (int index = 0; index < SIDES; index++) begin
+      if ((side[index].state != SIDE_FRESH) & (side[index].state != SIDE_FOLLOW)
+          & (side[index].node == quick_entry_root)) begin
+        quick_entry_held = 1'b1;
+      end
+    end
+    quick_entry_held = quick_entry_held & ((quick_entry & entry_valid) != '0);
+  end
 
   always_comb begin
     quick_followed = (queue[0].root == quick_record.root) | (queue[0].label == quick_record.root)
@@ -459,18 +508,76 @@ module cmu_union
         quick_followed = 1'b1;
       end
     end
-    quick_candidate = (queue_count >= 4'd2) & quick_record.same & !quick_record.root_valid
+    quick_candidate = (second_count != '0) & !quick_record.main & !quick_record.root_valid
         & !quick_followed;
     quick_entry_free = (quick_entry != '0) & ((quick_entry & entry_valid & entry_dirty) == '0);
-    quick_entry_hit = (quick_entry & (root_hits | label_hits)) != '0;
     quick = quick_candidate & quick_spare & quick_room[quick_record.arrival[1:0]] & quick_entry_free
-        & !quick_entry_hit;
+        & !quick_entry_held;
+    quick_main = (second_count != '0) & !quick_record.main & !(quick_candidate & quick_spare);
 
     quick_data.rank = '0;
     quick_data.sum.parity = quick_record.parity;
     quick_data.sum.boundary = quick_record.boundary;
     quick_data.sum.size = quick_record.size;
     quick_data.newest = quick_record.arrival;
+  end
+
+  assign hold_request = (second_count != '0) & quick_record.main;
+  assign hold_run = quick_record.run;
+
+  // second records' queue
+  // A grant reaches the queue two cycles later, so ready_second counts the record arriving now.
+  logic second_pop;
+  logic [SECOND_BITS-1:0] second_base;
+  second_entry_t second_record;
+  second_entry_t second_aged [SECOND_DEPTH];
+
+  assign second_pop = quick | hold_push;
+  assign second_base = second_count - SECOND_BITS'(second_pop);
+  assign ready_second = (second_count + SECOND_BITS'(second)) < SECOND_BITS'(SECOND_DEPTH);
+
+  assign second_record = '{
+    root: second_root,
+    label: second_label,
+    parity: second_parity,
+    boundary: second_boundary,
+    size: second_size,
+    arrival: second_arrival,
+    run: second_run,
+    cross_flag: second_cross,
+    root_valid: second_root_valid,
+    main: second_root_valid | (second_root != second_label)
+  };
+
+  always_comb begin
+    for (int index = 0; index < SECOND_DEPTH; index++) begin
+      second_aged[index] = second_queue[index];
+      second_aged[index].root_valid = !(clear_all | clear_half[second_queue[index].root[ROOT_BITS-1]])
+          & (second_queue[index].root_valid
+          | (apply_valid & ((second_queue[index].root == apply_root) | (second_queue[index].root == apply_label)))
+          | (quick_apply & (second_queue[index].root == quick_apply_root)));
+    end
+    second_aged[0].main = second_queue[0].main | quick_main;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_count <= '0;
+      for (int index = 0; index < SECOND_DEPTH; index++) begin
+        second_queue[index] <= '0;
+      end
+    end else begin
+      second_count <= second_count + SECOND_BITS'(second) - SECOND_BITS'(second_pop);
+      for (int index = 0; index < SECOND_DEPTH; index++) begin
+        if (second & (second_base == SECOND_BITS'(index))) begin
+          second_queue[index] <= second_record;
+        end else if (second_pop & (index < SECOND_DEPTH - 1)) begin
+          second_queue[index] <= second_aged[(index + 1) % SECOND_DEPTH];
+        end else begin
+          second_queue[index] <= second_aged[index];
+        end
+      end
+    end
   end
 
   // The next quick entry is picked from the free entries, else the clean ones, from the top down,
@@ -495,47 +602,29 @@ module cmu_union
     end
   end
 
-  // A clean entry taken by a quick decision hands its set word to the sides that hold its root in
-  // the next cycle, as the victim of a decision does.
-  logic quick_spill;
-  logic [ROOT_BITS-1:0] quick_spill_root;
-  set_data_t quick_spill_data;
   logic [9:0] quick_apply_arrival;
-  logic [4:0] quick_apply_tag;
+  logic [RUN_BITS-1:0] quick_apply_run;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       quick_entry <= '0;
-      quick_spill <= 1'b0;
-      quick_spill_root <= '0;
-      quick_spill_data <= '0;
       quick_apply <= 1'b0;
       quick_apply_root <= '0;
       quick_apply_arrival <= '0;
-      quick_apply_tag <= '0;
+      quick_apply_run <= '0;
     end else begin
       quick_entry <= quick_next;
-      quick_spill <= quick & ((quick_entry & entry_valid) != '0);
-      quick_spill_root <= '0;
-      quick_spill_data <= '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (quick_entry[entry]) begin
-          quick_spill_root <= entry_root[entry];
-          quick_spill_data <= entry_data[entry];
-        end
-      end
       quick_apply <= quick;
       quick_apply_root <= quick_record.root;
       quick_apply_arrival <= quick_record.arrival;
-      quick_apply_tag <= quick_record.tag;
+      quick_apply_run <= quick_record.run;
     end
   end
 
   assign quick_valid = quick_apply;
   assign quick_arrival = quick_apply_arrival;
-  assign quick_tag = quick_apply_tag;
   assign quick_root = quick_apply_root;
-  assign quick_parent = quick_apply_root;
+  assign quick_run = quick_apply_run;
 
   logic victim_evict;
   logic [ROOT_BITS-1:0] victim_root;
@@ -561,7 +650,7 @@ module cmu_union
   logic apply_boundary;
   logic [SIZE_BITS-1:0] apply_size;
   logic [9:0] apply_arrival;
-  logic [4:0] apply_tag;
+  logic [3:0] apply_tag;
   logic apply_root_child;
   logic apply_label_child;
   set_data_t next_data;
@@ -650,9 +739,6 @@ module cmu_union
     if (spill_now & (root_node == spill_root)) begin
       head_root_data = target_data;
     end
-    if (quick_spill & (root_node == quick_spill_root)) begin
-      head_root_data = quick_spill_data;
-    end
     if (root_hits != '0) begin
       head_root_data = root_entry_data;
     end
@@ -663,9 +749,6 @@ module cmu_union
     head_label_data = side[1].word;
     if (spill_now & (label_node == spill_root)) begin
       head_label_data = target_data;
-    end
-    if (quick_spill & (label_node == quick_spill_root)) begin
-      head_label_data = quick_spill_data;
     end
     if (label_hits != '0) begin
       head_label_data = label_entry_data;
@@ -730,7 +813,11 @@ module cmu_union
           | (quick_apply & (quick_apply_root[ROOT_BITS-1] == half[0]));
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
-            | ((queue_count > 4'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
+            | ((queue_count > 3'(index)) & (queue[index].root[ROOT_BITS-1] == half[0]));
+      end
+      for (int index = 0; index < SECOND_DEPTH; index++) begin
+        epoch_in_flight[half] = epoch_in_flight[half]
+            | ((second_count > SECOND_BITS'(index)) & (second_queue[index].root[ROOT_BITS-1] == half[0]));
       end
       for (int index = 0; index < SLOTS; index++) begin
         epoch_in_flight[half] = epoch_in_flight[half]
@@ -1305,11 +1392,6 @@ module cmu_union
         side_next[index].node = spill_root;
         side_next[index].word = target_data;
       end
-      if (quick_spill & has_node(side[index].state) & (effective == quick_spill_root)) begin
-        side_next[index].state = SIDE_DONE;
-        side_next[index].node = quick_spill_root;
-        side_next[index].word = quick_spill_data;
-      end
       if (fire & (((side[index].state == SIDE_FOLLOW)
           & ((side[index].root == side[0].root) | (side[index].root == side[1].root)))
           | (has_node(side[index].state) & ((effective == root_node) | (effective == label_node))))) begin
@@ -1325,7 +1407,7 @@ module cmu_union
   slot_t enter_slot;
   logic enter_counted;
 
-  assign enter = (queue_count != 4'd0) & ((window_count < 4'(SLOTS - 1)) | move);
+  assign enter = (queue_count != 3'd0) & ((window_count < 4'(SLOTS - 1)) | move);
   assign enter_index = window_count + 4'd1 - {3'd0, move};
   assign enter_root[0] = queue[0].root;
   assign enter_root[1] = queue[0].label;
@@ -1385,11 +1467,6 @@ module cmu_union
         enter_side[half].state = SIDE_DONE;
         enter_side[half].word = target_data;
       end
-      if (quick_spill & has_node(enter_side[half].state)
-          & (enter_side[half].node == quick_spill_root)) begin
-        enter_side[half].state = SIDE_DONE;
-        enter_side[half].word = quick_spill_data;
-      end
       if (fire & (((enter_side[half].state == SIDE_FOLLOW)
           & ((enter_root[half] == side[0].root) | (enter_root[half] == side[1].root)))
           | (has_node(enter_side[half].state)
@@ -1421,11 +1498,6 @@ module cmu_union
       next.state = SIDE_DONE;
       next.node = spill_root;
       next.word = target_data;
-    end
-    if (quick_spill & has_node(value.state) & (value.node == quick_spill_root)) begin
-      next.state = SIDE_DONE;
-      next.node = quick_spill_root;
-      next.word = quick_spill_data;
     end
     if (fire & has_node(value.state) & ((value.node == root_node) | (value.node == label_node))) begin
       next.state = SIDE_DONE;
