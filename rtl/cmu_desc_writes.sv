@@ -20,7 +20,6 @@ module cmu_desc_writes
   input  logic [1:0][7:0] write_address,
   input  logic [63:0] write_data,
   input  logic [ROOT_BITS-2:0] quick_root,
-  input  logic [ROOT_BITS-2:0] quick_parent,
   input  logic [RUN_BITS-1:0] quick_run,
 
   output logic [3:0] room,
@@ -44,12 +43,11 @@ module cmu_desc_writes
     logic [63:0] data;
   } write_t;
 
-  // A quick decision's descriptor has no children, so only its roots and run fields are kept.
+  // A quick decision is its own set root and has no children, so only its root and run fields are kept.
   typedef struct packed {
     logic half;
     logic [1:0] bank;
     logic [7:0] address;
-    logic [ROOT_BITS-2:0] parent;
     logic [ROOT_BITS-2:0] root;
     logic [RUN_BITS-1:0] run;
   } quick_t;
@@ -58,7 +56,7 @@ module cmu_desc_writes
     write_t full;
 
     full = '{half: quick.half, bank: quick.bank, address: quick.address, data: '0};
-    full.data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] = quick.parent;
+    full.data[W_SET_ROOT_HI-1:W_SET_ROOT_LO] = quick.root;
     full.data[W_MEMBER_HI-1:W_MEMBER_LO] = quick.root;
     full.data[W_CUT_HI:W_RLAST_LO] = quick.run;
     full.data[19:0] = '1;
@@ -79,7 +77,7 @@ module cmu_desc_writes
   assign incoming = '{half: write_half[0], bank: write_bank[0], address: write_address[0],
       data: write_data};
   assign incoming_quick = '{half: write_half[1], bank: write_bank[1], address: write_address[1],
-      parent: quick_parent, root: quick_root, run: quick_run};
+      root: quick_root, run: quick_run};
   assign first_mask = {{SECOND{1'b0}}, {FIRST{1'b1}}};
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
