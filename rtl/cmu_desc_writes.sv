@@ -126,6 +126,22 @@ module cmu_desc_writes
 
   assign room = {4{second_held <= COUNT_BITS'(SECOND - 2)}};
 
+  // Every registered write finds a free entry of its port. The check is armed by a reset of four
+  // cycles or more, because a run that starts from random register values may show a short reset
+  // first. Synthesis reads neither the flags nor the assertion.
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) armed <= 1'b1;
+  end
+
+  entry_free : assert property (@(posedge clk) disable iff (reset || !armed)
+      (!write_valid[0] || (slot[0] != '0)) && (!write_valid[1] || (slot[1] != '0)));
+`endif
+
   // write back
   // The entry written back is picked among those waiting, in turn after the last one. An urgent
   // one, picked a cycle ahead, goes first and holds its bank.
