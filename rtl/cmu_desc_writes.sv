@@ -92,7 +92,20 @@ module cmu_desc_writes
 
   // entries
   // Each port has entries of its own, and a write registered in the cycle takes the first free one
-  // of its port.
+  // of its port. A bank's write that went is let go a cycle later, from the registered write
+  // enable and the entry it offered, so that the walks' bank enables reach only those flops.
+  logic [3:0] sent;
+  logic [3:0][ENTRIES-1:0] offered;
+
+  always_comb begin
+    gone = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (sent[bank]) begin
+        gone = gone | offered[bank];
+      end
+    end
+  end
+
   assign waiting = valid & ~gone;
 
   always_comb begin
@@ -106,9 +119,9 @@ module cmu_desc_writes
   end
 
   // Port 0 holds at most FIRST writes, counting the one registered, because while it holds
-  // FIRST - 1 the pool's next write back is one of port 0's entries that cannot go before, and it
-  // takes its bank. Port 1 holds at most SECOND, because quick decisions wait while it holds
-  // SECOND - 2 and two more may be on their way.
+  // FIRST - 1 the next write back is an urgent one of its waiting entries, which takes its bank
+  // and surely goes. Port 1 holds at most SECOND, because quick decisions wait while it holds
+  // more than SECOND - 2 and two more may be on their way.
   logic [COUNT_BITS-1:0] first_held;
   logic [COUNT_BITS-1:0] second_held;
 
@@ -150,8 +163,8 @@ module cmu_desc_writes
   logic [ENTRIES-1:0] chosen;
   logic [ENTRIES-1:0] urgent;
   logic [ENTRIES-1:0] next_urgent;
+  logic [3:0] next_taken;
   logic [3:0] pooled;
-  logic chosen_went;
   write_t drained;
 
   always_comb begin
@@ -159,6 +172,7 @@ module cmu_desc_writes
     logic [ENTRIES-1:0] pool;
     logic [ENTRIES-1:0] ahead;
 
+    next_taken = '0;
     later = ~((last << 1) - 1'b1);
     pool = ((waiting & later) != '0) ? waiting & later : waiting;
     pick = pool & ~(pool - 1'b1);
@@ -172,39 +186,41 @@ module cmu_desc_writes
     end
     pooled = '0;
     pooled[drained.bank] = chosen != '0;
-    chosen_went = (chosen != '0) & !emit_enable[drained.bank];
 
-    // The entry written back now is picked again only if no other of port 0 waits, and is then
-    // urgent only if its write did not go.
+    // With FIRST - 1 held, port 0 has two entries waiting or more, so one of them is not being
+    // written back now and is still waiting in the next cycle.
     ahead = waiting & first_mask & ~chosen;
-    if (ahead == '0) begin
-      ahead = waiting & first_mask & chosen & {ENTRIES{!chosen_went}};
-    end
     next_urgent = (first_held >= COUNT_BITS'(FIRST - 1)) ? ahead & ~(ahead - 1'b1) : '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (next_urgent[index]) begin
+        next_taken[entry[index].bank] = 1'b1;
+      end
+    end
   end
 
   // offers
   // A bank writes the pool's entry when it is the entry's bank, else port 0's write for it.
-  logic went;
+  logic [3:0][ENTRIES-1:0] offer_entry;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic push;
-      write_t offered;
+      write_t offer;
 
       push = write_valid[0] & (write_bank[0] == bank[1:0]);
-      offered = pooled[bank] ? drained : incoming;
-      bank_address[bank] = offered.address;
-      bank_data[bank] = offered.data;
+      offer = pooled[bank] ? drained : incoming;
+      offer_entry[bank] = pooled[bank] ? chosen : slot[0];
+      bank_address[bank] = offer.address;
+      bank_data[bank] = offer.data;
       bank_write[bank] = (pooled[bank] | push) & !emit_enable[bank];
     end
-    went = write_valid[0] & !pooled[write_bank[0]] & !emit_enable[write_bank[0]];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
-      gone <= '0;
+      sent <= '0;
+      offered <= '0;
       last <= '0;
       urgent <= '0;
       taken <= '0;
@@ -217,17 +233,13 @@ module cmu_desc_writes
       end
     end else begin
       valid <= waiting | (write_valid[0] ? slot[0] : '0) | (write_valid[1] ? slot[1] : '0);
-      gone <= (chosen_went ? chosen : '0) | (went ? slot[0] : '0);
+      sent <= bank_write;
+      offered <= offer_entry;
       if (chosen != '0) begin
         last <= chosen;
       end
       urgent <= next_urgent;
-      taken <= '0;
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (next_urgent[index]) begin
-          taken[entry[index].bank] <= 1'b1;
-        end
-      end
+      taken <= next_taken;
       for (int index = 0; index < FIRST; index++) begin
         if (write_valid[0] & slot[0][index]) begin
           first_entry[index] <= incoming;
