@@ -342,7 +342,7 @@ handed to the side anyway. The entries that the last decision wrote are
 left out of the lookup for that reason. A link of that node cannot drain
 meanwhile, because the read holds its bank.
 
-Set words are summed in sixteen write-back entries. The decision picks the
+Set words are summed in fourteen write-back entries. The decision picks the
 parent's entry (its own, the child's, or a free or clean one in round-robin
 order), and the sum is added a cycle later. The decision also takes both
 set words, from the entries or from the sides, so that the sum starts from

@@ -75,11 +75,11 @@ module cmu_union
   localparam int SECOND_DEPTH = 3;
   localparam int SLOTS = 7;
   localparam int SIDES = 2 * SLOTS;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 14;
   localparam int LINK_DEPTH = 4;
   localparam int LANES = 4;
-  localparam int CLEAN_SPARE = 10;
-  localparam int QUICK_SPARE = 10;
+  localparam int CLEAN_SPARE = 8;
+  localparam int QUICK_SPARE = 8;
 
   typedef struct packed {
     logic [ROOT_BITS-1:0] root;
