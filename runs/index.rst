@@ -261,6 +261,14 @@ emission
 top, with two          2160dc1  place     --       --         --      --        --     85,519 cells at
 decisions a cycle                                                                      synthesis; detailed
                                                                                        placement failed
+top, rate RTL cut to   2241c1f  place     --       --         --      --        --     69,281 cells at
+size                                                                                   synthesis; detailed
+                                                                                       placement failed on 4
+same, 3,000 um         2241c1f  place     -175.6   -182.1 ns  -4.3    --        --     trial copy of the
+displacement (not                                                                      placement script
+kept)
+top, same with 14      feaa22f  place     -189.4   -116.9 ns  -3.3    --        --     68,268 cells at
+set-word entries                                                                       synthesis
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the

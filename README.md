@@ -172,19 +172,19 @@ Open items
   to 287.8 cycles a window at 25 sites and 170.3 to 185.2 at 16 over join
   shares of 8 to 90%. An RTL with three windows in the stores, one
   descriptor number ring, emission overlapping window boundaries and two
-  union decisions a cycle (commit 2160dc1, kept in the history by a merge
+  union decisions a cycle (commit feaa22f, kept in the history by a merge
   without its changes) meets the rate on every share at 16, 25 and 32
-  sites and passes all twelve bench runs, but synthesizes to 85,519 cells
-  with the macros and fails detailed placement on the committed
-  floorplan, whose die cannot grow, so it is not in the top's RTL
+  sites and passes all twelve bench runs. It synthesizes to 68,268 cells
+  with the macros and is placed on the committed floorplan at -189.4 ps
+  setup at SS (TNS -116.9 ns), so it is not in the top's RTL
   (runs/throughput.rst, "Two decisions a cycle, one descriptor ring and
-  overlapped emission").
+  overlapped emission" and "Cutting the rate RTL to size").
 - The union unit of the laid-out RTL has a race: a side that follows a
   link onto a node relinked by the same cycle's decision keeps the node,
   and a read issued before the decision can hand it the old set word. No
   bench run or rate stream shows it on this RTL; with the descriptor ring
   one stream at 32 sites gave wrong words. The mend (commit dbd79dc) is
-  part of the RTL above and not of the top's.
+  part of the RTL of feaa22f and not of the top's.
 - The top's cells at synthesis are 60,005, buffers and ties aside,
   against at most 45,000 (1.5 times the plan's 30,000); they were 44,576
   at release 1.0. The rate rework grew the union unit and the emitter,
