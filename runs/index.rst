@@ -269,6 +269,11 @@ displacement (not                                                               
 kept)
 top, same with 14      feaa22f  place     -189.4   -116.9 ns  -3.3    --        --     68,268 cells at
 set-word entries                                                                       synthesis
+top, wider logic       2160dc1  place     --       --         --      --        --     85,519 cells; failed
+columns (trial, die                                                                    on 4 cells
+108,657 um2)
+same                   d5cf446  place     -77.8    -1.57 ns   -3.3    --        --     80,768 cells at
+                                                                                       synthesis
 ====================== ======== ========= ======== ========== ======= ========= ====== =====================
 
 The tile's clock tree and routing runs up to the 25-site rows used the
